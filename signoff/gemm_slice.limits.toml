@@ -1,5 +1,8 @@
 kind = "block"
 kit = "asap7"
+# planned size given as twice the specification's 50,000 placed cells, so that it bounds
+# synthesis settings, which alone move the count by half; the placed count itself is held
+# to about 50,000 by the project's own check
 cells = 100000
 
 [limits]
@@ -73,3 +76,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_array_utilization_pct"
 min = 90
+
+# outline fixed at RTL freeze: 225.720 x 112.860 um
+[[goal]]
+figure = "die_area_um2"
+max = 25475
