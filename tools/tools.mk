@@ -13,9 +13,15 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
 # synthesis
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
 SYNTH_SCRIPT := tools/synth.tcl
-synth_run = env DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) LIB_DIR=$(LIB_DIR) NUM_THREADS=$(NUM_THREADS) \
+# $(call synth_run,LOG): a run clears the hints, reports and run record of the one before
+synth_run = rm -rf $(SYNTH_DIR)/hints $(SYNTH_DIR)/*.txt $(SYNTH_DIR)/run.json && \
+	env DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) LIB_DIR=$(LIB_DIR) NUM_THREADS=$(NUM_THREADS) \
 	RTL_FILES="$(RTL_FILES)" RESET_INPUTS="$(RESET_PORTS)" SDC_FILE=$(FUNC_SDC) \
-	gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
+	gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }; \
+	grep -E 'FLOW-04[0-2]|SEQ-011' $(1) || true
+
+# cell counts and slack by clock, as the synthesis script writes them
+synth_summary = head -n 8 $(SYNTH_DIR)/cells.txt && cat $(SYNTH_DIR)/slack.txt
 
 # place and route
 # every flow script runs from the repository root in a session of its own
@@ -68,8 +74,19 @@ endef
 equiv_drop_outputs = perl -0pe 's/^(module\s+\S+\s*\()(.*?)(\);)/$$1 . join(",", grep { !\/^\s*$(3)\s*$$\/ } split(\/,\/, $$2)) . $$3/mse; \
 	s/^(\s*)output(\s*\[[^\]]*\])?\s+$(3)\s*;/$$1wire$$2 $(3);/m' $(1) > $(2)
 
-# $(call equiv_run,FOLDER)
-equiv_run = (cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1)
+# $(call equiv_config,FOLDER) names the job; $(call equiv_write_config,FOLDER,PORT=VALUE ...) writes it
+equiv_config = $(1)/job.yaml
+equiv_write_config = $(file >$(1)/job.yaml,$(call equiv_job,$(1),$(subst $(space),$(comma) ,$(subst =,: ,$(2)))))
+
+# $(call equiv_prepare,FOLDER,NETLIST,REMOVED_OUTPUT): the reference, the netlist and synthesis's stages as hints
+equiv_prepare = rm -rf $(1)/in && mkdir -p $(1)/in && \
+	{ $(call equiv_reference,$(1)/in/ref.v,$(3)) > $(1)/reference.log 2>&1 || { tail -n 20 $(1)/reference.log; exit 1; }; } && \
+	$(if $(3),$(call equiv_drop_outputs,$(2),$(1)/in/net.v,$(3)),cp $(2) $(1)/in/net.v) && \
+	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
+
+# $(call equiv_run,FOLDER): only exit 0 is a proof
+equiv_run = (cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1) || { tail -n 20 $(1)/run.log; exit 1; }; \
+	tail -n 1 $(1)/run.log
 
 # tap, fill and decap cells have no function
 PHYSICAL_CELLS := $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),\
