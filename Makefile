@@ -48,29 +48,22 @@ $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	@$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SLOW_LIBS) $(MACRO_LIBS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	rm -rf $(SYNTH_DIR)/hints $(SYNTH_DIR)/*.txt $(SYNTH_DIR)/run.json
-	$(synth_run) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]|SEQ-011' $(SYNTH_DIR)/synth.log || true
+	$(call synth_run,$(SYNTH_DIR)/synth.log)
 
 synth: $(SYNTH_NETLIST)
-	@head -n 8 $(SYNTH_DIR)/cells.txt
-	@cat $(SYNTH_DIR)/slack.txt
+	@$(synth_summary)
 
 # equivalence of the synthesized netlist with the RTL
 EQ_SYNTH := $(EQ_DIR)/synth
-EQ_SYNTH_INPUTS := $(SYNTH_NETLIST) $(RTL_FILES) $(EQ_SYNTH)/job.yaml tools/tools.mk
+EQ_SYNTH_INPUTS := $(SYNTH_NETLIST) $(RTL_FILES) $(call equiv_config,$(EQ_SYNTH)) tools/tools.mk
 
 $(EQ_SYNTH)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(file >$(EQ_SYNTH)/job.yaml,$(call equiv_job,$(EQ_SYNTH),))
+	$(call equiv_write_config,$(EQ_SYNTH),)
 	@$(call stamp,$@,$(EQ_SYNTH_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION))
 
 $(EQ_SYNTH)/passed: $(EQ_SYNTH)/inputs.sha256
-	rm -rf $(EQ_SYNTH)/in && mkdir -p $(EQ_SYNTH)/in
-	$(call equiv_reference,$(EQ_SYNTH)/in/ref.v,) > $(EQ_SYNTH)/reference.log 2>&1 || { tail -n 20 $(EQ_SYNTH)/reference.log; exit 1; }
-	cp $(SYNTH_NETLIST) $(EQ_SYNTH)/in/net.v
-	cp -r $(SYNTH_DIR)/hints $(EQ_SYNTH)/in/hints
-	$(call equiv_run,$(EQ_SYNTH)) || { tail -n 20 $(EQ_SYNTH)/run.log; exit 1; }
-	tail -n 1 $(EQ_SYNTH)/run.log
+	$(call equiv_prepare,$(EQ_SYNTH),$(SYNTH_NETLIST),)
+	$(call equiv_run,$(EQ_SYNTH))
 	cp $< $@
 
 equiv: $(EQ_SYNTH)/passed
@@ -187,19 +180,15 @@ image: $(PLACE_DEF)
 
 # equivalence of the placed netlist with the RTL, in functional use: scan_en held low and the chains' outputs left out
 EQ_PLACE := $(EQ_DIR)/place
-EQ_PLACE_INPUTS := $(PLACE_NETLIST) $(RTL_FILES) $(EQ_PLACE)/job.yaml tools/tools.mk
+EQ_PLACE_INPUTS := $(PLACE_NETLIST) $(RTL_FILES) $(call equiv_config,$(EQ_PLACE)) tools/tools.mk
 
 $(EQ_PLACE)/inputs.sha256: $(PLACE_NETLIST) FORCE
-	$(file >$(EQ_PLACE)/job.yaml,$(call equiv_job,$(EQ_PLACE),scan_en: 0))
+	$(call equiv_write_config,$(EQ_PLACE),scan_en=0)
 	@$(call stamp,$@,$(EQ_PLACE_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION))
 
 $(EQ_PLACE)/passed: $(EQ_PLACE)/inputs.sha256 $(SYNTH_NETLIST)
-	rm -rf $(EQ_PLACE)/in && mkdir -p $(EQ_PLACE)/in
-	$(call equiv_reference,$(EQ_PLACE)/in/ref.v,scan_out) > $(EQ_PLACE)/reference.log 2>&1 || { tail -n 20 $(EQ_PLACE)/reference.log; exit 1; }
-	$(call equiv_drop_outputs,$(PLACE_NETLIST),$(EQ_PLACE)/in/net.v,scan_out)
-	cp -r $(SYNTH_DIR)/hints $(EQ_PLACE)/in/hints
-	$(call equiv_run,$(EQ_PLACE)) || { tail -n 20 $(EQ_PLACE)/run.log; exit 1; }
-	tail -n 1 $(EQ_PLACE)/run.log
+	$(call equiv_prepare,$(EQ_PLACE),$(PLACE_NETLIST),scan_out)
+	$(call equiv_run,$(EQ_PLACE))
 	cp $< $@
 
 equiv-place: $(EQ_PLACE)/passed
