@@ -25,6 +25,7 @@ SCAN_SWAP := flow/scan_swap.tcl
 SCAN_STITCH := flow/scan_stitch.tcl
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
 
+include flow/kit.mk
 include tools/tools.mk
 
 $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGNOFF_DIR))
@@ -45,7 +46,7 @@ stamp = { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
 SYNTH_INPUTS := design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
-	@$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SLOW_LIBS) $(MACRO_LIBS))
+	@$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(KIT_LIBS_SS) $(KIT_SRAM_LIB))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synth_run,$(SYNTH_DIR)/synth.log)
@@ -70,11 +71,11 @@ equiv: $(EQ_SYNTH)/passed
 
 # layout
 # $(call flow_stage,TARGET,SCRIPT,INPUT,OUTPUT,MORE_INPUTS): one session of the router on the output of the stage before
-FLOW_INPUTS := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_HOOKS) tools/tools.mk
+FLOW_INPUTS := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PNR_HOOKS) tools/tools.mk flow/kit.mk
 
 define flow_stage
 $(FLOW_DIR)/$(1).sha256: $(3) $(2) $(5) $(FLOW_INPUTS) FORCE
-	@$$(call stamp,$$@,$(3) $(2) $(5) $(FLOW_INPUTS),$(PNR_VERSION) $(NUM_THREADS) $(PLATFORM_DIR))
+	@$$(call stamp,$$@,$(3) $(2) $(5) $(FLOW_INPUTS),$(PNR_VERSION) $(NUM_THREADS) $(KIT_FILES))
 
 $(4): $(FLOW_DIR)/$(1).sha256 $(2)
 	rm -f $(4) $(4:.odb=.def)
@@ -97,7 +98,7 @@ BACK_INPUTS := flow/settings_back.tcl flow/figures.tcl
 
 $(eval $(call flow_stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),$(FLOORPLAN_DB)))
 $(eval $(call flow_stage,pdn,flow/pdn.tcl,$(FLOORPLAN_DB),$(PDN_DB)))
-$(eval $(call flow_stage,place,flow/place.tcl,$(PDN_DB),$(PLACE_DB),$(SCAN_SWAP) $(SCAN_STITCH)))
+$(eval $(call flow_stage,place,flow/place.tcl,$(PDN_DB),$(PLACE_DB),flow/array_guides.tcl $(SCAN_SWAP) $(SCAN_STITCH)))
 $(eval $(call flow_stage,cts,flow/cts.tcl,$(PLACE_DB),$(CTS_DB),$(BACK_INPUTS)))
 $(eval $(call flow_stage,route,flow/route.tcl,$(CTS_DB),$(ROUTE_DB),$(BACK_INPUTS)))
 $(eval $(call flow_stage,final_db,flow/final.tcl,$(ROUTE_DB),$(FINAL_DB),$(BACK_INPUTS)))
@@ -110,9 +111,6 @@ FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 FINAL_IMAGE := $(FINAL_DIR)/$(DESIGN).png
-KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(FINAL_DEF): $(ECO_DB)
 	mkdir -p $(FINAL_DIR)
@@ -123,13 +121,13 @@ $(FINAL_DEF): $(ECO_DB)
 
 $(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
 	rm -f $@
-	klayout -zz -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-		-rd lef_files="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)" -r flow/gds_merge.py > $(FINAL_DIR)/gds_merge.log 2>&1 \
+	klayout -zz -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd tech_file=$(KIT_LAYER_TECH) \
+		-rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)" -rd cell_gds="$(KIT_CELL_GDS)" -r flow/gds_merge.py > $(FINAL_DIR)/gds_merge.log 2>&1 \
 		|| { tail -n 20 $(FINAL_DIR)/gds_merge.log; exit 1; }
 	tail -n 1 $(FINAL_DIR)/gds_merge.log
 	test -s $@
 
-$(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl
+$(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl flow/settings.tcl flow/kit.mk
 	FLOW_IMAGE_DEF=$(FINAL_DEF) FLOW_IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(FINAL_DIR)/image.log; exit 1; }
 	test -s $@

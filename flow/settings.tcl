@@ -20,31 +20,26 @@ set router_hooks [env_or PNR_HOOKS ""]
 set thread_count [env_or NUM_THREADS 4]
 
 # kit
-set platform_dir [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7
-set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set vt_flavours {R L SL}
-set cell_lefs {}
-foreach vt $vt_flavours {
-    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-set sram_master fakeram_256x64
-set macro_lefs [list $platform_dir/lef/$sram_master.lef]
-
-set lib_dir $platform_dir/lib/NLDM
-proc kit_libraries {corner} {
-    global lib_dir vt_flavours
-    set files {}
-    foreach vt $vt_flavours {
-        foreach group {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SIMPLE_%s_211120.lib.gz SEQ_%s_220123.lib} {
-            lappend files $lib_dir/asap7sc7p5t_[format $group ${vt}VT_${corner}_nldm]
-        }
+# make passes the kit's files, from its one list
+proc kit_files {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "settings: $name is not set, so the kit's files are unknown"
     }
-    return $files
+    return $::env($name)
+}
+set platform_dir [kit_files KIT_PLATFORM]
+set tech_lef [kit_files KIT_TECH_LEF]
+set cell_lefs [kit_files KIT_CELL_LEFS]
+set sram_master fakeram_256x64
+set macro_lefs [kit_files KIT_SRAM_LEF]
+set vt_flavours {R L SL}
+proc kit_libraries {corner} {
+    return [kit_files KIT_LIBS_$corner]
 }
 set libs_ss [kit_libraries SS]
 set libs_ff [kit_libraries FF]
 # the SRAM has a typical view only, so both corners share it
-set sram_lib $lib_dir/$sram_master.lib
+set sram_lib [kit_files KIT_SRAM_LIB]
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
