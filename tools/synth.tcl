@@ -1,17 +1,11 @@
 set top $::env(DESIGN_TOP)
 set out $::env(SYNTH_DIR)
-set lib_dir $::env(LIB_DIR)
 set_thread_count $::env(NUM_THREADS)
 
-# slow corner, every threshold; the first file sets the units, so the macro comes last
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+# slow corner, every threshold, from the kit's list; the first file sets the units, so the macro comes last
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
 }
-read_liberty $lib_dir/fakeram_256x64.lib
 
 # flops only of the kinds that have a scan twin (DFFHQNx1 to x3 become SDFHx1 to x3)
 # DFFHQx4 has no twin, DFFL* take the falling edge, DFFASR* have asynchronous pins and the latches are for lockups

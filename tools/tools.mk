@@ -2,20 +2,12 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# kit libraries
-PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
-SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
-	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
-	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
-MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
-
 # synthesis
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
 SYNTH_SCRIPT := tools/synth.tcl
 # $(call synth_run,LOG): a run clears the hints, reports and run record of the one before
 synth_run = rm -rf $(SYNTH_DIR)/hints $(SYNTH_DIR)/*.txt $(SYNTH_DIR)/run.json && \
-	env DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) LIB_DIR=$(LIB_DIR) NUM_THREADS=$(NUM_THREADS) \
+	env DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SYNTH_LIBS="$(KIT_LIBS_SS) $(KIT_SRAM_LIB)" NUM_THREADS=$(NUM_THREADS) \
 	RTL_FILES="$(RTL_FILES)" RESET_INPUTS="$(RESET_PORTS)" SDC_FILE=$(FUNC_SDC) \
 	gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }; \
 	grep -E 'FLOW-04[0-2]|SEQ-011' $(1) || true
@@ -28,7 +20,7 @@ synth_summary = head -n 8 $(SYNTH_DIR)/cells.txt && cat $(SYNTH_DIR)/slack.txt
 PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
 PNR_HOOKS := $(wildcard tools/pnr_hooks.tcl)
 pnr_env = env FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC_FUNC=$(FUNC_SDC) FLOW_SDC_SHIFT=$(SHIFT_SDC) \
-	FLOW_RESULTS=$(FLOW_DIR) FLOW_HOME=$(patsubst %/platforms/asap7,%,$(PLATFORM_DIR)) NUM_THREADS=$(NUM_THREADS) \
+	FLOW_RESULTS=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) \
 	SCAN_SWAP_TCL=$(SCAN_SWAP) SCAN_STITCH_TCL=$(SCAN_STITCH) SCAN_CHAINS=$(SCAN_CHAINS) PNR_HOOKS=$(PNR_HOOKS)
 # $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(pnr_env) laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(2) $(1)
@@ -44,7 +36,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -n 1)
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 3600
 # $(call equiv_reference,OUTPUT,REMOVED_OUTPUTS)
-equiv_reference = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+equiv_reference = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(KIT_LIBS_SS) $(KIT_SRAM_LIB)) \
 	$(addprefix --remove-port ,$(2)) --findings $(1).findings -o $(1) $(RTL_FILES)
 
 # $(call equiv_job,FOLDER,CONSTANTS); the hints are synthesis's stages, which only guide the search
@@ -55,7 +47,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$(DESIGN)'
 verilog_design2_top: '$(DESIGN)'
-liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))]
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(KIT_LIBS_SS) $(KIT_SRAM_LIB),'$(lib)'))]
 mode: replace
 golden_x: free
 coarse_cells: true
