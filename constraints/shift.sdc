@@ -62,7 +62,7 @@ set_output_delay {*}$control -max 980 $csr_outputs
 set_output_delay {*}$control -min 0 $csr_outputs
 
 # resets
-# rst_n and ctl_rst_n are asynchronous, and in shift they also reach the distribution registers through the bypass.
-# their wires are bounded to one core period, as in functional use, and hold is not checked.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
+# scan_mode bypasses both synchronizers, so in shift the resets reach registers directly. The tester drives them
+# as it drives scan_en, changing 0 to 4 ns after a rising scan clock edge, and setup and hold from them are checked.
+set_input_delay {*}$core -max 4000 [get_ports {rst_n ctl_rst_n}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n ctl_rst_n}]
