@@ -31,7 +31,7 @@ include tools/tools.mk
 $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGNOFF_DIR))
 
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
-	scan-shift x-check latency-check cells-check vt-check-final own-checks \
+	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn own-checks \
 	cts route final_db final eco views signoff clean FORCE
 
 all: flow-check equiv-place
@@ -109,13 +109,14 @@ $(eval $(call flow_stage,eco,flow/eco.tcl,$(FINAL_DB),$(ECO_DB),$(BACK_INPUTS)))
 # SPEF under build/final, its GDS with the kit's cells as instances, and its picture.
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 FINAL_IMAGE := $(FINAL_DIR)/$(DESIGN).png
 
 $(FINAL_DEF): $(ECO_DB)
 	mkdir -p $(FINAL_DIR)
 	cp $(ECO_DB:.odb=.def) $@.new
-	cp $(ECO_DB:.odb=.v) $(FINAL_DIR)/$(DESIGN).v
+	cp $(ECO_DB:.odb=.v) $(FINAL_NETLIST)
 	cp $(ECO_DB:.odb=.spef) $(FINAL_DIR)/$(DESIGN).spef
 	mv -f $@.new $@
 
@@ -134,28 +135,56 @@ $(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl flow/settings.tcl flow/kit.mk
 
 final: $(FINAL_GDS) $(FINAL_IMAGE)
 
-# views for the cluster, in one session of the router a corner
+# views for the cluster
+# Each view is a target of its own under build/views. The timing models, the
+# abstract and the constraints each come from a session of the router of their own.
 VIEWS_DIR := $(BUILD)/views
+VIEWS_GDS := $(VIEWS_DIR)/$(DESIGN).gds
 VIEWS_LEF := $(VIEWS_DIR)/$(DESIGN).lef
 VIEWS_SS := $(VIEWS_DIR)/$(DESIGN)_ss.lib
 VIEWS_FF := $(VIEWS_DIR)/$(DESIGN)_ff.lib
+VIEWS_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
+VIEWS_SPEF := $(VIEWS_DIR)/$(DESIGN).spef
+VIEWS_SDC := $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEWS := $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_SS) $(VIEWS_FF) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC)
+VIEWS_INPUTS := $(ECO_DB) flow/views.tcl $(BACK_INPUTS) $(FLOW_INPUTS)
 
-$(VIEWS_SS) $(VIEWS_LEF) &: $(ECO_DB) flow/views.tcl $(FLOW_INPUTS)
+# $(call view_run,KIND,OUTPUT,SETTINGS)
+view_run = mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/views && rm -f $(2) && \
+	env VIEW_KIND=$(1) VIEW_OUTPUT=$(2) $(3) $(call pnr_run,flow/views.tcl,$(FLOW_DIR)/views/$(notdir $(2)).log) > /dev/null \
+	|| { tail -n 30 $(FLOW_DIR)/views/$(notdir $(2)).log; exit 1; }; test -s $(2)
+
+$(VIEWS_SS): $(VIEWS_INPUTS)
+	$(call view_run,liberty,$@,VIEW_CORNER=SS)
+
+$(VIEWS_FF): $(VIEWS_INPUTS)
+	$(call view_run,liberty,$@,VIEW_CORNER=FF)
+
+$(VIEWS_LEF): $(VIEWS_INPUTS)
+	$(call view_run,abstract,$@,)
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_INPUTS)
+	$(call view_run,constraints,$@,VIEW_MODE=$*)
+
+$(VIEWS_GDS): $(FINAL_GDS)
 	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=SS FLOW_VIEWS=$(VIEWS_DIR) $(call pnr_run,flow/views.tcl,$(VIEWS_DIR)/views_ss.log) > /dev/null \
-		|| { tail -n 30 $(VIEWS_DIR)/views_ss.log; exit 1; }
-	test -s $(VIEWS_SS) && test -s $(VIEWS_LEF)
+	cp $< $@
 
-$(VIEWS_FF): $(ECO_DB) flow/views.tcl $(FLOW_INPUTS)
+$(VIEWS_NETLIST): $(FINAL_DEF)
 	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=FF FLOW_VIEWS=$(VIEWS_DIR) $(call pnr_run,flow/views.tcl,$(VIEWS_DIR)/views_ff.log) > /dev/null \
-		|| { tail -n 30 $(VIEWS_DIR)/views_ff.log; exit 1; }
-	test -s $@
+	cp $(FINAL_NETLIST) $@
 
-views: $(VIEWS_LEF) $(VIEWS_SS) $(VIEWS_FF) $(FINAL_GDS)
-	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+$(VIEWS_SPEF): $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/$(DESIGN).spef $@
+
+views: $(VIEWS)
+	@ls -l $(VIEWS)
 
 $(FLOORPLAN_DB:.odb=.def): $(FLOORPLAN_DB)
+	test -s $@
+
+$(PDN_DB:.odb=.def): $(PDN_DB)
 	test -s $@
 
 $(PLACE_DEF) $(PLACE_NETLIST) $(SCAN_CHAINS): $(PLACE_DB)
@@ -207,7 +236,6 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/bench
 
 # the project's own checks of what sign-off does not measure; each fails on a miss
-FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 PLACED_CELLS_TARGET := 50000
 PLACED_CELLS_TOLERANCE_PCT := 15
 
@@ -238,18 +266,26 @@ cells-check: $(FINAL_DEF)
 vt-check-final: $(FINAL_DEF)
 	$(MAKE) --no-print-directory vt-check PLACE_NETLIST=$(FINAL_NETLIST)
 
+# the sign-off configuration's bump sites against those regenerated from the layout's M9 straps
+power-sources-check: $(FINAL_DEF)
+	python3 scripts/bump_sites.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
+
+# the same from the power grid stage, for CI, which stops at placement
+power-sources-check-pdn: $(PDN_DB:.odb=.def)
+	python3 scripts/bump_sites.py $(PDN_DB:.odb=.def) --check $(SIGNOFF_CONFIG)
+
 # the README's picture, generated from the final layout's
 doc/layout.png: $(FINAL_IMAGE)
 	convert $< -resize 640x -colors 64 PNG8:$@
 
-own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final
+own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check
 
-signoff: $(FINAL_GDS) views
+signoff: $(FINAL_GDS) $(VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN)
 	$(MAKE) --no-print-directory -k own-checks
 
 # what CI runs
-ci: bench flow-check layout-check equiv-place vt-check early
+ci: bench flow-check layout-check equiv-place vt-check power-sources-check-pdn early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(FLOW_DIR) $(SIGNOFF_DIR) $(FINAL_DIR) $(VIEWS_DIR)

@@ -4,52 +4,69 @@ if {$router_hooks ne ""} {
     source $router_hooks
 }
 
-# one corner a session
+# one view a session
 # With both corners loaded the fast view takes the slow clock-to-output, which
 # would hide hold misses at the cluster's level.
+set view [env_or VIEW_KIND liberty]
 set corner [env_or VIEW_CORNER SS]
+set mode [env_or VIEW_MODE func]
 set database [env_or VIEW_DATABASE $results_dir/7_eco.odb]
-set views_dir [env_or FLOW_VIEWS $project_dir/build/views]
-file mkdir $views_dir
+set output [env_or VIEW_OUTPUT ""]
+if {$output eq ""} {
+    error "views: VIEW_OUTPUT names no file"
+}
+file mkdir [file dirname $output]
+
 set libraries [concat [kit_libraries $corner] [list $sram_lib]]
 foreach lib $libraries {
     read_liberty $lib
 }
 read_db $database
+source $platform_dir/setRC.tcl
 
-# constraints without the drivers
+# abstract
+if {$view eq "abstract"} {
+    write_abstract_lef -bloat_occupied_layers $output
+    puts "views: wrote $output"
+    exit
+}
+
+# constraints as the timer reads them
+# The committed SDC sources a helper of the sign-off command, so the hand-off is
+# the timer's own account of it, with the mean-arrival pins resolved.
+set ::clock_tree_built 1
+if {$view eq "constraints"} {
+    read_sdc [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
+    set_propagated_clock [all_clocks]
+    read_spef [file rootname $database].spef
+    write_sdc $output
+    puts "views: wrote $output for mode $mode"
+    exit
+}
+
+if {$view ne "liberty"} {
+    error "views: no view of kind $view"
+}
+
+# timing model without the drivers
 # The SDC names the slow library's port driver, whose delay the model would add
 # to every arc, so each mode is read from a copy without set_driving_cell.
-set ::clock_tree_built 1
-foreach mode {func shift} sdc [list $sdc_func $sdc_shift] {
+foreach sdc_mode {func shift} sdc [list $sdc_func $sdc_shift] {
     set source [open $sdc]
     set text [read $source]
     close $source
-    set copy [file join $views_dir ${mode}_views.sdc]
+    set copy [file join $results_dir views_[string tolower $corner]_$sdc_mode.sdc]
     set target [open $copy w]
     puts -nonewline $target [regsub -all -line {^\s*set_driving_cell\s.*$} $text ""]
     close $target
-    read_sdc -mode $mode $copy
-    set_mode $mode
+    read_sdc -mode $sdc_mode $copy
+    set_mode $sdc_mode
     set_propagated_clock [all_clocks]
 }
 set_mode func
 define_scene view_func -mode func -liberty $libraries
 define_scene view_shift -mode shift -liberty $libraries
-source $platform_dir/setRC.tcl
 read_spef [file rootname $database].spef
 
-set suffix [string tolower $corner]
-write_timing_model -scene view_func -library_name ${design}_$suffix -cell_name $design \
-    $views_dir/${design}_$suffix.lib
-puts "views: wrote $views_dir/${design}_$suffix.lib"
-
-# abstract, netlist and constraints, once
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-    write_verilog $views_dir/$design.v
-    write_sdc -mode func $views_dir/${design}_func.sdc
-    write_sdc -mode shift $views_dir/${design}_shift.sdc
-    file copy -force [file rootname $database].spef $views_dir/$design.spef
-    puts "views: wrote the abstract, netlist, SPEF and constraints to $views_dir"
-}
+write_timing_model -scene view_func -library_name ${design}_[string tolower $corner] -cell_name $design $output
+puts "views: wrote $output at $corner"
