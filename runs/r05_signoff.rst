@@ -42,4 +42,4 @@ DRC markers beyond stock        0
 
 The drop is spread over the whole die rather than at one spot: cells at the rows of the bump sites already see 15 mV on VSS, and the worst lie in the top rows beside the SRAMs, 31 um from the nearest VSS bump row. The block draws 3.2 W/mm2, twice the density for which the platform's grid was sized, and two thirds of it in the SRAM row along the north edge. Each bump was fed as one point on a 1.6 um M9 strap, with the M8 and M9 mesh on a 20 um pitch. R06 follows with a denser mesh and each bump fed over its pad.
 
-Also run on this layout, by ``make own-checks``: the scan shift through all 16 chains passed, no control output was unknown after reset on the RTL or the final netlist, every hop of both latency bounds met setup and hold at SS and FF, the placed cell count was 46,421 (7.2% under 50,000) and the SLVT share 9.3%.
+Also run on this layout, by ``make own-checks``: the scan shift through all 16 chains passed, no control output was unknown after reset on the RTL or the final netlist, every hop of both latency bounds met setup and hold at SS and FF, the placed cell count was 46,421 (7.2% under 50,000) and the SLVT share 9.3%. The checks' own result lines of this run were not kept, and its layout was not rebuilt to print them again.

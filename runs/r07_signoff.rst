@@ -57,3 +57,33 @@ clock skew                      34.7 ps       37.7 ps
 Per mode and corner, setup slack was +102 ps (func, SS), +232 ps (TT) and +299 ps (FF), and +574 ps in shift at SS. Hold slack was +25.9 ps at SS and +6.1 ps at FF in both modes. The project's own checks (``make own-checks``) passed on the same layout: the floorplan and scan targets, the scan shift through all 16 chains, no unknown control output after reset on the RTL and the final netlist, every hop of both latency bounds at SS and FF, 47,299 placed cells (5.4% under 50,000) and an SLVT share of 8.8%.
 
 Three mutants of the draw still survive (listed in the verification document), within the check's bars. The wider mesh added no DRC marker beyond the stock classes.
+
+Own checks
+----------
+
+The result lines of ``make own-checks`` on this layout, as the checks printed them (the x check's lines are those
+of the final netlist):
+
+.. code-block:: text
+
+    latency_bounds: SS, gemm_slice.def, clk 889 ps
+    freeze 1  ready register to drain occupancy        SS  setup    412.9 ps  hold    182.3 ps  ends 5/5
+    freeze 5  replicas to capture and broadcast gates  SS  setup    516.0 ps  hold    216.3 ps  ends 13/13
+    weight 1  read address to SRAM pins                SS  setup    255.8 ps  hold    147.3 ps  ends 18/18
+    weight 4  broadcast to every operand register      SS  setup    566.5 ps  hold     69.4 ps  ends 320/320
+    latency_bounds: pass
+    latency_bounds: FF, gemm_slice.def, clk 889 ps
+    weight 3  capture to column broadcast register     FF  setup    601.9 ps  hold     20.6 ps  ends 64/64
+    latency_bounds: pass
+    check_floorplan: pass  utilization: 52.8% of the core at the floorplan (cells 6039.4 um2, SRAMs 7022.4 um2), target 53.0%
+    check_floorplan: pass  south order: west to east: rt_ 2.0-11.1, act_ 12.2-49.2, res_ 50.2-186.2, wgt_ 187.2-223.7 um
+    check_floorplan: pass  scan chains: lengths 624 624 624 624 624 624 624 624 624 624 624 624 624 623 623 623, 9981 of 9981 scan flops chained
+    check_floorplan: all checks passed
+    chain 0 length 624 true: 0 of 64 bits wrong
+    chain 13 length 623 inverted: 0 of 65 bits wrong
+    SCAN SHIFT PASS
+    rt_ready: known in cycles 7 to 71, unknown last in cycle 3
+    csr_irq: known in cycles 7 to 71, unknown last in cycle 6
+    X AFTER RESET PASS
+
+The other chains read 0 bits wrong as well, and the other control outputs were known from cycle 7.
