@@ -180,6 +180,22 @@ module control_tb;
   bit     started = 1'b0;
   int     idle_count = 0;
 
+  // directed control of tiles, freezes and restarts
+  typedef struct {
+    int expert;
+    int pass_number;
+  } tile_request_t;
+
+  tile_request_t tile_requests [$];
+  bit     directed_on = 1'b0;
+  bit     freeze_hold = 1'b0;
+  bit     tile_hold = 1'b0;
+  int     hold_slot = -1;
+  int     hold_offset = 0;
+  longint tile_release_cycle = -1;
+  longint push_cycle [64];
+  bit     restart_due = 1'b0;
+
   function automatic int pair_key(int slot, int expert, int pass_number);
     return slot * 32 + expert * 4 + pass_number;
   endfunction
@@ -234,6 +250,10 @@ module control_tb;
     row_waiting = 1'b0;
     started = 1'b0;
     freeze_left = 0;
+    tile_requests.delete();
+    freeze_hold = 1'b0;
+    tile_hold = 1'b0;
+    tile_release_cycle = -1;
   endtask
 
 
@@ -344,12 +364,22 @@ module control_tb;
         end
       end
 
+      // pushes, and the release of a tile held at its last beat
+      if (route_valid) begin
+        push_cycle[route_slot] = cycle;
+        if (tile_hold && int'(route_slot) == hold_slot) begin
+          tile_release_cycle = cycle + hold_offset;
+        end
+      end
+
       // weight tiles
       if (loading) begin
-        if (STRESS == 0 || $urandom_range(7) != 0) begin
+        bit held;
+        held = loading_count == 1 && tile_hold && (tile_release_cycle < 0 || cycle < tile_release_cycle);
+        if (!held && (STRESS == 0 || directed_on || $urandom_range(7) != 0)) begin
           loading_count--;
         end
-        if (STRESS != 0 && $urandom_range(3999) == 0) begin
+        if (STRESS != 0 && !directed_on && $urandom_range(3999) == 0) begin
           tile_abort <= 1'b1;
           tile_abort_buf <= loading_buffer[0];
           tile_state[loading_buffer] = FREE;
@@ -359,6 +389,22 @@ module control_tb;
           tile_done_buf <= loading_buffer[0];
           tile_state[loading_buffer] = RESIDENT;
           loading = 1'b0;
+        end
+      end else if (tile_requests.size() != 0) begin
+        for (int b = 0; b < 2 && tile_requests.size() != 0; b++) begin
+          if (buf_free[b] && tile_state[b] == FREE) begin
+            tile_start <= 1'b1;
+            tile_start_buf <= 1'(b);
+            tile_start_expert <= 3'(tile_requests[0].expert);
+            tile_start_pass <= 2'(tile_requests[0].pass_number);
+            tile_state[b] = LOADING;
+            tile_expert[b] = tile_requests[0].expert;
+            tile_pass[b] = tile_requests[0].pass_number;
+            loading = 1'b1;
+            loading_buffer = b;
+            loading_count = 255;
+            void'(tile_requests.pop_front());
+          end
         end
       end else if (producers_on) begin
         if (tile_chosen && outstanding[next_expert][next_pass] == 0) begin
@@ -503,14 +549,16 @@ module control_tb;
           cluster_free[result.slot] = 1'b1;
         end
       end
-      if (STRESS != 0) begin
+      if (STRESS != 0 && !directed_on) begin
         if (freeze_left != 0) begin
           freeze_left--;
         end else if ($urandom_range(99) < 2) begin
           freeze_left = $urandom_range(1, 6);
         end
-        freeze_rd <= freeze_left != 0;
+      end else begin
+        freeze_left = 0;
       end
+      freeze_rd <= freeze_hold || freeze_left != 0;
     end
   end
 
@@ -705,6 +753,7 @@ module control_tb;
     request.delay = delay;
     row_requests.push_back(request);
     cluster_free[slot] = 1'b0;
+    row_complete[slot] = 1'b0;
   endtask
 
   task automatic check_clear(string when);
@@ -712,6 +761,200 @@ module control_tb;
     if (head_valid != '0) fail($sformatf("%s: lanes not empty %h", when, head_valid));
     if (buf_free != 2'b11) fail($sformatf("%s: buffers not free %b", when, buf_free));
     if (step_valid) fail($sformatf("%s: step valid", when));
+  endtask
+
+  // stale lane heads
+  task automatic send_token(int slot, int expert, int pass_number);
+    request_row(slot, 0);
+    expect_word(slot, expert, 1'b0, 0, pass_number);
+    rt_queue.push_back({restart_due, routing_word(slot, 1'b1, expert, 1'b0, 0, pass_number)});
+    restart_due = 1'b0;
+  endtask
+
+  task automatic wait_until_free(int slot, int limit);
+    int waited;
+    waited = 0;
+    while (!(cluster_free[slot] && slot_empty[slot]) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("slot %0d not free after %0d cycles", slot, limit));
+    end
+  endtask
+
+  task automatic wait_rows();
+    while (row_requests.size() != 0 || row_active || row_waiting || rt_queue.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic core_reset();
+    @(negedge clk);
+    rst = 1'b1;
+    @(negedge clk);
+    clear_model();
+    @(negedge clk);
+    check_clear("in reset");
+    rst = 1'b0;
+    restart_due = 1'b1;
+  endtask
+
+  task automatic request_tile(int expert, int pass_number);
+    tile_request_t request;
+    request.expert = expert;
+    request.pass_number = pass_number;
+    tile_requests.push_back(request);
+  endtask
+
+  function automatic int buffer_of(int expert, int state);
+    for (int b = 0; b < 2; b++) begin
+      if (tile_state[b] == state && tile_expert[b] == expert) begin
+        return b;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Slot 21 is pushed into lane (1, 5) until every entry of the lane names it, so the entry
+  // under the lane's next push names slot 21 wherever the pointers stand.
+  task automatic fill_lane_with_slot_21(int pushes);
+    producers_on = 1'b1;
+    for (int i = 0; i < pushes; i++) begin
+      send_token(21, 1, 0);
+      wait_until_free(21, 5000);
+    end
+    wait_idle(5000);
+    producers_on = 1'b0;
+  endtask
+
+  // Tile A (expert 1) is read by a group that is held frozen, with one eligible head left in
+  // bank 3. Tile B (expert 2) has two eligible heads, slot 21 among them. The pair of slot 13
+  // then enters the empty lane (1, 5) while its row is still arriving. Until that row is
+  // complete, A counts one eligible head and B may not be released.
+  task automatic stale_release_case(string name);
+    int a;
+    int b;
+    int releases_at_push;
+    producers_on = 1'b0;
+    send_token(3, 1, 0);
+    send_token(11, 1, 0);
+    send_token(21, 2, 0);
+    send_token(22, 2, 0);
+    wait_rows();
+    request_tile(1, 0);
+    while (!(step_valid && grp_expert == 3'd1 && step_k == 8'd8)) begin
+      @(posedge clk);
+    end
+    freeze_hold = 1'b1;
+    request_tile(2, 0);
+    while (buffer_of(2, RESIDENT) < 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    a = buffer_of(1, RESIDENT);
+    b = buffer_of(2, RESIDENT);
+    if (a < 0 || b < 0 || !u_group_arbiter.reading[a] || u_group_arbiter.reading[b]) begin
+      fail($sformatf("%s: tiles not set up (A %0d, B %0d)", name, a, b));
+    end
+    releases_at_push = releases;
+    send_token(13, 1, 0);
+    while (!row_complete[13]) begin
+      @(posedge clk);
+    end
+    if (releases != releases_at_push) begin
+      fail($sformatf("%s: a tile was released while slot 13, pushed at cycle %0d, was still loading", name,
+                     push_cycle[13]));
+    end
+    wait_cycles(10);
+    freeze_hold = 1'b0;
+    producers_on = 1'b1;
+    wait_idle(20000);
+    wait_cycles(40);
+    check_clear(name);
+  endtask
+
+  // The array is idle and tile A (expert 1) is held at its last beat. The pair of slot 13
+  // enters the empty lane (1, 5) while its row is still arriving, and the tile completes the
+  // given number of cycles after the push. No group may take slot 13 before its row is complete.
+  task automatic stale_start_case(string name, int offset);
+    int errors_before;
+    errors_before = errors;
+    producers_on = 1'b0;
+    tile_hold = 1'b1;
+    hold_slot = 13;
+    hold_offset = offset;
+    tile_release_cycle = -1;
+    request_tile(1, 0);
+    while (!(loading && loading_count == 1)) begin
+      @(posedge clk);
+    end
+    send_token(13, 1, 0);
+    while (!(row_complete[13] && !loading)) begin
+      @(posedge clk);
+    end
+    tile_hold = 1'b0;
+    if (expected.exists(pair_key(13, 1, 0)) && buffer_of(1, RESIDENT) < 0) begin
+      request_tile(1, 0);
+    end
+    wait_until_free(13, 5000);
+    if (errors != errors_before) begin
+      $display("%s, tile %0d cycles after the push: failed", name, offset);
+    end
+  endtask
+
+  task automatic stale_cases();
+    int errors_before;
+    int rows_before;
+    rows_before = rows_finished;
+    directed_on = 1'b1;
+
+    errors_before = errors;
+    fill_lane_with_slot_21(8);
+    stale_release_case("release, lane wrapped");
+    $display("stale head, release, lane wrapped: %0d errors", errors - errors_before);
+
+    errors_before = errors;
+    fill_lane_with_slot_21(8);
+    producers_on = 1'b0;
+    send_token(21, 2, 0);
+    wait_rows();
+    for (int offset = 0; offset <= 6; offset++) begin
+      stale_start_case("stale head, start, lane wrapped", offset);
+    end
+    producers_on = 1'b1;
+    wait_idle(20000);
+    wait_cycles(40);
+    check_clear("start, lane wrapped");
+    $display("stale head, start, lane wrapped: %0d errors", errors - errors_before);
+
+    errors_before = errors;
+    core_reset();
+    fill_lane_with_slot_21(1);
+    core_reset();
+    stale_release_case("release, after a core reset");
+    $display("stale head, release, after a core reset: %0d errors", errors - errors_before);
+
+    errors_before = errors;
+    for (int offset = 0; offset <= 6; offset++) begin
+      core_reset();
+      fill_lane_with_slot_21(1);
+      core_reset();
+      producers_on = 1'b0;
+      send_token(21, 2, 0);
+      wait_rows();
+      stale_start_case("stale head, start, after a core reset", offset);
+      producers_on = 1'b1;
+      wait_idle(20000);
+      wait_cycles(40);
+      check_clear("start, after a core reset");
+    end
+    $display("stale head, start, after a core reset: %0d errors", errors - errors_before);
+
+    directed_on = 1'b0;
+    producers_on = 1'b1;
+    rows_finished = rows_before;
   endtask
 
   initial begin
@@ -751,6 +994,9 @@ module control_tb;
     check_clear("after directed words");
     if (!status[9]) fail("STATUS.IDLE low after directed words");
     $display("directed words done at cycle %0d", cycle);
+
+    stale_cases();
+    $display("stale head cases done at cycle %0d", cycle);
 
     // workload
     random_on = 1'b1;
