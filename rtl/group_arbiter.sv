@@ -108,8 +108,10 @@ module group_arbiter #(
   logic [1:0][BANKS-1:0][2:0] index_q;
 
   // whether each lane head's row is complete, registered so that the slot lookup and the
-  // expert select fall in separate cycles; a popped lane shows its old head for one cycle,
-  // which the settle time after a start covers
+  // expert select fall in separate cycles. The flag is set only for a head that is valid and
+  // not being popped, so it names the same entry in the next cycle. An empty lane's head is
+  // the stale entry that the next push overwrites, and a popped lane's head moves on. A pushed
+  // or popped lane so counts no head for one cycle, which after a pop the settle time covers.
   logic [63:0] head_loaded_q;
 
   always_ff @(posedge clk) begin
@@ -118,7 +120,8 @@ module group_arbiter #(
     end else begin
       for (int e = 0; e < EXPERTS; e++) begin
         for (int j = 0; j < BANKS; j++) begin
-          head_loaded_q[{3'(e), 3'(j)}] <= slot_loaded[{lane_index[{3'(e), 3'(j)}], 3'(j)}];
+          head_loaded_q[{3'(e), 3'(j)}] <= head_valid[{3'(e), 3'(j)}] & ~lane_pop[{3'(e), 3'(j)}]
+            & slot_loaded[{lane_index[{3'(e), 3'(j)}], 3'(j)}];
         end
       end
     end
@@ -524,9 +527,35 @@ module group_arbiter #(
   flight_no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !grp_reads_done || flight_valid[0]);
 
+  // heads whose rows are complete in the cycle that eligibility is taken
+  logic [1:0][BANKS-1:0] loaded_next;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int j = 0; j < BANKS; j++) begin
+        loaded_next[b][j] = match_next[b][j]
+          & slot_loaded[{lane_index[{buffer_expert[b], 3'(j)}], 3'(j)}];
+      end
+    end
+  end
+
+  counted_loaded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (eligible_next & ~loaded_next) == '0);
+
+  for (genvar b = 0; b < 2; b++) begin : buffer
+    count_loaded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      count_q[b] <= 4'($countones($past(loaded_next[b], 3))));
+  end
+
   for (genvar r = 0; r < ROWS; r++) begin : row
     logic [5:0] lane;
     logic [5:0] slot;
+    logic [5:0] group_slot;
+
+    assign group_slot = {grp_row_index[3*r +: 3], grp_row_bank[3*r +: 3]};
+
+    group_loaded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(step_valid && step_first && grp_row_valid[r]) || slot_loaded[group_slot]);
 
     assign lane = {buffer_expert[chosen], pick_bank_q[chosen][r]};
     assign slot = {pick_index_q[chosen][r], pick_bank_q[chosen][r]};

@@ -648,7 +648,7 @@ module control_tb;
       for (int b = 0; b < 2; b++) begin
         if (u_group_arbiter.release_tile[b]) begin
           bit rule;
-          // lane state reaches the counts after three edges and a row's completion after four
+          // a lane's match reaches the rules after three edges, and its eligible head after four
           rule = resident[b] && !reading[b] && !match_history[3][b];
           for (int age = 3; age <= 4; age++) begin
             rule |= resident[b] && !reading[b] && count_history[age][b] < ROWS && resident[1-b]
