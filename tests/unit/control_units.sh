@@ -1,29 +1,75 @@
-#!/bin/sh
-# Usage: tests/unit/control_units.sh [ROWS] [STRESS] [AGE_LIMIT] [SEED]
-set -e
+#!/usr/bin/env bash
+# Usage: tests/unit/control_units.sh [--short] [ROWS [STRESS [AGE_LIMIT [SEED]]]]
+set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-rows=${1:-4}
-stress=${2:-0}
+
+short=0
+if [ "${1:-}" = "--short" ]; then
+  short=1
+  shift
+fi
+
+# the row count is the design's own parameter
+design_rows=$(sed -n 's/^ *parameter int ROWS = \([0-9][0-9]*\).*$/\1/p' "$root/rtl/gemm_slice.sv")
+if [ -z "$design_rows" ]; then
+  echo "FAIL: no ROWS parameter found in rtl/gemm_slice.sv"
+  exit 1
+fi
+
+rows=${1:-$design_rows}
 age=${3:-8}
 seed=${4:-1}
-work=$root/build/control/unit_r${rows}_s${stress}_a${age}
-mkdir -p "$work"
+if [ -n "${2:-}" ]; then
+  stresses=$2
+elif [ "$short" = 1 ]; then
+  stresses=0
+else
+  stresses="0 1"
+fi
+
+# the short form runs the directed cases and a small workload
+if [ "$short" = 1 ]; then
+  tokens=120
+else
+  tokens=400
+fi
+
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+failed=0
 
-verilator --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND \
-  -GROWS="$rows" -GSTRESS="$stress" -GAGE_LIMIT="$age" \
-  --top-module control_tb -j 4 --Mdir "$work/control" -o control_tb \
-  "$root/rtl/rt_ingress.sv" "$root/rtl/slot_table.sv" "$root/rtl/token_queues.sv" \
-  "$root/rtl/group_arbiter.sv" "$root/tests/unit/control_tb.sv" > "$work/control.log" 2>&1 \
-  || { tail -n 30 "$work/control.log"; exit 1; }
+# $1 name, $2 build folder, then the simulator's arguments
+run() {
+  local name=$1
+  local work=$2
+  shift 2
+  local status=0
+  "$@" > "$work/$name.raw" 2>&1 || status=$?
+  grep -v '^-' "$work/$name.raw" | tee "$work/$name.out"
+  if [ "$status" != 0 ] || ! grep -q '^PASS' "$work/$name.out"; then
+    echo "FAIL: $name (exit $status)"
+    failed=1
+  fi
+}
 
+for stress in $stresses; do
+  work=$root/build/control/unit_r${rows}_s${stress}_a${age}_t${tokens}
+  mkdir -p "$work"
+  verilator --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND \
+    -GROWS="$rows" -GSTRESS="$stress" -GAGE_LIMIT="$age" -GTOKENS_TOTAL="$tokens" \
+    --top-module control_tb -j 4 --Mdir "$work/control" -o control_tb \
+    "$root/rtl/rt_ingress.sv" "$root/rtl/slot_table.sv" "$root/rtl/token_queues.sv" \
+    "$root/rtl/group_arbiter.sv" "$root/tests/unit/control_tb.sv" > "$work/control.log" 2>&1 \
+    || { tail -n 30 "$work/control.log"; echo "FAIL: control_tb does not build"; exit 1; }
+  run control "$work" "$work/control/control_tb" +verilator+seed+"$seed"
+done
+
+work=$root/build/control/csr
+mkdir -p "$work"
 verilator --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD \
   --top-module csr_axil_tb -j 4 --Mdir "$work/csr" -o csr_axil_tb \
   "$root/rtl/reset_sync.sv" "$root/rtl/csr_axil.sv" "$root/tests/unit/csr_axil_tb.sv" \
   "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" > "$work/csr.log" 2>&1 \
-  || { tail -n 30 "$work/csr.log"; exit 1; }
+  || { tail -n 30 "$work/csr.log"; echo "FAIL: csr_axil_tb does not build"; exit 1; }
+run csr "$work" "$work/csr/csr_axil_tb"
 
-"$work/control/control_tb" +verilator+seed+"$seed" | grep -v '^-' | tee "$work/control.out"
-"$work/csr/csr_axil_tb" | grep -v '^-' | tee "$work/csr.out"
-grep -q '^PASS' "$work/control.out"
-grep -q '^PASS' "$work/csr.out"
+exit "$failed"
