@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and a second set of cases came later from a reading of the plan alone. Each finding below holds a failing case that was worked through the plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second set of cases came later from a reading of the plan alone. Each finding below holds a failing case that was worked through the plan, the fix that the specification now carries, and the test or run that covers it. Finding T1 came later from a reading of the RTL, and its fix lies in the RTL. Bench runs are named by their plusargs (``+test=NAME``).
 
 Findings
 --------
@@ -85,3 +85,8 @@ Findings
      - medium
      - The second rule releases a tile that cannot fill a group when the other resident tile has at least as many eligible heads and at least one. The cycle model then gives 96.9% at 4 rows and 96.0% at 5.
      - The cycle model's table (``model/schedule.py --table``), and the ``workload`` figure.
+   * - T1
+     - At 5 rows, tile A (expert 1, pass 0) is being read and has one eligible head, and tile B (expert 2, pass 0) is not read and has two. A routing word for slot 13 (expert 1) is accepted while its row is still arriving, and the pair enters the empty lane of expert 1 and bank 5, whose stale head entry names slot 21, loaded by another token. The arbiter registered the row-complete flag from that stale entry, so for one cycle slot 13 counts as eligible, A's count reads 2 and B is released, which the second release rule does not allow. With the array idle the same count can start a group that reads slot 13 before its row is complete, and its sums are wrong. After a core reset alone the first push into every lane reads an entry from before the reset.
+     - high
+     - The row-complete flag of a lane head is registered only while the head is valid and not being popped, so it always belongs to the entry that is the head in the next cycle. Assertions in the arbiter hold that every counted head and every row of an issued group has its row complete.
+     - The stale-head cases of the control unit test (``tests/unit/control_units.sh``): a lane wrapped by eight pushes and a lane after a core reset, each with a tile release and with a group start swept over seven tile-completion offsets. The assertions run in every bench run.

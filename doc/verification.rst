@@ -82,7 +82,7 @@ These cover targets that the sign-off command does not measure. Each exits non-z
 Weaknesses
 ----------
 
-- The unit test of the control units (``tests/unit/control_units.sh``, outside CI) fails at 5 rows: in 57,000 cycles it sees 2 tile releases (1 under stress) that its own model of the second release rule does not allow. At the failing cycle the arbiter's registered eligible count for the tile being read is 2 where the model counts 1. The cause is not yet found. The releases cost only throughput, since a released tile's pairs stay queued, and every bench run stays bit-exact.
+- The unit test of the control units (``tests/unit/control_units.sh``) runs at the design's ``ROWS`` and passes with and without stress, in 91,000 and 162,000 cycles. The tile releases against the second rule that it used to report at 5 rows came from the arbiter's row-complete flag, which was taken from an empty lane's stale entry when a pair was pushed (design review finding T1). Its stale-head cases push such pairs after eight pushes through a lane and after a core reset. The case that starts a group on the stale count reaches the fault only at one tile-completion offset, so it sweeps seven offsets. The short form (``--short``, under a minute) is not yet part of ``make ci``.
 
 - The bench cannot see ``CONFIG.AGE_LIMIT`` except through result timing, and checks the overdue rule only in the directed run.
 - Error flags near a reset or a clear are accepted as set or not within 24 core cycles, because the specification gives no event latency.
