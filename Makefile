@@ -32,7 +32,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn own-checks \
-	cts route final_db final eco views signoff clean FORCE
+	control-units cts route final_db final eco views signoff clean FORCE
 
 all: flow-check equiv-place
 
@@ -284,8 +284,12 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN)
 	$(MAKE) --no-print-directory -k own-checks
 
+# the control units alone at the design's row count, short form
+control-units:
+	tests/unit/control_units.sh --short
+
 # what CI runs
-ci: bench flow-check layout-check equiv-place vt-check power-sources-check-pdn early
+ci: bench control-units flow-check layout-check equiv-place vt-check power-sources-check-pdn early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(FLOW_DIR) $(SIGNOFF_DIR) $(FINAL_DIR) $(VIEWS_DIR)

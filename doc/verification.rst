@@ -82,7 +82,7 @@ These cover targets that the sign-off command does not measure. Each exits non-z
 Weaknesses
 ----------
 
-- The unit test of the control units (``tests/unit/control_units.sh``) runs at the design's ``ROWS`` and passes with and without stress, in 91,000 and 162,000 cycles. The tile releases against the second rule that it used to report at 5 rows came from the arbiter's row-complete flag, which was taken from an empty lane's stale entry when a pair was pushed (design review finding T1). Its stale-head cases push such pairs after eight pushes through a lane and after a core reset. The case that starts a group on the stale count reaches the fault only at one tile-completion offset, so it sweeps seven offsets. The short form (``--short``, under a minute) is not yet part of ``make ci``.
+- The unit test of the control units (``tests/unit/control_units.sh``) runs at the design's ``ROWS`` and passes with and without stress, in 91,000 and 162,000 cycles. The tile releases against the second rule that it used to report at 5 rows came from the arbiter's row-complete flag, which was taken from an empty lane's stale entry when a pair was pushed (design review finding T1). Its stale-head cases push such pairs after eight pushes through a lane and after a core reset. The case that starts a group on the stale count reaches the fault only at one tile-completion offset, so it sweeps seven offsets. Its short form (``--short``, under a minute) runs in ``make ci`` as ``make control-units``.
 
 - The bench cannot see ``CONFIG.AGE_LIMIT`` except through result timing, and checks the overdue rule only in the directed run.
 - Error flags near a reset or a clear are accepted as set or not within 24 core cycles, because the specification gives no event latency.
