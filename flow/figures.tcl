@@ -1,6 +1,6 @@
-# slack, area and run time of a stage, printed and written beside its database
-# Setup is read at the slow corner and hold at both, in each mode. Extra figures,
-# such as overflow or router violations, come in as a dict.
+# slack, area, clock tree and run time of a stage, printed and written beside its
+# database. Setup is read at the slow corner and hold at both, in each mode. Extra
+# figures, such as overflow or router violations, come in as a dict.
 proc stage_figures {stage started {extra {}}} {
     global results_dir
     set figures [dict create stage $stage]
@@ -34,7 +34,7 @@ proc stage_figures {stage started {extra {}}} {
     dict set figures utilization_pct [format %.1f [expr {100.0 * ($cells + \
         [dict get $areas taps] + [dict get $areas macros]) / [dict get $areas core]}]]
     dict set figures instances $instances
-    set figures [dict merge $figures $extra]
+    set figures [dict merge $figures [clock_figures] $extra]
     dict set figures run_time_s [expr {[clock seconds] - $started}]
 
     set report [open $results_dir/${stage}_figures.txt w]
@@ -55,4 +55,85 @@ proc drc_count {report} {
     set count [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
     return $count
+}
+
+# hold buffers and clock skew by group of sinks
+# Latency is the late arrival at the slow corner, the largest that the timer
+# holds for a pin. Registers of clk are gated when a clock gate stands between
+# them and the port; the SRAMs form a group of their own.
+proc clock_figures {} {
+    set block [ord::get_db_block]
+    set hold_buffers 0
+    set groups [dict create gated {} ungated {} sram {} ctl_clk {}]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match hold* [$inst getName]]} {
+            incr hold_buffers
+            continue
+        }
+        if {[$master isBlock]} {
+            set pin [$inst findITerm $::sram_clock_pin]
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            set pin [$inst findITerm CLK]
+        } else {
+            continue
+        }
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        lassign [clock_sink_source $pin] port gated
+        if {$port eq "clk"} {
+            set group [expr {[$master isBlock] ? "sram" : ($gated ? "gated" : "ungated")}]
+        } elseif {$port eq "ctl_clk"} {
+            set group ctl_clk
+        } else {
+            continue
+        }
+        set sta_pin [sta::find_pin [string map {\\ {}} [$inst getName]]/[[$pin getMTerm] getName]]
+        set arrival [sta::Pin_arrival $sta_pin rise max]
+        if {abs($arrival) < 1e-6} {
+            dict lappend groups $group $arrival
+        }
+    }
+
+    set figures [dict create hold_buffers $hold_buffers]
+    dict for {group arrivals} $groups {
+        if {![llength $arrivals]} {
+            dict set figures ${group}_skew_ps --
+            dict set figures ${group}_latency_ps --
+            continue
+        }
+        set arrivals [lsort -real $arrivals]
+        set mean [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        dict set figures ${group}_skew_ps [sta::format_time [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] 1]
+        dict set figures ${group}_latency_ps [sta::format_time $mean 1]
+    }
+    return $figures
+}
+
+# the clock port behind a clock pin, and whether a clock gate stands between
+proc clock_sink_source {iterm} {
+    set net [$iterm getNet]
+    set gated 0
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [list [[lindex $ports 0] getName] $gated]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gated 1
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|CKBUF)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return [list "" $gated]
 }
