@@ -141,6 +141,223 @@ foreach port $clock_ports {
 }
 puts "cts: $mended clock nets without a buffer given one"
 
+# ctl_clk against clk
+# The control tree holds a hundredth of the sinks and comes out about half as
+# deep as the core tree, which makes every crossing from ctl_clk into clk a hold
+# repair. Buffers at the ctl_clk port delay it one at a time for as long as the
+# hold deficit of the crossings, both ways and in both modes at FF, falls. The
+# crossings into ctl_clk carry 68 ps of hold uncertainty, so the deficit is
+# smallest with ctl_clk still somewhat ahead of clk.
+proc crossing_hold_deficit {} {
+    set deficit 0.0
+    foreach mode {func shift} {
+        set_mode $mode
+        set control [all_registers -clock ctl_clk]
+        set core [all_registers -clock clk]
+        foreach from [list $control $core] to [list $core $control] {
+            foreach path_end [find_timing_paths -path_delay min -from $from -to $to -scenes ff_$mode \
+                    -group_path_count 1000 -endpoint_path_count 1 -slack_max $::hold_margin] {
+                set deficit [expr {$deficit + $::hold_margin - [$path_end slack] * 1e12}]
+            }
+        }
+    }
+    set_mode func
+    return $deficit
+}
+
+estimate_parasitics -placement
+set deficit [crossing_hold_deficit]
+puts [format "cts: clock crossings miss hold by %.1f ps in all" $deficit]
+set ctl_clk_net [[$block findBTerm ctl_clk] getNet]
+set port_box [[$block findBTerm ctl_clk] getBBox]
+set core_box [$block getCoreArea]
+set delay_location [list [expr {[$port_box xCenter] / double($dbu)}] \
+    [expr {min([$port_box yCenter], [$core_box yMax]) / double($dbu) - 2.0}]]
+set delay_buffers 0
+while {$delay_buffers < $ctl_clk_delay_limit} {
+    set delay [insert_buffer -net [$ctl_clk_net getName] -buffer_cell $ctl_clk_delay_buffer \
+        -location $delay_location -buffer_name ctl_clk_delay]
+    estimate_parasitics -placement
+    set next [crossing_hold_deficit]
+    if {$next >= $deficit} {
+        remove_buffers $delay
+        estimate_parasitics -placement
+        break
+    }
+    set deficit $next
+    incr delay_buffers
+}
+set latencies [clock_figures]
+puts [format "cts: %d buffers delay ctl_clk, %.1f ps ahead of clk, and the crossings miss hold by %.1f ps" \
+    $delay_buffers [expr {[dict get $latencies gated_latency_ps] - [dict get $latencies ctl_clk_latency_ps]}] $deficit]
+
+# scan chains in clock tree order
+# The chains were stitched by location before the tree, so neighbours often sit
+# behind different gates or leaves, and the shift path from QN to SI, with no
+# logic on it, fails hold on the skew between them. Each chain keeps its flops,
+# its first and its last flop, and takes the rest in depth-first order of the
+# tree, so that neighbours share a leaf or hang from sibling branches.
+proc clock_tree_order {block ports} {
+    set rank [dict create]
+    set pending {}
+    foreach port [lreverse $ports] {
+        lappend pending [[$block findBTerm $port] getNet]
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        dict set rank [$net getName] [dict size $rank]
+        set children {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set output [$inst findITerm GCLK]
+            } elseif {[regexp {^(BUF|INV)} $master]} {
+                set output [$inst findITerm Y]
+            } else {
+                continue
+            }
+            if {[$output getNet] ne "NULL"} {
+                lassign [$inst getLocation] x y
+                lappend children [list [$output getNet] $x $y]
+            }
+        }
+        # west to east, so the east child comes off the stack last
+        foreach child [lsort -integer -decreasing -index 1 $children] {
+            lappend pending [lindex $child 0]
+        }
+    }
+    return $rank
+}
+
+# the chain element whose scan input hangs on this net, through buffers
+proc scan_next {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend found [list $inst $iterm]
+            } elseif {[string match DLL* $master] && $pin eq "D"} {
+                lappend found [list $inst $iterm]
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {[llength $found] > 1} {
+        error "cts: [llength $found] scan inputs hang on one chain net"
+    }
+    return [lindex $found 0]
+}
+
+# flops and lockup latch of a chain, from its scan_in port on
+proc scan_trace {block chain} {
+    set elements {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while {1} {
+        set next [scan_next $net]
+        if {$next eq ""} {
+            break
+        }
+        set inst [lindex $next 0]
+        lappend elements $inst
+        set output [$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "QN"}]]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    return $elements
+}
+
+# chain lengths as stitched
+set chain_file [open [env_or SCAN_CHAINS $results_dir/scan_chains.txt]]
+set chain_lengths [dict create]
+foreach line [split [read $chain_file] \n] {
+    if {[regexp {^(\d+)\s+(\d+)\s} $line -> chain length]} {
+        dict set chain_lengths $chain $length
+    }
+}
+close $chain_file
+if {[dict size $chain_lengths] != $scan_chain_count} {
+    error "cts: the chain list gives [dict size $chain_lengths] chains, not $scan_chain_count"
+}
+
+set tree_rank [clock_tree_order $block $clock_ports]
+set reordered 0
+set leaf_changes_before 0
+set leaf_changes_after 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set elements [scan_trace $block $chain]
+    set names [lmap inst $elements {$inst getName}]
+    set flops [llength [lsearch -all -glob -not $names scan_lockup_*]]
+    if {$flops != [dict get $chain_lengths $chain]} {
+        error "cts: chain $chain traces through $flops flops, and was stitched with [dict get $chain_lengths $chain]"
+    }
+    set inputs [dict create]
+    foreach inst $elements {
+        set iterm [$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "D" : "SI"}]]
+        dict set inputs [$inst getName] [$iterm getNet]
+    }
+    set latch [lsearch -glob $names scan_lockup_*]
+    set first [expr {$latch >= 0 ? $latch + 1 : 1}]
+    set last [expr {[llength $elements] - 2}]
+    if {$last - $first < 1} {
+        continue
+    }
+
+    # element i passes its bit on the net that fed element i + 1
+    set outputs [dict create]
+    for {set index 0} {$index < [llength $elements] - 1} {incr index} {
+        dict set outputs [lindex $names $index] [dict get $inputs [lindex $names [expr {$index + 1}]]]
+    }
+    set keyed {}
+    for {set index $first} {$index <= $last} {incr index} {
+        set inst [lindex $elements $index]
+        set clock_net [[[$inst findITerm CLK] getNet] getName]
+        set rank [expr {[dict exists $tree_rank $clock_net] ? [dict get $tree_rank $clock_net] : [dict size $tree_rank]}]
+        lappend keyed [list $rank $index $inst]
+    }
+    set sorted [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    set order [concat [lrange $elements 0 [expr {$first - 1}]] $sorted [lrange $elements end end]]
+
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        set previous [lindex $order [expr {$index - 1}]]
+        set inst [lindex $order $index]
+        set iterm [$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "D" : "SI"}]]
+        $iterm disconnect
+        $iterm connect [dict get $outputs [$previous getName]]
+        if {[string match SDFH* [[$previous getMaster] getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+            incr leaf_changes_after [expr {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]}]
+        }
+        set original [lindex $elements $index]
+        set original_previous [lindex $elements [expr {$index - 1}]]
+        if {[string match SDFH* [[$original_previous getMaster] getName]] && [string match SDFH* [[$original getMaster] getName]]} {
+            incr leaf_changes_before [expr {[[$original_previous findITerm CLK] getNet] ne [[$original findITerm CLK] getNet]}]
+        }
+    }
+    incr reordered [llength $sorted]
+
+    # the chain must still run from scan_in through every flop
+    set traced [scan_trace $block $chain]
+    if {[llength $traced] != [llength $elements] || [lindex $traced end] ne [lindex $elements end]} {
+        error "cts: chain $chain traces to [llength $traced] elements after reordering, [llength $elements] before"
+    }
+}
+puts "cts: $reordered scan flops in tree order, neighbours on different clock nets $leaf_changes_before before and $leaf_changes_after after"
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 foreach mode {func shift} sdc [list $sdc_func $sdc_shift] {

@@ -19,6 +19,8 @@ set cts_cluster_size 24
 set cts_cluster_diameter 40
 set sram_clock_pin clk
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set ctl_clk_delay_buffer BUFx4_ASAP7_75t_L
+set ctl_clk_delay_limit 8
 
 # timing repair, in ps
 set setup_margin 5

@@ -3,20 +3,23 @@ Runs
 
 One row per run that decided something. WNS and TNS are setup at SS in ``func`` (``shift`` met setup in every run), hold is the worst hold slack at FF, and area is the standard-cell area without fill. Each record holds the report lines, the diagnosis and the fix.
 
-====== ======================================== ================ ========== =========== ========= ======== ============= ========== ===========================
-Run    What                                     Stage reached    WNS (ps)   TNS (ps)    Hold (ps) Overflow DRC           Area (um2) Record
-====== ======================================== ================ ========== =========== ========= ======== ============= ========== ===========================
-R01    first synthesis, 4 and 5 rows            synthesis        -87, -136  estimate    --        --       --            5,201      ``r01_first_synthesis.rst``
+====== ======================================== ================ ========== =========== ========= ======== ============= ========== ============ ================== ===========================
+Run    What                                     Stage reached    WNS (ps)   TNS (ps)    Hold (ps) Overflow DRC           Area (um2) Hold buffers Skew G, U, S (ps) Record
+====== ======================================== ================ ========== =========== ========= ======== ============= ========== ============ ================== ===========================
+R01    first synthesis, 4 and 5 rows            synthesis        -87, -136  estimate    --        --       --            5,201      --           --                 ``r01_first_synthesis.rst``
                                                                                                                           5,867
-R02a   5 rows, first placement                  placement        -66.2      -2,176      -68.8     --       --            6,969      ``r02_placed_timing.rst``
-R02b   registered flags, local read copy        placement        -46.3      -357        -65.7     --       --            7,116      ``r02_placed_timing.rst``
-R02c   synthesis at high effort                 placement        -41.3      -923        -68.0     --       --            6,987      ``r02_placed_timing.rst``
-R02d   setup repair after placement             placement        -20.9      -58         -68.9     --       --            7,051      ``r02_placed_timing.rst``
-R03    layout checks on the 5-row layout        sign-off subset  +94.5      0           +10.6     0        0             7,655      ``r03_reset_bypass.rst``
-R04    clock tree to GDS, runs A to B4          views            +28.5      0           +6.1      0        0             7,645      ``r04_clock_tree_to_gds.rst``
-R05    whole sign-off run, frozen RTL           sign-off         +103.8     0           +7.6      0        0             7,576      ``r05_signoff.rst``
-R06    IR drop: pad feeds, 10 um M8/M9 mesh     power, IR only   --         --          --        0        --            7,648      ``r06_ir_drop.rst``
-R07    whole sign-off run, denser mesh          SIGNOFF PASS     +102.4     0           +6.1      0        0             7,648      ``r07_signoff.rst``
-====== ======================================== ================ ========== =========== ========= ======== ============= ========== ===========================
+R02a   5 rows, first placement                  placement        -66.2      -2,176      -68.8     --       --            6,969      --           --                 ``r02_placed_timing.rst``
+R02b   registered flags, local read copy        placement        -46.3      -357        -65.7     --       --            7,116      --           --                 ``r02_placed_timing.rst``
+R02c   synthesis at high effort                 placement        -41.3      -923        -68.0     --       --            6,987      --           --                 ``r02_placed_timing.rst``
+R02d   setup repair after placement             placement        -20.9      -58         -68.9     --       --            7,051      --           --                 ``r02_placed_timing.rst``
+R03    layout checks on the 5-row layout        sign-off subset  +94.5      0           +10.6     0        0             7,655      --           --                 ``r03_reset_bypass.rst``
+R04    clock tree to GDS, runs A to B4          views            +28.5      0           +6.1      0        0             7,645      5,709        --                 ``r04_clock_tree_to_gds.rst``
+R05    whole sign-off run, frozen RTL           sign-off         +103.8     0           +7.6      0        0             7,576      --           --                 ``r05_signoff.rst``
+R06    IR drop: pad feeds, 10 um M8/M9 mesh     power, IR only   --         --          --        0        --            7,648      --           --                 ``r06_ir_drop.rst``
+R07    whole sign-off run, denser mesh          SIGNOFF PASS     +102.4     0           +6.1      0        0             7,648      5,228        39.8, 16.0, 47.1   ``r07_signoff.rst``
+R08    clock tree order of the chains, ctl_clk  GDS              +22.9      0           +5.7      0        0             7,488      2,640        36.9, 15.2, 46.7   ``r08_clock_tree.rst``
+====== ======================================== ================ ========== =========== ========= ======== ============= ========== ============ ================== ===========================
+
+Hold buffers are the hold repair's cells in the final layout, and skew is the spread of the late clock arrival at SS within each group of ``clk`` sinks (registers behind a clock gate, registers without one, SRAM clock pins), on the final extraction. The flow prints both at every stage from the clock tree on, and R07's were read off its databases. R08 gives the flow's own figures, since it was not signed off.
 
 R03 and R05 give sign-off's slack on extracted parasitics, which reads better than the flow's own figures of R04, since the flow keeps a margin on every path. The DRC column of R03 and R05 is sign-off's count beyond the markers that stock blocks also show.
