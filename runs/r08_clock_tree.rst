@@ -106,8 +106,8 @@ placed cells                      47,299            not built         44,996
 
 By the cell that each buffer drives first, D has 212 before scan inputs (R07: 2,026), 742 before data pins of
 flip-flops (1,173), 256 before SRAM pins (262), 221 before output ports (284), 761 before logic gates (916) and
-448 on nets that feed several kinds (567). ``make cells-check`` gave 44,996 placed cells, 10.0% under 50,000, and
-``make layout-check`` and ``make flow-check`` passed.
+448 on nets that feed several kinds (567). ``make cells-check`` gave 44,996 placed cells, 10.0% under 50,000, the SLVT share rose from 8.8% to 11.9%
+(limit 32%), and ``make layout-check`` and ``make flow-check`` passed.
 
 What is left
 ------------
