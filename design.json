@@ -65,8 +65,8 @@
       "+test=reset_random +seed=8 +ctl_offset_ps=20 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_random +seed=11 +ctl_offset_ps=55 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=csr +seed=9 +ctl_offset_ps=40",
-      "+test=freeze +seed=10 +ctl_offset_ps=10",
-      "+test=directed +seed=12 +ctl_offset_ps=35"
+      "+test=directed +seed=12 +ctl_offset_ps=35",
+      "+test=early_routing +seed=13 +ctl_offset_ps=25"
     ]
   },
   "spec": "doc/interface.rst",

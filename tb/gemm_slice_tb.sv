@@ -42,6 +42,12 @@ module gemm_slice_tb;
   localparam logic [1:0] SLVERR = 2'd2;
   localparam int AXI_TIMEOUT = 4000;
 
+  // interface timing, from the specification
+  localparam int ROW_TO_RESULT = 272;
+  localparam int FLAG_EARLY = 2;
+  localparam int FLAG_LATE = 9;
+  localparam int OVERDUE_MARGIN = 24;
+
   localparam int R_ROW = 0;
   localparam int R_TILE = 1;
   localparam int R_RESULT = 2;
@@ -145,6 +151,7 @@ module gemm_slice_tb;
   bit test_go = 1'b0;
   bit verbose = 1'b0;
   string start_kind = "zero";
+  logic [106:0] start_sign;
 
   // reset models: three synchronizer flops and the distribution register, as specified
   longint core_cycle = 0;
@@ -214,6 +221,11 @@ module gemm_slice_tb;
   longint first_result_cycle = -1;
   longint last_result_cycle = 0;
   longint last_progress_cycle = 0;
+  longint edge_now = 0;
+  longint chk_row_done[SLOTS];
+  longint row_result_min = 1000000;
+  longint route_result_min = 1000000;
+  longint exp_routed_at[2048];
 
   // error flags as the model expects them: certain, and possible near a reset or a clear
   bit [5:0] m_err_def = '0;
@@ -233,6 +245,12 @@ module gemm_slice_tb;
   logic [1:0] held_pass;
   logic [255:0] held_data;
   longint hang_limit = 20000;
+  bit res_known = 1'b0;
+  int act_stall_run = 0;
+  int act_stall_max = 0;
+  logic [266:0] res_last;
+  realtime core_sample_time = 0;
+  longint ctl_core_edge = 0;
 
   // control clock sampling
   int axi_epoch = 0;
@@ -280,6 +298,8 @@ module gemm_slice_tb;
   longint axi_ar_edge = 0;
   longint axi_start_core = 0;
   longint axi_b_core = 0;
+  longint axi_write_core = 0;
+  longint axi_ar_core = 0;
 
   int errors = 0;
   string first_error = "";
@@ -366,6 +386,7 @@ module gemm_slice_tb;
 
   // manual traffic for the error cases
   int manual_next = 0;
+  int skid_hits = 0;
 
   // workload
   real utilization = 0.0;
@@ -760,7 +781,7 @@ module gemm_slice_tb;
         return 1'b1;
       if (ctl_rst_n !== 1'b1 || !ctl_sync[0] || !ctl_sync[1] || !ctl_sync[2] || !ctl_dist)
         return 1'b1;
-      if (core_cycle < ctl_out_core + 24)
+      if (edge_now <= ctl_out_core)
         return 1'b1;
       return 1'b0;
     endfunction
@@ -770,22 +791,18 @@ module gemm_slice_tb;
         m_err_maybe[b] = 1'b1;
       end else begin
         if (!m_err_def[b])
-          m_err_first[b] = core_cycle;
+          m_err_first[b] = edge_now;
         m_err_def[b] = 1'b1;
       end
-      m_err_last[b] = core_cycle;
+      m_err_last[b] = edge_now;
     endfunction
 
+    // a clear at core edge since wins over an event whose flag is set before that edge
     static function void model_err_clear(logic [5:0] mask, longint since);
       for (int b = 0; b < 6; b++) begin
-        if (mask[b]) begin
-          if (m_err_last[b] + 24 >= since) begin
-            m_err_def[b] = 1'b0;
-            m_err_maybe[b] = 1'b1;
-          end else begin
-            m_err_def[b] = 1'b0;
-            m_err_maybe[b] = 1'b0;
-          end
+        if (mask[b] && m_err_last[b] + FLAG_EARLY < since) begin
+          m_err_def[b] = 1'b0;
+          m_err_maybe[b] = (m_err_last[b] + FLAG_LATE >= since);
         end
       end
     endfunction
@@ -808,6 +825,7 @@ module gemm_slice_tb;
       exp_valid[key] = 1'b1;
       exp_wchg[key] = chk_w_changes[e][p];
       exp_since[key] = core_cycle;
+      exp_routed_at[key] = edge_now;
       chk_out[e][p]++;
       chk_out_total++;
       chk_slot_pairs[t]++;
@@ -877,6 +895,7 @@ module gemm_slice_tb;
         if (chk_act_mode == ROW_STORE) begin
           chk_flag(F_ACT_CUT);
           chk_slot_state[chk_act_slot] = SLOT_LOADED;
+          chk_row_done[chk_act_slot] = edge_now;
           chk_slot_undefined[chk_act_slot] = 1'b1;
           chk_slot_maybe_free(chk_act_slot);
         end
@@ -899,6 +918,7 @@ module gemm_slice_tb;
         chk_act_count++;
         if (chk_act_count == ROW_BEATS) begin
           chk_slot_state[chk_act_slot] = SLOT_LOADED;
+          chk_row_done[chk_act_slot] = edge_now;
           chk_act_mode = ROW_IDLE;
           chk_slot_maybe_free(chk_act_slot);
         end
@@ -975,6 +995,13 @@ module gemm_slice_tb;
         fail($sformatf("unexpected or repeated result (token %0d, expert %0d, pass %0d)", t, e, p));
         return;
       end
+      if (edge_now - exp_routed_at[key] < route_result_min)
+        route_result_min = edge_now - exp_routed_at[key];
+      if (chk_slot_state[t] == SLOT_LOADED && edge_now - chk_row_done[t] < row_result_min)
+        row_result_min = edge_now - chk_row_done[t];
+      if (chk_slot_state[t] == SLOT_LOADED && edge_now - chk_row_done[t] < ROW_TO_RESULT)
+        fail($sformatf("result (token %0d, expert %0d, pass %0d) %0d cycles after its row's last beat, sooner than %0d",
+                       t, e, p, edge_now - chk_row_done[t], ROW_TO_RESULT));
       if (chk_slot_state[t] != SLOT_LOADED)
         fail($sformatf("result (token %0d, expert %0d, pass %0d) before its row was complete", t, e, p));
       else if (!chk_w_valid[e][p])
@@ -1005,8 +1032,9 @@ module gemm_slice_tb;
       core_seen_reset = 1'b1;
       core_entries++;
       core_in_edge = n;
+      res_known = 1'b0;
       for (int b = 0; b < 6; b++) begin
-        if (m_err_def[b] && m_err_first[b] + 24 >= n) begin
+        if (m_err_def[b] && m_err_first[b] + FLAG_LATE >= n) begin
           m_err_def[b] = 1'b0;
           m_err_maybe[b] = 1'b1;
         end
@@ -1069,6 +1097,8 @@ module gemm_slice_tb;
       bit res_fire;
       bit new_dist;
       n = core_cycle + 1;
+      edge_now = n;
+      core_sample_time = $realtime;
       in_reset = core_seen_reset && !core_dist;
 
       // outputs of a domain in reset
@@ -1082,6 +1112,9 @@ module gemm_slice_tb;
 
       for (int s = 0; s < 3; s++)
         fire[s] = drv_valid[s] && stream_ready(s);
+      act_stall_run = (drv_valid[ACT] && !fire[ACT] && !in_reset) ? act_stall_run + 1 : 0;
+      if (act_stall_run > act_stall_max)
+        act_stall_max = act_stall_run;
       res_fire = (res_valid === 1'b1) && res_ready;
 
       // result port protocol
@@ -1096,6 +1129,13 @@ module gemm_slice_tb;
         if (res_hold && (res_valid !== 1'b1 || res_token !== held_token || res_expert !== held_expert ||
                          res_pass !== held_pass || res_data !== held_data))
           fail("result beat withdrawn or changed while res_ready was low");
+      end
+      if (core_seen_reset && !in_reset && res_known && res_valid !== 1'b1 &&
+          {res_token, res_expert, res_pass, res_data} !== res_last)
+        fail("result outputs changed while res_valid was low");
+      if (core_seen_reset && !in_reset && res_valid === 1'b1) begin
+        res_known = 1'b1;
+        res_last = {res_token, res_expert, res_pass, res_data};
       end
       res_hold = core_seen_reset && !in_reset && res_valid === 1'b1 && !res_ready;
       held_token = res_token;
@@ -1164,7 +1204,7 @@ module gemm_slice_tb;
       m_irq_en = '0;
       for (int b = 0; b < 6; b++) begin
         m_err_def[b] = 1'b0;
-        m_err_maybe[b] = (m_err_last[b] + 24 >= core_cycle);
+        m_err_maybe[b] = (m_err_last[b] + FLAG_LATE >= edge_now);
       end
       axi_writes_open = 0;
       axi_reads_open = 0;
@@ -1175,6 +1215,8 @@ module gemm_slice_tb;
       bit in_reset;
       bit new_dist;
       n = ctl_cycle + 1;
+      // the core edge that this control edge follows, whichever sample ran first in a shared time step
+      ctl_core_edge = ($realtime - core_sample_time < real'(period_ps) / 2000.0) ? edge_now : edge_now + 1;
       in_reset = ctl_seen_reset && !ctl_dist;
       if (ctl_seen_reset) begin
         if ($isunknown({csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid, csr_irq}))
@@ -1213,7 +1255,7 @@ module gemm_slice_tb;
       if (ctl_dist && !new_dist)
         ctl_reset_enter(n);
       if (!ctl_dist && new_dist && ctl_seen_reset) begin
-        ctl_out_core = core_cycle;
+        ctl_out_core = ctl_core_edge;
       end
       ctl_dist = new_dist;
       ctl_cycle = n;
@@ -1610,8 +1652,10 @@ module gemm_slice_tb;
         w_done = 1'b1;
         axi_w_edge = ctl_cycle;
       end
-      if (aw_done && w_done)
+      if (aw_done && w_done) begin
         axi_writes_open++;
+        axi_write_core = ctl_core_edge + 2;
+      end
       if (++waited > AXI_TIMEOUT) begin
         bench::fail($sformatf("AXI write to 0x%03h: address or data never accepted", wr_addr));
         break;
@@ -1693,6 +1737,7 @@ module gemm_slice_tb;
       if (csr_arvalid && csr_arready === 1'b1) begin
         ar_done = 1'b1;
         axi_ar_edge = ctl_cycle;
+        axi_ar_core = ctl_core_edge;
         axi_reads_open++;
       end
       if (++waited > AXI_TIMEOUT) begin
@@ -1790,7 +1835,7 @@ module gemm_slice_tb;
     if (bench::mapped(addr)) begin
       if (resp !== OKAY)
         bench::fail($sformatf("write of 0x%08h to 0x%03h answered %b, not OKAY", data, addr, resp));
-      bench::model_write(addr, data, strb, axi_start_core);
+      bench::model_write(addr, data, strb, axi_write_core);
     end else if (resp !== SLVERR) begin
       bench::fail($sformatf("write to unmapped offset 0x%03h answered %b, not SLVERR", addr, resp));
     end
@@ -1874,17 +1919,17 @@ module gemm_slice_tb;
     bench::fail($sformatf("%s: STATUS 0x%08h, waited for 0x%08h under mask 0x%08h", what, got, want, mask));
   endtask
 
+  // the count takes a transfer one edge after it, and a read samples it at the control edge that
+  // accepts the address, which may or may not see the core edge of the same cycle
   task automatic check_results_count(input string what);
     logic [31:0] got;
     longint lo;
     longint hi;
-    longint lo_from;
-    longint hi_from;
-    lo_from = core_in_edge > ctl_out_core + 8 ? core_in_edge : ctl_out_core + 8;
-    hi_from = (core_in_edge > ctl_in_core ? core_in_edge : ctl_in_core) - 8;
-    lo = bench::count_results_after(lo_from);
-    hi = bench::count_results_after(hi_from);
+    longint from;
+    from = core_in_edge > ctl_out_core - 1 ? core_in_edge : ctl_out_core - 1;
     csr_read(A_RESULTS, got);
+    lo = bench::count_results_after(from) - bench::count_results_after(axi_ar_core - 2);
+    hi = bench::count_results_after(from) - bench::count_results_after(axi_ar_core - 1);
     if (longint'(got) < lo || longint'(got) > hi)
       bench::fail($sformatf("%s: RESULTS %0d, expected %0d to %0d", what, got, lo, hi));
   endtask
@@ -2052,7 +2097,8 @@ module gemm_slice_tb;
     prod_split_pct = 50;
     run_tokens(tokens_arg > 0 ? tokens_arg : 160, "backpressure");
     rr_mode = 0;
-    final_checks("backpressure");
+    wait_quiet("backpressure");
+    test_freeze();
   endtask
 
   task automatic test_freeze();
@@ -2594,6 +2640,75 @@ module gemm_slice_tb;
   endtask
 
   // register map
+  // the flag's control edge, from the first csr_irq that it raises two control edges later
+  task automatic flag_latency(input int b, input string what, input int lo, input int hi);
+    longint latency;
+    int waited;
+    waited = 0;
+    while (csr_irq !== 1'b1 && !abort_run) begin
+      @(ctl_sample_ev);
+      if (++waited > 200) begin
+        bench::fail($sformatf("%s: csr_irq never rose", what));
+        return;
+      end
+    end
+    latency = ctl_core_edge - 4 - m_err_last[b];
+    $display("  %s: flag set at the control edge %0d core cycles after the transfer that caused it", what, latency);
+    if (latency < lo || latency > hi)
+      bench::fail($sformatf("%s: flag set %0d core cycles after its cause, outside %0d to %0d", what, latency, lo, hi));
+    csr_write(A_IRQ_EN, 0);
+    clear_err();
+  endtask
+
+  task automatic flag_latency_cases();
+    int s;
+    int s2;
+    int e;
+    prod_tiles_run = 1'b0;
+    e = bench::rnd_range(0, 7);
+
+    s = bench::pick_slot();
+    send_row(s, ROW_BEATS);
+    wait_streams();
+    csr_write(A_IRQ_EN, 32'h4);
+    bench::push_rt(bench::rt_word(s, 1'b0, 0, 1'b0, 0, 0));
+    flag_latency(F_RT_EMPTY, "RT_EMPTY", 3, 5);
+
+    s = bench::pick_slot();
+    send_row(s, ROW_BEATS);
+    wait_streams();
+    csr_write(A_IRQ_EN, 32'h2);
+    bench::push_rt(bench::rt_word(s, 1'b1, e, 1'b1, e, 0));
+    flag_latency(F_RT_DUPLICATE, "RT_DUPLICATE", 3, 5);
+
+    wait_streams();
+    csr_write(A_IRQ_EN, 32'h1);
+    bench::push_rt(bench::rt_word(s, 1'b1, (e + 1) % 8, 1'b0, 0, 0));
+    flag_latency(F_RT_ROUTED, "RT_ROUTED", 3, 5);
+
+    csr_write(A_IRQ_EN, 32'h8);
+    send_row(s, ROW_BEATS);
+    flag_latency(F_ACT_SLOT_BUSY, "ACT_SLOT_BUSY", 2, 4);
+    wait_streams();
+
+    s = bench::pick_slot();
+    s2 = bench::pick_slot();
+    csr_write(A_IRQ_EN, 32'h10);
+    send_row(s, 10);
+    send_row(s2, ROW_BEATS);
+    flag_latency(F_ACT_CUT, "ACT_CUT", 2, 4);
+    wait_streams();
+    bench::push_rt(bench::rt_word(s, 1'b1, e, 1'b0, 0, 0));
+    bench::push_rt(bench::rt_word(s2, 1'b1, e, 1'b0, 0, 0));
+
+    csr_write(A_IRQ_EN, 32'h20);
+    bench::push_tile(e, 0, 0, 40, 1'b1, 1'b0);
+    bench::push_tile(e, 0, 0, TILE_BEATS, 1'b0, 1'b0);
+    flag_latency(F_WGT_CUT, "WGT_CUT", 2, 4);
+    prod_tiles_run = 1'b1;
+    wait_quiet("csr, flag latencies");
+  endtask
+
   task automatic test_csr();
     logic [11:0] unmapped[16] = '{12'h018, 12'h01c, 12'h020, 12'h03c, 12'h040, 12'h080, 12'h100, 12'h200,
                                   12'h400, 12'h404, 12'h408, 12'h410, 12'h800, 12'h80c, 12'hffc, 12'h7f8};
@@ -2692,7 +2807,7 @@ module gemm_slice_tb;
         axi_write(addr, value, 4'hf, int'(i % 3 == 2), 0, 0, resp, done);
         axi_read(addr, int'(i % 4 == 3), 0, data, read_resp, read_done);
       join
-      bench::model_write(addr, value, 4'hf, axi_start_core);
+      bench::model_write(addr, value, 4'hf, axi_write_core);
       write_edge = axi_aw_edge > axi_w_edge ? axi_aw_edge : axi_w_edge;
       if (axi_ar_edge == write_edge) begin
         same_cycle++;
@@ -2729,7 +2844,7 @@ module gemm_slice_tb;
       axi_write(A_ERR, 32'h4, 4'hf, 0, 0, 0, resp, done);
       axi_read(A_ERR, 0, 0, data, read_resp, read_done);
     join
-    bench::model_write(A_ERR, 32'h4, 4'hf, axi_start_core);
+    bench::model_write(A_ERR, 32'h4, 4'hf, axi_write_core);
     write_edge = axi_aw_edge > axi_w_edge ? axi_aw_edge : axi_w_edge;
     if (axi_ar_edge == write_edge && data !== 32'h4)
       bench::fail($sformatf("ERR read in the cycle of its clear gave 0x%08h, expected 0x4", data));
@@ -2764,6 +2879,9 @@ module gemm_slice_tb;
       wait_quiet("csr, clear against an event");
     end
     csr_write(A_IRQ_EN, 0);
+
+    // latency from each error event to its flag
+    flag_latency_cases();
 
     // live status with a resident tile held by an incomplete row
     prod_tiles_run = 1'b0;
@@ -2895,24 +3013,34 @@ module gemm_slice_tb;
     wait_quiet("single pairs in falling bank order");
   endtask
 
-  // With AGE_LIMIT at 2, a lone pair whose tile keeps losing to a full expert is left behind at
-  // two tiles and must be computed at the third. The full expert's groups run back to back with
-  // res_ready high, so their result bursts are exactly DEPTH cycles apart.
-  task automatic overdue_case(input int late, input int busy);
+  // A lone pair whose tile keeps losing to a full expert is left behind at AGE_LIMIT tiles and
+  // must be computed at the next one: not before that tile is complete, and at the latest one
+  // group and the pair's own group after it (2 DEPTH plus OVERDUE_MARGIN cycles). The full
+  // expert's groups run back to back with res_ready high, so their result bursts are exactly
+  // DEPTH cycles apart.
+  task automatic overdue_case(input int late, input int busy, input int limit);
     int t;
     int key;
     int first;
+    int busy_pairs;
+    int banks;
     longint base;
     longint beats;
+    longint tile_edge;
+    longint result_edge;
+    longint bound;
     longint burst[$];
     string gaps;
-    csr_write(A_CONFIG, 32'h2);
-    t = bench::pick_slot_in_bank(bench::rnd_range(0, 7));
+    busy_pairs = limit > 2 ? 54 : 30;
+    banks = limit > 2 ? 8 : 6;
+    bound = 2 * DEPTH + OVERDUE_MARGIN;
+    csr_write(A_CONFIG, limit);
+    t = bench::pick_slot_in_bank(bench::rnd_range(0, banks - 3));
     key = bench::pair_key(t, late, prod_pass);
     send_row(t, ROW_BEATS);
     bench::push_rt(bench::rt_word(t, 1'b1, late, 1'b0, 0, prod_pass));
-    for (int i = 0; i < 30; i++) begin
-      t = bench::pick_slot_in_bank(i % 6);
+    for (int i = 0; i < busy_pairs; i++) begin
+      t = bench::pick_slot_in_bank(i % banks);
       send_row(t, ROW_BEATS);
       bench::push_rt(bench::rt_word(t, 1'b1, busy, 1'b0, 0, prod_pass));
     end
@@ -2920,14 +3048,26 @@ module gemm_slice_tb;
     first = res_cycles.size();
     base = drv_accepted[WGT];
     bench::push_tile(busy, prod_pass, 0, TILE_BEATS, 1'b0, 1'b0);
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i <= limit; i++)
       bench::push_tile(late, prod_pass, 0, TILE_BEATS, 1'b0, 1'b0);
-    while (exp_valid[key] && !abort_run)
+
+    tile_edge = -1;
+    while (exp_valid[key] && !abort_run) begin
       @(core_sample_ev);
+      if (tile_edge < 0 && drv_accepted[WGT] - base == (limit + 2) * TILE_BEATS)
+        tile_edge = edge_now;
+      if (tile_edge >= 0 && edge_now - tile_edge > bound) begin
+        bench::fail($sformatf("overdue rule: pair of expert %0d not computed %0d cycles after tile %0d of its expert, with AGE_LIMIT %0d",
+                              late, bound, limit + 1, limit));
+        bench::push_tile(late, prod_pass, 0, TILE_BEATS, 1'b0, 1'b0);
+        break;
+      end
+    end
+    result_edge = edge_now;
     beats = drv_accepted[WGT] - base;
-    if (beats < 4 * TILE_BEATS)
-      bench::fail($sformatf("overdue rule: pair of expert %0d computed after %0d weight beats, before its third tile was complete",
-                            late, beats));
+    if (beats < (limit + 2) * TILE_BEATS)
+      bench::fail($sformatf("overdue rule: pair of expert %0d computed after %0d weight beats, before tile %0d of its expert was complete",
+                            late, beats, limit + 1));
     wait_done(20000, "overdue rule");
     wait_quiet("overdue rule");
 
@@ -2937,9 +3077,11 @@ module gemm_slice_tb;
     gaps = "";
     for (int i = 1; i < burst.size(); i++)
       gaps = {gaps, $sformatf(" %0d", burst[i] - burst[i - 1])};
-    $display("overdue rule: experts %0d and %0d, %0d result bursts, spacing%s", late, busy, burst.size(), gaps);
-    if (burst.size() < 7)
-      bench::fail($sformatf("overdue rule: %0d result bursts, expected at least 7", burst.size()));
+    $display("overdue rule: AGE_LIMIT %0d, experts %0d and %0d, late pair %0d cycles after its last tile, %0d result bursts, spacing%s",
+             limit, late, busy, result_edge - tile_edge, burst.size(), gaps);
+    if (burst.size() < (busy_pairs + ROWS - 1) / ROWS + 1)
+      bench::fail($sformatf("overdue rule: %0d result bursts, expected at least %0d", burst.size(),
+                            (busy_pairs + ROWS - 1) / ROWS + 1));
     for (int i = 1; i < burst.size(); i++)
       if (burst[i] - burst[i - 1] != DEPTH)
         bench::fail($sformatf("groups with eligible pairs and res_ready high did not follow each other: bursts %0d cycles apart",
@@ -2947,7 +3089,216 @@ module gemm_slice_tb;
     csr_write(A_CONFIG, CONFIG_RESET);
   endtask
 
+  task automatic core_reset_now();
+    core_rst_len = 2;
+    core_rst_req = 1'b1;
+    wait_domains();
+  endtask
+
+  task automatic push_rt_late(input logic [15:0] word, input int gap);
+    beat_t b;
+    b = bench::new_beat();
+    b.data[15:0] = word;
+    b.start = 1'b1;
+    b.pre_gap = gap;
+    rt_queue.push_back(b);
+  endtask
+
+  // The lane entries have no reset, so after a core reset an empty lane's head entry is the
+  // pair that went into its first entry before the reset. This puts slot t there for expert e.
+  task automatic prime_lane(input int t, input int e);
+    core_reset_now();
+    send_row(t, ROW_BEATS);
+    bench::push_rt(bench::rt_word(t, 1'b1, e, 1'b0, 0, prod_pass));
+    bench::push_tile(e, prod_pass, 0, TILE_BEATS, 1'b0, 1'b0);
+    wait_done(20000, "priming a lane");
+    wait_quiet("priming a lane");
+  endtask
+
+  // Buffer A (expert 1) is read with one eligible head in bank 3, buffer B (expert 2) holds two
+  // eligible heads. Slot 13 is routed to expert 1 while its row loads, into the empty lane of
+  // bank 5 whose stale entry names slot 21, which holds a complete row. B must stay resident.
+  task automatic stale_release_case();
+    int p;
+    int key;
+    int waited;
+    logic [31:0] status;
+    p = prod_pass;
+    prod_tiles_run = 1'b0;
+    prime_lane(21, 1);
+    core_reset_now();
+
+    send_row(21, ROW_BEATS);
+    send_row(8, ROW_BEATS);
+    send_row(1, ROW_BEATS);
+    bench::new_row(3, 1'b0);
+    bench::push_row(3, 0, 8, 1'b0);
+    bench::push_rt(bench::rt_word(8, 1'b1, 1, 1'b0, 0, p));
+    bench::push_rt(bench::rt_word(3, 1'b1, 1, 1'b1, 2, p));
+    wait_streams();
+    bench::push_tile(2, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    bench::push_tile(1, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    wait_streams();
+
+    // A's group on slot 8 is under way
+    core_wait(30);
+    bench::push_rt(bench::rt_word(1, 1'b1, 2, 1'b0, 0, p));
+    bench::push_row(3, 8, ROW_BEATS, 1'b0);
+    wait_streams();
+    bench::new_row(13, 1'b0);
+    bench::push_row(13, 0, 8, 1'b0);
+    bench::push_rt(bench::rt_word(13, 1'b1, 1, 1'b0, 0, p));
+    wait_streams();
+
+    key = bench::pair_key(1, 2, p);
+    waited = 0;
+    while (exp_valid[key] && waited < 1500 && !abort_run) begin
+      @(core_sample_ev);
+      waited++;
+    end
+    if (exp_valid[key]) begin
+      csr_read(A_STATUS, status);
+      bench::fail($sformatf("tile of expert 2 released with two eligible heads against one in the tile being read (STATUS 0x%03h)",
+                            status));
+      bench::push_tile(2, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    end
+    bench::push_row(13, 8, ROW_BEATS, 1'b0);
+    bench::push_rt(bench::rt_word(21, 1'b1, 1, 1'b0, 0, p));
+    prod_tiles_run = 1'b1;
+    wait_done(20000, "stale lane entry against a release");
+    wait_quiet("stale lane entry against a release");
+  endtask
+
+  // After a core reset the lane of expert 1 in bank 5 holds a stale entry naming the loaded slot
+  // stale. Slot target is routed there while its row loads, and expert 1's tile completes offset
+  // cycles after the routing word. No group may take the target before its row is complete.
+  task automatic stale_start_case(input int offset, input int stale, input int target);
+    int p;
+    $display("stale entry case: slot %0d routed %0d cycles before its tile completes, stale entry slot %0d", target, offset,
+             stale);
+    p = prod_pass;
+    prod_tiles_run = 1'b0;
+    core_reset_now();
+    send_row(stale, ROW_BEATS);
+    bench::push_tile(1, p, 0, TILE_BEATS - 1, 1'b0, 1'b0);
+    wait_streams();
+    bench::new_row(target, 1'b0);
+    bench::push_row(target, 0, 8, 1'b0);
+    wait_streams();
+
+    push_rt_late(bench::rt_word(target, 1'b1, 1, 1'b0, 0, p), offset < 0 ? -offset : 0);
+    bench::push_tile(1, p, TILE_BEATS - 1, TILE_BEATS, 1'b0, 1'b0);
+    wgt_queue[wgt_queue.size() - 1].pre_gap = offset > 0 ? offset : 0;
+    wait_streams();
+    core_wait(120);
+
+    bench::push_row(target, 8, ROW_BEATS, 1'b0);
+    bench::push_rt(bench::rt_word(stale, 1'b1, 1, 1'b0, 0, p));
+    prod_tiles_run = 1'b1;
+    wait_done(20000, "stale lane entry at a tile's arrival");
+    wait_quiet("stale lane entry at a tile's arrival");
+  endtask
+
+  // Every slot after a core reset, each routed while its row loads and its tile arrives, with
+  // the row's tail held back long enough that a group started early would read missing words.
+  // Experts alternate so that the next tile loads while the current group runs.
+  task automatic slot_walk_case();
+    int experts[2];
+    int p;
+    p = prod_pass;
+    prod_tiles_run = 1'b0;
+    core_reset_now();
+    experts[0] = bench::rnd_range(0, 7);
+    experts[1] = (experts[0] + bench::rnd_range(1, 7)) % 8;
+    for (int t = 0; t < SLOTS && !abort_run; t++) begin
+      bench::new_row(t, 1'b0);
+      bench::push_row(t, 0, 8, 1'b0);
+      bench::push_rt(bench::rt_word(t, 1'b1, experts[t % 2], 1'b0, 0, p));
+      bench::push_tile(experts[t % 2], p, 0, TILE_BEATS, 1'b0, 1'b0);
+      wait_streams();
+      core_wait(80);
+      bench::push_row(t, 8, ROW_BEATS, 1'b0);
+      wait_streams();
+    end
+    prod_tiles_run = 1'b1;
+    wait_done(20000, "slot walk after a core reset");
+    wait_quiet("slot walk after a core reset");
+  endtask
+
+  // res_ready is held low so that the array freezes at the end of the second group, while the
+  // third group starts at a step offset. A row into the third group's bank then streams back to
+  // back into the frozen slice, and act_ready falls with a beat in the skid register.
+  task automatic skid_case(input int offset);
+    int p;
+    int e;
+    int t;
+    int third;
+    int streamed;
+    int waited;
+    p = prod_pass;
+    e = bench::rnd_range(0, 7);
+    prod_tiles_run = 1'b0;
+    rr_force = 1'b1;
+    rr_force_level = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      t = bench::pick_slot_in_bank(i % 3);
+      send_row(t, ROW_BEATS);
+      bench::push_rt(bench::rt_word(t, 1'b1, e, 1'b0, 0, p));
+    end
+    third = bench::pick_slot_in_bank(3);
+    send_row(third, ROW_BEATS);
+    bench::push_tile(e, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    wait_streams();
+
+    waited = 0;
+    while (res_valid !== 1'b1 && !abort_run) begin
+      @(core_sample_ev);
+      if (++waited > 5000) begin
+        bench::fail("skid case: no result beat from the first group");
+        return;
+      end
+    end
+    core_wait(226 + offset);
+    bench::push_rt(bench::rt_word(third, 1'b1, e, 1'b0, 0, p));
+    core_wait(12);
+    act_stall_max = 0;
+    streamed = bench::pick_slot_in_bank(3);
+    send_row(streamed, ROW_BEATS);
+    core_wait(200);
+    rr_force = 1'b0;
+    wait_streams();
+    $display("  skid case at offset %0d: act_ready low for up to %0d cycles in a row", offset, act_stall_max);
+    if (act_stall_max > 1)
+      skid_hits++;
+    bench::push_rt(bench::rt_word(streamed, 1'b1, e, 1'b0, 0, p));
+    prod_tiles_run = 1'b1;
+    wait_done(20000, "rows streamed into a frozen slice");
+    wait_quiet("rows streamed into a frozen slice");
+  endtask
+
+  task automatic test_early_routing();
+    int stale;
+    int target;
+    next_res_ready = 1'b1;
+    stale_release_case();
+    stale = 13;
+    target = 21;
+    for (int offset = -3; offset <= 10; offset++) begin
+      stale_start_case(offset, stale, target);
+      stale = target;
+      target = 34 - target;
+    end
+    slot_walk_case();
+    for (int offset = 12; offset < 21; offset++)
+      skid_case(offset);
+    $display("early_routing: %0d of 9 skid cases held act_ready low for more than one cycle", skid_hits);
+    if (skid_hits == 0)
+      bench::fail("no skid case kept a beat in the activation skid register for more than one cycle");
+    final_checks("early_routing");
+  endtask
+
   task automatic test_directed();
+    int late;
     next_res_ready = 1'b1;
     core_rst_len = 2;
     core_rst_req = 1'b1;
@@ -2961,7 +3312,9 @@ module gemm_slice_tb;
     loading_slot_case(0, "slot 0 routed while loading, after a scan-mode reset");
     bank_walk_case();
     for (int e = 0; e < EXPERTS; e++)
-      overdue_case(e, (e + 3) % EXPERTS);
+      overdue_case(e, (e + 3) % EXPERTS, 2);
+    late = bench::rnd_range(0, 7);
+    overdue_case(late, (late + bench::rnd_range(1, 7)) % EXPERTS, int'(CONFIG_RESET));
     final_checks("directed");
   endtask
 
@@ -3008,6 +3361,7 @@ module gemm_slice_tb;
     $display("SUMMARY %s: %0d results checked (%0d with cut rows), %0d cycles, %0d pairs lost to resets, %0d errors",
              test_name, results_checked, results_undefined, cycles, pairs_lost, errors);
     $display("FIGURE cycles %0d", cycles);
+    $display("shortest row to result %0d cycles, routing word to result %0d cycles", row_result_min, route_result_min);
     if (errors == 0 && !abort_run)
       $display("BENCH PASS");
     else
@@ -3129,6 +3483,15 @@ module gemm_slice_tb;
     apply_inputs();
     $display("run %s: seed %0d, clk %0d ps, ctl_clk %0d ps after clk, %s start", test_name, seed, period_ps,
              ctl_offset_ps, start_kind);
+
+    // the result and read data registers have no reset, so they show the start state
+    #(1ps);
+    start_sign = {res_token, res_expert, res_pass, res_data[63:0], csr_rdata};
+    if (random_start) begin
+      $display("start state: result and read data registers 0x%h", start_sign);
+      if (start_sign === '0)
+        bench::fail("random start asked for, but the registers without reset start at zero");
+    end
     clocks_on = 1'b1;
     wait_domains();
     $asserton;
@@ -3137,7 +3500,7 @@ module gemm_slice_tb;
     prod_pass_used[0] = 1'b1;
     prod_pass_order.push_back(0);
     if (!(test_name inside {"workload", "backpressure", "underrun", "stalls", "passes", "malformed", "resets",
-                            "reset_random", "csr", "freeze", "directed"})) begin
+                            "reset_random", "csr", "directed", "early_routing"})) begin
       bench::fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3209,10 +3572,10 @@ module gemm_slice_tb;
     end
   end
 
-  initial begin : run_freeze
+  initial begin : run_early_routing
     wait (test_go);
-    if (test_name == "freeze") begin
-      test_freeze();
+    if (test_name == "early_routing") begin
+      test_early_routing();
       finish_run();
     end
   end
