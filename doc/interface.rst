@@ -147,6 +147,10 @@ Results
 
 Each pair gives one result beat: the eight sums ``S[c] = sum over k of A[t][k] x W[k][c]``, with ``A`` and ``W`` taken as signed INT8 and the sum taken exactly in two's complement INT32, tagged with slot, expert and pass. The order of result beats is free. ``res_valid`` leaves from a register, and ``res_ready`` is registered at the port.
 
+While ``res_valid`` is low, ``res_token``, ``res_expert``, ``res_pass`` and ``res_data`` keep the values of the last beat, because the output register is loaded only with a beat that it presents. From a core reset until the first beat after it their values are undefined.
+
+A result is transferred no earlier than 272 core cycles after the last beat of its row, or after the first beat that cut the row. The figure is 7 cycles from that beat through the slot's row-complete flag and the arbiter's counts to the first step of a group that takes the row, 255 more to its last step, and 10 from the last step through the operand, product and accumulator registers and the drain to the port. A result that comes sooner was computed from a row that was not yet complete.
+
 Scheduling
 ----------
 
@@ -163,7 +167,7 @@ Ties go to the tile that became resident first. A tile is released, and its buff
 - no lane head of its expert has the tile's pass (this includes an empty queue);
 - it cannot fill a group of ``ROWS``, the other resident tile has at least as many eligible heads and at least one, and its expert is not overdue. Where both tiles qualify in one cycle, only the one that became resident first is released.
 
-An expert's wait count rises by one each time a tile of that expert is released by the second rule with eligible heads left behind, and clears when a group of that expert starts. The expert is overdue while its wait count is at least ``CONFIG.AGE_LIMIT`` (8 after reset). A pair left behind by the second rule is so computed at its expert's next tile whose pass matches, at the latest after ``AGE_LIMIT`` releases. Pairs whose pass differs from every resident tile wait for a tile of their pass, which the cluster sends because those pairs are outstanding.
+An expert's wait count rises by one each time a tile of that expert is released by the second rule with eligible heads left behind, and clears when a group of that expert starts. The expert is overdue while its wait count is at least ``CONFIG.AGE_LIMIT`` (8 after reset). A pair left behind by the second rule is so computed at its expert's next tile whose pass matches, at the latest at the tile that arrives after ``AGE_LIMIT`` releases. That tile is resident 2 cycles after its last beat, is chosen at the next group boundary (at most ``DEPTH`` cycles later, since a tile of an overdue expert goes first), and the group's results leave 265 cycles after it starts, so the pair's result is transferred within 523 core cycles of that tile's last beat. Pairs whose pass differs from every resident tile wait for a tile of their pass, which the cluster sends because those pairs are outstanding.
 
 A slot is freed once its row is complete, it is routed, and every pair that it queued has been read for its last k step. The cluster learns that a slot is free when every pair of the slot has returned its result. It may then send a new row for that slot.
 
@@ -218,6 +222,22 @@ Where requests meet:
 - A write and a read of one register in the same cycle: the read returns the value before the write.
 - A write of 1 to an ``ERR`` bit in the cycle in which its event sets it: the bit stays set.
 - The slave takes one write and one read at a time. ``csr_awvalid`` and ``csr_wvalid`` may come in either order. The response follows both.
+- A read returns a register's value from before the control edge that accepts its address. A read of ``ERR`` accepted at the edge that sets a flag so returns the flag clear, and a read accepted at any later edge returns it set.
+- A control edge samples core registers as they were before the core edge that it follows. ``RESULTS`` takes a result transferred at core edge ``T`` at edge ``T + 1``, so a read accepted at the control edge that follows core edge ``c`` counts the results transferred at edges up to ``c - 2``.
+- A core reset during a read of ``ERR`` or ``RESULTS``: the read completes normally, since the control domain is not reset. ``ERR`` keeps its flags. ``RESULTS`` is cleared at the first core edge in reset (``n + 1``, where ``n`` is the edge at which the core enters reset), so a read accepted at the control edge that follows core edge ``c`` returns the old count for ``c <= n + 1`` and 0 for ``c >= n + 2``.
+
+Error flags are set on ``ctl_clk`` from events raised on ``clk``. Each event is held for two core cycles, so exactly one control edge takes it, and ``csr_irq`` follows one control edge after the flag. The flag is set at the control edge that follows one of the two core edges below, counted from the core edge ``T`` at which the beat that decides the event transfers:
+
+=================================== ======================= ==================================================
+Flag                                Control edge after core Condition
+=================================== ======================= ==================================================
+``RT_ROUTED``, ``RT_DUPLICATE``,    ``T + 4`` or ``T + 5``  the word's slot already holds a row and no earlier
+``RT_EMPTY``                                                word waits in the port
+``ACT_SLOT_BUSY``, ``ACT_CUT``      ``T + 3`` or ``T + 4``  the beat is not held in the port (below)
+``WGT_CUT``                         ``T + 3`` or ``T + 4``  the beat is not held in the port (below)
+=================================== ======================= ==================================================
+
+A routing word that waits for its slot's row is decided as if it had transferred 2 cycles after the row's first beat, and a word that waits in the port behind another word is decided at least 2 cycles after the word ahead of it. An activation beat is held in the port register while the buffer of bank writes is full, which happens for a cycle at a time while the array reads the bank and for the length of a freeze. A weight beat is held while a first beat ahead of it waits for a free buffer. A held beat is decided one cycle after it leaves the port register.
 
 =================== ========= ===== ==================================
 Port                Direction Width Meaning

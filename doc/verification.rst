@@ -13,7 +13,9 @@ Run (``+test=``)             What it covers
 ============================ ===========================================================================
 ``workload``                 a few hundred tokens, two distinct experts each, ``res_ready`` high; prints
                              ``FIGURE array_utilization_pct`` over the steady-state window
-``backpressure``             ``res_ready`` low for stretches of every length, freezes at many step offsets
+``backpressure``             ``res_ready`` low for stretches of every length, freezes at many step offsets, then
+                             ``res_ready`` held low a little longer than a group, so the array restarts at a
+                             different step each time
 ``underrun``                 tiles sent slowly, so the array waits for weights
 ``stalls``                   random gaps on every input stream and random ``res_ready``
 ``passes``                   several passes, left-behind pairs across a pass change, reuse of a pass number
@@ -25,14 +27,34 @@ Run (``+test=``)             What it covers
 ``reset_random`` (two seeds) the same from a random start state, with a reset in each cycle of a transfer between
                              the clocks
 ``csr``                      every register, reset values, write-one-to-clear, SLVERR, strobes, address and data
-                             order, a read and a write of one register in one cycle
-``freeze``                   ``res_ready`` held low a little longer than a group, so the array restarts at a
-                             different step each time
+                             order, a read and a write of one register in one cycle, the control edge at which
+                             each error event sets its flag
 ``directed``                 a pair routed while its row loads, resets in scan mode, single pairs walking the banks,
-                             the overdue rule at ``AGE_LIMIT`` 2
+                             the overdue rule at ``AGE_LIMIT`` 2 for every expert and at its reset value 8
+``early_routing``            routing words ahead of their rows into lanes whose stale entries name loaded slots,
+                             before and after core resets, every slot walked after a core reset with its row's
+                             tail held back, and rows streamed into a frozen slice through the skid register
 ============================ ===========================================================================
 
-All twelve runs take about 14 s together in the simulator that sign-off uses.
+All twelve runs take about 17 s together in the simulator that sign-off uses.
+
+Port-level timing checks
+------------------------
+
+Besides the bit-exact sums, every run holds the slice to these figures of the interface specification:
+
+- A result leaves at least 272 core cycles after the last beat of its row. A group that takes a row before it is complete gives a result sooner, and its sums are wrong once a word is read before it was written.
+- While ``res_valid`` is low the result outputs keep the last beat.
+- An error flag is set within a window of the control edges that the specification gives for its event. The bench takes an event at the transfer that decides it in its model, which for a routing word waiting for its row is the row's first beat, and allows from 2 to 9 core cycles between that transfer and the flag's control edge. The lower end is the activation path seen one edge early (see below), and the upper end is a routing word decided 2 cycles after its row's first beat, plus 2 for a word waiting behind it, plus the later of the two control edges. A clear, or a core or control reset, is judged against these edges, so a flag counts as set or not only where its event falls inside that window. The ``csr`` run measures each event alone from ``csr_irq`` and checks it against the table of the specification.
+- A read of ``RESULTS`` must count every result transferred at least 2 core cycles before the control edge that accepted it, and none after.
+- The pair that the overdue rule leaves behind must be computed not before the tile that ``AGE_LIMIT`` names is complete, and within 523 cycles of that tile's last beat (2 cycles to resident, at most ``DEPTH`` to the next group boundary, and 265 from a group's start to its first result).
+
+The simulator runs without delays, and ``ctl_clk`` rises up to 60 ps after ``clk``. A control edge there sees a core register already updated by the core edge that it follows, where the routed design's hold timing keeps the old value. The bench so accepts every crossing from the core one control edge (2 core cycles) early, or one core cycle early for ``RESULTS``.
+
+Random start
+------------
+
+The reset runs marked random start from a random state of every register and memory. Sign-off builds the bench with Verilator's ``--x-initial unique``, so the run's ``+verilator+rand+reset+2`` gives every variable without an initial value a random value from the seed of ``+verilator+seed+N``. Sign-off places its own ``+verilator+seed+1`` ahead of the run's arguments, and the last one counts, so each ``reset_random`` run starts from the seed equal to its ``+seed``. The bench prints the start state of the result and read-data registers, which have no reset, and fails when a random start was asked for and they read zero. A build without ``--x-initial unique``, or a run without ``+verilator+rand+reset+2``, so fails instead of passing from zeros. The bench then raises neither reset pin until it requests both resets at minimum length.
 
 Mutants and coverage
 --------------------
@@ -84,8 +106,9 @@ Weaknesses
 
 - The unit test of the control units (``tests/unit/control_units.sh``) runs at the design's ``ROWS`` and passes with and without stress, in 91,000 and 162,000 cycles. The tile releases against the second rule that it used to report at 5 rows came from the arbiter's row-complete flag, which was taken from an empty lane's stale entry when a pair was pushed (design review finding T1). Its stale-head cases push such pairs after eight pushes through a lane and after a core reset. The case that starts a group on the stale count reaches the fault only at one tile-completion offset, so it sweeps seven offsets. The short form (``--short``, under a minute) is not yet part of ``make ci``.
 
-- The bench cannot see ``CONFIG.AGE_LIMIT`` except through result timing, and checks the overdue rule only in the directed run.
-- Error flags near a reset or a clear are accepted as set or not within 24 core cycles, because the specification gives no event latency.
+- The bench sees ``CONFIG.AGE_LIMIT`` only through result timing, and checks the overdue rule only in the directed run, with one busy expert against one late pair.
+- Verilator's random start gives every word of an unpacked array the same value, so the SRAM models start with one random word repeated.
+- The case that starts a group on a stale count reaches the fault at one of fourteen tile-completion offsets, and the skid case keeps a beat in the skid register at one of nine start offsets. Both sweeps depend on the pipeline's cycle counts and must be widened if those change. The skid case fails when none of its offsets holds ``act_ready`` low for two cycles.
 - The scan shift simulation runs without real delays (a fixed clock-to-output on every flip-flop), so the lockup latch's hold margin is left to sign-off timing.
 - The four-state check drives idle data inputs at 0, so an unknown on an idle bus is not tried.
 - The latency check finds a gated end register through its clock gate's enable, and decides the capture edge from required times with a quarter-period allowance.

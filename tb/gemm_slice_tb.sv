@@ -46,7 +46,7 @@ module gemm_slice_tb;
   localparam int ROW_TO_RESULT = 272;
   localparam int FLAG_EARLY = 2;
   localparam int FLAG_LATE = 9;
-  localparam int OVERDUE_MARGIN = 24;
+  localparam int OVERDUE_MARGIN = 11;
 
   localparam int R_ROW = 0;
   localparam int R_TILE = 1;
@@ -3015,7 +3015,7 @@ module gemm_slice_tb;
 
   // A lone pair whose tile keeps losing to a full expert is left behind at AGE_LIMIT tiles and
   // must be computed at the next one: not before that tile is complete, and at the latest one
-  // group and the pair's own group after it (2 DEPTH plus OVERDUE_MARGIN cycles). The full
+  // group and the pair's own group after its last beat (2 DEPTH plus OVERDUE_MARGIN cycles). The full
   // expert's groups run back to back with res_ready high, so their result bursts are exactly
   // DEPTH cycles apart.
   task automatic overdue_case(input int late, input int busy, input int limit);
