@@ -59,11 +59,13 @@ The reset runs marked random start from a random state of every register and mem
 Mutants and coverage
 --------------------
 
-Sign-off's mutation check passes its bars. Three mutants of the current draw survive. Each is listed here because no port-level check has caught it yet:
+Sign-off's mutation check passes its bars, with 29 of 30 mutants of the whole design and 20 of 20 in control logic caught. The three survivors of the earlier draw are now caught:
 
-- ``slot_table``: the reset value of one slot's row-complete flag inverted. The directed run covers slot 0 only, and the drawn mutant hits another slot.
-- ``res_egress``: the skid buffer's valid held at 1 in the output register's load term. It changes the result register only while ``res_valid`` is low, which the specification leaves free, so no port-level check can see it.
-- ``act_ingress``: the skid data load term stuck at 1. It has not been analysed yet.
+- ``slot_table``, the reset value of a slot's row-complete flag inverted: the ``early_routing`` run walks every slot after a core reset with its tile arriving while the row's tail is held back, so a slot that counts as complete gives a result too soon and wrong sums.
+- ``act_ingress``, the skid data load term stuck at 1: the ``early_routing`` run streams a row into the bank that the frozen array reads, so a beat stays in the skid register while ``act_ready`` is low and the next beat waits at the port.
+- ``res_egress``, the skid buffer's valid held at 1 in the output register's load term: the output register then loads the drain's idle row while ``res_valid`` is low, which the rule that the result outputs hold the last beat makes visible in every run.
+
+One mutant survives, in the arbiter's registered row-complete flag: ``lane_pop`` stuck at 0 in the term that drops a popped lane's head. A popped lane shows its old head for one cycle, and the settle time after a group start already keeps that cycle out of every release and start, so no port-level check has told the two apart. It is not proved equivalent.
 
 Line and branch coverage pass the 90% bars.
 
