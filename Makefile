@@ -43,7 +43,7 @@ stamp = { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
 	if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 
 # synthesis
-SYNTH_INPUTS := design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	@$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(KIT_LIBS_SS) $(KIT_SRAM_LIB))
@@ -223,9 +223,12 @@ equiv-place: $(EQ_PLACE)/passed
 # share of SLVT cells in the placed netlist, held to the specification's 32%
 SLVT_LIMIT_PCT := 32
 
+# $(call vt_share,NETLIST)
+vt_share = awk -v limit=$(SLVT_LIMIT_PCT) '$$1 ~ /_ASAP7_75t_(L|R|SL)$$/ && $$1 !~ /^(TAPCELL|FILLER|DECAP)/ { total++; if ($$1 ~ /_SL$$/) slvt++ } \
+	END { share = total ? 100 * slvt / total : 100; printf "vt-check: %d of %d cells are SLVT, %.1f%% (at most %d%%)\n", slvt, total, share, limit; exit share > limit }' $(1)
+
 vt-check: $(PLACE_NETLIST)
-	awk -v limit=$(SLVT_LIMIT_PCT) '$$1 ~ /_ASAP7_75t_(L|R|SL)$$/ && $$1 !~ /^(TAPCELL|FILLER|DECAP)/ { total++; if ($$1 ~ /_SL$$/) slvt++ } \
-		END { share = total ? 100 * slvt / total : 100; printf "vt-check: %d of %d cells are SLVT, %.1f%% (at most %d%%)\n", slvt, total, share, limit; exit share > limit }' $<
+	@$(call vt_share,$<)
 
 # sign-off
 # signoff empties its --out folder, so each run keeps its own
@@ -264,7 +267,7 @@ cells-check: $(FINAL_DEF)
 		exit (cells == 0 || off > tolerance || off < -tolerance) }' $(FINAL_DEF)
 
 vt-check-final: $(FINAL_DEF)
-	$(MAKE) --no-print-directory vt-check PLACE_NETLIST=$(FINAL_NETLIST)
+	@$(call vt_share,$(FINAL_NETLIST))
 
 # the sign-off configuration's bump sites against those regenerated from the layout's M9 straps
 power-sources-check: $(FINAL_DEF)
