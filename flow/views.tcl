@@ -17,6 +17,13 @@ foreach lib $libraries {
 }
 read_db $database
 
+# timing as sign-off reads it
+# The database keeps the router's own aim at sign-off, whose factors on data
+# would go into every arc on top of the derates, so the router's hook takes it off.
+if {[llength [info procs hook_views]]} {
+    hook_views
+}
+
 # constraints without the drivers
 # The SDC names the slow library's port driver, whose delay the model would add
 # to every arc, so each mode is read from a copy without set_driving_cell.
