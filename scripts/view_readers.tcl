@@ -238,12 +238,7 @@ proc views::read_lef {file macro_name} {
                 lef_statement
             }
             UNITS - PROPERTYDEFINITIONS {
-                while {[set words [lef_statement]] ne [list END $keyword]} {
-                    # a block end has no semicolon, so it leads the next statement
-                    if {[lrange $words 0 1] eq [list END $keyword]} {
-                        error "$file: statement after END $keyword"
-                    }
-                }
+                while {[lef_statement] ne [list END $keyword]} {}
             }
             MACRO {
                 set name [lef_token]
