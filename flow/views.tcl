@@ -4,6 +4,13 @@ if {$router_hooks ne ""} {
     source $router_hooks
 }
 
+# the router may keep timing settings of its own in the database, which the views must not carry
+proc run_view_hook {} {
+    if {[llength [info procs hook_views]]} {
+        hook_views
+    }
+}
+
 # one view a session
 # With both corners loaded the fast view takes the slow clock-to-output, which
 # would hide hold misses at the cluster's level.
@@ -23,6 +30,7 @@ foreach lib $libraries {
 }
 read_db $database
 source $platform_dir/setRC.tcl
+run_view_hook
 
 # abstract
 if {$view eq "abstract"} {
