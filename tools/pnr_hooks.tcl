@@ -33,3 +33,8 @@ proc hook_options_detailed_route {} {
 proc hook_port_buffers {} {
     set_opt_config -keep_port_buffers 1
 }
+
+# the views are timed as sign-off times them, without the aim's extra factors
+proc hook_views {} {
+    set_signoff_aim -off
+}
