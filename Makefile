@@ -31,7 +31,7 @@ include tools/tools.mk
 $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGNOFF_DIR))
 
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
-	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn own-checks \
+	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check own-checks \
 	control-units cts route final_db final eco views signoff clean FORCE
 
 all: flow-check equiv-place
@@ -269,6 +269,19 @@ cells-check: $(FINAL_DEF)
 vt-check-final: $(FINAL_DEF)
 	@$(call vt_share,$(FINAL_NETLIST))
 
+# the timing models and the abstract against flat timing and the final layout, one corner a session
+views-check: $(VIEWS_LEF) $(VIEWS_SS) $(VIEWS_FF) $(FINAL_DEF)
+	status=0; for corner in SS FF; do \
+		CHECK_VIEWS_CORNER=$$corner CHECK_VIEWS_DIR=$(VIEWS_DIR) CHECK_VIEWS_DEF=$(FINAL_DEF) \
+		CHECK_VIEWS_NETLIST=$(FINAL_NETLIST) CHECK_VIEWS_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+		CHECK_VIEWS_SDC=$(FLOW_DIR)/views_$$(echo $$corner | tr A-Z a-z)_func.sdc \
+		CHECK_VIEWS_REPORT=$(FLOW_DIR)/views/check_views_$$corner.txt \
+		openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_views.tcl \
+			> $(FLOW_DIR)/views/check_views_$$corner.log 2>&1 || status=1; \
+		grep '^check_views: '$$corner' \(pass\|PASS\|FAIL\|fail\)' $(FLOW_DIR)/views/check_views_$$corner.log \
+			|| tail -n 20 $(FLOW_DIR)/views/check_views_$$corner.log; \
+	done; exit $$status
+
 # the sign-off configuration's bump sites against those regenerated from the layout's M9 straps
 power-sources-check: $(FINAL_DEF)
 	python3 scripts/bump_sites.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
@@ -281,11 +294,18 @@ power-sources-check-pdn: $(PDN_DB:.odb=.def)
 doc/layout.png: $(FINAL_IMAGE)
 	convert $< -resize 640x -colors 64 PNG8:$@
 
-own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check
+own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check views-check
+
+# The release bars leave nothing open, and a run with SIGNOFF_BARS= lets pending items stand.
+# The own checks run whatever sign-off's verdict, and either failing fails the target.
+SIGNOFF_BARS ?= --release
+SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_GDS) $(VIEWS)
-	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN)
-	$(MAKE) --no-print-directory -k own-checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 # the control units alone at the design's row count, short form
 control-units:
