@@ -31,12 +31,12 @@ Placement and pins
 The outline is a 2:1 rectangle with its long edge south, and every signal pin is on M5. The four streams face the cluster's fabric router on the south edge in that router's port order, west to east:
 
 =========== ======================= ===========================================
-Stream      Pins                    Span on the south edge (R08)
+Stream      Pins                    Span on the south edge (R09)
 =========== ======================= ===========================================
-routing     ``rt_*``                @SOUTH_RT@
-activation  ``act_*``               @SOUTH_ACT@
-result      ``res_*``               @SOUTH_RES@
-weight      ``wgt_*``               @SOUTH_WGT@
+routing     ``rt_*``                2.0 to 11.1 um
+activation  ``act_*``               12.2 to 49.2 um
+result      ``res_*``               50.2 to 186.2 um
+weight      ``wgt_*``               187.2 to 223.7 um
 =========== ======================= ===========================================
 
 The result data lanes leave in column order, column 0 to the west, each below its array column. AXI4-Lite (``csr_*``) enters from the north-west, the clocks and resets at the north centre, and the scan pins on the north edge. The LEF abstract gives each pin's exact shape.
@@ -70,14 +70,14 @@ The supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh of 1.6 um straps on a 
 
 ``signoff/gemm_slice.toml`` lists the sites that the drop analysis feeds, and ``make power-sources-check`` fails when that list differs from the sites that the layout's M9 straps give.
 
-At those sites the block's own static drop was @IR_VDD@ on ``VDD`` and @IR_VSS@ on ``VSS`` in run R08, at the workload's power and with 3 mW counted in each SRAM. The cluster's grid and bumps add their drop to the block's, so the cluster must keep its own share within what the 3% limit leaves (@IR_LEFT@ on the worse rail). A different bump pattern must be analysed again.
+At those sites the block's own static drop was 1.46% on ``VDD`` and 1.79% on ``VSS`` in run R09, at the workload's power and with 3 mW counted in each SRAM. The cluster's grid and bumps add their drop to the block's, so the cluster must keep its own share within what the 3% limit leaves (1.2% on the worse rail). A different bump pattern must be analysed again.
 
-Power at the workload was @POWER@ in run R08, @POWER_SRAM@ of it in the SRAMs, which includes the 3 mW per SRAM that the analysis adds.
+Power at the workload was 81.3 mW in run R09, 63.1 mW of it in the SRAMs, which includes the 3 mW per SRAM that the analysis adds.
 
 Test
 ----
 
-The block holds 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of @CHAINS@ flip-flops (R08). ``scan_mode`` high bypasses both reset synchronizers and must be 0 in functional use. ``scan_en`` high shifts every chain and opens every clock gate. Because the kit's scan flip-flop has an inverting output only, some chains give their data inverted at ``scan_out``. The chain report, ``build/fp/scan_chains.txt``, gives each chain's length, its polarity and its first and last flip-flop. The chain that passes from the ``ctl_clk`` flip-flops into the ``clk`` flip-flops does so through a lockup latch, which is why both pins must carry one scan clock.
+The block holds 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 623 or 624 flip-flops (R09). ``scan_mode`` high bypasses both reset synchronizers and must be 0 in functional use. ``scan_en`` high shifts every chain and opens every clock gate. Because the kit's scan flip-flop has an inverting output only, some chains give their data inverted at ``scan_out``. The chain report, ``build/fp/scan_chains.txt``, gives each chain's length, its polarity and its first and last flip-flop. The chain that passes from the ``ctl_clk`` flip-flops into the ``clk`` flip-flops does so through a lockup latch, which is why both pins must carry one scan clock.
 
 SRAMs and estimates
 -------------------
@@ -87,4 +87,6 @@ The ten SRAMs are ``fakeram_256x64`` from the kit's platform. Their GDS holds an
 Verification of the views
 -------------------------
 
-@VIEW_CHECK@
+``make views-check`` (``scripts/check_views.tcl``) reads each timing model and compares it, one corner a session, with flat timing of the routed database and its parasitics: each input's setup and hold requirement, each output's earliest and latest clock-to-output, and the clock pins' capacitance, within 2 ps or 2%, whichever is larger. It also holds every LEF pin to the final layout in name, layer, edge and position, and checks that the LEF's obstructions cover M1 to M7. It runs in ``make signoff``.
+
+In run R09 the pins, the obstructions and the clock pin capacitance agreed, but 240 of 2,172 figures at SS and @VIEW_FF@ at FF lay outside the tolerance, by -20 to +18 ps. Most concern the control port: outputs launched by ``ctl_clk`` come out 5 to 15 ps earlier in the models than in flat timing, and some ``csr_`` hold requirements are up to 20 ps higher. The rising-data setup arcs of the stream inputs are about 4 ps high at SS. The cause is not settled. The generated clock ``ctl_clk`` has no path from its master in the model writer's view, which is the likely suspect. Until this is closed, the cluster must time the ``csr_`` port with a margin of 20 ps on top of the models' arcs, or time the slice flat with its netlist and SPEF, and this stands as an open item of the release.
