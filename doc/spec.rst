@@ -128,7 +128,7 @@ The four streams leave the south edge in the router's port order (routing, activ
 Power
 -----
 
-Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2 followpins, M5 straps on a 5.4 um pitch that cross the SRAMs and reach their M4 supply pins, M6 on 5.4 um and M7 on 10.8 um, and an M8 and M9 mesh of 1.6 um straps on a 10 um pitch. M9 is the kit's top layer, so the supply enters at bumps above the block. Sign-off feeds each rail at bump sites on a 40 um pitch for each rail, the VSS array offset by half a pitch both ways, and each bump is taken as a 16 um pad that feeds every point of its rail's M9 straps under it. The 3% drop limit is then the whole on-die drop. The drop analysis adds 3 mW to each SRAM, and at the workload the block draws 82 mW, 63 mW of it in the SRAM row.
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2 followpins, M5 straps on a 5.4 um pitch that cross the SRAMs and reach their M4 supply pins, M6 on 5.4 um and M7 on 10.8 um, and an M8 and M9 mesh of 1.6 um straps on a 10 um pitch. M9 is the kit's top layer, so the supply enters at bumps above the block. Sign-off feeds each rail at bump sites on a 40 um pitch for each rail, the VSS array offset by half a pitch both ways, and each bump is taken as a 16 um pad that feeds every point of its rail's M9 straps under it. The cluster's grid and bumps add their drop to the block's, so the 3% limit is shared between the two levels, and the integration notes give the block's share. The drop analysis adds 3 mW to each SRAM, and at the workload the block draws 82 mW, 63 mW of it in the SRAM row.
 
 Test
 ----
