@@ -89,4 +89,4 @@ Verification of the views
 
 ``make views-check`` (``scripts/check_views.tcl``) reads each timing model and compares it, one corner a session, with flat timing of the routed database and its parasitics: each input's setup and hold requirement, each output's earliest and latest clock-to-output, and the clock pins' capacitance, within 2 ps or 2%, whichever is larger. It also holds every LEF pin to the final layout in name, layer, edge and position, and checks that the LEF's obstructions cover M1 to M7. It runs in ``make signoff``.
 
-In run R09 the pins, the obstructions and the clock pin capacitance agreed, but 240 of 2,172 figures at SS and @VIEW_FF@ at FF lay outside the tolerance, by -20 to +18 ps. Most concern the control port: outputs launched by ``ctl_clk`` come out 5 to 15 ps earlier in the models than in flat timing, and some ``csr_`` hold requirements are up to 20 ps higher. The rising-data setup arcs of the stream inputs are about 4 ps high at SS. The cause is not settled. The generated clock ``ctl_clk`` has no path from its master in the model writer's view, which is the likely suspect. Until this is closed, the cluster must time the ``csr_`` port with a margin of 20 ps on top of the models' arcs, or time the slice flat with its netlist and SPEF, and this stands as an open item of the release.
+In run R09 the pins, the obstructions and the clock pin capacitance agreed, but 240 of 2,172 figures at SS and 151 at FF lay outside the tolerance, by -20 to +18 ps. Most concern the control port: outputs launched by ``ctl_clk`` come out 5 to 15 ps earlier in the models than in flat timing, and some ``csr_`` hold requirements are up to 20 ps higher. The rising-data setup arcs of the stream inputs are about 4 ps high at SS. The cause is not settled. The generated clock ``ctl_clk`` has no path from its master in the model writer's view, which is the likely suspect. Until this is closed, the cluster must time the ``csr_`` port with a margin of 20 ps on top of the models' arcs, or time the slice flat with its netlist and SPEF, and this stands as an open item of the release.

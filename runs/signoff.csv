@@ -6,13 +6,13 @@ gemm_slice,bench_steady_start_ns,481.8
 gemm_slice,cell_area_um2,7647.85
 gemm_slice,core_area_um2,24748.1
 gemm_slice,die_area_um2,25474.8
-gemm_slice,excepted_endpoints,40
-gemm_slice,exceptions,7
-gemm_slice,hold_slack_ns,0.006105
+gemm_slice,excepted_endpoints,8
+gemm_slice,exceptions,5
+gemm_slice,hold_slack_ns,0.011908
 gemm_slice,max_delays_ns,0.889
 gemm_slice,period_ns,0.889
 gemm_slice,power_mw,81.7102
-gemm_slice,setup_slack_ns,0.102365
+gemm_slice,setup_slack_ns,0.07352
 gemm_slice,synth_cells,37561
 gemm_slice,timed_endpoints,55054
-gemm_slice,wire_length_um,346123
+gemm_slice,wire_length_um,367356
