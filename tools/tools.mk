@@ -68,7 +68,7 @@ equiv_drop_outputs = perl -0pe 's/^(module\s+\S+\s*\()(.*?)(\);)/$$1 . join(",",
 
 # $(call equiv_config,FOLDER) names the job; $(call equiv_write_config,FOLDER,PORT=VALUE ...) writes it
 equiv_config = $(1)/job.yaml
-equiv_write_config = $(file >$(1)/job.yaml,$(call equiv_job,$(1),$(subst $(space),$(comma) ,$(subst =,: ,$(2)))))
+equiv_write_config = $(file >$(1)/job.yaml,$(call equiv_job,$(1),$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(2))))))
 
 # $(call equiv_prepare,FOLDER,NETLIST,REMOVED_OUTPUT): the reference, the netlist and synthesis's stages as hints
 equiv_prepare = rm -rf $(1)/in && mkdir -p $(1)/in && \
