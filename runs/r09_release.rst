@@ -1,14 +1,32 @@
 R09: release run from a clean clone
 ===================================
 
-The fix of review finding T1 (the arbiter's row-complete flag), the scan chains in clock-tree order with the delayed ``ctl_clk`` tree of R08, the resets timed on the scan clock in shift, and the new own checks were built together from a clean clone of commit @COMMIT@ with an empty ``build/``, by ``make signoff NUM_THREADS=8 CHECK_THREADS=4`` at the release bars. The flow reproduced, figure for figure, a working build of the same inputs in the main checkout, and a working whole run on that build (not recorded) had passed every check but those that the bench's mid-run change and the record broke.
+The fix of review finding T1 (the arbiter's row-complete flag), the scan chains in clock-tree order with the delayed ``ctl_clk`` tree of R08, the resets timed on the scan clock in shift, and the new own checks were built from a fresh clone of commit 505d1f1 with an empty ``build/``, by ``make signoff NUM_THREADS=8 CHECK_THREADS=4 SIGNOFF_FLAGS=--record``. Synthesis, the layout, the views and the own checks ran, and the layout matched, figure for figure, a working build of the same inputs in the main checkout. Sign-off itself refused to start, because a release run compares its figures with the record and cannot write it (``CI and releases compare figures with the record; write it in a run of your own``).
 
-A first clean-clone attempt asked for ``--release --record`` together, which sign-off refuses, since a release compares its figures with the record. The record was therefore renewed first, by ``signoff run --only routing,slack,exceptions --record`` on the clean clone's layout, for the four figures that had moved beyond 2% since R07 (setup slack, wire length, the exceptions and the endpoints they cover, the last two from the shift mode's reset budgets), and ``runs/signoff.csv`` was committed before the release run.
+The record was therefore renewed first, by ``signoff run --only routing,slack,exceptions --record`` on that clone's layout, for the four figures that had moved beyond 2% since R07: setup slack, wire length, and the exceptions and the endpoints they cover, which fell with the shift mode's reset budgets. The clone was then brought to commit 25479d1, which adds the renewed ``runs/signoff.csv`` and documents only, and ``make signoff NUM_THREADS=8 CHECK_THREADS=8`` ran sign-off at the release bars and every own check on the same build, which make left as it was. A working whole run on the main checkout's identical layout, not recorded, had passed every check but those that a bench change during that run and the old record broke.
+
+Commit e8fc13d came after the run and changes only the equivalence job of CI's placed netlist, which sign-off does not read.
 
 Verdict
 -------
 
-@VERDICT_LINES@
+Sign-off at the release bars passed every check that it judges. Of the own checks on the same layout, in the first clean-clone attempt, only the view check failed:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed, 338 s
+    PASS  lvs          7 of 7 items passed, 423 s
+    PASS  ir           2 of 2 items passed, 1464 s
+    PASS  gatesim      24 of 24 items passed, 1479 s
+    PASS  drc          3 of 3 items passed, 1531 s
+    PASS  mutants      2 of 2 items passed, 1644 s
+    PASS  record       19 of 19 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   faults       no [[fault]] is listed for this run
+    SIGNOFF PASS gemm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Before and after
 ----------------
@@ -35,9 +53,34 @@ Setup slack fell by 29 ps. The worst setup path at SS now runs from the input po
 Own checks
 ----------
 
+The own checks' result lines, as printed on this layout by ``make own-checks`` in the first clean-clone attempt (the x check's output lines are those of the final netlist):
+
 .. code-block:: text
 
-@OWN_LINES@
+    latency_bounds: SS, gemm_slice.def, clk 889 ps
+    freeze 1  ready register to drain occupancy        SS  setup    465.2 ps  hold    175.9 ps  ends 5/5
+    weight 1  read address to SRAM pins                SS  setup    304.3 ps  hold    177.0 ps  ends 18/18
+    weight 4  broadcast to every operand register      SS  setup    533.4 ps  hold     84.8 ps  ends 320/320
+    latency_bounds: pass
+    latency_bounds: FF, gemm_slice.def, clk 889 ps
+    weight 3  capture to column broadcast register     FF  setup    635.9 ps  hold     18.7 ps  ends 64/64
+    latency_bounds: pass
+    check_floorplan: pass  utilization: 52.8% of the core at the floorplan (cells 6040.6 um2, SRAMs 7022.4 um2), target 53.0%
+    check_floorplan: pass  south order: west to east: rt_ 2.0-11.1, act_ 12.2-49.2, res_ 50.2-186.2, wgt_ 187.2-223.7 um
+    check_floorplan: pass  scan chains: lengths 624 624 624 624 624 624 624 624 624 624 624 624 624 623 623 623, 9981 of 9981 scan flops chained
+    check_floorplan: all checks passed
+    chain 0 length 624 true: 0 of 64 bits wrong
+    chain 13 length 623 inverted: 0 of 65 bits wrong
+    scan shift: PASS, 16 chains of 624 flops at most
+    rt_ready: known in cycles 7 to 71, unknown last in cycle 3
+    csr_irq: known in cycles 7 to 71, unknown last in cycle 6
+    x after reset: PASS on rtl
+    x after reset: PASS on build/final/gemm_slice.v
+    cells-check: 46375 placed cells, -7.2% from 50000 (within 15%)
+    vt-check: 2805 of 46375 cells are SLVT, 6.0% (at most 32%)
+    bump_sites: pass, the 162 VDD, 180 VSS sites in signoff/gemm_slice.toml match the layout's M9 straps
+    check_views: SS FAIL, 240 of 2172 figures off or unmatched, 0 other faults (gemm_slice_ss.lib)
+    check_views: FF FAIL, 151 of 2172 figures off or unmatched, 0 other faults (gemm_slice_ff.lib)
 
 The view check fails, and stands in ``signoff/pending``. At SS 240 of 2,172 figures and at FF 151 lie outside 2 ps or 2% of flat timing, by -20 to +18 ps at SS and -9 to +10 ps at FF. The pins, the obstructions and the clock pins' capacitance agree. Most of the misses are arcs of ``ctl_clk`` at the ``csr_`` port, and the rising-data setup arcs of the stream inputs read about 4 ps high at SS. The writer of the models warns that the generated clock ``ctl_clk`` has no path from its master, which is the likely cause, but it was not settled in this run.
 
