@@ -21,7 +21,7 @@ File                       Target                         Contents
 ``gemm_slice_shift.sdc``   ``build/views/gemm_slice_shift.sdc`` the scan shift constraints as the timer wrote them
 ========================== ============================== ===================================================================
 
-The constraint files stand alone. The committed constraints under ``constraints/`` source a helper of the sign-off command, which a cluster's timer does not have, so the hand-off carries the timer's own account of them, with every port budget resolved against a register clock pin at the clocks' mean arrival.
+The constraint files stand alone. The committed constraints under ``constraints/`` source a procedure file of the sign-off command, which a cluster's timer does not have, so the hand-off carries the timer's own account of them, with every port budget resolved against a register clock pin at the clocks' mean arrival.
 
 The timing models are written from a copy of the constraints without ``set_driving_cell``, because the model would otherwise count the block's own port driver into every arc. ``make check-views`` compares each model with flat timing on the routed database and its parasitics, and each LEF pin with the layout (see Verification of the views).
 

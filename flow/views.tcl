@@ -40,7 +40,7 @@ if {$view eq "abstract"} {
 }
 
 # constraints as the timer reads them
-# The committed SDC sources a helper of the sign-off command, so the hand-off is
+# The committed SDC sources a procedure file of the sign-off command, so the hand-off is
 # the timer's own account of it, with the mean-arrival pins resolved.
 set ::clock_tree_built 1
 if {$view eq "constraints"} {
