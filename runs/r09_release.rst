@@ -5,7 +5,7 @@ The fix of review finding T1 (the arbiter's row-complete flag), the scan chains 
 
 The record was therefore renewed first, by ``signoff run --only routing,slack,exceptions --record`` on that clone's layout, for the four figures that had moved beyond 2% since R07: setup slack, wire length, and the exceptions and the endpoints they cover, which fell with the shift mode's reset budgets. The clone was then brought to commit 25479d1, which adds the renewed ``runs/signoff.csv`` and documents only, and ``make signoff NUM_THREADS=8 CHECK_THREADS=8`` ran sign-off at the release bars and every own check on the same build, which make left as it was. A working whole run on the main checkout's identical layout, not recorded, had passed every check but those that a bench change during that run and the old record broke.
 
-Commit e8fc13d came after the run and changes only the equivalence job of CI's placed netlist, which sign-off does not read.
+Commit e8fc13d came after the run and changes only the equivalence job of CI's placed netlist, which sign-off does not read. The commits after it change documents and one comment in the view script. CI passed on e8fc13d from a fresh clone with an empty home folder, in about 20 minutes.
 
 Verdict
 -------
