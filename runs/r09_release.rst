@@ -10,7 +10,7 @@ Commit e8fc13d came after the run and changes only the equivalence job of CI's p
 Verdict
 -------
 
-Sign-off at the release bars passed every check that it judges. Of the own checks on the same layout, in the first clean-clone attempt, only the view check failed:
+Sign-off at the release bars passed every check that it judges. Of the own checks, which ran after it in the same make signoff and printed the same lines as in the first clean-clone attempt, only the view check failed, so make signoff exited 2:
 
 .. code-block:: text
 
