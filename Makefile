@@ -31,7 +31,7 @@ include tools/tools.mk
 $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGNOFF_DIR))
 
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
-	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check own-checks \
+	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe own-checks \
 	control-units cts route final_db final eco views signoff clean FORCE
 
 all: flow-check equiv-place
@@ -269,18 +269,43 @@ cells-check: $(FINAL_DEF)
 vt-check-final: $(FINAL_DEF)
 	@$(call vt_share,$(FINAL_NETLIST))
 
-# the timing models and the abstract against flat timing and the final layout, one corner a session
+# the timing models and the abstract against flat timing and the final layout, at each corner
+# in two sessions of the router's timer: flat timing of the layout, then the model in a wrapper
+VIEWS_CHECK_DIR := $(FLOW_DIR)/views/check
 views-check: $(VIEWS_LEF) $(VIEWS_SS) $(VIEWS_FF) $(FINAL_DEF)
-	status=0; for corner in SS FF; do \
-		CHECK_VIEWS_CORNER=$$corner CHECK_VIEWS_DIR=$(VIEWS_DIR) CHECK_VIEWS_DEF=$(FINAL_DEF) \
-		CHECK_VIEWS_NETLIST=$(FINAL_NETLIST) CHECK_VIEWS_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
-		CHECK_VIEWS_SDC=$(FLOW_DIR)/views_$$(echo $$corner | tr A-Z a-z)_func.sdc \
-		CHECK_VIEWS_REPORT=$(FLOW_DIR)/views/check_views_$$corner.txt \
-		openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_views.tcl \
-			> $(FLOW_DIR)/views/check_views_$$corner.log 2>&1 || status=1; \
-		grep '^check_views: '$$corner' \(pass\|PASS\|FAIL\|fail\)' $(FLOW_DIR)/views/check_views_$$corner.log \
-			|| tail -n 20 $(FLOW_DIR)/views/check_views_$$corner.log; \
+	mkdir -p $(VIEWS_CHECK_DIR)
+	for corner in SS FF; do \
+		suffix=$$(echo $$corner | tr A-Z a-z); \
+		export CHECK_VIEWS_CORNER=$$corner CHECK_VIEWS_DEF=$(FINAL_DEF) CHECK_VIEWS_NETLIST=$(FINAL_NETLIST) \
+			CHECK_VIEWS_SDC=$(FLOW_DIR)/views_$${suffix}_func.sdc CHECK_VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/flat_$$suffix.txt; \
+		rm -f $$CHECK_VIEWS_FIGURES $(VIEWS_CHECK_DIR)/model_$$suffix.log; \
+		{ CHECK_VIEWS_PHASE=flat CHECK_VIEWS_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+			$(call pnr_run,scripts/check_views.tcl,$(VIEWS_CHECK_DIR)/flat_$$suffix.log) > /dev/null \
+		&& CHECK_VIEWS_PHASE=model CHECK_VIEWS_LIBERTY=$(VIEWS_DIR)/$(DESIGN)_$$suffix.lib CHECK_VIEWS_LEF=$(VIEWS_LEF) \
+			CHECK_VIEWS_REPORT=$(VIEWS_CHECK_DIR)/check_views_$$suffix.txt \
+			$(call pnr_run,scripts/check_views.tcl,$(VIEWS_CHECK_DIR)/model_$$suffix.log) > /dev/null; } & \
+	done; \
+	status=0; for job in 1 2; do wait -n || status=1; done; \
+	for suffix in ss ff; do \
+		corner=$$(echo $$suffix | tr a-z A-Z); \
+		grep '^check_views: '$$corner' \(pass\|PASS\|FAIL\|fail\)' $(VIEWS_CHECK_DIR)/model_$$suffix.log \
+			|| { tail -n 20 $(VIEWS_CHECK_DIR)/flat_$$suffix.log $(VIEWS_CHECK_DIR)/model_$$suffix.log; status=1; }; \
 	done; exit $$status
+
+# diagnostic of the timing models: the same reports in the writer's session, in one with a single
+# mode and scene (which also writes an SS model), and in the check's session; see scripts/views_probe.tcl
+PROBE_DIR := $(FLOW_DIR)/views/probe
+views-probe:
+	test -s $(ECO_DB)
+	mkdir -p $(PROBE_DIR)
+	for setup in writer single; do \
+		env PROBE_SETUP=$$setup PROBE_DATABASE=$(ECO_DB) PROBE_REPORT=$(PROBE_DIR)/$$setup.txt PROBE_MODEL=$(PROBE_DIR)/$${setup}_ss.lib \
+			$(call pnr_run,scripts/views_probe.tcl,$(PROBE_DIR)/$$setup.log) > /dev/null || { tail -n 20 $(PROBE_DIR)/$$setup.log; exit 1; }; \
+	done
+	PROBE_SETUP=check PROBE_DATABASE=$(ECO_DB) PROBE_REPORT=$(PROBE_DIR)/check.txt \
+		openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/views_probe.tcl > $(PROBE_DIR)/check.log 2>&1 \
+		|| { tail -n 20 $(PROBE_DIR)/check.log; exit 1; }
+	ls -l $(PROBE_DIR)
 
 # the sign-off configuration's bump sites against those regenerated from the layout's M9 straps
 power-sources-check: $(FINAL_DEF)

@@ -56,25 +56,22 @@ if {$view ne "liberty"} {
     error "views: no view of kind $view"
 }
 
-# timing model without the drivers
+# timing model without the drivers, from one mode and one scene
 # The SDC names the slow library's port driver, whose delay the model would add
-# to every arc, so each mode is read from a copy without set_driving_cell.
-foreach sdc_mode {func shift} sdc [list $sdc_func $sdc_shift] {
-    set source [open $sdc]
-    set text [read $source]
-    close $source
-    set copy [file join $results_dir views_[string tolower $corner]_$sdc_mode.sdc]
-    set target [open $copy w]
-    puts -nonewline $target [regsub -all -line {^\s*set_driving_cell\s.*$} $text ""]
-    close $target
-    read_sdc -mode $sdc_mode $copy
-    set_mode $sdc_mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
-define_scene view_func -mode func -liberty $libraries
-define_scene view_shift -mode shift -liberty $libraries
+# to every arc, so the functional mode is read from a copy without
+# set_driving_cell. A session that also loaded the shift mode as a second
+# scene wrote the same tables under the typical corner's nominal voltage and
+# temperature (run R10), so the model's session holds the functional mode alone.
+set source [open $sdc_func]
+set text [read $source]
+close $source
+set copy [file join $results_dir views_[string tolower $corner]_func.sdc]
+set target [open $copy w]
+puts -nonewline $target [regsub -all -line {^\s*set_driving_cell\s.*$} $text ""]
+close $target
+read_sdc $copy
+set_propagated_clock [all_clocks]
 read_spef [file rootname $database].spef
 
-write_timing_model -scene view_func -library_name ${design}_[string tolower $corner] -cell_name $design $output
+write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $output
 puts "views: wrote $output at $corner"

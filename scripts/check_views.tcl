@@ -1,18 +1,49 @@
+# The timing models and the abstract against the final layout, at one corner.
+# Both phases run in the timer that writes the models, each in a session of its own:
+#   CHECK_VIEWS_PHASE=flat   times the routed layout (DEF, netlist, SPEF) and
+#                            writes its figures to CHECK_VIEWS_FIGURES
+#   CHECK_VIEWS_PHASE=model  times the model as the one cell of a wrapper with
+#                            the same ports, compares its figures with the flat
+#                            ones, and checks the Liberty's pins and clock-pin
+#                            capacitance and the abstract's pins and obstructions
+# The model is timed, not read, so that its tables are looked up as a cluster's
+# timer looks them up: at the load of the port plus the model pin's own
+# capacitance, with the constraints' derates on its delay arcs and none on its
+# checks. Every file is named by make; nothing has a default.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 source [file join [file dirname [file normalize [info script]]] view_readers.tcl]
 
-set corner [string toupper [env_or CHECK_VIEWS_CORNER SS]]
-set suffix [string tolower $corner]
-set views_dir [env_or CHECK_VIEWS_DIR $project_dir/build/views]
-set liberty_file [env_or CHECK_VIEWS_LIBERTY $views_dir/${design}_$suffix.lib]
-set lef_file [env_or CHECK_VIEWS_LEF $views_dir/$design.lef]
-set sdc_file [env_or CHECK_VIEWS_SDC $views_dir/func_views.sdc]
-set def_file [env_or CHECK_VIEWS_DEF $project_dir/build/final/$design.def]
-set netlist_file [env_or CHECK_VIEWS_NETLIST $project_dir/build/final/$design.v]
-set spef_file [env_or CHECK_VIEWS_SPEF $project_dir/build/final/$design.spef]
-set report_file [env_or CHECK_VIEWS_REPORT $views_dir/check_views_$suffix.txt]
+proc required {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "check_views: $name is not set"
+    }
+    return $::env($name)
+}
+
+set phase [required CHECK_VIEWS_PHASE]
+set corner [string toupper [required CHECK_VIEWS_CORNER]]
+set sdc_file [required CHECK_VIEWS_SDC]
+set netlist_file [required CHECK_VIEWS_NETLIST]
+set def_file [required CHECK_VIEWS_DEF]
+set figures_file [required CHECK_VIEWS_FIGURES]
+if {$phase eq "flat"} {
+    set spef_file [required CHECK_VIEWS_SPEF]
+    set inputs [list $sdc_file $netlist_file $def_file $spef_file]
+} elseif {$phase eq "model"} {
+    set liberty_file [required CHECK_VIEWS_LIBERTY]
+    set lef_file [required CHECK_VIEWS_LEF]
+    set report_file [required CHECK_VIEWS_REPORT]
+    set inputs [list $sdc_file $netlist_file $def_file $figures_file $liberty_file $lef_file]
+} else {
+    error "check_views: phase $phase is neither flat nor model"
+}
+if {$corner ni {SS FF}} {
+    error "check_views: corner $corner is neither SS nor FF"
+}
 set_thread_count [expr {min(2, $thread_count)}]
 
+# the specification's driver of every data input (the limits' port driver)
+set port_driver BUFx4_ASAP7_75t_L
 # A time may be off by 2 ps or 2% of the flat figure, whichever is larger,
 # and a capacitance by 2%.
 set tolerance_ps 2.0
@@ -22,6 +53,252 @@ set failures {}
 set misses {}
 set figures {}
 set compared 0
+
+proc fail {text} {
+    global failures
+    lappend failures $text
+}
+
+foreach file $inputs {
+    if {![file readable $file]} {
+        error "check_views: cannot read $file"
+    }
+}
+
+proc ps {seconds} {
+    return [sta::time_sta_ui $seconds]
+}
+
+# the copy of the SDC that the views were written from, without its port
+# delays, which count from a register's mean clock arrival and cannot be
+# replaced later; the figures below set delays of 0 at the ports
+proc read_constraints {tag} {
+    global sdc_file figures_file
+    set source [open $sdc_file]
+    set text [read $source]
+    close $source
+    if {[regexp -line {^\s*set_driving_cell\s} $text]} {
+        error "check_views: $sdc_file has port drivers, which the models are written without"
+    }
+    # The resets' bound on their wires (set_max_delay -ignore_clock_latency) is
+    # a budget inside the block, which no arc of a model carries: both copies
+    # are read without it, so the reset ports are compared as the clocked
+    # inputs that the model makes of them. Sign-off times the bound itself.
+    set copy [file rootname $figures_file]_$tag.sdc
+    set target [open $copy w]
+    set text [regsub -all -line {^\s*set_(input|output)_delay\s.*$} $text ""]
+    puts -nonewline $target [regsub -all -line {^\s*set_max_delay\s.*-ignore_clock_latency.*$} $text ""]
+    close $target
+    set ::clock_tree_built 1
+    read_sdc $copy
+    set_propagated_clock [all_clocks]
+}
+
+# clocks at ports, as {clock port}
+proc clock_ports {} {
+    set found [dict create]
+    foreach clock [all_clocks] {
+        set sources [get_property $clock sources]
+        if {[llength $sources] != 1 || ![$sources is_top_level_port]} {
+            fail "clock [get_name $clock] has no single port"
+            continue
+        }
+        dict set found [get_name $clock] [get_full_name $sources]
+    }
+    return $found
+}
+
+# Every data input arrives 0 ps after each clock's rising edge at its port,
+# every output is due 0 ps after it, and paths between unlike clocks are cut.
+proc port_constraints {clock_ports} {
+    set data_inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni [dict values $clock_ports]} {
+            lappend data_inputs $port
+        }
+    }
+    set first 1
+    dict for {clock_name clock_port} $clock_ports {
+        set extra [expr {$first ? {} : {-add_delay}}]
+        set_input_delay 0 -clock [get_clocks $clock_name] {*}$extra $data_inputs
+        set_output_delay 0 -clock [get_clocks $clock_name] {*}$extra [all_outputs]
+        set first 0
+        foreach other [dict keys $clock_ports] {
+            if {$other ne $clock_name} {
+                set_false_path -from [get_clocks $clock_name] -to [get_clocks $other]
+            }
+        }
+    }
+    return $data_inputs
+}
+
+# figures of the design in the session, keyed {driver port check clock_port clock_edge data_edge}
+# From the worst path to each endpoint, per data edge at the input, and then
+# the worst of those for each check, capturing clock and clock edge:
+#   setup = data arrival - capture clock latency + setup time
+#   hold = capture clock latency - data arrival + hold time
+# which is the requirement at the input against the clock edge at the clock
+# port, without uncertainty. Clock-to-output is the latest and earliest
+# arrival at each output of the paths that a clock's rising edge launches.
+# Derates, case analysis and the other exceptions are the SDC copy's.
+proc port_figures {driver clock_ports data_inputs} {
+    set found [dict create]
+    set outputs [all_outputs]
+    foreach port $data_inputs {
+        set name [get_full_name $port]
+        foreach rf {rise fall} {
+            foreach path_end [find_timing_paths -${rf}_from $port -path_delay min_max \
+                    -group_path_count 1000000 -endpoint_path_count 2] {
+                set delay [$path_end min_max]
+                set check [expr {$delay eq "max" ? "setup" : "hold"}]
+                set role [$path_end check_role]
+                if {$role in {recovery removal}} {
+                    set check $role
+                }
+                set clock [$path_end target_clk]
+                if {$clock eq "NULL" || ![dict exists $clock_ports [get_name $clock]]} {
+                    fail "$name: a path to [get_full_name [$path_end pin]] has no clock of the SDC"
+                    continue
+                }
+                set clock_port [dict get $clock_ports [get_name $clock]]
+                set edge [expr {[[$path_end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
+                set arrival [ps [$path_end data_arrival_time]]
+                set latency [ps [$path_end target_clk_delay]]
+                set margin [ps [$path_end margin]]
+                set value [expr {$delay eq "max" ? $arrival - $latency + $margin : $latency - $arrival + $margin}]
+                set key [list $driver $name $check $clock_port $edge $rf]
+                if {![dict exists $found $key] || $value > [dict get $found $key]} {
+                    dict set found $key $value
+                }
+            }
+        }
+    }
+    dict for {clock_name clock_port} $clock_ports {
+        set clock [get_clocks $clock_name]
+        set edge_time [ps [lindex [$clock waveform] 0]]
+        foreach rf {rise fall} {
+            foreach path_end [find_timing_paths -rise_from $clock -${rf}_to $outputs -path_delay min_max \
+                    -group_path_count [expr {2 * [llength $outputs] + 2}] -endpoint_path_count 1] {
+                set kind [expr {[$path_end min_max] eq "max" ? "late" : "early"}]
+                set name [get_full_name [$path_end pin]]
+                dict set found [list $driver $name clock_out_$kind $clock_port rise $rf] \
+                    [expr {[ps [$path_end data_arrival_time]] - $edge_time}]
+            }
+        }
+        # what the comparison does not cover
+        if {[llength [find_timing_paths -fall_from $clock -to $outputs -group_path_count 1]]} {
+            fail "outputs are launched by the falling edge of $clock_name, which is not compared"
+        }
+    }
+    if {[llength [find_timing_paths -from $data_inputs -to $outputs -group_path_count 1]]} {
+        fail "inputs reach outputs without a register, which is not compared"
+    }
+    return $found
+}
+
+# each figure at an ideal input (0 ps slew) and behind the specification's
+# driver; the clock ports stay ideal in both
+proc all_figures {clock_ports data_inputs} {
+    global port_driver
+    set found [port_figures 0ps $clock_ports $data_inputs]
+    set_driving_cell -lib_cell $port_driver -pin Y $data_inputs
+    return [dict merge $found [port_figures $port_driver $clock_ports $data_inputs]]
+}
+
+foreach lib [concat [kit_libraries $corner] [list $sram_lib]] {
+    read_liberty $lib
+}
+
+# flat timing of the layout
+if {$phase eq "flat"} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_verilog $netlist_file
+    link_design $design
+    read_def -incremental $def_file
+    read_constraints flat
+    read_spef $spef_file
+
+    # Drivers whose nets have no load, such as unused adder carries, carry no
+    # parasitics and are let pass.
+    utl::teeStringBegin
+    report_parasitic_annotation -report_unannotated
+    set annotation [split [utl::teeStringEnd] \n]
+    set summaries 0
+    set loaded_unannotated 0
+    foreach line $annotation {
+        set line [string trim $line]
+        if {$line eq ""} {
+            continue
+        }
+        if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
+            incr summaries
+            if {$partial ne "" && $count > 0} {
+                fail "$count drivers with partial parasitics"
+            }
+            continue
+        }
+        set driver [get_pins -quiet $line]
+        if {$driver eq ""} {
+            set driver [get_ports -quiet $line]
+        }
+        if {$driver eq ""} {
+            fail "unparsed annotation line: $line"
+            continue
+        }
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            incr loaded_unannotated
+        }
+    }
+    if {$summaries != 2} {
+        fail "no parasitic annotation summary"
+    }
+    if {$loaded_unannotated} {
+        fail "$loaded_unannotated loaded nets without parasitics"
+    }
+
+    # each clock port net's total capacitance, pins and wire, smallest and largest
+    set clock_ports [clock_ports]
+    set capacitances [dict create]
+    foreach name [lsort -unique [dict values $clock_ports]] {
+        utl::teeStringBegin
+        report_net -digits 4 $name
+        set text [utl::teeStringEnd]
+        if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+            fail "no total capacitance of net $name"
+            continue
+        }
+        if {$high eq ""} {
+            set high $low
+        }
+        dict set capacitances $name [list $low $high]
+    }
+
+    set data_inputs [port_constraints $clock_ports]
+    set flat [all_figures $clock_ports $data_inputs]
+    set out [open $figures_file.new w]
+    puts $out [list corner $corner figures $flat capacitances $capacitances failures $failures]
+    close $out
+    file rename -force $figures_file.new $figures_file
+    puts "check_views: $corner flat figures: [dict size $flat], other faults: [llength $failures]"
+    exit 0
+}
+
+# the model against the flat figures
+set source [open $figures_file]
+set saved [read $source]
+close $source
+if {[catch {dict get $saved corner} saved_corner] || $saved_corner ne $corner} {
+    error "check_views: $figures_file holds no figures of $corner"
+}
+set flat [dict get $saved figures]
+set flat_capacitances [dict get $saved capacitances]
+foreach failure [dict get $saved failures] {
+    fail "flat: $failure"
+}
 
 proc finish {} {
     global failures misses figures compared corner report_file liberty_file
@@ -46,24 +323,6 @@ proc finish {} {
     exit [expr {[llength $failures] || $missed}]
 }
 
-proc fail {text} {
-    global failures
-    lappend failures $text
-}
-
-# inputs
-foreach file [list $liberty_file $lef_file $sdc_file $def_file $netlist_file $spef_file] {
-    if {![file readable $file]} {
-        fail "cannot read $file"
-    }
-}
-if {$corner ni {SS FF}} {
-    fail "corner $corner is neither SS nor FF"
-}
-if {[llength $failures]} {
-    finish
-}
-
 # views
 if {[catch {views::read_liberty $liberty_file} library]} {
     fail "liberty: $library"
@@ -79,9 +338,6 @@ if {[catch {views::read_def_pins $def_file} laid_out]} {
 }
 lassign $laid_out def_pins die
 
-# The arcs are keyed by port, check, clock port, clock edge and data edge. An
-# output's groups with an sdf_cond hold the early times, the others the late
-# ones, and a single group serves both.
 set model_cells [views::children $library cell]
 if {[llength $model_cells] != 1 || [lindex $model_cells 0 1 0] ne $design} {
     fail "liberty: [llength $model_cells] cells, not one named $design"
@@ -92,9 +348,25 @@ if {[views::attribute $library time_unit] ne "1ps" || [views::attribute $library
     fail "liberty: units [views::attribute $library time_unit] and [views::attribute $library capacitive_load_unit], not 1ps and 1 fF"
     finish
 }
-if {[catch {views::liberty_templates $library} templates]} {
-    fail "liberty: $templates"
-    finish
+
+# the model's nominal conditions are those of the corner's cell libraries
+set plain_libraries [lsearch -all -inline -not -glob [kit_libraries $corner] *.gz]
+if {![llength $plain_libraries]} {
+    fail "no uncompressed cell library of $corner to read the nominal conditions from"
+} else {
+    set channel [open [lindex $plain_libraries 0]]
+    set head [read $channel 200000]
+    close $channel
+    foreach attribute {nom_voltage nom_temperature} {
+        if {![regexp "\\m$attribute\\s*:\\s*(\[-0-9.eE+\]+)" $head -> kit_value]} {
+            fail "[file tail [lindex $plain_libraries 0]] gives no $attribute"
+            continue
+        }
+        set model_value [views::attribute $library $attribute]
+        if {![string is double -strict $model_value] || abs($model_value - $kit_value) > 1e-6} {
+            fail "liberty: $attribute is '$model_value', the $corner cell libraries' $kit_value"
+        }
+    }
 }
 
 set model_pins [dict create]
@@ -118,68 +390,47 @@ foreach group [views::children $model] {
     }
 }
 
-set check_names {setup_rising {setup rise} setup_falling {setup fall} hold_rising {hold rise} hold_falling {hold fall}
-    recovery_rising {recovery rise} recovery_falling {recovery fall} removal_rising {removal rise} removal_falling {removal fall}}
+# arcs that the timing comparison below cannot see
+set compared_types {setup_rising setup_falling hold_rising hold_falling recovery_rising recovery_falling
+    removal_rising removal_falling rising_edge falling_edge}
 set unmodelled {min_pulse_width minimum_period min_clock_tree_path max_clock_tree_path}
-set model_arcs [dict create]
 dict for {name pin} $model_pins {
-    set outputs [dict create]
     foreach timing [views::children $pin timing] {
         set type [views::attribute $timing timing_type combinational]
-        set clock [views::attribute $timing related_pin]
-        if {[dict exists $check_names $type]} {
-            lassign [dict get $check_names $type] check edge
-            foreach {table rf} {rise_constraint rise fall_constraint fall} {
-                foreach group [views::children $timing $table] {
-                    dict set model_arcs [list $name $check $clock $edge $rf] [list $group related_pin_transition constrained_pin_transition]
-                }
-            }
-        } elseif {$type in {rising_edge falling_edge}} {
-            set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
-            set timing_kind [expr {[views::attribute $timing sdf_cond] ne "" ? "early" : "late"}]
-            dict lappend outputs [list $clock $edge] [list $timing_kind $timing]
-        } elseif {$type ni $unmodelled} {
+        if {$type ni $compared_types && $type ni $unmodelled} {
             fail "liberty: $name has a $type arc, which this check does not compare"
         }
     }
-    dict for {key groups} $outputs {
-        lassign $key clock edge
-        set kinds [lsort [lmap group $groups {lindex $group 0}]]
-        if {$kinds ni {late {early late}}} {
-            fail "liberty: $name has clock-to-output groups $kinds from $clock"
-            continue
-        }
-        foreach group $groups {
-            lassign $group timing_kind timing
-            set kinds_served [expr {[llength $groups] == 1 ? {early late} : [list $timing_kind]}]
-            foreach {table rf} {cell_rise rise cell_fall fall} {
-                foreach kind $kinds_served {
-                    foreach table_group [views::children $timing $table] {
-                        dict set model_arcs [list $name clock_out_$kind $clock $edge $rf] [list $table_group input_net_transition total_output_net_capacitance]
-                    }
-                }
-            }
+}
+
+# ports, in the netlist, the Liberty, the LEF and the DEF
+set channel [open $netlist_file]
+set netlist_text [read $channel]
+close $channel
+set module_start [string first "module $design " $netlist_text]
+set module_end [string first "endmodule" $netlist_text $module_start]
+if {$module_start < 0 || $module_end < 0} {
+    fail "netlist: no module $design"
+    finish
+}
+set declarations [regexp -all -inline -line {^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([A-Za-z_][A-Za-z0-9_$]*)\s*;} \
+    [string range $netlist_text $module_start $module_end]]
+set netlist_ports [dict create]
+set port_words {}
+foreach {all direction range name} $declarations {
+    lappend port_words [list $direction $range $name]
+    if {$range eq ""} {
+        dict set netlist_ports $name $direction
+    } else {
+        lassign [split [string trim $range {[]}] :] msb lsb
+        for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+            dict set netlist_ports "$name\[$bit\]" $direction
         }
     }
 }
-
-# layout and corner
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-foreach lib [concat [kit_libraries $corner] [list $sram_lib]] {
-    read_liberty $lib
-}
-read_verilog $netlist_file
-link_design $design
-read_def -incremental $def_file
-
-# ports, in the netlist, the Liberty, the LEF and the DEF
-set block [ord::get_db_block]
-set netlist_ports [dict create]
-foreach port [get_ports *] {
-    dict set netlist_ports [get_full_name $port] [get_property $port direction]
+if {![dict size $netlist_ports]} {
+    fail "netlist: module $design declares no ports"
+    finish
 }
 set lef_pins [dict get $abstract pins]
 foreach {name direction} $netlist_ports {
@@ -266,6 +517,9 @@ lappend figures "pins: $pins_matched of [dict size $lef_pins] LEF pins as laid o
 # obstructions
 # Every point of the outline on each signal layer must lie under an
 # obstruction or a pin of the same layer, so the cluster routes over nothing.
+# The abstract is read here too, as the wrapper's one cell.
+read_lef $tech_lef
+read_lef $lef_file
 set signal_layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
@@ -320,192 +574,27 @@ foreach layer $signal_layers {
 }
 lappend figures "obstructions: checked on [join $signal_layers {, }]"
 
-# constraints and parasitics
-# The copy of the SDC that the views were written from is read without its
-# port delays, which count from a register's mean clock arrival and cannot be
-# replaced later. Each phase below sets its own delays of 0 at the ports.
-set source [open $sdc_file]
-set sdc_text [read $source]
-close $source
-set sdc_copy [file join [file dirname $report_file] check_views_$suffix.sdc]
-set target [open $sdc_copy w]
-puts -nonewline $target [regsub -all -line {^\s*set_(input|output)_delay\s.*$} $sdc_text ""]
-close $target
-# The cluster derates a clock-to-output arc like any cell delay, so the
-# copy's own cell derates are read here to time the arcs as it will.
-set cell_derates [dict create early 1.0 late 1.0]
-foreach line [split $sdc_text \n] {
-    set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
-    if {[lindex $words 0] ne "set_timing_derate" || "-cell_delay" ni $words} {
-        continue
-    }
-    set options [lsearch -all -inline -glob [lrange $words 1 end] -*]
-    set values [lsearch -all -inline -not -glob [lrange $words 1 end] -*]
-    if {[llength $values] > 1} {
-        continue
-    }
-    set kind [expr {"-early" in $options ? "early" : ("-late" in $options ? "late" : "")}]
-    if {$kind eq "" || [llength $values] != 1 || ![string is double -strict $values] || [llength $options] != 2} {
-        fail "unread derate: $line"
-        continue
-    }
-    dict set cell_derates $kind $values
+# the model, timed as the one cell of a wrapper with the same ports
+set wrapper_file [file rootname $figures_file]_wrapper.v
+set wrapper_name ${design}_model_wrapper
+set out [open $wrapper_file w]
+puts $out "// written by scripts/check_views.tcl from the ports of $design in [file tail $netlist_file]"
+puts $out "module $wrapper_name ([join [lmap word $port_words {lindex $word 2}] {, }]);"
+foreach word $port_words {
+    lassign $word direction range name
+    puts $out "  $direction $range $name;"
 }
+puts $out "  $design u_model ([join [lmap word $port_words {format .%s(%s) [lindex $word 2] [lindex $word 2]}] {, }]);"
+puts $out "endmodule"
+close $out
 
-set ::clock_tree_built 1
-read_sdc $sdc_copy
-set_propagated_clock [all_clocks]
-read_spef $spef_file
-
-# Drivers whose nets have no load, such as unused adder carries, carry no
-# parasitics and are let pass.
-utl::teeStringBegin
-report_parasitic_annotation -report_unannotated
-set annotation [split [utl::teeStringEnd] \n]
-set summaries 0
-set loaded_unannotated 0
-foreach line $annotation {
-    set line [string trim $line]
-    if {$line eq ""} {
-        continue
-    }
-    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
-        incr summaries
-        if {$partial ne "" && $count > 0} {
-            fail "$count drivers with partial parasitics"
-        }
-        continue
-    }
-    set driver [get_pins -quiet $line]
-    if {$driver eq ""} {
-        set driver [get_ports -quiet $line]
-    }
-    if {$driver eq ""} {
-        fail "unparsed annotation line: $line"
-        continue
-    }
-    set net [get_nets -quiet -of_objects $driver]
-    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-        incr loaded_unannotated
-    }
-}
-if {$summaries != 2} {
-    fail "no parasitic annotation summary"
-}
-if {$loaded_unannotated} {
-    fail "$loaded_unannotated loaded nets without parasitics"
-}
-
-proc ps {seconds} {
-    return [sta::time_sta_ui $seconds]
-}
-
-# clocks at ports, and data ports
-set clock_ports [dict create]
-foreach clock [all_clocks] {
-    set sources [get_property $clock sources]
-    if {[llength $sources] != 1 || ![$sources is_top_level_port]} {
-        fail "clock [get_name $clock] has no single port"
-        continue
-    }
-    dict set clock_ports [get_name $clock] [get_full_name $sources]
-}
-set data_inputs {}
-foreach port [all_inputs] {
-    if {[get_full_name $port] ni [dict values $clock_ports]} {
-        lappend data_inputs $port
-    }
-}
-set outputs [all_outputs]
-
-# port slews and loads for the tables
-proc port_slew {port rf min_max} {
-    return [get_property $port slew_${min_max}_$rf]
-}
-proc port_load {port} {
-    return [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
-}
-
-# flat figures
-# Every data input arrives 0 ps after each clock's rising edge at its port,
-# every output is due 0 ps after it, and paths between unlike clocks are cut.
-# From the worst path of each input, data edge, check and capturing clock:
-#   setup = data arrival - capture clock latency + setup time
-#   hold = capture clock latency - data arrival + hold time
-# which is the requirement at the input against the clock edge at the clock
-# port, without uncertainty. Clock-to-output is the latest and earliest
-# arrival at each output of the paths that a clock's rising edge launches.
-# Derates, case analysis and the other exceptions are the SDC copy's.
-set first 1
-dict for {clock_name clock_port} $clock_ports {
-    set extra [expr {$first ? {} : {-add_delay}}]
-    set_input_delay 0 -clock [get_clocks $clock_name] {*}$extra $data_inputs
-    set_output_delay 0 -clock [get_clocks $clock_name] {*}$extra $outputs
-    set first 0
-    foreach other [dict keys $clock_ports] {
-        if {$other ne $clock_name} {
-            set_false_path -from [get_clocks $clock_name] -to [get_clocks $other]
-        }
-    }
-}
-
-set flat [dict create]
-foreach port $data_inputs {
-    set name [get_full_name $port]
-    foreach rf {rise fall} {
-        set worst [dict create]
-        foreach path_end [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
-            set delay [$path_end min_max]
-            set check [expr {$delay eq "max" ? "setup" : "hold"}]
-            set role [$path_end check_role]
-            if {$role in {recovery removal}} {
-                set check $role
-            }
-            set clock [$path_end target_clk]
-            if {$clock eq "NULL" || ![dict exists $clock_ports [get_name $clock]]} {
-                fail "$name: a path to [get_full_name [$path_end pin]] has no clock of the SDC"
-                continue
-            }
-            set clock_port [dict get $clock_ports [get_name $clock]]
-            set edge [expr {[[$path_end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
-            set arrival [ps [$path_end data_arrival_time]]
-            set latency [ps [$path_end target_clk_delay]]
-            set margin [ps [$path_end margin]]
-            set value [expr {$delay eq "max" ? $arrival - $latency + $margin : $latency - $arrival + $margin}]
-            set key [list $name $check $clock_port $edge $rf]
-            if {![dict exists $worst $key] || $value > [lindex [dict get $worst $key] 0]} {
-                dict set worst $key [list $value [dict create \
-                    constrained_pin_transition [port_slew $port $rf $delay] \
-                    related_pin_transition [port_slew [get_ports $clock_port] $edge $delay]]]
-            }
-        }
-        set flat [dict merge $flat $worst]
-    }
-}
-
-dict for {clock_name clock_port} $clock_ports {
-    set clock [get_clocks $clock_name]
-    set edge_time [ps [lindex [$clock waveform] 0]]
-    foreach rf {rise fall} {
-        foreach path_end [find_timing_paths -rise_from $clock -${rf}_to $outputs -path_delay min_max \
-                -group_path_count [expr {[llength $outputs] + 1}] -endpoint_path_count 1] {
-            set kind [expr {[$path_end min_max] eq "max" ? "late" : "early"}]
-            set name [get_full_name [$path_end pin]]
-            set value [expr {[ps [$path_end data_arrival_time]] - $edge_time}]
-            dict set flat [list $name clock_out_$kind $clock_port rise $rf] [list $value [dict create \
-                input_net_transition [port_slew [get_ports $clock_port] rise [$path_end min_max]] \
-                total_output_net_capacitance [port_load [get_ports $name]]]]
-        }
-    }
-
-    # what the comparison does not cover
-    if {[llength [find_timing_paths -fall_from $clock -to $outputs -group_path_count 1]]} {
-        fail "outputs are launched by the falling edge of $clock_name, which is not compared"
-    }
-}
-if {[llength [find_timing_paths -from $data_inputs -to $outputs -group_path_count 1]]} {
-    fail "inputs reach outputs without a register, which is not compared"
-}
+read_liberty $liberty_file
+read_verilog $wrapper_file
+link_design $wrapper_name
+read_constraints model
+set clock_ports [clock_ports]
+set data_inputs [port_constraints $clock_ports]
+set modelled [all_figures $clock_ports $data_inputs]
 
 # compare
 proc allowed {value} {
@@ -513,64 +602,44 @@ proc allowed {value} {
     return [expr {max($tolerance_ps, $tolerance_share * abs($value))}]
 }
 
-lappend figures [format "%-28s %-16s %-8s %-5s %-5s %10s %10s %8s" port check clock edge data liberty flat off]
-foreach key [lsort [concat [dict keys $flat] [dict keys $model_arcs]]] {
-    if {[info exists seen($key)]} {
-        continue
-    }
-    set seen($key) 1
+lappend figures [format "%-18s %-28s %-16s %-8s %-5s %-5s %10s %10s %8s" driver port check clock edge data liberty flat off]
+foreach key [lsort -unique [concat [dict keys $flat] [dict keys $modelled]]] {
     incr compared
-    lassign $key name check clock_port edge rf
-    set label [format "%s %s %s/%s %s" $name $check $clock_port $edge $rf]
+    lassign $key driver name check clock_port edge rf
+    set label [format "%s %s %s/%s %s, driver %s" $name $check $clock_port $edge $rf $driver]
     if {![dict exists $flat $key]} {
-        lappend misses "$label: the Liberty has this arc, flat timing has no path"
+        lappend misses "$label: the model has this arc, flat timing has no path"
         continue
     }
-    lassign [dict get $flat $key] value variables
-    if {![dict exists $model_arcs $key]} {
-        lappend misses [format "%s: flat %.1f ps, the Liberty has no arc" $label $value]
+    set value [dict get $flat $key]
+    if {![dict exists $modelled $key]} {
+        lappend misses [format "%s: flat %.1f ps, the model has no arc" $label $value]
         continue
     }
-    lassign [dict get $model_arcs $key] table
-    if {[catch {views::table_value $table $templates $variables} model_value]} {
-        fail "liberty: $label: $model_value"
-        continue
-    }
-    if {[regexp {^clock_out_(early|late)$} $check -> kind]} {
-        set model_value [expr {$model_value * [dict get $cell_derates $kind]}]
-    }
+    set model_value [dict get $modelled $key]
     set off [expr {$model_value - $value}]
-    lappend figures [format "%-28s %-16s %-8s %-5s %-5s %10.1f %10.1f %+8.1f" $name $check $clock_port $edge $rf $model_value $value $off]
+    lappend figures [format "%-18s %-28s %-16s %-8s %-5s %-5s %10.1f %10.1f %+8.1f" $driver $name $check $clock_port $edge $rf $model_value $value $off]
     if {abs($off) > [allowed $value]} {
-        lappend misses [format "%s: liberty %.1f ps, flat %.1f ps, off %+.1f (allowed %.1f)" $label $model_value $value $off [allowed $value]]
+        lappend misses [format "%s: model %.1f ps, flat %.1f ps, off %+.1f (allowed %.1f)" $label $model_value $value $off [allowed $value]]
     }
 }
 
 # clock pin capacitance
 # The Liberty's pin capacitance must be the port net's total, pins and wire,
 # at its largest, and the low ends of its ranges the total at its smallest.
-foreach name [lsort -unique [dict values $clock_ports]] {
+dict for {name bounds} $flat_capacitances {
     incr compared 2
     if {![dict exists $model_pins $name]} {
         continue
     }
-    utl::teeStringBegin
-    report_net -digits 4 $name
-    set text [utl::teeStringEnd]
-    if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
-        fail "no total capacitance of net $name"
-        continue
-    }
-    if {$high eq ""} {
-        set high $low
-    }
+    lassign $bounds low high
     set pin [dict get $model_pins $name]
     set largest [views::attribute $pin capacitance]
     set lows {}
     foreach range {rise_capacitance_range fall_capacitance_range} {
-        set bounds [views::attribute $pin $range]
-        if {[llength $bounds] == 2} {
-            lappend lows [lindex $bounds 0]
+        set range_bounds [views::attribute $pin $range]
+        if {[llength $range_bounds] == 2} {
+            lappend lows [lindex $range_bounds 0]
         }
     }
     set smallest [expr {[llength $lows] ? [tcl::mathfunc::min {*}$lows] : $largest}]
@@ -580,12 +649,15 @@ foreach name [lsort -unique [dict values $clock_ports]] {
             continue
         }
         set off [expr {$model_value - $value}]
-        lappend figures [format "%-28s %-16s %-8s %-5s %-5s %10.3f %10.3f %+8.3f" $name "cap_$kind" - - - $model_value $value $off]
+        lappend figures [format "%-18s %-28s %-16s %-8s %-5s %-5s %10.3f %10.3f %+8.3f" - $name "cap_$kind" - - - $model_value $value $off]
         if {abs($off) > $tolerance_share * $value} {
             lappend misses [format "%s %s capacitance: liberty %.3f fF, flat %.3f fF, off %+.3f (allowed %.3f)" \
                 $name $kind $model_value $value $off [expr {$tolerance_share * $value}]]
         }
     }
+}
+if {[dict size $flat_capacitances] != [llength [lsort -unique [dict values $clock_ports]]]} {
+    fail "the flat figures give the capacitance of [dict size $flat_capacitances] clock ports, not [llength [lsort -unique [dict values $clock_ports]]]"
 }
 
 finish
