@@ -23,6 +23,9 @@ set_timing_derate -late 1.05 -net_delay
 # fakeram_256x64 has a typical view only, so its delays carry twice the derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# its setup and hold times come from the same typical view, so they grow by the same 10%
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # test mode
 # scan_mode is high through shift, which bypasses the reset synchronizers

@@ -110,7 +110,10 @@ register to register             889 - 27 - about 45 of OCV - about 70 of clock-
 port register path (streams)     889 - 355 outside - uncertainty and OCV, so about 480 ps inside
 AXI4-Lite port path              1778 - 980 outside, so about 750 ps inside on ``ctl_clk``
 SRAM read                        218 ps access, 240 ps once derated by 10% for its typical-only view
+SRAM setup and hold              50 ps each in the view, 55 ps once derated by 10%
 ================================ ============================================================
+
+The SRAM has a typical view only, so every figure it gives carries a margin of 10% at both corners: its delays are derated by 0.90 and 1.10, and its setup and hold times by 1.10 on both sides, which is the pessimistic side of each check. The worst SRAM pin still keeps +114 ps of setup at SS and +32 ps of hold at FF with the margin in (layout of run R09).
 
 The gather crossbar, the buffer select and column broadcast, the freeze distribution, the arbiter's choice and the 256-bit drain selection each have a register stage of their own, so that every one fits in one cycle with scan flip-flops and clock gates in.
 
