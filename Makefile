@@ -31,7 +31,7 @@ include tools/tools.mk
 $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGNOFF_DIR))
 
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
-	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe own-checks \
+	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks \
 	control-units cts route final_db final eco views signoff clean FORCE
 
 all: flow-check equiv-place
@@ -319,7 +319,12 @@ power-sources-check-pdn: $(PDN_DB:.odb=.def)
 doc/layout.png: $(FINAL_IMAGE)
 	convert $< -resize 640x -colors 64 PNG8:$@
 
-own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check views-check
+# every reStructuredText document parses without a warning
+DOCUMENTS := README.rst $(wildcard doc/*.rst runs/*.rst tools/*.rst)
+docs-check:
+	python3 scripts/check_docs.py $(DOCUMENTS)
+
+own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check views-check docs-check
 
 # The release bars leave nothing open, and a run with SIGNOFF_BARS= lets pending items stand.
 # The own checks run whatever sign-off's verdict, and either failing fails the target.
@@ -337,7 +342,7 @@ control-units:
 	tests/unit/control_units.sh --short
 
 # what CI runs
-ci: bench control-units flow-check layout-check equiv-place vt-check power-sources-check-pdn early
+ci: docs-check bench control-units flow-check layout-check equiv-place vt-check power-sources-check-pdn early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(FLOW_DIR) $(SIGNOFF_DIR) $(FINAL_DIR) $(VIEWS_DIR)

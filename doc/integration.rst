@@ -8,18 +8,18 @@ Views
 
 ``make views`` builds every view from a clean checkout under ``build/views``. Each view is a target of its own, so a deleted view comes back with ``make views`` or with its own path as the target. The timing models, the abstract and each constraint file are written in a session of the router of their own, so that each model has one corner loaded.
 
-========================== ============================== ===================================================================
-File                       Target                         Contents
-========================== ============================== ===================================================================
-``gemm_slice.gds``         ``build/views/gemm_slice.gds`` the layout with the kit's cells merged; the SRAMs are abstracts
-``gemm_slice.lef``         ``build/views/gemm_slice.lef`` the abstract: pins on M5, obstructions over M1 to M7, supply straps
-``gemm_slice_ss.lib``      ``build/views/gemm_slice_ss.lib`` timing model at SS, 0.63 V, 100 C, written without port drivers
-``gemm_slice_ff.lib``      ``build/views/gemm_slice_ff.lib`` timing model at FF, written without port drivers
-``gemm_slice.v``           ``build/views/gemm_slice.v``   the final netlist, scan stitched, with fill and taps
-``gemm_slice.spef``        ``build/views/gemm_slice.spef`` parasitics extracted from the final layout
-``gemm_slice_func.sdc``    ``build/views/gemm_slice_func.sdc`` the functional constraints as the timer wrote them
+========================== ==================================== ===================================================================
+File                       Target                               Contents
+========================== ==================================== ===================================================================
+``gemm_slice.gds``         ``build/views/gemm_slice.gds``       the layout with the kit's cells merged; the SRAMs are abstracts
+``gemm_slice.lef``         ``build/views/gemm_slice.lef``       the abstract: pins on M5, obstructions over M1 to M7, supply straps
+``gemm_slice_ss.lib``      ``build/views/gemm_slice_ss.lib``    timing model at SS, 0.63 V, 100 C, written without port drivers
+``gemm_slice_ff.lib``      ``build/views/gemm_slice_ff.lib``    timing model at FF, written without port drivers
+``gemm_slice.v``           ``build/views/gemm_slice.v``         the final netlist, scan stitched, with fill and taps
+``gemm_slice.spef``        ``build/views/gemm_slice.spef``      parasitics extracted from the final layout
+``gemm_slice_func.sdc``    ``build/views/gemm_slice_func.sdc``  the functional constraints as the timer wrote them
 ``gemm_slice_shift.sdc``   ``build/views/gemm_slice_shift.sdc`` the scan shift constraints as the timer wrote them
-========================== ============================== ===================================================================
+========================== ==================================== ===================================================================
 
 The constraint files stand alone. The committed constraints under ``constraints/`` source a procedure file of the sign-off command, which a cluster's timer does not have, so the hand-off carries the timer's own account of them, with every port budget resolved against a register clock pin at the clocks' mean arrival.
 
@@ -82,7 +82,7 @@ The block holds 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 623 or
 SRAMs and estimates
 -------------------
 
-The ten SRAMs are ``fakeram_256x64`` from the kit's platform. Their GDS holds an abstract only, so the block's GDS carries each SRAM as an empty cell of that name, and the cluster must merge the SRAM's own layout for it before chip-level DRC and LVS. The SRAM has a typical timing view only, which sign-off derates by 10% at both corners. Every timing figure through an SRAM pin, including both timing models' arcs that pass an SRAM, and the SRAMs' share of power and drop, rest on that view and are estimates.
+The ten SRAMs are ``fakeram_256x64`` from the kit's platform. Their GDS holds an abstract only, so the block's GDS carries each SRAM as an empty cell of that name, and the cluster must merge the SRAM's own layout for it before chip-level DRC and LVS. The SRAM has a typical timing view only, so its delays and its setup and hold times carry a 10% margin at both corners. Every timing figure through an SRAM pin, including both timing models' arcs that pass an SRAM, and the SRAMs' share of power and drop, rest on that view and are estimates.
 
 Verification of the views
 -------------------------
@@ -90,3 +90,4 @@ Verification of the views
 ``make views-check`` (``scripts/check_views.tcl``) reads each timing model and compares it, one corner a session, with flat timing of the routed database and its parasitics: each input's setup and hold requirement, each output's earliest and latest clock-to-output, and the clock pins' capacitance, within 2 ps or 2%, whichever is larger. It also holds every LEF pin to the final layout in name, layer, edge and position, and checks that the LEF's obstructions cover M1 to M7. It runs in ``make signoff``.
 
 In run R09 the pins, the obstructions and the clock pin capacitance agreed, but 240 of 2,172 figures at SS and 151 at FF lay outside the tolerance, by -20 to +18 ps. Most concern the control port: outputs launched by ``ctl_clk`` come out 5 to 15 ps earlier in the models than in flat timing, and some ``csr_`` hold requirements are up to 20 ps higher. The rising-data setup arcs of the stream inputs are about 4 ps high at SS. The cause is not settled. The generated clock ``ctl_clk`` has no path from its master in the model writer's view, which is the likely suspect. Until this is closed, the cluster must time the ``csr_`` port with a margin of 20 ps on top of the models' arcs, or time the slice flat with its netlist and SPEF, and this stands as an open item of the release.
+

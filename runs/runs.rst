@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. WNS and TNS are setup at SS in ``func`` (``shift`` met setup in every run), hold is the worst hold slack at FF, and area is the standard-cell area without fill. Each record holds the report lines, the diagnosis and the fix.
 
 ====== ======================================== ================ ========== =========== ========= ======== ============= ========== ============ ================== ===========================
-Run    What                                     Stage reached    WNS (ps)   TNS (ps)    Hold (ps) Overflow DRC           Area (um2) Hold buffers Skew G, U, S (ps) Record
+Run    What                                     Stage reached    WNS (ps)   TNS (ps)    Hold (ps) Overflow DRC           Area (um2) Hold buffers Skew G, U, S (ps)  Record
 ====== ======================================== ================ ========== =========== ========= ======== ============= ========== ============ ================== ===========================
 R01    first synthesis, 4 and 5 rows            synthesis        -87, -136  estimate    --        --       --            5,201      --           --                 ``r01_first_synthesis.rst``
                                                                                                                           5,867
@@ -18,7 +18,7 @@ R05    whole sign-off run, frozen RTL           sign-off         +103.8     0   
 R06    IR drop: pad feeds, 10 um M8/M9 mesh     power, IR only   --         --          --        0        --            7,648      --           --                 ``r06_ir_drop.rst``
 R07    whole sign-off run, denser mesh          SIGNOFF PASS     +102.4     0           +6.1      0        0             7,648      5,228        39.8, 16.0, 47.1   ``r07_signoff.rst``
 R08    clock tree order of the chains, ctl_clk  GDS              +22.9      0           +5.7      0        0             7,488      2,640        36.9, 15.2, 46.7   ``r08_clock_tree.rst``
-R09    release run, fix T1, clean clone       SIGNOFF PASS     +73.5      0           +11.9     0        0             7,554      4,182        41.3, 21.8, 74.8   ``r09_release.rst``
+R09    release run, fix T1, clean clone         SIGNOFF PASS     +73.5      0           +11.9     0        0             7,554      4,182        41.3, 21.8, 74.8   ``r09_release.rst``
 ====== ======================================== ================ ========== =========== ========= ======== ============= ========== ============ ================== ===========================
 
 Hold buffers are the hold repair's cells in the final layout, and skew is the spread of the late clock arrival at SS within each group of ``clk`` sinks (registers behind a clock gate, registers without one, SRAM clock pins), on the final extraction. The flow prints both at every stage from the clock tree on, and R07's were read off its databases. R08 gives the flow's own figures, since it was not signed off.
