@@ -48,7 +48,27 @@ clock skew                      37.7 ps       33.8 ps
 SLVT share                      8.8%          6.0%
 =============================== ============= =============
 
-Setup slack fell by 29 ps. The worst setup path at SS now runs from the input port ``rt_valid`` to the enable of a clock gate (+73.5 ps), with ``res_ready`` into the result skid gate next (+81.3 ps), so the port budgets, not the array, set it. Hold at FF rose by 5.8 ps with half the hold buffers of R07.
+Setup slack fell by 29 ps. The worst setup path at SS now runs from the input port ``rt_valid`` to the enable of a clock gate (+73.5 ps), with ``res_ready`` into the result skid gate next (+81.3 ps), so the port budgets, not the array, set it. Hold at FF rose by 5.8 ps with 20% fewer hold buffers than R07 (4,182 against 5,228).
+
+Shift mode
+----------
+
+Setup in ``shift`` had +4,617.2 ps at SS, from sign-off's own report (``timing/shift/SS/setup.rpt``). The worst path runs from a chain's lockup latch, open on the falling scan clock at 5 ns, through seven hold buffers into the next flip-flop's scan input:
+
+.. code-block:: text
+
+    Startpoint: scan_lockup_6 (negative level-sensitive latch clocked by ctl_clk)
+    Endpoint: u_group_arbiter.pair_done_slot[6]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
+                                  5.5063   data arrival time
+                                 10.1235   data required time
+                                  4.6172   slack (MET)
+
+Hold buffers and the SRAM clock group
+-------------------------------------
+
+R08's run D ended with 2,640 hold buffers, and R09 with 4,182. The cause is not found. At the clock tree stage R09's repair found 852 ends that miss hold, fewer than run D's 979, but put in 2,900 buffers there against D's 1,326, so each end took a deeper repair. Three inputs differ between the two: the T1 fix in the arbiter (72 cells), the resets timed with hold as scan inputs in ``shift``, and the ``ctl_clk`` delay, where the deficit rule stopped at 2 buffers (82.2 ps ahead of ``clk``) rather than 3. R09's hold buffers drive 1,661 flip-flop data pins and 226 scan inputs outside the repair's own chains. No run separated the three inputs.
+
+The SRAM clock pins spread over 74.8 ps at SS, where the tree's target of 35 ps binds only the sinks that the tree builder balances. The SRAMs are taken off the tree before it is built and each is then hung, through a buffer of its own at its pin, on the leaf net with the register nearest to it. Nothing balances the SRAMs against each other or against the registers, and their late arrivals run from 173.1 ps (``u_wgt_buf1``) to 248.1 ps (``u_act_bank6``), against 253.9 ps for the registers without a clock gate. The spread is therefore not a target that was missed but a result of the hook-up rule, whose comment expected the SRAMs about level with the gated registers. Every path into and out of the SRAMs is timed with these arrivals, and the worst SRAM pin keeps +114 ps of setup at SS and +32 ps of hold at FF with the 10% margin on the SRAM's setup and hold times. The early SRAM clock costs hold buffers ahead of the SRAM pins, and balancing it is left open.
 
 Own checks
 ----------
