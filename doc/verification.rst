@@ -67,7 +67,7 @@ Sign-off's mutation check passes its bars, with 29 of 30 mutants of the whole de
 
 One mutant survives, in the arbiter's registered row-complete flag (``head_loaded_q``): ``lane_pop[43]`` stuck at 0 in the term that drops a popped lane's head. The flag is then set for one cycle on the head that follows the popped one, three cycles after the group start. The counts and picks take that value six cycles after the start, while ``settle`` still holds off every release and the next start is at least 256 cycles away, so no output changes. The prover of the mutation check does not decide it in its time limit.
 
-The term keeps this invariant: a lane's flag marks only a head that was valid, not popped and complete at the edge before. The design's own assertion ``counted_loaded`` holds part of it, and fails in 6 of the 12 runs on a copy of the RTL with ``lane_pop`` held at 0 in the term for every lane. The mutation check simulates the design flattened, with its assertions removed and its nets renamed, and sign-off's rules keep the testbench at the ports, so no assertion on the flag can act there. A testbench assertion of the whole invariant, on ``dut.u_group_arbiter.head_loaded_q`` and each lane's ``read_pointer``, passed all twelve runs on the design. On copies of the RTL without their own assertions it failed every run with the term's ``lane_pop`` held at 0 for every lane, first in ``workload`` (lane 19, core cycle 280), and 11 of the 12 with bit 43 alone, all but ``csr``. It is not part of the testbench, because the ``design`` check fails it under ``bench/inside`` and the mutation check ends in an error, as the testbench no longer builds against the flattened design. The mutant so stays a survivor, within the bars.
+The term keeps this invariant: a lane's flag marks only a head that was valid, not popped and complete at the edge before. The design's own assertion ``counted_loaded`` holds part of it, and fails in 6 of the 12 runs on a copy of the RTL with ``lane_pop`` held at 0 in the term for every lane. The mutation check simulates the design flattened, with its assertions removed and its nets renamed, and sign-off's rules keep the testbench at the ports, so no assertion on the flag can act there. A testbench assertion of the whole invariant, on ``dut.u_group_arbiter.head_loaded_q`` and each lane's ``read_pointer``, passed all twelve runs on the design. On copies of the RTL without their own assertions it failed every run with the term's ``lane_pop`` held at 0 for every lane, first in ``workload`` (lane 19, core cycle 280), and 11 of the 12 with bit 43 alone, all but ``csr``. It is not part of the testbench, because the ``design`` check fails it under ``bench/inside`` and the mutation check ends in an error, as the testbench no longer builds against the flattened design. The control unit test (``make control-units``, which CI runs) holds the same invariant on every lane as ``head_loaded_held``. Its short form passes on the design, and fails with 6 errors on a copy with bit 43 alone held at 0 (first at cycle 39,989, lane 43) and with 61 such errors on a copy with every lane held, where the unit test without it passed the bit 43 copy. The sign-off command's draw runs the testbench only, so the mutant stays a survivor there, within the bars.
 
 Line and branch coverage pass the 90% bars.
 

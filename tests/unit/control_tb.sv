@@ -562,6 +562,22 @@ module control_tb;
     end
   end
 
+  // registered row-complete flags
+  // A lane's flag may mark only a head that was valid, not popped and complete at the
+  // edge before. The design's own assertions hold the counts, not the flag itself.
+  for (genvar e = 0; e < 8; e++) begin : flag_expert
+    for (genvar b = 0; b < 8; b++) begin : flag_lane
+      localparam int LANE = 8 * e + b;
+
+      head_loaded_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        !u_group_arbiter.head_loaded_q[LANE]
+          || ($past(head_valid[LANE]) && $stable(u_token_queues.expert[e].lane[b].read_pointer)
+              && $past(slot_loaded[{head_index[3*LANE +: 3], 3'(b)}])))
+        else fail($sformatf("lane %0d (expert %0d, bank %0d) flags a head that was popped or incomplete at the edge before",
+                            LANE, e, b));
+    end
+  end
+
   // scheduling rules, checked where the lane and buffer state has been still for four cycles
   int          rule_checks = 0;
   int          stable = 0;
