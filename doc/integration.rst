@@ -3,10 +3,12 @@ Integration notes
 
 ``gemm_slice`` is handed to chip integration as a flat ASAP7 hard macro of 225.720 x 112.860 um. This note gives the cluster owner what is needed to place, route, time, power and test the slice, and what each item rests on. The ports, registers and protocols are specified in the interface specification, and the structure and budgets in the design specification. Figures name the run that measured them. Runs are recorded under ``runs/``.
 
+The block is signed off in release 1.1: the sign-off command passed at the release bars and every own check of the project passed on the same layout, in run R11 from a clean clone.
+
 Views
 -----
 
-``make views`` builds every view from a clean checkout under ``build/views``. Each view is a target of its own, so a deleted view comes back with ``make views`` or with its own path as the target. The timing models, the abstract and each constraint file are written in a session of the router of their own, so that each model has one corner loaded.
+``make views`` builds every view from a clean checkout under ``build/views``. Each view is a target of its own, so a deleted view comes back with ``make views`` or with its own path as the target. The timing models, the abstract and each constraint file are written in a session of the router of their own, so that each model has one corner and the functional mode alone loaded.
 
 ========================== ==================================== ===================================================================
 File                       Target                               Contents
@@ -14,7 +16,7 @@ File                       Target                               Contents
 ``gemm_slice.gds``         ``build/views/gemm_slice.gds``       the layout with the kit's cells merged; the SRAMs are abstracts
 ``gemm_slice.lef``         ``build/views/gemm_slice.lef``       the abstract: pins on M5, obstructions over M1 to M7, supply straps
 ``gemm_slice_ss.lib``      ``build/views/gemm_slice_ss.lib``    timing model at SS, 0.63 V, 100 C, written without port drivers
-``gemm_slice_ff.lib``      ``build/views/gemm_slice_ff.lib``    timing model at FF, written without port drivers
+``gemm_slice_ff.lib``      ``build/views/gemm_slice_ff.lib``    timing model at FF, 0.77 V, 0 C, written without port drivers
 ``gemm_slice.v``           ``build/views/gemm_slice.v``         the final netlist, scan stitched, with fill and taps
 ``gemm_slice.spef``        ``build/views/gemm_slice.spef``      parasitics extracted from the final layout
 ``gemm_slice_func.sdc``    ``build/views/gemm_slice_func.sdc``  the functional constraints as the timer wrote them
@@ -23,7 +25,7 @@ File                       Target                               Contents
 
 The constraint files stand alone. The committed constraints under ``constraints/`` source a procedure file of the sign-off command, which a cluster's timer does not have, so the hand-off carries the timer's own account of them, with every port budget resolved against a register clock pin at the clocks' mean arrival.
 
-The timing models are written from a copy of the constraints without ``set_driving_cell``, because the model would otherwise count the block's own port driver into every arc. ``make check-views`` compares each model with flat timing on the routed database and its parasitics, and each LEF pin with the layout (see Verification of the views).
+The timing models are written from a copy of the constraints without ``set_driving_cell``, because the model would otherwise count the block's own port driver into every arc. ``make views-check`` compares each model with flat timing of the routed layout and its parasitics, and each LEF pin with the layout (see Verification of the views).
 
 Placement and pins
 ------------------
@@ -70,24 +72,39 @@ The supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh of 1.6 um straps on a 
 
 ``signoff/gemm_slice.toml`` lists the sites that the drop analysis feeds, and ``make power-sources-check`` fails when that list differs from the sites that the layout's M9 straps give.
 
-At those sites the block's own static drop was 1.46% on ``VDD`` and 1.79% on ``VSS`` in run R09, at the workload's power and with 3 mW counted in each SRAM. The cluster's grid and bumps add their drop to the block's, so the cluster must keep its own share within what the 3% limit leaves (1.2% on the worse rail). A different bump pattern must be analysed again.
+At those sites the block's own static drop was 1.30% on ``VDD`` and 1.54% on ``VSS`` in run R11, at the workload's power and with 3 mW counted in each SRAM. The cluster's grid and bumps add their drop to the block's, so the cluster must keep its own share within what the 3% limit leaves (1.46% on the worse rail). A different bump pattern must be analysed again.
 
-Power at the workload was 81.3 mW in run R09, 63.1 mW of it in the SRAMs, which includes the 3 mW per SRAM that the analysis adds.
+Power at the workload was 81.6 mW in run R11, 63.1 mW of it in the SRAMs, which includes the 3 mW per SRAM that the analysis adds.
 
 Test
 ----
 
-The block holds 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 623 or 624 flip-flops (R09). ``scan_mode`` high bypasses both reset synchronizers and must be 0 in functional use. ``scan_en`` high shifts every chain and opens every clock gate. Because the kit's scan flip-flop has an inverting output only, some chains give their data inverted at ``scan_out``. The chain report, ``build/fp/scan_chains.txt``, gives each chain's length, its polarity and its first and last flip-flop. The chain that passes from the ``ctl_clk`` flip-flops into the ``clk`` flip-flops does so through a lockup latch, which is why both pins must carry one scan clock.
+The block holds 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 623 or 624 flip-flops (R11). ``scan_mode`` high bypasses both reset synchronizers and must be 0 in functional use. ``scan_en`` high shifts every chain and opens every clock gate. Because the kit's scan flip-flop has an inverting output only, some chains give their data inverted at ``scan_out``. The chain report, ``build/fp/scan_chains.txt``, gives each chain's length, its polarity and its first and last flip-flop. The chain that passes from the ``ctl_clk`` flip-flops into the ``clk`` flip-flops does so through a lockup latch, which is why both pins must carry one scan clock.
 
 SRAMs and estimates
 -------------------
 
-The ten SRAMs are ``fakeram_256x64`` from the kit's platform. Their GDS holds an abstract only, so the block's GDS carries each SRAM as an empty cell of that name, and the cluster must merge the SRAM's own layout for it before chip-level DRC and LVS. The SRAM has a typical timing view only, so its delays and its setup and hold times carry a 10% margin at both corners. Every timing figure through an SRAM pin, including both timing models' arcs that pass an SRAM, and the SRAMs' share of power and drop, rest on that view and are estimates.
+The ten SRAMs are ``fakeram_256x64`` from the kit's platform. Their GDS holds an abstract only, so the block's GDS carries each SRAM as an empty cell of that name, and the cluster must merge the SRAM's own layout for it before chip-level DRC and LVS. The SRAM has a typical timing view only, so its delays and its setup and hold times carry a 10% margin at both corners. Every timing figure through an SRAM pin and the SRAMs' share of power and drop rest on that view and are estimates. No arc of the timing models passes an SRAM (run R10).
+
+Timing margins
+--------------
+
+The models match flat timing of the layout within the view check's tolerance of 2 ps or 2% of each figure, whichever is larger, so the cluster must keep that much on every arc, on the side where it hurts:
+
+========================= =================================== ============================== =========================
+Check                     Arc of the model                    Margin the cluster keeps       Model minus flat (R11)
+========================= =================================== ============================== =========================
+setup at an input         ``setup_rising``                    add to the requirement         -0.3 to +1.6 ps
+hold at an input          ``hold_rising``                     add to the requirement         -1.4 to +1.4 ps
+setup after an output     late ``rising_edge``                add to the delay               -0.3 to +0.7 ps
+hold after an output      early ``rising_edge``               take from the delay            -0.5 to 0.0 ps
+========================= =================================== ============================== =========================
+
+The early clock-to-output arcs are the groups with an ``sdf_cond``. The last column gives the largest differences at SS and FF together, at ideal inputs and behind the ``BUFx4_ASAP7_75t_L`` driver. The open timer that the sign-off command uses reads some state-dependent arcs of the kit's AO and OA cells differently from the timer that writes the models, and on R09's layout its flat figures were lower by up to 18 ps on 131 input figures at SS. On those arcs the models are the more pessimistic, so no margin is needed for them. ``rst_n`` and ``ctl_rst_n`` are asynchronous: their setup arcs in the models are those of clocked inputs, and the block's own bound on their wires (889 ps to the first synchronizer stage) has no arc.
 
 Verification of the views
 -------------------------
 
-``make views-check`` (``scripts/check_views.tcl``) reads each timing model and compares it, one corner a session, with flat timing of the routed database and its parasitics: each input's setup and hold requirement, each output's earliest and latest clock-to-output, and the clock pins' capacitance, within 2 ps or 2%, whichever is larger. It also holds every LEF pin to the final layout in name, layer, edge and position, and checks that the LEF's obstructions cover M1 to M7. It runs in ``make signoff``.
+``make views-check`` (``scripts/check_views.tcl``) checks each timing model against the layout at its own corner, in two sessions of the timer that writes the models. The first times the routed layout with its parasitics, and the second times the model as the one cell of a wrapper with the block's ports, as a cluster's timer reads it. Each input's setup and hold requirement over every endpoint and edge, and each output's earliest and latest clock-to-output, are compared at ideal inputs and behind the specification's port driver, within 2 ps or 2%, together with the clock pins' capacitance and the model's nominal voltage and temperature. It also holds every LEF pin to the final layout in name, layer, edge and position, and checks that the LEF's obstructions cover M1 to M7. It runs in ``make signoff``.
 
-In run R09 the pins, the obstructions and the clock pin capacitance agreed, but 240 of 2,172 figures at SS and 151 at FF lay outside the tolerance, by -20 to +18 ps. Most concern the control port: outputs launched by ``ctl_clk`` come out 5 to 15 ps earlier in the models than in flat timing, and some ``csr_`` hold requirements are up to 20 ps higher. The rising-data setup arcs of the stream inputs are about 4 ps high at SS. The cause is not settled. The generated clock ``ctl_clk`` has no path from its master in the model writer's view, which is the likely suspect. Until this is closed, the cluster must time the ``csr_`` port with a margin of 20 ps on top of the models' arcs, or time the slice flat with its netlist and SPEF, and this stands as an open item of the release.
-
+In run R11 both models passed, with 4,340 figures a corner and a largest difference of 1.6 ps, and the pins, the obstructions and the clock pins' capacitance agreed with the layout. The misses of release 1.0 came from the check, which had left the model pins' own capacitance out of its table lookups and had timed the layout in another timer (run R10).
