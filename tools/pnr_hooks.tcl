@@ -11,7 +11,7 @@ proc hook_options_clock_tree {} {
 # timing on extracted wires after detailed routing, repaired and routed again
 proc hook_routed {} {
     repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
-        -extract_args [list -ext_model_file $::extraction_rules]
+        -hold_args [hook_options_repair_timing] -extract_args [list -ext_model_file $::extraction_rules]
 }
 
 # opens, dead ends and loops in the metal alone
@@ -37,4 +37,9 @@ proc hook_port_buffers {} {
 # the views are timed as sign-off times them, without the aim's extra factors
 proc hook_views {} {
     set_signoff_aim -off
+}
+
+# hold repair pads only the ends that miss the margin, and keeps nothing more in hand at those that meet it
+proc hook_options_repair_timing {} {
+    return [list -hold_missed_only]
 }
