@@ -36,9 +36,8 @@ foreach port [$block getBTerms] {
 puts "cts: $port_buffers ports that the port buffering left out given a buffer"
 
 # SRAM clock pins off the tree
-# The tree builder would give the SRAMs a macro tree of their own, clocked well
-# before the registers beside them, so their clock pins join the register tree
-# once it stands.
+# The tree builder would give the SRAMs a macro tree of their own, so their
+# clock pins join the register tree at a planned arrival once it stands.
 set sram_roots [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
@@ -55,62 +54,183 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     {*}[router_options clock_tree]
 
-# SRAM clock pins onto the register tree
-# Each SRAM joins the ungated tree net that has a sink nearest its clock pin, and
-# gets a buffer of its own at the pin, since the pin is as heavy as fifty flops.
-# That puts it about level with the gated registers that it talks to.
+# clock arrivals
+# midway between early and late, as the port budgets take them
+proc arrival_ps {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising clock arrival at [get_full_name $pin] in $scene"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_ps {values} {
+    return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# registers of clk with no clock gate between them and the port
+proc ungated_clock_pins {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        lassign [clock_sink_source [$inst findITerm CLK]] port gated
+        if {$port eq "clk" && !$gated} {
+            lappend pins [sta::find_pin [string map {\\ {}} [$inst getName]]/CLK]
+        }
+    }
+    return $pins
+}
+
+# ungated tree nets under a root
 proc tree_nets {root} {
     set nets {}
     set pending [list $root]
     while {[llength $pending]} {
         set pending [lassign $pending net]
-        set sinks {}
+        lappend nets $net
         foreach iterm [$net getITerms] {
             if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
                 continue
             }
-            set master [[$iterm getInst] getMaster]
-            if {[string match BUF* [$master getName]]} {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
                 set output [[$iterm getInst] findITerm Y]
                 if {[$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
                 }
-            } elseif {[$master isSequential]} {
-                lappend sinks $iterm
             }
-        }
-        if {[llength $sinks]} {
-            lappend nets [list $net $sinks]
         }
     }
     return $nets
 }
 
+# SRAM clock pins onto the register tree
+# Each SRAM takes the tree net whose arrival, with a driver at the tap and the
+# SRAM's own buffer at its pin, comes nearest the planned lead ahead of the
+# ungated registers at FF, and delay buffers at the tap make up the rest. Clock
+# gates are no taps, since their nets arrive early by chance. The driver keeps a
+# long wire to the SRAM off the tree net, which would slow every sink under it.
+estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
+set ungated_ff [mean_ps [lmap pin [ungated_clock_pins $block] {arrival_ps $pin ff_func}]]
+set sram_target [expr {$ungated_ff - $sram_clock_lead}]
+puts [format "cts: ungated registers at %.1f ps at FF, so the SRAMs aim at %.1f ps" $ungated_ff $sram_target]
+
+# the port's own net is a tap too, at the port
+set clock_port [$block findBTerm clk]
+set port_box [$clock_port getBBox]
+set core_box [$block getCoreArea]
+set port_point [list [expr {[$port_box xCenter] / double($dbu)}] \
+    [expr {min([$port_box yCenter], [$core_box yMax]) / double($dbu) - 2.0}]]
+set taps {}
+foreach net [tree_nets [$clock_port getNet]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        lappend taps [list $net [arrival_ps [get_ports clk] ff_func] $port_point]
+        continue
+    }
+    set driver_pin [sta::find_pin [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+    lappend taps [list $net [arrival_ps $driver_pin ff_func] {}]
+}
+
+set sram_clock_pins {}
+set buffer_delay $sram_buffer_delay
 dict for {name root_name} $sram_roots {
     set inst [$block findInst $name]
     set pin [$inst findITerm $sram_clock_pin]
     set box [$pin getBBox]
-    set best ""
-    foreach item [tree_nets [$block findNet $root_name]] {
-        lassign $item net sinks
-        foreach sink $sinks {
-            set sink_box [[$sink getInst] getBBox]
-            set distance [expr {abs([$sink_box xCenter] - [$box xCenter]) + abs([$sink_box yCenter] - [$box yCenter])}]
-            if {$best eq "" || $distance < $best} {
-                set best $distance
-                set tap $net
+    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    set candidates {}
+    foreach tap $taps {
+        lassign $tap net arrival point
+        set distance ""
+        if {$point ne ""} {
+            set distance [expr {abs([lindex $point 0] - [lindex $location 0]) + abs([lindex $point 1] - [lindex $location 1])}]
+        }
+        foreach iterm [$net getITerms] {
+            set other [[$iterm getInst] getBBox]
+            set span [expr {(abs([$other xCenter] - [$box xCenter]) + abs([$other yCenter] - [$box yCenter])) / double($dbu)}]
+            if {$distance eq "" || $span < $distance} {
+                set distance $span
+                set point [list [expr {[$other xCenter] / double($dbu)}] [expr {[$other yCenter] / double($dbu)}]]
             }
         }
+        if {$distance ne "" && $distance <= $sram_tap_reach} {
+            lappend candidates [list $net $arrival $distance $point]
+        }
     }
-    if {$best eq ""} {
-        error "cts: no register tree under $root_name for $name"
+
+    # the latest tap that still arrives in time, with the buffer's delay as measured so far
+    set chosen ""
+    while {$chosen eq ""} {
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate net arrival distance point
+            set early [expr {$sram_target - $buffer_delay - $arrival}]
+            if {$early < -$sram_delay_step / 2.0} {
+                continue
+            }
+            set cost [expr {abs($early) + $distance * $sram_tap_cost}]
+            if {$best eq "" || $cost < $best} {
+                set best $cost
+                set pick $candidate
+            }
+        }
+        if {$best eq ""} {
+            error "cts: no ungated tree net within $sram_tap_reach um of $name arrives before [format %.1f $sram_target] ps"
+        }
+        lassign $pick tap tap_arrival tap_distance tap_point
+        $pin connect $tap
+        set buffer [insert_buffer -load_pins [list $name/$sram_clock_pin] -buffer_cell $sram_clock_buffer \
+            -location $location -buffer_name ${name}_clock_buffer -net_name ${name}_clock]
+        set delay [insert_buffer -load_pins [list [$buffer getName]/A] -buffer_cell $sram_clock_buffer \
+            -location $tap_point -buffer_name ${name}_clock_driver -net_name ${name}_clock_wire]
+        estimate_parasitics -placement
+        set sram_pin [sta::find_pin $name/$sram_clock_pin]
+        set measured [expr {[arrival_ps $sram_pin ff_func] - $tap_arrival}]
+        if {$tap_arrival + $measured > $sram_target + $sram_delay_step / 2.0} {
+            puts [format "cts: %s on %s would arrive at %.1f ps" $name [$tap getName] [expr {$tap_arrival + $measured}]]
+            set nets [list [[$buffer findITerm Y] getNet] [[$delay findITerm Y] getNet]]
+            [$inst findITerm $sram_clock_pin] disconnect
+            odb::dbInst_destroy [$block findInst [$buffer getName]]
+            odb::dbInst_destroy [$block findInst [$delay getName]]
+            foreach net $nets {
+                odb::dbNet_destroy $net
+            }
+            set candidates [lsearch -all -inline -not -exact $candidates $pick]
+        } else {
+            set chosen $pick
+        }
+        set buffer_delay $measured
     }
-    $pin connect $tap
-    insert_buffer -load_pins [list $name/$sram_clock_pin] -buffer_cell $sram_clock_buffer \
-        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
-        -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-    puts [format "cts: %s clock from %s, whose nearest sink is %.1f um away" $name [$tap getName] [expr {$best / double($dbu)}]]
+
+    # a driver at the tap keeps the tree net's load to one input, and delay buffers go ahead of it
+    set delays 0
+    while {$sram_target - [arrival_ps $sram_pin ff_func] > $sram_delay_step / 2.0} {
+        if {$delays == $sram_delay_limit} {
+            error "cts: $name still arrives [format %.1f [expr {$sram_target - [arrival_ps $sram_pin ff_func]}]] ps early behind $delays delay buffers"
+        }
+        set delay [insert_buffer -load_pins [list [$delay getName]/A] -buffer_cell $sram_delay_buffer \
+            -location $tap_point -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+        estimate_parasitics -placement
+        incr delays
+    }
+    lappend sram_clock_pins $sram_pin
+    puts [format "cts: %s taps %s (%.1f ps, %.1f um away) through %d delay buffers" \
+        $name [$tap getName] $tap_arrival $tap_distance $delays]
+}
+
+set sram_arrivals [lmap pin $sram_clock_pins {arrival_ps $pin ff_func}]
+foreach pin $sram_clock_pins arrival $sram_arrivals {
+    puts [format "cts: %s clock at %.1f ps at FF, %+.1f ps from the ungated registers, %.1f ps at SS" \
+        [get_full_name $pin] $arrival [expr {$arrival - $ungated_ff}] [arrival_ps $pin ss_func]]
+}
+set sram_spread [expr {[tcl::mathfunc::max {*}$sram_arrivals] - [tcl::mathfunc::min {*}$sram_arrivals]}]
+puts [format "cts: SRAM clocks spread over %.1f ps at FF, bound %.1f" $sram_spread $sram_clock_spread]
+if {$sram_spread > $sram_clock_spread} {
+    error "cts: the SRAM clocks spread over [format %.1f $sram_spread] ps at FF, over the bound of $sram_clock_spread ps"
 }
 
 # clocks without a tree
@@ -142,54 +262,88 @@ foreach port $clock_ports {
 puts "cts: $mended clock nets without a buffer given one"
 
 # ctl_clk against clk
-# The control tree holds a hundredth of the sinks and comes out about half as
-# deep as the core tree, which makes every crossing from ctl_clk into clk a hold
-# repair. Buffers at the ctl_clk port delay it one at a time for as long as the
-# hold deficit of the crossings, both ways and in both modes at FF, falls. The
-# crossings into ctl_clk carry 68 ps of hold uncertainty, so the deficit is
-# smallest with ctl_clk still somewhat ahead of clk.
-proc crossing_hold_deficit {} {
-    set deficit 0.0
-    foreach mode {func shift} {
-        set_mode $mode
-        set control [all_registers -clock ctl_clk]
-        set core [all_registers -clock clk]
-        foreach from [list $control $core] to [list $core $control] {
-            foreach path_end [find_timing_paths -path_delay min -from $from -to $to -scenes ff_$mode \
-                    -group_path_count 1000 -endpoint_path_count 1 -slack_max $::hold_margin] {
-                set deficit [expr {$deficit + $::hold_margin - [$path_end slack] * 1e12}]
+# ctl_clk reaches its port up to 60 ps after clk, so crossings into ctl_clk
+# carry 60 ps more hold uncertainty than those into clk. With the control
+# registers half the window ahead of the core registers they talk to, the two
+# ways keep the same hold margin, and the delay buffers at the ctl_clk port
+# are counted for that at FF.
+proc crossing_clock_pins {} {
+    set control [all_registers -clock ctl_clk]
+    set core [all_registers -clock clk]
+    set pins [dict create ctl_clk {} clk {}]
+    foreach from [list $control $core] to [list $core $control] {
+        foreach path_end [find_timing_paths -path_delay min -from $from -to $to -scenes ff_func \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            foreach point [list [$path_end startpoint] [$path_end endpoint]] clock [list [$path_end startpoint_clock] [$path_end endpoint_clock]] {
+                set clock_pin [sta::find_pin [get_full_name [$point instance]]/CLK]
+                if {$clock_pin ne "NULL" && $clock_pin ne ""} {
+                    dict set pins [get_name $clock] [get_full_name $clock_pin] $clock_pin
+                }
             }
         }
     }
-    set_mode func
-    return $deficit
+    return $pins
+}
+
+proc crossing_hold_deficits {} {
+    set deficits {}
+    set control [all_registers -clock ctl_clk]
+    set core [all_registers -clock clk]
+    foreach from [list $control $core] to [list $core $control] into {clk ctl_clk} {
+        set deficit 0.0
+        foreach path_end [find_timing_paths -path_delay min -from $from -to $to -scenes ff_func \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max $::hold_margin] {
+            set deficit [expr {$deficit + $::hold_margin - [$path_end slack] * 1e12}]
+        }
+        dict set deficits $into $deficit
+    }
+    return $deficits
+}
+
+proc crossing_latencies {pins scene} {
+    set latencies {}
+    foreach clock {clk ctl_clk} {
+        dict set latencies $clock [mean_ps [lmap pin [dict values [dict get $pins $clock]] {arrival_ps $pin $scene}]]
+    }
+    return $latencies
 }
 
 estimate_parasitics -placement
-set deficit [crossing_hold_deficit]
-puts [format "cts: clock crossings miss hold by %.1f ps in all" $deficit]
+set crossing_pins [crossing_clock_pins]
+set before [crossing_latencies $crossing_pins ff_func]
 set ctl_clk_net [[$block findBTerm ctl_clk] getNet]
 set port_box [[$block findBTerm ctl_clk] getBBox]
 set core_box [$block getCoreArea]
 set delay_location [list [expr {[$port_box xCenter] / double($dbu)}] \
     [expr {min([$port_box yCenter], [$core_box yMax]) / double($dbu) - 2.0}]]
+set lead [expr {[dict get $before clk] - [dict get $before ctl_clk]}]
+puts [format "cts: crossing registers of clk at %.1f ps and of ctl_clk at %.1f ps at FF, over %d and %d clock pins" \
+    [dict get $before clk] [dict get $before ctl_clk] [dict size [dict get $crossing_pins clk]] [dict size [dict get $crossing_pins ctl_clk]]]
+
+# one buffer gives the step, and the count follows
 set delay_buffers 0
-while {$delay_buffers < $ctl_clk_delay_limit} {
-    set delay [insert_buffer -net [$ctl_clk_net getName] -buffer_cell $ctl_clk_delay_buffer \
-        -location $delay_location -buffer_name ctl_clk_delay]
+if {$lead > $ctl_clk_window / 2.0} {
+    insert_buffer -net [$ctl_clk_net getName] -buffer_cell $ctl_clk_delay_buffer \
+        -location $delay_location -buffer_name ctl_clk_delay
     estimate_parasitics -placement
-    set next [crossing_hold_deficit]
-    if {$next >= $deficit} {
-        remove_buffers $delay
-        estimate_parasitics -placement
-        break
+    set delay_buffers 1
+    set step [expr {[dict get [crossing_latencies $crossing_pins ff_func] ctl_clk] - [dict get $before ctl_clk]}]
+    set count [expr {max(1, min($ctl_clk_delay_limit, round(($lead - $ctl_clk_window / 2.0) / $step)))}]
+    puts [format "cts: ctl_clk leads by %.1f ps at FF, and a delay buffer adds %.1f ps, so %d buffers for a lead of %.1f ps" \
+        $lead $step $count [expr {$ctl_clk_window / 2.0}]]
+    while {$delay_buffers < $count} {
+        insert_buffer -net [$ctl_clk_net getName] -buffer_cell $ctl_clk_delay_buffer \
+            -location $delay_location -buffer_name ctl_clk_delay
+        incr delay_buffers
     }
-    set deficit $next
-    incr delay_buffers
+    estimate_parasitics -placement
 }
-set latencies [clock_figures]
-puts [format "cts: %d buffers delay ctl_clk, %.1f ps ahead of clk, and the crossings miss hold by %.1f ps" \
-    $delay_buffers [expr {[dict get $latencies gated_latency_ps] - [dict get $latencies ctl_clk_latency_ps]}] $deficit]
+set after [crossing_latencies $crossing_pins ff_func]
+set after_ss [crossing_latencies $crossing_pins ss_func]
+set deficits [crossing_hold_deficits]
+puts [format "cts: %d buffers delay ctl_clk, %.1f ps ahead of its crossing clk registers at FF and %.1f at SS; crossings miss hold by %.1f ps into clk and %.1f ps into ctl_clk at FF" \
+    $delay_buffers [expr {[dict get $after clk] - [dict get $after ctl_clk]}] [expr {[dict get $after_ss clk] - [dict get $after_ss ctl_clk]}] \
+    [dict get $deficits clk] [dict get $deficits ctl_clk]]
 
 # scan chains in clock tree order
 # The chains were stitched by location before the tree, so neighbours often sit
@@ -359,7 +513,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 puts "cts: $reordered scan flops in tree order, neighbours on different clock nets $leaf_changes_before before and $leaf_changes_after after"
 
 # port budgets follow the tree
+# The budgets' reference pins are picked as the SDC is read, from the arrivals
+# then at hand, so the tree's wires are estimated first.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 foreach mode {func shift} sdc [list $sdc_func $sdc_shift] {
     read_sdc -mode $mode $sdc
     set_mode $mode
@@ -367,13 +524,14 @@ foreach mode {func shift} sdc [list $sdc_func $sdc_shift] {
 }
 set_mode func
 estimate_parasitics -placement
+report_budget_references cts
 
 report_clock_skew
 report_clock_skew -hold
 
 # repair
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[router_options repair_timing]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -11,6 +11,7 @@ foreach mode {func shift} {
 }
 set_mode func
 read_spef $results_dir/6_final.spef
+read_constraints_again eco
 
 # what is left to mend, on the final stage's extraction
 proc misses {} {
@@ -47,7 +48,7 @@ if {$before == 0 && [env_or ECO_FORCE 0] == 0} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[router_options repair_timing]
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $results_dir/7_eco_route_drc.rpt \
@@ -68,6 +69,7 @@ define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results_dir/7_eco.spef
 read_spef $results_dir/7_eco.spef
+read_constraints_again eco_extracted
 set after [misses]
 puts "eco: $after kinds of check fail after the ECO"
 

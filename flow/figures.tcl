@@ -137,3 +137,37 @@ proc clock_sink_source {iterm} {
     }
     return [list "" $gated]
 }
+
+# port budgets and their reference pins
+# The SDC picks each budget's reference pin as it is read, from the arrivals at
+# hand, so a stage reads it again once its wires are estimated or extracted.
+proc read_constraints_again {stage} {
+    foreach mode {func shift} sdc [list $::sdc_func $::sdc_shift] {
+        read_sdc -mode $mode $sdc
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+    report_budget_references $stage
+}
+
+proc report_budget_references {stage} {
+    foreach clock {clk ctl_clk} {
+        set options [at_mean_arrival $clock]
+        set index [lsearch -exact $options -reference_pin]
+        if {$index < 0} {
+            error "$stage: the port budgets of $clock have no reference pin"
+        }
+        set pin [lindex $options [expr {$index + 1}]]
+        set times {}
+        foreach scene {ss_func ff_func} {
+            with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+            if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                error "$stage: no arrival at the reference pin [get_full_name $pin] in $scene"
+            }
+            lappend times [format %.1f [expr {($early + $late) / 2.0}]]
+        }
+        puts [format "%s: port budgets of %s count from %s, at %s ps at SS and %s ps at FF" \
+            $stage $clock [get_full_name $pin] {*}$times]
+    }
+}

@@ -34,6 +34,7 @@ define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results_dir/6_final.spef
 read_spef $results_dir/6_final.spef
+read_constraints_again final
 
 set timing_report $results_dir/6_final_timing.rpt
 file delete $timing_report

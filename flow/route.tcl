@@ -31,6 +31,7 @@ foreach {line count} [regexp -all -inline -line {^Total\s.*?\s(\d+)\s*$} $global
     set overflow $count
 }
 estimate_parasitics -global_routing
+read_constraints_again global_route
 stage_figures global_route $started [dict create overflow $overflow]
 if {$overflow > 0} {
     error "route: global routing ends with an overflow of $overflow tracks, see $results_dir/5_route_congestion.rpt"
@@ -41,7 +42,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[router_options repair_timing]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

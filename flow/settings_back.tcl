@@ -18,7 +18,18 @@ set cts_max_skew 35
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 set sram_clock_pin clk
-set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# SRAM clock plan at FF, in ps and um (the specification's SRAM clock section)
+set sram_clock_lead 50
+set sram_clock_spread 20
+set sram_buffer_delay 40
+set sram_tap_reach 120
+set sram_tap_cost 0.2
+set sram_delay_buffer BUFx4_ASAP7_75t_L
+set sram_delay_step 12
+set sram_delay_limit 6
+# ctl_clk reaches its port 0 to 60 ps after clk, as the SDC's uncertainties hold
+set ctl_clk_window 60
 set ctl_clk_delay_buffer BUFx4_ASAP7_75t_L
 set ctl_clk_delay_limit 8
 
