@@ -32,9 +32,9 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks \
-	control-units cts route final_db final eco views signoff clean FORCE
+	clock-check clock-check-final control-units cts route final_db final eco views signoff clean FORCE
 
-all: flow-check equiv-place
+all: flow-check clock-check equiv-place
 
 # content stamps
 # $(call stamp,FILE,INPUTS,WORDS) writes one hash of the inputs and the words, and leaves FILE as it was
@@ -194,6 +194,16 @@ $(PLACE_DEF) $(PLACE_NETLIST) $(SCAN_CHAINS): $(PLACE_DB)
 flow-check: $(PLACE_DB)
 	$(call pnr_run,flow/checks.tcl,$(FLOW_DIR)/checks.log) > /dev/null || { grep '^checks:' $(FLOW_DIR)/checks.log; exit 1; }
 	grep '^checks:' $(FLOW_DIR)/checks.log
+
+# SRAM clock arrivals against their plan, at the tree and on the extracted final layout
+clock-check: $(CTS_DB)
+	$(call pnr_run,flow/clock_checks.tcl,$(FLOW_DIR)/clock_checks.log) > /dev/null || { grep '^clock_checks:' $(FLOW_DIR)/clock_checks.log; exit 1; }
+	grep '^clock_checks:' $(FLOW_DIR)/clock_checks.log
+
+clock-check-final: $(ECO_DB)
+	CHECK_DB=$(ECO_DB) CHECK_SPEF=$(ECO_DB:.odb=.spef) $(call pnr_run,flow/clock_checks.tcl,$(FLOW_DIR)/clock_checks_final.log) > /dev/null \
+		|| { grep '^clock_checks:' $(FLOW_DIR)/clock_checks_final.log; exit 1; }
+	grep '^clock_checks:' $(FLOW_DIR)/clock_checks_final.log
 
 # the placed design and the flow's settings against the floorplan and scan targets
 layout-check: $(PLACE_DEF)

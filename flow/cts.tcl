@@ -54,36 +54,6 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     {*}[router_options clock_tree]
 
-# clock arrivals
-# midway between early and late, as the port budgets take them
-proc arrival_ps {pin scene} {
-    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "cts: no rising clock arrival at [get_full_name $pin] in $scene"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
-proc mean_ps {values} {
-    return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# registers of clk with no clock gate between them and the port
-proc ungated_clock_pins {block} {
-    set pins {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
-            continue
-        }
-        lassign [clock_sink_source [$inst findITerm CLK]] port gated
-        if {$port eq "clk" && !$gated} {
-            lappend pins [sta::find_pin [string map {\\ {}} [$inst getName]]/CLK]
-        }
-    }
-    return $pins
-}
-
 # ungated tree nets under a root
 proc tree_nets {root} {
     set nets {}

@@ -171,3 +171,33 @@ proc report_budget_references {stage} {
             $stage $clock [get_full_name $pin] {*}$times]
     }
 }
+
+# clock arrivals
+# midway between early and late, as the port budgets take them
+proc arrival_ps {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] in $scene"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_ps {values} {
+    return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# registers of clk with no clock gate between them and the port
+proc ungated_clock_pins {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        lassign [clock_sink_source [$inst findITerm CLK]] port gated
+        if {$port eq "clk" && !$gated} {
+            lappend pins [sta::find_pin [string map {\\ {}} [$inst getName]]/CLK]
+        }
+    }
+    return $pins
+}

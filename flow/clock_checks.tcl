@@ -1,0 +1,68 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join [file dirname [file normalize [info script]]] settings_back.tcl]
+source [file join [file dirname [file normalize [info script]]] figures.tcl]
+set ::clock_tree_built 1
+load_design [env_or CHECK_DB $results_dir/4_cts.odb]
+foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+set block [ord::get_db_block]
+
+# a bad tap, to see the check fail
+set bad_tap [env_or CHECK_BAD_TAP ""]
+if {$bad_tap ne ""} {
+    lassign [split $bad_tap =] name net_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "clock_checks: no net $net_name for the bad tap"
+    }
+    set driver [[[[$block findInst $name] findITerm $sram_clock_pin] getNet] getFirstOutput]
+    [[$driver getInst] findITerm A] disconnect
+    [[$driver getInst] findITerm A] connect $net
+    puts "clock_checks: $name hung on $net_name"
+}
+
+set spef [env_or CHECK_SPEF ""]
+if {$spef ne ""} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+
+# SRAM clock arrivals against the plan
+set failures 0
+set ungated [mean_ps [lmap pin [ungated_clock_pins $block] {arrival_ps $pin ff_func}]]
+set arrivals {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set pin [sta::find_pin [$inst getName]/$sram_clock_pin]
+    set arrival [arrival_ps $pin ff_func]
+    lappend arrivals $arrival
+    puts [format "clock_checks: %s at %.1f ps at FF, %+.1f ps from the ungated registers" [$inst getName] $arrival [expr {$arrival - $ungated}]]
+}
+if {[llength $arrivals] != 10} {
+    puts "clock_checks: FAIL [llength $arrivals] SRAM clock pins, not 10"
+    incr failures
+}
+set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+set lead [expr {$ungated - [mean_ps $arrivals]}]
+if {$spread > $sram_clock_spread} {
+    puts [format "clock_checks: FAIL SRAM clocks spread over %.1f ps at FF, bound %.1f" $spread $sram_clock_spread]
+    incr failures
+} else {
+    puts [format "clock_checks: pass SRAM clocks spread over %.1f ps at FF, bound %.1f" $spread $sram_clock_spread]
+}
+if {abs($lead - $sram_clock_lead) > $sram_clock_spread / 2.0} {
+    puts [format "clock_checks: FAIL SRAM clocks lead the ungated registers by %.1f ps at FF, planned %.1f" $lead $sram_clock_lead]
+    incr failures
+} else {
+    puts [format "clock_checks: pass SRAM clocks lead the ungated registers by %.1f ps at FF, planned %.1f" $lead $sram_clock_lead]
+}
+if {$failures} {
+    error "clock_checks: $failures checks fail"
+}
+puts "clock_checks: all checks passed"
