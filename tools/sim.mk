@@ -11,3 +11,13 @@ sim_gates = poppy sim $(sim_options) -f $(1) --top $(2)
 # The design's assertions are left out, because from an unknown start they
 # fire before either reset has acted.
 sim_four_state = poppy sim $(sim_options) -nospecify --no-assert -f $(1) --top $(2)
+
+# $(call sim_bench_build,FOLDER,TOP,FILES,ASSERTIONS) builds FOLDER/bench as sign-off builds
+# the top-level bench, with ASSERTIONS=off leaving out every assertion of the sources
+sim_bench_build = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique $(if $(filter off,$(4)),--no-assert) \
+	-j $(SIM_THREADS) --Mdir $(1) --top-module $(2) -o bench $(3)
+
+# $(call sim_bench_run,FOLDER,PLUSARGS)
+# Sign-off's seed goes first, so that a run's own seed, given later, is the one taken.
+sim_bench_run = $(1)/bench +verilator+seed+1 $(2)
