@@ -1,18 +1,25 @@
 #!/usr/bin/env bash
-# Usage: tests/unit/control_units.sh [--short] [ROWS [STRESS [AGE_LIMIT [SEED]]]]
+# Usage: tests/unit/control_units.sh [--short] [--rtl DIR] [--work DIR] [ROWS [STRESS [AGE_LIMIT [SEED]]]]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 
 short=0
-if [ "${1:-}" = "--short" ]; then
-  short=1
-  shift
-fi
+rtl=$root/rtl
+build=$root/build/control
+while [ $# -gt 0 ]; do
+  case $1 in
+    --short) short=1; shift ;;
+    --rtl) rtl=$(cd "$2" && pwd); shift 2 ;;
+    --work) build=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
+threads=${SIM_THREADS:-4}
 
 # the row count is the design's own parameter
-design_rows=$(sed -n 's/^ *parameter int ROWS = \([0-9][0-9]*\).*$/\1/p' "$root/rtl/gemm_slice.sv")
+design_rows=$(sed -n 's/^ *parameter int ROWS = \([0-9][0-9]*\).*$/\1/p' "$rtl/gemm_slice.sv")
 if [ -z "$design_rows" ]; then
-  echo "FAIL: no ROWS parameter found in rtl/gemm_slice.sv"
+  echo "FAIL: no ROWS parameter found in $rtl/gemm_slice.sv"
   exit 1
 fi
 
@@ -52,22 +59,22 @@ run() {
 }
 
 for stress in $stresses; do
-  work=$root/build/control/unit_r${rows}_s${stress}_a${age}_t${tokens}
+  work=$build/unit_r${rows}_s${stress}_a${age}_t${tokens}
   mkdir -p "$work"
   verilator --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND \
     -GROWS="$rows" -GSTRESS="$stress" -GAGE_LIMIT="$age" -GTOKENS_TOTAL="$tokens" \
-    --top-module control_tb -j 4 --Mdir "$work/control" -o control_tb \
-    "$root/rtl/rt_ingress.sv" "$root/rtl/slot_table.sv" "$root/rtl/token_queues.sv" \
-    "$root/rtl/group_arbiter.sv" "$root/tests/unit/control_tb.sv" > "$work/control.log" 2>&1 \
+    --top-module control_tb -j "$threads" --Mdir "$work/control" -o control_tb \
+    "$rtl/rt_ingress.sv" "$rtl/slot_table.sv" "$rtl/token_queues.sv" \
+    "$rtl/group_arbiter.sv" "$root/tests/unit/control_tb.sv" > "$work/control.log" 2>&1 \
     || { tail -n 30 "$work/control.log"; echo "FAIL: control_tb does not build"; exit 1; }
   run control "$work" "$work/control/control_tb" +verilator+seed+"$seed"
 done
 
-work=$root/build/control/csr
+work=$build/csr
 mkdir -p "$work"
 verilator --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD \
-  --top-module csr_axil_tb -j 4 --Mdir "$work/csr" -o csr_axil_tb \
-  "$root/rtl/reset_sync.sv" "$root/rtl/csr_axil.sv" "$root/tests/unit/csr_axil_tb.sv" \
+  --top-module csr_axil_tb -j "$threads" --Mdir "$work/csr" -o csr_axil_tb \
+  "$rtl/reset_sync.sv" "$rtl/csr_axil.sv" "$root/tests/unit/csr_axil_tb.sv" \
   "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" > "$work/csr.log" 2>&1 \
   || { tail -n 30 "$work/csr.log"; echo "FAIL: csr_axil_tb does not build"; exit 1; }
 run csr "$work" "$work/csr/csr_axil_tb"
