@@ -32,7 +32,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks \
-	control-units cts route final_db final eco views signoff clean FORCE
+	control-units mutant-tests cts route final_db final eco views signoff clean FORCE
 
 all: flow-check equiv-place
 
@@ -340,6 +340,13 @@ signoff: $(FINAL_GDS) $(VIEWS)
 # the control units alone at the design's row count, short form
 control-units:
 	tests/unit/control_units.sh --short
+
+# hand-made mutants of the arbiter's row-complete flag, each on a patched copy of the RTL,
+# and of the bench for its check, under build/mutants, with one line for each experiment
+MUTANT_THREADS ?= 2
+MUTANT_GROUPS ?=
+mutant-tests:
+	SIM_THREADS=$(MUTANT_THREADS) scripts/mutant_experiments.sh $(MUTANT_GROUPS)
 
 # what CI runs
 ci: docs-check bench control-units flow-check layout-check equiv-place vt-check power-sources-check-pdn early

@@ -1,0 +1,264 @@
+#!/usr/bin/env bash
+# Usage: scripts/mutant_experiments.sh [unit] [assertion] [check]
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+work=$root/build/mutants
+patches=$root/tests/cases/mutants
+groups=${*:-unit assertion check}
+failed=0
+
+fail() {
+  echo "mutants: FAIL: $1"
+  exit 1
+}
+
+if [ -z "${KIT_CELL_MODELS:-}" ] || [ ! -d "$KIT_CELL_MODELS" ]; then
+  fail "KIT_CELL_MODELS is not set or not a folder, so the kit's cell models are unknown"
+fi
+mkdir -p "$work"
+
+# $1 function of tools/sim.mk, $2 its arguments
+sim_command() {
+  make --no-print-directory -s -f "$root/tools/sim.mk" \
+    --eval "print-command: ; @echo \$(call $1,$2)" print-command 2> /dev/null || true
+}
+
+# design and bench sources, and the bench runs as sign-off makes them
+json() {
+  python3 -c "import json; design = json.load(open('design.json')); print($1)"
+}
+read -r -a design_files <<< "$(json '" ".join(design["files"])')"
+read -r -a bench_files <<< "$(json '" ".join(design["bench"]["files"])')"
+bench_top=$(json 'design["bench"]["top"]')
+period_ns=$(json 'design["clocks"][0]["period_ns"]')
+mapfile -t plusargs < <(json '"\n".join(design["bench"]["plusargs"])')
+if [ "${#design_files[@]}" = 0 ] || [ "${#bench_files[@]}" = 0 ] || [ "${#plusargs[@]}" = 0 ]; then
+  fail "design.json gives no design files, bench files or bench runs"
+fi
+
+# a name for each run, with its seed where a test runs more than once
+run_names=()
+for args in "${plusargs[@]}"; do
+  test=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$args")
+  seed=$(sed -n 's/.*+seed=\([^ ]*\).*/\1/p' <<< "$args")
+  if [ "$(printf '%s\n' "${plusargs[@]}" | grep -c -E -- "\+test=$test( |$)")" -gt 1 ]; then
+    run_names+=("$test seed $seed")
+  else
+    run_names+=("$test")
+  fi
+done
+runs=${#plusargs[@]}
+
+join() {
+  local text=$1
+  shift
+  local item
+  for item in "$@"; do
+    text="$text, $item"
+  done
+  echo "$text"
+}
+
+# $1 folder, then patches: a copy of the RTL and the bench with each patch applied
+copy_sources() {
+  local folder=$1
+  shift
+  rm -rf "$folder"
+  mkdir -p "$folder/src"
+  cp -r rtl tb sim "$folder/src/"
+  local patch
+  for patch in "$@"; do
+    patch --batch --forward --fuzz=0 -p1 -d "$folder/src" < "$patches/$patch" > "$folder/patch.log" 2>&1 \
+      || { cat "$folder/patch.log"; fail "$patch does not apply to the sources"; }
+  done
+}
+
+# control unit test
+# $1 name, $2 what was changed, then patches; the design is the copy without patches
+unit_experiment() {
+  local name=$1
+  local change=$2
+  shift 2
+  local folder=$work/unit_$name
+  local log=$folder/unit.log
+  copy_sources "$folder" "$@"
+  local status=0
+  tests/unit/control_units.sh --short --rtl "$folder/src/rtl" --work "$folder" > "$log" 2>&1 || status=$?
+  # the test ends with its count of errors, or at the first design assertion that fails
+  local held total first stop=""
+  total=$(sed -n 's/^\(PASS\|FAIL\): \([0-9]*\) errors, rows.*/\2/p' "$log" | head -n 1)
+  if [ -z "$total" ]; then
+    stop=$(sed -n 's/.*Assertion failed in [^:]*\.\([A-Za-z_0-9]*\):.*/\1/p' "$log" | head -n 1)
+    total=$(grep -c '^ERROR cycle' "$log" || true)
+  fi
+  if grep -q 'does not build' "$log" || { [ -z "$stop" ] && ! grep -q '^\(PASS\|FAIL\): [0-9]* errors, rows' "$log"; }; then
+    tail -n 20 "$log"
+    fail "control unit test, $change: the test did not run to its end"
+  fi
+  held=$(grep -c 'flags a head that was popped' "$log" || true)
+  first=$(grep -m 1 'flags a head that was popped' "$log" | sed -n 's/^ERROR cycle \([0-9]*\): lane \([0-9]*\) .*/cycle \1 on lane \2/p' || true)
+  local ending=""
+  if [ -n "$stop" ]; then
+    ending=", then the design's assertion $stop stops the run"
+  fi
+  if [ "$#" = 0 ]; then
+    if [ "$status" = 0 ]; then
+      echo "mutants: control unit test, $change: passes"
+    else
+      echo "mutants: FAIL: control unit test, $change: fails with $total errors$ending, where it must pass"
+      failed=1
+    fi
+  elif [ "$status" != 0 ] && [ "$held" -gt 0 ]; then
+    local share="$held of them"
+    if [ "$held" = "$total" ]; then
+      share="all"
+    fi
+    echo "mutants: control unit test, $change: fails with $total errors, $share from head_loaded_held, first at $first$ending"
+  elif [ "$status" != 0 ]; then
+    echo "mutants: FAIL: control unit test, $change: fails with $total errors$ending, none from head_loaded_held"
+    failed=1
+  else
+    echo "mutants: FAIL: control unit test, $change: passes, so the mutant survives"
+    failed=1
+  fi
+}
+
+# top-level bench
+# $1 folder, $2 assertions (on or off): builds the copy in the folder and runs every run of design.json
+bench_runs() {
+  local folder=$1
+  local assertions=$2
+  local files=()
+  local name
+  for name in "$KIT_CELL_MODELS"/asap7sc7p5t_*.v; do
+    files+=("$name")
+  done
+  for name in "${design_files[@]}" "${bench_files[@]}"; do
+    files+=("$folder/src/$name")
+  done
+  local build
+  build=$(sim_command sim_bench_build "$folder/obj,$bench_top,${files[*]},$assertions")
+  [ -n "$build" ] || fail "no simulator command: tools/sim.mk does not give sim_bench_build"
+  $build > "$folder/build.log" 2>&1 || { tail -n 20 "$folder/build.log"; fail "the bench does not build in $folder"; }
+  [ -x "$folder/obj/bench" ] || fail "the bench build left no executable in $folder/obj"
+  local index command
+  for index in $(seq 0 $((runs - 1))); do
+    command=$(sim_command sim_bench_run "$folder/obj,${plusargs[$index]} +period_ns=$period_ns")
+    [ -n "$command" ] || fail "no simulator command: tools/sim.mk does not give sim_bench_run"
+    echo "$command" > "$folder/run_$index.log.cmd"
+    local status=0
+    timeout 300 $command > "$folder/run_$index.log" 2>&1 || status=$?
+    echo "$status" > "$folder/run_$index.status"
+  done
+}
+
+# $1 folder, $2 index: pass, fail or time-out, as sign-off judges a run
+run_result() {
+  local log=$1/run_$2.log
+  local status
+  status=$(cat "$1/run_$2.status")
+  if [ "$status" = 124 ]; then
+    echo time-out
+  elif [ "$status" = 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] \
+      && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
+    echo pass
+  else
+    echo fail
+  fi
+}
+
+# $1 title, $2 folder: every run must pass on the design
+bench_design() {
+  local passed=0
+  local others=()
+  local index
+  for index in $(seq 0 $((runs - 1))); do
+    if [ "$(run_result "$2" "$index")" = pass ]; then
+      passed=$((passed + 1))
+    else
+      others+=("${run_names[$index]}")
+    fi
+  done
+  if [ "$passed" = "$runs" ]; then
+    echo "mutants: $1, design: passes all $runs runs"
+  else
+    echo "mutants: FAIL: $1, design: fails in $((runs - passed)) of $runs runs ($(join "${others[@]}")), where every run must pass"
+    failed=1
+  fi
+}
+
+# $1 title, $2 what was changed, $3 folder, $4 the text by which the check under test names its failure
+bench_mutant() {
+  local caught=0
+  local other=0
+  local survived=()
+  local first=""
+  local index result line
+  for index in $(seq 0 $((runs - 1))); do
+    result=$(run_result "$3" "$index")
+    line=$(grep -m 1 -- "$4" "$3/run_$index.log" || true)
+    if [ "$result" != pass ] && [ -n "$line" ]; then
+      caught=$((caught + 1))
+      if [ -z "$first" ]; then
+        first="${run_names[$index]}: $(sed -E 's/^BENCH FAIL //; s/, time [^)]*\)/)/; s/^\[([0-9]+)\] %Error: .*Assertion failed in [^:]*\.([A-Za-z_0-9]+):.*/\2 fails at \1 ps/' <<< "$line")"
+      fi
+    elif [ "$result" != pass ]; then
+      other=$((other + 1))
+      survived+=("${run_names[$index]} ($result without $4)")
+    else
+      survived+=("${run_names[$index]}")
+    fi
+  done
+  local rest=""
+  if [ "${#survived[@]}" != 0 ]; then
+    rest=", not in $(join "${survived[@]}")"
+  fi
+  if [ "$caught" -gt 0 ]; then
+    echo "mutants: $1, $2: fails in $caught of $runs runs$rest, first in $first"
+  else
+    echo "mutants: FAIL: $1, $2: no run fails on it ($other fail otherwise), so the mutant survives"
+    failed=1
+  fi
+}
+
+for group in $groups; do
+  case $group in
+    unit)
+      unit_experiment design "design"
+      unit_experiment lane_pop_43 "lane_pop[43] held at 0" lane_pop_43.patch
+      unit_experiment lane_pop_all "every lane_pop held at 0" lane_pop_all.patch
+      ;;
+    assertion)
+      # the design's own assertions, with the bench as committed
+      copy_sources "$work/assertion_design"
+      bench_runs "$work/assertion_design" on
+      bench_design counted_loaded "$work/assertion_design"
+      copy_sources "$work/assertion_lane_pop_all" lane_pop_all.patch
+      bench_runs "$work/assertion_lane_pop_all" on
+      bench_mutant counted_loaded "every lane_pop held at 0" "$work/assertion_lane_pop_all" 'counted_loaded'
+      ;;
+    check)
+      # the bench copy's check, built without the design's assertions, as the mutation check simulates
+      copy_sources "$work/check_design" bench_head_loaded.patch
+      bench_runs "$work/check_design" off
+      bench_design "bench check of head_loaded_q" "$work/check_design"
+      copy_sources "$work/check_lane_pop_all" lane_pop_all.patch bench_head_loaded.patch
+      bench_runs "$work/check_lane_pop_all" off
+      bench_mutant "bench check of head_loaded_q" "every lane_pop held at 0" "$work/check_lane_pop_all" 'head_loaded_q: lane'
+      copy_sources "$work/check_lane_pop_43" lane_pop_43.patch bench_head_loaded.patch
+      bench_runs "$work/check_lane_pop_43" off
+      bench_mutant "bench check of head_loaded_q" "lane_pop[43] held at 0" "$work/check_lane_pop_43" 'head_loaded_q: lane'
+      ;;
+    *)
+      fail "unknown group $group (unit, assertion or check)"
+      ;;
+  esac
+done
+
+if [ "$failed" = 0 ]; then
+  echo "mutants: PASS"
+else
+  echo "mutants: FAIL"
+fi
+exit "$failed"
