@@ -67,7 +67,39 @@ Sign-off's mutation check passes its bars, with 29 of 30 mutants of the whole de
 
 One mutant survives, in the arbiter's registered row-complete flag (``head_loaded_q``): ``lane_pop[43]`` stuck at 0 in the term that drops a popped lane's head. The flag is then set for one cycle on the head that follows the popped one, three cycles after the group start. The counts and picks take that value six cycles after the start, while ``settle`` still holds off every release and the next start is at least 256 cycles away, so no output changes. The prover of the mutation check does not decide it in its time limit.
 
-The term keeps this invariant: a lane's flag marks only a head that was valid, not popped and complete at the edge before. The design's own assertion ``counted_loaded`` holds part of it, and fails in 6 of the 12 runs on a copy of the RTL with ``lane_pop`` held at 0 in the term for every lane. The mutation check simulates the design flattened, with its assertions removed and its nets renamed, and sign-off's rules keep the testbench at the ports, so no assertion on the flag can act there. A testbench assertion of the whole invariant, on ``dut.u_group_arbiter.head_loaded_q`` and each lane's ``read_pointer``, passed all twelve runs on the design. On copies of the RTL without their own assertions it failed every run with the term's ``lane_pop`` held at 0 for every lane, first in ``workload`` (lane 19, core cycle 280), and 11 of the 12 with bit 43 alone, all but ``csr``. It is not part of the testbench, because the ``design`` check fails it under ``bench/inside`` and the mutation check ends in an error, as the testbench no longer builds against the flattened design. The control unit test (``make control-units``, which CI runs) holds the same invariant on every lane as ``head_loaded_held``. Its short form passes on the design, and fails with 6 errors on a copy with bit 43 alone held at 0 (first at cycle 39,989, lane 43) and with 61 such errors on a copy with every lane held, where the unit test without it passed the bit 43 copy. The sign-off command's draw runs the testbench only, so the mutant stays a survivor there, within the bars.
+The term keeps this invariant: a lane's flag marks only a head that was valid, not popped and complete at the edge before. The control unit test (``make control-units``, which CI runs) holds it on every lane as ``head_loaded_held``, and the design's own assertion ``counted_loaded`` holds part of it. The mutation check simulates the design flattened, with its assertions removed and its nets renamed, and sign-off's rules keep the testbench at the ports, so no assertion on the flag can act there. The sign-off command's draw runs the testbench only, so the mutant stays a survivor there, within the bars.
+
+Where these notes or the README say that a test fails on the surviving mutant, they mean a hand-made copy of that mutant, not the mutant of sign-off's draw. The copies are kept as patches in ``tests/cases/mutants``:
+
+============================= ========================================================================================
+Patch                         Change
+============================= ========================================================================================
+``lane_pop_43.patch``         ``lane_pop[43]`` held at 0 in the term of ``head_loaded_q`` (``rtl/group_arbiter.sv``)
+``lane_pop_all.patch``        every bit of ``lane_pop`` held at 0 in the same term
+``bench_head_loaded.patch``   a check of the whole invariant in a copy of the testbench, on
+                              ``dut.u_group_arbiter.head_loaded_q`` and each lane's ``read_pointer``
+============================= ========================================================================================
+
+The bench check is written as module code rather than as an assertion, so that it stays on in a build without the design's assertions, which is how the mutation check sees the design. It is not part of the testbench, because it reaches inside the design, which the ``design`` check fails under ``bench/inside``, and because the mutation check ended in an error when the testbench no longer built against the flattened design.
+
+``make mutant-tests`` applies the patches to copies of the RTL and the testbench under ``build/mutants``, and runs the short form of the control unit test and the twelve bench runs on each copy. It prints one line for each experiment, and fails when a test does not pass on the design or does not fail on its mutant. A mutant that no run catches is printed as surviving, and the target was seen to fail on a copy of ``lane_pop_43.patch`` that compared the lane with 64, so that no lane was held. The bench copies are built as sign-off builds the testbench, and those of the bench check without assertions. The target takes about 8 minutes at two threads and is not part of CI. Its last run printed these results:
+
+================================= ================ ======================================= =======================================
+Test                              Design           ``lane_pop[43]`` held at 0              every ``lane_pop`` held at 0
+================================= ================ ======================================= =======================================
+control unit test, short form     passes           fails with 6 errors, all from           fails with 61 errors, all from
+                                                   ``head_loaded_held``, the first at      ``head_loaded_held``, the first at
+                                                   cycle 39,989 on lane 43                 cycle 276 on lane 25, and
+                                                                                           ``counted_loaded`` then stops the run
+``counted_loaded``, bench runs    passes all 12    not run                                 fails in 6 of 12, the first in
+                                                                                           ``workload`` at 1,160 ns, and passes
+                                                                                           in ``underrun``, ``passes``,
+                                                                                           ``malformed``, ``csr``, ``directed``
+                                                                                           and ``early_routing``
+bench check, bench runs           passes all 12    fails in 11 of 12, all but ``csr``,     fails in all 12, the first in
+                                                   the first in ``workload`` (lane 43,     ``workload`` (lane 19, core cycle 280)
+                                                   core cycle 1,816)
+================================= ================ ======================================= =======================================
 
 Line and branch coverage pass the 90% bars.
 
@@ -126,6 +158,7 @@ Weaknesses
 - The bench sees ``CONFIG.AGE_LIMIT`` only through result timing, and checks the overdue rule only in the directed run, with one busy expert against one late pair.
 - Verilator's random start gives every word of an unpacked array the same value, so the SRAM models start with one random word repeated.
 - The case that starts a group on a stale count reaches the fault at one of fourteen tile-completion offsets, and the skid case keeps a beat in the skid register at one of nine start offsets. Both sweeps depend on the pipeline's cycle counts and must be widened if those change. The skid case fails when none of its offsets holds ``act_ready`` low for two cycles.
+- The patches of ``make mutant-tests`` apply without fuzz to the RTL and the testbench as they stand, so an edit near their lines fails the target until the patch is written again. The target runs outside CI.
 - The scan shift simulation runs without real delays (a fixed clock-to-output on every flip-flop), so the lockup latch's hold margin is left to sign-off timing.
 - The four-state check drives idle data inputs at 0, so an unknown on an idle bus is not tried.
 - The latency check finds a gated end register through its clock gate's enable, and decides the capture edge from required times with a quarter-period allowance.
