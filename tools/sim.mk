@@ -14,7 +14,7 @@ sim_four_state = poppy sim $(sim_options) -nospecify --no-assert -f $(1) --top $
 
 # $(call sim_bench_build,FOLDER,TOP,FILES,ASSERTIONS) builds FOLDER/bench as sign-off builds
 # the top-level bench, with ASSERTIONS=off leaving out every assertion of the sources
-sim_bench_build = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+sim_bench_build = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	--x-initial unique --x-assign unique $(if $(filter off,$(4)),--no-assert) \
 	-j $(SIM_THREADS) --Mdir $(1) --top-module $(2) -o bench $(3)
 
