@@ -32,6 +32,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks \
+	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
 	control-units cts route final_db final eco views signoff clean FORCE
 
 all: flow-check equiv-place
@@ -269,28 +270,62 @@ cells-check: $(FINAL_DEF)
 vt-check-final: $(FINAL_DEF)
 	@$(call vt_share,$(FINAL_NETLIST))
 
-# the timing models and the abstract against flat timing and the final layout, at each corner
-# in two sessions of the router's timer: flat timing of the layout, then the model in a wrapper
+# the timing models and the abstract against the final layout, a corner at a time
+# views-check-CORNER: flat timing of the layout and each model in a wrapper, both in the router's timer.
+# models-check-CORNER: the same figures in the open timer, flat on sign-off's own layout, parasitics and
+# libraries, so it needs sign-off's output. It fails only where a model is the more optimistic.
+# VIEWS_CHECK_BUILD and VIEWS_CHECK_VIEWS point the check at another build's files, read only.
+VIEWS_CHECK_BUILD ?= $(BUILD)
+VIEWS_CHECK_VIEWS ?= $(VIEWS_CHECK_BUILD)/views
+VIEWS_CHECK_SIGNOFF ?= $(VIEWS_CHECK_BUILD)/signoff/$(DESIGN)
 VIEWS_CHECK_DIR := $(FLOW_DIR)/views/check
-views-check: $(VIEWS_LEF) $(VIEWS_SS) $(VIEWS_FF) $(FINAL_DEF)
+CHECKED_DEF := $(VIEWS_CHECK_BUILD)/final/$(DESIGN).def
+PORT_DRIVER := BUFx4_ASAP7_75t_L
+CORNER_NAMES := ss ff
+
+views-check: $(addprefix views-check-,$(CORNER_NAMES)) $(addprefix models-check-,$(CORNER_NAMES))
+
+$(addprefix views-check-,$(CORNER_NAMES)): views-check-%: $(VIEWS_CHECK_VIEWS)/$(DESIGN).lef $(VIEWS_CHECK_VIEWS)/$(DESIGN)_%.lib \
+		$(VIEWS_CHECK_VIEWS)/$(DESIGN).spef $(CHECKED_DEF)
 	mkdir -p $(VIEWS_CHECK_DIR)
-	for corner in SS FF; do \
-		suffix=$$(echo $$corner | tr A-Z a-z); \
-		export CHECK_VIEWS_CORNER=$$corner CHECK_VIEWS_DEF=$(FINAL_DEF) CHECK_VIEWS_NETLIST=$(FINAL_NETLIST) \
-			CHECK_VIEWS_SDC=$(FLOW_DIR)/views_$${suffix}_func.sdc CHECK_VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/flat_$$suffix.txt; \
-		rm -f $$CHECK_VIEWS_FIGURES $(VIEWS_CHECK_DIR)/model_$$suffix.log; \
-		{ CHECK_VIEWS_PHASE=flat CHECK_VIEWS_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
-			$(call pnr_run,scripts/check_views.tcl,$(VIEWS_CHECK_DIR)/flat_$$suffix.log) > /dev/null \
-		&& CHECK_VIEWS_PHASE=model CHECK_VIEWS_LIBERTY=$(VIEWS_DIR)/$(DESIGN)_$$suffix.lib CHECK_VIEWS_LEF=$(VIEWS_LEF) \
-			CHECK_VIEWS_REPORT=$(VIEWS_CHECK_DIR)/check_views_$$suffix.txt \
-			$(call pnr_run,scripts/check_views.tcl,$(VIEWS_CHECK_DIR)/model_$$suffix.log) > /dev/null; } & \
-	done; \
-	status=0; for job in 1 2; do wait -n || status=1; done; \
-	for suffix in ss ff; do \
-		corner=$$(echo $$suffix | tr a-z A-Z); \
-		grep '^check_views: '$$corner' \(pass\|PASS\|FAIL\|fail\)' $(VIEWS_CHECK_DIR)/model_$$suffix.log \
-			|| { tail -n 20 $(VIEWS_CHECK_DIR)/flat_$$suffix.log $(VIEWS_CHECK_DIR)/model_$$suffix.log; status=1; }; \
-	done; exit $$status
+	rm -f $(VIEWS_CHECK_DIR)/flat_$*.txt $(VIEWS_CHECK_DIR)/check_views_$*.txt
+	export CHECK_VIEWS_CORNER=$* CHECK_VIEWS_DEF=$(CHECKED_DEF) CHECK_VIEWS_NETLIST=$(CHECKED_DEF:.def=.v) \
+		CHECK_VIEWS_SDC=$(VIEWS_CHECK_BUILD)/fp/views_$*_func.sdc CHECK_VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/flat_$*.txt; \
+	CHECK_VIEWS_PHASE=flat CHECK_VIEWS_SPEF=$(VIEWS_CHECK_VIEWS)/$(DESIGN).spef \
+		$(call pnr_run,scripts/check_views.tcl,$(VIEWS_CHECK_DIR)/flat_$*.log) > /dev/null \
+		|| { tail -n 20 $(VIEWS_CHECK_DIR)/flat_$*.log; exit 1; }; \
+	status=0; CHECK_VIEWS_PHASE=model CHECK_VIEWS_LIBERTY=$(VIEWS_CHECK_VIEWS)/$(DESIGN)_$*.lib CHECK_VIEWS_LEF=$(VIEWS_CHECK_VIEWS)/$(DESIGN).lef \
+		CHECK_VIEWS_REPORT=$(VIEWS_CHECK_DIR)/check_views_$*.txt \
+		$(call pnr_run,scripts/check_views.tcl,$(VIEWS_CHECK_DIR)/model_$*.log) > /dev/null || status=1; \
+	grep '^check_views: [A-Z]* \(setup\|hold\|late_output\|early_output\) ' $(VIEWS_CHECK_DIR)/model_$*.log || true; \
+	{ grep '^check_views: [A-Z]* \(miss\|fail\) ' $(VIEWS_CHECK_DIR)/model_$*.log || true; } | head -n 10; \
+	grep '^check_views: [A-Z]* \(pass\|FAIL\)' $(VIEWS_CHECK_DIR)/model_$*.log || { tail -n 20 $(VIEWS_CHECK_DIR)/model_$*.log; exit 1; }; \
+	exit $$status
+
+# $(call models_check,LOG)
+models_check = openroad -no_init -no_splash -threads 2 -exit scripts/check_models.tcl > $(1) 2>&1
+models_check_env = MODEL_CHECK_CORNER=$* MODEL_CHECK_SIGNOFF=$(VIEWS_CHECK_SIGNOFF) MODEL_CHECK_DESIGN=$(DESIGN) \
+	MODEL_CHECK_DRIVER=$(PORT_DRIVER) MODEL_CHECK_FIGURES=$(VIEWS_CHECK_DIR)/models_flat_$*.txt
+
+# flat figures follow sign-off's run alone, so they are kept between model changes
+$(VIEWS_CHECK_DIR)/models_flat_%.txt: $(VIEWS_CHECK_SIGNOFF)/report.json scripts/check_models.tcl scripts/view_figures.tcl
+	mkdir -p $(VIEWS_CHECK_DIR)
+	rm -f $@
+	$(models_check_env) MODEL_CHECK_PHASE=flat $(call models_check,$(VIEWS_CHECK_DIR)/models_flat_$*.log) \
+		|| { tail -n 20 $(VIEWS_CHECK_DIR)/models_flat_$*.log; exit 1; }
+	tail -n 1 $(VIEWS_CHECK_DIR)/models_flat_$*.log
+	test -s $@
+
+$(addprefix models-check-,$(CORNER_NAMES)): models-check-%: $(VIEWS_CHECK_DIR)/models_flat_%.txt \
+		$(VIEWS_CHECK_VIEWS)/$(DESIGN).lef $(VIEWS_CHECK_VIEWS)/$(DESIGN)_%.lib
+	rm -f $(VIEWS_CHECK_DIR)/check_models_$*.txt
+	status=0; $(models_check_env) MODEL_CHECK_PHASE=model MODEL_CHECK_LIBERTY=$(VIEWS_CHECK_VIEWS)/$(DESIGN)_$*.lib \
+		MODEL_CHECK_LEFS="$(KIT_TECH_LEF) $(VIEWS_CHECK_VIEWS)/$(DESIGN).lef" MODEL_CHECK_REPORT=$(VIEWS_CHECK_DIR)/check_models_$*.txt \
+		$(call models_check,$(VIEWS_CHECK_DIR)/models_$*.log) || status=1; \
+	grep '^check_models: [A-Z]* \(setup\|hold\|late_output\|early_output\) ' $(VIEWS_CHECK_DIR)/models_$*.log || true; \
+	{ grep '^check_models: [A-Z]* \(miss\|fail\) ' $(VIEWS_CHECK_DIR)/models_$*.log || true; } | head -n 10; \
+	grep '^check_models: [A-Z]* \(pass\|FAIL\)' $(VIEWS_CHECK_DIR)/models_$*.log || { tail -n 20 $(VIEWS_CHECK_DIR)/models_$*.log; exit 1; }; \
+	exit $$status
 
 # diagnostic of the timing models: the same reports in the writer's session, in one with a single
 # mode and scene (which also writes an SS model), and in the check's session; see scripts/views_probe.tcl

@@ -1,24 +1,6 @@
-# The timing models and the abstract against the final layout, at one corner.
-# Both phases run in the timer that writes the models, each in a session of its own:
-#   CHECK_VIEWS_PHASE=flat   times the routed layout (DEF, netlist, SPEF) and
-#                            writes its figures to CHECK_VIEWS_FIGURES
-#   CHECK_VIEWS_PHASE=model  times the model as the one cell of a wrapper with
-#                            the same ports, compares its figures with the flat
-#                            ones, and checks the Liberty's pins and clock-pin
-#                            capacitance and the abstract's pins and obstructions
-# The model is timed, not read, so that its tables are looked up as a cluster's
-# timer looks them up: at the load of the port plus the model pin's own
-# capacitance, with the constraints' derates on its delay arcs and none on its
-# checks. Every file is named by make; nothing has a default.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 source [file join [file dirname [file normalize [info script]]] view_readers.tcl]
-
-proc required {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "check_views: $name is not set"
-    }
-    return $::env($name)
-}
+source [file join [file dirname [file normalize [info script]]] view_figures.tcl]
 
 set phase [required CHECK_VIEWS_PHASE]
 set corner [string toupper [required CHECK_VIEWS_CORNER]]
@@ -42,22 +24,15 @@ if {$corner ni {SS FF}} {
 }
 set_thread_count [expr {min(2, $thread_count)}]
 
-# the specification's driver of every data input (the limits' port driver)
+# the limits' port driver
 set port_driver BUFx4_ASAP7_75t_L
-# A time may be off by 2 ps or 2% of the flat figure, whichever is larger,
-# and a capacitance by 2%.
+# a time within 2 ps or 2% of the flat figure, whichever is larger, and a capacitance within 2%
 set tolerance_ps 2.0
 set tolerance_share 0.02
 
-set failures {}
 set misses {}
 set figures {}
 set compared 0
-
-proc fail {text} {
-    global failures
-    lappend failures $text
-}
 
 foreach file $inputs {
     if {![file readable $file]} {
@@ -65,13 +40,7 @@ foreach file $inputs {
     }
 }
 
-proc ps {seconds} {
-    return [sta::time_sta_ui $seconds]
-}
-
-# the copy of the SDC that the views were written from, without its port
-# delays, which count from a register's mean clock arrival and cannot be
-# replaced later; the figures below set delays of 0 at the ports
+# The models are written without drivers, so a copy that has them is refused.
 proc read_constraints {tag} {
     global sdc_file figures_file
     set source [open $sdc_file]
@@ -80,129 +49,9 @@ proc read_constraints {tag} {
     if {[regexp -line {^\s*set_driving_cell\s} $text]} {
         error "check_views: $sdc_file has port drivers, which the models are written without"
     }
-    # The resets' bound on their wires (set_max_delay -ignore_clock_latency) is
-    # a budget inside the block, which no arc of a model carries: both copies
-    # are read without it, so the reset ports are compared as the clocked
-    # inputs that the model makes of them. Sign-off times the bound itself.
-    set copy [file rootname $figures_file]_$tag.sdc
-    set target [open $copy w]
-    set text [regsub -all -line {^\s*set_(input|output)_delay\s.*$} $text ""]
-    puts -nonewline $target [regsub -all -line {^\s*set_max_delay\s.*-ignore_clock_latency.*$} $text ""]
-    close $target
     set ::clock_tree_built 1
-    read_sdc $copy
+    read_sdc [constraints_copy $sdc_file [file rootname $figures_file]_$tag.sdc]
     set_propagated_clock [all_clocks]
-}
-
-# clocks at ports, as {clock port}
-proc clock_ports {} {
-    set found [dict create]
-    foreach clock [all_clocks] {
-        set sources [get_property $clock sources]
-        if {[llength $sources] != 1 || ![$sources is_top_level_port]} {
-            fail "clock [get_name $clock] has no single port"
-            continue
-        }
-        dict set found [get_name $clock] [get_full_name $sources]
-    }
-    return $found
-}
-
-# Every data input arrives 0 ps after each clock's rising edge at its port,
-# every output is due 0 ps after it, and paths between unlike clocks are cut.
-proc port_constraints {clock_ports} {
-    set data_inputs {}
-    foreach port [all_inputs] {
-        if {[get_full_name $port] ni [dict values $clock_ports]} {
-            lappend data_inputs $port
-        }
-    }
-    set first 1
-    dict for {clock_name clock_port} $clock_ports {
-        set extra [expr {$first ? {} : {-add_delay}}]
-        set_input_delay 0 -clock [get_clocks $clock_name] {*}$extra $data_inputs
-        set_output_delay 0 -clock [get_clocks $clock_name] {*}$extra [all_outputs]
-        set first 0
-        foreach other [dict keys $clock_ports] {
-            if {$other ne $clock_name} {
-                set_false_path -from [get_clocks $clock_name] -to [get_clocks $other]
-            }
-        }
-    }
-    return $data_inputs
-}
-
-# figures of the design in the session, keyed {driver port check clock_port clock_edge data_edge}
-# From the worst path to each endpoint, per data edge at the input, and then
-# the worst of those for each check, capturing clock and clock edge:
-#   setup = data arrival - capture clock latency + setup time
-#   hold = capture clock latency - data arrival + hold time
-# which is the requirement at the input against the clock edge at the clock
-# port, without uncertainty. Clock-to-output is the latest and earliest
-# arrival at each output of the paths that a clock's rising edge launches.
-# Derates, case analysis and the other exceptions are the SDC copy's.
-proc port_figures {driver clock_ports data_inputs} {
-    set found [dict create]
-    set outputs [all_outputs]
-    foreach port $data_inputs {
-        set name [get_full_name $port]
-        foreach rf {rise fall} {
-            foreach path_end [find_timing_paths -${rf}_from $port -path_delay min_max \
-                    -group_path_count 1000000 -endpoint_path_count 2] {
-                set delay [$path_end min_max]
-                set check [expr {$delay eq "max" ? "setup" : "hold"}]
-                set role [$path_end check_role]
-                if {$role in {recovery removal}} {
-                    set check $role
-                }
-                set clock [$path_end target_clk]
-                if {$clock eq "NULL" || ![dict exists $clock_ports [get_name $clock]]} {
-                    fail "$name: a path to [get_full_name [$path_end pin]] has no clock of the SDC"
-                    continue
-                }
-                set clock_port [dict get $clock_ports [get_name $clock]]
-                set edge [expr {[[$path_end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
-                set arrival [ps [$path_end data_arrival_time]]
-                set latency [ps [$path_end target_clk_delay]]
-                set margin [ps [$path_end margin]]
-                set value [expr {$delay eq "max" ? $arrival - $latency + $margin : $latency - $arrival + $margin}]
-                set key [list $driver $name $check $clock_port $edge $rf]
-                if {![dict exists $found $key] || $value > [dict get $found $key]} {
-                    dict set found $key $value
-                }
-            }
-        }
-    }
-    dict for {clock_name clock_port} $clock_ports {
-        set clock [get_clocks $clock_name]
-        set edge_time [ps [lindex [$clock waveform] 0]]
-        foreach rf {rise fall} {
-            foreach path_end [find_timing_paths -rise_from $clock -${rf}_to $outputs -path_delay min_max \
-                    -group_path_count [expr {2 * [llength $outputs] + 2}] -endpoint_path_count 1] {
-                set kind [expr {[$path_end min_max] eq "max" ? "late" : "early"}]
-                set name [get_full_name [$path_end pin]]
-                dict set found [list $driver $name clock_out_$kind $clock_port rise $rf] \
-                    [expr {[ps [$path_end data_arrival_time]] - $edge_time}]
-            }
-        }
-        # what the comparison does not cover
-        if {[llength [find_timing_paths -fall_from $clock -to $outputs -group_path_count 1]]} {
-            fail "outputs are launched by the falling edge of $clock_name, which is not compared"
-        }
-    }
-    if {[llength [find_timing_paths -from $data_inputs -to $outputs -group_path_count 1]]} {
-        fail "inputs reach outputs without a register, which is not compared"
-    }
-    return $found
-}
-
-# each figure at an ideal input (0 ps slew) and behind the specification's
-# driver; the clock ports stay ideal in both
-proc all_figures {clock_ports data_inputs} {
-    global port_driver
-    set found [port_figures 0ps $clock_ports $data_inputs]
-    set_driving_cell -lib_cell $port_driver -pin Y $data_inputs
-    return [dict merge $found [port_figures $port_driver $clock_ports $data_inputs]]
 }
 
 foreach lib [concat [kit_libraries $corner] [list $sram_lib]] {
@@ -221,8 +70,7 @@ if {$phase eq "flat"} {
     read_constraints flat
     read_spef $spef_file
 
-    # Drivers whose nets have no load, such as unused adder carries, carry no
-    # parasitics and are let pass.
+    # Drivers without loads, such as unused adder carries, have no parasitics and are let pass.
     utl::teeStringBegin
     report_parasitic_annotation -report_unannotated
     set annotation [split [utl::teeStringEnd] \n]
@@ -260,7 +108,7 @@ if {$phase eq "flat"} {
         fail "$loaded_unannotated loaded nets without parasitics"
     }
 
-    # each clock port net's total capacitance, pins and wire, smallest and largest
+    # clock port nets, total capacitance at its smallest and largest
     set clock_ports [clock_ports]
     set capacitances [dict create]
     foreach name [lsort -unique [dict values $clock_ports]] {
@@ -278,7 +126,7 @@ if {$phase eq "flat"} {
     }
 
     set data_inputs [port_constraints $clock_ports]
-    set flat [all_figures $clock_ports $data_inputs]
+    set flat [all_figures $clock_ports $data_inputs $port_driver]
     set out [open $figures_file.new w]
     puts $out [list corner $corner figures $flat capacitances $capacitances failures $failures]
     close $out
@@ -301,8 +149,14 @@ foreach failure [dict get $saved failures] {
 }
 
 proc finish {} {
-    global failures misses figures compared corner report_file liberty_file
+    global failures misses figures compared corner report_file liberty_file largest
     set lines {}
+    foreach class {setup hold late_output early_output} {
+        if {[info exists largest($class)]} {
+            lassign $largest($class) count off label
+            lappend lines [format "check_views: %s %-12s %4d figures, largest difference %+.1f ps (%s)" $corner $class $count $off $label]
+        }
+    }
     foreach miss $misses {
         lappend lines "check_views: $corner miss $miss"
     }
@@ -319,7 +173,9 @@ proc finish {} {
     set out [open $report_file w]
     puts $out [join [concat $figures $lines] \n]
     close $out
-    puts [join $lines \n]
+    foreach line $lines {
+        puts $line
+    }
     exit [expr {[llength $failures] || $missed}]
 }
 
@@ -349,7 +205,7 @@ if {[views::attribute $library time_unit] ne "1ps" || [views::attribute $library
     finish
 }
 
-# the model's nominal conditions are those of the corner's cell libraries
+# nominal conditions of the corner
 set plain_libraries [lsearch -all -inline -not -glob [kit_libraries $corner] *.gz]
 if {![llength $plain_libraries]} {
     fail "no uncompressed cell library of $corner to read the nominal conditions from"
@@ -390,7 +246,7 @@ foreach group [views::children $model] {
     }
 }
 
-# arcs that the timing comparison below cannot see
+# arcs that the comparison cannot see
 set compared_types {setup_rising setup_falling hold_rising hold_falling recovery_rising recovery_falling
     removal_rising removal_falling rising_edge falling_edge}
 set unmodelled {min_pulse_width minimum_period min_clock_tree_path max_clock_tree_path}
@@ -404,21 +260,13 @@ dict for {name pin} $model_pins {
 }
 
 # ports, in the netlist, the Liberty, the LEF and the DEF
-set channel [open $netlist_file]
-set netlist_text [read $channel]
-close $channel
-set module_start [string first "module $design " $netlist_text]
-set module_end [string first "endmodule" $netlist_text $module_start]
-if {$module_start < 0 || $module_end < 0} {
-    fail "netlist: no module $design"
+if {[catch {netlist_ports $netlist_file $design} port_words]} {
+    fail "netlist: $port_words"
     finish
 }
-set declarations [regexp -all -inline -line {^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([A-Za-z_][A-Za-z0-9_$]*)\s*;} \
-    [string range $netlist_text $module_start $module_end]]
 set netlist_ports [dict create]
-set port_words {}
-foreach {all direction range name} $declarations {
-    lappend port_words [list $direction $range $name]
+foreach word $port_words {
+    lassign $word direction range name
     if {$range eq ""} {
         dict set netlist_ports $name $direction
     } else {
@@ -457,9 +305,7 @@ dict for {name pin} $model_pins {
     }
 }
 
-# abstract against the final layout
-# Each pin must have exactly the DEF's shapes, so name, layer, position and side
-# agree. The side is the die edge that a shape touches.
+# abstract pins against the layout, shape for shape
 proc side {shape width height} {
     lassign $shape layer x0 y0 x1 y1
     set sides {}
@@ -514,10 +360,8 @@ dict for {name pin} $lef_pins {
 }
 lappend figures "pins: $pins_matched of [dict size $lef_pins] LEF pins as laid out"
 
-# obstructions
-# Every point of the outline on each signal layer must lie under an
-# obstruction or a pin of the same layer, so the cluster routes over nothing.
-# The abstract is read here too, as the wrapper's one cell.
+# obstructions over every signal layer
+# The abstract is read into the database here, since the wrapper's one cell needs it.
 read_lef $tech_lef
 read_lef $lef_file
 set signal_layers {}
@@ -574,27 +418,16 @@ foreach layer $signal_layers {
 }
 lappend figures "obstructions: checked on [join $signal_layers {, }]"
 
-# the model, timed as the one cell of a wrapper with the same ports
+# the model in a wrapper
 set wrapper_file [file rootname $figures_file]_wrapper.v
-set wrapper_name ${design}_model_wrapper
-set out [open $wrapper_file w]
-puts $out "// written by scripts/check_views.tcl from the ports of $design in [file tail $netlist_file]"
-puts $out "module $wrapper_name ([join [lmap word $port_words {lindex $word 2}] {, }]);"
-foreach word $port_words {
-    lassign $word direction range name
-    puts $out "  $direction $range $name;"
-}
-puts $out "  $design u_model ([join [lmap word $port_words {format .%s(%s) [lindex $word 2] [lindex $word 2]}] {, }]);"
-puts $out "endmodule"
-close $out
-
+set wrapper_name [write_wrapper $port_words $design $wrapper_file]
 read_liberty $liberty_file
 read_verilog $wrapper_file
 link_design $wrapper_name
 read_constraints model
 set clock_ports [clock_ports]
 set data_inputs [port_constraints $clock_ports]
-set modelled [all_figures $clock_ports $data_inputs]
+set modelled [all_figures $clock_ports $data_inputs $port_driver]
 
 # compare
 proc allowed {value} {
@@ -618,6 +451,16 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $modelled]]] {
     }
     set model_value [dict get $modelled $key]
     set off [expr {$model_value - $value}]
+    set class [figure_class $check]
+    if {![info exists largest($class)]} {
+        set largest($class) [list 0 $off $label]
+    }
+    lassign $largest($class) count widest widest_label
+    if {abs($off) > abs($widest)} {
+        set widest $off
+        set widest_label $label
+    }
+    set largest($class) [list [incr count] $widest $widest_label]
     lappend figures [format "%-18s %-28s %-16s %-8s %-5s %-5s %10.1f %10.1f %+8.1f" $driver $name $check $clock_port $edge $rf $model_value $value $off]
     if {abs($off) > [allowed $value]} {
         lappend misses [format "%s: model %.1f ps, flat %.1f ps, off %+.1f (allowed %.1f)" $label $model_value $value $off [allowed $value]]
@@ -625,8 +468,8 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $modelled]]] {
 }
 
 # clock pin capacitance
-# The Liberty's pin capacitance must be the port net's total, pins and wire,
-# at its largest, and the low ends of its ranges the total at its smallest.
+# The pin's capacitance is the port net's largest total, pins and wire, and the
+# low ends of its ranges the smallest.
 dict for {name bounds} $flat_capacitances {
     incr compared 2
     if {![dict exists $model_pins $name]} {
@@ -634,7 +477,7 @@ dict for {name bounds} $flat_capacitances {
     }
     lassign $bounds low high
     set pin [dict get $model_pins $name]
-    set largest [views::attribute $pin capacitance]
+    set most [views::attribute $pin capacitance]
     set lows {}
     foreach range {rise_capacitance_range fall_capacitance_range} {
         set range_bounds [views::attribute $pin $range]
@@ -642,8 +485,8 @@ dict for {name bounds} $flat_capacitances {
             lappend lows [lindex $range_bounds 0]
         }
     }
-    set smallest [expr {[llength $lows] ? [tcl::mathfunc::min {*}$lows] : $largest}]
-    foreach {kind model_value value} [list largest $largest $high smallest $smallest $low] {
+    set least [expr {[llength $lows] ? [tcl::mathfunc::min {*}$lows] : $most}]
+    foreach {kind model_value value} [list largest $most $high smallest $least $low] {
         if {![string is double -strict $model_value]} {
             lappend misses "$name capacitance: the Liberty gives none"
             continue
