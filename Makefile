@@ -152,19 +152,19 @@ VIEWS_INPUTS := $(ECO_DB) flow/views.tcl $(BACK_INPUTS) $(FLOW_INPUTS)
 
 # $(call view_run,KIND,OUTPUT,SETTINGS)
 view_run = mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/views && rm -f $(2) && \
-	env VIEW_KIND=$(1) VIEW_OUTPUT=$(2) $(3) $(call pnr_run,flow/views.tcl,$(FLOW_DIR)/views/$(notdir $(2)).log) > /dev/null \
+	env VIEW_KIND=$(1) VIEW_OUTPUT=$(2) VIEW_PARASITICS=$(VIEWS_SPEF) $(3) $(call pnr_run,flow/views.tcl,$(FLOW_DIR)/views/$(notdir $(2)).log) > /dev/null \
 	|| { tail -n 30 $(FLOW_DIR)/views/$(notdir $(2)).log; exit 1; }; test -s $(2)
 
-$(VIEWS_SS): $(VIEWS_INPUTS)
+$(VIEWS_SS): $(VIEWS_INPUTS) $(VIEWS_SPEF)
 	$(call view_run,liberty,$@,VIEW_CORNER=SS)
 
-$(VIEWS_FF): $(VIEWS_INPUTS)
+$(VIEWS_FF): $(VIEWS_INPUTS) $(VIEWS_SPEF)
 	$(call view_run,liberty,$@,VIEW_CORNER=FF)
 
 $(VIEWS_LEF): $(VIEWS_INPUTS)
 	$(call view_run,abstract,$@,)
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_INPUTS)
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_INPUTS) $(VIEWS_SPEF)
 	$(call view_run,constraints,$@,VIEW_MODE=$*)
 
 $(VIEWS_GDS): $(FINAL_GDS)
@@ -175,9 +175,13 @@ $(VIEWS_NETLIST): $(FINAL_DEF)
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_NETLIST) $@
 
-$(VIEWS_SPEF): $(FINAL_DEF)
-	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_DIR)/$(DESIGN).spef $@
+# the hand-off's parasitics, which the models are written from, extracted in the open timer from the final DEF
+$(VIEWS_SPEF): $(FINAL_DEF) flow/views_parasitics.tcl flow/settings.tcl flow/kit.mk
+	mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/views
+	rm -f $@
+	VIEW_DEF=$(FINAL_DEF) VIEW_OUTPUT=$@ openroad -no_init -no_splash -threads 2 -exit flow/views_parasitics.tcl \
+		> $(FLOW_DIR)/views/$(DESIGN).spef.log 2>&1 || { tail -n 20 $(FLOW_DIR)/views/$(DESIGN).spef.log; exit 1; }
+	test -s $@
 
 views: $(VIEWS)
 	@ls -l $(VIEWS)

@@ -18,6 +18,7 @@ set view [env_or VIEW_KIND liberty]
 set corner [env_or VIEW_CORNER SS]
 set mode [env_or VIEW_MODE func]
 set database [env_or VIEW_DATABASE $results_dir/7_eco.odb]
+set parasitics [env_or VIEW_PARASITICS [file rootname $database].spef]
 set output [env_or VIEW_OUTPUT ""]
 if {$output eq ""} {
     error "views: VIEW_OUTPUT names no file"
@@ -46,7 +47,7 @@ set ::clock_tree_built 1
 if {$view eq "constraints"} {
     read_sdc [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
     set_propagated_clock [all_clocks]
-    read_spef [file rootname $database].spef
+    read_spef $parasitics
     write_sdc $output
     puts "views: wrote $output for mode $mode"
     exit
@@ -71,7 +72,7 @@ puts -nonewline $target [regsub -all -line {^\s*set_driving_cell\s.*$} $text ""]
 close $target
 read_sdc $copy
 set_propagated_clock [all_clocks]
-read_spef [file rootname $database].spef
+read_spef $parasitics
 
 write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $output
 puts "views: wrote $output at $corner"
