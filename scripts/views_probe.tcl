@@ -1,19 +1,3 @@
-# Diagnostic of the timing models: the same three reports in the session that
-# writes a model and in the session that checks it, on the routed layout.
-#   PROBE_SETUP  writer  the model writer's session: both modes, a scene each
-#                single  one mode (func) and one scene
-#                check   the view check's session: the layout from DEF, the
-#                        SDC copy without port delays, 0 ps at every data port
-#   PROBE_REPORT the report file
-#   PROBE_MODEL  with writer or single, also write the SS model there
-# The reports:
-#   1. the clock path, with latency at every point, to one csr_ capture register
-#   2. the path from a ctl_clk launch register to a csr_ output
-#   3. the setup of one rt_ input
-# The check's session is that of the view check up to R09, in the open timer;
-# it reads the SDC copy without drivers and port delays, as that check did.
-# Run by make views-probe; the record of the run that settled the cause of
-# the model misses quotes its lines.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings_back.tcl]
 set setup [env_or PROBE_SETUP ""]
@@ -37,6 +21,9 @@ proc without_lines {sdc pattern copy} {
     return $copy
 }
 
+# writer: both modes, a scene each, as the model writer ran up to R09
+# single: the functional mode alone
+# check: the layout from DEF in the open timer, without drivers and port delays
 set scene_option {}
 if {$setup eq "check"} {
     read_lef $tech_lef
