@@ -3,12 +3,12 @@ Integration notes
 
 ``gemm_slice`` is handed to chip integration as a flat ASAP7 hard macro of 225.720 x 112.860 um. This note gives the cluster owner what is needed to place, route, time, power and test the slice, and what each item rests on. The ports, registers and protocols are specified in the interface specification, and the structure and budgets in the design specification. Figures name the run that measured them. Runs are recorded under ``runs/``.
 
-The block is signed off in release 1.1: the sign-off command passed at the release bars and every own check of the project passed on the same layout, in run R11 from a clean clone.
+The block is signed off in release 1.1: the sign-off command passed at the release bars and every own check of the project passed on the same layout, in run R11 from a clean clone. Its timing models were later found optimistic against sign-off's own timing, and release 1.2 replaces them (run R12).
 
 Views
 -----
 
-``make views`` builds every view from a clean checkout under ``build/views``. Each view is a target of its own, so a deleted view comes back with ``make views`` or with its own path as the target. The timing models, the abstract and each constraint file are written in a session of the router of their own, so that each model has one corner and the functional mode alone loaded.
+``make views`` builds every view from a clean checkout under ``build/views``. Each view is a target of its own, so a deleted view comes back with ``make views`` or with its own path as the target. The timing models, the abstract and each constraint file are written in a session of the router of their own, so that each model has one corner and the functional mode alone loaded. The SPEF is extracted in a session of the open timer.
 
 ========================== ==================================== ===================================================================
 File                       Target                               Contents
@@ -18,14 +18,33 @@ File                       Target                               Contents
 ``gemm_slice_ss.lib``      ``build/views/gemm_slice_ss.lib``    timing model at SS, 0.63 V, 100 C, written without port drivers
 ``gemm_slice_ff.lib``      ``build/views/gemm_slice_ff.lib``    timing model at FF, 0.77 V, 0 C, written without port drivers
 ``gemm_slice.v``           ``build/views/gemm_slice.v``         the final netlist, scan stitched, with fill and taps
-``gemm_slice.spef``        ``build/views/gemm_slice.spef``      parasitics extracted from the final layout
+``gemm_slice.spef``        ``build/views/gemm_slice.spef``      parasitics of the final layout, extracted as sign-off extracts them
 ``gemm_slice_func.sdc``    ``build/views/gemm_slice_func.sdc``  the functional constraints as the timer wrote them
 ``gemm_slice_shift.sdc``   ``build/views/gemm_slice_shift.sdc`` the scan shift constraints as the timer wrote them
 ========================== ==================================== ===================================================================
 
 The constraint files stand alone. The committed constraints under ``constraints/`` source a procedure file of the sign-off command, which a cluster's timer does not have, so the hand-off carries the timer's own account of them, with every port budget resolved against a register clock pin at the clocks' mean arrival.
 
-The timing models are written from a copy of the constraints without ``set_driving_cell``, because the model would otherwise count the block's own port driver into every arc. ``make views-check`` compares each model with flat timing of the routed layout and its parasitics, and each LEF pin with the layout (see Verification of the views).
+The timing models are written from a copy of the constraints without ``set_driving_cell``, because the model would otherwise count the block's own port driver into every arc. They are timed on the hand-off SPEF, which the open timer extracts from the final DEF with the kit's rules and via resistances, and which equals sign-off's own extraction. The router's extraction gives the nets about 15% more capacitance. Release 1.1's models were written from it and are up to 13.0 ps optimistic at SS against sign-off's timing, on hold requirements and early clock-to-output arcs (run R12), so they must be replaced by those of release 1.2. ``make views-check`` compares each model with flat timing of the routed layout in both timers, and each LEF pin with the layout (see Verification of the views).
+
+Derates
+~~~~~~~
+
+The models' clock-to-output arcs are written without derates, and their setup and hold arcs already hold the block's 5% OCV. A cluster therefore derates the clock-to-output arcs as cell delays and leaves the check arcs alone. The figures are of the SS model timed in a wrapper in the open timer, on the release 1.1 layout (run R12).
+
+=========================== ========================== ============================ ============================= ==============================================================
+Arc class                   Liberty groups             Cluster applies              Cluster must not apply        Figure
+=========================== ========================== ============================ ============================= ==============================================================
+late clock-to-output        ``rising_edge``            late cell derate (1.05)      --                            ``csr_irq`` 435.4 ps underated, 457.2 ps derated (+21.8 ps)
+early clock-to-output       ``rising_edge`` with       early cell derate (0.95)     --                            ``csr_irq`` 360.5 ps underated, 342.5 ps derated (-18.0 ps)
+                            ``sdf_cond``
+setup at an input           ``setup_rising``           nothing                      a cell check derate           ``act_data[0]`` -18.3 ps at the smallest slew and load, and
+                                                                                                                  -34.9 ps when written without derates
+hold at an input            ``hold_rising``            nothing                      a cell check derate           ``act_data[0]`` 127.5 ps, and 112.1 ps when written without
+                                                                                                                  derates; a check derate of 1.05 adds another 7.0 ps
+=========================== ========================== ============================ ============================= ==============================================================
+
+The cell derate of the clock-to-output arcs also covers the block's own wires, since the block derates cells and wires alike. The cluster's net derate applies to its own wires up to the block's pins. No arc passes an SRAM, so the SRAM's 10% derate enters none.
 
 Placement and pins
 ------------------
@@ -89,22 +108,22 @@ The ten SRAMs are ``fakeram_256x64`` from the kit's platform. Their GDS holds an
 Timing margins
 --------------
 
-The models match flat timing of the layout within the view check's tolerance of 2 ps or 2% of each figure, whichever is larger, so the cluster must keep that much on every arc, on the side where it hurts:
+A model may differ from flat timing by 2 ps or 2% of each figure, whichever is larger, so the cluster must keep that much on every arc, on the side where it hurts. The last two columns give the most optimistic and the most pessimistic figure of the release 1.2 models against sign-off's own flat timing in the open timer, at SS and FF together, at ideal inputs and behind the ``BUFx4_ASAP7_75t_L`` driver. They were measured on the release 1.1 layout (run R12) and will be measured again on the release 1.2 layout.
 
-========================= =================================== ============================== =========================
-Check                     Arc of the model                    Margin the cluster keeps       Model minus flat (R11)
-========================= =================================== ============================== =========================
-setup at an input         ``setup_rising``                    add to the requirement         -0.3 to +1.6 ps
-hold at an input          ``hold_rising``                     add to the requirement         -1.4 to +1.4 ps
-setup after an output     late ``rising_edge``                add to the delay               -0.3 to +0.7 ps
-hold after an output      early ``rising_edge``               take from the delay            -0.5 to 0.0 ps
-========================= =================================== ============================== =========================
+========================= =================================== ======================== ================ =================
+Check                     Arc of the model                    Margin the cluster keeps Most optimistic  Most pessimistic
+========================= =================================== ======================== ================ =================
+setup at an input         ``setup_rising``                    add to the requirement   0.3 ps           9.7 ps
+hold at an input          ``hold_rising``                     add to the requirement   1.2 ps           20.1 ps
+setup after an output     late ``rising_edge``                add to the delay         0.2 ps           0.9 ps
+hold after an output      early ``rising_edge``               take from the delay      0.1 ps           0.6 ps
+========================= =================================== ======================== ================ =================
 
-The early clock-to-output arcs are the groups with an ``sdf_cond``. The last column gives the largest differences at SS and FF together, at ideal inputs and behind the ``BUFx4_ASAP7_75t_L`` driver. The open timer that the sign-off command uses reads some state-dependent arcs of the kit's AO and OA cells differently from the timer that writes the models, and on R09's layout its flat figures were lower by up to 18 ps on 131 input figures at SS. On those arcs the models are the more pessimistic, so no margin is needed for them. ``rst_n`` and ``ctl_rst_n`` are asynchronous: their setup arcs in the models are those of clocked inputs, and the block's own bound on their wires (889 ps to the first synchronizer stage) has no arc.
+The pessimism comes from the timer that writes the models. On the kit's AO and OA cells it adds a correction for inputs that switch together, which the Liberty does not hold, so its early paths through them are faster and its late paths slower than the open timer's (run R12). ``rst_n`` and ``ctl_rst_n`` are asynchronous: their setup arcs in the models are those of clocked inputs, and the block's own bound on their wires (889 ps to the first synchronizer stage) has no arc.
 
 Verification of the views
 -------------------------
 
-``make views-check`` (``scripts/check_views.tcl``) checks each timing model against the layout at its own corner, in two sessions of the timer that writes the models. The first times the routed layout with its parasitics, and the second times the model as the one cell of a wrapper with the block's ports, as a cluster's timer reads it. Each input's setup and hold requirement over every endpoint and edge, and each output's earliest and latest clock-to-output, are compared at ideal inputs and behind the specification's port driver, within 2 ps or 2%, together with the clock pins' capacitance and the model's nominal voltage and temperature. It also holds every LEF pin to the final layout in name, layer, edge and position, and checks that the LEF's obstructions cover M1 to M7. It runs in ``make signoff``.
+``make views-check`` checks each timing model against the layout at its own corner in two comparisons. The first (``scripts/check_views.tcl``) runs in the timer that writes the models. It times the routed layout on the hand-off SPEF, then the model as the one cell of a wrapper with the block's ports, as a cluster's timer reads it, and fails on any figure that differs by more than 2 ps or 2%. It also checks the clock pins' capacitance, the model's nominal voltage and temperature, every LEF pin against the final layout in name, layer, edge and position, and the LEF's obstructions over M1 to M7. The second (``scripts/check_models.tcl``) runs in the open timer of the sign-off command. It times sign-off's own layout, extraction, libraries and functional SDC flat, read as sign-off reads them, then the model in the same wrapper, and fails where the model is more optimistic than flat timing by more than 2 ps or 2%. It needs sign-off's output, so ``make signoff`` runs it after sign-off. Both compare each input's setup and hold requirement over every endpoint and edge, and each output's earliest and latest clock-to-output, at ideal inputs and behind the port driver. Each prints the number of figures and the largest differences for every class and corner.
 
-In run R11 both models passed, with 4,340 figures a corner and a largest difference of 1.6 ps, and the pins, the obstructions and the clock pins' capacitance agreed with the layout. The misses of release 1.0 came from the check, which had left the model pins' own capacitance out of its table lookups and had timed the layout in another timer (run R10).
+On the release 1.1 layout, release 1.1's models passed the first comparison, within 1.6 ps, and failed the second on 113 figures at SS and 23 at FF. The models written from the new extraction passed both, within 1.4 ps in the first and at most 1.2 ps optimistic in the second (run R12).
