@@ -119,7 +119,7 @@ setup after an output     late ``rising_edge``                add to the delay  
 hold after an output      early ``rising_edge``               take from the delay      0.1 ps           0.6 ps
 ========================= =================================== ======================== ================ =================
 
-The pessimism comes from the timer that writes the models. On the kit's AO and OA cells it adds a correction for inputs that switch together, which the Liberty does not hold, so its early paths through them are faster and its late paths slower than the open timer's (run R12). ``rst_n`` and ``ctl_rst_n`` are asynchronous: their setup arcs in the models are those of clocked inputs, and the block's own bound on their wires (889 ps to the first synchronizer stage) has no arc.
+The pessimism comes from the timer that writes the models. On the kit's AO and OA cells it adds a correction of its own for several inputs switching at once, which the Liberty does not hold, so its early paths through them are faster and its late paths slower than the open timer's (run R12). ``rst_n`` and ``ctl_rst_n`` are asynchronous: their setup arcs in the models are those of clocked inputs, and the block's own bound on their wires (889 ps to the first synchronizer stage) has no arc.
 
 Verification of the views
 -------------------------

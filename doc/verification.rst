@@ -122,7 +122,7 @@ Weaknesses
 
 - The unit test of the control units (``tests/unit/control_units.sh``) runs at the design's ``ROWS`` and passes with and without stress, in 91,000 and 162,000 cycles. The tile releases against the second rule that it used to report at 5 rows came from the arbiter's row-complete flag, which was taken from an empty lane's stale entry when a pair was pushed (design review finding T1). Its stale-head cases push such pairs after eight pushes through a lane and after a core reset. The case that starts a group on the stale count reaches the fault only at one tile-completion offset, so it sweeps seven offsets. Its short form (``--short``, under a minute) runs in ``make ci`` as ``make control-units``.
 
-- ``make views-check`` compares the models with flat timing in both timers. The timer that writes them adds a correction for inputs that switch together on the kit's AO and OA cells, which the Liberty does not hold, so the models are up to 20.1 ps pessimistic on hold requirements against sign-off's timer, and the open timer's comparison only fails on optimism (run R12). Both compare the functional mode only, no clock latency, pulse width or minimum period arcs, and leave out the resets' wire bound, which no model arc carries. The open timer's comparison needs sign-off's output of the same layout.
+- ``make views-check`` compares the models with flat timing in both timers. The timer that writes them adds a correction of its own for several inputs switching at once on the kit's AO and OA cells, which the Liberty does not hold, so the models are up to 20.1 ps pessimistic on hold requirements against sign-off's timer, and the open timer's comparison only fails on optimism (run R12). Both compare the functional mode only, no clock latency, pulse width or minimum period arcs, and leave out the resets' wire bound, which no model arc carries. The open timer's comparison needs sign-off's output of the same layout.
 - The bench sees ``CONFIG.AGE_LIMIT`` only through result timing, and checks the overdue rule only in the directed run, with one busy expert against one late pair.
 - Verilator's random start gives every word of an unpacked array the same value, so the SRAM models start with one random word repeated.
 - The case that starts a group on a stale count reaches the fault at one of fourteen tile-completion offsets, and the skid case keeps a beat in the skid register at one of nine start offsets. Both sweeps depend on the pipeline's cycle counts and must be widened if those change. The skid case fails when none of its offsets holds ``act_ready`` low for two cycles.

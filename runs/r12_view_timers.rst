@@ -73,14 +73,14 @@ The pessimism left is R10's. It lies on inputs whose paths pass the kit's AO and
     openroad   69.7    3.6   71.4 v _48985_/A2 (AO332x1_ASAP7_75t_R)
                12.1   49.7  121.0 v _48985_/Y  (AO332x1_ASAP7_75t_R)
 
-The router's timer prints a further line for every group (``Inputs that switch together: delay -20.74, slew -3.77`` on the fastest), and its path takes 13.9 ps, less than any group of the Liberty gives:
+The router's timer prints, for every group, a further correction of its own for several inputs switching at once (-20.74 ps of delay on the fastest group), and its path takes 13.9 ps, less than any group of the Liberty gives:
 
 .. code-block:: text
 
     router     69.7    0.0   44.8 v _48985_/A2 (AO332x1_ASAP7_75t_R)
                11.2   13.9   58.7 v _48985_/Y  (AO332x1_ASAP7_75t_R)
 
-The arrival at ``u_csr_axil.csr_rresp[1]`` is 146.9 ps in openroad and 80.1 ps in the router's timer. openroad's reading is the Liberty's: without case analysis each ``when`` group is an arc, and the earliest path takes the fastest of them. It does not misstate the Liberty. The router's timer adds a correction for inputs that switch together, which the Liberty's tables do not hold. That correction makes its early paths faster and its late paths slower, so the models that it writes are pessimistic on these arcs, by up to 20.1 ps on a hold requirement at SS.
+The arrival at ``u_csr_axil.csr_rresp[1]`` is 146.9 ps in openroad and 80.1 ps in the router's timer. openroad's reading is the Liberty's: without case analysis each ``when`` group is an arc, and the earliest path takes the fastest of them. It does not misstate the Liberty. The router's timer adds a correction of its own for several inputs switching at once, which the Liberty's tables do not hold. That correction makes its early paths faster and its late paths slower, so the models that it writes are pessimistic on these arcs, by up to 20.1 ps on a hold requirement at SS.
 
 Not checked
 -----------
