@@ -34,8 +34,11 @@ set ctl_clk_delay_buffer BUFx4_ASAP7_75t_L
 set ctl_clk_delay_limit 8
 
 # timing repair, in ps
+# On R11's layout sign-off's hold slack at FF was at most 1.8 ps below the
+# flow's over 13,418 ends under 30 ps, and 7.3 ps above it at the median, so
+# 2 ps of hold margin covers the flow's worst optimism.
 set setup_margin 5
-set hold_margin 5
+set hold_margin 2
 
 # routing
 set route_signal_layers M2-M7
