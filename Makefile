@@ -33,7 +33,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
-	clock-check clock-check-final control-units mutant-tests cts route final_db final eco views signoff clean FORCE
+	clock-check clock-check-final sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE
 
 all: flow-check clock-check equiv-place
 
@@ -373,7 +373,20 @@ DOCUMENTS := README.rst $(wildcard doc/*.rst runs/*.rst tools/*.rst)
 docs-check:
 	python3 scripts/check_docs.py $(DOCUMENTS)
 
-own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check views-check docs-check
+# figures read from sign-off's own output: SRAM pin slack in its timer, and power by group of cells
+sram-slack:
+	for corner in SS FF; do \
+		SRAM_SLACK_SESSION=$(SIGNOFF_DIR)/$(DESIGN)/timing/func/$$corner/sta.tcl SRAM_SLACK_CORNER=$$corner \
+			openroad -no_init -no_splash -threads 1 -exit scripts/sram_pin_slack.tcl > $(FLOW_DIR)/sram_slack_$$corner.log 2>&1 \
+			|| { tail -n 5 $(FLOW_DIR)/sram_slack_$$corner.log; exit 1; }; \
+		grep '^sram_pin_slack:' $(FLOW_DIR)/sram_slack_$$corner.log; \
+	done
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_DIR)/$(DESIGN)/power/instances.tsv --report $(SIGNOFF_DIR)/$(DESIGN)/report.json
+
+own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check clock-check-final views-check \
+	sram-slack power-breakdown docs-check
 
 # The release bars leave nothing open, and a run with SIGNOFF_BARS= lets pending items stand.
 # The own checks run whatever sign-off's verdict, and either failing fails the target.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and a second set of cases came later from a reading of the plan alone. Each finding below holds a failing case that was worked through the plan, the fix that the specification now carries, and the test or run that covers it. Finding T1 came later from a reading of the RTL, and its fix lies in the RTL. Bench runs are named by their plusargs (``+test=NAME``).
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second set of cases came later from a reading of the plan alone. Each finding below holds a failing case that was worked through the plan, the fix that the specification now carries, and the test or run that covers it. Finding T1 came later from a reading of the RTL, and its fix lies in the RTL. Findings V5 to V10 came from a reading of release 1.1 and its run record, and their fixes lie in the flow, the checks and the documents. Bench runs are named by their plusargs (``+test=NAME``).
 
 Findings
 --------
@@ -90,3 +90,33 @@ Findings
      - high
      - The row-complete flag of a lane head is registered only while the head is valid and not being popped, so it always belongs to the entry that is the head in the next cycle. Assertions in the arbiter hold that every counted head and every row of an issued group has its row complete.
      - The stale-head cases of the control unit test (``tests/unit/control_units.sh``): a lane wrapped by eight pushes and a lane after a core reset, each with a tile release and with a group start swept over seven tile-completion offsets. The assertions run in every bench run.
+   * - V5
+     - A cluster times release 1.1's models in sign-off's open timer. The view check had compared the models only with the layout in the timer that writes them, and against sign-off's own timing the SS model is optimistic on 113 figures, by up to 13.0 ps on the early clock-to-output of ``csr_awready`` and on hold requirements of ``wgt_data``.
+     - high
+     - The hand-off SPEF comes from an extraction equal to sign-off's, and the models are written from it. The view check also times sign-off's netlist and parasitics flat in sign-off's timer, at ideal inputs and behind the port driver, and fails where a model is more optimistic than 2 ps or 2% in any check class.
+     - ``make views-check`` (``models-check-ss`` and ``models-check-ff``), seen to fail on a model made 5 ps optimistic, and runs R12 and R13.
+   * - V6
+     - A cluster puts no derate on the macro and reads its outputs about 5% early (22 ps at ``csr_irq``), or puts a check derate on it and counts the block's on-chip variation twice.
+     - high
+     - The integration notes give, in a table, which derate a cluster applies to which arc class of the models and which it must not apply.
+     - The view check's wrapper applies exactly that table, and run R12 gives the figures behind each row.
+   * - V7
+     - Figures in the release documents that no check prints: the models' largest difference, the SRAM pins' slack with the 10% margin on the released layout, the shift-mode hold slack, and mutant experiments run on hand-edited copies of the RTL.
+     - medium
+     - The view check prints its largest difference per class and corner, ``make sram-slack`` times the SRAM pins in sign-off's own session settings, the record quotes sign-off's ``hold_slack_shift_FF_ns``, and ``make mutant-tests`` repeats the mutant experiments from committed patches.
+     - Run R13 and ``make mutant-tests``.
+   * - V8
+     - The tap search for the SRAM clock pins took clock gates as sinks, so an SRAM beside a clock gate hung on the net above it, and the ten SRAMs spread over 76 ps. The comment promised a level arrival, and the open item had cause and effect backwards.
+     - medium
+     - Each SRAM is clocked at a planned lead of 50 ps ahead of the ungated registers at FF, from an ungated tree net or the clock port, within a spread of 20 ps. The plan and its figures are in the specification.
+     - ``make clock-check`` and ``make clock-check-final``, seen to fail on an SRAM hung on a leaf net, and run R13.
+   * - V9
+     - A tenth of R11's placed cells are hold buffers, and their cause was not measured.
+     - medium
+     - The hold buffers are classed by where their chains end. The SRAM plan, a ``ctl_clk`` delay counted from its window, port budget references picked on estimated wires, repair that pads only the ends that miss the margin, and a margin set by the flow-to-sign-off correlation remove most of them.
+     - ``make hold-classes`` and ``make hold-correlation``, and the before-and-after table of run R13.
+   * - V10
+     - The two view scripts open with summaries of their phases and options and carry long prose comments.
+     - low
+     - Both are cut to short labels and the hazard notes.
+     - None, as the team's style is not checked.
