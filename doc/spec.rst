@@ -101,7 +101,7 @@ The flow delays ``ctl_clk`` at its port by a counted number of buffers, so that 
 SRAM clock plan
 ~~~~~~~~~~~~~~~
 
-Each SRAM is clocked 50 ps ahead of the mean arrival of the ungated ``clk`` registers at FF, within a spread of 20 ps among the ten. The lead comes from the SRAM's input hold check, which needs 55 ps with the margin and 8 ps of uncertainty, about 60 ps once clock pessimism is removed. The shortest path into an SRAM input, from a write data register through its inverter, is about 35 ps at FF, and those registers sit behind clock gates that run up to 27 ps ahead of the ungated registers. With a lead of 50 ps those paths meet hold without buffers. The lead costs the same 50 ps at the SRAM inputs' setup checks, where the worst one kept 66 ps at SS in the layout of run R11 while its path carried eight hold buffers that the lead makes unnecessary. The read paths gain the lead for setup, and for hold they keep well over 100 ps, since the SRAM's clock-to-output is at least 196 ps at FF.
+Each SRAM is clocked 50 ps ahead of the mean arrival of the ungated ``clk`` registers at FF, within a spread of 20 ps among the ten. The lead comes from the SRAM's input hold check, which needs 55 ps with the margin and 8 ps of uncertainty, about 60 ps once clock pessimism is removed. The shortest path into an SRAM input, from a write data register through its inverter, is about 35 ps at FF, and those registers sit behind clock gates that run up to 27 ps ahead of the ungated registers. With a lead of 50 ps those paths meet hold without buffers. The lead costs the same 50 ps at the SRAM inputs' setup checks, where the worst one kept 153.5 ps at SS in sign-off's timing of R11's layout, while its path (``ce_in`` of bank 0) carried eight hold buffers that the lead makes unnecessary. The read paths gain the lead for setup, and for hold they keep well over 100 ps, since the SRAM's clock-to-output is at least 196 ps at FF.
 
 The tree builder leaves the SRAMs off the register tree. Each SRAM then takes the ungated tree net, or the ``clk`` port's own net, whose arrival comes nearest the plan, through a driver at the tap and a buffer at the SRAM's pin, and delay buffers at the tap make up what remains. Clock gates are never taps. The stage prints each SRAM's arrival and stops if the spread passes 20 ps, and ``make clock-check`` and ``make clock-check-final`` hold the spread and the lead on the tree and on the extracted layout.
 
