@@ -3,16 +3,16 @@ gemm_slice,bench_array_utilization_pct,94.9
 gemm_slice,bench_cycles,38430
 gemm_slice,bench_steady_end_ns,26437.1
 gemm_slice,bench_steady_start_ns,481.8
-gemm_slice,cell_area_um2,7585.3
+gemm_slice,cell_area_um2,7351.5
 gemm_slice,core_area_um2,24748.1
 gemm_slice,die_area_um2,25474.8
 gemm_slice,excepted_endpoints,8
 gemm_slice,exceptions,5
-gemm_slice,hold_slack_ns,0.01391
+gemm_slice,hold_slack_ns,0.010044
 gemm_slice,max_delays_ns,0.889
 gemm_slice,period_ns,0.889
-gemm_slice,power_mw,81.5986
-gemm_slice,setup_slack_ns,0.098961
+gemm_slice,power_mw,81.4841
+gemm_slice,setup_slack_ns,0.091103
 gemm_slice,synth_cells,37614
 gemm_slice,timed_endpoints,55054
-gemm_slice,wire_length_um,363932
+gemm_slice,wire_length_um,358474
