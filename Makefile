@@ -31,7 +31,7 @@ include tools/tools.mk
 $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGNOFF_DIR))
 
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
-	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks \
+	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes \
 	control-units cts route final_db final eco views signoff clean FORCE
 
 all: flow-check equiv-place
@@ -325,6 +325,21 @@ docs-check:
 	python3 scripts/check_docs.py $(DOCUMENTS)
 
 own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check views-check docs-check
+
+# hold buffers of a flow database by the class of pin where their chains end,
+# in the router's timer with the flow's setup; the ECO stage's by default
+HOLD_DIR := $(FLOW_DIR)/holds
+HOLD_DATABASE ?= $(ECO_DB)
+HOLD_SPEF ?= $(HOLD_DATABASE:.odb=.spef)
+HOLD_THREADS ?= 2
+
+hold-classes: NUM_THREADS = $(HOLD_THREADS)
+hold-classes:
+	mkdir -p $(HOLD_DIR)
+	HOLD_DATABASE=$(HOLD_DATABASE) HOLD_SPEF=$(HOLD_SPEF) HOLD_REPORT=$(HOLD_DIR)/hold_classes.txt \
+		$(call pnr_run,scripts/hold_classes.tcl,$(HOLD_DIR)/hold_classes.log) > /dev/null \
+		|| { grep '^hold_classes:' $(HOLD_DIR)/hold_classes.log || tail -n 20 $(HOLD_DIR)/hold_classes.log; exit 1; }
+	cat $(HOLD_DIR)/hold_classes.txt
 
 # The release bars leave nothing open, and a run with SIGNOFF_BARS= lets pending items stand.
 # The own checks run whatever sign-off's verdict, and either failing fails the target.
