@@ -31,7 +31,7 @@ include tools/tools.mk
 $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGNOFF_DIR))
 
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
-	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes \
+	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	control-units cts route final_db final eco views signoff clean FORCE
 
 all: flow-check equiv-place
@@ -340,6 +340,29 @@ hold-classes:
 		$(call pnr_run,scripts/hold_classes.tcl,$(HOLD_DIR)/hold_classes.log) > /dev/null \
 		|| { grep '^hold_classes:' $(HOLD_DIR)/hold_classes.log || tail -n 20 $(HOLD_DIR)/hold_classes.log; exit 1; }
 	cat $(HOLD_DIR)/hold_classes.txt
+
+# hold slack per endpoint in the flow's timer on a flow database against sign-off's
+# timer on sign-off's own layout and parasitics, one session per mode and corner
+HOLD_SIGNOFF ?= $(SIGNOFF_DIR)/$(DESIGN)
+HOLD_CORRELATION_DIR := $(HOLD_DIR)/correlation
+
+hold-correlation: NUM_THREADS = $(HOLD_THREADS)
+hold-correlation:
+	rm -rf $(HOLD_CORRELATION_DIR)
+	mkdir -p $(HOLD_CORRELATION_DIR)
+	HOLD_SIDE=flow HOLD_OUTPUT=$(HOLD_CORRELATION_DIR) HOLD_DATABASE=$(HOLD_DATABASE) HOLD_SPEF=$(HOLD_SPEF) \
+		$(call pnr_run,scripts/hold_correlation.tcl,$(HOLD_CORRELATION_DIR)/flow.log) > /dev/null \
+		|| { grep '^hold_correlation:' $(HOLD_CORRELATION_DIR)/flow.log || tail -n 20 $(HOLD_CORRELATION_DIR)/flow.log; exit 1; }
+	for mode in func shift; do \
+		for corner in FF SS; do \
+			log=$(HOLD_CORRELATION_DIR)/signoff_$${mode}_$$corner.log; \
+			HOLD_SIDE=signoff HOLD_OUTPUT=$(HOLD_CORRELATION_DIR) HOLD_SIGNOFF=$(HOLD_SIGNOFF) HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+				FLOW_SDC_FUNC=$(FUNC_SDC) FLOW_SDC_SHIFT=$(SHIFT_SDC) NUM_THREADS=$(HOLD_THREADS) \
+				openroad -no_init -no_splash -threads $(HOLD_THREADS) -exit scripts/hold_correlation.tcl > $$log 2>&1 \
+				|| { grep '^hold_correlation:' $$log || tail -n 20 $$log; exit 1; }; \
+		done; \
+	done
+	python3 scripts/hold_correlation.py $(HOLD_CORRELATION_DIR) --report $(HOLD_CORRELATION_DIR)/hold_correlation.txt
 
 # The release bars leave nothing open, and a run with SIGNOFF_BARS= lets pending items stand.
 # The own checks run whatever sign-off's verdict, and either failing fails the target.

@@ -1,0 +1,139 @@
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+
+proc required {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "hold_correlation: FAIL $name is not set"
+        exit 1
+    }
+    return $::env($name)
+}
+
+proc fail {message} {
+    puts "hold_correlation: FAIL $message"
+    exit 1
+}
+
+proc readable {file} {
+    if {![file readable $file] || [file size $file] == 0} {
+        fail "cannot read $file"
+    }
+    return $file
+}
+
+proc ps {seconds} {
+    return [format %.3f [expr {$seconds * 1e12}]]
+}
+
+# every hold endpoint with its worst slack, closed by a count that the comparison checks
+proc write_slacks {file args} {
+    set out [open $file w]
+    set count 0
+    foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 {*}$args] {
+        puts $out [join [list [get_full_name [$end pin]] [ps [$end slack]] [$end check_role] \
+            [get_full_name [get_property $end startpoint]]] \t]
+        incr count
+    }
+    puts $out "end\t$count"
+    close $out
+    if {$count == 0} {
+        fail "no hold path in [file tail $file]"
+    }
+    puts "hold_correlation: $count hold endpoints in $file"
+}
+
+set side [required HOLD_SIDE]
+set output_dir [required HOLD_OUTPUT]
+file mkdir $output_dir
+set_thread_count [expr {min(2, $thread_count)}]
+
+if {$side eq "flow"} {
+    source [file join $project_dir flow setup.tcl]
+    set database [readable [required HOLD_DATABASE]]
+    set spef [readable [required HOLD_SPEF]]
+
+    # the final database as the ECO stage times it, under the hooks' sign-off aim
+    set ::clock_tree_built 1
+    load_design $database
+    foreach mode {func shift} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+    read_spef $spef
+
+    foreach mode {func shift} {
+        foreach corner {ss ff} {
+            write_slacks $output_dir/flow_${mode}_[string toupper $corner].tsv -scenes ${corner}_$mode
+        }
+    }
+    exit 0
+}
+
+if {$side ne "signoff"} {
+    fail "HOLD_SIDE is $side, neither flow nor signoff"
+}
+
+# one mode and corner of sign-off's timing
+set signoff_dir [required HOLD_SIGNOFF]
+set mode [required HOLD_MODE]
+set corner [string toupper [required HOLD_CORNER]]
+if {$corner ni {SS FF}} {
+    fail "corner $corner is neither SS nor FF"
+}
+set sdc_file [file normalize [readable [dict get [dict create func $sdc_func shift $sdc_shift] $mode]]]
+set database [readable $signoff_dir/layout/final.odb]
+set spef [readable $signoff_dir/parasitics/$corner.spef]
+
+# Sign-off reads its own copies of some libraries, with conditions taken off
+# the clock gates' arcs, under its liberty folder at the kit's own path.
+set libraries {}
+foreach library [concat [kit_libraries $corner] [list $sram_lib]] {
+    set copy $signoff_dir/liberty$library
+    lappend libraries [readable [expr {[file exists $copy] ? $copy : $library}]]
+}
+foreach library $libraries {
+    read_liberty $library
+}
+read_db $database
+
+set divider /
+set source [open $spef]
+while {[gets $source line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S+)} $line -> divider]} {
+        break
+    }
+}
+close $source
+proc read_parasitics {} {
+    global divider spef
+    sta::set_path_divider $divider
+    read_spef $spef
+    sta::set_path_divider /
+}
+read_parasitics
+
+# the committed constraints, sourced from the project's root with sign-off's variables
+set ::clock_tree_built 1
+set role [expr {$corner eq "SS" ? "slow" : "fast"}]
+foreach {name value} [list SIGNOFF_CORNER $corner SIGNOFF_ROLE $role SIGNOFF_MODE $mode] {
+    set ::$name $value
+    set ::env($name) $value
+}
+set here [pwd]
+cd $project_dir
+source $sdc_file
+cd $here
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+    }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# The SDC's port delays ask for clock arrivals, which keep each net's reduced
+# model, so the parasitics are read again once it is in.
+read_parasitics
+
+write_slacks $output_dir/signoff_${mode}_$corner.tsv
