@@ -449,7 +449,7 @@ mutant-tests:
 	SIM_THREADS=$(MUTANT_THREADS) scripts/mutant_experiments.sh $(MUTANT_GROUPS)
 
 # what CI runs
-ci: docs-check bench control-units flow-check layout-check equiv-place vt-check power-sources-check-pdn early
+ci: docs-check bench control-units flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(FLOW_DIR) $(SIGNOFF_DIR) $(FINAL_DIR) $(VIEWS_DIR)
