@@ -342,12 +342,13 @@ hold-classes:
 	cat $(HOLD_DIR)/hold_classes.txt
 
 # hold slack per endpoint in the flow's timer on a flow database against sign-off's
-# timer on sign-off's own layout and parasitics, one session per mode and corner
+# timer on sign-off's own layout and parasitics, one session per mode and corner on
+# one thread as sign-off runs them, and the hold buffers that sign-off would not need
 HOLD_SIGNOFF ?= $(SIGNOFF_DIR)/$(DESIGN)
 HOLD_CORRELATION_DIR := $(HOLD_DIR)/correlation
 
 hold-correlation: NUM_THREADS = $(HOLD_THREADS)
-hold-correlation:
+hold-correlation: hold-classes
 	rm -rf $(HOLD_CORRELATION_DIR)
 	mkdir -p $(HOLD_CORRELATION_DIR)
 	HOLD_SIDE=flow HOLD_OUTPUT=$(HOLD_CORRELATION_DIR) HOLD_DATABASE=$(HOLD_DATABASE) HOLD_SPEF=$(HOLD_SPEF) \
@@ -357,12 +358,13 @@ hold-correlation:
 		for corner in FF SS; do \
 			log=$(HOLD_CORRELATION_DIR)/signoff_$${mode}_$$corner.log; \
 			HOLD_SIDE=signoff HOLD_OUTPUT=$(HOLD_CORRELATION_DIR) HOLD_SIGNOFF=$(HOLD_SIGNOFF) HOLD_MODE=$$mode HOLD_CORNER=$$corner \
-				FLOW_SDC_FUNC=$(FUNC_SDC) FLOW_SDC_SHIFT=$(SHIFT_SDC) NUM_THREADS=$(HOLD_THREADS) \
-				openroad -no_init -no_splash -threads $(HOLD_THREADS) -exit scripts/hold_correlation.tcl > $$log 2>&1 \
+				FLOW_SDC_FUNC=$(FUNC_SDC) FLOW_SDC_SHIFT=$(SHIFT_SDC) NUM_THREADS=1 \
+				openroad -no_init -no_splash -threads 1 -exit scripts/hold_correlation.tcl > $$log 2>&1 \
 				|| { grep '^hold_correlation:' $$log || tail -n 20 $$log; exit 1; }; \
 		done; \
 	done
-	python3 scripts/hold_correlation.py $(HOLD_CORRELATION_DIR) --report $(HOLD_CORRELATION_DIR)/hold_correlation.txt
+	python3 scripts/hold_correlation.py $(HOLD_CORRELATION_DIR) --classes $(HOLD_DIR)/hold_classes_buffers.tsv \
+		--report $(HOLD_CORRELATION_DIR)/hold_correlation.txt
 
 # The release bars leave nothing open, and a run with SIGNOFF_BARS= lets pending items stand.
 # The own checks run whatever sign-off's verdict, and either failing fails the target.

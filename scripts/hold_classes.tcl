@@ -421,6 +421,7 @@ foreach name $buffers {
     set found [lsort -unique [lmap end [dict get $chain_ends $name] {dict get $end_class $end}]]
     puts $out [join [list $name [join $found ,] [join [dict get $chain_ends $name] ,]] \t]
 }
+puts $out "end\t[llength $buffers]"
 close $out
 puts [join $lines \n]
 puts "hold_classes: wrote $report_file"

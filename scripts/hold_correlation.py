@@ -13,10 +13,21 @@ def fail(message):
     sys.exit(1)
 
 
-def read_slacks(path):
+CLASSES = {
+    "sram": "SRAM inputs",
+    "scan": "scan inputs",
+    "clk_data": "flip-flop data in clk",
+    "crossing": "clk and ctl_clk crossings",
+    "output": "output ports",
+    "reset": "resets",
+    "other": "other",
+}
+
+
+def read_rows(path, columns):
     if not os.path.isfile(path):
         fail(f"cannot read {path}")
-    slacks = {}
+    rows = []
     count = None
     with open(path) as source:
         for number, line in enumerate(source, 1):
@@ -25,27 +36,121 @@ def read_slacks(path):
                 fail(f"{path}:{number}: line after the end line")
             if len(fields) == 2 and fields[0] == "end" and fields[1].isdigit():
                 count = int(fields[1])
-                continue
-            if len(fields) != 4 or not fields[0]:
+            elif len(fields) == columns and fields[0]:
+                rows.append(fields)
+            else:
                 fail(f"{path}:{number}: unparsed line: {line.rstrip()}")
-            try:
-                slack = float(fields[1])
-            except ValueError:
-                fail(f"{path}:{number}: unparsed slack: {line.rstrip()}")
-            if not math.isfinite(slack):
-                fail(f"{path}:{number}: slack {fields[1]}")
-            # sign-off's layout unescapes the names that the router escapes
-            endpoint = fields[0].replace("\\", "")
-            if endpoint not in slacks or slack < slacks[endpoint][0]:
-                slacks[endpoint] = (slack, fields[2], fields[3].replace("\\", ""))
-    if count is None:
+    if count is not None and count != len(rows):
+        fail(f"{path} lists {len(rows)} rows and its end line {count}")
+    return rows, count is not None
+
+
+def time_or_none(path, text):
+    if text == "none":
+        return None
+    try:
+        value = float(text)
+    except ValueError:
+        fail(f"{path}: unparsed time {text}")
+    if not math.isfinite(value):
+        fail(f"{path}: time {text}")
+    return value
+
+
+def read_slacks(path):
+    rows, ended = read_rows(path, 4)
+    if not ended:
         fail(f"{path} has no end line, so it was cut short")
-    lines = number - 1
-    if count != lines:
-        fail(f"{path} lists {lines} endpoints and its end line {count}")
-    if not slacks:
+    if not rows:
         fail(f"{path} lists no endpoint")
+    slacks = {}
+    for endpoint, text, role, start in rows:
+        slack = time_or_none(path, text)
+        if slack is None:
+            fail(f"{path}: {endpoint} has no slack")
+        # names are compared without escapes, which sign-off's export of the layout can drop
+        endpoint = endpoint.replace("\\", "")
+        if endpoint not in slacks or slack < slacks[endpoint][0]:
+            slacks[endpoint] = (slack, role, start.replace("\\", ""))
     return slacks
+
+
+def removable_buffers(folder, side, classes_file, margin):
+    rows, ended = read_rows(classes_file, 3)
+    if not ended:
+        fail(f"{classes_file} has no end line, so it was cut short")
+    shares = {}
+    for name, found, _ in rows:
+        names = found.split(",")
+        if not found or any(key not in CLASSES for key in names):
+            fail(f"{classes_file}: {name} has classes '{found}'")
+        shares[name] = {key: 1 / len(names) for key in names}
+    if not shares:
+        fail(f"{classes_file} lists no hold buffer")
+
+    # slack through each buffer and its delay, per mode and corner
+    slacks = {name: [] for name in shares}
+    delays = {name: [] for name in shares}
+    children = {name: set() for name in shares}
+    for mode in MODES:
+        for corner in CORNERS:
+            path = os.path.join(folder, f"{side}_{mode}_{corner}_buffers.tsv")
+            buffer_rows, ended = read_rows(path, 4)
+            if not ended:
+                fail(f"{path} has no end line, so it was cut short")
+            seen = set()
+            for name, slack, delay, driven in buffer_rows:
+                if name not in shares:
+                    fail(f"{path}: {name} is no hold buffer of {classes_file}")
+                seen.add(name)
+                slacks[name].append(time_or_none(path, slack))
+                delays[name].append(time_or_none(path, delay) or 0.0)
+                children[name].update(child for child in driven.split(",") if child)
+            if seen != set(shares):
+                fail(f"{path} lacks {len(set(shares) - seen)} hold buffers of {classes_file}")
+
+    parents = {name: set() for name in shares}
+    for name, driven in children.items():
+        for child in driven:
+            if child not in parents:
+                fail(f"{child}, driven by {name}, is no hold buffer of {classes_file}")
+            parents[child].add(name)
+
+    def reach(name, links):
+        found = set()
+        waiting = list(links[name])
+        while waiting:
+            other = waiting.pop()
+            if other not in found:
+                found.add(other)
+                waiting.extend(links[other])
+        return found
+
+    # A buffer goes when every buffer on its chain, upstream or down, keeps its
+    # slack at every mode and corner after all delays removed so far on that
+    # chain. Upstream slack is charged with every removal below it, since its
+    # worst path may pass any of them.
+    related = {name: reach(name, parents) | reach(name, children) for name in shares}
+    sessions = len(MODES) * len(CORNERS)
+    spent = {name: [0.0] * sessions for name in shares}
+
+    def budget(name):
+        return min((slack if slack is not None else math.inf) - delay
+                   for slack, delay in zip(slacks[name], delays[name]))
+
+    removed = []
+    for name in sorted(shares, key=lambda name: (-budget(name), name)):
+        chain = {name} | related[name]
+        fits = all(slacks[other][k] is None or
+                   slacks[other][k] - spent[other][k] - delays[name][k] >= margin
+                   for other in chain for k in range(sessions))
+        if fits:
+            removed.append(name)
+            for other in chain:
+                for k in range(sessions):
+                    spent[other][k] += delays[name][k]
+    untimed = [name for name in shares if all(slack is None for slack in slacks[name])]
+    return shares, removed, untimed
 
 
 def percentile(values, share):
@@ -67,6 +172,10 @@ def main():
     parser.add_argument("folder", help="folder with flow_MODE_CORNER.tsv and signoff_MODE_CORNER.tsv")
     parser.add_argument("--window", type=float, default=30.0, help="flow hold slack under which endpoints count, in ps")
     parser.add_argument("--worst", type=int, default=10, help="endpoints listed where sign-off reads less than the flow")
+    parser.add_argument("--classes", help="hold_classes_buffers.tsv of the same layout, for the buffers that sign-off would not need")
+    parser.add_argument("--margin", type=float, default=0.0, help="sign-off hold slack that a removal must leave, in ps")
+    parser.add_argument("--settings", default=os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow", "settings_back.tcl"),
+                        help="the flow's settings, which give its hold margin")
     parser.add_argument("--report", help="file for the report, besides standard output")
     arguments = parser.parse_args()
 
@@ -106,6 +215,39 @@ def main():
                  f"{-lowest[0]:.1f} ps would have kept every endpoint of the window at 0 or more at sign-off.")
     lines.append("")
     lines.extend(listings)
+
+    if arguments.classes:
+        flow_margin = None
+        if not os.path.isfile(arguments.settings):
+            fail(f"cannot read {arguments.settings}")
+        with open(arguments.settings) as source:
+            for line in source:
+                fields = line.split()
+                if fields[:2] == ["set", "hold_margin"] and len(fields) == 3:
+                    flow_margin = time_or_none(arguments.settings, fields[2])
+        if flow_margin is None:
+            fail(f"{arguments.settings} sets no hold_margin")
+        shares, flow_removed, _ = removable_buffers(arguments.folder, "flow", arguments.classes, flow_margin)
+        _, removed, untimed = removable_buffers(arguments.folder, "signoff", arguments.classes, arguments.margin)
+        lines.append("")
+        lines.append("hold buffers that timing would not need, in the flow's timer at its margin and in sign-off's at the margin given")
+        lines.append("")
+        lines.append(f"{'class':26} {'buffers':>8} {f'flow {flow_margin:g} ps':>12} {f'sign-off {arguments.margin:g} ps':>14}")
+        for key, title in CLASSES.items():
+            total = sum(share.get(key, 0.0) for share in shares.values())
+            columns = []
+            for chosen in (flow_removed, removed):
+                gone = sum(shares[name].get(key, 0.0) for name in chosen)
+                columns.append(f"{gone:.1f} ({100 * gone / total:.0f}%)" if total else "--")
+            lines.append(f"{title:26} {total:8.1f} {columns[0]:>12} {columns[1]:>14}")
+        lines.append(f"{'total':26} {len(shares):8d} {f'{len(flow_removed)} ({100 * len(flow_removed) / len(shares):.0f}%)':>12} "
+                     f"{f'{len(removed)} ({100 * len(removed) / len(shares):.0f}%)':>14}")
+        lines.append("")
+        lines.append("A buffer counts when the worst hold slack through it, less its own delay and wire and those of the buffers")
+        lines.append("already counted on its chain, stays at the margin in every mode and corner. The estimate leaves out the")
+        lines.append("change in the driver's load and slew once a buffer is gone.")
+        if untimed:
+            lines.append(f"{len(untimed)} of the buffers lie on no hold path at sign-off in any mode or corner, such as {untimed[0]}.")
     text = "\n".join(lines)
     print(text)
     if arguments.report:

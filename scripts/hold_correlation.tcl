@@ -41,6 +41,62 @@ proc write_slacks {file args} {
     puts "hold_correlation: $count hold endpoints in $file"
 }
 
+# hold buffers, each with the worst hold slack through its output, its own
+# delay on that path with the wire that it drives, and the next hold buffers
+# that it drives, directly or through other buffers
+# The sign-off aim makes the last wire of a path faster on the early side, by up
+# to 10 ps into an SRAM pin, and that stays once the buffer is gone, so a
+# negative wire delay is not counted as saved.
+proc write_buffers {file args} {
+    set out [open $file w]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match hold* $name]} {
+            continue
+        }
+        set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+        set slack none
+        set delay none
+        foreach end [find_timing_paths -through $output -path_delay min -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+            if {$slack ne "none" && [ps [$end slack]] >= $slack} {
+                continue
+            }
+            set slack [ps [$end slack]]
+            set points [get_property $end points]
+            set at [lsearch -exact [lmap point $points {get_full_name [$point pin]}] [get_full_name $input]]
+            if {$at < 0 || $at + 2 >= [llength $points]} {
+                fail "the hold path through $name does not pass its input and a load"
+            }
+            lassign [lmap point [lrange $points $at $at+2] {$point arrival}] at_input at_output at_load
+            set delay [ps [expr {$at_output - $at_input + max(0.0, $at_load - $at_output)}]]
+        }
+        set driven {}
+        set outputs $output
+        while {[llength $outputs]} {
+            set outputs [lassign $outputs pin]
+            foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+                set cell [$load instance]
+                set library [$cell liberty_cell]
+                if {[string match hold* [get_full_name $cell]]} {
+                    lappend driven [get_full_name $cell]
+                } elseif {$library ne "NULL" && [$library is_buffer]} {
+                    lappend outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+                }
+            }
+        }
+        puts $out [join [list $name $slack $delay [join $driven ,]] \t]
+        incr count
+    }
+    puts $out "end\t$count"
+    close $out
+    if {$count == 0} {
+        fail "no hold buffer in [file tail $file]"
+    }
+    puts "hold_correlation: $count hold buffers in $file"
+}
+
 set side [required HOLD_SIDE]
 set output_dir [required HOLD_OUTPUT]
 file mkdir $output_dir
@@ -63,7 +119,9 @@ if {$side eq "flow"} {
 
     foreach mode {func shift} {
         foreach corner {ss ff} {
-            write_slacks $output_dir/flow_${mode}_[string toupper $corner].tsv -scenes ${corner}_$mode
+            set name ${mode}_[string toupper $corner]
+            write_slacks $output_dir/flow_$name.tsv -scenes ${corner}_$mode
+            write_buffers $output_dir/flow_${name}_buffers.tsv -scenes ${corner}_$mode
         }
     }
     exit 0
@@ -137,3 +195,4 @@ sta::set_gated_clk_checks_enabled 1
 read_parasitics
 
 write_slacks $output_dir/signoff_${mode}_$corner.tsv
+write_buffers $output_dir/signoff_${mode}_${corner}_buffers.tsv
