@@ -21,3 +21,6 @@ sim_bench_build = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fata
 # $(call sim_bench_run,FOLDER,PLUSARGS)
 # Sign-off's seed goes first, so that a run's own seed, given later, is the one taken.
 sim_bench_run = $(1)/bench +verilator+seed+1 $(2)
+
+# the simulator's Verilator interface, for the unit tests' own harnesses
+sim_verilate = poppy verilate
