@@ -58,10 +58,17 @@ run() {
   fi
 }
 
+# the simulator's Verilator interface, as the tools' make include names it
+verilate=$(make --no-print-directory -s -f "$root/tools/sim.mk" --eval 'print-command: ; @echo $(sim_verilate)' print-command 2> /dev/null || true)
+if [ -z "$verilate" ]; then
+  echo "FAIL: tools/sim.mk gives no sim_verilate"
+  exit 1
+fi
+
 for stress in $stresses; do
   work=$build/unit_r${rows}_s${stress}_a${age}_t${tokens}
   mkdir -p "$work"
-  verilator --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND \
+  $verilate --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND \
     -GROWS="$rows" -GSTRESS="$stress" -GAGE_LIMIT="$age" -GTOKENS_TOTAL="$tokens" \
     --top-module control_tb -j "$threads" --Mdir "$work/control" -o control_tb \
     "$rtl/rt_ingress.sv" "$rtl/slot_table.sv" "$rtl/token_queues.sv" \
@@ -72,7 +79,7 @@ done
 
 work=$build/csr
 mkdir -p "$work"
-verilator --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD \
+$verilate --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD \
   --top-module csr_axil_tb -j "$threads" --Mdir "$work/csr" -o csr_axil_tb \
   "$rtl/reset_sync.sv" "$rtl/csr_axil.sv" "$root/tests/unit/csr_axil_tb.sv" \
   "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" > "$work/csr.log" 2>&1 \
