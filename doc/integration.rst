@@ -3,7 +3,7 @@ Integration notes
 
 ``gemm_slice`` is handed to chip integration as a flat ASAP7 hard macro of 225.720 x 112.860 um. This note gives the cluster owner what is needed to place, route, time, power and test the slice, and what each item rests on. The ports, registers and protocols are specified in the interface specification, and the structure and budgets in the design specification. Figures name the run that measured them. Runs are recorded under ``runs/``.
 
-The block is signed off in release 1.1: the sign-off command passed at the release bars and every own check of the project passed on the same layout, in run R11 from a clean clone. Its timing models were later found optimistic against sign-off's own timing, and release 1.2 replaces them (run R12).
+The block is signed off in release 1.2: the sign-off command passed at the release bars and every own check of the project passed on the same layout, in run R13 from a clean clone. Release 1.1's timing models were found optimistic against sign-off's own timing (run R12), and release 1.2 replaces them.
 
 Views
 -----
@@ -91,14 +91,14 @@ The supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh of 1.6 um straps on a 
 
 ``signoff/gemm_slice.toml`` lists the sites that the drop analysis feeds, and ``make power-sources-check`` fails when that list differs from the sites that the layout's M9 straps give.
 
-At those sites the block's own static drop was 1.30% on ``VDD`` and 1.54% on ``VSS`` in run R11, at the workload's power and with 3 mW counted in each SRAM. The cluster's grid and bumps add their drop to the block's, so the cluster must keep its own share within what the 3% limit leaves (1.46% on the worse rail). A different bump pattern must be analysed again.
+At those sites the block's own static drop was 1.16% on ``VDD`` and 1.43% on ``VSS`` in run R13, at the workload's power and with 3 mW counted in each SRAM. The cluster's grid and bumps add their drop to the block's, so the cluster must keep its own share within what the 3% limit leaves (1.57% on the worse rail). A different bump pattern must be analysed again.
 
-Power at the workload was 81.6 mW in run R11, 63.1 mW of it in the SRAMs, which includes the 3 mW per SRAM that the analysis adds.
+Power at the workload was 81.5 mW in run R13, 63.1 mW of it in the SRAMs, which includes the 3 mW per SRAM that the analysis adds. The clock tree drew 6.1 mW, the registers 7.0 mW, the logic 5.0 mW and the hold buffers 0.4 mW.
 
 Test
 ----
 
-The block holds 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 623 or 624 flip-flops (R11). ``scan_mode`` high bypasses both reset synchronizers and must be 0 in functional use. ``scan_en`` high shifts every chain and opens every clock gate. Because the kit's scan flip-flop has an inverting output only, some chains give their data inverted at ``scan_out``. The chain report, ``build/fp/scan_chains.txt``, gives each chain's length, its polarity and its first and last flip-flop. The chain that passes from the ``ctl_clk`` flip-flops into the ``clk`` flip-flops does so through a lockup latch, which is why both pins must carry one scan clock.
+The block holds 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 623 or 624 flip-flops (R13). ``scan_mode`` high bypasses both reset synchronizers and must be 0 in functional use. ``scan_en`` high shifts every chain and opens every clock gate. Because the kit's scan flip-flop has an inverting output only, some chains give their data inverted at ``scan_out``. The chain report, ``build/fp/scan_chains.txt``, gives each chain's length, its polarity and its first and last flip-flop. The chain that passes from the ``ctl_clk`` flip-flops into the ``clk`` flip-flops does so through a lockup latch, which is why both pins must carry one scan clock.
 
 SRAMs and estimates
 -------------------
@@ -108,14 +108,14 @@ The ten SRAMs are ``fakeram_256x64`` from the kit's platform. Their GDS holds an
 Timing margins
 --------------
 
-A model may differ from flat timing by 2 ps or 2% of each figure, whichever is larger, so the cluster must keep that much on every arc, on the side where it hurts. The last two columns give the most optimistic and the most pessimistic figure of the release 1.2 models against sign-off's own flat timing in the open timer, at SS and FF together, at ideal inputs and behind the ``BUFx4_ASAP7_75t_L`` driver. They were measured on the release 1.1 layout (run R12) and will be measured again on the release 1.2 layout.
+A model may differ from flat timing by 2 ps or 2% of each figure, whichever is larger, so the cluster must keep that much on every arc, on the side where it hurts. The last two columns give the most optimistic and the most pessimistic figure of the release 1.2 models against sign-off's own flat timing in the open timer, at SS and FF together, at ideal inputs and behind the ``BUFx4_ASAP7_75t_L`` driver. They were measured on the release 1.2 layout (run R13).
 
 ========================= =================================== ======================== ================ =================
 Check                     Arc of the model                    Margin the cluster keeps Most optimistic  Most pessimistic
 ========================= =================================== ======================== ================ =================
-setup at an input         ``setup_rising``                    add to the requirement   0.3 ps           9.7 ps
-hold at an input          ``hold_rising``                     add to the requirement   1.2 ps           20.1 ps
-setup after an output     late ``rising_edge``                add to the delay         0.2 ps           0.9 ps
+setup at an input         ``setup_rising``                    add to the requirement   0.2 ps           9.8 ps
+hold at an input          ``hold_rising``                     add to the requirement   1.0 ps           20.4 ps
+setup after an output     late ``rising_edge``                add to the delay         0.1 ps           0.8 ps
 hold after an output      early ``rising_edge``               take from the delay      0.1 ps           0.6 ps
 ========================= =================================== ======================== ================ =================
 
@@ -126,4 +126,4 @@ Verification of the views
 
 ``make views-check`` checks each timing model against the layout at its own corner in two comparisons. The first (``scripts/check_views.tcl``) runs in the timer that writes the models. It times the routed layout on the hand-off SPEF, then the model as the one cell of a wrapper with the block's ports, as a cluster's timer reads it, and fails on any figure that differs by more than 2 ps or 2%. It also checks the clock pins' capacitance, the model's nominal voltage and temperature, every LEF pin against the final layout in name, layer, edge and position, and the LEF's obstructions over M1 to M7. The second (``scripts/check_models.tcl``) runs in the open timer of the sign-off command. It times sign-off's own layout, extraction, libraries and functional SDC flat, read as sign-off reads them, then the model in the same wrapper, and fails where the model is more optimistic than flat timing by more than 2 ps or 2%. It needs sign-off's output, so ``make signoff`` runs it after sign-off. Both compare each input's setup and hold requirement over every endpoint and edge, and each output's earliest and latest clock-to-output, at ideal inputs and behind the port driver. Each prints the number of figures and the largest differences for every class and corner.
 
-On the release 1.1 layout, release 1.1's models passed the first comparison, within 1.6 ps, and failed the second on 113 figures at SS and 23 at FF. The models written from the new extraction passed both, within 1.4 ps in the first and at most 1.2 ps optimistic in the second (run R12).
+On the release 1.1 layout, release 1.1's models passed the first comparison, within 1.6 ps, and failed the second on 113 figures at SS and 23 at FF. The models written from the new extraction passed both, within 1.4 ps in the first and at most 1.2 ps optimistic in the second (run R12). On the release 1.2 layout the models passed both, within 1.3 ps in the first and at most 1.0 ps optimistic in the second (run R13).

@@ -122,7 +122,7 @@ SRAM read                        218 ps access, 240 ps once derated by 10% for i
 SRAM setup and hold              50 ps each in the view, 55 ps once derated by 10%
 ================================ ============================================================
 
-The SRAM has a typical view only, so every figure it gives carries a margin of 10% at both corners: its delays are derated by 0.90 and 1.10, and its setup and hold times by 1.10 on both sides, which is the pessimistic side of each check. The worst SRAM pin still keeps +114 ps of setup at SS and +32 ps of hold at FF with the margin in (layout of run R09).
+The SRAM has a typical view only, so every figure it gives carries a margin of 10% at both corners: its delays are derated by 0.90 and 1.10, and its setup and hold times by 1.10 on both sides, which is the pessimistic side of each check. The worst SRAM pin still keeps +188.3 ps of setup at SS and +24.0 ps of hold at FF with the margin in, in sign-off's timing of the layout of run R13 (``make sram-slack``).
 
 The gather crossbar, the buffer select and column broadcast, the freeze distribution, the arbiter's choice and the 256-bit drain selection each have a register stage of their own, so that every one fits in one cycle with scan flip-flops and clock gates in.
 

@@ -82,17 +82,17 @@ Patch                         Change
 
 The bench check is written as module code rather than as an assertion, so that it stays on in a build without the design's assertions, which is how the mutation check sees the design. It is not part of the testbench, because it reaches inside the design, which the ``design`` check fails under ``bench/inside``, and because the mutation check ended in an error when the testbench no longer built against the flattened design.
 
-``make mutant-tests`` applies the patches to copies of the RTL and the testbench under ``build/mutants``, and runs the short form of the control unit test and the twelve bench runs on each copy. It prints one line for each experiment, and fails when a test does not pass on the design or does not fail on its mutant. A mutant that no run catches is printed as surviving, and the target was seen to fail on a copy of ``lane_pop_43.patch`` that compared the lane with 64, so that no lane was held. The bench copies are built as sign-off builds the testbench, and those of the bench check without assertions. The target takes about 8 minutes at two threads and is not part of CI. Its last run printed these results:
+``make mutant-tests`` applies the patches to copies of the RTL and the testbench under ``build/mutants``, and runs the short form of the control unit test and the twelve bench runs on each copy. It prints one line for each experiment, and fails when a test does not pass on the design or does not fail on its mutant. A mutant that no run catches is printed as surviving, and the target was seen to fail on a copy of ``lane_pop_43.patch`` that compared the lane with 64, so that no lane was held. The bench copies are built with sign-off's options for the testbench, and those of the bench check without assertions. The builds and the control unit test use the simulator's Verilator interface. Under it the control unit test's errors came at other cycles than under Verilator itself (6 errors from cycle 39,989 and 61 from cycle 276), and ``counted_loaded`` fired 0.1 ns later, and why the two differ was not traced. The target takes about 8 minutes at two threads and is not part of CI. Its last run printed these results:
 
 ================================= ================ ======================================= =======================================
 Test                              Design           ``lane_pop[43]`` held at 0              every ``lane_pop`` held at 0
 ================================= ================ ======================================= =======================================
-control unit test, short form     passes           fails with 6 errors, all from           fails with 61 errors, all from
+control unit test, short form     passes           fails with 5 errors, all from           fails with 63 errors, all from
                                                    ``head_loaded_held``, the first at      ``head_loaded_held``, the first at
-                                                   cycle 39,989 on lane 43                 cycle 276 on lane 25, and
+                                                   cycle 37,686 on lane 43                 cycle 277 on lane 25, and
                                                                                            ``counted_loaded`` then stops the run
 ``counted_loaded``, bench runs    passes all 12    not run                                 fails in 6 of 12, the first in
-                                                                                           ``workload`` at 1,160 ns, and passes
+                                                                                           ``workload`` at 1,160.1 ns, and passes
                                                                                            in ``underrun``, ``passes``,
                                                                                            ``malformed``, ``csr``, ``directed``
                                                                                            and ``early_routing``
@@ -145,6 +145,21 @@ These cover targets that the sign-off command does not measure. Each exits non-z
    * - ``make views-check``
      - the SS and FF timing models, timed as the one cell of a wrapper, against flat timing of the routed layout in the same timer within 2 ps or 2%, every path per endpoint and edge with ideal inputs and behind the port driver, the models' nominal conditions, and the LEF's pins and obstructions against the layout; and, in the open timer, the same figures against sign-off's own layout, extraction and libraries, where no model figure may be more optimistic by more than 2 ps or 2%
      - a model with one setup arc 5 ps high, R09's models (typical nominal conditions), a LEF with one pin moved and one on M4; for the open timer, release 1.1's models, a model with one hold table 5 ps low and a missing sign-off output
+   * - ``make clock-check``
+     - the ten SRAM clock arrivals at FF spread over at most 20 ps and lead the ungated registers by 50 ps within 10 ps, at the clock tree stage, and on the extracted layout as ``make clock-check-final``
+     - one SRAM hung on a leaf net of the tree (``CHECK_BAD_TAP``), which spread the ten over 62.1 ps, and R11's layout
+   * - ``make hold-classes``
+     - every hold buffer of the final layout classed by where its chain ends, with the launching and capturing clock branches, in the flow's timer
+     - a SPEF missing every tenth net, constraints that cut hold at every register
+   * - ``make hold-correlation``
+     - hold slack per end in the flow's timer against sign-off's timer on sign-off's own layout and extraction, one mode and corner a session
+     - a missing sign-off folder, a deleted slack file, a slack replaced by a word, a file without its end line
+   * - ``make sram-slack``
+     - the worst setup and hold slack over the 740 SRAM input pins, in sign-off's own session settings at SS and FF, with the SRAM's 10% margin
+     - a missing sign-off output
+   * - ``make power-breakdown``
+     - sign-off's instance power summed by group of cells, against sign-off's total
+     - a table with an unknown header
    * - ``make docs-check``
      - every document under ``doc/``, ``runs/`` and ``tools/``, and the README, parses without a warning
      - ``runs/runs.rst`` and the integration notes before their tables were mended
@@ -158,6 +173,8 @@ Weaknesses
 - The bench sees ``CONFIG.AGE_LIMIT`` only through result timing, and checks the overdue rule only in the directed run, with one busy expert against one late pair.
 - Verilator's random start gives every word of an unpacked array the same value, so the SRAM models start with one random word repeated.
 - The case that starts a group on a stale count reaches the fault at one of fourteen tile-completion offsets, and the skid case keeps a beat in the skid register at one of nine start offsets. Both sweeps depend on the pipeline's cycle counts and must be widened if those change. The skid case fails when none of its offsets holds ``act_ready`` low for two cycles.
+- ``make hold-classes`` classes a chain that ends at a gate input by the one worst hold path through that pin, and its count of buffers that could go is an estimate that leaves out the change of the driver's load. ``make hold-correlation`` was measured on R11's and R13's layouts only.
+- ``make sram-slack`` finds sign-off's files through the settings at the head of sign-off's own timing session, so a change of that session's form stops it.
 - The patches of ``make mutant-tests`` apply without fuzz to the RTL and the testbench as they stand, so an edit near their lines fails the target until the patch is written again. The target runs outside CI.
 - The scan shift simulation runs without real delays (a fixed clock-to-output on every flip-flop), so the lockup latch's hold margin is left to sign-off timing.
 - The four-state check drives idle data inputs at 0, so an unknown on an idle bus is not tried.
