@@ -82,6 +82,25 @@ other                                31 (61)                20 (42)
 total                                4,723 (2,945)          1,607 (694)
 ==================================== ====================== ======================
 
+The launching and capturing clock branches of each class's ends, as ``make hold-classes`` prints them (``port`` is a path from an input port, or an output port's budget):
+
+=========================== ============================================== ==============================================
+Class                       R11 launch / capture                           R13 launch / capture
+=========================== ============================================== ==============================================
+SRAM inputs                 clk gated 568, ungated 8 /                     clk gated 120 /
+                            SRAM 576                                       SRAM 120
+scan inputs                 clk gated 229, port 16, ungated 7, ctl_clk 6 / clk gated 42, port 16, ungated 1, ctl_clk 1 /
+                            clk gated 215, ungated 37, ctl_clk gated 6     clk gated 45, ungated 14, ctl_clk gated 1
+flip-flop data in ``clk``   clk gated 1,559, port 322, ungated 46 /        clk port 326, gated 81, ungated 4 /
+                            clk gated 1,819, ungated 108                   clk gated 393, ungated 18
+crossings                   clk ungated 35, port 18, ctl_clk 14 /          clk ungated 34, port 21, ctl_clk 1 /
+                            ctl_clk gated 43, ungated 10, clk ungated 14   ctl_clk gated 40, ungated 15, clk ungated 1
+output ports                clk gated 51 / port 51                         none
+resets                      port 5 / clk ungated 3, ctl_clk ungated 2      port 5 / clk ungated 3, ctl_clk ungated 2
+other                       clk port 29, ctl_clk port 18, clk ungated 14 / clk port 25, ctl_clk port 17 /
+                            clk gated 42, ctl_clk gated 18, clk ungated 1  clk gated 23, ctl_clk gated 17, clk ungated 2
+=========================== ============================================== ==============================================
+
 In R11 the SRAM inputs were launched by gated registers and captured at SRAM clocks that stood between 33 ps ahead of and 8 ps behind the ungated registers at FF, against a hold requirement of about 58 ps. The SRAM clock plan puts every SRAM 44 to 60 ps ahead, and the class fell by 86%. Most of the rest hang on ``u_wgt_buf1``, the latest of the ten at 101.7 ps (63 ends).
 
 Flip-flop data is the largest class left. In R11 most of it was captured behind the drain's row gate (755 ends) and padded far past the margin: the repair after detailed routing met 23 failing ends with 1,100 buffers, and in the flow's own final timing only 90 of them were still needed. With padding only for ends that miss the margin, the drain's ends fell to 32. Of the 411 ends left, 326 are launched at stream input ports, whose budgets count from the mean clock arrival while the ingress registers that capture them stand about 20 ps later at FF. The tree builder's own useful skew was tried on this class at the clock tree stage and changed nothing, because the tree's 35 ps skew bound, which keeps port registers within sign-off's 30 ps of the mean, leaves it no room. This class stays as it is.
