@@ -103,7 +103,12 @@ other                       clk port 29, ctl_clk port 18, clk ungated 14 / clk p
 
 In R11 the SRAM inputs were launched by gated registers and captured at SRAM clocks that stood between 33 ps ahead of and 8 ps behind the ungated registers at FF, against a hold requirement of about 58 ps. The SRAM clock plan puts every SRAM 44 to 60 ps ahead, and the class fell by 86%. Most of the rest hang on ``u_wgt_buf1``, the latest of the ten at 101.7 ps (63 ends).
 
-Flip-flop data is the largest class left. In R11 most of it was captured behind the drain's row gate (755 ends) and padded far past the margin: the repair after detailed routing met 23 failing ends with 1,100 buffers, and in the flow's own final timing only 90 of them were still needed. With padding only for ends that miss the margin, the drain's ends fell to 32. Of the 411 ends left, 326 are launched at stream input ports, whose budgets count from the mean clock arrival while the ingress registers that capture them stand about 20 ps later at FF. The tree builder's own useful skew was tried on this class at the clock tree stage and changed nothing, because the tree's 35 ps skew bound, which keeps port registers within sign-off's 30 ps of the mean, leaves it no room. This class stays as it is.
+Flip-flop data is the largest class left. In R11 most of it was captured behind the drain's row gate (755 ends) and padded far past the margin: the repair after detailed routing met 23 failing ends with 1,100 buffers, and in the flow's own final timing only 90 of them were still needed. With padding only for ends that miss the margin, the drain's ends fell to 32. Of the 411 ends left, 326 are launched at stream input ports, and they carry about 900 of the 1,607 buffers (``u_wgt_ingress`` and ``u_act_ingress`` skid and head registers, and ``u_rt_ingress``). At the clock tree stage their clock gates stood between 4 ps before and 19 ps after the mean register arrival at FF. Two attempts on this class were judged at the clock tree stage, and neither went into the layout:
+
+- the tree builder's own useful skew (20 ps) changed nothing, because the tree's 35 ps skew bound, which keeps port registers near the mean, leaves it no room;
+- moving the 45 clock gates of the stream input registers one level up the tree, after this run, put their registers 13 to 15 ps earlier at FF, but the stage still inserted 1,432 hold buffers against 1,437, and the skew among gated registers rose from 42 to 65 ps and among ungated ones from 22 to 57 ps.
+
+A stream input's hold counts from the reference register's early arrival and ends at the capturing register's late one, so 5% of on-chip variation on each clock path adds about 14 ps at FF to every input's hold requirement on top of the skew, and this class stays as it is.
 
 The 51 output-port buffers of R11 came from the port budgets' reference pin. R11's stages after the clock tree read the SDC before any wire was estimated, and picked ``u_act_gather.row[0].word[15]``, 7.3 ps later than the mean at SS and 5.2 ps at FF, which made every output 5 ps harder to hold than sign-off reads it. R09's stages had picked ``u_drain.row_data[342]``, 3.1 ps earlier than the mean at SS, and R09 had no output-port chains. Each stage now logs its pins, and R13's final stages count from ``u_mac_array.column[7].row[0].u_mac_cell.sum[24]`` (247.1 ps at SS, 141.5 ps at FF) for ``clk`` and ``u_csr_axil.irq_en_q[5]`` for ``ctl_clk``.
 
