@@ -281,3 +281,72 @@ These are properties of the pipeline that the RTL asserts and that routed timing
 
 - A freeze caused by ``res_ready`` low holds every register of the array, from the capture stage to the accumulators, at the third rising edge after the edge at which that ``res_ready`` was registered at the port.
 - A weight word reaches the operand register of every multiplier in its column at the fourth rising edge after its read address is registered, the SRAM read included.
+
+Revision 2
+----------
+
+Revision 2 adds a register of stall counts, ``STALLS``, which lets the cluster's software see where array throughput is lost, and a new identity value. Everything above describes revision 1 and holds for revision 2 except where this section amends it. Nothing else changes: no port, pin, clock, latency bound or stream behaviour, and no existing register's contents or timing.
+
+Register map
+~~~~~~~~~~~~
+
+=========== ============== ====== =========== ==================================================
+Offset      Name           Access Reset       Contents
+=========== ============== ====== =========== ==================================================
+``0x000``   ``ID``         RO     0x53474D32  identification, revision 2
+``0x018``   ``STALLS``     RO     0           stall counts since the last reset of either domain
+=========== ============== ====== =========== ==================================================
+
+=========== ============== ===========================================================================
+Bits        ``STALLS``     Counts
+=========== ============== ===========================================================================
+15:0        ``FROZEN``     core cycles in which the array's registers are held by result back-pressure
+31:16       ``STARVED``    core cycles in which at least one pair is queued, no group is in flight,
+                           and the array is not frozen
+=========== ============== ===========================================================================
+
+Writes to ``STALLS`` have no effect and answer OKAY, as for the other read-only registers. Offsets above ``0x018`` still read 0 and answer SLVERR, and writes to them still have no effect and answer SLVERR.
+
+Counted cycles
+~~~~~~~~~~~~~~
+
+Core edge ``n`` is a rising edge of ``clk``, and core cycle ``n`` is the cycle that follows it, up to edge ``n + 1``. Each field adds one at edge ``n + 1`` for a counted cycle ``n``.
+
+- Cycle ``n`` is *frozen* when the array's registers, from the capture stage to the accumulators, hold at edge ``n + 1`` because of the freeze (Freeze timing, below). ``FROZEN`` counts every frozen cycle.
+- A pair is *queued* in cycle ``n`` when ``STATUS.QUEUED``, as registered at edge ``n``, is 1: some pair stood in a queue in cycle ``n - 1``.
+- A group is *in flight* in cycle ``n`` when the arbiter's step register holds one of its 256 k steps in that cycle, from the group's first step to its last. A frozen array keeps its step in the register, so a group stays in flight while it is frozen.
+- ``STARVED`` counts cycle ``n`` when a pair is queued in it, no group is in flight in it and it is not frozen.
+
+The two fields never count the same cycle. Each saturates at ``0xFFFF`` and never wraps. A cycle in which no pair is queued, no group is in flight and the array is not frozen is counted by neither field.
+
+Timing of the events that the counts follow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latencies below are those of revision 1's pipeline, stated here because the counts depend on them. ``T`` is the core edge at which the named beat transfers.
+
+- **Pair queued.** A routing word that is accepted at once (its slot's row has started, and no word waits ahead of it) queues its pairs at edge ``T + 3``. A word that waits for its slot's row is decided as if it had transferred 2 cycles after the row's first beat (Control registers). So ``STATUS.QUEUED`` rises at edge ``T + 4`` and ``STARVED`` may count from cycle ``T + 4``.
+- **Pair eligible.** A pair whose routing word was decided at ``T`` is counted by the arbiter at cycle ``T + 7`` if its row is complete by then. A row whose last beat (or cutting first beat) transfers at ``L`` makes its pair counted at cycle ``L + 6`` if the pair is queued by then. A tile whose last beat transfers at ``W`` is resident from edge ``W + 2``.
+- **First step.** A group whose pairs are counted in cycle ``c`` while a tile of their expert and pass is resident, the step register is free and the array is not frozen takes its first step at edge ``c + 1``: ``L + 7`` from the row's last beat (Results), ``T + 8`` from an accepted routing word, ``W + 3`` from a tile's last beat. Groups follow each other without a gap, so the step register stays full from a group's first step to the last step of the last group that follows it.
+- **Last step.** The last step of a group that takes its first step at edge ``S`` is held from edge ``S + 255 + F``, where ``F`` is the number of frozen cycles in between.
+- **Result beats held beyond the array.** The drain holds the sums of one group, one beat for each of its pairs, and hands them on one at a time. The result port holds two beats: its output register and a skid register behind it. While ``res_ready`` is low, so a group's first two beats go to the port and the rest, ``p - 2`` for a group of ``p`` pairs, stay in the drain. A group of one or two pairs leaves the drain empty.
+- **Freeze.** The freeze is requested in the cycle after one in which a group's last step is in the operand or product registers, or its sums wait for the drain, while the drain still holds a beat of the group before. The last step reaches the operand registers at edge ``S_last + 5``, where ``S_last`` is the edge from which the step register holds it. The array's registers then hold from the second edge after the request: the first frozen cycle is ``S_last + 7`` if the drain holds a beat in cycle ``S_last + 5``. The freeze ends once the drain is empty: if the drain's last beat moves to the result port at edge ``D``, the last frozen cycle is ``D + 1``. With the port's output and skid registers full, and a result beat transferred at edge ``P`` and at every edge after it, the drain's ``k``-th remaining beat moves at edge ``P + k``, so a drain with ``m`` beats left ends the freeze with cycle ``P + m + 1``.
+
+A run in which ``res_ready`` stays high and every tile is resident before any pair of its pass is queued still counts ``STARVED`` cycles: from the cycle in which the first pair is queued to the cycle before the first step of its group, as above, and again after every interval in which nothing was queued.
+
+Resets
+~~~~~~
+
+Both reset paragraphs above are amended for revision 2:
+
+- Reset of the core alone: ``STALLS`` is cleared, as ``RESULTS`` is, at the first core edge in reset. Counting starts again with the cycle that follows the edge at which the core leaves reset (the fourth rising edge after the pin rises). Since every queue is then empty and no group is in flight, the first cycle that can count is that of the first pair queued after the reset.
+- Reset of the control domain alone: ``STALLS`` is cleared, as ``RESULTS`` is, at each core edge from the one after the control edge at which the domain enters reset, up to and including core edge ``c``, where the control edge at which the domain leaves reset follows core edge ``c``. Cycle ``c`` is the first core cycle counted after the control reset; the core carries on, so a freeze or a starved interval under way is counted from that cycle.
+
+Reading
+~~~~~~~
+
+``STALLS`` is sampled across the clocks as ``RESULTS`` is. A read accepted at the control edge that follows core edge ``c`` returns the counts of the cycles up to ``c - 2``: it sees the counts as registered at edge ``c - 1``. The two fields are read at the same edge, so they count the same run of cycles. A read of ``STALLS`` that a reset of the core interrupts returns the old counts for ``c <= n + 1`` and 0 for ``c >= n + 2``, where ``n`` is the edge at which the core enters reset, as for ``RESULTS``.
+
+Where the counts are in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The implementation of revision 2 is given in the design specification's section on revision 2.
