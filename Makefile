@@ -14,6 +14,7 @@ RESET_PORTS := rst_n ctl_rst_n
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_COMMON := signoff/$(DESIGN)_common.toml
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -33,7 +34,8 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
-	clock-check clock-check-final sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE
+	clock-check clock-check-final sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
+	rev2-sources
 
 all: flow-check clock-check equiv-place
 
@@ -358,11 +360,11 @@ views-probe:
 
 # the sign-off configuration's bump sites against those regenerated from the layout's M9 straps
 power-sources-check: $(FINAL_DEF)
-	python3 scripts/bump_sites.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
+	python3 scripts/bump_sites.py $(FINAL_DEF) --check $(SIGNOFF_COMMON)
 
 # the same from the power grid stage, for CI, which stops at placement
 power-sources-check-pdn: $(PDN_DB:.odb=.def)
-	python3 scripts/bump_sites.py $(PDN_DB:.odb=.def) --check $(SIGNOFF_CONFIG)
+	python3 scripts/bump_sites.py $(PDN_DB:.odb=.def) --check $(SIGNOFF_COMMON)
 
 # the README's picture, generated from the final layout's
 doc/layout.png: $(FINAL_IMAGE)
@@ -449,6 +451,32 @@ MUTANT_THREADS ?= 2
 MUTANT_GROUPS ?=
 mutant-tests:
 	SIM_THREADS=$(MUTANT_THREADS) scripts/mutant_experiments.sh $(MUTANT_GROUPS)
+
+# revision 2
+# The released sources with the patches under eco/ applied, in patch order, to a copy under
+# build/rev2/src. rtl/, model/, tb/ and tests/ stay as released.
+REV2_DIR := $(BUILD)/rev2
+REV2_SRC := $(REV2_DIR)/src
+REV2_PATCHES := $(foreach part,rtl model tb unit,$(wildcard eco/$(part).patch))
+REV2_SOURCE_DIRS := rtl model tb sim tests/unit
+REV2_SOURCE_FILES := $(shell find $(REV2_SOURCE_DIRS) -type f | sort)
+REV2_CONFIG := signoff/$(DESIGN)_rev2.toml
+
+$(shell mkdir -p $(REV2_DIR))
+
+$(REV2_DIR)/sources.sha256: $(REV2_SOURCE_FILES) $(REV2_PATCHES) FORCE
+	@$(call stamp,$@,$(REV2_SOURCE_FILES) $(REV2_PATCHES),$(REV2_PATCHES))
+
+$(REV2_SRC)/applied: $(REV2_DIR)/sources.sha256
+	rm -rf $(REV2_SRC) $(REV2_SRC).new
+	mkdir -p $(REV2_SRC).new/tests
+	cp -r rtl model tb sim $(REV2_SRC).new/
+	cp -r tests/unit $(REV2_SRC).new/tests/
+	for patch in $(REV2_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(REV2_SRC).new < $$patch; done
+	mv $(REV2_SRC).new $(REV2_SRC)
+	cp $< $@
+
+rev2-sources: $(REV2_SRC)/applied
 
 # what CI runs
 ci: docs-check bench control-units flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
