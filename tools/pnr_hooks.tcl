@@ -34,6 +34,11 @@ proc hook_port_buffers {} {
     set_opt_config -keep_port_buffers 1
 }
 
+# an ECO's few new paths are worth more area than the flow's trade of area for slack allows
+proc hook_eco_repair {} {
+    set_opt_config -area_per_period 30
+}
+
 # the views are timed as sign-off times them, without the aim's extra factors
 proc hook_views {} {
     set_signoff_aim -off
