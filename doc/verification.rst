@@ -179,3 +179,10 @@ Weaknesses
 - The scan shift simulation runs without real delays (a fixed clock-to-output on every flip-flop), so the lockup latch's hold margin is left to sign-off timing.
 - The four-state check drives idle data inputs at 0, so an unknown on an idle bus is not tried.
 - The latency check finds a gated end register through its clock gate's enable, and decides the capture edge from required times with a quarter-period allowance.
+
+Revision 2
+----------
+
+Revision 2 adds the ``STALLS`` register and a new ``ID`` (interface specification, section Revision 2). Its RTL and testbench are patches under ``eco/``, which ``make rev2-sources`` applies to a copy under ``build/rev2/src``, and the released ``rtl/``, ``model/`` and ``tb/`` stay as they were signed off.
+
+The reference model computes result sums and decodes routing words, and the cycle model covers scheduling. Neither holds a control register, so revision 2 changes nothing that they cover, and ``eco/`` holds no model patch. The patched copy carries both models unchanged.
