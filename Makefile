@@ -35,7 +35,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
 	clock-check clock-check-final sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
-	rev2-sources
+	rev2-sources rev2-bench rev2-ci-checks rev2-control-units
 
 all: flow-check clock-check equiv-place
 
@@ -478,8 +478,18 @@ $(REV2_SRC)/applied: $(REV2_DIR)/sources.sha256
 
 rev2-sources: $(REV2_SRC)/applied
 
+# the patched bench, and the patched unit tests through the simulator's interface in tools/sim.mk
+rev2-bench: rev2-sources
+	signoff run $(REV2_CONFIG) --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/rev2_bench
+
+rev2-ci-checks: rev2-sources
+	signoff run $(REV2_CONFIG) --only lock,design,bench -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/rev2_ci
+
+rev2-control-units: rev2-sources
+	SIM_MK=$(CURDIR)/tools/sim.mk $(REV2_SRC)/tests/unit/control_units.sh --short --work $(REV2_DIR)/control
+
 # what CI runs
-ci: docs-check bench control-units flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
+ci: docs-check bench control-units rev2-ci-checks rev2-control-units flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(FLOW_DIR) $(SIGNOFF_DIR) $(FINAL_DIR) $(VIEWS_DIR)
