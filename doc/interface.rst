@@ -305,7 +305,7 @@ Bits        ``STALLS``     Counts
                            and the array is not frozen
 =========== ============== ===========================================================================
 
-Writes to ``STALLS`` have no effect and answer OKAY, as for the other read-only registers. Offsets above ``0x018`` still read 0 and answer SLVERR, and writes to them still have no effect and answer SLVERR.
+Writes to ``STALLS`` have no effect and answer OKAY, as for the other read-only registers. Offsets above ``0x018`` still read 0 and answer SLVERR, and writes to them still have no effect and answer SLVERR. The response decode that separates OKAY from SLVERR moves with the mapped range, so its timing is stated here: ``csr_bresp`` changes only with a new write response and keeps it while ``csr_bvalid`` is low, and ``csr_rresp`` and ``csr_rdata`` change only with a new read response and keep it while ``csr_rvalid`` is low. From a control reset until the first response they read OKAY and 0.
 
 Counted cycles
 ~~~~~~~~~~~~~~
