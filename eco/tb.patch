@@ -40,7 +40,18 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
    longint row_result_min = 1000000;
    longint route_result_min = 1000000;
    longint exp_routed_at[2048];
-@@ -826,6 +841,7 @@
+@@ -263,6 +278,10 @@
+   logic [1:0] held_bresp;
+   logic [1:0] held_rresp;
+   logic [31:0] held_rdata;
++  bit b_resp_known = 1'b0;
++  logic [1:0] b_resp_last;
++  bit r_resp_known = 1'b0;
++  logic [33:0] r_resp_last;
+ 
+   // producer: the cluster's side of the streams
+   bit prod_run = 1'b0;
+@@ -826,6 +845,7 @@
        exp_wchg[key] = chk_w_changes[e][p];
        exp_since[key] = core_cycle;
        exp_routed_at[key] = edge_now;
@@ -48,7 +59,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
        chk_out[e][p]++;
        chk_out_total++;
        chk_slot_pairs[t]++;
-@@ -865,11 +881,18 @@
+@@ -865,11 +885,18 @@
      // a routing word is handled in arrival order once its slot holds a row
      static function void chk_rt_process();
        logic [15:0] word;
@@ -67,7 +78,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
          chk_route(word);
        end
      endfunction
-@@ -881,6 +904,7 @@
+@@ -881,6 +908,7 @@
          chk_discard[RT] = 1'b0;
        end
        chk_rt_fifo.push_back(b.data[15:0]);
@@ -75,7 +86,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
        chk_rt_process();
      endfunction
  
-@@ -908,6 +932,7 @@
+@@ -908,6 +936,7 @@
            chk_slot_routed[t] = 1'b0;
            chk_slot_undefined[t] = 1'b0;
            chk_slot_pairs[t] = 0;
@@ -83,7 +94,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
            chk_row[t][0] = b.data;
            chk_act_slot = t;
            chk_act_count = 1;
-@@ -961,6 +986,7 @@
+@@ -961,6 +990,7 @@
          end
          chk_w_valid[e][p] = 1'b1;
          chk_wgt_active = 1'b0;
@@ -91,7 +102,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
        end
      endfunction
  
-@@ -988,6 +1014,7 @@
+@@ -988,6 +1018,7 @@
        key = pair_key(t, e, p);
        results_total++;
        res_cycles.push_back(core_cycle + 1);
@@ -99,7 +110,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
        if (first_result_cycle < 0)
          first_result_cycle = core_cycle + 1;
        last_result_cycle = core_cycle + 1;
-@@ -1059,6 +1086,8 @@
+@@ -1059,6 +1090,8 @@
        end
        prod_busy = 0;
        chk_rt_fifo.delete();
@@ -108,7 +119,39 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
        chk_act_mode = ROW_IDLE;
        chk_wgt_active = 1'b0;
        for (int s = 0; s < 3; s++)
-@@ -1455,7 +1484,7 @@
+@@ -1208,6 +1241,10 @@
+       end
+       axi_writes_open = 0;
+       axi_reads_open = 0;
++      b_resp_known = 1'b1;
++      b_resp_last = OKAY;
++      r_resp_known = 1'b1;
++      r_resp_last = {OKAY, 32'h0};
+     endfunction
+ 
+     static function void ctl_sample();
+@@ -1240,8 +1277,20 @@
+             fail("read data or response unknown");
+           if (csr_bvalid === 1'b1 && $isunknown(csr_bresp))
+             fail("write response unknown");
++          if (csr_bvalid !== 1'b1 && b_resp_known && csr_bresp !== b_resp_last)
++            fail($sformatf("csr_bresp changed to %b while bvalid was low, after %b", csr_bresp, b_resp_last));
++          if (csr_rvalid !== 1'b1 && r_resp_known && {csr_rresp, csr_rdata} !== r_resp_last)
++            fail("csr_rresp or csr_rdata changed while rvalid was low");
+         end
+       end
++      if (ctl_seen_reset && !in_reset && csr_bvalid === 1'b1) begin
++        b_resp_known = 1'b1;
++        b_resp_last = csr_bresp;
++      end
++      if (ctl_seen_reset && !in_reset && csr_rvalid === 1'b1) begin
++        r_resp_known = 1'b1;
++        r_resp_last = {csr_rresp, csr_rdata};
++      end
+       b_hold = ctl_seen_reset && !in_reset && csr_bvalid === 1'b1 && csr_bready !== 1'b1;
+       r_hold = ctl_seen_reset && !in_reset && csr_rvalid === 1'b1 && csr_rready !== 1'b1;
+       held_bresp = csr_bresp;
+@@ -1455,7 +1504,7 @@
      endfunction
  
      static function bit mapped(logic [11:0] addr);
@@ -117,7 +160,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      endfunction
  
      static function longint count_results_after(longint at_edge);
-@@ -2069,12 +2098,496 @@
+@@ -2069,12 +2118,496 @@
      m_err_maybe = '0;
    endtask
  
@@ -230,8 +273,8 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
 +  endtask
 +
 +  // Pairs of one expert in banks 0 to pairs-1, and a second pair in bank 0 that makes a group
-+  // of its own right after. res_ready is low from before the first group's results until edge
-+  // release, so that group's results stand in the port and the drain when the second group ends.
++  // of its own right after. res_ready is held low from before the first group's results until a
++  // known edge, so those results stand in the port and the drain when the second group ends.
 +  task automatic stall_freeze_setup(input int pairs, input int e, output int keys[$], output int second_key);
 +    int t;
 +    int p;
@@ -263,8 +306,8 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
 +    return step;
 +  endfunction
 +
-+  // frozen cycles behind a first group of pairs results whose first result transfers at edge
-+  // release_edge, with a second group starting DEPTH cycles after the first
++  // frozen cycles behind a first group of pairs, a second group DEPTH cycles after it, and the
++  // first result transfer after res_ready rises at port_edge
 +  function automatic longint frozen_expected(input int pairs, input longint first_step_edge, input longint port_edge,
 +                                             output longint first_frozen, output longint last_frozen);
 +    longint last_step;
@@ -338,7 +381,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
 +        @(core_sample_ev);
 +      bench::push_tile(e2, prod_pass, TILE_BEATS - 1, TILE_BEATS, 1'b0, 1'b0);
 +    end
-+    // the watchdog takes a long hold for a hang, since no result moves while it lasts
++    // no result moves during a long hold, so the watchdog's limit is raised for it
 +    release_edge = step + hold;
 +    if (hold > hang_limit)
 +      hang_limit = hold + 20000;
@@ -614,7 +657,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      run_tokens(tokens_arg > 0 ? tokens_arg : 320, "workload");
      window = prod_dry_cycle - first_result_cycle;
      beats = bench::count_results_after(first_result_cycle) - bench::count_results_after(prod_dry_cycle);
-@@ -2088,6 +2601,11 @@
+@@ -2088,6 +2621,11 @@
      $display("FIGURE steady_end_ns %0.1f", real'(prod_dry_cycle) * period_ps / 1000.0);
      run_cycles = last_result_cycle - start_cycle;
      $display("workload: %0d tokens in %0d cycles, %0d tiles sent", prod_dispatched, run_cycles, prod_tiles_sent);
@@ -626,7 +669,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      final_checks("workload");
    endtask
  
-@@ -2118,6 +2636,9 @@
+@@ -2118,6 +2656,9 @@
      drv_long_pct[WGT] = 1;
      drv_long_max[WGT] = 200;
      run_tokens(tokens_arg > 0 ? tokens_arg : 120, "underrun");
@@ -636,7 +679,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      final_checks("underrun");
    endtask
  
-@@ -2527,6 +3048,10 @@
+@@ -2527,6 +3068,10 @@
      reset_case(R_CTL_WRITE, 24);
      reset_case(R_CTL_READ, 24);
      reset_case(R_BOTH, 40);
@@ -647,7 +690,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      final_checks("resets");
    endtask
  
-@@ -2710,7 +3235,7 @@
+@@ -2710,7 +3255,7 @@
    endtask
  
    task automatic test_csr();
@@ -656,7 +699,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
                                    12'h400, 12'h404, 12'h408, 12'h410, 12'h800, 12'h80c, 12'hffc, 12'h7f8};
      int delays[7][3] = '{'{0, 0, 0}, '{0, 3, 0}, '{3, 0, 0}, '{0, 1, 2}, '{1, 0, 1}, '{5, 2, 3}, '{2, 6, 0}};
      logic [31:0] data;
-@@ -2735,6 +3260,7 @@
+@@ -2735,6 +3280,7 @@
      csr_expect(A_IRQ_EN, 0, "IRQ_EN reset value");
      csr_expect(A_STATUS, STATUS_IDLE, "STATUS when idle");
      csr_expect(A_RESULTS, 0, "RESULTS reset value");
@@ -664,7 +707,18 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      if (csr_irq !== 1'b0)
        bench::fail("csr_irq high after reset");
  
-@@ -2757,7 +3283,9 @@
+@@ -2749,6 +3295,10 @@
+       csr_read(unmapped[i], data);
+       csr_write(unmapped[i], 32'hffff_ffff);
+     end
++    // the address ahead of the data, into and out of the mapped range, while bvalid is low
++    csr_write_full(12'h01c, 32'hffff_ffff, 4'hf, 0, 3, 0);
++    csr_write_full(A_CONFIG, 32'h3, 4'hf, 0, 3, 0);
++    csr_write_full(12'h01c, 32'hffff_ffff, 4'hf, 0, 3, 0);
+     csr_expect(A_CONFIG, 32'h3, "CONFIG after writes to unmapped offsets");
+     csr_expect(A_IRQ_EN, 0, "IRQ_EN after writes to unmapped offsets");
+     csr_expect(A_ERR, 0, "ERR after writes to unmapped offsets");
+@@ -2757,7 +3307,9 @@
      csr_write(A_ID, 32'hffff_ffff);
      csr_write(A_STATUS, 32'hffff_ffff);
      csr_write(A_RESULTS, 32'hffff_ffff);
@@ -674,7 +728,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      csr_expect(A_STATUS, STATUS_IDLE, "STATUS after a write");
      csr_expect(A_RESULTS, 0, "RESULTS after a write");
  
-@@ -2822,6 +3350,11 @@
+@@ -2822,6 +3374,11 @@
      csr_write(A_IRQ_EN, 0);
      csr_write(A_CONFIG, CONFIG_RESET);
  
@@ -686,7 +740,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      // error flags, write-one-to-clear and the interrupt
      run_tokens(10, "csr, traffic");
      wait_quiet("csr, traffic");
-@@ -3315,6 +3848,13 @@
+@@ -3315,6 +3872,13 @@
        overdue_case(e, (e + 3) % EXPERTS, 2);
      late = bench::rnd_range(0, 7);
      overdue_case(late, (late + bench::rnd_range(1, 7)) % EXPERTS, int'(CONFIG_RESET));
