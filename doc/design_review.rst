@@ -120,3 +120,48 @@ Findings
      - low
      - Both are cut to short labels and the hazard notes.
      - None, as the team's style is not checked.
+
+Revision 2
+----------
+
+Revision 2 adds the ``STALLS`` register and a new ``ID`` as a functional ECO on release 1.2's routed database. A reading of the change before its patch was filed found six faults, E1 to E6. Their fixes lie in the revision 2 section of the interface specification, in the patched testbench and, for E4, in the ECO's sign-off configuration. Bench runs are those of the patched testbench under revision 2's configuration (``make rev2-bench``), and the figures below are from its last run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - With ``res_ready`` high and the tile in time, a single pair routed to an idle slice still counts 4 cycles of ``STARVED`` before its group's first step, and every later start-up counts again. The change gave no latency from a routing word to the first step, so neither the cluster nor a test could tell these counts from a real stall.
+     - medium
+     - The specification gives the edge ``D`` at which a routing word is decided, the edges at which its pairs are queued and counted, and the first step at the latest of ``D + 8``, ``L + 7`` and ``W + 3``, and says that every start-up counts from ``D + 4``. A probe of the patched RTL corrected ``D`` for rows that start one or two cycles before their word, and showed that a tile cannot be resident before the first pair of its pass is queued.
+     - ``directed``: four start-ups, two with the row complete and the tile's last beat at ``D + 4`` (4 cycles each) and two with the row loading behind a resident tile (``L - D + 3``, 326 cycles each), each result checked at the first step plus 265. ``workload``, over the whole run.
+   * - E2
+     - The array freezes only when a group's last step reaches the operand registers while the drain still holds a beat of the group before. The result port holds two beats, so behind a group of one or two pairs the drain is empty and the array never freezes, however long ``res_ready`` stays low. A count taken as the cycles of ``res_ready`` low is wrong for every group size.
+     - medium
+     - The specification states the beats held beyond the array (the output and skid registers, and ``p - 2`` in the drain), the first frozen cycle ``S_last + 7``, the last frozen cycle ``P + m + 1``, and that the freeze request, one cycle ahead of the freeze, holds back a waiting group.
+     - ``directed``: ``FROZEN`` behind groups of 5, 3 and 2 pairs with ``res_ready`` low until 600 cycles after the first step (87, 85 and 0 cycles), behind 5 pairs at 514 and 513 cycles (1 and 0), and with a second expert's pair waiting through the freeze (67 frozen cycles, 6 more ``STARVED``). ``csr``: 65,487 and 185 frozen cycles, to saturation.
+   * - E3
+     - ``STALLS`` counts on ``clk`` and is read on ``ctl_clk``, and the change did not say which reset clears it. After a control reset alone the software could read counts from before its own reset, and after a core reset alone counts of traffic that the reset discarded.
+     - medium
+     - Both resets clear ``STALLS`` as they clear ``RESULTS``. A core reset clears it at its first edge in reset. A control reset clears it at each core edge from the one after the control edge that enters reset up to core edge ``c``, and cycle ``c`` is counted first. The read rules of ``RESULTS`` apply.
+     - ``resets``: each reset alone while each field counts, with a read presented as the reset ends and another once the traffic has settled. The control block's unit test (``make rev2-control-units``).
+   * - E4
+     - The ECO removes cells of release 1.2's routed database that the patched logic no longer needs. Revision 2's ``[frozen]`` table must name each of them, or the frozen check cannot tell an intended removal from a damaged start database.
+     - medium
+     - The table names every start cell that the patch removes. This lies in the layout ECO, not in the testbench.
+     - The integrator's ECO run, with sign-off's frozen check: the release 1.3 run.
+   * - E5
+     - Read as the workload's whole loss, ``FROZEN`` plus ``STARVED`` stays at 0 over the workload's utilization window while 5,621 row-cycles go to partial groups, because neither field counts a step that leaves rows unused.
+     - low
+     - The specification says that neither field counts the rows that a partial group leaves unused, and that the cycles in which the array advances no step are ``FROZEN`` plus ``STARVED`` plus the cycles that neither field counts.
+     - ``workload``: the row-cycles lost to partial groups and to idle-array cycles, printed beside both fields over the utilization window and over the whole run, with ``STARVED`` checked against the idle-array cycles with a pair queued (whole run: 796 idle-array cycles, ``STARVED`` 526, and 270 cycles with nothing queued).
+   * - E6
+     - The released testbench expects ``ID`` 0x53474D31, and 0 with SLVERR at 0x018. On revision 2 its ``csr`` run fails at the ``ID`` check and, with that mended, at 0x018.
+     - low
+     - The locked testbench stays as released. The patched copy changes those two expectations and the mapped range that decides OKAY, and keeps every other check.
+     - ``csr`` of the patched testbench on revision 2, and ``make bench`` on the released RTL.

@@ -186,3 +186,133 @@ Revision 2
 Revision 2 adds the ``STALLS`` register and a new ``ID`` (interface specification, section Revision 2). Its RTL and testbench are patches under ``eco/``, which ``make rev2-sources`` applies to a copy under ``build/rev2/src``, and the released ``rtl/``, ``model/`` and ``tb/`` stay as they were signed off.
 
 The reference model computes result sums and decodes routing words, and the cycle model covers scheduling. Neither holds a control register, so revision 2 changes nothing that they cover, and ``eco/`` holds no model patch. The patched copy carries both models unchanged.
+
+``make rev2-bench`` runs sign-off's lock, design, bench, coverage and mutation checks on revision 2's configuration, whose design file points at the patched copy. CI runs its lock, design and bench checks (``make rev2-ci-checks``) and the patched unit tests in short form (``make rev2-control-units``). ``make bench`` still runs the locked testbench on the released RTL.
+
+The figures of the specification's revision 2 section were measured before any test was written, with a scratch testbench on the patched RTL that read the step register, the freeze replicas, the drain and both counts. It is not kept, since sign-off's rules keep the testbench at the ports. Where it disagreed with the section, the section was corrected: the decision edge of a routing word, the start-ups that can occur, and the freeze request that holds back a waiting group.
+
+Changed expectations
+~~~~~~~~~~~~~~~~~~~~
+
+The patched testbench keeps every check of the released one except these two, whose values the specification changes:
+
+=========================== ============================ ============================
+Check                       Revision 1                   Revision 2
+=========================== ============================ ============================
+``ID``                      0x53474D31                   0x53474D32
+read and write of 0x018     0 with SLVERR, write SLVERR  ``STALLS`` with OKAY
+=========================== ============================ ============================
+
+The ``csr`` run's list of unmapped offsets takes 0x024 in place of 0x018, and still holds 0x01C.
+
+Stall count tests
+~~~~~~~~~~~~~~~~~
+
+Every expected value is computed in the testbench from the edges at which it saw beats transfer, by the rules of the specification's revision 2 section. The testbench takes the decision edge ``D`` of each routing word as the latest of its transfer, 2 cycles after its row's first beat and 2 cycles after the word ahead, and a start-up group's first step as the latest of ``D + 8``, ``L + 7`` and ``W + 3``. A read accepted at the control edge that follows core edge ``a`` counts the cycles up to ``a - 2``. The simulator may show the count of one edge later, as for ``RESULTS``, so each read accepts the value at ``a - 2`` or ``a - 1``. Most reads are taken while neither field moves, where the two are equal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Run
+     - Test
+     - Expected value
+   * - ``csr``
+     - reset value, a write of all ones, and 0x01C
+     - 0, OKAY with no effect, and 0 with SLVERR
+   * - ``csr``, every run
+     - writes whose address comes 3 cycles ahead of their data, into and out of the mapped range, and every response output in every control cycle
+     - ``csr_bresp`` keeps the last write response while ``csr_bvalid`` is low, and ``csr_rresp`` and ``csr_rdata`` the last read response while ``csr_rvalid`` is low, OKAY and 0 after a control reset
+   * - ``csr``
+     - ``FROZEN`` behind 5 pairs with ``res_ready`` low for 66,000 cycles, then behind 3 pairs
+     - 65,487, then 185 more, so ``0xFFFF``
+   * - ``directed``
+     - four start-ups with ``res_ready`` high, two with the row complete and the tile's last beat at ``D + 4``, two with the row loading behind a resident tile
+     - 4 and ``L + 7 - (D + 4)``, and the first result at the first step plus 265
+   * - ``directed``
+     - ``FROZEN`` behind a first group of ``p`` pairs and a one-pair group after it, with ``res_ready`` low until a known edge: ``p`` of 5, 3 and 2 at 600 cycles after the first step, and 5 at 514 and 513
+     - ``P + m - (S_last + 5)`` with ``m = p - 2``, or 0 where ``m`` is 0 or the drain empties by ``S_last + 5``. ``STARVED`` adds the first step less the first ``D + 4``
+   * - ``directed``
+     - as above, with a second expert's pair whose tile completes in the first frozen cycle
+     - ``STARVED`` adds ``S_last + 1`` to ``S_last + 6``, and the pair's group starts at the edge after the last frozen cycle
+   * - ``underrun``
+     - a pair queued with no tile sent for 300 cycles, with a write to ``STALLS`` and a read while it counts
+     - ``W + 3 - (D + 4)``, and the read counts ``D + 4`` to ``a - 2``
+   * - ``underrun``
+     - the same for 66,000 cycles
+     - ``0xFFFF``
+   * - ``resets``
+     - a core reset alone while ``STARVED`` counts, and while ``FROZEN`` counts
+     - 0 read as the core leaves reset and 40 cycles later, then ``W + 3 - (D + 4)`` for the next pair
+   * - ``resets``
+     - a control reset alone while ``STARVED`` counts
+     - the cycles ``c`` to ``a - 2`` in the first read, and ``S - c`` once the pair's group starts
+   * - ``resets``
+     - a control reset alone while ``FROZEN`` counts
+     - the cycles ``c`` to ``a - 2`` in the first read, and ``c`` to ``P + m + 1`` after the freeze
+   * - ``workload``
+     - both fields read at the edges of the utilization window and of the whole run, with the groups taken from result bursts (first beat less 265)
+     - ``FROZEN`` adds 0, and ``STARVED`` adds the idle-array cycles in which some pair is between its ``D + 4`` and its group's first step
+
+The control block's unit test (``tests/unit/csr_axil_tb.sv``, patched) drives the counts' inputs directly. It holds each input alone for a known number of cycles, holds ``STATUS.QUEUED`` with a step and with a freeze (neither counts as ``STARVED``), takes each field to ``0xFFFE``, ``0xFFFF`` and past it while the other holds, and clears both with each reset. It also reads the new ``ID``, 0x018 with OKAY and 0x01C with SLVERR.
+
+The workload run prints, for both windows, the row-cycles lost to partial groups, from the pairs of each group, and those lost to idle-array cycles, beside both fields. In the last ``make rev2-bench`` the utilization window (cycles 550 to 29,993) lost 5,621 row-cycles to partial groups and none to idle-array cycles, so both fields added 0. The whole run (cycles 20 to 36,911) lost 16,640 row-cycles to partial groups and 3,980 to 796 idle-array cycles, of which 526 had a pair queued and were counted by ``STARVED``, and 270 had nothing queued.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each new check was run against copies of the patched RTL with one fault each, and against the released RTL. The runs ``csr``, ``directed``, ``resets``, ``underrun`` and ``workload`` were run on every copy, and the unit test on the copy with wrapping counts.
+
+==================================================== ==================================================================
+Bad input                                            First failure
+==================================================== ==================================================================
+released RTL                                         ``csr``: ``ID`` read 0x53474D31. The other four runs: a read of
+                                                     0x018 answered SLVERR
+``FROZEN`` counts the freeze request, not the        ``resets``, control reset during a freeze: 172 against 173
+freeze replica
+``STARVED`` counts frozen cycles                     ``directed``, second expert's pair: 16,402 against 16,335
+``STARVED`` takes the queue flag before its register every run of the five, ``directed`` at start-up 0 (13,086
+                                                     against 13,085) and ``workload`` over the whole run
+``STARVED`` takes the group start for the step       every run of the five
+register
+counts cleared by the core reset alone               ``resets``, control reset while ``STARVED`` counts
+write to 0x018 answered SLVERR                       ``csr``, ``resets`` and ``underrun``
+0x01C answered OKAY                                  ``csr``
+counts that wrap                                     unit test: 0x01F40001 read against 0x01F4FFFF
+``csr_bresp`` loaded in every cycle                  ``csr``: ``csr_bresp`` changed to OKAY while ``csr_bvalid`` was
+                                                     low, after SLVERR
+==================================================== ==================================================================
+
+The locked testbench on the patched RTL fails its ``csr`` run at ``ID``, and a copy with only ``ID`` mended fails at the read of 0x018.
+
+Runs and mutants
+~~~~~~~~~~~~~~~~
+
+The last ``make rev2-bench`` passed the lock, design, bench, coverage and mutation checks. Its twelve runs took these times in sign-off's simulator, against 8.9 s for the released testbench in ``make bench``:
+
+================================ ======== ================================ ========
+Run                              Time (s) Run                              Time (s)
+================================ ======== ================================ ========
+``workload``                     0.58     ``malformed``                    0.44
+``backpressure``                 0.67     ``resets``                       0.63
+``underrun``                     1.00     ``reset_random`` (seed 8)        1.04
+``stalls``                       0.50     ``reset_random`` (seed 11)       1.04
+``passes``                       0.62     ``csr``                          1.08
+``directed``                     0.99     ``early_routing``                0.80
+================================ ======== ================================ ========
+
+The total is 9.4 s, within sign-off's 40 s, and the run before it, on a busier machine, took 10.8 s. Line coverage is 99.8% (811 of 813) and branch coverage 99.0% (285 of 288), and the lines left are those of the release in the arbiter. The mutation check caught 29 of 30 mutants of the whole design and 20 of 20 in control logic. Its draw placed no mutant in the new counts, and its one survivor is the release's ``lane_pop[43]`` mutant in the arbiter (see Mutants and coverage above).
+
+A second draw (``--seed 2``) placed one mutant on a line that the patch changed, ``write_now`` stuck at 1 as the condition of the write response's load. It survived, because the response outputs while their valid is low were unspecified. The specification now states that they hold, every run checks it, and the ``csr`` run writes with the address ahead of the data across the end of the mapped range, which catches a hand-made copy of the mutant. The same draw left three survivors in released logic, which revision 2 does not change: ``head_valid[49]`` stuck at 1 in the term of the arbiter's row-complete flag (the class of ``lane_pop[43]``), the free condition of slot 20 stuck at 0 in ``slot_table``, and ``take`` stuck at 1 in the activation stream's restart term.
+
+Weaknesses
+~~~~~~~~~~
+
+- The workload's utilization window holds no idle-array cycle, so there the check compares 0 with 0. The idle-array accounting rests on the whole-run window.
+- ``FROZEN`` taken from the freeze request instead of the freeze gives the same total for every freeze, and only the control reset during a freeze catches it.
+- A read that lands while a field moves accepts either of two values, so a count one cycle off at that read's own edge passes there. Every exact value is also checked at a read taken while neither field moves.
+- The start-up with the row complete needs the tile's last beat at ``D + 4`` exactly. Earlier the tile is released, and the testbench then fails as a fault of its own. A change of the pipeline's cycle counts must move it.
+- The random runs (``backpressure``, ``stalls``, ``passes``, ``malformed``, ``early_routing``, ``reset_random``) read no stall count, and ``FROZEN`` is checked only for freezes at the end of a group with the step register empty. A freeze that holds a group in flight was measured only by the scratch testbench, where 48 frozen cycles put a group's last step 303 cycles after its first.
+- The reads of ``STALLS`` draw from the testbench's generator, so revision 2's workload traffic differs from the release's: its utilization figure is 96.3% against 94.9%.
+- Revision 2's testbench has not run on a netlist, since the ECO's netlist is the integrator's.
+- The three survivors of the second draw in released logic have no better test yet, and why no run reaches them was not traced.
