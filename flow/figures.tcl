@@ -1,6 +1,4 @@
-# slack, area, clock tree and run time of a stage, printed and written beside its
-# database. Setup is read at the slow corner and hold at both, in each mode. Extra
-# figures, such as overflow or router violations, come in as a dict.
+# stage figures
 proc stage_figures {stage started {extra {}}} {
     global results_dir
     set figures [dict create stage $stage]

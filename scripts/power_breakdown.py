@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power at the workload by group of cells, from sign-off's table of instance power."""
+"""power by group of cells"""
 import argparse
 import csv
 import json

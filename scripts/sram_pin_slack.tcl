@@ -1,4 +1,4 @@
-# worst setup and hold at the SRAM input pins, read as sign-off reads one mode and corner
+# environment
 proc required {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "sram_pin_slack: $name is not set"
