@@ -366,8 +366,9 @@ power-sources-check: $(FINAL_DEF)
 power-sources-check-pdn: $(PDN_DB:.odb=.def)
 	python3 scripts/bump_sites.py $(PDN_DB:.odb=.def) --check $(SIGNOFF_COMMON)
 
-# the README's picture, generated from the final layout's
-doc/layout.png: $(FINAL_IMAGE)
+# the README's picture, generated from the final layout's, or from another build's with LAYOUT_IMAGE
+LAYOUT_IMAGE ?= $(FINAL_IMAGE)
+doc/layout.png: $(LAYOUT_IMAGE)
 	convert $< -resize 640x -colors 64 PNG8:$@
 
 # every reStructuredText document parses without a warning
