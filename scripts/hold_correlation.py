@@ -170,7 +170,7 @@ def median(values):
 def main():
     parser = argparse.ArgumentParser(description="hold slack of the flow's timer against sign-off's, per endpoint")
     parser.add_argument("folder", help="folder with flow_MODE_CORNER.tsv and signoff_MODE_CORNER.tsv")
-    parser.add_argument("--window", type=float, default=30.0, help="flow hold slack under which endpoints count, in ps")
+    parser.add_argument("--window", type=float, default=30.0, help="hold slack under which an endpoint counts, in either timer, in ps")
     parser.add_argument("--worst", type=int, default=10, help="endpoints listed where sign-off reads less than the flow")
     parser.add_argument("--classes", help="hold_classes_buffers.tsv of the same layout, for the buffers that sign-off would not need")
     parser.add_argument("--margin", type=float, default=0.0, help="sign-off hold slack that a removal must leave, in ps")
@@ -179,29 +179,30 @@ def main():
     parser.add_argument("--report", help="file for the report, besides standard output")
     arguments = parser.parse_args()
 
-    lines = [f"hold_correlation: sign-off minus flow hold slack at endpoints with flow slack under {arguments.window:g} ps, in ps", ""]
-    lines.append(f"{'mode':6} {'corner':6} {'count':>6} {'minimum':>8} {'1st pct':>8} {'median':>8} {'lower':>6} {'no sign-off':>11} {'sign-off only':>13}")
-    lowest = None
+    lines = [f"hold_correlation: sign-off minus flow hold slack at endpoints where either timer reads under {arguments.window:g} ps, in ps", ""]
+    lines.append(f"{'mode':6} {'corner':6} {'count':>6} {'minimum':>8} {'1st pct':>8} {'median':>8} {'lower':>6} "
+                 f"{'sign-off low':>12} {'no sign-off':>11} {'no flow':>8}")
+    least = {}
     listings = []
     for mode in MODES:
         for corner in CORNERS:
             flow = read_slacks(os.path.join(arguments.folder, f"flow_{mode}_{corner}.tsv"))
             signoff = read_slacks(os.path.join(arguments.folder, f"signoff_{mode}_{corner}.tsv"))
-            window = [endpoint for endpoint, (slack, _, _) in flow.items() if slack < arguments.window]
-            unmatched = [endpoint for endpoint in window if endpoint not in signoff]
-            extra = [endpoint for endpoint in signoff if endpoint not in flow]
-            rows = []
-            for endpoint in window:
-                if endpoint in signoff:
-                    rows.append((signoff[endpoint][0] - flow[endpoint][0], endpoint))
+            window = sorted({endpoint for endpoint, (slack, _, _) in flow.items() if slack < arguments.window} |
+                            {endpoint for endpoint, (slack, _, _) in signoff.items() if slack < arguments.window})
+            no_signoff = [endpoint for endpoint in window if endpoint not in signoff]
+            no_flow = [endpoint for endpoint in window if endpoint not in flow]
+            rows = [(signoff[endpoint][0] - flow[endpoint][0], endpoint) for endpoint in window
+                    if endpoint in flow and endpoint in signoff]
             if not rows:
-                fail(f"{mode} {corner}: no endpoint under {arguments.window:g} ps is timed at sign-off")
+                fail(f"{mode} {corner}: no endpoint under {arguments.window:g} ps is timed by both")
             differences = [difference for difference, _ in rows]
             lower = sorted(row for row in rows if row[0] < 0)
+            signoff_low = [endpoint for _, endpoint in rows if flow[endpoint][0] >= arguments.window]
             lines.append(f"{mode:6} {corner:6} {len(rows):6d} {min(differences):8.1f} {percentile(differences, 0.01):8.1f} "
-                         f"{median(differences):8.1f} {len(lower):6d} {len(unmatched):11d} {len(extra):13d}")
-            if lowest is None or min(differences) < lowest[0]:
-                lowest = (min(differences), mode, corner)
+                         f"{median(differences):8.1f} {len(lower):6d} {len(signoff_low):12d} {len(no_signoff):11d} {len(no_flow):8d}")
+            if corner not in least or min(differences) < least[corner][0]:
+                least[corner] = (min(differences), mode)
             listings.append(f"{mode} {corner}, endpoints where sign-off reads less than the flow:")
             if not lower:
                 listings.append("    none")
@@ -209,10 +210,13 @@ def main():
                 listings.append(f"    {difference:6.1f}  flow {flow[endpoint][0]:6.1f}  sign-off {signoff[endpoint][0]:6.1f}  "
                                 f"{endpoint} from {flow[endpoint][2]}")
     lines.append("")
-    lines.append("lower counts endpoints where sign-off reads less than the flow; no sign-off counts endpoints of the window that")
-    lines.append("sign-off does not time, and sign-off only the endpoints that sign-off times and the flow does not.")
-    lines.append(f"The least difference is {lowest[0]:.1f} ps ({lowest[1]} {lowest[2]}): on this layout a flow hold margin of "
-                 f"{-lowest[0]:.1f} ps would have kept every endpoint of the window at 0 or more at sign-off.")
+    lines.append("count is the endpoints timed by both timers, lower those where sign-off reads less than the flow, and sign-off low")
+    lines.append("those that only sign-off reads under the window. no sign-off counts endpoints of the window that sign-off does")
+    lines.append("not time, and no flow those that the flow does not time.")
+    for corner in CORNERS:
+        difference, mode = least[corner]
+        lines.append(f"{corner}: the least difference is {difference:.1f} ps ({mode}), so on this layout a flow hold margin of "
+                     f"{max(0.0, -difference):.1f} ps would have kept every endpoint of the window at 0 or more at sign-off.")
     lines.append("")
     lines.extend(listings)
 
