@@ -203,12 +203,18 @@ flow-check: $(PLACE_DB)
 	grep '^checks:' $(FLOW_DIR)/checks.log
 
 # SRAM clock arrivals against their plan, at the tree and on the extracted final layout
-clock-check: $(CTS_DB)
-	$(call pnr_run,flow/clock_checks.tcl,$(FLOW_DIR)/clock_checks.log) > /dev/null || { grep '^clock_checks:' $(FLOW_DIR)/clock_checks.log; exit 1; }
+# CLOCK_CHECK_DB and CLOCK_CHECK_FINAL_DB point the checks at another build's databases, read only.
+CLOCK_CHECK_DB ?= $(CTS_DB)
+CLOCK_CHECK_FINAL_DB ?= $(ECO_DB)
+
+clock-check: $(CLOCK_CHECK_DB)
+	CHECK_DB=$(CLOCK_CHECK_DB) $(call pnr_run,flow/clock_checks.tcl,$(FLOW_DIR)/clock_checks.log) > /dev/null \
+		|| { grep '^clock_checks:' $(FLOW_DIR)/clock_checks.log; exit 1; }
 	grep '^clock_checks:' $(FLOW_DIR)/clock_checks.log
 
-clock-check-final: $(ECO_DB)
-	CHECK_DB=$(ECO_DB) CHECK_SPEF=$(ECO_DB:.odb=.spef) $(call pnr_run,flow/clock_checks.tcl,$(FLOW_DIR)/clock_checks_final.log) > /dev/null \
+clock-check-final: $(CLOCK_CHECK_FINAL_DB)
+	CHECK_DB=$(CLOCK_CHECK_FINAL_DB) CHECK_SPEF=$(CLOCK_CHECK_FINAL_DB:.odb=.spef) \
+		$(call pnr_run,flow/clock_checks.tcl,$(FLOW_DIR)/clock_checks_final.log) > /dev/null \
 		|| { grep '^clock_checks:' $(FLOW_DIR)/clock_checks_final.log; exit 1; }
 	grep '^clock_checks:' $(FLOW_DIR)/clock_checks_final.log
 
@@ -410,6 +416,8 @@ hold-classes:
 # timer on sign-off's own layout and parasitics, one session per mode and corner on
 # one thread as sign-off runs them, and the hold buffers that sign-off would not need
 HOLD_SIGNOFF ?= $(SIGNOFF_DIR)/$(DESIGN)
+# the SRAM clock plan's proposed later lead, less the present one, in ps
+HOLD_SRAM_LEAD ?= 20
 HOLD_CORRELATION_DIR := $(HOLD_DIR)/correlation
 
 hold-correlation: NUM_THREADS = $(HOLD_THREADS)
@@ -429,7 +437,7 @@ hold-correlation: hold-classes
 		done; \
 	done
 	python3 scripts/hold_correlation.py $(HOLD_CORRELATION_DIR) --classes $(HOLD_DIR)/hold_classes_buffers.tsv \
-		--report $(HOLD_CORRELATION_DIR)/hold_correlation.txt
+		--sram-lead $(HOLD_SRAM_LEAD) --report $(HOLD_CORRELATION_DIR)/hold_correlation.txt
 
 # The release bars leave nothing open, and a run with SIGNOFF_BARS= lets pending items stand.
 # The own checks run whatever sign-off's verdict, and either failing fails the target.

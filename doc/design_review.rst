@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and a second set of cases came later from a reading of the plan alone. Each finding below holds a failing case that was worked through the plan, the fix that the specification now carries, and the test or run that covers it. Finding T1 came later from a reading of the RTL, and its fix lies in the RTL. Findings V5 to V10 came from a reading of release 1.1 and its run record, and their fixes lie in the flow, the checks and the documents. Bench runs are named by their plusargs (``+test=NAME``).
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second set of cases came later from a reading of the plan alone. Each finding below holds a failing case that was worked through the plan, the fix that the specification now carries, and the test or run that covers it. Finding T1 came later from a reading of the RTL, and its fix lies in the RTL. Findings V5 to V10 came from a reading of release 1.1 and its run record, and their fixes lie in the flow, the checks and the documents. Findings V11 to V16 came from a reading of release 1.2, and their fixes lie in the checks, the scripts and the documents, since release 1.2's RTL and layout are frozen. Bench runs are named by their plusargs (``+test=NAME``).
 
 Findings
 --------
@@ -120,3 +120,8 @@ Findings
      - low
      - Both are cut to short labels and the hazard notes.
      - None, as the team's style is not checked.
+   * - V11
+     - The SRAM clock plan counted the removal of clock pessimism as giving back all of the OCV, so the 58 ps that a 50 ps lead offers the worst pair fall short of the input hold check once the OCV of each SRAM's own tap branch is counted. The check held only the mean lead and the spread, which pass one SRAM leading by 22 ps. In R13, 120 SRAM input ends carried 233 hold buffers, 63 of the ends at ``u_wgt_buf1``.
+     - medium
+     - The specification derives the lead with the OCV of the tap branch, the launching branch and the data path and with the flow's hold margin, and says what the lead leaves to hold buffers. Each SRAM's own lead is held within 40 to 60 ps. A lead of 70 ps is listed for a later release, since release 1.2's layout keeps its taps.
+     - ``make clock-check`` and ``make clock-check-final``, seen to fail on a plan moved to 58 ps (``u_wgt_buf1`` at 42.7 ps, outside 48 to 68 ps, while the mean and the spread passed), and run R14.

@@ -32,6 +32,12 @@ if {$spef ne ""} {
 }
 
 # SRAM clock arrivals against the plan
+# Each SRAM's own lead must lie within half the spread bound of the planned lead,
+# since the mean and the spread alone let one SRAM sit 20 ps outside the plan.
+# CHECK_SRAM_LEAD moves the planned lead, to see the band fail.
+set planned_lead [env_or CHECK_SRAM_LEAD $sram_clock_lead]
+set band_low [expr {$planned_lead - $sram_clock_spread / 2.0}]
+set band_high [expr {$planned_lead + $sram_clock_spread / 2.0}]
 set failures 0
 set ungated [mean_ps [lmap pin [ungated_clock_pins $block] {arrival_ps $pin ff_func}]]
 set arrivals {}
@@ -42,7 +48,13 @@ foreach inst [$block getInsts] {
     set pin [sta::find_pin [$inst getName]/$sram_clock_pin]
     set arrival [arrival_ps $pin ff_func]
     lappend arrivals $arrival
-    puts [format "clock_checks: %s at %.1f ps at FF, %+.1f ps from the ungated registers" [$inst getName] $arrival [expr {$arrival - $ungated}]]
+    set sram_lead [expr {$ungated - $arrival}]
+    set verdict [expr {$sram_lead < $band_low || $sram_lead > $band_high ? "FAIL" : "pass"}]
+    puts [format "clock_checks: %s %s at %.1f ps at FF, leads the ungated registers by %.1f ps, band %.1f to %.1f" \
+        $verdict [$inst getName] $arrival $sram_lead $band_low $band_high]
+    if {$verdict eq "FAIL"} {
+        incr failures
+    }
 }
 if {[llength $arrivals] != 10} {
     puts "clock_checks: FAIL [llength $arrivals] SRAM clock pins, not 10"
@@ -56,11 +68,11 @@ if {$spread > $sram_clock_spread} {
 } else {
     puts [format "clock_checks: pass SRAM clocks spread over %.1f ps at FF, bound %.1f" $spread $sram_clock_spread]
 }
-if {abs($lead - $sram_clock_lead) > $sram_clock_spread / 2.0} {
-    puts [format "clock_checks: FAIL SRAM clocks lead the ungated registers by %.1f ps at FF, planned %.1f" $lead $sram_clock_lead]
+if {abs($lead - $planned_lead) > $sram_clock_spread / 2.0} {
+    puts [format "clock_checks: FAIL SRAM clocks lead the ungated registers by %.1f ps at FF on average, planned %.1f" $lead $planned_lead]
     incr failures
 } else {
-    puts [format "clock_checks: pass SRAM clocks lead the ungated registers by %.1f ps at FF, planned %.1f" $lead $sram_clock_lead]
+    puts [format "clock_checks: pass SRAM clocks lead the ungated registers by %.1f ps at FF on average, planned %.1f" $lead $planned_lead]
 }
 if {$failures} {
     error "clock_checks: $failures checks fail"

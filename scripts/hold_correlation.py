@@ -75,7 +75,7 @@ def read_slacks(path):
     return slacks
 
 
-def removable_buffers(folder, side, classes_file, margin):
+def removable_buffers(folder, side, classes_file, margin, sram_gain=0.0):
     rows, ended = read_rows(classes_file, 3)
     if not ended:
         fail(f"{classes_file} has no end line, so it was cut short")
@@ -103,7 +103,11 @@ def removable_buffers(folder, side, classes_file, margin):
                 if name not in shares:
                     fail(f"{path}: {name} is no hold buffer of {classes_file}")
                 seen.add(name)
-                slacks[name].append(time_or_none(path, slack))
+                slack = time_or_none(path, slack)
+                # an earlier SRAM clock gives its inputs' hold paths that much more slack
+                if slack is not None and set(shares[name]) == {"sram"}:
+                    slack += sram_gain
+                slacks[name].append(slack)
                 delays[name].append(time_or_none(path, delay) or 0.0)
                 children[name].update(child for child in driven.split(",") if child)
             if seen != set(shares):
@@ -174,6 +178,8 @@ def main():
     parser.add_argument("--worst", type=int, default=10, help="endpoints listed where sign-off reads less than the flow")
     parser.add_argument("--classes", help="hold_classes_buffers.tsv of the same layout, for the buffers that sign-off would not need")
     parser.add_argument("--margin", type=float, default=0.0, help="sign-off hold slack that a removal must leave, in ps")
+    parser.add_argument("--sram-lead", type=float, default=0.0,
+                        help="also count the flow's removals with every SRAM clocked this much earlier, in ps")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow", "settings_back.tcl"),
                         help="the flow's settings, which give its hold margin")
     parser.add_argument("--report", help="file for the report, besides standard output")
@@ -233,23 +239,30 @@ def main():
             fail(f"{arguments.settings} sets no hold_margin")
         shares, flow_removed, _ = removable_buffers(arguments.folder, "flow", arguments.classes, flow_margin)
         _, removed, untimed = removable_buffers(arguments.folder, "signoff", arguments.classes, arguments.margin)
+        choices = [(f"flow {flow_margin:g} ps", flow_removed), (f"sign-off {arguments.margin:g} ps", removed)]
+        if arguments.sram_lead:
+            _, earlier, _ = removable_buffers(arguments.folder, "flow", arguments.classes, flow_margin, arguments.sram_lead)
+            choices.append((f"SRAMs {arguments.sram_lead:g} ps earlier", earlier))
         lines.append("")
         lines.append("hold buffers that timing would not need, in the flow's timer at its margin and in sign-off's at the margin given")
         lines.append("")
-        lines.append(f"{'class':26} {'buffers':>8} {f'flow {flow_margin:g} ps':>12} {f'sign-off {arguments.margin:g} ps':>14}")
+        lines.append(f"{'class':26} {'buffers':>8}" + "".join(f" {title:>24}" for title, _ in choices))
         for key, title in CLASSES.items():
             total = sum(share.get(key, 0.0) for share in shares.values())
             columns = []
-            for chosen in (flow_removed, removed):
+            for _, chosen in choices:
                 gone = sum(shares[name].get(key, 0.0) for name in chosen)
                 columns.append(f"{gone:.1f} ({100 * gone / total:.0f}%)" if total else "--")
-            lines.append(f"{title:26} {total:8.1f} {columns[0]:>12} {columns[1]:>14}")
-        lines.append(f"{'total':26} {len(shares):8d} {f'{len(flow_removed)} ({100 * len(flow_removed) / len(shares):.0f}%)':>12} "
-                     f"{f'{len(removed)} ({100 * len(removed) / len(shares):.0f}%)':>14}")
+            lines.append(f"{title:26} {total:8.1f}" + "".join(f" {column:>24}" for column in columns))
+        lines.append(f"{'total':26} {len(shares):8d}" + "".join(
+            f" {f'{len(chosen)} ({100 * len(chosen) / len(shares):.0f}%)':>24}" for _, chosen in choices))
         lines.append("")
         lines.append("A buffer counts when the worst hold slack through it, less its own delay and wire and those of the buffers")
         lines.append("already counted on its chain, stays at the margin in every mode and corner. The estimate leaves out the")
         lines.append("change in the driver's load and slew once a buffer is gone.")
+        if arguments.sram_lead:
+            lines.append(f"With the SRAMs {arguments.sram_lead:g} ps earlier, each buffer whose chain ends only at SRAM inputs has that much")
+            lines.append("more slack in every mode and corner, and the rest are counted at the flow's margin as before.")
         if untimed:
             lines.append(f"{len(untimed)} of the buffers lie on no hold path at sign-off in any mode or corner, such as {untimed[0]}.")
     text = "\n".join(lines)
