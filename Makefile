@@ -34,7 +34,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
-	clock-check clock-check-final sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
+	clock-check clock-check-final spef-check sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
 	rev2-sources
 
 all: flow-check clock-check equiv-place
@@ -349,6 +349,12 @@ $(addprefix models-check-,$(CORNER_NAMES)): models-check-%: $(VIEWS_CHECK_DIR)/m
 	grep '^check_models: [A-Z]* \(pass\|FAIL\)' $(VIEWS_CHECK_DIR)/models_$*.log || { tail -n 20 $(VIEWS_CHECK_DIR)/models_$*.log; exit 1; }; \
 	exit $$status
 
+# the hand-off SPEF against sign-off's own extraction at each of its corners, after sign-off
+SPEF_CHECK_CORNERS := SS FF TT
+
+spef-check:
+	python3 scripts/spef_compare.py $(VIEWS_CHECK_VIEWS)/$(DESIGN).spef $(VIEWS_CHECK_SIGNOFF)/parasitics $(SPEF_CHECK_CORNERS)
+
 # diagnostic of the timing models: the same reports in the writer's session, in one with a single
 # mode and scene (which also writes an SS model), and in the check's session; see scripts/views_probe.tcl
 PROBE_DIR := $(FLOW_DIR)/views/probe
@@ -395,7 +401,7 @@ power-breakdown:
 	python3 scripts/power_breakdown.py $(SIGNOFF_DIR)/$(DESIGN)/power/instances.tsv --report $(SIGNOFF_DIR)/$(DESIGN)/report.json
 
 own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check clock-check-final views-check \
-	sram-slack power-breakdown docs-check
+	spef-check sram-slack power-breakdown docs-check
 
 # hold buffers of a flow database by the class of pin where their chains end,
 # in the router's timer with the flow's setup; the ECO stage's by default
