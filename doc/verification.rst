@@ -146,8 +146,8 @@ These cover targets that the sign-off command does not measure. Each exits non-z
      - the SS and FF timing models, timed as the one cell of a wrapper, against flat timing of the routed layout in the same timer within 2 ps or 2%, every path per endpoint and edge with ideal inputs and behind the port driver, the models' nominal conditions, and the LEF's pins and obstructions against the layout; and, in the open timer, the same figures against sign-off's own layout, extraction and libraries, where no model figure may be more optimistic by more than 2 ps or 2%
      - a model with one setup arc 5 ps high, R09's models (typical nominal conditions), a LEF with one pin moved and one on M4; for the open timer, release 1.1's models, a model with one hold table 5 ps low and a missing sign-off output
    * - ``make clock-check``
-     - the ten SRAM clock arrivals at FF spread over at most 20 ps and lead the ungated registers by 50 ps within 10 ps, at the clock tree stage, and on the extracted layout as ``make clock-check-final``
-     - one SRAM hung on a leaf net of the tree (``CHECK_BAD_TAP``), which spread the ten over 62.1 ps, and R11's layout
+     - each of the ten SRAM clock arrivals at FF leads the ungated registers by 40 to 60 ps, and the ten spread over at most 20 ps and lead by 50 ps within 10 ps on average, at the clock tree stage, and on the extracted layout as ``make clock-check-final``
+     - one SRAM hung on a leaf net of the tree (``CHECK_BAD_TAP``), which spread the ten over 62.1 ps, R11's layout, and release 1.2's layout against a plan moved to 58 ps (``CHECK_SRAM_LEAD``), where the band failed ``u_wgt_buf1`` and the mean and the spread passed
    * - ``make hold-classes``
      - every hold buffer of the final layout classed by where its chain ends, with the launching and capturing clock branches, in the flow's timer
      - a SPEF missing every tenth net, constraints that cut hold at every register
@@ -174,6 +174,7 @@ Weaknesses
 - Verilator's random start gives every word of an unpacked array the same value, so the SRAM models start with one random word repeated.
 - The case that starts a group on a stale count reaches the fault at one of fourteen tile-completion offsets, and the skid case keeps a beat in the skid register at one of nine start offsets. Both sweeps depend on the pipeline's cycle counts and must be widened if those change. The skid case fails when none of its offsets holds ``act_ready`` low for two cycles.
 - ``make hold-classes`` classes a chain that ends at a gate input by the one worst hold path through that pin, and its count of buffers that could go is an estimate that leaves out the change of the driver's load. ``make hold-correlation`` was measured on R11's and R13's layouts only.
+- ``make clock-check`` holds release 1.2's plan, whose 50 ps lead still leaves hold buffers at the SRAM inputs (the specification's SRAM clock plan). The clock tree stage stops only on the spread, so an SRAM outside the band is found by the check after the stage.
 - ``make sram-slack`` finds sign-off's files through the settings at the head of sign-off's own timing session, so a change of that session's form stops it.
 - The patches of ``make mutant-tests`` apply without fuzz to the RTL and the testbench as they stand, so an edit near their lines fails the target until the patch is written again. The target runs outside CI.
 - The scan shift simulation runs without real delays (a fixed clock-to-output on every flip-flop), so the lockup latch's hold margin is left to sign-off timing.
