@@ -34,7 +34,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
-	clock-check clock-check-final spef-check sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
+	clock-check clock-check-final spef-check derate-figures sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
 	rev2-sources
 
 all: flow-check clock-check equiv-place
@@ -354,6 +354,20 @@ SPEF_CHECK_CORNERS := SS FF TT
 
 spef-check:
 	python3 scripts/spef_compare.py $(VIEWS_CHECK_VIEWS)/$(DESIGN).spef $(VIEWS_CHECK_SIGNOFF)/parasitics $(SPEF_CHECK_CORNERS)
+
+# the integration notes' derate figures: sign-off's layout flat with and without the block's derates,
+# and the SS model in a wrapper without derates, with the cluster's cell derates and with a check derate
+DERATE_DIR := $(FLOW_DIR)/views/derates
+
+derate-figures: $(VIEWS_CHECK_SIGNOFF)/report.json $(VIEWS_CHECK_VIEWS)/$(DESIGN).lef $(VIEWS_CHECK_VIEWS)/$(DESIGN)_ss.lib
+	mkdir -p $(DERATE_DIR)
+	for phase in flat model; do \
+		DERATE_PHASE=$$phase DERATE_SIGNOFF=$(VIEWS_CHECK_SIGNOFF) DERATE_OUTPUT=$(DERATE_DIR) DERATE_DESIGN=$(DESIGN) \
+		DERATE_LIBERTY=$(VIEWS_CHECK_VIEWS)/$(DESIGN)_ss.lib DERATE_LEFS="$(KIT_TECH_LEF) $(VIEWS_CHECK_VIEWS)/$(DESIGN).lef" \
+			openroad -no_init -no_splash -threads 2 -exit scripts/derate_figures.tcl > $(DERATE_DIR)/$$phase.log 2>&1 \
+			|| { tail -n 20 $(DERATE_DIR)/$$phase.log; exit 1; }; \
+		grep '^derate_figures:' $(DERATE_DIR)/$$phase.log; \
+	done
 
 # diagnostic of the timing models: the same reports in the writer's session, in one with a single
 # mode and scene (which also writes an SS model), and in the check's session; see scripts/views_probe.tcl

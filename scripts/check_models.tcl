@@ -18,71 +18,7 @@ set_thread_count 2
 set tolerance_ps 2.0
 set tolerance_share 0.02
 
-# sign-off's inputs for the functional mode at this corner
-# Its session script names the layout, libraries, parasitics and SDC that it timed.
-# Only those assignments are read, in a safe interpreter.
-set session_script [file join $signoff_dir timing func $corner sta.tcl]
-if {![file readable $session_script]} {
-    error "check_models: no sign-off timing session at $session_script"
-}
-set channel [open $session_script]
-set session_text [read $channel]
-close $channel
-set reader [interp create -safe]
-$reader eval {namespace eval ::so {}}
-foreach line [regexp -all -inline -line {^set ::so::(?:odb|libs|spef|sdc|vars|root|helper) .*$} $session_text] {
-    $reader eval $line
-}
-foreach name {odb libs spef sdc vars root helper} {
-    if {![$reader eval [list info exists ::so::$name]]} {
-        error "check_models: $session_script sets no ::so::$name"
-    }
-    set signoff($name) [$reader eval [list set ::so::$name]]
-}
-interp delete $reader
-if {[dict get $signoff(vars) SIGNOFF_CORNER] ne $corner || [dict get $signoff(vars) SIGNOFF_MODE] ne "func"} {
-    error "check_models: $session_script is no session of func at $corner"
-}
-if {[llength $signoff(sdc)] != 1} {
-    error "check_models: sign-off read [llength $signoff(sdc)] SDC files, where one is compared"
-}
-foreach file [list $signoff(odb) $signoff(spef) $signoff(sdc) $signoff(helper) {*}$signoff(libs)] {
-    if {![file readable $file]} {
-        error "check_models: cannot read $file"
-    }
-}
-
-# constraints as sign-off reads them
-# The copy goes beside the figures, and it is sourced from the project's root
-# with sign-off's variables set, since an SDC may source files relative to it.
-proc read_constraints {tag} {
-    global signoff figures_file
-    set copy [constraints_copy $signoff(sdc) [file rootname $figures_file]_$tag.sdc]
-    source $signoff(helper)
-    set ::clock_tree_built 1
-    dict for {name value} $signoff(vars) {
-        set ::$name $value
-        set ::env($name) $value
-    }
-    set here [pwd]
-    cd $signoff(root)
-    uplevel #0 [list source $copy]
-    cd $here
-    foreach clock [all_clocks] {
-        if {![$clock is_virtual]} {
-            set_propagated_clock $clock
-        }
-    }
-    sta::set_analysis_type_cmd on_chip_variation
-    sta::set_recovery_removal_checks_enabled 1
-    sta::set_gated_clk_checks_enabled 1
-}
-
-proc read_parasitics {file} {
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
-    read_spef $file
-    sta::set_path_divider /
-}
+read_signoff_session $signoff_dir $corner
 
 suppress_message STA 1212
 foreach lib $signoff(libs) {
@@ -95,7 +31,7 @@ foreach lib $signoff(libs) {
 if {$phase eq "flat"} {
     read_db $signoff(odb)
     read_parasitics $signoff(spef)
-    read_constraints flat
+    read_signoff_constraints [file rootname $figures_file]_flat.sdc
     read_parasitics $signoff(spef)
     set clock_ports [clock_ports]
     set data_inputs [port_constraints $clock_ports]
@@ -138,7 +74,7 @@ foreach lef $lef_files {
 read_liberty $liberty_file
 read_verilog [file rootname $figures_file]_wrapper.v
 link_design $wrapper
-read_constraints model
+read_signoff_constraints [file rootname $figures_file]_model.sdc
 set clock_ports [clock_ports]
 set data_inputs [port_constraints $clock_ports]
 set modelled [all_figures $clock_ports $data_inputs $port_driver]

@@ -34,6 +34,76 @@ proc constraints_copy {sdc_file copy} {
     return $copy
 }
 
+# sign-off's inputs for the functional mode at a corner, into the array signoff
+# Its session script names the layout, libraries, parasitics and SDC that it timed.
+# Only those assignments are read, in a safe interpreter.
+proc read_signoff_session {signoff_dir corner} {
+    global signoff
+    set script [file rootname [file tail [info script]]]
+    set session_script [file join $signoff_dir timing func $corner sta.tcl]
+    if {![file readable $session_script]} {
+        error "$script: no sign-off timing session at $session_script"
+    }
+    set channel [open $session_script]
+    set session_text [read $channel]
+    close $channel
+    set reader [interp create -safe]
+    $reader eval {namespace eval ::so {}}
+    foreach line [regexp -all -inline -line {^set ::so::(?:odb|libs|spef|sdc|vars|root|helper) .*$} $session_text] {
+        $reader eval $line
+    }
+    foreach name {odb libs spef sdc vars root helper} {
+        if {![$reader eval [list info exists ::so::$name]]} {
+            error "$script: $session_script sets no ::so::$name"
+        }
+        set signoff($name) [$reader eval [list set ::so::$name]]
+    }
+    interp delete $reader
+    if {[dict get $signoff(vars) SIGNOFF_CORNER] ne $corner || [dict get $signoff(vars) SIGNOFF_MODE] ne "func"} {
+        error "$script: $session_script is no session of func at $corner"
+    }
+    if {[llength $signoff(sdc)] != 1} {
+        error "$script: sign-off read [llength $signoff(sdc)] SDC files, where one is compared"
+    }
+    foreach file [list $signoff(odb) $signoff(spef) $signoff(sdc) $signoff(helper) {*}$signoff(libs)] {
+        if {![file readable $file]} {
+            error "$script: cannot read $file"
+        }
+    }
+}
+
+# constraints as sign-off reads them
+# The copy is sourced from the project's root with sign-off's variables set,
+# since an SDC may source files relative to it.
+proc read_signoff_constraints {copy} {
+    global signoff
+    constraints_copy $signoff(sdc) $copy
+    source $signoff(helper)
+    set ::clock_tree_built 1
+    dict for {name value} $signoff(vars) {
+        set ::$name $value
+        set ::env($name) $value
+    }
+    set here [pwd]
+    cd $signoff(root)
+    uplevel #0 [list source $copy]
+    cd $here
+    foreach clock [all_clocks] {
+        if {![$clock is_virtual]} {
+            set_propagated_clock $clock
+        }
+    }
+    sta::set_analysis_type_cmd on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+}
+
+proc read_parasitics {file} {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+    read_spef $file
+    sta::set_path_divider /
+}
+
 # clocks at ports, as {clock port}
 proc clock_ports {} {
     set found [dict create]
