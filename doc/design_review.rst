@@ -99,7 +99,7 @@ Findings
      - A cluster puts no derate on the macro and reads its outputs about 5% early (22 ps at ``csr_irq``), or puts a check derate on it and counts the block's on-chip variation twice.
      - high
      - The integration notes give, in a table, which derate a cluster applies to which arc class of the models and which it must not apply.
-     - The view check's wrapper applies exactly that table, and run R12 gives the figures behind each row.
+     - The view check's wrapper applies exactly that table, and ``make derate-figures`` prints the figures behind each row (run R14).
    * - V7
      - Figures in the release documents that no check prints: the models' largest difference, the SRAM pins' slack with the 10% margin on the released layout, the shift-mode hold slack, and mutant experiments run on hand-edited copies of the RTL.
      - medium
@@ -125,3 +125,8 @@ Findings
      - medium
      - The specification derives the lead with the OCV of the tap branch, the launching branch and the data path and with the flow's hold margin, and says what the lead leaves to hold buffers. Each SRAM's own lead is held within 40 to 60 ps. A lead of 70 ps is listed for a later release, since release 1.2's layout keeps its taps.
      - ``make clock-check`` and ``make clock-check-final``, seen to fail on a plan moved to 58 ps (``u_wgt_buf1`` at 42.7 ps, outside 48 to 68 ps, while the mean and the spread passed), and run R14.
+   * - V13
+     - The integration notes gave derate figures of ``csr_irq`` and ``act_data[0]`` that no run record held, while this table cited R12 for them. Their margin table gave SS and FF together where R13 had recorded the FF hold line only, and R13's record had a sentence inside a code block.
+     - medium
+     - ``make derate-figures`` prints the derate table's figures from the SS model in a wrapper and from the layout flat, with and without derates, and the notes give its figures for release 1.2. The margin table gives each class at SS and at FF. The sentence stands after the code block.
+     - ``make derate-figures`` and ``make views-check``, with every line quoted in run R14. ``make derate-figures`` stops without sign-off's output.

@@ -30,18 +30,20 @@ The timing models are written from a copy of the constraints without ``set_drivi
 Derates
 ~~~~~~~
 
-The models' clock-to-output arcs are written without derates, and their setup and hold arcs already hold the block's 5% OCV. A cluster therefore derates the clock-to-output arcs as cell delays and leaves the check arcs alone. The figures are of the SS model timed in a wrapper in the open timer, on the release 1.1 layout (run R12).
+The models' clock-to-output arcs are written without derates, and their setup and hold arcs already hold the block's 5% OCV. A cluster therefore derates the clock-to-output arcs as cell delays and leaves the check arcs alone. The figures are those that ``make derate-figures`` printed in run R14 for the release 1.2 SS model, timed in a wrapper in the open timer, and for the release 1.2 layout timed flat as sign-off times it, with and without the block's derates, all at an ideal input.
 
 =========================== ========================== ============================ ============================= ==============================================================
 Arc class                   Liberty groups             Cluster applies              Cluster must not apply        Figure
 =========================== ========================== ============================ ============================= ==============================================================
-late clock-to-output        ``rising_edge``            late cell derate (1.05)      --                            ``csr_irq`` 435.4 ps underated, 457.2 ps derated (+21.8 ps)
-early clock-to-output       ``rising_edge`` with       early cell derate (0.95)     --                            ``csr_irq`` 360.5 ps underated, 342.5 ps derated (-18.0 ps)
-                            ``sdf_cond``
-setup at an input           ``setup_rising``           nothing                      a cell check derate           ``act_data[0]`` -18.3 ps at the smallest slew and load, and
-                                                                                                                  -34.9 ps when written without derates
-hold at an input            ``hold_rising``            nothing                      a cell check derate           ``act_data[0]`` 127.5 ps, and 112.1 ps when written without
-                                                                                                                  derates; a check derate of 1.05 adds another 7.0 ps
+late clock-to-output        ``rising_edge``            late cell derate (1.05)      --                            ``csr_irq`` 501.0 ps underated, 526.1 ps derated (+25.1 ps),
+                                                                                                                  and 526.0 ps in flat timing
+early clock-to-output       ``rising_edge`` with       early cell derate (0.95)     --                            ``csr_irq`` 404.3 ps underated, 384.1 ps derated (-20.2 ps),
+                            ``sdf_cond``                                                                          and 384.4 ps in flat timing
+setup at an input           ``setup_rising``           nothing                      a cell check derate           ``act_data[0]`` -34.4 ps, as in flat timing, and -51.8 ps in
+                                                                                                                  flat timing without the block's derates
+hold at an input            ``hold_rising``            nothing                      a cell check derate           ``act_data[0]`` 139.6 ps (138.9 ps flat), and 121.3 ps flat
+                                                                                                                  without the block's derates; a check derate of 1.05 adds
+                                                                                                                  another 7.0 ps
 =========================== ========================== ============================ ============================= ==============================================================
 
 The cell derate of the clock-to-output arcs also covers the block's own wires, since the block derates cells and wires alike. The cluster's net derate applies to its own wires up to the block's pins. No arc passes an SRAM, so the SRAM's 10% derate enters none.
@@ -108,16 +110,17 @@ The ten SRAMs are ``fakeram_256x64`` from the kit's platform. Their GDS holds an
 Timing margins
 --------------
 
-A model may differ from flat timing by 2 ps or 2% of each figure, whichever is larger, so the cluster must keep that much on every arc, on the side where it hurts. The last two columns give the most optimistic and the most pessimistic figure of the release 1.2 models against sign-off's own flat timing in the open timer, at SS and FF together, at ideal inputs and behind the ``BUFx4_ASAP7_75t_L`` driver. They were measured on the release 1.2 layout (run R13).
+A model may differ from flat timing by 2 ps or 2% of each figure, whichever is larger, so the cluster must keep that much on every arc, on the side where it hurts. The last four columns give the most optimistic and the most pessimistic figure of the release 1.2 models against sign-off's own flat timing in the open timer, at each corner, at ideal inputs and behind the ``BUFx4_ASAP7_75t_L`` driver, as the open timer's part of ``make views-check`` (``models-check-ss`` and ``models-check-ff``) printed them on the release 1.2 layout in run R14. A negative optimism means that no figure of the class was optimistic.
 
-========================= =================================== ======================== ================ =================
-Check                     Arc of the model                    Margin the cluster keeps Most optimistic  Most pessimistic
-========================= =================================== ======================== ================ =================
-setup at an input         ``setup_rising``                    add to the requirement   0.2 ps           9.8 ps
-hold at an input          ``hold_rising``                     add to the requirement   1.0 ps           20.4 ps
-setup after an output     late ``rising_edge``                add to the delay         0.1 ps           0.8 ps
-hold after an output      early ``rising_edge``               take from the delay      0.1 ps           0.6 ps
-========================= =================================== ======================== ================ =================
+========================= =================================== ======================== ========== ========== =========== ===========
+Check                     Arc of the model                    Margin the cluster keeps Optimistic Optimistic Pessimistic Pessimistic
+                                                                                       at SS      at FF      at SS       at FF
+========================= =================================== ======================== ========== ========== =========== ===========
+setup at an input         ``setup_rising``                    add to the requirement   0.2 ps     0.1 ps     9.8 ps      3.9 ps
+hold at an input          ``hold_rising``                     add to the requirement   1.0 ps     0.7 ps     20.4 ps     10.7 ps
+setup after an output     late ``rising_edge``                add to the delay         0.1 ps     -0.1 ps    0.8 ps      0.5 ps
+hold after an output      early ``rising_edge``               take from the delay      0.1 ps     0.1 ps     0.6 ps      0.2 ps
+========================= =================================== ======================== ========== ========== =========== ===========
 
 The pessimism comes from the timer that writes the models. On the kit's AO and OA cells it adds a correction of its own for several inputs switching at once, which the Liberty does not hold, so its early paths through them are faster and its late paths slower than the open timer's (run R12). ``rst_n`` and ``ctl_rst_n`` are asynchronous: their setup arcs in the models are those of clocked inputs, and the block's own bound on their wires (889 ps to the first synchronizer stage) has no arc.
 

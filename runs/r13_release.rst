@@ -62,7 +62,11 @@ Every own check passed on the same layout:
     check_models: SS hold          848 figures, largest optimism +1.0 ps (scan_in[4] ...), largest pessimism +20.4 ps (csr_araddr[10] ...)
     check_models: SS late_output  1316 figures, largest optimism +0.1 ps (csr_arready ...), largest pessimism +0.8 ps (res_valid ...)
     check_models: SS early_output 1316 figures, largest optimism +0.1 ps (scan_out[12] ...), largest pessimism +0.6 ps (csr_rdata[1] ...)
-    check_models: FF hold          848 figures, largest optimism +0.7 ps (scan_in[4] ...), largest pessimism +10.7 ps (csr_araddr[9] ...) The README's picture (``doc/layout.png``) is this run's layout, drawn from the run's build by ``make build/final/gemm_slice.png`` once the run had ended.
+    check_models: FF hold          848 figures, largest optimism +0.7 ps (scan_in[4] ...), largest pessimism +10.7 ps (csr_araddr[9] ...)
+
+Of the lines at FF only the hold line was kept here. Run R14 quotes every class line at both corners.
+
+The README's picture (``doc/layout.png``) was this run's layout, drawn from the run's build by ``make build/final/gemm_slice.png`` once the run had ended and copied at its full 1,600 px (2.4 MB). Run R14 drew it again at 640 px with ``make doc/layout.png``.
 
 Hold buffers
 ------------
