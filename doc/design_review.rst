@@ -130,3 +130,8 @@ Findings
      - medium
      - ``make derate-figures`` prints the derate table's figures from the SS model in a wrapper and from the layout flat, with and without derates, and the notes give its figures for release 1.2. The margin table gives each class at SS and at FF. The sentence stands after the code block.
      - ``make derate-figures`` and ``make views-check``, with every line quoted in run R14. ``make derate-figures`` stops without sign-off's output.
+   * - V14
+     - The statement that the hand-off SPEF equals sign-off's extraction rested on one comparison, made on R11's layout at one corner.
+     - medium
+     - ``make spef-check``, among the own checks that ``make signoff`` runs after sign-off, compares the hand-off SPEF with sign-off's parasitics at each corner past the header and fails on any difference or a missing file.
+     - ``make spef-check``, seen to fail on a copy with one capacitance raised by half and on a missing parasitics folder, and run R14, where the two were equal at SS, FF and TT.

@@ -25,7 +25,7 @@ File                       Target                               Contents
 
 The constraint files stand alone. The committed constraints under ``constraints/`` source a procedure file of the sign-off command, which a cluster's timer does not have, so the hand-off carries the timer's own account of them, with every port budget resolved against a register clock pin at the clocks' mean arrival.
 
-The timing models are written from a copy of the constraints without ``set_driving_cell``, because the model would otherwise count the block's own port driver into every arc. They are timed on the hand-off SPEF, which the open timer extracts from the final DEF with the kit's rules and via resistances, and which equals sign-off's own extraction. The router's extraction gives the nets about 15% more capacitance. Release 1.1's models were written from it and are up to 13.0 ps optimistic at SS against sign-off's timing, on hold requirements and early clock-to-output arcs (run R12), so they must be replaced by those of release 1.2. ``make views-check`` compares each model with flat timing of the routed layout in both timers, and each LEF pin with the layout (see Verification of the views).
+The timing models are written from a copy of the constraints without ``set_driving_cell``, because the model would otherwise count the block's own port driver into every arc. They are timed on the hand-off SPEF, which the open timer extracts from the final DEF with the kit's rules and via resistances. On the release 1.2 layout it equalled sign-off's own extraction line for line past the header at SS, FF and TT (``make spef-check``, run R14), and ``make signoff`` compares the two again after every sign-off run. The router's extraction gives the nets about 15% more capacitance. Release 1.1's models were written from it and are up to 13.0 ps optimistic at SS against sign-off's timing, on hold requirements and early clock-to-output arcs (run R12), so they must be replaced by those of release 1.2. ``make views-check`` compares each model with flat timing of the routed layout in both timers, and each LEF pin with the layout (see Verification of the views).
 
 Derates
 ~~~~~~~

@@ -154,6 +154,9 @@ These cover targets that the sign-off command does not measure. Each exits non-z
    * - ``make hold-correlation``
      - hold slack per end in the flow's timer against sign-off's timer on sign-off's own layout and extraction, one mode and corner a session
      - a missing sign-off folder, a deleted slack file, a slack replaced by a word, a file without its end line
+   * - ``make spef-check``
+     - the hand-off SPEF equals sign-off's parasitics at SS, FF and TT line for line past the header, whose unit and name lines must also match
+     - a copy with one capacitance of ``act_data[0]`` raised by half, a missing parasitics folder
    * - ``make derate-figures``
      - prints the integration notes' derate figures (``csr_irq`` clock-to-output, ``act_data[0]`` setup and hold) from the SS model in a wrapper and from sign-off's layout flat, in the open timer, with and without derates; it fails when a figure is missing
      - a missing sign-off output
@@ -178,6 +181,7 @@ Weaknesses
 - The case that starts a group on a stale count reaches the fault at one of fourteen tile-completion offsets, and the skid case keeps a beat in the skid register at one of nine start offsets. Both sweeps depend on the pipeline's cycle counts and must be widened if those change. The skid case fails when none of its offsets holds ``act_ready`` low for two cycles.
 - ``make hold-classes`` classes a chain that ends at a gate input by the one worst hold path through that pin, and its count of buffers that could go is an estimate that leaves out the change of the driver's load. ``make hold-correlation`` was measured on R11's and R13's layouts only.
 - ``make clock-check`` holds release 1.2's plan, whose 50 ps lead still leaves hold buffers at the SRAM inputs (the specification's SRAM clock plan). The clock tree stage stops only on the spread, so an SRAM outside the band is found by the check after the stage.
+- ``make spef-check`` compares text, so an equal extraction written in another order or number format would fail it. ASAP7 has one set of extraction rules, so sign-off's three corners hold the same parasitics.
 - ``make derate-figures`` stands flat timing without the block's derates in for a model written without them, since the models match flat timing within 1.0 ps with the derates in (run R14).
 - ``make sram-slack`` finds sign-off's files through the settings at the head of sign-off's own timing session, so a change of that session's form stops it.
 - The patches of ``make mutant-tests`` apply without fuzz to the RTL and the testbench as they stand, so an edit near their lines fails the target until the patch is written again. The target runs outside CI.
