@@ -135,3 +135,13 @@ Findings
      - medium
      - ``make spef-check``, among the own checks that ``make signoff`` runs after sign-off, compares the hand-off SPEF with sign-off's parasitics at each corner past the header and fails on any difference or a missing file.
      - ``make spef-check``, seen to fail on a copy with one capacitance raised by half and on a missing parasitics folder, and run R14, where the two were equal at SS, FF and TT.
+   * - V15
+     - The README's picture grew from 92 KB (640 px) to 2.4 MB (1,600 px), because the full drawing of R13's layout was copied in place of the rule's output.
+     - low
+     - ``doc/layout.png`` is drawn again at 640 px by ``make doc/layout.png``, which takes another build's picture through ``LAYOUT_IMAGE``. No large picture is kept.
+     - ``make doc/layout.png`` in run R14 (640 x 338 px, 92 KB).
+   * - V16
+     - Three files opened by summarizing themselves (``flow/figures.tcl``, ``scripts/sram_pin_slack.tcl`` and the docstring of ``scripts/power_breakdown.py``).
+     - low
+     - Each opening is cut to a label.
+     - None, as the team's style is not checked.
