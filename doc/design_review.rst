@@ -125,6 +125,11 @@ Findings
      - medium
      - The specification derives the lead with the OCV of the tap branch, the launching branch and the data path and with the flow's hold margin, and says what the lead leaves to hold buffers. Each SRAM's own lead is held within 40 to 60 ps. A lead of 70 ps is listed for a later release, since release 1.2's layout keeps its taps.
      - ``make clock-check`` and ``make clock-check-final``, seen to fail on a plan moved to 58 ps (``u_wgt_buf1`` at 42.7 ps, outside 48 to 68 ps, while the mean and the spread passed), and run R14.
+   * - V12
+     - The flow-to-sign-off hold correlation behind the 2 ps margin was quoted as FF rows only, without the counts of unmatched ends. It picked ends by the flow's slack alone, so an end that the flow reads as safe and sign-off as low was never compared.
+     - medium
+     - ``make hold-correlation`` compares every end that either timer reads under 30 ps, counts those that only sign-off reads low and those that either timer does not time, and gives the margin that each corner supports. The records quote its rows as printed.
+     - Run R14: at FF sign-off read at least 3.3 ps more than the flow over 13,659 ends, and at SS at least 6.4 ps over 55, with no end unmatched or low at sign-off alone, so both corners support the 2 ps margin.
    * - V13
      - The integration notes gave derate figures of ``csr_irq`` and ``act_data[0]`` that no run record held, while this table cited R12 for them. Their margin table gave SS and FF together where R13 had recorded the FF hold line only, and R13's record had a sentence inside a code block.
      - medium

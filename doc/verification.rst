@@ -152,7 +152,7 @@ These cover targets that the sign-off command does not measure. Each exits non-z
      - every hold buffer of the final layout classed by where its chain ends, with the launching and capturing clock branches, in the flow's timer
      - a SPEF missing every tenth net, constraints that cut hold at every register
    * - ``make hold-correlation``
-     - hold slack per end in the flow's timer against sign-off's timer on sign-off's own layout and extraction, one mode and corner a session
+     - hold slack per end in the flow's timer against sign-off's timer on sign-off's own layout and extraction, one mode and corner a session, over every end that either timer reads under 30 ps, with the ends that only sign-off reads low and those that either does not time
      - a missing sign-off folder, a deleted slack file, a slack replaced by a word, a file without its end line
    * - ``make spef-check``
      - the hand-off SPEF equals sign-off's parasitics at SS, FF and TT line for line past the header, whose unit and name lines must also match
@@ -179,7 +179,7 @@ Weaknesses
 - The bench sees ``CONFIG.AGE_LIMIT`` only through result timing, and checks the overdue rule only in the directed run, with one busy expert against one late pair.
 - Verilator's random start gives every word of an unpacked array the same value, so the SRAM models start with one random word repeated.
 - The case that starts a group on a stale count reaches the fault at one of fourteen tile-completion offsets, and the skid case keeps a beat in the skid register at one of nine start offsets. Both sweeps depend on the pipeline's cycle counts and must be widened if those change. The skid case fails when none of its offsets holds ``act_ready`` low for two cycles.
-- ``make hold-classes`` classes a chain that ends at a gate input by the one worst hold path through that pin, and its count of buffers that could go is an estimate that leaves out the change of the driver's load. ``make hold-correlation`` was measured on R11's and R13's layouts only.
+- ``make hold-classes`` classes a chain that ends at a gate input by the one worst hold path through that pin, and its count of buffers that could go is an estimate that leaves out the change of the driver's load. ``make hold-correlation`` was measured on R11's and R13's layouts, and on R13's again with the selection by either timer in run R14. Its estimate with the SRAMs clocked earlier adds the same slack at every mode and corner to each buffer whose chain ends only at SRAM inputs.
 - ``make clock-check`` holds release 1.2's plan, whose 50 ps lead still leaves hold buffers at the SRAM inputs (the specification's SRAM clock plan). The clock tree stage stops only on the spread, so an SRAM outside the band is found by the check after the stage.
 - ``make spef-check`` compares text, so an equal extraction written in another order or number format would fail it. ASAP7 has one set of extraction rules, so sign-off's three corners hold the same parasitics.
 - ``make derate-figures`` stands flat timing without the block's derates in for a model written without them, since the models match flat timing within 1.0 ps with the derates in (run R14).

@@ -163,15 +163,17 @@ Hold margin
     func   FF      13418     -1.8      3.6      7.3     77
     shift  FF      13427     -1.8      3.6      7.3     77
 
-Sign-off read at most 1.8 ps less than the flow, on 77 stream inputs into ``u_act_ingress.skid_data``, where the two sessions' budget reference pins differed by 5.8 ps. The flow's margin is therefore 2 ps. On R13's layout:
+Sign-off read at most 1.8 ps less than the flow, on 77 stream inputs into ``u_act_ingress.skid_data``, where the two sessions' budget reference pins differed by 5.8 ps. The flow's margin is therefore 2 ps. These are the report's FF rows alone, without its counts of unmatched ends, and R11's SS rows and unmatched counts were not kept. The report also picked ends by the flow's slack alone, so an end that the flow read as safe and sign-off as low was never compared. On R13's layout, in the main checkout's identical build, the report printed:
 
 .. code-block:: text
 
-    mode   corner  count  minimum  1st pct   median  lower
-    func   FF      13659      3.3      3.9      7.6      0
-    shift  FF      13675      3.3      3.9      7.6      0
+    mode   corner  count  minimum  1st pct   median  lower no sign-off sign-off only
+    func   FF      13659      3.3      3.9      7.6      0           0             0
+    func   SS         55      6.4      6.4     15.8      0           0             0
+    shift  FF      13675      3.3      3.9      7.6      0           0             0
+    shift  SS         55      6.4      6.4     15.8      0           0             0
 
-With the budgets' reference pins now picked on estimated wires, sign-off read more than the flow at every end, by 3.3 ps at least, so this layout would have allowed a margin of 0 ps. The margin stays at 2 ps in this release. The same run estimates that sign-off's timer would not need 1,089 of the 1,607 hold buffers, most of them at the SRAM inputs and on stream inputs, because the flow's timer reads early wires faster than sign-off's does. That pessimism is the flow timer's own and was left as it is.
+Run R14 compared every end that either timer reads under 30 ps on the same layout and found the same rows. With the budgets' reference pins now picked on estimated wires, sign-off read more than the flow at every end, by 3.3 ps at least, so this layout would have allowed a margin of 0 ps. The margin stays at 2 ps in this release. The same run estimates that sign-off's timer would not need 1,089 of the 1,607 hold buffers, most of them at the SRAM inputs and on stream inputs, because the flow's timer reads early wires faster than sign-off's does. That pessimism is the flow timer's own and was left as it is.
 
 Power
 -----
