@@ -115,7 +115,7 @@ where h is the SRAM's hold time with its 10% margin (55 ps), u the hold uncertai
 
     L  >=  65 ps + g - d + k * ((G - P) + (S - P) + d)
 
-Each SRAM taps the tree's root net (P near 35 ps) or the ``clk`` port (P near 7 ps) and arrives near 95 ps, and the launching registers near 140 ps, so the OCV term is 10 to 13 ps. The shortest paths, a register and one gate, take about 35 ps, and the gated registers that launch into the SRAMs ran up to 27 ps ahead of the ungated ones in R11's layout and up to 12.8 ps in R14's. The worst pair therefore asks for a lead of 53 to 56 ps on R14's layout and 67 to 70 ps on R11's. The planned 50 ps leave the hold buffers 3 to 6 ps on R14's worst pair and 17 to 20 ps on R11's, and an SRAM at the band's lower edge 10 ps more. In run R14, 120 SRAM input ends of release 1.2's layout carried 233 hold buffers, and 63 of those ends were at ``u_wgt_buf1``, which leads by 42.7 ps.
+Each SRAM taps the tree's root net (P near 35 ps) or the ``clk`` port (P near 7 ps) and arrives near 95 ps, and the launching registers near 140 ps, so the OCV term is 10 to 13 ps. The shortest paths, a register and one gate, take about 35 ps, The plan had taken the gated registers that launch into the SRAMs to run up to 27 ps ahead of the ungated ones, a figure that no run record holds, and in run R14 they stood at most 12.8 ps ahead. The worst pair therefore asks for a lead of 53 to 56 ps on R14's layout, and of 67 to 70 ps with registers 27 ps ahead. The planned 50 ps leave the hold buffers 3 to 6 ps on R14's worst pair and 17 to 20 ps with registers 27 ps ahead, and an SRAM at the band's lower edge 10 ps more. In run R14, 120 SRAM input ends of release 1.2's layout carried 233 hold buffers, and 63 of those ends were at ``u_wgt_buf1``, which leads by 42.7 ps.
 
 In R14, the input ``addr_in[6]`` of ``u_wgt_buf1`` from ``u_wgt_broadcast.addr0[6]`` kept 2.9 ps of hold slack at FF without a buffer. Its common path to the tree's root net carried 4.9 ps of pessimism, which was removed, while the OCV left on the launching branch (5.3 ps), on the SRAM's tap branch (3.4 ps) and on the data path (2.0 ps) took 10.7 ps.
 
@@ -123,7 +123,7 @@ The band is the spread bound centred on the plan, so every SRAM lies within 10 p
 
 The lead costs the same 50 ps at the SRAM inputs' setup checks, where the worst one kept 153.5 ps at SS in sign-off's timing of R11's layout, while its path (``ce_in`` of bank 0) carried eight hold buffers that the lead makes unnecessary. The read paths gain the lead for setup, and for hold they keep well over 100 ps, since the SRAM's clock-to-output is at least 196 ps at FF.
 
-A later release should raise the lead to 70 ps, which covers gated registers up to 27 ps ahead. The SRAM inputs' setup, 188.3 ps at SS in R13, would lose what the lead gains at SS. On release 1.2's layout the flow's timer still needs 71 of the 233 SRAM input hold buffers at its own margin, and with every SRAM 20 ps earlier it would need none, as estimated by ``make hold-correlation`` in run R14 from the slack and delay of each buffer. A layout repaired at the new lead would so lose most of the class's 233 buffers. Release 1.2's layout keeps its taps.
+A later release should raise the lead to 70 ps. At the band's lower edge (60 ps) that still covers R14's worst pair, and at the plan it covers gated registers up to 27 ps ahead. The SRAM inputs' setup, 188.3 ps at SS in R13, would lose what the lead gains at SS. On release 1.2's layout the flow's timer still needs 71 of the 233 SRAM input hold buffers at its own margin, and with every SRAM 20 ps earlier it would need none, as estimated by ``make hold-correlation`` in run R14 from the slack and delay of each buffer. A layout repaired at the new lead would so lose most of the class's 233 buffers. Release 1.2's layout keeps its taps.
 
 The tree builder leaves the SRAMs off the register tree. Each SRAM then takes the ungated tree net, or the ``clk`` port's own net, whose arrival comes nearest the plan, through a driver at the tap and a buffer at the SRAM's pin, and delay buffers at the tap make up what remains. Clock gates are never taps. The stage prints each SRAM's arrival and stops if the spread passes 20 ps. ``make clock-check`` and ``make clock-check-final`` hold each SRAM's lead to the band, and the spread and the mean lead to the plan, on the tree and on the extracted layout.
 

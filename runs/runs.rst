@@ -23,6 +23,7 @@ R10    timing models against flat timing        views            --         --  
 R11    release 1.1, SRAM check margin           SIGNOFF PASS     +99.0      0           +13.9     0        0             7,585      4,723        42.9, 14.7, 76.0   ``r11_release.rst``
 R12    timing models against sign-off's timer   views            --         --          --        --       --            --         --           --                 ``r12_view_timers.rst``
 R13    release 1.2, SRAM clock plan, hold       SIGNOFF PASS     +91.1      0           +10.0     0        0             7,351      1,607        39.8, 21.7, 27.4   ``r13_release.rst``
+R14    review of release 1.2, V11 to V16        SIGNOFF PASS     +91.1      0           +10.0     0        0             7,351      1,607        39.8, 21.7, 27.4   ``r14_review.rst``
 ====== ======================================== ================ ========== =========== ========= ======== ============= ========== ============ ================== ===========================
 
 Hold buffers are the hold repair's cells in the final layout, and skew is the spread of the late clock arrival at SS within each group of ``clk`` sinks (registers behind a clock gate, registers without one, SRAM clock pins), on the final extraction. The flow prints both at every stage from the clock tree on, and R07's were read off its databases. R08 gives the flow's own figures, since it was not signed off.
