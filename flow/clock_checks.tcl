@@ -32,9 +32,9 @@ if {$spef ne ""} {
 }
 
 # SRAM clock arrivals against the plan
-# Each SRAM's own lead must lie within half the spread bound of the planned lead,
-# since the mean and the spread alone let one SRAM sit 20 ps outside the plan.
-# CHECK_SRAM_LEAD moves the planned lead, to see the band fail.
+# Each SRAM's own lead is held within half the spread bound of the plan, since
+# the mean and the spread alone pass one SRAM that leads by 22 ps. CHECK_SRAM_LEAD
+# moves the plan, to see the band fail.
 set planned_lead [env_or CHECK_SRAM_LEAD $sram_clock_lead]
 set band_low [expr {$planned_lead - $sram_clock_spread / 2.0}]
 set band_high [expr {$planned_lead + $sram_clock_spread / 2.0}]
