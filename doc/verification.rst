@@ -182,7 +182,7 @@ Weaknesses
 - ``make hold-classes`` classes a chain that ends at a gate input by the one worst hold path through that pin, and its count of buffers that could go is an estimate that leaves out the change of the driver's load. ``make hold-correlation`` was measured on R11's and R13's layouts, and on R13's again with the selection by either timer in run R14. Its estimate with the SRAMs clocked earlier adds the same slack at every mode and corner to each buffer whose chain ends only at SRAM inputs.
 - ``make clock-check`` holds release 1.2's plan, whose 50 ps lead still leaves hold buffers at the SRAM inputs (the specification's SRAM clock plan). The clock tree stage stops only on the spread, so an SRAM outside the band is found by the check after the stage.
 - ``make spef-check`` compares text, so an equal extraction written in another order or number format would fail it. ASAP7 has one set of extraction rules, so sign-off's three corners hold the same parasitics.
-- ``make derate-figures`` stands flat timing without the block's derates in for a model written without them, since the models match flat timing within 1.0 ps with the derates in (run R14).
+- ``make derate-figures`` stands flat timing without the block's derates in for a model written without them, since with the derates in the models are at most 1.0 ps optimistic against flat timing, though up to 20.4 ps pessimistic on paths through AO and OA cells (run R14). For ``act_data[0]`` the two differ by 0.7 ps.
 - ``make sram-slack`` finds sign-off's files through the settings at the head of sign-off's own timing session, so a change of that session's form stops it.
 - The patches of ``make mutant-tests`` apply without fuzz to the RTL and the testbench as they stand, so an edit near their lines fails the target until the patch is written again. The target runs outside CI.
 - The scan shift simulation runs without real delays (a fixed clock-to-output on every flip-flop), so the lockup latch's hold margin is left to sign-off timing.
