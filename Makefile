@@ -34,7 +34,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
-	clock-check clock-check-final sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
+	clock-check clock-check-final spef-check derate-figures sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units
 
 all: flow-check clock-check equiv-place
@@ -203,12 +203,18 @@ flow-check: $(PLACE_DB)
 	grep '^checks:' $(FLOW_DIR)/checks.log
 
 # SRAM clock arrivals against their plan, at the tree and on the extracted final layout
-clock-check: $(CTS_DB)
-	$(call pnr_run,flow/clock_checks.tcl,$(FLOW_DIR)/clock_checks.log) > /dev/null || { grep '^clock_checks:' $(FLOW_DIR)/clock_checks.log; exit 1; }
+# CLOCK_CHECK_DB and CLOCK_CHECK_FINAL_DB point the checks at another build's databases, read only.
+CLOCK_CHECK_DB ?= $(CTS_DB)
+CLOCK_CHECK_FINAL_DB ?= $(ECO_DB)
+
+clock-check: $(CLOCK_CHECK_DB)
+	CHECK_DB=$(CLOCK_CHECK_DB) $(call pnr_run,flow/clock_checks.tcl,$(FLOW_DIR)/clock_checks.log) > /dev/null \
+		|| { grep '^clock_checks:' $(FLOW_DIR)/clock_checks.log; exit 1; }
 	grep '^clock_checks:' $(FLOW_DIR)/clock_checks.log
 
-clock-check-final: $(ECO_DB)
-	CHECK_DB=$(ECO_DB) CHECK_SPEF=$(ECO_DB:.odb=.spef) $(call pnr_run,flow/clock_checks.tcl,$(FLOW_DIR)/clock_checks_final.log) > /dev/null \
+clock-check-final: $(CLOCK_CHECK_FINAL_DB)
+	CHECK_DB=$(CLOCK_CHECK_FINAL_DB) CHECK_SPEF=$(CLOCK_CHECK_FINAL_DB:.odb=.spef) \
+		$(call pnr_run,flow/clock_checks.tcl,$(FLOW_DIR)/clock_checks_final.log) > /dev/null \
 		|| { grep '^clock_checks:' $(FLOW_DIR)/clock_checks_final.log; exit 1; }
 	grep '^clock_checks:' $(FLOW_DIR)/clock_checks_final.log
 
@@ -343,6 +349,26 @@ $(addprefix models-check-,$(CORNER_NAMES)): models-check-%: $(VIEWS_CHECK_DIR)/m
 	grep '^check_models: [A-Z]* \(pass\|FAIL\)' $(VIEWS_CHECK_DIR)/models_$*.log || { tail -n 20 $(VIEWS_CHECK_DIR)/models_$*.log; exit 1; }; \
 	exit $$status
 
+# the hand-off SPEF against sign-off's own extraction at each of its corners, after sign-off
+SPEF_CHECK_CORNERS := SS FF TT
+
+spef-check:
+	python3 scripts/spef_compare.py $(VIEWS_CHECK_VIEWS)/$(DESIGN).spef $(VIEWS_CHECK_SIGNOFF)/parasitics $(SPEF_CHECK_CORNERS)
+
+# the integration notes' derate figures: sign-off's layout flat with and without the block's derates,
+# and the SS model in a wrapper without derates, with the cluster's cell derates and with a check derate
+DERATE_DIR := $(FLOW_DIR)/views/derates
+
+derate-figures: $(VIEWS_CHECK_SIGNOFF)/report.json $(VIEWS_CHECK_VIEWS)/$(DESIGN).lef $(VIEWS_CHECK_VIEWS)/$(DESIGN)_ss.lib
+	mkdir -p $(DERATE_DIR)
+	for phase in flat model; do \
+		DERATE_PHASE=$$phase DERATE_SIGNOFF=$(VIEWS_CHECK_SIGNOFF) DERATE_OUTPUT=$(DERATE_DIR) DERATE_DESIGN=$(DESIGN) \
+		DERATE_LIBERTY=$(VIEWS_CHECK_VIEWS)/$(DESIGN)_ss.lib DERATE_LEFS="$(KIT_TECH_LEF) $(VIEWS_CHECK_VIEWS)/$(DESIGN).lef" \
+			openroad -no_init -no_splash -threads 2 -exit scripts/derate_figures.tcl > $(DERATE_DIR)/$$phase.log 2>&1 \
+			|| { tail -n 20 $(DERATE_DIR)/$$phase.log; exit 1; }; \
+		grep '^derate_figures:' $(DERATE_DIR)/$$phase.log; \
+	done
+
 # diagnostic of the timing models: the same reports in the writer's session, in one with a single
 # mode and scene (which also writes an SS model), and in the check's session; see scripts/views_probe.tcl
 PROBE_DIR := $(FLOW_DIR)/views/probe
@@ -366,8 +392,9 @@ power-sources-check: $(FINAL_DEF)
 power-sources-check-pdn: $(PDN_DB:.odb=.def)
 	python3 scripts/bump_sites.py $(PDN_DB:.odb=.def) --check $(SIGNOFF_COMMON)
 
-# the README's picture, generated from the final layout's
-doc/layout.png: $(FINAL_IMAGE)
+# the README's picture, generated from the final layout's, or from another build's with LAYOUT_IMAGE
+LAYOUT_IMAGE ?= $(FINAL_IMAGE)
+doc/layout.png: $(LAYOUT_IMAGE)
 	convert $< -resize 640x -colors 64 PNG8:$@
 
 # every reStructuredText document parses without a warning
@@ -388,7 +415,7 @@ power-breakdown:
 	python3 scripts/power_breakdown.py $(SIGNOFF_DIR)/$(DESIGN)/power/instances.tsv --report $(SIGNOFF_DIR)/$(DESIGN)/report.json
 
 own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check clock-check-final views-check \
-	sram-slack power-breakdown docs-check
+	spef-check sram-slack power-breakdown docs-check
 
 # hold buffers of a flow database by the class of pin where their chains end,
 # in the router's timer with the flow's setup; the ECO stage's by default
@@ -409,6 +436,8 @@ hold-classes:
 # timer on sign-off's own layout and parasitics, one session per mode and corner on
 # one thread as sign-off runs them, and the hold buffers that sign-off would not need
 HOLD_SIGNOFF ?= $(SIGNOFF_DIR)/$(DESIGN)
+# the SRAM clock plan's proposed later lead, less the present one, in ps
+HOLD_SRAM_LEAD ?= 20
 HOLD_CORRELATION_DIR := $(HOLD_DIR)/correlation
 
 hold-correlation: NUM_THREADS = $(HOLD_THREADS)
@@ -428,7 +457,7 @@ hold-correlation: hold-classes
 		done; \
 	done
 	python3 scripts/hold_correlation.py $(HOLD_CORRELATION_DIR) --classes $(HOLD_DIR)/hold_classes_buffers.tsv \
-		--report $(HOLD_CORRELATION_DIR)/hold_correlation.txt
+		--sram-lead $(HOLD_SRAM_LEAD) --report $(HOLD_CORRELATION_DIR)/hold_correlation.txt
 
 # The release bars leave nothing open, and a run with SIGNOFF_BARS= lets pending items stand.
 # The own checks run whatever sign-off's verdict, and either failing fails the target.

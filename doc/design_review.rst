@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and a second set of cases came later from a reading of the plan alone. Each finding below holds a failing case that was worked through the plan, the fix that the specification now carries, and the test or run that covers it. Finding T1 came later from a reading of the RTL, and its fix lies in the RTL. Findings V5 to V10 came from a reading of release 1.1 and its run record, and their fixes lie in the flow, the checks and the documents. Bench runs are named by their plusargs (``+test=NAME``).
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second set of cases came later from a reading of the plan alone. Each finding below holds a failing case that was worked through the plan, the fix that the specification now carries, and the test or run that covers it. Finding T1 came later from a reading of the RTL, and its fix lies in the RTL. Findings V5 to V10 came from a reading of release 1.1 and its run record, and their fixes lie in the flow, the checks and the documents. Findings V11 to V16 came from a reading of release 1.2, and their fixes lie in the checks, the scripts and the documents, since release 1.2's RTL and layout are frozen. Bench runs are named by their plusargs (``+test=NAME``).
 
 Findings
 --------
@@ -99,7 +99,7 @@ Findings
      - A cluster puts no derate on the macro and reads its outputs about 5% early (22 ps at ``csr_irq``), or puts a check derate on it and counts the block's on-chip variation twice.
      - high
      - The integration notes give, in a table, which derate a cluster applies to which arc class of the models and which it must not apply.
-     - The view check's wrapper applies exactly that table, and run R12 gives the figures behind each row.
+     - The view check's wrapper applies exactly that table, and ``make derate-figures`` prints the figures behind each row (run R14).
    * - V7
      - Figures in the release documents that no check prints: the models' largest difference, the SRAM pins' slack with the 10% margin on the released layout, the shift-mode hold slack, and mutant experiments run on hand-edited copies of the RTL.
      - medium
@@ -119,6 +119,36 @@ Findings
      - The two view scripts open with summaries of their phases and options and carry long prose comments.
      - low
      - Both are cut to short labels and the hazard notes.
+     - None, as the team's style is not checked.
+   * - V11
+     - The SRAM clock plan counted the removal of clock pessimism as giving back all of the OCV, so the 58 ps that a 50 ps lead offers the worst pair fall short of the input hold check once the OCV of each SRAM's own tap branch is counted. The check held only the mean lead and the spread, which pass one SRAM leading by 22 ps. In R13, 120 SRAM input ends carried 233 hold buffers, 63 of the ends at ``u_wgt_buf1``.
+     - medium
+     - The specification derives the lead with the OCV of the tap branch, the launching branch and the data path and with the flow's hold margin, and says what the lead leaves to hold buffers. Each SRAM's own lead is held within 40 to 60 ps. A lead of 70 ps is listed for a later release, since release 1.2's layout keeps its taps.
+     - ``make clock-check`` and ``make clock-check-final``, seen to fail on a plan moved to 58 ps (``u_wgt_buf1`` at 42.7 ps, outside 48 to 68 ps, while the mean and the spread passed), and run R14.
+   * - V12
+     - The flow-to-sign-off hold correlation behind the 2 ps margin was quoted as FF rows only, without the counts of unmatched ends. It picked ends by the flow's slack alone, so an end that the flow reads as safe and sign-off as low was never compared.
+     - medium
+     - ``make hold-correlation`` compares every end that either timer reads under 30 ps, counts those that only sign-off reads low and those that either timer does not time, and gives the margin that each corner supports. The records quote its rows as printed.
+     - Run R14: at FF sign-off read at least 3.3 ps more than the flow over 13,659 ends, and at SS at least 6.4 ps over 55, with no end unmatched or low at sign-off alone, so both corners support the 2 ps margin.
+   * - V13
+     - The integration notes gave derate figures of ``csr_irq`` and ``act_data[0]`` that no run record held, while this table cited R12 for them. Their margin table gave SS and FF together where R13 had recorded the FF hold line only, and R13's record had a sentence inside a code block.
+     - medium
+     - ``make derate-figures`` prints the derate table's figures from the SS model in a wrapper and from the layout flat, with and without derates, and the notes give its figures for release 1.2. The margin table gives each class at SS and at FF. The sentence stands after the code block.
+     - ``make derate-figures`` and ``make views-check``, with every line quoted in run R14. ``make derate-figures`` stops without sign-off's output.
+   * - V14
+     - The statement that the hand-off SPEF equals sign-off's extraction rested on one comparison, made on R11's layout at one corner.
+     - medium
+     - ``make spef-check``, among the own checks that ``make signoff`` runs after sign-off, compares the hand-off SPEF with sign-off's parasitics at each corner past the header and fails on any difference or a missing file.
+     - ``make spef-check``, seen to fail on a copy with one capacitance raised by half and on a missing parasitics folder, and run R14, where the two were equal at SS, FF and TT.
+   * - V15
+     - The README's picture grew from 92 KB (640 px) to 2.4 MB (1,600 px), because the full drawing of R13's layout was copied in place of the rule's output.
+     - low
+     - ``doc/layout.png`` is drawn again at 640 px by ``make doc/layout.png``, which takes another build's picture through ``LAYOUT_IMAGE``. No large picture is kept.
+     - ``make doc/layout.png`` in run R14 (640 x 338 px, 92 KB).
+   * - V16
+     - Three files opened by summarizing themselves (``flow/figures.tcl``, ``scripts/sram_pin_slack.tcl`` and the docstring of ``scripts/power_breakdown.py``).
+     - low
+     - Each opening is cut to a label.
      - None, as the team's style is not checked.
 
 Revision 2

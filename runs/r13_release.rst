@@ -62,7 +62,11 @@ Every own check passed on the same layout:
     check_models: SS hold          848 figures, largest optimism +1.0 ps (scan_in[4] ...), largest pessimism +20.4 ps (csr_araddr[10] ...)
     check_models: SS late_output  1316 figures, largest optimism +0.1 ps (csr_arready ...), largest pessimism +0.8 ps (res_valid ...)
     check_models: SS early_output 1316 figures, largest optimism +0.1 ps (scan_out[12] ...), largest pessimism +0.6 ps (csr_rdata[1] ...)
-    check_models: FF hold          848 figures, largest optimism +0.7 ps (scan_in[4] ...), largest pessimism +10.7 ps (csr_araddr[9] ...) The README's picture (``doc/layout.png``) is this run's layout, drawn from the run's build by ``make build/final/gemm_slice.png`` once the run had ended.
+    check_models: FF hold          848 figures, largest optimism +0.7 ps (scan_in[4] ...), largest pessimism +10.7 ps (csr_araddr[9] ...)
+
+Of the lines at FF only the hold line was kept here. Run R14 quotes every class line at both corners.
+
+The README's picture (``doc/layout.png``) was this run's layout, drawn from the run's build by ``make build/final/gemm_slice.png`` once the run had ended and copied at its full 1,600 px (2.4 MB). Run R14 drew it again at 640 px with ``make doc/layout.png``.
 
 Hold buffers
 ------------
@@ -159,15 +163,17 @@ Hold margin
     func   FF      13418     -1.8      3.6      7.3     77
     shift  FF      13427     -1.8      3.6      7.3     77
 
-Sign-off read at most 1.8 ps less than the flow, on 77 stream inputs into ``u_act_ingress.skid_data``, where the two sessions' budget reference pins differed by 5.8 ps. The flow's margin is therefore 2 ps. On R13's layout:
+Sign-off read at most 1.8 ps less than the flow, on 77 stream inputs into ``u_act_ingress.skid_data``, where the two sessions' budget reference pins differed by 5.8 ps. The flow's margin is therefore 2 ps. These are the report's FF rows alone, without its counts of unmatched ends, and R11's SS rows and unmatched counts were not kept. The report also picked ends by the flow's slack alone, so an end that the flow read as safe and sign-off as low was never compared. On R13's layout, in the main checkout's identical build, the report printed:
 
 .. code-block:: text
 
-    mode   corner  count  minimum  1st pct   median  lower
-    func   FF      13659      3.3      3.9      7.6      0
-    shift  FF      13675      3.3      3.9      7.6      0
+    mode   corner  count  minimum  1st pct   median  lower no sign-off sign-off only
+    func   FF      13659      3.3      3.9      7.6      0           0             0
+    func   SS         55      6.4      6.4     15.8      0           0             0
+    shift  FF      13675      3.3      3.9      7.6      0           0             0
+    shift  SS         55      6.4      6.4     15.8      0           0             0
 
-With the budgets' reference pins now picked on estimated wires, sign-off read more than the flow at every end, by 3.3 ps at least, so this layout would have allowed a margin of 0 ps. The margin stays at 2 ps in this release. The same run estimates that sign-off's timer would not need 1,089 of the 1,607 hold buffers, most of them at the SRAM inputs and on stream inputs, because the flow's timer reads early wires faster than sign-off's does. That pessimism is the flow timer's own and was left as it is.
+Run R14 compared every end that either timer reads under 30 ps on the same layout and found the same rows. With the budgets' reference pins now picked on estimated wires, sign-off read more than the flow at every end, by 3.3 ps at least, so this layout would have allowed a margin of 0 ps. The margin stays at 2 ps in this release. The same run estimates that sign-off's timer would not need 1,089 of the 1,607 hold buffers, most of them at the SRAM inputs and on stream inputs, because the flow's timer reads early wires faster than sign-off's does. That pessimism is the flow timer's own and was left as it is.
 
 Power
 -----

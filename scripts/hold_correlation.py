@@ -75,7 +75,7 @@ def read_slacks(path):
     return slacks
 
 
-def removable_buffers(folder, side, classes_file, margin):
+def removable_buffers(folder, side, classes_file, margin, sram_gain=0.0):
     rows, ended = read_rows(classes_file, 3)
     if not ended:
         fail(f"{classes_file} has no end line, so it was cut short")
@@ -103,7 +103,11 @@ def removable_buffers(folder, side, classes_file, margin):
                 if name not in shares:
                     fail(f"{path}: {name} is no hold buffer of {classes_file}")
                 seen.add(name)
-                slacks[name].append(time_or_none(path, slack))
+                slack = time_or_none(path, slack)
+                # an earlier SRAM clock gives its inputs' hold paths that much more slack
+                if slack is not None and set(shares[name]) == {"sram"}:
+                    slack += sram_gain
+                slacks[name].append(slack)
                 delays[name].append(time_or_none(path, delay) or 0.0)
                 children[name].update(child for child in driven.split(",") if child)
             if seen != set(shares):
@@ -170,38 +174,41 @@ def median(values):
 def main():
     parser = argparse.ArgumentParser(description="hold slack of the flow's timer against sign-off's, per endpoint")
     parser.add_argument("folder", help="folder with flow_MODE_CORNER.tsv and signoff_MODE_CORNER.tsv")
-    parser.add_argument("--window", type=float, default=30.0, help="flow hold slack under which endpoints count, in ps")
+    parser.add_argument("--window", type=float, default=30.0, help="hold slack under which an endpoint counts, in either timer, in ps")
     parser.add_argument("--worst", type=int, default=10, help="endpoints listed where sign-off reads less than the flow")
     parser.add_argument("--classes", help="hold_classes_buffers.tsv of the same layout, for the buffers that sign-off would not need")
     parser.add_argument("--margin", type=float, default=0.0, help="sign-off hold slack that a removal must leave, in ps")
+    parser.add_argument("--sram-lead", type=float, default=0.0,
+                        help="also count the flow's removals with every SRAM clocked this much earlier, in ps")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow", "settings_back.tcl"),
                         help="the flow's settings, which give its hold margin")
     parser.add_argument("--report", help="file for the report, besides standard output")
     arguments = parser.parse_args()
 
-    lines = [f"hold_correlation: sign-off minus flow hold slack at endpoints with flow slack under {arguments.window:g} ps, in ps", ""]
-    lines.append(f"{'mode':6} {'corner':6} {'count':>6} {'minimum':>8} {'1st pct':>8} {'median':>8} {'lower':>6} {'no sign-off':>11} {'sign-off only':>13}")
-    lowest = None
+    lines = [f"hold_correlation: sign-off minus flow hold slack at endpoints where either timer reads under {arguments.window:g} ps, in ps", ""]
+    lines.append(f"{'mode':6} {'corner':6} {'count':>6} {'minimum':>8} {'1st pct':>8} {'median':>8} {'lower':>6} "
+                 f"{'sign-off low':>12} {'no sign-off':>11} {'no flow':>8}")
+    least = {}
     listings = []
     for mode in MODES:
         for corner in CORNERS:
             flow = read_slacks(os.path.join(arguments.folder, f"flow_{mode}_{corner}.tsv"))
             signoff = read_slacks(os.path.join(arguments.folder, f"signoff_{mode}_{corner}.tsv"))
-            window = [endpoint for endpoint, (slack, _, _) in flow.items() if slack < arguments.window]
-            unmatched = [endpoint for endpoint in window if endpoint not in signoff]
-            extra = [endpoint for endpoint in signoff if endpoint not in flow]
-            rows = []
-            for endpoint in window:
-                if endpoint in signoff:
-                    rows.append((signoff[endpoint][0] - flow[endpoint][0], endpoint))
+            window = sorted({endpoint for endpoint, (slack, _, _) in flow.items() if slack < arguments.window} |
+                            {endpoint for endpoint, (slack, _, _) in signoff.items() if slack < arguments.window})
+            no_signoff = [endpoint for endpoint in window if endpoint not in signoff]
+            no_flow = [endpoint for endpoint in window if endpoint not in flow]
+            rows = [(signoff[endpoint][0] - flow[endpoint][0], endpoint) for endpoint in window
+                    if endpoint in flow and endpoint in signoff]
             if not rows:
-                fail(f"{mode} {corner}: no endpoint under {arguments.window:g} ps is timed at sign-off")
+                fail(f"{mode} {corner}: no endpoint under {arguments.window:g} ps is timed by both")
             differences = [difference for difference, _ in rows]
             lower = sorted(row for row in rows if row[0] < 0)
+            signoff_low = [endpoint for _, endpoint in rows if flow[endpoint][0] >= arguments.window]
             lines.append(f"{mode:6} {corner:6} {len(rows):6d} {min(differences):8.1f} {percentile(differences, 0.01):8.1f} "
-                         f"{median(differences):8.1f} {len(lower):6d} {len(unmatched):11d} {len(extra):13d}")
-            if lowest is None or min(differences) < lowest[0]:
-                lowest = (min(differences), mode, corner)
+                         f"{median(differences):8.1f} {len(lower):6d} {len(signoff_low):12d} {len(no_signoff):11d} {len(no_flow):8d}")
+            if corner not in least or min(differences) < least[corner][0]:
+                least[corner] = (min(differences), mode)
             listings.append(f"{mode} {corner}, endpoints where sign-off reads less than the flow:")
             if not lower:
                 listings.append("    none")
@@ -209,10 +216,13 @@ def main():
                 listings.append(f"    {difference:6.1f}  flow {flow[endpoint][0]:6.1f}  sign-off {signoff[endpoint][0]:6.1f}  "
                                 f"{endpoint} from {flow[endpoint][2]}")
     lines.append("")
-    lines.append("lower counts endpoints where sign-off reads less than the flow; no sign-off counts endpoints of the window that")
-    lines.append("sign-off does not time, and sign-off only the endpoints that sign-off times and the flow does not.")
-    lines.append(f"The least difference is {lowest[0]:.1f} ps ({lowest[1]} {lowest[2]}): on this layout a flow hold margin of "
-                 f"{-lowest[0]:.1f} ps would have kept every endpoint of the window at 0 or more at sign-off.")
+    lines.append("count is the endpoints timed by both timers, lower those where sign-off reads less than the flow, and sign-off low")
+    lines.append("those that only sign-off reads under the window. no sign-off counts endpoints of the window that sign-off does")
+    lines.append("not time, and no flow those that the flow does not time.")
+    for corner in CORNERS:
+        difference, mode = least[corner]
+        lines.append(f"{corner}: the least difference is {difference:.1f} ps ({mode}), so on this layout a flow hold margin of "
+                     f"{max(0.0, -difference):.1f} ps would have kept every endpoint of the window at 0 or more at sign-off.")
     lines.append("")
     lines.extend(listings)
 
@@ -229,23 +239,30 @@ def main():
             fail(f"{arguments.settings} sets no hold_margin")
         shares, flow_removed, _ = removable_buffers(arguments.folder, "flow", arguments.classes, flow_margin)
         _, removed, untimed = removable_buffers(arguments.folder, "signoff", arguments.classes, arguments.margin)
+        choices = [(f"flow {flow_margin:g} ps", flow_removed), (f"sign-off {arguments.margin:g} ps", removed)]
+        if arguments.sram_lead:
+            _, earlier, _ = removable_buffers(arguments.folder, "flow", arguments.classes, flow_margin, arguments.sram_lead)
+            choices.append((f"SRAMs {arguments.sram_lead:g} ps earlier", earlier))
         lines.append("")
         lines.append("hold buffers that timing would not need, in the flow's timer at its margin and in sign-off's at the margin given")
         lines.append("")
-        lines.append(f"{'class':26} {'buffers':>8} {f'flow {flow_margin:g} ps':>12} {f'sign-off {arguments.margin:g} ps':>14}")
+        lines.append(f"{'class':26} {'buffers':>8}" + "".join(f" {title:>24}" for title, _ in choices))
         for key, title in CLASSES.items():
             total = sum(share.get(key, 0.0) for share in shares.values())
             columns = []
-            for chosen in (flow_removed, removed):
+            for _, chosen in choices:
                 gone = sum(shares[name].get(key, 0.0) for name in chosen)
                 columns.append(f"{gone:.1f} ({100 * gone / total:.0f}%)" if total else "--")
-            lines.append(f"{title:26} {total:8.1f} {columns[0]:>12} {columns[1]:>14}")
-        lines.append(f"{'total':26} {len(shares):8d} {f'{len(flow_removed)} ({100 * len(flow_removed) / len(shares):.0f}%)':>12} "
-                     f"{f'{len(removed)} ({100 * len(removed) / len(shares):.0f}%)':>14}")
+            lines.append(f"{title:26} {total:8.1f}" + "".join(f" {column:>24}" for column in columns))
+        lines.append(f"{'total':26} {len(shares):8d}" + "".join(
+            f" {f'{len(chosen)} ({100 * len(chosen) / len(shares):.0f}%)':>24}" for _, chosen in choices))
         lines.append("")
         lines.append("A buffer counts when the worst hold slack through it, less its own delay and wire and those of the buffers")
         lines.append("already counted on its chain, stays at the margin in every mode and corner. The estimate leaves out the")
         lines.append("change in the driver's load and slew once a buffer is gone.")
+        if arguments.sram_lead:
+            lines.append(f"With the SRAMs {arguments.sram_lead:g} ps earlier, each buffer whose chain ends only at SRAM inputs has that much")
+            lines.append("more slack in every mode and corner, and the rest are counted at the flow's margin as before.")
         if untimed:
             lines.append(f"{len(untimed)} of the buffers lie on no hold path at sign-off in any mode or corner, such as {untimed[0]}.")
     text = "\n".join(lines)
