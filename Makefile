@@ -35,7 +35,9 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
 	clock-check clock-check-final spef-check derate-figures sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
-	rev2-sources rev2-bench rev2-ci-checks rev2-control-units
+	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
+	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
+	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures
 
 all: flow-check clock-check equiv-place
 
@@ -282,12 +284,15 @@ latency-check: $(FINAL_DEF)
 	done
 
 # placed standard cells of the final layout, fill, taps and decaps aside, against the planned size
+# $(call cells_check,DEF)
+cells_check = awk -v target=$(PLACED_CELLS_TARGET) -v tolerance=$(PLACED_CELLS_TOLERANCE_PCT) \
+	'/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
+	inside && /^ *- / && $$3 ~ /_ASAP7_75t_/ && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ { cells++ } \
+	END { off = 100 * (cells - target) / target; printf "cells-check: %d placed cells, %+.1f%% from %d (within %d%%)\n", cells, off, target, tolerance; \
+	exit (cells == 0 || off > tolerance || off < -tolerance) }' $(1)
+
 cells-check: $(FINAL_DEF)
-	awk -v target=$(PLACED_CELLS_TARGET) -v tolerance=$(PLACED_CELLS_TOLERANCE_PCT) \
-		'/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
-		inside && /^ *- / && $$3 ~ /_ASAP7_75t_/ && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ { cells++ } \
-		END { off = 100 * (cells - target) / target; printf "cells-check: %d placed cells, %+.1f%% from %d (within %d%%)\n", cells, off, target, tolerance; \
-		exit (cells == 0 || off > tolerance || off < -tolerance) }' $(FINAL_DEF)
+	$(call cells_check,$(FINAL_DEF))
 
 vt-check-final: $(FINAL_DEF)
 	@$(call vt_share,$(FINAL_NETLIST))
@@ -403,16 +408,19 @@ docs-check:
 	python3 scripts/check_docs.py $(DOCUMENTS)
 
 # figures read from sign-off's own output: SRAM pin slack in its timer, and power by group of cells
+SIGNOFF_RUN ?= $(SIGNOFF_DIR)/$(DESIGN)
+CHECK_LOGS ?= $(FLOW_DIR)
+
 sram-slack:
 	for corner in SS FF; do \
-		SRAM_SLACK_SESSION=$(SIGNOFF_DIR)/$(DESIGN)/timing/func/$$corner/sta.tcl SRAM_SLACK_CORNER=$$corner \
-			openroad -no_init -no_splash -threads 1 -exit scripts/sram_pin_slack.tcl > $(FLOW_DIR)/sram_slack_$$corner.log 2>&1 \
-			|| { tail -n 5 $(FLOW_DIR)/sram_slack_$$corner.log; exit 1; }; \
-		grep '^sram_pin_slack:' $(FLOW_DIR)/sram_slack_$$corner.log; \
+		SRAM_SLACK_SESSION=$(SIGNOFF_RUN)/timing/func/$$corner/sta.tcl SRAM_SLACK_CORNER=$$corner \
+			openroad -no_init -no_splash -threads 1 -exit scripts/sram_pin_slack.tcl > $(CHECK_LOGS)/sram_slack_$$corner.log 2>&1 \
+			|| { tail -n 5 $(CHECK_LOGS)/sram_slack_$$corner.log; exit 1; }; \
+		grep '^sram_pin_slack:' $(CHECK_LOGS)/sram_slack_$$corner.log; \
 	done
 
 power-breakdown:
-	python3 scripts/power_breakdown.py $(SIGNOFF_DIR)/$(DESIGN)/power/instances.tsv --report $(SIGNOFF_DIR)/$(DESIGN)/report.json
+	python3 scripts/power_breakdown.py $(SIGNOFF_RUN)/power/instances.tsv --report $(SIGNOFF_RUN)/report.json
 
 own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check clock-check-final views-check \
 	spef-check sram-slack power-breakdown docs-check
@@ -460,7 +468,8 @@ hold-correlation: hold-classes
 		--sram-lead $(HOLD_SRAM_LEAD) --report $(HOLD_CORRELATION_DIR)/hold_correlation.txt
 
 # The release bars leave nothing open, and a run with SIGNOFF_BARS= lets pending items stand.
-# The own checks run whatever sign-off's verdict, and either failing fails the target.
+# The own checks run whatever sign-off's verdict, and either failing fails the target. Revision 2 is
+# built and signed off after release 1.2, with the same checks on its layout.
 SIGNOFF_BARS ?= --release
 SIGNOFF_FLAGS ?=
 
@@ -468,6 +477,7 @@ signoff: $(FINAL_GDS) $(VIEWS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory rev2-signoff || status=1; \
 	exit $$status
 
 # the control units alone at the design's row count, short form
@@ -516,6 +526,192 @@ rev2-ci-checks: rev2-sources
 
 rev2-control-units: rev2-sources
 	SIM_MK=$(CURDIR)/tools/sim.mk $(REV2_SRC)/tests/unit/control_units.sh --short --work $(REV2_DIR)/control
+
+# synthesis of the patched RTL with the release's script
+REV2_SYNTH_DIR := $(REV2_DIR)/synth
+REV2_SYNTH_NETLIST := $(REV2_SYNTH_DIR)/$(DESIGN).v
+REV2_RTL_FILES := $(patsubst rtl/%,$(REV2_SRC)/rtl/%,$(RTL_FILES))
+REV2_SYNTH_INPUTS := $(REV2_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(REV2_SYNTH_DIR)/inputs.sha256: $(REV2_SRC)/applied FORCE
+	@mkdir -p $(REV2_SYNTH_DIR)
+	@$(call stamp,$@,$(REV2_SYNTH_INPUTS),$(SYNTH_VERSION) $(KIT_LIBS_SS) $(KIT_SRAM_LIB))
+
+$(REV2_SYNTH_NETLIST): SYNTH_DIR := $(REV2_SYNTH_DIR)
+$(REV2_SYNTH_NETLIST): RTL_FILES := $(REV2_RTL_FILES)
+$(REV2_SYNTH_NETLIST): $(REV2_SYNTH_DIR)/inputs.sha256
+	$(call synth_run,$(REV2_SYNTH_DIR)/synth.log)
+
+rev2-synth: $(REV2_SYNTH_NETLIST)
+
+# the ECO on release 1.2's final database, a session of the router for each step
+REV2_FLOW := $(REV2_DIR)/fp
+REV2_PATCH := $(REV2_FLOW)/patch.tcl
+REV2_INPUTS := $(FLOW_INPUTS) $(BACK_INPUTS)
+
+$(shell mkdir -p $(REV2_FLOW))
+
+$(REV2_PATCH): $(SYNTH_NETLIST) $(REV2_SYNTH_NETLIST) eco/patch_netlist.py
+	python3 eco/patch_netlist.py $(SYNTH_NETLIST) $(REV2_SYNTH_NETLIST) --lef $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) \
+		--liberty $(KIT_LIBS_SS) --tcl $@.new --summary $(REV2_FLOW)/patch_summary.txt
+	mv -f $@.new $@
+
+# $(call rev2_stage,TARGET,SCRIPT,INPUT,OUTPUT,MORE_INPUTS); each step writes under ECO_RESULTS, and
+# NUM_THREADS must stay that of the release's stages, whose stamps hold it
+define rev2_stage
+$(REV2_FLOW)/$(1).sha256: $(3) $(2) $(5) $(REV2_INPUTS) FORCE
+	@$$(call stamp,$$@,$(3) $(2) $(5) $(REV2_INPUTS),$(PNR_VERSION) $(NUM_THREADS) $(KIT_FILES))
+
+$(4): $(REV2_FLOW)/$(1).sha256 $(2)
+	rm -f $(4) $(4:.odb=.def)
+	ECO_RESULTS=$(REV2_FLOW) ECO_START_DB=$(ECO_DB) ECO_START_SPEF=$(ECO_DB:.odb=.spef) ECO_START_CHAINS=$(SCAN_CHAINS) \
+		ECO_PATCH_TCL=$(REV2_PATCH) $$(call pnr_run,$(2),$(REV2_FLOW)/$(1).log) > /dev/null \
+		|| { tail -n 30 $(REV2_FLOW)/$(1).log; exit 1; }
+	test -s $(4)
+
+$(1): $(4)
+endef
+
+REV2_PATCH_DB := $(REV2_FLOW)/r2_1_patch.odb
+REV2_PLACE_DB := $(REV2_FLOW)/r2_2_place.odb
+REV2_CLOCK_DB := $(REV2_FLOW)/r2_3_clock.odb
+REV2_SCAN_DB := $(REV2_FLOW)/r2_4_scan.odb
+REV2_REPAIR_DB := $(REV2_FLOW)/r2_5_repair.odb
+REV2_ROUTE_DB := $(REV2_FLOW)/r2_6_route.odb
+REV2_ECO_DB := $(REV2_FLOW)/r2_7_eco.odb
+
+$(eval $(call rev2_stage,rev2-patch,eco/rev2_patch.tcl,$(ECO_DB),$(REV2_PATCH_DB),$(REV2_PATCH)))
+$(eval $(call rev2_stage,rev2-place,eco/rev2_place.tcl,$(REV2_PATCH_DB),$(REV2_PLACE_DB)))
+$(eval $(call rev2_stage,rev2-clock,eco/rev2_clock.tcl,$(REV2_PLACE_DB),$(REV2_CLOCK_DB)))
+$(eval $(call rev2_stage,rev2-scan,eco/rev2_scan.tcl,$(REV2_CLOCK_DB),$(REV2_SCAN_DB),$(SCAN_CHAINS)))
+$(eval $(call rev2_stage,rev2-repair,eco/rev2_repair.tcl,$(REV2_SCAN_DB),$(REV2_REPAIR_DB),$(ECO_DB:.odb=.spef)))
+$(eval $(call rev2_stage,rev2-route,eco/rev2_route.tcl,$(REV2_REPAIR_DB),$(REV2_ROUTE_DB)))
+$(eval $(call rev2_stage,rev2-eco,eco/rev2_eco.tcl,$(REV2_ROUTE_DB),$(REV2_ECO_DB)))
+
+# revision 2's hand-off layout under build/rev2/final
+REV2_FINAL_DIR := $(REV2_DIR)/final
+REV2_FINAL_DEF := $(REV2_FINAL_DIR)/$(DESIGN).def
+REV2_FINAL_NETLIST := $(REV2_FINAL_DIR)/$(DESIGN).v
+REV2_FINAL_GDS := $(REV2_FINAL_DIR)/$(DESIGN).gds
+REV2_FINAL_IMAGE := $(REV2_FINAL_DIR)/$(DESIGN).png
+
+$(REV2_FINAL_DEF): $(REV2_ECO_DB)
+	mkdir -p $(REV2_FINAL_DIR)
+	cp $(REV2_ECO_DB:.odb=.def) $@.new
+	cp $(REV2_ECO_DB:.odb=.v) $(REV2_FINAL_NETLIST)
+	cp $(REV2_ECO_DB:.odb=.spef) $(REV2_FINAL_DIR)/$(DESIGN).spef
+	cp $(REV2_FLOW)/scan_chains.txt $(REV2_FINAL_DIR)/scan_chains.txt
+	mv -f $@.new $@
+
+$(REV2_FINAL_GDS): $(REV2_FINAL_DEF) flow/gds_merge.py
+	rm -f $@
+	klayout -zz -rd def_file=$(REV2_FINAL_DEF) -rd gds_file=$@ -rd tech_file=$(KIT_LAYER_TECH) \
+		-rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)" -rd cell_gds="$(KIT_CELL_GDS)" -r flow/gds_merge.py > $(REV2_FINAL_DIR)/gds_merge.log 2>&1 \
+		|| { tail -n 20 $(REV2_FINAL_DIR)/gds_merge.log; exit 1; }
+	tail -n 1 $(REV2_FINAL_DIR)/gds_merge.log
+	test -s $@
+
+rev2-final: $(REV2_FINAL_GDS)
+
+# revision 2's views, written as release 1.2's are, under build/rev2/views
+# the sessions take the ECO's folder for their own copies of the constraints
+rev2_pnr_run = $(subst FLOW_RESULTS=$(FLOW_DIR) ,FLOW_RESULTS=$(REV2_FLOW) ,$(call pnr_run,$(1),$(2)))
+REV2_VIEWS_DIR := $(REV2_DIR)/views
+REV2_VIEWS_SPEF := $(REV2_VIEWS_DIR)/$(DESIGN).spef
+REV2_VIEWS := $(addprefix $(REV2_VIEWS_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+REV2_VIEWS_INPUTS := $(REV2_ECO_DB) flow/views.tcl $(BACK_INPUTS) $(FLOW_INPUTS)
+
+# $(call rev2_view_run,KIND,OUTPUT,SETTINGS)
+rev2_view_run = mkdir -p $(REV2_VIEWS_DIR) $(REV2_FLOW)/views && rm -f $(2) && \
+	env VIEW_KIND=$(1) VIEW_OUTPUT=$(2) VIEW_DATABASE=$(REV2_ECO_DB) VIEW_PARASITICS=$(REV2_VIEWS_SPEF) $(3) \
+	$(call rev2_pnr_run,flow/views.tcl,$(REV2_FLOW)/views/$(notdir $(2)).log) > /dev/null \
+	|| { tail -n 30 $(REV2_FLOW)/views/$(notdir $(2)).log; exit 1; }; test -s $(2)
+
+$(REV2_VIEWS_DIR)/$(DESIGN)_ss.lib: $(REV2_VIEWS_INPUTS) $(REV2_VIEWS_SPEF)
+	$(call rev2_view_run,liberty,$@,VIEW_CORNER=SS)
+
+$(REV2_VIEWS_DIR)/$(DESIGN)_ff.lib: $(REV2_VIEWS_INPUTS) $(REV2_VIEWS_SPEF)
+	$(call rev2_view_run,liberty,$@,VIEW_CORNER=FF)
+
+$(REV2_VIEWS_DIR)/$(DESIGN).lef: $(REV2_VIEWS_INPUTS)
+	$(call rev2_view_run,abstract,$@,)
+
+$(REV2_VIEWS_DIR)/$(DESIGN)_%.sdc: $(REV2_VIEWS_INPUTS) $(REV2_VIEWS_SPEF)
+	$(call rev2_view_run,constraints,$@,VIEW_MODE=$*)
+
+$(REV2_VIEWS_DIR)/$(DESIGN).gds: $(REV2_FINAL_GDS)
+	mkdir -p $(REV2_VIEWS_DIR)
+	cp $< $@
+
+$(REV2_VIEWS_DIR)/$(DESIGN).v: $(REV2_FINAL_DEF)
+	mkdir -p $(REV2_VIEWS_DIR)
+	cp $(REV2_FINAL_NETLIST) $@
+
+$(REV2_VIEWS_SPEF): $(REV2_FINAL_DEF) flow/views_parasitics.tcl flow/settings.tcl flow/kit.mk
+	mkdir -p $(REV2_VIEWS_DIR) $(REV2_FLOW)/views
+	rm -f $@
+	VIEW_DEF=$(REV2_FINAL_DEF) VIEW_OUTPUT=$@ openroad -no_init -no_splash -threads 2 -exit flow/views_parasitics.tcl \
+		> $(REV2_FLOW)/views/$(DESIGN).spef.log 2>&1 || { tail -n 20 $(REV2_FLOW)/views/$(DESIGN).spef.log; exit 1; }
+	test -s $@
+
+rev2-views: $(REV2_VIEWS)
+	@ls -l $(REV2_VIEWS)
+
+# the layout with the ECO's cells marked
+$(REV2_FINAL_IMAGE): $(REV2_FINAL_DEF) eco/rev2_image.tcl flow/settings.tcl flow/kit.mk
+	ECO_IMAGE_DEF=$(REV2_FINAL_DEF) ECO_IMAGE_PNG=$@.plain.png ECO_START_CELLS=$(REV2_FLOW)/start_cells.txt QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit eco/rev2_image.tcl > $(REV2_FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(REV2_FINAL_DIR)/image.log; exit 1; }
+	test -s $@.plain.png.draw
+	convert $@.plain.png -fill none -stroke magenta -strokewidth 2 -draw @$@.plain.png.draw $@
+	grep '^eco image:' $(REV2_FINAL_DIR)/image.log
+
+# revision 2's sign-off and the release's own checks on its layout
+REV2_SIGNOFF_RUN := $(SIGNOFF_DIR)/$(DESIGN)_rev2
+
+rev2-scan-shift: $(REV2_FINAL_DEF)
+	scripts/scan_shift $(REV2_FINAL_NETLIST) $(REV2_FINAL_DIR)/scan_chains.txt
+
+rev2-x-check: $(REV2_FINAL_DEF) rev2-sources
+	DESIGN_JSON=eco/design_rev2.json scripts/x_after_reset rtl
+	DESIGN_JSON=eco/design_rev2.json scripts/x_after_reset $(REV2_FINAL_NETLIST)
+
+rev2-latency-check: $(REV2_FINAL_DEF)
+	mkdir -p $(REV2_FINAL_DIR)/latency
+	for corner in SS FF; do \
+		LATENCY_CORNER=$$corner LATENCY_DEF=$(REV2_FINAL_DEF) LATENCY_NETLIST=$(REV2_FINAL_NETLIST) LATENCY_SPEF=$(REV2_FINAL_DIR)/$(DESIGN).spef \
+			LATENCY_REPORT=$(REV2_FINAL_DIR)/latency/$$corner.txt \
+			openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/latency_bounds.tcl \
+			> $(REV2_FINAL_DIR)/latency/$$corner.log 2>&1 || { tail -n 20 $(REV2_FINAL_DIR)/latency/$$corner.log; exit 1; }; \
+		grep '^latency_bounds:' $(REV2_FINAL_DIR)/latency/$$corner.log; \
+	done
+
+rev2-cells-check: $(REV2_FINAL_DEF)
+	$(call cells_check,$(REV2_FINAL_DEF))
+	@$(call vt_share,$(REV2_FINAL_NETLIST))
+
+rev2-power-sources-check: $(REV2_FINAL_DEF)
+	python3 scripts/bump_sites.py $(REV2_FINAL_DEF) --check $(SIGNOFF_COMMON)
+
+rev2-clock-check-final: $(REV2_ECO_DB)
+	CHECK_DB=$(REV2_ECO_DB) CHECK_SPEF=$(REV2_ECO_DB:.odb=.spef) $(call pnr_run,flow/clock_checks.tcl,$(REV2_FLOW)/clock_checks_final.log) > /dev/null \
+		|| { grep '^clock_checks:' $(REV2_FLOW)/clock_checks_final.log; exit 1; }
+	grep '^clock_checks:' $(REV2_FLOW)/clock_checks_final.log
+
+rev2-views-check: $(REV2_VIEWS)
+	$(MAKE) --no-print-directory views-check spef-check VIEWS_CHECK_BUILD=$(REV2_DIR) VIEWS_CHECK_SIGNOFF=$(REV2_SIGNOFF_RUN) \
+		VIEWS_CHECK_DIR=$(REV2_FLOW)/views/check
+
+rev2-signoff-figures:
+	$(MAKE) --no-print-directory sram-slack power-breakdown SIGNOFF_RUN=$(REV2_SIGNOFF_RUN) CHECK_LOGS=$(REV2_FLOW)
+
+rev2-own-checks: rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check \
+	rev2-clock-check-final rev2-views-check rev2-signoff-figures
+
+rev2-signoff: $(REV2_FINAL_GDS) $(REV2_FINAL_IMAGE) $(REV2_VIEWS) rev2-sources
+	status=0; \
+	signoff run $(REV2_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(REV2_SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory -k rev2-own-checks || status=1; \
+	exit $$status
 
 # what CI runs
 ci: docs-check bench control-units rev2-ci-checks rev2-control-units flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early

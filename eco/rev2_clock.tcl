@@ -1,0 +1,88 @@
+source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow settings_back.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow figures.tcl]
+set results_dir $::env(ECO_RESULTS)
+set started [clock seconds]
+
+set ::clock_tree_built 1
+load_design $results_dir/r2_2_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# new registers, which have no clock yet
+set flops {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [$clock_pin getNet] eq "NULL"} {
+        lappend flops $inst
+    }
+}
+if {[llength $flops] == 0} {
+    error "eco clock: no register without a clock"
+}
+
+# leaf nets of the ungated clk tree: nets of tree buffers that drive register clock pins
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [clock_sink_source $clock_pin] port gated
+    if {$port ne "clk" || $gated} {
+        continue
+    }
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sinks
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    dict set leaves [$net getName] [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] $sinks]
+}
+puts "eco clock: [dict size $leaves] ungated leaf nets of clk"
+
+# each register on the nearest leaf, a few registers a leaf
+set per_leaf 3
+set added [dict create]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    dict for {name leaf} $leaves {
+        lassign $leaf leaf_x leaf_y sinks
+        if {[dict exists $added $name] && [dict get $added $name] >= $per_leaf} {
+            continue
+        }
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    [$inst findITerm CLK] connect [$block findNet $best]
+    dict incr added $best
+    puts [format "eco clock: %s on %s, %.1f um from its sinks' centre" [$inst getName] $best [expr {double($best_distance) / $dbu}]]
+}
+set file [open $results_dir/clock_nets.txt w]
+dict for {name count} $added {
+    puts $file "$name [lindex [dict get $leaves $name] 2] $count"
+    puts "eco clock: $name had [lindex [dict get $leaves $name] 2] sinks, takes $count more"
+}
+close $file
+
+save_stage r2_3_clock

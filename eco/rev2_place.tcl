@@ -1,0 +1,128 @@
+source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow settings_back.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow figures.tcl]
+set results_dir $::env(ECO_RESULTS)
+set started [clock seconds]
+
+set ::clock_tree_built 1
+load_design $results_dir/r2_1_patch.odb
+set block [ord::get_db_block]
+
+set added {}
+set file [open $results_dir/patch_cells.txt]
+foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq "added"} {
+        lappend added [$block findInst [lindex $line 1]]
+    }
+}
+close $file
+if {[llength $added] == 0} {
+    error "eco place: no added cells in $results_dir/patch_cells.txt"
+}
+
+# start cells held
+set held [dict create]
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0} {
+        dict set held [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+
+# each new cell at the mean of the pins it connects, a few rounds so that chains settle
+proc pin_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set core [$block getCoreArea]
+set places [dict create]
+foreach inst $added {
+    dict set places [$inst getName] [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
+for {set round 0} {$round < 8} {incr round} {
+    foreach inst $added {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} {
+                    continue
+                }
+                if {[dict exists $places [$other_inst getName]]} {
+                    lassign [dict get $places [$other_inst getName]] x y
+                } else {
+                    lassign [pin_centre $other] x y
+                }
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+            foreach port [$net getBTerms] {
+                lassign [$port getFirstPinLocation] found x y
+                if {$found} {
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+            }
+        }
+        if {$count > 0} {
+            dict set places [$inst getName] [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+        }
+    }
+}
+foreach inst $added {
+    lassign [dict get $places [$inst getName]] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# legalize the new cells alone
+# fill goes first to give them rows, and comes back after routing
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[dict exists $held [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $held $name]} {
+        $inst setPlacementStatus [lindex [dict get $held $name] 0]
+    }
+}
+check_placement -verbose
+
+# no start cell moved
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $held $name]} {
+        continue
+    }
+    lassign [dict get $held $name] status x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        incr moved
+        puts "eco place: $name moved"
+    }
+}
+set travel 0.0
+foreach inst $added {
+    lassign [dict get $places [$inst getName]] x y
+    lassign [$inst getLocation] placed_x placed_y
+    set travel [expr {max($travel, abs($placed_x + [[$inst getMaster] getWidth] / 2 - $x) + abs($placed_y + [[$inst getMaster] getHeight] / 2 - $y))}]
+}
+set dbu [$block getDbUnitsPerMicron]
+puts "eco place: [llength $added] new cells placed, largest legalizing move [format %.1f [expr {$travel / $dbu}]] um, $moved start cells moved"
+if {$moved > 0} {
+    error "eco place: $moved start cells moved"
+}
+
+save_stage r2_2_place
