@@ -39,6 +39,11 @@ proc hook_eco_repair {} {
     set_opt_config -area_per_period 30
 }
 
+# an ECO's repair moves no cell but those it adds, and places nothing again
+proc hook_options_eco_repair {} {
+    return [concat [hook_options_repair_timing] -skip_cell_moves -skip_placing_again]
+}
+
 # the views are timed as sign-off times them, without the aim's extra factors
 proc hook_views {} {
     set_signoff_aim -off
