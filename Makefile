@@ -37,7 +37,8 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	clock-check clock-check-final spef-check derate-figures sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
-	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures
+	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
+	rev2-frozen-except rev2-frozen-check
 
 all: flow-check clock-check equiv-place
 
@@ -662,7 +663,7 @@ $(REV2_FINAL_IMAGE): $(REV2_FINAL_DEF) eco/rev2_image.tcl flow/settings.tcl flow
 	ECO_IMAGE_DEF=$(REV2_FINAL_DEF) ECO_IMAGE_PNG=$@.plain.png ECO_START_CELLS=$(REV2_FLOW)/start_cells.txt QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit eco/rev2_image.tcl > $(REV2_FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(REV2_FINAL_DIR)/image.log; exit 1; }
 	test -s $@.plain.png.draw
-	convert $@.plain.png -fill none -stroke magenta -strokewidth 2 -draw @$@.plain.png.draw $@
+	convert $@.plain.png -fill none -stroke magenta -strokewidth 2 -draw "$$(cat $@.plain.png.draw)" $@
 	grep '^eco image:' $(REV2_FINAL_DIR)/image.log
 
 # revision 2's sign-off and the release's own checks on its layout
@@ -704,7 +705,13 @@ rev2-views-check: $(REV2_VIEWS)
 rev2-signoff-figures:
 	$(MAKE) --no-print-directory sram-slack power-breakdown SIGNOFF_RUN=$(REV2_SIGNOFF_RUN) CHECK_LOGS=$(REV2_FLOW)
 
-rev2-own-checks: rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check \
+rev2-frozen-except: $(REV2_FINAL_DEF)
+	python3 eco/frozen_except.py $(REV2_FLOW)/patch_cells.txt $(REV2_CONFIG) --write
+
+rev2-frozen-check: $(REV2_FINAL_DEF)
+	python3 eco/frozen_except.py $(REV2_FLOW)/patch_cells.txt $(REV2_CONFIG)
+
+rev2-own-checks: rev2-frozen-check rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check \
 	rev2-clock-check-final rev2-views-check rev2-signoff-figures
 
 rev2-signoff: $(REV2_FINAL_GDS) $(REV2_FINAL_IMAGE) $(REV2_VIEWS) rev2-sources

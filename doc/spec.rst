@@ -168,3 +168,12 @@ Test
 ----
 
 Full scan in 16 chains, balanced within 5% in length, is stitched by location after the first global placement. Synthesis maps every flip-flop to ``DFFHQNx*``, and the flow swaps each for its ``SDFHx*`` twin after the floorplan. Both clock ports carry one scan clock in shift, and one chain passes from the ``ctl_clk`` flip-flops into ``clk`` flip-flops through a lockup latch. Every clock gate opens while ``scan_en`` is high. The modes for sign-off are ``func`` and ``shift``. In ``shift`` only ``scan_mode`` is held at 1, and ``scan_en`` is timed as an input on the scan clock.
+
+Revision 2
+----------
+
+Revision 2 adds the ``STALLS`` register of the interface specification's revision 2 section and the new ``ID`` value. Its layout is an ECO on release 1.2's routed database, and every start cell keeps its place.
+
+The two 16-bit counts sit in ``csr_axil`` beside the result count and, like it, are clocked by ``clk`` and cleared by a synchronous reset from either domain's distribution register. Each adds its increment rather than loading under an enable, so synthesis infers no clock gate for them, and their 32 flip-flops hang on ungated leaf nets of the ``clk`` tree, at most three on a leaf, on the leaves nearest to them. ``FROZEN`` takes the array's freeze from column 0's freeze register, and ``STARVED`` takes ``STATUS.QUEUED`` from the arbiter's status register and the step register's valid bit, so both read registers only. The read decode of ``csr_rdata``, ``csr_rresp`` and ``csr_bresp`` changes with the new offset.
+
+The new flip-flops are ``SDFHx*`` scan flops like the rest. Each is stitched into a chain after the nearest ``clk`` flip-flop whose successor is also on ``clk``, and no chain takes more than an eighth of them, so the chains stay within 1% of each other in length. Where the new logic reads a start net, it does so through a buffer of its own, so that the start paths see one small pin more.

@@ -45,7 +45,7 @@ if {$before == 0} {
 } else {
     puts "eco repair routed: $before kinds of check fail, repairing the new paths"
 
-    # start cells and their nets are held, as in the repair before routing
+    # start cells are held, as in the repair before routing
     set start_cells [dict create]
     set file [open $results_dir/start_cells.txt]
     foreach name [split [read $file] \n] {
@@ -59,18 +59,6 @@ if {$before == 0} {
             $inst setDoNotTouch 1
         }
     }
-    foreach net [$block getNets] {
-        set start 1
-        foreach iterm [$net getITerms] {
-            if {![dict exists $start_cells [[$iterm getInst] getName]]} {
-                set start 0
-                break
-            }
-        }
-        if {$start && ![$net isSpecial]} {
-            $net setDoNotTouch 1
-        }
-    }
 
     remove_fillers
     set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
@@ -80,7 +68,7 @@ if {$before == 0} {
     global_route -start_incremental
     run_hook eco_repair
     repair_design
-    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[router_options repair_timing]
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[router_options eco_repair]
     foreach inst [$block getInsts] {
         if {[dict exists $start_cells [$inst getName]]} {
             set status([$inst getName]) [$inst getPlacementStatus]
@@ -98,9 +86,6 @@ if {$before == 0} {
         -droute_end_iter $route_drc_iterations {*}[router_options detailed_route]
     foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
-    }
-    foreach net [$block getNets] {
-        $net setDoNotTouch 0
     }
     filler_placement $filler_cells
     global_connect

@@ -24,7 +24,8 @@ close $file
 
 # the die alone, so that a micron maps to a fixed number of pixels
 save_image -area [list 0 0 $width_um $height_um] -width $width_px \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(ECO_IMAGE_PNG)
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(ECO_IMAGE_PNG)
 
 # a frame around each cell that the ECO added, fill aside, drawn on the picture afterwards
 set draw [open $::env(ECO_IMAGE_PNG).draw w]

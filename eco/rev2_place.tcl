@@ -39,8 +39,21 @@ set places [dict create]
 foreach inst $added {
     dict set places [$inst getName] [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 }
+# a tap buffer sits by the start cell that drives it
+foreach inst $added {
+    if {![string match eco_tap_* [$inst getName]]} {
+        continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+        dict set places [$inst getName] [pin_centre $driver]
+    }
+}
 for {set round 0} {$round < 8} {incr round} {
     foreach inst $added {
+        if {[string match eco_tap_* [$inst getName]]} {
+            continue
+        }
         set sum_x 0.0
         set sum_y 0.0
         set count 0
@@ -114,6 +127,16 @@ foreach inst [$block getInsts] {
     }
 }
 set travel 0.0
+# a tap buffer sits by the start cell that drives it
+foreach inst $added {
+    if {![string match eco_tap_* [$inst getName]]} {
+        continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+        dict set places [$inst getName] [pin_centre $driver]
+    }
+}
 foreach inst $added {
     lassign [dict get $places [$inst getName]] x y
     lassign [$inst getLocation] placed_x placed_y

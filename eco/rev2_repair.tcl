@@ -18,7 +18,7 @@ estimate_parasitics -placement
 read_spef $::env(ECO_START_SPEF)
 read_constraints_again eco_repair
 
-# start cells and nets are not to be touched
+# start cells are not to be touched
 set start_cells [dict create]
 set file [open $results_dir/start_cells.txt]
 foreach name [split [read $file] \n] {
@@ -35,24 +35,7 @@ foreach inst [$block getInsts] {
         lappend new_cells $inst
     }
 }
-set new_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set start 1
-    foreach iterm [$net getITerms] {
-        if {![dict exists $start_cells [[$iterm getInst] getName]]} {
-            set start 0
-        }
-    }
-    if {$start} {
-        $net setDoNotTouch 1
-    } else {
-        lappend new_nets $net
-    }
-}
-puts "eco repair: [llength $new_cells] new cells and [llength $new_nets] nets with a new pin may change"
+puts "eco repair: [llength $new_cells] new cells; start cells are held, and start nets may take buffers"
 
 proc worst {} {
     set line {}
@@ -110,7 +93,7 @@ foreach inst $new_cells {
 # repair of the new and changed paths at the release's margins
 run_hook eco_repair
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[router_options repair_timing]
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[router_options eco_repair]
 puts "eco repair: after, [worst]"
 
 # new buffers legalized alone
@@ -130,9 +113,6 @@ check_placement -verbose
 
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
 }
 set repair_cells 0
 foreach inst [$block getInsts] {
