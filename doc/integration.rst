@@ -130,3 +130,10 @@ Verification of the views
 ``make views-check`` checks each timing model against the layout at its own corner in two comparisons. The first (``scripts/check_views.tcl``) runs in the timer that writes the models. It times the routed layout on the hand-off SPEF, then the model as the one cell of a wrapper with the block's ports, as a cluster's timer reads it, and fails on any figure that differs by more than 2 ps or 2%. It also checks the clock pins' capacitance, the model's nominal voltage and temperature, every LEF pin against the final layout in name, layer, edge and position, and the LEF's obstructions over M1 to M7. The second (``scripts/check_models.tcl``) runs in the open timer of the sign-off command. It times sign-off's own layout, extraction, libraries and functional SDC flat, read as sign-off reads them, then the model in the same wrapper, and fails where the model is more optimistic than flat timing by more than 2 ps or 2%. It needs sign-off's output, so ``make signoff`` runs it after sign-off. Both compare each input's setup and hold requirement over every endpoint and edge, and each output's earliest and latest clock-to-output, at ideal inputs and behind the port driver. Each prints the number of figures and the largest differences for every class and corner.
 
 On the release 1.1 layout, release 1.1's models passed the first comparison, within 1.6 ps, and failed the second on 113 figures at SS and 23 at FF. The models written from the new extraction passed both, within 1.4 ps in the first and at most 1.2 ps optimistic in the second (run R12). On the release 1.2 layout the models passed both, within 1.3 ps in the first and at most 1.0 ps optimistic in the second (run R13).
+
+Revision 2
+----------
+
+Revision 2 is an ECO on release 1.2's routed layout and is handed over with the same outline, pins, pin order, power grid and clock tree. It builds with ``make rev2-views`` under ``build/rev2/views``, with the same file names as release 1.2's views, and ``make signoff`` signs it off after release 1.2 (``make rev2-signoff`` alone).
+
+The register map gains ``STALLS`` at ``0x018`` (read-only, ``FROZEN`` in bits 15:0 and ``STARVED`` in bits 31:16), and ``ID`` reads ``0x53474D32`` in place of ``0x53474D31``. Offsets above ``0x018`` answer SLVERR, so software that read ``0x018`` as an unused offset now gets OKAY and the counts. The interface specification's revision 2 section gives the counting and reading rules. No port, clock, latency bound or stream behaviour changes.

@@ -54,9 +54,11 @@ if {$before == 0} {
         }
     }
     close $file
+    set start_places [dict create]
     foreach inst [$block getInsts] {
         if {[dict exists $start_cells [$inst getName]]} {
             $inst setDoNotTouch 1
+            dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
         }
     }
 
@@ -76,6 +78,28 @@ if {$before == 0} {
         }
     }
     detailed_placement
+
+    # The repair nudged two start cells by half a site although they are held, so any
+    # start cell off its place goes back, and the new cells are legalized around it.
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_places $name]} {
+            continue
+        }
+        lassign [dict get $start_places $name] x y orient
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x $y
+            $inst setOrient $orient
+            $inst setPlacementStatus LOCKED
+            incr restored
+            puts "eco repair routed: $name put back at its start place"
+        }
+    }
+    if {$restored > 0} {
+        detailed_placement
+    }
     foreach inst [$block getInsts] {
         if {[info exists status([$inst getName])]} {
             $inst setPlacementStatus $status([$inst getName])

@@ -28,9 +28,11 @@ foreach name [split [read $file] \n] {
 }
 close $file
 set new_cells {}
+set start_places [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
         $inst setDoNotTouch 1
+        dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
     } else {
         lappend new_cells $inst
     }
@@ -104,6 +106,27 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# the repair can nudge a held start cell, so any start cell off its place goes back
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_places $name]} {
+        continue
+    }
+    lassign [dict get $start_places $name] x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x $y
+        $inst setOrient $orient
+        $inst setPlacementStatus LOCKED
+        incr restored
+        puts "eco repair: $name put back at its start place"
+    }
+}
+if {$restored > 0} {
+    detailed_placement
+}
 foreach inst [$block getInsts] {
     if {[info exists status([$inst getName])]} {
         $inst setPlacementStatus $status([$inst getName])
