@@ -38,7 +38,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
-	rev2-frozen-except rev2-frozen-check
+	rev2-frozen-except rev2-frozen-check rev2-model-changes
 
 all: flow-check clock-check equiv-place
 
@@ -710,6 +710,12 @@ rev2-frozen-except: $(REV2_FINAL_DEF)
 
 rev2-frozen-check: $(REV2_FINAL_DEF)
 	python3 eco/frozen_except.py $(REV2_FLOW)/patch_cells.txt $(REV2_CONFIG)
+
+# the timing models' figures that moved between release 1.2 and revision 2
+rev2-model-changes: $(VIEWS_SS) $(VIEWS_FF) $(REV2_VIEWS_DIR)/$(DESIGN)_ss.lib $(REV2_VIEWS_DIR)/$(DESIGN)_ff.lib
+	for corner in ss ff; do \
+		python3 scripts/compare_liberty.py $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(REV2_VIEWS_DIR)/$(DESIGN)_$$corner.lib | sed "s/^/$$corner /"; \
+	done
 
 rev2-own-checks: rev2-frozen-check rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check \
 	rev2-clock-check-final rev2-views-check rev2-signoff-figures
