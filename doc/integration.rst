@@ -137,3 +137,17 @@ Revision 2
 Revision 2 is an ECO on release 1.2's routed layout and is handed over with the same outline, pins, pin order, power grid and clock tree. It builds with ``make rev2-views`` under ``build/rev2/views``, with the same file names as release 1.2's views, and ``make signoff`` signs it off after release 1.2 (``make rev2-signoff`` alone).
 
 The register map gains ``STALLS`` at ``0x018`` (read-only, ``FROZEN`` in bits 15:0 and ``STARVED`` in bits 31:16), and ``ID`` reads ``0x53474D32`` in place of ``0x53474D31``. Offsets above ``0x018`` answer SLVERR, so software that read ``0x018`` as an unused offset now gets OKAY and the counts. The interface specification's revision 2 section gives the counting and reading rules. No port, clock, latency bound or stream behaviour changes.
+
+Revision 2's timing models differ from release 1.2's only where the ECO changed the logic or its wires. ``make rev2-model-changes`` compares the two sets table by table. In run R15, 264 of 2,182 tables at SS and 183 at FF moved by more than 0.5 ps, almost all on ``csr_*`` pins, and a few tables were written on other index points and are not compared.
+
+================================== ================== ==================
+Arc                                Largest change, SS Largest change, FF
+================================== ================== ==================
+``csr_araddr`` hold requirement    -120.4 ps          -63.0 ps
+``csr_araddr`` setup requirement   +60.1 ps           +44.1 ps
+``csr_arvalid`` setup requirement  +36.4 ps           +30.0 ps
+``csr_rdata`` clock-to-output      -38.4 ps           +17.0 ps
+``res_data`` clock-to-output       +37.7 ps           under 0.5 ps
+================================== ================== ==================
+
+Each figure is the largest change over a table's index points. The ``csr_araddr`` paths now pass the new read decode, which is deeper, and the ``res_data`` change lies at a table corner. Revision 2's models passed both comparisons of ``make views-check``, within 1.3 ps of flat timing in the writer's timer and at most 1.0 ps optimistic against sign-off's timing (run R15), and its hand-off SPEF equalled sign-off's extraction at SS, FF and TT.
