@@ -323,5 +323,5 @@ Weaknesses
 - The start-up with the row complete needs the tile's last beat at ``D + 4`` exactly. Earlier the tile is released, and the testbench then fails as a fault of its own. A change of the pipeline's cycle counts must move it.
 - The random runs (``backpressure``, ``stalls``, ``passes``, ``malformed``, ``early_routing``, ``reset_random``) read no stall count, and ``FROZEN`` is checked only for freezes at the end of a group with the step register empty. A freeze that holds a group in flight was measured only by the scratch testbench, where 48 frozen cycles put a group's last step 303 cycles after its first.
 - The reads of ``STALLS`` draw from the testbench's generator, so revision 2's workload traffic differs from the release's: its utilization figure is 96.3% against 94.9%.
-- Revision 2's testbench has not run on a netlist, since the ECO's netlist is the integrator's.
+- Revision 2's testbench ran on a netlist only through sign-off's gate simulation of the ECO's final netlist, which passed its 24 items in run R15. The own checks of the layout (scan shift through every chain, unknown outputs after reset on the RTL and the final netlist) also passed on revision 2 in R15.
 - The three survivors of the second draw in released logic have no better test yet, and why no run reaches them was not traced.
