@@ -8,6 +8,7 @@ def = "build/rev2/final/gemm_slice.def"
 gds = "build/rev2/final/gemm_slice.gds"
 
 [frozen]
+# release 1.2's routed database as its DEF, since sign-off's reader refuses the router's newer database schema
 start = "build/final/gemm_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
