@@ -34,7 +34,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
-	clock-check clock-check-final spef-check derate-figures sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
+	clock-check clock-check-final start-def-check spef-check derate-figures sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
@@ -140,6 +140,13 @@ $(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl flow/settings.tcl flow/kit.mk
 	test -s $@
 
 final: $(FINAL_GDS) $(FINAL_IMAGE)
+
+# release 1.2's final DEF against its released checksum: it is the frozen start of revision 2 and of the
+# 1,250 MHz grade, and equal checksums show that make rebuilds release 1.2's layout byte for byte
+START_DEF_SHA256 := signoff/release_1_2_final_def.sha256
+
+start-def-check: $(FINAL_DEF)
+	sha256sum --check --strict $(START_DEF_SHA256)
 
 # views for the cluster
 # Each view is a target of its own under build/views. The timing models, the

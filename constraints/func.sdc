@@ -1,5 +1,8 @@
-# core clock
-create_clock -name clk -period 889 [get_ports clk]
+# core clock, in ps: release 1.2's 889 unless a speed grade's constraints set clk_period_ps first
+if {![info exists ::clk_period_ps]} {
+    set ::clk_period_ps 889
+}
+create_clock -name clk -period $::clk_period_ps [get_ports clk]
 
 # control clock
 create_generated_clock -name ctl_clk -source [get_ports clk] -divide_by 2 [get_ports ctl_clk]
@@ -70,5 +73,5 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # resets
 # rst_n and ctl_rst_n are asynchronous and enter their three-flop synchronizers.
 # their wires are bounded to one core period, and hold is not checked at the first stage.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+set_max_delay $::clk_period_ps -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]

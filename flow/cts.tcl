@@ -498,6 +498,7 @@ report_budget_references cts
 
 report_clock_skew
 report_clock_skew -hold
+run_hook clock_built
 
 # repair
 repair_design

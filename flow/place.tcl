@@ -31,6 +31,7 @@ if {$scan_stitch_script ne "" && [file exists $scan_stitch_script]} {
 }
 estimate_parasitics -placement
 repair_design
+run_hook placed
 
 # setup repair on placed wires, so that the clock tree starts from a design near its period
 # (the 8 x 8 products miss by up to 47 ps before it)

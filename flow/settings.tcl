@@ -104,3 +104,10 @@ set scan_lockup_latches {DLL* DHL*}
 set place_density uniform
 set array_band_gap 24.0
 set array_band_density 0.65
+
+# a speed grade's own settings, read over these from the folder that FLOW_GRADE names;
+# the folder may also hold a script for a step of a stage, which run_hook sources there
+set grade_dir [env_or FLOW_GRADE ""]
+if {$grade_dir ne "" && [file exists $grade_dir/settings.tcl]} {
+    source $grade_dir/settings.tcl
+}

@@ -69,3 +69,8 @@ proc router_options {point} {
     }
     return {}
 }
+
+# a speed grade's own settings for the stages from the clock tree on
+if {$grade_dir ne "" && [file exists $grade_dir/settings_back.tcl]} {
+    source $grade_dir/settings_back.tcl
+}

@@ -54,6 +54,9 @@ proc run_hook {point} {
     if {[llength [info procs hook_$point]]} {
         hook_$point
     }
+    if {$::grade_dir ne "" && [file exists $::grade_dir/$point.tcl]} {
+        uplevel #0 [list source $::grade_dir/$point.tcl]
+    }
 }
 
 # areas in um2 of cells, taps and macros, and of the core once there is one
