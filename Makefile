@@ -38,7 +38,9 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
-	rev2-frozen-except rev2-frozen-check rev2-model-changes
+	rev2-frozen-except rev2-frozen-check rev2-model-changes \
+	grade-synth $(addprefix grade-,floorplan pdn place cts route final_db eco) grade-final grade-views grade-own-checks grade-signoff grade-ci-checks \
+	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes)
 
 all: flow-check clock-check equiv-place
 
@@ -732,6 +734,210 @@ rev2-signoff: $(REV2_FINAL_GDS) $(REV2_FINAL_IMAGE) $(REV2_VIEWS) rev2-sources
 	signoff run $(REV2_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(REV2_SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory -k rev2-own-checks || status=1; \
 	exit $$status
+
+# the 1,250 MHz speed grade
+# Release 1.2's RTL, closed on a layout of its own under build/1250 with clk at 800 ps and ctl_clk at 1,600 ps.
+# The release's stage scripts run with the grade's constraints (its period ahead of the functional SDC) and
+# the grade's settings in flow/1250, which settings.tcl and settings_back.tcl read over their own. Release 1.2's
+# files and build stay as they are.
+GRADE := 1250
+GRADE_DIR := $(BUILD)/$(GRADE)
+GRADE_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
+GRADE_DESIGN := design_$(GRADE).json
+GRADE_SETTINGS := flow/$(GRADE)
+GRADE_SETTINGS_FILES := $(wildcard $(GRADE_SETTINGS)/*.tcl)
+GRADE_PERIOD_SDC := constraints/grade_$(GRADE).sdc
+GRADE_SDC := $(GRADE_DIR)/func.sdc
+GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
+GRADE_NETLIST := $(GRADE_SYNTH_DIR)/$(DESIGN).v
+GRADE_FLOW := $(GRADE_DIR)/fp
+GRADE_CHAINS := $(GRADE_FLOW)/scan_chains.txt
+GRADE_SIGNOFF_RUN := $(SIGNOFF_DIR)/$(DESIGN)_$(GRADE)
+
+$(shell mkdir -p $(GRADE_SYNTH_DIR) $(GRADE_FLOW))
+
+# the functional constraints with the grade's period read first, as sign-off reads them
+$(GRADE_SDC): $(GRADE_PERIOD_SDC) $(FUNC_SDC)
+	cat $^ > $@.new
+	mv -f $@.new $@
+
+# synthesis at the grade's period with the release's script
+GRADE_SYNTH_INPUTS := $(RTL_FILES) $(GRADE_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(GRADE_SYNTH_DIR)/inputs.sha256: $(GRADE_SYNTH_INPUTS) FORCE
+	@$(call stamp,$@,$(GRADE_SYNTH_INPUTS),$(SYNTH_VERSION) $(NUM_THREADS) $(KIT_LIBS_SS) $(KIT_SRAM_LIB))
+
+$(GRADE_NETLIST): SYNTH_DIR := $(GRADE_SYNTH_DIR)
+$(GRADE_NETLIST): FUNC_SDC := $(GRADE_SDC)
+$(GRADE_NETLIST): $(GRADE_SYNTH_DIR)/inputs.sha256
+	$(call synth_run,$(GRADE_SYNTH_DIR)/synth.log)
+
+grade-synth: $(GRADE_NETLIST)
+	@head -n 8 $(GRADE_SYNTH_DIR)/cells.txt && cat $(GRADE_SYNTH_DIR)/slack.txt
+
+# the release's stage scripts on the grade's netlist, constraints, results folder and settings
+# $(call grade_pnr_run,SCRIPT,LOG)
+grade_pnr_run = $(subst FLOW_NETLIST=$(SYNTH_NETLIST) ,FLOW_NETLIST=$(GRADE_NETLIST) FLOW_GRADE=$(GRADE_SETTINGS) ,$(subst \
+	FLOW_SDC_FUNC=$(FUNC_SDC) ,FLOW_SDC_FUNC=$(GRADE_SDC) ,$(subst FLOW_RESULTS=$(FLOW_DIR) ,FLOW_RESULTS=$(GRADE_FLOW) ,$(subst \
+	SCAN_CHAINS=$(SCAN_CHAINS) ,SCAN_CHAINS=$(GRADE_CHAINS) ,$(call pnr_run,$(1),$(2))))))
+GRADE_INPUTS := $(FLOW_INPUTS) $(GRADE_SDC) $(GRADE_SETTINGS_FILES)
+
+# $(call grade_stage,TARGET,SCRIPT,INPUT,OUTPUT,MORE_INPUTS)
+define grade_stage
+$(GRADE_FLOW)/$(1).sha256: $(3) $(2) $(5) $(GRADE_INPUTS) FORCE
+	@$$(call stamp,$$@,$(3) $(2) $(5) $(GRADE_INPUTS),$(PNR_VERSION) $(NUM_THREADS) $(KIT_FILES))
+
+$(4): $(GRADE_FLOW)/$(1).sha256 $(2)
+	rm -f $(4) $(4:.odb=.def)
+	$$(call grade_pnr_run,$(2),$(GRADE_FLOW)/$(1).log) > /dev/null || { tail -n 30 $(GRADE_FLOW)/$(1).log; exit 1; }
+	test -s $(4)
+
+grade-$(1): $(4)
+endef
+
+GRADE_FLOORPLAN_DB := $(GRADE_FLOW)/1_floorplan.odb
+GRADE_PDN_DB := $(GRADE_FLOW)/2_pdn.odb
+GRADE_PLACE_DB := $(GRADE_FLOW)/3_place.odb
+GRADE_CTS_DB := $(GRADE_FLOW)/4_cts.odb
+GRADE_ROUTE_DB := $(GRADE_FLOW)/5_route.odb
+GRADE_FINAL_DB := $(GRADE_FLOW)/6_final.odb
+GRADE_ECO_DB := $(GRADE_FLOW)/7_eco.odb
+
+$(eval $(call grade_stage,floorplan,flow/floorplan.tcl,$(GRADE_NETLIST),$(GRADE_FLOORPLAN_DB)))
+$(eval $(call grade_stage,pdn,flow/pdn.tcl,$(GRADE_FLOORPLAN_DB),$(GRADE_PDN_DB)))
+$(eval $(call grade_stage,place,flow/place.tcl,$(GRADE_PDN_DB),$(GRADE_PLACE_DB),flow/array_guides.tcl $(SCAN_SWAP) $(SCAN_STITCH)))
+$(eval $(call grade_stage,cts,flow/cts.tcl,$(GRADE_PLACE_DB),$(GRADE_CTS_DB),$(BACK_INPUTS)))
+$(eval $(call grade_stage,route,flow/route.tcl,$(GRADE_CTS_DB),$(GRADE_ROUTE_DB),$(BACK_INPUTS)))
+$(eval $(call grade_stage,final_db,flow/final.tcl,$(GRADE_ROUTE_DB),$(GRADE_FINAL_DB),$(BACK_INPUTS)))
+$(eval $(call grade_stage,eco,flow/eco.tcl,$(GRADE_FINAL_DB),$(GRADE_ECO_DB),$(BACK_INPUTS)))
+
+$(GRADE_PLACE_DB:.odb=.def) $(GRADE_PLACE_DB:.odb=.v) $(GRADE_CHAINS): $(GRADE_PLACE_DB)
+	test -s $@
+
+# the grade's hand-off layout under build/1250/final
+GRADE_FINAL_DIR := $(GRADE_DIR)/final
+GRADE_FINAL_DEF := $(GRADE_FINAL_DIR)/$(DESIGN).def
+GRADE_FINAL_NETLIST := $(GRADE_FINAL_DIR)/$(DESIGN).v
+GRADE_FINAL_GDS := $(GRADE_FINAL_DIR)/$(DESIGN).gds
+GRADE_FINAL_IMAGE := $(GRADE_FINAL_DIR)/$(DESIGN).png
+
+$(GRADE_FINAL_DEF): $(GRADE_ECO_DB)
+	mkdir -p $(GRADE_FINAL_DIR)
+	cp $(GRADE_ECO_DB:.odb=.def) $@.new
+	cp $(GRADE_ECO_DB:.odb=.v) $(GRADE_FINAL_NETLIST)
+	cp $(GRADE_ECO_DB:.odb=.spef) $(GRADE_FINAL_DIR)/$(DESIGN).spef
+	cp $(GRADE_CHAINS) $(GRADE_FINAL_DIR)/scan_chains.txt
+	mv -f $@.new $@
+
+$(GRADE_FINAL_GDS): $(GRADE_FINAL_DEF) flow/gds_merge.py
+	rm -f $@
+	klayout -zz -rd def_file=$(GRADE_FINAL_DEF) -rd gds_file=$@ -rd tech_file=$(KIT_LAYER_TECH) \
+		-rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)" -rd cell_gds="$(KIT_CELL_GDS)" -r flow/gds_merge.py > $(GRADE_FINAL_DIR)/gds_merge.log 2>&1 \
+		|| { tail -n 20 $(GRADE_FINAL_DIR)/gds_merge.log; exit 1; }
+	tail -n 1 $(GRADE_FINAL_DIR)/gds_merge.log
+	test -s $@
+
+$(GRADE_FINAL_IMAGE): $(GRADE_FINAL_DEF) flow/image.tcl flow/settings.tcl flow/kit.mk
+	FLOW_IMAGE_DEF=$(GRADE_FINAL_DEF) FLOW_IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/image.tcl > $(GRADE_FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(GRADE_FINAL_DIR)/image.log; exit 1; }
+	test -s $@
+
+grade-final: $(GRADE_FINAL_GDS) $(GRADE_FINAL_IMAGE)
+
+# the grade's views, with release 1.2's names, under build/1250/views
+GRADE_VIEWS_DIR := $(GRADE_DIR)/views
+GRADE_VIEWS_SPEF := $(GRADE_VIEWS_DIR)/$(DESIGN).spef
+GRADE_VIEWS := $(addprefix $(GRADE_VIEWS_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+GRADE_VIEWS_INPUTS := $(GRADE_ECO_DB) flow/views.tcl $(BACK_INPUTS) $(GRADE_INPUTS)
+
+# $(call grade_view_run,KIND,OUTPUT,SETTINGS)
+grade_view_run = mkdir -p $(GRADE_VIEWS_DIR) $(GRADE_FLOW)/views && rm -f $(2) && \
+	env VIEW_KIND=$(1) VIEW_OUTPUT=$(2) VIEW_DATABASE=$(GRADE_ECO_DB) VIEW_PARASITICS=$(GRADE_VIEWS_SPEF) $(3) \
+	$(call grade_pnr_run,flow/views.tcl,$(GRADE_FLOW)/views/$(notdir $(2)).log) > /dev/null \
+	|| { tail -n 30 $(GRADE_FLOW)/views/$(notdir $(2)).log; exit 1; }; test -s $(2)
+
+$(GRADE_VIEWS_DIR)/$(DESIGN)_ss.lib: $(GRADE_VIEWS_INPUTS) $(GRADE_VIEWS_SPEF)
+	$(call grade_view_run,liberty,$@,VIEW_CORNER=SS)
+
+$(GRADE_VIEWS_DIR)/$(DESIGN)_ff.lib: $(GRADE_VIEWS_INPUTS) $(GRADE_VIEWS_SPEF)
+	$(call grade_view_run,liberty,$@,VIEW_CORNER=FF)
+
+$(GRADE_VIEWS_DIR)/$(DESIGN).lef: $(GRADE_VIEWS_INPUTS)
+	$(call grade_view_run,abstract,$@,)
+
+$(GRADE_VIEWS_DIR)/$(DESIGN)_%.sdc: $(GRADE_VIEWS_INPUTS) $(GRADE_VIEWS_SPEF)
+	$(call grade_view_run,constraints,$@,VIEW_MODE=$*)
+
+$(GRADE_VIEWS_DIR)/$(DESIGN).gds: $(GRADE_FINAL_GDS)
+	mkdir -p $(GRADE_VIEWS_DIR)
+	cp $< $@
+
+$(GRADE_VIEWS_DIR)/$(DESIGN).v: $(GRADE_FINAL_DEF)
+	mkdir -p $(GRADE_VIEWS_DIR)
+	cp $(GRADE_FINAL_NETLIST) $@
+
+$(GRADE_VIEWS_SPEF): $(GRADE_FINAL_DEF) flow/views_parasitics.tcl flow/settings.tcl flow/kit.mk
+	mkdir -p $(GRADE_VIEWS_DIR) $(GRADE_FLOW)/views
+	rm -f $@
+	VIEW_DEF=$(GRADE_FINAL_DEF) VIEW_OUTPUT=$@ openroad -no_init -no_splash -threads 2 -exit flow/views_parasitics.tcl \
+		> $(GRADE_FLOW)/views/$(DESIGN).spef.log 2>&1 || { tail -n 20 $(GRADE_FLOW)/views/$(DESIGN).spef.log; exit 1; }
+	test -s $@
+
+grade-views: $(GRADE_VIEWS)
+	@ls -l $(GRADE_VIEWS)
+
+# the release's own checks on the grade's layout
+grade-scan-shift: $(GRADE_FINAL_DEF)
+	scripts/scan_shift $(GRADE_FINAL_NETLIST) $(GRADE_FINAL_DIR)/scan_chains.txt
+
+grade-x-check: $(GRADE_FINAL_DEF)
+	DESIGN_JSON=$(GRADE_DESIGN) scripts/x_after_reset rtl
+	DESIGN_JSON=$(GRADE_DESIGN) scripts/x_after_reset $(GRADE_FINAL_NETLIST)
+
+grade-latency-check: $(GRADE_FINAL_DEF) $(GRADE_SDC)
+	mkdir -p $(GRADE_FINAL_DIR)/latency
+	for corner in SS FF; do \
+		LATENCY_CORNER=$$corner LATENCY_DEF=$(GRADE_FINAL_DEF) LATENCY_NETLIST=$(GRADE_FINAL_NETLIST) LATENCY_SPEF=$(GRADE_FINAL_DIR)/$(DESIGN).spef \
+			LATENCY_SDC=$(GRADE_SDC) LATENCY_REPORT=$(GRADE_FINAL_DIR)/latency/$$corner.txt \
+			openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/latency_bounds.tcl \
+			> $(GRADE_FINAL_DIR)/latency/$$corner.log 2>&1 || { tail -n 20 $(GRADE_FINAL_DIR)/latency/$$corner.log; exit 1; }; \
+		grep '^latency_bounds:' $(GRADE_FINAL_DIR)/latency/$$corner.log; \
+	done
+
+grade-cells-check: $(GRADE_FINAL_DEF)
+	$(call cells_check,$(GRADE_FINAL_DEF))
+	@$(call vt_share,$(GRADE_FINAL_NETLIST))
+
+grade-power-sources-check: $(GRADE_FINAL_DEF)
+	python3 scripts/bump_sites.py $(GRADE_FINAL_DEF) --check $(SIGNOFF_COMMON)
+
+grade-clock-check-final: $(GRADE_ECO_DB)
+	CHECK_DB=$(GRADE_ECO_DB) CHECK_SPEF=$(GRADE_ECO_DB:.odb=.spef) $(call grade_pnr_run,flow/clock_checks.tcl,$(GRADE_FLOW)/clock_checks_final.log) > /dev/null \
+		|| { grep '^clock_checks:' $(GRADE_FLOW)/clock_checks_final.log; exit 1; }
+	grep '^clock_checks:' $(GRADE_FLOW)/clock_checks_final.log
+
+grade-views-check: $(GRADE_VIEWS)
+	$(MAKE) --no-print-directory views-check spef-check VIEWS_CHECK_BUILD=$(GRADE_DIR) VIEWS_CHECK_SIGNOFF=$(GRADE_SIGNOFF_RUN) \
+		VIEWS_CHECK_DIR=$(GRADE_FLOW)/views/check
+
+grade-signoff-figures:
+	$(MAKE) --no-print-directory sram-slack power-breakdown SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN) CHECK_LOGS=$(GRADE_FLOW)
+
+grade-hold-classes: $(GRADE_ECO_DB)
+	$(MAKE) --no-print-directory hold-classes HOLD_DATABASE=$(GRADE_ECO_DB) HOLD_DIR=$(GRADE_FLOW)/holds
+
+grade-own-checks: grade-scan-shift grade-x-check grade-latency-check grade-cells-check grade-power-sources-check \
+	grade-clock-check-final grade-views-check grade-signoff-figures grade-hold-classes
+
+grade-signoff: $(GRADE_FINAL_GDS) $(GRADE_FINAL_IMAGE) $(GRADE_VIEWS) start-def-check
+	status=0; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(GRADE_SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory -k grade-own-checks || status=1; \
+	exit $$status
+
+# the grade's configuration, its lock and its design description, for CI
+grade-ci-checks:
+	signoff run $(GRADE_CONFIG) --only lock,design -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN)_$(GRADE)_ci
 
 # what CI runs
 ci: docs-check bench control-units rev2-ci-checks rev2-control-units flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early

@@ -6,3 +6,11 @@ synth = "build/synth/gemm_slice.v"
 def = "build/final/gemm_slice.def"
 gds = "build/final/gemm_slice.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+

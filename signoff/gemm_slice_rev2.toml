@@ -7,6 +7,14 @@ synth = "build/rev2/synth/gemm_slice.v"
 def = "build/rev2/final/gemm_slice.def"
 gds = "build/rev2/final/gemm_slice.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [frozen]
 # release 1.2's routed database as its DEF, since sign-off's reader refuses the router's newer database schema
 start = "build/final/gemm_slice.def"
