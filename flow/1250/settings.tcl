@@ -1,0 +1,5 @@
+# the 1,250 MHz grade, read over the release's settings when FLOW_GRADE names this folder
+
+# placed utilization (cells, taps and SRAMs over the core) that the grade's floorplan check allows, in %:
+# release 1.2 placed at 57.1% and routed clean at 58.4%, and synthesis at 800 ps adds less than a point
+set grade_place_utilization_max 62
