@@ -40,7 +40,8 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
 	rev2-frozen-except rev2-frozen-check rev2-model-changes \
 	grade-synth $(addprefix grade-,floorplan pdn place cts route final_db eco) grade-final grade-views grade-own-checks grade-signoff grade-ci-checks \
-	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes)
+	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes) \
+	grade-layout-check
 
 all: flow-check clock-check equiv-place
 
@@ -934,6 +935,19 @@ grade-signoff: $(GRADE_FINAL_GDS) $(GRADE_FINAL_IMAGE) $(GRADE_VIEWS) start-def-
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(GRADE_SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory -k grade-own-checks || status=1; \
 	exit $$status
+
+# the grade's own checks
+# The grade's floorplan DEF is held to release 1.2's, and its placed utilization to the grade's bound.
+GRADE_CHECK_REFERENCE_DEF ?= $(FLOORPLAN_DB:.odb=.def)
+GRADE_CHECK_FLOORPLAN_DEF ?= $(GRADE_FLOORPLAN_DB:.odb=.def)
+GRADE_CHECK_PLACED_DEF ?= $(GRADE_PLACE_DB:.odb=.def)
+
+grade-layout-check: $(GRADE_CHECK_PLACED_DEF) $(GRADE_CHECK_REFERENCE_DEF)
+	FLOW_RESULTS=$(GRADE_FLOW) FLOW_GRADE=$(GRADE_SETTINGS) CHECK_REFERENCE_DEF=$(GRADE_CHECK_REFERENCE_DEF) \
+		CHECK_FLOORPLAN_DEF=$(GRADE_CHECK_FLOORPLAN_DEF) CHECK_PLACED_DEF=$(GRADE_CHECK_PLACED_DEF) \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(GRADE_FLOW)/check_floorplan.log 2>&1 \
+		|| { grep -E '^(check_floorplan:|Error|\[ERROR)' $(GRADE_FLOW)/check_floorplan.log; exit 1; }
+	grep '^check_floorplan:' $(GRADE_FLOW)/check_floorplan.log
 
 # the grade's configuration, its lock and its design description, for CI
 grade-ci-checks:

@@ -32,6 +32,15 @@ proc um {value} {
     return [expr {$value / 1000.0}]
 }
 
+# rows as x, y, site, orientation and sites, south to north and west to east
+proc row_list {block} {
+    set rows {}
+    foreach row [$block getRows] {
+        lappend rows [list {*}[$row getOrigin] [[$row getSite] getName] [$row getOrient] [$row getSiteCount]]
+    }
+    return [lsort -integer -index 1 [lsort -integer -index 0 $rows]]
+}
+
 # outline and utilization at the floorplan
 set block [read_layout $floorplan_def]
 set die [$block getDieArea]
@@ -50,6 +59,35 @@ if {$die_area ne ""} {
     check "frozen outline" $same "die $frozen um, settings $die_area um"
 }
 
+# A speed grade keeps the floorplan of the release that it derives from, so its
+# die, core and rows are held to that release's floorplan DEF, and its utilization
+# is only printed, because a faster synthesis may grow the cells in the frozen outline.
+set reference_def [env_or CHECK_REFERENCE_DEF ""]
+if {$reference_def ne ""} {
+    set reference [read_layout $reference_def]
+    foreach name {die core} getter {getDieArea getCoreArea} {
+        set box [$block $getter]
+        set reference_box [$reference $getter]
+        set ours [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        set theirs [list [um [$reference_box xMin]] [um [$reference_box yMin]] [um [$reference_box xMax]] [um [$reference_box yMax]]]
+        check "reference $name" [expr {$ours eq $theirs}] "$name $ours um, reference $theirs um"
+    }
+
+    set rows [row_list $block]
+    set reference_rows [row_list $reference]
+    set differences {}
+    foreach row $rows reference_row $reference_rows {
+        if {$row ne $reference_row && [llength $differences] < 3} {
+            lappend differences "{$row} for {$reference_row}"
+        }
+    }
+    set detail "[llength $rows] rows, reference [llength $reference_rows]"
+    if {[llength $differences]} {
+        append detail ", first differences in x, y, site, orientation and sites: [join $differences {, }]"
+    }
+    check "reference rows" [expr {[llength $rows] > 0 && [llength $differences] == 0}] $detail
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -62,14 +100,39 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-check utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.1f%% of the core at the floorplan (cells %.1f um2, SRAMs %.1f um2), target %.1f%%" \
-        [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $target_utilization}]]
+set utilization_text [format "%.1f%% of the core at the floorplan (cells %.1f um2, SRAMs %.1f um2)" \
+    [expr {100 * $utilization}] $cell_area $macro_area]
+if {$reference_def eq ""} {
+    check utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+        [format "%s, target %.1f%%" $utilization_text [expr {100 * $target_utilization}]]
+} else {
+    puts "check_floorplan: note  utilization: $utilization_text, not held to a target in the reference outline"
+}
 
 # the placed design
 set block [read_layout $placed_def]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+
+# utilization of the placed design, as placement counts it
+if {$reference_def ne ""} {
+    set placed_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set placed_utilization [expr {100.0 * $placed_area / ([um [$core dx]] * [um [$core dy]])}]
+    if {[info exists grade_place_utilization_max]} {
+        set utilization_max $grade_place_utilization_max
+        set bound_source grade_place_utilization_max
+    } else {
+        set utilization_max 70
+        set bound_source "default, grade_place_utilization_max unset"
+    }
+    check "placed utilization" [expr {$placed_utilization <= $utilization_max}] \
+        [format "%.1f%% of the core in cells, taps and SRAMs (%.1f um2), at most %s%% (%s)" \
+            $placed_utilization $placed_area $utilization_max $bound_source]
+}
 
 # memories
 set srams {}
