@@ -41,7 +41,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	rev2-frozen-except rev2-frozen-check rev2-model-changes \
 	grade-synth $(addprefix grade-,floorplan pdn place cts route final_db eco) grade-final grade-views grade-own-checks grade-signoff grade-ci-checks \
 	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes) \
-	grade-layout-check
+	grade-layout-check grade-pins-check
 
 all: flow-check clock-check equiv-place
 
@@ -948,6 +948,14 @@ grade-layout-check: $(GRADE_CHECK_PLACED_DEF) $(GRADE_CHECK_REFERENCE_DEF)
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(GRADE_FLOW)/check_floorplan.log 2>&1 \
 		|| { grep -E '^(check_floorplan:|Error|\[ERROR)' $(GRADE_FLOW)/check_floorplan.log; exit 1; }
 	grep '^check_floorplan:' $(GRADE_FLOW)/check_floorplan.log
+
+# The grade's abstract must take release 1.2's place in the cluster: the same pins and size, and
+# the same obstructions and shapes above the signal layers, where the cluster's grid runs.
+GRADE_PINS_LEF ?= $(GRADE_VIEWS_DIR)/$(DESIGN).lef
+GRADE_PINS_REFERENCE_LEF ?= $(VIEWS_LEF)
+
+grade-pins-check: $(GRADE_PINS_LEF) $(GRADE_PINS_REFERENCE_LEF)
+	python3 scripts/check_abstract.py $(GRADE_PINS_LEF) --reference $(GRADE_PINS_REFERENCE_LEF) --tech-lef $(KIT_TECH_LEF) --above M7
 
 # the grade's configuration, its lock and its design description, for CI
 grade-ci-checks:
