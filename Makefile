@@ -41,7 +41,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	rev2-frozen-except rev2-frozen-check rev2-model-changes \
 	grade-synth $(addprefix grade-,floorplan pdn place cts route final_db eco) grade-final grade-views grade-own-checks grade-signoff grade-ci-checks \
 	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes) \
-	grade-layout-check grade-pins-check
+	grade-layout-check grade-pins-check grade-clock-check
 
 all: flow-check clock-check equiv-place
 
@@ -911,6 +911,11 @@ grade-cells-check: $(GRADE_FINAL_DEF)
 
 grade-power-sources-check: $(GRADE_FINAL_DEF)
 	python3 scripts/bump_sites.py $(GRADE_FINAL_DEF) --check $(SIGNOFF_COMMON)
+
+grade-clock-check: $(GRADE_CTS_DB)
+	CHECK_DB=$(GRADE_CTS_DB) $(call grade_pnr_run,flow/clock_checks.tcl,$(GRADE_FLOW)/clock_checks.log) > /dev/null \
+		|| { grep '^clock_checks:' $(GRADE_FLOW)/clock_checks.log; exit 1; }
+	grep '^clock_checks:' $(GRADE_FLOW)/clock_checks.log
 
 grade-clock-check-final: $(GRADE_ECO_DB)
 	CHECK_DB=$(GRADE_ECO_DB) CHECK_SPEF=$(GRADE_ECO_DB:.odb=.spef) $(call grade_pnr_run,flow/clock_checks.tcl,$(GRADE_FLOW)/clock_checks_final.log) > /dev/null \

@@ -74,6 +74,69 @@ if {abs($lead - $planned_lead) > $sram_clock_spread / 2.0} {
 } else {
     puts [format "clock_checks: pass SRAM clocks lead the ungated registers by %.1f ps at FF on average, planned %.1f" $lead $planned_lead]
 }
+
+# registers that launch into the SRAM inputs
+# The lead was derived for launching registers at most sram_launch_ahead_max ahead
+# of the ungated registers at FF. Every register in the fan-in of an SRAM input is
+# held to it, gated or not. CHECK_SRAM_LAUNCH_AHEAD moves the bound, to see it fail.
+set launch_bound 27
+set bound_source "default, sram_launch_ahead_max unset"
+if {[info exists sram_launch_ahead_max]} {
+    set launch_bound $sram_launch_ahead_max
+    set bound_source sram_launch_ahead_max
+}
+if {[env_or CHECK_SRAM_LAUNCH_AHEAD ""] ne ""} {
+    set launch_bound $::env(CHECK_SRAM_LAUNCH_AHEAD)
+    set bound_source CHECK_SRAM_LAUNCH_AHEAD
+}
+set sram_inputs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne $sram_clock_pin} {
+            lappend sram_inputs [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+set launchers {}
+set other_starts {}
+foreach start [get_fanin -to $sram_inputs -startpoints_only -flat] {
+    set inst [expr {[$start is_top_level_port] ? "NULL" : [$block findInst [get_full_name [$start instance]]]}]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+        lappend other_starts [get_full_name $start]
+        continue
+    }
+    lappend launchers $inst $start
+}
+set worst_ahead ""
+set gated_count 0
+foreach {inst start} $launchers {
+    lassign [clock_sink_source [$inst findITerm CLK]] port gated
+    incr gated_count $gated
+    set ahead [expr {$ungated - [arrival_ps $start ff_func]}]
+    if {$worst_ahead eq "" || $ahead > $worst_ahead} {
+        set worst_ahead $ahead
+        set worst_launcher "[get_full_name [$start instance]] on $port"
+    }
+}
+set launcher_count [expr {[llength $launchers] / 2}]
+if {$launcher_count == 0} {
+    puts "clock_checks: FAIL no register found in the fan-in of [llength $sram_inputs] SRAM input pins"
+    incr failures
+} else {
+    set verdict [expr {$worst_ahead > $launch_bound ? "FAIL" : "pass"}]
+    puts [format "clock_checks: %s SRAM launch registers run at most %.1f ps ahead of the ungated registers at FF (%s), bound %.1f (%s), %d registers, %d gated, into %d SRAM input pins" \
+        $verdict $worst_ahead $worst_launcher $launch_bound $bound_source $launcher_count $gated_count [llength $sram_inputs]]
+    if {$verdict eq "FAIL"} {
+        incr failures
+    }
+}
+if {[llength $other_starts]} {
+    puts "clock_checks: note [llength $other_starts] other start points reach the SRAM inputs, not held to the bound: [lrange $other_starts 0 4]"
+}
+
 if {$failures} {
     error "clock_checks: $failures checks fail"
 }
