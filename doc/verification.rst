@@ -146,8 +146,8 @@ These cover targets that the sign-off command does not measure. Each exits non-z
      - the SS and FF timing models, timed as the one cell of a wrapper, against flat timing of the routed layout in the same timer within 2 ps or 2%, every path per endpoint and edge with ideal inputs and behind the port driver, the models' nominal conditions, and the LEF's pins and obstructions against the layout; and, in the open timer, the same figures against sign-off's own layout, extraction and libraries, where no model figure may be more optimistic by more than 2 ps or 2%
      - a model with one setup arc 5 ps high, R09's models (typical nominal conditions), a LEF with one pin moved and one on M4; for the open timer, release 1.1's models, a model with one hold table 5 ps low and a missing sign-off output
    * - ``make clock-check``
-     - each of the ten SRAM clock arrivals at FF leads the ungated registers by 40 to 60 ps, and the ten spread over at most 20 ps and lead by 50 ps within 10 ps on average, at the clock tree stage, and on the extracted layout as ``make clock-check-final``
-     - one SRAM hung on a leaf net of the tree (``CHECK_BAD_TAP``), which spread the ten over 62.1 ps, R11's layout, and release 1.2's layout against a plan moved to 58 ps (``CHECK_SRAM_LEAD``), where the band failed ``u_wgt_buf1`` and the mean and the spread passed
+     - each of the ten SRAM clock arrivals at FF leads the ungated registers by 40 to 60 ps, and the ten spread over at most 20 ps and lead by 50 ps within 10 ps on average, and no register that launches into an SRAM input runs further ahead of the ungated registers than its bound (see Launching registers below), at the clock tree stage, and on the extracted layout as ``make clock-check-final``
+     - one SRAM hung on a leaf net of the tree (``CHECK_BAD_TAP``), which spread the ten over 62.1 ps, R11's layout, release 1.2's layout against a plan moved to 58 ps (``CHECK_SRAM_LEAD``), where the band failed ``u_wgt_buf1`` and the mean and the spread passed, and a launch bound lowered to 10 ps (``CHECK_SRAM_LAUNCH_AHEAD``)
    * - ``make hold-classes``
      - every hold buffer of the final layout classed by where its chain ends, with the launching and capturing clock branches, in the flow's timer
      - a SPEF missing every tenth net, constraints that cut hold at every register
@@ -325,3 +325,38 @@ Weaknesses
 - The reads of ``STALLS`` draw from the testbench's generator, so revision 2's workload traffic differs from the release's: its utilization figure is 96.3% against 94.9%.
 - Revision 2's testbench ran on a netlist only through sign-off's gate simulation of the ECO's final netlist, which passed its 24 items in run R15. The own checks of the layout (scan shift through every chain, unknown outputs after reset on the RTL and the final netlist) also passed on revision 2 in R15.
 - The three survivors of the second draw in released logic have no better test yet, and why no run reaches them was not traced.
+
+1,250 MHz grade
+---------------
+
+The 1,250 MHz grade closes release 1.2's RTL on a layout of its own, with release 1.2's outline, rows, pins and M8/M9 grid, so that it can take release 1.2's place in the cluster. The release's own checks run on its layout as they stand, apart from the floorplan check, and three checks hold what the grade must keep. Until the grade's layout exists, each was run on release 1.2's files, on which it must pass, and on bad copies of them, on which it must fail.
+
+Floorplan
+~~~~~~~~~
+
+``make grade-layout-check`` runs the release's floorplan check on the grade's floorplan and placed DEFs with three changes. The die, the core and every row (origin, site, orientation and length) must equal those of release 1.2's floorplan DEF, which ``GRADE_CHECK_REFERENCE_DEF`` names. The utilization at the floorplan is printed but not held to the 53% band, because synthesis at 800 ps may add cell area inside the frozen outline. The cells, taps and SRAMs of the placed design, counted as placement counts them, must cover at most ``grade_place_utilization_max`` percent of the core, or 70% when the grade's settings leave it unset. ``GRADE_CHECK_FLOORPLAN_DEF`` and ``GRADE_CHECK_PLACED_DEF`` point the check at other DEFs.
+
+On release 1.2's DEFs the check passed, with 52.8% at the floorplan and 57.1% placed. It failed on a floorplan DEF without row ``ROW_200`` (1,065 rows against 1,066), on one whose die was 0.27 um taller, and at a bound of 55%. On release 1.2's DEFs ``make layout-check`` prints the same lines as before.
+
+Pins and obstructions
+~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-pins-check`` compares the grade's LEF abstract with release 1.2's (``GRADE_PINS_LEF`` and ``GRADE_PINS_REFERENCE_LEF``). Every pin must be in both, with the same direction, use, shape, layers and rectangles. The size, class, origin and foreign reference must match, and so must the obstructions on every layer above M7 in the kit's technology LEF (V7, M8, V8, M9, V9 and Pad). Obstructions on M7 and below are not compared, and ``make grade-views-check`` holds them to the grade's own layout. The check fails on a statement that it does not parse and on a missing file, and prints the first ten differences.
+
+Release 1.2's abstract passed against itself, with 582 pins of 624 shapes and two obstruction shapes above M7. The check failed on a copy with ``act_data[0]`` moved east by one M5 track (0.048 um), and on copies with a pin removed, a VDD strap cut short, the size changed, an M8 obstruction cut and an antenna statement added.
+
+Launching registers
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM clock lead was derived for registers that launch into the SRAM inputs at most 27 ps ahead of the ungated ``clk`` registers at FF (the specification's SRAM clock plan). The clock check finds every register in the fan-in of the SRAM input pins, stopping at registers, and holds the earliest clock arrival among them to ``sram_launch_ahead_max``, or 27 ps when the settings leave it unset. Arrivals are taken midway between early and late, as for the SRAMs. Start points other than registers are counted and printed, but not held to the bound. The check runs in ``make clock-check`` and ``make clock-check-final``, and on the grade's layout in ``make grade-clock-check`` and ``make grade-clock-check-final``.
+
+On release 1.2's layout it found 242 launching registers, 237 of them behind clock gates, and no other start point:
+
+============================================ =========== ===================================================
+Database                                     Worst lead  Register
+============================================ =========== ===================================================
+clock tree, estimated wires                  14.2 ps     ``u_wgt_ingress.wbuf_wr_addr[3]``, gated
+final, extracted                             12.8 ps     ``u_wgt_ingress.wbuf_wr_addr[3]``, gated
+============================================ =========== ===================================================
+
+With the bound lowered to 10 ps (``CHECK_SRAM_LAUNCH_AHEAD=10``) the check failed on the clock tree database, and likewise with ``sram_launch_ahead_max`` set to 12 ps in a settings folder.
