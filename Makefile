@@ -34,7 +34,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
-	clock-check clock-check-final start-def-check spef-check derate-figures sram-slack power-breakdown control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
+	clock-check clock-check-final start-def-check spef-check derate-figures sram-slack power-breakdown slack-classes control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
@@ -432,6 +432,19 @@ sram-slack:
 
 power-breakdown:
 	python3 scripts/power_breakdown.py $(SIGNOFF_RUN)/power/instances.tsv --report $(SIGNOFF_RUN)/report.json
+
+# timed ends by path class in sign-off's own sessions of a run: setup at SS under 100 ps and hold at FF under 30 ps, in each mode
+SLACK_CLASSES_DIR ?= $(FLOW_DIR)/classes
+
+slack-classes:
+	mkdir -p $(SLACK_CLASSES_DIR)
+	for item in "func SS max 100" "func FF min 30" "shift SS max 100" "shift FF min 30"; do \
+		set -- $$item; \
+		SLACK_SESSION=$(SIGNOFF_RUN)/timing/$$1/$$2/sta.tcl SLACK_SIDE=$$3 SLACK_WINDOW_PS=$$4 SLACK_REPORT=$(SLACK_CLASSES_DIR)/$$1_$$2_$$3.txt \
+			openroad -no_init -no_splash -threads 2 -exit scripts/slack_classes.tcl > $(SLACK_CLASSES_DIR)/$$1_$$2_$$3.log 2>&1 \
+			|| { tail -n 5 $(SLACK_CLASSES_DIR)/$$1_$$2_$$3.log; exit 1; }; \
+		cat $(SLACK_CLASSES_DIR)/$$1_$$2_$$3.txt; \
+	done
 
 own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check clock-check-final views-check \
 	spef-check sram-slack power-breakdown docs-check
@@ -932,8 +945,8 @@ grade-signoff-figures:
 grade-hold-classes: $(GRADE_ECO_DB)
 	$(MAKE) --no-print-directory hold-classes HOLD_DATABASE=$(GRADE_ECO_DB) HOLD_DIR=$(GRADE_FLOW)/holds
 
-grade-own-checks: grade-scan-shift grade-x-check grade-latency-check grade-cells-check grade-power-sources-check \
-	grade-clock-check-final grade-views-check grade-signoff-figures grade-hold-classes
+grade-own-checks: grade-layout-check grade-pins-check grade-scan-shift grade-x-check grade-latency-check grade-cells-check \
+	grade-power-sources-check grade-clock-check grade-clock-check-final grade-views-check grade-signoff-figures grade-hold-classes
 
 grade-signoff: $(GRADE_FINAL_GDS) $(GRADE_FINAL_IMAGE) $(GRADE_VIEWS) start-def-check
 	status=0; \
@@ -967,7 +980,7 @@ grade-ci-checks:
 	signoff run $(GRADE_CONFIG) --only lock,design -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN)_$(GRADE)_ci
 
 # what CI runs
-ci: docs-check bench control-units rev2-ci-checks rev2-control-units flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
+ci: docs-check bench control-units rev2-ci-checks rev2-control-units grade-ci-checks flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(FLOW_DIR) $(SIGNOFF_DIR) $(FINAL_DIR) $(VIEWS_DIR)

@@ -177,3 +177,82 @@ Revision 2 adds the ``STALLS`` register of the interface specification's revisio
 The two 16-bit counts sit in ``csr_axil`` beside the result count and, like it, are clocked by ``clk`` and cleared by a synchronous reset from either domain's distribution register. Each adds its increment rather than loading under an enable, so synthesis infers no clock gate for them, and their 32 flip-flops hang on ungated leaf nets of the ``clk`` tree, at most three on a leaf, on the leaves nearest to them. ``FROZEN`` takes the array's freeze from column 0's freeze register, and ``STARVED`` takes ``STATUS.QUEUED`` from the arbiter's status register and the step register's valid bit, so both read registers only. The read decode of ``csr_rdata``, ``csr_rresp`` and ``csr_bresp`` changes with the new offset.
 
 The new flip-flops are ``SDFHx*`` scan flops like the rest. Each is stitched into a chain after the nearest ``clk`` flip-flop whose successor is also on ``clk``, and no chain takes more than an eighth of them, so the chains stay within 1% of each other in length. Where the new logic reads a start net, it does so through a buffer of its own, so that the start paths see one small pin more.
+
+1,250 MHz speed grade
+---------------------
+
+The grade ``gemm_slice_1250`` is the same slice, RTL and bench with ``clk`` at 800 ps and ``ctl_clk`` at 1,600 ps, closed on a layout of its own. It keeps release 1.2's outline, rows, pins and pin order, M8 and M9 grid and bump sites, so a cluster can place either part in the same spot. Its placement and clock tree are its own. Every other bar keeps its 1,125 MHz value: 27 ps of setup and 8 ps of hold uncertainty, the streams' 355 ps and AXI4-Lite's 980 ps outside the block, shift at 100 MHz, 3% of IR drop, 32% of SLVT, signals to M7 and 90% array utilization on the workload. The drop analysis counts 3.34 mW for each SRAM, the 3 mW at 1,125 MHz scaled with the access rate.
+
+The functional constraints take the core period from a variable whose default is release 1.2's 889 ps. The grade's flow reads ``constraints/grade_1250.sdc`` ahead of them, and its sign-off configuration sets the variable for the functional mode, so the clock and the reset paths' bound follow the grade. The bench runs at ``+period_ns=0.8``, which sign-off takes from the grade's design description. The grade's settings stand in ``flow/1250``, read over the release's.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Run R17 timed release 1.2's routed layout (run R15's) at the grade's clocks with sign-off's timing checks and a working configuration outside the release. It met every timing check: setup +2.1 ps at SS and hold +10.0 ps at FF. The table classes every timed end of the functional mode by its path (``make slack-classes`` on sign-off's own sessions), with the ends under 100 ps of setup at SS and under 30 ps of hold at FF. Each end counts once, in the class of its worst path, and a dash marks a class that holds no end's worst path.
+
+===================================== ======== ========= ======== =========
+Class                                 Setup    worst, ps Hold     worst, ps
+                                      < 100 ps at SS     < 30 ps  at FF
+===================================== ======== ========= ======== =========
+multiply-accumulate                   681      +2.1      660      +11.1
+stream ports                          41       +19.8     188      +13.6
+AXI4-Lite ports (``ctl_clk``)         7        +56.7     21       +18.7
+clock gate enables                    38       +62.4     0        +63.1
+arbiter                               17       +73.8     349      +11.9
+register file (``ctl_clk``)           4        +74.4     113      +13.9
+scan ports                            1        +96.7     7        +17.4
+SRAM inputs                           1        +99.3     22       +24.0
+drain and egress                      0        +190.1    2638     +10.0
+SRAM read to gather                   0        +194.1    0        --
+``clk``/``ctl_clk`` crossings         0        +209.5    13       +20.7
+weight broadcast and array inputs     0        +309.1    341      +11.4
+freeze distribution (``ctl_clk``)     0        +318.7    9        +20.4
+weight SRAM read and broadcast        0        +541.0    0        +125.0
+===================================== ======== ========= ======== =========
+
+Ends in the other units (queues, ingress, slot table, reset distribution) keep at least 93.6 ps of setup. In shift, setup keeps 4,491 ps and hold is as in the functional mode. Release 1.2's +91.1 ps at 889 ps leaves +2.1 ps at 800 ps, on the ``clk`` paths of the accumulate add alone. ``ctl_clk`` paths lose 178 ps rather than 89, and AXI4-Lite port paths keep 593 ps inside the block rather than 771: they still keep +56.7 ps. Hold does not depend on the period, so every hold figure stands.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+================================ ============================================================
+Path                             Budget at SS, with 5% OCV
+================================ ============================================================
+register to register             800 - 27 - about 40 of OCV - about 70 of clock-to-output and setup, so about 660 ps of logic and wire
+accumulate add                   the product register to the 32-bit sum with its clear and hold, in one cycle: the same 660 ps, of which release 1.2's path uses all but 2.1 ps
+SRAM read                        240 ps of access (218 ps and the view's 10%), then wire and bank select to the gather register, which kept 194 ps in R17 (an estimate, since the view is typical only)
+stream ports                     800 - 355 outside - 27, so at most 418 ps inside for the register, wire and uncertainty of OCV
+AXI4-Lite ports                  1,600 - 980 outside - 27, so 593 ps inside on ``ctl_clk``
+``clk`` to ``ctl_clk``           one core period, 800 ps, with 27 ps of setup uncertainty
+``ctl_clk`` to ``clk``           one core period, 800 ps, with 87 ps of setup uncertainty (the 60 ps port window added)
+================================ ============================================================
+
+Clocking
+~~~~~~~~
+
+The SRAM clock plan stands at the grade: each SRAM 50 ps ahead of the ungated ``clk`` registers at FF, each within 40 to 60 ps. The hold check that the lead serves holds no period term, and its OCV count is unchanged (10 to 13 ps). The lead costs the SRAM inputs' setup, whose worst end kept +99.3 ps in R17. A 70 ps lead would leave that end about +79 ps and take the gated launch registers up to 27 ps ahead, but the grade's hold buffers are not near their bound, so the 70 ps lead stays listed for a later release.
+
+The ``ctl_clk`` port delay is counted as before: the lead of the ``ctl_clk`` registers before delay, less 30 ps, over one buffer's step, all measured on the grade's placed tree at FF. The port window of 0 to 60 ps is the cluster's, and does not change with the period.
+
+Sign-off's skew window for port registers shrinks from 44.5 to 40 ps, 5% of the period. The tree builder's skew bound of 35 ps stays under it.
+
+The SRAM lead was derived for gated registers that launch into the SRAM inputs running at most 27 ps ahead of the ungated mean at FF. Release 1.2 measures 14.2 ps on its tree database and 12.8 ps on its extracted layout. The grade holds the same 27 ps bound, and ``make grade-clock-check`` and ``make grade-clock-check-final`` fail above it. The grade uses no useful skew at first. If a later attempt does, it moves only the leaf nets of the accumulate registers, never one that clocks a register launching into an SRAM or a port register, and the clock checks still hold the 27 ps bound.
+
+Planned fixes
+~~~~~~~~~~~~~
+
+- Multiply-accumulate: synthesis at the grade's period. A trial synthesis at 800 ps reads -96.7 ps in synthesis's own estimate, which carries 10% of extra derate and 45 ps of uncertainty, against -157.6 ps for release 1.2's netlist at 889 ps, for 0.3% more cell area and 6.3% of SLVT cells against 2.8%. The flow's timer aims about 69 ps below sign-off (+22.1 against +91.1 ps on release 1.2's layout), so its repair leaves the class that much in hand. SLVT goes only where repair needs it, within 32%.
+- Stream and scan ports: no useful skew on port registers, which keep the tree's skew bound.
+- AXI4-Lite ports and the register file: synthesis at 1,600 ps for ``ctl_clk``, which reads -77.0 ps in the trial's estimate, then repair. The pins stay where release 1.2 has them, at the north-west.
+- Clock gate enables and the arbiter: repair.
+- Hold: repair at the release's 2 ps margin. Each class keeps at least +10 ps on release 1.2's layout at FF.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At the workload, release 1.2 draws 81.48 mW (R15): clock tree 6.10, registers 6.96, logic 4.99, hold buffers 0.37, SRAM cells 33.06, and 30 mW of SRAM supply that the limits add. Scaled by 889/800 for dynamic power, with the SRAM supply at 3.34 mW each, the grade draws about 6.8, 7.7, 5.5, 0.4, 36.6 and 33.4 mW, about 90.5 mW in all. The grid is unchanged, so the drop scales with the current: about 1.29% on VDD and 1.59% on VSS, against release 1.2's 1.16% and 1.43%, within the 3%. The cluster's share of the 3% drops from 1.57% to about 1.41%. The integration notes give the grade's measured share, and a cluster that takes the grade must run its drop analysis again.
+
+Floorplan
+~~~~~~~~~
+
+The outline is frozen, and the release's floorplan check holds the floorplan utilization to 53% +/- 2%. Synthesis at 800 ps can add more cell area than the 9% that this leaves. For the grade, ``make grade-layout-check`` holds the die, core and rows equal to release 1.2's and prints the floorplan utilization without judging it. It holds the placed utilization (cells, taps and SRAMs over the core) to at most 62% instead: release 1.2 placed at 57.1% and routed clean at 58.4%, and the trial synthesis adds less than a point.
