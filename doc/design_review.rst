@@ -195,3 +195,33 @@ Revision 2 adds the ``STALLS`` register and a new ``ID`` as a functional ECO on 
      - low
      - The locked testbench stays as released. The patched copy changes those two expectations and the mapped range that decides OKAY, and keeps every other check.
      - ``csr`` of the patched testbench on revision 2, and ``make bench`` on the released RTL.
+
+1,250 MHz speed grade
+---------------------
+
+The plan of the 1,250 MHz grade (the specification's section on it) was read before it was filed, and the reading found three faults, G1 to G3. Their fixes lie in that section, in the grade's checks and in the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The grid is unchanged while the current rises by the clock's 11% and the SRAMs' 3.34 mW each. Release 1.2's notes leave the cluster 1.57% of the 3% (3% less the block's 1.43% on VSS). A cluster that swaps in the grade with that share would exceed the limit by the grade's rise of about 0.16%.
+     - medium
+     - The specification estimates the grade's drop at 1.59% on VSS and the cluster's share at 1.41%. The integration notes give the grade's measured drop and share, and say that a cluster taking the grade must run its drop analysis again.
+     - Sign-off's drop analysis of the grade's layout in the release run, with the 3.34 mW per SRAM of the grade's limits.
+   * - G2
+     - The release's floorplan check holds utilization at the floorplan to 53% +/- 2%. In the frozen outline that leaves 9% of cell area, and synthesis at 800 ps may add more, so the check would fail the grade for a cause that the outline does not have, or be loosened for the release too.
+     - medium
+     - For the grade the check holds the die, core and rows equal to release 1.2's floorplan, prints the utilization without judging it, and bounds the placed utilization at 62% (release 1.2: 57.1% placed, 58.4% routed clean). The release's check is unchanged.
+     - ``make grade-layout-check``, seen to fail on a floorplan with one row removed and on a die 0.27 um taller, and on a bound of 55% on release 1.2's placement.
+   * - G3
+     - The SRAM lead was derived for gated launch registers at most 27 ps ahead of the ungated mean, and useful skew for the accumulate paths could move exactly those registers earlier, eating the hold margin at the SRAM inputs without any check seeing it.
+     - high
+     - The specification states the 27 ps bound, keeps the SRAM launch registers and port registers out of useful skew, and the clock checks measure each register in the fan-in of an SRAM input at FF and fail above the bound (release 1.2: 14.2 ps on the tree, 12.8 ps extracted).
+     - ``make grade-clock-check`` and ``make grade-clock-check-final`` on the grade's layout; ``make clock-check`` seen to fail with the bound at 10 ps.
