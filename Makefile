@@ -34,7 +34,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
-	clock-check clock-check-final start-def-check spef-check derate-figures sram-slack power-breakdown slack-classes control-units mutant-tests cts route final_db final eco views signoff clean FORCE \
+	clock-check clock-check-final start-def-check spef-check derate-figures sram-slack power-breakdown slack-classes control-units mutant-tests cts route final_db final eco views signoff release-signoff clean FORCE \
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
@@ -492,16 +492,19 @@ hold-correlation: hold-classes
 		--sram-lead $(HOLD_SRAM_LEAD) --report $(HOLD_CORRELATION_DIR)/hold_correlation.txt
 
 # The release bars leave nothing open, and a run with SIGNOFF_BARS= lets pending items stand.
-# The own checks run whatever sign-off's verdict, and either failing fails the target. Revision 2 is
-# built and signed off after release 1.2, with the same checks on its layout.
+# The own checks run whatever sign-off's verdict, and either failing fails the target. Release 1.2,
+# revision 2 and the 1,250 MHz grade are each built and signed off with the same checks on their layouts.
+# With make -k -j3 the three run side by side: revision 2 starts from release 1.2's routed database,
+# and the grade needs release 1.2's files only for its sign-off and its checks against them.
 SIGNOFF_BARS ?= --release
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_GDS) $(VIEWS)
+signoff: release-signoff rev2-signoff grade-signoff
+
+release-signoff: $(FINAL_GDS) $(VIEWS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory rev2-signoff || status=1; \
 	exit $$status
 
 # the control units alone at the design's row count, short form
@@ -693,11 +696,11 @@ $(REV2_FINAL_IMAGE): $(REV2_FINAL_DEF) eco/rev2_image.tcl flow/settings.tcl flow
 REV2_SIGNOFF_RUN := $(SIGNOFF_DIR)/$(DESIGN)_rev2
 
 rev2-scan-shift: $(REV2_FINAL_DEF)
-	scripts/scan_shift $(REV2_FINAL_NETLIST) $(REV2_FINAL_DIR)/scan_chains.txt
+	SCAN_SHIFT_WORK=$(REV2_DIR)/scan/shift scripts/scan_shift $(REV2_FINAL_NETLIST) $(REV2_FINAL_DIR)/scan_chains.txt
 
 rev2-x-check: $(REV2_FINAL_DEF) rev2-sources
-	DESIGN_JSON=eco/design_rev2.json scripts/x_after_reset rtl
-	DESIGN_JSON=eco/design_rev2.json scripts/x_after_reset $(REV2_FINAL_NETLIST)
+	X_CHECK_WORK=$(REV2_DIR)/scan/x_after_reset DESIGN_JSON=eco/design_rev2.json scripts/x_after_reset rtl
+	X_CHECK_WORK=$(REV2_DIR)/scan/x_after_reset DESIGN_JSON=eco/design_rev2.json scripts/x_after_reset $(REV2_FINAL_NETLIST)
 
 rev2-latency-check: $(REV2_FINAL_DEF)
 	mkdir -p $(REV2_FINAL_DIR)/latency
@@ -902,11 +905,11 @@ grade-views: $(GRADE_VIEWS)
 
 # the release's own checks on the grade's layout
 grade-scan-shift: $(GRADE_FINAL_DEF)
-	scripts/scan_shift $(GRADE_FINAL_NETLIST) $(GRADE_FINAL_DIR)/scan_chains.txt
+	SCAN_SHIFT_WORK=$(GRADE_DIR)/scan/shift scripts/scan_shift $(GRADE_FINAL_NETLIST) $(GRADE_FINAL_DIR)/scan_chains.txt
 
 grade-x-check: $(GRADE_FINAL_DEF)
-	DESIGN_JSON=$(GRADE_DESIGN) scripts/x_after_reset rtl
-	DESIGN_JSON=$(GRADE_DESIGN) scripts/x_after_reset $(GRADE_FINAL_NETLIST)
+	X_CHECK_WORK=$(GRADE_DIR)/scan/x_after_reset DESIGN_JSON=$(GRADE_DESIGN) scripts/x_after_reset rtl
+	X_CHECK_WORK=$(GRADE_DIR)/scan/x_after_reset DESIGN_JSON=$(GRADE_DESIGN) scripts/x_after_reset $(GRADE_FINAL_NETLIST)
 
 grade-latency-check: $(GRADE_FINAL_DEF) $(GRADE_SDC)
 	mkdir -p $(GRADE_FINAL_DIR)/latency
