@@ -921,9 +921,15 @@ grade-latency-check: $(GRADE_FINAL_DEF) $(GRADE_SDC)
 		grep '^latency_bounds:' $(GRADE_FINAL_DIR)/latency/$$corner.log; \
 	done
 
+# the grade's hold repair cells, named hold* by the repair, against the bound that the grade was planned for
+GRADE_HOLD_BUFFERS_MAX := 2400
+
 grade-cells-check: $(GRADE_FINAL_DEF)
 	$(call cells_check,$(GRADE_FINAL_DEF))
 	@$(call vt_share,$(GRADE_FINAL_NETLIST))
+	awk -v bound=$(GRADE_HOLD_BUFFERS_MAX) '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
+		inside && /^ *- hold[0-9]+ / { holds++ } \
+		END { printf "hold buffers: %d, at most %d\n", holds, bound; exit (holds > bound) }' $(GRADE_FINAL_DEF)
 
 grade-power-sources-check: $(GRADE_FINAL_DEF)
 	python3 scripts/bump_sites.py $(GRADE_FINAL_DEF) --check $(SIGNOFF_COMMON)

@@ -506,6 +506,7 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[router_o
 detailed_placement
 check_placement
 estimate_parasitics -placement
+run_hook clock_repaired
 
 # scan_en tree
 set pending [list [[$block findBTerm scan_en] getNet]]
