@@ -952,7 +952,7 @@ grade-signoff-figures:
 	$(MAKE) --no-print-directory sram-slack power-breakdown SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN) CHECK_LOGS=$(GRADE_FLOW)
 
 grade-hold-classes: $(GRADE_ECO_DB)
-	$(MAKE) --no-print-directory hold-classes HOLD_DATABASE=$(GRADE_ECO_DB) HOLD_DIR=$(GRADE_FLOW)/holds
+	$(MAKE) --no-print-directory hold-classes HOLD_DATABASE=$(GRADE_ECO_DB) HOLD_DIR=$(GRADE_FLOW)/holds FUNC_SDC=$(GRADE_SDC)
 
 grade-own-checks: grade-layout-check grade-pins-check grade-scan-shift grade-x-check grade-latency-check grade-cells-check \
 	grade-power-sources-check grade-clock-check grade-clock-check-final grade-views-check grade-signoff-figures grade-hold-classes
