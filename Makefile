@@ -39,7 +39,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
 	rev2-frozen-except rev2-frozen-check rev2-model-changes \
-	grade-synth $(addprefix grade-,floorplan pdn place cts route final_db eco) grade-final grade-views grade-own-checks grade-signoff grade-ci-checks \
+	grade-synth $(addprefix grade-,floorplan pdn place cts route final_db eco) grade-final grade-views grade-own-checks grade-signoff grade-ci-checks grade-model-changes \
 	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes) \
 	grade-layout-check grade-pins-check grade-clock-check
 
@@ -983,6 +983,12 @@ GRADE_PINS_REFERENCE_LEF ?= $(VIEWS_LEF)
 
 grade-pins-check: $(GRADE_PINS_LEF) $(GRADE_PINS_REFERENCE_LEF)
 	python3 scripts/check_abstract.py $(GRADE_PINS_LEF) --reference $(GRADE_PINS_REFERENCE_LEF) --tech-lef $(KIT_TECH_LEF) --above M7
+
+# the timing models' figures that moved between release 1.2 and the grade
+grade-model-changes: $(VIEWS_SS) $(VIEWS_FF) $(GRADE_VIEWS_DIR)/$(DESIGN)_ss.lib $(GRADE_VIEWS_DIR)/$(DESIGN)_ff.lib
+	for corner in ss ff; do \
+		python3 scripts/compare_liberty.py $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(GRADE_VIEWS_DIR)/$(DESIGN)_$$corner.lib | sed "s/^/$$corner /"; \
+	done
 
 # the grade's configuration, its lock and its design description, for CI
 grade-ci-checks:

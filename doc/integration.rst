@@ -151,3 +151,55 @@ Arc                                Largest change, SS Largest change, FF
 ================================== ================== ==================
 
 Each figure is the largest change over a table's index points. The ``csr_araddr`` paths now pass the new read decode, which is deeper, and the ``res_data`` change lies at a table corner. Revision 2's models passed both comparisons of ``make views-check``, within 1.3 ps of flat timing in the writer's timer and at most 1.0 ps optimistic against sign-off's timing (run R15), and its hand-off SPEF equalled sign-off's extraction at SS, FF and TT.
+
+1,250 MHz speed grade
+---------------------
+
+``gemm_slice_1250`` is the same slice closed at 1,250 MHz, for a cluster that runs its core clock at 800 ps. It drops into the cluster's floorplan in place of the 1,125 MHz part. It builds with ``make grade-views`` under ``build/1250/views``, with the same file names as release 1.2's views, and ``make signoff`` signs it off beside release 1.2 and revision 2 (``make grade-signoff`` alone).
+
+What is the same
+~~~~~~~~~~~~~~~~
+
+The RTL is release 1.2's, so the register map, ``ID`` (``0x53474D31``), the protocols, the reset rules, the latency bounds in cycles and the scan ports and chains are release 1.2's. The outline, the rows, every pin with its layer, shape and position, the pin order, the M8 and M9 straps and the bump sites are release 1.2's: sign-off's frozen check holds the layout to release 1.2's final DEF, and ``make grade-pins-check`` holds the abstract's pins, size and obstructions above M7 to release 1.2's LEF. The placement, the clock tree, the netlist and so the timing models are the grade's own.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 800 ps and ``ctl_clk`` at 1,600 ps, still from the cluster's divide-by-two of ``clk``, and still 0 to 60 ps after ``clk`` at the pins. The port budgets are the 1,125 MHz part's in absolute terms: 355 ps outside the block for the streams and 980 ps for AXI4-Lite. The block therefore keeps at most 418 ps inside for a stream port path and 593 ps for an AXI4-Lite port path, and the cluster's side keeps what it had. Uncertainties (27 ps setup, 8 ps hold) and scan shift at 100 MHz are unchanged. The grade's constraints (``build/1250/views/gemm_slice_func.sdc``) carry the 800 ps period, and the committed ones read it from the variable ``clk_period_ps`` ahead of their default of 889 ps.
+
+Timing models
+~~~~~~~~~~~~~
+
+The grade's models differ from release 1.2's throughout, since its netlist and tree are its own. ``make grade-model-changes`` compares them table by table. In run R19 2,016 of 2,182 tables at SS moved by more than 0.5 ps. The largest changes are on the AXI4-Lite ports, whose logic was synthesized for 1,600 ps rather than 1,778 ps:
+
+================================== ================== ==================
+Arc                                Largest change, SS Largest change, FF
+================================== ================== ==================
+``csr_awready`` clock-to-output    -188.2 ps          -58.3 ps
+``csr_arvalid`` setup requirement  -172.3 ps          -64.9 ps
+``csr_araddr`` setup requirement   -148.3 ps          -59.8 ps
+``clk`` minimum period             under the above    -51.8 ps
+================================== ================== ==================
+
+A cluster that takes the grade re-times every path to and from the block with these models. The grade's models passed both comparisons of its views check: within 1.4 ps of flat timing in the writer's timer at both corners (largest, ``act_restart`` hold at SS), and at most 1.0 ps optimistic against sign-off's timing (``wgt_data[53]`` hold), with its hand-off SPEF equal to sign-off's extraction at SS, FF and TT (run R19).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At the workload the grade draws 91.37 mW, against release 1.2's 81.48 mW (runs R19 and R15). The grade's limits count 3.34 mW of supply for each SRAM, the 3 mW at 1,125 MHz scaled with the access rate.
+
+=================== ================ ================ =================== ====================
+Group               Release 1.2, mW  Grade, mW        From the clock, mW  From the cells, mW
+=================== ================ ================ =================== ====================
+clock tree          6.10             6.81             +0.68               +0.03
+registers           6.96             7.48             +0.77               -0.26
+logic               4.99             6.67             +0.55               +1.13
+hold buffers        0.37             0.41             +0.04               0.00
+SRAM cells          33.06            36.60            +3.53               +0.01
+SRAM supply         30.00            33.40            +3.40               --
+total               81.48            91.37            +8.98               +0.90
+=================== ================ ================ =================== ====================
+
+The clock's share is each group's dynamic power in release 1.2 times 889/800 less one, and the SRAMs' supply rise. The rest, 0.90 mW of the 9.89 mW, comes from the grade's own cells: more and faster logic from synthesis at 800 ps (31,921 logic cells against 30,254, 15.4% SLVT against 7.3%).
+
+The block's own static drop at those sites is 1.53% on ``VDD`` and 1.87% on ``VSS`` (run R19), against 1.16% and 1.43% for release 1.2. The average drop rose with the power, by 14%, and the worst point by 30%, since the grade's worst ``VSS`` point is a cell in the top row of the channel between ``u_act_bank6`` and ``u_act_bank7``, while release 1.2's worst ``VSS`` point was at ``u_act_bank7``'s own supply pins. A cluster taking the grade keeps its own share within 1.13% on the worse rail, against 1.57% for release 1.2, and must run its drop analysis again.
