@@ -232,6 +232,8 @@ Clocking
 
 The SRAM clock plan stands at the grade: each SRAM 50 ps ahead of the ungated ``clk`` registers at FF, each within 40 to 60 ps. The hold check that the lead serves holds no period term, and its OCV count is unchanged (10 to 13 ps). The lead costs the SRAM inputs' setup, whose worst end kept +99.3 ps in R17. A 70 ps lead would leave that end about +79 ps and take the gated launch registers up to 27 ps ahead, but the grade's hold buffers are not near their bound, so the 70 ps lead stays listed for a later release.
 
+The tree stage taps the SRAMs against the ungated registers' mean as it stands once the tree is built. At 800 ps the repair that follows in the same stage moves that mean about 9 ps later, which took one SRAM to 61.1 ps on the tree database in run R18. The grade's tree stage therefore measures the mean again after the repair and puts a delay buffer ahead of the tap of any SRAM that leads by more than 59 ps (run R19).
+
 The ``ctl_clk`` port delay is counted as before: the lead of the ``ctl_clk`` registers before delay, less 30 ps, over one buffer's step, all measured on the grade's placed tree at FF. The port window of 0 to 60 ps is the cluster's, and does not change with the period.
 
 Sign-off's skew window for port registers shrinks from 44.5 to 40 ps, 5% of the period. The tree builder's skew bound of 35 ps stays under it.
@@ -250,7 +252,7 @@ Planned fixes
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-At the workload, release 1.2 draws 81.48 mW (R15): clock tree 6.10, registers 6.96, logic 4.99, hold buffers 0.37, SRAM cells 33.06, and 30 mW of SRAM supply that the limits add. Scaled by 889/800 for dynamic power, with the SRAM supply at 3.34 mW each, the grade draws about 6.8, 7.7, 5.5, 0.4, 36.6 and 33.4 mW, about 90.5 mW in all. The grid is unchanged, so the drop scales with the current: about 1.29% on VDD and 1.59% on VSS, against release 1.2's 1.16% and 1.43%, within the 3%. The cluster's share of the 3% drops from 1.57% to about 1.41%. The integration notes give the grade's measured share, and a cluster that takes the grade must run its drop analysis again.
+At the workload, release 1.2 draws 81.48 mW (R15): clock tree 6.10, registers 6.96, logic 4.99, hold buffers 0.37, SRAM cells 33.06, and 30 mW of SRAM supply that the limits add. Scaled by 889/800 for dynamic power, with the SRAM supply at 3.34 mW each, the grade draws about 6.8, 7.7, 5.5, 0.4, 36.6 and 33.4 mW, about 90.5 mW in all. The grid is unchanged, so the drop scales with the current: about 1.29% on VDD and 1.59% on VSS, against release 1.2's 1.16% and 1.43%, within the 3%. The cluster's share of the 3% drops from 1.57% to about 1.41%. The integration notes give the grade's measured share, and a cluster that takes the grade must run its drop analysis again. Run R19 measured 1.53% and 1.87%, above the estimate: the average drop rose with the power, but the worst ``VSS`` point moved to a cell in the top row of the channel between ``u_act_bank6`` and ``u_act_bank7`` and rose by 30%. That leaves the cluster 1.13%.
 
 Floorplan
 ~~~~~~~~~
