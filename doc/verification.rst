@@ -360,3 +360,14 @@ final, extracted                             12.8 ps     ``u_wgt_ingress.wbuf_wr
 ============================================ =========== ===================================================
 
 With the bound lowered to 10 ps (``CHECK_SRAM_LAUNCH_AHEAD=10``) the check failed on the clock tree database, and likewise with ``sram_launch_ahead_max`` set to 12 ps in a settings folder.
+
+On the grade's own layout (run R19) the launching registers ran at most 12.8 ps ahead on the clock tree database and 12.7 ps on the extracted layout.
+
+Hold buffers and path classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-cells-check`` also counts the hold repair's cells in the grade's final DEF against the 2,400 that the grade was planned for: 1,446 in run R19. With the bound set to 1,000 (``GRADE_HOLD_BUFFERS_MAX=1000``) it failed on R18's layout (1,360).
+
+``make slack-classes`` reads sign-off's own timing sessions of a run and sorts every timed end by the class of its worst path (the accumulate add, SRAM reads and inputs, the streams, AXI4-Lite and scan ports, the crossings, the register file, the freeze distribution, the arbiter, drain and egress, clock gate enables, then the owning unit). It fails when a session cannot be read or gives no timed end. It is a figure for the run records, not a check with a bar, and it does not count paths other than each end's worst.
+
+The first run of the grade's layout (R18) failed the SRAM band on the clock tree database: ``u_wgt_buf0`` led by 61.1 ps. The miss stays in that run's record; its cause and the trim step that fixed it are in the specification's section on the grade.
