@@ -12,10 +12,11 @@ gds = "build/rev2/final/gemm_slice.gds"
 start = "build/final/gemm_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-# the list below is written by eco/frozen_except.py from the ECO's patch summary (make rev2-frozen-except),
-# and make rev2-frozen-check fails when it differs
+# the list below is written by eco/frozen_except.py from eco/rev2_removals.txt, which the synthesized
+# netlists give before the ECO is placed, and from the patch's new registers (make rev2-frozen-except);
+# make rev2-frozen-check fails when it or the final layout's removals differ from that list
 except = [
-  # start cells of the old read decode and its hold buffers, removed by the patch
+  # gates of the old read decode, which only the changed registers' old data inputs read
   "_48983_",
   "_48984_",
   "_48985_",
@@ -85,6 +86,7 @@ except = [
   "_64320_",
   "_64321_",
   "_64322_",
+  # hold buffers that the release put on the old read decode's nets
   "hold6393",
   "hold6394",
   "hold6395",
@@ -136,6 +138,7 @@ except = [
   "hold7689",
   "hold7692",
   "hold7693",
+  # buffers and inverters that the release's repairs put on the old read decode's nets
   "load_slew4127",
   "load_slew4128",
   "rebuffer1435",
