@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Functional patch between two synthesized netlists, as a script for the router."""
 import argparse
 import collections
 import gzip
@@ -271,7 +270,7 @@ EXHAUSTIVE_LEAVES = 16
 
 
 def same_function(old, old_net, new, new_net, tally):
-    """Equal shapes are equal; otherwise random patterns, then every pattern of a small cone."""
+    # equal shapes are equal; otherwise random patterns, then every pattern of a small cone
     if old.shape(old_net) == new.shape(new_net):
         tally["same shape"] += 1
         return True

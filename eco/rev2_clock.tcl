@@ -56,7 +56,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco clock: [dict size $leaves] ungated leaf nets of clk"
 
-# each register on the nearest leaf, a few registers a leaf
+# Each register goes on the nearest leaf, at most three to a leaf, so that no leaf's
+# arrival moves far from the tree's own spread for the start registers on it.
 set per_leaf 3
 set added [dict create]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
@@ -82,6 +83,77 @@ set file [open $results_dir/clock_nets.txt w]
 dict for {name count} $added {
     puts $file "$name [lindex [dict get $leaves $name] 2] $count"
     puts "eco clock: $name had [lindex [dict get $leaves $name] 2] sinks, takes $count more"
+}
+close $file
+
+# Scan enable as for the clock: each new register's SE goes on the nearest leaf of
+# the scan_en tree that the flow built, so the port and its root net keep their load.
+set enable_flops {}
+foreach inst $flops {
+    if {[[$inst findITerm SE] getNet] eq "NULL"} {
+        lappend enable_flops $inst
+    }
+}
+if {[llength $enable_flops] != [llength $flops]} {
+    error "eco clock: [expr {[llength $flops] - [llength $enable_flops]}] new registers already have a scan enable"
+}
+set root [[$block findBTerm scan_en] getNet]
+set enable_leaves [dict create]
+set pending [list [list $root 0]]
+while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net inverted
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+        } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+            lassign [$inst getLocation] x y
+            incr sinks
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {$sinks > 0 && !$inverted && $net ne $root} {
+        dict set enable_leaves [$net getName] [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] $sinks]
+    }
+}
+if {[dict size $enable_leaves] == 0} {
+    error "eco clock: scan_en has no leaf net behind its buffers"
+}
+puts "eco clock: [dict size $enable_leaves] leaf nets of the scan_en tree"
+
+set enable_added [dict create]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $enable_flops] {
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    dict for {name leaf} $enable_leaves {
+        lassign $leaf leaf_x leaf_y sinks
+        if {[dict exists $enable_added $name] && [dict get $enable_added $name] >= $per_leaf} {
+            continue
+        }
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    [$inst findITerm SE] connect [$block findNet $best]
+    dict incr enable_added $best
+    puts [format "eco clock: %s SE on %s, %.1f um from its sinks' centre" [$inst getName] $best [expr {double($best_distance) / $dbu}]]
+}
+set file [open $results_dir/enable_nets.txt w]
+dict for {name count} $enable_added {
+    puts $file "$name [lindex [dict get $enable_leaves $name] 2] $count"
+    puts "eco clock: $name had [lindex [dict get $enable_leaves $name] 2] scan enable pins, takes $count more"
 }
 close $file
 

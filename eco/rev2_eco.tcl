@@ -1,6 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 source [file join [file dirname [file normalize [info script]]] .. flow settings_back.tcl]
 source [file join [file dirname [file normalize [info script]]] .. flow figures.tcl]
+source [file join [file dirname [file normalize [info script]]] rev2_start.tcl]
 set results_dir $::env(ECO_RESULTS)
 set started [clock seconds]
 
@@ -12,7 +13,9 @@ foreach mode {func shift} {
     set_propagated_clock [all_clocks]
 }
 set_mode func
-read_spef $results_dir/r2_6_route.spef
+
+# the routed layout's extraction in the open timer, which equals sign-off's
+read_spef $::env(ECO_ROUTED_SPEF)
 read_constraints_again eco_repair_routed
 
 proc misses {} {
@@ -45,22 +48,27 @@ if {$before == 0} {
 } else {
     puts "eco repair routed: $before kinds of check fail, repairing the new paths"
 
-    # start cells are held, as in the repair before routing
-    set start_cells [dict create]
-    set file [open $results_dir/start_cells.txt]
+    # start cells fixed and untouched, start nets unbuffered, as in the repair before routing
+    set start_places [read_start_places $results_dir/start_places.txt]
+    set start_nets [dict create]
+    set file [open $results_dir/start_nets.txt]
     foreach name [split [read $file] \n] {
         if {$name ne ""} {
-            dict set start_cells $name 1
+            dict set start_nets $name 1
         }
     }
     close $file
-    set start_places [dict create]
     foreach inst [$block getInsts] {
-        if {[dict exists $start_cells [$inst getName]]} {
+        if {[dict exists $start_places [$inst getName]]} {
             $inst setDoNotTouch 1
-            dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
         }
     }
+    foreach net [$block getNets] {
+        if {[dict exists $start_nets [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+    puts "eco repair routed: [fix_start_cells $block $start_places] start cells fixed"
 
     remove_fillers
     set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
@@ -70,47 +78,23 @@ if {$before == 0} {
     global_route -start_incremental
     run_hook eco_repair
     repair_design
+    check_start_places $block $start_places "eco repair routed design"
     repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[router_options eco_repair]
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_cells [$inst getName]]} {
-            set status([$inst getName]) [$inst getPlacementStatus]
-            $inst setPlacementStatus LOCKED
-        }
-    }
+    check_start_places $block $start_places "eco repair routed timing"
+    set blockage [block_sram_row $block $eco_sram_band]
     detailed_placement
-
-    # The repair nudged two start cells by half a site although they are held, so any
-    # start cell off its place goes back, and the new cells are legalized around it.
-    set restored 0
+    unblock_sram_row $block $blockage
+    release_start_cells $block $start_places
+    check_start_places $block $start_places "eco repair routed"
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $start_places $name]} {
-            continue
-        }
-        lassign [dict get $start_places $name] x y orient
-        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-            $inst setPlacementStatus PLACED
-            $inst setLocation $x $y
-            $inst setOrient $orient
-            $inst setPlacementStatus LOCKED
-            incr restored
-            puts "eco repair routed: $name put back at its start place"
-        }
+        $inst setDoNotTouch 0
     }
-    if {$restored > 0} {
-        detailed_placement
-    }
-    foreach inst [$block getInsts] {
-        if {[info exists status([$inst getName])]} {
-            $inst setPlacementStatus $status([$inst getName])
-        }
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
     }
     global_route -end_incremental
     detailed_route -output_drc $results_dir/r2_7_eco_route_drc.rpt \
         -droute_end_iter $route_drc_iterations {*}[router_options detailed_route]
-    foreach inst [$block getInsts] {
-        $inst setDoNotTouch 0
-    }
     filler_placement $filler_cells
     global_connect
     check_placement -verbose

@@ -12,11 +12,25 @@ set start_cells [llength [$block getInsts]]
 set start_nets [llength [$block getNets]]
 set ::start_names [dict create]
 set file [open $results_dir/start_cells.txt w]
+set places [open $results_dir/start_places.txt w]
 foreach inst [$block getInsts] {
-    puts $file [$inst getName]
-    dict set ::start_names [$inst getName] 1
+    set name [$inst getName]
+    puts $file $name
+    dict set ::start_names $name 1
+    if {![string match FILLER* [[$inst getMaster] getName]]} {
+        puts $places [list $name {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
 }
 close $file
+close $places
+set file [open $results_dir/start_nets.txt w]
+foreach net [$block getNets] {
+    puts $file [$net getName]
+}
+close $file
+
+# the start is release 1.2's final layout: its DEF, written again here, must match the released checksum
+write_def $results_dir/start.def
 
 # patch commands
 set ::eco_added {}
@@ -79,7 +93,12 @@ proc eco_net {reference} {
             }
             set net [$port getNet]
             # past the port's input buffer, where the release's own loads are
-            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
             if {[llength $loads] == 1} {
                 set inst [[lindex $loads 0] getInst]
                 if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
@@ -115,14 +134,13 @@ proc eco_cell {name master unit connections} {
     }
 }
 
-# a new register is a scan flop, clocked and stitched by later steps
+# a new register is a scan flop, whose clock, scan enable and scan input later steps connect
 proc eco_register {name master unit connections} {
     set ::eco_unit $unit
     set inst [eco_make [string map {[ \\[ ] \\]} $name] $master $unit]
     foreach {pin reference} $connections {
         [$inst findITerm $pin] connect [eco_net $reference]
     }
-    [$inst findITerm SE] connect [[[ord::get_db_block] findBTerm scan_en] getNet]
 }
 
 proc eco_reconnect {name pin reference} {
@@ -183,6 +201,7 @@ while {[llength $work] > 0} {
             set input [$iterm getNet]
             if {[$iterm isInputSignal] && $input ne "NULL"} {
                 lappend work [list [$input getName] $unit]
+                lappend ::eco_loose [list [$input getName] $unit]
             }
         }
         lappend removed [list [$inst getName] [[$inst getMaster] getName] $unit]
@@ -192,6 +211,33 @@ while {[llength $work] > 0} {
     lappend removed_nets $net_name
     odb::dbNet_destroy $net
 }
+
+# the sweep's removals against the list derived from the synthesized netlists
+set allowed [dict create]
+set file [open $::env(ECO_REMOVALS)]
+foreach line [split [read $file] \n] {
+    if {[llength $line] == 3 && ![string match #* $line]} {
+        dict set allowed [lindex $line 0] [lindex $line 1]
+    }
+}
+close $file
+set unlisted 0
+foreach item $removed {
+    set name [string map {\\ {}} [lindex $item 0]]
+    if {[dict exists $allowed $name]} {
+        dict unset allowed $name
+    } else {
+        puts "eco patch: $name removed, but not in $::env(ECO_REMOVALS)"
+        incr unlisted
+    }
+}
+foreach name [dict keys $allowed] {
+    puts "eco patch: $name listed in $::env(ECO_REMOVALS), but not removed"
+}
+if {$unlisted > 0 || [dict size $allowed] > 0} {
+    error "eco patch: the removals differ from $::env(ECO_REMOVALS)"
+}
+puts "eco patch: [llength $removed] cells removed, as $::env(ECO_REMOVALS) lists"
 
 global_connect
 

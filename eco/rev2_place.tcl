@@ -1,6 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 source [file join [file dirname [file normalize [info script]]] .. flow settings_back.tcl]
 source [file join [file dirname [file normalize [info script]]] .. flow figures.tcl]
+source [file join [file dirname [file normalize [info script]]] rev2_start.tcl]
 set results_dir $::env(ECO_RESULTS)
 set started [clock seconds]
 
@@ -20,13 +21,7 @@ if {[llength $added] == 0} {
     error "eco place: no added cells in $results_dir/patch_cells.txt"
 }
 
-# start cells held
-set held [dict create]
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $added $inst] < 0} {
-        dict set held [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
-    }
-}
+set start_places [read_start_places $results_dir/start_places.txt]
 
 # each new cell at the mean of the pins it connects, a few rounds so that chains settle
 proc pin_centre {iterm} {
@@ -49,6 +44,9 @@ foreach inst $added {
         dict set places [$inst getName] [pin_centre $driver]
     }
 }
+# Nets of many pins (clocks, resets, the scan enable and their taps) are left out of
+# the pull, since they would draw every cell on them to one far centre.
+set pull_pins_max 8
 for {set round 0} {$round < 8} {incr round} {
     foreach inst $added {
         if {[string match eco_tap_* [$inst getName]]} {
@@ -59,7 +57,10 @@ for {set round 0} {$round < 8} {incr round} {
         set count 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK RESET SCAN}} {
+                continue
+            }
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $pull_pins_max} {
                 continue
             }
             foreach other [$net getITerms] {
@@ -96,56 +97,25 @@ foreach inst $added {
     $inst setPlacementStatus PLACED
 }
 
-# legalize the new cells alone
+# legalize the new cells alone, with every start cell fixed
 # fill goes first to give them rows, and comes back after routing
 remove_fillers
-foreach inst [$block getInsts] {
-    if {[dict exists $held [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+fix_start_cells $block $start_places
+set blockage [block_sram_row $block $eco_sram_band]
 detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $held $name]} {
-        $inst setPlacementStatus [lindex [dict get $held $name] 0]
-    }
-}
+unblock_sram_row $block $blockage
 check_placement -verbose
+release_start_cells $block $start_places
+check_start_places $block $start_places "eco place"
 
-# no start cell moved
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $held $name]} {
-        continue
-    }
-    lassign [dict get $held $name] status x y orient
-    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-        incr moved
-        puts "eco place: $name moved"
-    }
-}
+# largest move from the pull's place to the legal one
 set travel 0.0
-# a tap buffer sits by the start cell that drives it
-foreach inst $added {
-    if {![string match eco_tap_* [$inst getName]]} {
-        continue
-    }
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-        dict set places [$inst getName] [pin_centre $driver]
-    }
-}
 foreach inst $added {
     lassign [dict get $places [$inst getName]] x y
     lassign [$inst getLocation] placed_x placed_y
     set travel [expr {max($travel, abs($placed_x + [[$inst getMaster] getWidth] / 2 - $x) + abs($placed_y + [[$inst getMaster] getHeight] / 2 - $y))}]
 }
 set dbu [$block getDbUnitsPerMicron]
-puts "eco place: [llength $added] new cells placed, largest legalizing move [format %.1f [expr {$travel / $dbu}]] um, $moved start cells moved"
-if {$moved > 0} {
-    error "eco place: $moved start cells moved"
-}
+puts "eco place: [llength $added] new cells placed, largest legalizing move [format %.1f [expr {$travel / $dbu}]] um"
 
 save_stage r2_2_place

@@ -1,6 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 source [file join [file dirname [file normalize [info script]]] .. flow settings_back.tcl]
 source [file join [file dirname [file normalize [info script]]] .. flow figures.tcl]
+source [file join [file dirname [file normalize [info script]]] rev2_start.tcl]
 set results_dir $::env(ECO_RESULTS)
 set started [clock seconds]
 
@@ -13,31 +14,63 @@ foreach mode {func shift} {
 }
 set_mode func
 
-# release 1.2's extraction for its own wires, placement estimates for the new ones
-estimate_parasitics -placement
-read_spef $::env(ECO_START_SPEF)
-read_constraints_again eco_repair
-
-# start cells are not to be touched
-set start_cells [dict create]
-set file [open $results_dir/start_cells.txt]
+# start cells fixed and untouched, start nets unbuffered
+set start_places [read_start_places $results_dir/start_places.txt]
+set start_nets [dict create]
+set file [open $results_dir/start_nets.txt]
 foreach name [split [read $file] \n] {
     if {$name ne ""} {
-        dict set start_cells $name 1
+        dict set start_nets $name 1
     }
 }
 close $file
 set new_cells {}
-set start_places [dict create]
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
+    if {[dict exists $start_places [$inst getName]]} {
         $inst setDoNotTouch 1
-        dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-    } else {
+    } elseif {![string match FILLER* [[$inst getMaster] getName]]} {
         lappend new_cells $inst
     }
 }
-puts "eco repair: [llength $new_cells] new cells; start cells are held, and start nets may take buffers"
+puts "eco repair: [fix_start_cells $block $start_places] start cells fixed, [llength $new_cells] new cells"
+
+# touched nets: start nets that lost or gained a pin, and the new nets
+set touched {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $start_nets $name]} {
+        lappend touched $name
+        continue
+    }
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {![dict exists $start_places [[$iterm getInst] getName]]} {
+            lappend touched $name
+            break
+        }
+    }
+}
+set file [open $results_dir/loose_nets.txt]
+foreach name [split [read $file] \n] {
+    if {$name ne ""} {
+        lappend touched $name
+    }
+}
+close $file
+set file [open $results_dir/repair_touched_nets.txt w]
+puts $file [join [lsort -unique $touched] \n]
+close $file
+
+# Release 1.2's hand-off parasitics, which equal sign-off's extraction, time the start
+# nets, and placement estimates the touched ones, whose old wires no longer fit them.
+estimate_parasitics -placement
+puts [exec python3 [file join [file dirname [file normalize [info script]]] spef_filter.py] \
+    $::env(ECO_START_SPEF) $results_dir/repair_touched_nets.txt $results_dir/start_untouched.spef]
+read_spef $results_dir/start_untouched.spef
+read_constraints_again eco_repair
 
 proc worst {} {
     set line {}
@@ -62,7 +95,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set pin [sta::find_pin [string map {\\ {}} [$inst getName]]/CLK]
-    if {[dict exists $start_cells [$inst getName]]} {
+    if {[dict exists $start_places [$inst getName]]} {
         lappend old_pins $pin
     } else {
         lappend new_pins $pin
@@ -92,54 +125,32 @@ foreach inst $new_cells {
     }
 }
 
-# repair of the new and changed paths at the release's margins
+# Repair at the release's margins. Only new cells and nets can change, so only the
+# new and changed endpoints are repaired.
 run_hook eco_repair
 repair_design
+check_start_places $block $start_places "eco repair design"
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[router_options eco_repair]
+check_start_places $block $start_places "eco repair timing"
 puts "eco repair: after, [worst]"
 
-# new buffers legalized alone
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        set status([$inst getName]) [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-}
+# new buffers legalized alone, out of the SRAM row
+set blockage [block_sram_row $block $eco_sram_band]
 detailed_placement
-
-# the repair can nudge a held start cell, so any start cell off its place goes back
-set restored 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_places $name]} {
-        continue
-    }
-    lassign [dict get $start_places $name] x y orient
-    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-        $inst setPlacementStatus PLACED
-        $inst setLocation $x $y
-        $inst setOrient $orient
-        $inst setPlacementStatus LOCKED
-        incr restored
-        puts "eco repair: $name put back at its start place"
-    }
-}
-if {$restored > 0} {
-    detailed_placement
-}
-foreach inst [$block getInsts] {
-    if {[info exists status([$inst getName])]} {
-        $inst setPlacementStatus $status([$inst getName])
-    }
-}
+unblock_sram_row $block $blockage
 check_placement -verbose
+release_start_cells $block $start_places
+check_start_places $block $start_places "eco repair"
 
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 set repair_cells 0
 foreach inst [$block getInsts] {
-    if {![dict exists $start_cells [$inst getName]]} {
+    if {![dict exists $start_places [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
         incr repair_cells
     }
 }

@@ -18,7 +18,16 @@ foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# touched nets: those with a pin on a new cell, those that lost a pin, and any left without wires
+# touched nets: those with a pin on a new cell, those that lost a pin, and any left without
+# wires, each start net with its cause
+set start_nets [dict create]
+set file [open $results_dir/start_nets.txt]
+foreach name [split [read $file] \n] {
+    if {$name ne ""} {
+        dict set start_nets $name 1
+    }
+}
+close $file
 set start_cells [dict create]
 set file [open $results_dir/start_cells.txt]
 foreach name [split [read $file] \n] {
@@ -31,7 +40,7 @@ set touched [dict create]
 set file [open $results_dir/loose_nets.txt]
 foreach name [split [read $file] \n] {
     if {$name ne "" && [$block findNet $name] ne "NULL"} {
-        dict set touched $name 1
+        dict set touched $name "lost a pin"
     }
 }
 close $file
@@ -39,19 +48,36 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
     }
+    set name [$net getName]
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$pins < 2} {
+    if {$pins < 2 || [dict exists $touched $name]} {
         continue
     }
-    if {[$net getWire] eq "NULL"} {
-        dict set touched [$net getName] 1
+    if {![dict exists $start_nets $name]} {
+        dict set touched $name "new net"
         continue
     }
     foreach iterm [$net getITerms] {
-        if {![dict exists $start_cells [[$iterm getInst] getName]]} {
-            dict set touched [$net getName] 1
-            break
+        set inst [$iterm getInst]
+        if {[dict exists $start_cells [$inst getName]]} {
+            continue
         }
+        set pin [[$iterm getMTerm] getName]
+        if {[string match eco_tap_* [$inst getName]]} {
+            dict set touched $name "tap buffer"
+        } elseif {$pin eq "CLK"} {
+            dict set touched $name "new clock sinks"
+        } elseif {$pin eq "SE"} {
+            dict set touched $name "new scan enable pins"
+        } elseif {$pin eq "SI"} {
+            dict set touched $name "new flop in a scan chain"
+        } else {
+            dict set touched $name "new cell on [$inst getName]/$pin"
+        }
+        break
+    }
+    if {![dict exists $touched $name] && [$net getWire] eq "NULL"} {
+        dict set touched $name "no wires"
     }
 }
 puts "eco route: [dict size $touched] nets to route again"
@@ -85,10 +111,21 @@ set violations [drc_count $results_dir/r2_6_final_drc.rpt]
 run_hook final_checks
 
 set file [open $results_dir/routed_nets.txt w]
+set causes [dict create]
 foreach name [lsort [dict keys $touched]] {
-    puts $file $name
+    set cause [dict get $touched $name]
+    if {[dict exists $start_nets $name]} {
+        puts $file "$name start $cause"
+        dict incr causes "start net, [regsub { on .*} $cause {}]"
+    } else {
+        puts $file "$name new $cause"
+        dict incr causes "new net"
+    }
 }
 close $file
+dict for {cause count} $causes {
+    puts "eco route: $count touched, $cause"
+}
 puts "eco route: [dict size $touched] nets routed again, $violations router violations"
 
 save_stage r2_6_route

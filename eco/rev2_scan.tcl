@@ -79,6 +79,15 @@ if {[llength $flops] == 0} {
 # each after the nearest flop of clk whose successor is a flop of clk
 # a chain takes at most an eighth of the new flops, so that the chains stay within 1% of each other
 set per_chain [expr {([llength $flops] + 7) / 8}]
+set start_cells [dict create]
+set file [open $results_dir/start_cells.txt]
+foreach name [split [read $file] \n] {
+    if {$name ne ""} {
+        dict set start_cells $name 1
+    }
+}
+close $file
+set scan_taps 0
 set inserted [lrepeat 16 0]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
     lassign [$inst getLocation] x y
@@ -112,8 +121,22 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set scan_input [$successor findITerm SI]
     set net [$scan_input getNet]
     $scan_input disconnect
-    [$inst findITerm SI] connect $net
     $scan_input connect [[$inst findITerm QN] getNet]
+
+    # A start flop's output is a start net, which no repair may buffer, so the new
+    # flop's scan input hangs on a tap of its own, behind which hold repair can pad.
+    set predecessor [lindex $members $index]
+    if {[dict exists $start_cells [$predecessor getName]]} {
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco_tap_scan_$scan_taps]
+        set tapped [odb::dbNet_create $block eco_tap_scan_${scan_taps}_net]
+        [$tap findITerm A] connect $net
+        [$tap findITerm Y] connect $tapped
+        $tap setLocation {*}[$predecessor getLocation]
+        $tap setPlacementStatus PLACED
+        set net $tapped
+        incr scan_taps
+    }
+    [$inst findITerm SI] connect $net
     lset chains $chain [linsert $members [expr {$index + 1}] $inst]
     dict set on_clk [$inst getName] 1
     lset inserted $chain [expr {[lindex $inserted $chain] + 1}]
@@ -142,6 +165,6 @@ close $old
 close $report
 set lengths [lmap members $chains {llength $members}]
 set spread [expr {100.0 * ([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]
-puts [format "eco scan: chains of %s flops, %.1f%% apart, %s inserted" $lengths $spread $inserted]
+puts [format "eco scan: chains of %s flops, %.1f%% apart, %s inserted, %d behind a tap" $lengths $spread $inserted $scan_taps]
 
 save_stage r2_4_scan

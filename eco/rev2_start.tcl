@@ -1,0 +1,89 @@
+# start cells and their places, as the patch step wrote them from release 1.2's layout
+proc read_start_places {path} {
+    set places [dict create]
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        if {[llength $line] == 5} {
+            lassign $line name x y orient status
+            dict set places $name [list $x $y $orient $status]
+        }
+    }
+    close $file
+    if {[dict size $places] == 0} {
+        error "eco: no start places in $path"
+    }
+    return $places
+}
+
+# Every start cell is fixed before a repair or a legalization runs, since do-not-touch
+# alone stops sizing but lets both move the cell.
+proc fix_start_cells {block places} {
+    set fixed 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $places [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+            incr fixed
+        }
+    }
+    return $fixed
+}
+
+proc release_start_cells {block places} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name]} {
+            $inst setPlacementStatus [lindex [dict get $places $name] 3]
+        }
+    }
+}
+
+# a start cell off its place fails the step, and is never put back
+proc check_start_places {block places step} {
+    set moved {}
+    set missing 0
+    set seen [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places $name]} {
+            continue
+        }
+        dict set seen $name 1
+        lassign [dict get $places $name] x y orient
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+            lappend moved $name
+            puts "$step: start cell $name moved from ($x $y $orient) to ([join [$inst getLocation]] [$inst getOrient])"
+        }
+    }
+    set missing [expr {[dict size $places] - [dict size $seen]}]
+    puts "$step: [llength $moved] start cells moved, [dict size $seen] in place"
+    if {[llength $moved] > 0} {
+        error "$step: [llength $moved] start cells moved"
+    }
+    return $missing
+}
+
+# The SRAM row, its channels and halos, and a band under the row hold the SRAMs'
+# capture registers and their hold buffers, so the ECO's cells are kept out by a
+# blockage while they are legalized. The release's hold buffers crowd the first
+# 2 um under the halo, so the band is that wide.
+set eco_sram_band 2.0
+
+proc block_sram_row {block band} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set bottom [$core yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
+        }
+    }
+    set y0 [expr {$bottom - round(($::sram_halo + $band) * $dbu)}]
+    set blockage [odb::dbBlockage_create $block [$core xMin] $y0 [$core xMax] [$core yMax]]
+    puts [format "eco: new cells kept out of %.3f to %.3f um in y, the SRAM row with its halo and a %.1f um band" \
+        [expr {double($y0) / $dbu}] [expr {double([$core yMax]) / $dbu}] $band]
+    return $blockage
+}
+
+proc unblock_sram_row {block blockage} {
+    odb::dbBlockage_destroy $blockage
+}
