@@ -38,7 +38,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
-	rev2-frozen-except rev2-frozen-check rev2-model-changes
+	rev2-frozen-except rev2-frozen-check rev2-model-changes rev2-removals rev2-removals-check rev2-repeat-check rev2-endpoint-slack rev2-rerouted
 
 all: flow-check clock-check equiv-place
 
@@ -553,11 +553,38 @@ $(REV2_SYNTH_NETLIST): $(REV2_SYNTH_DIR)/inputs.sha256
 rev2-synth: $(REV2_SYNTH_NETLIST)
 
 # the ECO on release 1.2's final database, a session of the router for each step
+# REV2_FLOW may name another folder, for a second run of the same ECO.
 REV2_FLOW := $(REV2_DIR)/fp
 REV2_PATCH := $(REV2_FLOW)/patch.tcl
-REV2_INPUTS := $(FLOW_INPUTS) $(BACK_INPUTS)
+REV2_INPUTS := $(FLOW_INPUTS) $(BACK_INPUTS) eco/rev2_start.tcl
+REV2_REMOVALS := eco/rev2_removals.txt
+REV2_ROUTED_SPEF := $(REV2_FLOW)/r2_6_route_signoff.spef
 
 $(shell mkdir -p $(REV2_FLOW))
+
+# the frozen start is release 1.2's final DEF as released, and the patch session's own
+# DEF of the database that it starts from must match the same checksum
+REV2_START_CHECKED := $(REV2_DIR)/start_def.sha256
+
+$(REV2_START_CHECKED): $(FINAL_DEF) $(START_DEF_SHA256)
+	sha256sum --check --strict $(START_DEF_SHA256)
+	cp $(START_DEF_SHA256) $@
+
+$(REV2_FLOW)/start_db.sha256: $(REV2_FLOW)/r2_1_patch.odb $(START_DEF_SHA256)
+	test "$$(sha256sum < $(REV2_FLOW)/start.def | cut -d ' ' -f 1)" = "$$(cut -d ' ' -f 1 $(START_DEF_SHA256))" \
+		|| { echo "rev2: the ECO's start database does not give release 1.2's final DEF"; exit 1; }
+	cp $(START_DEF_SHA256) $@
+
+# The start cells that the patch may remove, derived from the synthesized netlists and release
+# 1.2's final netlist before the ECO is placed. make rev2-removals writes the committed list,
+# and rev2-removals-check derives it again and fails on any difference.
+rev2-removals: $(REV2_PATCH) $(SYNTH_NETLIST) $(FINAL_DEF)
+	python3 eco/removals.py $(REV2_PATCH) $(SYNTH_NETLIST) $(FINAL_NETLIST) --lef $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) --output $(REV2_REMOVALS)
+
+rev2-removals-check: $(REV2_PATCH) $(SYNTH_NETLIST) $(FINAL_DEF)
+	python3 eco/removals.py $(REV2_PATCH) $(SYNTH_NETLIST) $(FINAL_NETLIST) --lef $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) \
+		--output $(REV2_FLOW)/removals.txt
+	diff $(REV2_REMOVALS) $(REV2_FLOW)/removals.txt || { echo "rev2-removals-check: FAIL, $(REV2_REMOVALS) differs from its derivation"; exit 1; }
 
 $(REV2_PATCH): $(SYNTH_NETLIST) $(REV2_SYNTH_NETLIST) eco/patch_netlist.py
 	python3 eco/patch_netlist.py $(SYNTH_NETLIST) $(REV2_SYNTH_NETLIST) --lef $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) \
@@ -572,8 +599,9 @@ $(REV2_FLOW)/$(1).sha256: $(3) $(2) $(5) $(REV2_INPUTS) FORCE
 
 $(4): $(REV2_FLOW)/$(1).sha256 $(2)
 	rm -f $(4) $(4:.odb=.def)
-	ECO_RESULTS=$(REV2_FLOW) ECO_START_DB=$(ECO_DB) ECO_START_SPEF=$(ECO_DB:.odb=.spef) ECO_START_CHAINS=$(SCAN_CHAINS) \
-		ECO_PATCH_TCL=$(REV2_PATCH) $$(call pnr_run,$(2),$(REV2_FLOW)/$(1).log) > /dev/null \
+	ECO_RESULTS=$(REV2_FLOW) ECO_START_DB=$(ECO_DB) ECO_START_SPEF=$(VIEWS_SPEF) ECO_START_CHAINS=$(SCAN_CHAINS) \
+		ECO_PATCH_TCL=$(REV2_PATCH) ECO_REMOVALS=$(REV2_REMOVALS) ECO_ROUTED_SPEF=$(REV2_ROUTED_SPEF) \
+		$$(call pnr_run,$(2),$(REV2_FLOW)/$(1).log) > /dev/null \
 		|| { tail -n 30 $(REV2_FLOW)/$(1).log; exit 1; }
 	test -s $(4)
 
@@ -588,13 +616,30 @@ REV2_REPAIR_DB := $(REV2_FLOW)/r2_5_repair.odb
 REV2_ROUTE_DB := $(REV2_FLOW)/r2_6_route.odb
 REV2_ECO_DB := $(REV2_FLOW)/r2_7_eco.odb
 
-$(eval $(call rev2_stage,rev2-patch,eco/rev2_patch.tcl,$(ECO_DB),$(REV2_PATCH_DB),$(REV2_PATCH)))
-$(eval $(call rev2_stage,rev2-place,eco/rev2_place.tcl,$(REV2_PATCH_DB),$(REV2_PLACE_DB)))
+$(eval $(call rev2_stage,rev2-patch,eco/rev2_patch.tcl,$(ECO_DB),$(REV2_PATCH_DB),$(REV2_PATCH) $(REV2_REMOVALS) $(REV2_START_CHECKED)))
+$(eval $(call rev2_stage,rev2-place,eco/rev2_place.tcl,$(REV2_PATCH_DB),$(REV2_PLACE_DB),$(REV2_FLOW)/start_db.sha256))
 $(eval $(call rev2_stage,rev2-clock,eco/rev2_clock.tcl,$(REV2_PLACE_DB),$(REV2_CLOCK_DB)))
 $(eval $(call rev2_stage,rev2-scan,eco/rev2_scan.tcl,$(REV2_CLOCK_DB),$(REV2_SCAN_DB),$(SCAN_CHAINS)))
-$(eval $(call rev2_stage,rev2-repair,eco/rev2_repair.tcl,$(REV2_SCAN_DB),$(REV2_REPAIR_DB),$(ECO_DB:.odb=.spef)))
+$(eval $(call rev2_stage,rev2-repair,eco/rev2_repair.tcl,$(REV2_SCAN_DB),$(REV2_REPAIR_DB),$(VIEWS_SPEF) eco/spef_filter.py))
 $(eval $(call rev2_stage,rev2-route,eco/rev2_route.tcl,$(REV2_REPAIR_DB),$(REV2_ROUTE_DB)))
-$(eval $(call rev2_stage,rev2-eco,eco/rev2_eco.tcl,$(REV2_ROUTE_DB),$(REV2_ECO_DB)))
+$(eval $(call rev2_stage,rev2-eco,eco/rev2_eco.tcl,$(REV2_ROUTE_DB),$(REV2_ECO_DB),$(REV2_ROUTED_SPEF)))
+
+# the routed ECO's parasitics for its last repair, from the extraction that equals sign-off's
+$(REV2_ROUTED_SPEF): $(REV2_ROUTE_DB) flow/views_parasitics.tcl flow/settings.tcl flow/kit.mk
+	rm -f $@
+	VIEW_DEF=$(REV2_ROUTE_DB:.odb=.def) VIEW_OUTPUT=$@ openroad -no_init -no_splash -threads 2 -exit flow/views_parasitics.tcl \
+		> $(REV2_FLOW)/r2_6_route_signoff.log 2>&1 || { tail -n 20 $(REV2_FLOW)/r2_6_route_signoff.log; exit 1; }
+	test -s $@
+
+# a second run of the ECO in its own folder, at the same thread count, must give the same DEF at every step
+REV2_REPEAT := $(REV2_DIR)/fp_repeat
+
+rev2-repeat-check: $(REV2_ECO_DB)
+	$(MAKE) --no-print-directory $(REV2_REPEAT)/r2_7_eco.odb REV2_FLOW=$(REV2_REPEAT)
+	status=0; for step in r2_1_patch r2_2_place r2_3_clock r2_4_scan r2_5_repair r2_6_route r2_7_eco; do \
+		sha256sum $(REV2_FLOW)/$$step.def $(REV2_REPEAT)/$$step.def | sed 's/^/rev2-repeat-check: /'; \
+		cmp -s $(REV2_FLOW)/$$step.def $(REV2_REPEAT)/$$step.def || { echo "rev2-repeat-check: FAIL, $$step differs"; status=1; }; \
+	done; exit $$status
 
 # revision 2's hand-off layout under build/rev2/final
 REV2_FINAL_DIR := $(REV2_DIR)/final
@@ -712,11 +757,13 @@ rev2-views-check: $(REV2_VIEWS)
 rev2-signoff-figures:
 	$(MAKE) --no-print-directory sram-slack power-breakdown SIGNOFF_RUN=$(REV2_SIGNOFF_RUN) CHECK_LOGS=$(REV2_FLOW)
 
-rev2-frozen-except: $(REV2_FINAL_DEF)
-	python3 eco/frozen_except.py $(REV2_FLOW)/patch_cells.txt $(REV2_CONFIG) --write
+# the [frozen] except list from the committed removals and the patch's new registers, and the
+# check that both it and the final layout's removals match that list
+rev2-frozen-except: $(REV2_PATCH)
+	python3 eco/frozen_except.py $(REV2_REMOVALS) $(REV2_PATCH) $(REV2_CONFIG) --write
 
-rev2-frozen-check: $(REV2_FINAL_DEF)
-	python3 eco/frozen_except.py $(REV2_FLOW)/patch_cells.txt $(REV2_CONFIG)
+rev2-frozen-check: $(REV2_FINAL_DEF) $(REV2_START_CHECKED)
+	python3 eco/frozen_except.py $(REV2_REMOVALS) $(REV2_PATCH) $(REV2_CONFIG) --start-def $(FINAL_DEF) --final-def $(REV2_FINAL_DEF)
 
 # the timing models' figures that moved between release 1.2 and revision 2
 rev2-model-changes: $(VIEWS_SS) $(VIEWS_FF) $(REV2_VIEWS_DIR)/$(DESIGN)_ss.lib $(REV2_VIEWS_DIR)/$(DESIGN)_ff.lib
