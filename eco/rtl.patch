@@ -25,15 +25,13 @@ Applied with patch -p1 to a copy of rtl/ under build/rev2 by make; rtl/ stays as
  
    // event stretch and result count on clk
    // each event is held for two core cycles so that one ctl_clk edge always samples it.
-@@ -73,6 +76,29 @@
+@@ -73,6 +76,27 @@
  
    assign event_held = event_first | event_second;
  
-+  // stall counts on clk, cleared by either reset as the result count is
-+  // FROZEN counts the cycles in which the array's registers are held by the freeze. STARVED
-+  // counts those in which STATUS.QUEUED, as registered at the cycle's first edge, is set,
-+  // the step register holds no step and the array is not frozen. Each saturates at all ones.
-+  // The increments are added rather than used as enables, so the counts are not clock-gated.
++  // stall counts on clk
++  // The increments are added, not used as enables, so that synthesis puts no clock gate
++  // ahead of the counts and the ECO can hang them on the ungated tree.
 +  logic [15:0] frozen_count;
 +  logic [15:0] starved_count;
 +  logic        frozen_add;
@@ -55,7 +53,7 @@ Applied with patch -p1 to a copy of rtl/ under build/rev2 by make; rtl/ stays as
    // handshake registers
    // every ready, valid and the interrupt are gated with the reset register, so they fall at
    // the edge that puts the domain in reset.
-@@ -137,7 +163,7 @@
+@@ -137,7 +161,7 @@
          write_strobe <= csr_wstrb[0];
        end
        if (write_now) begin
@@ -64,7 +62,7 @@ Applied with patch -p1 to a copy of rtl/ under build/rev2 by make; rtl/ stays as
        end
      end
    end
-@@ -189,6 +215,7 @@
+@@ -189,6 +213,7 @@
        IRQ_EN_WORD: read_value = {26'd0, irq_en_q};
        STATUS_WORD: read_value = {22'd0, status};
        RESULTS_WORD: read_value = result_count;
@@ -72,7 +70,7 @@ Applied with patch -p1 to a copy of rtl/ under build/rev2 by make; rtl/ stays as
        default: read_value = 32'd0;
      endcase
    end
-@@ -204,7 +231,7 @@
+@@ -204,7 +229,7 @@
          r_valid_q <= 1'b1;
          ar_ready_q <= 1'b0;
          csr_rdata <= read_value;
