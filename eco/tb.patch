@@ -51,7 +51,32 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
  
    // producer: the cluster's side of the streams
    bit prod_run = 1'b0;
-@@ -826,6 +845,7 @@
+@@ -309,6 +328,10 @@
+   // random numbers
+   // the bench draws from its own generator so that a seed gives the same traffic in every simulator
+   longint unsigned rng = 64'h9e37_79b9_7f4a_7c15;
++  // STALLS reads draw from a generator of their own, so that the traffic of a seed is the released bench's
++  longint unsigned stalls_rng = 64'h9e37_79b9_7f4a_7c15;
++  bit stalls_reading = 1'b0;
++  bit rd_own_draws = 1'b0;
+ 
+   // loop events
+   event core_drive_ev;
+@@ -416,6 +439,13 @@
+       return rng[63:32];
+     endfunction
+ 
++    static function int unsigned stalls_rnd();
++      stalls_rng = stalls_rng ^ (stalls_rng << 13);
++      stalls_rng = stalls_rng ^ (stalls_rng >> 7);
++      stalls_rng = stalls_rng ^ (stalls_rng << 17);
++      return stalls_rng[63:32];
++    endfunction
++
+     static function int rnd_range(int lo, int hi);
+       int unsigned span;
+       span = hi - lo + 1;
+@@ -826,6 +856,7 @@
        exp_wchg[key] = chk_w_changes[e][p];
        exp_since[key] = core_cycle;
        exp_routed_at[key] = edge_now;
@@ -59,7 +84,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
        chk_out[e][p]++;
        chk_out_total++;
        chk_slot_pairs[t]++;
-@@ -865,11 +885,18 @@
+@@ -865,11 +896,18 @@
      // a routing word is handled in arrival order once its slot holds a row
      static function void chk_rt_process();
        logic [15:0] word;
@@ -78,7 +103,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
          chk_route(word);
        end
      endfunction
-@@ -881,6 +908,7 @@
+@@ -881,6 +919,7 @@
          chk_discard[RT] = 1'b0;
        end
        chk_rt_fifo.push_back(b.data[15:0]);
@@ -86,7 +111,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
        chk_rt_process();
      endfunction
  
-@@ -908,6 +936,7 @@
+@@ -908,6 +947,7 @@
            chk_slot_routed[t] = 1'b0;
            chk_slot_undefined[t] = 1'b0;
            chk_slot_pairs[t] = 0;
@@ -94,7 +119,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
            chk_row[t][0] = b.data;
            chk_act_slot = t;
            chk_act_count = 1;
-@@ -961,6 +990,7 @@
+@@ -961,6 +1001,7 @@
          end
          chk_w_valid[e][p] = 1'b1;
          chk_wgt_active = 1'b0;
@@ -102,7 +127,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
        end
      endfunction
  
-@@ -988,6 +1018,7 @@
+@@ -988,6 +1029,7 @@
        key = pair_key(t, e, p);
        results_total++;
        res_cycles.push_back(core_cycle + 1);
@@ -110,7 +135,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
        if (first_result_cycle < 0)
          first_result_cycle = core_cycle + 1;
        last_result_cycle = core_cycle + 1;
-@@ -1059,6 +1090,8 @@
+@@ -1059,6 +1101,8 @@
        end
        prod_busy = 0;
        chk_rt_fifo.delete();
@@ -119,7 +144,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
        chk_act_mode = ROW_IDLE;
        chk_wgt_active = 1'b0;
        for (int s = 0; s < 3; s++)
-@@ -1208,6 +1241,10 @@
+@@ -1208,6 +1252,10 @@
        end
        axi_writes_open = 0;
        axi_reads_open = 0;
@@ -130,7 +155,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      endfunction
  
      static function void ctl_sample();
-@@ -1240,8 +1277,20 @@
+@@ -1240,8 +1288,20 @@
              fail("read data or response unknown");
            if (csr_bvalid === 1'b1 && $isunknown(csr_bresp))
              fail("write response unknown");
@@ -151,7 +176,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
        b_hold = ctl_seen_reset && !in_reset && csr_bvalid === 1'b1 && csr_bready !== 1'b1;
        r_hold = ctl_seen_reset && !in_reset && csr_rvalid === 1'b1 && csr_rready !== 1'b1;
        held_bresp = csr_bresp;
-@@ -1455,7 +1504,7 @@
+@@ -1455,7 +1515,7 @@
      endfunction
  
      static function bit mapped(logic [11:0] addr);
@@ -160,7 +185,24 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      endfunction
  
      static function longint count_results_after(longint at_edge);
-@@ -2069,12 +2118,496 @@
+@@ -1749,7 +1809,7 @@
+         break;
+       if (ar_done) begin
+         csr_arvalid = 1'b0;
+-        csr_araddr = 12'(bench::rnd());
++        csr_araddr = 12'(rd_own_draws ? bench::stalls_rnd() : bench::rnd());
+       end
+     end
+     waited = 0;
+@@ -1813,6 +1873,7 @@
+     while (axi_rd_busy)
+       @(ctl_sample_ev);
+     axi_rd_busy = 1'b1;
++    rd_own_draws = stalls_reading;
+     rd_addr = addr;
+     rd_ar_delay = ar_delay;
+     rd_r_delay = r_delay;
+@@ -2069,12 +2130,498 @@
      m_err_maybe = '0;
    endtask
  
@@ -170,7 +212,9 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
 +  // function of the last counted cycle, and either of the two is accepted.
 +  task automatic stalls_read(output logic [15:0] frozen, output logic [15:0] starved, output longint accepted);
 +    logic [31:0] got;
++    stalls_reading = 1'b1;
 +    csr_read(A_STALLS, got);
++    stalls_reading = 1'b0;
 +    frozen = got[15:0];
 +    starved = got[31:16];
 +    accepted = axi_ar_core;
@@ -657,7 +701,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      run_tokens(tokens_arg > 0 ? tokens_arg : 320, "workload");
      window = prod_dry_cycle - first_result_cycle;
      beats = bench::count_results_after(first_result_cycle) - bench::count_results_after(prod_dry_cycle);
-@@ -2088,6 +2621,11 @@
+@@ -2088,6 +2635,11 @@
      $display("FIGURE steady_end_ns %0.1f", real'(prod_dry_cycle) * period_ps / 1000.0);
      run_cycles = last_result_cycle - start_cycle;
      $display("workload: %0d tokens in %0d cycles, %0d tiles sent", prod_dispatched, run_cycles, prod_tiles_sent);
@@ -669,7 +713,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      final_checks("workload");
    endtask
  
-@@ -2118,6 +2656,9 @@
+@@ -2118,6 +2670,9 @@
      drv_long_pct[WGT] = 1;
      drv_long_max[WGT] = 200;
      run_tokens(tokens_arg > 0 ? tokens_arg : 120, "underrun");
@@ -679,7 +723,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      final_checks("underrun");
    endtask
  
-@@ -2527,6 +3068,10 @@
+@@ -2527,6 +3082,10 @@
      reset_case(R_CTL_WRITE, 24);
      reset_case(R_CTL_READ, 24);
      reset_case(R_BOTH, 40);
@@ -690,7 +734,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      final_checks("resets");
    endtask
  
-@@ -2710,7 +3255,7 @@
+@@ -2710,7 +3269,7 @@
    endtask
  
    task automatic test_csr();
@@ -699,7 +743,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
                                    12'h400, 12'h404, 12'h408, 12'h410, 12'h800, 12'h80c, 12'hffc, 12'h7f8};
      int delays[7][3] = '{'{0, 0, 0}, '{0, 3, 0}, '{3, 0, 0}, '{0, 1, 2}, '{1, 0, 1}, '{5, 2, 3}, '{2, 6, 0}};
      logic [31:0] data;
-@@ -2735,6 +3280,7 @@
+@@ -2735,6 +3294,7 @@
      csr_expect(A_IRQ_EN, 0, "IRQ_EN reset value");
      csr_expect(A_STATUS, STATUS_IDLE, "STATUS when idle");
      csr_expect(A_RESULTS, 0, "RESULTS reset value");
@@ -707,7 +751,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      if (csr_irq !== 1'b0)
        bench::fail("csr_irq high after reset");
  
-@@ -2749,6 +3295,10 @@
+@@ -2749,6 +3309,10 @@
        csr_read(unmapped[i], data);
        csr_write(unmapped[i], 32'hffff_ffff);
      end
@@ -718,7 +762,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      csr_expect(A_CONFIG, 32'h3, "CONFIG after writes to unmapped offsets");
      csr_expect(A_IRQ_EN, 0, "IRQ_EN after writes to unmapped offsets");
      csr_expect(A_ERR, 0, "ERR after writes to unmapped offsets");
-@@ -2757,7 +3307,9 @@
+@@ -2757,7 +3321,9 @@
      csr_write(A_ID, 32'hffff_ffff);
      csr_write(A_STATUS, 32'hffff_ffff);
      csr_write(A_RESULTS, 32'hffff_ffff);
@@ -728,7 +772,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      csr_expect(A_STATUS, STATUS_IDLE, "STATUS after a write");
      csr_expect(A_RESULTS, 0, "RESULTS after a write");
  
-@@ -2822,6 +3374,11 @@
+@@ -2822,6 +3388,11 @@
      csr_write(A_IRQ_EN, 0);
      csr_write(A_CONFIG, CONFIG_RESET);
  
@@ -740,7 +784,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      // error flags, write-one-to-clear and the interrupt
      run_tokens(10, "csr, traffic");
      wait_quiet("csr, traffic");
-@@ -3315,6 +3872,13 @@
+@@ -3315,6 +3886,13 @@
        overdue_case(e, (e + 3) % EXPERTS, 2);
      late = bench::rnd_range(0, 7);
      overdue_case(late, (late + bench::rnd_range(1, 7)) % EXPERTS, int'(CONFIG_RESET));
@@ -754,3 +798,11 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      final_checks("directed");
    endtask
  
+@@ -3463,6 +4041,7 @@
+       ctl_offset_ps = 30;
+     rng = 64'h9e37_79b9_7f4a_7c15 * (longint'(seed) + 1);
+     void'(bench::rnd());
++    stalls_rng = 64'hbf58_476d_1ce4_e5b9 * (longint'(seed) + 1);
+ 
+     bench::init_state();
+     if (random_start) begin
