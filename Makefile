@@ -765,11 +765,48 @@ rev2-frozen-except: $(REV2_PATCH)
 rev2-frozen-check: $(REV2_FINAL_DEF) $(REV2_START_CHECKED)
 	python3 eco/frozen_except.py $(REV2_REMOVALS) $(REV2_PATCH) $(REV2_CONFIG) --start-def $(FINAL_DEF) --final-def $(REV2_FINAL_DEF)
 
-# the timing models' figures that moved between release 1.2 and revision 2
+# The timing models' figures that moved between release 1.2 and revision 2. The model writer picks
+# each table's index points from the layout, so the revision's tables are read at the release's
+# points; every pin's capacitance is compared too.
 rev2-model-changes: $(VIEWS_SS) $(VIEWS_FF) $(REV2_VIEWS_DIR)/$(DESIGN)_ss.lib $(REV2_VIEWS_DIR)/$(DESIGN)_ff.lib
 	for corner in ss ff; do \
-		python3 scripts/compare_liberty.py $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(REV2_VIEWS_DIR)/$(DESIGN)_$$corner.lib | sed "s/^/$$corner /"; \
+		python3 eco/model_changes.py $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(REV2_VIEWS_DIR)/$(DESIGN)_$$corner.lib $(MODEL_CHANGES_FLAGS) | sed "s/^/$$corner /"; \
 	done
+
+# Sign-off's own slack at the new and changed endpoints, the flow's timer at the same ends on its own
+# extraction and on sign-off's, with and without its sign-off aim, and sign-off's timing through the
+# tapped start nets in revision 2 and in release 1.2, after rev2-signoff and signoff
+REV2_ENDPOINTS_DIR := $(REV2_FLOW)/endpoints
+RELEASE_SIGNOFF_RUN ?= $(SIGNOFF_DIR)/$(DESIGN)
+
+rev2-endpoint-slack: $(REV2_SIGNOFF_RUN)/report.json $(RELEASE_SIGNOFF_RUN)/report.json
+	mkdir -p $(REV2_ENDPOINTS_DIR)
+	for variant in flow:$(REV2_ECO_DB:.odb=.spef):on signoff_spef:$(REV2_SIGNOFF_RUN)/parasitics/SS.spef:on \
+			signoff_spef_no_aim:$(REV2_SIGNOFF_RUN)/parasitics/SS.spef:off; do \
+		IFS=: read -r name spef aim <<< "$$variant"; \
+		FLOW_SLACK_DB=$(REV2_ECO_DB) FLOW_SLACK_SPEF=$$spef FLOW_SLACK_AIM=$$aim FLOW_SLACK_PATCH=$(REV2_PATCH) \
+			FLOW_SLACK_REPORT=$(REV2_ENDPOINTS_DIR)/$$name.txt $(call rev2_pnr_run,eco/rev2_flow_slack.tcl,$(REV2_ENDPOINTS_DIR)/$$name.log) > /dev/null \
+			|| { tail -n 20 $(REV2_ENDPOINTS_DIR)/$$name.log; exit 1; }; \
+		grep '^flow_slack:' $(REV2_ENDPOINTS_DIR)/$$name.log; \
+	done
+	python3 eco/rev2_endpoints.py $(REV2_PATCH) $(REV2_SIGNOFF_RUN) --report $(REV2_ENDPOINTS_DIR)/endpoints.txt \
+		--flow flow=$(REV2_ENDPOINTS_DIR)/flow.txt signoff_spef=$(REV2_ENDPOINTS_DIR)/signoff_spef.txt \
+		signoff_spef_no_aim=$(REV2_ENDPOINTS_DIR)/signoff_spef_no_aim.txt
+	rm -f $(REV2_ENDPOINTS_DIR)/tap_pins.txt
+	for corner in SS FF; do \
+		for run in rev2:$(REV2_SIGNOFF_RUN) release:$(RELEASE_SIGNOFF_RUN); do \
+			IFS=: read -r name folder <<< "$$run"; \
+			TAP_SLACK_SESSION=$$folder/timing/func/$$corner/sta.tcl TAP_SLACK_PINS=$(REV2_ENDPOINTS_DIR)/tap_pins.txt \
+				TAP_SLACK_REPORT=$(REV2_ENDPOINTS_DIR)/taps_$${name}_$$corner.txt \
+				openroad -no_init -no_splash -threads 1 -exit eco/rev2_tap_slack.tcl > $(REV2_ENDPOINTS_DIR)/taps_$${name}_$$corner.log 2>&1 \
+				|| { tail -n 5 $(REV2_ENDPOINTS_DIR)/taps_$${name}_$$corner.log; exit 1; }; \
+			grep '^tap_slack:' $(REV2_ENDPOINTS_DIR)/taps_$${name}_$$corner.log | sed "s/^/$$name /"; \
+		done; \
+	done
+
+# the start nets whose wiring the final layout changed, each with its cause, and the new and removed nets
+rev2-rerouted: $(REV2_FINAL_DEF)
+	python3 eco/rerouted_nets.py $(FINAL_DEF) $(REV2_FINAL_DEF) $(REV2_FLOW)/routed_nets.txt --report $(REV2_FLOW)/rerouted_nets.txt
 
 rev2-own-checks: rev2-frozen-check rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check \
 	rev2-clock-check-final rev2-views-check rev2-signoff-figures

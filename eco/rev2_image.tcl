@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+set_thread_count 2
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -44,3 +45,32 @@ foreach inst [$block getInsts] {
 }
 close $draw
 puts "eco image: $marked new cells marked"
+
+# where the new cells sit against the SRAM row
+set row_bottom [$die yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+set x0 [$die xMax]
+set x1 0
+set y0 [$die yMax]
+set y1 0
+set in_row 0
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [string map {\\ {}} [$inst getName]]] || [string match FILLER* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+    if {[$box yMax] > $row_bottom - round($sram_halo * $dbu)} {
+        incr in_row
+    }
+}
+puts [format "eco image: new cells within x %.1f to %.1f um, y %.1f to %.1f um; the SRAM row's halo starts at y %.1f um; %d new cells reach into it" \
+    [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] \
+    [expr {double($row_bottom) / $dbu - $sram_halo}] $in_row]
