@@ -808,7 +808,7 @@ rev2-endpoint-slack: $(REV2_SIGNOFF_RUN)/report.json $(RELEASE_SIGNOFF_RUN)/repo
 rev2-rerouted: $(REV2_FINAL_DEF)
 	python3 eco/rerouted_nets.py $(FINAL_DEF) $(REV2_FINAL_DEF) $(REV2_FLOW)/routed_nets.txt --report $(REV2_FLOW)/rerouted_nets.txt
 
-rev2-own-checks: rev2-frozen-check rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check \
+rev2-own-checks: rev2-removals-check rev2-frozen-check rev2-rerouted rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check \
 	rev2-clock-check-final rev2-views-check rev2-signoff-figures
 
 rev2-signoff: $(REV2_FINAL_GDS) $(REV2_FINAL_IMAGE) $(REV2_VIEWS) rev2-sources

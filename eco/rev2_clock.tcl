@@ -21,8 +21,60 @@ if {[llength $flops] == 0} {
     error "eco clock: no register without a clock"
 }
 
+# Registers that launch to an output port or capture from an input port give the timing
+# models their port arcs, so the new registers stay off the leaves that clock them. Clocks
+# and the test controls, which reach every register, are not followed.
+set port_registers [dict create]
+set pending {}
+foreach port [$block getBTerms] {
+    if {[$port getNet] ne "NULL" && [$port getName] ni {clk ctl_clk scan_en scan_mode} && [$port getSigType] ni {POWER GROUND}} {
+        lappend pending [list [$port getNet] [$port getIoType]]
+    }
+}
+set seen [dict create]
+while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net direction
+    if {[dict exists $seen "$direction [$net getName]"]} {
+        continue
+    }
+    dict set seen "$direction [$net getName]" 1
+    if {$direction eq "OUTPUT"} {
+        set iterms [list [$net getFirstOutput]]
+    } else {
+        set iterms {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend iterms $iterm
+            }
+        }
+    }
+    foreach iterm $iterms {
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            dict set port_registers [$inst getName] 1
+            continue
+        }
+        foreach other [$inst getITerms] {
+            set next [$other getNet]
+            if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {($direction eq "OUTPUT" && [$other isInputSignal]) || ($direction ne "OUTPUT" && [$other isOutputSignal])} {
+                lappend pending [list $next $direction]
+            }
+        }
+    }
+}
+puts "eco clock: [dict size $port_registers] registers and macros launch to or capture from ports"
+
 # leaf nets of the ungated clk tree: nets of tree buffers that drive register clock pins
 set leaves [dict create]
+set examined [dict create]
+set port_leaves 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
@@ -30,9 +82,10 @@ foreach inst [$block getInsts] {
     }
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
-    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    if {$net eq "NULL" || [dict exists $examined [$net getName]]} {
         continue
     }
+    dict set examined [$net getName] 1
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         continue
@@ -44,17 +97,25 @@ foreach inst [$block getInsts] {
     set sinks 0
     set sum_x 0
     set sum_y 0
+    set at_port 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             lassign [[$iterm getInst] getLocation] x y
             incr sinks
             incr sum_x $x
             incr sum_y $y
+            if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+                set at_port 1
+            }
         }
+    }
+    if {$at_port} {
+        incr port_leaves
+        continue
     }
     dict set leaves [$net getName] [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] $sinks]
 }
-puts "eco clock: [dict size $leaves] ungated leaf nets of clk"
+puts "eco clock: [dict size $leaves] ungated leaf nets of clk without a port register, $port_leaves more with one"
 
 # Each register goes on the nearest leaf, at most three to a leaf, so that no leaf's
 # arrival moves far from the tree's own spread for the start registers on it.
