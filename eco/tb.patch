@@ -202,7 +202,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      rd_addr = addr;
      rd_ar_delay = ar_delay;
      rd_r_delay = r_delay;
-@@ -2069,12 +2130,498 @@
+@@ -2069,12 +2130,501 @@
      m_err_maybe = '0;
    endtask
  
@@ -692,16 +692,19 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      longint beats;
      longint start_cycle;
      prod_two_pct = 100;
-+    stalls_read(run_frozen[0], run_starved[0], run_edge[0]);
      start_cycle = core_cycle;
 +    window_edge[1] = -1;
++    // the reads run beside the traffic, so that it starts at the released bench's cycle
 +    fork
-+      workload_window_reads();
++      begin
++        stalls_read(run_frozen[0], run_starved[0], run_edge[0]);
++        workload_window_reads();
++      end
 +    join_none
      run_tokens(tokens_arg > 0 ? tokens_arg : 320, "workload");
      window = prod_dry_cycle - first_result_cycle;
      beats = bench::count_results_after(first_result_cycle) - bench::count_results_after(prod_dry_cycle);
-@@ -2088,6 +2635,11 @@
+@@ -2088,6 +2638,11 @@
      $display("FIGURE steady_end_ns %0.1f", real'(prod_dry_cycle) * period_ps / 1000.0);
      run_cycles = last_result_cycle - start_cycle;
      $display("workload: %0d tokens in %0d cycles, %0d tiles sent", prod_dispatched, run_cycles, prod_tiles_sent);
@@ -713,7 +716,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      final_checks("workload");
    endtask
  
-@@ -2118,6 +2670,9 @@
+@@ -2118,6 +2673,9 @@
      drv_long_pct[WGT] = 1;
      drv_long_max[WGT] = 200;
      run_tokens(tokens_arg > 0 ? tokens_arg : 120, "underrun");
@@ -723,7 +726,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      final_checks("underrun");
    endtask
  
-@@ -2527,6 +3082,10 @@
+@@ -2527,6 +3085,10 @@
      reset_case(R_CTL_WRITE, 24);
      reset_case(R_CTL_READ, 24);
      reset_case(R_BOTH, 40);
@@ -734,7 +737,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      final_checks("resets");
    endtask
  
-@@ -2710,7 +3269,7 @@
+@@ -2710,7 +3272,7 @@
    endtask
  
    task automatic test_csr();
@@ -743,7 +746,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
                                    12'h400, 12'h404, 12'h408, 12'h410, 12'h800, 12'h80c, 12'hffc, 12'h7f8};
      int delays[7][3] = '{'{0, 0, 0}, '{0, 3, 0}, '{3, 0, 0}, '{0, 1, 2}, '{1, 0, 1}, '{5, 2, 3}, '{2, 6, 0}};
      logic [31:0] data;
-@@ -2735,6 +3294,7 @@
+@@ -2735,6 +3297,7 @@
      csr_expect(A_IRQ_EN, 0, "IRQ_EN reset value");
      csr_expect(A_STATUS, STATUS_IDLE, "STATUS when idle");
      csr_expect(A_RESULTS, 0, "RESULTS reset value");
@@ -751,7 +754,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      if (csr_irq !== 1'b0)
        bench::fail("csr_irq high after reset");
  
-@@ -2749,6 +3309,10 @@
+@@ -2749,6 +3312,10 @@
        csr_read(unmapped[i], data);
        csr_write(unmapped[i], 32'hffff_ffff);
      end
@@ -762,7 +765,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      csr_expect(A_CONFIG, 32'h3, "CONFIG after writes to unmapped offsets");
      csr_expect(A_IRQ_EN, 0, "IRQ_EN after writes to unmapped offsets");
      csr_expect(A_ERR, 0, "ERR after writes to unmapped offsets");
-@@ -2757,7 +3321,9 @@
+@@ -2757,7 +3324,9 @@
      csr_write(A_ID, 32'hffff_ffff);
      csr_write(A_STATUS, 32'hffff_ffff);
      csr_write(A_RESULTS, 32'hffff_ffff);
@@ -772,7 +775,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      csr_expect(A_STATUS, STATUS_IDLE, "STATUS after a write");
      csr_expect(A_RESULTS, 0, "RESULTS after a write");
  
-@@ -2822,6 +3388,11 @@
+@@ -2822,6 +3391,11 @@
      csr_write(A_IRQ_EN, 0);
      csr_write(A_CONFIG, CONFIG_RESET);
  
@@ -784,7 +787,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      // error flags, write-one-to-clear and the interrupt
      run_tokens(10, "csr, traffic");
      wait_quiet("csr, traffic");
-@@ -3315,6 +3886,13 @@
+@@ -3315,6 +3889,13 @@
        overdue_case(e, (e + 3) % EXPERTS, 2);
      late = bench::rnd_range(0, 7);
      overdue_case(late, (late + bench::rnd_range(1, 7)) % EXPERTS, int'(CONFIG_RESET));
@@ -798,7 +801,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
      final_checks("directed");
    endtask
  
-@@ -3463,6 +4041,7 @@
+@@ -3463,6 +4044,7 @@
        ctl_offset_ps = 30;
      rng = 64'h9e37_79b9_7f4a_7c15 * (longint'(seed) + 1);
      void'(bench::rnd());
