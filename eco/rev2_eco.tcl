@@ -81,11 +81,12 @@ if {$before == 0} {
     check_start_places $block $start_places "eco repair routed design"
     repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[router_options eco_repair]
     check_start_places $block $start_places "eco repair routed timing"
-    set blockage [block_sram_row $block $eco_sram_band]
+    set blockages [block_sram_row $block $eco_sram_band 0]
     detailed_placement
-    unblock_sram_row $block $blockage
+    unblock_sram_row $block $blockages
     release_start_cells $block $start_places
     check_start_places $block $start_places "eco repair routed"
+    puts "eco repair routed: [cells_in_channels $block $start_places] new cells other than taps in the SRAM channels"
     foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }

@@ -46,31 +46,42 @@ foreach inst [$block getInsts] {
 close $draw
 puts "eco image: $marked new cells marked"
 
-# where the new cells sit against the SRAM row
+# where the new cells sit against the SRAM row, taps apart
 set row_bottom [$die yMax]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
     }
 }
+set halo_bottom [expr {$row_bottom - round($sram_halo * $dbu)}]
 set x0 [$die xMax]
 set x1 0
 set y0 [$die yMax]
 set y1 0
 set in_row 0
+set taps 0
+set taps_in_row 0
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [string map {\\ {}} [$inst getName]]] || [string match FILLER* [[$inst getMaster] getName]]} {
         continue
     }
     set box [$inst getBBox]
+    if {[string match eco_tap_* [$inst getName]]} {
+        incr taps
+        if {[$box yMax] > $halo_bottom} {
+            incr taps_in_row
+        }
+        continue
+    }
     set x0 [expr {min($x0, [$box xMin])}]
     set x1 [expr {max($x1, [$box xMax])}]
     set y0 [expr {min($y0, [$box yMin])}]
     set y1 [expr {max($y1, [$box yMax])}]
-    if {[$box yMax] > $row_bottom - round($sram_halo * $dbu)} {
+    if {[$box yMax] > $halo_bottom} {
         incr in_row
     }
 }
-puts [format "eco image: new cells within x %.1f to %.1f um, y %.1f to %.1f um; the SRAM row's halo starts at y %.1f um; %d new cells reach into it" \
+puts [format "eco image: new cells but taps within x %.1f to %.1f um, y %.1f to %.1f um, %d of them above y %.1f um, where the SRAM row's halo starts" \
     [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] \
-    [expr {double($row_bottom) / $dbu - $sram_halo}] $in_row]
+    $in_row [expr {double($halo_bottom) / $dbu}]]
+puts "eco image: $taps tap buffers, $taps_in_row of them in the SRAM row's channels beside their start drivers"

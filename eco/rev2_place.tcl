@@ -101,12 +101,29 @@ foreach inst $added {
 # fill goes first to give them rows, and comes back after routing
 remove_fillers
 fix_start_cells $block $start_places
-set blockage [block_sram_row $block $eco_sram_band]
+set blockages [block_sram_row $block $eco_sram_band 1]
 detailed_placement
-unblock_sram_row $block $blockage
+unblock_sram_row $block $blockages
+
+# taps again, by their drivers, with the other new cells fixed where they now stand
+foreach inst $added {
+    if {[string match eco_tap_* [$inst getName]]} {
+        lassign [dict get $places [$inst getName]] x y
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    } else {
+        $inst setPlacementStatus FIRM
+    }
+}
+set blockages [block_sram_row $block $eco_sram_band 0]
+detailed_placement
+unblock_sram_row $block $blockages
+foreach inst $added {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 release_start_cells $block $start_places
 check_start_places $block $start_places "eco place"
+puts "eco place: [cells_in_channels $block $start_places] new cells other than taps in the SRAM channels"
 
 # largest move from the pull's place to the legal one
 set travel 0.0

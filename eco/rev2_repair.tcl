@@ -135,12 +135,13 @@ check_start_places $block $start_places "eco repair timing"
 puts "eco repair: after, [worst]"
 
 # new buffers legalized alone, out of the SRAM row
-set blockage [block_sram_row $block $eco_sram_band]
+set blockages [block_sram_row $block $eco_sram_band 0]
 detailed_placement
-unblock_sram_row $block $blockage
+unblock_sram_row $block $blockages
 check_placement -verbose
 release_start_cells $block $start_places
 check_start_places $block $start_places "eco repair"
+puts "eco repair: [cells_in_channels $block $start_places] new cells other than taps in the SRAM channels"
 
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0

@@ -63,27 +63,64 @@ proc check_start_places {block places step} {
 }
 
 # The SRAM row, its channels and halos, and a band under the row hold the SRAMs'
-# capture registers and their hold buffers, so the ECO's cells are kept out by a
-# blockage while they are legalized. The release's hold buffers crowd the first
-# 2 um under the halo, so the band is that wide.
+# capture registers and their hold buffers, so the ECO's cells are kept out by
+# blockages while they are legalized. The release's hold buffers crowd the first
+# 2 um under the halo, so the band is that wide. With channels 0 the channels stay
+# open, for the tap buffers, which sit by their start drivers: one there far from
+# its driver slowed the start paths through that net (csr_awready +45 ps at SS).
 set eco_sram_band 2.0
 
-proc block_sram_row {block band} {
+proc block_sram_row {block band channels} {
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
+    set halo [expr {round($::sram_halo * $dbu)}]
     set bottom [$core yMax]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+            set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
+        }
+    }
+    set y0 [expr {$bottom - $halo - round($band * $dbu)}]
+    set blockages {}
+    if {$channels} {
+        lappend blockages [odb::dbBlockage_create $block [$core xMin] $y0 [$core xMax] [$core yMax]]
+    } else {
+        lappend blockages [odb::dbBlockage_create $block [$core xMin] $y0 [$core xMax] [expr {$bottom - $halo}]]
+        foreach box $macros {
+            lappend blockages [odb::dbBlockage_create $block [expr {max([$core xMin], [$box xMin] - $halo)}] \
+                [expr {[$box yMin] - $halo}] [expr {min([$core xMax], [$box xMax] + $halo)}] [$core yMax]]
+        }
+    }
+    puts [format "eco: new cells kept out of y %.3f to %.3f um, the SRAM row with its halo and a %.1f um band, channels %s" \
+        [expr {double($y0) / $dbu}] [expr {double([$core yMax]) / $dbu}] $band [expr {$channels ? "closed" : "open"}]]
+    return $blockages
+}
+
+proc unblock_sram_row {block blockages} {
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# new cells other than taps that lie in the SRAM row's channels
+proc cells_in_channels {block places} {
+    set bottom [[$block getCoreArea] yMax]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
         }
     }
-    set y0 [expr {$bottom - round(($::sram_halo + $band) * $dbu)}]
-    set blockage [odb::dbBlockage_create $block [$core xMin] $y0 [$core xMax] [$core yMax]]
-    puts [format "eco: new cells kept out of %.3f to %.3f um in y, the SRAM row with its halo and a %.1f um band" \
-        [expr {double($y0) / $dbu}] [expr {double([$core yMax]) / $dbu}] $band]
-    return $blockage
-}
-
-proc unblock_sram_row {block blockage} {
-    odb::dbBlockage_destroy $blockage
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] || [string match eco_tap_* $name] || [string match FILLER* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[[$inst getBBox] yMax] > $bottom} {
+            incr count
+        }
+    }
+    return $count
 }

@@ -193,8 +193,8 @@ max = 0
 figure = "cells_added"
 max = 1000
 
-# The ECO touches 714 nets: 409 new, 130 removed and 175 start nets that gained or lost a pin. The
+# The ECO touches 709 nets: 404 new, 130 removed and 175 start nets that gained or lost a pin. The
 # router also moves start nets beside them, for which about 15% is allowed on top.
 [[goal]]
 figure = "nets_rerouted"
-max = 820
+max = 815
