@@ -796,7 +796,7 @@ rev2-endpoint-slack: $(REV2_SIGNOFF_RUN)/report.json $(RELEASE_SIGNOFF_RUN)/repo
 	for corner in SS FF; do \
 		for run in rev2:$(REV2_SIGNOFF_RUN) release:$(RELEASE_SIGNOFF_RUN); do \
 			IFS=: read -r name folder <<< "$$run"; \
-			TAP_SLACK_SESSION=$$folder/timing/func/$$corner/sta.tcl TAP_SLACK_PINS=$(REV2_ENDPOINTS_DIR)/tap_pins.txt \
+			TAP_SLACK_SESSION=$$folder/timing/func/$$corner/sta.tcl TAP_SLACK_PINS=$(REV2_ENDPOINTS_DIR)/tap_pins.txt TAP_SLACK_ROOT=$(CURDIR) \
 				TAP_SLACK_REPORT=$(REV2_ENDPOINTS_DIR)/taps_$${name}_$$corner.txt \
 				openroad -no_init -no_splash -threads 1 -exit eco/rev2_tap_slack.tcl > $(REV2_ENDPOINTS_DIR)/taps_$${name}_$$corner.log 2>&1 \
 				|| { tail -n 5 $(REV2_ENDPOINTS_DIR)/taps_$${name}_$$corner.log; exit 1; }; \

@@ -174,6 +174,8 @@ Revision 2
 
 Revision 2 adds the ``STALLS`` register of the interface specification's revision 2 section and the new ``ID`` value. Its layout is an ECO on release 1.2's routed database, and every start cell keeps its place.
 
-The two 16-bit counts sit in ``csr_axil`` beside the result count and, like it, are clocked by ``clk`` and cleared by a synchronous reset from either domain's distribution register. Each adds its increment rather than loading under an enable, so synthesis infers no clock gate for them, and their 32 flip-flops hang on ungated leaf nets of the ``clk`` tree, at most three on a leaf, on the leaves nearest to them. ``FROZEN`` takes the array's freeze from column 0's freeze register, and ``STARVED`` takes ``STATUS.QUEUED`` from the arbiter's status register and the step register's valid bit, so both read registers only. The read decode of ``csr_rdata``, ``csr_rresp`` and ``csr_bresp`` changes with the new offset.
+The two 16-bit counts sit in ``csr_axil`` beside the result count and, like it, are clocked by ``clk`` and cleared by a synchronous reset from either domain's distribution register. Each adds its increment rather than loading under an enable, so synthesis infers no clock gate for them, and their 32 flip-flops hang on ungated leaf nets of the ``clk`` tree, at most three on a leaf, on the nearest leaves that clock no register of a port, so that the models' port arcs keep their clock. ``FROZEN`` takes the array's freeze from column 0's freeze register, and ``STARVED`` takes ``STATUS.QUEUED`` from the arbiter's status register and the step register's valid bit, so both read registers only. The read decode of ``csr_rdata``, ``csr_rresp`` and ``csr_bresp`` changes with the new offset.
 
-The new flip-flops are ``SDFHx*`` scan flops like the rest. Each is stitched into a chain after the nearest ``clk`` flip-flop whose successor is also on ``clk``, and no chain takes more than an eighth of them, so the chains stay within 1% of each other in length. Where the new logic reads a start net, it does so through a buffer of its own, so that the start paths see one small pin more.
+The new flip-flops are ``SDFHx*`` scan flops like the rest. Each is stitched into a chain after the nearest ``clk`` flip-flop whose successor is also on ``clk``, and no chain takes more than an eighth of them, which keeps the new flops in the chains that pass nearest while the chains stay within 1% of each other in length (628 against 623). Each scan enable hangs on the nearest leaf of the ``scan_en`` tree, at most three on a leaf, so the port keeps its load. Where the new logic or a new scan input reads a start net, it does so through a buffer of its own beside the start driver, so that the start paths see one small pin more and no repair buffers a start net.
+
+The new cells other than those buffers lie south of the SRAM row, outside its channels, its halos and a 2 um band under it, which hold the SRAMs' capture registers and their hold buffers.

@@ -265,7 +265,7 @@ Every expected value is computed in the testbench from the edges at which it saw
 
 The control block's unit test (``tests/unit/csr_axil_tb.sv``, patched) drives the counts' inputs directly. It holds each input alone for a known number of cycles, holds ``STATUS.QUEUED`` with a step and with a freeze (neither counts as ``STARVED``), takes each field to ``0xFFFE``, ``0xFFFF`` and past it while the other holds, and clears both with each reset. It also reads the new ``ID``, 0x018 with OKAY and 0x01C with SLVERR.
 
-The workload run prints, for both windows, the row-cycles lost to partial groups, from the pairs of each group, and those lost to idle-array cycles, beside both fields. In the last ``make rev2-bench`` the utilization window (cycles 550 to 29,993) lost 5,621 row-cycles to partial groups and none to idle-array cycles, so both fields added 0. The whole run (cycles 20 to 36,911) lost 16,640 row-cycles to partial groups and 3,980 to 796 idle-array cycles, of which 526 had a pair queued and were counted by ``STARVED``, and 270 had nothing queued.
+The workload run prints, for both windows, the row-cycles lost to partial groups, from the pairs of each group, and those lost to idle-array cycles, beside both fields. The reads of ``STALLS`` draw the address that the read driver leaves on the bus from a generator of their own, and the first one runs beside the traffic, so a seed gives revision 2 the traffic of the released testbench. In run R16 the workload gave 94.9% array utilization over cycles 542 to 29,738 and 320 tokens in 38,430 cycles with 55 tiles, as release 1.2 does. Its utilization window (cycles 544 to 29,741) lost 7,413 row-cycles to partial groups and 45 to 9 idle-array cycles, all with a pair queued and all counted by ``STARVED``. The whole run (cycles 20 to 38,705) lost 26,880 row-cycles to partial groups and 2,710 to 542 idle-array cycles, of which 270 had a pair queued and were counted by ``STARVED``, and 272 had nothing queued.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -317,11 +317,10 @@ A second draw (``--seed 2``) placed one mutant on a line that the patch changed,
 Weaknesses
 ~~~~~~~~~~
 
-- The workload's utilization window holds no idle-array cycle, so there the check compares 0 with 0. The idle-array accounting rests on the whole-run window.
+- The workload's utilization window holds only 9 idle-array cycles, so the idle-array accounting rests mostly on the whole-run window.
 - ``FROZEN`` taken from the freeze request instead of the freeze gives the same total for every freeze, and only the control reset during a freeze catches it.
 - A read that lands while a field moves accepts either of two values, so a count one cycle off at that read's own edge passes there. Every exact value is also checked at a read taken while neither field moves.
 - The start-up with the row complete needs the tile's last beat at ``D + 4`` exactly. Earlier the tile is released, and the testbench then fails as a fault of its own. A change of the pipeline's cycle counts must move it.
 - The random runs (``backpressure``, ``stalls``, ``passes``, ``malformed``, ``early_routing``, ``reset_random``) read no stall count, and ``FROZEN`` is checked only for freezes at the end of a group with the step register empty. A freeze that holds a group in flight was measured only by the scratch testbench, where 48 frozen cycles put a group's last step 303 cycles after its first.
-- The reads of ``STALLS`` draw from the testbench's generator, so revision 2's workload traffic differs from the release's: its utilization figure is 96.3% against 94.9%.
-- Revision 2's testbench ran on a netlist only through sign-off's gate simulation of the ECO's final netlist, which passed its 24 items in run R15. The own checks of the layout (scan shift through every chain, unknown outputs after reset on the RTL and the final netlist) also passed on revision 2 in R15.
+- Revision 2's testbench ran on a netlist only through sign-off's gate simulation of the ECO's final netlist, which passed its 24 items in run R16. The own checks of the layout (scan shift through every chain, unknown outputs after reset on the RTL and the final netlist) also passed on revision 2 in R16.
 - The three survivors of the second draw in released logic have no better test yet, and why no run reaches them was not traced.

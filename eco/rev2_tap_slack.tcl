@@ -23,6 +23,12 @@ if {$found != 6} {
     error "tap_slack: $settings gives $found of the 6 settings"
 }
 
+# a run made from another checkout reads its constraints from this one
+if {[info exists ::env(TAP_SLACK_ROOT)] && $::env(TAP_SLACK_ROOT) ne ""} {
+    set ::so::sdc [lmap file $::so::sdc {string map [list $::so::root $::env(TAP_SLACK_ROOT)] $file}]
+    set ::so::root $::env(TAP_SLACK_ROOT)
+}
+
 suppress_message STA 1212
 foreach lib $::so::libs {
     read_liberty $lib
@@ -65,6 +71,10 @@ if {![file exists $pins_file]} {
         set driver [[[$inst findITerm A] getNet] getFirstOutput]
         if {$driver eq "NULL"} {
             error "tap_slack: [$inst getName] has no driver"
+        }
+        # a tap behind another tap reads no start net
+        if {[string match eco_* [[$driver getInst] getName]]} {
+            continue
         }
         lappend drivers "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"
     }
