@@ -16,20 +16,20 @@ gemm_slice,setup_slack_ns,0.091103
 gemm_slice,synth_cells,37614
 gemm_slice,timed_endpoints,55054
 gemm_slice,wire_length_um,358474
-gemm_slice_rev2,bench_array_utilization_pct,96.3
-gemm_slice_rev2,bench_cycles,36638
-gemm_slice_rev2,bench_steady_end_ns,26662
-gemm_slice_rev2,bench_steady_start_ns,487.2
-gemm_slice_rev2,cell_area_um2,7390
+gemm_slice_rev2,bench_array_utilization_pct,94.9
+gemm_slice_rev2,bench_cycles,38430
+gemm_slice_rev2,bench_steady_end_ns,26437.1
+gemm_slice_rev2,bench_steady_start_ns,481.8
+gemm_slice_rev2,cell_area_um2,7383.87
 gemm_slice_rev2,core_area_um2,24748.1
 gemm_slice_rev2,die_area_um2,25474.8
 gemm_slice_rev2,excepted_endpoints,8
 gemm_slice_rev2,exceptions,5
-gemm_slice_rev2,hold_slack_ns,0.008333
+gemm_slice_rev2,hold_slack_ns,0.010044
 gemm_slice_rev2,max_delays_ns,0.889
 gemm_slice_rev2,period_ns,0.889
-gemm_slice_rev2,power_mw,81.8203
-gemm_slice_rev2,setup_slack_ns,0.091104
+gemm_slice_rev2,power_mw,81.5625
+gemm_slice_rev2,setup_slack_ns,0.091103
 gemm_slice_rev2,synth_cells,37668
 gemm_slice_rev2,timed_endpoints,55214
-gemm_slice_rev2,wire_length_um,365499
+gemm_slice_rev2,wire_length_um,364808
