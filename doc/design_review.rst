@@ -195,3 +195,83 @@ Revision 2 adds the ``STALLS`` register and a new ``ID`` as a functional ECO on 
      - low
      - The locked testbench stays as released. The patched copy changes those two expectations and the mapped range that decides OKAY, and keeps every other check.
      - ``csr`` of the patched testbench on revision 2, and ``make bench`` on the released RTL.
+
+Release 1.3
+-----------
+
+Findings V17 to V21 and the minor items M1 to M8 came from a reading of release 1.3, revision 2's ECO and run R15. Their fixes lie in the ECO's scripts, its Make targets, its sign-off configuration, the patched testbench and the documents, since release 1.2's RTL, testbench, constraints, flow and layout stay as released. Revision 2 was made again from release 1.2's database in run R16, which gives every figure below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V17
+     - The patch tied each new register's ``SE`` to the ``scan_en`` port net, past the flow's buffer tree, and the placement pull followed every net but supplies and clocks, so each counter bit was drawn toward the ``scan_en`` pin by a net of about 34 pins. The new cells stacked up the ``u_wgt_buf0`` and ``u_wgt_buf1`` channel to the die edge, in the ``u_act_bank2`` and ``u_act_bank3`` channel and along the SRAM row's south edge, where the SRAMs' capture registers and hold buffers sit, with legalizing moves of 23 um. The ``scan_en`` port's pin capacitance in the models rose from 1.006 fF to 6.953 fF at SS, while the integration notes said that no port changed.
+     - high
+     - The patch leaves ``SE`` open, and the clock step hangs it on the nearest leaf of the ``scan_en`` tree, at most three to a leaf, as it does the clock. Nets of more than 8 pins and clock, reset and scan nets are left out of the pull. A blockage over the SRAM row, its channels, its halos and a 2 um band under it keeps every new cell out while it is legalized. The tap buffers are then legalized again beside their start drivers, with only the SRAMs, their halos and the band blocked, since a tap pushed out of a channel slowed the start paths through its net (``csr_awready`` +45 ps at SS in a first try).
+     - Run R16: the new cells but the taps lie within x 73.8 to 113.6 um and y 56.2 to 65.6 um, below the band, with none in a channel or a halo, and 79 of the 101 taps stand in the channels beside their drivers. The ``scan_en`` pin capacitance is 1.006 fF at SS and 1.077 fF at FF in both releases' models (``make rev2-model-changes``). The picture is in R16's record.
+   * - V18
+     - The repairs set only do-not-touch on start cells, which stops sizing but not moves. In R15's repair before routing, the setup repair upsized the new register ``frozen_count[0]`` beside ``rebuffer674`` and moved that start cell one site west to make room, and the repair on the routed layout did the same to ``_64182_`` and ``_67218_``. The steps then put the cells back, so ``cells_moved = 0`` held by construction, while the repair had timed the layout with the cells moved.
+     - high
+     - Every start cell is fixed before each repair and legalization and released afterwards, start nets carry do-not-touch so that nothing but the patch's tap buffers hangs on them, and each new scan input that follows a start flop gets a tap of its own so that hold can be padded behind it. Every step compares each start cell with its place in release 1.2's layout and fails on a move. The put-back code is gone.
+     - Run R16: every step printed 0 start cells moved of 46,718, and sign-off counted ``cells_moved`` 0. The check failed on a database with ``rebuffer674`` moved one site. R15's repair run again with a check after each command moved ``rebuffer674`` in the setup repair alone, the one whose sizing row reads ``Resized 122 instances: 41 up``.
+   * - V19
+     - The ``except`` list was written from the ECO's own list of removed cells and checked against that list, one reason covered 130 cells of which 10 (``rebuffer*``, ``load_slew*``) were neither read decode nor hold buffers, ``nets_rerouted`` had no bound (975 against 571 nets touched), and nothing tied the start DEF to release 1.2's.
+     - medium
+     - ``eco/rev2_removals.txt`` is derived from release 1.2's and revision 2's synthesized netlists and release 1.2's final netlist before the ECO is placed, with a reason for each of its three classes: 69 gates of the read decode, 51 hold buffers and 10 repair buffers on its nets. The patch fails when its sweep differs from the list, ``make rev2-frozen-check`` compares the final layout's removals and the ``except`` list with it, and ``make rev2-removals-check`` derives it again. ``nets_rerouted`` has a goal of 815, the 709 nets that the ECO touches and about 15% for neighbours that the router moves, and the rerouted start nets are listed with their causes. The ECO starts only once release 1.2's final DEF, and the DEF that the patch session writes of its start database, match the released checksum.
+     - Run R16: sign-off counted 772 nets rerouted against the goal of 815, as many as the own comparison of the two DEFs. Each check failed once: the list without ``hold6394`` in the patch step, in ``make rev2-frozen-check`` and in ``make rev2-removals-check``, the goal of 700 in sign-off's goals check, and ``make start-def-check`` on a changed checksum.
+   * - V20
+     - The integration notes said that the models moved only where the ECO changed logic or wires, and gave ``res_data`` clock-to-output +37.7 ps at SS and ``csr_rdata`` -38.4 ps at SS and +17.0 ps at FF, from a comparison that R15's record did not hold. The model writer picks each table's load points from the layout, and that comparison took the tables value by value: 2,052 of R15's 2,182 SS tables stand on other points than release 1.2's, and these three figures compared a load of 11.52 fF with one of 23.04 fF. Read at the same points, R15's ``res_valid`` moved +11.9 ps at SS, since R15 hung three new registers on the leaf that clocks its register.
+     - medium
+     - ``make rev2-model-changes`` reads the revision's tables at release 1.2's index points and compares every pin's capacitance. The clock step keeps the new registers off the leaves of the 771 registers and macros that launch to or capture from a port. The arcs that still move were traced through both layouts, and the integration notes say what a cluster must time again.
+     - Run R16: at the release's points no ``res_*``, ``act_*``, ``wgt_*`` or ``rt_*`` arc moves by more than 1.9 ps. ``scan_out[5]`` and ``scan_out[6]`` move +12.3 and +11.6 ps at SS by the coupling of new wires to their unchanged nets (``scan_out[5]``: flop output 3.75 to 4.31 fF), ``csr_rdata[1]`` -6.2 ps as the old decode's wires beside it are gone, and ``clk``'s minimum high pulse +29.7 ps at SS, set by the new ``SDFHx3`` registers' 92.2 ps.
+   * - V21
+     - Sign-off's worst slack in R15 (+91.1 ps) was the release's old worst path, and no report gave the slack at the new endpoints, while the flow's timer had read -178 ps after routing and -9.6 ps after the routed repair on the counters. Revision 2's rows of the sign-off record came from another ECO of the same patch (wire length 365,499 um against R15's 365,559 um).
+     - high
+     - ``make rev2-endpoint-slack`` reads sign-off's own timing output at the 32 new and 34 changed endpoints in both modes at SS and FF, times the paths through every tapped start net in sign-off's sessions of both layouts, and times the same endpoints in the flow's timer three ways: as the flow reads them, on sign-off's parasitics, and on sign-off's parasitics without the flow's sign-off aim. The routed repair now reads the extraction that equals sign-off's, and the repair before routing reads release 1.2's hand-off parasitics with estimates on the nets that the patch changed. ``make rev2-repeat-check`` runs the ECO a second time, and the record's rows were written by a run on R16's layout.
+     - Run R16: sign-off's worst setup slack at SS is +140.4 ps at the new endpoints and +212.7 ps at the changed ones, and the worst hold slack at FF +35.5 and +40.4 ps. Against sign-off, the flow read a median 196.0 ps less setup slack at SS, 171.0 ps of it with sign-off's parasitics, and 0.1 ps (at most 10.2 ps) without its aim, so the flow's sign-off aim, not the parasitics, makes most of the gap. Both ECO runs gave equal DEFs at all seven steps.
+   * - M1
+     - The ECO's log said that two start cells were nudged, and the record said three.
+     - low
+     - Three were moved in R15, one by the repair before routing (``rebuffer674``) and two by the repair on the routed layout (``_64182_``, ``_67218_``), and the record named all three. No cell is put back now, and every step prints how many start cells moved.
+     - Run R16: every step printed 0.
+   * - M2
+     - Revision 2's workload utilization was 96.3% in the record, and its split in the verification notes came from another run with 96.2%.
+     - low
+     - Both figures are quoted from the workload run of R16's release run.
+     - Run R16.
+   * - M3
+     - The revision 2 testbench drew the read address of its ``STALLS`` reads from the main generator, and its first read held back the workload's traffic, so its traffic differed from release 1.2's and the +0.34 mW between the revisions could not be split.
+     - low
+     - ``STALLS`` reads draw from a generator of their own, and the workload's first read runs beside the traffic.
+     - Run R16: the workload ran as release 1.2's did (see the run record).
+   * - M4
+     - No reason was given for three new registers a leaf, for ``area_per_period 30`` in the ECO's repair, or for four new flip-flops in each of eight chains, and the picture's thread count was not pinned.
+     - low
+     - Three a leaf moves the latest clock arrival of the new registers 2.2 ps past that of the ungated registers at SS (skew 20.4 ps against 18.2, bound 35) and leaves FF's spread as it was. The repair's own note says that at this slack 1% of the period is worth 25.6% of area, and the ECO's paths are 355 cells, so the price is paid on a few cells (35 hold buffers and 117 resized cells in the two repairs). Four a chain keeps the flops in the chains that pass nearest, at 628 flip-flops against 623 (0.8%). The picture runs on 2 threads.
+     - Run R16, the repair's and the scan step's logs.
+   * - M5
+     - The RTL patch added a five-line comment that restated the specification.
+     - low
+     - It is cut to a label and the one hazard, that the counts are added and not enabled so that no clock gate goes ahead of them.
+     - None, as the team's style is not checked.
+   * - M6
+     - ``eco/patch_netlist.py`` and ``eco/frozen_except.py`` opened with summaries.
+     - low
+     - Both openings are gone.
+     - None, as the team's style is not checked.
+   * - M7
+     - The ``lmap ... [continue]`` idiom in the patch step was cryptic.
+     - low
+     - A plain loop collects the loads.
+     - None, as the team's style is not checked.
+   * - M8
+     - The three survivors of the second mutant draw in released logic were missing from the README's open list.
+     - low
+     - The README lists them.
+     - None.

@@ -25,8 +25,9 @@ R12    timing models against sign-off's timer   views            --         --  
 R13    release 1.2, SRAM clock plan, hold       SIGNOFF PASS     +91.1      0           +10.0     0        0             7,351      1,607        39.8, 21.7, 27.4   ``r13_release.rst``
 R14    review of release 1.2, V11 to V16        SIGNOFF PASS     +91.1      0           +10.0     0        0             7,351      1,607        39.8, 21.7, 27.4   ``r14_review.rst``
 R15    release 1.3, revision 2 as an ECO        SIGNOFF PASS     +91.1      0           +8.3      0        0             7,390      1,670        --                 ``r15_release.rst``
+R16    revision 2 ECO reworked, V17 to V21      SIGNOFF PASS     +91.1      0           +10.0     0        0             7,384      1,591        --                 ``r16_eco_rework.rst``
 ====== ======================================== ================ ========== =========== ========= ======== ============= ========== ============ ================== ===========================
 
-Hold buffers are the hold repair's cells in the final layout, and skew is the spread of the late clock arrival at SS within each group of ``clk`` sinks (registers behind a clock gate, registers without one, SRAM clock pins), on the final extraction. The flow prints both at every stage from the clock tree on, and R07's were read off its databases. R08 gives the flow's own figures, since it was not signed off. R15's figures are revision 2's, and its hold buffers are sign-off's count of that group, since the ECO does not report the flow's skew groups.
+Hold buffers are the hold repair's cells in the final layout, and skew is the spread of the late clock arrival at SS within each group of ``clk`` sinks (registers behind a clock gate, registers without one, SRAM clock pins), on the final extraction. The flow prints both at every stage from the clock tree on, and R07's were read off its databases. R08 gives the flow's own figures, since it was not signed off. R15's and R16's figures are revision 2's, and their hold buffers are sign-off's count of that group, since the ECO does not report the flow's skew groups.
 
 R03 and R05 give sign-off's slack on extracted parasitics, which reads better than the flow's own figures of R04, since the flow keeps a margin on every path. The DRC column of R03 and R05 is sign-off's count beyond the markers that stock blocks also show.
