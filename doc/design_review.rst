@@ -183,7 +183,7 @@ Revision 2 adds the ``STALLS`` register and a new ``ID`` as a functional ECO on 
    * - E4
      - The ECO removes cells of release 1.2's routed database that the patched logic no longer needs. Revision 2's ``[frozen]`` table must name each of them, or the frozen check cannot tell an intended removal from a damaged start database.
      - medium
-     - The table names every start cell that the patch removes (130, the old read decode and its hold buffers) and the 32 sinks that it adds to the clock tree. ``eco/frozen_except.py`` writes the list from the ECO's patch summary, and ``make rev2-frozen-check`` fails when the committed list differs from it.
+     - The table names every start cell that the patch removes (130, the old read decode and its hold buffers) and the 32 sinks that it adds to the clock tree. ``eco/frozen_except.py`` writes the list from the ECO's patch summary, and ``make rev2-frozen-check`` fails when the committed list differs from it. Finding V19 later replaced that source with a list derived from the synthesized netlists before the ECO is placed.
      - Sign-off's frozen check on revision 2 in run R15, which also counts no start cell moved. ``make rev2-frozen-check``, seen to fail on the empty list.
    * - E5
      - Read as the workload's whole loss, ``FROZEN`` plus ``STARVED`` stays at 0 over the workload's utilization window while 5,621 row-cycles go to partial groups, because neither field counts a step that leaves rows unused.

@@ -182,3 +182,5 @@ Revision 2's timing models differ from release 1.2's where the ECO changed the l
      - the new ``SDFHx3`` registers' own minimum
 
 Each figure is the largest change over a table's index points. No arc of the four streams moves by more than 0.7 ps (``rt_ready`` and ``act_ready`` at SS), and the scan inputs and ``rst_n`` by at most 1.4 ps. A cluster must time the AXI4-Lite interface, ``scan_out[5]`` and ``scan_out[6]`` in shift mode and the minimum pulse width of ``clk`` again with revision 2's models, and can keep release 1.2's results for the streams. The pin capacitance of ``scan_en`` is 1.006 fF at SS and 1.077 fF at FF in both, and of the 68 pins whose capacitance moved, none moved by more than 0.49 fF (``csr_araddr[10]``), all on ``csr_*``, ``clk`` and the scan chain ports.
+
+In run R16 revision 2's models passed both comparisons of ``make views-check``, within 1.3 ps of flat timing in the writer's timer and at most 1.0 ps optimistic against sign-off's timing, and its hand-off SPEF equalled sign-off's extraction at SS, FF and TT.

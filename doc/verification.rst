@@ -310,7 +310,7 @@ Run                              Time (s) Run                              Time 
 ``directed``                     0.99     ``early_routing``                0.80
 ================================ ======== ================================ ========
 
-The total is 9.4 s, within sign-off's 40 s, and the run before it, on a busier machine, took 10.8 s. Line coverage is 99.8% (811 of 813) and branch coverage 99.0% (285 of 288), and the lines left are those of the release in the arbiter. The mutation check caught 29 of 30 mutants of the whole design and 20 of 20 in control logic. Its draw placed no mutant in the new counts, and its one survivor is the release's ``lane_pop[43]`` mutant in the arbiter (see Mutants and coverage above).
+The total is 9.4 s, within sign-off's 40 s, and the run before it, on a busier machine, took 10.8 s. Line coverage is 99.8% (811 of 813) and branch coverage 99.0% (285 of 288), and the lines left are those of the release in the arbiter. The mutation check caught 29 of 30 mutants of the whole design and 20 of 20 in control logic. Its draw placed no mutant in the new counts, and its one survivor is the release's ``lane_pop[43]`` mutant in the arbiter (see Mutants and coverage above). Both sign-off runs of R16, on the testbench whose ``STALLS`` reads have a generator of their own, gave the same coverage and mutation figures and the same survivor. The run times above are from before that change and were not measured again.
 
 A second draw (``--seed 2``) placed one mutant on a line that the patch changed, ``write_now`` stuck at 1 as the condition of the write response's load. It survived, because the response outputs while their valid is low were unspecified. The specification now states that they hold, every run checks it, and the ``csr`` run writes with the address ahead of the data across the end of the mapped range, which catches a hand-made copy of the mutant. The same draw left three survivors in released logic, which revision 2 does not change: ``head_valid[49]`` stuck at 1 in the term of the arbiter's row-complete flag (the class of ``lane_pop[43]``), the free condition of slot 20 stuck at 0 in ``slot_table``, and ``take`` stuck at 1 in the activation stream's restart term.
 
