@@ -229,7 +229,7 @@ Findings V17 to V21 and the minor items M1 to M8 came from a reading of release 
      - The integration notes said that the models moved only where the ECO changed logic or wires, and gave ``res_data`` clock-to-output +37.7 ps at SS and ``csr_rdata`` -38.4 ps at SS and +17.0 ps at FF, from a comparison that R15's record did not hold. The model writer picks each table's load points from the layout, and that comparison took the tables value by value: 2,052 of R15's 2,182 SS tables stand on other points than release 1.2's, and these three figures compared a load of 11.52 fF with one of 23.04 fF. Read at the same points, R15's ``res_valid`` moved +11.9 ps at SS, since R15 hung three new registers on the leaf that clocks its register.
      - medium
      - ``make rev2-model-changes`` reads the revision's tables at release 1.2's index points and compares every pin's capacitance. The clock step keeps the new registers off the leaves of the 771 registers and macros that launch to or capture from a port. The arcs that still move were traced through both layouts, and the integration notes say what a cluster must time again.
-     - Run R16: at the release's points no ``res_*``, ``act_*``, ``wgt_*`` or ``rt_*`` arc moves by more than 1.9 ps. ``scan_out[5]`` and ``scan_out[6]`` move +12.3 and +11.6 ps at SS by the coupling of new wires to their unchanged nets (``scan_out[5]``: flop output 3.75 to 4.31 fF), ``csr_rdata[1]`` -6.2 ps as the old decode's wires beside it are gone, and ``clk``'s minimum high pulse +29.7 ps at SS, set by the new ``SDFHx3`` registers' 92.2 ps.
+     - Run R16: at the release's points no ``res_*``, ``act_*``, ``wgt_*`` or ``rt_*`` arc moves by more than 0.7 ps. ``scan_out[5]`` and ``scan_out[6]`` move +8.8 and +8.1 ps at SS by the coupling of new wires to their unchanged nets (the flop output of ``scan_out[5]`` rose from 3.75 to 4.31 fF in a first try), ``csr_rdata[1]`` -5.4 ps as the old decode's wires beside it are gone, the AXI4-Lite handshake outputs +4.4 to +6.2 ps by the tap on the control reset register, and ``clk``'s minimum high pulse +29.5 ps at SS, set by the new ``SDFHx3`` registers' 92.2 ps.
    * - V21
      - Sign-off's worst slack in R15 (+91.1 ps) was the release's old worst path, and no report gave the slack at the new endpoints, while the flow's timer had read -178 ps after routing and -9.6 ps after the routed repair on the counters. Revision 2's rows of the sign-off record came from another ECO of the same patch (wire length 365,499 um against R15's 365,559 um).
      - high

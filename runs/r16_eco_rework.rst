@@ -109,7 +109,7 @@ Neither path's nets were routed again, so the loads changed by coupling to the E
     ff model_changes: 2182 tables, 2076 on other index points, 124 moved by more than 0.5 ps at the release's index points
     ff model_changes: scan_en capacitance 1.0769 fF and 1.0769 fF
 
-New endpoints and the two timers (V21). Sign-off's own timing output (``timing/MODE/CORNER/sta.tsv`` of the ``--record`` run on R16's layout), read by ``make rev2-endpoint-slack``, and the paths through each tapped start net in sign-off's ``func`` sessions of revision 2 and of release 1.2 (R15's run of the same layout):
+New endpoints and the two timers (V21). Sign-off's own timing output (``timing/MODE/CORNER/sta.tsv`` of the release run), read by ``make rev2-endpoint-slack`` after it (the ``--record`` run gave the same figures), and the paths through each tapped start net in sign-off's ``func`` sessions of revision 2 and of release 1.2 (R15's run of the same layout):
 
 =============================== ============= ============= ============= =============
 Endpoints                       Setup, SS     Hold, SS      Setup, FF     Hold, FF
