@@ -3,7 +3,7 @@ R16: revision 2's ECO reworked at its causes
 
 Revision 2 was made again from release 1.2's final database after the findings V17 to V21 of the design review. Release 1.2's RTL, testbench, constraints, flow and layout are unchanged, and its final DEF matched the released checksum before the ECO started. The changes lie in ``eco/``, revision 2's Make targets and sign-off configuration, and the documents.
 
-The build was seeded with release 1.2's stages as rebuilt from the same commit, and the ECO, its views, a sign-off run with ``--record`` and the release run (``make rev2-signoff CHECK_THREADS=4``, at the release bars) ran on it at ``NUM_THREADS=8``. A first sign-off of the reworked ECO, before the tap buffers went back beside their drivers and before the workload's first ``STALLS`` read moved beside the traffic, passed every check but the record, whose bench figures then still came from R15's traffic. Its layout is not the one handed over.
+The build was seeded with release 1.2's stages as rebuilt from the same commit, and the ECO, its views, a sign-off run with ``--record`` and the release run (``make rev2-signoff CHECK_THREADS=4``, at the release bars) ran on it at ``NUM_THREADS=8``. Once, a fresh checkout's newer file times made ``make`` run release 1.2's floorplan, power grid and placement stages again in this build, and their databases came out byte for byte equal to the seeded ones, so the seed was copied again. A first sign-off of the reworked ECO, before the tap buffers went back beside their drivers and before the workload's first ``STALLS`` read moved beside the traffic, passed every check but the record, whose bench figures then still came from R15's traffic. Its layout is not the one handed over.
 
 The ECO
 -------
