@@ -21,8 +21,60 @@ if {[llength $flops] == 0} {
     error "eco clock: no register without a clock"
 }
 
+# Registers that launch to an output port or capture from an input port give the timing
+# models their port arcs, so the new registers stay off the leaves that clock them. Clocks
+# and the test controls, which reach every register, are not followed.
+set port_registers [dict create]
+set pending {}
+foreach port [$block getBTerms] {
+    if {[$port getNet] ne "NULL" && [$port getName] ni {clk ctl_clk scan_en scan_mode} && [$port getSigType] ni {POWER GROUND}} {
+        lappend pending [list [$port getNet] [$port getIoType]]
+    }
+}
+set seen [dict create]
+while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net direction
+    if {[dict exists $seen "$direction [$net getName]"]} {
+        continue
+    }
+    dict set seen "$direction [$net getName]" 1
+    if {$direction eq "OUTPUT"} {
+        set iterms [list [$net getFirstOutput]]
+    } else {
+        set iterms {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend iterms $iterm
+            }
+        }
+    }
+    foreach iterm $iterms {
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            dict set port_registers [$inst getName] 1
+            continue
+        }
+        foreach other [$inst getITerms] {
+            set next [$other getNet]
+            if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {($direction eq "OUTPUT" && [$other isInputSignal]) || ($direction ne "OUTPUT" && [$other isOutputSignal])} {
+                lappend pending [list $next $direction]
+            }
+        }
+    }
+}
+puts "eco clock: [dict size $port_registers] registers and macros launch to or capture from ports"
+
 # leaf nets of the ungated clk tree: nets of tree buffers that drive register clock pins
 set leaves [dict create]
+set examined [dict create]
+set port_leaves 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
@@ -30,9 +82,10 @@ foreach inst [$block getInsts] {
     }
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
-    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    if {$net eq "NULL" || [dict exists $examined [$net getName]]} {
         continue
     }
+    dict set examined [$net getName] 1
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         continue
@@ -44,19 +97,28 @@ foreach inst [$block getInsts] {
     set sinks 0
     set sum_x 0
     set sum_y 0
+    set at_port 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             lassign [[$iterm getInst] getLocation] x y
             incr sinks
             incr sum_x $x
             incr sum_y $y
+            if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+                set at_port 1
+            }
         }
+    }
+    if {$at_port} {
+        incr port_leaves
+        continue
     }
     dict set leaves [$net getName] [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] $sinks]
 }
-puts "eco clock: [dict size $leaves] ungated leaf nets of clk"
+puts "eco clock: [dict size $leaves] ungated leaf nets of clk without a port register, $port_leaves more with one"
 
-# each register on the nearest leaf, a few registers a leaf
+# Each register goes on the nearest leaf, at most three to a leaf, so that no leaf's
+# arrival moves far from the tree's own spread for the start registers on it.
 set per_leaf 3
 set added [dict create]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
@@ -82,6 +144,77 @@ set file [open $results_dir/clock_nets.txt w]
 dict for {name count} $added {
     puts $file "$name [lindex [dict get $leaves $name] 2] $count"
     puts "eco clock: $name had [lindex [dict get $leaves $name] 2] sinks, takes $count more"
+}
+close $file
+
+# Scan enable as for the clock: each new register's SE goes on the nearest leaf of
+# the scan_en tree that the flow built, so the port and its root net keep their load.
+set enable_flops {}
+foreach inst $flops {
+    if {[[$inst findITerm SE] getNet] eq "NULL"} {
+        lappend enable_flops $inst
+    }
+}
+if {[llength $enable_flops] != [llength $flops]} {
+    error "eco clock: [expr {[llength $flops] - [llength $enable_flops]}] new registers already have a scan enable"
+}
+set root [[$block findBTerm scan_en] getNet]
+set enable_leaves [dict create]
+set pending [list [list $root 0]]
+while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net inverted
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+        } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+            lassign [$inst getLocation] x y
+            incr sinks
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {$sinks > 0 && !$inverted && $net ne $root} {
+        dict set enable_leaves [$net getName] [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] $sinks]
+    }
+}
+if {[dict size $enable_leaves] == 0} {
+    error "eco clock: scan_en has no leaf net behind its buffers"
+}
+puts "eco clock: [dict size $enable_leaves] leaf nets of the scan_en tree"
+
+set enable_added [dict create]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $enable_flops] {
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    dict for {name leaf} $enable_leaves {
+        lassign $leaf leaf_x leaf_y sinks
+        if {[dict exists $enable_added $name] && [dict get $enable_added $name] >= $per_leaf} {
+            continue
+        }
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    [$inst findITerm SE] connect [$block findNet $best]
+    dict incr enable_added $best
+    puts [format "eco clock: %s SE on %s, %.1f um from its sinks' centre" [$inst getName] $best [expr {double($best_distance) / $dbu}]]
+}
+set file [open $results_dir/enable_nets.txt w]
+dict for {name count} $enable_added {
+    puts $file "$name [lindex [dict get $enable_leaves $name] 2] $count"
+    puts "eco clock: $name had [lindex [dict get $enable_leaves $name] 2] scan enable pins, takes $count more"
 }
 close $file
 
