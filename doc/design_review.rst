@@ -294,7 +294,7 @@ The plan of the 1,250 MHz grade (the specification's section on it) was read bef
      - The grid is unchanged while the current rises by the clock's 11% and the SRAMs' 3.34 mW each. Release 1.2's notes leave the cluster 1.57% of the 3% (3% less the block's 1.43% on VSS). A cluster that swaps in the grade with that share would exceed the limit by the grade's rise of about 0.16%.
      - medium
      - The specification estimates the grade's drop at 1.59% on VSS and the cluster's share at 1.41%. The integration notes give the grade's measured drop and share, and say that a cluster taking the grade must run its drop analysis again.
-     - Sign-off's drop analysis of the grade's layout in the release run, with the 3.34 mW per SRAM of the grade's limits.
+     - Sign-off's drop analysis of the grade's layout with the 3.34 mW per SRAM of the grade's limits: 1.53% on VDD and 1.87% on VSS in runs R19 and R20, above the estimate, which leaves the cluster 1.13%.
    * - G2
      - The release's floorplan check holds utilization at the floorplan to 53% +/- 2%. In the frozen outline that leaves 9% of cell area, and synthesis at 800 ps may add more, so the check would fail the grade for a cause that the outline does not have, or be loosened for the release too.
      - medium
