@@ -1,6 +1,14 @@
 # timing, repairs and reports aim at what sign-off will read, from the first stage on
+# timing_aim: signoff adds the router's allowances for crosstalk, stacked inputs and port delays that grow
+# with the period; tables times by the tables, derates and wires alone, as sign-off does; none takes the aim off
 proc hook_setup {} {
-    set_signoff_aim
+    set aim [expr {[info exists ::timing_aim] ? $::timing_aim : "signoff"}]
+    switch -- $aim {
+        signoff { set_signoff_aim }
+        tables { set_signoff_aim -plain }
+        none { set_signoff_aim -off }
+        default { error "hooks: timing_aim is $aim, not signoff, tables or none" }
+    }
 }
 
 # the tree builder spends skew on timing unless it is bounded
