@@ -34,7 +34,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
-	clock-check clock-check-final start-def-check spef-check derate-figures sram-slack power-breakdown slack-classes control-units mutant-tests cts route final_db final eco views signoff release-signoff clean FORCE \
+	clock-check clock-check-final start-def-check spef-check grade-timer-correlation derate-figures sram-slack power-breakdown slack-classes control-units mutant-tests cts route final_db final eco views signoff release-signoff clean FORCE \
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
@@ -1037,6 +1037,38 @@ grade-signoff-figures:
 
 grade-hold-classes: $(GRADE_ECO_DB)
 	$(MAKE) --no-print-directory hold-classes HOLD_DATABASE=$(GRADE_ECO_DB) HOLD_DIR=$(GRADE_FLOW)/holds FUNC_SDC=$(GRADE_SDC)
+
+# the router's timer against sign-off's, end by end, on the grade's routed layout: hold at FF and
+# setup at SS under each aim of the router's timer, on the router's own extraction as its repairs read it
+GRADE_TIMERS_DIR := $(GRADE_FLOW)/holds/timers
+TIMER_AIMS := signoff tables none
+
+grade-timer-correlation: $(GRADE_ECO_DB)
+	rm -rf $(GRADE_TIMERS_DIR)
+	mkdir -p $(GRADE_TIMERS_DIR)/signoff_side $(addprefix $(GRADE_TIMERS_DIR)/,$(TIMER_AIMS))
+	for mode in func shift; do \
+		for corner in FF SS; do \
+			log=$(GRADE_TIMERS_DIR)/signoff_side/$${mode}_$$corner.log; \
+			{ HOLD_SIDE=signoff HOLD_OUTPUT=$(GRADE_TIMERS_DIR)/signoff_side HOLD_SIGNOFF=$(GRADE_SIGNOFF_RUN) HOLD_MODE=$$mode \
+				HOLD_CORNER=$$corner FLOW_SDC_FUNC=$(GRADE_SDC) NUM_THREADS=1 \
+				openroad -no_init -no_splash -threads 1 -exit scripts/hold_correlation.tcl > $$log 2>&1 \
+				|| { grep '^hold_correlation:' $$log || tail -n 20 $$log; echo failed > $$log.failed; }; } & \
+		done; \
+	done; \
+	for aim in $(TIMER_AIMS); do \
+		{ HOLD_SIDE=flow HOLD_AIM=$$aim HOLD_OUTPUT=$(GRADE_TIMERS_DIR)/$$aim HOLD_DATABASE=$(GRADE_ECO_DB) \
+			HOLD_SPEF=$(GRADE_ECO_DB:.odb=.spef) $(call grade_pnr_run,scripts/hold_correlation.tcl,$(GRADE_TIMERS_DIR)/$$aim/flow.log) \
+			> /dev/null || { grep '^hold_correlation:' $(GRADE_TIMERS_DIR)/$$aim/flow.log || tail -n 20 $(GRADE_TIMERS_DIR)/$$aim/flow.log; \
+			echo failed > $(GRADE_TIMERS_DIR)/$$aim/flow.log.failed; }; } & \
+	done; \
+	wait
+	! ls $(GRADE_TIMERS_DIR)/*/*.failed 2> /dev/null
+	for aim in $(TIMER_AIMS); do \
+		cp $(GRADE_TIMERS_DIR)/signoff_side/signoff_*.tsv $(GRADE_TIMERS_DIR)/$$aim/ && \
+		python3 scripts/hold_correlation.py $(GRADE_TIMERS_DIR)/$$aim --setup-window 100 \
+			--report $(GRADE_TIMERS_DIR)/$$aim/correlation.txt > /dev/null || exit 1; \
+		echo "aim $$aim:"; sed '/endpoints where sign-off reads less/,$$d' $(GRADE_TIMERS_DIR)/$$aim/correlation.txt; \
+	done
 
 grade-own-checks: grade-layout-check grade-pins-check grade-scan-shift grade-x-check grade-latency-check grade-cells-check \
 	grade-power-sources-check grade-clock-check grade-clock-check-final grade-views-check grade-signoff-figures grade-hold-classes

@@ -2,6 +2,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 MODES = ("func", "shift")
@@ -22,6 +23,35 @@ CLASSES = {
     "reset": "resets",
     "other": "other",
 }
+
+
+END_CLASSES = {
+    "stream": "stream ports",
+    "csr": "AXI4-Lite ports",
+    "sram": "SRAM inputs",
+    "scan": "scan hops",
+    "egress": "drain and egress",
+    "mac": "multiply-accumulate",
+    "other": "the rest",
+}
+STREAM_PORT = re.compile(r"^(rt|act|wgt|res)_")
+SRAM_PIN = re.compile(r"^u_(act_bank|wgt_buf)[0-9]+\.u_ram/")
+
+
+def end_class(endpoint, start):
+    if SRAM_PIN.match(endpoint):
+        return "sram"
+    if endpoint.endswith("/SI"):
+        return "scan"
+    if STREAM_PORT.match(endpoint) or STREAM_PORT.match(start):
+        return "stream"
+    if endpoint.startswith("csr_") or start.startswith("csr_"):
+        return "csr"
+    if endpoint.startswith(("u_res_egress", "u_drain")):
+        return "egress"
+    if endpoint.startswith("u_mac_array"):
+        return "mac"
+    return "other"
 
 
 def read_rows(path, columns):
@@ -171,6 +201,54 @@ def median(values):
     return (ordered[middle - 1] + ordered[middle]) / 2
 
 
+def setup_lines(folder, window):
+    lines = ["", f"setup: sign-off minus flow setup slack at SS at endpoints where either timer reads under {window:g} ps, in ps", ""]
+    lines.append(f"{'mode':6} {'class':22} {'count':>6} {'minimum':>8} {'median':>8} {'maximum':>8} {'flow worst':>10} {'sign-off worst':>14}")
+    for mode in MODES:
+        flow = read_slacks(os.path.join(folder, f"flow_{mode}_SS_setup.tsv"))
+        signoff = read_slacks(os.path.join(folder, f"signoff_{mode}_SS_setup.tsv"))
+        window_ends = sorted({end for end, (slack, _, _) in flow.items() if slack < window} |
+                             {end for end, (slack, _, _) in signoff.items() if slack < window})
+        missing = [end for end in window_ends if end not in flow or end not in signoff]
+        if missing:
+            fail(f"setup {mode}: {len(missing)} endpoints of the window are timed by one timer only, such as {missing[0]}")
+        if not window_ends:
+            lines.append(f"{mode:6} {'all':22} {0:6d}")
+            continue
+        groups = {"all": window_ends}
+        for end in window_ends:
+            groups.setdefault(end_class(end, flow[end][2]), []).append(end)
+        for key in ["all"] + list(END_CLASSES):
+            ends = groups.get(key)
+            if not ends:
+                continue
+            differences = [signoff[end][0] - flow[end][0] for end in ends]
+            title = "all" if key == "all" else END_CLASSES[key]
+            lines.append(f"{mode:6} {title:22} {len(ends):6d} {min(differences):8.1f} {median(differences):8.1f} {max(differences):8.1f} "
+                         f"{min(flow[end][0] for end in ends):10.1f} {min(signoff[end][0] for end in ends):14.1f}")
+    return lines
+
+
+def hold_class_lines(folder, window):
+    lines = ["", f"hold by class: sign-off minus flow hold slack at FF at endpoints where either timer reads under {window:g} ps, in ps", ""]
+    lines.append(f"{'mode':6} {'class':22} {'count':>6} {'minimum':>8} {'median':>8} {'maximum':>8} {'flow worst':>10} {'sign-off worst':>14}")
+    for mode in MODES:
+        flow = read_slacks(os.path.join(folder, f"flow_{mode}_FF.tsv"))
+        signoff = read_slacks(os.path.join(folder, f"signoff_{mode}_FF.tsv"))
+        ends = [end for end in sorted(set(flow) & set(signoff)) if min(flow[end][0], signoff[end][0]) < window]
+        groups = {}
+        for end in ends:
+            groups.setdefault(end_class(end, flow[end][2]), []).append(end)
+        for key, title in END_CLASSES.items():
+            members = groups.get(key)
+            if not members:
+                continue
+            differences = [signoff[end][0] - flow[end][0] for end in members]
+            lines.append(f"{mode:6} {title:22} {len(members):6d} {min(differences):8.1f} {median(differences):8.1f} {max(differences):8.1f} "
+                         f"{min(flow[end][0] for end in members):10.1f} {min(signoff[end][0] for end in members):14.1f}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="hold slack of the flow's timer against sign-off's, per endpoint")
     parser.add_argument("folder", help="folder with flow_MODE_CORNER.tsv and signoff_MODE_CORNER.tsv")
@@ -182,6 +260,8 @@ def main():
                         help="also count the flow's removals with every SRAM clocked this much earlier, in ps")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow", "settings_back.tcl"),
                         help="the flow's settings, which give its hold margin")
+    parser.add_argument("--setup-window", type=float,
+                        help="also compare setup at SS (flow_MODE_SS_setup.tsv, signoff_MODE_SS_setup.tsv) under this window, in ps")
     parser.add_argument("--report", help="file for the report, besides standard output")
     arguments = parser.parse_args()
 
@@ -223,6 +303,9 @@ def main():
         difference, mode = least[corner]
         lines.append(f"{corner}: the least difference is {difference:.1f} ps ({mode}), so on this layout a flow hold margin of "
                      f"{max(0.0, -difference):.1f} ps would have kept every endpoint of the window at 0 or more at sign-off.")
+    lines.extend(hold_class_lines(arguments.folder, arguments.window))
+    if arguments.setup_window is not None:
+        lines.extend(setup_lines(arguments.folder, arguments.setup_window))
     lines.append("")
     lines.extend(listings)
 

@@ -24,11 +24,11 @@ proc ps {seconds} {
     return [format %.3f [expr {$seconds * 1e12}]]
 }
 
-# every hold endpoint with its worst slack, closed by a count that the comparison checks
-proc write_slacks {file args} {
+# every endpoint with its worst slack, closed by a count that the comparison checks
+proc write_slacks {file delay args} {
     set out [open $file w]
     set count 0
-    foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 {*}$args] {
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 {*}$args] {
         puts $out [join [list [get_full_name [$end pin]] [ps [$end slack]] [$end check_role] \
             [get_full_name [get_property $end startpoint]]] \t]
         incr count
@@ -36,9 +36,9 @@ proc write_slacks {file args} {
     puts $out "end\t$count"
     close $out
     if {$count == 0} {
-        fail "no hold path in [file tail $file]"
+        fail "no $delay path in [file tail $file]"
     }
-    puts "hold_correlation: $count hold endpoints in $file"
+    puts "hold_correlation: $count $delay endpoints in $file"
 }
 
 # hold buffers, each with the worst hold slack through its output, its own
@@ -107,7 +107,8 @@ if {$side eq "flow"} {
     set database [readable [required HOLD_DATABASE]]
     set spef [readable [required HOLD_SPEF]]
 
-    # the final database as the ECO stage times it, under the hooks' sign-off aim
+    # the final database as the ECO stage times it, under the aim that the hooks set
+    set ::timing_aim [env_or HOLD_AIM signoff]
     set ::clock_tree_built 1
     load_design $database
     foreach mode {func shift} {
@@ -120,7 +121,10 @@ if {$side eq "flow"} {
     foreach mode {func shift} {
         foreach corner {ss ff} {
             set name ${mode}_[string toupper $corner]
-            write_slacks $output_dir/flow_$name.tsv -scenes ${corner}_$mode
+            write_slacks $output_dir/flow_$name.tsv min -scenes ${corner}_$mode
+            if {$corner eq "ss"} {
+                write_slacks $output_dir/flow_${name}_setup.tsv max -scenes ${corner}_$mode
+            }
             write_buffers $output_dir/flow_${name}_buffers.tsv -scenes ${corner}_$mode
         }
     }
@@ -194,5 +198,8 @@ sta::set_gated_clk_checks_enabled 1
 # model, so the parasitics are read again once it is in.
 read_parasitics
 
-write_slacks $output_dir/signoff_${mode}_$corner.tsv
+write_slacks $output_dir/signoff_${mode}_$corner.tsv min
+if {$corner eq "SS"} {
+    write_slacks $output_dir/signoff_${mode}_${corner}_setup.tsv max
+}
 write_buffers $output_dir/signoff_${mode}_${corner}_buffers.tsv
