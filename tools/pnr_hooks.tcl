@@ -16,9 +16,11 @@ proc hook_options_clock_tree {} {
     return [list -max_skew $::cts_max_skew -max_slew $::cts_max_slew]
 }
 
-# timing on extracted wires after detailed routing, repaired and routed again
+# timing on extracted wires after detailed routing, repaired and routed again; with routed_recovery
+# its first round also gives back setup over 1% of the period above the margin
 proc hook_routed {} {
-    repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
+    set recover [expr {[info exists ::routed_recovery] && $::routed_recovery ? "-recover" : ""}]
+    repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin {*}$recover \
         -hold_args [hook_options_repair_timing] -extract_args [list -ext_model_file $::extraction_rules]
 }
 
