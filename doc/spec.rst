@@ -260,3 +260,98 @@ Floorplan
 ~~~~~~~~~
 
 The outline is frozen, and the release's floorplan check holds the floorplan utilization to 53% +/- 2%. Synthesis at 800 ps can add more cell area than the 9% that this leaves. For the grade, ``make grade-layout-check`` holds the die, core and rows equal to release 1.2's and prints the floorplan utilization without judging it. It holds the placed utilization (cells, taps and SRAMs over the core) to at most 62% instead: release 1.2 placed at 57.1% and routed clean at 58.4%, and the trial synthesis adds less than a point.
+
+Power recovery of the 1,250 MHz grade
+-------------------------------------
+
+Release 1.4's grade met every target at 800 ps, but every stage of its layout repaired against the router's sign-off aim, which reads setup and hold with allowances that sign-off does not count. The recovery takes that margin back at its cause and hands over a grade that draws less at the same period, with the same RTL, bench, outline, pins, pin order and M8/M9 grid.
+
+Where the margin went
+~~~~~~~~~~~~~~~~~~~~~
+
+Run R23 timed release 1.4's grade (run R19's layout) end by end in the router's timer, on its own extraction as its repairs read it, under each of its aims, and in sign-off's own sessions (``make grade-timer-correlation``). Every end under 100 ps of setup at SS or 30 ps of hold at FF in either timer counts. The figures are sign-off's slack less the router's, so a positive figure is pessimism that the repairs paid for.
+
+.. code-block:: text
+
+    aim signoff (release 1.4)
+    mode   class                   count  minimum   median  maximum flow worst sign-off worst
+    func   all                      1004     26.1     74.3    152.1       17.1           76.4
+    func   stream ports              124     26.1     47.6    136.5       17.1           76.4
+    func   AXI4-Lite ports            11     77.0     89.7     99.5       35.8          135.3
+    func   SRAM inputs                16    102.5    139.0    152.1       75.3          184.8
+    func   multiply-accumulate       642     55.2     73.4     95.2       24.3           97.8
+    func   the rest                  209     45.1     85.8    136.7       48.1          120.1
+    FF hold: 14,879 ends, minimum +3.3, median +7.6; stream +24.1, SRAM inputs +43.8, scan hops +5.9,
+             drain and egress +11.9, multiply-accumulate +19.4, the rest +26.5 (medians)
+
+    aim none
+    func   all                        21     -1.4      2.8     14.8       75.8           76.4
+    func   stream ports               12     -1.4      1.8      4.0       75.8           76.4
+    func   multiply-accumulate         9      2.8      4.0     14.8       93.7           97.8
+    FF hold: 9,051 ends, minimum -3.4, median -0.4; every class's median within -1.4 to -0.4
+
+Under the aim the router read a median 74 ps less setup than sign-off and up to 152 ps, and 7.6 ps less hold at the median. The aim multiplies late data by a share for gates where clocks meet data and for clock gates, adds an allowance for neighbours that switch together, delays gates that wait for stacked inputs, and grows port delays with the period that a missed clock would need. The SRAM inputs and the AXI4-Lite ports, with the longest wires and the most clock gates behind them, lost the most. With the aim off the two timers agree within 2.8 ps of setup and 0.4 ps of hold at the median. What is left is the router's own extraction, which gives the nets more capacitance than sign-off's (run R12): setup reads up to 14.8 ps pessimistic, and hold up to 3.4 ps optimistic, on scan hops whose short wires the extra capacitance slows. The derates are the same in both timers. The port budgets' reference pins count only where they are picked on different arrivals: picked before the extraction was read, they moved the output ports' hold by 24 ps in R23's first pass, and picked again on the extracted tree, as the final stages pick them, by none. The aim ``tables``, which keeps the aim's port treatment, read the accumulate ends up to 48 ps pessimistic.
+
+Hold need by class
+~~~~~~~~~~~~~~~~~~
+
+A hold end at FF needs its data to arrive after the capture clock, late by the 5% OCV on the capture branch, plus the register's hold time and 8 ps of uncertainty, less the common path's pessimism. The ``hold`` column of ``make grade-hold-classes`` gives that requirement over the capture clock's arrival, and ``skew`` the capture clock less the launch clock, both medians at FF on release 1.4's grade. A stream input's launch is the reference register's mean arrival with a 0 ps minimum delay, so its skew is the capture register's distance from the mean, early-derated at the reference. The buffers are what sign-off's timing on the same layout needs: every hold buffer whose delay, with its chain's, leaves sign-off's slack at 0 or more is counted as not needed (``scripts/hold_correlation.py --margin 0`` on run R23).
+
+===================== ======= ======= ======== ======== ============ =================================================
+Class                 Buffers Ends    Hold, ps Skew, ps Sign-off     Derivation
+                      R19                               needs
+===================== ======= ======= ======== ======== ============ =================================================
+stream inputs         731.0   324     15.7     19.1     304          0 ps minimum delay at the mean arrival (144 ps at FF), gated capture registers 19 ps later, 7 ps of early derate at the reference: about 42 ps against the port buffer and wire, one or two buffers an input
+SRAM inputs           258.5   180     58.6     -25.1    0            the 55 ps derated SRAM hold and 8 ps, less the 50 ps lead: met by clock-to-output and wire alone
+scan hops             137.5   75      6.2      27.1     36           only hops between leaf nets far apart in the tree need delay
+drain and egress      24.5    18      9.5      25.5     4.5          registers behind the drain's and egress's own gates
+the rest              294.5   946     2.6      17.8     24.5         mostly ``scan_en`` into the shift paths
+total                 1,446                             369
+===================== ======= ======= ======== ======== ============ =================================================
+
+The grade therefore needs about 370 hold buffers, a quarter of release 1.4's. The count leaves out the change in each driver's load once a buffer goes, so the recovered layout is measured the same way, on its own timing.
+
+SLVT by class
+~~~~~~~~~~~~~
+
+Release 1.4's grade holds 6,975 SLVT cells, 15.4% of its cells, against 2,424 (6.3%) after synthesis. Sign-off's setup at SS on the same layout (``make slack-classes`` with ``SLACK_VT=SL``, run R23) puts 3,329 of them on some end's worst path, counted in the class of the worst. The rest lie only on paths that are no end's worst, which keep at least their end's slack.
+
+===================================== ========= ========= ==========
+Class                                 SLVT      50 to 100 100 ps
+                                      cells     ps        and more
+===================================== ========= ========= ==========
+multiply-accumulate                   1,944     30        1,914
+SRAM inputs                           337       0         337
+arbiter                               293       0         293
+clock gate enables                    173       0         173
+stream ports                          137       9         128
+drain and egress                      113       0         113
+other units (queues, ingress, gather) 200       0         200
+AXI4-Lite ports and register file     80        0         80
+the rest                              52        0         52
+===================================== ========= ========= ==========
+
+No SLVT cell lies on a path under 50 ps at SS, so once the aim's surplus (a median 74 ps on these paths) is gone, each class can give most of its SLVT cells back to LVT or RVT.
+
+Recovery settings
+~~~~~~~~~~~~~~~~~
+
+The grade keeps its synthesis and floorplan. Its own settings in ``flow/1250`` change the layout's repairs:
+
+- Aim: none, from the floorplan on (``timing_aim``). The router then times as sign-off does, within the extraction's few ps.
+- Setup margin: 18 ps for every repair, the 16 ps that the grade keeps at SS plus the 1.4 ps by which the router read setup above sign-off at worst, rounded up.
+- Hold margin: 4 ps, the 3.4 ps by which the router read hold above sign-off at worst, rounded up. Hold repair pads only the ends that miss it, as before.
+- Power recovery at the tree stage: after the tree's repair and the SRAM trim, every path with slack above the setup margin gives it back, by smaller cells and higher thresholds. On placement estimates it keeps 30 ps in hand for the wires to come, judged on the first trial at global route. The routed repair then gives back what is over 1% of the period above the margin, on the extraction.
+- Power at the workload's activity: the router can price power by a test given as port waveforms, but the workload runs in sign-off's bench, which writes no port waveform for the layout's flow. The repairs price area instead, which follows the switched capacitance at the workload's near-uniform activity. This is listed.
+
+The SRAM taps aim at the ungated mean as it stands after the repair, in both directions: an SRAM that leads by more than the plan's half step gets a delay buffer, and one that leads by less loses one of its delay buffers. The band is checked on the tree database and on the extracted layout, and the spread at SS is bounded too (``sram_clock_spread_ss``). An SRAM's clock moves its input paths' setup at SS by its distance from the others. The SRAM inputs kept +99.3 ps at the grade's start (R17), 83 ps over the 16 ps that the grade keeps. A quarter of that, 20 ps, is left to the earliest SRAM's half of the spread, so the SRAM clocks may spread over at most 40 ps at SS, which release 1.4's 38.4 ps just met.
+
+Margin kept
+~~~~~~~~~~~
+
+The grade keeps at least +16 ps of setup at SS in both modes, 2% of the period and the record's tolerance, so that a rebuild within the record still meets timing, and at least 0 ps of hold at FF.
+
+Approach
+~~~~~~~~
+
+A new layout, not a recovery stage on release 1.4's routed database. The aim shaped the timing-driven placement, the tree's repair and the hold buffers on the port paths, and a stage on the routed layout could only take cells out or make them smaller where they stand. A new layout costs about ten minutes. It keeps release 1.2's frozen outline, rows, pins, pin order and grid, which sign-off's frozen check and ``make grade-pins-check`` hold. Release 1.4's grade builds from commit b879e90, and its final DEF's sha256 (R20) is ``fb0872ab4f1202f2797c3a9a38db101b1270d2928745ac28d6399bb8630bc4ab``.

@@ -75,16 +75,33 @@ if {abs($lead - $planned_lead) > $sram_clock_spread / 2.0} {
     puts [format "clock_checks: pass SRAM clocks lead the ungated registers by %.1f ps at FF on average, planned %.1f" $lead $planned_lead]
 }
 
+# SRAM clock spread at SS
+# The band holds at FF, where hold binds. At SS the SRAM clocks move the SRAM input and read paths'
+# setup, so a configuration that sets sram_clock_spread_ss bounds their spread there as well.
+# CHECK_SRAM_SPREAD_SS moves the bound, to see it fail.
+set arrivals_ss {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend arrivals_ss [arrival_ps [sta::find_pin [$inst getName]/$sram_clock_pin] ss_func]
+    }
+}
+set spread_ss [expr {[tcl::mathfunc::max {*}$arrivals_ss] - [tcl::mathfunc::min {*}$arrivals_ss]}]
+set spread_ss_bound [env_or CHECK_SRAM_SPREAD_SS [expr {[info exists sram_clock_spread_ss] ? $sram_clock_spread_ss : ""}]]
+if {$spread_ss_bound eq ""} {
+    puts [format "clock_checks: note SRAM clocks spread over %.1f ps at SS, which this configuration does not bound" $spread_ss]
+} elseif {$spread_ss > $spread_ss_bound} {
+    puts [format "clock_checks: FAIL SRAM clocks spread over %.1f ps at SS, bound %.1f" $spread_ss $spread_ss_bound]
+    incr failures
+} else {
+    puts [format "clock_checks: pass SRAM clocks spread over %.1f ps at SS, bound %.1f" $spread_ss $spread_ss_bound]
+}
+
 # registers that launch into the SRAM inputs
 # The lead was derived for launching registers at most sram_launch_ahead_max ahead
 # of the ungated registers at FF. Every register in the fan-in of an SRAM input is
 # held to it, gated or not. CHECK_SRAM_LAUNCH_AHEAD moves the bound, to see it fail.
-set launch_bound 27
-set bound_source "default, sram_launch_ahead_max unset"
-if {[info exists sram_launch_ahead_max]} {
-    set launch_bound $sram_launch_ahead_max
-    set bound_source sram_launch_ahead_max
-}
+set launch_bound $sram_launch_ahead_max
+set bound_source sram_launch_ahead_max
 if {[env_or CHECK_SRAM_LAUNCH_AHEAD ""] ne ""} {
     set launch_bound $::env(CHECK_SRAM_LAUNCH_AHEAD)
     set bound_source CHECK_SRAM_LAUNCH_AHEAD

@@ -28,6 +28,9 @@ set sram_tap_cost 0.2
 set sram_delay_buffer BUFx4_ASAP7_75t_L
 set sram_delay_step 12
 set sram_delay_limit 6
+# the gated registers that launch into the SRAMs' inputs may run this far ahead of the ungated
+# registers' mean at FF, in ps, the figure that the SRAM clock lead was derived for
+set sram_launch_ahead_max 27
 # ctl_clk reaches its port 0 to 60 ps after clk, as the SDC's uncertainties hold
 set ctl_clk_window 60
 set ctl_clk_delay_buffer BUFx4_ASAP7_75t_L

@@ -3,19 +3,17 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 set database [env_or HOLD_DATABASE $results_dir/7_eco.odb]
 set spef [env_or HOLD_SPEF [file rootname $database].spef]
 set report_file [env_or HOLD_REPORT $results_dir/hold_classes.txt]
-set reset_ports {rst_n ctl_rst_n}
-set reset_stages {^u_reset_sync_[a-z]+\.stage\[2\]}
 set scenes {ff_func ff_shift}
-set classes {sram scan clk_data crossing output reset other}
+set classes {stream sram scan egress rest}
 set titles {
+    stream "stream inputs"
     sram "SRAM inputs"
-    scan "scan inputs"
-    clk_data "flip-flop data in clk"
-    crossing "clk and ctl_clk crossings"
-    output "output ports"
-    reset "resets"
-    other "other"
+    scan "scan hops"
+    egress "drain and egress"
+    rest "the rest"
 }
+set stream_ports {^(rt|act|wgt|res)_}
+set egress_units {^u_(res_egress|drain)\.}
 
 proc fail {message} {
     puts "hold_classes: FAIL $message"
@@ -262,15 +260,19 @@ proc clock_arrival {check side} {
 }
 
 proc end_class {end check} {
-    global reset_ports reset_stages sram_master scan_lockup_latches
+    global sram_master scan_lockup_latches stream_ports egress_units
     foreach key {startpoint endpoint source_clock target_clock slack required_time} {
         if {![dict exists $check $key]} {
             fail "the hold path of chain end $end has no $key"
         }
     }
     set endpoint [dict get $check endpoint]
+    set start [dict get $check startpoint]
     if {[get_ports -quiet $endpoint] ne ""} {
-        return [expr {[string match scan_out* $endpoint] ? "scan" : "output"}]
+        if {[string match scan_out* $endpoint]} {
+            return scan
+        }
+        return [expr {[regexp $egress_units $start] ? "egress" : "rest"}]
     }
     set pin [get_pins -quiet $endpoint]
     if {$pin eq ""} {
@@ -289,25 +291,17 @@ proc end_class {end check} {
             return scan
         }
     }
-    set start [dict get $check startpoint]
-    if {$start in $reset_ports || [regexp $reset_stages $start]} {
-        return reset
+    if {[get_ports -quiet $start] ne "" && [regexp $stream_ports $start]} {
+        return stream
     }
-    if {[dict get $check source_clock] ne [dict get $check target_clock]} {
-        return crossing
+    if {[regexp $egress_units $endpoint]} {
+        return egress
     }
-    if {[dict get $check target_clock] eq "clk" && [string match SDF* $master] && $library_pin eq "D"} {
-        return clk_data
-    }
-    return other
+    return rest
 }
 
 # classes
 # A buffer whose chain ends in several classes counts a share in each.
-set stages_found [llength [get_cells -quiet -regexp "${reset_stages}.*"]]
-if {$stages_found != [llength $reset_ports]} {
-    fail "$stages_found reset synchronizer output stages match $reset_stages, [llength $reset_ports] expected"
-}
 set end_class [dict create]
 foreach end $ends {
     dict set end_class $end [end_class $end [dict get $worst $end]]

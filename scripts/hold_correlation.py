@@ -15,13 +15,11 @@ def fail(message):
 
 
 CLASSES = {
+    "stream": "stream inputs",
     "sram": "SRAM inputs",
-    "scan": "scan inputs",
-    "clk_data": "flip-flop data in clk",
-    "crossing": "clk and ctl_clk crossings",
-    "output": "output ports",
-    "reset": "resets",
-    "other": "other",
+    "scan": "scan hops",
+    "egress": "drain and egress",
+    "rest": "the rest",
 }
 
 

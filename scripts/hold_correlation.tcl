@@ -104,6 +104,7 @@ set_thread_count [expr {min(2, $thread_count)}]
 
 if {$side eq "flow"} {
     source [file join $project_dir flow setup.tcl]
+    source [file join $project_dir flow figures.tcl]
     set database [readable [required HOLD_DATABASE]]
     set spef [readable [required HOLD_SPEF]]
 
@@ -117,6 +118,9 @@ if {$side eq "flow"} {
     }
     set_mode func
     read_spef $spef
+
+    # the port budgets' reference pins are picked again on the extracted clock tree, as the ECO stage picks them
+    read_constraints_again correlation
 
     foreach mode {func shift} {
         foreach corner {ss ff} {

@@ -165,3 +165,75 @@ foreach class [lsort -command {apply {{a b} {expr {[dict get $::worst $a] < [dic
     puts $out $line
 }
 close $out
+
+# cells of one threshold voltage by the class and slack of the worst end's path through them
+# Each timed end's worst path is walked, so a cell that lies on no end's worst path is counted apart.
+if {[info exists ::env(SLACK_VT)] && $::env(SLACK_VT) ne ""} {
+    if {$side ne "max"} {
+        error "slack_classes: SLACK_VT asks for setup slack, so SLACK_SIDE must be max"
+    }
+    set suffix _ASAP7_75t_$::env(SLACK_VT)
+    set bins {16 50 100}
+    set cell_slack [dict create]
+    set cell_class [dict create]
+    foreach path $paths {
+        set slack [expr {[$path slack] * 1e12}]
+        set class ""
+        foreach point [get_property $path points] {
+            set pin [$point pin]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set cell [$pin instance]
+            if {![string match *$suffix [get_property $cell ref_name]]} {
+                continue
+            }
+            set name [get_full_name $cell]
+            if {![dict exists $cell_slack $name] || $slack < [dict get $cell_slack $name]} {
+                if {$class eq ""} {
+                    set class [path_class $path]
+                }
+                dict set cell_slack $name $slack
+                dict set cell_class $name $class
+            }
+        }
+    }
+    set total 0
+    foreach cell [get_cells *] {
+        set master [get_property $cell ref_name]
+        if {[string match *$suffix $master] && ![regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
+            incr total
+        }
+    }
+    if {$total == 0} {
+        error "slack_classes: no cell ends in $suffix"
+    }
+    set vt_counts [dict create]
+    dict for {name slack} $cell_slack {
+        set class [dict get $cell_class $name]
+        if {![dict exists $vt_counts $class]} {
+            dict set vt_counts $class [lrepeat [expr {[llength $bins] + 1}] 0]
+        }
+        set bin [llength $bins]
+        for {set index 0} {$index < [llength $bins]} {incr index} {
+            if {$slack < [lindex $bins $index]} {
+                set bin $index
+                break
+            }
+        }
+        set counts [dict get $vt_counts $class]
+        dict set vt_counts $class [lreplace $counts $bin $bin [expr {[lindex $counts $bin] + 1}]]
+    }
+    set out [open $report_file a]
+    set lines [list [format "slack_vt: %d cells of %s, %d on no end's worst path; worst setup slack of an end's path through each, in ps" \
+        $total $suffix [expr {$total - [dict size $cell_slack]}]]]
+    lappend lines [format "slack_vt: %-34s %7s %7s %7s %7s" class "<16" "16-50" "50-100" ">=100"]
+    foreach class [lsort [dict keys $vt_counts]] {
+        lappend lines [format "slack_vt: %-34s %7d %7d %7d %7d" $class {*}[dict get $vt_counts $class]]
+    }
+    foreach line $lines {
+        puts $line
+        puts $out $line
+    }
+    close $out
+}

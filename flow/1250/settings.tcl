@@ -3,3 +3,6 @@
 # placed utilization (cells, taps and SRAMs over the core) that the grade's floorplan check allows, in %:
 # release 1.2 placed at 57.1% and routed clean at 58.4%, and synthesis at 800 ps adds less than a point
 set grade_place_utilization_max 62
+
+# every stage times as sign-off does, without the router's own allowances (run R23)
+set timing_aim none

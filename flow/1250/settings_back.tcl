@@ -1,5 +1,16 @@
 # the 1,250 MHz grade, from the clock tree on
 
-# the gated registers that launch into the SRAMs' inputs may run this far ahead of the ungated
-# registers' mean at FF, in ps, the figure that the SRAM clock lead was derived for
-set sram_launch_ahead_max 27
+# timing repair, in ps
+# Without the aim the router read setup at most 1.4 ps and hold at most 3.4 ps above sign-off on
+# release 1.4's grade (run R23), and the grade keeps 16 ps of setup at SS.
+set setup_margin 18
+set hold_margin 4
+
+# power recovery after the tree's repair keeps this much setup in hand for the wires to come, in ps,
+# and the routed repair gives back what is left over the margin
+set recover_setup_margin 30
+set routed_recovery 1
+
+# SRAM clocks at SS may spread this far, in ps: a quarter of the 83 ps that the SRAM inputs kept
+# over the record's tolerance at the grade's start (run R17) for the earliest SRAM's half
+set sram_clock_spread_ss 40
