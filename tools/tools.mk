@@ -19,11 +19,12 @@ synth_summary = head -n 8 $(SYNTH_DIR)/cells.txt && cat $(SYNTH_DIR)/slack.txt
 # every flow script runs from the repository root in a session of its own
 PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
 PNR_HOOKS := $(wildcard tools/pnr_hooks.tcl)
-pnr_env = env FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC_FUNC=$(FUNC_SDC) FLOW_SDC_SHIFT=$(SHIFT_SDC) \
-	FLOW_RESULTS=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) \
-	SCAN_SWAP_TCL=$(SCAN_SWAP) SCAN_STITCH_TCL=$(SCAN_STITCH) SCAN_CHAINS=$(SCAN_CHAINS) PNR_HOOKS=$(PNR_HOOKS)
-# $(call pnr_run,SCRIPT,LOG)
-pnr_run = $(pnr_env) laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(2) $(1)
+# $(call pnr_run_for,SCRIPT,LOG,NETLIST,FUNC_SDC,RESULTS,CHAINS,GRADE_SETTINGS)
+pnr_run_for = env FLOW_NETLIST=$(3) FLOW_SDC_FUNC=$(4) FLOW_SDC_SHIFT=$(SHIFT_SDC) FLOW_RESULTS=$(5) NUM_THREADS=$(NUM_THREADS) \
+	SCAN_SWAP_TCL=$(SCAN_SWAP) SCAN_STITCH_TCL=$(SCAN_STITCH) SCAN_CHAINS=$(6) FLOW_GRADE=$(7) PNR_HOOKS=$(PNR_HOOKS) \
+	laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(2) $(1)
+# $(call pnr_run,SCRIPT,LOG): the release's netlist, constraints and results
+pnr_run = $(call pnr_run_for,$(1),$(2),$(SYNTH_NETLIST),$(FUNC_SDC),$(FLOW_DIR),$(SCAN_CHAINS),)
 
 # simulation
 -include tools/sim.mk
