@@ -34,7 +34,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
-	clock-check clock-check-final start-def-check spef-check grade-timer-correlation derate-figures sram-slack power-breakdown slack-classes control-units mutant-tests cts route final_db final eco views signoff release-signoff clean FORCE \
+	clock-check clock-check-final start-def-check spef-check grade-timer-correlation grade-period-check derate-figures sram-slack power-breakdown slack-classes control-units mutant-tests cts route final_db final eco views signoff release-signoff clean FORCE \
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
@@ -878,9 +878,7 @@ grade-synth: $(GRADE_NETLIST)
 
 # the release's stage scripts on the grade's netlist, constraints, results folder and settings
 # $(call grade_pnr_run,SCRIPT,LOG)
-grade_pnr_run = $(subst FLOW_NETLIST=$(SYNTH_NETLIST) ,FLOW_NETLIST=$(GRADE_NETLIST) FLOW_GRADE=$(GRADE_SETTINGS) ,$(subst \
-	FLOW_SDC_FUNC=$(FUNC_SDC) ,FLOW_SDC_FUNC=$(GRADE_SDC) ,$(subst FLOW_RESULTS=$(FLOW_DIR) ,FLOW_RESULTS=$(GRADE_FLOW) ,$(subst \
-	SCAN_CHAINS=$(SCAN_CHAINS) ,SCAN_CHAINS=$(GRADE_CHAINS) ,$(call pnr_run,$(1),$(2))))))
+grade_pnr_run = $(call pnr_run_for,$(1),$(2),$(GRADE_NETLIST),$(GRADE_SDC),$(GRADE_FLOW),$(GRADE_CHAINS),$(GRADE_SETTINGS))
 GRADE_INPUTS := $(FLOW_INPUTS) $(GRADE_SDC) $(GRADE_SETTINGS_FILES)
 
 # $(call grade_stage,TARGET,SCRIPT,INPUT,OUTPUT,MORE_INPUTS)
@@ -1070,7 +1068,7 @@ grade-timer-correlation: $(GRADE_ECO_DB)
 		echo "aim $$aim:"; sed '/endpoints where sign-off reads less/,$$d' $(GRADE_TIMERS_DIR)/$$aim/correlation.txt; \
 	done
 
-grade-own-checks: grade-layout-check grade-pins-check grade-scan-shift grade-x-check grade-latency-check grade-cells-check \
+grade-own-checks: grade-period-check grade-layout-check grade-pins-check grade-scan-shift grade-x-check grade-latency-check grade-cells-check \
 	grade-power-sources-check grade-clock-check grade-clock-check-final grade-views-check grade-signoff-figures grade-hold-classes
 
 grade-signoff: $(GRADE_FINAL_GDS) $(GRADE_FINAL_IMAGE) $(GRADE_VIEWS) start-def-check
@@ -1106,8 +1104,12 @@ grade-model-changes: $(VIEWS_SS) $(VIEWS_FF) $(GRADE_VIEWS_DIR)/$(DESIGN)_ss.lib
 		python3 scripts/compare_liberty.py $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(GRADE_VIEWS_DIR)/$(DESIGN)_$$corner.lib | sed "s/^/$$corner /"; \
 	done
 
+# the grade's period in its constraints, its sign-off configuration and its design description
+grade-period-check:
+	python3 scripts/check_grade_period.py $(GRADE_PERIOD_SDC) $(GRADE_CONFIG) $(GRADE_DESIGN)
+
 # the grade's configuration, its lock and its design description, for CI
-grade-ci-checks:
+grade-ci-checks: grade-period-check
 	signoff run $(GRADE_CONFIG) --only lock,design -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN)_$(GRADE)_ci
 
 # what CI runs
