@@ -64,7 +64,7 @@ set_output_delay {*}$control -min 0 $csr_outputs
 
 # scan chains
 # once the chains are stitched, scan_in and scan_out are register paths in functional use too.
-# they keep 40% of the period outside the block, as the streams do, so that no chain end is unconstrained.
+# they keep the streams' 355 ps outside the block, so that no chain end is unconstrained.
 set_input_delay {*}$core -max 355 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 355 [get_ports scan_out*]

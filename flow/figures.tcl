@@ -140,6 +140,7 @@ proc clock_sink_source {iterm} {
 # The SDC picks each budget's reference pin as it is read, from the arrivals at
 # hand, so a stage reads it again once its wires are estimated or extracted.
 proc read_constraints_again {stage} {
+    unset -nocomplain ::clk_period_ps
     foreach mode {func shift} sdc [list $::sdc_func $::sdc_shift] {
         read_sdc -mode $mode $sdc
         set_mode $mode

@@ -25,7 +25,9 @@ proc load_design {{database ""}} {
     }
 
     # warnings are kept, since a constraint that matches nothing is only a warning
+    # a speed grade's constraints set the period themselves, so none is left over from an earlier read
     set sdc_warnings [dict create]
+    unset -nocomplain ::clk_period_ps
     foreach mode {func shift} sdc [list $sdc_func $sdc_shift] {
         utl::teeStringBegin
         read_sdc -mode $mode $sdc

@@ -8,9 +8,10 @@ estimate_parasitics -placement
 
 # SRAM clocks trimmed again, in both directions
 # The taps aim at the ungated registers' mean as it stands once the tree is built, and the repair
-# and the recovery move that mean. Each SRAM is brought back to the planned lead within half a delay
-# step: a delay buffer goes ahead of its tap driver where it leads by more, and one of its delay
-# buffers comes out where it leads by less. A step that would cross the window stops there.
+# and the recovery move that mean. Each SRAM is brought back towards the planned lead: a delay
+# buffer goes ahead of its tap driver where it leads by more than half a step, and one of its
+# delay buffers comes out where it leads by less. A step measures 14 to 17 ps, more than the plan's
+# 12, so a move that leaves the SRAM further from the lead is taken back.
 set half_step [expr {$sram_delay_step / 2.0}]
 set ungated_after [mean_ps [lmap pin [ungated_clock_pins $block] {arrival_ps $pin ff_func}]]
 puts [format "cts: ungated registers at %.1f ps at FF after the repair and the recovery" $ungated_after]
@@ -20,35 +21,63 @@ proc sram_tap_driver {block name} {
     return [[[[[$pin_buffer getInst] findITerm A] getNet] getFirstOutput] getInst]
 }
 
+proc add_sram_delay {block name} {
+    set driver [sram_tap_driver $block $name]
+    set location [$driver getLocation]
+    set dbu [$block getDbUnitsPerMicron]
+    set added [insert_buffer -load_pins [list [$driver getName]/A] -buffer_cell $::sram_delay_buffer \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim]
+    estimate_parasitics -placement
+    return [$added getName]
+}
+
+# the delay or trim buffer right ahead of the tap driver, or none
+proc sram_delay_ahead {block name} {
+    set upstream [[[[sram_tap_driver $block $name] findITerm A] getNet] getFirstOutput]
+    if {$upstream eq "NULL" || ![regexp {_clock_(delay|trim)[0-9]*$} [[$upstream getInst] getName]]} {
+        return ""
+    }
+    return [[$upstream getInst] getName]
+}
+
+proc take_sram_delay {name buffer} {
+    remove_buffers [list $buffer]
+    estimate_parasitics -placement
+}
+
 set trimmed 0
 dict for {name root_name} $sram_roots {
     set pin [sta::find_pin $name/$sram_clock_pin]
+    set error [expr {$ungated_after - [arrival_ps $pin ff_func] - $sram_clock_lead}]
     set added 0
     set removed 0
-    while {1} {
-        set lead [expr {$ungated_after - [arrival_ps $pin ff_func]}]
-        set driver [sram_tap_driver $block $name]
-        if {$lead > $sram_clock_lead + $half_step && $removed == 0} {
-            if {$added == $sram_delay_limit} {
-                error "cts: $name still leads by [format %.1f $lead] ps behind $added trim buffers"
-            }
-            set location [$driver getLocation]
-            insert_buffer -load_pins [list [$driver getName]/A] -buffer_cell $sram_delay_buffer \
-                -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-                -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim
+    while {abs($error) > $half_step && $added + $removed < $sram_delay_limit} {
+        if {$error > 0 && $removed == 0} {
+            set buffer [add_sram_delay $block $name]
+            set undo [list take_sram_delay $name $buffer]
             incr added
-        } elseif {$lead < $sram_clock_lead - $half_step && $added == 0} {
-            set upstream [[[$driver findITerm A] getNet] getFirstOutput]
-            if {$upstream eq "NULL" || ![regexp {_clock_(delay|trim)[0-9]*$} [[$upstream getInst] getName]]} {
-                puts [format "cts: %s leads by %.1f ps with no delay buffer left to take out" $name $lead]
+        } elseif {$error < 0 && $added == 0} {
+            set buffer [sram_delay_ahead $block $name]
+            if {$buffer eq ""} {
+                puts [format "cts: %s trails the plan by %.1f ps with no delay buffer left to take out" $name [expr {-$error}]]
                 break
             }
-            remove_buffers [list [[$upstream getInst] getName]]
+            take_sram_delay $name $buffer
+            set undo [list add_sram_delay $block $name]
             incr removed
         } else {
             break
         }
-        estimate_parasitics -placement
+        set moved [expr {$ungated_after - [arrival_ps $pin ff_func] - $sram_clock_lead}]
+        if {abs($moved) >= abs($error)} {
+            {*}$undo
+            puts [format "cts: %s would lead by %.1f ps after the step, so it is taken back" $name [expr {$moved + $sram_clock_lead}]]
+            incr added [expr {$removed ? 0 : -1}]
+            incr removed [expr {$removed ? -1 : 0}]
+            break
+        }
+        set error $moved
         incr trimmed
     }
     puts [format "cts: %s leads by %.1f ps at FF, %d trim buffers added, %d delay buffers taken out" \
