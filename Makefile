@@ -34,7 +34,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
-	clock-check clock-check-final start-def-check spef-check grade-timer-correlation derate-figures sram-slack power-breakdown slack-classes control-units mutant-tests cts route final_db final eco views signoff release-signoff clean FORCE \
+	clock-check clock-check-final start-def-check spef-check grade-timer-correlation derate-figures sram-slack power-breakdown ir-hotspot slack-classes control-units mutant-tests cts route final_db final eco views signoff release-signoff clean FORCE \
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
@@ -432,6 +432,18 @@ sram-slack:
 
 power-breakdown:
 	python3 scripts/power_breakdown.py $(SIGNOFF_RUN)/power/instances.tsv --report $(SIGNOFF_RUN)/report.json
+
+# the worst point of a rail in a sign-off run, the cells and current around it and the grid path up to the bumps,
+# against a reference layout when IR_REFERENCE names its sign-off run and DEF
+IR_RUN ?= $(SIGNOFF_RUN)
+IR_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+IR_REFERENCE ?=
+IR_NET ?= VSS
+IR_RADIUS ?= 10
+
+ir-hotspot:
+	python3 scripts/ir_hotspot.py $(IR_RUN) $(IR_DEF) $(if $(IR_REFERENCE),--reference $(IR_REFERENCE)) \
+		--net $(IR_NET) --radius $(IR_RADIUS) --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)
 
 # timed ends by path class in sign-off's own sessions of a run: setup at SS under 100 ps and hold at FF under 30 ps, in each mode
 SLACK_CLASSES_DIR ?= $(FLOW_DIR)/classes
