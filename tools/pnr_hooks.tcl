@@ -9,6 +9,15 @@ proc hook_setup {} {
         none { set_signoff_aim -off }
         default { error "hooks: timing_aim is $aim, not signoff, tables or none" }
     }
+
+    # repair_area_per_period under 3 gives near misses no higher price, so repairs stop at their margin;
+    # repair_keep_vt keeps each cell's threshold voltage through sizing
+    if {[info exists ::repair_area_per_period]} {
+        set_opt_config -area_per_period $::repair_area_per_period
+    }
+    if {[info exists ::repair_keep_vt]} {
+        set_opt_config -keep_sizing_vt $::repair_keep_vt
+    }
 }
 
 # the tree builder spends skew on timing unless it is bounded
