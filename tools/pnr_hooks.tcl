@@ -18,6 +18,10 @@ proc hook_setup {} {
     if {[info exists ::repair_keep_vt]} {
         set_opt_config -keep_sizing_vt $::repair_keep_vt
     }
+    # repair_spend_slack gives the slack beyond the repairs' target to area and power
+    if {[info exists ::repair_spend_slack]} {
+        set_opt_config -spend_slack $::repair_spend_slack
+    }
 }
 
 # the tree builder spends skew on timing unless it is bounded
