@@ -1,20 +1,12 @@
-# power recovery
-# Paths with slack over the margin give it back by smaller cells and higher thresholds. It runs
-# ahead of the SRAM trim, since smaller registers move the clock arrivals that the trim aims at.
-repair_timing -recover_power 100 -setup_margin $recover_setup_margin
-detailed_placement
-check_placement
-estimate_parasitics -placement
-
 # SRAM clocks trimmed again, in both directions
 # The taps aim at the ungated registers' mean as it stands once the tree is built, and the repair
-# and the recovery move that mean. Each SRAM is brought back towards the planned lead: a delay
+# moves that mean. Each SRAM is brought back towards the planned lead: a delay
 # buffer goes ahead of its tap driver where it leads by more than half a step, and one of its
 # delay buffers comes out where it leads by less. A step measures 14 to 17 ps, more than the plan's
 # 12, so a move that leaves the SRAM further from the lead is taken back.
 set half_step [expr {$sram_delay_step / 2.0}]
 set ungated_after [mean_ps [lmap pin [ungated_clock_pins $block] {arrival_ps $pin ff_func}]]
-puts [format "cts: ungated registers at %.1f ps at FF after the repair and the recovery" $ungated_after]
+puts [format "cts: ungated registers at %.1f ps at FF after the repair" $ungated_after]
 
 proc sram_tap_driver {block name} {
     set pin_buffer [[[[$block findInst $name] findITerm $::sram_clock_pin] getNet] getFirstOutput]

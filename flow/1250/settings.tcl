@@ -6,3 +6,8 @@ set grade_place_utilization_max 62
 
 # every stage times as sign-off does, without the router's own allowances (run R23)
 set timing_aim none
+
+# repairs stop at their margin, keep synthesis's threshold voltages and give slack beyond it to power
+set repair_area_per_period 1
+set repair_keep_vt 1
+set repair_spend_slack 1

@@ -6,9 +6,7 @@
 set setup_margin 18
 set hold_margin 4
 
-# power recovery after the tree's repair keeps this much setup in hand for the wires to come, in ps,
-# and the routed repair gives back what is left over the margin
-set recover_setup_margin 30
+# the routed repair gives back setup over 1% of the period above the margin
 set routed_recovery 1
 
 # SRAM clocks at SS may spread this far, in ps: a quarter of the 83 ps that the SRAM inputs kept
