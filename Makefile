@@ -34,7 +34,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
-	clock-check clock-check-final start-def-check spef-check grade-timer-correlation grade-period-check derate-figures sram-slack power-breakdown ir-hotspot slack-classes control-units mutant-tests cts route final_db final eco views signoff release-signoff clean FORCE \
+	clock-check clock-check-final start-def-check spef-check grade-timer-correlation grade-period-check grade-start-timing derate-figures sram-slack power-breakdown ir-hotspot slack-classes control-units mutant-tests cts route final_db final eco views signoff release-signoff clean FORCE \
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
@@ -953,7 +953,15 @@ $(GRADE_FINAL_IMAGE): $(GRADE_FINAL_DEF) flow/image.tcl flow/settings.tcl flow/k
 		openroad -no_init -no_splash -exit flow/image.tcl > $(GRADE_FINAL_DIR)/image.log 2>&1 || { tail -n 20 $(GRADE_FINAL_DIR)/image.log; exit 1; }
 	test -s $@
 
-grade-final: $(GRADE_FINAL_GDS) $(GRADE_FINAL_IMAGE)
+# the grade's cells without their wires, where the placement's density shows
+GRADE_CELLS_IMAGE := $(GRADE_FINAL_DIR)/$(DESIGN)_cells.png
+
+$(GRADE_CELLS_IMAGE): $(GRADE_FINAL_DEF) flow/density_image.tcl flow/settings.tcl flow/kit.mk
+	FLOW_IMAGE_DEF=$(GRADE_FINAL_DEF) FLOW_IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/density_image.tcl > $(GRADE_FINAL_DIR)/cells_image.log 2>&1 || { tail -n 20 $(GRADE_FINAL_DIR)/cells_image.log; exit 1; }
+	test -s $@
+
+grade-final: $(GRADE_FINAL_GDS) $(GRADE_FINAL_IMAGE) $(GRADE_CELLS_IMAGE)
 
 # the grade's views, with release 1.2's names, under build/1250/views
 GRADE_VIEWS_DIR := $(GRADE_DIR)/views
@@ -1015,8 +1023,8 @@ grade-latency-check: $(GRADE_FINAL_DEF) $(GRADE_SDC)
 		grep '^latency_bounds:' $(GRADE_FINAL_DIR)/latency/$$corner.log; \
 	done
 
-# the grade's hold repair cells, named hold* by the repair, against the bound that the grade was planned for
-GRADE_HOLD_BUFFERS_MAX := 2400
+# the grade's hold repair cells, named hold* by the repair, fewer than release 1.4's 1,446
+GRADE_HOLD_BUFFERS_MAX := 1445
 
 grade-cells-check: $(GRADE_FINAL_DEF)
 	$(call cells_check,$(GRADE_FINAL_DEF))
@@ -1083,7 +1091,7 @@ grade-timer-correlation: $(GRADE_ECO_DB)
 grade-own-checks: grade-period-check grade-layout-check grade-pins-check grade-scan-shift grade-x-check grade-latency-check grade-cells-check \
 	grade-power-sources-check grade-clock-check grade-clock-check-final grade-views-check grade-signoff-figures grade-hold-classes
 
-grade-signoff: $(GRADE_FINAL_GDS) $(GRADE_FINAL_IMAGE) $(GRADE_VIEWS) start-def-check
+grade-signoff: $(GRADE_FINAL_GDS) $(GRADE_FINAL_IMAGE) $(GRADE_CELLS_IMAGE) $(GRADE_VIEWS) start-def-check
 	status=0; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(GRADE_SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory -k grade-own-checks || status=1; \
@@ -1115,6 +1123,14 @@ grade-model-changes: $(VIEWS_SS) $(VIEWS_FF) $(GRADE_VIEWS_DIR)/$(DESIGN)_ss.lib
 	for corner in ss ff; do \
 		python3 scripts/compare_liberty.py $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(GRADE_VIEWS_DIR)/$(DESIGN)_$$corner.lib | sed "s/^/$$corner /"; \
 	done
+
+# the grade's starting point (run R17): release 1.2's layout timed by sign-off at the grade's clocks
+GRADE_START_CONFIG := signoff/studies/$(DESIGN)_$(GRADE)_start.toml
+GRADE_START_RUN := $(SIGNOFF_DIR)/$(DESIGN)_$(GRADE)_start
+
+grade-start-timing: $(FINAL_GDS) start-def-check
+	signoff run $(GRADE_START_CONFIG) --only timing -j $(CHECK_THREADS) --out $(GRADE_START_RUN)
+	$(MAKE) --no-print-directory slack-classes SIGNOFF_RUN=$(GRADE_START_RUN) SLACK_CLASSES_DIR=$(GRADE_START_RUN)/classes
 
 # the grade's period in its constraints, its sign-off configuration and its design description
 grade-period-check:

@@ -246,7 +246,7 @@ Planned fixes
 ~~~~~~~~~~~~~
 
 - Multiply-accumulate: synthesis at the grade's period. A trial synthesis at 800 ps reads -96.7 ps in synthesis's own estimate, which carries 10% of extra derate and 45 ps of uncertainty, against -157.6 ps for release 1.2's netlist at 889 ps, for 0.3% more cell area and 6.3% of SLVT cells against 2.8%. The flow's timer aims about 69 ps below sign-off (+22.1 against +91.1 ps on release 1.2's layout), so its repair leaves the class that much in hand. SLVT goes only where repair needs it, within 32%.
-- Stream and scan ports: no useful skew on port registers, which keep the tree's skew bound.
+- Stream and scan ports: synthesis at the grade's period. The grade uses no useful skew, so port registers keep the tree's skew bound.
 - AXI4-Lite ports and the register file: synthesis at 1,600 ps for ``ctl_clk``, which reads -77.0 ps in the trial's estimate, then repair. The pins stay where release 1.2 has them, at the north-west.
 - Clock gate enables and the arbiter: repair.
 - Hold: repair at the release's 2 ps margin. Each class keeps at least +10 ps on release 1.2's layout at FF.
@@ -355,3 +355,13 @@ Approach
 ~~~~~~~~
 
 A new layout, not a recovery stage on release 1.4's routed database. The aim shaped the timing-driven placement, the tree's repair and the hold buffers on the port paths, and a stage on the routed layout could only take cells out or make them smaller where they stand. A new layout costs about ten minutes. It keeps release 1.2's frozen outline, rows, pins, pin order and grid, which sign-off's frozen check and ``make grade-pins-check`` hold. Release 1.4's grade builds from commit b879e90, and its final DEF's sha256 (R20) is ``fb0872ab4f1202f2797c3a9a38db101b1270d2928745ac28d6399bb8630bc4ab``.
+
+Changes from the plan
+~~~~~~~~~~~~~~~~~~~~~
+
+The recovery's trial layouts (run R24) changed three settings of the plan and added one:
+
+- Power recovery at the tree stage changed no cell: the router's power recovery found nothing to give once the tree's repair had met its margin without the aim. It was dropped. Without the aim, that repair itself raised synthesis's 6.3% of SLVT cells to 14.7% through threshold swaps that cost no area. The repairs therefore keep each cell's threshold (``repair_keep_vt``), price area below the near-miss premium, so that they stop at their margin (``repair_area_per_period``), and give the slack beyond their target to area and power (``repair_spend_slack``).
+- Threshold recovery in the routed repair, tried with the thresholds freed for it alone, changed no cell, so the routed repair recovers by size only. Its recovery round is taken back where it leaves an end under the margin, which happened in most trials.
+- Hold repair deferred to global routing took 1,045 buffers against 873 from the tree stage on, so hold is repaired from the tree stage as before.
+- Each SRAM's clock pin buffer moves along its row to the VSS strap over the row (V26 in the design review), which brought the VSS drop from 1.95% to 1.60% in the trials.

@@ -46,7 +46,7 @@ The classes of the starting point (run R17, release 1.2's layout timed at 800 ps
 Class                                 R17                R20                Fix that gained it
 ===================================== ================== ================== =====================================================
 multiply-accumulate                   +2.1 ps, 681       +97.8 ps, 2        synthesis at 800 ps, repair at the flow's aim
-stream ports                          +19.8 ps, 41       +76.4 ps, 10       synthesis at 800 ps; no useful skew on port registers
+stream ports                          +19.8 ps, 41       +76.4 ps, 10       synthesis at 800 ps
 AXI4-Lite ports                       +56.7 ps, 7        +135.3 ps, 0       synthesis at 1,600 ps for ``ctl_clk``
 clock gate enables                    +62.4 ps, 38       +148.8 ps, 0       repair
 arbiter                               +73.8 ps, 17       +120.1 ps, 0       synthesis at 800 ps, repair

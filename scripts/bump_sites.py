@@ -1,14 +1,11 @@
 #!/usr/bin/env python3
-"""Print the [power] sources of the sign-off configuration for a bump array over the block,
-or, with --check, compare them with those that a configuration holds.
-
-Each rail has bumps on a 40 um pitch, the VSS array offset from the VDD array by half a
-pitch in both directions. A bump is a 16 um pad, so it feeds every point of its rail's M9
-straps that lies under the pad, taken every 2 um along each strap.
-"""
 import argparse
 import re
 import tomllib
+
+# Each rail has bumps on a 40 um pitch, the VSS array offset from the VDD array by half a pitch in
+# both directions. A bump is a 16 um pad, so it feeds every point of its rail's M9 straps under the
+# pad, taken every 2 um along each strap.
 
 PITCH = 40.0
 PAD = 16.0

@@ -1,5 +1,3 @@
-"""Parse each reStructuredText file given and fail on any warning or error."""
-
 import io
 import sys
 from pathlib import Path

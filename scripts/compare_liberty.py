@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Timing arcs of two Liberty views of the block, by pin and class, with the figures that moved."""
 import argparse
 import re
 import sys

@@ -1,4 +1,5 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow figures.tcl]
 
 set database [env_or HOLD_DATABASE $results_dir/7_eco.odb]
 set spef [env_or HOLD_SPEF [file rootname $database].spef]
@@ -52,6 +53,9 @@ foreach mode {func shift} {
 }
 set_mode func
 read_spef $spef
+
+# the port budgets' reference pins are picked again on the extracted clock tree, as the ECO stage picks them
+read_constraints_again hold_classes
 
 # Drivers without loads, such as unused adder carries, carry no parasitics.
 # Any other unannotated driver means that the SPEF is not of this database.

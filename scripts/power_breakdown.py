@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""power by group of cells"""
 import argparse
 import csv
 import json

@@ -1,7 +1,3 @@
-# Endpoints under a slack window in sign-off's own timing session, by path class.
-# SLACK_SESSION names sign-off's sta.tcl for one mode and corner; its layout, libraries, parasitics,
-# constraints and variables are read as sign-off reads them. One line per class: count and worst.
-
 proc required {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "slack_classes: $name is not set"
@@ -17,6 +13,7 @@ if {$side ni {max min}} {
     error "slack_classes: SLACK_SIDE is $side, not max or min"
 }
 
+# sign-off's own session: layout, libraries, parasitics, constraints and variables as it reads them
 namespace eval ::so {}
 set script [open $settings]
 set found 0
