@@ -1053,8 +1053,14 @@ grade-views-check: $(GRADE_VIEWS)
 grade-signoff-figures:
 	$(MAKE) --no-print-directory sram-slack power-breakdown SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN) CHECK_LOGS=$(GRADE_FLOW)
 
+# in the router's timer with the grade's own settings, aim included
+grade-hold-classes: NUM_THREADS = $(HOLD_THREADS)
 grade-hold-classes: $(GRADE_ECO_DB)
-	$(MAKE) --no-print-directory hold-classes HOLD_DATABASE=$(GRADE_ECO_DB) HOLD_DIR=$(GRADE_FLOW)/holds FUNC_SDC=$(GRADE_SDC)
+	mkdir -p $(GRADE_FLOW)/holds
+	HOLD_DATABASE=$(GRADE_ECO_DB) HOLD_SPEF=$(GRADE_ECO_DB:.odb=.spef) HOLD_REPORT=$(GRADE_FLOW)/holds/hold_classes.txt \
+		$(call grade_pnr_run,scripts/hold_classes.tcl,$(GRADE_FLOW)/holds/hold_classes.log) > /dev/null \
+		|| { grep '^hold_classes:' $(GRADE_FLOW)/holds/hold_classes.log || tail -n 20 $(GRADE_FLOW)/holds/hold_classes.log; exit 1; }
+	cat $(GRADE_FLOW)/holds/hold_classes.txt
 
 # the router's timer against sign-off's, end by end, on the grade's routed layout: hold at FF and
 # setup at SS under each aim of the router's timer, on the router's own extraction as its repairs read it
