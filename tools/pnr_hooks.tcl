@@ -47,6 +47,12 @@ proc hook_eco_repair {} {
     set_opt_config -area_per_period 30
 }
 
+# The ECO decides whether to repair, and repairs, on timing as sign-off reads it. The aim's
+# allowances cost its new paths hold buffers and sizing that sign-off does not need (run R16).
+proc hook_eco_timing {} {
+    set_signoff_aim -off
+}
+
 # an ECO's repair moves no cell but those it adds, and places nothing again
 proc hook_options_eco_repair {} {
     return [concat [hook_options_repair_timing] -skip_cell_moves -skip_placing_again]
