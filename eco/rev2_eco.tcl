@@ -17,7 +17,10 @@ set_mode func
 # the routed layout's extraction in the open timer, which equals sign-off's
 read_spef $::env(ECO_ROUTED_SPEF)
 read_constraints_again eco_repair_routed
+run_hook eco_timing
 
+# Misses are counted at the repair's own margins, which cover the timer's worst optimism
+# against sign-off on the new endpoints (0.2 ps of setup and 0.1 ps of hold, run R16).
 proc misses {} {
     set count 0
     foreach mode {func shift} {
@@ -26,10 +29,10 @@ proc misses {} {
             set setup [expr {[sta::worst_slack_scene $object max] * 1e12}]
             set hold [expr {[sta::worst_slack_scene $object min] * 1e12}]
             puts [format "eco repair routed: %s setup %.1f ps, hold %.1f ps" $scene $setup $hold]
-            if {[string match ss_* $scene] && $setup < 0} {
+            if {[string match ss_* $scene] && $setup < $::setup_margin} {
                 incr count
             }
-            if {$hold < 0} {
+            if {$hold < $::hold_margin} {
                 incr count
             }
         }
@@ -86,7 +89,7 @@ if {$before == 0} {
     unblock_sram_row $block $blockages
     release_start_cells $block $start_places
     check_start_places $block $start_places "eco repair routed"
-    puts "eco repair routed: [cells_in_channels $block $start_places] new cells other than taps in the SRAM channels"
+    check_channel_cells $block $start_places "eco repair routed"
     foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
@@ -112,6 +115,7 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $results_dir/r2_7_eco.spef
 read_spef $results_dir/r2_7_eco.spef
 read_constraints_again eco_final
+run_hook eco_timing
 set after [misses]
 puts "eco repair routed: $after kinds of check fail after the repair"
 stage_figures eco_final $started [dict create failing_checks_before $before failing_checks_after $after router_violations $violations]

@@ -12,7 +12,7 @@ set_mode func
 read_spef $::env(FLOW_SLACK_SPEF)
 read_constraints_again flow_slack
 if {$::env(FLOW_SLACK_AIM) eq "off"} {
-    set_signoff_aim -off
+    run_hook eco_timing
 }
 
 # the new registers' data pins and the changed registers' rewired pins, from the patch

@@ -123,16 +123,29 @@ foreach inst $added {
 check_placement -verbose
 release_start_cells $block $start_places
 check_start_places $block $start_places "eco place"
-puts "eco place: [cells_in_channels $block $start_places] new cells other than taps in the SRAM channels"
+check_channel_cells $block $start_places "eco place"
 
 # largest move from the pull's place to the legal one
+# A cell that the pull draws into the SRAM row is moved below the row, its halo and the band,
+# 46.0 um down from the core's top edge at most. The bound adds 4 um for the legalizer's step
+# to a free site, since a longer move means that the rows under the band are full.
+set dbu [$block getDbUnitsPerMicron]
+set move_max [expr {([$core yMax] - [sram_row_keepout $block $eco_sram_band]) / double($dbu) + 4.0}]
 set travel 0.0
+set farthest ""
 foreach inst $added {
     lassign [dict get $places [$inst getName]] x y
     lassign [$inst getLocation] placed_x placed_y
-    set travel [expr {max($travel, abs($placed_x + [[$inst getMaster] getWidth] / 2 - $x) + abs($placed_y + [[$inst getMaster] getHeight] / 2 - $y))}]
+    set move [expr {abs($placed_x + [[$inst getMaster] getWidth] / 2 - $x) + abs($placed_y + [[$inst getMaster] getHeight] / 2 - $y)}]
+    if {$move > $travel} {
+        set travel $move
+        set farthest [$inst getName]
+    }
 }
-set dbu [$block getDbUnitsPerMicron]
-puts "eco place: [llength $added] new cells placed, largest legalizing move [format %.1f [expr {$travel / $dbu}]] um"
+set travel [expr {$travel / $dbu}]
+puts [format "eco place: %d new cells placed, largest legalizing move %.1f um (%s), at most %.1f um" [llength $added] $travel $farthest $move_max]
+if {$travel > $move_max} {
+    error [format "eco place: the legalizing move of %s, %.1f um, is above %.1f um" $farthest $travel $move_max]
+}
 
 save_stage r2_2_place

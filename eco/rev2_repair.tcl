@@ -71,6 +71,7 @@ puts [exec python3 [file join [file dirname [file normalize [info script]]] spef
     $::env(ECO_START_SPEF) $results_dir/repair_touched_nets.txt $results_dir/start_untouched.spef]
 read_spef $results_dir/start_untouched.spef
 read_constraints_again eco_repair
+run_hook eco_timing
 
 proc worst {} {
     set line {}
@@ -125,8 +126,8 @@ foreach inst $new_cells {
     }
 }
 
-# Repair at the release's margins. Only new cells and nets can change, so only the
-# new and changed endpoints are repaired.
+# Repair at the release's margins. The repairs see every endpoint, but start cells and
+# start nets are do-not-touch, so only the patch's cells are sized and only its nets buffered.
 run_hook eco_repair
 repair_design
 check_start_places $block $start_places "eco repair design"
@@ -141,7 +142,7 @@ unblock_sram_row $block $blockages
 check_placement -verbose
 release_start_cells $block $start_places
 check_start_places $block $start_places "eco repair"
-puts "eco repair: [cells_in_channels $block $start_places] new cells other than taps in the SRAM channels"
+check_channel_cells $block $start_places "eco repair"
 
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0

@@ -70,6 +70,18 @@ proc check_start_places {block places step} {
 # its driver slowed the start paths through that net (csr_awready +45 ps at SS).
 set eco_sram_band 2.0
 
+# lower edge, in database units, of the SRAM row with its halo and the band under it
+proc sram_row_keepout {block band} {
+    set bottom [[$block getCoreArea] yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    return [expr {$bottom - round($::sram_halo * $dbu) - round($band * $dbu)}]
+}
+
 proc block_sram_row {block band channels} {
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -82,7 +94,7 @@ proc block_sram_row {block band channels} {
             set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
         }
     }
-    set y0 [expr {$bottom - $halo - round($band * $dbu)}]
+    set y0 [sram_row_keepout $block $band]
     set blockages {}
     if {$channels} {
         lappend blockages [odb::dbBlockage_create $block [$core xMin] $y0 [$core xMax] [$core yMax]]
@@ -112,15 +124,31 @@ proc cells_in_channels {block places} {
             set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
         }
     }
-    set count 0
+    set names {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $places $name] || [string match eco_tap_* $name] || [string match FILLER* [[$inst getMaster] getName]]} {
             continue
         }
         if {[[$inst getBBox] yMax] > $bottom} {
-            incr count
+            lappend names $name
         }
     }
-    return $count
+    return $names
+}
+
+# The channels hold release 1.2's SRAM capture registers and their hold buffers. The repairs
+# legalize with the channels open only so that the taps keep their places beside their start
+# drivers. Every other new cell belongs below the band, so the bound is 0.
+set eco_channel_cells_max 0
+
+proc check_channel_cells {block places step} {
+    set names [cells_in_channels $block $places]
+    foreach name $names {
+        puts "$step: $name stands in an SRAM channel"
+    }
+    puts "$step: [llength $names] new cells other than taps in the SRAM channels, at most $::eco_channel_cells_max"
+    if {[llength $names] > $::eco_channel_cells_max} {
+        error "$step: [llength $names] new cells other than taps in the SRAM channels, above $::eco_channel_cells_max"
+    }
 }
