@@ -201,8 +201,8 @@ max = 0
 figure = "cells_added"
 max = 1000
 
-# The ECO touches 709 nets: 404 new, 130 removed and 175 start nets that gained or lost a pin. The
+# The ECO touches 674 nets: 369 new, 130 removed and 175 start nets that gained or lost a pin. The
 # router also moves start nets beside them, for which about 15% is allowed on top.
 [[goal]]
 figure = "nets_rerouted"
-max = 815
+max = 775
