@@ -37,7 +37,7 @@ gemm_slice_rev2,bench_array_utilization_pct,94.9
 gemm_slice_rev2,bench_cycles,38430
 gemm_slice_rev2,bench_steady_end_ns,26437.1
 gemm_slice_rev2,bench_steady_start_ns,481.8
-gemm_slice_rev2,cell_area_um2,7383.87
+gemm_slice_rev2,cell_area_um2,7380.06
 gemm_slice_rev2,core_area_um2,24748.1
 gemm_slice_rev2,die_area_um2,25474.8
 gemm_slice_rev2,excepted_endpoints,8
@@ -45,8 +45,8 @@ gemm_slice_rev2,exceptions,5
 gemm_slice_rev2,hold_slack_ns,0.010044
 gemm_slice_rev2,max_delays_ns,0.889
 gemm_slice_rev2,period_ns,0.889
-gemm_slice_rev2,power_mw,81.5625
-gemm_slice_rev2,setup_slack_ns,0.091103
+gemm_slice_rev2,power_mw,81.5628
+gemm_slice_rev2,setup_slack_ns,0.005314
 gemm_slice_rev2,synth_cells,37668
 gemm_slice_rev2,timed_endpoints,55214
-gemm_slice_rev2,wire_length_um,364808
+gemm_slice_rev2,wire_length_um,364731
