@@ -276,6 +276,46 @@ Findings V17 to V21 and the minor items M1 to M8 came from a reading of release 
      - The README lists them.
      - None.
 
+Release 1.4
+-----------
+
+Finding V23 and the minor items M9 to M12 came from a reading of release 1.4's revision 2 and run R16. Their fixes lie in the ECO's scripts, the router's hooks, the ECO's sign-off goal and the documents, and release 1.2's stages stay as released. Revision 2 was made again from release 1.2's database in run R22, which gives every figure below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V23
+     - The ECO chose whether to repair, and repaired, under the flow's sign-off aim, which reads the new paths about 170 ps of setup and 43 ps of hold worse than sign-off does. After the routed repair its timer read -18.8 ps where sign-off passed, so the routed database was opened again, and the two repairs cost 35 hold buffers, 117 resized cells and 772 rerouted nets against 709 touched. The reason given for keeping the aim, that a change to the router's hooks reruns every release stage, is only a rebuild cost, since the start checksum shows that such a rerun leaves release 1.2 unchanged.
+     - medium
+     - Both repairs and the routed step's choice time the layout without the aim, through a router hook that only the ECO's scripts call, on sign-off's parasitics once the layout is routed. The routed step counts a miss at the repair's own margins of 5 ps of setup and 2 ps of hold, which cover the timer's worst optimism against sign-off on the new endpoints (0.2 and 0.1 ps in R16). The ``nets_rerouted`` goal is 775, the 674 nets that the ECO now touches and about 15% for neighbours that the router moves.
+     - Run R22: no hold buffer and 21 resized cells, 728 nets rerouted, release 1.2's final DEF equal to its checksum after every release stage ran again. Sign-off's worst setup slack at SS is +5.3 ps at the new endpoints and +43.9 ps at the changed ones, and the worst hold slack at FF +38.8 and +18.5 ps. Without the aim the timer read sign-off's setup within -0.2 to +14.5 ps, at a median of 0.0 ps.
+   * - M9
+     - The ECO's repairs legalize with the SRAM channels open, and the count of new cells other than taps in the channels was only printed.
+     - low
+     - The placement step and both repairs fail when any new cell other than a tap stands in a channel. The channels hold release 1.2's SRAM capture registers and their hold buffers, and are open during the repairs only so that the taps keep their places beside their start drivers.
+     - Run R22: 0 at each of the three steps. The check failed on the repair step's database with one new gate moved between two SRAMs.
+   * - M10
+     - The largest legalizing move of the ECO's placement (43.0 um) was printed without a bound.
+     - low
+     - The placement step fails above 50.0 um, the 46.0 um from the core's top edge to the lower edge of the SRAM row's keep-out, which a cell that the pull draws into the row must cross, and 4 um for the legalizer's step to a free site.
+     - Run R22: 43.0 um (``eco__64413_``). The check failed with that cell moved 10 um further (53.0 um).
+   * - M11
+     - The script that times the new endpoints in the flow's timer held the router's own command for the aim, outside the tools folder.
+     - low
+     - It calls the ECO's timing hook, which holds the command.
+     - ``make rev2-endpoint-slack`` in run R22.
+   * - M12
+     - A comment in the repair step said that only the new and changed endpoints are repaired, while the repairs see every endpoint.
+     - low
+     - The comment says that start cells and start nets are do-not-touch, so only the patch's cells are sized and only its nets buffered.
+     - None, as the team's style is not checked.
+
 1,250 MHz speed grade
 ---------------------
 
