@@ -138,7 +138,7 @@ Revision 2 is an ECO on release 1.2's routed layout and is handed over with the 
 
 The register map gains ``STALLS`` at ``0x018`` (read-only, ``FROZEN`` in bits 15:0 and ``STARVED`` in bits 31:16), and ``ID`` reads ``0x53474D32`` in place of ``0x53474D31``. Offsets above ``0x018`` answer SLVERR, so software that read ``0x018`` as an unused offset now gets OKAY and the counts. The interface specification's revision 2 section gives the counting and reading rules. No port, clock, latency bound or stream behaviour changes.
 
-Revision 2's timing models differ from release 1.2's where the ECO changed the logic, and where its cells and wires changed the loads and neighbours of start nets. ``make rev2-model-changes`` compares the two sets table by table. The model writer picks each table's index points from the layout, so the revision's tables are read at release 1.2's points. In run R16, 247 of 2,182 tables at SS and 124 at FF moved by more than 0.5 ps:
+Revision 2's timing models differ from release 1.2's where the ECO changed the logic, and where its cells and wires changed the loads and neighbours of start nets. ``make rev2-model-changes`` compares the two sets table by table. The model writer picks each table's index points from the layout, so the revision's tables are read at release 1.2's points. In run R22, 251 of 2,182 tables at SS and 181 at FF moved by more than 0.5 ps:
 
 .. list-table::
    :header-rows: 1
@@ -149,41 +149,45 @@ Revision 2's timing models differ from release 1.2's where the ECO changed the l
      - FF
      - Cause
    * - ``csr_araddr`` hold requirement
-     - -135.2 ps
-     - -68.9 ps
+     - -172.2 ps
+     - -77.8 ps
      - the new read decode
    * - ``csr_araddr`` setup requirement
-     - +74.6 ps
-     - +45.1 ps
-     - the new read decode, which is deeper
+     - +250.4 ps
+     - +124.9 ps
+     - the new read decode, which is deeper and sized only to the block's budget
    * - ``csr_arvalid`` setup requirement
-     - +26.7 ps
-     - +20.2 ps
+     - +193.6 ps
+     - +92.8 ps
      - the new read decode
+   * - ``clk`` minimum period
+     - +86.4 ps
+     - under 0.5 ps
+     - the new counters, which are the worst setup path at SS (885.0 ps against release 1.2's 798.6 ps)
    * - ``csr_bresp[1]`` clock-to-output
-     - +21.1 ps
-     - +9.5 ps
+     - +21.4 ps
+     - +9.7 ps
      - the tap through which the new logic reads its register
    * - clock-to-output of ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_rvalid``, ``csr_bvalid`` and ``csr_irq``
-     - +4.4 to +6.2 ps
-     - +2.3 to +3.1 ps
+     - +1.8 to +6.2 ps
+     - +1.3 to +3.1 ps
      - the tap on the control reset register, which gates them
    * - ``csr_rdata[1]`` clock-to-output
-     - -5.4 ps
-     - -2.1 ps
+     - -5.5 ps
+     - -2.2 ps
      - the old decode's wires beside its nets are gone
    * - ``scan_out[5]`` and ``scan_out[6]`` clock-to-output
-     - +8.8 ps
-     - +4.1 ps
+     - +10.9 ps
+     - +5.1 ps
      - the new wires beside their unchanged nets
    * - ``clk`` minimum high pulse
-     - +29.5 ps
-     - +8.0 ps
+     - +29.8 ps
+     - +8.1 ps
      - the new ``SDFHx3`` registers' own minimum
 
-Each figure is the largest change over a table's index points. No arc of the four streams moves by more than 0.7 ps (``rt_ready`` and ``act_ready`` at SS), and the scan inputs and ``rst_n`` by at most 1.4 ps. A cluster must time the AXI4-Lite interface, ``scan_out[5]`` and ``scan_out[6]`` in shift mode and the minimum pulse width of ``clk`` again with revision 2's models, and can keep release 1.2's results for the streams. The pin capacitance of ``scan_en`` is 1.006 fF at SS and 1.077 fF at FF in both, and of the 68 pins whose capacitance moved, none moved by more than 0.49 fF (``csr_araddr[10]``), all on ``csr_*``, ``clk`` and the scan chain ports.
+Each figure is the largest change over a table's index points. No arc of the four streams moves by more than 0.7 ps (``rt_ready`` at SS), and the scan inputs and the resets by at most 1.9 ps. The ECO repairs its paths to sign-off's own timing with the flow's margin of 5 ps, so the new counters and the new read decode keep less slack than release 1.2's paths, which the flow repaired under its sign-off aim. Both still meet the 889 ps clock and the 980 ps AXI4-Lite budget at SS. A cluster must time the AXI4-Lite interface, ``scan_out[5]`` and ``scan_out[6]`` in shift mode, and the minimum period and pulse width of ``clk`` again with revision 2's models, and can keep release 1.2's results for the streams. The pin capacitance of ``scan_en`` is 1.006 fF at SS and 1.077 fF at FF in both, and of the 59 pins whose capacitance moved, none moved by more than 0.49 fF (``csr_araddr[10]``), all on ``csr_*``, ``clk`` and the scan chain ports.
 
-In run R16 revision 2's models passed both comparisons of ``make views-check``, within 1.3 ps of flat timing in the writer's timer and at most 1.0 ps optimistic against sign-off's timing, and its hand-off SPEF equalled sign-off's extraction at SS, FF and TT.
+In run R22 revision 2's models passed both comparisons of ``make views-check``, within 1.3 ps of flat timing in the writer's timer and at most 1.0 ps optimistic against sign-off's timing, and its hand-off SPEF equalled sign-off's extraction at SS, FF and TT.
 
 1,250 MHz speed grade
 ---------------------
