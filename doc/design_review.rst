@@ -279,7 +279,7 @@ Findings V17 to V21 and the minor items M1 to M8 came from a reading of release 
 Release 1.4
 -----------
 
-Finding V23 and the minor items M9 to M12 came from a reading of release 1.4's revision 2 and run R16. Their fixes lie in the ECO's scripts, the router's hooks, the ECO's sign-off goal and the documents, and release 1.2's stages stay as released. Revision 2 was made again from release 1.2's database in run R22, which gives every figure below.
+Findings V22 to V26 and the minor items M9 to M16 came from a reading of release 1.4. Release 1.2's stages stay as released. Revision 2 was made again from release 1.2's database in run R22, which gives the figures of V23 and M9 to M12, and the 1,250 MHz grade was laid out again for its power recovery (the specification's section on it), in trial run R24 and release run R25.
 
 .. list-table::
    :header-rows: 1
@@ -290,11 +290,31 @@ Finding V23 and the minor items M9 to M12 came from a reading of release 1.4's r
      - Severity
      - Fix
      - Test or run
+   * - V22
+     - Setup and hold repair fought on the same paths, because both aimed at a timer more pessimistic than sign-off. The grade's worst path ran from ``res_ready`` to ``u_res_egress.in_ready`` at +76.4 ps, through four hold buffers worth about 139 ps at SS, with two SLVT cells that setup repair put on the same path. No record gave the 1,446 hold buffers by class or sign-off's hold slack at those ends.
+     - high
+     - The grade's stages run without the router's aim, with margins taken from the measured correlation (18 ps setup, 4 ps hold). Repairs price area below the near-miss premium and keep synthesis's thresholds. Hold buffers are given by class (stream inputs, SRAM inputs, scan hops, drain and egress, the rest) with sign-off's need beside them. For release 1.2, which stays as released, the same classes and the surplus are recorded and listed as open.
+     - Run R23 (``make grade-timer-correlation``, ``make grade-hold-classes``) on release 1.4's grade. Run R25: 713 hold buffers against 1,446, SLVT 6.4% against 15.4%, setup +36.7 ps at SS on an accumulate path with no hold buffer. No class lies within 10% of sign-off's need (stream inputs 599 against 363), which stays listed. On release 1.2's layout (``make hold-correlation`` against an earlier sign-off run of the same final DEF, whose checksum is the released one) sign-off's timing needs 518 of the 1,607 hold buffers: 467 of 1,007 on the stream inputs, none of 233 on the SRAM inputs, 36 of 118 on the scan hops, none of 42 in the drain and egress and 15 of 207 in the rest. Release 1.2 stays as released, and the surplus is listed.
    * - V23
      - The ECO chose whether to repair, and repaired, under the flow's sign-off aim, which reads the new paths about 170 ps of setup and 43 ps of hold worse than sign-off does. After the routed repair its timer read -18.8 ps where sign-off passed, so the routed database was opened again, and the two repairs cost 35 hold buffers, 117 resized cells and 772 rerouted nets against 709 touched. The reason given for keeping the aim, that a change to the router's hooks reruns every release stage, is only a rebuild cost, since the start checksum shows that such a rerun leaves release 1.2 unchanged.
      - medium
      - Both repairs and the routed step's choice time the layout without the aim, through a router hook that only the ECO's scripts call, on sign-off's parasitics once the layout is routed. The routed step counts a miss at the repair's own margins of 5 ps of setup and 2 ps of hold, which cover the timer's worst optimism against sign-off on the new endpoints (0.2 and 0.1 ps in R16). The ``nets_rerouted`` goal is 775, the 674 nets that the ECO now touches and about 15% for neighbours that the router moves.
      - Run R22: no hold buffer and 21 resized cells, 728 nets rerouted, release 1.2's final DEF equal to its checksum after every release stage ran again. Sign-off's worst setup slack at SS is +5.3 ps at the new endpoints and +43.9 ps at the changed ones, and the worst hold slack at FF +38.8 and +18.5 ps. Without the aim the timer read sign-off's setup within -0.2 to +14.5 ps, at a median of 0.0 ps.
+   * - V24
+     - The SRAM tap trim acted in one direction, on the placement-estimate database and in the grade only. From R18 to R19 the SRAM clock spread at SS grew from 25.1 to 38.4 ps, which nothing bounded.
+     - medium
+     - The trim aims every tap at the ungated mean after the repair, in both directions, and takes back a step that leaves an SRAM further from the lead, since one delay buffer measures 14 to 17 ps against the plan's 12. The band is checked on the tree database and on the extracted layout, and the SS spread is bounded at 40 ps (``sram_clock_spread_ss``, derived in the specification). Release 1.2's worst SRAM at 59.9 ps stays as released, and stays listed.
+     - ``make grade-clock-check`` and ``make grade-clock-check-final`` in run R25 (spread 9.0 ps at FF and 18.6 ps at SS on the tree, 7.9 and 16.0 ps extracted, every SRAM in its band); the SS bound seen to fail with ``CHECK_SRAM_SPREAD_SS=5``.
+   * - V25
+     - ``signoff/release_1_2_final_def.sha256`` was committed with changes to release 1.2's constraints and flow scripts, and no run traced it to the released layout.
+     - medium
+     - None needed. Release 1.2 built at its release commit (a1a4943) from a clean clone gives the pinned checksum. Against R20's build, the final DEF, netlist, abstract, models and constraints are equal byte for byte, and the GDS and the hand-off SPEF differ only in their write dates.
+     - Run R21.
+   * - V26
+     - The grade's VSS drop (1.87% against the plan's 1.59%) was given a place, not a cause.
+     - medium
+     - The worst point was ``u_act_bank6.u_ram_clock_buffer6305``, an SRAM clock pin buffer at the dead end of its channel's top VSS followpin (M1 and M2 at y 111.78 um), 3.7 um from the row's only via stack up to the M5 strap, then M6, M7, M8 and the M9 strap to the bump at (190, 80) um. The channel drew 194.1 uA within 10 um at 46.3% density, against 82.6 uA and 40.9% in release 1.2. The grade moves each SRAM's pin buffer along its row to the VSS strap (``flow/1250/clock_built.tcl``). The estimate derived again: with the dead end drawing under 12.9 uA the channel point falls to about 1.47%, and the worst point becomes ``u_act_bank7.u_ram``'s own supply pin, which the SRAM current and the frozen grid set at 1.60%, above the plan's 1.59% with any placement.
+     - ``make ir-hotspot`` on R20's sign-off output; sign-off's drop analysis: 1.60% in trial T3 (run R24), at ``u_act_bank7.u_ram``'s own pin, and 1.67% in run R25, where two logic cells (``_41140_``, ``_68387_``) took the pin buffer's place at the dead end. The blockage over the dead ends that the report derived was not tried, and the drop above 1.59% stays listed.
    * - M9
      - The ECO's repairs legalize with the SRAM channels open, and the count of new cells other than taps in the channels was only printed.
      - low
@@ -315,6 +335,26 @@ Finding V23 and the minor items M9 to M12 came from a reading of release 1.4's r
      - low
      - The comment says that start cells and start nets are do-not-touch, so only the patch's cells are sized and only its nets buffered.
      - None, as the team's style is not checked.
+   * - M13
+     - The 2,400 hold-buffer bound was not derived.
+     - low
+     - The grade's bound is now release 1.4's 1,446, the count that the recovery must beat, and the classes' need is derived in the specification.
+     - ``make grade-cells-check`` in run R25.
+   * - M14
+     - The grade's period stood in three files that nothing compared, and the period variable carried over within a session.
+     - low
+     - ``make grade-period-check`` compares the constraints, the sign-off configuration and the design description, in CI. The flow clears the variable before it reads the constraints.
+     - ``make grade-period-check``, seen to fail on a design description at 0.81 ns and on constraints at 889 ps.
+   * - M15
+     - The scan port comment in the functional constraints said 40% of the period. ``grade_pnr_run`` rewrote the release's command by nested substitution and would fall back silently. The grade's settings repeated a default of the SRAM launch bound.
+     - low
+     - The comment gives the streams' 355 ps. The grade's runs call the layout run with their own files by name. The launch bound stands once, in the release's settings, and the clock checks have no default.
+     - Every grade stage of run R25 ran through the new call.
+   * - M16
+     - R20 listed "no useful skew on port registers" as a fix, though no useful skew is used. The records left out the worst launching register's name. R17's working configuration was not committed. Three files opened with summaries. The grade's picture showed only wiring.
+     - low
+     - R20's table no longer lists it. Run R25 names the worst launching register. R17's configuration is ``signoff/studies/gemm_slice_1250_start.toml`` (``make grade-start-timing``). The summaries are gone. ``make grade-final`` also draws the cells without their wires (``build/1250/final/gemm_slice_cells.png``).
+     - Run R25.
 
 1,250 MHz speed grade
 ---------------------

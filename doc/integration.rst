@@ -240,3 +240,35 @@ total               81.48            91.37            +8.98               +0.90
 The clock's share is each group's dynamic power in release 1.2 times 889/800 less one, and the SRAMs' supply rise. The rest, 0.90 mW of the 9.89 mW, comes from the grade's own cells: more and faster logic from synthesis at 800 ps (31,921 logic cells against 30,254, 15.4% SLVT against 7.3%).
 
 The block's own static drop at those sites is 1.53% on ``VDD`` and 1.87% on ``VSS`` (run R19), against 1.16% and 1.43% for release 1.2. The average drop rose with the power, by 14%, and the worst point by 30%, since the grade's worst ``VSS`` point is a cell in the top row of the channel between ``u_act_bank6`` and ``u_act_bank7``, while release 1.2's worst ``VSS`` point was at ``u_act_bank7``'s own supply pins. A cluster taking the grade keeps its own share within 1.13% on the worse rail, against 1.57% for release 1.2, and must run its drop analysis again.
+
+The recovered grade (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 replaces the grade's layout with one whose repairs aim at sign-off's own figures (run R25). The outline, pins, pin order, grid and bump sites stay release 1.2's, so the cluster's floorplan does not change. Its timing models differ from release 1.4's grade: at SS 1,127 of 2,174 tables moved by more than 0.5 ps, and 1,047 more were written on other index points and are not compared. The largest moves are on the AXI4-Lite outputs, whose clock-to-output fell because the release 1.4 grade's hold buffers on those ports are gone:
+
+================================== ================== ==================
+Arc against release 1.4's grade    Largest change, SS Largest change, FF
+================================== ================== ==================
+``csr_bresp[0]`` clock-to-output   -182.4 ps          -64.0 ps
+``scan_out[2]`` clock-to-output    -181.7 ps          under the above
+``csr_rdata[8]`` clock-to-output   -176.7 ps          under the above
+``wgt_data[37]`` setup requirement under the above    -76.0 ps
+================================== ================== ==================
+
+A cluster that takes the recovered grade re-times every path to and from the block, and checks hold on the AXI4-Lite outputs, whose earliest arrival moved with their clock-to-output. The models passed both comparisons of the views check: within 1.2 ps of flat timing in the writer's timer (``wgt_data[52]`` setup at SS), and at most 1.0 ps optimistic against sign-off's timing (``wgt_data[52]`` hold at SS), with the hand-off SPEF equal to sign-off's extraction at SS, FF and TT.
+
+Power at the workload, from run R25, with release 1.2 from the same run and release 1.4's grade (R19):
+
+=================== ================ ================ ================
+Group               Release 1.2, mW  Grade R19, mW    Grade R25, mW
+=================== ================ ================ ================
+clock tree          6.10             6.81             6.60
+registers           6.96             7.48             7.65
+logic               4.99             6.67             6.01
+hold buffers        0.37             0.41             0.23
+SRAM cells          33.06            36.60            36.65
+SRAM supply         30.00            33.40            33.40
+total               81.48            91.37            90.53
+=================== ================ ================ ================
+
+The recovered grade's drop is 1.52% on ``VDD`` (``FILLER_389_1222``, beside a clock buffer at (67.1, 106.1) um) and 1.67% on ``VSS`` (``_41140_``, at the dead end of the top rail in the channel between ``u_act_bank6`` and ``u_act_bank7``). A cluster taking the recovered grade keeps its own share within 1.33% on the worse rail, against 1.13% for release 1.4's grade and 1.57% for release 1.2, and must run its drop analysis again.

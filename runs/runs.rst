@@ -30,7 +30,11 @@ R17    release 1.2's layout at 1,250 MHz        sign-off timing  +2.1       0   
 R18    1,250 MHz grade, first layout            SIGNOFF FAIL     +80.7      0           +7.9      0        0             7,424      1,360        34.6, 26.1, 25.1   ``r18_grade_first.rst``
 R19    1,250 MHz grade, SRAM taps trimmed       SIGNOFF PASS     +76.4      0           +7.7      0        0             7,426      1,446        34.4, 25.3, 38.4   ``r19_grade_trim.rst``
 R20    release 1.4, three configurations        SIGNOFF PASS     +76.4      0           +7.7      0        0             7,426      1,446        34.4, 25.3, 38.4   ``r20_release.rst``
+R21    release 1.2 at its release commit        views            --         --          --        --       --            --         --           --                 ``r21_release12_trace.rst``
 R22    revision 2 ECO without the aim, V23      SIGNOFF PASS     +5.3       0           +10.0     0        0             7,380      1,556        --                 ``r22_rev2_aim.rst``
+R23    timers against sign-off on R19           sign-off timing  +76.4      0           +7.7      --       --            7,426      1,446        --                 ``r23_timer_correlation.rst``
+R24    grade power recovery, six trials         part sign-off    +36.7      0           +4.2      0        0             7,310      713          --                 ``r24_recovery_trials.rst``
+R25    release 1.5, the recovered grade         SIGNOFF PASS     +36.7      0           +4.2      0        0             7,310      713          --                 ``r25_release.rst``
 ====== ======================================== ================ ========== =========== ========= ======== ============= ========== ============ ================== ===========================
 
 Hold buffers are the hold repair's cells in the final layout, and skew is the spread of the late clock arrival at SS within each group of ``clk`` sinks (registers behind a clock gate, registers without one, SRAM clock pins), on the final extraction. The flow prints both at every stage from the clock tree on, and R07's were read off its databases. R08 gives the flow's own figures, since it was not signed off. R15's, R16's and R22's figures are revision 2's, and their hold buffers are sign-off's count of that group, since the ECO does not report the flow's skew groups.
