@@ -356,6 +356,21 @@ Findings V22 to V26 and the minor items M9 to M16 came from a reading of release
      - R20's table no longer lists it. Run R25 names the worst launching register. R17's configuration is ``signoff/studies/gemm_slice_1250_start.toml`` (``make grade-start-timing``). The summaries are gone. ``make grade-final`` also draws the cells without their wires (``build/1250/final/gemm_slice_cells.png``).
      - Run R25.
 
+Release 1.5
+-----------
+
+Findings V27 to V31 and the minor items M17 and M18 came from a reading of release 1.5 (run R25). V27 to V29 are the grade's fourth attempt at its three missed recovery targets, and the spare-cell base of release 1.6 is laid out with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+
 1,250 MHz speed grade
 ---------------------
 
