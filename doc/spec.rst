@@ -365,3 +365,65 @@ The recovery's trial layouts (run R24) changed three settings of the plan and ad
 - Threshold recovery in the routed repair, tried with the thresholds freed for it alone, changed no cell, so the routed repair recovers by size only. Its recovery round is taken back where it leaves an end under the margin, which happened in most trials.
 - Hold repair deferred to global routing took 1,045 buffers against 873 from the tree stage on, so hold is repaired from the tree stage as before.
 - Each SRAM's clock pin buffer moves along its row to the VSS strap over the row (V26 in the design review), which brought the VSS drop from 1.95% to 1.60% in the trials.
+
+Spare-cell base
+---------------
+
+The base ``gemm_slice_spares`` is revision 2's RTL laid out anew at 889 ps and 1,778 ps, with islands of spare cells, so that later fixes can be made in metal alone. It keeps release 1.2's outline, rows, pins, pin order, M8 and M9 grid and bump sites, so it drops into the cluster in release 1.2's place. Revision 3 (the interface specification's section on it) is the first such fix, made on the base's routed database as ``gemm_slice_rev3``.
+
+What a fix needs
+~~~~~~~~~~~~~~~~
+
+A fix mends control logic: the AXI4-Lite decode, the queues and arbiter, the stream ingress and egress, the freeze and drain control, or the array's operand control. Such a fix takes a few gates and a register or two beside the logic that it mends, a buffer where a new load or a hold miss needs one, and a constant where an input is re-tied. The datapath of the array is not mended in metal, since a change there touches 64 cells at once.
+
+Cell mix
+~~~~~~~~
+
+Each island holds 23 cells, all RVT, the threshold that synthesis gives the flip-flops:
+
+===================================== ===== =================================
+Kind                                  Count Use
+===================================== ===== =================================
+``DFFHQNx1``                          2     a register or a pipeline stage
+``INVx2``                             2     polarity
+``NAND2x1``, ``NOR2x1``               2, 2  any two-input function
+``AND2x2``, ``OR2x2``                 1, 1  gating and merging
+``NAND3x1``, ``NOR3x1``               1, 1  three-input decode
+``AND4x1``, ``OR4x1``                 1, 1  four-input decode
+``AOI21x1``, ``OAI21x1``              1, 1  set, clear and enable terms
+``AOI22x1``, ``OAI22x1``              1, 1  two-way select
+``XOR2x1``                            1     compare and count
+``BUFx2``, ``BUFx4``                  1, 1  a new load, a hold delay
+``TIEHIx1``, ``TIELOx1``              1, 1  inputs re-tied within the island
+===================================== ===== =================================
+
+An island is 186 sites (10.0 um of row) and 2.71 um2, laid out in two abutting rows of at most 96 sites.
+
+Islands and reach
+~~~~~~~~~~~~~~~~~
+
+A fix spends wire on the way to an island and back. At SS a spare of unit drive adds 6.4 ps per fF (``NAND2x1``, RVT, the Liberty table between 23 and 46 fF), and a signal wire carries 0.173 fF and 32.3 ohm per um (the kit's estimate), so a leg of *d* um costs about 1.11 *d* + 0.0028 *d*\ :sup:`2` ps. A fix may spend a tenth of the 889 ps period on its two legs, 89 ps, which two legs of 35 um take (85 ps). Every register of the design must therefore lie within 35 um, measured as the Manhattan distance between cell origins, of a spare of every kind.
+
+Islands stand on a lattice over the logic: two rows at 17 um and 50 um above the core's lower edge and seven columns on a 32.25 um pitch from 16.1 um, 14 islands whose farthest point is 32.6 um away. The SRAM row's five channels hold a register band each, beyond the reach of the lower rows, so each channel takes one island at 92 um, 5 more. The 19 islands hold 437 cells, of which 38 are flip-flops, and 51.5 um2, 0.7% of release 1.2's 7,351 um2 of cells, inside the bound of 3%. An island that falls on a tap or a row end moves along its rows to the nearest free span.
+
+How spares are held
+~~~~~~~~~~~~~~~~~~~
+
+The islands are placed by script before the first global placement, fixed, so that the placer puts the logic round them and no later legalisation moves them. Every spare input is tied to its island's ``TIELO`` output, and every output is left open. The combinational spares and the ties are marked don't-touch, which keeps them through every repair. They are not the design's function: the equivalence checks see them as logic without an observed output, and the power and cell counts give them as a group of their own.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+The spare flip-flops are clocked from the ungated ``clk`` tree, on which the tree builder balances them like any sink, so a fix that uses one needs no change to the tree and sign-off times it at once. Their clock pins cost power at every edge, which the power figures give. They are not marked don't-touch, since the tree builder must be free to drive their clock pins. Their data inputs are tied low.
+
+The spare flip-flops are plain ``DFFHQNx1`` and are not in the scan chains. A chain through a spare would change with every fix that uses it, and the chains keep their 16 lengths of release 1.2. A fix that uses a spare flip-flop adds a register that scan does not reach, which its own record must state.
+
+Check
+~~~~~
+
+``make spares-check`` counts the spares by kind on the final layout against the plan above, finds the don't-touch mark on each combinational spare and tie, and measures every register's distance to the nearest spare of each kind against the 35 um reach. The floorplan check still holds the die, core and rows to release 1.2's.
+
+Base settings
+~~~~~~~~~~~~~
+
+The base is laid out with the recovered grade's settings (the section on its power recovery): no aim, repairs that keep synthesis's thresholds and give slack beyond the margin to power, the SRAM clock pin buffers on the VSS straps, and the two-way SRAM trim. Its margins come from a correlation of its own first layout with sign-off, at 889 ps. It keeps at least +16 ps of setup at SS in both modes and 0 ps of hold at FF, and its targets are those of release 1.6 in the README.
