@@ -41,7 +41,9 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	rev2-frozen-except rev2-frozen-check rev2-model-changes rev2-removals rev2-removals-check rev2-repeat-check rev2-endpoint-slack rev2-rerouted \
 	grade-synth $(addprefix grade-,floorplan pdn place cts route final_db eco) grade-final grade-views grade-own-checks grade-signoff grade-ci-checks grade-model-changes \
 	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes) \
-	grade-layout-check grade-pins-check grade-clock-check
+	grade-layout-check grade-pins-check grade-clock-check \
+	$(addprefix spares-,floorplan pdn place cts route final_db eco final views own-checks signoff check ci-checks model-changes timer-correlation hold-classes signoff-figures) \
+	$(addprefix spares-,scan-shift x-check latency-check cells-check power-sources-check clock-check clock-check-final views-check layout-check pins-check)
 
 all: flow-check clock-check equiv-place
 
@@ -1145,6 +1147,8 @@ grade-period-check:
 # the grade's configuration, its lock and its design description, for CI
 grade-ci-checks: grade-period-check
 	signoff run $(GRADE_CONFIG) --only lock,design -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN)_$(GRADE)_ci
+
+include flow/spares.mk
 
 # what CI runs
 ci: docs-check bench control-units rev2-ci-checks rev2-control-units grade-ci-checks flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
