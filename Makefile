@@ -848,6 +848,8 @@ rev2-signoff: $(REV2_FINAL_GDS) $(REV2_FINAL_IMAGE) $(REV2_VIEWS) rev2-sources
 	$(MAKE) --no-print-directory -k rev2-own-checks || status=1; \
 	exit $$status
 
+include eco/rev3.mk
+
 # the 1,250 MHz speed grade
 # Release 1.2's RTL, closed on a layout of its own under build/1250 with clk at 800 ps and ctl_clk at 1,600 ps.
 # The release's stage scripts run with the grade's constraints (its period ahead of the functional SDC) and
