@@ -1149,7 +1149,7 @@ grade-ci-checks: grade-period-check
 	signoff run $(GRADE_CONFIG) --only lock,design -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN)_$(GRADE)_ci
 
 # what CI runs
-ci: docs-check bench control-units rev2-ci-checks rev2-control-units grade-ci-checks flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
+ci: docs-check bench control-units rev2-ci-checks rev2-control-units rev3-ci-checks rev3-control-units grade-ci-checks flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(FLOW_DIR) $(SIGNOFF_DIR) $(FINAL_DIR) $(VIEWS_DIR)

@@ -21,6 +21,16 @@ $(REV3_SRC)/applied: $(REV3_DIR)/sources.sha256 $(REV2_SRC)/applied
 
 rev3-sources: $(REV3_SRC)/applied
 
+# the patched bench, and the patched unit tests through the simulator's interface in tools/sim.mk
+rev3-bench: rev3-sources
+	signoff run $(REV3_CONFIG) --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/rev3_bench
+
+rev3-ci-checks: rev3-sources
+	signoff run $(REV3_CONFIG) --only lock,design,bench -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/rev3_ci
+
+rev3-control-units: rev3-sources
+	SIM_MK=$(CURDIR)/tools/sim.mk $(REV3_SRC)/tests/unit/control_units.sh --short --work $(REV3_DIR)/control
+
 # synthesis of the patched RTL with the release's script and constraints
 REV3_SYNTH_DIR := $(REV3_DIR)/synth
 REV3_SYNTH_NETLIST := $(REV3_SYNTH_DIR)/$(DESIGN).v
@@ -61,4 +71,4 @@ $(REV3_EQ_SYNTH)/passed: $(REV3_EQ_SYNTH)/inputs.sha256
 
 rev3-equiv-synth: $(REV3_EQ_SYNTH)/passed
 
-.PHONY: rev3-sources rev3-synth rev3-equiv-synth
+.PHONY: rev3-sources rev3-bench rev3-ci-checks rev3-control-units rev3-synth rev3-equiv-synth
