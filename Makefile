@@ -850,6 +850,8 @@ rev2-signoff: $(REV2_FINAL_GDS) $(REV2_FINAL_IMAGE) $(REV2_VIEWS) rev2-sources
 	$(MAKE) --no-print-directory -k rev2-own-checks || status=1; \
 	exit $$status
 
+include eco/rev3.mk
+
 # the 1,250 MHz speed grade
 # Release 1.2's RTL, closed on a layout of its own under build/1250 with clk at 800 ps and ctl_clk at 1,600 ps.
 # The release's stage scripts run with the grade's constraints (its period ahead of the functional SDC) and
@@ -1151,7 +1153,7 @@ grade-ci-checks: grade-period-check
 include flow/spares.mk
 
 # what CI runs
-ci: docs-check bench control-units rev2-ci-checks rev2-control-units grade-ci-checks flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
+ci: docs-check bench control-units rev2-ci-checks rev2-control-units rev3-ci-checks rev3-control-units grade-ci-checks flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(FLOW_DIR) $(SIGNOFF_DIR) $(FINAL_DIR) $(VIEWS_DIR)
