@@ -148,15 +148,14 @@ foreach target $spare_islands {
             incr placed_cells
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] ne "SIGNAL"} {
+                if {[$mterm getSigType] eq "CLOCK"} {
+                    $iterm connect $clock_net
+                } elseif {[$mterm getSigType] ne "SIGNAL"} {
                     continue
-                }
-                if {[$mterm getIoType] eq "OUTPUT"} {
+                } elseif {[$mterm getIoType] eq "OUTPUT"} {
                     if {[string match TIELO* [$master getName]]} {
                         $iterm connect $tie_net
                     }
-                } elseif {[$mterm getName] eq "CLK"} {
-                    $iterm connect $clock_net
                 } else {
                     $iterm connect $tie_net
                 }

@@ -155,6 +155,10 @@ def main():
                 output_loaded = [pin for pin, net in pins if pin in ("Y", "QN", "Q", "H")]
                 if off_tie or output_loaded:
                     used.append(name)
+                clock = connections.get((name, "CLK"))
+                if SEQUENTIAL.match(master) and (clock is None or clock == tie_net):
+                    print(f"check_spares: {name} has no clock")
+                    status = 1
     if used and not args.used:
         print(f"check_spares: {len(used)} spares not held at their ties, first {used[0]}")
         status = 1

@@ -5,13 +5,15 @@ import json
 import re
 import sys
 
-GROUPS = ("clock tree", "registers", "combinational", "hold buffers", "SRAMs")
+GROUPS = ("clock tree", "registers", "combinational", "hold buffers", "spares", "SRAMs")
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|clock_root_buffer|ctl_clk_delay|.*_clock_(buffer|driver|delay))")
 
 
 def group_of(instance, cell):
     if cell.startswith("fakeram"):
         return "SRAMs"
+    if instance.startswith("spare_i"):
+        return "spares"
     if cell.startswith("ICG") or CLOCK_NAMES.match(instance):
         return "clock tree"
     if instance.startswith("hold"):
