@@ -1151,6 +1151,7 @@ grade-ci-checks: grade-period-check
 	signoff run $(GRADE_CONFIG) --only lock,design -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN)_$(GRADE)_ci
 
 include flow/spares.mk
+include eco/rev3_eco.mk
 
 # what CI runs
 ci: docs-check bench control-units rev2-ci-checks rev2-control-units rev3-ci-checks rev3-control-units grade-ci-checks flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early

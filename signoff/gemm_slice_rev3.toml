@@ -14,3 +14,23 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# a metal-only ECO on the spare-cell base's routed layout: the base's cells stand where they were,
+# fill included, and the grid layers are untouched. make spares-def-check holds the start to the
+# base's pinned checksum.
+[frozen]
+start = "build/spares/final/gemm_slice.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -1,0 +1,314 @@
+source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow settings_back.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow figures.tcl]
+set results_dir $::env(ECO_RESULTS)
+set started [clock seconds]
+
+set ::clock_tree_built 1
+load_design $::env(REV3_START_DB)
+set block [ord::get_db_block]
+foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+
+set start_nets [dict create]
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] [expr {[$net getWire] ne "NULL"}]
+}
+set start_cells [llength [$block getInsts]]
+
+# base nets that the patch reads, each checked by its driver
+proc base_net {name driver pin} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "rev3: the base has no net $name"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {[string map {\\ ""} [[$iterm getInst] getName]] ne $driver || [[$iterm getMTerm] getName] ne $pin} {
+                error "rev3: $name is driven by [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not $driver/$pin"
+            }
+            return $net
+        }
+    }
+    error "rev3: $name has no driver"
+}
+
+set word_high_zero [base_net _13765_ _43209_ Y]
+set word_top_zero [base_net _13766_ _43210_ Y]
+set word_bit3_zero [base_net _09917_ {u_csr_axil.write_word[3]$_DFFE_PP_} QN]
+set word_bit2_low [base_net _09916_ {u_csr_axil.write_word[2]$_DFFE_PP_} QN]
+set word_bit1_low [base_net _09915_ {u_csr_axil.write_word[1]$_DFFE_PP_} QN]
+set word_bit0_high [base_net _19878_ _49223_ Y]
+set address_held [base_net _13749_ _43193_ Y]
+set data_held_low [base_net _08178_ {u_csr_axil.w_held$_DFF_P_} QN]
+set strobe_low [base_net _08180_ {u_csr_axil.write_strobe$_DFFE_PP_} QN]
+set data_bit0_low [base_net _08641_ {u_csr_axil.write_data[0]$_DFFE_PP_} QN]
+set counts_run [base_net _13758_ _43202_ Y]
+set read_data0 [base_net _37462_ _64427_ Y]
+set read_identity [base_net _37468_ _64433_ Y]
+
+# the counts' run net through its repair buffers and inverters, with each branch's polarity
+set branches [list [list $counts_run 0]]
+for {set index 0} {$index < [llength $branches]} {incr index} {
+    lassign [lindex $branches $index] net inverted
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isInputSignal] && [string match rebuffer* [$inst getName]] && [regexp {^(BUF|INV)} $master]} {
+            set output [[$inst findITerm Y] getNet]
+            lappend branches [list $output [expr {$inverted ^ [string match INV* $master]}]]
+        }
+    }
+}
+
+# registers in a gate's fan-out, through logic
+proc fanout_registers {inst} {
+    set registers [dict create]
+    set seen [dict create]
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                set next [$load getInst]
+                if {![$load isInputSignal] || [dict exists $seen [$next getName]]} {
+                    continue
+                }
+                dict set seen [$next getName] 1
+                if {[[$next getMaster] isSequential]} {
+                    dict set registers [regsub {\[.*$} [$next getName] ""] 1
+                } else {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return [dict keys $registers]
+}
+
+# pins of the counts' run net that only the stall counts read
+set moves {}
+set kept 0
+foreach branch $branches {
+    lassign $branch net inverted
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match rebuffer* [$inst getName]] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set registers [fanout_registers $inst]
+        set stalls [lsearch -all -inline -regexp $registers {u_csr_axil\.(frozen|starved)_count}]
+        if {[llength $stalls] == 0} {
+            incr kept
+            continue
+        }
+        if {[llength $stalls] != [llength $registers]} {
+            error "rev3: [$inst getName] feeds the stall counts and other registers: $registers"
+        }
+        lappend moves [list $iterm $inverted]
+    }
+}
+puts "rev3: [llength $moves] pins of the counts' run net feed only the stall counts, $kept feed other registers"
+
+# free spares, nearest first
+proc spare_location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc take_spare {kind nets} {
+    set block [ord::get_db_block]
+    set x 0
+    set y 0
+    set count 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            lassign [spare_location [$iterm getInst]] pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+            incr count
+        }
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set best ""
+    foreach inst [$block getInsts] {
+        if {![regexp "^spare_i\\d+_[string tolower $kind]_\\d+$" [$inst getName]]} {
+            continue
+        }
+        if {[[$inst findITerm Y] getNet] ne "NULL"} {
+            continue
+        }
+        lassign [spare_location $inst] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+        }
+    }
+    if {$best eq ""} {
+        error "rev3: no free spare $kind"
+    }
+    return [lindex $best 1]
+}
+
+# a spare's inputs leave their tie for the given nets, and its output drives a new net
+set touched [dict create]
+set used {}
+proc build {kind inputs output_name} {
+    global touched used
+    set block [ord::get_db_block]
+    set nets {}
+    foreach {pin net} $inputs {
+        lappend nets $net
+    }
+    set inst [take_spare $kind $nets]
+    # a used spare leaves the held pool
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+            [$iterm getNet] setDoNotTouch 0
+        }
+    }
+    foreach {pin net} $inputs {
+        set iterm [$inst findITerm $pin]
+        dict set touched [[$iterm getNet] getName] "spare input left its tie"
+        $iterm disconnect
+        $iterm connect $net
+        dict set touched [$net getName] "new load [$inst getName]/$pin"
+    }
+    set output [odb::dbNet_create $block $output_name]
+    [$inst findITerm Y] connect $output
+    dict set touched $output_name "new net"
+    lappend used [$inst getName]
+    lassign [spare_location $inst] x y
+    puts [format "rev3: %s from %s at (%.1f, %.1f) um" $output_name [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    return $output
+}
+
+# STALLS clear decode
+# word 6 with both handshakes held, strobe 0 and data bit 0 set
+set clear_word [build AND4x1 [list A $word_high_zero B $word_top_zero C $word_bit3_zero D $address_held] rev3_clear_word]
+set clear_low [build NOR3x1 [list A $word_bit2_low B $word_bit1_low C $data_held_low] rev3_clear_low]
+set clear_data [build NOR3x1 [list A $strobe_low B $data_bit0_low C $word_bit0_high] rev3_clear_data]
+set clear_low_n [build NAND3x1 [list A $clear_word B $clear_low C $clear_data] rev3_clear_n]
+
+# the stall counts run only while neither domain's reset nor the clear is asserted
+set stalls_run [build AND2x2 [list A $counts_run B $clear_low_n] rev3_stalls_run]
+set stalls_reset [build NAND2x1 [list A $counts_run B $clear_low_n] rev3_stalls_reset]
+foreach move $moves {
+    lassign $move iterm inverted
+    dict set touched [[$iterm getNet] getName] "lost a pin to the stall counts' run"
+    $iterm disconnect
+    $iterm connect [expr {$inverted ? $stalls_reset : $stalls_run}]
+}
+
+# ID bit 0 on a read of word 0
+set read_data0_id [build OR2x2 [list A $read_data0 B $read_identity] rev3_read_data0]
+set capture [[$block findInst {u_csr_axil.csr_rdata\[0\]$_DFFE_PP_}] findITerm D]
+if {[$capture getNet] ne $read_data0} {
+    error "rev3: csr_rdata\[0\] does not capture [$read_data0 getName]"
+}
+$capture disconnect
+$capture connect $read_data0_id
+dict set touched [$read_data0 getName] "lost csr_rdata\[0\]/D"
+puts "rev3: [llength $used] spares in use: [join $used {, }]"
+
+# nets the start routed on a layer the ECO would change
+set held_layers {M6 M7 M8 M9}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layers [dict create]
+    while {[set opcode [$decoder next]] != 11} {
+        if {[$decoder getLayer] ne "NULL"} {
+            dict set layers [[$decoder getLayer] getName] 1
+        }
+    }
+    foreach layer $held_layers {
+        if {[dict exists $layers $layer]} {
+            puts "rev3: touched net $name has wires on $layer"
+        }
+    }
+}
+
+# incremental routing of the touched nets, with the layers from M6 up closed to them
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+set_global_routing_layer_adjustment M6-M7 0.99
+global_route -start_incremental
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $results_dir/r3_route_drc.rpt \
+    -droute_end_iter $route_drc_iterations {*}[router_options detailed_route]
+set violations [drc_count $results_dir/r3_route_drc.rpt]
+
+global_connect
+check_placement -verbose
+drt::check_drc -output_file $results_dir/r3_final_drc.rpt
+set violations [drc_count $results_dir/r3_final_drc.rpt]
+run_hook final_checks
+
+set file [open $results_dir/routed_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+    set kind [expr {[dict exists $start_nets $name] ? "start" : "new"}]
+    puts $file "$name $kind [dict get $touched $name]"
+}
+close $file
+if {[llength [$block getInsts]] != $start_cells} {
+    error "rev3: the instance count moved from $start_cells to [llength [$block getInsts]]"
+}
+
+save_stage r3_eco
+write_verilog $results_dir/r3_eco.v
+
+# the new and changed ends, on the open extraction
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $results_dir/r3_eco.spef
+read_spef $results_dir/r3_eco.spef
+read_constraints_again rev3_extracted
+
+# the changed ends: the stall counts, csr_rdata[0] and the used spare flip-flops if any
+set pins {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_csr_axil\.((frozen|starved)_count\[\d+\]|csr_rdata\[0\])} [string map {\\ ""} [$inst getName]]]} {
+        lappend pins "[$inst getName]/D"
+    }
+}
+set report [open $results_dir/r3_ends.txt w]
+foreach pin [lsort $pins] {
+    foreach {scene side} {ss_func max ff_func min} {
+        set ends [find_timing_paths -to [get_pins $pin] -path_delay $side -scenes $scene -endpoint_path_count 1 -group_path_count 1]
+        if {[llength $ends] == 0} {
+            error "rev3: no $side path to $pin in $scene"
+        }
+        puts $report [format "rev3_end %s %s %s %.1f" $scene $side $pin [expr {[[lindex $ends 0] slack] * 1e12}]]
+    }
+}
+close $report
+puts "rev3: $violations routing violations, [dict size $touched] nets routed again, [expr {[clock seconds] - $started}] s"
