@@ -352,3 +352,39 @@ Where the counts are in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The implementation of revision 2 is given in the design specification's section on revision 2.
+
+Revision 3
+----------
+
+Revision 3 lets the cluster's software clear ``STALLS``, so that both counts can be taken over an interval of its choice, and has a new identity value. Everything above describes revision 2 and holds for revision 3 except where this section amends it. Nothing else changes: no port, pin, clock, latency bound or stream behaviour, and no other register's contents or timing.
+
+Register map
+~~~~~~~~~~~~
+
+=========== ============== ====== =========== ==================================================
+Offset      Name           Access Reset       Contents
+=========== ============== ====== =========== ==================================================
+``0x000``   ``ID``         RO     0x53474D33  identification, revision 3
+``0x018``   ``STALLS``     W1C    0           stall counts since the last reset of either domain
+                                              or the last clear
+=========== ============== ====== =========== ==================================================
+
+A write to ``STALLS`` with ``csr_wstrb[0]`` high and ``csr_wdata[0]`` at 1 clears both fields, so only bit 0 is write-one-to-clear. The other data bits and strobes are not read. Any other write to ``STALLS`` has no effect, and a write to any other offset leaves ``STALLS`` as it is, whatever its bit 0. Every write to ``STALLS`` answers OKAY. This replaces revision 2's statement that writes to ``STALLS`` have no effect.
+
+Timing of the clear
+~~~~~~~~~~~~~~~~~~~
+
+A write is accepted at the control edge at which the later of its address and data beats transfers. Let ``c`` be the core edge that this control edge follows. The clear is decoded on ``ctl_clk`` and holds for the whole control cycle after that edge, so both fields load 0 at the two core edges inside it, ``c + 1`` and ``c + 2``. Since ``ctl_clk`` rises 0 to 60 ps after ``clk``, edge ``c + 1`` lies between the two control edges, and edge ``c + 2`` comes 0 to 60 ps before the next control edge, which is the edge at which ``csr_bvalid`` rises for the write.
+
+Cycles ``c`` and ``c + 1``, which would be added at those two edges, are not counted, and neither is any cycle before them. Counting starts again with core cycle ``c + 2``, added at edge ``c + 3``, so at core edge ``m`` (from ``c + 2`` on) a field holds the counted cycles from ``c + 2`` to ``m - 1``. A field at ``0xFFFF`` is cleared in the same way and then counts from ``c + 2`` as after a reset. For a run of cycles that contains a clear, revision 2's sum of ``FROZEN``, ``STARVED`` and the cycles that neither field counts holds from cycle ``c + 2``.
+
+The clear reaches the core registers as a path between the two clocks, which is a synchronous path of one core period (Clocks and resets) and is timed to edge ``c + 1``.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+- A count in cycle ``c`` or ``c + 1``: the clear wins, and the count is lost.
+- A read of ``STALLS`` accepted at the control edge that accepts the clear, or earlier, returns the counts from before the clear, as for the other registers. A read accepted at the control edge that follows core edge ``r``, later than that, returns the cycles from ``c + 2`` to ``r - 2``. A read accepted at the edge at which ``csr_bvalid`` rises (``r = c + 2``) so returns 0, although a read of ``CONFIG`` accepted at that edge still returns the value from before its write.
+- Clears that follow each other: the slave takes one write at a time, and each clear acts as above at its own edges.
+- A core reset: both clear the same registers, so the fields are 0 from the earlier of the two. The reset's rules then apply (revision 2, Resets). The write completes with OKAY, since the control domain is not reset.
+- A control reset: if the domain enters reset at or before the control edge at which ``csr_bvalid`` would rise, the write's response is lost, as for any write in progress. The counts are cleared by the reset in any case, from the core edge after the control edge at which the domain enters reset, so they are 0 from the earlier of that edge and ``c + 1`` until counting starts again after the reset (revision 2, Resets).
