@@ -24,3 +24,7 @@ sim_bench_run = $(1)/bench +verilator+seed+1 $(2)
 
 # the simulator's Verilator interface, for the unit tests' own harnesses
 sim_verilate = poppy verilate
+
+# $(call sim_bench_run_all,FOLDER,PLUSARGS) goes on past a failed check, so that every failure of
+# the run is printed
+sim_bench_run_all = $(call sim_bench_run,$(1),$(2)) +verilator+error+limit+1000
