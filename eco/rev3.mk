@@ -31,6 +31,11 @@ rev3-ci-checks: rev3-sources
 rev3-control-units: rev3-sources
 	SIM_MK=$(CURDIR)/tools/sim.mk $(REV3_SRC)/tests/unit/control_units.sh --short --work $(REV3_DIR)/control
 
+# the csr run of revision 3's bench on revision 2's RTL, where each new test must fail by its own
+# message, and on copies of revision 3 without one term of the clear's decode each
+rev3-tests-on-rev2: rev2-sources rev3-sources
+	eco/rev3_tests_on_rev2.sh
+
 # synthesis of the patched RTL with the release's script and constraints
 REV3_SYNTH_DIR := $(REV3_DIR)/synth
 REV3_SYNTH_NETLIST := $(REV3_SYNTH_DIR)/$(DESIGN).v
@@ -71,4 +76,4 @@ $(REV3_EQ_SYNTH)/passed: $(REV3_EQ_SYNTH)/inputs.sha256
 
 rev3-equiv-synth: $(REV3_EQ_SYNTH)/passed
 
-.PHONY: rev3-sources rev3-bench rev3-ci-checks rev3-control-units rev3-synth rev3-equiv-synth
+.PHONY: rev3-sources rev3-bench rev3-ci-checks rev3-control-units rev3-tests-on-rev2 rev3-synth rev3-equiv-synth

@@ -48,7 +48,7 @@ while a pair waits keeps its random data and expects the clear that its bit 0 as
      if (wait_cycles > hang_limit)
        hang_limit = wait_cycles + 20000;
      while (edge_now < from + wait_cycles && !abort_run)
-@@ -2417,13 +2431,108 @@
+@@ -2417,13 +2431,134 @@
      wait_done(20000, "starved count");
      wait_quiet("starved count");
      $display("  STARVED with no tile sent for %0d cycles and its last beat at edge %0d: %0d cycles", wait_cycles, last_tile_edge,
@@ -116,8 +116,15 @@ while a pair waits keeps its random data and expects the clear that its bit 0 as
 +    longint cleared_at;
 +    longint accepted;
 +    longint step;
++    longint write_edge;
++    longint late;
 +    logic [15:0] frozen;
 +    logic [15:0] starved;
++    logic [31:0] data;
++    logic [1:0] resp;
++    logic [1:0] read_resp;
++    bit done;
++    bit read_done;
 +    prod_tiles_run = 1'b0;
 +    e = bench::rnd_range(0, 7);
 +    t = bench::pick_slot();
@@ -137,7 +144,26 @@ while a pair waits keeps its random data and expects the clear that its bit 0 as
 +      bench::fail($sformatf("STALLS read at edge %0d after a clear mid-count up to edge %0d: FROZEN %0d STARVED %0d, expected 0 and %0d or %0d",
 +                            accepted, cleared_at, frozen, starved, accepted - 1 - cleared_at, accepted - cleared_at));
 +
-+    csr_write(A_STALLS, 32'hffff_ffff);
++    // a read presented a control cycle after the clear, so that it lands after the clear's edge
++    stalls_reading = 1'b1;
++    fork
++      axi_write(A_STALLS, 32'hffff_ffff, 4'hf, 0, 0, 0, resp, done);
++      axi_read(A_STALLS, 1, 0, data, read_resp, read_done);
++    join
++    stalls_reading = 1'b0;
++    cleared_at = axi_write_core;
++    write_edge = axi_aw_edge > axi_w_edge ? axi_aw_edge : axi_w_edge;
++    late = axi_ar_core - 1 - cleared_at;
++    if (late < 0)
++      late = 0;
++    if (resp !== OKAY || read_resp !== OKAY)
++      bench::fail($sformatf("STALLS clear answered %b and its read %b, not OKAY", resp, read_resp));
++    if (axi_ar_edge > write_edge && !(data == {16'(late), 16'd0} || data == {16'(axi_ar_core - cleared_at), 16'd0}))
++      bench::fail($sformatf("STALLS read %0d control cycles after its clear up to edge %0d, at edge %0d, gave 0x%08h, expected STARVED %0d or %0d",
++                            axi_ar_edge - write_edge, cleared_at, axi_ar_core, data, late, axi_ar_core - cleared_at));
++    $display("  STALLS cleared while STARVED counts, with a read accepted %0d control cycles after the clear: 0x%08h",
++             axi_ar_edge - write_edge, data);
++
 +    csr_write_full(A_STALLS, 32'h0000_0003, 4'h1, 0, 0, 0);
 +    cleared_at = axi_write_core;
 +    stalls_read(frozen, starved, accepted);
@@ -159,7 +185,7 @@ while a pair waits keeps its random data and expects the clear that its bit 0 as
    // Each reset alone while one field counts, with a read presented as soon as the reset ends.
    // A core reset clears both fields and nothing counts until a pair is queued again. After a
    // control reset the field counts again from the core edge that the control edge leaving
-@@ -3396,6 +3505,10 @@
+@@ -3396,6 +3531,10 @@
      stall_frozen_case(3, 700, 1'b0);
      prod_tiles_run = 1'b1;
  
