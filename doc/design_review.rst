@@ -221,7 +221,7 @@ The other cases worked through gave no fault. A write with ``csr_wstrb[0]`` low 
      - A read of ``STALLS`` accepted at the control edge that raises ``csr_bvalid`` for a clear returns 0, since the clear acts at the core edge before it, while a read of ``CONFIG`` accepted at that edge still returns the value before its write. The rule that a read in the cycle of a write returns the old value covers only the edge that accepts the write, so the value of a read raced against a clear was open.
      - low
      - The specification states both: a read accepted at the edge that accepts the clear, or earlier, returns the old counts, and a read accepted at a later edge ``r`` returns the cycles from ``c + 2`` to ``r - 2``.
-     - ``csr``: with ``FROZEN`` saturated, a clear and a read of ``STALLS`` presented together. In run Rxx the read was accepted at the clear's own edge and returned the old 0x034AFFFF. A read accepted one control edge later was not reached by this run.
+     - ``csr``: with ``FROZEN`` saturated, a clear and a read of ``STALLS`` presented together, and while ``STARVED`` counts, a clear with a read presented one control cycle behind it. In run Rxx the first read was accepted at the clear's own edge and returned the old 0x034AFFFF, and the second at the edge that raised ``csr_bvalid`` and returned 0.
    * - E9
      - Revision 2's testbench writes a random word to ``STALLS`` while a pair waits for its tile, in the ``underrun`` and ``resets`` runs, and expects no effect. On revision 3 every word with bit 0 set clears the counts: the ``underrun`` run's word 0x193233E3 does, and its next read fails.
      - medium
@@ -231,7 +231,7 @@ The other cases worked through gave no fault. A write with ``csr_wstrb[0]`` low 
      - The counts have no reset net of their own. In revision 2's synthesized netlist (``make rev2-synth``) the term that neither domain is in reset drives 59 pins, 31 in the stall counts' logic and 27 in that of ``RESULTS``, and its inverse drives 14 more, 6 for the stall counts, with one gate shared by both. An ECO that adds the clear as one gate on that net also clears ``RESULTS`` at every clear of ``STALLS``.
      - high
      - The ECO gives the stall counts a reset term of their own, built from spare cells, and moves their pins of the shared net and of its inverse to it, so that ``RESULTS`` keeps the old net. The RTL form stays as it is, since equivalence with it is what decides.
-     - ``csr``: ``RESULTS`` is checked after the clears, and a copy of revision 3 whose clear also reaches ``RESULTS`` fails there (``make rev3-tests-on-rev2``). For the ECO, sign-off's equivalence and gate-level checks on its final netlist (run Rxx, to come).
+     - ``csr``: ``RESULTS`` is checked after the clears, and a copy of revision 3 whose clear also reaches ``RESULTS`` fails there, at 21 against 31 (``make rev3-tests-on-rev2``). For the ECO, sign-off's equivalence and gate-level checks on its final netlist (run Rxx, to come).
    * - E11
      - The locked testbench and revision 2's patched testbench and unit test expect ``ID`` 0x53474D32 and a ``STALLS`` that no write changes. On revision 3 their ``csr`` runs fail at the ``ID`` check.
      - low

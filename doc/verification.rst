@@ -325,6 +325,90 @@ Weaknesses
 - Revision 2's testbench ran on a netlist only through sign-off's gate simulation of the ECO's final netlist, which passed its 24 items in run R16. The own checks of the layout (scan shift through every chain, unknown outputs after reset on the RTL and the final netlist) also passed on revision 2 in R16.
 - The three survivors of the second draw in released logic have no better test yet, and why no run reaches them was not traced.
 
+Revision 3
+----------
+
+Revision 3 lets a write of 1 to bit 0 of ``STALLS`` clear both counts, and has a new ``ID`` (interface specification, section Revision 3). Its RTL, testbench and unit-test patches (``eco/rev3_rtl.patch``, ``eco/rev3_tb.patch`` and ``eco/rev3_unit.patch``) apply on top of revision 2's, and ``make rev3-sources`` writes the result to ``build/rev3/src``. As for revision 2 there is no model patch. ``make rev3-bench`` runs sign-off's lock, design, bench, coverage and mutation checks under revision 3's configuration, and CI runs ``make rev3-ci-checks`` and ``make rev3-control-units``. The figures below are from run Rxx.
+
+Changed expectations
+~~~~~~~~~~~~~~~~~~~~
+
+============================================== ============================ ================================
+Check                                          Revision 2                   Revision 3
+============================================== ============================ ================================
+``ID``                                         0x53474D32                   0x53474D33
+random word written to ``STALLS`` while a pair no effect                    cleared where its bit 0 is 1
+waits (``underrun``, ``resets``)
+============================================== ============================ ================================
+
+The random word is drawn as before, so those runs keep revision 2's traffic. The ``underrun`` run's word 0x193233E3 clears, and that of ``resets`` has bit 0 at 0. The ``csr`` run's traffic differs from revision 2's from the new cases on, because the pair that they route draws from the testbench's generator.
+
+Clear tests
+~~~~~~~~~~~
+
+A clear accepted at the control edge that follows core edge ``c`` ends at core edge ``c + 2``, which the testbench takes from the write's accepting edge. A read accepted at the control edge that follows core edge ``a`` accepts the value of edge ``a - 1`` or ``a``, as in revision 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Run
+     - Test
+     - Expected value
+   * - ``csr``
+     - with ``FROZEN`` saturated and nothing queued, 0xFFFFFFFE to ``STALLS`` with every strobe, 1 with ``csr_wstrb[0]`` low, and 0xFFFFFFFF to ``RESULTS``, 0x01C and 0x418
+     - OKAY, SLVERR for the last two, and the counts unchanged after each
+   * - ``csr``
+     - a clear of the saturated counts, with a read of ``STALLS`` presented with it
+     - the old counts from a read accepted at the clear's edge (0x034AFFFF), 0 from a later one, and 0 after the clear
+   * - ``csr``
+     - a pair waits for its tile, so ``STARVED`` counts in every cycle, and a clear lands 20 cycles after ``D + 4``
+     - ``FROZEN`` 0 and ``STARVED`` ``a - 1 - (c + 2)`` or ``a - (c + 2)``
+   * - ``csr``
+     - the same, with a read presented one control cycle behind the clear
+     - 0, from a read accepted at the edge that raises ``csr_bvalid``
+   * - ``csr``
+     - a second clear right after it, then the tile
+     - as for the first, and once the group has started exactly the first step less ``c + 2`` of the last clear (269)
+   * - ``csr``
+     - ``RESULTS`` after the clears
+     - unchanged by them
+   * - unit test
+     - the same writes on saturated counts, a clear of the saturated counts, and a clear while ``array_frozen`` is held for 200 cycles
+     - no change, 0, and the frozen edges after the one at which ``csr_bvalid`` rises
+
+Seen to fail
+~~~~~~~~~~~~
+
+``make rev3-tests-on-rev2`` builds revision 3's testbench on each design below and runs its ``csr`` run through every failure. It passes only when each test under study fails by its own message, the run passes on revision 3, and the patched unit test fails on revision 2. Given revision 3's RTL in place of revision 2's, it fails.
+
+==================================================== ==================================================================
+Design                                               Failures, as printed
+==================================================== ==================================================================
+revision 2's RTL                                     ``ID`` read 0x53474d32. Saturated clear: FROZEN 65535 STARVED 842,
+                                                     expected 0 and 0. Mid-count: STARVED 872, expected 5 or 6. Read
+                                                     behind the clear: 0x0370ffff. Back-to-back: STARVED 894, expected
+                                                     5 or 6. After the group: STARVED 1157, expected 269. Unit test: 5
+                                                     errors, the first "read 018: got ffffffff, expected 00000000"
+revision 3 without ``write_data[0]`` in the clear    write with ``csr_wdata[0]`` at 0: FROZEN 0 STARVED 0, expected
+                                                     65535 and 842
+revision 3 without ``write_strobe`` in the clear     write of 1 with ``csr_wstrb[0]`` at 0: the same
+revision 3 without the word decode in the clear      writes of 1 to other words: the same
+revision 3 whose clear also reaches ``RESULTS``      RESULTS after 10 tokens: 21, expected 31
+==================================================== ==================================================================
+
+Runs and mutants
+~~~~~~~~~~~~~~~~
+
+``make rev3-bench`` passed the lock, design, bench, coverage and mutation checks in 5.2 minutes, with 84 s for the twelve runs. Line coverage is 99.8% (811 of 813) and branch coverage 99.0% (285 of 288), with the same lines left in the arbiter as in revision 2. The mutation check caught 29 of 30 mutants of the whole design and 20 of 20 in control logic. Its one survivor is again the arbiter's ``lane_pop[43]`` mutant, and its draw placed no mutant in the clear.
+
+Weaknesses
+~~~~~~~~~~
+
+- The top-level testbench clears ``FROZEN`` only while it is saturated and still. A clear while ``FROZEN`` counts is checked only by the unit test.
+- A clear in the cycles of a core or control reset was worked through in the specification and not simulated.
+- The clear has run only on the RTL. Revision 3's synthesized netlist is proved equal to its RTL (``make rev3-equiv-synth``). Gate-level runs and the check of the counts' reset net in the ECO (design review, E10) wait for the ECO's final netlist.
+
 1,250 MHz grade
 ---------------
 
