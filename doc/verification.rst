@@ -400,7 +400,7 @@ revision 3 whose clear also reaches ``RESULTS``      RESULTS after 10 tokens: 21
 Runs and mutants
 ~~~~~~~~~~~~~~~~
 
-``make rev3-bench`` passed the lock, design, bench, coverage and mutation checks in 5.2 minutes, with 84 s for the twelve runs. Line coverage is 99.8% (811 of 813) and branch coverage 99.0% (285 of 288), with the same lines left in the arbiter as in revision 2. The mutation check caught 29 of 30 mutants of the whole design and 20 of 20 in control logic. Its one survivor is again the arbiter's ``lane_pop[43]`` mutant, and its draw placed no mutant in the clear.
+``make rev3-bench`` passed the lock, design, bench, coverage and mutation checks in 5.2 minutes, with 80 s for the twelve runs. Line coverage is 99.8% (811 of 813) and branch coverage 99.0% (285 of 288), with the same lines left in the arbiter as in revision 2. The mutation check caught 29 of 30 mutants of the whole design and 20 of 20 in control logic. Its one survivor is again the arbiter's ``lane_pop[43]`` mutant, and its draw placed no mutant in the clear.
 
 Weaknesses
 ~~~~~~~~~~
