@@ -34,7 +34,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
 	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
-	clock-check clock-check-final start-def-check spef-check grade-timer-correlation grade-period-check grade-start-timing derate-figures sram-slack power-breakdown ir-hotspot slack-classes control-units mutant-tests cts route final_db final eco views signoff release-signoff clean FORCE \
+	clock-check clock-check-final start-def-check release-rebuild release-rebuild-inputs release-rebuild-check spef-check grade-timer-correlation grade-period-check grade-start-timing derate-figures sram-slack power-breakdown ir-hotspot slack-classes control-units mutant-tests cts route final_db final eco views signoff release-signoff clean FORCE \
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
@@ -150,6 +150,35 @@ START_DEF_SHA256 := signoff/release_1_2_final_def.sha256
 
 start-def-check: $(FINAL_DEF)
 	sha256sum --check --strict $(START_DEF_SHA256)
+
+# a release commit's configuration rebuilt in a clean clone under build/rebuild, its final DEF against a pinned checksum
+# The checksum file names the DEF from the repository root and is read from this checkout, since it may postdate the commit.
+# The layouts depend on the thread count, so NUM_THREADS must be the one of the run that wrote the checksum.
+REBUILD_COMMIT ?=
+REBUILD_TARGET ?= grade-final
+REBUILD_SHA256 ?=
+REBUILD_DIR = $(BUILD)/rebuild/$(REBUILD_COMMIT)
+
+release-rebuild-inputs:
+	@test -n "$(REBUILD_COMMIT)" && test -n "$(REBUILD_SHA256)" \
+		|| { echo "release-rebuild: set REBUILD_COMMIT and REBUILD_SHA256"; exit 1; }
+	@test -s $(REBUILD_SHA256) || { echo "release-rebuild: $(REBUILD_SHA256) is missing or empty"; exit 1; }
+	git rev-parse --verify --quiet $(REBUILD_COMMIT)^{commit}
+
+release-rebuild: release-rebuild-inputs
+	rm -rf $(REBUILD_DIR) $(REBUILD_DIR).log
+	mkdir -p $(dir $(REBUILD_DIR))
+	git clone -q --no-checkout $(CURDIR) $(REBUILD_DIR)
+	git -C $(REBUILD_DIR) checkout -q --detach $(REBUILD_COMMIT)
+	mkdir $(REBUILD_DIR)/build
+	$(MAKE) -C $(REBUILD_DIR) $(REBUILD_TARGET) NUM_THREADS=$(NUM_THREADS) CHECK_THREADS=$(CHECK_THREADS) > $(REBUILD_DIR).log 2>&1 \
+		|| { tail -n 30 $(REBUILD_DIR).log; exit 1; }
+	$(MAKE) --no-print-directory release-rebuild-check
+
+release-rebuild-check: release-rebuild-inputs
+	test "$$(git -C $(REBUILD_DIR) rev-parse HEAD)" = "$$(git rev-parse $(REBUILD_COMMIT)^{commit})"
+	test -z "$$(git -C $(REBUILD_DIR) status --porcelain --untracked-files=no)"
+	cd $(REBUILD_DIR) && sha256sum --check --strict $(abspath $(REBUILD_SHA256))
 
 # views for the cluster
 # Each view is a target of its own under build/views. The timing models, the
