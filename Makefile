@@ -472,7 +472,7 @@ IR_RADIUS ?= 10
 
 ir-hotspot:
 	python3 scripts/ir_hotspot.py $(IR_RUN) $(IR_DEF) $(if $(IR_REFERENCE),--reference $(IR_REFERENCE)) \
-		--net $(IR_NET) --radius $(IR_RADIUS) --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)
+		--net $(IR_NET) --radius $(IR_RADIUS) --sources $(SIGNOFF_COMMON) --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)
 
 # timed ends by path class in sign-off's own sessions of a run: setup at SS under 100 ps and hold at FF under 30 ps, in each mode
 SLACK_CLASSES_DIR ?= $(FLOW_DIR)/classes

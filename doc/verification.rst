@@ -367,7 +367,7 @@ Hold buffers and path classes
 
 ``make grade-cells-check`` also counts the hold repair's cells in the grade's final DEF against 1,445, fewer than release 1.4's 1,446, which the recovered grade must beat: 713 in run R25. With the bound set to 1,000 (``GRADE_HOLD_BUFFERS_MAX=1000``) it failed on R18's layout (1,360).
 
-``make grade-period-check`` compares the grade's period in its constraints, its sign-off configuration and its design description, and runs in CI. It failed on a design description at 0.81 ns and on constraints at 889 ps. The clock checks bound the SRAM clocks' spread at SS where a configuration sets ``sram_clock_spread_ss`` (40 ps for the grade) and failed with the bound at 5 ps (``CHECK_SRAM_SPREAD_SS=5``) on a trial layout's tree database (34.4 ps). ``make grade-timer-correlation`` and ``make ir-hotspot`` give figures for the records, with no bar. The hot spot report failed on a missing, empty, cut or corrupted table, and it cannot yet read a window whose worst point lies on an SRAM's own pin, where it stops with an error.
+``make grade-period-check`` compares the grade's period in its constraints, its sign-off configuration and its design description, and runs in CI. It failed on a design description at 0.81 ns and on constraints at 889 ps. The clock checks bound the SRAM clocks' spread at SS where a configuration sets ``sram_clock_spread_ss`` (40 ps for the grade) and failed with the bound at 5 ps (``CHECK_SRAM_SPREAD_SS=5``) on a trial layout's tree database (34.4 ps). ``make grade-timer-correlation`` and ``make ir-hotspot`` give figures for the records, with no bar. The hot spot report failed on a missing, empty, cut or corrupted table, and it cannot yet read a window whose worst point lies on an SRAM's own pin, where it stops with an error. It takes the supply from the VDD analysis's log and the bump sites from the sign-off configuration, where it had read sign-off's session script before, and gave the same report on run R25's grade for both rails. It failed on a copy of that run's analysis without the VDD log and on one whose VSS current table was cut by 1,000 lines (run R26).
 
 ``make slack-classes`` reads sign-off's own timing sessions of a run and sorts every timed end by the class of its worst path (the accumulate add, SRAM reads and inputs, the streams, AXI4-Lite and scan ports, the crossings, the register file, the freeze distribution, the arbiter, drain and egress, clock gate enables, then the owning unit). It fails when a session cannot be read or gives no timed end. It is a figure for the run records, not a check with a bar, and it does not count paths other than each end's worst.
 

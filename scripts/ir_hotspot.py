@@ -5,6 +5,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 from power_breakdown import group_of
 
@@ -34,31 +35,46 @@ def number(text, path, line):
         fail(f"{path} line {line}: '{text}' is not a number")
 
 
-# sign-off's own analysis script
+# supply and bump sites
 
-def read_session(run, net):
-    path = os.path.join(run, "ir", f"{net}.tcl")
+def read_supply(run):
+    # the VSS analysis reports a supply of 0 V, so both rails take the VDD analysis's own figure
+    path = os.path.join(run, "ir", "VDD.log")
     supply = None
-    boxes = []
     with open_input(path) as handle:
-        for line in handle:
-            if line.startswith("set ::so::volts "):
-                supply = float(line.split('"')[1])
-            elif line.startswith("set ::so::sources "):
-                for match in re.finditer(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', line):
-                    boxes.append((match.group(1), *(int(value) for value in match.groups()[1:])))
+        for line_number, line in enumerate(handle, start=1):
+            match = re.match(r"Supply voltage\s*:\s*(\S+) V", line)
+            if match:
+                supply = number(match.group(1), path, line_number)
     if supply is None or supply <= 0.0:
-        fail(f"{path} sets no supply voltage (::so::volts)")
-    if not boxes:
-        fail(f"{path} gives no power sources (::so::sources)")
-    return supply, boxes
+        fail(f"{path} gives no supply voltage")
+    return supply
 
 
-def bump_sites(boxes, units):
-    # boxes closer than half a bump pitch belong to one pad
+def read_sources(path, net):
+    try:
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+    except OSError:
+        fail(f"{path} is missing")
+    except tomllib.TOMLDecodeError as error:
+        fail(f"{path} cannot be read: {error}")
+    points = config.get("power", {}).get("sources", {}).get(net)
+    if not points:
+        fail(f"{path} gives no power sources for {net}")
+    for point in points:
+        if len(point) != 3 or not isinstance(point[0], str):
+            fail(f"{path}: a {net} source that cannot be read: {point}")
+    return [(point[0], float(point[1]), float(point[2])) for point in points]
+
+
+def bump_sites(points, widths):
+    # sign-off feeds each source point over a square as wide as the rail's strap on its layer;
+    # squares closer than half a bump pitch belong to one pad
     sites = []
-    for layer, x0, y0, x1, y1 in boxes:
-        box = [x0 / units, y0 / units, x1 / units, y1 / units]
+    for layer, x, y in points:
+        half = widths[layer] / 2
+        box = [x - half, y - half, x + half, y + half]
         for site in sites:
             if box[0] <= site[2] + 10.0 and box[2] >= site[0] - 10.0 and box[1] <= site[3] + 10.0 and box[3] >= site[1] - 10.0:
                 site[0], site[1] = min(site[0], box[0]), min(site[1], box[1])
@@ -177,7 +193,7 @@ def statements(handle, path, first_line):
 
 
 def read_def(path, sizes):
-    layout = {"units": None, "rows": [], "cells": [], "macros": [], "blockages": []}
+    layout = {"units": None, "rows": [], "cells": [], "macros": [], "blockages": [], "straps": {}}
     with open_input(path) as handle:
         for line_number, line in enumerate(handle, start=1):
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -206,6 +222,16 @@ def read_def(path, sizes):
                     x0, y0 = int(x) / layout["units"], int(y) / layout["units"]
                     cell = (name.replace("\\", ""), master, x0, y0, x0 + width, y0 + height)
                     layout["macros" if master.startswith("fakeram") else "cells"].append(cell)
+            elif line.startswith("SPECIALNETS "):
+                net = None
+                for line in handle:
+                    if line.startswith("END SPECIALNETS"):
+                        break
+                    head = re.match(r"\s*- (\S+)", line)
+                    if head:
+                        net = head.group(1)
+                    for layer, width in re.findall(r"(?:ROUTED|NEW) (\w+) (\d+) \+ SHAPE STRIPE", line):
+                        layout["straps"].setdefault(net, {}).setdefault(layer, set()).add(int(width) / layout["units"])
             elif line.startswith("BLOCKAGES "):
                 for text in statements(handle, path, line_number):
                     match = re.search(r"PLACEMENT .*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -521,6 +547,7 @@ def main():
     parser.add_argument("--reference", nargs=2, metavar=("RUN", "DEF"), help="a second layout to compare against")
     parser.add_argument("--net", default="VSS", choices=("VSS", "VDD"))
     parser.add_argument("--radius", type=float, default=10.0, help="half width of the window around the worst point, um")
+    parser.add_argument("--sources", default="signoff/gemm_slice_common.toml", help="sign-off configuration with the bump sites ([power] sources)")
     parser.add_argument("--lef", nargs="+", help="LEF files with the cell and site sizes (default: KIT_TECH_LEF, KIT_CELL_LEFS and KIT_SRAM_LEF)")
     parser.add_argument("--report", help="write the report to this file too")
     args = parser.parse_args()
@@ -532,13 +559,20 @@ def main():
         fail("no LEF given, and KIT_TECH_LEF, KIT_CELL_LEFS and KIT_SRAM_LEF are not set")
     sizes, sites = read_lef(lefs)
 
+    sources = read_sources(args.sources, args.net)
     layouts = [(args.run, args.def_file)]
     if args.reference:
         layouts.append(tuple(args.reference))
     results = []
     for run, def_file in layouts:
-        supply, boxes = read_session(run, args.net)
+        supply = read_supply(run)
         layout = read_def(def_file, sizes)
+        widths = {}
+        for layer in {point[0] for point in sources}:
+            found = layout["straps"].get(args.net, {}).get(layer, set())
+            if len(found) != 1:
+                fail(f"{def_file} has {len(found)} strap widths of {args.net} on {layer}, where one gives the bump pads")
+            widths[layer] = found.pop()
         missing = layout["row_sites"] - set(sites)
         if missing:
             fail(f"no LEF gives the size of site {' '.join(sorted(missing))}")
@@ -553,12 +587,12 @@ def main():
             fail(f"{len(placed)} instances of {def_file} have no {args.net} terminal in {run}/ir/{args.net}.voltage.csv (first {placed[0]})")
         power = read_power(run)
         results.append({"run": run, "def": def_file, "supply": supply, "layout": layout, "terminals": terminals,
-                        "power": power, "sites": bump_sites(boxes, layout["units"]), "row_height": row_height})
+                        "power": power, "sites": bump_sites(sources, widths), "row_height": row_height})
 
     main_result = results[0]
     supply = main_result["supply"]
     ua = 1e6
-    lines = [f"ir_hotspot: net {args.net}, supply {supply:.3f} V (from {os.path.join(args.run, 'ir', args.net + '.tcl')})"]
+    lines = [f"ir_hotspot: net {args.net}, supply {supply:.3f} V (from {os.path.join(args.run, 'ir', 'VDD.log')})"]
     for result in results:
         if abs(result["supply"] - supply) > 1e-9:
             fail(f"{result['run']} analysed at {result['supply']} V, against {supply} V")
