@@ -37,10 +37,9 @@ Start cells (V18). Every step that repairs or legalizes fixes the start cells fi
 .. code-block:: text
 
     probe repair_design: 0 start cells off their places
-    [INFO RSZ-0051] Resized 122 instances: 41 up, 0 up match, 1 down, 80 VT
     probe repair_timing_setup: rebuffer674 moved from (114156 80190 MX) to (114102 80190 MX) INVx1_ASAP7_75t_R
 
-The setup repair upsized the new register ``frozen_count[0]``, which abutted ``rebuffer674`` on its east side, and the repair's legalizing of the larger cell pushed the start cell one site west, since do-not-touch does not stop a move. R15's repair on the routed layout moved ``_64182_`` and ``_67218_`` the same way. No start cell moved in R16, and the check failed on a database with ``rebuffer674`` moved by one site:
+The setup repair upsized the new register ``frozen_count[0]``, which abutted ``rebuffer674`` on its east side, and the repair's legalizing of the larger cell pushed the start cell one site west, since do-not-touch does not stop a move. R15's repair on the routed layout moved ``_64182_`` and ``_67218_`` the same way. Note added at release 1.6: the router's own count of resized cells, which this record quoted between the two probe lines, is kept in ``tools/logs/r16_router_messages.txt``. No start cell moved in R16, and the check failed on a database with ``rebuffer674`` moved by one site:
 
 .. code-block:: text
 

@@ -20,15 +20,13 @@ The patch, placement, clock and scan steps gave DEFs equal to R16's layout as R2
 .. code-block:: text
 
     eco repair: before, ss_func {setup -130.8 ps, hold 29.8 ps} ff_func {setup 309.8 ps, hold 10.1 ps} ...
-    [INFO RSZ-0051] Resized 17 instances: 3 up, 0 up match, 0 down, 14 VT
-    [INFO RSZ-0033] No hold violations found.
     eco repair: after, ss_func {setup 8.6 ps, hold 29.8 ps} ff_func {setup 309.8 ps, hold 10.1 ps} ...
     eco repair: 0 cells added by repair, 369 by the patch
     eco route: 544 nets routed again, 0 router violations
     eco repair routed: ss_func setup -16.7 ps, hold 29.8 ps
     eco repair routed: 1 kinds of check fail, repairing the new paths
-    [INFO RSZ-0051] Resized 4 instances: 1 up, 0 up match, 0 down, 3 VT
-    [INFO RSZ-0033] No hold violations found.
+
+Note added at release 1.6: the router's own lines after each repair, 17 resized cells before routing and 4 in the routed repair with no hold violation in either, are kept in ``tools/logs/r22_router_messages.txt``.
 
 R16's repair before routing had also read -16.5 ps of hold at FF, and added 34 hold buffers and resized 94 cells. Its routed repair read -58.0 ps and added one hold buffer and 23 resizes.
 

@@ -23,7 +23,7 @@ IR drop VDD, VSS                 --       1.51,    1.39,    --       --       1.
                                           1.95%    1.60%                      1.67%
 ================================ ======== ======== ======== ======== ======== ========
 
-T1 ran without the aim. Its tree stage's repair swapped 5,779 cells' thresholds (``Resized 7408 instances: 508 up, 0 up match, 1121 down, 5779 VT``), most of them to SLVT, since a swap costs no area, and SLVT rose from synthesis's 6.3% to 14.7%. The power recovery after that repair changed no cell. T2 kept each cell's threshold through sizing and priced area below the near-miss premium: SLVT stayed at synthesis's share, and its routed repair's recovery round downsized 823 cells. T3 moved each SRAM's clock pin buffer to the VSS strap over its row, which took the worst VSS point off the channel's rail and onto ``u_act_bank7.u_ram``'s own supply pin (1.60%, against 1.95% in T2). Its routed recovery round was taken back (``The repair is taken back (WNS 20.250, TNS -0.6, area -0.7%)``), so it drew 0.21 mW more than T2. T4 deferred hold repair to global routing, which took 1,045 buffers against 873, so it was dropped. T5 freed the thresholds for the routed repair alone, with no cell allowed more leakage, and it changed no cell. T6 gave the repairs' slack beyond their target to area and power: 848 cells and 160 hold buffers fewer than T3, and 20.49 mW.
+T1 ran without the aim. Its tree stage's repair swapped 5,779 cells' thresholds (the router's line is in ``tools/logs/r24_router_messages.txt``), most of them to SLVT, since a swap costs no area, and SLVT rose from synthesis's 6.3% to 14.7%. The power recovery after that repair changed no cell. T2 kept each cell's threshold through sizing and priced area below the near-miss premium: SLVT stayed at synthesis's share, and its routed repair's recovery round downsized 823 cells. T3 moved each SRAM's clock pin buffer to the VSS strap over its row, which took the worst VSS point off the channel's rail and onto ``u_act_bank7.u_ram``'s own supply pin (1.60%, against 1.95% in T2). Its routed recovery round was taken back (``tools/logs/r24_router_messages.txt``), so it drew 0.21 mW more than T2. T4 deferred hold repair to global routing, which took 1,045 buffers against 873, so it was dropped. T5 freed the thresholds for the routed repair alone, with no cell allowed more leakage, and it changed no cell. T6 gave the repairs' slack beyond their target to area and power: 848 cells and 160 hold buffers fewer than T3, and 20.49 mW.
 
 T6's settings are the release's. Its drop on VSS rose again to 1.67%: with the pin buffer gone from the dead end of the channel's top rail, two logic cells (``_41140_`` and ``_68387_``) took its place at (197.2, 111.8) um. The cure that the hot spot report derived, a placement blockage over the rails' dead ends in the channels' top two rows, was not tried in this release. T3's figure shows the floor that the SRAMs' own supply pins set, 1.60%, which is above the plan's 1.59% with any placement.
 
@@ -42,3 +42,5 @@ Hold buffers by class on T6's layout in the router's timer (``make grade-hold-cl
 The repair still pads beyond sign-off's need, most on the stream inputs, where each input needs one or two buffers and the repair puts about two. T4 shows that repairing hold on the global routes' estimates does not cure it.
 
 Not run: sign-off's other checks on the trials, and the own checks other than the clock, cell, latency and floorplan checks on T6, which all passed (SRAM clocks spread over 16.0 ps at SS against 40, launch registers at most 7.3 ps ahead, named ``u_wgt_ingress.wbuf_wr_data[3]``).
+
+Note added at release 1.6: the router's own lines that this record quoted for T1's threshold swaps and T3's recovery round are kept in ``tools/logs/r24_router_messages.txt``. The trials' builds were not kept, so neither line could be read again from its log.
