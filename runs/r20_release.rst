@@ -46,7 +46,7 @@ The classes of the starting point (run R17, release 1.2's layout timed at 800 ps
 Class                                 R17                R20                Fix that gained it
 ===================================== ================== ================== =====================================================
 multiply-accumulate                   +2.1 ps, 681       +97.8 ps, 2        synthesis at 800 ps, repair at the flow's aim
-stream ports                          +19.8 ps, 41       +76.4 ps, 10       synthesis at 800 ps
+stream ports                          +19.8 ps, 41       +76.4 ps, 10       synthesis at 800 ps; no useful skew on port registers
 AXI4-Lite ports                       +56.7 ps, 7        +135.3 ps, 0       synthesis at 1,600 ps for ``ctl_clk``
 clock gate enables                    +62.4 ps, 38       +148.8 ps, 0       repair
 arbiter                               +73.8 ps, 17       +120.1 ps, 0       synthesis at 800 ps, repair
@@ -56,7 +56,9 @@ SRAM read to gather                   +194.1 ps, 0       +332.7 ps, 0       none
 ``clk``/``ctl_clk`` crossings         +209.5 ps, 0       +283.1 ps, 0       none needed
 ===================================== ================== ================== =====================================================
 
-The gains cannot be split between synthesis and repair, since no run placed the grade's netlist without the other. Hold at FF keeps at least +7.7 ps in every class.
+The gains cannot be split between synthesis and repair, since no run placed the grade's netlist without the other.
+
+Note added at release 1.6: the grade uses no useful skew, so "no useful skew on port registers" in the stream ports' row is not a fix, and that class gained from synthesis at 800 ps alone (review finding M16). The row had been shortened after the release and stands here as released. Hold at FF keeps at least +7.7 ps in every class.
 
 Worst paths at SS
 -----------------

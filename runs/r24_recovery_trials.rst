@@ -44,3 +44,7 @@ The repair still pads beyond sign-off's need, most on the stream inputs, where e
 Not run: sign-off's other checks on the trials, and the own checks other than the clock, cell, latency and floorplan checks on T6, which all passed (SRAM clocks spread over 16.0 ps at SS against 40, launch registers at most 7.3 ps ahead, named ``u_wgt_ingress.wbuf_wr_data[3]``).
 
 Note added at release 1.6: the router's own lines that this record quoted for T1's threshold swaps and T3's recovery round are kept in ``tools/logs/r24_router_messages.txt``. The trials' builds were not kept, so neither line could be read again from its log.
+
+Note added at release 1.6: three trials were signed off in part, not four. T2, T3 and T6 each have a partial sign-off run with setup, hold, power and drop, which give the table's figures. T6 also had the ``--record`` run that wrote the grade's rows of the sign-off record.
+
+Note added at release 1.6: T6's 43,502 placed cells is the total of the power table by group (``make power-breakdown``), which counts the ten SRAMs. The cell check counts standard cells without fill, taps and decaps, and printed ``cells-check: 43492 placed cells, -13.0% from 50000 (within 15%)`` on T6's layout, the figure that R25 gives for the same final DEF.

@@ -120,6 +120,18 @@ SRAM clocks and the drop
 
 Every SRAM stands in its band at FF on the tree database and on the extracted layout. The worst ``VDD`` point is ``FILLER_389_1222`` beside ``clkbuf_0__10679_`` at (67.1, 106.1) um, 10.67 mV (1.52%). The worst ``VSS`` point is ``_41140_`` at (197.2, 111.8) um, 11.67 mV (1.67%), at the dead end of the channel's top rail between ``u_act_bank6`` and ``u_act_bank7``, which two logic cells took once the SRAM's pin buffer had left it.
 
+Note added at release 1.6: the last line of the block above is a summary of the check on the extracted layout, not a line that the check printed, and the fourth line stops short of its end. The check on the extracted layout (``make grade-clock-check-final``, ``build/1250/fp/clock_checks_final.log``) printed these lines after its line for each SRAM:
+
+.. code-block:: text
+
+    clock_checks: pass SRAM clocks spread over 7.9 ps at FF, bound 20.0
+    clock_checks: pass SRAM clocks lead the ungated registers by 47.6 ps at FF on average, planned 50.0
+    clock_checks: pass SRAM clocks spread over 16.0 ps at SS, bound 40.0
+    clock_checks: pass SRAM launch registers run at most 7.3 ps ahead of the ungated registers at FF (u_wgt_ingress.wbuf_wr_data[3]$_DFFE_PP_ on clk), bound 27.0 (sram_launch_ahead_max), 242 registers, 237 gated, into 740 SRAM input pins
+    clock_checks: all checks passed
+
+The line on the tree database ends the same way, with ``(sram_launch_ahead_max), 242 registers, 237 gated, into 740 SRAM input pins``.
+
 Views
 -----
 
