@@ -294,7 +294,7 @@ Findings V22 to V26 and the minor items M9 to M16 came from a reading of release
      - Setup and hold repair fought on the same paths, because both aimed at a timer more pessimistic than sign-off. The grade's worst path ran from ``res_ready`` to ``u_res_egress.in_ready`` at +76.4 ps, through four hold buffers worth about 139 ps at SS, with two SLVT cells that setup repair put on the same path. No record gave the 1,446 hold buffers by class or sign-off's hold slack at those ends.
      - high
      - The grade's stages run without the router's aim, with margins taken from the measured correlation (18 ps setup, 4 ps hold). Repairs price area below the near-miss premium and keep synthesis's thresholds. Hold buffers are given by class (stream inputs, SRAM inputs, scan hops, drain and egress, the rest) with sign-off's need beside them. For release 1.2, which stays as released, the same classes and the surplus are recorded and listed as open.
-     - Run R23 (``make grade-timer-correlation``, ``make grade-hold-classes``) on release 1.4's grade. Run R25: 713 hold buffers against 1,446, SLVT 6.4% against 15.4%, setup +36.7 ps at SS on an accumulate path with no hold buffer. No class lies within 10% of sign-off's need (stream inputs 599 against 363), which stays listed. On release 1.2's layout (``make hold-correlation`` against an earlier sign-off run of the same final DEF, whose checksum is the released one) sign-off's timing needs 518 of the 1,607 hold buffers: 467 of 1,007 on the stream inputs, none of 233 on the SRAM inputs, 36 of 118 on the scan hops, none of 42 in the drain and egress and 15 of 207 in the rest. Release 1.2 stays as released, and the surplus is listed.
+     - Run R23 (``make grade-timer-correlation``, ``make grade-hold-classes``) on release 1.4's grade. Run R25: 713 hold buffers against 1,446, SLVT 6.4% against 15.4%, setup +36.7 ps at SS on an accumulate path with no hold buffer. No class lies within 10% of sign-off's need (stream inputs 599 against 363), which stays listed. On release 1.2's layout (``make hold-correlation`` against an earlier sign-off run of the same final DEF, whose checksum is the released one) sign-off's timing needs 518 of the 1,607 hold buffers: 467 of 1,007 on the stream inputs, none of 233 on the SRAM inputs, 36 of 118 on the scan hops, none of 42 in the drain and egress and 15 of 207 in the rest. Release 1.2 stays as released, and the surplus is listed. Note added at release 1.6: the 518 came from ``make hold-correlation`` in a working build against a sign-off run that no record lists. Run R26 made it again on R25's release 1.2 database and R25's own sign-off run of it, with the same 518 and the same figure in every class.
    * - V23
      - The ECO chose whether to repair, and repaired, under the flow's sign-off aim, which reads the new paths about 170 ps of setup and 43 ps of hold worse than sign-off does. After the routed repair its timer read -18.8 ps where sign-off passed, so the routed database was opened again, and the two repairs cost 35 hold buffers, 117 resized cells and 772 rerouted nets against 709 touched. The reason given for keeping the aim, that a change to the router's hooks reruns every release stage, is only a rebuild cost, since the start checksum shows that such a rerun leaves release 1.2 unchanged.
      - medium
@@ -370,6 +370,21 @@ Findings V27 to V31 and the minor items M17 and M18 came from a reading of relea
      - Severity
      - Fix
      - Test or run
+   * - V30
+     - Release 1.4's statement that its grade still builds from commit b879e90 rested on a checksum taken from run R20's build (``signoff/release_1_4_grade_final_def.sha256``), and no target or run rebuilt that commit to compare with it.
+     - low
+     - ``make release-rebuild`` clones the repository at a named commit into ``build/rebuild`` with an empty build folder, builds the named target there at the given ``NUM_THREADS``, and checks the final DEF against a checksum file of the current checkout. Release 1.5's grade has its checksum from R25's build in ``signoff/release_1_5_grade_final_def.sha256``.
+     - Run R26: b879e90's grade and 4ae20b8's grade each rebuilt to its pinned checksum in 4.5 minutes. The check failed on release 1.4's checksum file with one digit changed.
+   * - V31
+     - Records quoted lines and figures that no run printed or named. R25's extracted clock check line was a summary set as output, release 1.2's need of 518 hold buffers named no run, the README's revision 2 column headed R25 held R22's figures, R24 counted four trials signed off in part where three were, T6's 43,502 cells against R25's 43,492 for the same DEF went unexplained, and R20's record was changed after its release.
+     - medium
+     - Notes added at release 1.6 correct the old records without rewriting them. R25's note quotes the check's own lines from ``clock_checks_final.log``, R24's names T2, T3 and T6 and says that 43,502 counts the ten SRAMs, R20's row stands as released with a note on why it is no fix, and V22's row names the source of the 518. The README's column is headed R22.
+     - Run R26 made release 1.2's hold need again on R25's layout and sign-off run (518 of 1,607, equal in every class). ``make docs-check``.
+   * - M18
+     - R24 quoted the router's own messages outside ``tools/``, as R16 and R22 did. The hot spot report read the supply and the bump sites from sign-off's session script, where sign-off's per-net results and the project's configuration serve.
+     - low
+     - The router's lines stand in ``tools/logs``, one file a run with the step and log of each, and the records point there. The report takes the supply from the VDD analysis's log and the bump sites from the sign-off configuration's ``[power]`` sources, each as a square of the rail's M9 strap width.
+     - Run R26: the report on R25's grade gave the same lines for ``VSS``, ``VDD`` and ``VSS`` against release 1.2, but for the first line's file name, and failed on a copy of the analysis without the VDD log and on one with its VSS current table cut by 1,000 lines.
 
 1,250 MHz speed grade
 ---------------------
