@@ -10,7 +10,18 @@ set block [ord::get_db_block]
 # Sign-off wants a buffer between every port and the logic, and the repairs take
 # out buffers that do not pay for their delay unless told to keep them.
 run_hook port_buffers
-buffer_ports -inputs -outputs
+if {[info exists input_port_buffer] || [info exists output_port_buffer]} {
+    foreach direction {input output} {
+        if {[info exists ${direction}_port_buffer]} {
+            buffer_ports -${direction}s -buffer_cell [set ${direction}_port_buffer]
+            puts "cts: ${direction} ports buffered with [set ${direction}_port_buffer]"
+        } else {
+            buffer_ports -${direction}s
+        }
+    }
+} else {
+    buffer_ports -inputs -outputs
+}
 set port_buffers 0
 foreach port [$block getBTerms] {
     set net [$port getNet]
@@ -502,7 +513,7 @@ run_hook clock_built
 
 # repair
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[router_options repair_timing]
+repair_timing -setup_margin $setup_margin -hold_margin [estimated_hold_margin] {*}[router_options repair_timing]
 detailed_placement
 check_placement
 estimate_parasitics -placement

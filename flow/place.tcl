@@ -10,6 +10,14 @@ if {$scan_swap_script ne "" && [file exists $scan_swap_script]} {
 
 # global placement, with the array columns held over their result lanes
 source [file join [file dirname [file normalize [info script]]] array_guides.tcl]
+
+# placement blockages that a configuration's settings give, in um
+if {[info exists place_blockages]} {
+    foreach region $place_blockages {
+        create_blockage -region $region
+    }
+    puts "place: [llength $place_blockages] placement blockages from the settings"
+}
 run_hook place
 global_placement -timing_driven -density $place_density
 

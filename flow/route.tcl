@@ -42,7 +42,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[router_options repair_timing]
+repair_timing -setup_margin $setup_margin -hold_margin [estimated_hold_margin] {*}[router_options repair_timing]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -43,6 +43,13 @@ set ctl_clk_delay_limit 8
 set setup_margin 5
 set hold_margin 2
 
+# The repairs on estimated wires (the tree stage and global routes) take estimated_hold_margin
+# where a configuration gives one from its own correlation, since the routed repair pads hold
+# again on extracted wires at hold_margin.
+proc estimated_hold_margin {} {
+    return [expr {[info exists ::estimated_hold_margin] ? $::estimated_hold_margin : $::hold_margin}]
+}
+
 # routing
 set route_signal_layers M2-M7
 set route_clock_layers M4-M7

@@ -14,6 +14,8 @@ VERTICAL_TOLERANCE = 0.005
 RAIL_LAYERS = ("M1", "M2")
 RAIL_GAP = 0.1
 STRAP_GAP = 1.0
+CHANNEL_REACH = 3.0
+MIN_BLOCKAGE = 0.216
 
 
 def fail(message):
@@ -478,6 +480,59 @@ def rail_voltages(terminals, y, low, high):
     return found
 
 
+# dead ends of the channels' top rails
+
+def channel_rows(layout, row_height, count):
+    # row pieces with an SRAM on each side, the top few of each channel
+    channels = {}
+    for _, left, bottom, right in layout["rows"]:
+        top = bottom + row_height
+        beside = [macro for macro in layout["macros"] if macro[3] < top and macro[5] > bottom]
+        west = any(0.0 <= left - macro[4] <= CHANNEL_REACH for macro in beside)
+        east = any(0.0 <= macro[2] - right <= CHANNEL_REACH for macro in beside)
+        if west and east:
+            channels.setdefault((round(left, 3), round(right, 3)), []).append(bottom)
+    chosen = []
+    for (left, right), bottoms in sorted(channels.items()):
+        for bottom in sorted(bottoms, reverse=True)[:count]:
+            chosen.append((left, bottom, right))
+    return chosen
+
+
+def dead_ends(grid, layout, row_height, site_width, count, keep):
+    taps = [cell[2:] for cell in layout["cells"] if cell[1].startswith("TAPCELL")]
+    upward = sorted((pair for pair in grid.vias if pair[0] in RAIL_LAYERS and pair[1] not in RAIL_LAYERS), key=lambda pair: level(pair[1]))
+    if not upward:
+        fail("no via leaves the rails")
+    blockages = []
+    for left, bottom, right in channel_rows(layout, row_height, count):
+        top = bottom + row_height
+        for rail_y in (bottom, top):
+            if not any(abs(wire[1] - rail_y) < VERTICAL_TOLERANCE and abs(wire[3] - rail_y) < VERTICAL_TOLERANCE
+                       and min(wire[0], wire[2]) < right and max(wire[0], wire[2]) > left
+                       for layer in RAIL_LAYERS for wire in grid.wires.get(layer, [])):
+                continue
+            stacks = sorted({round(via[0], 3) for pair in upward for via in grid.vias[pair]
+                             if abs(via[1] - rail_y) < VERTICAL_TOLERANCE and left <= via[0] <= right})
+            if not stacks:
+                fail(f"the rail at y {rail_y:.3f} between x {left:.3f} and {right:.3f} has no via up")
+            spans = [(left, stacks[0] - keep), (stacks[-1] + keep, right)]
+
+            # taps stand where the floorplan put them, so a blockage goes round them
+            for low, high in spans:
+                pieces = [(low, high)]
+                for tap in taps:
+                    if tap[1] < top and tap[3] > bottom:
+                        pieces = [part for start, stop in pieces
+                                  for part in ((start, min(stop, tap[0])), (max(start, tap[2]), stop))]
+                for start, stop in pieces:
+                    start = left + math.ceil(round((start - left) / site_width, 6)) * site_width
+                    stop = left + math.floor(round((stop - left) / site_width, 6)) * site_width
+                    if stop - start >= MIN_BLOCKAGE:
+                        blockages.append((start, bottom, stop, top, rail_y, stacks))
+    return blockages
+
+
 # report
 
 def worst_terminal(terminals, net, supply):
@@ -522,6 +577,10 @@ def main():
     parser.add_argument("--net", default="VSS", choices=("VSS", "VDD"))
     parser.add_argument("--radius", type=float, default=10.0, help="half width of the window around the worst point, um")
     parser.add_argument("--lef", nargs="+", help="LEF files with the cell and site sizes (default: KIT_TECH_LEF, KIT_CELL_LEFS and KIT_SRAM_LEF)")
+    parser.add_argument("--blockages", type=int, default=0, metavar="ROWS",
+                        help="also list placement blockages over the rails' dead ends in this many top rows of each SRAM channel")
+    parser.add_argument("--keep", type=float, default=1.458,
+                        help="width kept free each side of a via stack for cells that belong there, um")
     parser.add_argument("--report", help="write the report to this file too")
     args = parser.parse_args()
     if args.radius <= 0.0:
@@ -546,6 +605,7 @@ def main():
         if len(heights) != 1:
             fail(f"{def_file} has rows of more than one height")
         row_height = heights.pop()
+        site_width = min(sites[name][0] for name in layout["row_sites"])
         terminals = read_voltages(run, args.net)
         named = {terminal[0] for terminal in terminals}
         placed = [cell[0] for cell in layout["cells"] + layout["macros"] if cell[0] not in named]
@@ -553,7 +613,8 @@ def main():
             fail(f"{len(placed)} instances of {def_file} have no {args.net} terminal in {run}/ir/{args.net}.voltage.csv (first {placed[0]})")
         power = read_power(run)
         results.append({"run": run, "def": def_file, "supply": supply, "layout": layout, "terminals": terminals,
-                        "power": power, "sites": bump_sites(boxes, layout["units"]), "row_height": row_height})
+                        "power": power, "sites": bump_sites(boxes, layout["units"]), "row_height": row_height,
+                        "site_width": site_width})
 
     main_result = results[0]
     supply = main_result["supply"]
@@ -567,6 +628,19 @@ def main():
         result["worst"] = worst
         lines.append(f"worst in {result['run']}: {worst[0]} ({cell}) at ({worst[2]:.3f}, {worst[3]:.3f}) on {worst[1]}, "
                      f"{drop * 1e3:.2f} mV, {100 * drop / result['supply']:.2f}%")
+
+        # An SRAM pin lies inside the macro, away from rows and rails, so the window and
+        # the grid path go from the worst standard cell, and the pin is reported beside it.
+        macros = {macro[0] for macro in result["layout"]["macros"]}
+        if worst[0] in macros:
+            cells = [terminal for terminal in result["terminals"] if terminal[0] not in macros]
+            if not cells:
+                fail(f"{result['run']} has no standard cell terminal on {args.net}")
+            worst, drop = worst_terminal(cells, args.net, result["supply"])
+            result["worst"] = worst
+            lines.append(f"  the worst point is an SRAM pin; worst standard cell {worst[0]} "
+                         f"({result['power'].get(worst[0], ('?', 0.0))[0]}) at ({worst[2]:.3f}, {worst[3]:.3f}) on {worst[1]}, "
+                         f"{drop * 1e3:.2f} mV, {100 * drop / result['supply']:.2f}%")
 
     # the worst point's window in each layout
     centre = (main_result["worst"][2], main_result["worst"][3])
@@ -639,6 +713,16 @@ def main():
                 other = rail_voltages(results[1]["terminals"], step["line"], step["extent"][0], step["extent"][1])
                 drawn = sum(results[1]["power"].get(name, ("", 0.0))[1] for _, _, name in other) / supply
                 lines.append(f"    the same rail span in the reference: {len(other)} terminals draw {drawn * ua:.1f} uA")
+
+    # placement blockages over the dead ends, for the flow's settings
+    if args.blockages:
+        keep = args.keep
+        lines.append("")
+        lines.append(f"dead ends of {args.net} rails in the top {args.blockages} rows of each channel, "
+                     f"{keep:.3f} um kept clear each side of a via stack:")
+        for x0, y0, x1, y1, rail_y, stacks in dead_ends(grid, main_result["layout"], main_result["row_height"], main_result["site_width"], args.blockages, keep):
+            lines.append(f"blockage {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}   rail y {rail_y:.3f}, via stacks at x "
+                         + " ".join(f"{stack:.3f}" for stack in stacks))
 
     text = "\n".join(lines)
     print(text)

@@ -76,8 +76,21 @@ dict for {name root_name} $sram_roots {
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# The second buffer at a strap stands one width from it, and legalizing may add a site.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach_limit 0
+set farthest 0
 foreach {inst strap} $moved_buffers {
     set box [$inst getBBox]
+    set reach_limit [expr {max($reach_limit, [$box dx] + $site_width)}]
+    set farthest [expr {max($farthest, abs(([$box xMin] + [$box xMax]) / 2 - $strap))}]
     puts [format "cts: %s stands %.2f um from its strap after legalizing" [$inst getName] \
         [expr {abs(([$box xMin] + [$box xMax]) / 2 - $strap) / double($dbu)}]]
+}
+puts [format "cts: SRAM pin buffers at most %.3f um from their straps, bound %.3f" \
+    [expr {$farthest / double($dbu)}] [expr {$reach_limit / double($dbu)}]]
+if {$farthest > $reach_limit} {
+    error [format "cts: an SRAM pin buffer stands %.3f um from its strap, over the bound of %.3f um" \
+        [expr {$farthest / double($dbu)}] [expr {$reach_limit / double($dbu)}]]
 }
