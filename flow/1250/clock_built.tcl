@@ -77,13 +77,13 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# The second buffer at a strap stands one width from it, and legalizing may add a site.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+# Two buffers share a strap side by side, so each stays within one and a half widths of it, the
+# span that the grade's blockages over the rails' dead ends leave clear.
 set reach_limit 0
 set farthest 0
 foreach {inst strap} $moved_buffers {
     set box [$inst getBBox]
-    set reach_limit [expr {max($reach_limit, [$box dx] + $site_width)}]
+    set reach_limit [expr {max($reach_limit, 1.5 * [$box dx])}]
     set farthest [expr {max($farthest, abs(([$box xMin] + [$box xMax]) / 2 - $strap))}]
     puts [format "cts: %s stands %.2f um from its strap after legalizing" [$inst getName] \
         [expr {abs(([$box xMin] + [$box xMax]) / 2 - $strap) / double($dbu)}]]
