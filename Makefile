@@ -40,7 +40,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
 	rev2-frozen-except rev2-frozen-check rev2-model-changes rev2-removals rev2-removals-check rev2-repeat-check rev2-endpoint-slack rev2-rerouted \
 	grade-synth $(addprefix grade-,floorplan pdn place cts route final_db eco) grade-final grade-views grade-own-checks grade-signoff grade-ci-checks grade-model-changes \
-	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes) \
+	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes tree-correlation) \
 	grade-layout-check grade-pins-check grade-clock-check
 
 all: flow-check clock-check equiv-place
@@ -1092,6 +1092,51 @@ grade-timer-correlation: $(GRADE_ECO_DB)
 		python3 scripts/hold_correlation.py $(GRADE_TIMERS_DIR)/$$aim --setup-window 100 \
 			--report $(GRADE_TIMERS_DIR)/$$aim/correlation.txt > /dev/null || exit 1; \
 		echo "aim $$aim:"; sed '/endpoints where sign-off reads less/,$$d' $(GRADE_TIMERS_DIR)/$$aim/correlation.txt; \
+	done
+
+# Hold as the tree stage's repair reads it, on placement estimates of the tree database, against
+# sign-off's on the final layout, end by end and by class; the same on the final layout's extraction,
+# with sign-off's need for hold buffers at 0 ps and at the routed repair's margin; and one stream
+# input's hold path in full in both timers (GRADE_PATH_END).
+GRADE_TREE_TIMERS_DIR := $(GRADE_FLOW)/holds/tree
+GRADE_PATH_END ?= u_wgt_ingress.skid_data[58]$$_DFFE_PP_/D
+GRADE_HOLD_MARGIN = $(shell sed -n 's/^set hold_margin \([0-9.-]*\)$$/\1/p' $(GRADE_SETTINGS)/settings_back.tcl)
+
+grade-tree-correlation: $(GRADE_CTS_DB) $(GRADE_ECO_DB)
+	test -s $(GRADE_FLOW)/holds/hold_classes_buffers.tsv
+	test -n "$(GRADE_HOLD_MARGIN)"
+	rm -rf $(GRADE_TREE_TIMERS_DIR)
+	mkdir -p $(addprefix $(GRADE_TREE_TIMERS_DIR)/,signoff_side tree final)
+	for mode in func shift; do \
+		for corner in FF SS; do \
+			log=$(GRADE_TREE_TIMERS_DIR)/signoff_side/$${mode}_$$corner.log; \
+			{ HOLD_SIDE=signoff HOLD_OUTPUT=$(GRADE_TREE_TIMERS_DIR)/signoff_side HOLD_SIGNOFF=$(GRADE_SIGNOFF_RUN) HOLD_MODE=$$mode \
+				HOLD_CORNER=$$corner HOLD_PATH_END='$(GRADE_PATH_END)' FLOW_SDC_FUNC=$(GRADE_SDC) NUM_THREADS=1 \
+				openroad -no_init -no_splash -threads 1 -exit scripts/hold_correlation.tcl > $$log 2>&1 \
+				|| { grep '^hold_correlation:' $$log || tail -n 20 $$log; echo failed > $$log.failed; }; } & \
+		done; \
+	done; \
+	for stage in tree final; do \
+		if [ $$stage = tree ]; then database=$(GRADE_CTS_DB); parasitics=placement; \
+		else database=$(GRADE_ECO_DB); parasitics=$(GRADE_ECO_DB:.odb=.spef); fi; \
+		{ HOLD_SIDE=flow HOLD_AIM=none HOLD_OUTPUT=$(GRADE_TREE_TIMERS_DIR)/$$stage HOLD_DATABASE=$$database HOLD_SPEF=$$parasitics \
+			HOLD_PATH_END='$(GRADE_PATH_END)' $(call grade_pnr_run,scripts/hold_correlation.tcl,$(GRADE_TREE_TIMERS_DIR)/$$stage/flow.log) \
+			> /dev/null || { grep '^hold_correlation:' $(GRADE_TREE_TIMERS_DIR)/$$stage/flow.log || tail -n 20 $(GRADE_TREE_TIMERS_DIR)/$$stage/flow.log; \
+			echo failed > $(GRADE_TREE_TIMERS_DIR)/$$stage/flow.log.failed; }; } & \
+	done; \
+	wait
+	! ls $(GRADE_TREE_TIMERS_DIR)/*/*.failed 2> /dev/null
+	for stage in tree final; do \
+		cp $(GRADE_TREE_TIMERS_DIR)/signoff_side/signoff_*.tsv $(GRADE_TREE_TIMERS_DIR)/signoff_side/signoff_path.txt $(GRADE_TREE_TIMERS_DIR)/$$stage/ || exit 1; \
+	done
+	python3 scripts/hold_correlation.py $(GRADE_TREE_TIMERS_DIR)/tree --report $(GRADE_TREE_TIMERS_DIR)/tree/correlation.txt > /dev/null
+	for margin in 0 $(GRADE_HOLD_MARGIN); do \
+		python3 scripts/hold_correlation.py $(GRADE_TREE_TIMERS_DIR)/final --classes $(GRADE_FLOW)/holds/hold_classes_buffers.tsv \
+			--settings $(GRADE_SETTINGS)/settings_back.tcl --margin $$margin --report $(GRADE_TREE_TIMERS_DIR)/final/need_$$margin.txt > /dev/null || exit 1; \
+	done
+	echo "tree stage on placement estimates:"; sed '/endpoints where sign-off reads less/,$$d' $(GRADE_TREE_TIMERS_DIR)/tree/correlation.txt
+	for margin in 0 $(GRADE_HOLD_MARGIN); do \
+		echo "final layout, sign-off's need at $$margin ps:"; sed -n '/^hold buffers that timing would not need/,/^total/p' $(GRADE_TREE_TIMERS_DIR)/final/need_$$margin.txt; \
 	done
 
 grade-own-checks: grade-period-check grade-layout-check grade-pins-check grade-scan-shift grade-x-check grade-latency-check grade-cells-check \

@@ -97,6 +97,26 @@ proc write_buffers {file args} {
     puts "hold_correlation: $count hold buffers in $file"
 }
 
+# one end's hold path in full, where HOLD_PATH_END names it
+proc write_path {file args} {
+    if {![info exists ::env(HOLD_PATH_END)] || $::env(HOLD_PATH_END) eq ""} {
+        return
+    }
+    set name $::env(HOLD_PATH_END)
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        fail "HOLD_PATH_END $::env(HOLD_PATH_END) names no pin"
+    }
+    report_checks -path_delay min -to $pin -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 {*}$args > $file
+    if {![file exists $file] || [file size $file] < 100} {
+        fail "no hold path to $::env(HOLD_PATH_END) in $file"
+    }
+    puts "hold_correlation: the hold path to $::env(HOLD_PATH_END) in $file"
+}
+
 set side [required HOLD_SIDE]
 set output_dir [required HOLD_OUTPUT]
 file mkdir $output_dir
@@ -106,7 +126,11 @@ if {$side eq "flow"} {
     source [file join $project_dir flow setup.tcl]
     source [file join $project_dir flow figures.tcl]
     set database [readable [required HOLD_DATABASE]]
-    set spef [readable [required HOLD_SPEF]]
+    # placement stands for the tree stage's own estimates of the wires
+    set spef [required HOLD_SPEF]
+    if {$spef ne "placement"} {
+        readable $spef
+    }
 
     # the final database as the ECO stage times it, under the aim that the hooks set
     set ::timing_aim [env_or HOLD_AIM signoff]
@@ -117,10 +141,18 @@ if {$side eq "flow"} {
         set_propagated_clock [all_clocks]
     }
     set_mode func
-    read_spef $spef
+    if {$spef eq "placement"} {
+        estimate_parasitics -placement
+    } else {
+        read_spef $spef
+    }
 
-    # the port budgets' reference pins are picked again on the extracted clock tree, as the ECO stage picks them
+    # the port budgets' reference pins are picked again on the clock tree's wires, as the stages pick them
     read_constraints_again correlation
+    if {$spef eq "placement"} {
+        estimate_parasitics -placement
+    }
+    write_path $output_dir/flow_path.txt -scenes ff_func
 
     foreach mode {func shift} {
         foreach corner {ss ff} {
@@ -203,6 +235,9 @@ sta::set_gated_clk_checks_enabled 1
 read_parasitics
 
 write_slacks $output_dir/signoff_${mode}_$corner.tsv min
+if {$mode eq "func" && $corner eq "FF"} {
+    write_path $output_dir/signoff_path.txt
+}
 if {$corner eq "SS"} {
     write_slacks $output_dir/signoff_${mode}_${corner}_setup.tsv max
 }
