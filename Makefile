@@ -1023,8 +1023,10 @@ grade-latency-check: $(GRADE_FINAL_DEF) $(GRADE_SDC)
 		grep '^latency_bounds:' $(GRADE_FINAL_DIR)/latency/$$corner.log; \
 	done
 
-# the grade's hold repair cells, named hold* by the repair, fewer than release 1.4's 1,446
-GRADE_HOLD_BUFFERS_MAX := 1445
+# the grade's hold repair cells, named hold* by the repair: sign-off's need at the routed repair's 4 ps
+# margin on R25's layout (567, make grade-tree-correlation) and one buffer more for each of its 356
+# padded chain ends, since one buffer's 10 to 14 ps at FF overshoots the margin
+GRADE_HOLD_BUFFERS_MAX := 923
 
 grade-cells-check: $(GRADE_FINAL_DEF)
 	$(call cells_check,$(GRADE_FINAL_DEF))
