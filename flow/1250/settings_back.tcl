@@ -6,12 +6,13 @@
 set setup_margin 18
 set hold_margin 4
 
-# power recovery on the routed layout
-# The routed repair's own recovery round is kept or taken back whole, and was taken back in R25
-# for four ends under the margin among 2,045 smaller cells. The recovery runs ahead of the routed
-# repair instead, which then sizes up only the cells of the ends that it left under the margin.
-set routed_recovery 0
-set routed_power_recovery 100
+# The tree stage's placement estimates read the stream inputs' hold a median 3.2 ps below sign-off
+# on the final layout, and most other classes up to 0.7 ps above it (run R27 on R25's layout), so the
+# repairs on estimated wires aim 3 ps lower and the routed repair pads what is left on extraction.
+set estimated_hold_margin 1
+
+# the routed repair gives back setup over 1% of the period above the margin
+set routed_recovery 1
 
 # SRAM clocks at SS may spread this far, in ps: a quarter of the 83 ps that the SRAM inputs kept
 # over the record's tolerance at the grade's start (run R17) for the earliest SRAM's half
