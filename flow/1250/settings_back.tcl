@@ -6,6 +6,11 @@
 set setup_margin 18
 set hold_margin 4
 
+# The tree stage's placement estimates read the stream inputs' hold a median 3.2 ps below sign-off
+# on the final layout, and most other classes up to 0.7 ps above it (run R27 on R25's layout), so the
+# repairs on estimated wires aim 3 ps lower and the routed repair pads what is left on extraction.
+set estimated_hold_margin 1
+
 # the routed repair gives back setup over 1% of the period above the margin
 set routed_recovery 1
 
