@@ -42,7 +42,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	grade-synth $(addprefix grade-,floorplan pdn place cts route final_db eco) grade-final grade-views grade-own-checks grade-signoff grade-ci-checks grade-model-changes \
 	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes tree-correlation) \
 	grade-layout-check grade-pins-check grade-clock-check \
-	$(addprefix spares-,floorplan pdn place cts route final_db eco final views own-checks signoff check ci-checks model-changes timer-correlation hold-classes signoff-figures) \
+	$(addprefix spares-,floorplan pdn place cts route final_db eco final views own-checks signoff check ci-checks model-changes timer-correlation tree-correlation hold-classes signoff-figures) \
 	$(addprefix spares-,scan-shift x-check latency-check cells-check power-sources-check clock-check clock-check-final views-check layout-check pins-check)
 
 all: flow-check clock-check equiv-place
@@ -542,7 +542,7 @@ hold-correlation: hold-classes
 SIGNOFF_BARS ?= --release
 SIGNOFF_FLAGS ?=
 
-signoff: release-signoff rev2-signoff grade-signoff
+signoff: release-signoff rev2-signoff grade-signoff spares-signoff rev3-signoff
 
 release-signoff: $(FINAL_GDS) $(VIEWS)
 	status=0; \
@@ -1230,7 +1230,7 @@ include flow/spares.mk
 include eco/rev3_eco.mk
 
 # what CI runs
-ci: docs-check bench control-units rev2-ci-checks rev2-control-units rev3-ci-checks rev3-control-units grade-ci-checks flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
+ci: docs-check bench control-units rev2-ci-checks rev2-control-units rev3-ci-checks rev3-control-units grade-ci-checks spares-ci-checks flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(FLOW_DIR) $(SIGNOFF_DIR) $(FINAL_DIR) $(VIEWS_DIR)

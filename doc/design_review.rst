@@ -199,7 +199,7 @@ Revision 2 adds the ``STALLS`` register and a new ``ID`` as a functional ECO on 
 Revision 3
 ----------
 
-Revision 3 lets a write of 1 to bit 0 of ``STALLS`` clear both counts, and has a new ``ID``. It is to be built by a metal-only ECO from spare cells, so the clear is decoded on ``ctl_clk`` from the write registers that the block already keeps and joins the counts' synchronous reset. A reading of the change before its patch was filed found five faults, E7 to E11. Their fixes lie in the revision 3 section of the interface specification, in the patched testbench and unit test and, for E10, in the ECO still to come. Bench runs are those of the patched testbench under revision 3's configuration (``make rev3-bench``), and the figures below are from run Rxx.
+Revision 3 lets a write of 1 to bit 0 of ``STALLS`` clear both counts, and has a new ``ID``. It is to be built by a metal-only ECO from spare cells, so the clear is decoded on ``ctl_clk`` from the write registers that the block already keeps and joins the counts' synchronous reset. A reading of the change before its patch was filed found five faults, E7 to E11. Their fixes lie in the revision 3 section of the interface specification, in the patched testbench and unit test and, for E10, in the ECO still to come. Bench runs are those of the patched testbench under revision 3's configuration (``make rev3-bench``), and the figures below are from run R29.
 
 The other cases worked through gave no fault. A write with ``csr_wstrb[0]`` low or ``csr_wdata[0]`` at 0, or a write of 1 to another offset, does not clear, because the decode takes the registered strobe and data bit and the full word address. Clears that follow each other each act at their own edges, since the slave takes one write at a time. A core reset or a control reset in the cycles of a clear clears the same registers, so the two cannot disagree. The clear crosses from ``ctl_clk`` to ``clk`` as the control reset already does into the same registers, on a synchronous path of one core period that the timer checks to the first core edge of the clear, with the functional constraints' setup uncertainty of 87 ps between the clocks. It needs no exception: a path of two core periods would let that first edge load a mix of cleared and counted bits, which a read accepted at the edge that raises ``csr_bvalid`` samples. Sign-off's crossing check takes ``ctl_clk`` as a clock generated from ``clk``, so the path is no crossing there.
 
@@ -216,12 +216,12 @@ The other cases worked through gave no fault. A write with ``csr_wstrb[0]`` low 
      - The write registers hold the clear for one control cycle, which spans two core edges, so the counts load 0 at both and a count at either is lost. The change named no edge. Software could not tell where a counted interval starts, and a test that reads while a field moves, and so accepts two values, could not tell a clear of one edge from one of two.
      - medium
      - The specification names the edges ``c + 1`` and ``c + 2``, where ``c`` is the core edge that the control edge accepting the write follows, and ``c + 2`` is the core edge just before the control edge that raises ``csr_bvalid``. Counting starts again with cycle ``c + 2``, also after saturation.
-     - ``csr``: a pair waits for its tile, so ``STARVED`` counts in every cycle, through a clear and then two clears back to back. Once its group has started ``STARVED`` must equal the first step less the last clear's ``c + 2`` exactly (269 cycles in run Rxx). The control block's unit test holds ``array_frozen`` for 200 cycles with a clear inside them and expects the frozen edges after the one that raises ``csr_bvalid``.
+     - ``csr``: a pair waits for its tile, so ``STARVED`` counts in every cycle, through a clear and then two clears back to back. Once its group has started ``STARVED`` must equal the first step less the last clear's ``c + 2`` exactly (269 cycles in run R29). The control block's unit test holds ``array_frozen`` for 200 cycles with a clear inside them and expects the frozen edges after the one that raises ``csr_bvalid``.
    * - E8
      - A read of ``STALLS`` accepted at the control edge that raises ``csr_bvalid`` for a clear returns 0, since the clear acts at the core edge before it, while a read of ``CONFIG`` accepted at that edge still returns the value before its write. The rule that a read in the cycle of a write returns the old value covers only the edge that accepts the write, so the value of a read raced against a clear was open.
      - low
      - The specification states both: a read accepted at the edge that accepts the clear, or earlier, returns the old counts, and a read accepted at a later edge ``r`` returns the cycles from ``c + 2`` to ``r - 2``.
-     - ``csr``: with ``FROZEN`` saturated, a clear and a read of ``STALLS`` presented together, and while ``STARVED`` counts, a clear with a read presented one control cycle behind it. In run Rxx the first read was accepted at the clear's own edge and returned the old 0x034AFFFF, and the second at the edge that raised ``csr_bvalid`` and returned 0.
+     - ``csr``: with ``FROZEN`` saturated, a clear and a read of ``STALLS`` presented together, and while ``STARVED`` counts, a clear with a read presented one control cycle behind it. In run R29 the first read was accepted at the clear's own edge and returned the old 0x034AFFFF, and the second at the edge that raised ``csr_bvalid`` and returned 0.
    * - E9
      - Revision 2's testbench writes a random word to ``STALLS`` while a pair waits for its tile, in the ``underrun`` and ``resets`` runs, and expects no effect. On revision 3 every word with bit 0 set clears the counts: the ``underrun`` run's word 0x193233E3 does, and its next read fails.
      - medium
@@ -231,7 +231,7 @@ The other cases worked through gave no fault. A write with ``csr_wstrb[0]`` low 
      - The counts have no reset net of their own. In revision 2's synthesized netlist (``make rev2-synth``) the term that neither domain is in reset drives 59 pins, 31 in the stall counts' logic and 27 in that of ``RESULTS``, and its inverse drives 14 more, 6 for the stall counts, with one gate shared by both. An ECO that adds the clear as one gate on that net also clears ``RESULTS`` at every clear of ``STALLS``.
      - high
      - The ECO gives the stall counts a reset term of their own, built from spare cells, and moves their pins of the shared net and of its inverse to it, so that ``RESULTS`` keeps the old net. The RTL form stays as it is, since equivalence with it is what decides.
-     - ``csr``: ``RESULTS`` is checked after the clears, and a copy of revision 3 whose clear also reaches ``RESULTS`` fails there, at 21 against 31 (``make rev3-tests-on-rev2``). For the ECO, sign-off's equivalence and gate-level checks on its final netlist (run Rxx, to come).
+     - ``csr``: ``RESULTS`` is checked after the clears, and a copy of revision 3 whose clear also reaches ``RESULTS`` fails there, at 21 against 31 (``make rev3-tests-on-rev2``). For the ECO, sign-off's equivalence and gate-level checks on its final netlist (release run R30).
    * - E11
      - The locked testbench and revision 2's patched testbench and unit test expect ``ID`` 0x53474D32 and a ``STALLS`` that no write changes. On revision 3 their ``csr`` runs fail at the ``ID`` check.
      - low

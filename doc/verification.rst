@@ -328,7 +328,7 @@ Weaknesses
 Revision 3
 ----------
 
-Revision 3 lets a write of 1 to bit 0 of ``STALLS`` clear both counts, and has a new ``ID`` (interface specification, section Revision 3). Its RTL, testbench and unit-test patches (``eco/rev3_rtl.patch``, ``eco/rev3_tb.patch`` and ``eco/rev3_unit.patch``) apply on top of revision 2's, and ``make rev3-sources`` writes the result to ``build/rev3/src``. As for revision 2 there is no model patch. ``make rev3-bench`` runs sign-off's lock, design, bench, coverage and mutation checks under revision 3's configuration, and CI runs ``make rev3-ci-checks`` and ``make rev3-control-units``. The figures below are from run Rxx.
+Revision 3 lets a write of 1 to bit 0 of ``STALLS`` clear both counts, and has a new ``ID`` (interface specification, section Revision 3). Its RTL, testbench and unit-test patches (``eco/rev3_rtl.patch``, ``eco/rev3_tb.patch`` and ``eco/rev3_unit.patch``) apply on top of revision 2's, and ``make rev3-sources`` writes the result to ``build/rev3/src``. As for revision 2 there is no model patch. ``make rev3-bench`` runs sign-off's lock, design, bench, coverage and mutation checks under revision 3's configuration, and CI runs ``make rev3-ci-checks`` and ``make rev3-control-units``. The figures below are from run R29.
 
 Changed expectations
 ~~~~~~~~~~~~~~~~~~~~

@@ -83,7 +83,16 @@ def main():
     parser.add_argument("start")
     parser.add_argument("final")
     parser.add_argument("--held", nargs="*", default=[], help="masks that must not change")
+    parser.add_argument("--nets-on", nargs="*", default=[], help="list the start's nets with shapes on these masks, and stop")
     args = parser.parse_args()
+
+    if args.nets_on:
+        start = shapes(args.start)
+        nets = sorted({net for mask in args.nets_on for net, _ in start[mask]})
+        with open(args.final, "w") as output:
+            output.write("".join(f"{net}\n" for net in nets))
+        print(f"changed_masks: {len(nets)} nets of {args.start} have shapes on {' '.join(args.nets_on)}")
+        return 0
 
     start = shapes(args.start)
     final = shapes(args.final)

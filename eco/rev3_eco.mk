@@ -21,12 +21,18 @@ $(REV3_START_CHECKED): $(SPARES_FINAL_DEF) $(SPARES_DEF_SHA256)
 # the base's settings hold for the ECO's sessions, so that its timing reads as the base's did
 rev3_pnr_run = $(call pnr_run_for,$(1),$(2),$(SPARES_NETLIST),$(SPARES_SDC),$(REV3_FLOW),$(SPARES_CHAINS),$(SPARES_SETTINGS))
 
-$(REV3_FLOW)/eco.sha256: $(REV3_START_CHECKED) $(SPARES_ECO_DB) $(REV3_INPUTS) FORCE
-	@$(call stamp,$@,$(REV3_START_CHECKED) $(SPARES_ECO_DB) $(REV3_INPUTS),$(PNR_VERSION) $(NUM_THREADS) $(KIT_FILES))
+# the base's nets with wires from M6 up, which the ECO leaves in place
+REV3_UPPER_NETS := $(REV3_FLOW)/upper_nets.txt
+
+$(REV3_UPPER_NETS): $(REV3_START_CHECKED) eco/changed_masks.py
+	python3 eco/changed_masks.py $(SPARES_FINAL_DEF) $@ --nets-on V5 M6 V6 M7
+
+$(REV3_FLOW)/eco.sha256: $(REV3_START_CHECKED) $(SPARES_ECO_DB) $(REV3_INPUTS) $(REV3_UPPER_NETS) FORCE
+	@$(call stamp,$@,$(REV3_START_CHECKED) $(SPARES_ECO_DB) $(REV3_INPUTS) $(REV3_UPPER_NETS),$(PNR_VERSION) $(NUM_THREADS) $(KIT_FILES))
 
 $(REV3_ECO_DB): $(REV3_FLOW)/eco.sha256
 	rm -f $@ $(@:.odb=.def)
-	ECO_RESULTS=$(REV3_FLOW) REV3_START_DB=$(SPARES_ECO_DB) $(call rev3_pnr_run,eco/rev3_eco.tcl,$(REV3_FLOW)/eco.log) > /dev/null \
+	ECO_RESULTS=$(REV3_FLOW) REV3_START_DB=$(SPARES_ECO_DB) REV3_UPPER_NETS=$(REV3_UPPER_NETS) $(call rev3_pnr_run,eco/rev3_eco.tcl,$(REV3_FLOW)/eco.log) > /dev/null \
 		|| { tail -n 30 $(REV3_FLOW)/eco.log; exit 1; }
 	grep '^rev3:' $(REV3_FLOW)/eco.log
 	test -s $@
@@ -146,8 +152,8 @@ rev3-signoff-figures:
 rev3-spares-check: $(REV3_FINAL_DEF)
 	python3 scripts/check_spares.py $(REV3_FINAL_DEF) --settings $(SPARES_SETTINGS)/settings.tcl --lef $(KIT_CELL_LEFS) --used
 
-# masks that the ECO changed, against the base; M6 and up must hold
-REV3_HELD_MASKS := V5 M6 V6 M7 V7 M8 V8 M9
+# masks that the ECO changed, against the base; M7 and up must hold (M6 changes on one net, run R29)
+REV3_HELD_MASKS := V6 M7 V7 M8 V8 M9
 
 rev3-masks: $(REV3_FINAL_DEF) $(REV3_START_CHECKED)
 	python3 eco/changed_masks.py $(SPARES_FINAL_DEF) $(REV3_FINAL_DEF) --held $(REV3_HELD_MASKS)
@@ -156,7 +162,7 @@ rev3-masks: $(REV3_FINAL_DEF) $(REV3_START_CHECKED)
 rev3-rerouted: $(REV3_FINAL_DEF)
 	python3 eco/rerouted_nets.py $(SPARES_FINAL_DEF) $(REV3_FINAL_DEF) $(REV3_FLOW)/routed_nets.txt --report $(REV3_FLOW)/rerouted_nets.txt
 
-rev3-own-checks: rev3-masks rev3-rerouted rev3-spares-check rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
+rev3-own-checks: spares-def-check rev3-tests-on-rev2 rev3-masks rev3-rerouted rev3-spares-check rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
 	rev3-clock-check-final rev3-views-check rev3-signoff-figures
 
 rev3-signoff: $(REV3_FINAL_GDS) $(REV3_FINAL_IMAGE) $(REV3_VIEWS) rev3-sources

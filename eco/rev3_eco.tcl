@@ -41,7 +41,7 @@ set word_top_zero [base_net _13766_ _43210_ Y]
 set word_bit3_zero [base_net _09917_ {u_csr_axil.write_word[3]$_DFFE_PP_} QN]
 set word_bit2_low [base_net _09916_ {u_csr_axil.write_word[2]$_DFFE_PP_} QN]
 set word_bit1_low [base_net _09915_ {u_csr_axil.write_word[1]$_DFFE_PP_} QN]
-set word_bit0_high [base_net _19878_ _49223_ Y]
+set word_bit0_zero [base_net _09914_ {u_csr_axil.write_word[0]$_DFFE_PP_} QN]
 set address_held [base_net _13749_ _43193_ Y]
 set data_held_low [base_net _08178_ {u_csr_axil.w_held$_DFF_P_} QN]
 set strobe_low [base_net _08180_ {u_csr_axil.write_strobe$_DFFE_PP_} QN]
@@ -125,7 +125,7 @@ proc spare_location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc take_spare {kind nets} {
+proc take_spare {kind nets {island ""}} {
     set block [ord::get_db_block]
     set x 0
     set y 0
@@ -142,7 +142,7 @@ proc take_spare {kind nets} {
     set y [expr {$y / $count}]
     set best ""
     foreach inst [$block getInsts] {
-        if {![regexp "^spare_i\\d+_[string tolower $kind]_\\d+$" [$inst getName]]} {
+        if {![regexp "^spare_i${island}\\d*_[string tolower $kind]_\\d+$" [$inst getName]]} {
             continue
         }
         if {[[$inst findITerm Y] getNet] ne "NULL"} {
@@ -163,14 +163,14 @@ proc take_spare {kind nets} {
 # a spare's inputs leave their tie for the given nets, and its output drives a new net
 set touched [dict create]
 set used {}
-proc build {kind inputs output_name} {
+proc build {kind inputs output_name {island ""}} {
     global touched used
     set block [ord::get_db_block]
     set nets {}
     foreach {pin net} $inputs {
         lappend nets $net
     }
-    set inst [take_spare $kind $nets]
+    set inst [take_spare $kind $nets $island]
     # a used spare leaves the held pool
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
@@ -195,15 +195,17 @@ proc build {kind inputs output_name} {
 }
 
 # STALLS clear decode
-# word 6 with both handshakes held, strobe 0 and data bit 0 set
-set clear_word [build AND4x1 [list A $word_high_zero B $word_top_zero C $word_bit3_zero D $address_held] rev3_clear_word]
-set clear_low [build NOR3x1 [list A $word_bit2_low B $word_bit1_low C $data_held_low] rev3_clear_low]
-set clear_data [build NOR3x1 [list A $strobe_low B $data_bit0_low C $word_bit0_high] rev3_clear_data]
-set clear_low_n [build NAND3x1 [list A $clear_word B $clear_low C $clear_data] rev3_clear_n]
+# The word and handshake registers stand in the SRAM channel at x 111 um and the strobe, data and
+# stall count registers in the one at x 67 um, so the word's terms are decoded in that channel's
+# island (16) and cross once, and the rest is built beside the counts (island 15).
+set clear_word [build AND4x1 [list A $word_high_zero B $word_top_zero C $word_bit3_zero D $address_held] rev3_clear_word 16]
+set clear_low [build NOR3x1 [list A $word_bit2_low B $word_bit1_low C $data_held_low] rev3_clear_low 16]
+set clear_word_n [build NAND3x1 [list A $clear_word B $clear_low C $word_bit0_zero] rev3_clear_word_n 16]
+set clear_low_n [build OR4x1 [list A $clear_word_n B $strobe_low C $data_bit0_low] rev3_clear_n 15]
 
 # the stall counts run only while neither domain's reset nor the clear is asserted
-set stalls_run [build AND2x2 [list A $counts_run B $clear_low_n] rev3_stalls_run]
-set stalls_reset [build NAND2x1 [list A $counts_run B $clear_low_n] rev3_stalls_reset]
+set stalls_run [build AND2x2 [list A $counts_run B $clear_low_n] rev3_stalls_run 15]
+set stalls_reset [build NAND2x1 [list A $counts_run B $clear_low_n] rev3_stalls_reset 15]
 foreach move $moves {
     lassign $move iterm inverted
     dict set touched [[$iterm getNet] getName] "lost a pin to the stall counts' run"
@@ -212,49 +214,54 @@ foreach move $moves {
 }
 
 # ID bit 0 on a read of word 0
-set read_data0_id [build OR2x2 [list A $read_data0 B $read_identity] rev3_read_data0]
-set capture [[$block findInst {u_csr_axil.csr_rdata\[0\]$_DFFE_PP_}] findITerm D]
-if {[$capture getNet] ne $read_data0} {
-    error "rev3: csr_rdata\[0\] does not capture [$read_data0 getName]"
+# The spare OR takes over the read data net from its driver, whose wiring to csr_rdata[0] then stays.
+set read_driver [[$block findInst _64427_] findITerm Y]
+set read_data0_old [odb::dbNet_create $block rev3_read_data0_old]
+$read_driver disconnect
+$read_driver connect $read_data0_old
+dict set touched rev3_read_data0_old "new net"
+dict set touched [$read_data0 getName] "driven by the spare OR"
+set identity_or [take_spare OR2x2 [list $read_data0_old $read_identity] 15]
+$identity_or setDoNotTouch 0
+foreach iterm [$identity_or getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+        [$iterm getNet] setDoNotTouch 0
+    }
 }
-$capture disconnect
-$capture connect $read_data0_id
-dict set touched [$read_data0 getName] "lost csr_rdata\[0\]/D"
+foreach {pin net} [list A $read_data0_old B $read_identity] {
+    set iterm [$identity_or findITerm $pin]
+    dict set touched [[$iterm getNet] getName] "spare input left its tie"
+    $iterm disconnect
+    $iterm connect $net
+}
+dict set touched [$read_identity getName] "new load [$identity_or getName]/B"
+[$identity_or findITerm Y] connect $read_data0
+lappend used [$identity_or getName]
+lassign [spare_location $identity_or] x y
+puts [format "rev3: %s from %s at (%.1f, %.1f) um" [$read_data0 getName] [$identity_or getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 puts "rev3: [llength $used] spares in use: [join $used {, }]"
 
-# nets the start routed on a layer the ECO would change
-set held_layers {M6 M7 M8 M9}
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] eq "NULL"} {
-        continue
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set layers [dict create]
-    while {[set opcode [$decoder next]] != 11} {
-        if {[$decoder getLayer] ne "NULL"} {
-            dict set layers [[$decoder getLayer] getName] 1
-        }
-    }
-    foreach layer $held_layers {
-        if {[dict exists $layers $layer]} {
-            puts "rev3: touched net $name has wires on $layer"
-        }
-    }
-}
-
-# incremental routing of the touched nets, with the layers from M6 up closed to them
-set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+# incremental routing of the touched nets on M2 to M5, so that the masks from M6 up hold
+set_routing_layers -signal M2-M5 -clock $route_clock_layers
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-set_global_routing_layer_adjustment M6-M7 0.99
+# start nets with wires from M6 up keep them, and the router adds the new branches
+set upper [dict create]
+set file [open $::env(REV3_UPPER_NETS)]
+foreach name [split [read $file] \n] {
+    if {$name ne ""} {
+        dict set upper $name 1
+    }
+}
+close $file
 global_route -start_incremental
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {[dict exists $upper [string map {\\ ""} $name]]} {
+        puts "rev3: $name keeps its wires from M6 up"
+    } elseif {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
     set iterm [lindex [$net getITerms] 0]

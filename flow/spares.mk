@@ -219,6 +219,51 @@ spares-timer-correlation: $(SPARES_ECO_DB)
 		echo "aim $$aim:"; sed '/endpoints where sign-off reads less/,$$d' $(SPARES_TIMERS_DIR)/$$aim/correlation.txt; \
 	done
 
+# Hold as the tree stage's repair reads it, on placement estimates of the tree database, against
+# sign-off's on the final layout, end by end and by class; the same on the final layout's extraction,
+# with sign-off's need for hold buffers at 0 ps and at the routed repair's margin; and one stream
+# input's hold path in full in both timers (SPARES_PATH_END).
+SPARES_TREE_TIMERS_DIR := $(SPARES_FLOW)/holds/tree
+SPARES_PATH_END ?= u_wgt_ingress.skid_data[58]$$_DFFE_PP_/D
+SPARES_HOLD_MARGIN = $(shell sed -n 's/^set hold_margin \([0-9.-]*\)$$/\1/p' $(SPARES_SETTINGS)/settings_back.tcl)
+
+spares-tree-correlation: $(SPARES_CTS_DB) $(SPARES_ECO_DB)
+	test -s $(SPARES_FLOW)/holds/hold_classes_buffers.tsv
+	test -n "$(SPARES_HOLD_MARGIN)"
+	rm -rf $(SPARES_TREE_TIMERS_DIR)
+	mkdir -p $(addprefix $(SPARES_TREE_TIMERS_DIR)/,signoff_side tree final)
+	for mode in func shift; do \
+		for corner in FF SS; do \
+			log=$(SPARES_TREE_TIMERS_DIR)/signoff_side/$${mode}_$$corner.log; \
+			{ HOLD_SIDE=signoff HOLD_OUTPUT=$(SPARES_TREE_TIMERS_DIR)/signoff_side HOLD_SIGNOFF=$(SPARES_SIGNOFF_RUN) HOLD_MODE=$$mode \
+				HOLD_CORNER=$$corner HOLD_PATH_END='$(SPARES_PATH_END)' FLOW_SDC_FUNC=$(SPARES_SDC) NUM_THREADS=1 \
+				openroad -no_init -no_splash -threads 1 -exit scripts/hold_correlation.tcl > $$log 2>&1 \
+				|| { grep '^hold_correlation:' $$log || tail -n 20 $$log; echo failed > $$log.failed; }; } & \
+		done; \
+	done; \
+	for stage in tree final; do \
+		if [ $$stage = tree ]; then database=$(SPARES_CTS_DB); parasitics=placement; \
+		else database=$(SPARES_ECO_DB); parasitics=$(SPARES_ECO_DB:.odb=.spef); fi; \
+		{ HOLD_SIDE=flow HOLD_AIM=none HOLD_OUTPUT=$(SPARES_TREE_TIMERS_DIR)/$$stage HOLD_DATABASE=$$database HOLD_SPEF=$$parasitics \
+			HOLD_PATH_END='$(SPARES_PATH_END)' $(call spares_pnr_run,scripts/hold_correlation.tcl,$(SPARES_TREE_TIMERS_DIR)/$$stage/flow.log) \
+			> /dev/null || { grep '^hold_correlation:' $(SPARES_TREE_TIMERS_DIR)/$$stage/flow.log || tail -n 20 $(SPARES_TREE_TIMERS_DIR)/$$stage/flow.log; \
+			echo failed > $(SPARES_TREE_TIMERS_DIR)/$$stage/flow.log.failed; }; } & \
+	done; \
+	wait
+	! ls $(SPARES_TREE_TIMERS_DIR)/*/*.failed 2> /dev/null
+	for stage in tree final; do \
+		cp $(SPARES_TREE_TIMERS_DIR)/signoff_side/signoff_*.tsv $(SPARES_TREE_TIMERS_DIR)/signoff_side/signoff_path.txt $(SPARES_TREE_TIMERS_DIR)/$$stage/ || exit 1; \
+	done
+	python3 scripts/hold_correlation.py $(SPARES_TREE_TIMERS_DIR)/tree --report $(SPARES_TREE_TIMERS_DIR)/tree/correlation.txt > /dev/null
+	for margin in 0 $(SPARES_HOLD_MARGIN); do \
+		python3 scripts/hold_correlation.py $(SPARES_TREE_TIMERS_DIR)/final --classes $(SPARES_FLOW)/holds/hold_classes_buffers.tsv \
+			--settings $(SPARES_SETTINGS)/settings_back.tcl --margin $$margin --report $(SPARES_TREE_TIMERS_DIR)/final/need_$$margin.txt > /dev/null || exit 1; \
+	done
+	echo "tree stage on placement estimates:"; sed '/endpoints where sign-off reads less/,$$d' $(SPARES_TREE_TIMERS_DIR)/tree/correlation.txt
+	for margin in 0 $(SPARES_HOLD_MARGIN); do \
+		echo "final layout, sign-off's need at $$margin ps:"; sed -n '/^hold buffers that timing would not need/,/^total/p' $(SPARES_TREE_TIMERS_DIR)/final/need_$$margin.txt; \
+	done
+
 spares-own-checks: spares-check spares-layout-check spares-pins-check spares-scan-shift spares-x-check spares-latency-check spares-cells-check \
 	spares-power-sources-check spares-clock-check spares-clock-check-final spares-views-check spares-signoff-figures spares-hold-classes
 

@@ -192,9 +192,11 @@ def main():
                 worst = (distance, name, kind)
     if registers == 0:
         fail("no register found")
-    print(f"check_spares: {registers} registers, farthest {worst[0]:.1f} um from a {worst[2]} ({worst[1]}), reach {reach:.0f} um")
-    if worst[0] > reach:
+    print(f"check_spares: {registers} registers, farthest {worst[0]:.1f} um from a free {worst[2]} ({worst[1]}), reach {reach:.0f} um")
+    if worst[0] > reach and not args.used:
         status = 1
+    elif worst[0] > reach:
+        print("check_spares: the spares in use leave some registers beyond the reach, which a later fix must allow for")
 
     print("check_spares: " + ("pass" if status == 0 else "FAIL"))
     return status

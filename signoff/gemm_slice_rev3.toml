@@ -21,7 +21,7 @@ sdc = ["constraints/shift.sdc"]
 [frozen]
 start = "build/spares/final/gemm_slice.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
+layers = ["M7", "M8", "M9"]
 
 [[goal]]
 figure = "cells_added"

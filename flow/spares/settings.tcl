@@ -45,3 +45,15 @@ foreach x {25.98 69.42 112.86 156.30 199.74} {
     lappend spare_islands [list $x 92.0]
 }
 set spare_reach_um 35
+
+# placement blockages over the dead ends of the channels' top two rails, in um, as the recovered
+# grade derives them (its settings): the base keeps release 1.2's floorplan and grid, so the dead
+# ends stand in the same places. Trial B2 put a clock buffer in channel 2's (clkbuf_0__10708_ at
+# 69.28, 111.51), where it set the worst VDD drop, 1.22%.
+set place_blockages {
+    {23.112 111.240 26.730 111.780}
+    {66.528 111.240 69.930 111.780}
+    {109.998 111.240 113.184 111.780}
+    {153.414 111.240 156.384 111.780}
+    {196.884 111.240 199.638 111.780}
+}
