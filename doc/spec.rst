@@ -427,3 +427,20 @@ Base settings
 ~~~~~~~~~~~~~
 
 The base is laid out with the recovered grade's settings (the section on its power recovery): no aim, repairs that keep synthesis's thresholds and give slack beyond the margin to power, the SRAM clock pin buffers on the VSS straps, and the two-way SRAM trim. Its margins come from a correlation of its own first layout with sign-off, at 889 ps. It keeps at least +16 ps of setup at SS in both modes and 0 ps of hold at FF, and its targets are those of release 1.6 in the README.
+
+Changes from the plan
+~~~~~~~~~~~~~~~~~~~~~
+
+The base's trial layouts (run R28) changed two points of the plan:
+
+- The spare flip-flops' clock pins carry the ``CLOCK`` signal type, which the island script first skipped, so trial B1 left them open and sign-off's structure and constrained checks failed on their 38 clock pins. The script connects them to ``clk`` before the first global placement, and the spare check fails on an open spare clock.
+- The margins come from the base's own correlation on trial B2 (``make spares-timer-correlation``): sign-off read setup at most 8.4 ps below the router (an SRAM address input) and hold at most 4.0 ps below it. The setup margin is therefore 25 ps, the 16 ps that the base keeps at SS plus 8.4 ps, rounded up, and the hold margin stays 4 ps.
+
+The base also takes the recovered grade's fourth-attempt settings (its section above): the blockages over the channels' rail dead ends, since the base has the same floorplan and grid, and a hold margin of 1 ps for the repairs on estimated wires.
+
+Revision 3's ECO
+~~~~~~~~~~~~~~~~
+
+Revision 3 is made on the base's routed database by one scripted stage (``eco/rev3_eco.tcl``), which starts only when the base's final DEF matches ``signoff/spares_final_def.sha256``. The counts share their run net (neither domain in reset) with ``RESULTS``, so the stage does not gate that net: it builds the clear's decode from spares, gives the stall counts a run net and a reset net of their own from a spare AND and a spare NAND of the old run net and the decode, and moves the 37 pins of the old net's buffer tree that feed only the stall counts (31 of one polarity, 6 of the other). For the ID bit, a spare OR joins the read decode's ID term, which already holds the read's acceptance, to one of the OR inputs of the gate that feeds ``csr_rdata[0]``, so the gate's output net keeps its wires. Seven spares are used in islands 15 and 16, which stand in the SRAM channels that hold the STALLS counts and the write address registers. No cell is added, removed, resized or moved.
+
+The touched nets are routed again on M2 to M5 only, and the start nets that reached M6 keep their wires, so that the masks from M6 up hold. The stage reads the new ends' slack on its own extraction and stops if any misses. It cannot repair: a miss is mended by the choice of spares or by a spare buffer, and sign-off's slack at the same ends is compared with the stage's (``make rev3-ends``).

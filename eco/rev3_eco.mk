@@ -152,8 +152,8 @@ rev3-signoff-figures:
 rev3-spares-check: $(REV3_FINAL_DEF)
 	python3 scripts/check_spares.py $(REV3_FINAL_DEF) --settings $(SPARES_SETTINGS)/settings.tcl --lef $(KIT_CELL_LEFS) --used
 
-# masks that the ECO changed, against the base; M7 and up must hold (M6 changes on one net, run R29)
-REV3_HELD_MASKS := V6 M7 V7 M8 V8 M9
+# masks that the ECO changed, against the base; M6 and up must hold
+REV3_HELD_MASKS := V5 M6 V6 M7 V7 M8 V8 M9
 
 rev3-masks: $(REV3_FINAL_DEF) $(REV3_START_CHECKED)
 	python3 eco/changed_masks.py $(SPARES_FINAL_DEF) $(REV3_FINAL_DEF) --held $(REV3_HELD_MASKS)
@@ -162,7 +162,7 @@ rev3-masks: $(REV3_FINAL_DEF) $(REV3_START_CHECKED)
 rev3-rerouted: $(REV3_FINAL_DEF)
 	python3 eco/rerouted_nets.py $(SPARES_FINAL_DEF) $(REV3_FINAL_DEF) $(REV3_FLOW)/routed_nets.txt --report $(REV3_FLOW)/rerouted_nets.txt
 
-rev3-own-checks: spares-def-check rev3-tests-on-rev2 rev3-masks rev3-rerouted rev3-spares-check rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
+rev3-own-checks: spares-def-check rev3-tests-on-rev2 rev3-masks rev3-rerouted rev3-ends rev3-spares-check rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
 	rev3-clock-check-final rev3-views-check rev3-signoff-figures
 
 rev3-signoff: $(REV3_FINAL_GDS) $(REV3_FINAL_IMAGE) $(REV3_VIEWS) rev3-sources
@@ -172,4 +172,8 @@ rev3-signoff: $(REV3_FINAL_GDS) $(REV3_FINAL_IMAGE) $(REV3_VIEWS) rev3-sources
 	exit $$status
 
 .PHONY: spares-def-check rev3-eco rev3-final rev3-views rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
-	rev3-clock-check-final rev3-views-check rev3-signoff-figures rev3-spares-check rev3-masks rev3-rerouted rev3-own-checks rev3-signoff
+	rev3-clock-check-final rev3-views-check rev3-signoff-figures rev3-spares-check rev3-masks rev3-rerouted rev3-ends rev3-own-checks rev3-signoff
+
+# sign-off's slack at the changed ends against the ECO's own reading
+rev3-ends: $(REV3_FINAL_DEF)
+	python3 eco/rev3_ends.py $(REV3_FLOW)/r3_ends.txt $(REV3_SIGNOFF_RUN)

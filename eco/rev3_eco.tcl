@@ -47,7 +47,7 @@ set data_held_low [base_net _08178_ {u_csr_axil.w_held$_DFF_P_} QN]
 set strobe_low [base_net _08180_ {u_csr_axil.write_strobe$_DFFE_PP_} QN]
 set data_bit0_low [base_net _08641_ {u_csr_axil.write_data[0]$_DFFE_PP_} QN]
 set counts_run [base_net _13758_ _43202_ Y]
-set read_data0 [base_net _37462_ _64427_ Y]
+set read_terms [base_net _37461_ _64426_ Y]
 set read_identity [base_net _37468_ _64433_ Y]
 
 # the counts' run net through its repair buffers and inverters, with each branch's polarity
@@ -214,31 +214,17 @@ foreach move $moves {
 }
 
 # ID bit 0 on a read of word 0
-# The spare OR takes over the read data net from its driver, whose wiring to csr_rdata[0] then stays.
-set read_driver [[$block findInst _64427_] findITerm Y]
-set read_data0_old [odb::dbNet_create $block rev3_read_data0_old]
-$read_driver disconnect
-$read_driver connect $read_data0_old
-dict set touched rev3_read_data0_old "new net"
-dict set touched [$read_data0 getName] "driven by the spare OR"
-set identity_or [take_spare OR2x2 [list $read_data0_old $read_identity] 15]
-$identity_or setDoNotTouch 0
-foreach iterm [$identity_or getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
-        [$iterm getNet] setDoNotTouch 0
-    }
+# The read data gate ANDs the word's terms with the read's acceptance, and the ID term already holds
+# the acceptance, so a spare OR joins it to one of the gate's OR inputs. The gate's output net to
+# csr_rdata[0], which reaches M6, stays as it is.
+set read_gate_input [[$block findInst _64427_] findITerm A2]
+if {[$read_gate_input getNet] ne $read_terms} {
+    error "rev3: _64427_/A2 does not read [$read_terms getName]"
 }
-foreach {pin net} [list A $read_data0_old B $read_identity] {
-    set iterm [$identity_or findITerm $pin]
-    dict set touched [[$iterm getNet] getName] "spare input left its tie"
-    $iterm disconnect
-    $iterm connect $net
-}
-dict set touched [$read_identity getName] "new load [$identity_or getName]/B"
-[$identity_or findITerm Y] connect $read_data0
-lappend used [$identity_or getName]
-lassign [spare_location $identity_or] x y
-puts [format "rev3: %s from %s at (%.1f, %.1f) um" [$read_data0 getName] [$identity_or getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+set read_terms_id [build OR2x2 [list A $read_terms B $read_identity] rev3_read_terms 15]
+$read_gate_input disconnect
+$read_gate_input connect $read_terms_id
+dict set touched [$read_terms getName] "lost _64427_/A2"
 puts "rev3: [llength $used] spares in use: [join $used {, }]"
 
 # incremental routing of the touched nets on M2 to M5, so that the masks from M6 up hold
@@ -307,6 +293,7 @@ foreach inst [$block getInsts] {
         lappend pins "[$inst getName]/D"
     }
 }
+set misses {}
 set report [open $results_dir/r3_ends.txt w]
 foreach pin [lsort $pins] {
     foreach {scene side} {ss_func max ff_func min} {
@@ -314,8 +301,15 @@ foreach pin [lsort $pins] {
         if {[llength $ends] == 0} {
             error "rev3: no $side path to $pin in $scene"
         }
-        puts $report [format "rev3_end %s %s %s %.1f" $scene $side $pin [expr {[[lindex $ends 0] slack] * 1e12}]]
+        set slack [expr {[[lindex $ends 0] slack] * 1e12}]
+        puts $report [format "rev3_end %s %s %s %.1f" $scene $side $pin $slack]
+        if {$slack < 0} {
+            lappend misses "$pin $scene [format %.1f $slack]"
+        }
     }
 }
 close $report
 puts "rev3: $violations routing violations, [dict size $touched] nets routed again, [expr {[clock seconds] - $started}] s"
+if {[llength $misses]} {
+    error "rev3: [llength $misses] changed ends miss, first [lindex $misses 0]; choose other spares or add a spare buffer"
+}

@@ -21,7 +21,7 @@ sdc = ["constraints/shift.sdc"]
 [frozen]
 start = "build/spares/final/gemm_slice.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M7", "M8", "M9"]
+layers = ["M6", "M7", "M8", "M9"]
 
 [[goal]]
 figure = "cells_added"
@@ -34,3 +34,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The ECO touches 24 nets in trial E4 of run R29: 7 new, 17 start nets that gained or lost a pin
+# (make rev3-rerouted gives each with its cause). The router moved no other net there; 15% is
+# allowed on top, as for revision 2.
+[[goal]]
+figure = "nets_rerouted"
+max = 28
