@@ -51,19 +51,6 @@ stage_figures global_route_repaired $started [dict create overflow $overflow]
 # detailed route
 detailed_route -output_drc $results_dir/5_route_drc.rpt \
     -droute_end_iter $route_drc_iterations {*}[router_options detailed_route]
-
-# power recovery on the extracted layout, where a configuration asks for it
-# Every path with slack over the setup margin gives it back. The routed repair that follows then
-# mends only the ends that the new wires leave under the margin, so the rest of the recovery stays.
-if {[info exists routed_power_recovery]} {
-    extract_parasitics -ext_model_file $extraction_rules
-    global_route -start_incremental
-    repair_timing -recover_power $routed_power_recovery -setup_margin $setup_margin
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $results_dir/5_route_drc.rpt \
-        -droute_end_iter $route_drc_iterations {*}[router_options detailed_route]
-}
 run_hook routed
 set violations [drc_count $results_dir/5_route_drc.rpt]
 set antennas [check_antennas]
