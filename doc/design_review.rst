@@ -370,6 +370,26 @@ Findings V27 to V31 and the minor items M17 and M18 came from a reading of relea
      - Severity
      - Fix
      - Test or run
+   * - V27
+     - The ``VSS`` miss rested on one trial aimed at it (T3), and "the SRAM's own pin sets 1.60% with any placement" was read from that trial's worst point alone. The hot spot report could not read a window whose worst point lies on an SRAM pin, and the blockage over the rails' dead ends that it derived was not tried. In T6 two logic cells (``_41140_``, ``_68387_``) took the place that the pin buffer left, and the drop rose from 1.60% to 1.67%.
+     - medium
+     - The hot spot report lists blockages over the rails' dead ends in the top two rows of each channel (``--blockages``), with room for the pin buffers at the via stack, and reads a worst point on an SRAM pin from the worst standard cell. The grade places the five regions that it gave on R25 (``place_blockages``). With the channels' top rows empty but for the pin buffers, ``u_act_bank7.u_ram``'s own pin reads 1.60% in three layouts, 0.06 mV over the target, and the row stays listed with that floor.
+     - Run R27: 1.60% on ``VSS`` at the SRAM pin in trials A, B and C, worst standard cell 1.51 to 1.53%, against 1.67% in R25; ``VDD`` 1.29%.
+   * - V28
+     - The stream ports' input buffers are SLVT (``input4606``, ``BUFx6f_ASAP7_75t_SL``, on R25's worst hold path), because port buffering takes the fastest of the smallest buffers and the repairs keep its threshold. Stream-port SLVT cells rose from 137 to 736. A faster port buffer shortens the hold path of exactly the class with the surplus and adds leakage.
+     - medium
+     - A configuration names its port buffers (``input_port_buffer``, ``output_port_buffer``). Trial A gave the inputs ``BUFx2_ASAP7_75t_R``: the data inputs kept at least +121.2 ps of setup at SS and the valid inputs +46.6 ps, SLVT fell by 235 cells to 5.8%, but the stream inputs took 747 hold buffers against 757 with the SLVT buffer on the same blockages (trial B), and the four groups drew 20.48 mW. The port buffer's threshold does not set the stream inputs' hold buffers, so the grade keeps ``BUFx2_ASAP7_75t_SL`` and the SLVT share of 6.4%.
+     - Run R27, trials A and B, with hold buffers and power by class.
+   * - V29
+     - The 4 ps hold margin came from R23's correlation on a routed, extracted layout, but it was applied at the tree stage's hold repair on placement estimates, which no run correlated, and the need was given at 0 ps only.
+     - medium
+     - ``make grade-tree-correlation`` times hold by class in the router's timer on the tree database's estimates against sign-off's on the final layout, prints one stream input's hold path in both, and gives sign-off's need at 0 ps and at the routed repair's margin. At the median the tree stage reads the stream inputs 3.2 ps (R25) and 8.6 ps (B) below sign-off and the other classes within 1.1 ps, but single ends spread from 27 ps above to 39 ps below, so no one margin cures the padding. The repairs on estimated wires take their own margin (``estimated_hold_margin``), 1 ps for the grade, and the routed repair pads to 4 ps on extraction.
+     - Run R27: need at 0 and 4 ps of 432 and 567 on R25's layout, 598 and 704 on trial B's, against 713 and 895 buffers. No class lies within 10% of its need, which stays listed.
+   * - M17
+     - The SRAM pin buffers' distance from their straps printed with no bound. The 1,445 hold-buffer bound was release 1.4's count less one. The routed recovery round was kept or taken back whole, and was taken back in most trials.
+     - low
+     - The tree stage fails when a pin buffer stands more than one and a half widths (1.458 um) from its strap, the span of two buffers side by side that the blockages leave clear. The hold-buffer bound is 923: sign-off's need at the routed repair's margin on R25's layout (567) and one buffer for each of its 356 padded chain ends. The router passes no option to its recovery pass, and the same recovery run ahead of the routed repair (trial C) changed no cell, so the take-back stays whole.
+     - Run R27: the distance check failed at a bound of 1.026 um on 1.056 um, the cell check with a bound of 894 on 895 buffers; trial B at 1.002 um and 895 buffers.
 
 1,250 MHz speed grade
 ---------------------

@@ -365,3 +365,22 @@ The recovery's trial layouts (run R24) changed three settings of the plan and ad
 - Threshold recovery in the routed repair, tried with the thresholds freed for it alone, changed no cell, so the routed repair recovers by size only. Its recovery round is taken back where it leaves an end under the margin, which happened in most trials.
 - Hold repair deferred to global routing took 1,045 buffers against 873 from the tree stage on, so hold is repaired from the tree stage as before.
 - Each SRAM's clock pin buffer moves along its row to the VSS strap over the row (V26 in the design review), which brought the VSS drop from 1.95% to 1.60% in the trials.
+
+Fourth attempt
+~~~~~~~~~~~~~~
+
+Release 1.5's grade missed three targets: 20.49 mW in the four core groups against 20.47 mW, no hold-buffer class within 10% of sign-off's need, and 1.67% of ``VSS`` drop against 1.59%. The fourth attempt (run R27) planned one setting for each, in the grade's settings, with the same mechanisms open to other configurations:
+
+- Drop: placement blockages over the dead ends of the channels' top two ``VSS`` rails, west of each rail's only via stack, with 1.458 um (one and a half pin buffer widths) kept clear each side of the stack. ``scripts/ir_hotspot.py --blockages 2`` derives them from a sign-off run, and ``place_blockages`` places them before global placement.
+- Port buffers: an RVT input port buffer (``input_port_buffer``), since the stream data inputs keep over 80 ps of setup at SS.
+- Hold margin: a margin of its own for the repairs on estimated wires (``estimated_hold_margin``), from the tree stage's correlation with sign-off on the final layout (``make grade-tree-correlation``). R25's stream inputs read a median 3.2 ps below sign-off there, so 1 ps.
+- Power: a recovery whose take-back is partial, run ahead of the routed repair so that the repair sizes up only the ends left under the margin.
+
+What changed in the trials:
+
+- The blockages moved the worst ``VSS`` point out of the channel in every trial. It is now ``u_act_bank7.u_ram``'s own pin at 1.60%, which with the channels' top rows empty is the floor that the frozen grid sets, and the worst standard cell reads 1.53%. The target stays missed by 0.06 mV.
+- The RVT port buffer took 235 SLVT cells out and left the stream inputs' hold buffers where they were (747 against 757), so the grade keeps ``BUFx2_ASAP7_75t_SL``.
+- Single stream ends read up to 39 ps apart between the tree stage and sign-off, in both directions, so the lower margin did not cut the padding. The hold buffers rose from 713 to 895 with the new placement, within the derived bound of 923, and sign-off needs 598 of them at 0 ps and 704 at the routed repair's 4 ps.
+- The recovery ahead of the routed repair changed no cell, so the routed repair's own round stays, kept or taken back whole. In the grade's layout it was kept.
+
+The grade's layout is trial B's: 20.38 mW in the four groups, 90.35 mW in all, setup +26.2 ps at SS, hold +1.0 ps at FF, 6.4% SLVT and 1.29% and 1.60% of drop.

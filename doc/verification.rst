@@ -365,9 +365,13 @@ On the grade's own layout (run R19) the launching registers ran at most 12.8 ps 
 Hold buffers and path classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make grade-cells-check`` also counts the hold repair's cells in the grade's final DEF against 1,445, fewer than release 1.4's 1,446, which the recovered grade must beat: 713 in run R25. With the bound set to 1,000 (``GRADE_HOLD_BUFFERS_MAX=1000``) it failed on R18's layout (1,360).
+``make grade-cells-check`` also counts the hold repair's cells in the grade's final DEF against 923: sign-off's need at the routed repair's 4 ps margin on R25's layout (567) and one buffer more for each of its 356 padded ends, since one buffer's 10 to 14 ps at FF overshoots the margin. Run R27's layout holds 895. With the bound set to 894 (``GRADE_HOLD_BUFFERS_MAX=894``) it failed on that layout.
 
-``make grade-period-check`` compares the grade's period in its constraints, its sign-off configuration and its design description, and runs in CI. It failed on a design description at 0.81 ns and on constraints at 889 ps. The clock checks bound the SRAM clocks' spread at SS where a configuration sets ``sram_clock_spread_ss`` (40 ps for the grade) and failed with the bound at 5 ps (``CHECK_SRAM_SPREAD_SS=5``) on a trial layout's tree database (34.4 ps). ``make grade-timer-correlation`` and ``make ir-hotspot`` give figures for the records, with no bar. The hot spot report failed on a missing, empty, cut or corrupted table, and it cannot yet read a window whose worst point lies on an SRAM's own pin, where it stops with an error.
+The grade's tree stage fails when an SRAM pin buffer stands more than one and a half of its widths (1.458 um) from its ``VSS`` strap after legalizing. At a bound of one width and one site (1.026 um) it failed on a trial layout of run R27 at 1.056 um.
+
+``make grade-tree-correlation`` times hold in the router's timer on the tree database's placement estimates and on the final extraction, against sign-off's sessions of the final layout, and gives sign-off's hold-buffer need at 0 ps and at the routed repair's margin. It fails when a session fails, a table is cut short, or the named end (``GRADE_PATH_END``) is no pin, as it did on ``u_wgt_ingress.no_such_register/D``. Its figures have no bar.
+
+``make grade-period-check`` compares the grade's period in its constraints, its sign-off configuration and its design description, and runs in CI. It failed on a design description at 0.81 ns and on constraints at 889 ps. The clock checks bound the SRAM clocks' spread at SS where a configuration sets ``sram_clock_spread_ss`` (40 ps for the grade) and failed with the bound at 5 ps (``CHECK_SRAM_SPREAD_SS=5``) on a trial layout's tree database (34.4 ps). ``make grade-timer-correlation`` and ``make ir-hotspot`` give figures for the records, with no bar. The hot spot report failed on a missing, empty, cut or corrupted table. Where the worst point lies on an SRAM's own pin it names the pin and reads the window and the grid path from the worst standard cell, and ``--blockages`` lists placement blockages over the dead ends of the channels' top rails.
 
 ``make slack-classes`` reads sign-off's own timing sessions of a run and sorts every timed end by the class of its worst path (the accumulate add, SRAM reads and inputs, the streams, AXI4-Lite and scan ports, the crossings, the register file, the freeze distribution, the arbiter, drain and egress, clock gate enables, then the owning unit). It fails when a session cannot be read or gives no timed end. It is a figure for the run records, not a check with a bar, and it does not count paths other than each end's worst.
 
