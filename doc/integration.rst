@@ -272,3 +272,22 @@ total               81.48            91.37            90.53
 =================== ================ ================ ================
 
 The recovered grade's drop is 1.52% on ``VDD`` (``FILLER_389_1222``, beside a clock buffer at (67.1, 106.1) um) and 1.67% on ``VSS`` (``_41140_``, at the dead end of the top rail in the channel between ``u_act_bank6`` and ``u_act_bank7``). A cluster taking the recovered grade keeps its own share within 1.33% on the worse rail, against 1.13% for release 1.4's grade and 1.57% for release 1.2, and must run its drop analysis again.
+
+The grade's layout after run R27
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R27 replaced the recovered grade's layout once more, with placement blockages over the dead ends of the SRAM channels' top rails. The outline, pins, pin order, grid and bump sites are unchanged. The netlist, the placement and the tree are new, so a cluster re-times every path to and from the block with the views built from this layout (``make grade-views``). Run R27 did not build or compare those views.
+
+=================== ================ ================
+Group               Grade R25, mW    Grade R27, mW
+=================== ================ ================
+clock tree          6.60             6.54
+registers           7.65             7.64
+logic               6.01             5.92
+hold buffers        0.23             0.28
+SRAM cells          36.65            36.58
+SRAM supply         33.40            33.40
+total               90.53            90.35
+=================== ================ ================
+
+The worst point of each rail is now an SRAM's own supply pin: 1.29% on ``VDD`` at ``u_act_bank4.u_ram`` and 1.60% on ``VSS`` at ``u_act_bank7.u_ram``. A cluster taking this layout keeps its own share within 1.40% on the worse rail, and must run its drop analysis again.

@@ -35,6 +35,7 @@ R22    revision 2 ECO without the aim, V23      SIGNOFF PASS     +5.3       0   
 R23    timers against sign-off on R19           sign-off timing  +76.4      0           +7.7      --       --            7,426      1,446        --                 ``r23_timer_correlation.rst``
 R24    grade power recovery, six trials         part sign-off    +36.7      0           +4.2      0        0             7,310      713          --                 ``r24_recovery_trials.rst``
 R25    release 1.5, the recovered grade         SIGNOFF PASS     +36.7      0           +4.2      0        0             7,310      713          --                 ``r25_release.rst``
+R27    grade fourth attempt, three trials       SIGNOFF PASS     +26.2      0           +1.0      0        0             7,272      895          --                 ``r27_grade_fourth_attempt.rst``
 ====== ======================================== ================ ========== =========== ========= ======== ============= ========== ============ ================== ===========================
 
 Hold buffers are the hold repair's cells in the final layout, and skew is the spread of the late clock arrival at SS within each group of ``clk`` sinks (registers behind a clock gate, registers without one, SRAM clock pins), on the final extraction. The flow prints both at every stage from the clock tree on, and R07's were read off its databases. R08 gives the flow's own figures, since it was not signed off. R15's, R16's and R22's figures are revision 2's, and their hold buffers are sign-off's count of that group, since the ECO does not report the flow's skew groups.

@@ -20,19 +20,19 @@ gemm_slice_1250,bench_array_utilization_pct,94.9
 gemm_slice_1250,bench_cycles,38430
 gemm_slice_1250,bench_steady_end_ns,23790.4
 gemm_slice_1250,bench_steady_start_ns,433.6
-gemm_slice_1250,cell_area_um2,7310.22
+gemm_slice_1250,cell_area_um2,7272.4
 gemm_slice_1250,core_area_um2,24748.1
 gemm_slice_1250,die_area_um2,25474.8
 gemm_slice_1250,excepted_endpoints,8
 gemm_slice_1250,exceptions,5
-gemm_slice_1250,hold_slack_ns,0.004185
+gemm_slice_1250,hold_slack_ns,0.001046
 gemm_slice_1250,max_delays_ns,0.8
 gemm_slice_1250,period_ns,0.8
-gemm_slice_1250,power_mw,90.5313
-gemm_slice_1250,setup_slack_ns,0.036665
+gemm_slice_1250,power_mw,90.3539
+gemm_slice_1250,setup_slack_ns,0.026201
 gemm_slice_1250,synth_cells,38622
 gemm_slice_1250,timed_endpoints,55054
-gemm_slice_1250,wire_length_um,368973
+gemm_slice_1250,wire_length_um,364079
 gemm_slice_rev2,bench_array_utilization_pct,94.9
 gemm_slice_rev2,bench_cycles,38430
 gemm_slice_rev2,bench_steady_end_ns,26437.1
