@@ -373,7 +373,7 @@ Findings V27 to V31 and the minor items M17 and M18 came from a reading of relea
    * - V27
      - The ``VSS`` miss rested on one trial aimed at it (T3), and "the SRAM's own pin sets 1.60% with any placement" was read from that trial's worst point alone. The hot spot report could not read a window whose worst point lies on an SRAM pin, and the blockage over the rails' dead ends that it derived was not tried. In T6 two logic cells (``_41140_``, ``_68387_``) took the place that the pin buffer left, and the drop rose from 1.60% to 1.67%.
      - medium
-     - The hot spot report lists blockages over the rails' dead ends in the top two rows of each channel (``--blockages``), with room for the pin buffers at the via stack, and reads a worst point on an SRAM pin from the worst standard cell. The grade places the five regions that it gave on R25 (``place_blockages``). With the channels' top rows empty but for the pin buffers, ``u_act_bank7.u_ram``'s own pin reads 1.60% in three layouts, 0.06 mV over the target, and the row stays listed with that floor.
+     - The hot spot report lists blockages over the rails' dead ends in the top two rows of each channel (``--blockages``), with room for the pin buffers at the via stack, and reads a worst point on an SRAM pin from the worst standard cell. The grade places the five regions that it gave on R25 (``place_blockages``). With the channels' top rows empty but for the pin buffers, ``u_act_bank7.u_ram``'s own pin reads 1.60% in three layouts, 0.08 mV over the target, and the row stays listed with that floor.
      - Run R27: 1.60% on ``VSS`` at the SRAM pin in trials A, B and C, worst standard cell 1.51 to 1.53%, against 1.67% in R25; ``VDD`` 1.29%.
    * - V28
      - The stream ports' input buffers are SLVT (``input4606``, ``BUFx6f_ASAP7_75t_SL``, on R25's worst hold path), because port buffering takes the fastest of the smallest buffers and the repairs keep its threshold. Stream-port SLVT cells rose from 137 to 736. A faster port buffer shortens the hold path of exactly the class with the surplus and adds leakage.

@@ -378,7 +378,7 @@ Release 1.5's grade missed three targets: 20.49 mW in the four core groups again
 
 What changed in the trials:
 
-- The blockages moved the worst ``VSS`` point out of the channel in every trial. It is now ``u_act_bank7.u_ram``'s own pin at 1.60%, which with the channels' top rows empty is the floor that the frozen grid sets, and the worst standard cell reads 1.53%. The target stays missed by 0.06 mV.
+- The blockages moved the worst ``VSS`` point out of the channel in every trial. It is now ``u_act_bank7.u_ram``'s own pin at 1.60%, which with the channels' top rows empty is the floor that the frozen grid sets, and the worst standard cell reads 1.53%. The target stays missed by 0.08 mV.
 - The RVT port buffer took 235 SLVT cells out and left the stream inputs' hold buffers where they were (747 against 757), so the grade keeps ``BUFx2_ASAP7_75t_SL``.
 - Single stream ends read up to 39 ps apart between the tree stage and sign-off, in both directions, so the lower margin did not cut the padding. The hold buffers rose from 713 to 895 with the new placement, within the derived bound of 923, and sign-off needs 598 of them at 0 ps and 704 at the routed repair's 4 ps.
 - The recovery ahead of the routed repair changed no cell, so the routed repair's own round stays, kept or taken back whole. In the grade's layout it was kept.

@@ -40,7 +40,7 @@ The hot spot report now derives placement blockages over the rails' dead ends (`
     worst in build/signoff/r27_b: u_act_bank7.u_ram (fakeram_256x64) at (213.100, 90.528) on M1, 11.21 mV, 1.60%
       the worst point is an SRAM pin; worst standard cell u_act_bank7.u_ram_clock_buffer5626 (BUFx12f_ASAP7_75t_L) at (200.232, 111.780) on M1, 10.68 mV, 1.53%
 
-The channel's top rows held only the two pin buffers at their strap, so 11.21 to 11.22 mV (1.60%) at ``u_act_bank7.u_ram``'s own pin is the floor that the SRAM's current and the frozen grid set. It is 0.06 mV over the 1.59% target, and it stays listed. The report could not read a window whose worst point lies on an SRAM pin before this run. It now names the pin and takes the window and the grid path from the worst standard cell.
+The channel's top rows held only the two pin buffers at their strap, so 11.21 to 11.22 mV (1.60%) at ``u_act_bank7.u_ram``'s own pin is the floor that the SRAM's current and the frozen grid set. It is 0.08 mV over the 1.59% target, and it stays listed. The report could not read a window whose worst point lies on an SRAM pin before this run. It now names the pin and takes the window and the grid path from the worst standard cell.
 
 The stream inputs' port buffer
 ------------------------------
@@ -50,32 +50,40 @@ Port buffering takes ``BUFx2_ASAP7_75t_SL``, the strongest of the smallest buffe
 Hold at the tree stage
 ----------------------
 
-The tree stage repairs hold on placement estimates. Its timer was compared end by end with sign-off's on the final layout (sign-off's slack less the router's, at FF):
+The tree stage repairs hold on placement estimates. Its timer was compared end by end with sign-off's on the final layout, as sign-off's slack less the router's at FF, first on R25's layout:
 
 .. code-block:: text
 
-    R25's layout
     mode   class                   count  minimum   median  maximum flow worst sign-off worst
     func   stream ports              439    -22.8      3.2     30.7        3.9            4.2
     func   scan hops                7584    -20.2     -0.7     32.9        4.3            4.5
     func   the rest                  237    -11.7     -0.6      5.9        4.9            4.7
-    trial B
+
+and on trial B's:
+
+.. code-block:: text
+
     func   stream ports              576    -18.1      8.6     23.0        2.4            1.0
     func   scan hops                7543    -27.0     -0.8     39.4        1.7            2.7
     func   the rest                  260    -10.0     -0.4      8.4        3.4            4.3
 
-At the median the tree stage reads the stream inputs 3.2 and 8.6 ps below sign-off and the other classes within 1.1 ps, but single ends lie from 27 ps above to 39 ps below. The end ``wgt_data[58]`` to ``u_wgt_ingress.skid_data[58]$_DFFE_PP_/D`` on R25's layout shows why. The tree stage estimated the port buffer's net at 20.4 fF with 27.4 ps of wire at a 92.1 ps slew, and sign-off extracted 13.9 fF with 9.3 ps at 33.4 ps:
+At the median the tree stage reads the stream inputs 3.2 and 8.6 ps below sign-off and the other classes within 1.1 ps, but single ends lie from 27 ps above to 39 ps below. The end ``wgt_data[58]`` to ``u_wgt_ingress.skid_data[58]$_DFFE_PP_/D`` on R25's layout shows why. The tree stage estimated the port buffer's net at 20.4 fF with 27.4 ps of wire at a 92.1 ps slew:
 
 .. code-block:: text
 
-    tree stage     3   20.4   11.8   11.6  166.2 v input4606/Y (BUFx6f_ASAP7_75t_SL)
-                          92.1   27.4  193.5 v u_wgt_ingress.skid_data[58]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
-                                 -3.3  166.5   library hold time
-                                       27.0   slack (MET)
-    sign-off       3   13.9   12.5   10.2  159.4 v input4606/Y (BUFx6f_ASAP7_75t_SL)
-                          33.4    9.3  168.8 v u_wgt_ingress.skid_data[58]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
-                                  1.9  164.6   library hold time
-                                        4.2   slack (MET)
+         3   20.4   11.8   11.6  166.2 v input4606/Y (BUFx6f_ASAP7_75t_SL)
+                    92.1   27.4  193.5 v u_wgt_ingress.skid_data[58]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                           -3.3  166.5   library hold time
+                                  27.0   slack (MET)
+
+and sign-off extracted 13.9 fF with 9.3 ps at 33.4 ps:
+
+.. code-block:: text
+
+         3   13.9   12.5   10.2  159.4 v input4606/Y (BUFx6f_ASAP7_75t_SL)
+                    33.4    9.3  168.8 v u_wgt_ingress.skid_data[58]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                            1.9  164.6   library hold time
+                                  4.2   slack (MET)
 
 Trial B set the hold margin of the repairs on estimated wires 3 ps lower (``estimated_hold_margin``, 1 ps), from R25's stream median. Its tree stage still inserted 844 hold buffers at 364 failing ends, against 816 at 369 in trial A at 4 ps, and the routed repair added 32 on the extraction. The count moves with the placement more than with the margin. On trial B the same stream end carries five hold buffers and reads +37.1 ps at the tree stage and +38.3 ps at sign-off, so its surplus does not come from the estimate.
 
