@@ -147,6 +147,11 @@ The own checks run on the new layout passed: the cell check (43,681 placed cells
     clock_checks: pass SRAM clocks spread over 8.8 ps at FF, bound 20.0
     clock_checks: pass SRAM clocks spread over 20.4 ps at SS, bound 40.0
 
+Release 1.2 and revision 2
+--------------------------
+
+The shared stage scripts changed only where a configuration sets the new settings. With them unset, release 1.2's stages rebuilt its final DEF to the pinned checksum (``make start-def-check``, 4.7 minutes), and revision 2's stages rebuilt its final DEF and netlist equal byte for byte to R25's (``make rev2-final``, 4.8 minutes).
+
 Checks seen to fail
 -------------------
 
