@@ -366,6 +366,41 @@ The recovery's trial layouts (run R24) changed three settings of the plan and ad
 - Hold repair deferred to global routing took 1,045 buffers against 873 from the tree stage on, so hold is repaired from the tree stage as before.
 - Each SRAM's clock pin buffer moves along its row to the VSS strap over the row (V26 in the design review), which brought the VSS drop from 1.95% to 1.60% in the trials.
 
+Fourth attempt
+~~~~~~~~~~~~~~
+
+Release 1.5's grade missed three targets: 20.49 mW in the four core groups against 20.47 mW, no hold-buffer class within 10% of sign-off's need, and 1.67% of ``VSS`` drop against 1.59%. The fourth attempt (run R27) planned one setting for each, in the grade's settings, with the same mechanisms open to other configurations:
+
+- Drop: placement blockages over the dead ends of the channels' top two ``VSS`` rails, west of each rail's only via stack, with 1.458 um (one and a half pin buffer widths) kept clear each side of the stack. ``scripts/ir_hotspot.py --blockages 2`` derives them from a sign-off run, and ``place_blockages`` places them before global placement.
+- Port buffers: an RVT input port buffer (``input_port_buffer``), since the stream data inputs keep over 80 ps of setup at SS.
+- Hold margin: a margin of its own for the repairs on estimated wires (``estimated_hold_margin``), from the tree stage's correlation with sign-off on the final layout (``make grade-tree-correlation``). R25's stream inputs read a median 3.2 ps below sign-off there, so 1 ps.
+- Power: a recovery whose take-back is partial, run ahead of the routed repair so that the repair sizes up only the ends left under the margin.
+
+What changed in the trials:
+
+- The blockages moved the worst ``VSS`` point out of the channel in every trial. It is now ``u_act_bank7.u_ram``'s own pin at 1.60%, which with the channels' top rows empty is the floor that the frozen grid sets, and the worst standard cell reads 1.53%. The target stays missed by 0.08 mV.
+- The RVT port buffer took 235 SLVT cells out and left the stream inputs' hold buffers where they were (747 against 757), so the grade keeps ``BUFx2_ASAP7_75t_SL``.
+- Single stream ends read up to 39 ps apart between the tree stage and sign-off, in both directions, so the lower margin did not cut the padding. The hold buffers rose from 713 to 895 with the new placement, within the derived bound of 923, and sign-off needs 598 of them at 0 ps and 704 at the routed repair's 4 ps.
+- The recovery ahead of the routed repair changed no cell, so the routed repair's own round stays, kept or taken back whole. In the grade's layout it was kept.
+
+The grade's layout is trial B's: 20.38 mW in the four groups, 90.35 mW in all, setup +26.2 ps at SS, hold +1.0 ps at FF, 6.4% SLVT and 1.29% and 1.60% of drop.
+
+Spare-cell base
+---------------
+
+The base ``gemm_slice_spares`` is revision 2's RTL laid out anew at 889 ps and 1,778 ps, with islands of spare cells, so that later fixes can be made in metal alone. It keeps release 1.2's outline, rows, pins, pin order, M8 and M9 grid and bump sites, so it drops into the cluster in release 1.2's place. Revision 3 (the interface specification's section on it) is the first such fix, made on the base's routed database as ``gemm_slice_rev3``.
+
+What a fix needs
+~~~~~~~~~~~~~~~~
+
+A fix mends control logic: the AXI4-Lite decode, the queues and arbiter, the stream ingress and egress, the freeze and drain control, or the array's operand control. Such a fix takes a few gates and a register or two beside the logic that it mends, a buffer where a new load or a hold miss needs one, and a constant where an input is re-tied. The datapath of the array is not mended in metal, since a change there touches 64 cells at once.
+
+Cell mix
+~~~~~~~~
+
+Each island holds 23 cells, all RVT, the threshold that synthesis gives the flip-flops:
+
+===================================== ===== =================================
 Kind                                  Count Use
 ===================================== ===== =================================
 ``DFFHQNx1``                          2     a register or a pipeline stage
@@ -428,39 +463,3 @@ Revision 3's ECO
 Revision 3 is made on the base's routed database by one scripted stage (``eco/rev3_eco.tcl``), which starts only when the base's final DEF matches ``signoff/spares_final_def.sha256``. The counts share their run net (neither domain in reset) with ``RESULTS``, so the stage does not gate that net: it builds the clear's decode from spares, gives the stall counts a run net and a reset net of their own from a spare AND and a spare NAND of the old run net and the decode, and moves the 37 pins of the old net's buffer tree that feed only the stall counts (31 of one polarity, 6 of the other). For the ID bit, a spare OR joins the read decode's ID term, which already holds the read's acceptance, to one of the OR inputs of the gate that feeds ``csr_rdata[0]``, so the gate's output net keeps its wires. Seven spares are used in islands 15 and 16, which stand in the SRAM channels that hold the STALLS counts and the write address registers. No cell is added, removed, resized or moved.
 
 The touched nets are routed again on M2 to M5 only, and the start nets that reached M6 keep their wires, so that the masks from M6 up hold. The stage reads the new ends' slack on its own extraction and stops if any misses. It cannot repair: a miss is mended by the choice of spares or by a spare buffer, and sign-off's slack at the same ends is compared with the stage's (``make rev3-ends``).
-=======
-Fourth attempt
-~~~~~~~~~~~~~~
-
-Release 1.5's grade missed three targets: 20.49 mW in the four core groups against 20.47 mW, no hold-buffer class within 10% of sign-off's need, and 1.67% of ``VSS`` drop against 1.59%. The fourth attempt (run R27) planned one setting for each, in the grade's settings, with the same mechanisms open to other configurations:
-
-- Drop: placement blockages over the dead ends of the channels' top two ``VSS`` rails, west of each rail's only via stack, with 1.458 um (one and a half pin buffer widths) kept clear each side of the stack. ``scripts/ir_hotspot.py --blockages 2`` derives them from a sign-off run, and ``place_blockages`` places them before global placement.
-- Port buffers: an RVT input port buffer (``input_port_buffer``), since the stream data inputs keep over 80 ps of setup at SS.
-- Hold margin: a margin of its own for the repairs on estimated wires (``estimated_hold_margin``), from the tree stage's correlation with sign-off on the final layout (``make grade-tree-correlation``). R25's stream inputs read a median 3.2 ps below sign-off there, so 1 ps.
-- Power: a recovery whose take-back is partial, run ahead of the routed repair so that the repair sizes up only the ends left under the margin.
-
-What changed in the trials:
-
-- The blockages moved the worst ``VSS`` point out of the channel in every trial. It is now ``u_act_bank7.u_ram``'s own pin at 1.60%, which with the channels' top rows empty is the floor that the frozen grid sets, and the worst standard cell reads 1.53%. The target stays missed by 0.08 mV.
-- The RVT port buffer took 235 SLVT cells out and left the stream inputs' hold buffers where they were (747 against 757), so the grade keeps ``BUFx2_ASAP7_75t_SL``.
-- Single stream ends read up to 39 ps apart between the tree stage and sign-off, in both directions, so the lower margin did not cut the padding. The hold buffers rose from 713 to 895 with the new placement, within the derived bound of 923, and sign-off needs 598 of them at 0 ps and 704 at the routed repair's 4 ps.
-- The recovery ahead of the routed repair changed no cell, so the routed repair's own round stays, kept or taken back whole. In the grade's layout it was kept.
-
-The grade's layout is trial B's: 20.38 mW in the four groups, 90.35 mW in all, setup +26.2 ps at SS, hold +1.0 ps at FF, 6.4% SLVT and 1.29% and 1.60% of drop.
-
-Spare-cell base
----------------
-
-The base ``gemm_slice_spares`` is revision 2's RTL laid out anew at 889 ps and 1,778 ps, with islands of spare cells, so that later fixes can be made in metal alone. It keeps release 1.2's outline, rows, pins, pin order, M8 and M9 grid and bump sites, so it drops into the cluster in release 1.2's place. Revision 3 (the interface specification's section on it) is the first such fix, made on the base's routed database as ``gemm_slice_rev3``.
-
-What a fix needs
-~~~~~~~~~~~~~~~~
-
-A fix mends control logic: the AXI4-Lite decode, the queues and arbiter, the stream ingress and egress, the freeze and drain control, or the array's operand control. Such a fix takes a few gates and a register or two beside the logic that it mends, a buffer where a new load or a hold miss needs one, and a constant where an input is re-tied. The datapath of the array is not mended in metal, since a change there touches 64 cells at once.
-
-Cell mix
-~~~~~~~~
-
-Each island holds 23 cells, all RVT, the threshold that synthesis gives the flip-flops:
-
-===================================== ===== ==========================
