@@ -50,3 +50,37 @@ gemm_slice_rev2,setup_slack_ns,0.005314
 gemm_slice_rev2,synth_cells,37668
 gemm_slice_rev2,timed_endpoints,55214
 gemm_slice_rev2,wire_length_um,364731
+gemm_slice_rev3,bench_array_utilization_pct,94.9
+gemm_slice_rev3,bench_cycles,38430
+gemm_slice_rev3,bench_steady_end_ns,26437.1
+gemm_slice_rev3,bench_steady_start_ns,481.8
+gemm_slice_rev3,cell_area_um2,7262.69
+gemm_slice_rev3,core_area_um2,24748.1
+gemm_slice_rev3,die_area_um2,25474.8
+gemm_slice_rev3,excepted_endpoints,8
+gemm_slice_rev3,exceptions,5
+gemm_slice_rev3,hold_slack_ns,0.003318
+gemm_slice_rev3,max_delays_ns,0.889
+gemm_slice_rev3,period_ns,0.889
+gemm_slice_rev3,power_mw,80.8752
+gemm_slice_rev3,setup_slack_ns,0.037958
+gemm_slice_rev3,synth_cells,37810
+gemm_slice_rev3,timed_endpoints,55214
+gemm_slice_rev3,wire_length_um,356262
+gemm_slice_spares,bench_array_utilization_pct,94.9
+gemm_slice_spares,bench_cycles,38430
+gemm_slice_spares,bench_steady_end_ns,26437.1
+gemm_slice_spares,bench_steady_start_ns,481.8
+gemm_slice_spares,cell_area_um2,7262.69
+gemm_slice_spares,core_area_um2,24748.1
+gemm_slice_spares,die_area_um2,25474.8
+gemm_slice_spares,excepted_endpoints,8
+gemm_slice_spares,exceptions,5
+gemm_slice_spares,hold_slack_ns,0.003318
+gemm_slice_spares,max_delays_ns,0.889
+gemm_slice_spares,period_ns,0.889
+gemm_slice_spares,power_mw,80.8745
+gemm_slice_spares,setup_slack_ns,0.037973
+gemm_slice_spares,synth_cells,37668
+gemm_slice_spares,timed_endpoints,55214
+gemm_slice_spares,wire_length_um,355839
