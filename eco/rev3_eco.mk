@@ -165,7 +165,7 @@ rev3-rerouted: $(REV3_FINAL_DEF)
 rev3-own-checks: spares-def-check rev3-tests-on-rev2 rev3-masks rev3-rerouted rev3-ends rev3-spares-check rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
 	rev3-clock-check-final rev3-views-check rev3-signoff-figures
 
-rev3-signoff: $(REV3_FINAL_GDS) $(REV3_FINAL_IMAGE) $(REV3_VIEWS) rev3-sources
+rev3-signoff: $(REV3_FINAL_GDS) $(REV3_FINAL_IMAGE) $(REV3_VIEWS) $(REV3_SYNTH_NETLIST) rev3-sources
 	status=0; \
 	signoff run $(REV3_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(REV3_SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory -k rev3-own-checks || status=1; \
