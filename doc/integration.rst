@@ -291,3 +291,56 @@ total               90.53            90.35
 =================== ================ ================
 
 The worst point of each rail is now an SRAM's own supply pin: 1.29% on ``VDD`` at ``u_act_bank4.u_ram`` and 1.60% on ``VSS`` at ``u_act_bank7.u_ram``. A cluster taking this layout keeps its own share within 1.40% on the worse rail, and must run its drop analysis again.
+
+The spare-cell base (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``gemm_slice_spares`` is revision 2's RTL laid out anew with 19 islands of spare cells (the specification's spare-cell base). Its outline, rows, pins, pin order, M8 and M9 grid and bump sites are release 1.2's, so it drops into the cluster in place of release 1.2 or revision 2 with no change to the cluster's floorplan. The register map is revision 2's. Its views build under ``build/spares/views`` with release 1.2's file names (``make spares-views``), and ``make spares-signoff`` signs it off.
+
+Its timing models differ from revision 2's mostly on the AXI4-Lite read address, whose decode revision 2's ECO had built at the repair's margin and the base builds in its own synthesis and placement. In run R30, 1,082 of 2,182 tables at SS and 1,127 at FF moved by more than 0.5 ps, and 1,099 and 1,053 more were written on other index points and are not compared (``make spares-model-changes``). The largest moves:
+
+================================== ================== ==================
+Arc against revision 2             Largest change, SS Largest change, FF
+================================== ================== ==================
+``csr_araddr[2]`` setup            -221.6 ps          -90.4 ps
+``csr_araddr[9]`` setup            -205.2 ps          -95.4 ps
+``csr_arvalid`` setup              -180.4 ps          under the above
+================================== ================== ==================
+
+A cluster that takes the base re-times every path to and from the block with the base's models.
+
+Power at the workload, with revision 2 from run R25:
+
+=================== ================ ================
+Group               Revision 2, mW   Base, mW
+=================== ================ ================
+clock tree          6.13             5.83
+registers           7.01             7.21
+logic               4.99             4.52
+hold buffers        0.37             0.19
+spares              --               0.05
+SRAM cells          33.07            33.07
+SRAM supply         30.00            30.00
+total               81.56            80.87
+=================== ================ ================
+
+The base's drop is 1.27% on ``VDD`` (``clkbuf_leaf_1__11402_`` at (110.6, 92.6) um, beside island 16 in the SRAM channel between ``u_wgt_buf0`` and ``u_wgt_buf1``) and 1.45% on ``VSS`` (``u_act_bank7.u_ram``'s own pin), against revision 2's 1.16% and 1.43%. A cluster that takes the base keeps its own share within 1.55% on the worse rail and must run its drop analysis again.
+
+The spare islands hold 437 cells, 23 to an island. Each island's inputs are tied to its ``TIELO`` cell, its outputs are open, and its two flip-flops are clocked from ``clk`` and lie outside the scan chains, so the chains keep release 1.2's 16 lengths. A later metal fix takes its gates from the islands nearest the logic that it mends. The islands stand at these lower-left corners, in um:
+
+========== =====================================================================
+Row        Islands (x, y)
+========== =====================================================================
+y 16.7     0 to 6 at x 13.5, 45.7, 78.0, 110.3, 142.5, 175.8, 207.0
+y 49.7     7 to 13 at the same x
+y 91.8     14 to 18, one in each SRAM channel, at x 23.4, 66.9, 110.3, 153.7, 197.2
+========== =====================================================================
+
+Revision 3 (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``gemm_slice_rev3`` is revision 3 (the interface specification's section on it), made on the base's routed layout by a metal-only ECO. It is a drop-in for the base: the same cells stand in the same places, fill included, the outline, pins and pin order are the base's, and M6 to M9 are unchanged, so only M1 to M5 and the vias V1 to V4 differ. Its views build under ``build/rev3/views`` (``make rev3-views``), and ``make rev3-signoff`` signs it off.
+
+For software, a write to ``STALLS`` (``0x018``) with ``csr_wstrb[0]`` set and ``csr_wdata[0]`` at 1 now clears both counts, any other write to it still has no effect, every write to it answers OKAY, and ``ID`` reads ``0x53474D33``. No port, clock, latency bound or stream behaviour changes.
+
+Seven spares of islands 15 and 16 build the change, and 24 nets were routed again. The changed ends are the 32 stall count registers and ``csr_rdata[0]``, which keep at least +71.9 ps of setup at SS and +33.2 ps of hold at FF at sign-off (run R29). The block's worst paths are the base's, so its timing models differ from the base's only on the AXI4-Lite read data arc of bit 0 and the write path into ``csr_*``, and power and drop move by less than 0.01 mW and 0.01%.

@@ -460,3 +460,14 @@ The grade's tree stage fails when an SRAM pin buffer stands more than one and a 
 ``make slack-classes`` reads sign-off's own timing sessions of a run and sorts every timed end by the class of its worst path (the accumulate add, SRAM reads and inputs, the streams, AXI4-Lite and scan ports, the crossings, the register file, the freeze distribution, the arbiter, drain and egress, clock gate enables, then the owning unit). It fails when a session cannot be read or gives no timed end. It is a figure for the run records, not a check with a bar, and it does not count paths other than each end's worst.
 
 The first run of the grade's layout (R18) failed the SRAM band on the clock tree database: ``u_wgt_buf0`` led by 61.1 ps. The miss stays in that run's record; its cause and the trim step that fixed it are in the specification's section on the grade.
+
+Spare-cell base and revision 3's layout
+---------------------------------------
+
+The base's own checks are release 1.2's, run on ``build/spares`` (``make spares-own-checks``), and three of the project's checks are new.
+
+``make spares-check`` (``scripts/check_spares.py``) reads the final DEF and counts the spares of each island by kind against the settings' mix, checks that every spare input sits on its island's ``TIELO`` net, every output is open and every spare flip-flop has a clock, gives the spares' share of the cell area against 3%, and measures every register's Manhattan distance to the nearest free spare of each kind against the 35 um reach. On trial B1's final DEF it failed on the 38 open spare clocks, which sign-off's structure check also found. On the base (run R28, B4) it passed with 437 cells, 0.71% of the cell area and the farthest register 33.8 um from a ``NAND3x1``. On revision 3 (``make rev3-spares-check``, with ``--used``) it names the 7 spares in use and reports, without failing, that the farthest register lies 61.8 um from a free ``OR4x1``, since islands 15 and 16 have spent theirs.
+
+``make rev3-masks`` (``eco/changed_masks.py``) compares every net's wires and vias, mask by mask, between the base's final DEF and revision 3's, and fails when a held mask differs. It found no difference between a DEF and itself, and failed with M6 and M7 held on ECO trial E1, whose routing reached them (run R29).
+
+``make rev3-ends`` (``eco/rev3_ends.py``) takes sign-off's slack at every changed end from sign-off's own timing tables and sets it beside the ECO stage's reading, failing on a negative slack, an end that sign-off does not time, or a missing table. It failed on a sign-off folder that held no timing table. The ECO stage itself stops on a changed end that misses in its own reading. That stop was added after trial E2, whose worst end read -10.3 ps. A scratch copy of the stage that took the clear's last gate and the counts' run and reset gates from island 0, in the far south-west corner, stopped with ``rev3: 31 changed ends miss, first u_csr_axil.frozen_count\[0\]$_DFF_P_/D ss_func -57.0; choose other spares or add a spare buffer``.

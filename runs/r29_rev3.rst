@@ -55,7 +55,11 @@ E4    E3 on base B4                  +60.4 / +43.2 ps     24           M1 to M6 
 E5    ID term at the gate's input    +60.4 / +33.1 ps     24           M1 to M5
 ===== ============================== ==================== ============ =============================
 
-The stage now stops on a changed end that misses, since it cannot repair. It was added after E2 and has not been seen to fail.
+The stage now stops on a changed end that misses, since it cannot repair. It was added after E2. A scratch copy of the stage that took three of the gates from island 0, in the far corner, stopped on it:
+
+.. code-block:: text
+
+    rev3: 31 changed ends miss, first u_csr_axil.frozen_count\[0\]$_DFF_P_/D ss_func -57.0; choose other spares or add a spare buffer
 
 The 24 routed nets are the goal's base: 7 new nets and 17 start nets that gained or lost a pin (``make rev3-rerouted`` lists each with its cause). The router moved no other net, and ``nets_rerouted`` may reach 28, with 15% on top as for revision 2.
 
