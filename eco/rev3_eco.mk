@@ -177,3 +177,12 @@ rev3-signoff: $(REV3_FINAL_GDS) $(REV3_FINAL_IMAGE) $(REV3_VIEWS) $(REV3_SYNTH_N
 # sign-off's slack at the changed ends against the ECO's own reading
 rev3-ends: $(REV3_FINAL_DEF)
 	python3 eco/rev3_ends.py $(REV3_FLOW)/r3_ends.txt $(REV3_SIGNOFF_RUN)
+
+# revision 3's cells with the free spares and the used ones in colours of their own
+REV3_ISLANDS_IMAGE := $(REV3_FINAL_DIR)/$(DESIGN)_spares.png
+
+$(REV3_ISLANDS_IMAGE): $(REV3_FINAL_DEF) flow/spares_image.py
+	$(or $(PYTHON_EXE),python3) flow/spares_image.py $(REV3_FINAL_DEF) $@ --lef $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) \
+		--used $$(sed -n 's/^rev3: [0-9]* spares in use: //p' $(REV3_FLOW)/eco.log | tr -d ',')
+
+rev3-image: $(REV3_ISLANDS_IMAGE)

@@ -307,3 +307,11 @@ spares-check: $(SPARES_FINAL_DEF)
 # the base's configuration and its lock, for CI
 spares-ci-checks:
 	signoff validate $(SPARES_CONFIG)
+
+# the base's cells with the spare islands in colour
+SPARES_ISLANDS_IMAGE := $(SPARES_FINAL_DIR)/$(DESIGN)_spares.png
+
+$(SPARES_ISLANDS_IMAGE): $(SPARES_FINAL_DEF) flow/spares_image.py
+	$(or $(PYTHON_EXE),python3) flow/spares_image.py $(SPARES_FINAL_DEF) $@ --lef $(KIT_CELL_LEFS) $(KIT_SRAM_LEF)
+
+spares-image: $(SPARES_ISLANDS_IMAGE)
