@@ -43,7 +43,7 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes tree-correlation) \
 	grade-layout-check grade-pins-check grade-clock-check \
 	$(addprefix spares-,floorplan pdn place cts route final_db eco final views own-checks signoff check ci-checks model-changes timer-correlation tree-correlation hold-classes signoff-figures) \
-	$(addprefix spares-,scan-shift x-check latency-check cells-check power-sources-check clock-check clock-check-final views-check layout-check pins-check image) rev3-image
+	$(addprefix spares-,scan-shift x-check latency-check cells-check power-sources-check clock-check clock-check-final views-check layout-check pins-check image) rev3-image rev3-model-changes
 
 all: flow-check clock-check equiv-place
 

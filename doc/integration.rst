@@ -343,4 +343,14 @@ Revision 3 (release 1.6)
 
 For software, a write to ``STALLS`` (``0x018``) with ``csr_wstrb[0]`` set and ``csr_wdata[0]`` at 1 now clears both counts, any other write to it still has no effect, every write to it answers OKAY, and ``ID`` reads ``0x53474D33``. No port, clock, latency bound or stream behaviour changes.
 
-Seven spares of islands 15 and 16 build the change, and 24 nets were routed again. The changed ends are the 32 stall count registers and ``csr_rdata[0]``, which keep at least +71.9 ps of setup at SS and +33.2 ps of hold at FF at sign-off (run R29). The block's worst paths are the base's, so its timing models differ from the base's only on the AXI4-Lite read data arc of bit 0 and the write path into ``csr_*``, and power and drop move by less than 0.01 mW and 0.01%.
+Seven spares of islands 15 and 16 build the change, and 24 nets were routed again. The changed ends are the 32 stall count registers and ``csr_rdata[0]``, which keep at least +71.9 ps of setup at SS and +33.2 ps of hold at FF at sign-off (run R29). The block's worst paths are the base's, and power and drop move by less than 0.01 mW and 0.01%. Its timing models differ from the base's on 84 of 2,182 tables at SS and 47 at FF by more than 0.5 ps (run R30, ``make rev3-model-changes``). Every moved table is an AXI4-Lite arc but four of ``scan_out``, and no stream arc moved. The largest moves:
+
+================================== ================== ==================
+Arc against the base               Largest change, SS Largest change, FF
+================================== ================== ==================
+``csr_araddr[3]`` setup            +23.5 ps           +13.1 ps
+``csr_bvalid`` clock-to-output     +14.1 ps           under the above
+``csr_rdata[15]`` clock-to-output  +13.5 ps           under the above
+================================== ================== ==================
+
+A cluster that takes revision 3 in place of the base re-times its AXI4-Lite and scan paths with revision 3's models and keeps the base's results for the streams.

@@ -186,3 +186,9 @@ $(REV3_ISLANDS_IMAGE): $(REV3_FINAL_DEF) flow/spares_image.py
 		--used $$(sed -n 's/^rev3: [0-9]* spares in use: //p' $(REV3_FLOW)/eco.log | tr -d ',')
 
 rev3-image: $(REV3_ISLANDS_IMAGE)
+
+# the timing models' figures that moved between the base and revision 3
+rev3-model-changes: $(SPARES_VIEWS_DIR)/$(DESIGN)_ss.lib $(SPARES_VIEWS_DIR)/$(DESIGN)_ff.lib $(REV3_VIEWS_DIR)/$(DESIGN)_ss.lib $(REV3_VIEWS_DIR)/$(DESIGN)_ff.lib
+	for corner in ss ff; do \
+		python3 scripts/compare_liberty.py $(SPARES_VIEWS_DIR)/$(DESIGN)_$$corner.lib $(REV3_VIEWS_DIR)/$(DESIGN)_$$corner.lib | sed "s/^/$$corner /"; \
+	done
