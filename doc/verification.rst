@@ -466,7 +466,7 @@ Spare-cell base and revision 3's layout
 
 The base's own checks are release 1.2's, run on ``build/spares`` (``make spares-own-checks``), and three of the project's checks are new.
 
-``make spares-check`` (``scripts/check_spares.py``) reads the final DEF and counts the spares of each island by kind against the settings' mix, checks that every spare input sits on its island's ``TIELO`` net, every output is open and every spare flip-flop has a clock, gives the spares' share of the cell area against 3%, and measures every register's Manhattan distance to the nearest free spare of each kind against the 35 um reach. On trial B1's final DEF it failed on the 38 open spare clocks, which sign-off's structure check also found. On the base (run R28, B4) it passed with 437 cells, 0.71% of the cell area and the farthest register 33.8 um from a ``NAND3x1``. On revision 3 (``make rev3-spares-check``, with ``--used``) it names the 7 spares in use and reports, without failing, that the farthest register lies 61.8 um from a free ``OR4x1``, since islands 15 and 16 have spent theirs.
+``make spares-check`` (``scripts/check_spares.py``) reads the final DEF and counts the spares of each island by kind against the settings' mix, checks that every spare input sits on its island's ``TIELO`` net, every output is open and every spare flip-flop has a clock, gives the spares' share of the cell area against 3%, and measures every register's Manhattan distance to the nearest free spare of each kind against the 35 um reach. On trial B1's final DEF it failed on the 38 open spare clocks, which sign-off's structure check also found. On the base (run R28, B4) it passed with 437 cells, 0.71% of the cell area and the farthest register 33.8 um from a ``NAND3x1``. On revision 3 (``make rev3-spares-check``, with ``--used``) it names the 7 spares in use and reports, without failing, that the farthest register lies 61.2 um from a free ``OR4x1`` (run R30), since islands 15 and 16 have spent theirs.
 
 ``make rev3-masks`` (``eco/changed_masks.py``) compares every net's wires and vias, mask by mask, between the base's final DEF and revision 3's, and fails when a held mask differs. It found no difference between a DEF and itself, and failed with M6 and M7 held on ECO trial E1, whose routing reached them (run R29).
 

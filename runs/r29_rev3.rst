@@ -63,7 +63,7 @@ The stage now stops on a changed end that misses, since it cannot repair. It was
 
 The 24 routed nets are the goal's base: 7 new nets and 17 start nets that gained or lost a pin (``make rev3-rerouted`` lists each with its cause). The router moved no other net, and ``nets_rerouted`` may reach 28, with 15% on top as for revision 2.
 
-The spares left free keep every register within reach except near the two islands used: ``check_spares`` on E5 reads the farthest register 61.8 um from a free ``OR4x1``, since islands 15 and 16 have lost theirs.
+The spares left free keep every register within reach except near the two islands used: ``check_spares`` on E5 read the farthest register 61.8 um from a free ``OR4x1`` (61.2 um from ``u_csr_axil.write_strobe`` on E5 in release run R30), since islands 15 and 16 have lost theirs.
 
 Sign-off
 --------
