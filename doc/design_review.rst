@@ -261,7 +261,7 @@ Findings V17 to V21 and the minor items M1 to M8 came from a reading of release 
      - The repairs set only do-not-touch on start cells, which stops sizing but not moves. In R15's repair before routing, the setup repair upsized the new register ``frozen_count[0]`` beside ``rebuffer674`` and moved that start cell one site west to make room, and the repair on the routed layout did the same to ``_64182_`` and ``_67218_``. The steps then put the cells back, so ``cells_moved = 0`` held by construction, while the repair had timed the layout with the cells moved.
      - high
      - Every start cell is fixed before each repair and legalization and released afterwards, start nets carry do-not-touch so that nothing but the patch's tap buffers hangs on them, and each new scan input that follows a start flop gets a tap of its own so that hold can be padded behind it. Every step compares each start cell with its place in release 1.2's layout and fails on a move. The put-back code is gone.
-     - Run R16: every step printed 0 start cells moved of 46,718, and sign-off counted ``cells_moved`` 0. The check failed on a database with ``rebuffer674`` moved one site. R15's repair run again with a check after each command moved ``rebuffer674`` in the setup repair alone, the one whose sizing row reads ``Resized 122 instances: 41 up``.
+     - Run R16: every step printed 0 start cells moved of 46,718, and sign-off counted ``cells_moved`` 0. The check failed on a database with ``rebuffer674`` moved one site. R15's repair run again with a check after each command moved ``rebuffer674`` in the setup repair alone, the one that resized 122 cells, 41 of them up (the router's line is in ``tools/logs/r16_router_messages.txt``).
    * - V19
      - The ``except`` list was written from the ECO's own list of removed cells and checked against that list, one reason covered 130 cells of which 10 (``rebuffer*``, ``load_slew*``) were neither read decode nor hold buffers, ``nets_rerouted`` had no bound (975 against 571 nets touched), and nothing tied the start DEF to release 1.2's.
      - medium
@@ -293,7 +293,7 @@ Findings V17 to V21 and the minor items M1 to M8 came from a reading of release 
      - ``STALLS`` reads draw from a generator of their own, and the workload's first read runs beside the traffic.
      - Run R16: the workload ran as release 1.2's did (see the run record).
    * - M4
-     - No reason was given for three new registers a leaf, for ``area_per_period 30`` in the ECO's repair, or for four new flip-flops in each of eight chains, and the picture's thread count was not pinned.
+     - No reason was given for three new registers a leaf, for the ECO repair's area price of 30 per period, or for four new flip-flops in each of eight chains, and the picture's thread count was not pinned.
      - low
      - Three a leaf moves the latest clock arrival of the new registers 2.2 ps past that of the ungated registers at SS (skew 20.4 ps against 18.2, bound 35) and leaves FF's spread as it was. The repair's own note says that at this slack 1% of the period is worth 25.6% of area, and the ECO's paths are 355 cells, so the price is paid on a few cells (35 hold buffers and 117 resized cells in the two repairs). Four a chain keeps the flops in the chains that pass nearest, at 628 flip-flops against 623 (0.8%). The picture runs on 2 threads.
      - Run R16, the repair's and the scan step's logs.

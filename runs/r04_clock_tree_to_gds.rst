@@ -74,15 +74,16 @@ Overflow in the SRAM channels (B1, B2)
 
 On the 5-row netlist, global routing ended with 7 tracks of overflow on M6 (B1), which the router reported as free
 tracks and accepted. The route stage now stops on any overflow. With M6 and M7 derated by 15% in place of 25%
-(B2), 2 tracks remained::
-
-    M6              455428        135461           29.74%             1 /  0 /  2
-    violation type: Horizontal congestion ... capacity:6 usage:7 ... (107.16, 72.39) - (107.73, 72.96)
+(B2), 2 tracks remained on M6, with 29.74% of its resources in use, at a horizontal edge from (107.16, 72.39) to
+(107.73, 72.96) um where 7 wires met a capacity of 6.
 
 The router reported free tracks at both. Both edges lie in the weight-buffer channel, in gcells that an M6 strap of the grid half covers, where the derated
 capacity is 6 tracks. The grid's straps already take about a tenth of M6, and global routing counts them as
 blockages, so M6 is now derated by 5% (B3). Global routing then ended with no overflow and 19.7% of the tracks in
 use, and detailed routing with no violation.
+
+Note added in release 1.7: global routing's own lines for M6 and that edge, which this record quoted, are kept in
+``tools/logs/r04_router_messages.txt``.
 
 ============= ============ ==========
 Run           M6 derating  Overflow
