@@ -69,7 +69,7 @@ One mutant survives, in the arbiter's registered row-complete flag (``head_loade
 
 The term keeps this invariant: a lane's flag marks only a head that was valid, not popped and complete at the edge before. The control unit test (``make control-units``, which CI runs) holds it on every lane as ``head_loaded_held``, and the design's own assertion ``counted_loaded`` holds part of it. The mutation check simulates the design flattened, with its assertions removed and its nets renamed, and sign-off's rules keep the testbench at the ports, so no assertion on the flag can act there. The sign-off command's draw runs the testbench only, so the mutant stays a survivor there, within the bars.
 
-Where these notes or the README say that a test fails on the surviving mutant, they mean a hand-made copy of that mutant, not the mutant of sign-off's draw. The copies are kept as patches in ``tests/cases/mutants``:
+Where these notes or the release notes say that a test fails on the surviving mutant, they mean a hand-made copy of that mutant, not the mutant of sign-off's draw. The copies are kept as patches in ``tests/cases/mutants``:
 
 ============================= ========================================================================================
 Patch                         Change
