@@ -46,6 +46,45 @@ drop on VDD                1.16%             1.27%
 drop on VSS                1.43%             1.45%
 ========================== ================= =================
 
+Note added in release 1.7: the table's figures come from the lines below, as this run wrote them, revision 2's ahead of the base's in each group. Slack and placed cells are from each run's ``report.json``, and the drop from the text of its ``drop/VDD`` and ``drop/VSS`` items, in that order. Power is the power table of each run as ``scripts/power_breakdown.py`` printed it in the run's output, with the four groups and the spares added. SLVT is the own check's line. The hold buffers by class are from ``build/spares/fp/holds/hold_classes.txt``, and the need of each class is its count less the buffers that sign-off would not need at 4 ps, the last column of ``build/spares/fp/holds/tree/final/need_4.txt``.
+
+.. code-block:: text
+
+    signoff/gemm_slice_rev2/report.json:  "placed_cells": 43953,
+    signoff/gemm_slice_rev2/report.json:  "setup_slack_func_SS_ns": 0.005314,
+    signoff/gemm_slice_rev2/report.json:  "setup_slack_shift_SS_ns": 4.486182,
+    signoff/gemm_slice_rev2/report.json:  "hold_slack_ns": 0.010044,
+    signoff/gemm_slice_spares/report.json:  "placed_cells": 42697,
+    signoff/gemm_slice_spares/report.json:  "setup_slack_func_SS_ns": 0.037973,
+    signoff/gemm_slice_spares/report.json:  "setup_slack_shift_SS_ns": 4.71156,
+    signoff/gemm_slice_spares/report.json:  "hold_slack_ns": 0.003318,
+    signoff/gemm_slice_rev2/report.json:     "text": "1.161 % (at most 3), 8.13 mV at u_act_bank4.u_ram (142.94, 90.912)"
+    signoff/gemm_slice_rev2/report.json:     "text": "1.4344 % (at most 3), 10 mV at u_act_bank7.u_ram (213.1, 90.528)"
+    signoff/gemm_slice_spares/report.json:     "text": "1.2661 % (at most 3), 8.86 mV at clkbuf_leaf_1__11402_ (110.565, 92.61)"
+    signoff/gemm_slice_spares/report.json:     "text": "1.447 % (at most 3), 10.1 mV at u_act_bank7.u_ram (213.1, 90.528)"
+    power_breakdown: build/signoff/gemm_slice_rev2/power/instances.tsv
+    clock tree         1871        6.12       0.003      6.13  11.9%
+    registers         10014        7.00       0.004      7.01  13.6%
+    combinational     30512        4.96       0.031      4.99   9.7%
+    hold buffers       1556        0.37       0.000      0.37   0.7%
+    power_breakdown: sign-off's figure 81.56 mW, of which 30.00 mW lies outside the cells' table (the supply that the limits add to each SRAM)
+    power_breakdown: build/signoff/gemm_slice_spares/power/instances.tsv
+    clock tree         1746        5.83       0.003      5.83  11.5%
+    registers         10014        7.20       0.004      7.21  14.2%
+    combinational     29863        4.51       0.016      4.52   8.9%
+    hold buffers        637        0.19       0.000      0.19   0.4%
+    spares              437        0.05       0.000      0.05   0.1%
+    power_breakdown: sign-off's figure 80.87 mW, of which 30.00 mW lies outside the cells' table (the supply that the limits add to each SRAM)
+    vt-check: 3212 of 43953 cells are SLVT, 7.3% (at most 32%)
+    vt-check: 1437 of 42697 cells are SLVT, 3.4% (at most 32%)
+    hold_classes: 7_eco.odb, 637 hold buffers, 463 chain ends (143 of them gate inputs, timed through), at ff_func and ff_shift
+    stream inputs                 526.0       278      8.9     19.4     15.8     25.9
+    scan hops                      50.0        20      9.0     13.3     14.1     25.3
+    the rest                       61.0       106     11.6     78.2     11.8     16.0
+    stream inputs                 526.0              119.0 (23%)              167.0 (32%)
+    scan hops                      50.0                 4.0 (8%)                 4.0 (8%)
+    the rest                       61.0                8.0 (13%)                9.0 (15%)
+
 The worst paths as sign-off reports them, identical in the base and in revision 3:
 
 .. code-block:: text
