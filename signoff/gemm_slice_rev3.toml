@@ -35,7 +35,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The ECO touches 24 nets in trial E4 of run R29: 7 new, 17 start nets that gained or lost a pin
+# The ECO touches 24 nets in trial E5 of run R29: 7 new, 17 start nets that gained or lost a pin
 # (make rev3-rerouted gives each with its cause). The router moved no other net there; 15% is
 # allowed on top, as for revision 2.
 [[goal]]
