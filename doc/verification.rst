@@ -167,8 +167,8 @@ These cover targets that the sign-off command does not measure. Each exits non-z
      - sign-off's instance power summed by group of cells, against sign-off's total
      - a table with an unknown header
    * - ``make docs-check``
-     - every document under ``doc/``, ``runs/`` and ``tools/``, and the README, parses without a warning
-     - ``runs/runs.rst`` and the integration notes before their tables were mended
+     - every document under ``doc/``, ``runs/`` and ``tools/``, and the README, parses without a warning, and no document outside ``tools/`` names a tool of the tools README's versions table or holds a message code (two to five capitals, a hyphen and three or four digits)
+     - ``runs/runs.rst`` and the integration notes before their tables were mended; a copy of R27's record with one of the router's lines, code included, and a sentence naming the router; a tools README whose versions table had lost its heading
 
 Weaknesses
 ----------
@@ -188,6 +188,7 @@ Weaknesses
 - The scan shift simulation runs without real delays (a fixed clock-to-output on every flip-flop), so the lockup latch's hold margin is left to sign-off timing.
 - The four-state check drives idle data inputs at 0, so an unknown on an idle bus is not tried.
 - The latency check finds a gated end register through its clock gate's enable, and decides the capture edge from required times with a quarter-period allowance.
+- The documents check finds the tools' names and message codes, not a tool's message quoted without its code (as run R27 quoted the router's), and it reads documents only, not the comments of scripts, settings or the Makefile.
 
 Revision 2
 ----------
