@@ -448,6 +448,26 @@ Findings V27 to V31 and the minor items M17 and M18 came from a reading of relea
      - The router's lines stand in ``tools/logs``, one file a run with the step and log of each, and the records point there. The report takes the supply from the VDD analysis's log and the bump sites from the sign-off configuration's ``[power]`` sources, each as a square of the rail's M9 strap width.
      - Run R26: the report on R25's grade gave the same lines for ``VSS``, ``VDD`` and ``VSS`` against release 1.2, but for the first line's file name, and failed on a copy of the analysis without the VDD log and on one with its VSS current table cut by 1,000 lines.
 
+Release 1.6
+-----------
+
+Findings V32 to V36 came from a reading of release 1.6 (run R30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V36
+     - Run R27 quoted the router's own lines again, without their codes: the recovery rounds of R25's layout and of trials A and B, and the last two rows of trial C's recovery. Row V18 of this review quoted the router's sizing line, row M4 named one of its options, and R04 still quoted global routing's report of M6's overflow. The cleanup of release 1.6 (M18) had looked for lines with message codes, and no check looked at all.
+     - medium
+     - The lines stand in ``tools/logs`` (``r04_router_messages.txt``, ``r27_router_messages.txt``, and V18's line in R16's file), added by a commit that touches only ``tools/``. The records point there with a note added in release 1.7 and give the figures in plain words. A search of ``runs/``, ``doc/``, the README, ``scripts/``, ``flow/``, ``eco/``, ``signoff/`` and the Makefile for the tools' names, message codes and the router's message texts found no other quote. Sign-off's own lines, the output of the project's checks (also where a check's error is printed with its script and line) and timing path reports in the open timer's format stay. ``make docs-check`` now fails on a tool's name or a message code in any document outside ``tools/``.
+     - Commits b13caaf (the excerpts) and 1314abc (the records). ``make docs-check``, seen to fail on a copy of R27 with one of the router's lines, its code and the router's name, and on a tools README without its versions heading. A message quoted without its code still passes it (the verification notes' weaknesses).
+
 1,250 MHz speed grade
 ---------------------
 
