@@ -75,7 +75,7 @@ Overflow in the SRAM channels (B1, B2)
 On the 5-row netlist, global routing ended with 7 tracks of overflow on M6 (B1), which the router reported as free
 tracks and accepted. The route stage now stops on any overflow. With M6 and M7 derated by 15% in place of 25%
 (B2), 2 tracks remained on M6, with 29.74% of its resources in use, at a horizontal edge from (107.16, 72.39) to
-(107.73, 72.96) um where 7 wires met a capacity of 6.
+(107.73, 72.96) um that used 7 tracks against a capacity of 6.
 
 The router reported free tracks at both. Both edges lie in the weight-buffer channel, in gcells that an M6 strap of the grid half covers, where the derated
 capacity is 6 tracks. The grid's straps already take about a tenth of M6, and global routing counts them as
