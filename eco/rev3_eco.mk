@@ -148,9 +148,16 @@ rev3-views-check: $(REV3_VIEWS)
 rev3-signoff-figures:
 	$(MAKE) --no-print-directory sram-slack power-breakdown SIGNOFF_RUN=$(REV3_SIGNOFF_RUN) CHECK_LOGS=$(REV3_FLOW)
 
-# spares after the ECO: the same count, the used ones named, and the rest still within reach
+# spares after the ECO: the same count, the used ones named, and the rest within reach or the miss listed
+REV3_MARKS := $(REV3_FINAL_DIR)/spare_marks.txt
+REV3_SPARES_REPORT := $(REV3_FINAL_DIR)/spares_check.txt
+
 rev3-spares-check: $(REV3_FINAL_DEF)
-	python3 scripts/check_spares.py $(REV3_FINAL_DEF) --settings $(SPARES_SETTINGS)/settings.tcl --lef $(KIT_CELL_LEFS) --used
+	rm -f $(REV3_MARKS) $(REV3_SPARES_REPORT)
+	MARKS_DATABASE=$(REV3_ECO_DB) MARKS_REPORT=$(REV3_MARKS) $(call rev3_pnr_run,scripts/spare_marks.tcl,$(REV3_FLOW)/spare_marks.log) > /dev/null \
+		|| { tail -n 20 $(REV3_FLOW)/spare_marks.log; exit 1; }
+	python3 scripts/check_spares.py $(REV3_FINAL_DEF) --settings $(SPARES_SETTINGS)/settings.tcl --lef $(KIT_CELL_LEFS) \
+		--marks $(REV3_MARKS) --used --pending signoff/pending --key rev3_spare_reach --report $(REV3_SPARES_REPORT)
 
 # masks that the ECO changed, against the base; M6 and up must hold
 REV3_HELD_MASKS := V5 M6 V6 M7 V7 M8 V8 M9

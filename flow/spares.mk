@@ -301,8 +301,16 @@ spares-model-changes: $(REV2_VIEWS_DIR)/$(DESIGN)_ss.lib $(REV2_VIEWS_DIR)/$(DES
 	done
 
 # spare islands by kind, held, and within reach of every register (the specification's spare-cell base)
+# The don't-touch marks live only in the database, so they are read from the one that the final DEF was written from.
+SPARES_MARKS := $(SPARES_FINAL_DIR)/spare_marks.txt
+SPARES_CHECK_REPORT := $(SPARES_FINAL_DIR)/spares_check.txt
+
 spares-check: $(SPARES_FINAL_DEF)
-	python3 scripts/check_spares.py $(SPARES_FINAL_DEF) --settings $(SPARES_SETTINGS)/settings.tcl --lef $(KIT_CELL_LEFS)
+	rm -f $(SPARES_MARKS) $(SPARES_CHECK_REPORT)
+	MARKS_DATABASE=$(SPARES_ECO_DB) MARKS_REPORT=$(SPARES_MARKS) $(call spares_pnr_run,scripts/spare_marks.tcl,$(SPARES_FLOW)/spare_marks.log) > /dev/null \
+		|| { tail -n 20 $(SPARES_FLOW)/spare_marks.log; exit 1; }
+	python3 scripts/check_spares.py $(SPARES_FINAL_DEF) --settings $(SPARES_SETTINGS)/settings.tcl --lef $(KIT_CELL_LEFS) \
+		--marks $(SPARES_MARKS) --report $(SPARES_CHECK_REPORT)
 
 # the base's configuration and its lock, for CI
 spares-ci-checks:

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Spare islands on a final layout: count by kind, ties, area and reach of every register."""
-
 import argparse
+import collections
+import os
 import re
 import subprocess
 import sys
@@ -95,6 +95,40 @@ def read_def(path):
     return components, connections, units
 
 
+def read_marks(path):
+    marks = {"instance": {}, "net": {}}
+    try:
+        with open(path) as marks_file:
+            lines = marks_file.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read the don't-touch marks: {error}")
+    for line in lines:
+        words = line.split()
+        if len(words) != 3 or words[0] not in marks or words[2] not in ("0", "1"):
+            fail(f"unparsed line in {path}: {line[:80]}")
+        marks[words[0]][words[1]] = words[2] == "1"
+    if not marks["instance"] or not marks["net"]:
+        fail(f"no spare instance or tie net in {path}")
+    return marks
+
+
+def read_pending(path):
+    keys = set()
+    try:
+        with open(path) as pending:
+            for line in pending:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    keys.add(words[0])
+    except OSError as error:
+        fail(f"cannot read the pending list: {error}")
+    return keys
+
+
+def unit_of(name):
+    return name.split(".", 1)[0] if "." in name else "top"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -102,7 +136,16 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--area-share-max", type=float, default=3.0)
     parser.add_argument("--used", action="store_true", help="spares whose inputs left the tie may be in use")
+    parser.add_argument("--marks", required=True, help="don't-touch marks of the spares, as the layout database holds them")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--key", help="pending key under which a reach miss after --used is listed")
+    parser.add_argument("--report", help="file for the figures, one name and value a line")
+    parser.add_argument("--units", action="store_true", help="print each unit's registers and placed centre")
     args = parser.parse_args()
+    if args.used and not args.key:
+        fail("--used needs the pending key of the reach (--key)")
+    if args.report and os.path.exists(args.report):
+        os.remove(args.report)
 
     mix, islands, reach = read_settings(args.settings)
     sizes = read_lef_sizes(args.lef)
@@ -164,6 +207,39 @@ def main():
         status = 1
     print(f"check_spares: {len(used)} spares in use")
 
+    # don't-touch marks: free combinational spares, ties and tie nets held, flip-flops free for the tree builder
+    marks = read_marks(args.marks)
+    spares = {name for kinds in found.values() for names in kinds.values() for name in names}
+    if set(marks["instance"]) != spares:
+        fail(f"the marks in {args.marks} name other spares than {args.def_file}")
+    unheld = []
+    for name in sorted(spares):
+        master = components[name][0]
+        if SEQUENTIAL.match(master) and marks["instance"][name]:
+            print(f"check_spares: {name} is marked don't-touch, which keeps the tree builder off its clock")
+            status = 1
+        elif not SEQUENTIAL.match(master) and not marks["instance"][name] and name not in used:
+            unheld.append(name)
+    if unheld:
+        print(f"check_spares: {len(unheld)} free spares without a don't-touch mark, first {unheld[0]}")
+        status = 1
+    islands_in_use = {int(SPARE.match(name).group(1)) for name in used}
+    open_ties = []
+    for island in sorted(found):
+        tie_net = f"spare_i{island:02d}_tielo"
+        if tie_net not in marks["net"]:
+            fail(f"no mark for {tie_net} in {args.marks}")
+        if not marks["net"][tie_net]:
+            open_ties.append((island, tie_net))
+    for island, tie_net in open_ties:
+        if args.used and island in islands_in_use:
+            print(f"check_spares: {tie_net} has no don't-touch mark, in an island with spares in use")
+        else:
+            print(f"check_spares: {tie_net} has no don't-touch mark")
+            status = 1
+    held = sum(1 for name in spares if marks["instance"][name])
+    print(f"check_spares: {held} spares and {len(marks['net']) - len(open_ties)} tie nets marked don't-touch")
+
     # area
     share = 100.0 * spare_area / cell_area if cell_area else 100.0
     print(f"check_spares: {spare_area:.2f} um2 of spares, {share:.2f}% of {cell_area:.1f} um2 of cells (at most {args.area_share_max:.0f}%)")
@@ -182,21 +258,66 @@ def main():
         fail("a spare kind has no free cell left")
     worst = (0.0, None, None)
     registers = 0
+    beyond = collections.Counter()
+    placed = {}
     for name, (master, x, y) in components.items():
         if SPARE.match(name) or not SEQUENTIAL.match(master):
             continue
         registers += 1
-        for kind, points in free.items():
-            distance = min(abs(x - px) + abs(y - py) for px, py in points) / units
-            if distance > worst[0]:
-                worst = (distance, name, kind)
+        placed.setdefault(unit_of(name), []).append((x, y))
+        nearest = {kind: min(abs(x - px) + abs(y - py) for px, py in points) / units for kind, points in free.items()}
+        kind = max(nearest, key=nearest.get)
+        if nearest[kind] > worst[0]:
+            worst = (nearest[kind], name, kind)
+        if nearest[kind] > reach:
+            beyond[unit_of(name)] += 1
     if registers == 0:
         fail("no register found")
     print(f"check_spares: {registers} registers, farthest {worst[0]:.1f} um from a free {worst[2]} ({worst[1]}), reach {reach:.0f} um")
-    if worst[0] > reach and not args.used:
+
+    # a register beyond reach after --used only with its miss listed
+    by_unit = ", ".join(f"{unit} {count}" for unit, count in sorted(beyond.items(), key=lambda item: (-item[1], item[0])))
+    if beyond:
+        print(f"check_spares: {sum(beyond.values())} registers beyond reach: {by_unit}")
+    if args.used:
+        listed = args.key in read_pending(args.pending)
+        if beyond and listed:
+            print(f"check_spares: the miss is listed under {args.key} in {args.pending}")
+        elif beyond:
+            print(f"check_spares: the miss is not listed under {args.key} in {args.pending}")
+            status = 1
+        elif listed:
+            print(f"check_spares: {args.key} is listed in {args.pending}, but every register is within reach")
+            status = 1
+    elif beyond:
         status = 1
-    elif worst[0] > reach:
-        print("check_spares: the spares in use leave some registers beyond the reach, which a later fix must allow for")
+
+    if args.units:
+        centres = {}
+        for island, kinds in found.items():
+            points = [components[name][1:] for names in kinds.values() for name in names]
+            centres[island] = (sum(px for px, _ in points) / len(points) / units, sum(py for _, py in points) / len(points) / units)
+        for unit, points in sorted(placed.items(), key=lambda item: -len(item[1])):
+            x = sum(px for px, _ in points) / len(points) / units
+            y = sum(py for _, py in points) / len(points) / units
+            distance, island = min((abs(cx - x) + abs(cy - y), island) for island, (cx, cy) in centres.items())
+            print(f"check_spares: unit {unit}, {len(points)} registers, centre ({x:.1f}, {y:.1f}) um, island {island:02d} at {distance:.1f} um")
+
+    if args.report:
+        figures = [
+            ("spare_cells", total),
+            ("islands", len(found)),
+            ("spares_in_use", len(used)),
+            ("spare_area_um2", f"{spare_area:.2f}"),
+            ("cell_area_um2", f"{cell_area:.1f}"),
+            ("share_pct", f"{share:.2f}"),
+            ("registers", registers),
+            ("farthest_um", f"{worst[0]:.1f}"),
+            ("reach_um", f"{reach:g}"),
+            ("beyond_reach", sum(beyond.values())),
+        ] + [(f"beyond_reach_{unit}", count) for unit, count in sorted(beyond.items())]
+        with open(args.report, "w") as report:
+            report.writelines(f"{name} {value}\n" for name, value in figures)
 
     print("check_spares: " + ("pass" if status == 0 else "FAIL"))
     return status
