@@ -1,7 +1,3 @@
-# spare-cell islands, placed fixed before the first global placement
-# Reads spare_mix ({master count} pairs), spare_row_sites and spare_islands ({x y} targets in um)
-# from the configuration's settings.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
