@@ -423,7 +423,7 @@ Islands and reach
 
 A fix spends wire on the way to an island and back. At SS a spare of unit drive adds 6.4 ps per fF (``NAND2x1``, RVT, the Liberty table between 23 and 46 fF), and a signal wire carries 0.173 fF and 32.3 ohm per um (the kit's estimate), so a leg of *d* um costs about 1.11 *d* + 0.0028 *d*\ :sup:`2` ps. A fix may spend a tenth of the 889 ps period on its two legs, 89 ps, which two legs of 35 um take (85 ps). Every register of the design must therefore lie within 35 um, measured as the Manhattan distance between cell origins, of a spare of every kind.
 
-Islands stand on a lattice over the logic: two rows at 17 um and 50 um above the core's lower edge and seven columns on a 32.25 um pitch from 16.1 um, 14 islands whose farthest point is 32.6 um away. The SRAM row's five channels hold a register band each, beyond the reach of the lower rows, so each channel takes one island at 92 um, 5 more. The 19 islands hold 437 cells, of which 38 are flip-flops, and 51.5 um2, 0.7% of release 1.2's 7,351 um2 of cells, inside the bound of 3%. An island that falls on a tap or a row end moves along its rows to the nearest free span.
+Islands stand on a lattice over the logic: two rows at 17 um and 50 um above the core's lower edge and seven columns on a 32.25 um pitch from 16.1 um, 14 islands whose farthest point is 32.6 um away. The SRAM row's five channels hold a register band each, beyond the reach of the lower rows, so each channel takes one island at 92 um, 5 more. The 19 islands hold 437 cells, of which 38 are flip-flops, and 51.5 um2, 0.71% of the base's 7,262.7 um2 of cells as the spare check reads them on the final layout (run R30), inside the bound of 3%. An island that falls on a tap or a row end moves along its rows to the nearest free span.
 
 How spares are held
 ~~~~~~~~~~~~~~~~~~~

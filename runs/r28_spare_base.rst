@@ -14,6 +14,8 @@ B1 placed the islands fixed before the first global placement, 437 cells, and th
     check_spares: 51.53 um2 of spares, 0.71% of 7268.2 um2 of cells (at most 3%)
     check_spares: 10014 registers, farthest 33.9 um from a NAND3x1_ASAP7_75t_R (u_token_queues.expert[3].lane[7].entry[15]$_DFFE_PP_), reach 35 um
 
+Note added at release 1.7: the 7,268.2 um2 above is trial B1's cell area. On the released base (B4, final DEF of run R30) the spare check reads 7,262.7 um2, the figure of sign-off's ``cell_area_um2`` for the base in R30, and the share stays 0.71%. The specification had given the share against release 1.2's 7,351 um2 and now gives it against 7,262.7 um2.
+
 Sign-off failed its structure and constrained checks on the 38 spare flip-flops:
 
 .. code-block:: text
