@@ -166,6 +166,9 @@ These cover targets that the sign-off command does not measure. Each exits non-z
    * - ``make power-breakdown``
      - sign-off's instance power summed by group of cells, against sign-off's total
      - a table with an unknown header
+   * - ``make spares-check``, ``make rev3-spares-check``
+     - spares by kind in every island, inputs on the island's tie, outputs open, spare clocks connected, don't-touch marks in the routed database, spares at most 3% of the cell area, every register within 35 um of a free spare of every kind, and after a revision a register beyond reach only with its miss listed in ``signoff/pending``
+     - trial B1's open spare clocks, the base with the reach lowered to 30 um, revision 3 with its key unlisted, the base with the key listed, a free spare's mark cleared, a spare flip-flop marked, a missing or cut list of marks, a missing pending list
    * - ``make docs-check``
      - every document under ``doc/``, ``runs/`` and ``tools/``, and the README, parses without a warning
      - ``runs/runs.rst`` and the integration notes before their tables were mended
@@ -466,7 +469,46 @@ Spare-cell base and revision 3's layout
 
 The base's own checks are release 1.2's, run on ``build/spares`` (``make spares-own-checks``), and three of the project's checks are new.
 
-``make spares-check`` (``scripts/check_spares.py``) reads the final DEF and counts the spares of each island by kind against the settings' mix, checks that every spare input sits on its island's ``TIELO`` net, every output is open and every spare flip-flop has a clock, gives the spares' share of the cell area against 3%, and measures every register's Manhattan distance to the nearest free spare of each kind against the 35 um reach. On trial B1's final DEF it failed on the 38 open spare clocks, which sign-off's structure check also found. On the base (run R28, B4) it passed with 437 cells, 0.71% of the cell area and the farthest register 33.8 um from a ``NAND3x1``. On revision 3 (``make rev3-spares-check``, with ``--used``) it names the 7 spares in use and reports, without failing, that the farthest register lies 61.2 um from a free ``OR4x1`` (run R30), since islands 15 and 16 have spent theirs.
+``make spares-check`` (``scripts/check_spares.py``) reads the final DEF and counts the spares of each island by kind against the settings' mix, checks that every spare input sits on its island's ``TIELO`` net, every output is open and every spare flip-flop has a clock, gives the spares' share of the cell area against 3%, and measures every register's Manhattan distance to the nearest free spare of each kind against the 35 um reach. The don't-touch marks are read from the routed database that the final DEF was written from (``scripts/spare_marks.tcl``, run by the router), and a free combinational spare, tie cell or tie net without its mark fails, as does a marked spare flip-flop. The check writes its figures to ``spares_check.txt`` in the final folder, with the registers beyond reach counted by unit. On trial B1's final DEF it failed on the 38 open spare clocks, which sign-off's structure check also found. On the released base (run R30) it passes:
+
+.. code-block:: text
+
+    check_spares: 437 spare cells in 19 islands, 437 planned
+    check_spares: 0 spares in use
+    check_spares: 399 spares and 19 tie nets marked don't-touch
+    check_spares: 51.53 um2 of spares, 0.71% of 7262.7 um2 of cells (at most 3%)
+    check_spares: 10014 registers, farthest 33.8 um from a free NAND3x1_ASAP7_75t_R (u_token_queues.expert[3].lane[1].entry[5]$_DFFE_PP_), reach 35 um
+    check_spares: pass
+
+On revision 3 (``make rev3-spares-check``) the check runs with ``--used``, which allows spares off their ties, and with ``--key rev3_spare_reach``. A register beyond reach then fails unless that key is listed in ``signoff/pending``, and a listed key fails once every register is within reach. Revision 3 leaves 209 registers beyond reach, since islands 15 and 16 have spent their only cells of six kinds, and the miss is listed:
+
+.. code-block:: text
+
+    check_spares: 7 spares in use
+    check_spares: spare_i15_tielo has no don't-touch mark, in an island with spares in use
+    check_spares: spare_i16_tielo has no don't-touch mark, in an island with spares in use
+    check_spares: 392 spares and 17 tie nets marked don't-touch
+    check_spares: 10014 registers, farthest 61.2 um from a free OR4x1_ASAP7_75t_R (u_csr_axil.write_strobe$_DFFE_PP_), reach 35 um
+    check_spares: 209 registers beyond reach: u_csr_axil 125, u_act_gather 36, u_wgt_ingress 23, u_group_arbiter 9, u_wgt_broadcast 8, u_reset_sync_control 3, u_reset_sync_core 3, top 2
+    check_spares: the miss is listed under rev3_spare_reach in signoff/pending
+    check_spares: pass
+
+The check was seen to fail on these inputs, all from run R30's build:
+
+=============================================================== ================================================================================
+Input                                                           Failure
+=============================================================== ================================================================================
+the base, with a copy of its settings at ``spare_reach_um 30``  374 registers beyond reach (``u_token_queues`` 120, ``u_mac_array`` 111)
+revision 3, with a pending list that lacks ``rev3_spare_reach`` the miss is not listed under ``rev3_spare_reach``
+the base under ``--used``, with the key listed                  ``rev3_spare_reach`` is listed, but every register is within reach
+the base, with ``spare_i07_xor2x1_1``'s mark cleared            1 free spare without a don't-touch mark
+the base, with ``spare_i03_dffhqnx1_2`` marked                  the flip-flop is marked don't-touch
+the base, with revision 3's marks                               7 free spares and 2 tie nets without a mark
+no list of marks, a list cut inside a line                      the list cannot be read, an unparsed line
+revision 3, with no pending list or no ``--key``                the pending list cannot be read, ``--used`` needs the key
+=============================================================== ================================================================================
+
+The check matches the marks to the DEF by spare name, so a database other than the one the DEF was written from passes if it holds the same spares with the same marks. The make targets name the database that the DEF was copied from. Registers of the top level count as one unit, ``top``.
 
 ``make rev3-masks`` (``eco/changed_masks.py``) compares every net's wires and vias, mask by mask, between the base's final DEF and revision 3's, and fails when a held mask differs. It found no difference between a DEF and itself, and failed with M6 and M7 held on ECO trial E1, whose routing reached them (run R29).
 
