@@ -448,6 +448,36 @@ Findings V27 to V31 and the minor items M17 and M18 came from a reading of relea
      - The router's lines stand in ``tools/logs``, one file a run with the step and log of each, and the records point there. The report takes the supply from the VDD analysis's log and the bump sites from the sign-off configuration's ``[power]`` sources, each as a square of the rail's M9 strap width.
      - Run R26: the report on R25's grade gave the same lines for ``VSS``, ``VDD`` and ``VSS`` against release 1.2, but for the first line's file name, and failed on a copy of the analysis without the VDD log and on one with its VSS current table cut by 1,000 lines.
 
+Release 1.6
+-----------
+
+Findings V34 and V35 and the minor item M19 came from a reading of release 1.6 (run R30). The base's layers are released with revision 3's masks on them, so their fixes lie in the spare check, the pending list and the specification's plan for a next base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V34
+     - The islands ignore where fixes land. After revision 3, which took its seven spares from islands 15 and 16 beside the CSR registers, 209 registers lie beyond the 35 um reach, 125 of them in ``u_csr_axil``, and ``u_csr_axil.write_strobe`` lies 61.2 um from a free ``OR4x1``. The check reported this without failing, and no pending row listed it.
+     - medium
+     - The miss is listed in ``signoff/pending`` as ``rev3_spare_reach``, with its figure and the count by unit. The specification's section on a next base weights islands at the control units' placed centres, doubles the decode kinds in islands 15 and 16, and measures reach over the control registers after one planned fix. Rows S1 to S4 review the spare plan.
+     - ``make rev3-spares-check`` on R30's revision 3: 209 registers beyond reach, the miss listed. The next base's figures are estimates on R30's final DEFs.
+   * - V35
+     - Under ``--used`` a register beyond reach passed with no listed miss, no input had made the check fail on reach, and the specification said that the check finds the don't-touch marks, which it did not read.
+     - medium
+     - Under ``--used`` a register beyond reach fails unless the key given by ``--key`` is listed in the pending list, and a listed key fails when every register is within reach. The check reads the marks from the routed database through a script run by the router and fails on a free combinational spare, tie cell or tie net without one, and on a marked spare flip-flop. ``--report`` writes the check's figures to ``spares_check.txt`` for the base and revision 3.
+     - Seen to fail on R30's base with the reach lowered to 30 um (374 registers beyond), on revision 3 with the key unlisted, on the base under ``--used`` with the key listed, and on copies of the marks with a free spare's mark cleared or a spare flip-flop marked (verification notes, spare-cell base).
+   * - M19
+     - The spare check and the island script opened with summaries of what they read and check. The specification gave the spares' share against release 1.2's 7,351 um2 of cells, where the check read 7,268.2 um2 on trial B1 (run R28) and reads 7,262.7 um2 on the released base.
+     - low
+     - Both files open with their first statement. The island script changed in comments only, and ``make -n -B spares-final rev3-final`` prints the same commands before and after. The specification gives 0.71% of 7,262.7 um2, the figure that sign-off's ``cell_area_um2`` also gives for the base, and R28's record has a note.
+     - ``make spares-check`` on R30's base, ``make docs-check``.
+
 1,250 MHz speed grade
 ---------------------
 
@@ -477,3 +507,38 @@ The plan of the 1,250 MHz grade (the specification's section on it) was read bef
      - high
      - The specification states the 27 ps bound, keeps the SRAM launch registers and port registers out of useful skew, and the clock checks measure each register in the fan-in of an SRAM input at FF and fail above the bound (release 1.2: 14.2 ps on the tree, 12.8 ps extracted).
      - ``make grade-clock-check`` and ``make grade-clock-check-final`` on the grade's layout; ``make clock-check`` seen to fail with the bound at 10 ps.
+
+Spare-cell base
+---------------
+
+The spare plan (the specification's section on the spare-cell base) was read again after revision 3 had used it, with concrete cases on the released base and revision 3 (run R30). Each row below is a fault that those layouts show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The plan holds every register within reach on the base before any fix, and no fix is planned for. One fix of one register bit (revision 3) puts 209 registers beyond reach, the farthest 61.2 um from a free ``OR4x1``.
+     - medium
+     - The check fails on a register beyond reach after a revision unless the miss is listed (``rev3_spare_reach``). A next base measures reach over the control registers after one planned fix.
+     - ``make rev3-spares-check`` on R30's revision 3.
+   * - S2
+     - Every island holds one cell of each decode kind (``AND2x2``, ``OR2x2``, ``NAND3x1``, ``NOR3x1``, ``AND4x1``, ``OR4x1``). Revision 3 took all six from islands 15 and 16, the two beside the CSR registers, for the clear decode, the counts' run net and the ID bit. A second fix of the same form finds the nearest free ``OR4x1``, ``AND2x2`` and ``OR2x2`` 61.2, 59.2 and 58.9 um from ``u_csr_axil.write_strobe``.
+     - medium
+     - None on the released base. A next base doubles these kinds in islands 15 and 16 (234 sites an island) and adds islands at the placed centres of the four control units that lie more than 16.3 um from every island.
+     - ``make rev3-spares-check`` on R30's revision 3 (``beyond_reach_u_csr_axil 125``). The estimate of 33.8 um after revision 3 with the doubled kinds.
+   * - S3
+     - The 38 spare flip-flops are outside the 16 scan chains, so a fix that uses one adds a register that no pattern loads or observes. The plan's reason, that a chain through a spare would change with every fix, does not hold for a scan flip-flop whose data pin alone is moved by the fix.
+     - low
+     - None on the released base, whose chains keep release 1.2's lengths. A fix that uses a spare flip-flop states the unscanned register in its record. A next base that may change the chain lengths can take ``SDFHx1`` spares stitched into the nearest chain, at most 3 more flops on a chain of 626.
+     - R30's base: ``scan_chains.txt`` lists 16 chains with no spare. Revision 3 uses no spare flip-flop.
+   * - S4
+     - Revision 3's ECO stage clears the don't-touch mark of a spare's tie net when it moves the spare's inputs off it, and does not set it again. ``spare_i15_tielo`` and ``spare_i16_tielo`` are unmarked in revision 3's database, with the inputs of 35 free spares of islands 15 and 16 on them, so a repair on that database may buffer or re-tie them.
+     - low
+     - The check names such nets under ``--used`` and fails on them otherwise. A later ECO stage sets the mark again after it takes spares. Revision 3's database is released and keeps the two unmarked nets.
+     - ``make rev3-spares-check`` on R30's revision 3 names both nets. The base's check fails with revision 3's marks.

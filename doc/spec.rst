@@ -465,3 +465,35 @@ Revision 3's ECO
 Revision 3 is made on the base's routed database by one scripted stage (``eco/rev3_eco.tcl``), which starts only when the base's final DEF matches ``signoff/spares_final_def.sha256``. The counts share their run net (neither domain in reset) with ``RESULTS``, so the stage does not gate that net: it builds the clear's decode from spares, gives the stall counts a run net and a reset net of their own from a spare AND and a spare NAND of the old run net and the decode, and moves the 37 pins of the old net's buffer tree that feed only the stall counts (31 of one polarity, 6 of the other). For the ID bit, a spare OR joins the read decode's ID term, which already holds the read's acceptance, to one of the OR inputs of the gate that feeds ``csr_rdata[0]``, so the gate's output net keeps its wires. Seven spares are used in islands 15 and 16, which stand in the SRAM channels that hold the STALLS counts and the write address registers. No cell is added, removed, resized or moved.
 
 The touched nets are routed again on M2 to M5 only, and the start nets that reached M6 keep their wires, so that the masks from M6 up hold. The stage reads the new ends' slack on its own extraction and stops if any misses. It cannot repair: a miss is mended by the choice of spares or by a spare buffer, and sign-off's slack at the same ends is compared with the stage's (``make rev3-ends``).
+
+Next base
+~~~~~~~~~
+
+The lattice spreads the spares evenly, but a fix lands beside the control unit that it mends. Revision 3 took its seven spares from islands 15 and 16, the two islands in the SRAM channels that hold ``u_csr_axil``'s registers: island 15's only ``AND2x2``, ``OR2x2`` and ``OR4x1`` and one of its two ``NAND2x1``, and island 16's only ``NAND3x1``, ``NOR3x1`` and ``AND4x1``. The next cells of those kinds stand in other islands, so after revision 3 209 registers lie beyond reach, 125 of them in ``u_csr_axil``, and ``u_csr_axil.write_strobe`` lies 61.2 um from the nearest free ``OR4x1``. The miss is listed in ``signoff/pending``. The base's islands are released with revision 3's masks on them, so a remedy needs a new base, laid out anew, which changes the plan at three points.
+
+The control units sit as follows on the base (``scripts/check_spares.py --units`` on the final DEF of run R30). A unit's placed centre is the mean of its registers' origins.
+
+===================== ========= ================ ======== ===========
+Unit                  Registers Centre (um)      Island   Distance
+===================== ========= ================ ======== ===========
+``u_token_queues``    3,072     (129.7, 41.7)    11       23.6 um
+``u_drain``           1,361     (114.2, 23.0)    3        7.4 um
+``u_group_arbiter``   589       (93.8, 54.3)     9        17.6 um
+``u_res_egress``      539       (116.0, 5.0)     3        15.0 um
+``u_act_gather``      486       (126.2, 66.9)    10       30.4 um
+``u_act_ingress``     334       (30.3, 21.0)     0        18.2 um
+``u_slot_table``      320       (40.1, 47.0)     8        11.1 um
+``u_wgt_ingress``     240       (179.4, 57.9)    12       9.0 um
+``u_wgt_broadcast``   216       (113.9, 44.0)    10       6.7 um
+``u_csr_axil``        153       (72.0, 86.8)     15       7.7 um
+``u_rt_ingress``      61        (22.7, 12.9)     0        10.6 um
+``u_freeze_ctrl``     13        (114.3, 44.1)    10       7.0 um
+===================== ========= ================ ======== ===========
+
+The next base changes these points:
+
+- Islands are weighted at the control units' placed centres. The lattice stays, because it is what holds every register within reach (33.8 um at worst on the base). Moving lattice islands onto the centres instead opens gaps: with each island nearest a unit moved to the register-weighted centre of its units, the farthest register would lie 48.1 um from a spare (an estimate on the base's final DEF with each island's cells moved as a block, by a scratch script that is not kept). Each control unit whose centre lies farther from every island than half the lattice's farthest point (16.3 um) gets an island of its own at its centre: ``u_act_gather``, ``u_token_queues``, ``u_act_ingress`` and ``u_group_arbiter``. The four islands add 92 cells and 10.8 um2.
+- The decode kinds are doubled beside the CSR registers. Islands 15 and 16 hold two of each of the six kinds that revision 3 took the only cell of (``AND2x2``, ``OR2x2``, ``NAND3x1``, ``NOR3x1``, ``AND4x1`` and ``OR4x1``), 12 cells, 48 sites and 0.70 um2 more in each. Such an island is 234 sites in two rows of 117 sites, so the island script and the check take a mix and a row width per island. On revision 3's final DEF, with the cells that it spent in these two islands counted free again, every register lies within reach, the farthest at 33.8 um (an estimate by the same scratch script).
+- Reach is measured over the control registers after one planned fix. The check takes the spares of one planned fix out of the free pool before it measures (revision 3's seven spares for this design) and measures over the control registers, every register outside ``u_mac_array``, whose datapath is not mended in metal. The base must then keep every control register within 35 um. On the released base this measure gives the 61.2 um and the 209 registers above, none of them in ``u_mac_array``.
+
+The spares then take about 63.8 um2, 0.88% of the released base's cell area, inside the bound of 3%.
