@@ -455,7 +455,7 @@ The grade's tree stage fails when an SRAM pin buffer stands more than one and a 
 
 ``make grade-tree-correlation`` times hold in the router's timer on the tree database's placement estimates and on the final extraction, against sign-off's sessions of the final layout, and gives sign-off's hold-buffer need at 0 ps and at the routed repair's margin. It fails when a session fails, a table is cut short, or the named end (``GRADE_PATH_END``) is no pin, as it did on ``u_wgt_ingress.no_such_register/D``. Its figures have no bar.
 
-``make grade-period-check`` compares the grade's period in its constraints, its sign-off configuration and its design description, and runs in CI. It failed on a design description at 0.81 ns and on constraints at 889 ps. The clock checks bound the SRAM clocks' spread at SS where a configuration sets ``sram_clock_spread_ss`` (40 ps for the grade) and failed with the bound at 5 ps (``CHECK_SRAM_SPREAD_SS=5``) on a trial layout's tree database (34.4 ps). ``make grade-timer-correlation`` and ``make ir-hotspot`` give figures for the records, with no bar. The hot spot report failed on a missing, empty, cut or corrupted table. Where the worst point lies on an SRAM's own pin it names the pin and reads the window and the grid path from the worst standard cell, and ``--blockages`` lists placement blockages over the dead ends of the channels' top rails.
+``make grade-period-check`` compares the grade's period in its constraints, its sign-off configuration and its design description, and runs in CI. It failed on a design description at 0.81 ns and on constraints at 889 ps. The clock checks bound the SRAM clocks' spread at SS where a configuration sets ``sram_clock_spread_ss`` (40 ps for the grade) and failed with the bound at 5 ps (``CHECK_SRAM_SPREAD_SS=5``) on a trial layout's tree database (34.4 ps). ``make grade-timer-correlation`` and ``make ir-hotspot`` give figures for the records, with no bar. The hot spot report failed on a missing, empty, cut or corrupted table. Where the worst point lies on an SRAM's own pin it names the pin and reads the window and the grid path from the worst standard cell, and then traces the pin's own path from its node on the SRAM's M4 rail. That trace failed when the pin's terminal in a copied voltage table was moved 0.072 um off its rail, where no grid node lies. ``--blockages`` lists placement blockages over the dead ends of the channels' top rails.
 
 ``make slack-classes`` reads sign-off's own timing sessions of a run and sorts every timed end by the class of its worst path (the accumulate add, SRAM reads and inputs, the streams, AXI4-Lite and scan ports, the crossings, the register file, the freeze distribution, the arbiter, drain and egress, clock gate enables, then the owning unit). It fails when a session cannot be read or gives no timed end. It is a figure for the run records, not a check with a bar, and it does not count paths other than each end's worst.
 

@@ -13,6 +13,7 @@ NEIGHBOURS_LISTED = 10
 SPECIAL_CELLS = {"FILLER": "filler", "TAPCELL": "tap", "DECAP": "decap"}
 VERTICAL_TOLERANCE = 0.005
 RAIL_LAYERS = ("M1", "M2")
+MACRO_RAIL_LAYERS = ("M4",)
 RAIL_GAP = 0.1
 STRAP_GAP = 1.0
 CHANNEL_REACH = 3.0
@@ -351,7 +352,7 @@ class Grid:
         key = (layer, horizontal)
         if key not in self.bands:
             values = sorted({wire[across] for wire in self.wires.get(layer, [])} | {wire[across + 2] for wire in self.wires.get(layer, [])})
-            gap = RAIL_GAP if layer in RAIL_LAYERS else STRAP_GAP
+            gap = RAIL_GAP if layer in RAIL_LAYERS + MACRO_RAIL_LAYERS else STRAP_GAP
             clusters = []
             for value in values:
                 if clusters and value - clusters[-1][1] <= gap:
@@ -408,10 +409,16 @@ def nearest(items, key):
     return min(items, key=key) if items else None
 
 
-def trace(grid, start, net, sites):
+def node_layer(grid, point):
+    # lowest layer with a wire end at the point, as an SRAM's supply node sits on its own pin rail
+    layers = {layer for layer, wires in grid.wires.items() for wire in wires
+              if math.dist(point, wire[:2]) < VERTICAL_TOLERANCE or math.dist(point, wire[2:4]) < VERTICAL_TOLERANCE}
+    return min(layers, key=level) if layers else None
+
+
+def trace(grid, start, net, sites, layer="M1"):
     steps = []
     point = start
-    layer = "M1"
     top = max(level(name) for name in grid.wires)
     while level(layer) < top:
         horizontal = grid.horizontal(layer)
@@ -595,6 +602,51 @@ def describe_window(lines, title, figures, supply_ua):
     return total
 
 
+def describe_path(lines, steps, main_result, results, net, supply, ua):
+    for step in steps:
+        along_name = "x" if step["along"] == 0 else "y"
+        line_name = "y" if step["along"] == 0 else "x"
+        lines.append(f"  {step['layer']} {step['direction']} at {line_name} {step['line']:.3f}, "
+                     f"runs {along_name} {step['extent'][0]:.3f} to {step['extent'][1]:.3f}, entered at {step['entry']:.3f}")
+        if "pad" in step:
+            pad = step["pad"]
+            lines.append(f"    to the bump pad x {pad[0]:.2f} to {pad[2]:.2f}, y {pad[1]:.2f} to {pad[3]:.2f} at {along_name} {step['edge']:.3f}, "
+                         f"{abs(step['edge'] - step['entry']):.2f} um, largest segment current on the way {step['carried'] * ua:.1f} uA")
+            continue
+        for via in step["options"]:
+            mark = "taken" if via is step["chosen"] else "other"
+            lines.append(f"    {step['via'][0]}-{step['via'][1]} via at ({via[2]:.3f}, {via[3]:.3f}), "
+                         f"{abs(via[step['along']] - step['entry']):.2f} um away, {via[4] * ua:.1f} uA, {mark}")
+        lines.append(f"    largest segment current to the via {step['carried'] * ua:.1f} uA")
+        for (lower, upper), current in step.get("stack", []):
+            lines.append(f"    stacked {lower}-{upper} via {current * ua:.1f} uA")
+        if step["layer"].startswith("M1"):
+            via_x = step["chosen"][0]
+            low, high = sorted((step["entry"], via_x))
+            voltages = rail_voltages(main_result["terminals"], step["line"], low - 0.3, high + 0.3)
+            if voltages:
+                first, last = voltages[0], voltages[-1]
+                lines.append(f"    terminals on the rail: {first[2]} {drop_of(first[1], net, supply) * 1e3:.2f} mV at x {first[0]:.3f}, "
+                             f"{last[2]} {drop_of(last[1], net, supply) * 1e3:.2f} mV at x {last[0]:.3f}")
+                step_drop = abs(first[1] - last[1])
+                lines.append(f"    drop along the rail to the via {step_drop * 1e3:.2f} mV, "
+                             f"{100 * step_drop / drop_of(main_result['worst'][4], net, supply):.0f}% of the worst point's")
+            far = rail_voltages(main_result["terminals"], step["line"], *(sorted((step["extent"][0], via_x)) if step["entry"] < via_x else sorted((via_x, step["extent"][1]))))
+            drawn = sum(main_result["power"].get(name, ("", 0.0))[1] for _, _, name in far) / supply
+            lines.append(f"    the rail between its end and the via draws {drawn * ua:.1f} uA")
+            if len(results) > 1:
+                foot = rail_voltages(results[1]["terminals"], step["line"], via_x - 0.3, via_x + 0.3)
+                if foot:
+                    lines.append(f"    the reference at the via: {foot[0][2]} {drop_of(foot[0][1], net, supply) * 1e3:.2f} mV at x {foot[0][0]:.3f}")
+            span = rail_voltages(main_result["terminals"], step["line"], step["extent"][0], step["extent"][1])
+            drawn = sum(main_result["power"].get(name, ("", 0.0))[1] for _, _, name in span) / supply
+            lines.append(f"    the rail's {len(span)} terminals draw {drawn * ua:.1f} uA")
+            if len(results) > 1:
+                other = rail_voltages(results[1]["terminals"], step["line"], step["extent"][0], step["extent"][1])
+                drawn = sum(results[1]["power"].get(name, ("", 0.0))[1] for _, _, name in other) / supply
+                lines.append(f"    the same rail span in the reference: {len(other)} terminals draw {drawn * ua:.1f} uA")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", help="a sign-off run folder of the design")
@@ -660,6 +712,7 @@ def main():
         worst, drop = worst_terminal(result["terminals"], args.net, result["supply"])
         cell = result["power"].get(worst[0], ("?", 0.0))[0]
         result["worst"] = worst
+        result["pin"] = None
         lines.append(f"worst in {result['run']}: {worst[0]} ({cell}) at ({worst[2]:.3f}, {worst[3]:.3f}) on {worst[1]}, "
                      f"{drop * 1e3:.2f} mV, {100 * drop / result['supply']:.2f}%")
 
@@ -670,6 +723,7 @@ def main():
             cells = [terminal for terminal in result["terminals"] if terminal[0] not in macros]
             if not cells:
                 fail(f"{result['run']} has no standard cell terminal on {args.net}")
+            result["pin"] = worst
             worst, drop = worst_terminal(cells, args.net, result["supply"])
             result["worst"] = worst
             lines.append(f"  the worst point is an SRAM pin; worst standard cell {worst[0]} "
@@ -705,48 +759,17 @@ def main():
     lines.append(f"grid path from {main_result['worst'][0]}:")
     grid = Grid(read_currents(args.run, args.net))
     steps = trace(grid, centre, args.net, main_result["sites"])
-    for step in steps:
-        along_name = "x" if step["along"] == 0 else "y"
-        line_name = "y" if step["along"] == 0 else "x"
-        lines.append(f"  {step['layer']} {step['direction']} at {line_name} {step['line']:.3f}, "
-                     f"runs {along_name} {step['extent'][0]:.3f} to {step['extent'][1]:.3f}, entered at {step['entry']:.3f}")
-        if "pad" in step:
-            pad = step["pad"]
-            lines.append(f"    to the bump pad x {pad[0]:.2f} to {pad[2]:.2f}, y {pad[1]:.2f} to {pad[3]:.2f} at {along_name} {step['edge']:.3f}, "
-                         f"{abs(step['edge'] - step['entry']):.2f} um, largest segment current on the way {step['carried'] * ua:.1f} uA")
-            continue
-        for via in step["options"]:
-            mark = "taken" if via is step["chosen"] else "other"
-            lines.append(f"    {step['via'][0]}-{step['via'][1]} via at ({via[2]:.3f}, {via[3]:.3f}), "
-                         f"{abs(via[step['along']] - step['entry']):.2f} um away, {via[4] * ua:.1f} uA, {mark}")
-        lines.append(f"    largest segment current to the via {step['carried'] * ua:.1f} uA")
-        for (lower, upper), current in step.get("stack", []):
-            lines.append(f"    stacked {lower}-{upper} via {current * ua:.1f} uA")
-        if step["layer"].startswith("M1"):
-            via_x = step["chosen"][0]
-            low, high = sorted((step["entry"], via_x))
-            voltages = rail_voltages(main_result["terminals"], step["line"], low - 0.3, high + 0.3)
-            if voltages:
-                first, last = voltages[0], voltages[-1]
-                lines.append(f"    terminals on the rail: {first[2]} {drop_of(first[1], args.net, supply) * 1e3:.2f} mV at x {first[0]:.3f}, "
-                             f"{last[2]} {drop_of(last[1], args.net, supply) * 1e3:.2f} mV at x {last[0]:.3f}")
-                step_drop = abs(first[1] - last[1])
-                lines.append(f"    drop along the rail to the via {step_drop * 1e3:.2f} mV, "
-                             f"{100 * step_drop / drop_of(main_result['worst'][4], args.net, supply):.0f}% of the worst point's")
-            far = rail_voltages(main_result["terminals"], step["line"], *(sorted((step["extent"][0], via_x)) if step["entry"] < via_x else sorted((via_x, step["extent"][1]))))
-            drawn = sum(main_result["power"].get(name, ("", 0.0))[1] for _, _, name in far) / supply
-            lines.append(f"    the rail between its end and the via draws {drawn * ua:.1f} uA")
-            if len(results) > 1:
-                foot = rail_voltages(results[1]["terminals"], step["line"], via_x - 0.3, via_x + 0.3)
-                if foot:
-                    lines.append(f"    the reference at the via: {foot[0][2]} {drop_of(foot[0][1], args.net, supply) * 1e3:.2f} mV at x {foot[0][0]:.3f}")
-            span = rail_voltages(main_result["terminals"], step["line"], step["extent"][0], step["extent"][1])
-            drawn = sum(main_result["power"].get(name, ("", 0.0))[1] for _, _, name in span) / supply
-            lines.append(f"    the rail's {len(span)} terminals draw {drawn * ua:.1f} uA")
-            if len(results) > 1:
-                other = rail_voltages(results[1]["terminals"], step["line"], step["extent"][0], step["extent"][1])
-                drawn = sum(results[1]["power"].get(name, ("", 0.0))[1] for _, _, name in other) / supply
-                lines.append(f"    the same rail span in the reference: {len(other)} terminals draw {drawn * ua:.1f} uA")
+    describe_path(lines, steps, main_result, results, args.net, supply, ua)
+
+    # an SRAM pin draws through its own rails, so its path is traced from its node too
+    if main_result["pin"] is not None:
+        pin = main_result["pin"]
+        layer = node_layer(grid, (pin[2], pin[3]))
+        if layer is None:
+            fail(f"no {args.net} grid node at {pin[0]}'s terminal ({pin[2]:.3f}, {pin[3]:.3f})")
+        lines.append("")
+        lines.append(f"grid path from the pin of {pin[0]}, node on {layer}:")
+        describe_path(lines, trace(grid, (pin[2], pin[3]), args.net, main_result["sites"], layer), main_result, results, args.net, supply, ua)
 
     # placement blockages over the dead ends, for the flow's settings
     if args.blockages:
