@@ -448,6 +448,26 @@ Findings V27 to V31 and the minor items M17 and M18 came from a reading of relea
      - The router's lines stand in ``tools/logs``, one file a run with the step and log of each, and the records point there. The report takes the supply from the VDD analysis's log and the bump sites from the sign-off configuration's ``[power]`` sources, each as a square of the rail's M9 strap width.
      - Run R26: the report on R25's grade gave the same lines for ``VSS``, ``VDD`` and ``VSS`` against release 1.2, but for the first line's file name, and failed on a copy of the analysis without the VDD log and on one with its VSS current table cut by 1,000 lines.
 
+Release 1.6
+-----------
+
+Findings V32 to V36 came from a reading of release 1.6 (run R30). Their fixes change no layout, RTL or constraint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V33
+     - The base's drop rows gave no cause. The ``VDD`` row said that a third attempt at the channels' middle rows was not made, though its worst point (``clkbuf_leaf_1__11402_`` beside island 16) was traced to neither its sinks, its currents nor its grid path. The ``VSS`` row rested on the grade's trace of ``u_act_bank7.u_ram`` (run R27) and not on the base's own run. The integration notes gave the cluster a share on the worse rail only.
+     - medium
+     - Both points were traced on the base's own sign-off run. On ``VDD`` the point is the dead end of a channel followpin, 4.4 um from its only via stack, on which the tree put two root buffers, the leaf and two clock gates (37.4 uA against release 1.2's 6.5 uA). The leaf drives four arbiter registers and no spare. On ``VSS`` the pin reads 2.14 mV per mA of the SRAM's own current in release 1.2, the grade and the base, and the base's bank draws 0.032 mW more on its read-data nets. The base's layers are released with revision 3's masks on them, so no further attempt is made on it, and the rows say so with the cause. The specification gives a next base an M5 strap of each net at the west end of every channel and release 1.2's read-data load, and the integration notes give the base's share of the 3% on each rail. The hot spot report now traces an SRAM pin's own path.
+     - Run R31 (``make ir-hotspot`` on both rails of R30's base, against release 1.2, and on the grade's ``VSS``). Both rows stay in ``signoff/pending`` with 1.27% and 1.45%.
+
 1,250 MHz speed grade
 ---------------------
 

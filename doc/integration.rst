@@ -324,7 +324,17 @@ SRAM supply         30.00            30.00
 total               81.56            80.87
 =================== ================ ================
 
-The base's drop is 1.27% on ``VDD`` (``clkbuf_leaf_1__11402_`` at (110.6, 92.6) um, beside island 16 in the SRAM channel between ``u_wgt_buf0`` and ``u_wgt_buf1``) and 1.45% on ``VSS`` (``u_act_bank7.u_ram``'s own pin), against revision 2's 1.16% and 1.43%. A cluster that takes the base keeps its own share within 1.55% on the worse rail and must run its drop analysis again.
+The base's own static drop at release 1.2's bump sites, at the workload and with 3 mW counted in each SRAM, was measured by sign-off in run R30. It exceeds release 1.2's and revision 2's (1.16% and 1.43%) on both rails, so a cluster that takes the base keeps its own drop within the share left below and runs its drop analysis again. Both figures rest on the SRAMs' typical-only model and are estimates.
+
+====== ======================== ============================ ================= =====================================================
+Rail   Block's drop (R30)       Block's share of the 3%      Left to cluster   Worst point
+====== ======================== ============================ ================= =====================================================
+VDD    1.27% (8.86 mV)          42%                          1.73%             ``clkbuf_leaf_1__11402_`` at (110.6, 92.6) um, in the
+                                                                               SRAM channel between ``u_wgt_buf0`` and ``u_wgt_buf1``
+VSS    1.45% (10.13 mV)         48%                          1.55%             ``u_act_bank7.u_ram``'s own pin
+====== ======================== ============================ ================= =====================================================
+
+The causes are traced in run R31 and given in the specification's section on the base. Revision 3 leaves both shares as they are (1.27% and 1.45% in run R30).
 
 The spare islands hold 437 cells, 23 to an island. Each island's inputs are tied to its ``TIELO`` cell, its outputs are open, and its two flip-flops are clocked from ``clk`` and lie outside the scan chains, so the chains keep release 1.2's 16 lengths. A later metal fix takes its gates from the islands nearest the logic that it mends. The islands stand at these lower-left corners, in um:
 

@@ -457,6 +457,17 @@ The base's trial layouts (run R28) changed two points of the plan:
 
 The base also takes the recovered grade's fourth-attempt settings (its section above): the blockages over the channels' rail dead ends, since the base has the same floorplan and grid, and a hold margin of 1 ps for the repairs on estimated wires.
 
+Drop
+~~~~
+
+The base misses release 1.2's drop on both rails, with 1.27% against 1.16% on ``VDD`` and 1.45% against 1.43% on ``VSS`` (run R30), and both points were traced on the base's own sign-off run (run R31). The M5 straps stand on a 5.4 um pitch from the core's edge, and the rows of each SRAM channel are 5.83 um wide. In channels 2 to 5 every followpin therefore meets one M5 strap of its net, 0.6 to 1.4 um from the channel's east end, and the strap one pitch to the west falls 0.1 to 1.0 um outside the rows. West of its one via stack each rail is a dead end of 4.4 to 5.4 um. Only channel 1's ``VDD`` rails have a stack at each end.
+
+The worst ``VDD`` point is the west end of the followpin at y 92.61 um in channel 3, between ``u_wgt_buf0`` and ``u_wgt_buf1``. The clock tree put the root buffers of two gated clocks, the leaf buffer ``clkbuf_leaf_1__11402_`` and two clock gates on that rail, which draws 37.4 uA against 6.5 uA in release 1.2 and drops 2.54 mV on its way to the stack. Island 16 fills the two rows just below the rail's lower row and draws its 3.8 uA from other rails, and the leaf drives four arbiter registers and no spare. The blockages over the top two rows of each channel moved this point from channel 2's top rail (trial B2) to a middle row, so the drop follows the tree's buffers to whichever dead end they land on.
+
+The worst ``VSS`` point is ``u_act_bank7.u_ram``'s own pin. The SRAM stands east of the last ``VSS`` bump column, so its current runs 12.3 um west on M8 to the M9 strap at x 195.6 um, and the pin reads 2.14 mV for every mA that the SRAM draws in release 1.2, the grade and the base alike. The base's bank draws 4.74 mA against release 1.2's 4.69 mA, because its 64 read-data nets carry 1.01 pF against 0.74 pF. No placement in the channels moves the pin.
+
+The base's layers are released, with revision 3's masks on them, so a further attempt at either drop is a new base. A next base keeps release 1.2's M8 and M9 grid and bump sites, so that it still drops into the cluster in release 1.2's place. It adds an M5 strap of each net at the west end of every channel's rows, found by query from the SRAMs' halos, so that every followpin in a channel has a via stack near each end, and the blockages over the dead ends are no longer needed. Each SRAM's read-data load is held to release 1.2's (0.74 pF over ``u_act_bank7``'s 64 nets), since on release 1.2's bumps the ``VSS`` pin has moved with the SRAM's own current in every layout so far.
+
 Revision 3's ECO
 ~~~~~~~~~~~~~~~~
 
