@@ -460,7 +460,7 @@ The base also takes the recovered grade's fourth-attempt settings (its section a
 Drop
 ~~~~
 
-The base misses release 1.2's drop on both rails, with 1.27% against 1.16% on ``VDD`` and 1.45% against 1.43% on ``VSS`` (run R30), and both points were traced on the base's own sign-off run (run R31). The M5 straps stand on a 5.4 um pitch from the core's edge, and the rows of each SRAM channel are 5.83 um wide. In channels 2 to 5 every followpin therefore meets one M5 strap of its net, 0.6 to 1.4 um from the channel's east end, and the strap one pitch to the west falls 0.1 to 1.0 um outside the rows. West of its one via stack each rail is a dead end of 4.4 to 5.4 um. Only channel 1's ``VDD`` rails have a stack at each end.
+The base misses release 1.2's drop on both rails, with 1.27% against 1.16% on ``VDD`` and 1.45% against 1.43% on ``VSS`` (run R30), and both points were traced on the base's own sign-off run (run R31). The M5 straps stand on a 5.4 um pitch from the core's edge, and the rows of each SRAM channel are 5.83 um wide. In channels 2 to 5, and for ``VSS`` in channel 1, every followpin therefore meets one M5 strap of its net, 0.5 to 1.4 um from the channel's east end, and the strap one pitch to the west falls 0.1 to 1.0 um outside the rows. West of its one via stack each rail is a dead end of 4.4 to 5.4 um. Only channel 1's ``VDD`` rails have a stack at each end.
 
 The worst ``VDD`` point is the west end of the followpin at y 92.61 um in channel 3, between ``u_wgt_buf0`` and ``u_wgt_buf1``. The clock tree put the root buffers of two gated clocks, the leaf buffer ``clkbuf_leaf_1__11402_`` and two clock gates on that rail, which draws 37.4 uA against 6.5 uA in release 1.2 and drops 2.54 mV on its way to the stack. Island 16 fills the two rows just below the rail's lower row and draws its 3.8 uA from other rails, and the leaf drives four arbiter registers and no spare. The blockages over the top two rows of each channel moved this point from channel 2's top rail (trial B2) to a middle row, so the drop follows the tree's buffers to whichever dead end they land on.
 

@@ -8,7 +8,7 @@ The base missed release 1.2's drop on both rails in run R30: 1.27% against 1.16%
     drop/VDD 1.2661 % (at most 3), 8.86 mV at clkbuf_leaf_1__11402_ (110.565, 92.61)
     drop/VSS 1.447 % (at most 3), 10.1 mV at u_act_bank7.u_ram (213.1, 90.528)
 
-The trace used ``make ir-hotspot`` with ``IR_RADIUS=5`` on each rail, against release 1.2's layout and run from the same build (``IR_REFERENCE``), and for ``VSS`` also on the grade's run. The leaf's sinks and the strap positions were read from the base's final DEF, each cell's current from sign-off's power table at the workload (power over 0.7 V), and the read-data loads from each layout's hand-off SPEF (the sum of the 64 ``*D_NET`` totals driven by ``u_act_bank7.u_ram``). Nothing was built or signed off again. The hot spot report now also traces an SRAM pin's own path from its node on the SRAM's M4 rail.
+The trace used ``make ir-hotspot`` with ``IR_RADIUS=5`` on each rail, against release 1.2's layout and run from the same build (``IR_REFERENCE``), and for ``VSS`` also on release 1.2's and the grade's runs alone, for the pin's path in each. The leaf's sinks and the strap positions were read from the base's final DEF, each cell's current from sign-off's power table at the workload (power over 0.7 V), and the read-data loads from each layout's hand-off SPEF (the sum of the 64 ``*D_NET`` totals driven by ``u_act_bank7.u_ram``). Nothing was built or signed off again. The hot spot report now also traces an SRAM pin's own path from its node on the SRAM's M4 rail.
 
 The ``VDD`` point
 -----------------
@@ -32,7 +32,7 @@ The point is the west end of the followpin (M1 and M2) at y 92.61 um in channel 
 
 From there the path runs 8.25 um east on M6 to M7 at x 123.224, straight up to M8 at y 88.300, 5.35 um east on M8 to the M9 strap at x 128.339 and 2.86 um on M9 to the bump pad at y 91.2 um.
 
-The rail has one via stack, on the M5 ``VDD`` strap at x 114.972, 0.77 um from the channel's east end. The strap one pitch to the west (x 109.572) lies 0.34 um outside the rows, so the rail's west 5.06 um is a dead end. The same holds for every followpin of channels 2 to 5: one stack per rail, 0.6 to 1.4 um from the east end, and a dead end of 4.4 to 5.4 um to the west. Only channel 1's ``VDD`` rails have a stack at each end.
+The rail has one via stack, on the M5 ``VDD`` strap at x 114.972, 0.77 um from the channel's east end. The strap one pitch to the west (x 109.572) lies 0.34 um outside the rows, so the rail's west 5.06 um is a dead end. The same holds for every followpin of channels 2 to 5 and every ``VSS`` followpin of channel 1: one stack per rail, 0.5 to 1.4 um from the east end, and a dead end of 4.4 to 5.4 um to the west. Only channel 1's ``VDD`` rails have a stack at each end.
 
 Five clock cells on that rail draw 36.0 of its 37.4 uA:
 
@@ -101,7 +101,7 @@ drop per mA                    2.140 mV       2.138 mV       2.137 mV
 largest M8 current on the way  1.74 mA        1.77 mA        1.95 mA
 ============================== ============== ============== ==============
 
-The base's pin lies 0.09 mV above release 1.2's because the SRAM's switching power, on the nets that it drives, is 0.032 mW higher: its 64 read-data nets carry 1.01 pF in the base's hand-off SPEF against 0.74 pF in release 1.2's. The grade's trace in run R27 reached the same pin at 11.21 mV with the channels' top rows empty. No placement in the channels moves the pin, and the standard cells read 1.41% at worst.
+The base's pin lies 0.09 mV above release 1.2's because the SRAM's switching power, on the nets that it drives, is 0.032 mW higher: its 64 read-data nets carry 1.01 pF in the base's hand-off SPEF against 0.74 pF in release 1.2's. The grade's trace in run R27 reached the same pin at 11.21 mV with the channels' top rows empty. Three placements have left the pin's drop per mA where it was, and the base's standard cells read 1.41% at worst.
 
 Outcome
 -------
