@@ -464,7 +464,7 @@ The base misses release 1.2's drop on both rails, with 1.27% against 1.16% on ``
 
 The worst ``VDD`` point is the west end of the followpin at y 92.61 um in channel 3, between ``u_wgt_buf0`` and ``u_wgt_buf1``. The clock tree put the root buffers of two gated clocks, the leaf buffer ``clkbuf_leaf_1__11402_`` and two clock gates on that rail, which draws 37.4 uA against 6.5 uA in release 1.2 and drops 2.54 mV on its way to the stack. Island 16 fills the two rows just below the rail's lower row and draws its 3.8 uA from other rails, and the leaf drives four arbiter registers and no spare. The blockages over the top two rows of each channel moved this point from channel 2's top rail (trial B2) to a middle row, so the drop follows the tree's buffers to whichever dead end they land on.
 
-The worst ``VSS`` point is ``u_act_bank7.u_ram``'s own pin. The SRAM stands east of the last ``VSS`` bump column, so its current runs 12.3 um west on M8 to the M9 strap at x 195.6 um, and the pin reads 2.14 mV for every mA that the SRAM draws in release 1.2, the grade and the base alike. The base's bank draws 4.74 mA against release 1.2's 4.69 mA, because its 64 read-data nets carry 1.01 pF against 0.74 pF. No placement in the channels moves the pin.
+The worst ``VSS`` point is ``u_act_bank7.u_ram``'s own pin. The SRAM stands east of the last ``VSS`` bump column, so its current runs 12.3 um west on M8 to the M9 strap at x 195.6 um, and the pin reads 2.14 mV for every mA that the SRAM draws in release 1.2, the grade and the base alike. The base's bank draws 4.74 mA against release 1.2's 4.69 mA, because its 64 read-data nets carry 1.01 pF against 0.74 pF. Three placements have left the pin's drop per mA where it was.
 
 The base's layers are released, with revision 3's masks on them, so a further attempt at either drop is a new base. A next base keeps release 1.2's M8 and M9 grid and bump sites, so that it still drops into the cluster in release 1.2's place. It adds an M5 strap of each net at the west end of every channel's rows, found by query from the SRAMs' halos, so that every followpin in a channel has a via stack near each end, and the blockages over the dead ends are no longer needed. Each SRAM's read-data load is held to release 1.2's (0.74 pF over ``u_act_bank7``'s 64 nets), since on release 1.2's bumps the ``VSS`` pin has moved with the SRAM's own current in every layout so far.
 
