@@ -462,6 +462,11 @@ Findings V32 to V36 and the minor item M19 came from a reading of release 1.6 (r
      - Severity
      - Fix
      - Test or run
+   * - V33
+     - The base's drop rows gave no cause. The ``VDD`` row said that a third attempt at the channels' middle rows was not made, though its worst point (``clkbuf_leaf_1__11402_`` beside island 16) was traced to neither its sinks, its currents nor its grid path. The ``VSS`` row rested on the grade's trace of ``u_act_bank7.u_ram`` (run R27) and not on the base's own run. The integration notes gave the cluster a share on the worse rail only.
+     - medium
+     - Both points were traced on the base's own sign-off run. On ``VDD`` the point is the dead end of a channel followpin, 4.4 um from its only via stack, on which the tree put two root buffers, the leaf and two clock gates (37.4 uA against release 1.2's 6.5 uA). The leaf drives four arbiter registers and no spare. On ``VSS`` the pin reads 2.14 mV per mA of the SRAM's own current in release 1.2, the grade and the base, and the base's bank draws 0.032 mW more on its read-data nets. The base's layers are released with revision 3's masks on them, so no further attempt is made on it, and the rows say so with the cause. The specification gives a next base an M5 strap of each net at the west end of every channel and release 1.2's read-data load, and the integration notes give the base's share of the 3% on each rail. The hot spot report now traces an SRAM pin's own path.
+     - Run R31 (``make ir-hotspot`` on both rails of R30's base, against release 1.2, and on the grade's ``VSS``). Both rows stay in ``signoff/pending`` with 1.27% and 1.45%.
    * - V34
      - The islands ignore where fixes land. After revision 3, which took its seven spares from islands 15 and 16 beside the CSR registers, 209 registers lie beyond the 35 um reach, 125 of them in ``u_csr_axil``, and ``u_csr_axil.write_strobe`` lies 61.2 um from a free ``OR4x1``. The check reported this without failing, and no pending row listed it.
      - medium
