@@ -32,17 +32,17 @@ include tools/tools.mk
 $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGNOFF_DIR))
 
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
-	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check own-checks hold-classes hold-correlation \
+	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check targets-check own-checks hold-classes hold-correlation \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
 	clock-check clock-check-final start-def-check release-rebuild release-rebuild-inputs release-rebuild-check spef-check grade-timer-correlation grade-period-check grade-start-timing derate-figures sram-slack power-breakdown ir-hotspot slack-classes control-units mutant-tests cts route final_db final eco views signoff release-signoff clean FORCE \
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
-	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff rev2-own-checks \
+	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff-run rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
-	rev2-frozen-except rev2-frozen-check rev2-model-changes rev2-removals rev2-removals-check rev2-repeat-check rev2-endpoint-slack rev2-rerouted \
+	rev2-frozen-except rev2-frozen-check rev2-model-changes rev2-removals rev2-removals-check rev2-repeat-check rev2-endpoint-slack rev2-rerouted rev2-targets-check \
 	grade-synth $(addprefix grade-,floorplan pdn place cts route final_db eco) grade-final grade-views grade-own-checks grade-signoff grade-ci-checks grade-model-changes \
-	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes tree-correlation) \
+	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes tree-correlation targets-check) \
 	grade-layout-check grade-pins-check grade-clock-check \
-	$(addprefix spares-,floorplan pdn place cts route final_db eco final views own-checks signoff check ci-checks model-changes timer-correlation tree-correlation hold-classes signoff-figures) \
+	$(addprefix spares-,floorplan pdn place cts route final_db eco final views own-checks signoff-run signoff check ci-checks model-changes timer-correlation tree-correlation hold-classes signoff-figures targets-check) \
 	$(addprefix spares-,scan-shift x-check latency-check cells-check power-sources-check clock-check clock-check-final views-check layout-check pins-check image) rev3-image rev3-model-changes
 
 all: flow-check clock-check equiv-place
@@ -489,8 +489,12 @@ slack-classes:
 		cat $(SLACK_CLASSES_DIR)/$$1_$$2_$$3.txt; \
 	done
 
+# each standing target of signoff/targets.toml against the configuration's run, a miss passing only where signoff/pending lists it
+targets-check: $(FINAL_DEF)
+	python3 scripts/check_targets.py $(DESIGN)
+
 own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check clock-check-final views-check \
-	spef-check sram-slack power-breakdown docs-check
+	spef-check sram-slack power-breakdown docs-check targets-check
 
 # hold buffers of a flow database by the class of pin where their chains end,
 # in the router's timer with the flow's setup; the ECO stage's by default
@@ -870,12 +874,20 @@ rev2-endpoint-slack: $(REV2_SIGNOFF_RUN)/report.json $(RELEASE_SIGNOFF_RUN)/repo
 rev2-rerouted: $(REV2_FINAL_DEF)
 	python3 eco/rerouted_nets.py $(FINAL_DEF) $(REV2_FINAL_DEF) $(REV2_FLOW)/routed_nets.txt --report $(REV2_FLOW)/rerouted_nets.txt
 
-rev2-own-checks: rev2-removals-check rev2-frozen-check rev2-rerouted rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check \
-	rev2-clock-check-final rev2-views-check rev2-signoff-figures
+rev2-targets-check: $(REV2_FINAL_DEF)
+	python3 scripts/check_targets.py $(DESIGN)_rev2
 
-rev2-signoff: $(REV2_FINAL_GDS) $(REV2_FINAL_IMAGE) $(REV2_VIEWS) rev2-sources
+rev2-own-checks: rev2-removals-check rev2-frozen-check rev2-rerouted rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check \
+	rev2-clock-check-final rev2-views-check rev2-signoff-figures rev2-targets-check
+
+# the sign-off run alone, which the base's own checks wait for, with its failure kept in a file
+rev2-signoff-run: $(REV2_FINAL_GDS) $(REV2_FINAL_IMAGE) $(REV2_VIEWS) rev2-sources
+	rm -f $(REV2_DIR)/signoff.failed
+	signoff run $(REV2_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(REV2_SIGNOFF_RUN) || touch $(REV2_DIR)/signoff.failed
+
+rev2-signoff: rev2-signoff-run
 	status=0; \
-	signoff run $(REV2_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(REV2_SIGNOFF_RUN) || status=1; \
+	test ! -e $(REV2_DIR)/signoff.failed || status=1; \
 	$(MAKE) --no-print-directory -k rev2-own-checks || status=1; \
 	exit $$status
 
@@ -1137,7 +1149,7 @@ GRADE_TREE_TIMERS_DIR := $(GRADE_FLOW)/holds/tree
 GRADE_PATH_END ?= u_wgt_ingress.skid_data[58]$$_DFFE_PP_/D
 GRADE_HOLD_MARGIN = $(shell sed -n 's/^set hold_margin \([0-9.-]*\)$$/\1/p' $(GRADE_SETTINGS)/settings_back.tcl)
 
-grade-tree-correlation: $(GRADE_CTS_DB) $(GRADE_ECO_DB)
+grade-tree-correlation: $(GRADE_CTS_DB) $(GRADE_ECO_DB) grade-hold-classes
 	test -s $(GRADE_FLOW)/holds/hold_classes_buffers.tsv
 	test -n "$(GRADE_HOLD_MARGIN)"
 	rm -rf $(GRADE_TREE_TIMERS_DIR)
@@ -1174,8 +1186,11 @@ grade-tree-correlation: $(GRADE_CTS_DB) $(GRADE_ECO_DB)
 		echo "final layout, sign-off's need at $$margin ps:"; sed -n '/^hold buffers that timing would not need/,/^total/p' $(GRADE_TREE_TIMERS_DIR)/final/need_$$margin.txt; \
 	done
 
+grade-targets-check: $(GRADE_FINAL_DEF) grade-tree-correlation
+	python3 scripts/check_targets.py $(DESIGN)_$(GRADE)
+
 grade-own-checks: grade-period-check grade-layout-check grade-pins-check grade-scan-shift grade-x-check grade-latency-check grade-cells-check \
-	grade-power-sources-check grade-clock-check grade-clock-check-final grade-views-check grade-signoff-figures grade-hold-classes
+	grade-power-sources-check grade-clock-check grade-clock-check-final grade-views-check grade-signoff-figures grade-hold-classes grade-targets-check
 
 grade-signoff: $(GRADE_FINAL_GDS) $(GRADE_FINAL_IMAGE) $(GRADE_CELLS_IMAGE) $(GRADE_VIEWS) start-def-check
 	status=0; \

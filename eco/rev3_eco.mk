@@ -162,8 +162,11 @@ rev3-masks: $(REV3_FINAL_DEF) $(REV3_START_CHECKED)
 rev3-rerouted: $(REV3_FINAL_DEF)
 	python3 eco/rerouted_nets.py $(SPARES_FINAL_DEF) $(REV3_FINAL_DEF) $(REV3_FLOW)/routed_nets.txt --report $(REV3_FLOW)/rerouted_nets.txt
 
+rev3-targets-check: $(REV3_FINAL_DEF) rev3-rerouted rev3-spares-check
+	python3 scripts/check_targets.py $(DESIGN)_rev3
+
 rev3-own-checks: spares-def-check rev3-tests-on-rev2 rev3-masks rev3-rerouted rev3-ends rev3-spares-check rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
-	rev3-clock-check-final rev3-views-check rev3-signoff-figures
+	rev3-clock-check-final rev3-views-check rev3-signoff-figures rev3-targets-check
 
 rev3-signoff: $(REV3_FINAL_GDS) $(REV3_FINAL_IMAGE) $(REV3_VIEWS) $(REV3_SYNTH_NETLIST) rev3-sources
 	status=0; \
@@ -172,7 +175,7 @@ rev3-signoff: $(REV3_FINAL_GDS) $(REV3_FINAL_IMAGE) $(REV3_VIEWS) $(REV3_SYNTH_N
 	exit $$status
 
 .PHONY: spares-def-check rev3-eco rev3-final rev3-views rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
-	rev3-clock-check-final rev3-views-check rev3-signoff-figures rev3-spares-check rev3-masks rev3-rerouted rev3-ends rev3-own-checks rev3-signoff
+	rev3-clock-check-final rev3-views-check rev3-signoff-figures rev3-spares-check rev3-masks rev3-rerouted rev3-ends rev3-targets-check rev3-own-checks rev3-signoff
 
 # sign-off's slack at the changed ends against the ECO's own reading
 rev3-ends: $(REV3_FINAL_DEF)

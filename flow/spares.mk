@@ -227,7 +227,7 @@ SPARES_TREE_TIMERS_DIR := $(SPARES_FLOW)/holds/tree
 SPARES_PATH_END ?= u_wgt_ingress.skid_data[58]$$_DFFE_PP_/D
 SPARES_HOLD_MARGIN = $(shell sed -n 's/^set hold_margin \([0-9.-]*\)$$/\1/p' $(SPARES_SETTINGS)/settings_back.tcl)
 
-spares-tree-correlation: $(SPARES_CTS_DB) $(SPARES_ECO_DB)
+spares-tree-correlation: $(SPARES_CTS_DB) $(SPARES_ECO_DB) spares-hold-classes
 	test -s $(SPARES_FLOW)/holds/hold_classes_buffers.tsv
 	test -n "$(SPARES_HOLD_MARGIN)"
 	rm -rf $(SPARES_TREE_TIMERS_DIR)
@@ -264,12 +264,21 @@ spares-tree-correlation: $(SPARES_CTS_DB) $(SPARES_ECO_DB)
 		echo "final layout, sign-off's need at $$margin ps:"; sed -n '/^hold buffers that timing would not need/,/^total/p' $(SPARES_TREE_TIMERS_DIR)/final/need_$$margin.txt; \
 	done
 
-spares-own-checks: spares-check spares-layout-check spares-pins-check spares-scan-shift spares-x-check spares-latency-check spares-cells-check \
-	spares-power-sources-check spares-clock-check spares-clock-check-final spares-views-check spares-signoff-figures spares-hold-classes
+spares-targets-check: $(SPARES_FINAL_DEF) $(REV2_SIGNOFF_RUN)/report.json spares-check spares-tree-correlation
+	python3 scripts/check_targets.py $(DESIGN)_$(SPARES)
 
-spares-signoff: $(SPARES_FINAL_GDS) $(SPARES_FINAL_IMAGE) $(SPARES_CELLS_IMAGE) $(SPARES_VIEWS) start-def-check
+spares-own-checks: spares-check spares-layout-check spares-pins-check spares-scan-shift spares-x-check spares-latency-check spares-cells-check \
+	spares-power-sources-check spares-clock-check spares-clock-check-final spares-views-check spares-signoff-figures spares-hold-classes \
+	spares-targets-check
+
+# under make signoff the own checks wait for revision 2's sign-off run, whose power the base's target reads
+spares-signoff-run: $(SPARES_FINAL_GDS) $(SPARES_FINAL_IMAGE) $(SPARES_CELLS_IMAGE) $(SPARES_VIEWS) start-def-check
+	rm -f $(SPARES_DIR)/signoff.failed
+	signoff run $(SPARES_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(SPARES_SIGNOFF_RUN) || touch $(SPARES_DIR)/signoff.failed
+
+spares-signoff: spares-signoff-run $(if $(filter signoff,$(MAKECMDGOALS)),rev2-signoff-run)
 	status=0; \
-	signoff run $(SPARES_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(SPARES_SIGNOFF_RUN) || status=1; \
+	test ! -e $(SPARES_DIR)/signoff.failed || status=1; \
 	$(MAKE) --no-print-directory -k spares-own-checks || status=1; \
 	exit $$status
 
