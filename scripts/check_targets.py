@@ -294,8 +294,11 @@ def main():
         verdict = "met" if met(target, value) else "missed"
         counts[verdict] += 1
         state = "listed" if key in listed else "not listed"
-        shown = f"{value:.2f}" if isinstance(value, float) and value != float("inf") else f"{value}"
-        print(f"{key:28s} {shown}{unit}{' (' + detail + ')' if detail else ''}, {bound_text(target, unit)}: {verdict}, {state}")
+        if value == float("inf"):
+            shown = "unbounded"
+        else:
+            shown = (f"{value:.2f}" if isinstance(value, float) else f"{value}") + unit
+        print(f"{key:28s} {shown}{' (' + detail + ')' if detail else ''}, {bound_text(target, unit)}: {verdict}, {state}")
         if verdict == "missed" and key not in listed:
             failures.append(f"{key} is missed and {args.pending} does not list it")
         if verdict == "met" and key in listed:
