@@ -448,6 +448,26 @@ Findings V27 to V31 and the minor items M17 and M18 came from a reading of relea
      - The router's lines stand in ``tools/logs``, one file a run with the step and log of each, and the records point there. The report takes the supply from the VDD analysis's log and the bump sites from the sign-off configuration's ``[power]`` sources, each as a square of the rail's M9 strap width.
      - Run R26: the report on R25's grade gave the same lines for ``VSS``, ``VDD`` and ``VSS`` against release 1.2, but for the first line's file name, and failed on a copy of the analysis without the VDD log and on one with its VSS current table cut by 1,000 lines.
 
+Release 1.6
+-----------
+
+Findings V32 to V36 came from a reading of release 1.6 (run R30). Release 1.6's layouts stay as released, so their fixes lie in the checks, the pending list and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V32
+     - The release's own targets had no check that could fail. The base's drop was held by sign-off's 3% alone, so a base at 2.9% on ``VSS`` would have passed against release 1.2's 1.43%. The grade's and the base's SLVT shares were held by the cells check's 32% where releases 1.5 and 1.6 asked 10%, and the base's power against revision 2's (96.2% in R30) was worked out by hand. The project's own pending rows had keys with colons (``spare_base:ir:vdd``), the form of sign-off's own rows, and nothing failed on a listed target once met or on a miss left out of the list.
+     - high
+     - ``signoff/targets.toml`` holds each configuration's standing targets with figure, bound, source and the release that set it. ``scripts/check_targets.py`` reads each figure from the configuration's run and fails on a miss that ``signoff/pending`` does not list, on a figure that it cannot read, on a listed target that is met and on an own row whose key has a colon. The own rows are keyed without a colon, and revision 3's reach is listed as ``rev3_spare_reach``. Each configuration's own checks end with its targets check, and the grade's and the base's tree correlations, which give sign-off's hold need by class, run among them.
+     - On R30's build: 26 targets met and 6 missed and listed, every configuration passing. The check failed on a pending list without ``spares_ir_vdd``, a spare report without ``share_pct``, no spare report, an unparsed spare report line, a row on the met spare share, the row ``spare_base:ir:vdd`` and the pending list as R30 left it (verification notes, project checks).
+
 1,250 MHz speed grade
 ---------------------
 

@@ -166,9 +166,19 @@ These cover targets that the sign-off command does not measure. Each exits non-z
    * - ``make power-breakdown``
      - sign-off's instance power summed by group of cells, against sign-off's total
      - a table with an unknown header
+   * - ``make targets-check``, and ``rev2-``, ``grade-``, ``spares-`` and ``rev3-targets-check``
+     - every standing target of the configuration in ``signoff/targets.toml`` against the figure that its run gives (sign-off's figures, drop items and power table, the final netlist and DEF, sign-off's hold need by class, the spare check's report and the rerouted nets); a miss passes only where ``signoff/pending`` lists its key, and a figure that cannot be read, a listed target that is met, an own row whose key has a colon and an own row that names no target each fail
+     - on R30's build: the pending list without ``spares_ir_vdd``; a spare report without ``share_pct``; no spare report; a spare report line ``farthest_um 33.8 um``; a row ``spares_share`` on the met share; the row ``spare_base:ir:vdd`` in place of ``spares_ir_vdd``; a row ``spare_ir_vss``, which names no target; the grade's need at 0 ps, which R30 did not write; and the pending list as R30 left it, whose five own rows had colons
    * - ``make docs-check``
      - every document under ``doc/``, ``runs/`` and ``tools/``, and the README, parses without a warning
      - ``runs/runs.rst`` and the integration notes before their tables were mended
+
+Standing targets
+----------------
+
+``signoff/targets.toml`` holds the targets that sign-off does not measure, and those that its bars hold more loosely than a release asked, 32 in all: 5 of release 1.2, 2 of revision 2, 9 of the grade, 10 of the base and 6 of revision 3. Each names its figure, bound, source file and the release that set it, with the requirement, the specification's section or the release's targets that it traces to. Each configuration's own checks end with its targets check, after its sign-off run and the reports that it reads. The base's power target is a share of revision 2's four groups, so under ``make signoff`` the base's own checks wait for revision 2's sign-off run.
+
+The check was run on R30's build, read only. Every configuration passed, with 26 targets met and 6 missed and listed: the grade's hold classes and ``VSS`` drop, the base's hold classes and drops on both rails, and revision 3's spare reach. R30 ran no tree correlation on the grade, so its need at 0 ps was computed again from R30's grade database and sign-off run with ``make grade-tree-correlation`` in another build folder. R30's spare check wrote no report file, so the two spare reports were written by hand from the figures that the check printed on R30's final DEFs.
 
 Weaknesses
 ----------
@@ -188,6 +198,9 @@ Weaknesses
 - The scan shift simulation runs without real delays (a fixed clock-to-output on every flip-flop), so the lockup latch's hold margin is left to sign-off timing.
 - The four-state check drives idle data inputs at 0, so an unknown on an idle bus is not tried.
 - The latency check finds a gated end register through its clock gate's enable, and decides the capture edge from required times with a quarter-period allowance.
+- The targets check sums the power breakdown's groups as printed, to 0.01 mW, so the grade's 20.38 mW against 20.47 mW carries up to 0.02 mW of rounding. It reads a pending row's key only, and a reason whose figure is stale passes. A sign-off row is told apart by a configuration's name and one of sign-off's check names, so a sign-off key with a misspelt check fails as an own key with a colon.
+- The base's power target reads revision 2's run from the same build. Under ``make signoff`` the base's own checks wait for revision 2's sign-off run of the same invocation, but ``make spares-signoff`` alone reads whatever revision 2 run the build holds.
+- Targets that a check of their own passes or fails as a whole (the latency bounds, the scan chains, the SRAM clocks, the floorplan and the pins) stay with those checks and have no row in ``signoff/targets.toml``.
 
 Revision 2
 ----------
