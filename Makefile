@@ -32,14 +32,14 @@ include tools/tools.mk
 $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGNOFF_DIR))
 
 .PHONY: all synth equiv floorplan pdn place flow-check layout-check equiv-place vt-check early bench image ci \
-	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check targets-check own-checks hold-classes hold-correlation \
+	scan-shift x-check latency-check cells-check vt-check-final power-sources-check power-sources-check-pdn views-check views-probe docs-check targets-check own-checks hold-classes hold-correlation release-signoff-run \
 	$(addprefix views-check-,ss ff) $(addprefix models-check-,ss ff) \
 	clock-check clock-check-final start-def-check release-rebuild release-rebuild-inputs release-rebuild-check spef-check grade-timer-correlation grade-period-check grade-start-timing derate-figures sram-slack power-breakdown ir-hotspot slack-classes control-units mutant-tests cts route final_db final eco views signoff release-signoff clean FORCE \
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff-run rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
 	rev2-frozen-except rev2-frozen-check rev2-model-changes rev2-removals rev2-removals-check rev2-repeat-check rev2-endpoint-slack rev2-rerouted rev2-targets-check \
-	grade-synth $(addprefix grade-,floorplan pdn place cts route final_db eco) grade-final grade-views grade-own-checks grade-signoff grade-ci-checks grade-model-changes \
+	grade-synth $(addprefix grade-,floorplan pdn place cts route final_db eco) grade-final grade-views grade-own-checks grade-signoff-run grade-signoff grade-ci-checks grade-model-changes \
 	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes tree-correlation targets-check) \
 	grade-layout-check grade-pins-check grade-clock-check \
 	$(addprefix spares-,floorplan pdn place cts route final_db eco final views own-checks signoff-run signoff check ci-checks model-changes timer-correlation tree-correlation hold-classes signoff-figures targets-check) \
@@ -548,9 +548,15 @@ SIGNOFF_FLAGS ?=
 
 signoff: release-signoff rev2-signoff grade-signoff spares-signoff rev3-signoff
 
-release-signoff: $(FINAL_GDS) $(VIEWS)
+# Each sign-off run is a target of its own, which keeps a failure in RUN.failed beside its folder for the
+# own checks that follow. Make runs a line that holds $(MAKE) even under make -n, so the run stands on a line of its own.
+release-signoff-run: $(FINAL_GDS) $(VIEWS)
+	rm -f $(SIGNOFF_DIR)/$(DESIGN).failed
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN) || touch $(SIGNOFF_DIR)/$(DESIGN).failed
+
+release-signoff: release-signoff-run
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+	test ! -e $(SIGNOFF_DIR)/$(DESIGN).failed || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
@@ -880,14 +886,13 @@ rev2-targets-check: $(REV2_FINAL_DEF)
 rev2-own-checks: rev2-removals-check rev2-frozen-check rev2-rerouted rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check \
 	rev2-clock-check-final rev2-views-check rev2-signoff-figures rev2-targets-check
 
-# the sign-off run alone, which the base's own checks wait for, with its failure kept in a file
 rev2-signoff-run: $(REV2_FINAL_GDS) $(REV2_FINAL_IMAGE) $(REV2_VIEWS) rev2-sources
-	rm -f $(REV2_DIR)/signoff.failed
-	signoff run $(REV2_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(REV2_SIGNOFF_RUN) || touch $(REV2_DIR)/signoff.failed
+	rm -f $(REV2_SIGNOFF_RUN).failed
+	signoff run $(REV2_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(REV2_SIGNOFF_RUN) || touch $(REV2_SIGNOFF_RUN).failed
 
 rev2-signoff: rev2-signoff-run
 	status=0; \
-	test ! -e $(REV2_DIR)/signoff.failed || status=1; \
+	test ! -e $(REV2_SIGNOFF_RUN).failed || status=1; \
 	$(MAKE) --no-print-directory -k rev2-own-checks || status=1; \
 	exit $$status
 
@@ -1192,9 +1197,13 @@ grade-targets-check: $(GRADE_FINAL_DEF) grade-tree-correlation
 grade-own-checks: grade-period-check grade-layout-check grade-pins-check grade-scan-shift grade-x-check grade-latency-check grade-cells-check \
 	grade-power-sources-check grade-clock-check grade-clock-check-final grade-views-check grade-signoff-figures grade-hold-classes grade-targets-check
 
-grade-signoff: $(GRADE_FINAL_GDS) $(GRADE_FINAL_IMAGE) $(GRADE_CELLS_IMAGE) $(GRADE_VIEWS) start-def-check
+grade-signoff-run: $(GRADE_FINAL_GDS) $(GRADE_FINAL_IMAGE) $(GRADE_CELLS_IMAGE) $(GRADE_VIEWS) start-def-check
+	rm -f $(GRADE_SIGNOFF_RUN).failed
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(GRADE_SIGNOFF_RUN) || touch $(GRADE_SIGNOFF_RUN).failed
+
+grade-signoff: grade-signoff-run
 	status=0; \
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(GRADE_SIGNOFF_RUN) || status=1; \
+	test ! -e $(GRADE_SIGNOFF_RUN).failed || status=1; \
 	$(MAKE) --no-print-directory -k grade-own-checks || status=1; \
 	exit $$status
 

@@ -168,14 +168,18 @@ rev3-targets-check: $(REV3_FINAL_DEF) rev3-rerouted rev3-spares-check
 rev3-own-checks: spares-def-check rev3-tests-on-rev2 rev3-masks rev3-rerouted rev3-ends rev3-spares-check rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
 	rev3-clock-check-final rev3-views-check rev3-signoff-figures rev3-targets-check
 
-rev3-signoff: $(REV3_FINAL_GDS) $(REV3_FINAL_IMAGE) $(REV3_VIEWS) $(REV3_SYNTH_NETLIST) rev3-sources
+rev3-signoff-run: $(REV3_FINAL_GDS) $(REV3_FINAL_IMAGE) $(REV3_VIEWS) $(REV3_SYNTH_NETLIST) rev3-sources
+	rm -f $(REV3_SIGNOFF_RUN).failed
+	signoff run $(REV3_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(REV3_SIGNOFF_RUN) || touch $(REV3_SIGNOFF_RUN).failed
+
+rev3-signoff: rev3-signoff-run
 	status=0; \
-	signoff run $(REV3_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(REV3_SIGNOFF_RUN) || status=1; \
+	test ! -e $(REV3_SIGNOFF_RUN).failed || status=1; \
 	$(MAKE) --no-print-directory -k rev3-own-checks || status=1; \
 	exit $$status
 
 .PHONY: spares-def-check rev3-eco rev3-final rev3-views rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
-	rev3-clock-check-final rev3-views-check rev3-signoff-figures rev3-spares-check rev3-masks rev3-rerouted rev3-ends rev3-targets-check rev3-own-checks rev3-signoff
+	rev3-clock-check-final rev3-views-check rev3-signoff-figures rev3-spares-check rev3-masks rev3-rerouted rev3-ends rev3-targets-check rev3-own-checks rev3-signoff-run rev3-signoff
 
 # sign-off's slack at the changed ends against the ECO's own reading
 rev3-ends: $(REV3_FINAL_DEF)

@@ -271,14 +271,14 @@ spares-own-checks: spares-check spares-layout-check spares-pins-check spares-sca
 	spares-power-sources-check spares-clock-check spares-clock-check-final spares-views-check spares-signoff-figures spares-hold-classes \
 	spares-targets-check
 
-# under make signoff the own checks wait for revision 2's sign-off run, whose power the base's target reads
 spares-signoff-run: $(SPARES_FINAL_GDS) $(SPARES_FINAL_IMAGE) $(SPARES_CELLS_IMAGE) $(SPARES_VIEWS) start-def-check
-	rm -f $(SPARES_DIR)/signoff.failed
-	signoff run $(SPARES_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(SPARES_SIGNOFF_RUN) || touch $(SPARES_DIR)/signoff.failed
+	rm -f $(SPARES_SIGNOFF_RUN).failed
+	signoff run $(SPARES_CONFIG) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) -j $(CHECK_THREADS) --out $(SPARES_SIGNOFF_RUN) || touch $(SPARES_SIGNOFF_RUN).failed
 
+# under make signoff the own checks wait for revision 2's sign-off run, whose power the base's target reads
 spares-signoff: spares-signoff-run $(if $(filter signoff,$(MAKECMDGOALS)),rev2-signoff-run)
 	status=0; \
-	test ! -e $(SPARES_DIR)/signoff.failed || status=1; \
+	test ! -e $(SPARES_SIGNOFF_RUN).failed || status=1; \
 	$(MAKE) --no-print-directory -k spares-own-checks || status=1; \
 	exit $$status
 
