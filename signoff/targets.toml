@@ -110,7 +110,7 @@ basis = "the requirements' SLVT limit of 32% of cells"
 [[target]]
 key = "grade_setup_margin"
 configuration = "gemm_slice_1250"
-figure = "worst setup slack at SS over both modes"
+figure = "worst setup slack of both modes, at SS"
 reader = "figure"
 file = "{run}/report.json"
 name = "setup_slack_ns"
@@ -215,7 +215,7 @@ basis = "release 1.5's targets, the specification's estimate for the grade"
 [[target]]
 key = "spares_setup_margin"
 configuration = "gemm_slice_spares"
-figure = "worst setup slack at SS over both modes"
+figure = "worst setup slack of both modes, at SS"
 reader = "figure"
 file = "{run}/report.json"
 name = "setup_slack_ns"
