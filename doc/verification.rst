@@ -178,7 +178,7 @@ Standing targets
 
 ``signoff/targets.toml`` holds the targets that sign-off does not measure, and those that its bars hold more loosely than a release asked, 32 in all: 5 of release 1.2, 2 of revision 2, 9 of the grade, 10 of the base and 6 of revision 3. Each names its figure, bound, source file and the release that set it, with the requirement, the specification's section or the release's targets that it traces to. Each configuration's own checks end with its targets check, after its sign-off run and the reports that it reads. The base's power target is a share of revision 2's four groups, so under ``make signoff`` the base's own checks wait for revision 2's sign-off run.
 
-The check was run on R30's build, read only. Every configuration passed, with 26 targets met and 6 missed and listed: the grade's hold classes and ``VSS`` drop, the base's hold classes and drops on both rails, and revision 3's spare reach. R30 ran no tree correlation on the grade, so its need at 0 ps was computed again from R30's grade database and sign-off run with ``make grade-tree-correlation`` in another build folder. R30's spare check wrote no report file, so the two spare reports were written by hand from the figures that the check printed on R30's final DEFs.
+The check was run on R30's build. Every configuration passed, with 26 targets met and 6 missed and listed: the grade's hold classes and ``VSS`` drop, the base's hold classes and drops on both rails, and revision 3's spare reach. R30 ran no tree correlation on the grade, so its need at 0 ps was computed again from R30's grade database and sign-off run with ``make grade-tree-correlation`` in another build folder. R30's spare check wrote no report file, so the two spare reports were written by hand from the figures that the check printed on R30's final DEFs.
 
 Weaknesses
 ----------
