@@ -491,7 +491,7 @@ slack-classes:
 
 # each standing target of signoff/targets.toml against the configuration's run, a miss passing only where signoff/pending lists it
 targets-check: $(FINAL_DEF)
-	python3 scripts/check_targets.py $(DESIGN)
+	python3 scripts/check_targets.py $(DESIGN) --build $(BUILD)
 
 own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check clock-check-final views-check \
 	spef-check sram-slack power-breakdown docs-check targets-check
@@ -881,7 +881,7 @@ rev2-rerouted: $(REV2_FINAL_DEF)
 	python3 eco/rerouted_nets.py $(FINAL_DEF) $(REV2_FINAL_DEF) $(REV2_FLOW)/routed_nets.txt --report $(REV2_FLOW)/rerouted_nets.txt
 
 rev2-targets-check: $(REV2_FINAL_DEF)
-	python3 scripts/check_targets.py $(DESIGN)_rev2
+	python3 scripts/check_targets.py $(DESIGN)_rev2 --build $(BUILD)
 
 rev2-own-checks: rev2-removals-check rev2-frozen-check rev2-rerouted rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check \
 	rev2-clock-check-final rev2-views-check rev2-signoff-figures rev2-targets-check
@@ -1192,7 +1192,7 @@ grade-tree-correlation: $(GRADE_CTS_DB) $(GRADE_ECO_DB) grade-hold-classes
 	done
 
 grade-targets-check: $(GRADE_FINAL_DEF) grade-tree-correlation
-	python3 scripts/check_targets.py $(DESIGN)_$(GRADE)
+	python3 scripts/check_targets.py $(DESIGN)_$(GRADE) --build $(BUILD)
 
 grade-own-checks: grade-period-check grade-layout-check grade-pins-check grade-scan-shift grade-x-check grade-latency-check grade-cells-check \
 	grade-power-sources-check grade-clock-check grade-clock-check-final grade-views-check grade-signoff-figures grade-hold-classes grade-targets-check

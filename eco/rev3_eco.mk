@@ -163,7 +163,7 @@ rev3-rerouted: $(REV3_FINAL_DEF)
 	python3 eco/rerouted_nets.py $(SPARES_FINAL_DEF) $(REV3_FINAL_DEF) $(REV3_FLOW)/routed_nets.txt --report $(REV3_FLOW)/rerouted_nets.txt
 
 rev3-targets-check: $(REV3_FINAL_DEF) rev3-rerouted rev3-spares-check
-	python3 scripts/check_targets.py $(DESIGN)_rev3
+	python3 scripts/check_targets.py $(DESIGN)_rev3 --build $(BUILD)
 
 rev3-own-checks: spares-def-check rev3-tests-on-rev2 rev3-masks rev3-rerouted rev3-ends rev3-spares-check rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
 	rev3-clock-check-final rev3-views-check rev3-signoff-figures rev3-targets-check

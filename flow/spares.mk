@@ -265,7 +265,7 @@ spares-tree-correlation: $(SPARES_CTS_DB) $(SPARES_ECO_DB) spares-hold-classes
 	done
 
 spares-targets-check: $(SPARES_FINAL_DEF) $(REV2_SIGNOFF_RUN)/report.json spares-check spares-tree-correlation
-	python3 scripts/check_targets.py $(DESIGN)_$(SPARES)
+	python3 scripts/check_targets.py $(DESIGN)_$(SPARES) --build $(BUILD)
 
 spares-own-checks: spares-check spares-layout-check spares-pins-check spares-scan-shift spares-x-check spares-latency-check spares-cells-check \
 	spares-power-sources-check spares-clock-check spares-clock-check-final spares-views-check spares-signoff-figures spares-hold-classes \
