@@ -169,9 +169,19 @@ These cover targets that the sign-off command does not measure. Each exits non-z
    * - ``make spares-check``, ``make rev3-spares-check``
      - spares by kind in every island, inputs on the island's tie, outputs open, spare clocks connected, don't-touch marks in the routed database, spares at most 3% of the cell area, every register within 35 um of a free spare of every kind, and after a revision a register beyond reach only with its miss listed in ``signoff/pending``
      - trial B1's open spare clocks, the base with the reach lowered to 30 um, revision 3 with its key unlisted, the base with the key listed, a free spare's mark cleared, a spare flip-flop marked, a missing or cut list of marks, a missing pending list
+   * - ``make targets-check``, and ``rev2-``, ``grade-``, ``spares-`` and ``rev3-targets-check``
+     - every standing target of the configuration in ``signoff/targets.toml`` against the figure that its run gives (sign-off's figures, drop items and power table, the final netlist and DEF, sign-off's hold need by class, the spare check's report and the rerouted nets); a miss passes only where ``signoff/pending`` lists its key, and a figure that cannot be read, a listed target that is met, an own row whose key has a colon and an own row that names no target each fail
+     - on R30's build: the pending list without ``spares_ir_vdd``; a spare report without ``share_pct``; no spare report; a spare report line ``farthest_um 33.8 um``; a row ``spares_share`` on the met share; the row ``spare_base:ir:vdd`` in place of ``spares_ir_vdd``; a row ``spare_ir_vss``, which names no target; the grade's need at 0 ps, which R30 did not write; and the pending list as R30 left it, whose five own rows had colons
    * - ``make docs-check``
      - every document under ``doc/``, ``runs/`` and ``tools/``, and the README, parses without a warning, and no document outside ``tools/`` names a tool of the tools README's versions table or holds a message code (two to five capitals, a hyphen and three or four digits)
      - ``runs/runs.rst`` and the integration notes before their tables were mended; a copy of R27's record with one of the router's lines, code included, and a sentence naming the router; a tools README whose versions table had lost its heading
+
+Standing targets
+----------------
+
+``signoff/targets.toml`` holds the targets that sign-off does not measure, and those that its bars hold more loosely than a release asked, 32 in all: 5 of release 1.2, 2 of revision 2, 9 of the grade, 10 of the base and 6 of revision 3. Each names its figure, bound, source file and the release that set it, with the requirement, the specification's section or the release's targets that it traces to. Each configuration's own checks end with its targets check, after its sign-off run and the reports that it reads. The base's power target is a share of revision 2's four groups, so under ``make signoff`` the base's own checks wait for revision 2's sign-off run.
+
+The check was run on R30's build. Every configuration passed, with 26 targets met and 6 missed and listed: the grade's hold classes and ``VSS`` drop, the base's hold classes and drops on both rails, and revision 3's spare reach. R30 ran no tree correlation on the grade, so its need at 0 ps was computed again from R30's grade database and sign-off run with ``make grade-tree-correlation`` in another build folder. R30's spare check wrote no report file, so the two spare reports were written by hand from the figures that the check printed on R30's final DEFs.
 
 Weaknesses
 ----------
@@ -192,6 +202,9 @@ Weaknesses
 - The four-state check drives idle data inputs at 0, so an unknown on an idle bus is not tried.
 - The latency check finds a gated end register through its clock gate's enable, and decides the capture edge from required times with a quarter-period allowance.
 - The documents check finds the tools' names and message codes, not a tool's message quoted without its code (as run R27 quoted the router's), and it reads documents only, not the comments of scripts, settings or the Makefile.
+- The targets check sums the power breakdown's groups as printed, to 0.01 mW, so the grade's 20.38 mW against 20.47 mW carries up to 0.02 mW of rounding. It reads a pending row's key only, and a reason whose figure is stale passes. A sign-off row is told apart by a configuration's name and one of sign-off's check names, so a sign-off key with a misspelt check fails as an own key with a colon.
+- The base's power target reads revision 2's run from the same build. Under ``make signoff`` the base's own checks wait for revision 2's sign-off run of the same invocation, but ``make spares-signoff`` alone reads whatever revision 2 run the build holds.
+- Targets that a check of their own passes or fails as a whole (the latency bounds, the scan chains, the SRAM clocks, the floorplan and the pins) stay with those checks and have no row in ``signoff/targets.toml``.
 
 Revision 2
 ----------
