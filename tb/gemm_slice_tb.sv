@@ -145,6 +145,7 @@ module gemm_slice_tb;
   int guard_ps = 100;
   int ctl_offset_ps = 30;
   bit random_start = 1'b0;
+  bit alone_start = 1'b0;
   longint max_cycles = 150000;
   int tokens_arg = 0;
   bit clocks_on = 1'b0;
@@ -2625,7 +2626,304 @@ module gemm_slice_tb;
     end
   endtask
 
+  // RESULTS read across a core reset
+  // The read returns the old count up to core edge n + 1 and 0 from n + 2, where n is the edge at
+  // which the core enters reset. The simulator can show the clear one edge early, so either passes at n + 1.
+  task automatic results_read_core_reset(input int delay);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    longint from;
+    longint old_count;
+    longint entry;
+    longint read_edge;
+    string what;
+    what = $sformatf("RESULTS read %0d cycles after the core reset pin falls", delay);
+    run_tokens(1, what);
+    wait_quiet(what);
+    // odd delays move the pin by one core cycle against the control clock
+    core_wait(delay % 2);
+    from = core_in_edge > ctl_out_core - 1 ? core_in_edge : ctl_out_core - 1;
+    old_count = bench::count_results_after(from);
+    fork
+      begin
+        core_rst_len = 2;
+        core_rst_req = 1'b1;
+      end
+      begin
+        core_wait(delay);
+        axi_read(A_RESULTS, 0, 0, data, resp, done);
+      end
+    join
+    wait_domains();
+    entry = core_in_edge;
+    read_edge = axi_ar_core;
+    $display("  %s: accepted after core edge %0d, core in reset from edge %0d, read %0d of %0d", what, read_edge,
+             entry, data, old_count);
+    if (!done || resp !== OKAY)
+      bench::fail($sformatf("%s: the read did not complete with OKAY", what));
+    else if (old_count == 0)
+      bench::fail($sformatf("%s: bench fault, no result to count before the reset", what));
+    else if ((read_edge <= entry && longint'(data) != old_count) || (read_edge >= entry + 2 && data != 0) ||
+             (longint'(data) != old_count && data != 0))
+      bench::fail($sformatf("%s: RESULTS %0d accepted after core edge %0d with the core in reset from edge %0d, expected %s",
+                            what, data, read_edge, entry,
+                            read_edge <= entry ? $sformatf("%0d", old_count) :
+                            read_edge >= entry + 2 ? "0" : $sformatf("%0d or 0", old_count)));
+  endtask
+
+  // result beats across the end of a control reset
+  task automatic results_burst_ctl_reset(input int delay);
+    int waited;
+    longint first_edge;
+    string what;
+    what = $sformatf("result beats released %0d cycles after the control reset pin falls", delay);
+    rr_force = 1'b1;
+    rr_force_level = 1'b0;
+    prod_left += 8;
+    prod_run = 1'b1;
+    prod_tiles_run = 1'b1;
+    waited = 0;
+    while (res_valid !== 1'b1) begin
+      @(core_sample_ev);
+      if (++waited > 20000) begin
+        bench::fail($sformatf("%s: no result beat came while res_ready was held low", what));
+        return;
+      end
+    end
+    // the drain and the port fill behind the first group's beats
+    core_wait(400);
+    ctl_rst_len = 4;
+    ctl_rst_req = 1'b1;
+    core_wait(delay);
+    rr_force_level = 1'b1;
+    first_edge = edge_now;
+    wait_domains();
+    rr_force = 1'b0;
+    $display("  %s: %0d beats from edge %0d to the control reset's end after core edge %0d, %0d after it", what,
+             bench::count_results_after(first_edge) - bench::count_results_after(ctl_out_core), first_edge,
+             ctl_out_core, bench::count_results_after(ctl_out_core) - bench::count_results_after(ctl_out_core + 8));
+    wait_done(100000, what);
+    wait_quiet(what);
+    check_results_count(what);
+    csr_expect(A_CONFIG, CONFIG_RESET, {what, ": CONFIG"});
+    check_err(what);
+  endtask
+
+  // outputs held high as each reset arrives
+  task automatic held_outputs_reset(input bit core, input bit ctl);
+    logic [31:0] data;
+    logic [1:0] resp[2];
+    bit done[2];
+    int saved_mode;
+    int saved_pct;
+    int waited;
+    int slot;
+    string what;
+    what = {core ? (ctl ? "both resets" : "core reset") : "control reset", " with its outputs held high"};
+    $display("reset case: %s", what);
+    saved_mode = rr_mode;
+    saved_pct = rr_pct;
+    if (ctl) begin
+      // raise csr_irq
+      slot = bench::pick_slot();
+      send_row(slot, ROW_BEATS);
+      wait_streams();
+      bench::push_rt(bench::rt_word(slot, 1'b0, 0, 1'b0, 0, 0));
+      wait_streams();
+      csr_write(A_IRQ_EN, 32'h3f);
+      waited = 0;
+      while (csr_irq !== 1'b1) begin
+        @(ctl_sample_ev);
+        if (++waited > 40) begin
+          bench::fail($sformatf("%s: csr_irq did not rise for an empty routing word", what));
+          return;
+        end
+      end
+    end
+    if (core) begin
+      // res_ready is held low through its mode, because the core pin's rise releases rr_force
+      rr_mode = 1;
+      rr_pct = 0;
+      prod_left += 4;
+      prod_run = 1'b1;
+      prod_tiles_run = 1'b1;
+      waited = 0;
+      while (res_valid !== 1'b1) begin
+        @(core_sample_ev);
+        if (++waited > 20000) begin
+          bench::fail($sformatf("%s: no result beat came while res_ready was held low", what));
+          return;
+        end
+      end
+    end
+    if (ctl) begin
+      fork
+        axi_write(A_IRQ_EN, 32'h3f, 4'hf, 0, 0, 50, resp[0], done[0]);
+        axi_read(A_ID, 0, 50, data, resp[1], done[1]);
+      join_none
+      waited = 0;
+      while (!(csr_bvalid === 1'b1 && csr_rvalid === 1'b1)) begin
+        @(ctl_sample_ev);
+        if (++waited > 40) begin
+          bench::fail($sformatf("%s: the write response and read data were not both held", what));
+          return;
+        end
+      end
+    end
+    if (core) begin
+      core_rst_len = 2;
+      core_rst_req = 1'b1;
+    end
+    if (ctl) begin
+      ctl_rst_len = 4;
+      ctl_rst_req = 1'b1;
+    end
+    @(core_drive_ev);
+    wait_domains();
+    rr_mode = saved_mode;
+    rr_pct = saved_pct;
+    wait_done(100000, what);
+    wait_quiet(what);
+    check_err(what);
+    check_irq(what);
+    check_results_count(what);
+    clear_err();
+  endtask
+
+  // an access on every port in the first cycle after each reset, from an idle slice
+  task automatic first_access_case(input bit core, input bit ctl);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    logic [31:0] value;
+    string what;
+    what = {core ? (ctl ? "both resets" : "core reset") : "control reset", ", access in the first cycle after"};
+    $display("reset case: %s", what);
+    value = 32'(bench::rnd_range(1, 63));
+    prod_run = 1'b1;
+    prod_tiles_run = 1'b1;
+    if (core) begin
+      core_rst_len = 2;
+      core_rst_req = 1'b1;
+    end
+    if (ctl) begin
+      ctl_rst_len = 4;
+      ctl_rst_req = 1'b1;
+    end
+    @(core_drive_ev);
+    fork
+      if (core) begin
+        // the producer is held while the pin is low and dispatches in the first cycle out of reset
+        prod_left += 3;
+        while (!bench::core_quiet())
+          @(core_sample_ev);
+        $display("  core left reset at edge %0d, first token dispatched for the next cycle", edge_now);
+        if (!ctl) begin
+          axi_read(A_RESULTS, 0, 0, data, resp, done);
+          if (!done || resp !== OKAY || data !== 0)
+            bench::fail($sformatf("%s: RESULTS read 0x%08h with %b after the core reset", what, data, resp));
+        end
+      end
+      if (ctl) begin
+        wait_ctl_usable();
+        $display("  control domain left reset at control edge %0d", ctl_cycle);
+        fork
+          begin
+            axi_write(A_IRQ_EN, value, 4'hf, 0, 0, 0, resp, done);
+            if (!done || resp !== OKAY)
+              bench::fail($sformatf("%s: write of IRQ_EN not answered OKAY", what));
+            else
+              bench::model_write(A_IRQ_EN, value, 4'hf, axi_write_core);
+          end
+          begin
+            axi_read(A_CONFIG, 0, 0, data, resp, done);
+            if (!done || resp !== OKAY || data !== CONFIG_RESET)
+              bench::fail($sformatf("%s: CONFIG read 0x%08h with %b", what, data, resp));
+          end
+        join
+        $display("  write accepted at control edges %0d and %0d, read at %0d", axi_aw_edge, axi_w_edge, axi_ar_edge);
+        csr_expect(A_IRQ_EN, value, {what, ": IRQ_EN written in the first cycle"});
+      end
+    join
+    wait_done(100000, what);
+    wait_quiet(what);
+    check_err(what);
+    check_irq(what);
+    check_results_count(what);
+    csr_write(A_IRQ_EN, 0);
+  endtask
+
+  // both resets in mid-row, the core pin before or after the control pin
+  task automatic both_resets_apart(input int lead, input int tokens);
+    int waited;
+    string what;
+    what = $sformatf("both resets, the core pin %0d cycles after the control pin", lead);
+    $display("reset case: %s", what);
+    csr_write(A_CONFIG, 5);
+    csr_write(A_IRQ_EN, 32'h15);
+    prod_left += tokens;
+    prod_run = 1'b1;
+    prod_tiles_run = 1'b1;
+    waited = 0;
+    while (!(drv_valid[ACT] && !drv_cur[ACT].stale && drv_cur[ACT].pos >= 4 && drv_cur[ACT].pos <= 27)) begin
+      @(core_sample_ev);
+      if (++waited > 100000) begin
+        bench::fail($sformatf("%s: traffic never reached the point of the reset", what));
+        return;
+      end
+    end
+    if (lead < 0) begin
+      stale_fill = 1'b1;
+      core_rst_len = 2;
+      core_rst_req = 1'b1;
+      @(core_drive_ev);
+      stale_fill = 1'b0;
+      core_wait(-lead - 1);
+      ctl_rst_len = 4;
+      ctl_rst_req = 1'b1;
+    end else begin
+      ctl_rst_len = 4;
+      ctl_rst_req = 1'b1;
+      core_wait(lead);
+      stale_fill = 1'b1;
+      core_rst_len = 2;
+      core_rst_req = 1'b1;
+      @(core_drive_ev);
+      stale_fill = 1'b0;
+    end
+    wait_domains();
+    prod_left += tokens / 2;
+    wait_done(300000, what);
+    wait_quiet(what);
+    check_err(what);
+    csr_expect(A_CONFIG, CONFIG_RESET, {what, ": CONFIG"});
+    csr_expect(A_IRQ_EN, 0, {what, ": IRQ_EN"});
+    check_irq(what);
+    check_results_count(what);
+    clear_err();
+  endtask
+
+  // reset edges through the crossings, held outputs and first accesses
+  task automatic reset_edge_cases(input int tokens);
+    int leads[4] = '{-3, 1, 4, 7};
+    for (int d = 0; d < 6; d++)
+      results_read_core_reset(d);
+    results_burst_ctl_reset(10);
+    results_burst_ctl_reset(11);
+    held_outputs_reset(1'b1, 1'b0);
+    held_outputs_reset(1'b0, 1'b1);
+    first_access_case(1'b1, 1'b0);
+    first_access_case(1'b0, 1'b1);
+    first_access_case(1'b1, 1'b1);
+    foreach (leads[i])
+      both_resets_apart(leads[i], tokens);
+  endtask
+
   task automatic test_reset_random();
+    // the core ran from its random state while the control domain was out of reset
+    if (alone_start)
+      clear_err();
     reset_case(R_ROW, 24);
     reset_case(R_TILE, 24);
     reset_case(R_RESULT, 24);
@@ -2636,6 +2934,7 @@ module gemm_slice_tb;
     sweep_ctl_reset_in_access();
     sweep_reset_at_event(1'b1);
     sweep_reset_at_event(1'b0);
+    reset_edge_cases(8);
     final_checks("reset_random");
   endtask
 
@@ -3454,8 +3753,9 @@ module gemm_slice_tb;
     if ($value$plusargs("max_cycles=%d", value))
       max_cycles = longint'(value);
     random_start = $test$plusargs("random_start") || test_name == "reset_random";
+    alone_start = random_start && seed % 2 == 1;
     verbose = $test$plusargs("verbose");
-    start_kind = random_start ? "random" : "zero";
+    start_kind = random_start ? (alone_start ? "random, each reset alone" : "random") : "zero";
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     quarter_ps = period_ps / 4;
     guard_ps = period_ps / 9;
@@ -3469,7 +3769,7 @@ module gemm_slice_tb;
       next_rst_n = 1'b1;
       next_ctl_rst_n = 1'b1;
       core_rst_len = 2;
-      core_rst_req = 1'b1;
+      core_rst_req = !alone_start;
       ctl_rst_len = 4;
       ctl_rst_req = 1'b1;
     end else begin
@@ -3493,6 +3793,13 @@ module gemm_slice_tb;
         bench::fail("random start asked for, but the registers without reset start at zero");
     end
     clocks_on = 1'b1;
+    // An odd seed resets the control domain alone from the random state, and then the core alone.
+    if (alone_start) begin
+      wait_ctl_usable();
+      ctl_wait(3);
+      core_rst_len = 2;
+      core_rst_req = 1'b1;
+    end
     wait_domains();
     $asserton;
     for (int p = 0; p < PASSES; p++)
@@ -3560,6 +3867,8 @@ module gemm_slice_tb;
     wait (test_go);
     if (test_name == "resets") begin
       test_resets();
+      reset_edge_cases(8);
+      final_checks("resets");
       finish_run();
     end
   end
