@@ -2628,7 +2628,7 @@ module gemm_slice_tb;
 
   // RESULTS read across a core reset
   // The read returns the old count up to core edge n + 1 and 0 from n + 2, where n is the edge at
-  // which the core enters reset. The simulator can show the clear one edge early, so either passes at n + 1.
+  // which the core enters reset. The simulator shows the clear one edge early where ctl_clk rises after clk.
   task automatic results_read_core_reset(input int delay);
     logic [31:0] data;
     logic [1:0] resp;
@@ -2637,6 +2637,7 @@ module gemm_slice_tb;
     longint old_count;
     longint entry;
     longint read_edge;
+    longint cleared;
     string what;
     what = $sformatf("RESULTS read %0d cycles after the core reset pin falls", delay);
     run_tokens(1, what);
@@ -2658,18 +2659,16 @@ module gemm_slice_tb;
     wait_domains();
     entry = core_in_edge;
     read_edge = axi_ar_core;
+    cleared = entry + (ctl_offset_ps == 0 ? 2 : 1);
     $display("  %s: accepted after core edge %0d, core in reset from edge %0d, read %0d of %0d", what, read_edge,
              entry, data, old_count);
     if (!done || resp !== OKAY)
       bench::fail($sformatf("%s: the read did not complete with OKAY", what));
     else if (old_count == 0)
       bench::fail($sformatf("%s: bench fault, no result to count before the reset", what));
-    else if ((read_edge <= entry && longint'(data) != old_count) || (read_edge >= entry + 2 && data != 0) ||
-             (longint'(data) != old_count && data != 0))
-      bench::fail($sformatf("%s: RESULTS %0d accepted after core edge %0d with the core in reset from edge %0d, expected %s",
-                            what, data, read_edge, entry,
-                            read_edge <= entry ? $sformatf("%0d", old_count) :
-                            read_edge >= entry + 2 ? "0" : $sformatf("%0d or 0", old_count)));
+    else if (longint'(data) != (read_edge >= cleared ? 0 : old_count))
+      bench::fail($sformatf("%s: RESULTS %0d accepted after core edge %0d with the core in reset from edge %0d, expected %0d",
+                            what, data, read_edge, entry, read_edge >= cleared ? 0 : old_count));
   endtask
 
   // result beats across the end of a control reset
