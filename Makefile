@@ -561,6 +561,11 @@ MUTANT_GROUPS ?=
 mutant-tests:
 	SIM_THREADS=$(MUTANT_THREADS) scripts/mutant_experiments.sh $(MUTANT_GROUPS)
 
+# the reset tests against hand-made faults of the resets, in the same way
+.PHONY: reset-mutant-tests
+reset-mutant-tests:
+	SIM_THREADS=$(MUTANT_THREADS) scripts/mutant_experiments.sh reset
+
 # revision 2
 # The released sources with the patches under eco/ applied, in patch order, to a copy under
 # build/rev2/src. rtl/, model/, tb/ and tests/ stay as released.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/mutant_experiments.sh [unit] [assertion] [check]
+# Usage: scripts/mutant_experiments.sh [unit] [assertion] [check] [reset]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -224,6 +224,27 @@ bench_mutant() {
 
 for group in $groups; do
   case $group in
+    reset)
+      # the reset tests of the bench as committed, against resets that act a cycle early or not at all
+      copy_sources "$work/reset_design"
+      bench_runs "$work/reset_design" on
+      bench_design "reset tests" "$work/reset_design"
+      copy_sources "$work/reset_sync_short" reset_sync_short.patch
+      bench_runs "$work/reset_sync_short" on
+      bench_mutant "reset tests" "both synchronizers one stage short" "$work/reset_sync_short" 'result beats released'
+      copy_sources "$work/control_reset_early" control_reset_early.patch
+      bench_runs "$work/control_reset_early" on
+      bench_mutant "reset tests" "control distribution register bypassed" "$work/control_reset_early" 'result beats released'
+      copy_sources "$work/core_reset_early" core_reset_early.patch
+      bench_runs "$work/core_reset_early" on
+      bench_mutant "reset tests" "core distribution registers bypassed" "$work/core_reset_early" 'RESULTS read'
+      copy_sources "$work/irq_ungated" irq_ungated.patch
+      bench_runs "$work/irq_ungated" on
+      bench_mutant "reset tests" "csr_irq not gated by the control reset" "$work/irq_ungated" 'control domain in reset since edge'
+      copy_sources "$work/result_valid_ungated" result_valid_ungated.patch
+      bench_runs "$work/result_valid_ungated" on
+      bench_mutant "reset tests" "res_valid not gated by the core reset" "$work/result_valid_ungated" 'core in reset since edge'
+      ;;
     unit)
       unit_experiment design "design"
       unit_experiment lane_pop_43 "lane_pop[43] held at 0" lane_pop_43.patch
@@ -251,7 +272,7 @@ for group in $groups; do
       bench_mutant "bench check of head_loaded_q" "lane_pop[43] held at 0" "$work/check_lane_pop_43" 'head_loaded_q: lane'
       ;;
     *)
-      fail "unknown group $group (unit, assertion or check)"
+      fail "unknown group $group (unit, assertion, check or reset)"
       ;;
   esac
 done
