@@ -2878,7 +2878,7 @@ module gemm_slice_tb;
       core_rst_req = 1'b1;
       @(core_drive_ev);
       stale_fill = 1'b0;
-      core_wait(-lead - 1);
+      core_wait(-lead);
       ctl_rst_len = 4;
       ctl_rst_req = 1'b1;
     end else begin
