@@ -231,13 +231,13 @@ for group in $groups; do
       bench_design "reset tests" "$work/reset_design"
       copy_sources "$work/reset_sync_short" reset_sync_short.patch
       bench_runs "$work/reset_sync_short" on
-      bench_mutant "reset tests" "both synchronizers one stage short" "$work/reset_sync_short" 'result beats released'
+      bench_mutant "reset tests" "both synchronizers one stage short" "$work/reset_sync_short" 'pin falls: RESULTS'
       copy_sources "$work/control_reset_early" control_reset_early.patch
       bench_runs "$work/control_reset_early" on
-      bench_mutant "reset tests" "control distribution register bypassed" "$work/control_reset_early" 'result beats released'
+      bench_mutant "reset tests" "control distribution register bypassed" "$work/control_reset_early" 'pin falls: RESULTS'
       copy_sources "$work/core_reset_early" core_reset_early.patch
       bench_runs "$work/core_reset_early" on
-      bench_mutant "reset tests" "core distribution registers bypassed" "$work/core_reset_early" 'RESULTS read'
+      bench_mutant "reset tests" "core distribution registers bypassed" "$work/core_reset_early" 'pin falls: RESULTS'
       copy_sources "$work/irq_ungated" irq_ungated.patch
       bench_runs "$work/irq_ungated" on
       bench_mutant "reset tests" "csr_irq not gated by the control reset" "$work/irq_ungated" 'control domain in reset since edge'
