@@ -23,9 +23,11 @@ Run (``+test=``)             What it covers
 ``malformed``                every error case of the interface specification, each followed by good traffic
 ``resets``                   each reset alone in mid-row, mid-tile, mid-result and mid-transaction, both together,
                              at minimum length, stale beats held across a core reset, an access in the first
-                             cycle after each reset
+                             cycle after each reset, a ``RESULTS`` read in each cycle of a core reset, a
+                             control reset that ends inside a burst of result beats, every output that a reset
+                             must drop held high as it arrives, both resets with the pins apart (see Resets)
 ``reset_random`` (two seeds) the same from a random start state, with a reset in each cycle of a transfer between
-                             the clocks
+                             the clocks, seed 11 resetting each domain alone from the random start
 ``csr``                      every register, reset values, write-one-to-clear, SLVERR, strobes, address and data
                              order, a read and a write of one register in one cycle, the control edge at which
                              each error event sets its flag
@@ -54,7 +56,88 @@ The simulator runs without delays, and ``ctl_clk`` rises up to 60 ps after ``clk
 Random start
 ------------
 
-The reset runs marked random start from a random state of every register and memory. Sign-off builds the bench with Verilator's ``--x-initial unique``, so the run's ``+verilator+rand+reset+2`` gives every variable without an initial value a random value from the seed of ``+verilator+seed+N``. Sign-off places its own ``+verilator+seed+1`` ahead of the run's arguments, and the last one counts, so each ``reset_random`` run starts from the seed equal to its ``+seed``. The bench prints the start state of the result and read-data registers, which have no reset, and fails when a random start was asked for and they read zero. A build without ``--x-initial unique``, or a run without ``+verilator+rand+reset+2``, so fails instead of passing from zeros. The bench then raises neither reset pin until it requests both resets at minimum length.
+The reset runs marked random start from a random state of every register and memory. Sign-off builds the bench with Verilator's ``--x-initial unique``, so the run's ``+verilator+rand+reset+2`` gives every variable without an initial value a random value from the seed of ``+verilator+seed+N``. Sign-off places its own ``+verilator+seed+1`` ahead of the run's arguments, and the last one counts, so each ``reset_random`` run starts from the seed equal to its ``+seed``. The bench prints the start state of the result and read-data registers, which have no reset, and fails when a random start was asked for and they read zero. A build without ``--x-initial unique``, or a run without ``+verilator+rand+reset+2``, so fails instead of passing from zeros. The bench then raises neither reset pin until it requests the first reset at minimum length. An even seed (8) requests both resets together. An odd seed (11) resets the control domain alone while the core runs on from its random state, and resets the core alone three control cycles after the control domain leaves reset. Flags that the core raised into ``ERR`` before its reset are then cleared.
+
+Resets
+------
+
+The slice has two resets, ``rst_n`` for the core domain and ``ctl_rst_n`` for the control domain, each taken through three flip-flops and a distribution register (interface specification, Clocks and resets). The bench models both synchronizers. In every core cycle in which its model has the core in reset it checks that ``rt_ready``, ``act_ready``, ``wgt_ready`` and ``res_valid`` are low, and in every control cycle in which the control domain is in reset that ``csr_awready``, ``csr_wready``, ``csr_bvalid``, ``csr_arready``, ``csr_rvalid`` and ``csr_irq`` are low. These checks act in all twelve runs. Every reset that the ``resets`` and ``reset_random`` runs apply is at its minimum length, 2 ``clk`` cycles for ``rst_n`` and 4 ``clk`` cycles (2 ``ctl_clk`` cycles) for ``ctl_rst_n``. Only the first reset of a run from a zero start is longer, with both pins low for the first 8 core cycles.
+
+The table gives the cases of the two runs for each condition that the requirements name. The cases added for release 1.7 are marked (new), and their tasks are named in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Condition
+     - Core reset alone
+     - Control reset alone
+     - Both resets
+   * - Mid-traffic
+     - In mid-row, mid-tile and mid-result, with stale beats held in the router. A result beat held behind a low ``res_ready`` as the core enters reset (new, ``held_outputs_reset``).
+     - With a write address accepted and its data not sent, and with read data held. With ``csr_irq`` high and a write response and read data held (new, ``held_outputs_reset``).
+     - Both pins falling in one cycle in mid-row. The core pin 3 cycles before and 1, 4 and 7 cycles after the control pin, in mid-row (new, ``both_resets_apart``).
+   * - From a random start
+     - Seed 11 resets the core alone from its random state after the control domain has left reset (new).
+     - Seed 11 resets the control domain alone from its random state while the core runs on from its own (new).
+     - Seed 8 resets both together from the random start.
+   * - In each cycle of a transfer between the clocks
+     - At 8 offsets in a ``STATUS`` read and an ``IRQ_EN`` write, and at 10 offsets after an ``RT_EMPTY`` event. A ``RESULTS`` read accepted at each core edge from n - 2 to n + 3, where n is the edge at which the core enters reset, with the count checked exactly (new, ``results_read_core_reset``).
+     - At 10 offsets in a ``CONFIG`` write and a ``RESULTS`` read, and at 10 offsets after an ``RT_EMPTY`` event. The reset ending 1 and 2 core edges into a burst of result beats, with ``RESULTS`` checked exactly (new, ``results_burst_ctl_reset``).
+     - The cases with the pins apart, with the core in reset before the control domain enters reset, as it enters, while it is in reset and as it leaves (new).
+   * - Access in the first cycle after the reset ends
+     - Stale beats wait on the streams as the reset ends, and restart beats follow them. Restart beats on all three streams and ``res_ready`` high in the first cycle, and a ``RESULTS`` read that must return 0 (new, ``first_access_case``).
+     - A ``CONFIG`` read in the first control cycle. An ``IRQ_EN`` write and a ``CONFIG`` read presented together in the first control cycle (new, ``first_access_case``).
+     - Every port in the first cycle of its own domain (new, ``first_access_case``).
+
+Two of the earlier cases did less than their names say. The read that the bench presents as the control pin rises was accepted before the reset reached the domain and then lost, in all 49 control resets of the three reset runs, so it tested a read lost to the reset rather than an access after it. The mid-result case raises ``res_ready`` as the core pin rises, two core edges before the core enters reset, so its beat left before the reset arrived, and a ``res_valid`` without its reset gating passed the ``resets`` run. The held-output and first-access cases cover both.
+
+The ``RESULTS`` read across a core reset expects the count that the interface specification gives for its acceptance edge (Control registers), the old count up to core edge n + 1 and 0 from n + 2. Where ``ctl_clk`` rises after ``clk`` (``reset_random``) the simulator shows the clear one core edge early, as for every crossing from the core (Port-level timing checks), and the bench moves the expected edge by one. In the ``resets`` run both clocks rise together and the specification's edge holds as written. Each read follows one routed token, so the count before the reset is never 0. A burst of result beats is gathered behind a low ``res_ready`` and released so that the control reset ends at its second or first beat, and ``RESULTS`` must then hold exactly the beats that the bench counts after the end of the reset.
+
+Seed 11 no longer resets both domains together from its random start, so that case now rests on seed 8 and on sign-off's gate-level simulation, which runs both seeds from three random starts and from all ones.
+
+The additions take the three reset runs from 189,058 to 269,692 core cycles, and from 2.3 s to 3.4 s in sign-off's simulator (the shortest of three runs each).
+
+Reset faults
+~~~~~~~~~~~~
+
+Each fault below was made by hand in a copy of the RTL and run through all twelve runs with the testbench of release 1.6 and with this one. The runs that fail are listed, with the first failure of a run where it comes from a new case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - Release 1.6 testbench
+     - This testbench
+   * - ``csr_irq`` not gated by the reset
+     - no run fails
+     - ``resets`` and both ``reset_random`` seeds, in the held-output case (``irq 1`` in reset)
+   * - ``res_valid`` not gated by the reset
+     - ``reset_random`` seed 8
+     - ``resets`` and both seeds, ``res_valid 1`` in reset
+   * - both synchronizers one stage short
+     - both seeds, by a result output and a write response that changed
+     - ``resets``: ``RESULTS`` 0 against 2 for a read accepted at n + 1, and both seeds as before
+   * - control distribution register bypassed
+     - both seeds, by a write response that changed
+     - ``resets``: ``RESULTS`` 16 against 15 after a burst released 10 cycles after the control pin falls, and both seeds as before
+   * - core distribution registers bypassed
+     - seed 8 by a result output that changed, ``directed`` by a ready that changed between edges
+     - ``resets``: ``RESULTS`` 0 against 2 for a read accepted at n + 1, seed 11: 0 against 2 at n, and seed 8 and ``directed`` as before
+   * - ``csr_bvalid`` not gated by the reset
+     - both ``reset_random`` seeds
+     - ``resets`` and both seeds
+   * - ``rt_ready`` not gated by the reset
+     - both seeds, ``csr``, ``directed`` and ``early_routing``
+     - the same and ``resets``
+   * - ``act_ready``, ``wgt_ready``, ``csr_awready``, ``csr_wready``, ``csr_arready`` or ``csr_rvalid`` not gated by the reset
+     - ``resets``, both seeds and others
+     - unchanged
+
+``make reset-mutant-tests`` applies the patches for the first five faults of the table (``irq_ungated.patch``, ``result_valid_ungated.patch``, ``reset_sync_short.patch``, ``control_reset_early.patch`` and ``core_reset_early.patch`` in ``tests/cases/mutants``) to copies of the RTL, runs the twelve runs on each copy and on the design, and fails when a run fails on the design or when no run fails on a copy with the message of the check that the fault is aimed at. It takes about 5 minutes at three threads and is not part of CI. It failed on the synchronizers one stage short while it looked for the burst's message, because that copy now fails first at the ``RESULTS`` read, and it passes with the message of the ``RESULTS`` checks.
+
+These are not covered. The core's use of the reset value of ``CONFIG`` from the edge at which the control domain enters reset is not seen by any reset case, since the bench sees ``AGE_LIMIT`` only through result timing. A domain's exit edge shows at the ports only through ``RESULTS``, because the specification leaves a ready free to stay low after a reset. In the ``resets`` run the exact ``RESULTS`` edge rests on the simulator taking both clock edges of one time step together, as it did on the RTL and on both netlists in sign-off's gate-level simulation. Resets in scan mode are applied only by the ``directed`` run, once for each domain. Both resets together are tried at four offsets of the pins, not at every cycle of a transfer between the clocks.
 
 Mutants and coverage
 --------------------
