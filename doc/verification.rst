@@ -96,7 +96,7 @@ The ``RESULTS`` read across a core reset expects the count that the interface sp
 
 Seed 11 no longer resets both domains together from its random start, so that case now rests on seed 8 and on sign-off's gate-level simulation, which runs both seeds from three random starts and from all ones.
 
-The additions take the three reset runs from 189,058 to 269,692 core cycles, and from 2.3 s to 3.4 s in sign-off's simulator (the shortest of three runs each).
+The additions take the three reset runs from 189,058 to 272,026 core cycles, and from 2.5 s to 3.5 s of processor time in sign-off's simulator (the shortest of three runs each, on a shared machine).
 
 Reset faults
 ~~~~~~~~~~~~
