@@ -554,8 +554,9 @@ release-signoff: $(FINAL_GDS) $(VIEWS)
 control-units:
 	tests/unit/control_units.sh --short
 
-# hand-made mutants of the arbiter's row-complete flag, each on a patched copy of the RTL,
-# and of the bench for its check, under build/mutants, with one line for each experiment
+# hand-made mutants of the arbiter's row-complete flag and of the survivors of sign-off's draws,
+# each on a patched copy of the RTL, and of the bench for its check, under build/mutants, with
+# one line for each experiment
 MUTANT_THREADS ?= 2
 MUTANT_GROUPS ?=
 mutant-tests:

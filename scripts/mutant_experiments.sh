@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Usage: scripts/mutant_experiments.sh [unit] [assertion] [check]
+# Usage: scripts/mutant_experiments.sh [unit] [assertion] [check] [draws]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 work=$root/build/mutants
 patches=$root/tests/cases/mutants
-groups=${*:-unit assertion check}
+groups=${*:-unit assertion check draws}
 failed=0
 
 fail() {
@@ -250,8 +250,23 @@ for group in $groups; do
       bench_runs "$work/check_lane_pop_43" off
       bench_mutant "bench check of head_loaded_q" "lane_pop[43] held at 0" "$work/check_lane_pop_43" 'head_loaded_q: lane'
       ;;
+    draws)
+      # survivors of sign-off's draws, against the committed bench without the design's assertions
+      copy_sources "$work/draws_design"
+      bench_runs "$work/draws_design" off
+      bench_design "bench runs" "$work/draws_design"
+      while read -r patch change; do
+        copy_sources "$work/draws_${patch%.patch}" "$patch"
+        bench_runs "$work/draws_${patch%.patch}" off
+        bench_mutant "bench runs" "$change" "$work/draws_${patch%.patch}" 'BENCH FAIL'
+      done <<'LIST'
+head_valid_49.patch head_valid[49] held at 1 in the term of head_loaded_q
+slot_loaded_20.patch loaded of slot 20 kept when the slot frees
+restart_take.patch take held at 1 in the restart term of discard
+LIST
+      ;;
     *)
-      fail "unknown group $group (unit, assertion or check)"
+      fail "unknown group $group (unit, assertion, check or draws)"
       ;;
   esac
 done

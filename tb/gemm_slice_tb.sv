@@ -345,6 +345,7 @@ module gemm_slice_tb;
   int drv_long_max[3];
   bit drv_restart_due[3];
   bit drv_random_restart[3];
+  bit drv_idle_restart = 1'b0;
   longint drv_accepted[3];
 
   // result ready
@@ -472,14 +473,14 @@ module gemm_slice_tb;
         RT: begin
           next_rt_valid = drv_valid[RT];
           next_rt_data = drv_valid[RT] ? drv_cur[RT].data[15:0] : junk[15:0];
-          next_rt_restart = drv_valid[RT] ? drv_cur[RT].restart : junk[16];
+          next_rt_restart = drv_valid[RT] ? drv_cur[RT].restart : drv_idle_restart | junk[16];
         end
         ACT: begin
           next_act_valid = drv_valid[ACT];
           next_act_data = drv_valid[ACT] ? drv_cur[ACT].data : junk;
           next_act_first = drv_valid[ACT] ? drv_cur[ACT].first : junk[17];
           next_act_token = drv_valid[ACT] ? drv_cur[ACT].token : junk[23:18];
-          next_act_restart = drv_valid[ACT] ? drv_cur[ACT].restart : junk[24];
+          next_act_restart = drv_valid[ACT] ? drv_cur[ACT].restart : drv_idle_restart | junk[24];
         end
         default: begin
           next_wgt_valid = drv_valid[WGT];
@@ -487,7 +488,7 @@ module gemm_slice_tb;
           next_wgt_first = drv_valid[WGT] ? drv_cur[WGT].first : junk[25];
           next_wgt_expert = drv_valid[WGT] ? drv_cur[WGT].expert : junk[28:26];
           next_wgt_pass = drv_valid[WGT] ? drv_cur[WGT].pass : junk[30:29];
-          next_wgt_restart = drv_valid[WGT] ? drv_cur[WGT].restart : junk[31];
+          next_wgt_restart = drv_valid[WGT] ? drv_cur[WGT].restart : drv_idle_restart | junk[31];
         end
       endcase
     endfunction
@@ -2140,6 +2141,14 @@ module gemm_slice_tb;
     prod_extreme_pct = 25;
     run_tokens(tokens_arg > 0 ? tokens_arg : 180, "stalls");
     rr_mode = 0;
+
+    // the lane walk needs a driver without gaps, since it counts cycles between beats
+    for (int s = 0; s < 3; s++) begin
+      drv_gap_pct[s] = 0;
+      drv_long_pct[s] = 0;
+    end
+    csr_write(A_CONFIG, CONFIG_RESET);
+    lane_walk_case(4);
     final_checks("stalls");
   endtask
 
@@ -3169,31 +3178,34 @@ module gemm_slice_tb;
     wait_quiet("stale lane entry against a release");
   endtask
 
-  // After a core reset the lane of expert 1 in bank 5 holds a stale entry naming the loaded slot
-  // stale. Slot target is routed there while its row loads, and expert 1's tile completes offset
-  // cycles after the routing word. No group may take the target before its row is complete.
-  task automatic stale_start_case(input int offset, input int stale, input int target);
+  // After a core reset the lane of expert e in the target's bank holds a stale entry naming the
+  // loaded slot stale. Slot target is routed there while its row loads, and the expert's tile
+  // completes offset cycles after the routing word. No group may take the target before its row
+  // is complete.
+  task automatic stale_start_case(input int offset, input int stale, input int target, input int e = 1,
+                                  input bit quiet = 1'b0);
     int p;
-    $display("stale entry case: slot %0d routed %0d cycles before its tile completes, stale entry slot %0d", target, offset,
-             stale);
+    if (!quiet)
+      $display("stale entry case: slot %0d routed %0d cycles before its tile completes, stale entry slot %0d", target, offset,
+               stale);
     p = prod_pass;
     prod_tiles_run = 1'b0;
     core_reset_now();
     send_row(stale, ROW_BEATS);
-    bench::push_tile(1, p, 0, TILE_BEATS - 1, 1'b0, 1'b0);
+    bench::push_tile(e, p, 0, TILE_BEATS - 1, 1'b0, 1'b0);
     wait_streams();
     bench::new_row(target, 1'b0);
     bench::push_row(target, 0, 8, 1'b0);
     wait_streams();
 
-    push_rt_late(bench::rt_word(target, 1'b1, 1, 1'b0, 0, p), offset < 0 ? -offset : 0);
-    bench::push_tile(1, p, TILE_BEATS - 1, TILE_BEATS, 1'b0, 1'b0);
+    push_rt_late(bench::rt_word(target, 1'b1, e, 1'b0, 0, p), offset < 0 ? -offset : 0);
+    bench::push_tile(e, p, TILE_BEATS - 1, TILE_BEATS, 1'b0, 1'b0);
     wgt_queue[wgt_queue.size() - 1].pre_gap = offset > 0 ? offset : 0;
     wait_streams();
     core_wait(120);
 
     bench::push_row(target, 8, ROW_BEATS, 1'b0);
-    bench::push_rt(bench::rt_word(stale, 1'b1, 1, 1'b0, 0, p));
+    bench::push_rt(bench::rt_word(stale, 1'b1, e, 1'b0, 0, p));
     prod_tiles_run = 1'b1;
     wait_done(20000, "stale lane entry at a tile's arrival");
     wait_quiet("stale lane entry at a tile's arrival");
@@ -3201,13 +3213,16 @@ module gemm_slice_tb;
 
   // Every slot after a core reset, each routed while its row loads and its tile arrives, with
   // the row's tail held back long enough that a group started early would read missing words.
-  // Experts alternate so that the next tile loads while the current group runs.
-  task automatic slot_walk_case();
+  // Experts alternate so that the next tile loads while the current group runs. Without the
+  // reset every slot is loaded again after it was freed, so its row-complete flag must have
+  // been cleared by the free.
+  task automatic slot_walk_case(input bit reset = 1'b1);
     int experts[2];
     int p;
     p = prod_pass;
     prod_tiles_run = 1'b0;
-    core_reset_now();
+    if (reset)
+      core_reset_now();
     experts[0] = bench::rnd_range(0, 7);
     experts[1] = (experts[0] + bench::rnd_range(1, 7)) % 8;
     for (int t = 0; t < SLOTS && !abort_run; t++) begin
@@ -3221,8 +3236,38 @@ module gemm_slice_tb;
       wait_streams();
     end
     prod_tiles_run = 1'b1;
-    wait_done(20000, "slot walk after a core reset");
-    wait_quiet("slot walk after a core reset");
+    wait_done(20000, reset ? "slot walk after a core reset" : "slot walk after every slot was freed");
+    wait_quiet(reset ? "slot walk after a core reset" : "slot walk after every slot was freed");
+  endtask
+
+  // Slot e*8+b is routed to expert e alone after a core reset, so that every lane's first entry,
+  // which no reset clears, names the slot of the same number.
+  task automatic prime_every_lane();
+    int p;
+    p = prod_pass;
+    prod_tiles_run = 1'b0;
+    core_reset_now();
+    for (int e = 0; e < EXPERTS && !abort_run; e++) begin
+      for (int b = 0; b < 8; b++) begin
+        send_row(8 * e + b, ROW_BEATS);
+        bench::push_rt(bench::rt_word(8 * e + b, 1'b1, e, 1'b0, 0, p));
+      end
+      wait_streams();
+      bench::push_tile(e, p, 0, TILE_BEATS, 1'b0, 1'b0);
+      wait_done(20000, "priming every lane");
+    end
+    prod_tiles_run = 1'b1;
+    wait_quiet("priming every lane");
+  endtask
+
+  // The stale entry case on every lane, at the one tile offset that reaches the fault on the
+  // swept lane. Each lane's stale entry is the primed slot, and its target the other slot of
+  // the bank with index bit 0 flipped.
+  task automatic lane_walk_case(input int offset);
+    prime_every_lane();
+    for (int lane = 0; lane < EXPERTS * 8 && !abort_run; lane++)
+      stale_start_case(offset, lane, lane ^ 8, lane / 8, 1'b1);
+    $display("stale entry case on all %0d lanes at offset %0d", EXPERTS * 8, offset);
   endtask
 
   // res_ready is held low so that the array freezes at the end of the second group, while the
@@ -3294,7 +3339,159 @@ module gemm_slice_tb;
     $display("early_routing: %0d of 9 skid cases held act_ready low for more than one cycle", skid_hits);
     if (skid_hits == 0)
       bench::fail("no skid case kept a beat in the activation skid register for more than one cycle");
+    slot_walk_case(1'b0);
+    idle_restart_case();
+    equal_release_case();
     final_checks("early_routing");
+  endtask
+
+  // Restart is read only with a beat. After a core reset every restart input is held high while
+  // its stream is idle, then a routing word, a row and a tile go out without restart and must be
+  // dropped. The same slot and expert then restart each stream, so a kept row makes its slot busy.
+  task automatic idle_restart_case();
+    beat_t b;
+    int t;
+    int e;
+    int p;
+    bit tiles_run;
+    p = prod_pass;
+    tiles_run = prod_tiles_run;
+    prod_tiles_run = 1'b0;
+    t = bench::rnd_range(0, 63);
+    e = bench::rnd_range(0, 7);
+    core_reset_now();
+    drv_idle_restart = 1'b1;
+    core_wait(12);
+    b = bench::new_beat();
+    b.data[15:0] = bench::rt_word(t, 1'b1, (e + 1) % EXPERTS, 1'b0, 0, p);
+    b.start = 1'b1;
+    b.stale = 1'b1;
+    rt_queue.push_back(b);
+    bench::new_row(t, 1'b0);
+    bench::push_row(t, 0, ROW_BEATS, 1'b1);
+    bench::push_tile(e, p, 0, 24, 1'b1, 1'b0);
+    foreach (wgt_queue[i])
+      wgt_queue[i].stale = 1'b1;
+    wait_streams();
+    core_wait(12);
+    drv_idle_restart = 1'b0;
+
+    send_row(t, ROW_BEATS);
+    bench::push_rt(bench::rt_word(t, 1'b1, e, 1'b0, 0, p));
+    bench::push_tile(e, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    wait_done(20000, "beats without restart after idle restart inputs");
+    wait_quiet("beats without restart after idle restart inputs");
+    check_err("beats without restart after idle restart inputs");
+    prod_tiles_run = tiles_run;
+  endtask
+
+  // buffer fields of STATUS
+  task automatic read_buffers(output logic [1:0] state[2]);
+    logic [31:0] status;
+    csr_read(A_STATUS, status);
+    state[0] = status[5:4];
+    state[1] = status[7:6];
+  endtask
+
+  // Two resident tiles whose heads become eligible in one cycle, from one row routed to both
+  // experts, while the array is frozen behind a full drain. Only the tile that became resident
+  // first may go. Sending it again makes the other one the first, which must go next. Both pairs
+  // are computed once the drain empties and the second tile is sent again.
+  task automatic equal_release_case();
+    logic [1:0] state[2];
+    int p;
+    int a;
+    int x;
+    int y;
+    int t;
+    int key_x;
+    int key_y;
+    int first;
+    int waited;
+    bit tiles_run;
+    p = prod_pass;
+    a = bench::rnd_range(0, 7);
+    x = (a + bench::rnd_range(1, 3)) % EXPERTS;
+    y = (x + bench::rnd_range(1, 3)) % EXPERTS;
+    tiles_run = prod_tiles_run;
+    prod_tiles_run = 1'b0;
+    rr_force = 1'b1;
+    rr_force_level = 1'b0;
+
+    // a full group and a one-pair group of expert a, so that the array freezes after the second
+    for (int i = 0; i <= ROWS; i++) begin
+      t = bench::pick_slot_in_bank(i);
+      send_row(t, ROW_BEATS);
+      bench::push_rt(bench::rt_word(t, 1'b1, a, 1'b0, 0, p));
+    end
+    t = bench::pick_slot_in_bank(ROWS + 1);
+    key_x = bench::pair_key(t, x, p);
+    key_y = bench::pair_key(t, y, p);
+    bench::new_row(t, 1'b0);
+    bench::push_row(t, 0, 8, 1'b0);
+    bench::push_rt(bench::rt_word(t, 1'b1, x, 1'b1, y, p));
+    bench::push_tile(a, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    wait_streams();
+    read_buffers(state);
+    if (state[0] == 2'd2 && state[1] == 2'd0)
+      first = 1;
+    else if (state[0] == 2'd0 && state[1] == 2'd2)
+      first = 0;
+    else begin
+      bench::fail($sformatf("equal release: buffers %0d and %0d with the first tile resident", state[0], state[1]));
+      first = 0;
+    end
+
+    // the tiles of x and y load while the array runs and is then frozen
+    waited = 0;
+    while (res_valid !== 1'b1 && !abort_run) begin
+      @(core_sample_ev);
+      if (++waited > 5000) begin
+        bench::fail("equal release: no result beat from the first group");
+        break;
+      end
+    end
+    bench::push_tile(x, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    bench::push_tile(y, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    wait_streams();
+    core_wait(16);
+    read_buffers(state);
+    if (state[0] != 2'd2 || state[1] != 2'd2)
+      bench::fail($sformatf("equal release: buffers %0d and %0d with both tiles sent, where both must be resident", state[0],
+                            state[1]));
+
+    // the row's tail makes one head of each tile eligible in the same cycle
+    bench::push_row(t, 8, ROW_BEATS, 1'b0);
+    wait_streams();
+    core_wait(24);
+    read_buffers(state);
+    if (state[first] != 2'd0 || state[1 - first] != 2'd2)
+      bench::fail($sformatf("equal release: buffers %0d and %0d, where only buffer %0d, resident first, must be free",
+                            state[0], state[1], first));
+
+    bench::push_tile(x, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    wait_streams();
+    core_wait(24);
+    read_buffers(state);
+    if (state[first] != 2'd2 || state[1 - first] != 2'd0)
+      bench::fail($sformatf("equal release: buffers %0d and %0d, where only buffer %0d, resident first, must be free",
+                            state[0], state[1], 1 - first));
+
+    rr_force = 1'b0;
+    waited = 0;
+    while (exp_valid[key_x] && !abort_run) begin
+      @(core_sample_ev);
+      if (++waited > 3000) begin
+        bench::fail($sformatf("equal release: pair of expert %0d not computed from its resident tile", x));
+        break;
+      end
+    end
+    if (exp_valid[key_x] == 1'b0 && exp_valid[key_y] == 1'b0)
+      bench::fail($sformatf("equal release: pair of expert %0d computed from a tile that was released", y));
+    bench::push_tile(y, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    wait_done(20000, "equal release");
+    wait_quiet("equal release");
+    prod_tiles_run = tiles_run;
   endtask
 
   task automatic test_directed();
