@@ -237,6 +237,9 @@ for group in $groups; do
       copy_sources "$work/assertion_lane_pop_all" lane_pop_all.patch
       bench_runs "$work/assertion_lane_pop_all" on
       bench_mutant counted_loaded "every lane_pop held at 0" "$work/assertion_lane_pop_all" 'counted_loaded'
+      copy_sources "$work/assertion_column_2_last5" column_2_last5.patch
+      bench_runs "$work/assertion_column_2_last5" on
+      bench_mutant columns_agree "last5 of column 2 held" "$work/assertion_column_2_last5" 'columns_agree'
       ;;
     check)
       # the bench copy's check, built without the design's assertions, as the mutation check simulates
@@ -263,6 +266,10 @@ for group in $groups; do
 head_valid_49.patch head_valid[49] held at 1 in the term of head_loaded_q
 slot_loaded_20.patch loaded of slot 20 kept when the slot frees
 restart_take.patch take held at 1 in the restart term of discard
+entry_25_2_pass.patch pass bit 0 of entry 2 of lane 25 held at 0
+pick_bank_0_2_6.patch bank of row 2 at position 6 of buffer 0 lost
+slot_busy_inverted.patch slot compare of the started row inverted in slot_busy
+urgent_candidate_0.patch candidate[0] held at 1 in urgent
 LIST
       ;;
     *)

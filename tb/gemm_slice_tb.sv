@@ -2152,6 +2152,34 @@ module gemm_slice_tb;
     final_checks("stalls");
   endtask
 
+  // Every lane's eight entries are written after a core reset with slot index k and pass 3 in the
+  // k-th push, and then with index 7 - k and pass 0, so that every bit of every entry is used at
+  // both values. One expert at a time, so that no tile is released with pairs left.
+  task automatic entry_walk_case();
+    int index;
+    int p;
+    bit tiles_run;
+    tiles_run = prod_tiles_run;
+    prod_tiles_run = 1'b0;
+    for (int sweep = 0; sweep < 2; sweep++)
+      for (int e = 0; e < EXPERTS && !abort_run; e++) begin
+        p = sweep == 0 ? 3 : 0;
+        core_reset_now();
+        for (int k = 0; k < 8; k++) begin
+          index = sweep == 0 ? k : 7 - k;
+          for (int b = 0; b < 8; b++) begin
+            send_row(8 * index + b, ROW_BEATS);
+            bench::push_rt(bench::rt_word(8 * index + b, 1'b1, e, 1'b0, 0, p));
+          end
+        end
+        bench::push_tile(e, p, 0, TILE_BEATS, 1'b0, 1'b0);
+        wait_done(40000, "entry walk");
+      end
+    wait_quiet("entry walk");
+    $display("entry walk: every entry of the 64 lanes written with both values of each bit");
+    prod_tiles_run = tiles_run;
+  endtask
+
   task automatic test_passes();
     int last;
     int next;
@@ -2194,6 +2222,8 @@ module gemm_slice_tb;
     $display("passes: tiles of pass %0d loaded while pass %0d waits, STATUS 0x%03h", last, next, status);
     prod_tiles_run = 1'b1;
     wait_done(100000, "passes, stale tiles in both buffers");
+    wait_quiet("passes, stale tiles in both buffers");
+    entry_walk_case();
     final_checks("passes");
   endtask
 
@@ -3027,7 +3057,9 @@ module gemm_slice_tb;
   // group and the pair's own group after its last beat (2 DEPTH plus OVERDUE_MARGIN cycles). The full
   // expert's groups run back to back with res_ready high, so their result bursts are exactly
   // DEPTH cycles apart.
-  task automatic overdue_case(input int late, input int busy, input int limit);
+  // With cut_first, eight beats of a tile ahead of the busy expert's hold buffer 0 while its
+  // first beat waits, so the busy tile loads into buffer 1 and the late expert's into buffer 0.
+  task automatic overdue_case(input int late, input int busy, input int limit, input bit cut_first = 1'b0);
     int t;
     int key;
     int first;
@@ -3056,6 +3088,10 @@ module gemm_slice_tb;
     wait_streams();
     first = res_cycles.size();
     base = drv_accepted[WGT];
+    if (cut_first) begin
+      bench::push_tile(busy, prod_pass, 0, 8, 1'b0, 1'b0);
+      base += 8;
+    end
     bench::push_tile(busy, prod_pass, 0, TILE_BEATS, 1'b0, 1'b0);
     for (int i = 0; i <= limit; i++)
       bench::push_tile(late, prod_pass, 0, TILE_BEATS, 1'b0, 1'b0);
@@ -3321,9 +3357,153 @@ module gemm_slice_tb;
     wait_quiet("rows streamed into a frozen slice");
   endtask
 
+  // Groups whose picked row r sits at every rotated position i >= r of the arbiter's pick, for
+  // the tile in the given buffer. A group's pairs are made eligible while the group before it
+  // runs, so groups follow each other and each rotation starts after the bank that the group
+  // before took last. Positions that fall on bank 0 are avoided, because a pick that loses its
+  // bank reads bank 0.
+  task automatic rank_walk_case(input int buffer);
+    logic [1:0] state[2];
+    int e;
+    int p;
+    int base;
+    int pick;
+    int t;
+    int waited;
+    int combo_rank[$];
+    int combo_position[$];
+    int keys[$][$];
+    int key_list[$];
+    longint first_edge[$];
+    bit tiles_run;
+    bit found;
+    p = prod_pass;
+    e = bench::rnd_range(0, 7);
+    for (int r = 0; r < ROWS; r++)
+      for (int i = r; i < 8; i++) begin
+        combo_rank.push_back(r);
+        combo_position.push_back(i);
+      end
+    tiles_run = prod_tiles_run;
+    prod_tiles_run = 1'b0;
+    core_reset_now();
+    base = 0;
+    if (buffer == 1)
+      bench::push_tile(e, p, 0, 8, 1'b0, 1'b0);
+
+    for (int k = 0; combo_rank.size() > 0 && !abort_run; k++) begin
+      // the next combination whose row does not land on bank 0, else one pair to move the rotation
+      found = 1'b0;
+      foreach (combo_rank[c])
+        if ((base + combo_position[c]) % 8 != 0) begin
+          pick = c;
+          found = 1'b1;
+          break;
+        end
+      key_list.delete();
+      if (found) begin
+        for (int j = 0; j < combo_rank[pick]; j++)
+          key_list.push_back((base + j) % 8);
+        key_list.push_back((base + combo_position[pick]) % 8);
+        base = (base + combo_position[pick] + 1) % 8;
+        combo_rank.delete(pick);
+        combo_position.delete(pick);
+      end else begin
+        key_list.push_back(base);
+        base = (base + 1) % 8;
+      end
+      foreach (key_list[j]) begin
+        t = bench::pick_slot_in_bank(key_list[j]);
+        send_row(t, ROW_BEATS);
+        bench::push_rt(bench::rt_word(t, 1'b1, e, 1'b0, 0, p));
+        key_list[j] = bench::pair_key(t, e, p);
+      end
+      keys.push_back(key_list);
+
+      if (k == 0) begin
+        bench::push_tile(e, p, 0, TILE_BEATS, 1'b0, 1'b0);
+        wait_streams();
+        read_buffers(state);
+        if (state[buffer] != 2'd2)
+          bench::fail($sformatf("rank walk: buffers %0d and %0d, where the tile must be resident in buffer %0d", state[0],
+                                state[1], buffer));
+        continue;
+      end
+
+      // the group before this one is under way once the results of the one before that are out
+      waited = 0;
+      while (!abort_run) begin
+        found = 1'b0;
+        foreach (keys[k - 1][j])
+          if (exp_valid[keys[k - 1][j]])
+            found = 1'b1;
+        if (!found)
+          break;
+        @(core_sample_ev);
+        if (first_edge.size() < k && keys[k - 1].size() > 0) begin
+          found = 1'b0;
+          foreach (keys[k - 1][j])
+            if (!exp_valid[keys[k - 1][j]])
+              found = 1'b1;
+          if (found)
+            first_edge.push_back(edge_now);
+        end
+        if (++waited > 2000) begin
+          bench::fail($sformatf("rank walk: group %0d not computed", k - 1));
+          break;
+        end
+      end
+    end
+    wait_done(20000, "rank walk");
+    wait_quiet("rank walk");
+    for (int k = 1; k < first_edge.size(); k++)
+      if (first_edge[k] - first_edge[k - 1] != DEPTH)
+        bench::fail($sformatf("rank walk: groups %0d and %0d started %0d cycles apart, where each must follow the one before",
+                              k - 1, k, first_edge[k] - first_edge[k - 1]));
+    $display("rank walk: %0d groups in a row on buffer %0d", keys.size(), buffer);
+    prod_tiles_run = tiles_run;
+  endtask
+
+  // A first beat right behind a one-beat row, once for another slot and once for the same slot.
+  // The row started one cycle before is not yet marked in the slot table, so only the same slot
+  // may count as busy.
+  task automatic cut_behind_start_case();
+    int t;
+    int u;
+    int e;
+    int p;
+    bit tiles_run;
+    p = prod_pass;
+    e = bench::rnd_range(0, 7);
+    tiles_run = prod_tiles_run;
+    prod_tiles_run = 1'b0;
+    t = bench::pick_slot_in_bank(bench::rnd_range(0, 7));
+    u = bench::pick_slot_in_bank(bench::rnd_range(0, 7));
+    send_row(t, 1);
+    send_row(u, ROW_BEATS);
+    wait_streams();
+    bench::push_rt(bench::rt_word(t, 1'b1, e, 1'b0, 0, p));
+    bench::push_rt(bench::rt_word(u, 1'b1, e, 1'b0, 0, p));
+    bench::push_tile(e, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    wait_done(20000, "a first beat behind a one-beat row of another slot");
+    wait_quiet("a first beat behind a one-beat row of another slot");
+
+    t = bench::pick_slot_in_bank(bench::rnd_range(0, 7));
+    send_row(t, 1);
+    send_row(t, ROW_BEATS);
+    wait_streams();
+    bench::push_rt(bench::rt_word(t, 1'b1, e, 1'b0, 0, p));
+    bench::push_tile(e, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    wait_done(20000, "a first beat behind a one-beat row of the same slot");
+    wait_quiet("a first beat behind a one-beat row of the same slot");
+    check_err("first beats behind one-beat rows");
+    prod_tiles_run = tiles_run;
+  endtask
+
   task automatic test_early_routing();
     int stale;
     int target;
+    int late;
     next_res_ready = 1'b1;
     stale_release_case();
     stale = 13;
@@ -3342,6 +3522,13 @@ module gemm_slice_tb;
     slot_walk_case(1'b0);
     idle_restart_case();
     equal_release_case();
+    rank_walk_case(0);
+    rank_walk_case(1);
+    cut_behind_start_case();
+    late = bench::rnd_range(0, 7);
+    prod_tiles_run = 1'b0;
+    overdue_case(late, (late + bench::rnd_range(1, 7)) % EXPERTS, 2, 1'b1);
+    prod_tiles_run = 1'b1;
     final_checks("early_routing");
   endtask
 
