@@ -267,7 +267,7 @@ head_valid_49.patch head_valid[49] held at 1 in the term of head_loaded_q
 slot_loaded_20.patch loaded of slot 20 kept when the slot frees
 restart_take.patch take held at 1 in the restart term of discard
 entry_25_2_pass.patch pass bit 0 of entry 2 of lane 25 held at 0
-pick_bank_1_2_6.patch bank of row 2 at position 6 of buffer 1 lost
+pick_row_1_2_6.patch row 2 at position 6 of buffer 1 not picked
 slot_busy_inverted.patch slot compare of the started row inverted in slot_busy
 urgent_candidate_0.patch candidate[0] held at 1 in urgent
 LIST

@@ -3110,9 +3110,15 @@ module gemm_slice_tb;
     end
     result_edge = edge_now;
     beats = drv_accepted[WGT] - base;
+
+    // a tile's first group steps 3 cycles after its last beat at the soonest, where a row's
+    // takes 7, so its result may come 4 cycles sooner than ROW_TO_RESULT allows after a row
     if (beats < (limit + 2) * TILE_BEATS)
       bench::fail($sformatf("overdue rule: pair of expert %0d computed after %0d weight beats, before tile %0d of its expert was complete",
                             late, beats, limit + 1));
+    else if (tile_edge >= 0 && result_edge - tile_edge < ROW_TO_RESULT - 4)
+      bench::fail($sformatf("overdue rule: pair of expert %0d computed %0d cycles after the last beat of tile %0d of its expert, sooner than %0d",
+                            late, result_edge - tile_edge, limit + 1, ROW_TO_RESULT - 4));
     wait_done(20000, "overdue rule");
     wait_quiet("overdue rule");
 
@@ -3359,9 +3365,9 @@ module gemm_slice_tb;
 
   // Groups whose picked row r sits at every rotated position i >= r of the arbiter's pick, for
   // the tile in the given buffer. A group's pairs are made eligible while the group before it
-  // runs, so groups follow each other and each rotation starts after the bank that the group
-  // before took last. Positions that fall on bank 0 are avoided, because a pick that loses its
-  // bank reads bank 0.
+  // runs, so groups follow each other, each rotation starts after the bank that the group
+  // before took last, and every pair of a group must be computed in it. Positions that fall on
+  // bank 0 are avoided, because a pick that loses its bank reads bank 0.
   task automatic rank_walk_case(input int buffer);
     logic [1:0] state[2];
     int e;
@@ -3453,6 +3459,9 @@ module gemm_slice_tb;
           break;
         end
       end
+      if (first_edge.size() == k && edge_now - first_edge[k - 1] > ROWS + 4)
+        bench::fail($sformatf("rank walk: the %0d pairs of group %0d computed over %0d cycles, so not in one group",
+                              keys[k - 1].size(), k - 1, edge_now - first_edge[k - 1]));
     end
     wait_done(20000, "rank walk");
     wait_quiet("rank walk");
