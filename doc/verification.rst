@@ -17,9 +17,11 @@ Run (``+test=``)             What it covers
                              ``res_ready`` held low a little longer than a group, so the array restarts at a
                              different step each time
 ``underrun``                 tiles sent slowly, so the array waits for weights
-``stalls``                   random gaps on every input stream and random ``res_ready``
+``stalls``                   random gaps on every input stream and random ``res_ready``, then the stale-entry
+                             case on each of the 64 lanes
 ``passes``                   several passes, left-behind pairs across a pass change, reuse of a pass number
-                             after ``PASS_BUSY`` clears, both buffers holding spent tiles
+                             after ``PASS_BUSY`` clears, both buffers holding spent tiles, every lane entry
+                             written with both values of each bit
 ``malformed``                every error case of the interface specification, each followed by good traffic
 ``resets``                   each reset alone in mid-row, mid-tile, mid-result and mid-transaction, both together,
                              at minimum length, stale beats held across a core reset, an access in the first
@@ -33,10 +35,14 @@ Run (``+test=``)             What it covers
                              the overdue rule at ``AGE_LIMIT`` 2 for every expert and at its reset value 8
 ``early_routing``            routing words ahead of their rows into lanes whose stale entries name loaded slots,
                              before and after core resets, every slot walked after a core reset with its row's
-                             tail held back, and rows streamed into a frozen slice through the skid register
+                             tail held back and again after every slot was freed, rows streamed into a frozen
+                             slice through the skid register, restart inputs high on idle streams after a core
+                             reset, two tiles that qualify for release in one frozen cycle, every rank and
+                             position of the arbiter's pick on both buffers, first beats right behind one-beat
+                             rows, and the overdue rule with the late expert in buffer 0
 ============================ ===========================================================================
 
-All twelve runs take about 17 s together in the simulator that sign-off uses.
+All twelve runs took 12.7 s and 15.6 s together in the simulator that sign-off uses, in two sign-off runs of this release on a loaded machine, against 8.8 s and 11.3 s for release 1.6's testbench in two runs of the same kind on the same machine. The cases added in this release, in the ``stalls``, ``passes`` and ``early_routing`` runs, take about 4 s of that.
 
 Port-level timing checks
 ------------------------
@@ -47,7 +53,7 @@ Besides the bit-exact sums, every run holds the slice to these figures of the in
 - While ``res_valid`` is low the result outputs keep the last beat.
 - An error flag is set within a window of the control edges that the specification gives for its event. The bench takes an event at the transfer that decides it in its model, which for a routing word waiting for its row is the row's first beat, and allows from 2 to 9 core cycles between that transfer and the flag's control edge. The lower end is the activation path seen one edge early (see below), and the upper end is a routing word decided 2 cycles after its row's first beat, plus 2 for a word waiting behind it, plus the later of the two control edges. A clear, or a core or control reset, is judged against these edges, so a flag counts as set or not only where its event falls inside that window. The ``csr`` run measures each event alone from ``csr_irq`` and checks it against the table of the specification.
 - A read of ``RESULTS`` must count every result transferred at least 2 core cycles before the control edge that accepted it, and none after.
-- The pair that the overdue rule leaves behind must be computed not before the tile that ``AGE_LIMIT`` names is complete, and within 523 cycles of that tile's last beat (2 cycles to resident, at most ``DEPTH`` to the next group boundary, and 265 from a group's start to its first result).
+- The pair that the overdue rule leaves behind must be computed not before the tile that ``AGE_LIMIT`` names is complete, no sooner than 268 cycles and within 523 cycles of that tile's last beat (2 cycles to resident, at least 1 and at most ``DEPTH`` to the group's first step, and 265 from a group's first step to its first result).
 
 The simulator runs without delays, and ``ctl_clk`` rises up to 60 ps after ``clk``. A control edge there sees a core register already updated by the core edge that it follows, where the routed design's hold timing keeps the old value. The bench so accepts every crossing from the core one control edge (2 core cycles) early, or one core cycle early for ``RESULTS``.
 
@@ -82,7 +88,7 @@ Patch                         Change
 
 The bench check is written as module code rather than as an assertion, so that it stays on in a build without the design's assertions, which is how the mutation check sees the design. It is not part of the testbench, because it reaches inside the design, which the ``design`` check fails under ``bench/inside``, and because the mutation check ended in an error when the testbench no longer built against the flattened design.
 
-``make mutant-tests`` applies the patches to copies of the RTL and the testbench under ``build/mutants``, and runs the short form of the control unit test and the twelve bench runs on each copy. It prints one line for each experiment, and fails when a test does not pass on the design or does not fail on its mutant. A mutant that no run catches is printed as surviving, and the target was seen to fail on a copy of ``lane_pop_43.patch`` that compared the lane with 64, so that no lane was held. The bench copies are built with sign-off's options for the testbench, and those of the bench check without assertions. The builds and the control unit test use the simulator's Verilator interface. Under it the control unit test's errors came at other cycles than under Verilator itself (6 errors from cycle 39,989 and 61 from cycle 276), and ``counted_loaded`` fired 0.1 ns later, and why the two differ was not traced. The target takes about 8 minutes at two threads and is not part of CI. Its last run printed these results:
+``make mutant-tests`` applies the patches to copies of the RTL and the testbench under ``build/mutants``, and runs the short form of the control unit test and the twelve bench runs on each copy. It prints one line for each experiment, and fails when a test does not pass on the design or does not fail on its mutant. A mutant that no run catches is printed as surviving, and the target was seen to fail on a copy of ``lane_pop_43.patch`` that compared the lane with 64, so that no lane was held. The bench copies are built with sign-off's options for the testbench, and those of the bench check without assertions. The builds and the control unit test use the simulator's Verilator interface. Under it the control unit test's errors came at other cycles than under Verilator itself (6 errors from cycle 39,989 and 61 from cycle 276), and ``counted_loaded`` fired 0.1 ns later, and why the two differ was not traced. Its unit, assertion and check groups took about 8 minutes at two threads in release 1.6, and the target is not part of CI. Their last run printed these results:
 
 ================================= ================ ======================================= =======================================
 Test                              Design           ``lane_pop[43]`` held at 0              every ``lane_pop`` held at 0
@@ -101,7 +107,100 @@ bench check, bench runs           passes all 12    fails in 11 of 12, all but ``
                                                    core cycle 1,816)
 ================================= ================ ======================================= =======================================
 
-Line and branch coverage pass the 90% bars.
+Further draws
+~~~~~~~~~~~~~
+
+The draw above is sign-off's default one. Draws 2, 3 and 4 (``--seed``) were taken on release 1.2's configuration, and draws 3 and 4 also on revision 3's, first with release 1.6's testbench and then with this one (``--only lock,design,bench,coverage,mutants``). Draws 3 and 4 placed the same mutants in both configurations, since revision 3 changes none of the lines that they hit. Every run passed the bars of 26 of 30 and 14 of 20.
+
+======= ============= ============ ============ ============ =========
+Draw    Configuration Testbench    Whole design Control      Survivors
+======= ============= ============ ============ ============ =========
+1       release 1.2   release 1.6  29 of 30     20 of 20     1
+2       release 1.2   release 1.6  27 of 30     20 of 20     3
+3       release 1.2   release 1.6  28 of 30     17 of 20     5
+3       revision 3    release 1.6  28 of 30     17 of 20     5
+4       release 1.2   release 1.6  29 of 30     20 of 20     1
+4       revision 3    release 1.6  29 of 30     20 of 20     1
+2       release 1.2   this release 30 of 30     20 of 20     0
+3       release 1.2   this release 30 of 30     18 of 20     2
+3       revision 3    this release 30 of 30     18 of 20     2
+4       release 1.2   this release 30 of 30     20 of 20     0
+4       revision 3    this release 30 of 30     20 of 20     0
+======= ============= ============ ============ ============ =========
+
+Of the nine survivors of draws 2 to 4, the seven that change an output are now caught, and the two that change none still survive:
+
+===== ======= ================================= =============================
+Draw  Mutant  Verdict on this testbench         Run that catches it
+===== ======= ================================= =============================
+2     2       caught                            ``stalls``
+2     3       caught                            ``early_routing``
+2     24      caught                            ``early_routing``
+3     1       caught                            ``passes``
+3     3       caught                            ``early_routing``
+3     91      survives, proved to change no     none
+              output
+3     95      survives, proved to change no     none
+              output
+3     102     caught                            ``early_routing``
+4     0       caught                            ``early_routing``
+===== ======= ================================= =============================
+
+Each survivor is given below by the name that the check prints, with the traffic that it needs, the state in which its wrong value first reaches a port, and the test that now reaches it.
+
+- ``rtl/group_arbiter.sv:123: u_group_arbiter.head_valid[49] stuck at 1 in 'head_valid[{3'(e), 3'(j)}] & ~lane_pop[{3'(e), 3'(j)}]', in the logic of u_group_arbiter.head_loaded_q`` (draw 2). Lane 49 (expert 6, bank 1) then takes its row-complete flag from the stale entry of an empty lane, which is design review finding T1 on that one lane. It needs a pair pushed into the empty lane while its stale entry names a loaded slot and its own row still loads, with the expert's tile becoming resident at the one offset at which the stale count starts a group. The ``early_routing`` run's stale cases use only the lane of expert 1 in bank 5. On the hand-made copy a group takes slot 49 before its row is complete, and its result leaves 112 cycles after the row's last beat, short of the 272-cycle bound. The ``stalls`` run now routes slot ``8e + b`` to expert ``e`` after a core reset, so that every lane's first entry names a loaded slot, and runs the stale case on all 64 lanes at that offset.
+- ``rtl/slot_table.sv:60: u_slot_table.slot[20].complete stuck at 0 as the condition of 'end else if (complete) begin', in the logic of u_slot_table.loaded`` (draw 2). Slot 20 keeps its row-complete flag when it frees, so in its next occupancy a pair routed while the row loads counts as eligible at once. The slot walk of the ``early_routing`` run routes every slot while its row loads, but only after a core reset, which clears the flag, and in the random runs a group seldom starts in the few cycles in which a reused slot 20 loads its row with its pair at the head of its lane and its tile resident. On the hand-made copy a group reads the row before its tail is written, and the result leaves 152 cycles after the row's last beat. The run now walks every slot a second time without a reset.
+- ``rtl/act_ingress.sv:62: u_act_ingress.take stuck at 1 in 'take && act_restart', in the logic of u_act_ingress.discard`` (draw 2). The activation stream then leaves its discarding state on ``act_restart`` in a cycle with no beat. The testbench drives the restart inputs at random while a stream is idle, but after a core reset the beats held in the router stand at the port from the cycle the pin rises, so no idle cycle comes before a stale first beat. On the hand-made copy a row sent without restart after idle cycles with ``act_restart`` high is stored, the slot is busy for the row that follows with restart, and the pair's sums are wrong. The ``early_routing`` run now holds all three restart inputs high while the streams are idle after a core reset, then sends a routing word, a row and a tile without restart, and then the same slot and expert with restart.
+- ``rtl/token_queues.sv:48: u_token_queues.expert[3].lane[1].entry[13] stuck at 0 (Yosys's $dff, pin Q, bit 3 of 5)`` (draw 3). Bit 13 of lane 25's entries is bit 3 of entry 2, the low bit of the pass. It needs the third pair pushed through lane 25 since a reset (or any eighth after it) to carry pass 1 or 3, which the ``passes`` run reaches only by chance. The pair's pass then reads 0 or 2, it never matches its tile, lane 25 stops behind it, and on the hand-made copy the run ends with no result for 20,000 cycles and 6 pairs outstanding. The ``passes`` run now writes every entry of every lane, after a core reset, with slot index ``k`` and pass 3 in the ``k``-th push and then with index ``7 - k`` and pass 0, one expert at a time, so that every bit of every entry holds both values.
+- ``rtl/group_arbiter.sv:223: 'rank[b][i] == 4'(r)' stuck at 0 in 'rotated_q[b][i] && rank[b][i] == 4'(r)', in the logic of u_group_arbiter.pick_bank_next`` (draw 3). In the flattened design that the check mutates, the compare is the one of buffer 1, row 2 and rotated position 6 (the count of positions 0 to 5 compared with 2 and taken with bit 6 of buffer 1's rotated heads), and it drives the row's valid and index as well as its bank. A group from buffer 1 with exactly two eligible heads ahead of position 6 and a third at position 6 then leaves that head out, and it goes in a later group. The random runs reach this state, but their sums stay right and the order of results is free, so none of them can see it. Only the size of the group shows it at a port, as a result one group later than its pair became eligible. On the hand-made copy the 3 pairs of such a group come out 257 cycles apart. The ``early_routing`` run now walks every rank ``r`` and position ``i >= r`` of the pick on each buffer, 30 groups in a row each, with every group's pairs made eligible while the group before it runs. It fails when the groups do not follow each other ``DEPTH`` cycles apart, or when the pairs of one group are not all computed in one burst. The tile goes to buffer 1 behind eight beats of a tile that its first beat cuts, and positions on bank 0 are avoided, so that a lost bank would also show as wrong sums.
+- ``rtl/mac_array.sv:55: u_freeze_ctrl.freeze_column[0] stuck at 1 as the condition of 'end else if (!freeze_column[c]) begin', in the logic of u_mac_array.column[2].last5`` (draw 3, control). No sequence makes this mutant change an output. Column 2's ``last5`` then keeps its reset value. It drives only ``load_last[2]``, which nothing reads but the design's assertion ``columns_agree``, and ``last_product[2]``, which reaches ``tail_product`` through an OR with the other seven columns. Every column's step flags take the same inputs under the same enable (the eight ``freeze_column`` bits are copies of one request register, reset together) and the same reset, so they are equal in every cycle, and ``last_product[0]`` already carries the value that ``last_product[2]`` would add to the OR. ``columns_agree`` fails on the hand-made copy in every bench run built with the design's assertions.
+- ``rtl/slot_table.sv:59: 'row_start && row_start_slot == 6'(t)' stuck at 0 as the condition of 'occupied[t] <= 1'b1;', in the logic of u_slot_table.loaded`` (draw 3, control). No sequence makes this mutant change an output either. It changes ``loaded[t]`` only in a cycle in which slot ``t`` starts a row, where the flag then takes the free branch (clear) or the row-done branch (set) in place of holding. A row starts only in an empty slot (the design's assertion ``start_when_empty``). An empty slot's flag is clear, because the flag is set only by a row-done on an occupied slot (``done_when_loading``) and occupancy ends only with the free and the reset, which clear the flag too. So the free branch, which needs the flag, is not taken, and a row-done for the slot, which needs it occupied, does not come in that cycle. Both assertions hold in every bench run.
+- ``rtl/act_ingress.sv:135: 'row_start_slot == head_token' inverted, in the logic of u_act_ingress.slot_busy`` (draw 3, control). The term marks the slot of a row that started one cycle before, which the slot table does not yet show. Inverted, a first beat in that cycle finds every other slot busy and its own free. It needs a one-beat row followed by a first beat with no gap, which the ``malformed`` run's cut rows do not give. The second row is then dropped with ``ACT_SLOT_BUSY`` where it must start, or started where it must be dropped. The ``early_routing`` run now sends a one-beat row followed at once by a full row, once for another slot and once for the same slot.
+- ``rtl/group_arbiter.sv:297: u_group_arbiter.candidate[0] stuck at 1 in 'candidate[b] & buffer_overdue[b]', in the logic of u_group_arbiter.urgent`` (draw 4). Buffer 0 then counts as urgent while its expert is overdue even when its tile is not resident, and the next group boundary chooses it. It needs the overdue expert's tiles in buffer 0, but the overdue cases of the ``directed`` run send the busy expert's tile first, into buffer 0, so the late expert always loads into buffer 1. On the hand-made copy the late pair's group starts from buffer 0 while its last tile still loads. The buffer holds the same expert's weights from its tile before, so the sums are right and the result comes after the tile is complete, which the old check allowed, but only 257 cycles after the tile's last beat. The ``early_routing`` run now repeats the case at ``AGE_LIMIT`` 2 with eight beats of a tile ahead of the busy expert's, which its first beat cuts, so that the busy tile loads into buffer 1 and the late expert's tiles into buffer 0. Every overdue case now also requires the pair's result no sooner than 268 cycles after the tile's last beat, since the tile is resident 2 cycles after that beat, its group's first step comes one cycle later at the soonest, and results leave 265 cycles after the first step.
+
+The hand-made copies of these survivors are patches in ``tests/cases/mutants`` as well:
+
+============================== ==========================================================================
+Patch                          Change
+============================== ==========================================================================
+``head_valid_49.patch``        ``head_valid[49]`` held at 1 in the term of ``head_loaded_q``
+``slot_loaded_20.patch``       ``loaded`` of slot 20 kept when the slot frees
+``restart_take.patch``         ``take`` held at 1 in the restart term of ``discard``
+``entry_25_2_pass.patch``      the low pass bit of entry 2 of lane 25 held at 0
+``pick_row_1_2_6.patch``       row 2 not picked from rotated position 6 of buffer 1
+``slot_busy_inverted.patch``   the compare of the started slot in ``slot_busy`` inverted
+``urgent_candidate_0.patch``   ``candidate[0]`` held at 1 in ``urgent``
+``column_2_last5.patch``       ``last5`` of column 2 held
+============================== ==========================================================================
+
+``make mutant-tests`` runs these copies too. Its draws group builds the design and each copy without the design's assertions, as the mutation check simulates them, runs the twelve bench runs on each, and fails when a run fails on the design or no run fails on a copy. Its assertion group also runs ``column_2_last5.patch`` with the assertions and expects ``columns_agree`` to fail. The two groups took about 8 minutes at two threads (``MUTANT_GROUPS="assertion draws"``) and printed:
+
+============================================= ============ ================================================
+Copy                                          Runs failing First failure
+============================================= ============ ================================================
+design, without assertions                    0 of 12
+``head_valid_49.patch``                       1 of 12      ``stalls``: result of slot 57 112 cycles after
+                                                           its row's last beat
+``slot_loaded_20.patch``                      1 of 12      ``early_routing``: result of slot 20 152 cycles
+                                                           after its row's last beat
+``restart_take.patch``                        1 of 12      ``early_routing``: wrong sums for slot 37
+``entry_25_2_pass.patch``                     1 of 12      ``passes``: no result for 20,000 cycles with 6
+                                                           pairs outstanding
+``pick_row_1_2_6.patch``                      1 of 12      ``early_routing``: the 3 pairs of rank-walk group
+                                                           18 computed over 257 cycles
+``slot_busy_inverted.patch``                  1 of 12      ``early_routing``: a pair outstanding after
+                                                           20,000 cycles behind a one-beat row
+``urgent_candidate_0.patch``                  1 of 12      ``early_routing``: overdue pair computed 257
+                                                           cycles after its tile's last beat
+``column_2_last5.patch``, with assertions     12 of 12     ``workload``: ``columns_agree`` at 480.1 ns
+============================================= ============ ================================================
+
+On the same run ``counted_loaded`` failed in 7 of the 12 runs on ``lane_pop_all.patch``, where the table above gives 6, since the ``passes`` run, which now holds the entry walk, fails as well.
+
+Coverage
+~~~~~~~~
+
+Line and branch coverage were at 99.8% and 99.0%, with 2 lines and 3 branches of the arbiter's release logic not reached: the case of both tiles qualifying under the second release rule in one cycle, and both arms of the choice of the older one. It needs two resident tiles with equal eligible counts below ``ROWS`` at a cycle that starts no group, which only a freeze gives, since at a group boundary either tile would be chosen. Their heads must also become eligible in the same cycle, because a tile whose count is still 0 is released as soon as the other's count is 1. The ``early_routing`` run now routes one row to both experts while the array is frozen behind a full drain, with both tiles resident, and reads ``STATUS`` after the row's last beat: only the tile that became resident first may be free. It then sends that tile again, which makes the other one the first, and expects that one to go. A copy of the RTL with the two arms of the choice swapped fails at the first read. Coverage is now 100% of 805 lines and 285 branches, with no exclusion.
 
 Project checks
 --------------
@@ -179,6 +278,9 @@ Weaknesses
 - The bench sees ``CONFIG.AGE_LIMIT`` only through result timing, and checks the overdue rule only in the directed run, with one busy expert against one late pair.
 - Verilator's random start gives every word of an unpacked array the same value, so the SRAM models start with one random word repeated.
 - The case that starts a group on a stale count reaches the fault at one of fourteen tile-completion offsets, and the skid case keeps a beat in the skid register at one of nine start offsets. Both sweeps depend on the pipeline's cycle counts and must be widened if those change. The skid case fails when none of its offsets holds ``act_ready`` low for two cycles.
+- The stale-entry case on all 64 lanes (``stalls`` run) uses only offset 4, the one of the fourteen at which the stale count starts a group on the swept lane, and nothing fails when a change of the pipeline moves that offset. The rank walk needs each group's pairs to become eligible within the group before it, and fails when its groups stop following each other. The equal release case needs the freeze behind a full drain, and fails when both tiles are not resident before the row's tail.
+- The overdue case with the late expert in buffer 0 does not read which buffer each tile took, so a change of the buffer choice would turn it back into the ``directed`` run's case without a failure. The rank walk and the equal release case read ``STATUS`` for their own tiles.
+- Two survivors of draw 3 change no output, and the testbench cannot catch them. They rest on the written arguments in Further draws and on the design's assertions, which the mutation check leaves out.
 - ``make hold-classes`` classes a chain that ends at a gate input by the one worst hold path through that pin, and its count of buffers that could go is an estimate that leaves out the change of the driver's load. ``make hold-correlation`` was measured on R11's and R13's layouts, and on R13's again with the selection by either timer in run R14. Its estimate with the SRAMs clocked earlier adds the same slack at every mode and corner to each buffer whose chain ends only at SRAM inputs.
 - ``make clock-check`` holds release 1.2's plan, whose 50 ps lead still leaves hold buffers at the SRAM inputs (the specification's SRAM clock plan). The clock tree stage stops only on the spread, so an SRAM outside the band is found by the check after the stage.
 - ``make spef-check`` compares text, so an equal extraction written in another order or number format would fail it. ASAP7 has one set of extraction rules, so sign-off's three corners hold the same parasitics.
@@ -323,7 +425,7 @@ Weaknesses
 - The start-up with the row complete needs the tile's last beat at ``D + 4`` exactly. Earlier the tile is released, and the testbench then fails as a fault of its own. A change of the pipeline's cycle counts must move it.
 - The random runs (``backpressure``, ``stalls``, ``passes``, ``malformed``, ``early_routing``, ``reset_random``) read no stall count, and ``FROZEN`` is checked only for freezes at the end of a group with the step register empty. A freeze that holds a group in flight was measured only by the scratch testbench, where 48 frozen cycles put a group's last step 303 cycles after its first.
 - Revision 2's testbench ran on a netlist only through sign-off's gate simulation of the ECO's final netlist, which passed its 24 items in run R16. The own checks of the layout (scan shift through every chain, unknown outputs after reset on the RTL and the final netlist) also passed on revision 2 in R16.
-- The three survivors of the second draw in released logic have no better test yet, and why no run reaches them was not traced.
+- The three survivors of the second draw in released logic were traced and are now caught (see Further draws under Mutants and coverage).
 
 Revision 3
 ----------
