@@ -42,7 +42,7 @@ Run (``+test=``)             What it covers
                              rows, and the overdue rule with the late expert in buffer 0
 ============================ ===========================================================================
 
-All twelve runs took 12.7 s and 15.6 s together in the simulator that sign-off uses, in two sign-off runs of this release on a loaded machine, against 8.8 s and 11.3 s for release 1.6's testbench in two runs of the same kind on the same machine. The cases added in this release, in the ``stalls``, ``passes`` and ``early_routing`` runs, take about 4 s of that.
+All twelve runs took 12.7 s and 15.6 s together in the simulator that sign-off uses, in two sign-off runs of this release on a loaded machine, against 8.8 s and 11.3 s for release 1.6's testbench in two runs of the same kind on the same machine. The cases added in this release, in the ``stalls``, ``passes`` and ``early_routing`` runs, take about 4 s of that. They also pass on release 1.2's synthesized and final netlists in sign-off's gate-level check (24 of 24 items).
 
 Port-level timing checks
 ------------------------
@@ -173,7 +173,7 @@ Patch                          Change
 ``column_2_last5.patch``       ``last5`` of column 2 held
 ============================== ==========================================================================
 
-``make mutant-tests`` runs these copies too. Its draws group builds the design and each copy without the design's assertions, as the mutation check simulates them, runs the twelve bench runs on each, and fails when a run fails on the design or no run fails on a copy. Its assertion group also runs ``column_2_last5.patch`` with the assertions and expects ``columns_agree`` to fail. The two groups took about 8 minutes at two threads (``MUTANT_GROUPS="assertion draws"``) and printed:
+``make mutant-tests`` runs these copies too. Its draws group builds the design and each copy without the design's assertions, as the mutation check simulates them, runs the twelve bench runs on each, and fails when a run fails on the design or no run fails on a copy. Its assertion group also runs ``column_2_last5.patch`` with the assertions and expects ``columns_agree`` to fail. The draws group was seen to fail on release 1.6's testbench, which it printed as letting ``restart_take.patch`` survive. The two groups took about 8 minutes at two threads (``MUTANT_GROUPS="assertion draws"``) and printed:
 
 ============================================= ============ ================================================
 Copy                                          Runs failing First failure
