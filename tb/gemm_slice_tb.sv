@@ -3394,6 +3394,8 @@ module gemm_slice_tb;
     prod_tiles_run = 1'b0;
     core_reset_now();
     base = 0;
+
+    // eight beats of a tile, cut by the tile's own first beat, hold buffer 0 while that beat waits
     if (buffer == 1)
       bench::push_tile(e, p, 0, 8, 1'b0, 1'b0);
 
@@ -3436,7 +3438,7 @@ module gemm_slice_tb;
         continue;
       end
 
-      // the group before this one is under way once the results of the one before that are out
+      // this group starts as the one before it ends, so the next pairs go out once that one's results are in
       waited = 0;
       while (!abort_run) begin
         found = 1'b0;
