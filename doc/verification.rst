@@ -280,6 +280,7 @@ Weaknesses
 - The case that starts a group on a stale count reaches the fault at one of fourteen tile-completion offsets, and the skid case keeps a beat in the skid register at one of nine start offsets. Both sweeps depend on the pipeline's cycle counts and must be widened if those change. The skid case fails when none of its offsets holds ``act_ready`` low for two cycles.
 - The stale-entry case on all 64 lanes (``stalls`` run) uses only offset 4, the one of the fourteen at which the stale count starts a group on the swept lane, and nothing fails when a change of the pipeline moves that offset. The rank walk needs each group's pairs to become eligible within the group before it, and fails when its groups stop following each other. The equal release case needs the freeze behind a full drain, and fails when both tiles are not resident before the row's tail.
 - The overdue case with the late expert in buffer 0 does not read which buffer each tile took, so a change of the buffer choice would turn it back into the ``directed`` run's case without a failure. The rank walk and the equal release case read ``STATUS`` for their own tiles.
+- The ``stalls``, ``passes`` and ``early_routing`` runs now take 100,616 to 111,880 core cycles, against the bench's limit of 150,000 for one run, so further cases belong in other runs.
 - Two survivors of draw 3 change no output, and the testbench cannot catch them. They rest on the written arguments in Further draws and on the design's assertions, which the mutation check leaves out.
 - ``make hold-classes`` classes a chain that ends at a gate input by the one worst hold path through that pin, and its count of buffers that could go is an estimate that leaves out the change of the driver's load. ``make hold-correlation`` was measured on R11's and R13's layouts, and on R13's again with the selection by either timer in run R14. Its estimate with the SRAMs clocked earlier adds the same slack at every mode and corner to each buffer whose chain ends only at SRAM inputs.
 - ``make clock-check`` holds release 1.2's plan, whose 50 ps lead still leaves hold buffers at the SRAM inputs (the specification's SRAM clock plan). The clock tree stage stops only on the spread, so an SRAM outside the band is found by the check after the stage.
