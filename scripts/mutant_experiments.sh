@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Usage: scripts/mutant_experiments.sh [unit] [assertion] [check] [reset]
+# Usage: scripts/mutant_experiments.sh [unit] [assertion] [check] [draws] [reset]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 work=$root/build/mutants
 patches=$root/tests/cases/mutants
-groups=${*:-unit assertion check}
+groups=${*:-unit assertion check draws}
 failed=0
 
 fail() {
@@ -258,6 +258,9 @@ for group in $groups; do
       copy_sources "$work/assertion_lane_pop_all" lane_pop_all.patch
       bench_runs "$work/assertion_lane_pop_all" on
       bench_mutant counted_loaded "every lane_pop held at 0" "$work/assertion_lane_pop_all" 'counted_loaded'
+      copy_sources "$work/assertion_column_2_last5" column_2_last5.patch
+      bench_runs "$work/assertion_column_2_last5" on
+      bench_mutant columns_agree "last5 of column 2 held" "$work/assertion_column_2_last5" 'columns_agree'
       ;;
     check)
       # the bench copy's check, built without the design's assertions, as the mutation check simulates
@@ -271,8 +274,27 @@ for group in $groups; do
       bench_runs "$work/check_lane_pop_43" off
       bench_mutant "bench check of head_loaded_q" "lane_pop[43] held at 0" "$work/check_lane_pop_43" 'head_loaded_q: lane'
       ;;
+    draws)
+      # survivors of sign-off's draws, against the committed bench without the design's assertions
+      copy_sources "$work/draws_design"
+      bench_runs "$work/draws_design" off
+      bench_design "bench runs" "$work/draws_design"
+      while read -r patch change; do
+        copy_sources "$work/draws_${patch%.patch}" "$patch"
+        bench_runs "$work/draws_${patch%.patch}" off
+        bench_mutant "bench runs" "$change" "$work/draws_${patch%.patch}" 'BENCH FAIL'
+      done <<'LIST'
+head_valid_49.patch head_valid[49] held at 1 in the term of head_loaded_q
+slot_loaded_20.patch loaded of slot 20 kept when the slot frees
+restart_take.patch take held at 1 in the restart term of discard
+entry_25_2_pass.patch pass bit 0 of entry 2 of lane 25 held at 0
+pick_row_1_2_6.patch row 2 at position 6 of buffer 1 not picked
+slot_busy_inverted.patch slot compare of the started row inverted in slot_busy
+urgent_candidate_0.patch candidate[0] held at 1 in urgent
+LIST
+      ;;
     *)
-      fail "unknown group $group (unit, assertion, check or reset)"
+      fail "unknown group $group (unit, assertion, check, draws or reset)"
       ;;
   esac
 done
