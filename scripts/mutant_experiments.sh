@@ -168,7 +168,7 @@ run_result() {
   fi
 }
 
-# $1 title, $2 folder: every run must pass on the design
+# $1 title, $2 folder, $3 what the folder holds (the design if not given): every run must pass
 bench_design() {
   local passed=0
   local others=()
@@ -181,9 +181,9 @@ bench_design() {
     fi
   done
   if [ "$passed" = "$runs" ]; then
-    echo "mutants: $1, design: passes all $runs runs"
+    echo "mutants: $1, ${3:-design}: passes all $runs runs"
   else
-    echo "mutants: FAIL: $1, design: fails in $((runs - passed)) of $runs runs ($(join "${others[@]}")), where every run must pass"
+    echo "mutants: FAIL: $1, ${3:-design}: fails in $((runs - passed)) of $runs runs ($(join "${others[@]}")), where every run must pass"
     failed=1
   fi
 }
@@ -222,12 +222,57 @@ bench_mutant() {
   fi
 }
 
+# formal proof of tests/formal/$1.sby on a copy of the RTL
+# $1 proof, $2 what was changed, $3 pass or fail as the outcome that the copy must give, then patches
+proof_experiment() {
+  local name=$1
+  local change=$2
+  local want=$3
+  shift 3
+  local folder=$work/proof_${name}_${want}
+  copy_sources "$folder" "$@"
+  mkdir -p "$folder/src/tests"
+  cp -r tests/formal "$folder/src/tests/"
+  local log=$folder/proof.log
+  local status=0
+  (cd "$folder/src/tests/formal" && timeout 900 sby -f -d "$folder/proof" "$name.sby") > "$log" 2>&1 || status=$?
+  local result
+  if [ "$status" = 0 ] && grep -q 'DONE (PASS, rc=0)' "$log"; then
+    result=pass
+  elif grep -q 'DONE (FAIL, rc=2)' "$log" && grep -q 'failed assertion' "$log"; then
+    result=fail
+  else
+    tail -n 20 "$log"
+    fail "proof $name, $change: the prover did not end with a proof or a counterexample (exit $status)"
+  fi
+  local first
+  first=$(grep -m 1 'failed assertion' "$log" | sed -n 's/.* at \([^ ]*\) step \([0-9]*\).*/\1 at step \2/p') || true
+  if [ "$result" = "$want" ] && [ "$result" = pass ]; then
+    echo "mutants: proof $name, $change: holds"
+  elif [ "$result" = "$want" ]; then
+    echo "mutants: proof $name, $change: fails as it must, first at $first"
+  elif [ "$result" = pass ]; then
+    echo "mutants: FAIL: proof $name, $change: holds, where it must fail"
+    failed=1
+  else
+    echo "mutants: FAIL: proof $name, $change: fails at $first, where it must hold"
+    failed=1
+  fi
+}
+
 for group in $groups; do
   case $group in
     unit)
       unit_experiment design "design"
       unit_experiment lane_pop_43 "lane_pop[43] held at 0" lane_pop_43.patch
       unit_experiment lane_pop_all "every lane_pop held at 0" lane_pop_all.patch
+
+      # slot 2's complete flag at its row start, which no output can see
+      proof_experiment slot_start design pass
+      proof_experiment slot_start "slot_busy without the row started last cycle" fail slot_busy_without_start.patch
+      copy_sources "$work/bench_slot_start_2" slot_start_2.patch
+      bench_runs "$work/bench_slot_start_2" off
+      bench_design "bench runs" "$work/bench_slot_start_2" "slot 2's complete flag taken from the later branches at its row start"
       ;;
     assertion)
       # the design's own assertions, with the bench as committed
