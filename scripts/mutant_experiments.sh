@@ -222,17 +222,13 @@ bench_mutant() {
   fi
 }
 
-# formal proof of tests/formal/$1.sby on a copy of the RTL
-# $1 proof, $2 what was changed, $3 pass or fail as the outcome that the copy must give, then patches
-proof_experiment() {
-  local name=$1
-  local change=$2
-  local want=$3
-  shift 3
-  local folder=$work/proof_${name}_${want}
-  copy_sources "$folder" "$@"
-  mkdir -p "$folder/src/tests"
-  cp -r tests/formal "$folder/src/tests/"
+# $1 folder holding src/tests/formal, $2 proof, $3 what was changed, $4 pass or fail as the
+# outcome that the proof must give
+prove() {
+  local folder=$1
+  local name=$2
+  local change=$3
+  local want=$4
   local log=$folder/proof.log
   local status=0
   (cd "$folder/src/tests/formal" && timeout 900 sby -f -d "$folder/proof" "$name.sby") > "$log" 2>&1 || status=$?
@@ -260,6 +256,38 @@ proof_experiment() {
   fi
 }
 
+# formal proof of tests/formal/$1.sby on a copy of the RTL
+# $1 proof, $2 what was changed, $3 pass or fail, then patches of the copy
+proof_experiment() {
+  local name=$1
+  local change=$2
+  local want=$3
+  shift 3
+  local folder=$work/proof_${name}_${want}
+  copy_sources "$folder" "$@"
+  mkdir -p "$folder/src/tests"
+  cp -r tests/formal "$folder/src/tests/"
+  prove "$folder" "$name" "$change" "$want"
+}
+
+# slot_table of the design against a patched copy, renamed slot_table_copy
+# $1 what was changed, $2 pass or fail, then patches of the copy
+equal_experiment() {
+  local change=$1
+  local want=$2
+  shift 2
+  local folder=$work/proof_slot_table_equal_${want}
+  copy_sources "$folder"
+  copy_sources "$folder/copy" "$@"
+  mkdir -p "$folder/src/tests"
+  cp -r tests/formal "$folder/src/tests/"
+  sed 's/^module slot_table /module slot_table_copy /' "$folder/copy/src/rtl/slot_table.sv" \
+    > "$folder/src/tests/formal/slot_table_copy.sv"
+  grep -q '^module slot_table_copy ' "$folder/src/tests/formal/slot_table_copy.sv" \
+    || fail "proof slot_table_equal, $change: no slot_table module in the copy to rename"
+  prove "$folder" slot_table_equal "$change" "$want"
+}
+
 for group in $groups; do
   case $group in
     unit)
@@ -270,6 +298,8 @@ for group in $groups; do
       # slot 2's complete flag at its row start, which no output can see
       proof_experiment slot_start design pass
       proof_experiment slot_start "slot_busy without the row started last cycle" fail slot_busy_without_start.patch
+      equal_experiment "slot 2's complete flag taken from the later branches at its row start" pass slot_start_2.patch
+      equal_experiment "slot 2's complete flag set at its row start" fail slot_start_2_set.patch
       copy_sources "$work/bench_slot_start_2" slot_start_2.patch
       bench_runs "$work/bench_slot_start_2" off
       bench_design "bench runs" "$work/bench_slot_start_2" "slot 2's complete flag taken from the later branches at its row start"
