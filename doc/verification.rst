@@ -109,6 +109,21 @@ bench runs                 ``slot_start_2.patch``                   pass all 12,
 
 The target fails when the prover ends without a proof or a counterexample, which was seen with a stand-in for the prover that exits at once.
 
+The draws with ``--seed 3`` and ``--seed 4`` were taken on release 1.2's configuration and on revision 3's, with release 1.6's testbench and with the testbench of commits f6eec68 and a6e7d08, which carry the port-level tests of this release. Both configurations gave the same mutants and the same verdicts. The proofs above add no test, so survivor 95 stays a survivor of the check, as does survivor 91 of the same draw, which also changes no output.
+
+============ =============== ============ ============ ============ ===========================
+Draw         Configuration   Testbench    Whole design Control      Survivors
+============ =============== ============ ============ ============ ===========================
+``--seed 3`` both            release 1.6  28 of 30     17 of 20     1, 3, 91, 95, 102
+``--seed 3`` both            f6eec68      30 of 30     18 of 20     91, 95
+``--seed 3`` both            a6e7d08      30 of 30     18 of 20     91, 95
+``--seed 4`` both            release 1.6  29 of 30     20 of 20     0
+``--seed 4`` release 1.2     f6eec68      29 of 30     20 of 20     0
+``--seed 4`` both            a6e7d08      30 of 30     20 of 20     none
+============ =============== ============ ============ ============ ===========================
+
+The draw with ``--seed 4`` on revision 3's configuration was not taken with f6eec68.
+
 ``make mutant-tests`` applies the patches to copies of the RTL and the testbench under ``build/mutants``, and runs the short form of the control unit test and the twelve bench runs on each copy. It prints one line for each experiment, and fails when a test does not pass on the design or does not fail on its mutant. A mutant that no run catches is printed as surviving, and the target was seen to fail on a copy of ``lane_pop_43.patch`` that compared the lane with 64, so that no lane was held. The bench copies are built with sign-off's options for the testbench, and those of the bench check without assertions. The builds and the control unit test use the simulator's Verilator interface. Under it the control unit test's errors came at other cycles than under Verilator itself (6 errors from cycle 39,989 and 61 from cycle 276), and ``counted_loaded`` fired 0.1 ns later, and why the two differ was not traced. The target takes about 8 minutes at two threads and is not part of CI. Its last run printed these results:
 
 ================================= ================ ======================================= =======================================
