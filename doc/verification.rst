@@ -69,24 +69,6 @@ One mutant survives, in the arbiter's registered row-complete flag (``head_loade
 
 The term keeps this invariant: a lane's flag marks only a head that was valid, not popped and complete at the edge before. The control unit test (``make control-units``, which CI runs) holds it on every lane as ``head_loaded_held``, and the design's own assertion ``counted_loaded`` holds part of it. The mutation check simulates the design flattened, with its assertions removed and its nets renamed, and sign-off's rules keep the testbench at the ports, so no assertion on the flag can act there. The sign-off command's draw runs the testbench only, so the mutant stays a survivor there, within the bars.
 
-Where these notes or the release notes say that a test fails on the surviving mutant, they mean a hand-made copy of that mutant, not the mutant of sign-off's draw. The copies are kept as patches in ``tests/cases/mutants``:
-
-=================================== ========================================================================================
-Patch                               Change
-=================================== ========================================================================================
-``lane_pop_43.patch``               ``lane_pop[43]`` held at 0 in the term of ``head_loaded_q`` (``rtl/group_arbiter.sv``)
-``lane_pop_all.patch``              every bit of ``lane_pop`` held at 0 in the same term
-``bench_head_loaded.patch``         a check of the whole invariant in a copy of the testbench, on
-                                    ``dut.u_group_arbiter.head_loaded_q`` and each lane's ``read_pointer``
-``slot_start_2.patch``              at a row start of slot 2, its complete flag taken from the branches below the row start
-                                    in ``slot_table``, cleared when the slot is complete and set on its row-done
-``slot_start_2_set.patch``          slot 2's complete flag set at every row start of slot 2, a bad input of the proof
-``slot_busy_without_start.patch``   ``slot_busy`` in ``act_ingress`` without the term of the row started one cycle before,
-                                    a bad input of the proof
-=================================== ========================================================================================
-
-The bench check is written as module code rather than as an assertion, so that it stays on in a build without the design's assertions, which is how the mutation check sees the design. It is not part of the testbench, because it reaches inside the design, which the ``design`` check fails under ``bench/inside``, and because the mutation check ended in an error when the testbench no longer built against the flattened design.
-
 Survivor 95 of the draw with ``--seed 3``, in control logic on release 1.2's configuration and on revision 3's, changes no output. The check prints it as ``rtl/slot_table.sv:59: 'row_start && row_start_slot == 6'(t)' stuck at 0 as the condition of 'occupied[t] <= 1'b1;', in the logic of u_slot_table.loaded``. In the flattened design the condition is that of slot 2, and the mutant acts only on the multiplexer of ``loaded[2]``. In a cycle in which slot 2 starts a row, the flag then takes the branches below the row start, so it is cleared when the slot is complete and set on a row-done of slot 2, where the design keeps it. Neither can happen in that cycle. A row starts only in an empty slot, and an empty slot's flag is clear, so the slot is not complete. A row-done of slot 2 needs a row of slot 2 under way, which makes the slot busy for ``act_ingress``, either in the slot table or, for the row started one cycle before, through the second term of ``slot_busy``. The check's prover did not decide the mutant in its time limit, so the check keeps it as a survivor.
 
 Two proofs in ``tests/formal`` settle it. Each takes ``act_ingress`` and ``slot_table`` together, with every other input of the two units free and the reset asserted in the first cycle, and runs the property-directed reachability engine of SymbiYosys with ABC. The design's own assertions are left out of both.
@@ -123,6 +105,24 @@ Draw         Configuration   Testbench    Whole design Control      Survivors
 ============ =============== ============ ============ ============ ===========================
 
 The draw with ``--seed 4`` on revision 3's configuration was not taken with f6eec68.
+
+Where these notes or the release notes say that a test fails on the surviving mutant, they mean a hand-made copy of that mutant, not the mutant of sign-off's draw. The copies are kept as patches in ``tests/cases/mutants``:
+
+=================================== ========================================================================================
+Patch                               Change
+=================================== ========================================================================================
+``lane_pop_43.patch``               ``lane_pop[43]`` held at 0 in the term of ``head_loaded_q`` (``rtl/group_arbiter.sv``)
+``lane_pop_all.patch``              every bit of ``lane_pop`` held at 0 in the same term
+``bench_head_loaded.patch``         a check of the whole invariant in a copy of the testbench, on
+                                    ``dut.u_group_arbiter.head_loaded_q`` and each lane's ``read_pointer``
+``slot_start_2.patch``              at a row start of slot 2, its complete flag taken from the branches below the row start
+                                    in ``slot_table``, cleared when the slot is complete and set on its row-done
+``slot_start_2_set.patch``          slot 2's complete flag set at every row start of slot 2, a bad input of the proof
+``slot_busy_without_start.patch``   ``slot_busy`` in ``act_ingress`` without the term of the row started one cycle before,
+                                    a bad input of the proof
+=================================== ========================================================================================
+
+The bench check is written as module code rather than as an assertion, so that it stays on in a build without the design's assertions, which is how the mutation check sees the design. It is not part of the testbench, because it reaches inside the design, which the ``design`` check fails under ``bench/inside``, and because the mutation check ended in an error when the testbench no longer built against the flattened design.
 
 ``make mutant-tests`` applies the patches to copies of the RTL and the testbench under ``build/mutants``, and runs the short form of the control unit test and the twelve bench runs on each copy. It prints one line for each experiment, and fails when a test does not pass on the design or does not fail on its mutant. A mutant that no run catches is printed as surviving, and the target was seen to fail on a copy of ``lane_pop_43.patch`` that compared the lane with 64, so that no lane was held. The bench copies are built with sign-off's options for the testbench, and those of the bench check without assertions. The builds and the control unit test use the simulator's Verilator interface. Under it the control unit test's errors came at other cycles than under Verilator itself (6 errors from cycle 39,989 and 61 from cycle 276), and ``counted_loaded`` fired 0.1 ns later, and why the two differ was not traced. The target takes about 8 minutes at two threads and is not part of CI. Its last run printed these results:
 
