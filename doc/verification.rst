@@ -180,20 +180,7 @@ bench runs                 ``slot_start_2.patch``                   pass all 12,
 
 The target fails when the prover ends without a proof or a counterexample, which was seen with a stand-in for the prover that exits at once.
 
-The draws with ``--seed 3`` and ``--seed 4`` were taken on release 1.2's configuration and on revision 3's, with release 1.6's testbench and with the testbench of commits f6eec68 and a6e7d08, which carry the port-level tests of this release. Both configurations gave the same mutants and the same verdicts. The proofs above add no test, so survivor 95 stays a survivor of the check, as does survivor 91 of the same draw, which also changes no output.
-
-============ =============== ============ ============ ============ ===========================
-Draw         Configuration   Testbench    Whole design Control      Survivors
-============ =============== ============ ============ ============ ===========================
-``--seed 3`` both            release 1.6  28 of 30     17 of 20     1, 3, 91, 95, 102
-``--seed 3`` both            f6eec68      30 of 30     18 of 20     91, 95
-``--seed 3`` both            a6e7d08      30 of 30     18 of 20     91, 95
-``--seed 4`` both            release 1.6  29 of 30     20 of 20     0
-``--seed 4`` release 1.2     f6eec68      29 of 30     20 of 20     0
-``--seed 4`` both            a6e7d08      30 of 30     20 of 20     none
-============ =============== ============ ============ ============ ===========================
-
-The draw with ``--seed 4`` on revision 3's configuration was not taken with f6eec68.
+The proofs add no test, so survivor 95 stays a survivor of the check, as does survivor 91 of the same draw, which also changes no output (see Further draws below).
 
 Where these notes or the release notes say that a test fails on the surviving mutant, they mean a hand-made copy of that mutant, not the mutant of sign-off's draw. The copies are kept as patches in ``tests/cases/mutants``:
 
