@@ -366,6 +366,7 @@ entry_25_2_pass.patch pass bit 0 of entry 2 of lane 25 held at 0
 pick_row_1_2_6.patch row 2 at position 6 of buffer 1 not picked
 slot_busy_inverted.patch slot compare of the started row inverted in slot_busy
 urgent_candidate_0.patch candidate[0] held at 1 in urgent
+flight_buffer_1.patch flight_buffer[1] inverted at the register output
 LIST
       ;;
     *)

@@ -3990,6 +3990,71 @@ module gemm_slice_tb;
     prod_tiles_run = tiles_run;
   endtask
 
+  // Expert a runs a full group and a one-pair group from one buffer while the drain is held
+  // full, so the array freezes just after the second. The last beat of x's tile is held back
+  // by gap cycles, and at 257 x's group starts in the cycle after the one-pair group's last
+  // step, so the older group retires one cycle after the younger one starts. A third tile waits
+  // on the stream and must not load into x's buffer before x's group has read it.
+  task automatic late_group_case(input int gap);
+    logic [1:0] state[2];
+    int x_buffer;
+    int p;
+    int a;
+    int x;
+    int t;
+    int waited;
+    p = prod_pass;
+    a = bench::rnd_range(0, 7);
+    x = (a + bench::rnd_range(1, 7)) % EXPERTS;
+    prod_tiles_run = 1'b0;
+    core_reset_now();
+    rr_force = 1'b1;
+    rr_force_level = 1'b0;
+
+    for (int i = 0; i <= ROWS; i++) begin
+      t = bench::pick_slot_in_bank(i);
+      send_row(t, ROW_BEATS);
+      bench::push_rt(bench::rt_word(t, 1'b1, a, 1'b0, 0, p));
+    end
+    t = bench::pick_slot_in_bank(ROWS + 1);
+    send_row(t, ROW_BEATS);
+    bench::push_rt(bench::rt_word(t, 1'b1, x, 1'b0, 0, p));
+    wait_streams();
+
+    // tiles of a and x back to back, then a's tile again behind them
+    bench::push_tile(a, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    bench::push_tile(x, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    wgt_queue[wgt_queue.size() - 1].pre_gap = gap;
+    bench::push_tile(a, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    waited = 0;
+    do begin
+      read_buffers(state);
+      waited++;
+    end while (state[0] != 2'd2 && state[1] != 2'd2 && waited < 100 && !abort_run);
+    if (state[0] != 2'd2 && state[1] != 2'd2)
+      bench::fail($sformatf("late group, gap %0d: buffers %0d and %0d, where the tile of expert %0d must be resident", gap,
+                            state[0], state[1], a));
+    x_buffer = (state[0] == 2'd2) ? 1 : 0;
+    waited = 0;
+    while (!bench::streams_empty() && !abort_run) begin
+      @(core_sample_ev);
+      if (++waited > 4000) begin
+        bench::fail($sformatf("late group, gap %0d: third tile not taken while the array is frozen", gap));
+        break;
+      end
+    end
+    core_wait(16);
+    read_buffers(state);
+    if (state[x_buffer] != 2'd2)
+      bench::fail($sformatf("late group, gap %0d: buffers %0d and %0d with the array frozen, where buffer %0d must hold the tile of expert %0d for its group",
+                            gap, state[0], state[1], x_buffer, x));
+
+    rr_force = 1'b0;
+    wait_done(20000, $sformatf("late group, gap %0d", gap));
+    wait_quiet($sformatf("late group, gap %0d", gap));
+    prod_tiles_run = 1'b1;
+  endtask
+
   task automatic test_directed();
     int late;
     next_res_ready = 1'b1;
@@ -4008,6 +4073,8 @@ module gemm_slice_tb;
       overdue_case(e, (e + 3) % EXPERTS, 2);
     late = bench::rnd_range(0, 7);
     overdue_case(late, (late + bench::rnd_range(1, 7)) % EXPERTS, int'(CONFIG_RESET));
+    for (int gap = 253; gap <= 261; gap++)
+      late_group_case(gap);
     final_checks("directed");
   endtask
 
