@@ -4003,9 +4003,11 @@ module gemm_slice_tb;
     int x;
     int t;
     int waited;
+    bit tiles_run;
     p = prod_pass;
     a = bench::rnd_range(0, 7);
     x = (a + bench::rnd_range(1, 7)) % EXPERTS;
+    tiles_run = prod_tiles_run;
     prod_tiles_run = 1'b0;
     core_reset_now();
     rr_force = 1'b1;
@@ -4052,7 +4054,7 @@ module gemm_slice_tb;
     rr_force = 1'b0;
     wait_done(20000, $sformatf("late group, gap %0d", gap));
     wait_quiet($sformatf("late group, gap %0d", gap));
-    prod_tiles_run = 1'b1;
+    prod_tiles_run = tiles_run;
   endtask
 
   task automatic test_directed();
@@ -4069,12 +4071,12 @@ module gemm_slice_tb;
     wait_domains();
     loading_slot_case(0, "slot 0 routed while loading, after a scan-mode reset");
     bank_walk_case();
+    for (int gap = 253; gap <= 261; gap++)
+      late_group_case(gap);
     for (int e = 0; e < EXPERTS; e++)
       overdue_case(e, (e + 3) % EXPERTS, 2);
     late = bench::rnd_range(0, 7);
     overdue_case(late, (late + bench::rnd_range(1, 7)) % EXPERTS, int'(CONFIG_RESET));
-    for (int gap = 253; gap <= 261; gap++)
-      late_group_case(gap);
     final_checks("directed");
   endtask
 
