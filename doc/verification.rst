@@ -34,7 +34,9 @@ Run (``+test=``)             What it covers
                              order, a read and a write of one register in one cycle, the control edge at which
                              each error event sets its flag
 ``directed``                 a pair routed while its row loads, resets in scan mode, single pairs walking the banks,
-                             the overdue rule at ``AGE_LIMIT`` 2 for every expert and at its reset value 8
+                             a group started in each of nine cycles around the one after the last step of the
+                             group before it, with the array frozen and a third tile waiting, the overdue rule at
+                             ``AGE_LIMIT`` 2 for every expert and at its reset value 8
 ``early_routing``            routing words ahead of their rows into lanes whose stale entries name loaded slots,
                              before and after core resets, every slot walked after a core reset with its row's
                              tail held back and again after every slot was freed, rows streamed into a frozen
@@ -44,7 +46,7 @@ Run (``+test=``)             What it covers
                              rows, and the overdue rule with the late expert in buffer 0
 ============================ ===========================================================================
 
-All twelve runs took 12.7 s and 15.6 s together in the simulator that sign-off uses, in two sign-off runs of this release on a loaded machine, against 8.8 s and 11.3 s for release 1.6's testbench in two runs of the same kind on the same machine. The cases added in this release, in the ``stalls``, ``passes`` and ``early_routing`` runs, take about 4 s of that. They also pass on release 1.2's synthesized and final netlists in sign-off's gate-level check (24 of 24 items).
+All twelve runs took 12.7 s and 15.6 s together in the simulator that sign-off uses, in two sign-off runs of this release on a loaded machine, against 8.8 s and 11.3 s for release 1.6's testbench in two runs of the same kind on the same machine. The cases added in this release, in the ``stalls``, ``passes`` and ``early_routing`` runs, take about 4 s of that. They also pass on release 1.2's synthesized and final netlists in sign-off's gate-level check (24 of 24 items). With the late group cases of the ``directed`` run, the twelve runs took 13.2 s and 13.8 s in the sign-off runs of draw 1 on release 1.2's and revision 3's configurations, run side by side, and the ``directed`` run itself 2.0 s and 0.8 s, against 0.7 s in the draw-1 run of release 1.6's testbench.
 
 Port-level timing checks
 ------------------------
@@ -222,17 +224,20 @@ bench check, bench runs           passes all 12    fails in 11 of 12, all but ``
 Further draws
 ~~~~~~~~~~~~~
 
-The draw above is sign-off's default one. Draws 2, 3 and 4 (``--seed``) were taken on release 1.2's configuration, and draws 3 and 4 also on revision 3's, first with release 1.6's testbench and then with this one (``--only lock,design,bench,coverage,mutants``). Draws 3 and 4 placed the same mutants in both configurations, since revision 3 changes none of the lines that they hit. Every run passed the bars of 26 of 30 and 14 of 20.
+The draw above is sign-off's default one. Draws 1, 2, 3 and 4 (``--seed``) were taken on release 1.2's configuration, and draws 1, 3 and 4 also on revision 3's, first with release 1.6's testbench and then with this one (``--only lock,design,bench,coverage,mutants``). Draws 1, 3 and 4 placed the same mutants in both configurations, since revision 3 changes none of the lines that they hit. Every run passed the bars of 26 of 30 and 14 of 20. Draw 1 was not taken on revision 3's configuration with release 1.6's testbench.
 
 ======= ============= ============ ============ ============ =========
 Draw    Configuration Testbench    Whole design Control      Survivors
 ======= ============= ============ ============ ============ =========
+default release 1.2   release 1.6  29 of 30     20 of 20     1
 1       release 1.2   release 1.6  29 of 30     20 of 20     1
 2       release 1.2   release 1.6  27 of 30     20 of 20     3
 3       release 1.2   release 1.6  28 of 30     17 of 20     5
 3       revision 3    release 1.6  28 of 30     17 of 20     5
 4       release 1.2   release 1.6  29 of 30     20 of 20     1
 4       revision 3    release 1.6  29 of 30     20 of 20     1
+1       release 1.2   this release 30 of 30     20 of 20     0
+1       revision 3    this release 30 of 30     20 of 20     0
 2       release 1.2   this release 30 of 30     20 of 20     0
 3       release 1.2   this release 30 of 30     18 of 20     2
 3       revision 3    this release 30 of 30     18 of 20     2
@@ -240,11 +245,12 @@ Draw    Configuration Testbench    Whole design Control      Survivors
 4       revision 3    this release 30 of 30     20 of 20     0
 ======= ============= ============ ============ ============ =========
 
-Of the nine survivors of draws 2 to 4, the seven that change an output are now caught, and the two that change none still survive:
+Of the ten survivors of draws 1 to 4, the eight that change an output are now caught, and the two that change none still survive:
 
 ===== ======= ================================= =============================
 Draw  Mutant  Verdict on this testbench         Run that catches it
 ===== ======= ================================= =============================
+1     23      caught                            ``directed``
 2     2       caught                            ``stalls``
 2     3       caught                            ``early_routing``
 2     24      caught                            ``early_routing``
@@ -270,6 +276,8 @@ Each survivor is given below by the name that the check prints, with the traffic
 - ``rtl/act_ingress.sv:135: 'row_start_slot == head_token' inverted, in the logic of u_act_ingress.slot_busy`` (draw 3, control). The term marks the slot of a row that started one cycle before, which the slot table does not yet show. Inverted, a first beat in that cycle finds every other slot busy and its own free. It needs a one-beat row followed by a first beat with no gap, which the ``malformed`` run's cut rows do not give. The second row is then dropped with ``ACT_SLOT_BUSY`` where it must start, or started where it must be dropped. The ``early_routing`` run now sends a one-beat row followed at once by a full row, once for another slot and once for the same slot.
 - ``rtl/group_arbiter.sv:297: u_group_arbiter.candidate[0] stuck at 1 in 'candidate[b] & buffer_overdue[b]', in the logic of u_group_arbiter.urgent`` (draw 4). Buffer 0 then counts as urgent while its expert is overdue even when its tile is not resident, and the next group boundary chooses it. It needs the overdue expert's tiles in buffer 0, but the overdue cases of the ``directed`` run send the busy expert's tile first, into buffer 0, so the late expert always loads into buffer 1. On the hand-made copy the late pair's group starts from buffer 0 while its last tile still loads. The buffer holds the same expert's weights from its tile before, so the sums are right and the result comes after the tile is complete, which the old check allowed, but only 257 cycles after the tile's last beat. The ``early_routing`` run now repeats the case at ``AGE_LIMIT`` 2 with eight beats of a tile ahead of the busy expert's, which its first beat cuts, so that the busy tile loads into buffer 1 and the late expert's tiles into buffer 0. Every overdue case now also requires the pair's result no sooner than 268 cycles after the tile's last beat, since the tile is resident 2 cycles after that beat, its group's first step comes one cycle later at the soonest, and results leave 265 cycles after the first step.
 
+- ``rtl/group_arbiter.sv:463: u_group_arbiter.flight_buffer[1] inverted (Yosys's $dff, pin Q, bit 1 of 2)`` (draw 1). The register holds the buffer of the younger of two groups in flight. Its hold path reads the inverted output as well, so the value that the arbiter sees alternates every cycle from the start that wrote it, the wrong value first. It moves into ``flight_buffer[0]`` when the older group retires (``grp_reads_done``) and is then held for the rest of the younger group. A group that follows the one before it without a gap starts two cycles before that group retires, so it takes the right value, and every run's groups did so. The wrong value is taken only when the younger group starts in the cycle after the older group's last step, which needs its tile to become resident in that cycle. Its buffer then counts as not read, so with no lane head of its expert left it is released six cycles after the start, while its group still reads it, and the other buffer is held in its place. This breaks the rule of the interface specification (Scheduling) that a tile is released only once no group is reading it, and it first shows at a port as ``STATUS`` giving that buffer as free or loading, and as ``wgt_ready`` taking the next tile into it. Without a freeze the next tile is written behind the reader, one beat a cycle each, so the sums stay right. With the drain full, the older group's tail freezes the array a few cycles into the younger group, the next tile fills the buffer during the freeze, and the group then reads the new weights. The ``directed`` run now sends five rows of expert ``a`` and one of expert ``x`` with ``res_ready`` low, then the tiles of ``a`` and ``x`` back to back and a third tile behind them, with the last beat of ``x``'s tile held back by 253 to 261 cycles, one case each. At 257 the group of ``x`` starts in the cycle after the last step of ``a``'s one-pair group. With the array frozen and the third tile taken, each case requires ``x``'s buffer to be resident in ``STATUS``, then raises ``res_ready`` and checks every pair's sums. On the hand-made copy the case at 257 fails on ``STATUS`` (``buffers 2 and 0 with the array frozen, where buffer 1 must hold the tile of expert 1``), and, before that check was added, on the sums of the pair of ``x``. The nine cases add about 14,000 cycles to the run (45,150 to 59,058).
+
 The hand-made copies of these survivors are patches in ``tests/cases/mutants`` as well:
 
 ============================== ==========================================================================
@@ -283,6 +291,7 @@ Patch                          Change
 ``slot_busy_inverted.patch``   the compare of the started slot in ``slot_busy`` inverted
 ``urgent_candidate_0.patch``   ``candidate[0]`` held at 1 in ``urgent``
 ``column_2_last5.patch``       ``last5`` of column 2 held
+``flight_buffer_1.patch``      ``flight_buffer[1]`` inverted at the register's output, hold path included
 ============================== ==========================================================================
 
 ``make mutant-tests`` runs these copies too. Its draws group builds the design and each copy without the design's assertions, as the mutation check simulates them, runs the twelve bench runs on each, and fails when a run fails on the design or no run fails on a copy. Its assertion group also runs ``column_2_last5.patch`` with the assertions and expects ``columns_agree`` to fail. The draws group was seen to fail on release 1.6's testbench, which it printed as letting ``restart_take.patch`` survive. The two groups took about 8 minutes at two threads (``MUTANT_GROUPS="assertion draws"``) and printed:
@@ -405,6 +414,7 @@ Weaknesses
 - The case that starts a group on a stale count reaches the fault at one of fourteen tile-completion offsets, and the skid case keeps a beat in the skid register at one of nine start offsets. Both sweeps depend on the pipeline's cycle counts and must be widened if those change. The skid case fails when none of its offsets holds ``act_ready`` low for two cycles.
 - The stale-entry case on all 64 lanes (``stalls`` run) uses only offset 4, the one of the fourteen at which the stale count starts a group on the swept lane, and nothing fails when a change of the pipeline moves that offset. The rank walk needs each group's pairs to become eligible within the group before it, and fails when its groups stop following each other. The equal release case needs the freeze behind a full drain, and fails when both tiles are not resident before the row's tail.
 - The overdue case with the late expert in buffer 0 does not read which buffer each tile took, so a change of the buffer choice would turn it back into the ``directed`` run's case without a failure. The rank walk and the equal release case read ``STATUS`` for their own tiles.
+- The late group case reaches ``flight_buffer[1]`` inverted at one of its nine tile gaps (257), and its walk depends on the cycles from a tile's last beat to its group's start, so it must be widened if those change. Only this case requires a tile to stay resident while its group is frozen. A retire held back by a freeze of odd length would also take the wrong value of that mutant, and whether the freeze request can rise in the cycle after a start was not traced.
 - The ``stalls``, ``passes`` and ``early_routing`` runs now take 100,616 to 111,880 core cycles, against the bench's limit of 150,000 for one run, so further cases belong in other runs.
 - Two survivors of draw 3 change no output, and the testbench cannot catch them. They rest on the written arguments in Further draws and on the design's assertions, which the mutation check leaves out.
 - ``make hold-classes`` classes a chain that ends at a gate input by the one worst hold path through that pin, and its count of buffers that could go is an estimate that leaves out the change of the driver's load. ``make hold-correlation`` was measured on R11's and R13's layouts, and on R13's again with the selection by either timer in run R14. Its estimate with the SRAMs clocked earlier adds the same slack at every mode and corner to each buffer whose chain ends only at SRAM inputs.
