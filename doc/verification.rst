@@ -313,10 +313,12 @@ design, without assertions                    0 of 12
                                                            20,000 cycles behind a one-beat row
 ``urgent_candidate_0.patch``                  1 of 12      ``early_routing``: overdue pair computed 257
                                                            cycles after its tile's last beat
+``flight_buffer_1.patch``                     1 of 12      ``directed``: late group case at gap 257, buffer
+                                                           1 not resident with the array frozen
 ``column_2_last5.patch``, with assertions     12 of 12     ``workload``: ``columns_agree`` at 480.1 ns
 ============================================= ============ ================================================
 
-On the same run ``counted_loaded`` failed in 7 of the 12 runs on ``lane_pop_all.patch``, where the table above gives 6, since the ``passes`` run, which now holds the entry walk, fails as well.
+The row of ``flight_buffer_1.patch`` is from a later run of the draws group alone (``MUTANT_GROUPS=draws``, two threads), which passed and gave the same first failures as the table for the design and the other seven copies. On the same run ``counted_loaded`` failed in 7 of the 12 runs on ``lane_pop_all.patch``, where the table above gives 6, since the ``passes`` run, which now holds the entry walk, fails as well.
 
 Coverage
 ~~~~~~~~
