@@ -50,8 +50,8 @@ all: flow-check clock-check equiv-place
 # content stamps
 # $(call stamp,FILE,INPUTS,WORDS) writes one hash of the inputs and the words, and leaves FILE as it was
 # when the hash is unchanged. Each stage depends on its stamp, so it runs again only when content changes.
-stamp = { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
-	if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+stamp = { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new.$$$$ && \
+	if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi
 
 # synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
