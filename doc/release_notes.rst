@@ -4,6 +4,28 @@ Release notes
 Each release of the ``gemm_slice`` hard macro is given below, newest first, as the README described it at that release. A later correction stands in a note that names the release which added it.
 
 
+Release 1.7
+-----------
+
+Release 1.7 changes no layout, RTL or constraint, so every configuration's final DEF is that of release 1.6, and release 1.2's and the base's match their pinned checksums. It finishes the testbench before it is locked for later work, and checks each configuration's standing targets by script.
+
+Figures are from run R33 (``runs/r33_release.rst``): ``make -k -j5 signoff`` at the release bars from a clean clone of commit 62ae044, with every own check on all five layouts. All five gave ``SIGNOFF PASS`` (release 1.2 with 29 checks passed, the others with 30), and every figure of the README's table is release 1.6's. The first attempt, at commit d354285, lost revision 3's sign-off run to a lack of memory and revision 2's and the base's own checks to a race on a content stamp, which commit 62ae044 fixed.
+
+- The testbench: the survivors of four further mutant draws (``--seed 1`` to ``--seed 4``) that change an output are caught at the ports, on release 1.2's and revision 3's configurations (run R32), and the two that change none are argued, one of them proved. Line and branch coverage are 100% with no exclusion. The reset runs test each reset at its minimum length alone and together, in mid-traffic, from a random start, at every edge of a ``RESULTS`` crossing, and with every port accessed in the first cycle after it. All twelve runs take 14.4 to 18.6 s in sign-off's simulator.
+- The targets check (``scripts/check_targets.py``, ``signoff/targets.toml``) reads each configuration's standing targets from its run, fails on a miss that ``signoff/pending`` does not list, on a figure that it cannot read and on a listed target that is met, and runs in each configuration's own checks. The project's own pending rows are keyed without a colon.
+- The spare check fails on a register beyond reach unless its miss is listed, reads the don't-touch marks from the routed database, and writes its figures. Revision 3's reach of 61.2 um is listed as ``rev3_spare_reach``, with 209 registers beyond reach by unit.
+- The base's drop on both rails is traced to its cause (run R31), and the specification gives what a next base changes in its grid and its islands. The integration notes give the base's own share of the 3% on each rail.
+- The README is short, and the release sections that it held are this document.
+
+Closed in this release: V32 to V36 and M19 of the design review, and the three survivors of the draw with ``--seed 2``.
+
+Open:
+
+- the base's drop on both rails, the base's and the grade's hold buffers by class, the grade's ``VSS`` drop and revision 3's spare reach, as listed in ``signoff/pending``;
+- survivors 91 and 95 of the draw with ``--seed 3`` and ``lane_pop[43]`` of the default draw, which change no output;
+- the spare flip-flops outside the scan chains, release 1.2's hold surplus and revision 2's 5 ps margin, as in release 1.6.
+
+
 Release 1.6
 -----------
 

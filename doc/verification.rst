@@ -48,6 +48,8 @@ Run (``+test=``)             What it covers
 
 All twelve runs took 12.7 s and 15.6 s together in the simulator that sign-off uses, in two sign-off runs of this release on a loaded machine, against 8.8 s and 11.3 s for release 1.6's testbench in two runs of the same kind on the same machine. The cases added in this release, in the ``stalls``, ``passes`` and ``early_routing`` runs, take about 4 s of that. They also pass on release 1.2's synthesized and final netlists in sign-off's gate-level check (24 of 24 items). With the late group cases of the ``directed`` run, the twelve runs took 13.2 s and 13.8 s in the sign-off runs of draw 1 on release 1.2's and revision 3's configurations, run side by side, and the ``directed`` run itself 2.0 s and 0.8 s, against 0.7 s in the draw-1 run of release 1.6's testbench. The ``directed`` run with these cases passed on release 1.2's synthesized and final netlists from release 1.6's build in sign-off's gate-level check (24 of 24 items), in every start state that the check gives.
 
+In the release run R33 the released testbench took 14.4 to 18.6 s in each of the five configurations, with the five sign-off runs side by side, and passed sign-off's gate-level check (24 of 24 items) on each configuration's synthesized and final netlists.
+
 Port-level timing checks
 ------------------------
 

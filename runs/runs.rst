@@ -41,6 +41,8 @@ R28    spare-cell base, four trials             SIGNOFF PASS     +38.0      0   
 R29    revision 3, bench and metal-only ECO     SIGNOFF PASS     +38.0      0           +3.3      0        0             7,263      637          --                 ``r29_rev3.rst``
 R30    release 1.6, five configurations         SIGNOFF PASS     +38.0      0           +3.3      0        0             7,263      637          --                 ``r30_release.rst``
 R31    the base's drop traced on R30's run      sign-off output  --         --          --        --       --            --         --           --                 ``r31_base_drop_trace.rst``
+R32    four mutant draws, old and new bench     bench, mutants   --         --          --        --       --            --         --           --                 ``r32_bench_draws.rst``
+R33    release 1.7, five configurations         SIGNOFF PASS     +38.0      0           +3.3      0        0             7,263      637          --                 ``r33_release.rst``
 ====== ======================================== ================ ========== =========== ========= ======== ============= ========== ============ ================== ===========================
 
 Hold buffers are the hold repair's cells in the final layout, and skew is the spread of the late clock arrival at SS within each group of ``clk`` sinks (registers behind a clock gate, registers without one, SRAM clock pins), on the final extraction. The flow prints both at every stage from the clock tree on, and R07's were read off its databases. R08 gives the flow's own figures, since it was not signed off. R15's, R16's and R22's figures are revision 2's, and their hold buffers are sign-off's count of that group, since the ECO does not report the flow's skew groups.
