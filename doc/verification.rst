@@ -226,13 +226,13 @@ bench check, bench runs           passes all 12    fails in 11 of 12, all but ``
 Further draws
 ~~~~~~~~~~~~~
 
-The draw above is sign-off's default one. Draws 1, 2, 3 and 4 (``--seed``) were taken on release 1.2's configuration, and draws 1, 3 and 4 also on revision 3's, first with release 1.6's testbench and then with this one (``--only lock,design,bench,coverage,mutants``). Draws 1, 3 and 4 placed the same mutants in both configurations, since revision 3 changes none of the lines that they hit. Every run passed the bars of 26 of 30 and 14 of 20. Draw 1 was not taken on revision 3's configuration with release 1.6's testbench.
+The draw above is sign-off's default one. Draws 1, 2, 3 and 4 (``--seed``) were taken on release 1.2's configuration, and draws 1, 3 and 4 also on revision 3's, first with release 1.6's testbench and then with this one (``--only lock,design,bench,coverage,mutants``). Draws 1, 3 and 4 placed the same mutants in both configurations, since revision 3 changes none of the lines that they hit. Every run passed the bars of 26 of 30 and 14 of 20. Draw 1 was not taken with release 1.6's testbench. Its first row is the testbench of commit 46b5a1f, which holds this release's cases but the late group cases of the ``directed`` run.
 
 ======= ============= ============ ============ ============ =========
 Draw    Configuration Testbench    Whole design Control      Survivors
 ======= ============= ============ ============ ============ =========
 default release 1.2   release 1.6  29 of 30     20 of 20     1
-1       release 1.2   release 1.6  29 of 30     20 of 20     1
+1       release 1.2   46b5a1f      29 of 30     20 of 20     1
 2       release 1.2   release 1.6  27 of 30     20 of 20     3
 3       release 1.2   release 1.6  28 of 30     17 of 20     5
 3       revision 3    release 1.6  28 of 30     17 of 20     5

@@ -16,7 +16,7 @@ Each survivor was traced to the traffic that it needs and the state in which it 
 
 The coverage gap was the case of both resident tiles qualifying for release in one cycle under the second rule, with both arms of the older-one choice. Only a freeze gives it, and the ``early_routing`` run now reaches it by routing one row to both experts while the array is frozen.
 
-The ``resets`` and ``reset_random`` runs gained the cases that the requirements' paragraph on resets names and that the runs lacked or did less than their names (verification notes, Resets). Seven reset faults made by hand fail the new cases, where two of them passed release 1.6's testbench (``make reset-mutant-tests``).
+The ``resets`` and ``reset_random`` runs gained the cases that the requirements' paragraph on resets names and that the runs lacked or did less than their names (verification notes, Resets). Seven reset faults made by hand fail the new cases in the ``resets`` run. One of them (``csr_irq`` not gated by the reset) passed every run of release 1.6's testbench, and the other six passed its ``resets`` run and were caught only by other runs (``make reset-mutant-tests`` runs five of the seven).
 
 Results
 -------
@@ -33,7 +33,7 @@ Draw         Configuration Release 1.6's testbench  This testbench           Sur
 ``--seed 4`` revision 3    29 of 30, 20 of 20       30 of 30, 20 of 20       none
 ============ ============= ======================== ======================== =====================================
 
-Draw 1 was taken with release 1.6's testbench only as far as the bench of commit 46b5a1f, which gave 29 of 30 with survivor 23, and on revision 3 only with this testbench. Draws 2 to 4 in the table were taken on commit d354285, the release's testbench.
+Draw 1 was not taken with release 1.6's testbench. On release 1.2 it was first taken with the testbench of commit 46b5a1f, which gave 29 of 30 with survivor 23, and on revision 3 only with the release's testbench. Draws 2 to 4 in the table were taken on commit d354285, the release's testbench.
 
 Line and branch coverage went from 99.8% and 99.0% (803 of 805 lines, 282 of 285 branches) to 100% of 805 lines and 285 branches on release 1.2's configuration, and to 100% of 813 lines and 288 branches on revision 3's (from 811 and 285), with no exclusion.
 
