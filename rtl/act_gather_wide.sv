@@ -92,8 +92,8 @@ module act_gather_wide #(
   assign bank_rd_addr = addr_q;
 
   // gather select, one-hot bank of each row, constant through a group
-  // It is loaded two edges ahead of a group's first step. The previous group's last fetch
-  // lies fourteen edges before that, so the change never meets a fetch in use.
+  // It is loaded at the edge before a group's first step, thirteen edges after the previous
+  // group's last fetch, so the change never meets a fetch in use.
   logic [ROWS-1:0][BANKS-1:0] select;
 
   always_ff @(posedge clk) begin
