@@ -388,3 +388,68 @@ Where requests meet
 - Clears that follow each other: the slave takes one write at a time, and each clear acts as above at its own edges.
 - A core reset: both clear the same registers, so the fields are 0 from the earlier of the two. The reset's rules then apply (revision 2, Resets). The write completes with OKAY, since the control domain is not reset.
 - A control reset: if the domain enters reset at or before the control edge at which ``csr_bvalid`` would rise, the write's response is lost, as for any write in progress. The counts are cleared by the reset in any case, from the core edge after the control edge at which the domain enters reset, so they are 0 from the earlier of that edge and ``c + 1`` until counting starts again after the reset (revision 2, Resets).
+
+Wide-bank derivative
+--------------------
+
+``gemm_slice_wide`` is release 1.2's slice with its activations in four banks of 256 words of 128 bits in place of eight banks of 64 bits. It has release 1.2's ports and pins, clocks, resets and minimum reset lengths, stream and result formats, restart rules, error flags and their timing, control registers and latency bounds. Its register map is revision 1's (``ID`` reads 0x53474D31 and ``STALLS`` is not mapped), so the revision 2 and revision 3 sections do not apply to it. This section amends the sections before them where the derivative differs. Everything that it does not name is release 1.2's, and a result is bit for bit release 1.2's for the same inputs.
+
+Banks and lanes
+~~~~~~~~~~~~~~~
+
+=========== ======= ==========================================================
+Name        Value   Meaning
+=========== ======= ==========================================================
+``BANKS``   4       activation banks, slot ``t`` lives in bank ``t mod 4``
+``LANES``   8       lanes of each expert's queue, slot ``t`` in lane ``t mod 8``
+=========== ======= ==========================================================
+
+The row of slot ``t`` is stored in bank ``t mod 4``, words ``(t div 4) x 16`` to ``(t div 4) x 16 + 15``. Word ``v`` holds beat ``2v`` in bits 63:0 and beat ``2v + 1`` in bits 127:64.
+
+The queues keep release 1.2's eight lanes, one for each value of ``t mod 8``, and lanes ``l`` and ``l + 4`` share bank ``l mod 4``. The rules of the Scheduling section hold with "lane" for "bank":
+
+- Each expert's queue is split into eight lanes, one for each value of ``t mod 8``, and at most eight pairs of one expert can wait in one lane.
+- A group is up to ``ROWS`` eligible lane heads of one resident tile, each from a different lane. Two rows of a group can so share a bank.
+
+Activation port
+~~~~~~~~~~~~~~~
+
+Beats are written to a bank two at a time, and a write waits only while the array reads that bank, at most two cycles in a row outside a freeze. The slice's two-entry buffer of bank writes takes every word in time, so outside a freeze and a core reset ``act_ready`` never falls and no beat is held in the port. In a freeze, a write to a bank whose read is held waits until the freeze ends, and ``act_ready`` falls once the buffer, the held even beat, the port register and its skid register are full, as in release 1.2. The timing of ``ACT_SLOT_BUSY`` and ``ACT_CUT`` is release 1.2's, and a beat held in the port, which can now happen only in a freeze, is decided one cycle after it leaves the port register.
+
+A row cut after an even beat keeps that beat's elements. As in release 1.2 every element that arrived is kept, and the missing ones are undefined.
+
+Group start
+~~~~~~~~~~~
+
+The slice commits a group two cycles before its first step, so that two rows of one bank can both be read before their first elements are needed. Groups still follow each other without a gap. The latencies that end in a first step move by two cycles, and the others stay:
+
+================================================================ ============== ==============
+Figure                                                           Release 1.2    Derivative
+================================================================ ============== ==============
+first step of a group from idle, from its row's last beat        ``L + 7``      ``L + 9``
+first step, from its routing word's decision                     ``D + 8``      ``D + 10``
+first step, from its tile's last beat                            ``W + 3``      ``W + 5``
+result, no sooner than, from its row's last beat                 272 cycles     274 cycles
+result, no sooner than, from its tile's last beat                268 cycles     270 cycles
+overdue pair's result, at the latest, from its tile's last beat  523 cycles     525 cycles
+a pair leaves its queue                                          ``S + 2``      ``S``
+first step of a group that waited through a freeze, at earliest  ``F + 1``      ``F + 3``
+================================================================ ============== ==============
+
+``S`` is the edge of a group's first step and ``F`` the last frozen cycle. ``L``, ``D`` and ``W`` are the edges defined in the revision 2 section's timing of events, and the other latencies given there hold for the derivative too. The decision ``D``, the pairs queued at ``D + 3``, the pairs counted at ``D + 7`` or ``L + 6``, a tile resident from ``W + 2``, the results 265 cycles after the first step and the freeze's first and last frozen cycles are release 1.2's.
+
+A result is transferred no earlier than 274 core cycles after the last beat of its row, or after the first beat that cut the row, where the Results section gives 272. The figure is 7 cycles from that beat through the slot's row-complete flag and the arbiter's counts to the commit of a group that takes the row, 2 more to its first step, 255 more to its last step, and 10 from the last step to the port.
+
+The overdue bound of the Scheduling section becomes 525 cycles. The tile that arrives after ``AGE_LIMIT`` releases is resident 2 cycles after its last beat and is committed at the next group boundary, at most ``DEPTH`` cycles later, since a tile of an overdue expert goes first. A tile that becomes resident in the two cycles between a commit and the first step that it serves waits for the next boundary. The group's first step follows its commit by 2 cycles and its results leave 265 cycles after the first step, so the pair's result is transferred within 2 + 256 + 2 + 265 = 525 core cycles of that tile's last beat.
+
+Status
+~~~~~~
+
+``STATUS.QUEUED`` follows the queues, so a pair alone in its queue shows in ``QUEUED`` up to cycle ``S``, where release 1.2 shows it up to cycle ``S + 2``. ``STATUS.IDLE`` counts a committed group as in flight. Where revision 2's ``STALLS`` is added to the derivative, ``STARVED`` counts two more cycles at every start-up: from cycle ``D + 4`` to the cycle before a first step at the latest of ``D + 10``, ``L + 9`` and ``W + 5``. The shortest start-up then counts 6 cycles in place of 4, and a pair routed while its row loads counts ``L - D + 5`` in place of ``L - D + 3``. A group that waits through a freeze adds the two cycles between the last frozen cycle and its first step.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+- Two rows of one group on one bank: the row from lanes 0 to 3 is read first and the row from lanes 4 to 7 in the next cycle. The order is not seen at the ports.
+- A write and a read of one bank: the read goes first and the write waits, as in release 1.2.
+- A freeze and a read: a read that the bank performs at the edge at which the freeze request sets is still captured, and a read registered later waits for the freeze to end. No read is lost, so a freeze never changes a result.

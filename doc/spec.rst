@@ -508,3 +508,156 @@ The next base changes these points:
 - Reach is measured over the control registers after one planned fix. The check takes the spares of one planned fix out of the free pool before it measures (revision 3's seven spares for this design) and measures over the control registers, every register outside ``u_mac_array``, whose datapath is not mended in metal. The base must then keep every control register within 35 um. On the released base this measure gives the 61.2 um and the 209 registers above, none of them in ``u_mac_array``.
 
 The spares then take about 63.8 um2, 0.88% of the released base's cell area, inside the bound of 3%.
+
+Wide-bank derivative
+--------------------
+
+The derivative ``gemm_slice_wide`` keeps its activations in four ``fakeram_256x128`` banks in place of eight ``fakeram_256x64``, for a cluster that takes fewer and larger SRAM instances. It drops into release 1.2's place, with the same ports, pin positions and pin order, outline, rows, M8 and M9 grid and bump sites, the same clocks, ``ROWS`` at 5 and every target of the requirements. The weight buffers stay two ``fakeram_256x64``. What it shows at its ports differs from release 1.2 in the few places that the interface specification's section on the derivative lists, and its results are bit for bit release 1.2's for the same inputs.
+
+Three units change, and each has a file of its own, so that the released configurations keep theirs: ``act_ingress_wide``, ``act_gather_wide`` and ``group_arbiter_wide``. The top stands in ``rtl/gemm_slice_wide.sv`` and keeps the module name ``gemm_slice``, so that the ports, the constraints and the names in sign-off are release 1.2's. ``sram_256x128`` wraps the new macro. Its shipped simulation model ORs a write into the old word, as the 256x64's does, so the project keeps its own model of it, which drives its output unknown in every cycle without a read.
+
+Memory map
+~~~~~~~~~~
+
+Slot ``t`` lives in bank ``t mod 4``, 16 slots to a bank, and its row fills 16 words of 128 bits. Word ``v`` of a row holds beat ``2v`` in its low half and beat ``2v + 1`` in its high half:
+
+================================ =========== ================================ ==============================
+Element ``8w + j`` of slot ``t`` Bank        Word                             Bits
+================================ =========== ================================ ==============================
+``w`` even (low half)            ``t mod 4`` ``(t div 4) x 16 + w / 2``       ``8j + 7`` to ``8j``
+``w`` odd (high half)            ``t mod 4`` ``(t div 4) x 16 + (w - 1) / 2`` ``64 + 8j + 7`` to ``64 + 8j``
+================================ =========== ================================ ==============================
+
+The queues and the slot table are release 1.2's, so the lanes still follow ``t mod 8``, and lanes ``l`` and ``l + 4`` share bank ``l mod 4``. A group takes at most one head from each lane, so at most two of its rows read one bank, and those two read in different cycles (phases A and B, below):
+
+==== ========= ============ ============
+Bank Lanes     Phase A      Phase B
+==== ========= ============ ============
+0    0 and 4   lane 0's row lane 4's row
+1    1 and 5   lane 1's row lane 5's row
+2    2 and 6   lane 2's row lane 6's row
+3    3 and 7   lane 3's row lane 7's row
+==== ========= ============ ============
+
+Write assembly
+~~~~~~~~~~~~~~
+
+``act_ingress_wide`` keeps release 1.2's port register, skid buffer, framing, checks and flags. It holds each even beat of a row in a 64-bit register and, with the odd beat that follows, stores the 128-bit word into a write buffer of two entries. A word is therefore stored at most once every two beats, and two stores are at least two cycles apart.
+
+A first beat that cuts a row while an even beat is held stores that beat as the low half of its word in the cycle of the cut. The high half is then undefined, like every missing element of a cut row, and every element that arrived is kept. A core reset discards the held beat with the rest of the state. A row is complete when its sixteenth word, or the word that closes a cut row, is taken into the write buffer. That is the cycle in which release 1.2 takes the row's last beat, so the row-complete flag and every latency counted from it are release 1.2's.
+
+A write fires in a cycle in which no read of its bank is registered, frozen or not, as in release 1.2. Outside a freeze a bank is read in at most two cycles in a row (phases A and B), so a write waits at most ``w = 2`` cycles. The buffer's depth follows from that. A word stored in cycle ``c`` occupies an entry from cycle ``c + 1`` up to the cycle in which it fires, ``1 + w`` cycles, and the buffer's full flag is registered, so an entry that a write frees does not count in the cycle of that write. A store in cycle ``c`` then meets the words stored at ``c - 2``, ``c - 4`` and so on that still wait, at most ``floor((1 + w) / 2)`` of them, which is one. Two entries therefore take a store in every cycle that has one, and one entry would hold the port for a cycle at every wait. Release 1.2 stores every beat and its writes wait one cycle, so its two entries hold the port for one cycle at a time.
+
+In a freeze the read flags hold, and a write to a bank whose read is held waits until the freeze ends. No depth covers a freeze, whose length follows ``res_ready``. Once the two entries, the held beat, the port register and the skid register are full, ``act_ready`` is low until the writes resume, as in release 1.2.
+
+Read phases and fetch registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row reads 128 bits from its bank once every 16 k steps. Every bank has one read address register and read flag, loaded from the arbiter's early step register (below). The rows of lanes 0 to 3 register their reads at the early step with ``k mod 16 = 0`` (phase A), and the rows of lanes 4 to 7 at the next (phase B). No bank is therefore read twice in one cycle. Each row has a 128-bit fetch register between the gather crossbar, a 4-to-1 selection of 128 bits, and its 64-bit row register. The fetch register of a row that is not in the group loads zeros at phase A, so its operands are zero, as in release 1.2.
+
+The edges below are counted from the edge ``T`` at which the step register takes a step with ``k mod 16 = 0``:
+
+====== =============================================================================================
+Edge   Activation path
+====== =============================================================================================
+T - 2  the early step register takes step ``k``, and phase A's reads are decoded from it
+T - 1  phase A's address registers and read flags load, and phase B's reads are decoded
+T      phase A's banks read, phase B's address registers and read flags load
+T + 1  phase A's fetch registers load, phase B's banks read
+T + 2  phase B's fetch registers load
+T + 3  every row register takes the low half of its fetch register, for steps ``k`` to ``k + 7``
+T + 11 every row register takes the high half, for steps ``k + 8`` to ``k + 15``
+T + 16 the next window's phase A banks read
+====== =============================================================================================
+
+The capture at ``T + 3`` is release 1.2's row register capture, edge 2 of its MAC pipeline for step ``k``, whose address register loads at ``T + 1``, so the byte select, the broadcast and the operand registers time as in release 1.2, and the weight path and both latency bounds are unchanged. A fetch register holds its word from ``T + 1`` or ``T + 2`` until the high half is taken at ``T + 11``, and is free from then to its next load at ``T + 17`` or ``T + 18``. A bank is read in at most 2 of any 16 cycles, so a write waits only in those cycles and in a freeze.
+
+Between groups that follow each other, the next group's first step ``S`` is ``T + 16`` for the last window ``T`` of the group before. The new group's banks read at ``S`` and ``S + 1`` and its fetch registers load at ``S + 1`` and ``S + 2``, after the old group's last high half was taken at ``S - 5``. Its low half reaches the row registers at ``S + 3``, the edge at which the old group's last step (held from ``S - 1``) takes its byte from them, as in release 1.2. Each row's one-hot gather select loads at ``S - 1``, the edge after the new group's commit, and holds through the group. The old group's last fetch load is at ``S - 14``, so the change meets no load in use.
+
+Early group commit
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2's arbiter decides a group in the cycle before its first step, which is too late for two reads of one bank that must both be in their fetch registers for the capture at ``S + 3`` (finding D1 of the design review). ``group_arbiter_wide`` keeps release 1.2's choice, release and wait rules, but its step register becomes an early step register that runs two cycles ahead. At the boundary of the early steps it commits the next group's rows, gather selects and first read addresses, so a group committed at edge ``S - 2`` takes its first step at ``S``. A delay line of two stages, held by the freeze request as the step register is, gives the step and group fields (``step_valid``, ``step_k``, first, last, buffer, rows, expert and pass) to the weight path, the gather pipeline behind the fetch registers and the drain. Everything after release 1.2's step register therefore times as before. Lanes are popped two edges after the commit, which is at the first step ``S``, where release 1.2 pops at ``S + 2``.
+
+The commit moves the latencies that end in a first step:
+
+- From idle, a group's first step comes two cycles later than in release 1.2, at the latest of ``L + 9`` from its row's last beat, ``D + 10`` from its routing word's decision and ``W + 5`` from its tile's last beat, so a result leaves no sooner than 274 cycles after its row's last beat.
+- A tile that becomes resident in the two cycles between a commit and the first step that it serves waits for the next boundary, so the overdue bound grows from 523 to 525 core cycles.
+- A group that waits through a freeze is committed at the edge after the last frozen cycle at the earliest and takes its first step two edges later, where release 1.2 takes it at that edge.
+- Groups still follow each other without a gap, so the array's utilization and the throughput model's figures stand.
+
+The interface specification's section on the derivative gives every figure at the ports.
+
+Freeze of the fetch registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the read side freezes one edge ahead of the array, straight from the request register, and the fetch registers freeze with the capture stage (finding D2):
+
+============================================== ======================================================
+Registers                                      Held by
+============================================== ======================================================
+early step register and its delay line         request register (``freeze_rd``), from the next edge
+bank read address registers and read flags     request register, from the next edge
+ingress copy of the read flags, gather selects request register, from the next edge
+gather step flags ahead of the capture stage   request register, from the next edge
+SRAM read enables                              masked by the request register in the same cycle
+fetch register enables                         capture replica (``freeze_act_capture``)
+row registers and the activation step flags    capture replica
+row broadcast registers                        broadcast replica (``freeze_act_broadcast``)
+array columns                                  column replicas (``freeze_column``), as in release 1.2
+============================================== ======================================================
+
+The fetch register enables are a registered copy of the reads that fired. A bank reads at edge ``X`` only when its enable was high in cycle ``X - 1``, so the request register was low in that cycle, and the capture replica, which is the request delayed by one edge, is then low in cycle ``X``. The fetch register therefore takes the word at ``X + 1`` whatever the request does after ``X - 1``. D2's failing case is such a read. The request sets at ``R`` while phase B's address was registered at ``R - 1``, so the bank reads at ``R`` and the fetch register loads at ``R + 1``, one edge before the replica holds it. A read whose address is registered but whose enable is masked stays in its address register and fires at the first edge after the request falls, and its word is captured at the next edge, when the replica has fallen too. No read is therefore lost at either phase, at a group's first reads or at its last. Fetch registers held from the request register itself would miss the read at ``R`` and later take the macro's unknown output. The design's assertion that no read is in flight across a frozen capture edge (``read_never_lost``) covers the fetch enables.
+
+Gather timing
+~~~~~~~~~~~~~
+
+The gather crossbar becomes a 4-to-1 selection of 128 bits for each row, and a flank bank's read data crosses up to about 140 um to the fetch registers. The path from the SRAM's clock to a fetch register must fit in one cycle at SS:
+
+===================================================== =========
+Item                                                  ps at SS
+===================================================== =========
+clock period                                          889
+setup uncertainty                                     -27
+OCV on the clock and data paths                       about -45
+setup of the fetch register                           about -25
+SRAM access, 218 ps derated by 10%                    -240
+left for the channel buffer, wire and selection       about 550
+===================================================== =========
+
+Each read-data bit is buffered in its bank's channel (Floorplan, below). A buffer of four times the unit drive takes about a quarter of the unit drive's 6.4 ps per fF, so it drives the 24 fF of 140 um of wire (0.173 fF per um) in about 40 ps, and the wire's own resistance (32.3 ohm per um) adds about 55 ps (half of r x c x 140 um squared). The 4-to-1 selection is two levels of AND-OR logic, about 60 ps, one level fewer than release 1.2's 8-to-1. With the buffer's own delay and the fan-out to five rows' selections these take about 180 ps, which leaves about 370 ps. Release 1.2's read paths, from banks along the whole north row to its 8-to-1 crossbar, kept +194.1 ps at the grade's 800 ps in sign-off's timing of its layout (run R17), about +283 ps at 889 ps. The SRAM's 50 ps clock lead is not counted. Every figure through an SRAM rests on its typical-only view and is an estimate. A path that misses is cut in the RTL, not by an exception.
+
+Floorplan
+~~~~~~~~~
+
+A 256x128 bank is 84 um tall, and its pins stand on its west edge on M4, whose wires run east and west, so it cannot be turned. Four of them in a north row would leave about a quarter of the core's height for the array, the crossbar, the drain and the ingress. The banks therefore stand as two mirrored pairs on the flanks, hanging from the top of the core, each pair facing a channel of 10 um that holds the banks' input and capture registers, their hold buffers and the read-data buffers. The weight buffers stay a mirrored pair at the north centre. At release 1.2's x positions for banks 0, 1, 6 and 7 the macros stand as follows (origins and extents in um):
+
+=============== =========== ================== =================
+Instance        Orientation x                  y
+=============== =========== ================== =================
+``u_act_bank0`` mirrored    4.260 to 20.980    27.744 to 111.744
+``u_act_bank1`` as drawn    30.980 to 47.700   27.744 to 111.744
+``u_wgt_buf0``  mirrored    91.140 to 107.860  69.744 to 111.744
+``u_wgt_buf1``  as drawn    117.860 to 134.580 69.744 to 111.744
+``u_act_bank2`` mirrored    178.020 to 194.740 27.744 to 111.744
+``u_act_bank3`` as drawn    204.740 to 221.460 27.744 to 111.744
+=============== =========== ================== =================
+
+The spare width of 3.18 um at each end of the core lies under a placement blockage, and the floorplan script places a tap in every channel row, as in release 1.2. The array lies between the pairs, columns 0 to 7 from west to east above their result pins. Release 1.2's final DEF places the 256 result data pins between x 50.2 and 179.6 um, so column 7's last lanes pass below ``u_act_bank2``. The fetch and row registers lie in a band between the weight buffers and the array, and each row's broadcast runs along its row. The routing and activation ingress, the queues, the slot table and the arbiter lie in the south-west, below and beside the west pair and near their pins, and the weight ingress in the south-east below the east pair.
+
+Bank 3 stands east of the last ``VSS`` bump column, where release 1.2's bank 7 stood, and its current takes bank 7's path, west on M8 to the M9 strap at x 195.6 um (run R31). Its centre must therefore lie at or west of bank 7's, x 213.1 um, which the positions above meet exactly, so that no M8 path on the way is longer than release 1.2's. Its current per unit area must also stay at release 1.2's (Power grid and drop, below), which holds its read-data load to release 1.2's. Release 1.2's hand-off SPEF gives ``u_act_bank7``'s 64 read-data nets 0.74 pF, about 11.6 fF a net, so a 256x128's 128 nets may carry 1.48 pF. Wire alone gives a net that crosses 140 um about 24 fF, so every read-data bit is buffered in the bank's channel, beside its pin, and the bank drives only that buffer.
+
+About 830 flip-flops are added: 640 in the five fetch registers, 126 in the write buffer (two entries of a 128-bit word, an 8-bit address and a 2-bit bank, against release 1.2's 64-bit data and 3-bit bank) and the 64 of the held beat. The delay line adds 104 more (two stages of 52 bits), and the bank address registers, gather selects and the ingress's copy of the read flags lose 60 with half the banks, so the net is about 875. At 0.29 um2 each (``DFFHQNx1``) they take about 255 um2. The six SRAMs take 7,022 um2, as release 1.2's ten did (4 x 16.72 x 84 + 2 x 16.72 x 42 um2). With release 1.2's 6,039 um2 of cells at freeze, the utilization at the floorplan is (6,039 + 255 + 7,022) / 24,748 = 53.8% for the flip-flops alone. The enables and the selection of the wider write path add logic beside them, and about 25 um2 of it makes the 53.9% of the design review, which the plan's 54% rounds. The derivative's synthesis gives the figure, which must lie inside the floorplan check's band of 53% +/- 2%, since the outline is frozen.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The drop analysis counts 6 mW for each ``fakeram_256x128``, the requirements' 3 mW per 256x64 SRAM scaled by its width, and 3 mW for each weight buffer, 30 mW in all as in release 1.2 but on six instances in place of ten. The derivative's drop must not exceed release 1.2's on either rail, 1.16% on ``VDD`` and 1.43% on ``VSS`` (run R13), so that the cluster keeps its share of the 3%.
+
+A bank's 6 mW is 9.5 mA at 0.63 V. The view adds its own power, the same 0.13 mW of leakage as a 256x64 and, at release 1.2's load per net, twice a 256x64's 0.13 mW of read-data switching (run R31), so a bank draws about 6.4 mW, 10.2 mA at 0.63 V. Release 1.2's bank 7 drew 3.28 mW (run R31), 5.2 mA at 0.63 V. The drop analysis itself runs at the typical corner's 0.7 V, where every current is a tenth lower, and the comparison holds at either voltage. The current enters the grid through the macro's M4 supply stripes, 110 or 111 of each net on a 256x128 and 56 on a 256x64, and leaves them at the M5 straps that cross them. On release 1.2's 5.4 um pitch three straps of each net cross a bank 16.72 um wide. Over a 256x128 each then carries 10.2 / 3 = 3.4 mA along 84 um, 40 uA per um, and over release 1.2's bank 7 each carried 5.2 / 3 = 1.74 mA along 42 um, 41 uA per um. Each M4 stripe carries about 93 uA in both. Every stripe's leg to its strap, every M5 segment and every via up to the M6 straps, which cross each strap every 5.4 um, so carries what it carried in release 1.2, and 5.4 um is the pitch that a bank's current needs. Three straps of each net must therefore cross every bank at release 1.2's offsets from its edges, which the core grid gives at the positions above.
+
+The bank's current reaches M8 over twice the height of a 256x64, on twice as many M8 straps, so each M8 strap on bank 3's way west carries about what it carried for bank 7 (1.74 mA at most in run R31), and bank 3's pin stays at release 1.2's 10.04 mV (1.43%) only while its position and its current per unit area stay as derived above. The weight buffers and their 3 mW are unchanged.
+
+Every channel row gets an M5 strap of each net near each of its ends, found by query from the macros' halos, so that every followpin in a channel has a via stack within about half a row's length, fed from both ends. In the spare-cell base the channel rows, 5.83 um long, had one stack per rail and dead ends of 4.4 to 5.4 um, and the ``VDD`` drop followed the clock tree's buffers to whichever dead end they landed on (run R31). The flank channels hold about 311 rows each, 84 um of rows against release 1.2's 42 um.
+
+The figures above rest on release 1.2's records and on the SRAMs' typical-only views, so they are estimates until the derivative's own sign-off run measures its drop and power.
