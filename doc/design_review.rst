@@ -557,3 +557,80 @@ The spare plan (the specification's section on the spare-cell base) was read aga
      - low
      - The check names such nets under ``--used`` and fails on them otherwise. A later ECO stage sets the mark again after it takes spares. Revision 3's database is released and keeps the two unmarked nets.
      - ``make rev3-spares-check`` on R30's revision 3 names both nets. The base's check fails with revision 3's marks.
+
+Wide-bank derivative
+--------------------
+
+The plan of ``gemm_slice_wide`` (the specification's section on the wide-bank derivative) was read before its RTL was written, and the reading found two faults, D1 and D2, and four lesser points, D3 to D6. Their fixes lie in the plan, in the derivative's arbiter and gather unit, in the specification's and the interface specification's sections on the derivative, in its floorplan and in its locked limits. The specification of the derivative was then read against the RTL's decisions and the plan, as revision 2's change was before its patch, and that reading found W1 to W6. Bench runs are those of the testbench under the derivative's design description, whose defines carry the figures of the interface specification's section on the derivative.
+
+The other cases worked through gave no fault. A row whose closing word is word 0, because it was cut after one or two beats, is taken into the write buffer at the edge after its last beat and written at most three edges later outside a freeze, while a group that takes the row reads it nine edges after that beat at the earliest. A write can wait through a freeze only behind a read held at one of a group's read steps, which lie at least 14 steps before the group's end, so the arbiter never commits a group while a write of one of its rows still waits. Each row's gather select changes at the edge after the commit, 13 edges after the last fetch load of the group before and two before the first of the new group. After a freeze the held reads fire in their order, phase A before phase B, so a bank is still read in at most two cycles in a row and in at most 2 of any 16 cycles. The freeze bound of three cycles, the weight bound of four and the minimum reset lengths stand, since the replicas, the weight path and the reset distribution are release 1.2's. The plan takes the fetch registers' hold from the column replicas and the RTL from the capture replica (``freeze_act_capture``). Both are one edge behind the request register, so the timing is the same, and the specification names the capture replica.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - A group has rows on lanes 0 and 4, which share bank 0. Both fetch words must be in place for the row registers' capture at ``S + 3``, so the bank must read at ``S`` and ``S + 1`` with addresses decoded in cycles ``S - 2`` and ``S - 1``, but release 1.2's arbiter chooses the group only in cycle ``S - 1``. Kept as it is, every group's first step slips two cycles, and groups no longer follow each other exactly ``DEPTH`` cycles apart.
+     - high
+     - ``group_arbiter_wide`` commits the next group's rows, gather selects and first read addresses two cycles before its first step, and a delay line of two stages gives the step and group fields to the rest of the pipeline as release 1.2 times them. The interface specification's section on the derivative gives the figures that move (``L + 9``, ``D + 10``, ``W + 5``, 274 and 525 cycles, the queue exit at ``S``), the testbench takes them for this configuration only, and the plan no longer says that the ports and the testbench are unchanged.
+     - ``early_routing``: the rank walk's groups back to back, exactly ``DEPTH`` apart on either buffer, and an overdue case behind a cut tile. ``directed``: the overdue cases at ``AGE_LIMIT`` 2 and 8 against 525 cycles. Every run: no result sooner than 274 cycles after its row's last beat.
+   * - D2
+     - The freeze request register sets at ``R`` while phase B's address was registered at ``R - 1``, so bank 0 reads at ``R``. With the fetch registers held from the request register, the lane-4 row's fetch register never takes that word, and after the freeze it takes the macro's unknown output, so the token's eight sums are wrong.
+     - high
+     - Only the early step register and its delay line, the read address registers and flags, the ingress's copy of the flags and the SRAM enables freeze from the request register. The fetch enables are a registered copy of the reads that fired, held by the capture replica one edge later, so the read at ``R`` is captured at ``R + 1``. The assertion ``read_never_lost`` covers the fetch enables.
+     - ``make mutant-tests``: the hand-made copy of ``act_gather_wide`` whose fetch registers freeze from the request register must fail. ``backpressure`` and its ``freeze`` part, bit-exact with the simulation model returning garbage in every cycle without a read. To be covered by the testbench's cases that start groups 1 to 6 cycles after a last step with the drain occupied, at both read phases, and freeze each phase of a group's first reads.
+   * - D3
+     - Bank 3 stands wholly east of the last ``VSS`` bump column, where release 1.2's bank 7 stood with the worst ``VSS`` point (1.43%). With about the same current per unit area, its pin meets 1.43% only if the bank stands no further east and its read-data load stays at release 1.2's.
+     - low
+     - The specification bounds bank 3's centre at or west of x 213.1 um, places the pairs at release 1.2's x positions of banks 0, 1, 6 and 7, holds the read-data load to 11.6 fF a net (W1) and derives the M5 straps over each bank and at each end of every channel row.
+     - To be covered by the derivative's floorplan check (bank 3's centre) and by sign-off's drop analysis of the derivative, at most 1.16% on ``VDD`` and 1.43% on ``VSS``.
+   * - D4
+     - The interface specification gives 8 banks, a group of heads "each from a different bank" and an activation port held a cycle at a time while a bank is read. On the derivative two rows of a group share a bank, and the port is held only in a freeze.
+     - low
+     - A section of its own in the interface specification: 4 banks and 8 lanes, heads from different lanes, the write waits and the two-entry buffer, ``act_ready`` outside and inside a freeze, and every figure that moves.
+     - Every run of the testbench on the derivative, and ``make docs-check``.
+   * - D5
+     - The plan gives 53% at the floorplan, while about 830 added flip-flops and the unchanged SRAM area give about 53.9%.
+     - low
+     - The specification derives 53.8% for the flip-flops alone and about 53.9% with their logic, inside the floorplan check's band of 53% +/- 2%.
+     - To be covered by the derivative's floorplan check, which prints the utilization.
+   * - D6
+     - The locked limits count 3 mW for each ``fakeram_256x64`` and nothing for a ``fakeram_256x128``, so the drop analysis would leave most of the banks' current out.
+     - low
+     - The derivative's locked limits add 6 mW for each ``fakeram_256x128``.
+     - ``signoff validate signoff/gemm_slice_wide.limits.toml`` reads the keys, types and limits as valid. Sign-off's power and drop analyses of the derivative.
+   * - W1
+     - The plan holds bank 3's read-data load to release 1.2's, 0.74 pF over bank 7's 64 nets (11.6 fF a net), but a flank bank's read data crosses up to 140 um to the fetch registers, about 24 fF a net of wire alone. Unbuffered, bank 3's 128 nets carry about 3.1 pF, its read-data switching rises from about 0.25 mW to about 0.53 mW, and at about 1.1 mV per mA of its own current (release 1.2's 10.04 mV over bank 3's 9.2 mA at 0.7 V) its pin reads about 10.5 mV, 1.50% against 1.43% (an estimate on the typical-only view).
+     - medium
+     - Every read-data bit is buffered in the bank's channel beside its pin, so the bank drives only that buffer. The specification's gather budget counts the buffer and the 140 um of wire.
+     - Sign-off's drop analysis of the derivative. To be covered by a sum of each bank's read-data capacitance over the derivative's hand-off SPEF, at most 1.48 pF.
+   * - W2
+     - The plan lets the next group's first reads land in the fetch registers during the last half-window of the group before. Taken as written, a read at the old group's step 248 loads the fetch registers two edges before the row registers take the old group's last high half, so the old group's last eight steps multiply the new group's elements.
+     - medium
+     - The specification gives the edges. The new group's banks read at its first step ``S`` and at ``S + 1``, and its fetch registers load at ``S + 1`` and ``S + 2``, after the old high half is taken at ``S - 5``. Only the commit falls in the old group's last half-window.
+     - ``workload`` and the rank walk of ``early_routing``, groups back to back with every result checked against the model.
+   * - W3
+     - The plan's review and the RTL's decisions name ``STARVED``'s count as a figure that moves, but the derivative keeps release 1.2's register file, so ``STALLS`` is not mapped and a start-up count test reads 0 with SLVERR at 0x018. ``STATUS.QUEUED``, which is mapped, moves unnamed: the lanes are popped two edges after the commit, at the first step ``S``, where release 1.2 pops at ``S + 2``.
+     - low
+     - The interface specification's section states the revision 1 map, gives ``STARVED``'s figures only for a part that adds revision 2's counts, and gives the queue exit at ``S``.
+     - ``csr`` on the derivative: ``ID`` 0x53474D31 and SLVERR at 0x018. The two-cycle move of ``QUEUED`` is not checked at the ports, since the testbench polls ``STATUS`` across the clocks.
+   * - W4
+     - The derivative reads release 1.2's ``ID`` and keeps its cell name, while its overdue bound is 525 cycles. A cluster that sets a time-out from release 1.2's 523 cycles flags a pair at 524 or 525, and neither software nor the views' cell name tells the two parts apart.
+     - low
+     - None in the RTL, which keeps release 1.2's register file for every configuration built from it. The integration notes say that the part is told by the views that the cluster takes, and that the cluster uses the derivative's figures with them.
+     - ``csr`` on the derivative reads 0x53474D31. The integration notes' section on the derivative.
+   * - W5
+     - The plan sizes the write buffer for the two read cycles and for a freeze. A freeze lasts as long as ``res_ready`` stays low, so no depth covers it: with ``res_ready`` low for 400 cycles and a row streaming into a bank whose read is held, the two entries, the held beat, the port register and the skid register fill within a few cycles, and ``act_ready`` stays low for the rest of the freeze.
+     - low
+     - The buffer is sized for the two read cycles only (two entries), and the port is held in a freeze, as in release 1.2. The specification derives the depth, and the interface specification says that ``act_ready`` falls only in a freeze and a reset.
+     - The skid cases of ``early_routing``, which stream a row into a frozen slice.
+   * - W6
+     - The plan's 830 added flip-flops leave out the arbiter's delay line, two stages of 52 bits, and the 60 bits that the halved bank count removes from the read address registers, the gather selects and the ingress's copy of the read flags, so a synthesis count differs from the plan by about 45.
+     - low
+     - The specification counts about 875 flip-flops (255 um2) and derives the utilization from them.
+     - To be covered by the derivative's synthesis and its floorplan check.
