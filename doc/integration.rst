@@ -364,3 +364,35 @@ Arc against the base               Largest change, SS Largest change, FF
 ================================== ================== ==================
 
 A cluster that takes revision 3 in place of the base re-times its AXI4-Lite and scan paths with revision 3's models and keeps the base's results for the streams.
+
+Wide-bank derivative
+--------------------
+
+``gemm_slice_wide`` is the slice with its activations in four ``fakeram_256x128`` banks, for a cluster that takes fewer and larger SRAM instances (the specification's section on the wide-bank derivative). It drops into the cluster's floorplan in release 1.2's place: the outline, the rows, every pin with its layer, shape and position, the pin order, the M8 and M9 straps and the bump sites are release 1.2's. Its netlist, placement and clock tree are its own, so its timing models are too, and a cluster that takes it re-times every path to and from the block with them.
+
+Views
+~~~~~
+
+``make wide-views`` builds the views under ``build/wide/views`` with release 1.2's file names, and ``make wide-signoff`` signs the derivative off. The cell in every view is named ``gemm_slice``, as release 1.2's is, and ``ID`` reads 0x53474D31 in both parts, so neither the netlist nor software tells them apart. A cluster knows which part it holds from the views that it took, and a chip can hold only one of the two, since they share a cell name.
+
+Ports
+~~~~~
+
+The ports are release 1.2's in name, width, clock and position. Their behaviour differs in the places that the interface specification's section on the derivative gives: the rows stand in four banks, and a group's rows come from different lanes, two of which can share a bank. A group's first step from idle comes two cycles later than in release 1.2, so a result leaves no sooner than 274 cycles after its row's last beat, and the overdue bound is 525 cycles. The activation port holds a beat only in a freeze. A cluster that times any of these from release 1.2's figures must take the derivative's.
+
+SRAMs
+~~~~~
+
+The derivative holds six SRAMs: ``u_act_bank0`` to ``u_act_bank3`` are ``fakeram_256x128``, and ``u_wgt_buf0`` and ``u_wgt_buf1`` stay ``fakeram_256x64``. The block's GDS carries each as an empty cell of its name, so the cluster must merge the layouts of both macros before chip-level DRC and LVS. Both have a typical timing view only, so every figure through an SRAM pin, and the SRAMs' share of power and drop, is an estimate. The two views give the same energy for every access at either width, so the banks' power at the workload is an estimate as well.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The drop analysis counts 6 mW for each ``fakeram_256x128`` and 3 mW for each weight buffer, 30 mW in all, as release 1.2 counts on its ten SRAMs. The derivative's target is release 1.2's own drop, 1.16% on ``VDD`` and 1.43% on ``VSS``, which leaves the cluster 1.57% on the worse rail. The block's own static drop at release 1.2's bump sites, at the workload's power, is measured by sign-off in the derivative's release run, and the table gives it with the share that it leaves the cluster. A cluster must not plan its own share from the derivative until that run is recorded.
+
+====== ======================== ============================ ================= ==================
+Rail   Block's drop             Block's share of the 3%      Left to cluster   Worst point
+====== ======================== ============================ ================= ==================
+VDD    not yet measured         not yet measured             not yet measured  not yet measured
+VSS    not yet measured         not yet measured             not yet measured  not yet measured
+====== ======================== ============================ ================= ==================
