@@ -563,7 +563,7 @@ Wide-bank derivative
 
 The plan of ``gemm_slice_wide`` (the specification's section on the wide-bank derivative) was read before its RTL was written, and the reading found two faults, D1 and D2, and four lesser points, D3 to D6. Their fixes lie in the plan, in the derivative's arbiter and gather unit, in the specification's and the interface specification's sections on the derivative, in its floorplan and in its locked limits. The specification of the derivative was then read against the RTL's decisions and the plan, as revision 2's change was before its patch, and that reading found W1 to W6. Bench runs are those of the testbench under the derivative's design description, whose defines carry the figures of the interface specification's section on the derivative.
 
-The other cases worked through gave no fault. A row whose closing word is word 0, because it was cut after one or two beats, is taken into the write buffer at the edge after its last beat and written at most three edges later outside a freeze, while a group that takes the row reads it nine edges after that beat at the earliest. A write can wait through a freeze only behind a read held at one of a group's read steps, which lie at least 14 steps before the group's end, so the arbiter never commits a group while a write of one of its rows still waits. Each row's gather select changes at the edge after the commit, 13 edges after the last fetch load of the group before and two before the first of the new group. After a freeze the held reads fire in their order, phase A before phase B, so a bank is still read in at most two cycles in a row and in at most 2 of any 16 cycles. The freeze bound of three cycles, the weight bound of four and the minimum reset lengths stand, since the replicas, the weight path and the reset distribution are release 1.2's. The plan takes the fetch registers' hold from the column replicas and the RTL from the capture replica (``freeze_act_capture``). Both are one edge behind the request register, so the timing is the same, and the specification names the capture replica.
+The other cases worked through gave no fault. A row whose closing word is word 0, because it was cut after one or two beats, is taken into the write buffer at the edge after its last beat and written at most three edges later outside a freeze, while a group that takes the row reads it nine edges after that beat at the earliest. The design asserts that no bank reads a word that still waits in the write buffer (``read_after_write``). A write can wait through a freeze only behind a read held at one of a group's read steps, which lie at least 14 steps before the group's end, so the arbiter never commits a group while a write of one of its rows still waits. Each row's gather select changes at the edge after the commit, 13 edges after the last fetch load of the group before and two before the first of the new group. After a freeze the held reads fire in their order, phase A before phase B, so a bank is still read in at most two cycles in a row and in at most 2 of any 16 cycles. The freeze bound of three cycles, the weight bound of four and the minimum reset lengths stand, since the replicas, the weight path and the reset distribution are release 1.2's. The plan takes the fetch registers' hold from the column replicas and the RTL from the capture replica (``freeze_act_capture``). Both are one edge behind the request register, so the timing is the same, and the specification names the capture replica.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +582,7 @@ The other cases worked through gave no fault. A row whose closing word is word 0
    * - D2
      - The freeze request register sets at ``R`` while phase B's address was registered at ``R - 1``, so bank 0 reads at ``R``. With the fetch registers held from the request register, the lane-4 row's fetch register never takes that word, and after the freeze it takes the macro's unknown output, so the token's eight sums are wrong.
      - high
-     - Only the early step register and its delay line, the read address registers and flags, the ingress's copy of the flags and the SRAM enables freeze from the request register. The fetch enables are a registered copy of the reads that fired, held by the capture replica one edge later, so the read at ``R`` is captured at ``R + 1``. The assertion ``read_never_lost`` covers the fetch enables.
+     - Only the early step register and its delay line, the read address registers and flags, the ingress's copy of the flags and the SRAM enables freeze from the request register. The fetch enables are a registered copy of the reads that fired, held by the capture replica one edge later, so the read at ``R`` is captured at ``R + 1``. The assertion ``fetch_never_lost`` holds every fetch enable to the reads that fired one edge before, beside release 1.2's ``read_never_lost``.
      - ``make mutant-tests``: the hand-made copy of ``act_gather_wide`` whose fetch registers freeze from the request register must fail. ``backpressure`` and its ``freeze`` part, bit-exact with the simulation model returning garbage in every cycle without a read. To be covered by the testbench's cases that start groups 1 to 6 cycles after a last step with the drain occupied, at both read phases, and freeze each phase of a group's first reads.
    * - D3
      - Bank 3 stands wholly east of the last ``VSS`` bump column, where release 1.2's bank 7 stood with the worst ``VSS`` point (1.43%). With about the same current per unit area, its pin meets 1.43% only if the bank stands no further east and its read-data load stays at release 1.2's.

@@ -607,7 +607,7 @@ row broadcast registers                        broadcast replica (``freeze_act_b
 array columns                                  column replicas (``freeze_column``), as in release 1.2
 ============================================== ======================================================
 
-The fetch register enables are a registered copy of the reads that fired. A bank reads at edge ``X`` only when its enable was high in cycle ``X - 1``, so the request register was low in that cycle, and the capture replica, which is the request delayed by one edge, is then low in cycle ``X``. The fetch register therefore takes the word at ``X + 1`` whatever the request does after ``X - 1``. D2's failing case is such a read. The request sets at ``R`` while phase B's address was registered at ``R - 1``, so the bank reads at ``R`` and the fetch register loads at ``R + 1``, one edge before the replica holds it. A read whose address is registered but whose enable is masked stays in its address register and fires at the first edge after the request falls, and its word is captured at the next edge, when the replica has fallen too. No read is therefore lost at either phase, at a group's first reads or at its last. Fetch registers held from the request register itself would miss the read at ``R`` and later take the macro's unknown output. The design's assertion that no read is in flight across a frozen capture edge (``read_never_lost``) covers the fetch enables.
+The fetch register enables are a registered copy of the reads that fired. A bank reads at edge ``X`` only when its enable was high in cycle ``X - 1``, so the request register was low in that cycle, and the capture replica, which is the request delayed by one edge, is then low in cycle ``X``. The fetch register therefore takes the word at ``X + 1`` whatever the request does after ``X - 1``. D2's failing case is such a read. The request sets at ``R`` while phase B's address was registered at ``R - 1``, so the bank reads at ``R`` and the fetch register loads at ``R + 1``, one edge before the replica holds it. A read whose address is registered but whose enable is masked stays in its address register and fires at the first edge after the request falls, and its word is captured at the next edge, when the replica has fallen too. No read is therefore lost at either phase, at a group's first reads or at its last. Fetch registers held from the request register itself would miss the read at ``R`` and later take the macro's unknown output. The design asserts that no read is in flight across a frozen capture edge (``read_never_lost``, as in release 1.2) and that every fetch register whose read fired is enabled at the next edge (``fetch_never_lost``).
 
 Gather timing
 ~~~~~~~~~~~~~
