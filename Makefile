@@ -290,9 +290,11 @@ equiv-place: $(EQ_PLACE)/passed
 # share of SLVT cells in the placed netlist, held to the specification's 32%
 SLVT_LIMIT_PCT := 32
 
-# $(call vt_share,NETLIST)
+# $(call vt_share,NETLIST); a netlist whose modules do not all end is cut short and fails
 vt_share = awk -v limit=$(SLVT_LIMIT_PCT) '$$1 ~ /_ASAP7_75t_(L|R|SL)$$/ && $$1 !~ /^(TAPCELL|FILLER|DECAP)/ { total++; if ($$1 ~ /_SL$$/) slvt++ } \
-	END { share = total ? 100 * slvt / total : 100; printf "vt-check: %d of %d cells are SLVT, %.1f%% (at most %d%%)\n", slvt, total, share, limit; exit share > limit }' $(1)
+	$$1 == "module" { open++ } $$1 == "endmodule" { open-- } NF { last = $$1 } \
+	END { if (last != "endmodule" || open != 0) { printf "vt-check: FAIL, %s does not end with the endmodule of every module, so it was cut short\n", FILENAME; exit 1 } \
+	share = total ? 100 * slvt / total : 100; printf "vt-check: %d of %d cells are SLVT, %.1f%% (at most %d%%)\n", slvt, total, share, limit; exit share > limit }' $(1)
 
 vt-check: $(PLACE_NETLIST)
 	@$(call vt_share,$<)

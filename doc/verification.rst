@@ -358,8 +358,8 @@ These cover targets that the sign-off command does not measure. Each exits non-z
      - placed cells within 15% of 50,000
      - a target of 30,000
    * - ``make vt-check-final``
-     - SLVT share at most 32%
-     - a limit of 1%
+     - SLVT share at most 32%, in a netlist that ends with the endmodule of every module
+     - a limit of 1%, a copy of R33's base netlist cut at line 300,000
    * - ``make control-units``
      - the control units alone at the design's ``ROWS``, with the stale-head cases, in short form (in CI)
      - the arbiter before the fix of finding T1, a missing ``ROWS`` parameter
@@ -406,6 +406,18 @@ Standing targets
 ``signoff/targets.toml`` holds the targets that sign-off does not measure, and those that its bars hold more loosely than a release asked, 32 in all: 5 of release 1.2, 2 of revision 2, 9 of the grade, 10 of the base and 6 of revision 3. Each names its figure, bound, source file and the release that set it, with the requirement, the specification's section or the release's targets that it traces to. Each configuration's own checks end with its targets check, after its sign-off run and the reports that it reads. The base's power target is a share of revision 2's four groups, so under ``make signoff`` the base's own checks wait for revision 2's sign-off run.
 
 The check was run on R30's build. Every configuration passed, with 26 targets met and 6 missed and listed: the grade's hold classes and ``VSS`` drop, the base's hold classes and drops on both rails, and revision 3's spare reach. R30 ran no tree correlation on the grade, so its need at 0 ps was computed again from R30's grade database and sign-off run with ``make grade-tree-correlation`` in another build folder. R30's spare check wrote no report file, so the two spare reports were written by hand from the figures that the check printed on R30's final DEFs.
+
+The SLVT reader fails on a netlist whose modules do not all end with ``endmodule``, and the hold-class reader on a class table without its closing total line or whose class rows do not add up to it, since either file cut short would otherwise give a figure. On a copy of R33's build with the base's final netlist cut at line 300,000 of 537,771 and its table of sign-off's need at 4 ps cut before the total line, the check failed on both:
+
+.. code-block:: text
+
+    spares_slvt                  unreadable: build/r33_cut/spares/final/gemm_slice.v does not end with the endmodule of every module, so it was cut short
+    spares_hold_buffer_classes   unreadable: build/r33_cut/spares/fp/holds/tree/final/need_4.txt: the table of hold buffers by class has no total line, so it was cut short
+    check_targets: FAIL, spares_slvt: the figure cannot be read
+    check_targets: FAIL, spares_hold_buffer_classes: the figure cannot be read
+    check_targets: 6 met, 2 missed, FAIL
+
+With the scan hops' row taken out of the table in place of the total line it failed with ``the classes hold 587.0 hold buffers against the total line's 637``. The SLVT share of the Makefile (``make vt-check`` and the ``vt-check-final`` targets of every configuration) failed on the same cut netlist with ``vt-check: FAIL, build/r33_cut/spares/final/gemm_slice.v does not end with the endmodule of every module, so it was cut short``, and passes on the five final netlists of R33 and its placed netlist of release 1.2 with the shares that it printed before. The grade's placed cells are now held to at least 42,500 as well as to at most 45,227, as every other configuration's are, and R33's 43,681 meets both.
 
 Weaknesses
 ----------

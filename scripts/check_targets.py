@@ -52,11 +52,22 @@ def drop(target, path):
 def slvt(target, path):
     total = 0
     slvt_cells = 0
+    modules = 0
+    last = ""
     for line in read_text(path).splitlines():
         words = line.split(None, 1)
-        if words and re.search(r"_ASAP7_75t_(L|R|SL)$", words[0]) and not re.match(r"(TAPCELL|FILLER|DECAP)", words[0]):
+        if not words:
+            continue
+        last = words[0]
+        if words[0] == "module":
+            modules += 1
+        elif words[0] == "endmodule":
+            modules -= 1
+        elif re.search(r"_ASAP7_75t_(L|R|SL)$", words[0]) and not re.match(r"(TAPCELL|FILLER|DECAP)", words[0]):
             total += 1
             slvt_cells += words[0].endswith("_SL")
+    if last != "endmodule" or modules != 0:
+        raise Unreadable(f"{path} does not end with the endmodule of every module, so it was cut short")
     if total == 0:
         raise Unreadable(f"{path} has no kit cells")
     return 100 * slvt_cells / total, f"{slvt_cells} of {total} cells"
@@ -123,6 +134,8 @@ def hold_classes(target, path):
     except StopIteration:
         raise Unreadable(f"{path} has no table of hold buffers by class")
     worst = None
+    listed = 0.0
+    total = None
     for line in lines[start + 1:]:
         if not line.strip() or line.startswith("class "):
             if worst is None:
@@ -133,7 +146,9 @@ def hold_classes(target, path):
             raise Unreadable(f"{path}: cannot parse the class row: {line.strip()}")
         name, buffers = match.group(1), float(match.group(2))
         if name == "total":
-            continue
+            total = buffers
+            break
+        listed += buffers
         need = buffers - float(match.group(5) or 0)
         if buffers == 0:
             excess = 0.0
@@ -145,6 +160,10 @@ def hold_classes(target, path):
             worst = (excess, f"{name} {buffers:.0f} against {need:.0f}")
     if worst is None:
         raise Unreadable(f"{path} has no class rows")
+    if total is None:
+        raise Unreadable(f"{path}: the table of hold buffers by class has no total line, so it was cut short")
+    if abs(listed - total) >= 0.5:
+        raise Unreadable(f"{path}: the classes hold {listed:.1f} hold buffers against the total line's {total:.0f}")
     return worst
 
 

@@ -162,9 +162,10 @@ figure = "placed cells"
 reader = "figure"
 file = "{run}/report.json"
 name = "placed_cells"
+min = 42500
 max = 45227
 release = "release 1.5"
-basis = "release 1.5's targets, at most release 1.4's grade"
+basis = "release 1.5's targets, at most release 1.4's grade, and since release 1.8 at least the requirements' 50,000 placed cells less 15%, as for every configuration"
 
 [[target]]
 key = "grade_hold_buffers"
