@@ -442,7 +442,7 @@ Check
 
 ``make spares-check`` counts the spares by kind on the final layout against the plan above and measures every register's distance to the nearest free spare of each kind against the 35 um reach. The don't-touch marks are kept in the routed database and not in the DEF, so the check reads them from the database that the final DEF was written from. It fails on a free combinational spare, tie cell or tie net without the mark, and on a spare flip-flop with it.
 
-After a revision that uses spares (``make rev3-spares-check``), a register beyond reach fails the check unless the miss is listed in ``signoff/pending`` under the revision's key (``rev3_spare_reach``), and a listed key fails it once every register is within reach again. A tie net may lose its mark in an island whose spares are in use. Both targets write the check's figures, one name and value a line, to ``spares_check.txt`` in the configuration's final folder, with the registers beyond reach counted by unit, the first level of the instance name. The floorplan check still holds the die, core and rows to release 1.2's.
+After a revision that uses spares (``make rev3-spares-check``), a register beyond reach fails the check unless the miss is listed in ``signoff/pending`` under the revision's key (``rev3_spare_reach``) in a row that opens with the farthest distance and the count beyond reach that the check prints, and a listed key fails it once every register is within reach again. A tie net may lose its mark in an island whose spares are in use. Both targets write the check's figures, one name and value a line, to ``spares_check.txt`` in the configuration's final folder, with the registers beyond reach counted by unit, the first level of the instance name. The floorplan check still holds the die, core and rows to release 1.2's.
 
 Base settings
 ~~~~~~~~~~~~~

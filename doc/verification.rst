@@ -391,11 +391,11 @@ These cover targets that the sign-off command does not measure. Each exits non-z
      - sign-off's instance power summed by group of cells, against sign-off's total
      - a table with an unknown header
    * - ``make spares-check``, ``make rev3-spares-check``
-     - spares by kind in every island, inputs on the island's tie, outputs open, spare clocks connected, don't-touch marks in the routed database, spares at most 3% of the cell area, every register within 35 um of a free spare of every kind, and after a revision a register beyond reach only with its miss listed in ``signoff/pending``
-     - trial B1's open spare clocks, the base with the reach lowered to 30 um, revision 3 with its key unlisted, the base with the key listed, a free spare's mark cleared, a spare flip-flop marked, a missing or cut list of marks, a missing pending list
+     - spares by kind in every island, inputs on the island's tie, outputs open, spare clocks connected, don't-touch marks in the routed database, spares at most 3% of the cell area, every register within 35 um of a free spare of every kind, and after a revision a register beyond reach only with its miss listed in ``signoff/pending`` under a row that opens with the run's farthest distance and count beyond reach
+     - trial B1's open spare clocks, the base with the reach lowered to 30 um, revision 3 with its key unlisted, the base with the key listed, a free spare's mark cleared, a spare flip-flop marked, a missing or cut list of marks, a missing pending list; on R33's revision 3, the reach lowered to 30 um, rows of 45.0 um and of 215 registers, and the row as release 1.7 left it
    * - ``make targets-check``, and ``rev2-``, ``grade-``, ``spares-`` and ``rev3-targets-check``
-     - every standing target of the configuration in ``signoff/targets.toml`` against the figure that its run gives (sign-off's figures, drop items and power table, the final netlist and DEF, sign-off's hold need by class, the spare check's report and the rerouted nets); a miss passes only where ``signoff/pending`` lists its key, and a figure that cannot be read, a listed target that is met, an own row whose key has a colon and an own row that names no target each fail
-     - on R30's build: the pending list without ``spares_ir_vdd``; a spare report without ``share_pct``; no spare report; a spare report line ``farthest_um 33.8 um``; a row ``spares_share`` on the met share; the row ``spare_base:ir:vdd`` in place of ``spares_ir_vdd``; a row ``spare_ir_vss``, which names no target; the grade's need at 0 ps, which R30 did not write; and the pending list as R30 left it, whose five own rows had colons
+     - every standing target of the configuration in ``signoff/targets.toml`` against the figure that its run gives (sign-off's figures, drop items and power table, the final netlist and DEF, sign-off's hold need by class, the spare check's report and the rerouted nets); a miss passes only where ``signoff/pending`` lists its key under a row that opens with the run's figure at the precision printed, and a figure that cannot be read, a listed target that is met, an own row whose key has a colon, an own row that names no target and an own row that opens with no figure each fail
+     - on R30's build: the pending list without ``spares_ir_vdd``; a spare report without ``share_pct``; no spare report; a spare report line ``farthest_um 33.8 um``; a row ``spares_share`` on the met share; the row ``spare_base:ir:vdd`` in place of ``spares_ir_vdd``; a row ``spare_ir_vss``, which names no target; the grade's need at 0 ps, which R30 did not write; and the pending list as R30 left it, whose five own rows had colons; on a copy of R33's build with the base's ``VSS`` drop edited to 1.60%, on rows that give 1.40% and 1.50% against the run's 1.45%, a row without its figure, a reach row in %, and the pending list as release 1.7 left it, whose two hold-class rows opened with buffer counts
    * - ``make docs-check``
      - every document under ``doc/``, ``runs/`` and ``tools/``, and the README, parses without a warning, and no document outside ``tools/`` names a tool of the tools README's versions table or holds a message code (two to five capitals, a hyphen and three or four digits)
      - ``runs/runs.rst`` and the integration notes before their tables were mended; a copy of R27's record with one of the router's lines, code included, and a sentence naming the router; a tools README whose versions table had lost its heading
@@ -418,6 +418,46 @@ The SLVT reader fails on a netlist whose modules do not all end with ``endmodule
     check_targets: 6 met, 2 missed, FAIL
 
 With the scan hops' row taken out of the table in place of the total line it failed with ``the classes hold 587.0 hold buffers against the total line's 637``. The SLVT share of the Makefile (``make vt-check`` and the ``vt-check-final`` targets of every configuration) failed on the same cut netlist with ``vt-check: FAIL, build/r33_cut/spares/final/gemm_slice.v does not end with the endmodule of every module, so it was cut short``, and passes on the five final netlists of R33 and its placed netlist of release 1.2 with the shares that it printed before. The grade's placed cells are now held to at least 42,500 as well as to at most 45,227, as every other configuration's are, and R33's 43,681 meets both.
+
+Each own row of ``signoff/pending`` opens with its figure as the check prints it (``1.45%``, ``46.52%``, ``61.2 um`` or ``unbounded``), and its run, attempts and cause follow. A listed miss passes only when the run's figure and the row's are equal at the precision that the check prints, two decimals for a share, a distance, a time or a power, and whole numbers for a count. A figure worse than the row's fails, so a miss cannot grow under its row, and a better one fails until the row gives it. Until release 1.8 the check read the key alone, so a base at 1.60% on ``VSS`` passed under a row that gave 1.45% (design review finding V37).
+
+With the rows as they stand, the check passes on every configuration of run R33's build, and its lines are those of R33 but for the state of each listed miss:
+
+.. code-block:: text
+
+    grade_hold_buffer_classes    unbounded (SRAM inputs 2 against 0), at most 10%: missed, listed at unbounded
+    grade_ir_vss                 1.60% (at u_act_bank7.u_ram), at most 1.59%: missed, listed at 1.60%
+    check_targets: 7 met, 2 missed, pass
+    spares_hold_buffer_classes   46.52% (stream inputs 526 against 359), at most 10%: missed, listed at 46.52%
+    spares_ir_vdd                1.27% (at clkbuf_leaf_1__11402_), at most 1.16%: missed, listed at 1.27%
+    spares_ir_vss                1.45% (at u_act_bank7.u_ram), at most 1.43%: missed, listed at 1.45%
+    check_targets: 7 met, 3 missed, pass
+    rev3_spare_reach             61.20 um, at most 35 um: missed, listed at 61.2 um
+    check_targets: 5 met, 1 missed, pass
+
+A copy of R33's build was made whose base report gives ``1.60 % (at most 3), 10.1 mV at u_act_bank7.u_ram (213.1, 90.528)`` for the item ``drop/VSS`` in place of 1.447%, with every other file of the base's run and revision 2's linked to R33's. On it ``scripts/check_targets.py gemm_slice_spares --build COPY`` exits 1:
+
+.. code-block:: text
+
+    spares_ir_vss                1.60% (at u_act_bank7.u_ram), at most 1.43%: missed, listed at 1.45%
+    spares_share                 0.71%, at most 3%: met, not listed
+    spares_reach                 33.80 um, at most 35 um: met, not listed
+    check_targets: FAIL, spares_ir_vss reads 1.60%, worse than the 1.45% that its row in signoff/pending gives
+    check_targets: 7 met, 3 missed, FAIL
+
+On R33's build itself it failed on these copies of the pending list:
+
+=========================================================== ==========================================================================
+Pending list                                                Failure
+=========================================================== ==========================================================================
+``spares_ir_vss`` at 1.40%                                  ``spares_ir_vss reads 1.45%, worse than the 1.40% that its row ... gives``
+``spares_ir_vss`` at 1.50%                                  ``spares_ir_vss reads 1.45%, where its row ... gives 1.50%, so the row
+                                                            must open with the run's figure``
+``spares_ir_vss`` opening with "at 1.45%"                   ``spares_ir_vss does not open with its figure``
+``rev3_spare_reach`` at 61.2%                               ``its row ... opens with 61.2%, which is not a figure in um``
+release 1.7's list                                          ``grade_hold_buffer_classes: its row ... opens with 895, which is not a
+                                                            figure in %``, and the same for ``spares_hold_buffer_classes`` with 637
+=========================================================== ==========================================================================
 
 Weaknesses
 ----------
@@ -444,7 +484,7 @@ Weaknesses
 - The four-state check drives idle data inputs at 0, so an unknown on an idle bus is not tried.
 - The latency check finds a gated end register through its clock gate's enable, and decides the capture edge from required times with a quarter-period allowance.
 - The documents check finds the tools' names and message codes, not a tool's message quoted without its code (as run R27 quoted the router's), and it reads documents only, not the comments of scripts, settings or the Makefile.
-- The targets check sums the power breakdown's groups as printed, to 0.01 mW, so the grade's 20.38 mW against 20.47 mW carries up to 0.02 mW of rounding. It reads a pending row's key only, and a reason whose figure is stale passes. A sign-off row is told apart by a configuration's name and one of sign-off's check names, so a sign-off key with a misspelt check fails as an own key with a colon.
+- The targets check sums the power breakdown's groups as printed, to 0.01 mW, so the grade's 20.38 mW against 20.47 mW carries up to 0.02 mW of rounding. It compares a listed miss with the figure that its row opens with and reads nothing else of the row, so the attempts and causes that follow the figure can go stale. A sign-off row is told apart by a configuration's name and one of sign-off's check names, so a sign-off key with a misspelt check fails as an own key with a colon.
 - The base's power target reads revision 2's run from the same build. Under ``make signoff`` the base's own checks wait for revision 2's sign-off run of the same invocation, but ``make spares-signoff`` alone reads whatever revision 2 run the build holds.
 - Targets that a check of their own passes or fails as a whole (the latency bounds, the scan chains, the SRAM clocks, the floorplan and the pins) stay with those checks and have no row in ``signoff/targets.toml``.
 
@@ -749,7 +789,16 @@ On revision 3 (``make rev3-spares-check``) the check runs with ``--used``, which
     check_spares: the miss is listed under rev3_spare_reach in signoff/pending
     check_spares: pass
 
-The check was seen to fail on these inputs, all from run R30's build:
+Since release 1.8 the key's row must open with the farthest distance and the count beyond reach as the check prints them (``61.2 um and 209 registers beyond reach``), and the check fails when the run gives another distance at one decimal or another count, worse or better. On run R33's revision 3 its last lines are:
+
+.. code-block:: text
+
+    check_spares: 10014 registers, farthest 61.2 um from a free OR4x1_ASAP7_75t_R (u_csr_axil.write_strobe$_DFFE_PP_), reach 35 um
+    check_spares: 209 registers beyond reach: u_csr_axil 125, u_act_gather 36, u_wgt_ingress 23, u_group_arbiter 9, u_wgt_broadcast 8, u_reset_sync_control 3, u_reset_sync_core 3, top 2
+    check_spares: the miss is listed under rev3_spare_reach in signoff/pending, at the run's figures
+    check_spares: pass
+
+The check was seen to fail on these inputs, all from run R30's build but the last four, which are from R33's:
 
 =============================================================== ================================================================================
 Input                                                           Failure
@@ -762,6 +811,11 @@ the base, with ``spare_i03_dffhqnx1_2`` marked                  the flip-flop is
 the base, with revision 3's marks                               7 free spares and 2 tie nets without a mark
 no list of marks, a list cut inside a line                      the list cannot be read, an unparsed line
 revision 3, with no pending list or no ``--key``                the pending list cannot be read, ``--used`` needs the key
+revision 3, with its settings at ``spare_reach_um 30``            61.2 um and 594 registers beyond reach, worse than the row's 61.2 um and 209
+revision 3, with the row at 45.0 um                             the run's 61.2 um worse than the row's 45.0 um
+revision 3, with the row at 215 registers                       the row must open with the run's figures, 61.2 um and 209
+revision 3, with release 1.7's pending list                     the row of ``rev3_spare_reach`` does not open with the farthest distance and
+                                                                the count beyond reach
 =============================================================== ================================================================================
 
 The check matches the marks to the DEF by spare name, so a database other than the one the DEF was written from passes if it holds the same spares with the same marks. The make targets name the database that the DEF was copied from. Registers of the top level count as one unit, ``top``.

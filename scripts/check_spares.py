@@ -113,16 +113,32 @@ def read_marks(path):
 
 
 def read_pending(path):
-    keys = set()
+    rows = {}
     try:
         with open(path) as pending:
             for line in pending:
-                words = line.split()
+                words = line.split(None, 1)
                 if words and not words[0].startswith("#"):
-                    keys.add(words[0])
+                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
     except OSError as error:
         fail(f"cannot read the pending list: {error}")
-    return keys
+    return rows
+
+
+# a reach row opens with the farthest distance and the count beyond reach, as this check prints them
+def row_problem(key, text, pending, farthest, count):
+    match = re.match(r"([0-9]+(?:\.[0-9]+)?) um and ([0-9][0-9,]*) registers? beyond reach\b", text)
+    if not match:
+        return f"the row of {key} in {pending} does not open with the farthest distance and the count beyond reach"
+    row_farthest = float(match.group(1))
+    row_count = int(match.group(2).replace(",", ""))
+    if f"{row_farthest:.1f}" == f"{farthest:.1f}" and row_count == count:
+        return None
+    run = f"{farthest:.1f} um and {count} registers beyond reach"
+    row = f"{row_farthest:.1f} um and {row_count}"
+    if round(farthest, 1) > round(row_farthest, 1) or count > row_count:
+        return f"{run}, worse than the {row} that the row of {key} in {pending} gives"
+    return f"{run}, where the row of {key} in {pending} gives {row}, so the row must open with the run's figures"
 
 
 def unit_of(name):
@@ -280,9 +296,14 @@ def main():
     if beyond:
         print(f"check_spares: {sum(beyond.values())} registers beyond reach: {by_unit}")
     if args.used:
-        listed = args.key in read_pending(args.pending)
-        if beyond and listed:
-            print(f"check_spares: the miss is listed under {args.key} in {args.pending}")
+        rows = read_pending(args.pending)
+        listed = args.key in rows
+        problem = row_problem(args.key, rows[args.key], args.pending, worst[0], sum(beyond.values())) if beyond and listed else None
+        if problem:
+            print(f"check_spares: {problem}")
+            status = 1
+        elif beyond and listed:
+            print(f"check_spares: the miss is listed under {args.key} in {args.pending}, at the run's figures")
         elif beyond:
             print(f"check_spares: the miss is not listed under {args.key} in {args.pending}")
             status = 1

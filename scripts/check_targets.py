@@ -232,6 +232,19 @@ def load_table(path):
     return configurations, table.get("target", [])
 
 
+# an own row opens with its figure as this check prints it: 1.45%, 61.2 um, 637 or unbounded
+ROW_FIGURE = re.compile(r"(unbounded|-?[0-9][0-9,]*(?:\.[0-9]+)?)(%| (?:um2|um|mW|mV|ps|ns)\b)?(?=[\s,;]|$)")
+
+
+def row_figure(reason):
+    match = ROW_FIGURE.match(reason)
+    if not match:
+        return None
+    if match.group(1) == "unbounded":
+        return float("inf"), "", match.group(0)
+    return float(match.group(1).replace(",", "")), match.group(2) or "", match.group(0)
+
+
 def read_pending(path):
     rows = []
     for number, line in enumerate(read_text(path).splitlines(), start=1):
@@ -245,6 +258,41 @@ def read_pending(path):
 def bound_text(target, unit):
     parts = [f"{BOUNDS[bound]} {target[bound]:g}{unit}" for bound in BOUNDS if bound in target]
     return " and ".join(parts)
+
+
+def shown(value, unit):
+    if value == float("inf"):
+        return "unbounded"
+    return (f"{value:.2f}" if isinstance(value, float) else f"{value}") + unit
+
+
+# how far a figure lies outside its bounds
+def shortfall(target, value):
+    distances = [0.0]
+    for bound in ("max", "below"):
+        if bound in target:
+            distances.append(value - target[bound])
+    for bound in ("min", "above"):
+        if bound in target:
+            distances.append(target[bound] - value)
+    return max(distances)
+
+
+# a listed miss against the figure that its row opens with, at the precision printed
+def row_problem(target, value, unit, figure, pending):
+    key = target["key"]
+    row_value, row_unit, text = figure
+    if row_value != float("inf") and unit and row_unit != unit:
+        return f"{key}: its row in {pending} opens with {text}, which is not a figure in {unit.strip()}"
+    if isinstance(value, float) or row_value == float("inf"):
+        row_shown = shown(float(row_value), unit)
+    else:
+        row_shown = shown(int(row_value), unit) if row_value.is_integer() else f"{row_value}{unit}"
+    if row_shown == shown(value, unit):
+        return None
+    if shortfall(target, value) > shortfall(target, row_value):
+        return f"{key} reads {shown(value, unit)}, worse than the {row_shown} that its row in {pending} gives"
+    return f"{key} reads {shown(value, unit)}, where its row in {pending} gives {row_shown}, so the row must open with the run's figure"
 
 
 def met(target, value):
@@ -271,7 +319,7 @@ def main():
         pending = read_pending(args.pending)
     except Unreadable as error:
         sys.exit(f"check_targets: FAIL, {error}")
-    listed = {key for _, key, _ in pending}
+    listed = {key: reason for _, key, reason in pending}
 
     # sign-off's rows are NAME:CHECK or NAME:CHECK:ITEM with a configuration and one of its checks
     try:
@@ -291,6 +339,8 @@ def main():
             failures.append(f"{args.pending} line {number}: {key} names no target of {args.table}")
         elif not reason:
             failures.append(f"{args.pending} line {number}: {key} gives no figure or reason")
+        elif row_figure(reason) is None:
+            failures.append(f"{args.pending} line {number}: {key} does not open with its figure")
 
     print(f"check_targets: {args.configuration}, runs under {args.build}")
     counts = {"met": 0, "missed": 0}
@@ -312,14 +362,17 @@ def main():
             continue
         verdict = "met" if met(target, value) else "missed"
         counts[verdict] += 1
-        state = "listed" if key in listed else "not listed"
-        if value == float("inf"):
-            shown = "unbounded"
-        else:
-            shown = (f"{value:.2f}" if isinstance(value, float) else f"{value}") + unit
-        print(f"{key:28s} {shown}{' (' + detail + ')' if detail else ''}, {bound_text(target, unit)}: {verdict}, {state}")
+        state = "not listed"
+        figure = row_figure(listed.get(key, ""))
+        if key in listed:
+            state = f"listed at {figure[2]}" if figure else "listed without a figure"
+        print(f"{key:28s} {shown(value, unit)}{' (' + detail + ')' if detail else ''}, {bound_text(target, unit)}: {verdict}, {state}")
         if verdict == "missed" and key not in listed:
             failures.append(f"{key} is missed and {args.pending} does not list it")
+        elif verdict == "missed" and figure:
+            problem = row_problem(target, value, unit, figure, args.pending)
+            if problem:
+                failures.append(problem)
         if verdict == "met" and key in listed:
             failures.append(f"{key} is met, so its row in {args.pending} must go")
 
