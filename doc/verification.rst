@@ -184,7 +184,20 @@ bench runs                 ``slot_start_2.patch``                   pass all 12,
 
 The target fails when the prover ends without a proof or a counterexample, which was seen with a stand-in for the prover that exits at once.
 
-The proofs add no test, so survivor 95 stays a survivor of the check, as does survivor 91 of the same draw, which also changes no output (see Further draws below).
+Survivor 91 of the same draw, also in control logic, changes no output either (its trace is in Further draws below). The written argument rests on the eight ``freeze_column`` bits staying equal, which only the design's assertion ``columns_agree`` held, and the mutation check removes the design's assertions. The proof ``mac_array_equal`` in ``tests/formal`` settles it. It runs two copies of ``freeze_ctrl`` and ``mac_array`` at the design's 5 rows, one with the design's array and one with the array of ``column_2_last5.patch``, and each array's tail flags feed its own freeze control. Every other input is free, one reset drives both units and is asserted in the first cycle, as the slice's two reset registers of these units load the same core reset, and the two copies power up alike. The kit's clock gate is read as a latch open while the clock is low and an AND, and SymbiYosys sees every edge of the gated clocks (``multiclock on``). The property-directed reachability engine proves in about 1 s that every output of the array but the sums, every output of the freeze control, and the three gated clocks and ``first`` of every mac cell are equal in every cycle. The operands are inputs shared by both arrays, and the mac cells are the same module in both, so their sums are equal too. A proof that compared the sums themselves did not end in 30 minutes. The same miter with the eight ``freeze_column`` bits as free inputs in place of the freeze control fails at step 5, so the proof rests on the replicas, which the freeze control loads from its one request register. The SMT engine's k-induction ends without a verdict at depth 8 on this miter, since a freeze can hold for ever, and none of the proofs uses it.
+
+``make mutant-tests`` runs ``mac_array_equal`` in its ``unit`` group on ``column_2_last5.patch``, and on ``column_0_last5.patch``, which holds the flag of column 0, the column that drives ``accumulate_last``, as a bad input. The group's run at release 1.8 (``MUTANT_GROUPS=unit``, two threads) passed in 1.6 minutes and printed these lines for the proofs:
+
+.. code-block:: text
+
+    mutants: proof slot_start, design: holds
+    mutants: proof slot_start, slot_busy without the row started last cycle: fails as it must, first at slot_start.sv:59.7-59.43 at step 5
+    mutants: proof slot_table_equal, slot 2's complete flag taken from the later branches at its row start: holds
+    mutants: proof slot_table_equal, slot 2's complete flag set at its row start: fails as it must, first at slot_table_equal.sv:77.7-77.49 at step 5
+    mutants: proof mac_array_equal, last5 of column 2 held: holds
+    mutants: proof mac_array_equal, last5 of column 0 held: fails as it must, first at mac_array_equal.sv:91.7-91.103 at step 5
+
+The proofs add no test, so survivors 91 and 95 stay survivors of the check.
 
 Where these notes or the release notes say that a test fails on the surviving mutant, they mean a hand-made copy of that mutant, not the mutant of sign-off's draw. The copies are kept as patches in ``tests/cases/mutants``:
 
@@ -273,7 +286,7 @@ Each survivor is given below by the name that the check prints, with the traffic
 - ``rtl/act_ingress.sv:62: u_act_ingress.take stuck at 1 in 'take && act_restart', in the logic of u_act_ingress.discard`` (draw 2). The activation stream then leaves its discarding state on ``act_restart`` in a cycle with no beat. The testbench drives the restart inputs at random while a stream is idle, but after a core reset the beats held in the router stand at the port from the cycle the pin rises, so no idle cycle comes before a stale first beat. On the hand-made copy a row sent without restart after idle cycles with ``act_restart`` high is stored, the slot is busy for the row that follows with restart, and the pair's sums are wrong. The ``early_routing`` run now holds all three restart inputs high while the streams are idle after a core reset, then sends a routing word, a row and a tile without restart, and then the same slot and expert with restart.
 - ``rtl/token_queues.sv:48: u_token_queues.expert[3].lane[1].entry[13] stuck at 0 (Yosys's $dff, pin Q, bit 3 of 5)`` (draw 3). Bit 13 of lane 25's entries is bit 3 of entry 2, the low bit of the pass. It needs the third pair pushed through lane 25 since a reset (or any eighth after it) to carry pass 1 or 3, which the ``passes`` run reaches only by chance. The pair's pass then reads 0 or 2, it never matches its tile, lane 25 stops behind it, and on the hand-made copy the run ends with no result for 20,000 cycles and 6 pairs outstanding. The ``passes`` run now writes every entry of every lane, after a core reset, with slot index ``k`` and pass 3 in the ``k``-th push and then with index ``7 - k`` and pass 0, one expert at a time, so that every bit of every entry holds both values.
 - ``rtl/group_arbiter.sv:223: 'rank[b][i] == 4'(r)' stuck at 0 in 'rotated_q[b][i] && rank[b][i] == 4'(r)', in the logic of u_group_arbiter.pick_bank_next`` (draw 3). In the flattened design that the check mutates, the compare is the one of buffer 1, row 2 and rotated position 6 (the count of positions 0 to 5 compared with 2 and taken with bit 6 of buffer 1's rotated heads), and it drives the row's valid and index as well as its bank. A group from buffer 1 with exactly two eligible heads ahead of position 6 and a third at position 6 then leaves that head out, and it goes in a later group. The random runs reach this state, but their sums stay right and the order of results is free, so none of them can see it. Only the size of the group shows it at a port, as a result one group later than its pair became eligible. On the hand-made copy the 3 pairs of such a group come out 257 cycles apart. The ``early_routing`` run now walks every rank ``r`` and position ``i >= r`` of the pick on each buffer, 30 groups in a row each, with every group's pairs made eligible while the group before it runs. It fails when the groups do not follow each other ``DEPTH`` cycles apart, or when the pairs of one group are not all computed in one burst. The tile goes to buffer 1 behind eight beats of a tile that its first beat cuts, and positions on bank 0 are avoided, so that a lost bank would also show as wrong sums.
-- ``rtl/mac_array.sv:55: u_freeze_ctrl.freeze_column[0] stuck at 1 as the condition of 'end else if (!freeze_column[c]) begin', in the logic of u_mac_array.column[2].last5`` (draw 3, control). No sequence makes this mutant change an output. Column 2's ``last5`` then keeps its reset value. It drives only ``load_last[2]``, which nothing reads but the design's assertion ``columns_agree``, and ``last_product[2]``, which reaches ``tail_product`` through an OR with the other seven columns. Every column's step flags take the same inputs under the same enable (the eight ``freeze_column`` bits are copies of one request register, reset together) and the same reset, so they are equal in every cycle, and ``last_product[0]`` already carries the value that ``last_product[2]`` would add to the OR. ``columns_agree`` fails on the hand-made copy in every bench run built with the design's assertions.
+- ``rtl/mac_array.sv:55: u_freeze_ctrl.freeze_column[0] stuck at 1 as the condition of 'end else if (!freeze_column[c]) begin', in the logic of u_mac_array.column[2].last5`` (draw 3, control). No sequence makes this mutant change an output. Column 2's ``last5`` then keeps its reset value. It drives only ``load_last[2]``, which nothing reads but the design's assertion ``columns_agree``, and ``last_product[2]``, which reaches ``tail_product`` through an OR with the other seven columns. Every column's step flags take the same inputs under the same enable (the eight ``freeze_column`` bits are copies of one request register, reset together) and the same reset, so they are equal in every cycle, and ``last_product[0]`` already carries the value that ``last_product[2]`` would add to the OR. ``columns_agree`` fails on the hand-made copy in every bench run built with the design's assertions, and the proof ``mac_array_equal`` shows that no output changes without them (Mutants and coverage above).
 - ``rtl/slot_table.sv:59: 'row_start && row_start_slot == 6'(t)' stuck at 0 as the condition of 'occupied[t] <= 1'b1;', in the logic of u_slot_table.loaded`` (draw 3, control). No sequence makes this mutant change an output either. It changes ``loaded[t]`` only in a cycle in which slot ``t`` starts a row, where the flag then takes the free branch (clear) or the row-done branch (set) in place of holding. A row starts only in an empty slot (the design's assertion ``start_when_empty``). An empty slot's flag is clear, because the flag is set only by a row-done on an occupied slot (``done_when_loading``) and occupancy ends only with the free and the reset, which clear the flag too. So the free branch, which needs the flag, is not taken, and a row-done for the slot, which needs it occupied, does not come in that cycle. Both assertions hold in every bench run.
 - ``rtl/act_ingress.sv:135: 'row_start_slot == head_token' inverted, in the logic of u_act_ingress.slot_busy`` (draw 3, control). The term marks the slot of a row that started one cycle before, which the slot table does not yet show. Inverted, a first beat in that cycle finds every other slot busy and its own free. It needs a one-beat row followed by a first beat with no gap, which the ``malformed`` run's cut rows do not give. The second row is then dropped with ``ACT_SLOT_BUSY`` where it must start, or started where it must be dropped. The ``early_routing`` run now sends a one-beat row followed at once by a full row, once for another slot and once for the same slot.
 - ``rtl/group_arbiter.sv:297: u_group_arbiter.candidate[0] stuck at 1 in 'candidate[b] & buffer_overdue[b]', in the logic of u_group_arbiter.urgent`` (draw 4). Buffer 0 then counts as urgent while its expert is overdue even when its tile is not resident, and the next group boundary chooses it. It needs the overdue expert's tiles in buffer 0, but the overdue cases of the ``directed`` run send the busy expert's tile first, into buffer 0, so the late expert always loads into buffer 1. On the hand-made copy the late pair's group starts from buffer 0 while its last tile still loads. The buffer holds the same expert's weights from its tile before, so the sums are right and the result comes after the tile is complete, which the old check allowed, but only 257 cycles after the tile's last beat. The ``early_routing`` run now repeats the case at ``AGE_LIMIT`` 2 with eight beats of a tile ahead of the busy expert's, which its first beat cuts, so that the busy tile loads into buffer 1 and the late expert's tiles into buffer 0. Every overdue case now also requires the pair's result no sooner than 268 cycles after the tile's last beat, since the tile is resident 2 cycles after that beat, its group's first step comes one cycle later at the soonest, and results leave 265 cycles after the first step.
@@ -293,6 +306,7 @@ Patch                          Change
 ``slot_busy_inverted.patch``   the compare of the started slot in ``slot_busy`` inverted
 ``urgent_candidate_0.patch``   ``candidate[0]`` held at 1 in ``urgent``
 ``column_2_last5.patch``       ``last5`` of column 2 held
+``column_0_last5.patch``       ``last5`` of column 0 held, a bad input of the proof ``mac_array_equal``
 ``flight_buffer_1.patch``      ``flight_buffer[1]`` inverted at the register's output, hold path included
 ============================== ==========================================================================
 
@@ -472,14 +486,15 @@ Weaknesses
 - The overdue case with the late expert in buffer 0 does not read which buffer each tile took, so a change of the buffer choice would turn it back into the ``directed`` run's case without a failure. The rank walk and the equal release case read ``STATUS`` for their own tiles.
 - The late group case reaches ``flight_buffer[1]`` inverted at one of its nine tile gaps (257), and its walk depends on the cycles from a tile's last beat to its group's start, so it must be widened if those change. Only this case requires a tile to stay resident while its group is frozen. A retire held back by a freeze of odd length would also take the wrong value of that mutant, and whether the freeze request can rise in the cycle after a start was not traced.
 - The ``stalls``, ``passes`` and ``early_routing`` runs now take 100,616 to 111,880 core cycles, against the bench's limit of 150,000 for one run, so further cases belong in other runs.
-- Two survivors of draw 3 change no output, and the testbench cannot catch them. They rest on the written arguments in Further draws and on the design's assertions, which the mutation check leaves out.
+- Two survivors of draw 3 change no output, and the testbench cannot catch them. They rest on the proofs in Mutants and coverage, which the mutation check does not see.
 - ``make hold-classes`` classes a chain that ends at a gate input by the one worst hold path through that pin, and its count of buffers that could go is an estimate that leaves out the change of the driver's load. ``make hold-correlation`` was measured on R11's and R13's layouts, and on R13's again with the selection by either timer in run R14. Its estimate with the SRAMs clocked earlier adds the same slack at every mode and corner to each buffer whose chain ends only at SRAM inputs.
 - ``make clock-check`` holds release 1.2's plan, whose 50 ps lead still leaves hold buffers at the SRAM inputs (the specification's SRAM clock plan). The clock tree stage stops only on the spread, so an SRAM outside the band is found by the check after the stage.
 - ``make spef-check`` compares text, so an equal extraction written in another order or number format would fail it. ASAP7 has one set of extraction rules, so sign-off's three corners hold the same parasitics.
 - ``make derate-figures`` stands flat timing without the block's derates in for a model written without them, since with the derates in the models are at most 1.0 ps optimistic against flat timing, though up to 20.4 ps pessimistic on paths through AO and OA cells (run R14). For ``act_data[0]`` the two differ by 0.7 ps.
 - ``make sram-slack`` finds sign-off's files through the settings at the head of sign-off's own timing session, so a change of that session's form stops it.
 - The patches of ``make mutant-tests`` apply without fuzz to the RTL and the testbench as they stand, so an edit near their lines fails the target until the patch is written again. The target runs outside CI.
-- The proofs of survivor 95 compare a hand-made copy of the mutant, read from the check's mutated netlist, and not that netlist itself. They hold for the two units alone with every other input free, which covers every input that the slice can give them. The mutation check still counts the mutant as a survivor of the draw with ``--seed 3``, within the bars.
+- The proofs of survivors 91 and 95 compare hand-made copies of the mutants, read from the check's mutated netlist, and not that netlist itself. They hold for their units alone with every other input free, which covers every input that the slice can give them. The mutation check still counts both mutants as survivors of the draw with ``--seed 3``, within the bars.
+- The proof of survivor 91 compares each mac cell's inputs in place of its sums, reads the kit's clock gate through its own model of it, and assumes that both copies power up alike, also in the registers without a reset.
 - The scan shift simulation runs without real delays (a fixed clock-to-output on every flip-flop), so the lockup latch's hold margin is left to sign-off timing.
 - The four-state check drives idle data inputs at 0, so an unknown on an idle bus is not tried.
 - The latency check finds a gated end register through its clock gate's enable, and decides the capture edge from required times with a quarter-period allowance.

@@ -270,22 +270,23 @@ proof_experiment() {
   prove "$folder" "$name" "$change" "$want"
 }
 
-# slot_table of the design against a patched copy, renamed slot_table_copy
-# $1 what was changed, $2 pass or fail, then patches of the copy
+# a unit of the design against a patched copy of it, renamed UNIT_copy, in proof UNIT_equal
+# $1 unit, $2 what was changed, $3 pass or fail, then patches of the copy
 equal_experiment() {
-  local change=$1
-  local want=$2
-  shift 2
-  local folder=$work/proof_slot_table_equal_${want}
+  local unit=$1
+  local change=$2
+  local want=$3
+  shift 3
+  local folder=$work/proof_${unit}_equal_${want}
   copy_sources "$folder"
   copy_sources "$folder/copy" "$@"
   mkdir -p "$folder/src/tests"
   cp -r tests/formal "$folder/src/tests/"
-  sed 's/^module slot_table /module slot_table_copy /' "$folder/copy/src/rtl/slot_table.sv" \
-    > "$folder/src/tests/formal/slot_table_copy.sv"
-  grep -q '^module slot_table_copy ' "$folder/src/tests/formal/slot_table_copy.sv" \
-    || fail "proof slot_table_equal, $change: no slot_table module in the copy to rename"
-  prove "$folder" slot_table_equal "$change" "$want"
+  sed "s/^module $unit /module ${unit}_copy /" "$folder/copy/src/rtl/$unit.sv" \
+    > "$folder/src/tests/formal/${unit}_copy.sv"
+  grep -q "^module ${unit}_copy " "$folder/src/tests/formal/${unit}_copy.sv" \
+    || fail "proof ${unit}_equal, $change: no $unit module in the copy to rename"
+  prove "$folder" "${unit}_equal" "$change" "$want"
 }
 
 for group in $groups; do
@@ -319,8 +320,12 @@ for group in $groups; do
       # slot 2's complete flag at its row start, which no output can see
       proof_experiment slot_start design pass
       proof_experiment slot_start "slot_busy without the row started last cycle" fail slot_busy_without_start.patch
-      equal_experiment "slot 2's complete flag taken from the later branches at its row start" pass slot_start_2.patch
-      equal_experiment "slot 2's complete flag set at its row start" fail slot_start_2_set.patch
+      equal_experiment slot_table "slot 2's complete flag taken from the later branches at its row start" pass slot_start_2.patch
+      equal_experiment slot_table "slot 2's complete flag set at its row start" fail slot_start_2_set.patch
+
+      # column 2's last step flag held, which no output can see while the freeze bits stay equal
+      equal_experiment mac_array "last5 of column 2 held" pass column_2_last5.patch
+      equal_experiment mac_array "last5 of column 0 held" fail column_0_last5.patch
       copy_sources "$work/bench_slot_start_2" slot_start_2.patch
       bench_runs "$work/bench_slot_start_2" off
       bench_design "bench runs" "$work/bench_slot_start_2" "slot 2's complete flag taken from the later branches at its row start"
