@@ -38,10 +38,10 @@ $(shell mkdir -p $(SYNTH_DIR) $(EQ_DIR)/synth $(EQ_DIR)/place $(FLOW_DIR) $(SIGN
 	rev2-sources rev2-bench rev2-ci-checks rev2-control-units \
 	rev2-synth rev2-patch rev2-place rev2-clock rev2-scan rev2-repair rev2-route rev2-eco rev2-final rev2-views rev2-signoff-run rev2-signoff rev2-own-checks \
 	rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check rev2-clock-check-final rev2-views-check rev2-signoff-figures \
-	rev2-frozen-except rev2-frozen-check rev2-model-changes rev2-removals rev2-removals-check rev2-repeat-check rev2-endpoint-slack rev2-rerouted rev2-targets-check \
+	rev2-def-check rev2-frozen-except rev2-frozen-check rev2-model-changes rev2-removals rev2-removals-check rev2-repeat-check rev2-endpoint-slack rev2-rerouted rev2-targets-check \
 	grade-synth $(addprefix grade-,floorplan pdn place cts route final_db eco) grade-final grade-views grade-own-checks grade-signoff-run grade-signoff grade-ci-checks grade-model-changes \
 	$(addprefix grade-,scan-shift x-check latency-check cells-check power-sources-check clock-check-final views-check signoff-figures hold-classes tree-correlation targets-check) \
-	grade-layout-check grade-pins-check grade-clock-check \
+	grade-layout-check grade-pins-check grade-clock-check grade-def-check \
 	$(addprefix spares-,floorplan pdn place cts route final_db eco final views own-checks signoff-run signoff check ci-checks model-changes timer-correlation tree-correlation hold-classes signoff-figures targets-check) \
 	$(addprefix spares-,scan-shift x-check latency-check cells-check power-sources-check clock-check clock-check-final views-check layout-check pins-check image) rev3-image rev3-model-changes
 
@@ -891,7 +891,13 @@ rev2-rerouted: $(REV2_FINAL_DEF)
 rev2-targets-check: $(REV2_FINAL_DEF)
 	python3 scripts/check_targets.py $(DESIGN)_rev2 --build $(BUILD)
 
-rev2-own-checks: rev2-removals-check rev2-frozen-check rev2-rerouted rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check \
+# revision 2's final DEF against the released one's checksum, which holds for NUM_THREADS=8 only
+REV2_DEF_SHA256 := signoff/rev2_final_def.sha256
+
+rev2-def-check: $(REV2_FINAL_DEF)
+	sha256sum --check --strict $(REV2_DEF_SHA256)
+
+rev2-own-checks: rev2-def-check rev2-removals-check rev2-frozen-check rev2-rerouted rev2-scan-shift rev2-x-check rev2-latency-check rev2-cells-check rev2-power-sources-check \
 	rev2-clock-check-final rev2-views-check rev2-signoff-figures rev2-targets-check
 
 rev2-signoff-run: $(REV2_FINAL_GDS) $(REV2_FINAL_IMAGE) $(REV2_VIEWS) rev2-sources
@@ -1202,7 +1208,13 @@ grade-tree-correlation: $(GRADE_CTS_DB) $(GRADE_ECO_DB) grade-hold-classes
 grade-targets-check: $(GRADE_FINAL_DEF) grade-tree-correlation
 	python3 scripts/check_targets.py $(DESIGN)_$(GRADE) --build $(BUILD)
 
-grade-own-checks: grade-period-check grade-layout-check grade-pins-check grade-scan-shift grade-x-check grade-latency-check grade-cells-check \
+# the grade's final DEF against the released one's checksum, which holds for NUM_THREADS=8 only
+GRADE_DEF_SHA256 := signoff/grade_final_def.sha256
+
+grade-def-check: $(GRADE_FINAL_DEF)
+	sha256sum --check --strict $(GRADE_DEF_SHA256)
+
+grade-own-checks: grade-def-check grade-period-check grade-layout-check grade-pins-check grade-scan-shift grade-x-check grade-latency-check grade-cells-check \
 	grade-power-sources-check grade-clock-check grade-clock-check-final grade-views-check grade-signoff-figures grade-hold-classes grade-targets-check
 
 grade-signoff-run: $(GRADE_FINAL_GDS) $(GRADE_FINAL_IMAGE) $(GRADE_CELLS_IMAGE) $(GRADE_VIEWS) start-def-check

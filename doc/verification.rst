@@ -371,6 +371,9 @@ These cover targets that the sign-off command does not measure. Each exits non-z
    * - ``make cells-check``
      - placed cells within 15% of 50,000
      - a target of 30,000
+   * - ``make start-def-check``, ``spares-def-check``, ``rev2-def-check``, ``grade-def-check`` and ``rev3-def-check``
+     - each configuration's final DEF equal to its pinned checksum in ``signoff/``, which holds for ``NUM_THREADS=8``; the last three pins are from release run R33's build
+     - a copy of revision 2's pin with one digit changed
    * - ``make vt-check-final``
      - SLVT share at most 32%, in a netlist that ends with the endmodule of every module
      - a limit of 1%, a copy of R33's base netlist cut at line 300,000

@@ -172,7 +172,13 @@ rev3-rerouted: $(REV3_FINAL_DEF)
 rev3-targets-check: $(REV3_FINAL_DEF) rev3-rerouted rev3-spares-check
 	python3 scripts/check_targets.py $(DESIGN)_rev3 --build $(BUILD)
 
-rev3-own-checks: spares-def-check rev3-tests-on-rev2 rev3-masks rev3-rerouted rev3-ends rev3-spares-check rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
+# revision 3's final DEF against the released one's checksum, which holds for NUM_THREADS=8 only
+REV3_DEF_SHA256 := signoff/rev3_final_def.sha256
+
+rev3-def-check: $(REV3_FINAL_DEF)
+	sha256sum --check --strict $(REV3_DEF_SHA256)
+
+rev3-own-checks: spares-def-check rev3-def-check rev3-tests-on-rev2 rev3-masks rev3-rerouted rev3-ends rev3-spares-check rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
 	rev3-clock-check-final rev3-views-check rev3-signoff-figures rev3-targets-check
 
 rev3-signoff-run: $(REV3_FINAL_GDS) $(REV3_FINAL_IMAGE) $(REV3_VIEWS) $(REV3_SYNTH_NETLIST) rev3-sources
@@ -185,7 +191,7 @@ rev3-signoff: rev3-signoff-run
 	$(MAKE) --no-print-directory -k rev3-own-checks || status=1; \
 	exit $$status
 
-.PHONY: spares-def-check rev3-eco rev3-final rev3-views rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
+.PHONY: spares-def-check rev3-def-check rev3-eco rev3-final rev3-views rev3-scan-shift rev3-x-check rev3-latency-check rev3-cells-check rev3-power-sources-check \
 	rev3-clock-check-final rev3-views-check rev3-signoff-figures rev3-spares-check rev3-masks rev3-rerouted rev3-ends rev3-targets-check rev3-own-checks rev3-signoff-run rev3-signoff
 
 # sign-off's slack at the changed ends against the ECO's own reading

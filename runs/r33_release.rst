@@ -109,3 +109,15 @@ Not done
 --------
 
 The first attempt's revision 3 was not signed off in that build, and the second attempt built and signed it off from the start. CI (``.ci/run``) was stopped in its first minutes during the second attempt, to keep memory for the sign-off runs, and then passed on commit 62ae044 from a clean clone with an empty home folder in 13.3 minutes.
+
+Note added in release 1.8: revision 2's, the grade's and revision 3's final DEFs of this run's build now have pinned checksums, in ``signoff/rev2_final_def.sha256``, ``signoff/grade_final_def.sha256`` and ``signoff/rev3_final_def.sha256``. Each was written as the earlier pins were, by ``sha256sum build/rev2/final/gemm_slice.def`` and the like in the folder that holds the build. The sentence above that these three DEFs are those of run R30 rests on no printed line, since R30's build was not kept, and they were not compared with R30's. Commits 62ae044 to 0acd090 change only the README, the release notes, the verification notes and the records of runs R32 and R33 (``git diff --stat 62ae044 0acd090``), and commit 55c6e8d adds only the wide-bank derivative's limits, so no layout input has changed since this build. ``make rev2-def-check``, ``make grade-def-check`` and ``make rev3-def-check`` compare a build's DEFs with the pins in each configuration's own checks, as ``make start-def-check`` and ``make spares-def-check`` do for release 1.2 and the base. The pins hold for ``NUM_THREADS=8``, which this run used. Checked against this run's build, all five pins gave:
+
+.. code-block:: text
+
+    build/final/gemm_slice.def: OK
+    build/rev2/final/gemm_slice.def: OK
+    build/1250/final/gemm_slice.def: OK
+    build/spares/final/gemm_slice.def: OK
+    build/rev3/final/gemm_slice.def: OK
+
+A copy of revision 2's pin with one digit changed failed with ``build/rev2/final/gemm_slice.def: FAILED``.
