@@ -50,6 +50,8 @@ All twelve runs took 12.7 s and 15.6 s together in the simulator that sign-off u
 
 In the release run R33 the released testbench took 14.4 to 18.6 s in each of the five configurations, with the five sign-off runs side by side, and passed sign-off's gate-level check (24 of 24 items) on each configuration's synthesized and final netlists.
 
+Note added in release 1.8: only the bench times that a run record holds have a run. Sign-off's ``rtl_simulation_s`` for the twelve runs read 7.8 to 12.9 s for release 1.6's testbench, 11.8 to 19.5 s for the testbench of commit 46b5a1f and 13.9 to 17.0 s for the release's, in the draw runs of run R32, taken side by side on a loaded machine. In release run R33 it read 14.4 s for release 1.2, 18.5 s for revision 2, 15.2 s for the grade, 17.3 s for the base and 18.6 s for revision 3. The 12.7 s and 15.6 s, the 8.8 s and 11.3 s, the 13.2 s and 13.8 s, the ``directed`` run's 2.0 s and 0.8 s in the first paragraph above, and the reset runs' 2.5 s and 3.5 s of processor time (Resets below) name no run that a record holds, and the 13.2 s and 13.8 s lie below R32's range for the release's testbench. The 0.7 s is given for a draw-1 run of release 1.6's testbench, which was never taken (R32), and is withdrawn. The minutes given below for ``make mutant-tests`` and ``make reset-mutant-tests`` are approximate and name no run either, except the 1.6 minutes of the ``unit`` group's run at release 1.8.
+
 Port-level timing checks
 ------------------------
 
@@ -335,6 +337,8 @@ design, without assertions                    0 of 12
 ============================================= ============ ================================================
 
 The row of ``flight_buffer_1.patch`` is from a later run of the draws group alone (``MUTANT_GROUPS=draws``, two threads), which passed and gave the same first failures as the table for the design and the other seven copies. On the same run ``counted_loaded`` failed in 7 of the 12 runs on ``lane_pop_all.patch``, where the table above gives 6, since the ``passes`` run, which now holds the entry walk, fails as well.
+
+Note added in release 1.8: the sentence above that the draws group was seen to fail on release 1.6's testbench, printing ``restart_take.patch`` alone as surviving, rests on no line that a run record holds. Release 1.6's testbench let every one of the seven survivors of draws 2 to 4 that change an output through sign-off's mutation check (run R32: 27, 28 and 29 of 30 caught in draws 2, 3 and 4), so the draws group on that testbench cannot have printed one survivor, and the group was not run on it again. The table above gives the first failures in other words, not the lines that the target printed, and no run record holds those lines. It stands as a summary of the release 1.7 runs that it names. The draws group itself has no recorded failure. The target's failure on a copy that no run catches was seen with the copy of ``lane_pop_43.patch`` that compared the lane with 64 (above).
 
 Coverage
 ~~~~~~~~
