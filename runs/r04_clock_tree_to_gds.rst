@@ -74,16 +74,12 @@ Overflow in the SRAM channels (B1, B2)
 
 On the 5-row netlist, global routing ended with 7 tracks of overflow on M6 (B1), which the router reported as free
 tracks and accepted. The route stage now stops on any overflow. With M6 and M7 derated by 15% in place of 25%
-(B2), 2 tracks remained on M6, with 29.74% of its resources in use, at a horizontal edge from (107.16, 72.39) to
-(107.73, 72.96) um that used 7 tracks against a capacity of 6.
+(B2), 2 tracks remained (``tools/logs/r04_router_messages.txt``).
 
 The router reported free tracks at both. Both edges lie in the weight-buffer channel, in gcells that an M6 strap of the grid half covers, where the derated
 capacity is 6 tracks. The grid's straps already take about a tenth of M6, and global routing counts them as
 blockages, so M6 is now derated by 5% (B3). Global routing then ended with no overflow and 19.7% of the tracks in
 use, and detailed routing with no violation.
-
-Note added in release 1.7: global routing's own lines for M6 and that edge, which this record quoted, are kept in
-``tools/logs/r04_router_messages.txt``.
 
 ============= ============ ==========
 Run           M6 derating  Overflow
@@ -122,3 +118,12 @@ Sign-off of B3 left out equivalence and the netlist checks against synthesis, si
 it reads is the 4-row one, and left out the bench, power and IR drop. Run A was signed off for layout and timing
 alone. The ECO stage found nothing to repair in A and B3. Its repair path was run once, forced, on B3, and routed
 clean in 38 s. Paths that touch ``fakeram_256x64`` rest on its typical-only view and are estimates.
+
+Note added in release 1.7: global routing's own lines for M6 and that edge, which this record quoted, are kept in
+``tools/logs/r04_router_messages.txt``. In plain words, B2 left 2 tracks of overflow on M6, with 29.74% of its
+resources in use, at a horizontal edge from (107.16, 72.39) to (107.73, 72.96) um that used 7 tracks against a
+capacity of 6.
+
+Note added in release 1.8: release 1.7 rewrote the paragraph on B2 in plain words and set its note inside the
+record. The body stands again as released, but for the router's two lines, which only ``tools/`` may hold, so the
+name of the file that keeps them stands in their place.

@@ -45,7 +45,7 @@ The channel's top rows held only the two pin buffers at their strap, so 11.21 to
 The stream inputs' port buffer
 ------------------------------
 
-Port buffering takes ``BUFx2_ASAP7_75t_SL``, the strongest of the smallest buffers, and the repairs keep its threshold. Trial A gave the inputs ``BUFx2_ASAP7_75t_R`` (``input_port_buffer``). The stream data inputs then kept at least +121.2 ps of setup at SS (``act_data[9]``, against +86.5 ps at ``rt_data[14]`` in R25), and the valid inputs into clock gate enables +46.6 ps (``rt_valid``). SLVT cells fell by 235 to 5.8%. The hold buffers did not fall: 747 on the stream inputs against 757 in trial B, which has the same blockages and the SLVT buffer. The stream inputs' hold paths are set by the capture registers' skew and by the padding, not by the port buffer's threshold. Trial A's routed recovery round was taken back (the router's line is in ``tools/logs/r27_router_messages.txt``), and it drew 20.48 mW. The grade keeps the SLVT buffer.
+Port buffering takes ``BUFx2_ASAP7_75t_SL``, the strongest of the smallest buffers, and the repairs keep its threshold. Trial A gave the inputs ``BUFx2_ASAP7_75t_R`` (``input_port_buffer``). The stream data inputs then kept at least +121.2 ps of setup at SS (``act_data[9]``, against +86.5 ps at ``rt_data[14]`` in R25), and the valid inputs into clock gate enables +46.6 ps (``rt_valid``). SLVT cells fell by 235 to 5.8%. The hold buffers did not fall: 747 on the stream inputs against 757 in trial B, which has the same blockages and the SLVT buffer. The stream inputs' hold paths are set by the capture registers' skew and by the padding, not by the port buffer's threshold. Trial A's routed recovery round was taken back (``tools/logs/r27_router_messages.txt``), and it drew 20.48 mW. The grade keeps the SLVT buffer.
 
 Hold at the tree stage
 ----------------------
@@ -106,11 +106,9 @@ No class of either layout lies within 10% of its need, and the target stays list
 The routed recovery round
 -------------------------
 
-The routed repair's recovery round is one pass of the router's repair, which keeps or takes back all of its resizing: in R25 it was taken back for four ends under the margin among 2,045 smaller cells, and in trial B it was kept, with 1,993 cells resized, 1,878 of them down. The router passes no option to that pass. Trial C ran the recovery ahead of the routed repair instead, with the flow's own repair on the extracted layout (``routed_power_recovery``), so that the routed repair would size up only the ends left under the margin. Every step of that recovery was taken back, and it changed no cell.
+The routed repair's recovery round is one pass of the router's repair, which keeps or takes back all of its resizing: in R25 it was taken back for four ends under the margin among 2,045 smaller cells (``tools/logs/r27_router_messages.txt``), and in trial B it was kept (the same file). The router passes no option to that pass. Trial C ran the recovery ahead of the routed repair instead, with the flow's own repair on the extracted layout (``routed_power_recovery``), so that the routed repair would size up only the ends left under the margin. Every step of that recovery was taken back, and it changed no cell (the same file).
 
 The take-back therefore stays whole, and the setting was removed again. Trial B, whose round was kept, drew 0.04 mW less in the four groups than trial C, which had no recovery, on a different placement.
-
-Note added in release 1.7: the router's own lines that this record quoted, the recovery rounds of R25's layout and of trials A and B and the last two rows of trial C's recovery, are kept in ``tools/logs/r27_router_messages.txt``. The record now gives them in plain words.
 
 The new layout
 --------------
@@ -160,3 +158,7 @@ Not run
 -------
 
 Sign-off's other checks on trials A and C, the own checks other than the cell, hold class and power checks on the trials, and on the new layout the scan shift, the reset check, the floorplan and pins checks, the grade's views, timing models and views check. The trials' differences in hold buffers (713 to 908) come with different placements, and one trial per setting does not separate a setting's effect from the placement's.
+
+Note added in release 1.7: the router's own lines that this record quoted, the recovery rounds of R25's layout and of trials A and B and the last two rows of trial C's recovery, are kept in ``tools/logs/r27_router_messages.txt``. In plain words, trial A's round was taken back with a worst slack of 20.694 ps, a total of -0.1 ps and 0.8% less area, and R25's with 19.992 ps, -1.8 ps and 0.6% less area. Trial B's round resized 1,993 cells, 115 up and 1,878 down, and the last two rows of trial C's recovery changed no cell.
+
+Note added in release 1.8: release 1.7 rewrote the sentences that quoted these lines in plain words and set its note inside the record. The body stands again as released, but for the router's lines, which only ``tools/`` may hold, so the name of the file that keeps them stands in their place.
