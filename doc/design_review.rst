@@ -493,6 +493,46 @@ Findings V32 to V36 and the minor item M19 came from a reading of release 1.6 (r
      - Both files open with their first statement. The island script changed in comments only, and ``make -n -B spares-final rev3-final`` prints the same commands before and after. The specification gives 0.71% of 7,262.7 um2, the figure that sign-off's ``cell_area_um2`` also gives for the base, and R28's record has a note.
      - ``make spares-check`` on R30's base, ``make docs-check``.
 
+Release 1.7
+-----------
+
+Findings V37 and V39 to V41 and the minor item M20 came from a reading of release 1.7 (run R33), its testbench work, its targets check and its records. Release 1.7 changed no layout, so their fixes lie in the checks, a proof, pinned checksums and the records. The figures below come from checks on R33's build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V37
+     - The targets check read only a listed miss's key, so a miss passed at any figure, and the spare check under ``--used`` did the same. A base rebuilt at 1.60% on ``VSS`` would have printed ``spares_ir_vss ... missed, listed`` and exited 0 while its row gave 1.45%, and revision 3's reach could have grown from 61.2 to 90 um unseen. This was V32's own case, which release 1.7's notes gave as closed.
+     - high
+     - Each own row of ``signoff/pending`` opens with its figure as the check prints it, the hold-class rows with ``unbounded`` and ``46.52%`` where they gave buffer counts. The targets check fails when the run's figure is worse than the row's or differs from it at the printed precision, and on an own row that opens with no figure. Under ``--used`` the spare check does the same for the farthest distance and the count beyond reach, with which the row of ``rev3_spare_reach`` opens (``61.2 um and 209 registers beyond reach``).
+     - On a copy of R33's build with the base's ``drop/VSS`` at 1.60%: ``spares_ir_vss reads 1.60%, worse than the 1.45% that its row in signoff/pending gives``, exit 1. On R33's build every configuration passes, and rows at 1.40% and 1.50%, a row without its figure and release 1.7's list fail. The spare check failed on revision 3 with the reach at 30 um (594 registers beyond) and on rows of 45.0 um and of 215 registers (verification notes, Standing targets and Spare-cell base).
+   * - V39
+     - Survivor 91 of the draw with ``--seed 3`` (column 2's ``last5`` held) was tabled as proved to change no output, but it was argued only. The argument rests on the eight ``freeze_column`` flops staying equal, which only the design's assertion ``columns_agree`` held, and the mutation check removes the design's assertions. With the eight bits as free inputs the array and its copy differ at step 5.
+     - medium
+     - The proof ``mac_array_equal`` (``tests/formal``) runs ``freeze_ctrl`` and the design's ``mac_array`` against a second ``freeze_ctrl`` and the array of ``column_2_last5.patch``, with every other input free from a reset and both copies powered up alike. It proves that every output of the array but the sums, every output of the freeze control and the gated clocks and ``first`` of every mac cell are equal in every cycle, so the sums are equal too. ``make mutant-tests`` runs it in its ``unit`` group and requires it to fail on ``column_0_last5.patch``.
+     - ``make mutant-tests MUTANT_GROUPS=unit``: ``proof mac_array_equal, last5 of column 2 held: holds``, and on column 0 ``fails as it must, first at mac_array_equal.sv:91.7-91.103 at step 5``. A proof that compared the sums themselves did not end in 30 minutes.
+   * - V40
+     - "Every final DEF unchanged" rested on no printed line for revision 2, the grade and revision 3. Run R33 said that their DEFs were byte for byte R30's, with no command or checksum, which is V31's case again.
+     - medium
+     - The checksums of R33's three DEFs are pinned in ``signoff/rev2_final_def.sha256``, ``signoff/grade_final_def.sha256`` and ``signoff/rev3_final_def.sha256``, written as the earlier pins were. ``make rev2-def-check``, ``grade-def-check`` and ``rev3-def-check`` compare a build with them in each configuration's own checks. Commits 62ae044 to 0acd090 change only documents and records, so no layout input changed after R33's build. R33's record has a note.
+     - The five pinned checks gave ``OK`` on R33's build, and a pin with one digit changed gave ``FAILED`` (note added to R33).
+   * - V41
+     - The verification notes said that the draws group on release 1.6's testbench printed one survivor (``restart_take.patch``), where that testbench let all seven output-changing survivors of draws 2 to 4 through sign-off, and the draws group's "printed" table is a summary in other words that no run record holds. The notes also cite a draw-1 run of release 1.6's testbench that was never taken, and their bench times name no run.
+     - medium
+     - Notes added in release 1.8 correct the sentence and the table without rewriting them, give each bench time the run record that holds it (R32 or R33), name the times that none holds, and withdraw the 0.7 s of the draw-1 run. The draws group was not run again on release 1.6's testbench.
+     - Runs R32 and R33, ``make docs-check``.
+   * - M20
+     - ``grade_placed_cells`` lacked the 42,500 lower bound that every other configuration keeps. The SLVT and hold-class readers gave a figure from a netlist or class table cut short. R04 and R27 had been rewritten after their release beside their added notes. The new testbench tasks open with prose comments of three to five lines.
+     - low
+     - The grade's placed cells are held to at least 42,500. The targets check's SLVT reader and the Makefile's SLVT share fail on a netlist whose modules do not all end with ``endmodule``, and the hold-class reader on a class table without its total line or whose class rows do not add up to it. R04 and R27 stand as released, but for the router's lines, which ``tools/logs`` keeps, and their corrections are notes at the end. The testbench's comments are not changed in this release.
+     - On R33's build the grade's 43,681 cells meet both bounds. On a copy of R33's base with its netlist cut at line 300,000 and its need at 4 ps cut before the total line, the targets check failed on both and the SLVT share on the netlist (verification notes, Standing targets). ``make docs-check``.
+
 1,250 MHz speed grade
 ---------------------
 

@@ -4,6 +4,18 @@ Release notes
 Each release of the ``gemm_slice`` hard macro is given below, newest first, as the README described it at that release. A later correction stands in a note that names the release which added it.
 
 
+Release 1.8
+-----------
+
+Release 1.8 changes no layout, RTL or constraint. Its fixes close findings V37, V39, V40, V41 and M20 of the design review on release 1.7, and their figures come from checks on run R33's build.
+
+- V37: each own row of ``signoff/pending`` opens with its figure, and the targets check fails when the run's figure is worse than the row's or differs from it at the printed precision. The spare check does the same under ``--used`` for the farthest distance and the count beyond reach. This also closes V32, which release 1.7 gave as closed.
+- V39: survivor 91 of the draw with ``--seed 3`` is proved to change no output (``tests/formal/mac_array_equal``, in ``make mutant-tests``), with the freeze control in the proof in place of the design's assertion ``columns_agree``.
+- V40: revision 2's, the grade's and revision 3's final DEFs have pinned checksums from R33's build, and ``make rev2-def-check``, ``grade-def-check`` and ``rev3-def-check`` compare them in the own checks.
+- V41: the verification notes correct the draws group's result on release 1.6's testbench and give each bench time its run, by notes added in this release.
+- M20: the grade's placed cells keep the 42,500 lower bound, the SLVT and hold-class readers fail on a netlist or class table cut short, and runs R04 and R27 stand as released with their corrections in notes at the end.
+
+
 Release 1.7
 -----------
 
@@ -18,6 +30,8 @@ Figures are from run R33 (``runs/r33_release.rst``): ``make -k -j5 signoff`` at 
 - The README is short, and the release sections that it held are this document.
 
 Closed in this release: V32 to V36 and M19 of the design review, and the three survivors of the draw with ``--seed 2``.
+
+Note added in release 1.8: V32 was not closed in release 1.7, because the targets check read only a listed miss's key, so a miss passed at any figure (review finding V37). Release 1.8 closes both.
 
 Open:
 
