@@ -50,6 +50,8 @@ All twelve runs took 12.7 s and 15.6 s together in the simulator that sign-off u
 
 In the release run R33 the released testbench took 14.4 to 18.6 s in each of the five configurations, with the five sign-off runs side by side, and passed sign-off's gate-level check (24 of 24 items) on each configuration's synthesized and final netlists.
 
+Note added in release 1.8: only the bench times that a run record holds have a run. Sign-off's ``rtl_simulation_s`` for the twelve runs read 7.8 to 12.9 s for release 1.6's testbench, 11.8 to 19.5 s for the testbench of commit 46b5a1f and 13.9 to 17.0 s for the release's, in the draw runs of run R32, taken side by side on a loaded machine. In release run R33 it read 14.4 s for release 1.2, 18.5 s for revision 2, 15.2 s for the grade, 17.3 s for the base and 18.6 s for revision 3. The 12.7 s and 15.6 s, the 8.8 s and 11.3 s, the 13.2 s and 13.8 s, the ``directed`` run's 2.0 s and 0.8 s in the first paragraph above, and the reset runs' 2.5 s and 3.5 s of processor time (Resets below) name no run that a record holds, and the 13.2 s and 13.8 s lie below R32's range for the release's testbench. The 0.7 s is given for a draw-1 run of release 1.6's testbench, which was never taken (R32), and is withdrawn. The minutes given below for ``make mutant-tests`` and ``make reset-mutant-tests`` are approximate and name no run either, except the 1.6 minutes of the ``unit`` group's run at release 1.8.
+
 Port-level timing checks
 ------------------------
 
@@ -184,7 +186,20 @@ bench runs                 ``slot_start_2.patch``                   pass all 12,
 
 The target fails when the prover ends without a proof or a counterexample, which was seen with a stand-in for the prover that exits at once.
 
-The proofs add no test, so survivor 95 stays a survivor of the check, as does survivor 91 of the same draw, which also changes no output (see Further draws below).
+Survivor 91 of the same draw, also in control logic, changes no output either (its trace is in Further draws below). The written argument rests on the eight ``freeze_column`` bits staying equal, which only the design's assertion ``columns_agree`` held, and the mutation check removes the design's assertions. The proof ``mac_array_equal`` in ``tests/formal`` settles it. It runs two copies of ``freeze_ctrl`` and ``mac_array`` at the design's 5 rows, one with the design's array and one with the array of ``column_2_last5.patch``, and each array's tail flags feed its own freeze control. Every other input is free, one reset drives both units and is asserted in the first cycle, as the slice's two reset registers of these units load the same core reset, and the two copies power up alike. The kit's clock gate is read as a latch open while the clock is low and an AND, and SymbiYosys sees every edge of the gated clocks (``multiclock on``). The property-directed reachability engine proves in about 1 s that every output of the array but the sums, every output of the freeze control, and the three gated clocks and ``first`` of every mac cell are equal in every cycle. The operands are inputs shared by both arrays, and the mac cells are the same module in both, so their sums are equal too. A proof that compared the sums themselves did not end in 30 minutes. The same miter with the eight ``freeze_column`` bits as free inputs in place of the freeze control fails at step 5, so the proof rests on the replicas, which the freeze control loads from its one request register. The SMT engine's k-induction ends without a verdict at depth 8 on this miter, since a freeze can hold for ever, and none of the proofs uses it.
+
+``make mutant-tests`` runs ``mac_array_equal`` in its ``unit`` group on ``column_2_last5.patch``, and on ``column_0_last5.patch``, which holds the flag of column 0, the column that drives ``accumulate_last``, as a bad input. The group's run at release 1.8 (``MUTANT_GROUPS=unit``, two threads) passed in 1.6 minutes and printed these lines for the proofs:
+
+.. code-block:: text
+
+    mutants: proof slot_start, design: holds
+    mutants: proof slot_start, slot_busy without the row started last cycle: fails as it must, first at slot_start.sv:59.7-59.43 at step 5
+    mutants: proof slot_table_equal, slot 2's complete flag taken from the later branches at its row start: holds
+    mutants: proof slot_table_equal, slot 2's complete flag set at its row start: fails as it must, first at slot_table_equal.sv:77.7-77.49 at step 5
+    mutants: proof mac_array_equal, last5 of column 2 held: holds
+    mutants: proof mac_array_equal, last5 of column 0 held: fails as it must, first at mac_array_equal.sv:91.7-91.103 at step 5
+
+The proofs add no test, so survivors 91 and 95 stay survivors of the check.
 
 Where these notes or the release notes say that a test fails on the surviving mutant, they mean a hand-made copy of that mutant, not the mutant of sign-off's draw. The copies are kept as patches in ``tests/cases/mutants``:
 
@@ -273,7 +288,7 @@ Each survivor is given below by the name that the check prints, with the traffic
 - ``rtl/act_ingress.sv:62: u_act_ingress.take stuck at 1 in 'take && act_restart', in the logic of u_act_ingress.discard`` (draw 2). The activation stream then leaves its discarding state on ``act_restart`` in a cycle with no beat. The testbench drives the restart inputs at random while a stream is idle, but after a core reset the beats held in the router stand at the port from the cycle the pin rises, so no idle cycle comes before a stale first beat. On the hand-made copy a row sent without restart after idle cycles with ``act_restart`` high is stored, the slot is busy for the row that follows with restart, and the pair's sums are wrong. The ``early_routing`` run now holds all three restart inputs high while the streams are idle after a core reset, then sends a routing word, a row and a tile without restart, and then the same slot and expert with restart.
 - ``rtl/token_queues.sv:48: u_token_queues.expert[3].lane[1].entry[13] stuck at 0 (Yosys's $dff, pin Q, bit 3 of 5)`` (draw 3). Bit 13 of lane 25's entries is bit 3 of entry 2, the low bit of the pass. It needs the third pair pushed through lane 25 since a reset (or any eighth after it) to carry pass 1 or 3, which the ``passes`` run reaches only by chance. The pair's pass then reads 0 or 2, it never matches its tile, lane 25 stops behind it, and on the hand-made copy the run ends with no result for 20,000 cycles and 6 pairs outstanding. The ``passes`` run now writes every entry of every lane, after a core reset, with slot index ``k`` and pass 3 in the ``k``-th push and then with index ``7 - k`` and pass 0, one expert at a time, so that every bit of every entry holds both values.
 - ``rtl/group_arbiter.sv:223: 'rank[b][i] == 4'(r)' stuck at 0 in 'rotated_q[b][i] && rank[b][i] == 4'(r)', in the logic of u_group_arbiter.pick_bank_next`` (draw 3). In the flattened design that the check mutates, the compare is the one of buffer 1, row 2 and rotated position 6 (the count of positions 0 to 5 compared with 2 and taken with bit 6 of buffer 1's rotated heads), and it drives the row's valid and index as well as its bank. A group from buffer 1 with exactly two eligible heads ahead of position 6 and a third at position 6 then leaves that head out, and it goes in a later group. The random runs reach this state, but their sums stay right and the order of results is free, so none of them can see it. Only the size of the group shows it at a port, as a result one group later than its pair became eligible. On the hand-made copy the 3 pairs of such a group come out 257 cycles apart. The ``early_routing`` run now walks every rank ``r`` and position ``i >= r`` of the pick on each buffer, 30 groups in a row each, with every group's pairs made eligible while the group before it runs. It fails when the groups do not follow each other ``DEPTH`` cycles apart, or when the pairs of one group are not all computed in one burst. The tile goes to buffer 1 behind eight beats of a tile that its first beat cuts, and positions on bank 0 are avoided, so that a lost bank would also show as wrong sums.
-- ``rtl/mac_array.sv:55: u_freeze_ctrl.freeze_column[0] stuck at 1 as the condition of 'end else if (!freeze_column[c]) begin', in the logic of u_mac_array.column[2].last5`` (draw 3, control). No sequence makes this mutant change an output. Column 2's ``last5`` then keeps its reset value. It drives only ``load_last[2]``, which nothing reads but the design's assertion ``columns_agree``, and ``last_product[2]``, which reaches ``tail_product`` through an OR with the other seven columns. Every column's step flags take the same inputs under the same enable (the eight ``freeze_column`` bits are copies of one request register, reset together) and the same reset, so they are equal in every cycle, and ``last_product[0]`` already carries the value that ``last_product[2]`` would add to the OR. ``columns_agree`` fails on the hand-made copy in every bench run built with the design's assertions.
+- ``rtl/mac_array.sv:55: u_freeze_ctrl.freeze_column[0] stuck at 1 as the condition of 'end else if (!freeze_column[c]) begin', in the logic of u_mac_array.column[2].last5`` (draw 3, control). No sequence makes this mutant change an output. Column 2's ``last5`` then keeps its reset value. It drives only ``load_last[2]``, which nothing reads but the design's assertion ``columns_agree``, and ``last_product[2]``, which reaches ``tail_product`` through an OR with the other seven columns. Every column's step flags take the same inputs under the same enable (the eight ``freeze_column`` bits are copies of one request register, reset together) and the same reset, so they are equal in every cycle, and ``last_product[0]`` already carries the value that ``last_product[2]`` would add to the OR. ``columns_agree`` fails on the hand-made copy in every bench run built with the design's assertions, and the proof ``mac_array_equal`` shows that no output changes without them (Mutants and coverage above).
 - ``rtl/slot_table.sv:59: 'row_start && row_start_slot == 6'(t)' stuck at 0 as the condition of 'occupied[t] <= 1'b1;', in the logic of u_slot_table.loaded`` (draw 3, control). No sequence makes this mutant change an output either. It changes ``loaded[t]`` only in a cycle in which slot ``t`` starts a row, where the flag then takes the free branch (clear) or the row-done branch (set) in place of holding. A row starts only in an empty slot (the design's assertion ``start_when_empty``). An empty slot's flag is clear, because the flag is set only by a row-done on an occupied slot (``done_when_loading``) and occupancy ends only with the free and the reset, which clear the flag too. So the free branch, which needs the flag, is not taken, and a row-done for the slot, which needs it occupied, does not come in that cycle. Both assertions hold in every bench run.
 - ``rtl/act_ingress.sv:135: 'row_start_slot == head_token' inverted, in the logic of u_act_ingress.slot_busy`` (draw 3, control). The term marks the slot of a row that started one cycle before, which the slot table does not yet show. Inverted, a first beat in that cycle finds every other slot busy and its own free. It needs a one-beat row followed by a first beat with no gap, which the ``malformed`` run's cut rows do not give. The second row is then dropped with ``ACT_SLOT_BUSY`` where it must start, or started where it must be dropped. The ``early_routing`` run now sends a one-beat row followed at once by a full row, once for another slot and once for the same slot.
 - ``rtl/group_arbiter.sv:297: u_group_arbiter.candidate[0] stuck at 1 in 'candidate[b] & buffer_overdue[b]', in the logic of u_group_arbiter.urgent`` (draw 4). Buffer 0 then counts as urgent while its expert is overdue even when its tile is not resident, and the next group boundary chooses it. It needs the overdue expert's tiles in buffer 0, but the overdue cases of the ``directed`` run send the busy expert's tile first, into buffer 0, so the late expert always loads into buffer 1. On the hand-made copy the late pair's group starts from buffer 0 while its last tile still loads. The buffer holds the same expert's weights from its tile before, so the sums are right and the result comes after the tile is complete, which the old check allowed, but only 257 cycles after the tile's last beat. The ``early_routing`` run now repeats the case at ``AGE_LIMIT`` 2 with eight beats of a tile ahead of the busy expert's, which its first beat cuts, so that the busy tile loads into buffer 1 and the late expert's tiles into buffer 0. Every overdue case now also requires the pair's result no sooner than 268 cycles after the tile's last beat, since the tile is resident 2 cycles after that beat, its group's first step comes one cycle later at the soonest, and results leave 265 cycles after the first step.
@@ -293,6 +308,7 @@ Patch                          Change
 ``slot_busy_inverted.patch``   the compare of the started slot in ``slot_busy`` inverted
 ``urgent_candidate_0.patch``   ``candidate[0]`` held at 1 in ``urgent``
 ``column_2_last5.patch``       ``last5`` of column 2 held
+``column_0_last5.patch``       ``last5`` of column 0 held, a bad input of the proof ``mac_array_equal``
 ``flight_buffer_1.patch``      ``flight_buffer[1]`` inverted at the register's output, hold path included
 ============================== ==========================================================================
 
@@ -321,6 +337,8 @@ design, without assertions                    0 of 12
 ============================================= ============ ================================================
 
 The row of ``flight_buffer_1.patch`` is from a later run of the draws group alone (``MUTANT_GROUPS=draws``, two threads), which passed and gave the same first failures as the table for the design and the other seven copies. On the same run ``counted_loaded`` failed in 7 of the 12 runs on ``lane_pop_all.patch``, where the table above gives 6, since the ``passes`` run, which now holds the entry walk, fails as well.
+
+Note added in release 1.8: the sentence above that the draws group was seen to fail on release 1.6's testbench, printing ``restart_take.patch`` alone as surviving, rests on no line that a run record holds. Release 1.6's testbench let every one of the seven survivors of draws 2 to 4 that change an output through sign-off's mutation check (run R32: 27, 28 and 29 of 30 caught in draws 2, 3 and 4), so the draws group on that testbench cannot have printed one survivor, and the group was not run on it again. The table above gives the first failures in other words, not the lines that the target printed, and no run record holds those lines. It stands as a summary of the release 1.7 runs that it names. The draws group itself has no recorded failure. The target's failure on a copy that no run catches was seen with the copy of ``lane_pop_43.patch`` that compared the lane with 64 (above).
 
 Coverage
 ~~~~~~~~
@@ -357,9 +375,12 @@ These cover targets that the sign-off command does not measure. Each exits non-z
    * - ``make cells-check``
      - placed cells within 15% of 50,000
      - a target of 30,000
+   * - ``make start-def-check``, ``spares-def-check``, ``rev2-def-check``, ``grade-def-check`` and ``rev3-def-check``
+     - each configuration's final DEF equal to its pinned checksum in ``signoff/``, which holds for ``NUM_THREADS=8``; the last three pins are from release run R33's build
+     - a copy of revision 2's pin with one digit changed
    * - ``make vt-check-final``
-     - SLVT share at most 32%
-     - a limit of 1%
+     - SLVT share at most 32%, in a netlist that ends with the endmodule of every module
+     - a limit of 1%, a copy of R33's base netlist cut at line 300,000
    * - ``make control-units``
      - the control units alone at the design's ``ROWS``, with the stale-head cases, in short form (in CI)
      - the arbiter before the fix of finding T1, a missing ``ROWS`` parameter
@@ -391,11 +412,11 @@ These cover targets that the sign-off command does not measure. Each exits non-z
      - sign-off's instance power summed by group of cells, against sign-off's total
      - a table with an unknown header
    * - ``make spares-check``, ``make rev3-spares-check``
-     - spares by kind in every island, inputs on the island's tie, outputs open, spare clocks connected, don't-touch marks in the routed database, spares at most 3% of the cell area, every register within 35 um of a free spare of every kind, and after a revision a register beyond reach only with its miss listed in ``signoff/pending``
-     - trial B1's open spare clocks, the base with the reach lowered to 30 um, revision 3 with its key unlisted, the base with the key listed, a free spare's mark cleared, a spare flip-flop marked, a missing or cut list of marks, a missing pending list
+     - spares by kind in every island, inputs on the island's tie, outputs open, spare clocks connected, don't-touch marks in the routed database, spares at most 3% of the cell area, every register within 35 um of a free spare of every kind, and after a revision a register beyond reach only with its miss listed in ``signoff/pending`` under a row that opens with the run's farthest distance and count beyond reach
+     - trial B1's open spare clocks, the base with the reach lowered to 30 um, revision 3 with its key unlisted, the base with the key listed, a free spare's mark cleared, a spare flip-flop marked, a missing or cut list of marks, a missing pending list; on R33's revision 3, the reach lowered to 30 um, rows of 45.0 um and of 215 registers, and the row as release 1.7 left it
    * - ``make targets-check``, and ``rev2-``, ``grade-``, ``spares-`` and ``rev3-targets-check``
-     - every standing target of the configuration in ``signoff/targets.toml`` against the figure that its run gives (sign-off's figures, drop items and power table, the final netlist and DEF, sign-off's hold need by class, the spare check's report and the rerouted nets); a miss passes only where ``signoff/pending`` lists its key, and a figure that cannot be read, a listed target that is met, an own row whose key has a colon and an own row that names no target each fail
-     - on R30's build: the pending list without ``spares_ir_vdd``; a spare report without ``share_pct``; no spare report; a spare report line ``farthest_um 33.8 um``; a row ``spares_share`` on the met share; the row ``spare_base:ir:vdd`` in place of ``spares_ir_vdd``; a row ``spare_ir_vss``, which names no target; the grade's need at 0 ps, which R30 did not write; and the pending list as R30 left it, whose five own rows had colons
+     - every standing target of the configuration in ``signoff/targets.toml`` against the figure that its run gives (sign-off's figures, drop items and power table, the final netlist and DEF, sign-off's hold need by class, the spare check's report and the rerouted nets); a miss passes only where ``signoff/pending`` lists its key under a row that opens with the run's figure at the precision printed, and a figure that cannot be read, a listed target that is met, an own row whose key has a colon, an own row that names no target and an own row that opens with no figure each fail
+     - on R30's build: the pending list without ``spares_ir_vdd``; a spare report without ``share_pct``; no spare report; a spare report line ``farthest_um 33.8 um``; a row ``spares_share`` on the met share; the row ``spare_base:ir:vdd`` in place of ``spares_ir_vdd``; a row ``spare_ir_vss``, which names no target; the grade's need at 0 ps, which R30 did not write; and the pending list as R30 left it, whose five own rows had colons; on a copy of R33's build with the base's ``VSS`` drop edited to 1.60%, on rows that give 1.40% and 1.50% against the run's 1.45%, a row without its figure, a reach row in %, and the pending list as release 1.7 left it, whose two hold-class rows opened with buffer counts
    * - ``make docs-check``
      - every document under ``doc/``, ``runs/`` and ``tools/``, and the README, parses without a warning, and no document outside ``tools/`` names a tool of the tools README's versions table or holds a message code (two to five capitals, a hyphen and three or four digits)
      - ``runs/runs.rst`` and the integration notes before their tables were mended; a copy of R27's record with one of the router's lines, code included, and a sentence naming the router; a tools README whose versions table had lost its heading
@@ -406,6 +427,58 @@ Standing targets
 ``signoff/targets.toml`` holds the targets that sign-off does not measure, and those that its bars hold more loosely than a release asked, 32 in all: 5 of release 1.2, 2 of revision 2, 9 of the grade, 10 of the base and 6 of revision 3. Each names its figure, bound, source file and the release that set it, with the requirement, the specification's section or the release's targets that it traces to. Each configuration's own checks end with its targets check, after its sign-off run and the reports that it reads. The base's power target is a share of revision 2's four groups, so under ``make signoff`` the base's own checks wait for revision 2's sign-off run.
 
 The check was run on R30's build. Every configuration passed, with 26 targets met and 6 missed and listed: the grade's hold classes and ``VSS`` drop, the base's hold classes and drops on both rails, and revision 3's spare reach. R30 ran no tree correlation on the grade, so its need at 0 ps was computed again from R30's grade database and sign-off run with ``make grade-tree-correlation`` in another build folder. R30's spare check wrote no report file, so the two spare reports were written by hand from the figures that the check printed on R30's final DEFs.
+
+The SLVT reader fails on a netlist whose modules do not all end with ``endmodule``, and the hold-class reader on a class table without its closing total line or whose class rows do not add up to it, since either file cut short would otherwise give a figure. On a copy of R33's build with the base's final netlist cut at line 300,000 of 537,771 and its table of sign-off's need at 4 ps cut before the total line, the check failed on both:
+
+.. code-block:: text
+
+    spares_slvt                  unreadable: build/r33_cut/spares/final/gemm_slice.v does not end with the endmodule of every module, so it was cut short
+    spares_hold_buffer_classes   unreadable: build/r33_cut/spares/fp/holds/tree/final/need_4.txt: the table of hold buffers by class has no total line, so it was cut short
+    check_targets: FAIL, spares_slvt: the figure cannot be read
+    check_targets: FAIL, spares_hold_buffer_classes: the figure cannot be read
+    check_targets: 6 met, 2 missed, FAIL
+
+With the scan hops' row taken out of the table in place of the total line it failed with ``the classes hold 587.0 hold buffers against the total line's 637``. The SLVT share of the Makefile (``make vt-check`` and the ``vt-check-final`` targets of every configuration) failed on the same cut netlist with ``vt-check: FAIL, build/r33_cut/spares/final/gemm_slice.v does not end with the endmodule of every module, so it was cut short``, and passes on the five final netlists of R33 and its placed netlist of release 1.2 with the shares that it printed before. The grade's placed cells are now held to at least 42,500 as well as to at most 45,227, as every other configuration's are, and R33's 43,681 meets both.
+
+Each own row of ``signoff/pending`` opens with its figure as the check prints it (``1.45%``, ``46.52%``, ``61.2 um`` or ``unbounded``), and its run, attempts and cause follow. A listed miss passes only when the run's figure and the row's are equal at the precision that the check prints, two decimals for a share, a distance, a time or a power, and whole numbers for a count. A figure worse than the row's fails, so a miss cannot grow under its row, and a better one fails until the row gives it. Until release 1.8 the check read the key alone, so a base at 1.60% on ``VSS`` passed under a row that gave 1.45% (design review finding V37).
+
+With the rows as they stand, the check passes on every configuration of run R33's build, and its lines are those of R33 but for the state of each listed miss:
+
+.. code-block:: text
+
+    grade_hold_buffer_classes    unbounded (SRAM inputs 2 against 0), at most 10%: missed, listed at unbounded
+    grade_ir_vss                 1.60% (at u_act_bank7.u_ram), at most 1.59%: missed, listed at 1.60%
+    check_targets: 7 met, 2 missed, pass
+    spares_hold_buffer_classes   46.52% (stream inputs 526 against 359), at most 10%: missed, listed at 46.52%
+    spares_ir_vdd                1.27% (at clkbuf_leaf_1__11402_), at most 1.16%: missed, listed at 1.27%
+    spares_ir_vss                1.45% (at u_act_bank7.u_ram), at most 1.43%: missed, listed at 1.45%
+    check_targets: 7 met, 3 missed, pass
+    rev3_spare_reach             61.20 um, at most 35 um: missed, listed at 61.2 um
+    check_targets: 5 met, 1 missed, pass
+
+A copy of R33's build was made whose base report gives ``1.60 % (at most 3), 10.1 mV at u_act_bank7.u_ram (213.1, 90.528)`` for the item ``drop/VSS`` in place of 1.447%, with every other file of the base's run and revision 2's linked to R33's. On it ``scripts/check_targets.py gemm_slice_spares --build COPY`` exits 1:
+
+.. code-block:: text
+
+    spares_ir_vss                1.60% (at u_act_bank7.u_ram), at most 1.43%: missed, listed at 1.45%
+    spares_share                 0.71%, at most 3%: met, not listed
+    spares_reach                 33.80 um, at most 35 um: met, not listed
+    check_targets: FAIL, spares_ir_vss reads 1.60%, worse than the 1.45% that its row in signoff/pending gives
+    check_targets: 7 met, 3 missed, FAIL
+
+On R33's build itself it failed on these copies of the pending list:
+
+=========================================================== ==========================================================================
+Pending list                                                Failure
+=========================================================== ==========================================================================
+``spares_ir_vss`` at 1.40%                                  ``spares_ir_vss reads 1.45%, worse than the 1.40% that its row ... gives``
+``spares_ir_vss`` at 1.50%                                  ``spares_ir_vss reads 1.45%, where its row ... gives 1.50%, so the row
+                                                            must open with the run's figure``
+``spares_ir_vss`` opening with "at 1.45%"                   ``spares_ir_vss does not open with its figure``
+``rev3_spare_reach`` at 61.2%                               ``its row ... opens with 61.2%, which is not a figure in um``
+release 1.7's list                                          ``grade_hold_buffer_classes: its row ... opens with 895, which is not a
+                                                            figure in %``, and the same for ``spares_hold_buffer_classes`` with 637
+=========================================================== ==========================================================================
 
 Weaknesses
 ----------
@@ -420,19 +493,20 @@ Weaknesses
 - The overdue case with the late expert in buffer 0 does not read which buffer each tile took, so a change of the buffer choice would turn it back into the ``directed`` run's case without a failure. The rank walk and the equal release case read ``STATUS`` for their own tiles.
 - The late group case reaches ``flight_buffer[1]`` inverted at one of its nine tile gaps (257), and its walk depends on the cycles from a tile's last beat to its group's start, so it must be widened if those change. Only this case requires a tile to stay resident while its group is frozen. A retire held back by a freeze of odd length would also take the wrong value of that mutant, and whether the freeze request can rise in the cycle after a start was not traced.
 - The ``stalls``, ``passes`` and ``early_routing`` runs now take 100,616 to 111,880 core cycles, against the bench's limit of 150,000 for one run, so further cases belong in other runs.
-- Two survivors of draw 3 change no output, and the testbench cannot catch them. They rest on the written arguments in Further draws and on the design's assertions, which the mutation check leaves out.
+- Two survivors of draw 3 change no output, and the testbench cannot catch them. They rest on the proofs in Mutants and coverage, which the mutation check does not see.
 - ``make hold-classes`` classes a chain that ends at a gate input by the one worst hold path through that pin, and its count of buffers that could go is an estimate that leaves out the change of the driver's load. ``make hold-correlation`` was measured on R11's and R13's layouts, and on R13's again with the selection by either timer in run R14. Its estimate with the SRAMs clocked earlier adds the same slack at every mode and corner to each buffer whose chain ends only at SRAM inputs.
 - ``make clock-check`` holds release 1.2's plan, whose 50 ps lead still leaves hold buffers at the SRAM inputs (the specification's SRAM clock plan). The clock tree stage stops only on the spread, so an SRAM outside the band is found by the check after the stage.
 - ``make spef-check`` compares text, so an equal extraction written in another order or number format would fail it. ASAP7 has one set of extraction rules, so sign-off's three corners hold the same parasitics.
 - ``make derate-figures`` stands flat timing without the block's derates in for a model written without them, since with the derates in the models are at most 1.0 ps optimistic against flat timing, though up to 20.4 ps pessimistic on paths through AO and OA cells (run R14). For ``act_data[0]`` the two differ by 0.7 ps.
 - ``make sram-slack`` finds sign-off's files through the settings at the head of sign-off's own timing session, so a change of that session's form stops it.
 - The patches of ``make mutant-tests`` apply without fuzz to the RTL and the testbench as they stand, so an edit near their lines fails the target until the patch is written again. The target runs outside CI.
-- The proofs of survivor 95 compare a hand-made copy of the mutant, read from the check's mutated netlist, and not that netlist itself. They hold for the two units alone with every other input free, which covers every input that the slice can give them. The mutation check still counts the mutant as a survivor of the draw with ``--seed 3``, within the bars.
+- The proofs of survivors 91 and 95 compare hand-made copies of the mutants, read from the check's mutated netlist, and not that netlist itself. They hold for their units alone with every other input free, which covers every input that the slice can give them. The mutation check still counts both mutants as survivors of the draw with ``--seed 3``, within the bars.
+- The proof of survivor 91 compares each mac cell's inputs in place of its sums, reads the kit's clock gate through its own model of it, and assumes that both copies power up alike, also in the registers without a reset.
 - The scan shift simulation runs without real delays (a fixed clock-to-output on every flip-flop), so the lockup latch's hold margin is left to sign-off timing.
 - The four-state check drives idle data inputs at 0, so an unknown on an idle bus is not tried.
 - The latency check finds a gated end register through its clock gate's enable, and decides the capture edge from required times with a quarter-period allowance.
 - The documents check finds the tools' names and message codes, not a tool's message quoted without its code (as run R27 quoted the router's), and it reads documents only, not the comments of scripts, settings or the Makefile.
-- The targets check sums the power breakdown's groups as printed, to 0.01 mW, so the grade's 20.38 mW against 20.47 mW carries up to 0.02 mW of rounding. It reads a pending row's key only, and a reason whose figure is stale passes. A sign-off row is told apart by a configuration's name and one of sign-off's check names, so a sign-off key with a misspelt check fails as an own key with a colon.
+- The targets check sums the power breakdown's groups as printed, to 0.01 mW, so the grade's 20.38 mW against 20.47 mW carries up to 0.02 mW of rounding. It compares a listed miss with the figure that its row opens with and reads nothing else of the row, so the attempts and causes that follow the figure can go stale. A sign-off row is told apart by a configuration's name and one of sign-off's check names, so a sign-off key with a misspelt check fails as an own key with a colon.
 - The base's power target reads revision 2's run from the same build. Under ``make signoff`` the base's own checks wait for revision 2's sign-off run of the same invocation, but ``make spares-signoff`` alone reads whatever revision 2 run the build holds.
 - Targets that a check of their own passes or fails as a whole (the latency bounds, the scan chains, the SRAM clocks, the floorplan and the pins) stay with those checks and have no row in ``signoff/targets.toml``.
 
@@ -737,7 +811,16 @@ On revision 3 (``make rev3-spares-check``) the check runs with ``--used``, which
     check_spares: the miss is listed under rev3_spare_reach in signoff/pending
     check_spares: pass
 
-The check was seen to fail on these inputs, all from run R30's build:
+Since release 1.8 the key's row must open with the farthest distance and the count beyond reach as the check prints them (``61.2 um and 209 registers beyond reach``), and the check fails when the run gives another distance at one decimal or another count, worse or better. On run R33's revision 3 its last lines are:
+
+.. code-block:: text
+
+    check_spares: 10014 registers, farthest 61.2 um from a free OR4x1_ASAP7_75t_R (u_csr_axil.write_strobe$_DFFE_PP_), reach 35 um
+    check_spares: 209 registers beyond reach: u_csr_axil 125, u_act_gather 36, u_wgt_ingress 23, u_group_arbiter 9, u_wgt_broadcast 8, u_reset_sync_control 3, u_reset_sync_core 3, top 2
+    check_spares: the miss is listed under rev3_spare_reach in signoff/pending, at the run's figures
+    check_spares: pass
+
+The check was seen to fail on these inputs, all from run R30's build but the last four, which are from R33's:
 
 =============================================================== ================================================================================
 Input                                                           Failure
@@ -750,6 +833,11 @@ the base, with ``spare_i03_dffhqnx1_2`` marked                  the flip-flop is
 the base, with revision 3's marks                               7 free spares and 2 tie nets without a mark
 no list of marks, a list cut inside a line                      the list cannot be read, an unparsed line
 revision 3, with no pending list or no ``--key``                the pending list cannot be read, ``--used`` needs the key
+revision 3, with its settings at ``spare_reach_um 30``            61.2 um and 594 registers beyond reach, worse than the row's 61.2 um and 209
+revision 3, with the row at 45.0 um                             the run's 61.2 um worse than the row's 45.0 um
+revision 3, with the row at 215 registers                       the row must open with the run's figures, 61.2 um and 209
+revision 3, with release 1.7's pending list                     the row of ``rev3_spare_reach`` does not open with the farthest distance and
+                                                                the count beyond reach
 =============================================================== ================================================================================
 
 The check matches the marks to the DEF by spare name, so a database other than the one the DEF was written from passes if it holds the same spares with the same marks. The make targets name the database that the DEF was copied from. Registers of the top level count as one unit, ``top``.
