@@ -136,8 +136,13 @@ module act_ingress_wide (
   logic        held_valid;
   logic [63:0] held_data;
 
+  // only a beat that stores a word waits for a free entry, so an even beat moves on into the
+  // held register while the buffer is full
+  logic needs_entry;
+
   assign slot_busy = ~slot_empty[head_token] | (row_start & (row_start_slot == head_token));
-  assign head_done = head_valid & ~write_full;
+  assign needs_entry = row_active & (head_first ? held_valid : beat[0]);
+  assign head_done = head_valid & (~write_full | ~needs_entry);
   assign cut = head_done & head_first & row_active;
   assign start = head_done & head_first & ~slot_busy;
   assign extend = head_done & ~head_first & row_active;
