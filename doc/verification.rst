@@ -27,7 +27,8 @@ Run (``+test=``)             What it covers
                              at minimum length, stale beats held across a core reset, an access in the first
                              cycle after each reset, a ``RESULTS`` read in each cycle of a core reset, a
                              control reset that ends inside a burst of result beats, every output that a reset
-                             must drop held high as it arrives, both resets with the pins apart (see Resets)
+                             must drop held high as it arrives, both resets with the pins apart, and both pins
+                             falling together in each cycle of a register access (see Resets)
 ``reset_random`` (two seeds) the same from a random start state, with a reset in each cycle of a transfer between
                              the clocks, seed 11 resetting each domain alone from the random start
 ``csr``                      every register, reset values, write-one-to-clear, SLVERR, strobes, address and data
@@ -94,7 +95,7 @@ The table gives the cases of the two runs for each condition that the requiremen
    * - In each cycle of a transfer between the clocks
      - At 8 offsets in a ``STATUS`` read and an ``IRQ_EN`` write, and at 10 offsets after an ``RT_EMPTY`` event. A ``RESULTS`` read accepted at each core edge from n - 2 to n + 3, where n is the edge at which the core enters reset, with the count checked exactly (new, ``results_read_core_reset``).
      - At 10 offsets in a ``CONFIG`` write and a ``RESULTS`` read, and at 10 offsets after an ``RT_EMPTY`` event. The reset ending 1 and 2 core edges into a burst of result beats, with ``RESULTS`` checked exactly (new, ``results_burst_ctl_reset``).
-     - The cases with the pins apart, with the core in reset before the control domain enters reset, as it enters, while it is in reset and as it leaves (new).
+     - The cases with the pins apart, with the core in reset before the control domain enters reset, as it enters, while it is in reset and as it leaves (new). Both pins falling together at each of 12 core cycles around a ``STATUS`` read with an ``IRQ_EN`` write and around a ``RESULTS`` read, at both phases of ``ctl_clk``, with the access carried on until the control domain enters reset (added after release 1.7, ``both_resets_in_access``).
    * - Access in the first cycle after the reset ends
      - Stale beats wait on the streams as the reset ends, and restart beats follow them. Restart beats on all three streams and ``res_ready`` high in the first cycle, and a ``RESULTS`` read that must return 0 (new, ``first_access_case``).
      - A ``CONFIG`` read in the first control cycle. An ``IRQ_EN`` write and a ``CONFIG`` read presented together in the first control cycle (new, ``first_access_case``).
@@ -104,9 +105,11 @@ Two of the earlier cases did less than their names say. The read that the bench 
 
 The ``RESULTS`` read across a core reset expects the count that the interface specification gives for its acceptance edge (Control registers), the old count up to core edge n + 1 and 0 from n + 2. Where ``ctl_clk`` rises after ``clk`` (``reset_random``) the simulator shows the clear one core edge early, as for every crossing from the core (Port-level timing checks), and the bench moves the expected edge by one. In the ``resets`` run both clocks rise together and the specification's edge holds as written. Each read follows one routed token, so the count before the reset is never 0. A burst of result beats is gathered behind a low ``res_ready`` and released so that the control reset ends at its second or first beat, and ``RESULTS`` must then hold exactly the beats that the bench counts after the end of the reset.
 
+For the sweep of both pins over a register access, the master keeps the access going after the pins fall and drops it at the edge at which the control domain enters reset. A response at that edge still transfers, and an address or data beat taken there is lost. Reads are so accepted with the core in reset and the control domain not yet, up to core edge n + 2, and a ``RESULTS`` read expects the old count or 0 by its acceptance edge as above. The interface specification does not state ``STATUS`` while the core is in reset, where the slice reads 0 with ``IDLE`` low, so the bench requires bits 8 to 0 to read 0 and ``IDLE`` to read 1 only for a read accepted before the clear. At 2 of the 12 cycles at each phase the read's response falls after the control domain enters reset, and the read is lost.
+
 Seed 11 no longer resets both domains together from its random start, so that case now rests on seed 8 and on sign-off's gate-level simulation, which runs both seeds from three random starts and from all ones.
 
-The additions take the three reset runs from 189,058 to 272,026 core cycles, and from 2.5 s to 3.5 s of processor time in sign-off's simulator (the shortest of three runs each, on a shared machine).
+The additions take the three reset runs from 189,058 to 272,026 core cycles, and from 2.5 s to 3.5 s of processor time in sign-off's simulator (the shortest of three runs each, on a shared machine). The sweep of both pins over a register access adds 28,656 core cycles to each of them, 358,178 in all, and the ``reset_random`` runs now take 127,614 and 128,128 cycles against the bench's limit of 150,000. With the sweep, ``make bench`` on release 1.2's configuration passed the bench, coverage and mutation checks, the twelve runs taking 11.9 s of processor time in all, with coverage at 100% of 805 lines and 285 branches and 29 of 30 and 20 of 20 mutants caught (the default draw, with ``lane_pop[43]`` its survivor). Revision 2's and revision 3's bench patches apply without fuzz, both configurations pass the bench check, and ``make rev3-tests-on-rev2`` passes.
 
 Reset faults
 ~~~~~~~~~~~~
@@ -145,9 +148,27 @@ Each fault below was made by hand in a copy of the RTL and run through all twelv
      - ``resets``, both seeds and others
      - unchanged
 
-``make reset-mutant-tests`` applies the patches for the first five faults of the table (``irq_ungated.patch``, ``result_valid_ungated.patch``, ``reset_sync_short.patch``, ``control_reset_early.patch`` and ``core_reset_early.patch`` in ``tests/cases/mutants``) to copies of the RTL, runs the twelve runs on each copy and on the design, and fails when a run fails on the design or when no run fails on a copy with the message of the check that the fault is aimed at. It takes about 5 minutes at three threads and is not part of CI. It failed on the synchronizers one stage short while it looked for the burst's message, because that copy now fails first at the ``RESULTS`` read, and it passes with the message of the ``RESULTS`` checks.
+The sweep of both pins over a register access fails on three of the faults, in all three reset runs. A read or write whose response is due at or before the edge at which the model's control domain enters reset must be answered, and ``RESULTS`` and ``STATUS`` are checked as above. The first failures that ``make reset-mutant-tests`` printed for the sweep, and the failures of the sweep in each reset run, were:
 
-These are not covered. The core's use of the reset value of ``CONFIG`` from the edge at which the control domain enters reset is not seen by any reset case, since the bench sees ``AGE_LIMIT`` only through result timing. A domain's exit edge shows at the ports only through ``RESULTS``, because the specification leaves a ready free to stay low after a reset. In the ``resets`` run the exact ``RESULTS`` edge rests on the simulator taking both clock edges of one time step together, as it did on the RTL and on both netlists in sign-off's gate-level simulation. Resets in scan mode are applied only by the ``directed`` run, once for each domain. Both resets together are tried at four offsets of the pins, not at every cycle of a transfer between the clocks.
+.. code-block:: text
+
+    both synchronizers one stage short: first in resets: both reset pins falling at cycle -4 of a STATUS read and an IRQ_EN write, control phase 0: read accepted at control edge 37362 not answered, with the control domain in reset from edge 37363 (run resets, core cycle 74734)
+    control distribution register bypassed: first in resets: both reset pins falling at cycle -4 of a STATUS read and an IRQ_EN write, control phase 0: read accepted at control edge 37881 not answered, with the control domain in reset from edge 37882 (run resets, core cycle 75772)
+    core distribution registers bypassed: first in resets: both reset pins falling at cycle -3 of a STATUS read and an IRQ_EN write, control phase 1: STATUS 0x00000000 accepted after core edge 74266 with the core in reset from edge 74265 (run resets, core cycle 74276)
+
+=========================================== ========== ========================= =========================
+Fault                                       ``resets`` ``reset_random`` seed 8   ``reset_random`` seed 11
+=========================================== ========== ========================= =========================
+both synchronizers one stage short          12         16                        16
+control distribution register bypassed      12         12                        12
+core distribution registers bypassed        4          4                         4
+=========================================== ========== ========================= =========================
+
+The failures of the first two faults are responses not given, 12 in each run, and the rest are two ``STATUS`` reads and two ``RESULTS`` reads accepted at the core's entry edge that read the cleared value, such as ``RESULTS 0 accepted after core edge 109316 with the core in reset from edge 109316, expected 2``. The faults that leave ``csr_irq`` and ``res_valid`` without their reset gating pass the sweep, since the slice is idle in it, so no result is held and no flag raises ``csr_irq``.
+
+``make reset-mutant-tests`` applies the patches for the first five faults of the table (``irq_ungated.patch``, ``result_valid_ungated.patch``, ``reset_sync_short.patch``, ``control_reset_early.patch`` and ``core_reset_early.patch`` in ``tests/cases/mutants``) to copies of the RTL, runs the twelve runs on each copy and on the design, and fails when a run fails on the design or when no run fails on a copy with the message of the check that the fault is aimed at. It takes about 5 minutes at three threads and is not part of CI. It failed on the synchronizers one stage short while it looked for the burst's message, because that copy now fails first at the ``RESULTS`` read, and it passes with the message of the ``RESULTS`` checks. Every run of the three copies of the synchronizers and distribution registers fails before it reaches the sweep of both pins, so the target runs them again past every failed check and requires a failure of the sweep as well. It first matched the sweep's progress lines, which name the case too, and printed a catch in the ``resets`` run on the synchronizers one stage short, where no check of the sweep failed then. It now looks for the sweep's failures only, and took about 17 minutes at three threads on a shared machine.
+
+These are not covered. The core's use of the reset value of ``CONFIG`` from the edge at which the control domain enters reset is not seen by any reset case, since the bench sees ``AGE_LIMIT`` only through result timing. A domain's exit edge shows at the ports only through ``RESULTS``, because the specification leaves a ready free to stay low after a reset. In the ``resets`` run the exact ``RESULTS`` edge rests on the simulator taking both clock edges of one time step together, as it did on the RTL and on both netlists in sign-off's gate-level simulation. Resets in scan mode are applied only by the ``directed`` run, once for each domain. Both resets together are tried with the pins falling together in each cycle of a register access, but with the pins apart only in mid-row, and ``STATUS`` is not checked exactly while the core is in reset.
 
 Mutants and coverage
 --------------------

@@ -153,11 +153,26 @@ bench_runs() {
   done
 }
 
-# $1 folder, $2 index: pass, fail or time-out, as sign-off judges a run
+# $1 folder: the runs again past every failed check, into rerun_N.log, for a case that comes after
+# the first failure of a run
+bench_reruns() {
+  local folder=$1
+  local index command
+  for index in $(seq 0 $((runs - 1))); do
+    command=$(sim_command sim_bench_run_all "$folder/obj,${plusargs[$index]} +period_ns=$period_ns")
+    [ -n "$command" ] || fail "no simulator command: tools/sim.mk does not give sim_bench_run_all"
+    echo "$command" > "$folder/rerun_$index.log.cmd"
+    local status=0
+    timeout 300 $command > "$folder/rerun_$index.log" 2>&1 || status=$?
+    echo "$status" > "$folder/rerun_$index.status"
+  done
+}
+
+# $1 folder, $2 index, $3 log name (run if not given): pass, fail or time-out, as sign-off judges a run
 run_result() {
-  local log=$1/run_$2.log
+  local log=$1/${3:-run}_$2.log
   local status
-  status=$(cat "$1/run_$2.status")
+  status=$(cat "$1/${3:-run}_$2.status")
   if [ "$status" = 124 ]; then
     echo time-out
   elif [ "$status" = 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] \
@@ -188,16 +203,18 @@ bench_design() {
   fi
 }
 
-# $1 title, $2 what was changed, $3 folder, $4 the text by which the check under test names its failure
+# $1 title, $2 what was changed, $3 folder, $4 the text by which the check under test names its failure,
+# $5 log name (run if not given)
 bench_mutant() {
   local caught=0
   local other=0
   local survived=()
   local first=""
+  local logs=${5:-run}
   local index result line
   for index in $(seq 0 $((runs - 1))); do
-    result=$(run_result "$3" "$index")
-    line=$(grep -m 1 -- "$4" "$3/run_$index.log" || true)
+    result=$(run_result "$3" "$index" "$logs")
+    line=$(grep -m 1 -- "$4" "$3/${logs}_$index.log" || true)
     if [ "$result" != pass ] && [ -n "$line" ]; then
       caught=$((caught + 1))
       if [ -z "$first" ]; then
@@ -304,6 +321,16 @@ for group in $groups; do
       copy_sources "$work/core_reset_early" core_reset_early.patch
       bench_runs "$work/core_reset_early" on
       bench_mutant "reset tests" "core distribution registers bypassed" "$work/core_reset_early" 'pin falls: RESULTS'
+      # both pins in a register access, which each run reaches only past its earlier failures
+      bench_reruns "$work/reset_sync_short"
+      bench_mutant "both resets in an access" "both synchronizers one stage short" "$work/reset_sync_short" \
+        'BENCH FAIL both reset pins falling at cycle' rerun
+      bench_reruns "$work/control_reset_early"
+      bench_mutant "both resets in an access" "control distribution register bypassed" "$work/control_reset_early" \
+        'BENCH FAIL both reset pins falling at cycle' rerun
+      bench_reruns "$work/core_reset_early"
+      bench_mutant "both resets in an access" "core distribution registers bypassed" "$work/core_reset_early" \
+        'BENCH FAIL both reset pins falling at cycle' rerun
       copy_sources "$work/irq_ungated" irq_ungated.patch
       bench_runs "$work/irq_ungated" on
       bench_mutant "reset tests" "csr_irq not gated by the control reset" "$work/irq_ungated" 'control domain in reset since edge'

@@ -181,6 +181,8 @@ module gemm_slice_tb;
   bit stale_fill = 1'b0;
   bit ctl_probe_armed = 1'b0;
   bit ctl_probe_live = 1'b0;
+  bit ctl_access_kept = 1'b0;
+  bit ctl_drop_due = 1'b0;
   bit saved_prod_run = 1'b0;
   bit saved_tiles_run = 1'b0;
   bit prod_resume = 1'b0;
@@ -702,7 +704,13 @@ module gemm_slice_tb;
         rr_force_level = 1'b1;
     endfunction
 
+    // with ctl_access_kept the master carries on through the edge at which the domain enters reset
     static function void ctl_pin_fall();
+      if (!ctl_access_kept)
+        ctl_drop_access();
+    endfunction
+
+    static function void ctl_drop_access();
       axi_epoch++;
       axi_drop = 1'b1;
       if (!wr_active)
@@ -1204,6 +1212,10 @@ module gemm_slice_tb;
       ctl_in_core = core_cycle;
       m_config = CONFIG_RESET;
       m_irq_en = '0;
+      if (ctl_access_kept) begin
+        ctl_access_kept = 1'b0;
+        ctl_drop_due = 1'b1;
+      end
       for (int b = 0; b < 6; b++) begin
         m_err_def[b] = 1'b0;
         m_err_maybe[b] = (m_err_last[b] + FLAG_LATE >= edge_now);
@@ -1601,7 +1613,7 @@ module gemm_slice_tb;
   endtask
 
   task automatic wait_ctl_usable();
-    while (!bench::ctl_quiet())
+    while (!bench::ctl_quiet() && !ctl_access_kept)
       @(ctl_sample_ev);
   endtask
 
@@ -2942,6 +2954,109 @@ module gemm_slice_tb;
     clear_err();
   endtask
 
+  // both pins in each cycle of a register access
+  // The master keeps the access going after the pins fall, so that a read can be accepted or
+  // answered while the core is in reset and the control domain is not yet.
+  task automatic both_resets_in_access(input bit results);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [1:0] write_resp;
+    bit done;
+    bit write_done;
+    logic [31:0] value;
+    longint from;
+    longint old_count;
+    longint entry;
+    longint read_edge;
+    longint cleared;
+    longint read_before;
+    longint address_before;
+    longint data_before;
+    int cycle;
+    string access;
+    string what;
+    if (results)
+      access = "a RESULTS read";
+    else
+      access = "a STATUS read and an IRQ_EN write";
+    for (int step = 0; step < 24; step++) begin
+      cycle = step / 2 - 6;
+      what = $sformatf("both reset pins falling at cycle %0d of %s, control phase %0d", cycle, access, step % 2);
+      if (results)
+        run_tokens(1, what);
+      wait_quiet(what);
+      core_wait(step % 2);
+      from = core_in_edge > ctl_out_core - 1 ? core_in_edge : ctl_out_core - 1;
+      old_count = bench::count_results_after(from);
+      value = 32'(bench::rnd_range(1, 63));
+      ctl_access_kept = 1'b1;
+      done = 1'b0;
+      write_done = 1'b0;
+      read_before = axi_ar_edge;
+      address_before = axi_aw_edge;
+      data_before = axi_w_edge;
+      fork
+        begin
+          core_wait(cycle < 0 ? -cycle : 0);
+          fork
+            if (!results)
+              axi_write(A_IRQ_EN, value, 4'hf, 0, 0, 0, write_resp, write_done);
+            axi_read(results ? A_RESULTS : A_STATUS, 0, 0, data, resp, done);
+          join
+        end
+        begin
+          core_wait(cycle > 0 ? cycle : 0);
+          core_rst_len = 2;
+          core_rst_req = 1'b1;
+          ctl_rst_len = 4;
+          ctl_rst_req = 1'b1;
+          @(core_drive_ev);
+        end
+      join
+      wait_domains();
+      entry = core_in_edge;
+      read_edge = axi_ar_core;
+      cleared = entry + (ctl_offset_ps == 0 ? 2 : 1);
+
+      // a response due at or before the edge that puts the domain in reset must come
+      if (!done && axi_ar_edge != read_before && axi_ar_edge + 1 <= ctl_in_edge)
+        bench::fail($sformatf("%s: read accepted at control edge %0d not answered, with the control domain in reset from edge %0d",
+                              what, axi_ar_edge, ctl_in_edge));
+      if (!results && !write_done && axi_aw_edge != address_before && axi_w_edge != data_before &&
+          (axi_aw_edge > axi_w_edge ? axi_aw_edge : axi_w_edge) + 2 <= ctl_in_edge)
+        bench::fail($sformatf("%s: write accepted at control edges %0d and %0d not answered, with the control domain in reset from edge %0d",
+                              what, axi_aw_edge, axi_w_edge, ctl_in_edge));
+
+      // a write answered after the control reset ended
+      if (write_done && write_resp !== OKAY)
+        bench::fail($sformatf("%s: IRQ_EN write answered %b, not OKAY", what, write_resp));
+      m_irq_en = (write_done && axi_b_edge > ctl_in_edge) ? {26'b0, value[5:0]} : '0;
+
+      if (!done) begin
+        $display("  %s: read lost to the control reset", what);
+      end else begin
+        $display("  %s: read accepted after core edge %0d, core in reset from edge %0d, read 0x%08h", what, read_edge,
+                 entry, data);
+        if (resp !== OKAY)
+          bench::fail($sformatf("%s: read answered %b, not OKAY", what, resp));
+        else if (results && old_count == 0)
+          bench::fail($sformatf("%s: bench fault, no result to count before the reset", what));
+        else if (results && longint'(data) != (read_edge >= cleared ? 0 : old_count))
+          bench::fail($sformatf("%s: RESULTS %0d accepted after core edge %0d with the core in reset from edge %0d, expected %0d",
+                                what, data, read_edge, entry, read_edge >= cleared ? 0 : old_count));
+        // IDLE is not stated while the core is in reset, and the slice reads 0 there
+        else if (!results && (data[8:0] !== '0 || (read_edge < cleared && data !== STATUS_IDLE)))
+          bench::fail($sformatf("%s: STATUS 0x%08h accepted after core edge %0d with the core in reset from edge %0d",
+                                what, data, read_edge, entry));
+      end
+      csr_expect(A_IRQ_EN, m_irq_en, {what, ": IRQ_EN"});
+      csr_expect(A_CONFIG, CONFIG_RESET, {what, ": CONFIG"});
+      check_results_count(what);
+      check_err(what);
+    end
+    csr_write(A_IRQ_EN, 0);
+  endtask
+
   // reset edges through the crossings, held outputs and first accesses
   task automatic reset_edge_cases(input int tokens);
     int leads[4] = '{-3, 1, 4, 7};
@@ -2956,6 +3071,8 @@ module gemm_slice_tb;
     first_access_case(1'b1, 1'b1);
     foreach (leads[i])
       both_resets_apart(leads[i], tokens);
+    both_resets_in_access(1'b0);
+    both_resets_in_access(1'b1);
   endtask
 
   task automatic test_reset_random();
@@ -4191,6 +4308,20 @@ module gemm_slice_tb;
       @(ctl_drive_ev);
       if (wr_id != wr_done_id)
         write_server_run();
+    end
+  end
+
+  // A response at the edge that puts the domain in reset still transfers, while an address or
+  // data beat taken there is lost, so a kept access is dropped only after the servers saw that edge.
+  initial begin : kept_access_drop
+    forever begin
+      @(ctl_drive_ev);
+      if (ctl_drop_due) begin
+        ctl_drop_due = 1'b0;
+        axi_writes_open = 0;
+        axi_reads_open = 0;
+        bench::ctl_drop_access();
+      end
     end
   end
 
