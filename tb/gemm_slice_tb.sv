@@ -2165,9 +2165,8 @@ module gemm_slice_tb;
     final_checks("stalls");
   endtask
 
-  // Every lane's eight entries are written after a core reset with slot index k and pass 3 in the
-  // k-th push, and then with index 7 - k and pass 0, so that every bit of every entry is used at
-  // both values. One expert at a time, so that no tile is released with pairs left.
+  // every lane entry at both values of each bit
+  // One expert at a time, so that no tile is released with pairs left.
   task automatic entry_walk_case();
     int index;
     int p;
@@ -2678,8 +2677,7 @@ module gemm_slice_tb;
   endtask
 
   // RESULTS read across a core reset
-  // The read returns the old count up to core edge n + 1 and 0 from n + 2, where n is the edge at
-  // which the core enters reset. The simulator shows the clear one edge early where ctl_clk rises after clk.
+  // The simulator shows the clear one edge early where ctl_clk rises after clk.
   task automatic results_read_core_reset(input int delay);
     logic [31:0] data;
     logic [1:0] resp;
@@ -2841,7 +2839,7 @@ module gemm_slice_tb;
     clear_err();
   endtask
 
-  // an access on every port in the first cycle after each reset, from an idle slice
+  // first access after each reset
   task automatic first_access_case(input bit core, input bit ctl);
     logic [31:0] data;
     logic [1:0] resp;
@@ -2904,7 +2902,7 @@ module gemm_slice_tb;
     csr_write(A_IRQ_EN, 0);
   endtask
 
-  // both resets in mid-row, the core pin before or after the control pin
+  // both pins apart in mid-row
   task automatic both_resets_apart(input int lead, input int tokens);
     int waited;
     string what;
@@ -3697,8 +3695,7 @@ module gemm_slice_tb;
     wait_quiet(reset ? "slot walk after a core reset" : "slot walk after every slot was freed");
   endtask
 
-  // Slot e*8+b is routed to expert e alone after a core reset, so that every lane's first entry,
-  // which no reset clears, names the slot of the same number.
+  // each lane's first entry set to the slot of its number
   task automatic prime_every_lane();
     int p;
     p = prod_pass;
@@ -3717,9 +3714,8 @@ module gemm_slice_tb;
     wait_quiet("priming every lane");
   endtask
 
-  // The stale entry case on every lane, at the one tile offset that reaches the fault on the
-  // swept lane. Each lane's stale entry is the primed slot, and its target the other slot of
-  // the bank with index bit 0 flipped.
+  // stale entry case on every lane
+  // Only one tile offset reaches the fault, and it moves with the pipeline's cycle counts.
   task automatic lane_walk_case(input int offset);
     prime_every_lane();
     for (int lane = 0; lane < EXPERTS * 8 && !abort_run; lane++)
@@ -3778,11 +3774,8 @@ module gemm_slice_tb;
     wait_quiet("rows streamed into a frozen slice");
   endtask
 
-  // Groups whose picked row r sits at every rotated position i >= r of the arbiter's pick, for
-  // the tile in the given buffer. A group's pairs are made eligible while the group before it
-  // runs, so groups follow each other, each rotation starts after the bank that the group
-  // before took last, and every pair of a group must be computed in it. Positions that fall on
-  // bank 0 are avoided, because a pick that loses its bank reads bank 0.
+  // rank walk of the arbiter's pick
+  // Rows on lane 0 are avoided, because a pick that loses its lane reads lane 0.
   task automatic rank_walk_case(input int buffer);
     logic [1:0] state[2];
     int e;
@@ -3890,9 +3883,8 @@ module gemm_slice_tb;
     prod_tiles_run = tiles_run;
   endtask
 
-  // A first beat right behind a one-beat row, once for another slot and once for the same slot.
-  // The row started one cycle before is not yet marked in the slot table, so only the same slot
-  // may count as busy.
+  // first beats behind one-beat rows
+  // The slot table marks a started row a cycle late, so only the same slot may count as busy.
   task automatic cut_behind_start_case();
     int t;
     int u;
@@ -3958,9 +3950,7 @@ module gemm_slice_tb;
     final_checks("early_routing");
   endtask
 
-  // Restart is read only with a beat. After a core reset every restart input is held high while
-  // its stream is idle, then a routing word, a row and a tile go out without restart and must be
-  // dropped. The same slot and expert then restart each stream, so a kept row makes its slot busy.
+  // restart inputs high on idle streams
   task automatic idle_restart_case();
     beat_t b;
     int t;
@@ -4006,10 +3996,8 @@ module gemm_slice_tb;
     state[1] = status[7:6];
   endtask
 
-  // Two resident tiles whose heads become eligible in one cycle, from one row routed to both
-  // experts, while the array is frozen behind a full drain. Only the tile that became resident
-  // first may go. Sending it again makes the other one the first, which must go next. Both pairs
-  // are computed once the drain empties and the second tile is sent again.
+  // two tiles that qualify for release in one cycle
+  // Only a freeze keeps both resident with equal counts, since a group boundary would choose one.
   task automatic equal_release_case();
     logic [1:0] state[2];
     int p;
@@ -4107,11 +4095,8 @@ module gemm_slice_tb;
     prod_tiles_run = tiles_run;
   endtask
 
-  // Expert a runs a full group and a one-pair group from one buffer while the drain is held
-  // full, so the array freezes just after the second. The last beat of x's tile is held back
-  // by gap cycles, and at 257 x's group starts in the cycle after the one-pair group's last
-  // step, so the older group retires one cycle after the younger one starts. A third tile waits
-  // on the stream and must not load into x's buffer before x's group has read it.
+  // group start around the last step of the group before
+  // At a gap of 257 the group of x starts in the cycle after the last step of a's one-pair group.
   task automatic late_group_case(input int gap);
     logic [1:0] state[2];
     int x_buffer;
