@@ -15,7 +15,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
 @@ -47,6 +48,14 @@
    localparam int FLAG_EARLY = 2;
    localparam int FLAG_LATE = 9;
-   localparam int OVERDUE_MARGIN = 11;
+   localparam int OVERDUE_MARGIN = `OVERDUE_MARGIN;
 +  localparam int DECIDE_GAP = 2;
 +  localparam int QUEUED_AFTER = 4;
 +  localparam int FIRST_STEP_AFTER_DECISION = 8;

@@ -1,3 +1,14 @@
+// figures that differ between configurations, set by a design file's bench defines
+`ifndef ROW_TO_RESULT
+`define ROW_TO_RESULT 272
+`endif
+`ifndef OVERDUE_MARGIN
+`define OVERDUE_MARGIN 11
+`endif
+`ifndef ACT_READY_LOW_MAX
+`define ACT_READY_LOW_MAX 1
+`endif
+
 module gemm_slice_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -43,10 +54,11 @@ module gemm_slice_tb;
   localparam int AXI_TIMEOUT = 4000;
 
   // interface timing, from the specification
-  localparam int ROW_TO_RESULT = 272;
+  localparam int ROW_TO_RESULT = `ROW_TO_RESULT;
+  localparam int ACT_READY_LOW_MAX = `ACT_READY_LOW_MAX;
   localparam int FLAG_EARLY = 2;
   localparam int FLAG_LATE = 9;
-  localparam int OVERDUE_MARGIN = 11;
+  localparam int OVERDUE_MARGIN = `OVERDUE_MARGIN;
 
   localparam int R_ROW = 0;
   localparam int R_TILE = 1;
@@ -251,6 +263,7 @@ module gemm_slice_tb;
   bit res_known = 1'b0;
   int act_stall_run = 0;
   int act_stall_max = 0;
+  longint act_stall_edge = 0;
   logic [266:0] res_last;
   realtime core_sample_time = 0;
   longint ctl_core_edge = 0;
@@ -1123,8 +1136,10 @@ module gemm_slice_tb;
       for (int s = 0; s < 3; s++)
         fire[s] = drv_valid[s] && stream_ready(s);
       act_stall_run = (drv_valid[ACT] && !fire[ACT] && !in_reset) ? act_stall_run + 1 : 0;
-      if (act_stall_run > act_stall_max)
+      if (act_stall_run > act_stall_max) begin
         act_stall_max = act_stall_run;
+        act_stall_edge = n;
+      end
       res_fire = (res_valid === 1'b1) && res_ready;
 
       // result port protocol
@@ -3524,8 +3539,8 @@ module gemm_slice_tb;
     result_edge = edge_now;
     beats = drv_accepted[WGT] - base;
 
-    // a tile's first group steps 3 cycles after its last beat at the soonest, where a row's
-    // takes 7, so its result may come 4 cycles sooner than ROW_TO_RESULT allows after a row
+    // a tile's first group steps 4 cycles sooner after its last beat than a row's, so its result
+    // may come 4 cycles sooner than ROW_TO_RESULT allows after a row
     if (beats < (limit + 2) * TILE_BEATS)
       bench::fail($sformatf("overdue rule: pair of expert %0d computed after %0d weight beats, before tile %0d of its expert was complete",
                             late, beats, limit + 1));
@@ -4398,6 +4413,10 @@ module gemm_slice_tb;
     wait (test_go);
     if (test_name == "workload") begin
       test_workload();
+      // res_ready stays high in this run, so the array never freezes
+      if (act_stall_max > ACT_READY_LOW_MAX)
+        bench::fail($sformatf("act_ready low for %0d cycles in a row up to core edge %0d with a beat waiting and the array never frozen, where at most %0d may be",
+                              act_stall_max, act_stall_edge, ACT_READY_LOW_MAX));
       finish_run();
     end
   end
