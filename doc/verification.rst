@@ -12,7 +12,8 @@ Bench runs
 Run (``+test=``)             What it covers
 ============================ ===========================================================================
 ``workload``                 a few hundred tokens, two distinct experts each, ``res_ready`` high; prints
-                             ``FIGURE array_utilization_pct`` over the steady-state window
+                             ``FIGURE array_utilization_pct`` over the steady-state window, and bounds how long
+                             ``act_ready`` stays low with a beat waiting while the array never freezes
 ``backpressure``             ``res_ready`` low for stretches of every length, freezes at many step offsets, then
                              ``res_ready`` held low a little longer than a group, so the array restarts at a
                              different step each time
@@ -22,7 +23,9 @@ Run (``+test=``)             What it covers
 ``passes``                   several passes, left-behind pairs across a pass change, reuse of a pass number
                              after ``PASS_BUSY`` clears, both buffers holding spent tiles, every lane entry
                              written with both values of each bit
-``malformed``                every error case of the interface specification, each followed by good traffic
+``malformed``                every error case of the interface specification, each followed by good traffic,
+                             and rows cut after 1, 2, 13, 14 and 31 beats, each checked against a tile that is
+                             zero past the cut
 ``resets``                   each reset alone in mid-row, mid-tile, mid-result and mid-transaction, both together,
                              at minimum length, stale beats held across a core reset, an access in the first
                              cycle after each reset, a ``RESULTS`` read in each cycle of a core reset, a
@@ -36,8 +39,10 @@ Run (``+test=``)             What it covers
                              each error event sets its flag
 ``directed``                 a pair routed while its row loads, resets in scan mode, single pairs walking the banks,
                              a group started in each of nine cycles around the one after the last step of the
-                             group before it, with the array frozen and a third tile waiting, the overdue rule at
-                             ``AGE_LIMIT`` 2 for every expert and at its reset value 8
+                             group before it, with the array frozen and a third tile waiting, groups with rows
+                             on lanes ``l`` and ``l + 4`` started 1 to 6 cycles after the last step of the group
+                             before it with the drain full, the overdue rule at ``AGE_LIMIT`` 2 for every expert
+                             and at its reset value 8
 ``early_routing``            routing words ahead of their rows into lanes whose stale entries name loaded slots,
                              before and after core resets, every slot walked after a core reset with its row's
                              tail held back and again after every slot was freed, rows streamed into a frozen
@@ -56,11 +61,12 @@ Port-level timing checks
 
 Besides the bit-exact sums, every run holds the slice to these figures of the interface specification:
 
-- A result leaves at least 272 core cycles after the last beat of its row. A group that takes a row before it is complete gives a result sooner, and its sums are wrong once a word is read before it was written.
+- A result leaves at least 272 core cycles after the last beat of its row (274 on the wide-bank derivative). A group that takes a row before it is complete gives a result sooner, and its sums are wrong once a word is read before it was written.
+- In the ``workload`` run, where ``res_ready`` stays high and the array never freezes, ``act_ready`` is low with a beat waiting for at most one cycle in a row, since release 1.2's port is held a cycle at a time while the array reads a bank. The derivative's port must not be held at all outside a freeze.
 - While ``res_valid`` is low the result outputs keep the last beat.
 - An error flag is set within a window of the control edges that the specification gives for its event. The bench takes an event at the transfer that decides it in its model, which for a routing word waiting for its row is the row's first beat, and allows from 2 to 9 core cycles between that transfer and the flag's control edge. The lower end is the activation path seen one edge early (see below), and the upper end is a routing word decided 2 cycles after its row's first beat, plus 2 for a word waiting behind it, plus the later of the two control edges. A clear, or a core or control reset, is judged against these edges, so a flag counts as set or not only where its event falls inside that window. The ``csr`` run measures each event alone from ``csr_irq`` and checks it against the table of the specification.
 - A read of ``RESULTS`` must count every result transferred at least 2 core cycles before the control edge that accepted it, and none after.
-- The pair that the overdue rule leaves behind must be computed not before the tile that ``AGE_LIMIT`` names is complete, no sooner than 268 cycles and within 523 cycles of that tile's last beat (2 cycles to resident, at least 1 and at most ``DEPTH`` to the group's first step, and 265 from a group's first step to its first result).
+- The pair that the overdue rule leaves behind must be computed not before the tile that ``AGE_LIMIT`` names is complete, no sooner than 268 cycles and within 523 cycles of that tile's last beat (2 cycles to resident, at least 1 and at most ``DEPTH`` to the group's first step, and 265 from a group's first step to its first result). The derivative's figures are 270 and 525.
 
 The simulator runs without delays, and ``ctl_clk`` rises up to 60 ps after ``clk``. A control edge there sees a core register already updated by the core edge that it follows, where the routed design's hold timing keeps the old value. The bench so accepts every crossing from the core one control edge (2 core cycles) early, or one core cycle early for ``RESULTS``.
 
@@ -109,7 +115,7 @@ For the sweep of both pins over a register access, the master keeps the access g
 
 Seed 11 no longer resets both domains together from its random start, so that case now rests on seed 8 and on sign-off's gate-level simulation, which runs both seeds from three random starts and from all ones.
 
-The additions take the three reset runs from 189,058 to 272,026 core cycles, and from 2.5 s to 3.5 s of processor time in sign-off's simulator (the shortest of three runs each, on a shared machine). The sweep of both pins over a register access adds 28,656 core cycles to each of them, 358,178 in all, and the ``reset_random`` runs now take 127,614 and 128,128 cycles against the bench's limit of 150,000. With the sweep, ``make bench`` on release 1.2's configuration passed the bench, coverage and mutation checks, the twelve runs taking 11.9 s of processor time in all, with coverage at 100% of 805 lines and 285 branches and 29 of 30 and 20 of 20 mutants caught (the default draw, with ``lane_pop[43]`` its survivor). Revision 2's and revision 3's bench patches apply without fuzz, both configurations pass the bench check, and ``make rev3-tests-on-rev2`` passes.
+The additions take the three reset runs from 189,058 to 272,026 core cycles, and from 2.5 s to 3.5 s of processor time in sign-off's simulator (the shortest of three runs each, on a shared machine). The sweep of both pins over a register access adds 28,656 core cycles to each of them, 358,178 in all, and the ``reset_random`` runs now take 127,614 and 128,128 cycles against the bench's limit of 150,000. With the sweep, ``make bench`` on release 1.2's configuration passed the bench, coverage and mutation checks, the twelve runs taking 11.9 s of processor time in all (11.2 s in a later run with the derivative's cases below), with coverage at 100% of 805 lines and 285 branches and 29 of 30 and 20 of 20 mutants caught (the default draw, with ``lane_pop[43]`` its survivor). Revision 2's and revision 3's bench patches apply without fuzz, both configurations pass the bench check, and ``make rev3-tests-on-rev2`` passes.
 
 Reset faults
 ~~~~~~~~~~~~
@@ -436,7 +442,7 @@ Weaknesses
 - ``make views-check`` compares the models with flat timing in both timers. The timer that writes them adds a correction of its own for several inputs switching at once on the kit's AO and OA cells, which the Liberty does not hold, so the models are up to 20.1 ps pessimistic on hold requirements against sign-off's timer, and the open timer's comparison only fails on optimism (run R12). Both compare the functional mode only, no clock latency, pulse width or minimum period arcs, and leave out the resets' wire bound, which no model arc carries. The open timer's comparison needs sign-off's output of the same layout.
 - The bench sees ``CONFIG.AGE_LIMIT`` only through result timing, and checks the overdue rule only in the directed run, with one busy expert against one late pair.
 - Verilator's random start gives every word of an unpacked array the same value, so the SRAM models start with one random word repeated.
-- The case that starts a group on a stale count reaches the fault at one of fourteen tile-completion offsets, and the skid case keeps a beat in the skid register at one of nine start offsets. Both sweeps depend on the pipeline's cycle counts and must be widened if those change. The skid case fails when none of its offsets holds ``act_ready`` low for two cycles.
+- The case that starts a group on a stale count reaches the fault at one of fourteen tile-completion offsets, and the skid case keeps a beat in the skid register at one of nine start offsets. Both sweeps depend on the pipeline's cycle counts and must be widened if those change. The skid case fails when none of its offsets holds ``act_ready`` low for two cycles, and when an offset other than 16, whose freeze holds no read of the streamed row's bank, holds it low longer than the configuration's bound.
 - The stale-entry case on all 64 lanes (``stalls`` run) uses only offset 4, the one of the fourteen at which the stale count starts a group on the swept lane, and nothing fails when a change of the pipeline moves that offset. The rank walk needs each group's pairs to become eligible within the group before it, and fails when its groups stop following each other. The equal release case needs the freeze behind a full drain, and fails when both tiles are not resident before the row's tail.
 - The overdue case with the late expert in buffer 0 does not read which buffer each tile took, so a change of the buffer choice would turn it back into the ``directed`` run's case without a failure. The rank walk and the equal release case read ``STATUS`` for their own tiles.
 - The late group case reaches ``flight_buffer[1]`` inverted at one of its nine tile gaps (257), and its walk depends on the cycles from a tile's last beat to its group's start, so it must be widened if those change. Only this case requires a tile to stay resident while its group is frozen. A retire held back by a freeze of odd length would also take the wrong value of that mutant, and whether the freeze request can rise in the cycle after a start was not traced.
@@ -778,3 +784,93 @@ The check matches the marks to the DEF by spare name, so a database other than t
 ``make rev3-masks`` (``eco/changed_masks.py``) compares every net's wires and vias, mask by mask, between the base's final DEF and revision 3's, and fails when a held mask differs. It found no difference between a DEF and itself, and failed with M6 and M7 held on ECO trial E1, whose routing reached them (run R29).
 
 ``make rev3-ends`` (``eco/rev3_ends.py``) takes sign-off's slack at every changed end from sign-off's own timing tables and sets it beside the ECO stage's reading, failing on a negative slack, an end that sign-off does not time, or a missing table. It failed on a sign-off folder that held no timing table. The ECO stage itself stops on a changed end that misses in its own reading. That stop was added after trial E2, whose worst end read -10.3 ps. A scratch copy of the stage that took the clear's last gate and the counts' run and reset gates from island 0, in the far south-west corner, stopped with ``rev3: 31 changed ends miss, first u_csr_axil.frozen_count\[0\]$_DFF_P_/D ss_func -57.0; choose other spares or add a spare buffer``.
+
+Wide-bank derivative
+--------------------
+
+``gemm_slice_wide`` runs the same testbench under its own design description, ``design_wide.json``, whose bench defines carry the figures of the interface specification's section on the derivative. Each define defaults to release 1.2's figure in the testbench, so the other configurations build it unchanged.
+
+====================== =========== ========== ===========================================================
+Define                 Release 1.2 Derivative Check
+====================== =========== ========== ===========================================================
+``ROW_TO_RESULT``      272         274        no result sooner after its row's last beat, and 4 cycles
+                                              less after its tile's last beat in the overdue cases
+``OVERDUE_MARGIN``     11          13         the overdue pair's result within ``2 x DEPTH`` plus the
+                                              margin of its tile's last beat (523 and 525 cycles)
+``ACT_READY_LOW_MAX``  1           0          the longest run of cycles with an activation beat waiting
+                                              and ``act_ready`` low in the ``workload`` run, and in the
+                                              skid cases whose freeze holds no read of the row's bank
+====================== =========== ========== ===========================================================
+
+The other timed checks were worked through for the derivative and hold as they stand:
+
+- The stale-entry cases reach the fault at a tile offset of 4 in both configurations. A scratch copy of each arbiter whose row-complete flag leaves out ``head_valid`` failed the ``early_routing`` run's walk of the offsets at offset 4 alone, with the target's result 112 (release 1.2) and 117 (derivative) cycles after its row's last beat, so the lane walk keeps offset 4.
+- The skid cases hold ``act_ready`` low through the freeze at offset 16 alone in both configurations, for 202 and 200 cycles.
+- In the late group cases the group of ``x`` takes its first step ``gap - 255`` cycles after the last step of ``a``'s one-pair group in both configurations, as the step register showed in a scratch copy, and the freeze request rises 6 cycles after that last step, so the walk of gaps 253 to 261 covers the same starts.
+- The flag windows, the ``RESULTS`` edges, the reset figures and the spacing of back-to-back groups are release 1.2's in the derivative's specification. The queue exit at ``S`` is not checked, because the testbench polls ``STATUS`` across the clocks.
+- Revision 2's ``STARVED`` figures do not apply, since the derivative keeps revision 1's register map, and its patch is not applied to this configuration.
+
+First reads of a group
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``directed`` run starts a group of two rows, on lanes ``l`` and ``l + 4`` (one bank on the derivative), 1 to 6 cycles after the last step of a one-pair group, with ``res_ready`` low behind a full group, so that the drain is occupied and the freeze request rises 6 cycles after that last step (``first_reads_case``, tile gaps 256 to 261). At a gap of 260 the request rises at the edge at which the lanes 4 to 7 row's bank reads, and at 261 at the edge of the lanes 0 to 3 row's read, the two phases of the group's first reads. Each pair's sums are checked bit for bit after the freeze.
+
+Rows cut after a beat
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``malformed`` run cuts rows after 1, 2, 13, 14 and 31 beats, so after an even beat and after an odd one, and sends their tile with every weight zero past the last beat that arrived (``cut_row_case``). The sums then depend only on the elements that arrived, the even beat that the derivative holds at the cut included, and the testbench checks them exactly, where it leaves other cut rows unchecked.
+
+Hand-made copies
+~~~~~~~~~~~~~~~~
+
+``make mutant-tests`` runs the group ``wide``, which builds the derivative from its design description and defines without the design's assertions, runs the twelve runs on it and on each copy below, and runs each copy again past every failed check, so that each case under study shows its failure. The copies are patches in ``tests/cases/mutants``:
+
+================================ =============================================================== =====================================
+Patch                            Change                                                          Fails in
+================================ =============================================================== =====================================
+``fetch_frozen_early.patch``     fetch enables of ``act_gather_wide`` held by the request        ``first_reads_case`` at gaps 260 and
+                                 register instead of the capture replica (D2's mutant)           261
+``cut_drops_held_beat.patch``    the held even beat of ``act_ingress_wide`` not written at a cut ``cut_row_case`` after 1, 13 and 31
+                                                                                                 beats
+``phase_a_early_k2.patch``       ``early_k[2]`` held at 0 in the phase A decode of               the skid case at offset 12
+                                 ``act_gather_wide`` (survivor 33 of the mutation check)
+================================ =============================================================== =====================================
+
+``make mutant-tests MUTANT_GROUPS=wide`` printed:
+
+.. code-block:: text
+
+    mutants: FAIL: wide bench runs, wide-bank derivative: fails in 1 of 12 runs (workload), where every run must pass
+    mutants: wide bench runs, fetch registers of act_gather_wide held from the request register: fails in 1 of 12 runs, ... first in directed: first reads at gap 260: 1 checks failed (run directed, core cycle 35196)
+    mutants: wide bench runs, held even beat of act_ingress_wide not written at a cut: fails in 1 of 12 runs, ... first in malformed: row cut after 1 beats: 1 checks failed (run malformed, core cycle 22338)
+    mutants: wide bench runs, early_k[2] held at 0 in phase A of act_gather_wide: fails in 1 of 12 runs, ... first in early_routing: skid case at offset 12: act_ready low for 200 cycles in a row, where the freeze holds no read of the row's bank (run early_routing, core cycle 47431)
+
+On the D2 copy the runs past every failure also failed the late group case at gap 260, whose one-pair group has its row on lane 6, and the skid case at offset 16, with wrong sums. The ``backpressure`` run, whose random freezes the review named as a cover, passed on it. The first-reads cases at gaps 256 to 259 pass on it, since the request rises 2 to 5 cycles after those groups' first reads, and the cut cases after 2 and 14 beats pass on the cut copy, since no beat is held there. The design itself fails the group on its ``workload`` run (below).
+
+Runs, coverage and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No sign-off configuration of the derivative was in the project yet, so sign-off ran on a configuration of the function checks alone under ``build/wide_bench``, with the derivative's locked limits, the common settings and both macro models. With ``design_wide.json`` (``--only lock,design,bench``) 11 of the 12 runs passed, in 11.2 s in all, and the ``workload`` run failed:
+
+.. code-block:: text
+
+    BENCH FAIL act_ready low for 1 cycles in a row up to core edge 2602 with a beat waiting and the array never frozen, where at most 0 may be (run workload, core cycle 38316)
+
+The mutation check needs every run to pass, so coverage and mutants were taken on a copy of the design description with ``ACT_READY_LOW_MAX`` at release 1.2's 1 and the derivative's other figures. All twelve runs passed in 13.1 s, line and branch coverage were 100% of 871 lines and 295 branches, and the default draw caught 29 of 30 mutants of the whole design and 20 of 20 in control logic. Its first run caught 28 of 30. The survivor ``rtl/act_gather_wide.sv:47: u_group_arbiter.early_k[2] stuck at 0 in 'early_k[3:0] == 4'd0', in the logic of u_act_gather.phase_a`` adds a phase A read at every step whose ``k`` is 4 modulo 16. It reads the word that the row's fetch register already holds, so no sum changes, but a freeze that holds that read holds the writes to its bank too. The skid cases now require the port to stay ready at every offset whose freeze holds no read of the streamed row's bank, and the mutant fails at offset 12, as its hand-made copy does. The other survivor, ``lane_pop[43]`` in ``head_loaded_q`` of ``group_arbiter_wide``, is release 1.2's term unchanged and changes no output for the reason given under Mutants and coverage.
+
+The port held outside a freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification's section on the derivative says that outside a freeze and a core reset ``act_ready`` never falls. In the ``workload`` run it falls for one cycle 13 times, the first at core edge 2602 as a row of slot 29 streams into bank 1 while a group reads bank 1 in two cycles in a row. The write buffer then holds two words, and ``act_ingress_wide`` holds its port register whenever the buffer is full, although the beat there is an even beat, which needs no entry. The skid register takes the next beat and ``act_ready`` falls. These values were read in a scratch copy of the testbench after each core edge:
+
+======== ========= ============ ================== ========== =====
+Edge     act_ready Write buffer Bank 1 read        Write      Store
+======== ========= ============ ================== ========== =====
+2598     1         1 word       yes (phase A)      waits      no
+2599     1         1 word       yes (phase B)      waits      beat 5
+2600     1         2 words      no                 fires      no
+2601     0         1 word       no                 fires      no
+2602     1         empty        no                 no         beat 7
+======== ========= ============ ================== ========== =====
+
+The testbench keeps the check, so the derivative's ``workload`` run fails until its RTL holds the port only for a beat that needs a free entry, or its specification is changed. ``make mutant-tests`` fails on it for the same reason. Release 1.2's port is held for one cycle at a time in the same case, within its bound.

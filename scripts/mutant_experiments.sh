@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Usage: scripts/mutant_experiments.sh [unit] [assertion] [check] [draws] [reset]
+# Usage: scripts/mutant_experiments.sh [unit] [assertion] [check] [draws] [wide] [reset]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 work=$root/build/mutants
 patches=$root/tests/cases/mutants
-groups=${*:-unit assertion check draws}
+groups=${*:-unit assertion check draws wide}
 failed=0
 
 fail() {
@@ -24,31 +24,38 @@ sim_command() {
     --eval "print-command: ; @echo \$(call $1,$2)" print-command 2> /dev/null || true
 }
 
-# design and bench sources, and the bench runs as sign-off makes them
-json() {
-  python3 -c "import json; design = json.load(open('design.json')); print($1)"
-}
-read -r -a design_files <<< "$(json '" ".join(design["files"])')"
-read -r -a bench_files <<< "$(json '" ".join(design["bench"]["files"])')"
-bench_top=$(json 'design["bench"]["top"]')
-period_ns=$(json 'design["clocks"][0]["period_ns"]')
-mapfile -t plusargs < <(json '"\n".join(design["bench"]["plusargs"])')
-if [ "${#design_files[@]}" = 0 ] || [ "${#bench_files[@]}" = 0 ] || [ "${#plusargs[@]}" = 0 ]; then
-  fail "design.json gives no design files, bench files or bench runs"
-fi
-
-# a name for each run, with its seed where a test runs more than once
-run_names=()
-for args in "${plusargs[@]}"; do
-  test=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$args")
-  seed=$(sed -n 's/.*+seed=\([^ ]*\).*/\1/p' <<< "$args")
-  if [ "$(printf '%s\n' "${plusargs[@]}" | grep -c -E -- "\+test=$test( |$)")" -gt 1 ]; then
-    run_names+=("$test seed $seed")
-  else
-    run_names+=("$test")
+# design and bench sources, the bench's defines, and the bench runs as sign-off makes them
+# $1 design file
+load_design() {
+  local file=$1
+  json() {
+    python3 -c "import json; design = json.load(open('$file')); print($1)"
+  }
+  read -r -a design_files <<< "$(json '" ".join(design["files"])')"
+  read -r -a bench_files <<< "$(json '" ".join(design["bench"]["files"])')"
+  read -r -a bench_defines <<< "$(json '" ".join("+define+%s=%s" % item for item in (design["bench"].get("defines") or {}).items())')"
+  bench_top=$(json 'design["bench"]["top"]')
+  period_ns=$(json 'design["clocks"][0]["period_ns"]')
+  mapfile -t plusargs < <(json '"\n".join(design["bench"]["plusargs"])')
+  if [ "${#design_files[@]}" = 0 ] || [ "${#bench_files[@]}" = 0 ] || [ "${#plusargs[@]}" = 0 ]; then
+    fail "$file gives no design files, bench files or bench runs"
   fi
-done
-runs=${#plusargs[@]}
+
+  # a name for each run, with its seed where a test runs more than once
+  run_names=()
+  local args test seed
+  for args in "${plusargs[@]}"; do
+    test=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$args")
+    seed=$(sed -n 's/.*+seed=\([^ ]*\).*/\1/p' <<< "$args")
+    if [ "$(printf '%s\n' "${plusargs[@]}" | grep -c -E -- "\+test=$test( |$)")" -gt 1 ]; then
+      run_names+=("$test seed $seed")
+    else
+      run_names+=("$test")
+    fi
+  done
+  runs=${#plusargs[@]}
+}
+load_design design.json
 
 join() {
   local text=$1
@@ -137,6 +144,7 @@ bench_runs() {
   for name in "${design_files[@]}" "${bench_files[@]}"; do
     files+=("$folder/src/$name")
   done
+  files+=("${bench_defines[@]}")
   local build
   build=$(sim_command sim_bench_build "$folder/obj,$bench_top,${files[*]},$assertions")
   [ -n "$build" ] || fail "no simulator command: tools/sim.mk does not give sim_bench_build"
@@ -396,8 +404,27 @@ urgent_candidate_0.patch candidate[0] held at 1 in urgent
 flight_buffer_1.patch flight_buffer[1] inverted at the register output
 LIST
       ;;
+    wide)
+      # the wide-bank derivative under its own design file, without the design's assertions, and
+      # the runs again past every failed check, so that each case under study shows its failure
+      load_design design_wide.json
+      copy_sources "$work/wide_design"
+      bench_runs "$work/wide_design" off
+      bench_design "wide bench runs" "$work/wide_design" "wide-bank derivative"
+      while IFS='|' read -r patch text change; do
+        copy_sources "$work/wide_${patch%.patch}" "$patch"
+        bench_runs "$work/wide_${patch%.patch}" off
+        bench_reruns "$work/wide_${patch%.patch}"
+        bench_mutant "wide bench runs" "$change" "$work/wide_${patch%.patch}" "BENCH FAIL $text" rerun
+      done <<'LIST'
+fetch_frozen_early.patch|first reads at gap|fetch registers of act_gather_wide held from the request register
+cut_drops_held_beat.patch|row cut after|held even beat of act_ingress_wide not written at a cut
+phase_a_early_k2.patch|skid case at offset|early_k[2] held at 0 in phase A of act_gather_wide
+LIST
+      load_design design.json
+      ;;
     *)
-      fail "unknown group $group (unit, assertion, check, draws or reset)"
+      fail "unknown group $group (unit, assertion, check, draws, wide or reset)"
       ;;
   esac
 done

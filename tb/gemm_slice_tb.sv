@@ -204,6 +204,7 @@ module gemm_slice_tb;
   bit chk_slot_routed[SLOTS];
   bit chk_slot_undefined[SLOTS];
   int chk_slot_pairs[SLOTS];
+  int chk_slot_beats[SLOTS];
   logic [63:0] chk_row[SLOTS][ROW_BEATS];
 
   int chk_act_mode = ROW_IDLE;
@@ -920,6 +921,7 @@ module gemm_slice_tb;
           chk_slot_state[chk_act_slot] = SLOT_LOADED;
           chk_row_done[chk_act_slot] = edge_now;
           chk_slot_undefined[chk_act_slot] = 1'b1;
+          chk_slot_beats[chk_act_slot] = chk_act_count;
           chk_slot_maybe_free(chk_act_slot);
         end
         t = int'(b.token);
@@ -992,9 +994,11 @@ module gemm_slice_tb;
       logic signed [7:0] a;
       logic signed [7:0] w;
       int acc;
+      int elements;
+      elements = chk_slot_undefined[t] ? 8 * chk_slot_beats[t] : DEPTH;
       for (int c = 0; c < 8; c++) begin
         acc = 0;
-        for (int k = 0; k < DEPTH; k++) begin
+        for (int k = 0; k < elements; k++) begin
           a = chk_row[t][k / 8][8 * (k % 8) +: 8];
           w = chk_w[e][p][k][8 * c +: 8];
           acc += int'(a) * int'(w);
@@ -1002,6 +1006,14 @@ module gemm_slice_tb;
         r[32 * c +: 32] = acc;
       end
       return r;
+    endfunction
+
+    // a cut row's sums are known where its tile is zero past the last element that arrived
+    static function bit cut_tail_zero(int t, int e, int p);
+      for (int k = 8 * chk_slot_beats[t]; k < DEPTH; k++)
+        if (chk_w[e][p][k] !== '0)
+          return 1'b0;
+      return 1'b1;
     endfunction
 
     static function void chk_result(int t, int e, int p, logic [255:0] data);
@@ -1031,7 +1043,7 @@ module gemm_slice_tb;
         fail($sformatf("result (token %0d, expert %0d, pass %0d) with no complete tile of that expert and pass", t, e, p));
       else if (chk_w_changes[e][p] - exp_wchg[key] > 1)
         fail($sformatf("bench fault: tile of expert %0d pass %0d changed twice while (token %0d) was outstanding", e, p, t));
-      else if (chk_slot_undefined[t])
+      else if (chk_slot_undefined[t] && !cut_tail_zero(t, e, p))
         results_undefined++;
       else begin
         want = expected_sums(t, e, p);
@@ -2255,6 +2267,7 @@ module gemm_slice_tb;
   endtask
 
   task automatic test_malformed();
+    int cut_beats[5] = '{1, 2, 13, 14, 31};
     int s;
     int s2;
     int s3;
@@ -2359,6 +2372,8 @@ module gemm_slice_tb;
     wait_quiet("malformed, row cut by its own slot");
     run_tokens(6, "malformed, after ACT_CUT");
     check_err("malformed, after ACT_CUT");
+    foreach (cut_beats[i])
+      cut_row_case(cut_beats[i]);
 
     // tiles cut before their last beat, carrying other contents
     prod_tiles_run = 1'b0;
@@ -2399,6 +2414,53 @@ module gemm_slice_tb;
     prod_tiles_run = 1'b1;
     run_tokens(6, "malformed, after beats without a first beat");
     final_checks("malformed");
+  endtask
+
+  // row cut after its last beat that arrived
+  // The tile is zero past that beat, so the sums check every element that arrived, and a cut
+  // after an even beat must keep that beat.
+  task automatic cut_row_case(input int beats);
+    logic [63:0] kept[TILE_BEATS];
+    int t;
+    int u;
+    int e;
+    int p;
+    int failed;
+    longint undefined;
+    bit tiles_run;
+    string what;
+    what = $sformatf("row cut after %0d beats", beats);
+    p = prod_pass;
+    e = bench::rnd_range(0, 7);
+    tiles_run = prod_tiles_run;
+    prod_tiles_run = 1'b0;
+    failed = errors;
+    undefined = results_undefined;
+    t = bench::pick_slot();
+    bench::new_row(t, 1'b0);
+    bench::push_row(t, 0, beats, 1'b0);
+    u = bench::pick_slot();
+    send_row(u, ROW_BEATS);
+    bench::push_rt(bench::rt_word(t, 1'b1, e, 1'b0, 0, p));
+    bench::push_rt(bench::rt_word(u, 1'b1, e, 1'b0, 0, p));
+    for (int k = 0; k < TILE_BEATS; k++) begin
+      kept[k] = prod_w[e][p][k];
+      if (k >= 8 * beats)
+        prod_w[e][p][k] = '0;
+    end
+    bench::push_tile(e, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    for (int k = 0; k < TILE_BEATS; k++)
+      prod_w[e][p][k] = kept[k];
+    wait_streams();
+    wait_err(what);
+    clear_err();
+    wait_done(20000, what);
+    wait_quiet(what);
+    if (results_undefined != undefined)
+      bench::fail($sformatf("%s: bench fault, the pair's sums were not checked", what));
+    if (errors != failed)
+      bench::fail($sformatf("%s: %0d checks failed", what, errors - failed));
+    prod_tiles_run = tiles_run;
   endtask
 
   // follows the read presented as the control reset pin rises: it may be taken before the reset
@@ -3783,6 +3845,10 @@ module gemm_slice_tb;
     $display("  skid case at offset %0d: act_ready low for up to %0d cycles in a row", offset, act_stall_max);
     if (act_stall_max > 1)
       skid_hits++;
+    // only at offset 16 does the freeze hold a read of the streamed row's bank
+    if (offset != 16 && act_stall_max > ACT_READY_LOW_MAX)
+      bench::fail($sformatf("skid case at offset %0d: act_ready low for %0d cycles in a row, where the freeze holds no read of the row's bank",
+                            offset, act_stall_max));
     bench::push_rt(bench::rt_word(streamed, 1'b1, e, 1'b0, 0, p));
     prod_tiles_run = 1'b1;
     wait_done(20000, "rows streamed into a frozen slice");
@@ -4174,6 +4240,57 @@ module gemm_slice_tb;
     prod_tiles_run = tiles_run;
   endtask
 
+  // first reads of a group as the freeze request rises
+  // The group of x has rows on lanes l and l + 4 and starts gap - 255 cycles after the last step
+  // of a's one-pair group, with the drain full, so the request rises with its lanes 4 to 7 reads
+  // at a gap of 260 and with its lanes 0 to 3 reads at 261.
+  task automatic first_reads_case(input int gap);
+    int p;
+    int a;
+    int x;
+    int t;
+    int lane;
+    int failed;
+    bit tiles_run;
+    string what;
+    what = $sformatf("first reads at gap %0d", gap);
+    p = prod_pass;
+    a = bench::rnd_range(0, 7);
+    x = (a + bench::rnd_range(1, 7)) % EXPERTS;
+    lane = gap % 4;
+    tiles_run = prod_tiles_run;
+    prod_tiles_run = 1'b0;
+    core_reset_now();
+    failed = errors;
+    rr_force = 1'b1;
+    rr_force_level = 1'b0;
+
+    for (int i = 0; i <= ROWS; i++) begin
+      t = bench::pick_slot_in_bank(i);
+      send_row(t, ROW_BEATS);
+      bench::push_rt(bench::rt_word(t, 1'b1, a, 1'b0, 0, p));
+    end
+    for (int half = 0; half < 2; half++) begin
+      t = bench::pick_slot_in_bank(lane + 4 * half);
+      send_row(t, ROW_BEATS);
+      bench::push_rt(bench::rt_word(t, 1'b1, x, 1'b0, 0, p));
+    end
+    wait_streams();
+    bench::push_tile(a, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    bench::push_tile(x, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    wgt_queue[wgt_queue.size() - 1].pre_gap = gap;
+    wait_streams();
+
+    // a's last step comes a few cycles after x's last beat
+    core_wait(DEPTH + 64);
+    rr_force = 1'b0;
+    wait_done(20000, what);
+    wait_quiet(what);
+    if (errors != failed)
+      bench::fail($sformatf("%s: %0d checks failed", what, errors - failed));
+    prod_tiles_run = tiles_run;
+  endtask
+
   task automatic test_directed();
     int late;
     next_res_ready = 1'b1;
@@ -4190,6 +4307,8 @@ module gemm_slice_tb;
     bank_walk_case();
     for (int gap = 253; gap <= 261; gap++)
       late_group_case(gap);
+    for (int gap = 256; gap <= 261; gap++)
+      first_reads_case(gap);
     for (int e = 0; e < EXPERTS; e++)
       overdue_case(e, (e + 3) % EXPERTS, 2);
     late = bench::rnd_range(0, 7);
