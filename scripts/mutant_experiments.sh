@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Usage: scripts/mutant_experiments.sh [unit] [assertion] [check] [draws] [reset]
+# Usage: scripts/mutant_experiments.sh [unit] [assertion] [check] [draws] [wide] [reset]
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 work=$root/build/mutants
 patches=$root/tests/cases/mutants
-groups=${*:-unit assertion check draws}
+groups=${*:-unit assertion check draws wide}
 failed=0
 
 fail() {
@@ -24,31 +24,38 @@ sim_command() {
     --eval "print-command: ; @echo \$(call $1,$2)" print-command 2> /dev/null || true
 }
 
-# design and bench sources, and the bench runs as sign-off makes them
-json() {
-  python3 -c "import json; design = json.load(open('design.json')); print($1)"
-}
-read -r -a design_files <<< "$(json '" ".join(design["files"])')"
-read -r -a bench_files <<< "$(json '" ".join(design["bench"]["files"])')"
-bench_top=$(json 'design["bench"]["top"]')
-period_ns=$(json 'design["clocks"][0]["period_ns"]')
-mapfile -t plusargs < <(json '"\n".join(design["bench"]["plusargs"])')
-if [ "${#design_files[@]}" = 0 ] || [ "${#bench_files[@]}" = 0 ] || [ "${#plusargs[@]}" = 0 ]; then
-  fail "design.json gives no design files, bench files or bench runs"
-fi
-
-# a name for each run, with its seed where a test runs more than once
-run_names=()
-for args in "${plusargs[@]}"; do
-  test=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$args")
-  seed=$(sed -n 's/.*+seed=\([^ ]*\).*/\1/p' <<< "$args")
-  if [ "$(printf '%s\n' "${plusargs[@]}" | grep -c -E -- "\+test=$test( |$)")" -gt 1 ]; then
-    run_names+=("$test seed $seed")
-  else
-    run_names+=("$test")
+# design and bench sources, the bench's defines, and the bench runs as sign-off makes them
+# $1 design file
+load_design() {
+  local file=$1
+  json() {
+    python3 -c "import json; design = json.load(open('$file')); print($1)"
+  }
+  read -r -a design_files <<< "$(json '" ".join(design["files"])')"
+  read -r -a bench_files <<< "$(json '" ".join(design["bench"]["files"])')"
+  read -r -a bench_defines <<< "$(json '" ".join("+define+%s=%s" % item for item in (design["bench"].get("defines") or {}).items())')"
+  bench_top=$(json 'design["bench"]["top"]')
+  period_ns=$(json 'design["clocks"][0]["period_ns"]')
+  mapfile -t plusargs < <(json '"\n".join(design["bench"]["plusargs"])')
+  if [ "${#design_files[@]}" = 0 ] || [ "${#bench_files[@]}" = 0 ] || [ "${#plusargs[@]}" = 0 ]; then
+    fail "$file gives no design files, bench files or bench runs"
   fi
-done
-runs=${#plusargs[@]}
+
+  # a name for each run, with its seed where a test runs more than once
+  run_names=()
+  local args test seed
+  for args in "${plusargs[@]}"; do
+    test=$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' <<< "$args")
+    seed=$(sed -n 's/.*+seed=\([^ ]*\).*/\1/p' <<< "$args")
+    if [ "$(printf '%s\n' "${plusargs[@]}" | grep -c -E -- "\+test=$test( |$)")" -gt 1 ]; then
+      run_names+=("$test seed $seed")
+    else
+      run_names+=("$test")
+    fi
+  done
+  runs=${#plusargs[@]}
+}
+load_design design.json
 
 join() {
   local text=$1
@@ -137,6 +144,7 @@ bench_runs() {
   for name in "${design_files[@]}" "${bench_files[@]}"; do
     files+=("$folder/src/$name")
   done
+  files+=("${bench_defines[@]}")
   local build
   build=$(sim_command sim_bench_build "$folder/obj,$bench_top,${files[*]},$assertions")
   [ -n "$build" ] || fail "no simulator command: tools/sim.mk does not give sim_bench_build"
@@ -153,11 +161,26 @@ bench_runs() {
   done
 }
 
-# $1 folder, $2 index: pass, fail or time-out, as sign-off judges a run
+# $1 folder: the runs again past every failed check, into rerun_N.log, for a case that comes after
+# the first failure of a run
+bench_reruns() {
+  local folder=$1
+  local index command
+  for index in $(seq 0 $((runs - 1))); do
+    command=$(sim_command sim_bench_run_all "$folder/obj,${plusargs[$index]} +period_ns=$period_ns")
+    [ -n "$command" ] || fail "no simulator command: tools/sim.mk does not give sim_bench_run_all"
+    echo "$command" > "$folder/rerun_$index.log.cmd"
+    local status=0
+    timeout 300 $command > "$folder/rerun_$index.log" 2>&1 || status=$?
+    echo "$status" > "$folder/rerun_$index.status"
+  done
+}
+
+# $1 folder, $2 index, $3 log name (run if not given): pass, fail or time-out, as sign-off judges a run
 run_result() {
-  local log=$1/run_$2.log
+  local log=$1/${3:-run}_$2.log
   local status
-  status=$(cat "$1/run_$2.status")
+  status=$(cat "$1/${3:-run}_$2.status")
   if [ "$status" = 124 ]; then
     echo time-out
   elif [ "$status" = 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] \
@@ -188,16 +211,18 @@ bench_design() {
   fi
 }
 
-# $1 title, $2 what was changed, $3 folder, $4 the text by which the check under test names its failure
+# $1 title, $2 what was changed, $3 folder, $4 the text by which the check under test names its failure,
+# $5 log name (run if not given)
 bench_mutant() {
   local caught=0
   local other=0
   local survived=()
   local first=""
+  local logs=${5:-run}
   local index result line
   for index in $(seq 0 $((runs - 1))); do
-    result=$(run_result "$3" "$index")
-    line=$(grep -m 1 -- "$4" "$3/run_$index.log" || true)
+    result=$(run_result "$3" "$index" "$logs")
+    line=$(grep -m 1 -- "$4" "$3/${logs}_$index.log" || true)
     if [ "$result" != pass ] && [ -n "$line" ]; then
       caught=$((caught + 1))
       if [ -z "$first" ]; then
@@ -305,6 +330,16 @@ for group in $groups; do
       copy_sources "$work/core_reset_early" core_reset_early.patch
       bench_runs "$work/core_reset_early" on
       bench_mutant "reset tests" "core distribution registers bypassed" "$work/core_reset_early" 'pin falls: RESULTS'
+      # both pins in a register access, which each run reaches only past its earlier failures
+      bench_reruns "$work/reset_sync_short"
+      bench_mutant "both resets in an access" "both synchronizers one stage short" "$work/reset_sync_short" \
+        'BENCH FAIL both reset pins falling at cycle' rerun
+      bench_reruns "$work/control_reset_early"
+      bench_mutant "both resets in an access" "control distribution register bypassed" "$work/control_reset_early" \
+        'BENCH FAIL both reset pins falling at cycle' rerun
+      bench_reruns "$work/core_reset_early"
+      bench_mutant "both resets in an access" "core distribution registers bypassed" "$work/core_reset_early" \
+        'BENCH FAIL both reset pins falling at cycle' rerun
       copy_sources "$work/irq_ungated" irq_ungated.patch
       bench_runs "$work/irq_ungated" on
       bench_mutant "reset tests" "csr_irq not gated by the control reset" "$work/irq_ungated" 'control domain in reset since edge'
@@ -374,8 +409,27 @@ urgent_candidate_0.patch candidate[0] held at 1 in urgent
 flight_buffer_1.patch flight_buffer[1] inverted at the register output
 LIST
       ;;
+    wide)
+      # the wide-bank derivative under its own design file, without the design's assertions, and
+      # the runs again past every failed check, so that each case under study shows its failure
+      load_design design_wide.json
+      copy_sources "$work/wide_design"
+      bench_runs "$work/wide_design" off
+      bench_design "wide bench runs" "$work/wide_design" "wide-bank derivative"
+      while IFS='|' read -r patch text change; do
+        copy_sources "$work/wide_${patch%.patch}" "$patch"
+        bench_runs "$work/wide_${patch%.patch}" off
+        bench_reruns "$work/wide_${patch%.patch}"
+        bench_mutant "wide bench runs" "$change" "$work/wide_${patch%.patch}" "BENCH FAIL $text" rerun
+      done <<'LIST'
+fetch_frozen_early.patch|first reads at gap|fetch registers of act_gather_wide held from the request register
+cut_drops_held_beat.patch|row cut after|held even beat of act_ingress_wide not written at a cut
+phase_a_early_k2.patch|skid case at offset|early_k[2] held at 0 in phase A of act_gather_wide
+LIST
+      load_design design.json
+      ;;
     *)
-      fail "unknown group $group (unit, assertion, check, draws or reset)"
+      fail "unknown group $group (unit, assertion, check, draws, wide or reset)"
       ;;
   esac
 done

@@ -1,3 +1,14 @@
+// figures that differ between configurations, set by a design file's bench defines
+`ifndef ROW_TO_RESULT
+`define ROW_TO_RESULT 272
+`endif
+`ifndef OVERDUE_MARGIN
+`define OVERDUE_MARGIN 11
+`endif
+`ifndef ACT_READY_LOW_MAX
+`define ACT_READY_LOW_MAX 1
+`endif
+
 module gemm_slice_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -43,10 +54,11 @@ module gemm_slice_tb;
   localparam int AXI_TIMEOUT = 4000;
 
   // interface timing, from the specification
-  localparam int ROW_TO_RESULT = 272;
+  localparam int ROW_TO_RESULT = `ROW_TO_RESULT;
+  localparam int ACT_READY_LOW_MAX = `ACT_READY_LOW_MAX;
   localparam int FLAG_EARLY = 2;
   localparam int FLAG_LATE = 9;
-  localparam int OVERDUE_MARGIN = 11;
+  localparam int OVERDUE_MARGIN = `OVERDUE_MARGIN;
 
   localparam int R_ROW = 0;
   localparam int R_TILE = 1;
@@ -181,6 +193,8 @@ module gemm_slice_tb;
   bit stale_fill = 1'b0;
   bit ctl_probe_armed = 1'b0;
   bit ctl_probe_live = 1'b0;
+  bit ctl_access_kept = 1'b0;
+  bit ctl_drop_due = 1'b0;
   bit saved_prod_run = 1'b0;
   bit saved_tiles_run = 1'b0;
   bit prod_resume = 1'b0;
@@ -190,6 +204,7 @@ module gemm_slice_tb;
   bit chk_slot_routed[SLOTS];
   bit chk_slot_undefined[SLOTS];
   int chk_slot_pairs[SLOTS];
+  int chk_slot_beats[SLOTS];
   logic [63:0] chk_row[SLOTS][ROW_BEATS];
 
   int chk_act_mode = ROW_IDLE;
@@ -249,6 +264,7 @@ module gemm_slice_tb;
   bit res_known = 1'b0;
   int act_stall_run = 0;
   int act_stall_max = 0;
+  longint act_stall_edge = 0;
   logic [266:0] res_last;
   realtime core_sample_time = 0;
   longint ctl_core_edge = 0;
@@ -702,7 +718,13 @@ module gemm_slice_tb;
         rr_force_level = 1'b1;
     endfunction
 
+    // with ctl_access_kept the master carries on through the edge at which the domain enters reset
     static function void ctl_pin_fall();
+      if (!ctl_access_kept)
+        ctl_drop_access();
+    endfunction
+
+    static function void ctl_drop_access();
       axi_epoch++;
       axi_drop = 1'b1;
       if (!wr_active)
@@ -899,6 +921,7 @@ module gemm_slice_tb;
           chk_slot_state[chk_act_slot] = SLOT_LOADED;
           chk_row_done[chk_act_slot] = edge_now;
           chk_slot_undefined[chk_act_slot] = 1'b1;
+          chk_slot_beats[chk_act_slot] = chk_act_count;
           chk_slot_maybe_free(chk_act_slot);
         end
         t = int'(b.token);
@@ -971,9 +994,11 @@ module gemm_slice_tb;
       logic signed [7:0] a;
       logic signed [7:0] w;
       int acc;
+      int elements;
+      elements = chk_slot_undefined[t] ? 8 * chk_slot_beats[t] : DEPTH;
       for (int c = 0; c < 8; c++) begin
         acc = 0;
-        for (int k = 0; k < DEPTH; k++) begin
+        for (int k = 0; k < elements; k++) begin
           a = chk_row[t][k / 8][8 * (k % 8) +: 8];
           w = chk_w[e][p][k][8 * c +: 8];
           acc += int'(a) * int'(w);
@@ -981,6 +1006,14 @@ module gemm_slice_tb;
         r[32 * c +: 32] = acc;
       end
       return r;
+    endfunction
+
+    // a cut row's sums are known where its tile is zero past the last element that arrived
+    static function bit cut_tail_zero(int t, int e, int p);
+      for (int k = 8 * chk_slot_beats[t]; k < DEPTH; k++)
+        if (chk_w[e][p][k] !== '0)
+          return 1'b0;
+      return 1'b1;
     endfunction
 
     static function void chk_result(int t, int e, int p, logic [255:0] data);
@@ -1010,7 +1043,7 @@ module gemm_slice_tb;
         fail($sformatf("result (token %0d, expert %0d, pass %0d) with no complete tile of that expert and pass", t, e, p));
       else if (chk_w_changes[e][p] - exp_wchg[key] > 1)
         fail($sformatf("bench fault: tile of expert %0d pass %0d changed twice while (token %0d) was outstanding", e, p, t));
-      else if (chk_slot_undefined[t])
+      else if (chk_slot_undefined[t] && !cut_tail_zero(t, e, p))
         results_undefined++;
       else begin
         want = expected_sums(t, e, p);
@@ -1115,8 +1148,10 @@ module gemm_slice_tb;
       for (int s = 0; s < 3; s++)
         fire[s] = drv_valid[s] && stream_ready(s);
       act_stall_run = (drv_valid[ACT] && !fire[ACT] && !in_reset) ? act_stall_run + 1 : 0;
-      if (act_stall_run > act_stall_max)
+      if (act_stall_run > act_stall_max) begin
         act_stall_max = act_stall_run;
+        act_stall_edge = n;
+      end
       res_fire = (res_valid === 1'b1) && res_ready;
 
       // result port protocol
@@ -1204,6 +1239,10 @@ module gemm_slice_tb;
       ctl_in_core = core_cycle;
       m_config = CONFIG_RESET;
       m_irq_en = '0;
+      if (ctl_access_kept) begin
+        ctl_access_kept = 1'b0;
+        ctl_drop_due = 1'b1;
+      end
       for (int b = 0; b < 6; b++) begin
         m_err_def[b] = 1'b0;
         m_err_maybe[b] = (m_err_last[b] + FLAG_LATE >= edge_now);
@@ -1601,7 +1640,7 @@ module gemm_slice_tb;
   endtask
 
   task automatic wait_ctl_usable();
-    while (!bench::ctl_quiet())
+    while (!bench::ctl_quiet() && !ctl_access_kept)
       @(ctl_sample_ev);
   endtask
 
@@ -2153,9 +2192,8 @@ module gemm_slice_tb;
     final_checks("stalls");
   endtask
 
-  // Every lane's eight entries are written after a core reset with slot index k and pass 3 in the
-  // k-th push, and then with index 7 - k and pass 0, so that every bit of every entry is used at
-  // both values. One expert at a time, so that no tile is released with pairs left.
+  // every lane entry at both values of each bit
+  // One expert at a time, so that no tile is released with pairs left.
   task automatic entry_walk_case();
     int index;
     int p;
@@ -2229,6 +2267,7 @@ module gemm_slice_tb;
   endtask
 
   task automatic test_malformed();
+    int cut_beats[5] = '{1, 2, 13, 14, 31};
     int s;
     int s2;
     int s3;
@@ -2333,6 +2372,8 @@ module gemm_slice_tb;
     wait_quiet("malformed, row cut by its own slot");
     run_tokens(6, "malformed, after ACT_CUT");
     check_err("malformed, after ACT_CUT");
+    foreach (cut_beats[i])
+      cut_row_case(cut_beats[i]);
 
     // tiles cut before their last beat, carrying other contents
     prod_tiles_run = 1'b0;
@@ -2373,6 +2414,53 @@ module gemm_slice_tb;
     prod_tiles_run = 1'b1;
     run_tokens(6, "malformed, after beats without a first beat");
     final_checks("malformed");
+  endtask
+
+  // row cut after its last beat that arrived
+  // The tile is zero past that beat, so the sums check every element that arrived, and a cut
+  // after an even beat must keep that beat.
+  task automatic cut_row_case(input int beats);
+    logic [63:0] kept[TILE_BEATS];
+    int t;
+    int u;
+    int e;
+    int p;
+    int failed;
+    longint undefined;
+    bit tiles_run;
+    string what;
+    what = $sformatf("row cut after %0d beats", beats);
+    p = prod_pass;
+    e = bench::rnd_range(0, 7);
+    tiles_run = prod_tiles_run;
+    prod_tiles_run = 1'b0;
+    failed = errors;
+    undefined = results_undefined;
+    t = bench::pick_slot();
+    bench::new_row(t, 1'b0);
+    bench::push_row(t, 0, beats, 1'b0);
+    u = bench::pick_slot();
+    send_row(u, ROW_BEATS);
+    bench::push_rt(bench::rt_word(t, 1'b1, e, 1'b0, 0, p));
+    bench::push_rt(bench::rt_word(u, 1'b1, e, 1'b0, 0, p));
+    for (int k = 0; k < TILE_BEATS; k++) begin
+      kept[k] = prod_w[e][p][k];
+      if (k >= 8 * beats)
+        prod_w[e][p][k] = '0;
+    end
+    bench::push_tile(e, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    for (int k = 0; k < TILE_BEATS; k++)
+      prod_w[e][p][k] = kept[k];
+    wait_streams();
+    wait_err(what);
+    clear_err();
+    wait_done(20000, what);
+    wait_quiet(what);
+    if (results_undefined != undefined)
+      bench::fail($sformatf("%s: bench fault, the pair's sums were not checked", what));
+    if (errors != failed)
+      bench::fail($sformatf("%s: %0d checks failed", what, errors - failed));
+    prod_tiles_run = tiles_run;
   endtask
 
   // follows the read presented as the control reset pin rises: it may be taken before the reset
@@ -2666,8 +2754,7 @@ module gemm_slice_tb;
   endtask
 
   // RESULTS read across a core reset
-  // The read returns the old count up to core edge n + 1 and 0 from n + 2, where n is the edge at
-  // which the core enters reset. The simulator shows the clear one edge early where ctl_clk rises after clk.
+  // The simulator shows the clear one edge early where ctl_clk rises after clk.
   task automatic results_read_core_reset(input int delay);
     logic [31:0] data;
     logic [1:0] resp;
@@ -2829,7 +2916,7 @@ module gemm_slice_tb;
     clear_err();
   endtask
 
-  // an access on every port in the first cycle after each reset, from an idle slice
+  // first access after each reset
   task automatic first_access_case(input bit core, input bit ctl);
     logic [31:0] data;
     logic [1:0] resp;
@@ -2892,7 +2979,7 @@ module gemm_slice_tb;
     csr_write(A_IRQ_EN, 0);
   endtask
 
-  // both resets in mid-row, the core pin before or after the control pin
+  // both pins apart in mid-row
   task automatic both_resets_apart(input int lead, input int tokens);
     int waited;
     string what;
@@ -2942,6 +3029,109 @@ module gemm_slice_tb;
     clear_err();
   endtask
 
+  // both pins in each cycle of a register access
+  // The master keeps the access going after the pins fall, so that a read can be accepted or
+  // answered while the core is in reset and the control domain is not yet.
+  task automatic both_resets_in_access(input bit results);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [1:0] write_resp;
+    bit done;
+    bit write_done;
+    logic [31:0] value;
+    longint from;
+    longint old_count;
+    longint entry;
+    longint read_edge;
+    longint cleared;
+    longint read_before;
+    longint address_before;
+    longint data_before;
+    int cycle;
+    string access;
+    string what;
+    if (results)
+      access = "a RESULTS read";
+    else
+      access = "a STATUS read and an IRQ_EN write";
+    for (int step = 0; step < 24; step++) begin
+      cycle = step / 2 - 6;
+      what = $sformatf("both reset pins falling at cycle %0d of %s, control phase %0d", cycle, access, step % 2);
+      if (results)
+        run_tokens(1, what);
+      wait_quiet(what);
+      core_wait(step % 2);
+      from = core_in_edge > ctl_out_core - 1 ? core_in_edge : ctl_out_core - 1;
+      old_count = bench::count_results_after(from);
+      value = 32'(bench::rnd_range(1, 63));
+      ctl_access_kept = 1'b1;
+      done = 1'b0;
+      write_done = 1'b0;
+      read_before = axi_ar_edge;
+      address_before = axi_aw_edge;
+      data_before = axi_w_edge;
+      fork
+        begin
+          core_wait(cycle < 0 ? -cycle : 0);
+          fork
+            if (!results)
+              axi_write(A_IRQ_EN, value, 4'hf, 0, 0, 0, write_resp, write_done);
+            axi_read(results ? A_RESULTS : A_STATUS, 0, 0, data, resp, done);
+          join
+        end
+        begin
+          core_wait(cycle > 0 ? cycle : 0);
+          core_rst_len = 2;
+          core_rst_req = 1'b1;
+          ctl_rst_len = 4;
+          ctl_rst_req = 1'b1;
+          @(core_drive_ev);
+        end
+      join
+      wait_domains();
+      entry = core_in_edge;
+      read_edge = axi_ar_core;
+      cleared = entry + (ctl_offset_ps == 0 ? 2 : 1);
+
+      // a response due at or before the edge that puts the domain in reset must come
+      if (!done && axi_ar_edge != read_before && axi_ar_edge + 1 <= ctl_in_edge)
+        bench::fail($sformatf("%s: read accepted at control edge %0d not answered, with the control domain in reset from edge %0d",
+                              what, axi_ar_edge, ctl_in_edge));
+      if (!results && !write_done && axi_aw_edge != address_before && axi_w_edge != data_before &&
+          (axi_aw_edge > axi_w_edge ? axi_aw_edge : axi_w_edge) + 2 <= ctl_in_edge)
+        bench::fail($sformatf("%s: write accepted at control edges %0d and %0d not answered, with the control domain in reset from edge %0d",
+                              what, axi_aw_edge, axi_w_edge, ctl_in_edge));
+
+      // a write answered after the control reset ended
+      if (write_done && write_resp !== OKAY)
+        bench::fail($sformatf("%s: IRQ_EN write answered %b, not OKAY", what, write_resp));
+      m_irq_en = (write_done && axi_b_edge > ctl_in_edge) ? {26'b0, value[5:0]} : '0;
+
+      if (!done) begin
+        $display("  %s: read lost to the control reset", what);
+      end else begin
+        $display("  %s: read accepted after core edge %0d, core in reset from edge %0d, read 0x%08h", what, read_edge,
+                 entry, data);
+        if (resp !== OKAY)
+          bench::fail($sformatf("%s: read answered %b, not OKAY", what, resp));
+        else if (results && old_count == 0)
+          bench::fail($sformatf("%s: bench fault, no result to count before the reset", what));
+        else if (results && longint'(data) != (read_edge >= cleared ? 0 : old_count))
+          bench::fail($sformatf("%s: RESULTS %0d accepted after core edge %0d with the core in reset from edge %0d, expected %0d",
+                                what, data, read_edge, entry, read_edge >= cleared ? 0 : old_count));
+        // IDLE is not stated while the core is in reset, and the slice reads 0 there
+        else if (!results && (data[8:0] !== '0 || (read_edge < cleared && data !== STATUS_IDLE)))
+          bench::fail($sformatf("%s: STATUS 0x%08h accepted after core edge %0d with the core in reset from edge %0d",
+                                what, data, read_edge, entry));
+      end
+      csr_expect(A_IRQ_EN, m_irq_en, {what, ": IRQ_EN"});
+      csr_expect(A_CONFIG, CONFIG_RESET, {what, ": CONFIG"});
+      check_results_count(what);
+      check_err(what);
+    end
+    csr_write(A_IRQ_EN, 0);
+  endtask
+
   // reset edges through the crossings, held outputs and first accesses
   task automatic reset_edge_cases(input int tokens);
     int leads[4] = '{-3, 1, 4, 7};
@@ -2956,6 +3146,8 @@ module gemm_slice_tb;
     first_access_case(1'b1, 1'b1);
     foreach (leads[i])
       both_resets_apart(leads[i], tokens);
+    both_resets_in_access(1'b0);
+    both_resets_in_access(1'b1);
   endtask
 
   task automatic test_reset_random();
@@ -3409,8 +3601,8 @@ module gemm_slice_tb;
     result_edge = edge_now;
     beats = drv_accepted[WGT] - base;
 
-    // a tile's first group steps 3 cycles after its last beat at the soonest, where a row's
-    // takes 7, so its result may come 4 cycles sooner than ROW_TO_RESULT allows after a row
+    // a tile's first group steps 4 cycles sooner after its last beat than a row's, so its result
+    // may come 4 cycles sooner than ROW_TO_RESULT allows after a row
     if (beats < (limit + 2) * TILE_BEATS)
       bench::fail($sformatf("overdue rule: pair of expert %0d computed after %0d weight beats, before tile %0d of its expert was complete",
                             late, beats, limit + 1));
@@ -3580,8 +3772,7 @@ module gemm_slice_tb;
     wait_quiet(reset ? "slot walk after a core reset" : "slot walk after every slot was freed");
   endtask
 
-  // Slot e*8+b is routed to expert e alone after a core reset, so that every lane's first entry,
-  // which no reset clears, names the slot of the same number.
+  // each lane's first entry set to the slot of its number
   task automatic prime_every_lane();
     int p;
     p = prod_pass;
@@ -3600,9 +3791,8 @@ module gemm_slice_tb;
     wait_quiet("priming every lane");
   endtask
 
-  // The stale entry case on every lane, at the one tile offset that reaches the fault on the
-  // swept lane. Each lane's stale entry is the primed slot, and its target the other slot of
-  // the bank with index bit 0 flipped.
+  // stale entry case on every lane
+  // Only one tile offset reaches the fault, and it moves with the pipeline's cycle counts.
   task automatic lane_walk_case(input int offset);
     prime_every_lane();
     for (int lane = 0; lane < EXPERTS * 8 && !abort_run; lane++)
@@ -3655,17 +3845,18 @@ module gemm_slice_tb;
     $display("  skid case at offset %0d: act_ready low for up to %0d cycles in a row", offset, act_stall_max);
     if (act_stall_max > 1)
       skid_hits++;
+    // only at offset 16 does the freeze hold a read of the streamed row's bank
+    if (offset != 16 && act_stall_max > ACT_READY_LOW_MAX)
+      bench::fail($sformatf("skid case at offset %0d: act_ready low for %0d cycles in a row, where the freeze holds no read of the row's bank",
+                            offset, act_stall_max));
     bench::push_rt(bench::rt_word(streamed, 1'b1, e, 1'b0, 0, p));
     prod_tiles_run = 1'b1;
     wait_done(20000, "rows streamed into a frozen slice");
     wait_quiet("rows streamed into a frozen slice");
   endtask
 
-  // Groups whose picked row r sits at every rotated position i >= r of the arbiter's pick, for
-  // the tile in the given buffer. A group's pairs are made eligible while the group before it
-  // runs, so groups follow each other, each rotation starts after the bank that the group
-  // before took last, and every pair of a group must be computed in it. Positions that fall on
-  // bank 0 are avoided, because a pick that loses its bank reads bank 0.
+  // rank walk of the arbiter's pick
+  // Rows on lane 0 are avoided, because a pick that loses its lane reads lane 0.
   task automatic rank_walk_case(input int buffer);
     logic [1:0] state[2];
     int e;
@@ -3773,9 +3964,8 @@ module gemm_slice_tb;
     prod_tiles_run = tiles_run;
   endtask
 
-  // A first beat right behind a one-beat row, once for another slot and once for the same slot.
-  // The row started one cycle before is not yet marked in the slot table, so only the same slot
-  // may count as busy.
+  // first beats behind one-beat rows
+  // The slot table marks a started row a cycle late, so only the same slot may count as busy.
   task automatic cut_behind_start_case();
     int t;
     int u;
@@ -3841,9 +4031,7 @@ module gemm_slice_tb;
     final_checks("early_routing");
   endtask
 
-  // Restart is read only with a beat. After a core reset every restart input is held high while
-  // its stream is idle, then a routing word, a row and a tile go out without restart and must be
-  // dropped. The same slot and expert then restart each stream, so a kept row makes its slot busy.
+  // restart inputs high on idle streams
   task automatic idle_restart_case();
     beat_t b;
     int t;
@@ -3889,10 +4077,8 @@ module gemm_slice_tb;
     state[1] = status[7:6];
   endtask
 
-  // Two resident tiles whose heads become eligible in one cycle, from one row routed to both
-  // experts, while the array is frozen behind a full drain. Only the tile that became resident
-  // first may go. Sending it again makes the other one the first, which must go next. Both pairs
-  // are computed once the drain empties and the second tile is sent again.
+  // two tiles that qualify for release in one cycle
+  // Only a freeze keeps both resident with equal counts, since a group boundary would choose one.
   task automatic equal_release_case();
     logic [1:0] state[2];
     int p;
@@ -3990,11 +4176,8 @@ module gemm_slice_tb;
     prod_tiles_run = tiles_run;
   endtask
 
-  // Expert a runs a full group and a one-pair group from one buffer while the drain is held
-  // full, so the array freezes just after the second. The last beat of x's tile is held back
-  // by gap cycles, and at 257 x's group starts in the cycle after the one-pair group's last
-  // step, so the older group retires one cycle after the younger one starts. A third tile waits
-  // on the stream and must not load into x's buffer before x's group has read it.
+  // group start around the last step of the group before
+  // At a gap of 257 the group of x starts in the cycle after the last step of a's one-pair group.
   task automatic late_group_case(input int gap);
     logic [1:0] state[2];
     int x_buffer;
@@ -4057,6 +4240,57 @@ module gemm_slice_tb;
     prod_tiles_run = tiles_run;
   endtask
 
+  // first reads of a group as the freeze request rises
+  // The group of x has rows on lanes l and l + 4 and starts gap - 255 cycles after the last step
+  // of a's one-pair group, with the drain full, so the request rises with its lanes 4 to 7 reads
+  // at a gap of 260 and with its lanes 0 to 3 reads at 261.
+  task automatic first_reads_case(input int gap);
+    int p;
+    int a;
+    int x;
+    int t;
+    int lane;
+    int failed;
+    bit tiles_run;
+    string what;
+    what = $sformatf("first reads at gap %0d", gap);
+    p = prod_pass;
+    a = bench::rnd_range(0, 7);
+    x = (a + bench::rnd_range(1, 7)) % EXPERTS;
+    lane = gap % 4;
+    tiles_run = prod_tiles_run;
+    prod_tiles_run = 1'b0;
+    core_reset_now();
+    failed = errors;
+    rr_force = 1'b1;
+    rr_force_level = 1'b0;
+
+    for (int i = 0; i <= ROWS; i++) begin
+      t = bench::pick_slot_in_bank(i);
+      send_row(t, ROW_BEATS);
+      bench::push_rt(bench::rt_word(t, 1'b1, a, 1'b0, 0, p));
+    end
+    for (int half = 0; half < 2; half++) begin
+      t = bench::pick_slot_in_bank(lane + 4 * half);
+      send_row(t, ROW_BEATS);
+      bench::push_rt(bench::rt_word(t, 1'b1, x, 1'b0, 0, p));
+    end
+    wait_streams();
+    bench::push_tile(a, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    bench::push_tile(x, p, 0, TILE_BEATS, 1'b0, 1'b0);
+    wgt_queue[wgt_queue.size() - 1].pre_gap = gap;
+    wait_streams();
+
+    // a's last step comes a few cycles after x's last beat
+    core_wait(DEPTH + 64);
+    rr_force = 1'b0;
+    wait_done(20000, what);
+    wait_quiet(what);
+    if (errors != failed)
+      bench::fail($sformatf("%s: %0d checks failed", what, errors - failed));
+    prod_tiles_run = tiles_run;
+  endtask
+
   task automatic test_directed();
     int late;
     next_res_ready = 1'b1;
@@ -4073,6 +4307,8 @@ module gemm_slice_tb;
     bank_walk_case();
     for (int gap = 253; gap <= 261; gap++)
       late_group_case(gap);
+    for (int gap = 256; gap <= 261; gap++)
+      first_reads_case(gap);
     for (int e = 0; e < EXPERTS; e++)
       overdue_case(e, (e + 3) % EXPERTS, 2);
     late = bench::rnd_range(0, 7);
@@ -4194,6 +4430,20 @@ module gemm_slice_tb;
     end
   end
 
+  // A response at the edge that puts the domain in reset still transfers, while an address or
+  // data beat taken there is lost, so a kept access is dropped only after the servers saw that edge.
+  initial begin : kept_access_drop
+    forever begin
+      @(ctl_drive_ev);
+      if (ctl_drop_due) begin
+        ctl_drop_due = 1'b0;
+        axi_writes_open = 0;
+        axi_reads_open = 0;
+        bench::ctl_drop_access();
+      end
+    end
+  end
+
   initial begin : read_server
     forever begin
       @(ctl_drive_ev);
@@ -4282,6 +4532,10 @@ module gemm_slice_tb;
     wait (test_go);
     if (test_name == "workload") begin
       test_workload();
+      // res_ready stays high in this run, so the array never freezes
+      if (act_stall_max > ACT_READY_LOW_MAX)
+        bench::fail($sformatf("act_ready low for %0d cycles in a row up to core edge %0d with a beat waiting and the array never frozen, where at most %0d may be",
+                              act_stall_max, act_stall_edge, ACT_READY_LOW_MAX));
       finish_run();
     end
   end
