@@ -496,7 +496,7 @@ Findings V32 to V36 and the minor item M19 came from a reading of release 1.6 (r
 Release 1.7
 -----------
 
-Findings V37 and V39 to V41 and the minor item M20 came from a reading of release 1.7 (run R33), its testbench work, its targets check and its records. Release 1.7 changed no layout, so their fixes lie in the checks, a proof, pinned checksums and the records. The figures below come from checks on R33's build.
+Findings V37 to V41 and the minor item M20 came from a reading of release 1.7 (run R33), its testbench work, its targets check and its records. Release 1.7 changed no layout, so their fixes lie in the checks, a proof, pinned checksums, the testbench and the records. The figures below come from checks on R33's build, except V38's, which come from the testbench of release 1.8.
 
 .. list-table::
    :header-rows: 1
@@ -512,6 +512,11 @@ Findings V37 and V39 to V41 and the minor item M20 came from a reading of releas
      - high
      - Each own row of ``signoff/pending`` opens with its figure as the check prints it, the hold-class rows with ``unbounded`` and ``46.52%`` where they gave buffer counts. The targets check fails when the run's figure is worse than the row's or differs from it at the printed precision, and on an own row that opens with no figure. Under ``--used`` the spare check does the same for the farthest distance and the count beyond reach, with which the row of ``rev3_spare_reach`` opens (``61.2 um and 209 registers beyond reach``).
      - On a copy of R33's build with the base's ``drop/VSS`` at 1.60%: ``spares_ir_vss reads 1.60%, worse than the 1.45% that its row in signoff/pending gives``, exit 1. On R33's build every configuration passes, and rows at 1.40% and 1.50%, a row without its figure and release 1.7's list fail. The spare check failed on revision 3 with the reach at 30 um (594 registers beyond) and on rows of 45.0 um and of 215 registers (verification notes, Standing targets and Spare-cell base).
+   * - V38
+     - Both reset pins falling together were tried at four pin leads in mid-row only, never across a transfer between the clocks. A crossing register that misbehaved only when both domains enter reset during a ``RESULTS`` or ``STATUS`` read or an ``IRQ_EN`` write passed all twelve runs.
+     - medium
+     - The reset runs sweep both pins falling together at each of 12 core cycles around a ``STATUS`` read with an ``IRQ_EN`` write and around a ``RESULTS`` read, at both control-clock phases and the minimum reset length. A response due by the edge at which the control domain enters reset must arrive, and ``RESULTS`` must read the old count or 0, as the edge that accepted the read decides.
+     - ``make reset-mutant-tests``: the synchronizers one stage short, the control distribution register bypassed and the core distribution registers bypassed each fail the sweep in ``resets`` and both ``reset_random`` runs (verification notes, Resets). The ungated ``csr_irq`` and ``res_valid`` faults pass the sweep, since the slice is idle during it, and are caught by the other reset cases.
    * - V39
      - Survivor 91 of the draw with ``--seed 3`` (column 2's ``last5`` held) was tabled as proved to change no output, but it was argued only. The argument rests on the eight ``freeze_column`` flops staying equal, which only the design's assertion ``columns_agree`` held, and the mutation check removes the design's assertions. With the eight bits as free inputs the array and its copy differ at step 5.
      - medium
@@ -530,8 +535,8 @@ Findings V37 and V39 to V41 and the minor item M20 came from a reading of releas
    * - M20
      - ``grade_placed_cells`` lacked the 42,500 lower bound that every other configuration keeps. The SLVT and hold-class readers gave a figure from a netlist or class table cut short. R04 and R27 had been rewritten after their release beside their added notes. The new testbench tasks open with prose comments of three to five lines.
      - low
-     - The grade's placed cells are held to at least 42,500. The targets check's SLVT reader and the Makefile's SLVT share fail on a netlist whose modules do not all end with ``endmodule``, and the hold-class reader on a class table without its total line or whose class rows do not add up to it. R04 and R27 stand as released, but for the router's lines, which ``tools/logs`` keeps, and their corrections are notes at the end. The testbench's comments are not changed in this release.
-     - On R33's build the grade's 43,681 cells meet both bounds. On a copy of R33's base with its netlist cut at line 300,000 and its need at 4 ps cut before the total line, the targets check failed on both and the SLVT share on the netlist (verification notes, Standing targets). ``make docs-check``.
+     - The grade's placed cells are held to at least 42,500. The targets check's SLVT reader and the Makefile's SLVT share fail on a netlist whose modules do not all end with ``endmodule``, and the hold-class reader on a class table without its total line or whose class rows do not add up to it. R04 and R27 stand as released, but for the router's lines, which ``tools/logs`` keeps, and their corrections are notes at the end. The new testbench tasks open with bare labels, and keep a sentence only where a reader would not expect the reason.
+     - On R33's build the grade's 43,681 cells meet both bounds. On a copy of R33's base with its netlist cut at line 300,000 and its need at 4 ps cut before the total line, the targets check failed on both and the SLVT share on the netlist (verification notes, Standing targets). ``make docs-check``, and ``make bench`` on the relabelled testbench.
 
 1,250 MHz speed grade
 ---------------------

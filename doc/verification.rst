@@ -924,27 +924,28 @@ Patch                            Change                                         
                                  ``act_gather_wide`` (survivor 33 of the mutation check)
 ================================ =============================================================== =====================================
 
-``make mutant-tests MUTANT_GROUPS=wide`` printed:
+``make mutant-tests MUTANT_GROUPS=wide`` printed, on the design with the port fix below:
 
 .. code-block:: text
 
-    mutants: FAIL: wide bench runs, wide-bank derivative: fails in 1 of 12 runs (workload), where every run must pass
+    mutants: wide bench runs, wide-bank derivative: passes all 12 runs
     mutants: wide bench runs, fetch registers of act_gather_wide held from the request register: fails in 1 of 12 runs, ... first in directed: first reads at gap 260: 1 checks failed (run directed, core cycle 35196)
     mutants: wide bench runs, held even beat of act_ingress_wide not written at a cut: fails in 1 of 12 runs, ... first in malformed: row cut after 1 beats: 1 checks failed (run malformed, core cycle 22338)
-    mutants: wide bench runs, early_k[2] held at 0 in phase A of act_gather_wide: fails in 1 of 12 runs, ... first in early_routing: skid case at offset 12: act_ready low for 200 cycles in a row, where the freeze holds no read of the row's bank (run early_routing, core cycle 47431)
+    mutants: wide bench runs, early_k[2] held at 0 in phase A of act_gather_wide: fails in 1 of 12 runs, ... first in early_routing: skid case at offset 12: act_ready low for 199 cycles in a row, where the freeze holds no read of the row's bank (run early_routing, core cycle 47430)
+    mutants: PASS
 
-On the D2 copy the runs past every failure also failed the late group case at gap 260, whose one-pair group has its row on lane 6, and the skid case at offset 16, with wrong sums. The ``backpressure`` run, whose random freezes the review named as a cover, passed on it. The first-reads cases at gaps 256 to 259 pass on it, since the request rises 2 to 5 cycles after those groups' first reads, and the cut cases after 2 and 14 beats pass on the cut copy, since no beat is held there. The design itself fails the group on its ``workload`` run (below).
+On the D2 copy the runs past every failure also failed the late group case at gap 260, whose one-pair group has its row on lane 6, and the skid case at offset 16, with wrong sums. The ``backpressure`` run, whose random freezes the review named as a cover, passed on it. The first-reads cases at gaps 256 to 259 pass on it, since the request rises 2 to 5 cycles after those groups' first reads, and the cut cases after 2 and 14 beats pass on the cut copy, since no beat is held there.
 
 Runs, coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No sign-off configuration of the derivative was in the project yet, so sign-off ran on a configuration of the function checks alone under ``build/wide_bench``, with the derivative's locked limits, the common settings and both macro models. With ``design_wide.json`` (``--only lock,design,bench``) 11 of the 12 runs passed, in 11.2 s in all, and the ``workload`` run failed:
+Before the derivative's sign-off configuration was in the project, sign-off ran on a configuration of the function checks alone, with the derivative's locked limits, the common settings, both macro models and ``design_wide.json``. On the design before the port fix below (``--only lock,design,bench``), 11 of the 12 runs passed, in 11.2 s in all, and the ``workload`` run failed:
 
 .. code-block:: text
 
     BENCH FAIL act_ready low for 1 cycles in a row up to core edge 2602 with a beat waiting and the array never frozen, where at most 0 may be (run workload, core cycle 38316)
 
-The mutation check needs every run to pass, so coverage and mutants were taken on a copy of the design description with ``ACT_READY_LOW_MAX`` at release 1.2's 1 and the derivative's other figures. All twelve runs passed in 13.1 s, line and branch coverage were 100% of 871 lines and 295 branches, and the default draw caught 29 of 30 mutants of the whole design and 20 of 20 in control logic. Its first run caught 28 of 30. The survivor ``rtl/act_gather_wide.sv:47: u_group_arbiter.early_k[2] stuck at 0 in 'early_k[3:0] == 4'd0', in the logic of u_act_gather.phase_a`` adds a phase A read at every step whose ``k`` is 4 modulo 16. It reads the word that the row's fetch register already holds, so no sum changes, but a freeze that holds that read holds the writes to its bank too. The skid cases now require the port to stay ready at every offset whose freeze holds no read of the streamed row's bank, and the mutant fails at offset 12, as its hand-made copy does. The other survivor, ``lane_pop[43]`` in ``head_loaded_q`` of ``group_arbiter_wide``, is release 1.2's term unchanged and changes no output for the reason given under Mutants and coverage.
+Since the mutation check needs every run to pass, coverage and mutants were first taken on a copy of the design description with ``ACT_READY_LOW_MAX`` at release 1.2's 1 and the derivative's other figures. All twelve runs passed in 13.1 s, line and branch coverage were 100% of 871 lines and 295 branches, and the default draw caught 29 of 30 mutants of the whole design and 20 of 20 in control logic. Its first run caught 28 of 30. The survivor ``rtl/act_gather_wide.sv:47: u_group_arbiter.early_k[2] stuck at 0 in 'early_k[3:0] == 4'd0', in the logic of u_act_gather.phase_a`` adds a phase A read at every step whose ``k`` is 4 modulo 16. It reads the word that the row's fetch register already holds, so no sum changes, but a freeze that holds that read holds the writes to its bank too. The skid cases now require the port to stay ready at every offset whose freeze holds no read of the streamed row's bank, and the mutant fails at offset 12, as its hand-made copy does. The other survivor, ``lane_pop[43]`` in ``head_loaded_q`` of ``group_arbiter_wide``, is release 1.2's term unchanged and changes no output for the reason given under Mutants and coverage.
 
 The port held outside a freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -961,4 +962,4 @@ Edge     act_ready Write buffer Bank 1 read        Write      Store
 2602     1         empty        no                 no         beat 7
 ======== ========= ============ ================== ========== =====
 
-The testbench keeps the check, so the derivative's ``workload`` run fails until its RTL holds the port only for a beat that needs a free entry, or its specification is changed. ``make mutant-tests`` fails on it for the same reason. Release 1.2's port is held for one cycle at a time in the same case, within its bound.
+The testbench keeps the check. The RTL now holds the port register only for a beat that stores a word (an odd beat, or a first beat that cuts a row with an even beat held), so an even beat moves on into the held register while the buffer is full. On that design, with ``design_wide.json`` as committed, all twelve runs passed, line and branch coverage were 100% of 871 lines and 295 branches, and the default draw caught 29 of 30 mutants of the whole design and 20 of 20 in control logic, the survivor being ``lane_pop[43]`` as above (``--only lock,design,bench,coverage,mutants``). Release 1.2's port is held for one cycle at a time in the same case, within its bound.
