@@ -49,8 +49,10 @@ foreach clock [all_clocks] {
 
 set pins [get_pins -filter "direction == input" */*_in*]
 set pins [lsearch -all -inline -glob [lmap pin $pins {get_full_name $pin}] *u_ram/*]
-if {[llength $pins] != 10 * 74} {
-    error "sram_pin_slack: [llength $pins] SRAM input pins, not 740"
+# release 1.2's ten SRAMs have 74 input pins each; a configuration with other SRAMs gives its count
+set expected [expr {[info exists ::env(SRAM_SLACK_PINS)] ? $::env(SRAM_SLACK_PINS) : 10 * 74}]
+if {[llength $pins] != $expected} {
+    error "sram_pin_slack: [llength $pins] SRAM input pins, not $expected"
 }
 foreach side {max min} check {setup hold} {
     set ends [find_timing_paths -path_delay $side -to [get_pins $pins] -group_path_count 10000 -endpoint_path_count 1]
