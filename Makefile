@@ -1257,6 +1257,7 @@ grade-ci-checks: grade-period-check
 	signoff run $(GRADE_CONFIG) --only lock,design -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN)_$(GRADE)_ci
 
 include flow/spares.mk
+include flow/wide.mk
 include eco/rev3_eco.mk
 
 # what CI runs

@@ -400,3 +400,68 @@ unit = "um"
 max = 35
 release = "release 1.6"
 basis = "specification, spare-cell base, islands and reach, which a fix must leave for the next"
+
+# the wide-bank derivative
+[configuration.gemm_slice_wide]
+run = "signoff/gemm_slice_wide"
+final = "wide/final"
+flow = "wide/fp"
+
+[[target]]
+key = "wide_ir_vdd"
+configuration = "gemm_slice_wide"
+figure = "static drop on VDD"
+reader = "drop"
+file = "{run}/report.json"
+rail = "VDD"
+unit = "%"
+max = 1.16
+release = "wide-bank derivative"
+basis = "specification, wide-bank derivative, release 1.2's drop, so that the cluster keeps its share of the 3%"
+
+[[target]]
+key = "wide_ir_vss"
+configuration = "gemm_slice_wide"
+figure = "static drop on VSS"
+reader = "drop"
+file = "{run}/report.json"
+rail = "VSS"
+unit = "%"
+max = 1.43
+release = "wide-bank derivative"
+basis = "specification, wide-bank derivative, release 1.2's drop, so that the cluster keeps its share of the 3%"
+
+[[target]]
+key = "wide_power"
+configuration = "gemm_slice_wide"
+figure = "power at the workload, an estimate on the SRAMs' typical-only views"
+reader = "figure"
+file = "{run}/report.json"
+name = "power_mw"
+unit = "mW"
+max = 81.48
+release = "wide-bank derivative"
+basis = "release 1.2's 81.48 mW at the workload (R15), with the same 30 mW of SRAM supply on six instances"
+
+[[target]]
+key = "wide_slvt"
+configuration = "gemm_slice_wide"
+figure = "SLVT share of the final netlist's cells"
+reader = "slvt"
+file = "{final}/gemm_slice.v"
+unit = "%"
+max = 32
+release = "wide-bank derivative"
+basis = "the requirements' SLVT limit of 32% of cells"
+
+[[target]]
+key = "wide_placed_cells"
+configuration = "gemm_slice_wide"
+figure = "placed cells"
+reader = "figure"
+file = "{run}/report.json"
+name = "placed_cells"
+min = 42500
+max = 57500
+release = "wide-bank derivative"
+basis = "the requirements' 50,000 placed cells, held within 15% as for every configuration"
