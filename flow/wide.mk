@@ -246,10 +246,13 @@ wide-read-load: $(WIDE_VIEWS_SPEF) $(VIEWS_SPEF)
 	python3 scripts/sram_read_load.py $(WIDE_VIEWS_SPEF) --cell fakeram_256x128 --reference $(VIEWS_SPEF) \
 		--reference-cell fakeram_256x64 --reference-instance u_act_bank7.u_ram
 
-wide-views-check: $(WIDE_VIEWS)
+# The release's view checks with the derivative's kit. The kit's lists are also words of every stage's
+# stamp, so the views and the final layout are taken as made, and nothing is built again there.
+wide-views-check: $(WIDE_VIEWS) $(WIDE_FINAL_DEF)
 	$(MAKE) --no-print-directory views-check spef-check VIEWS_CHECK_BUILD=$(WIDE_DIR) VIEWS_CHECK_SIGNOFF=$(WIDE_SIGNOFF_RUN) \
 		VIEWS_CHECK_DIR=$(WIDE_FLOW)/views/check KIT_LIBS_SS="$(KIT_LIBS_SS) $(KIT_WIDE_SRAM_LIB)" \
-		KIT_LIBS_FF="$(KIT_LIBS_FF) $(KIT_WIDE_SRAM_LIB)" KIT_SRAM_LEF="$(KIT_SRAM_LEF) $(KIT_WIDE_SRAM_LEF)"
+		KIT_LIBS_FF="$(KIT_LIBS_FF) $(KIT_WIDE_SRAM_LIB)" KIT_SRAM_LEF="$(KIT_SRAM_LEF) $(KIT_WIDE_SRAM_LEF)" \
+		$(addprefix -o ,$(WIDE_VIEWS) $(WIDE_FINAL_DEF))
 
 # four banks of 138 SRAM input pins and two weight buffers of 74
 WIDE_SRAM_INPUT_PINS := 700
