@@ -20,10 +20,14 @@ proc ps {seconds} {
 # later. The wire bound (set_max_delay -ignore_clock_latency) is a budget inside
 # the block that no model arc carries, so the reset ports are compared as the
 # clocked inputs that the model makes of them. Sign-off times the bound itself.
-proc constraints_copy {sdc_file copy} {
-    set source [open $sdc_file]
-    set text [read $source]
-    close $source
+proc constraints_copy {sdc_files copy} {
+    set parts {}
+    foreach sdc_file $sdc_files {
+        set source [open $sdc_file]
+        lappend parts [read $source]
+        close $source
+    }
+    set text [join $parts \n]
     foreach pattern {{^\s*set_driving_cell\s.*$} {^\s*set_(input|output)_delay\s.*$}
             {^\s*set_max_delay\s.*-ignore_clock_latency.*$}} {
         set text [regsub -all -line $pattern $text ""]
@@ -62,10 +66,10 @@ proc read_signoff_session {signoff_dir corner} {
     if {[dict get $signoff(vars) SIGNOFF_CORNER] ne $corner || [dict get $signoff(vars) SIGNOFF_MODE] ne "func"} {
         error "$script: $session_script is no session of func at $corner"
     }
-    if {[llength $signoff(sdc)] != 1} {
-        error "$script: sign-off read [llength $signoff(sdc)] SDC files, where one is compared"
+    if {[llength $signoff(sdc)] == 0} {
+        error "$script: sign-off read no SDC file"
     }
-    foreach file [list $signoff(odb) $signoff(spef) $signoff(sdc) $signoff(helper) {*}$signoff(libs)] {
+    foreach file [list $signoff(odb) $signoff(spef) {*}$signoff(sdc) $signoff(helper) {*}$signoff(libs)] {
         if {![file readable $file]} {
             error "$script: cannot read $file"
         }
