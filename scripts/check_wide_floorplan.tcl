@@ -136,7 +136,7 @@ set extra [lmap port [dict keys $pins] {expr {[dict exists $reference_pins $port
 check "reference pins" [expr {[dict size $pins] > 0 && [llength $moved] == 0 && [llength $extra] == 0}] \
     "[dict size $pins] signal pins, [llength $moved] differ from the reference [lrange $moved 0 4], [llength $extra] not in it [lrange $extra 0 4]"
 
-# utilization at the floorplan, stated
+# utilization at the floorplan, in the release's band, since the outline is frozen
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -149,8 +149,10 @@ foreach inst [$block getInsts] {
     }
 }
 set core [$block getCoreArea]
-puts [format "check_wide_floorplan: note  utilization: %.1f%% of the core at the floorplan (cells %.1f um2, SRAMs %.1f um2)" \
-    [expr {100 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}] $cell_area $macro_area]
+set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+check utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.1f%% of the core at the floorplan (cells %.1f um2, SRAMs %.1f um2), %.0f%% +/- %.0f%%" [expr {100 * $utilization}] \
+        $cell_area $macro_area [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 
 # the grid above M7
 set grid [read_layout $grid_def]
