@@ -1261,7 +1261,7 @@ include flow/wide.mk
 include eco/rev3_eco.mk
 
 # what CI runs
-ci: docs-check bench control-units rev2-ci-checks rev2-control-units rev3-ci-checks rev3-control-units grade-ci-checks spares-ci-checks flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
+ci: docs-check bench control-units rev2-ci-checks rev2-control-units rev3-ci-checks rev3-control-units grade-ci-checks spares-ci-checks wide-ci-checks flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(FLOW_DIR) $(SIGNOFF_DIR) $(FINAL_DIR) $(VIEWS_DIR)
