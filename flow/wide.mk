@@ -184,6 +184,36 @@ $(WIDE_VIEWS_SPEF): $(WIDE_FINAL_DEF) flow/views_parasitics.tcl flow/settings.tc
 wide-views: $(WIDE_VIEWS)
 	@ls -l $(WIDE_VIEWS)
 
+# the flow's own checks at placement: constraints that match nothing, unconstrained endpoints, macros and supplies
+wide-flow-check: $(WIDE_PLACE_DB)
+	$(call wide_pnr_run,flow/checks.tcl,$(WIDE_FLOW)/checks.log) > /dev/null || { grep '^checks:' $(WIDE_FLOW)/checks.log; exit 1; }
+	grep '^checks:' $(WIDE_FLOW)/checks.log
+
+# equivalence of the placed netlist with the RTL, in functional use, with the release's job
+WIDE_EQ_PLACE := $(WIDE_DIR)/eq/place
+WIDE_PLACE_NETLIST := $(WIDE_PLACE_DB:.odb=.v)
+
+$(shell mkdir -p $(WIDE_EQ_PLACE))
+
+$(WIDE_EQ_PLACE)/inputs.sha256 $(WIDE_EQ_PLACE)/passed: RTL_FILES := $(WIDE_RTL_FILES)
+$(WIDE_EQ_PLACE)/inputs.sha256 $(WIDE_EQ_PLACE)/passed: SYNTH_DIR := $(WIDE_SYNTH_DIR)
+$(WIDE_EQ_PLACE)/inputs.sha256 $(WIDE_EQ_PLACE)/passed: KIT_SRAM_LIB := $(KIT_SRAM_LIB) $(KIT_WIDE_SRAM_LIB)
+
+$(WIDE_EQ_PLACE)/inputs.sha256: $(WIDE_PLACE_NETLIST) FORCE
+	$(call equiv_write_config,$(WIDE_EQ_PLACE),scan_en=0)
+	@$(call stamp,$@,$(WIDE_PLACE_NETLIST) $(WIDE_RTL_FILES) $(call equiv_config,$(WIDE_EQ_PLACE)) tools/tools.mk,$(EQUIV_VERSION) $(SYNTH_VERSION))
+
+$(WIDE_EQ_PLACE)/passed: $(WIDE_EQ_PLACE)/inputs.sha256 $(WIDE_NETLIST)
+	$(call equiv_prepare,$(WIDE_EQ_PLACE),$(WIDE_PLACE_NETLIST),scan_out)
+	$(call equiv_run,$(WIDE_EQ_PLACE))
+	cp $< $@
+
+wide-equiv-place: $(WIDE_EQ_PLACE)/passed
+
+# sign-off's early checks on the placed design
+wide-early: $(WIDE_PLACE_DB:.odb=.def)
+	signoff run $(WIDE_CONFIG) --early $(WIDE_PLACE_DB:.odb=.def) -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN)_$(WIDE)_early
+
 # the derivative's own checks
 # floorplan, grid above M7 and pins against release 1.2's final DEF, whose checksum is the released one,
 # and the placed design against the floorplan and scan targets
@@ -282,6 +312,6 @@ wide-signoff: wide-signoff-run
 wide-ci-checks:
 	signoff validate $(WIDE_CONFIG)
 
-.PHONY: wide-synth $(addprefix wide-,floorplan pdn place cts route final_db eco final views own-checks signoff-run signoff ci-checks) \
+.PHONY: wide-synth wide-flow-check wide-equiv-place wide-early $(addprefix wide-,floorplan pdn place cts route final_db eco final views own-checks signoff-run signoff ci-checks) \
 	$(addprefix wide-,layout-check pins-check scan-shift x-check latency-check cells-check power-sources-check clock-check \
 	clock-check-final read-load views-check signoff-figures targets-check)
