@@ -548,7 +548,7 @@ hold-correlation: hold-classes
 SIGNOFF_BARS ?= --release
 SIGNOFF_FLAGS ?=
 
-signoff: release-signoff rev2-signoff grade-signoff spares-signoff rev3-signoff
+signoff: release-signoff rev2-signoff grade-signoff spares-signoff rev3-signoff wide-signoff
 
 # Each sign-off run is a target of its own, which keeps a failure in RUN.failed beside its folder for the
 # own checks that follow. Make runs a line that holds $(MAKE) even under make -n, so the run stands on a line of its own.
@@ -1275,7 +1275,7 @@ include flow/wide.mk
 include eco/rev3_eco.mk
 
 # what CI runs
-ci: docs-check bench control-units rev2-ci-checks rev2-control-units rev3-ci-checks rev3-control-units grade-ci-checks spares-ci-checks wide-ci-checks flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
+ci: docs-check bench control-units rev2-ci-checks rev2-control-units rev3-ci-checks rev3-control-units grade-ci-checks spares-ci-checks wide-ci-checks wide-flow-check wide-equiv-place wide-early flow-check clock-check layout-check equiv-place vt-check power-sources-check-pdn early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(FLOW_DIR) $(SIGNOFF_DIR) $(FINAL_DIR) $(VIEWS_DIR)

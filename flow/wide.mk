@@ -308,9 +308,9 @@ wide-signoff: wide-signoff-run
 	$(MAKE) --no-print-directory -k wide-own-checks || status=1; \
 	exit $$status
 
-# the derivative's configuration and its lock, for CI
+# the derivative's lock, design and bench, for CI
 wide-ci-checks:
-	signoff validate $(WIDE_CONFIG)
+	signoff run $(WIDE_CONFIG) --only lock,design,bench -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN)_$(WIDE)_ci
 
 .PHONY: wide-synth wide-flow-check wide-equiv-place wide-early $(addprefix wide-,floorplan pdn place cts route final_db eco final views own-checks signoff-run signoff ci-checks) \
 	$(addprefix wide-,layout-check pins-check scan-shift x-check latency-check cells-check power-sources-check clock-check \
