@@ -606,7 +606,7 @@ The spare plan (the specification's section on the spare-cell base) was read aga
 Wide-bank derivative
 --------------------
 
-The plan of ``gemm_slice_wide`` (the specification's section on the wide-bank derivative) was read before its RTL was written, and the reading found two faults, D1 and D2, and four lesser points, D3 to D6. Their fixes lie in the plan, in the derivative's arbiter and gather unit, in the specification's and the interface specification's sections on the derivative, in its floorplan and in its locked limits. The specification of the derivative was then read against the RTL's decisions and the plan, as revision 2's change was before its patch, and that reading found W1 to W6. Bench runs are those of the testbench under the derivative's design description, whose defines carry the figures of the interface specification's section on the derivative.
+The plan of ``gemm_slice_wide`` (the specification's section on the wide-bank derivative) was read before its RTL was written, and the reading found two faults, D1 and D2, and four lesser points, D3 to D6. Their fixes lie in the plan, in the derivative's arbiter and gather unit, in the specification's and the interface specification's sections on the derivative, in its floorplan and in its locked limits. The specification of the derivative was then read against the RTL's decisions and the plan, as revision 2's change was before its patch, and that reading found W1 to W6. The testbench found W7. Bench runs are those of the testbench under the derivative's design description, whose defines carry the figures of the interface specification's section on the derivative.
 
 The other cases worked through gave no fault. A row whose closing word is word 0, because it was cut after one or two beats, is taken into the write buffer at the edge after its last beat and written at most three edges later outside a freeze, while a group that takes the row reads it nine edges after that beat at the earliest. The design asserts that no bank reads a word that still waits in the write buffer (``read_after_write``). A write can wait through a freeze only behind a read held at one of a group's read steps, which lie at least 14 steps before the group's end, so the arbiter never commits a group while a write of one of its rows still waits. Each row's gather select changes at the edge after the commit, 13 edges after the last fetch load of the group before and two before the first of the new group. After a freeze the held reads fire in their order, phase A before phase B, so a bank is still read in at most two cycles in a row and in at most 2 of any 16 cycles. The freeze bound of three cycles, the weight bound of four and the minimum reset lengths stand, since the replicas, the weight path and the reset distribution are release 1.2's. The plan takes the fetch registers' hold from the column replicas and the RTL from the capture replica (``freeze_act_capture``). Both are one edge behind the request register, so the timing is the same, and the specification names the capture replica.
 
@@ -628,12 +628,12 @@ The other cases worked through gave no fault. A row whose closing word is word 0
      - The freeze request register sets at ``R`` while phase B's address was registered at ``R - 1``, so bank 0 reads at ``R``. With the fetch registers held from the request register, the lane-4 row's fetch register never takes that word, and after the freeze it takes the macro's unknown output, so the token's eight sums are wrong.
      - high
      - Only the early step register and its delay line, the read address registers and flags, the ingress's copy of the flags and the SRAM enables freeze from the request register. The fetch enables are a registered copy of the reads that fired, held by the capture replica one edge later, so the read at ``R`` is captured at ``R + 1``. The assertion ``fetch_never_lost`` holds every fetch enable to the reads that fired one edge before, beside release 1.2's ``read_never_lost``.
-     - ``make mutant-tests``: the hand-made copy of ``act_gather_wide`` whose fetch registers freeze from the request register must fail. ``backpressure`` and its ``freeze`` part, bit-exact with the simulation model returning garbage in every cycle without a read. To be covered by the testbench's cases that start groups 1 to 6 cycles after a last step with the drain occupied, at both read phases, and freeze each phase of a group's first reads.
+     - ``directed``: groups of two rows on lanes ``l`` and ``l + 4`` start 1 to 6 cycles after a last step with the drain occupied (tile gaps 256 to 261), so that the request rises at each phase of their first reads, every sum checked bit for bit. ``make mutant-tests MUTANT_GROUPS=wide``: the hand-made copy whose fetch registers freeze from the request register fails at gaps 260 and 261, one for each phase. The ``backpressure`` run, with its random freezes, passes on that copy, so it is no cover (verification notes, First reads of a group).
    * - D3
      - Bank 3 stands wholly east of the last ``VSS`` bump column, where release 1.2's bank 7 stood with the worst ``VSS`` point (1.43%). With about the same current per unit area, its pin meets 1.43% only if the bank stands no further east and its read-data load stays at release 1.2's.
      - low
      - The specification bounds bank 3's centre at or west of x 213.1 um, places the pairs at release 1.2's x positions of banks 0, 1, 6 and 7, holds the read-data load to 11.6 fF a net (W1) and derives the M5 straps over each bank and at each end of every channel row.
-     - To be covered by the derivative's floorplan check (bank 3's centre) and by sign-off's drop analysis of the derivative, at most 1.16% on ``VDD`` and 1.43% on ``VSS``.
+     - The derivative's floorplan check (``make wide-layout-check``) holds bank 3's centre at x 213.1 um at most. Sign-off's drop analysis of its layout: 0.79% on ``VDD`` and 0.99% on ``VSS`` at bank 3's pin (run R36), checked by the targets check against 1.16% and 1.43%.
    * - D4
      - The interface specification gives 8 banks, a group of heads "each from a different bank" and an activation port held a cycle at a time while a bank is read. On the derivative two rows of a group share a bank, and the port is held only in a freeze.
      - low
@@ -643,7 +643,7 @@ The other cases worked through gave no fault. A row whose closing word is word 0
      - The plan gives 53% at the floorplan, while about 830 added flip-flops and the unchanged SRAM area give about 53.9%.
      - low
      - The specification derives 53.8% for the flip-flops alone and about 53.9% with their logic, inside the floorplan check's band of 53% +/- 2%.
-     - To be covered by the derivative's floorplan check, which prints the utilization.
+     - The derivative's floorplan check printed 54.2% at the floorplan, inside its band of 53% +/- 2% (run R36).
    * - D6
      - The locked limits count 3 mW for each ``fakeram_256x64`` and nothing for a ``fakeram_256x128``, so the drop analysis would leave most of the banks' current out.
      - low
@@ -653,7 +653,7 @@ The other cases worked through gave no fault. A row whose closing word is word 0
      - The plan holds bank 3's read-data load to release 1.2's, 0.74 pF over bank 7's 64 nets (11.6 fF a net), but a flank bank's read data crosses up to 140 um to the fetch registers, about 24 fF a net of wire alone. Unbuffered, bank 3's 128 nets carry about 3.1 pF, its read-data switching rises from about 0.25 mW to about 0.53 mW, and at about 1.1 mV per mA of its own current (release 1.2's 10.04 mV over bank 3's 9.2 mA at 0.7 V) its pin reads about 10.5 mV, 1.50% against 1.43% (an estimate on the typical-only view).
      - medium
      - Every read-data bit is buffered in the bank's channel beside its pin, so the bank drives only that buffer. The specification's gather budget counts the buffer and the 140 um of wire.
-     - Sign-off's drop analysis of the derivative. To be covered by a sum of each bank's read-data capacitance over the derivative's hand-off SPEF, at most 1.48 pF.
+     - ``make wide-read-load`` holds each bank's mean load per read-data net on the hand-off parasitics to release 1.2's bank 7, 10.97 fF (1.40 pF a bank), stricter than 1.48 pF, and was seen to fail against a tighter bound. Sign-off's drop analysis of the derivative (run R36).
    * - W2
      - The plan lets the next group's first reads land in the fetch registers during the last half-window of the group before. Taken as written, a read at the old group's step 248 loads the fetch registers two edges before the row registers take the old group's last high half, so the old group's last eight steps multiply the new group's elements.
      - medium
@@ -678,4 +678,9 @@ The other cases worked through gave no fault. A row whose closing word is word 0
      - The plan's 830 added flip-flops leave out the arbiter's delay line, two stages of 52 bits, and the 60 bits that the halved bank count removes from the read address registers, the gather selects and the ingress's copy of the read flags, so a synthesis count differs from the plan by about 45.
      - low
      - The specification counts about 875 flip-flops (255 um2) and derives the utilization from them.
-     - To be covered by the derivative's synthesis and its floorplan check.
+     - The derivative's floorplan check, 54.2% at the floorplan with synthesis's cells (run R36).
+   * - W7
+     - Found by the testbench, not by the reading. ``act_ingress_wide`` held its port register whenever the write buffer was full, although an even beat stores nothing, so a row streaming into a bank that a group read in two cycles in a row dropped ``act_ready`` for a cycle with no freeze, against the interface specification. The ``workload`` run failed: ``act_ready low for 1 cycles in a row up to core edge 2602 with a beat waiting and the array never frozen, where at most 0 may be``.
+     - medium
+     - The port register waits for a free entry only with a beat that stores a word, an odd beat or a first beat that cuts a row with an even beat held.
+     - ``workload`` and the skid cases, with ``ACT_READY_LOW_MAX`` at 0 for the derivative. All twelve runs pass on the fixed RTL (verification notes, The port held outside a freeze).

@@ -643,9 +643,9 @@ Instance        Orientation x                  y
 ``u_act_bank3`` as drawn    204.740 to 221.460 27.744 to 111.744
 =============== =========== ================== =================
 
-The spare width of 3.18 um at each end of the core lies under a placement blockage, and the floorplan script places a tap in every channel row, as in release 1.2. The array lies between the pairs, columns 0 to 7 from west to east above their result pins. Release 1.2's final DEF places the 256 result data pins between x 50.2 and 179.6 um, so column 7's last lanes pass below ``u_act_bank2``. The fetch and row registers lie in a band between the weight buffers and the array, and each row's broadcast runs along its row. The routing and activation ingress, the queues, the slot table and the arbiter lie in the south-west, below and beside the west pair and near their pins, and the weight ingress in the south-east below the east pair.
+The spare width of 3.18 um at each end of the core lies under a placement blockage, and the floorplan script places a tap in every channel row, as in release 1.2. The array lies between the pairs, columns 0 to 7 from west to east above their result pins. Release 1.2's final DEF places the 256 result data pins between x 50.2 and 179.6 um, so column 7's last lanes pass below ``u_act_bank2``. The fetch and row registers lie in a band between the weight buffers and the array, and each row's broadcast runs along its row. The routing and activation ingress and the slot table lie in the south-west, below the west pair and near their pins, and the weight ingress in the south-east below the east pair. The queues and the arbiter, 2,294 um2 of cells, do not fit there as well: the south-west corner has 1,199 um2 of rows against 2,922 um2 of the units planned for it. Fenced beside the weight buffers they cost 7.3% more wire, so placement leaves them in the middle of the core (run R34).
 
-Bank 3 stands east of the last ``VSS`` bump column, where release 1.2's bank 7 stood, and its current takes bank 7's path, west on M8 to the M9 strap at x 195.6 um (run R31). Its centre must therefore lie at or west of bank 7's, x 213.1 um, which the positions above meet exactly, so that no M8 path on the way is longer than release 1.2's. Its current per unit area must also stay at release 1.2's (Power grid and drop, below), which holds its read-data load to release 1.2's. Release 1.2's hand-off SPEF gives ``u_act_bank7``'s 64 read-data nets 0.74 pF, about 11.6 fF a net, so a 256x128's 128 nets may carry 1.48 pF. Wire alone gives a net that crosses 140 um about 24 fF, so every read-data bit is buffered in the bank's channel, beside its pin, and the bank drives only that buffer.
+Bank 3 stands east of the last ``VSS`` bump column, where release 1.2's bank 7 stood, and its current takes bank 7's path, west on M8 to the M9 strap at x 195.6 um (run R31). Its centre must therefore lie at or west of bank 7's, x 213.1 um, which the positions above meet exactly, so that no M8 path on the way is longer than release 1.2's. Its current per unit area must also stay at release 1.2's (Power grid and drop, below), which holds its read-data load to release 1.2's. Release 1.2's hand-off SPEF gives ``u_act_bank7``'s 64 read-data nets 0.74 pF, about 11.6 fF a net, so a 256x128's 128 nets may carry 1.48 pF. Wire alone gives a net that crosses 140 um about 24 fF, so every read-data bit is buffered in the bank's channel, beside its pin, and the bank drives only that buffer. The read-load check (``make wide-read-load``) holds each bank's mean load per read-data net on the hand-off parasitics to release 1.2's bank 7, 10.97 fF, which is stricter than the 11.6 fF above, and the buffered banks drive well under it (run R36).
 
 About 830 flip-flops are added: 640 in the five fetch registers, 126 in the write buffer (two entries of a 128-bit word, an 8-bit address and a 2-bit bank, against release 1.2's 64-bit data and 3-bit bank) and the 64 of the held beat. The delay line adds 104 more (two stages of 52 bits), and the bank address registers, gather selects and the ingress's copy of the read flags lose 60 with half the banks, so the net is about 875. At 0.29 um2 each (``DFFHQNx1``) they take about 255 um2. The six SRAMs take 7,022 um2, as release 1.2's ten did (4 x 16.72 x 84 + 2 x 16.72 x 42 um2). With release 1.2's 6,039 um2 of cells at freeze, the utilization at the floorplan is (6,039 + 255 + 7,022) / 24,748 = 53.8% for the flip-flops alone. The enables and the selection of the wider write path add logic beside them, and about 25 um2 of it makes the 53.9% of the design review, which the plan's 54% rounds. The derivative's synthesis gives the figure, which must lie inside the floorplan check's band of 53% +/- 2%, since the outline is frozen.
 
@@ -654,10 +654,10 @@ Power grid and drop
 
 The drop analysis counts 6 mW for each ``fakeram_256x128``, the requirements' 3 mW per 256x64 SRAM scaled by its width, and 3 mW for each weight buffer, 30 mW in all as in release 1.2 but on six instances in place of ten. The derivative's drop must not exceed release 1.2's on either rail, 1.16% on ``VDD`` and 1.43% on ``VSS`` (run R13), so that the cluster keeps its share of the 3%.
 
-A bank's 6 mW is 9.5 mA at 0.63 V. The view adds its own power, the same 0.13 mW of leakage as a 256x64 and, at release 1.2's load per net, twice a 256x64's 0.13 mW of read-data switching (run R31), so a bank draws about 6.4 mW, 10.2 mA at 0.63 V. Release 1.2's bank 7 drew 3.28 mW (run R31), 5.2 mA at 0.63 V. The drop analysis itself runs at the typical corner's 0.7 V, where every current is a tenth lower, and the comparison holds at either voltage. The current enters the grid through the macro's M4 supply stripes, 110 or 111 of each net on a 256x128 and 56 on a 256x64, and leaves them at the M5 straps that cross them. On release 1.2's 5.4 um pitch three straps of each net cross a bank 16.72 um wide. Over a 256x128 each then carries 10.2 / 3 = 3.4 mA along 84 um, 40 uA per um, and over release 1.2's bank 7 each carried 5.2 / 3 = 1.74 mA along 42 um, 41 uA per um. Each M4 stripe carries about 93 uA in both. Every stripe's leg to its strap, every M5 segment and every via up to the M6 straps, which cross each strap every 5.4 um, so carries what it carried in release 1.2, and 5.4 um is the pitch that a bank's current needs. Three straps of each net must therefore cross every bank at release 1.2's offsets from its edges, which the core grid gives at the positions above.
+The drop analysis runs at the typical corner's 0.7 V, and it adds each SRAM view's own power to the limits' figure. A bank so draws 6 + 3.17 = 9.17 mW, 13.1 mA or 9.3 uA per um2, a weight buffer 6.16 mW, 12.5 uA per um2, and release 1.2's bank 7 drew 3 + 3.28 = 6.28 mW, 8.97 mA or 12.8 uA per um2 (run R35). The current enters the grid through the macro's M4 supply stripes and leaves them at the M5 straps that cross them, and each M5 segment carries its share 5.4 um to the next M6 strap of its net. At a pair pitch ``p`` a segment gathers ``j x p x 5.4`` um2 of current density ``j``, and the segment and its two-cut via to M6 take about 8.5 ohm of it. A bank then drops 2.30 mV below M6 at release 1.2's 5.4 um pitch and 1.15 mV at 2.7 um, a weight buffer 3.10 and 1.55 mV, and release 1.2's bank 7 dropped 3.17 mV of its 10.04 mV this way. The 5.4 um pitch would so hold every bank within release 1.2's, but the grid gives each SRAM a grid of its own, seven pairs of 0.12 um straps on 2.7 um centred over the macro, joined to M4 and to M6. The logic keeps release 1.2's pairs on 5.4 um, stopped at each SRAM's halo. Measured on one layout, the finer pitch took ``VSS`` from 1.10% to 0.99% and ``VDD`` from 0.90% to 0.79% (run R35), a margin that the cluster keeps, for M5 tracks over the SRAMs alone.
 
-The bank's current reaches M8 over twice the height of a 256x64, on twice as many M8 straps, so each M8 strap on bank 3's way west carries about what it carried for bank 7 (1.74 mA at most in run R31), and bank 3's pin stays at release 1.2's 10.04 mV (1.43%) only while its position and its current per unit area stay as derived above. The weight buffers and their 3 mW are unchanged.
+The bank's current reaches M8 over twice the height of a 256x64, on twice as many M8 straps, so each M8 strap on bank 3's way west carries less than it carried for bank 7, whose current per unit area was higher, and bank 3's pin stays within release 1.2's 10.04 mV (1.43%) while its position stays as derived above. The weight buffers and their 3 mW are unchanged.
 
 Every channel row gets an M5 strap of each net near each of its ends, found by query from the macros' halos, so that every followpin in a channel has a via stack within about half a row's length, fed from both ends. In the spare-cell base the channel rows, 5.83 um long, had one stack per rail and dead ends of 4.4 to 5.4 um, and the ``VDD`` drop followed the clock tree's buffers to whichever dead end they landed on (run R31). The flank channels hold about 311 rows each, 84 um of rows against release 1.2's 42 um.
 
-The figures above rest on release 1.2's records and on the SRAMs' typical-only views, so they are estimates until the derivative's own sign-off run measures its drop and power.
+Every one is one pair 0.2 um inside the end of its row, and the rows are 6.0 um long, so every followpin is fed from both ends with about 5.3 um between via stacks, where a run fed from one end drops four times as much. Sign-off of the derivative's first layout measured 0.79% on ``VDD`` and 0.99% on ``VSS``, the worst point bank 3's own pin (run R36). The figures rest on the SRAMs' typical-only views and are estimates.
