@@ -88,16 +88,16 @@ gemm_slice_wide,bench_array_utilization_pct,95.3
 gemm_slice_wide,bench_cycles,37929
 gemm_slice_wide,bench_steady_end_ns,26428.2
 gemm_slice_wide,bench_steady_start_ns,483.6
-gemm_slice_wide,cell_area_um2,7764.94
+gemm_slice_wide,cell_area_um2,7757.08
 gemm_slice_wide,core_area_um2,24748.1
 gemm_slice_wide,die_area_um2,25474.8
 gemm_slice_wide,excepted_endpoints,8
 gemm_slice_wide,exceptions,5
-gemm_slice_wide,hold_slack_ns,0.003724
+gemm_slice_wide,hold_slack_ns,0.003609
 gemm_slice_wide,max_delays_ns,0.889
 gemm_slice_wide,period_ns,0.889
-gemm_slice_wide,power_mw,70.6475
-gemm_slice_wide,setup_slack_ns,0.0403
-gemm_slice_wide,synth_cells,39112
+gemm_slice_wide,power_mw,70.1846
+gemm_slice_wide,setup_slack_ns,0.038486
+gemm_slice_wide,synth_cells,39115
 gemm_slice_wide,timed_endpoints,59547
-gemm_slice_wide,wire_length_um,423484
+gemm_slice_wide,wire_length_um,428220
