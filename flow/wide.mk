@@ -294,7 +294,13 @@ wide-signoff-figures:
 wide-targets-check: $(WIDE_FINAL_DEF)
 	python3 scripts/check_targets.py $(DESIGN)_$(WIDE) --build $(BUILD)
 
-wide-own-checks: wide-layout-check wide-pins-check wide-scan-shift wide-x-check wide-latency-check wide-cells-check \
+# the derivative's final DEF against the released one's checksum, which holds for NUM_THREADS=8 only
+WIDE_DEF_SHA256 := signoff/wide_final_def.sha256
+
+wide-def-check: $(WIDE_FINAL_DEF)
+	sha256sum --check --strict $(WIDE_DEF_SHA256)
+
+wide-own-checks: wide-def-check wide-layout-check wide-pins-check wide-scan-shift wide-x-check wide-latency-check wide-cells-check \
 	wide-power-sources-check wide-clock-check wide-clock-check-final wide-read-load wide-views-check wide-signoff-figures \
 	wide-targets-check
 
@@ -313,5 +319,5 @@ wide-ci-checks:
 	signoff run $(WIDE_CONFIG) --only lock,design,bench -j $(CHECK_THREADS) --out $(SIGNOFF_DIR)/$(DESIGN)_$(WIDE)_ci
 
 .PHONY: wide-synth wide-flow-check wide-equiv-place wide-early $(addprefix wide-,floorplan pdn place cts route final_db eco final views own-checks signoff-run signoff ci-checks) \
-	$(addprefix wide-,layout-check pins-check scan-shift x-check latency-check cells-check power-sources-check clock-check \
+	$(addprefix wide-,def-check layout-check pins-check scan-shift x-check latency-check cells-check power-sources-check clock-check \
 	clock-check-final read-load views-check signoff-figures targets-check)
