@@ -388,11 +388,13 @@ The derivative holds six SRAMs: ``u_act_bank0`` to ``u_act_bank3`` are ``fakeram
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The drop analysis counts 6 mW for each ``fakeram_256x128`` and 3 mW for each weight buffer, 30 mW in all, as release 1.2 counts on its ten SRAMs. The derivative's target is release 1.2's own drop, 1.16% on ``VDD`` and 1.43% on ``VSS``, which leaves the cluster 1.57% on the worse rail. The block's own static drop at release 1.2's bump sites, at the workload's power, is measured by sign-off in the derivative's release run, and the table gives it with the share that it leaves the cluster. A cluster must not plan its own share from the derivative until that run is recorded.
+The drop analysis counts 6 mW for each ``fakeram_256x128`` and 3 mW for each weight buffer, 30 mW in all, as release 1.2 counts on its ten SRAMs. The derivative's target is release 1.2's own drop, 1.16% on ``VDD`` and 1.43% on ``VSS``, which leaves the cluster 1.57% on the worse rail. The block's own static drop at release 1.2's bump sites, at the workload's power, measured by sign-off in release run R37, is lower on both rails, so a cluster planned around release 1.2 keeps its share:
 
-====== ======================== ============================ ================= ==================
-Rail   Block's drop             Block's share of the 3%      Left to cluster   Worst point
-====== ======================== ============================ ================= ==================
-VDD    not yet measured         not yet measured             not yet measured  not yet measured
-VSS    not yet measured         not yet measured             not yet measured  not yet measured
-====== ======================== ============================ ================= ==================
+====== ============= ====================================== ================= =============================
+Rail   Block's drop  Worst point                            Left to cluster   Release 1.2's block
+====== ============= ====================================== ================= =============================
+VDD    0.94%         root clock buffer, (113.0, 47.8) um    2.06%             1.16% at bank 4
+VSS    0.99%         ``u_act_bank3`` pin, (213.1, 69.6) um  2.01%             1.43% at bank 7
+====== ============= ====================================== ================= =============================
+
+The block draws 70.18 mW at the workload in that run, of which the six SRAMs' limits add 30 mW, against release 1.2's 81.48 mW. Both figures rest on the SRAMs' typical-only views and are estimates.

@@ -7,13 +7,28 @@ Each release of the ``gemm_slice`` hard macro is given below, newest first, as t
 Release 1.8
 -----------
 
-Release 1.8 changes no layout, RTL or constraint. Its fixes close findings V37, V39, V40, V41 and M20 of the design review on release 1.7, and their figures come from checks on run R33's build.
+Release 1.8 hands over a sixth configuration, the wide-bank derivative ``gemm_slice_wide``: release 1.2's slice with its activations in four ``fakeram_256x128`` banks in place of eight ``fakeram_256x64``, for a cluster that takes fewer and larger SRAM instances. It drops into release 1.2's place, with its ports, pin positions and order, outline, rows, M8 and M9 grid and bump sites, its clocks and ``ROWS`` 5. Its banks stand as mirrored pairs on the flanks, and its grid below M8 is its own. The five released configurations keep their RTL, constraints and final DEFs, and every final DEF, the derivative's too, now has a pinned checksum that its own checks compare.
 
+Figures are from run R37 (``runs/r37_release.rst``): ``make -k -j6 signoff`` at the release bars from a clean clone of commit 1cb5d4c, with every own check on all six layouts. All six gave ``SIGNOFF PASS``, release 1.2 with 29 checks passed and the others with 30. Revision 2's sign-off run was killed for lack of memory with six side by side. It passed when run again alone in the same clone, and the base's own checks, which read its report, then passed too.
+
+- The derivative: three units of its own (``act_ingress_wide``, ``act_gather_wide``, ``group_arbiter_wide``), its top and the ``sram_256x128`` wrapper with the project's model of the macro. Each row reads 128 bits in one of two phases into a fetch register, and the arbiter commits each group two cycles ahead of its first step (review findings D1 and D2). Its results are release 1.2's bit for bit, and the interface specification's section on it gives the figures that move at the ports (``L + 9``, ``D + 10``, ``W + 5``, 274 and 525 cycles).
+- The derivative's layout (runs R34 to R37): +38.5 ps of setup at SS and +3.6 ps of hold at FF, 0.94% of drop on ``VDD`` and 0.99% on ``VSS`` against release 1.2's 1.16% and 1.43%, 70.18 mW at the workload against 81.48 mW, 45,173 placed cells with 3.2% SLVT, and 54.2% at the floorplan. Its standing targets are all met.
+- The testbench takes the derivative's figures through the design description's defines, with release 1.2's values as the default, and adds the first reads of a group under a freeze at both phases, rows cut after an even and an odd beat, and a stricter check that the activation port stays ready outside a freeze. That check found the derivative's port held by an even beat while its write buffer was full (review row W7), which the RTL fixes. On the derivative all twelve runs pass, coverage is 100% of 871 lines and 295 branches, and the default draw catches 29 of 30.
+- The reset runs sweep both pins falling together over every cycle of a ``RESULTS`` read and of a ``STATUS`` read with an ``IRQ_EN`` write (V38).
 - V37: each own row of ``signoff/pending`` opens with its figure, and the targets check fails when the run's figure is worse than the row's or differs from it at the printed precision. The spare check does the same under ``--used`` for the farthest distance and the count beyond reach. This also closes V32, which release 1.7 gave as closed.
-- V39: survivor 91 of the draw with ``--seed 3`` is proved to change no output (``tests/formal/mac_array_equal``, in ``make mutant-tests``), with the freeze control in the proof in place of the design's assertion ``columns_agree``.
-- V40: revision 2's, the grade's and revision 3's final DEFs have pinned checksums from R33's build, and ``make rev2-def-check``, ``grade-def-check`` and ``rev3-def-check`` compare them in the own checks.
+- V39: survivor 91 of the draw with ``--seed 3`` is proved to change no output but for the sums, which follow from equal mac cells by argument (``tests/formal/mac_array_equal``, in ``make mutant-tests``), with the freeze control in the proof in place of the design's assertion ``columns_agree``.
+- V40: revision 2's, the grade's and revision 3's final DEFs have pinned checksums from R33's build, and ``make rev2-def-check``, ``grade-def-check`` and ``rev3-def-check`` compare them in the own checks. R37 built all three to them.
 - V41: the verification notes correct the draws group's result on release 1.6's testbench and give each bench time its run, by notes added in this release.
-- M20: the grade's placed cells keep the 42,500 lower bound, the SLVT and hold-class readers fail on a netlist or class table cut short, and runs R04 and R27 stand as released with their corrections in notes at the end.
+- M20: the grade's placed cells keep the 42,500 lower bound, the SLVT and hold-class readers fail on a netlist or class table cut short, runs R04 and R27 stand as released with their corrections in notes at the end, and the testbench tasks added in release 1.7 open with bare labels.
+
+Closed in this release: V37 to V41, M20, D1 and D2 and the lesser points of the derivative's plan (D3 to D6), and W1 to W7 of the reading of its specification.
+
+Open:
+
+- everything that release 1.7 left open, with the pending rows now opening with their figures;
+- the derivative keeps release 1.2's ``ID`` and cell name (W4), its queues and arbiter lie in the middle of the core rather than the south-west (run R34), its repair margins are the base's with no timer correlation of its own, and ``lane_pop[43]`` survives its draw;
+- the sums of survivor 91 rest on an argument, since a proof that compared them did not end in 30 minutes;
+- the sweep of both resets does not catch the ungated ``csr_irq`` and ``res_valid`` faults, which other reset cases catch.
 
 
 Release 1.7

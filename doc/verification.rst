@@ -898,6 +898,8 @@ The other timed checks were worked through for the derivative and hold as they s
 - The flag windows, the ``RESULTS`` edges, the reset figures and the spacing of back-to-back groups are release 1.2's in the derivative's specification. The queue exit at ``S`` is not checked, because the testbench polls ``STATUS`` across the clocks.
 - Revision 2's ``STARVED`` figures do not apply, since the derivative keeps revision 1's register map, and its patch is not applied to this configuration.
 
+The reference model needs no change. It computes a pair's sums from the row's elements and the tile's weights alone, and the derivative's results are release 1.2's bit for bit for the same inputs, so ``design_wide.json`` names the same model. The cycle model of the scheduling rules (``model/schedule.py``) was not changed. It models release 1.2's eight banks and latencies, so its figures are release 1.2's and do not hold the two cycles that the derivative's group waits from idle or its two read phases. Groups still follow each other without a gap, and the ``workload`` run measured 95.3% array utilization on the derivative against release 1.2's 94.9% (run R37).
+
 First reads of a group
 ~~~~~~~~~~~~~~~~~~~~~~
 
