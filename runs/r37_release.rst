@@ -12,7 +12,7 @@ A clean clone of commit 1cb5d4c ran ``make -k -j6 signoff NUM_THREADS=8 CHECK_TH
 
     bash: line 1: 22631 Killed                  signoff run signoff/gemm_slice_rev2.toml --release -j 3 --out build/signoff/gemm_slice_rev2
 
-Its own checks then failed on the missing report, as they must (``check_targets: FAIL, sign-off's checks unknown, cannot read build/signoff/gemm_slice_rev2/report.json``), and so did the base's targets check, which compares the base's power with revision 2's (``No rule to make target 'build/signoff/gemm_slice_rev2/report.json', needed by 'spares-targets-check'``). ``make rev2-signoff`` then ran again in the same clone from REV2_START UTC, with nothing rebuilt, and ended at REV2_END (exit REV2_RC). ``make spares-own-checks`` then ran the base's own checks again (exit SPARES_RC).
+Its own checks then failed on the missing report, as they must (``check_targets: FAIL, sign-off's checks unknown, cannot read build/signoff/gemm_slice_rev2/report.json``), and so did the base's targets check, which compares the base's power with revision 2's (``No rule to make target 'build/signoff/gemm_slice_rev2/report.json', needed by 'spares-targets-check'``). ``make rev2-signoff`` then ran again in the same clone from 10:12:08 UTC, with nothing rebuilt, and ended at 11:25:41 with exit 0, so its own checks passed too. Once its report was written, ``make spares-own-checks`` ran the base's own checks again from 11:12:16 and ended at 11:22:47 with exit 0.
 
 .. code-block:: text
 
@@ -21,7 +21,7 @@ Its own checks then failed on the missing report, as they must (``check_targets:
     SIGNOFF PASS gemm_slice_rev3: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS gemm_slice_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS gemm_slice_wide: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    REV2_LINE
+    SIGNOFF PASS gemm_slice_rev2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Every final DEF equals its pinned checksum:
 
@@ -43,14 +43,14 @@ The testbench in each configuration
 Configuration   Runs  Twelve runs  Lines, branches        Default draw       Control mutants      Gate runs
 =============== ===== ============ ====================== ================== ==================== =========
 release 1.2     12    15.7 s       805 of 805, 285 of 285  29 of 30          20 of 20             24 of 24
-revision 2      12    REV2_SIM     813 of 813, 288 of 288  29 of 30          20 of 20             24 of 24
+revision 2      12    19.1 s       813 of 813, 288 of 288  29 of 30          20 of 20             24 of 24
 grade           12    14.5 s       805 of 805, 285 of 285  29 of 30          20 of 20             24 of 24
 base            12    19.9 s       813 of 813, 288 of 288  29 of 30          20 of 20             24 of 24
 revision 3      12    17.8 s       813 of 813, 288 of 288  29 of 30          20 of 20             24 of 24
 derivative      12    16.8 s       871 of 871, 295 of 295  29 of 30          20 of 20             24 of 24
 =============== ===== ============ ====================== ================== ==================== =========
 
-The times are sign-off's ``rtl_simulation_s`` with the runs side by side, against its bar of 40 s. In every configuration the draw's one survivor is the arbiter's ``lane_pop[43]`` term, in ``group_arbiter_wide`` for the derivative.
+The times are sign-off's ``rtl_simulation_s`` with the runs side by side (revision 2's in its second run), against its bar of 40 s. In every configuration the draw's one survivor is the arbiter's ``lane_pop[43]`` term, in ``group_arbiter_wide`` for the derivative.
 
 Standing targets
 ----------------
@@ -67,7 +67,7 @@ The targets check printed, for the derivative:
     wide_placed_cells            45173, at least 42500 and at most 57500: met, not listed
     check_targets: 5 met, 0 missed, pass
 
-and for the others ``check_targets: 5 met, 0 missed, pass`` (release 1.2), ``7 met, 2 missed, pass`` (grade, ``grade_ir_vss`` listed at 1.60% and ``grade_hold_buffer_classes`` at unbounded), ``5 met, 1 missed, pass`` (revision 3, ``rev3_spare_reach`` listed at 61.2 um), REV2_TARGETS and SPARES_TARGETS. The floorplan check gave ``utilization: 54.2% of the core at the floorplan (cells 6379.0 um2, SRAMs 7022.4 um2), 53% +/- 2%``.
+and for the others ``check_targets: 5 met, 0 missed, pass`` (release 1.2), ``7 met, 2 missed, pass`` (grade, ``grade_ir_vss`` listed at 1.60% and ``grade_hold_buffer_classes`` at unbounded), ``5 met, 1 missed, pass`` (revision 3, ``rev3_spare_reach`` listed at 61.2 um), ``2 met, 0 missed, pass`` (revision 2) and ``7 met, 3 missed, pass`` (base, with ``spares_ir_vdd`` listed at 1.27%, ``spares_ir_vss`` at 1.45% and ``spares_hold_buffer_classes`` at 46.52%). The floorplan check gave ``utilization: 54.2% of the core at the floorplan (cells 6379.0 um2, SRAMs 7022.4 um2), 53% +/- 2%``.
 
 The derivative against release 1.2
 ----------------------------------
