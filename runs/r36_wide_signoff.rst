@@ -1,7 +1,7 @@
 R36: the wide-bank derivative signed off
 ========================================
 
-R35's layout was signed off twice in this clone. A run at the working bars with ``--record`` (``signoff run signoff/gemm_slice_wide.toml --record -j 4 --out build/wide/signoff_try``) passed every check and wrote the configuration's 17 figures to ``runs/signoff.csv``. ``make wide-signoff NUM_THREADS=8 CHECK_THREADS=4`` then ran sign-off at the release bars and the derivative's own checks. Between the two runs the integrator's comment change in ``rtl/act_gather_wide.sv`` was merged, and synthesis gave the same netlist byte for byte, so nothing was laid out again. Release 1.2 was rebuilt in the same clone to its released checksum before both runs (``make start-def-check``).
+R35's layout was signed off twice in one working tree. A run at the working bars with ``--record`` (``signoff run signoff/gemm_slice_wide.toml --record -j 4 --out build/wide/signoff_try``) passed every check and wrote the configuration's 17 figures to ``runs/signoff.csv``. ``make wide-signoff NUM_THREADS=8 CHECK_THREADS=4`` then ran sign-off at the release bars and the derivative's own checks. Between the two runs a comment change in ``rtl/act_gather_wide.sv`` came in, and synthesis gave the same netlist byte for byte, so nothing was laid out again. Release 1.2 was rebuilt in the same clone to its released checksum before both runs (``make start-def-check``).
 
 .. code-block:: text
 
@@ -61,3 +61,5 @@ Not checked
 -----------
 
 The derivative was not rebuilt from a clean clone, and its final DEF's checksum is not pinned. The release's other configurations were not built again here; release 1.2's stage stamps in this clone are those of its build before the derivative's files were added.
+
+Note added in release 1.8: this layout was built from the RTL before the activation ingress fix of review row W7, which lets an even beat move on while the write buffer is full. The layout on the fixed RTL was recorded again (``runs/signoff.csv``) and is the one that release run R37 signed off and pinned.
