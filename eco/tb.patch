@@ -23,7 +23,7 @@ Revision 2 of the testbench: the new ID, STALLS at 0x018, and tests of both stal
 +  localparam int FIRST_STEP_AFTER_TILE = 3;
 +  localparam int RESULT_AFTER_START = 265;
 +  localparam int TAIL_TO_FREEZE = 7;
-+  localparam int DRAIN_TO_THAW = 1;
++  localparam int DRAIN_TO_THAW = 0;
  
    localparam int R_ROW = 0;
    localparam int R_TILE = 1;

@@ -23,7 +23,7 @@ module drain #(
   output logic [1:0]          out_pass,
 
   output logic                pending,
-  output logic                occupied,
+  output logic                kept,
   output logic                busy
 );
 
@@ -58,6 +58,7 @@ module drain #(
   logic                 shift;
   logic [ROWS-1:0]      row_full;
   logic [ROWS-1:0][5:0] row_token;
+  logic                 occupied;
 
   assign occupied = |row_full;
   assign copy = pending & ~occupied;
@@ -86,6 +87,11 @@ module drain #(
   end
 
   assign out_token = row_token[0];
+
+  // rows still held after the next edge, a copy left out
+  // The head row stays only while the registered ready is low, so the freeze request follows
+  // that ready in one stage.
+  assign kept = (|row_full[ROWS-1:1]) | (row_full[0] & ~out_ready);
 
   // result rows, one beat each from row 0
   logic                   row_clk;

@@ -5,7 +5,7 @@ module freeze_ctrl (
   input  logic       tail_operand,
   input  logic       tail_product,
   input  logic       drain_pending,
-  input  logic       drain_occupied,
+  input  logic       drain_kept,
 
   output logic       freeze_rd,
   output logic       freeze_act_capture,
@@ -17,16 +17,17 @@ module freeze_ctrl (
 
   // request register
   // The request is raised while a group's last step is in the operand or product registers,
-  // or its sums wait for the drain, and the drain still holds rows. Raised with the last step
-  // in the operand registers, it stops the array with the next group's first product still
-  // short of the accumulators, two edges on.
+  // or its sums wait for the drain, and the drain will still hold rows after the next edge,
+  // which the registered ready decides for the head row. Raised with the last step in the
+  // operand registers, it stops the array with the next group's first product still short of
+  // the accumulators, two edges on.
   logic request;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request <= 1'b0;
     end else begin
-      request <= (tail_operand | tail_product | drain_pending) & drain_occupied;
+      request <= (tail_operand | tail_product | drain_pending) & drain_kept;
     end
   end
 

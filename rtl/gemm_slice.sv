@@ -446,7 +446,7 @@ module gemm_slice #(
   logic       tail_operand;
   logic       tail_product;
   logic       drain_pending;
-  logic       drain_occupied;
+  logic       drain_kept;
 
   freeze_ctrl u_freeze_ctrl (
     .clk(clk),
@@ -454,7 +454,7 @@ module gemm_slice #(
     .tail_operand(tail_operand),
     .tail_product(tail_product),
     .drain_pending(drain_pending),
-    .drain_occupied(drain_occupied),
+    .drain_kept(drain_kept),
     .freeze_rd(freeze_rd),
     .freeze_act_capture(freeze_act_capture),
     .freeze_act_broadcast(freeze_act_broadcast),
@@ -578,7 +578,7 @@ module gemm_slice #(
     .out_expert(drain_expert),
     .out_pass(drain_pass),
     .pending(drain_pending),
-    .occupied(drain_occupied),
+    .kept(drain_kept),
     .busy(drain_busy)
   );
 
@@ -643,7 +643,7 @@ module gemm_slice #(
 
   // latency bounds
   // A freeze request registered at one edge closes every gate of the array by the second edge
-  // after it, the third after the registers that the request is computed from.
+  // after it, the third after the edge that registered the ready it is computed from.
   array_frozen_in_time: assert property (@(posedge clk) disable iff (rst_freeze_ctrl)
     !$past(freeze_rd) || (!u_act_gather.capture_enable && !u_act_gather.broadcast_enable
       && !u_wgt_broadcast.capture0_enable && !u_wgt_broadcast.capture1_enable
@@ -655,6 +655,34 @@ module gemm_slice #(
         && !u_mac_array.column[c].product_enable
         && !u_mac_array.column[c].accumulate_enable));
   end
+
+  // freeze against the registered ready
+  // After edge k the drain keeps a row past edge k + 1 when rows stand behind its head row or the
+  // registered ready holds the head row. With a group's tail near as well, every gate of the array
+  // is closed at edge k + 3, and otherwise no freeze register holds the array at that edge.
+  ready_to_frozen_array: assert property (@(posedge clk) disable iff (rst_freeze_ctrl)
+    $past(rst_freeze_ctrl, 1) || $past(rst_freeze_ctrl, 2)
+      || !$past((tail_operand | tail_product | drain_pending)
+        & ((|u_drain.row_full[ROWS-1:1]) | (u_drain.row_full[0] & ~drain_ready)), 2)
+      || (!u_act_gather.capture_enable && !u_act_gather.broadcast_enable
+        && !u_wgt_broadcast.capture0_enable && !u_wgt_broadcast.capture1_enable
+        && !u_wgt_broadcast.broadcast_enable));
+
+  for (genvar c = 0; c < 8; c++) begin : column_ready
+    ready_to_frozen_column: assert property (@(posedge clk) disable iff (rst_freeze_ctrl)
+      $past(rst_freeze_ctrl, 1) || $past(rst_freeze_ctrl, 2)
+        || !$past((tail_operand | tail_product | drain_pending)
+          & ((|u_drain.row_full[ROWS-1:1]) | (u_drain.row_full[0] & ~drain_ready)), 2)
+        || (!u_mac_array.column[c].operand_enable && !u_mac_array.column[c].product_enable
+          && !u_mac_array.column[c].accumulate_enable));
+  end
+
+  ready_to_thawed_array: assert property (@(posedge clk) disable iff (rst_freeze_ctrl)
+    $past(rst_freeze_ctrl, 1) || $past(rst_freeze_ctrl, 2)
+      || $past((tail_operand | tail_product | drain_pending)
+        & ((|u_drain.row_full[ROWS-1:1]) | (u_drain.row_full[0] & ~drain_ready)), 2)
+      || ({freeze_act_capture, freeze_act_broadcast, freeze_wgt_capture, freeze_wgt_broadcast,
+        freeze_column} == '0));
 
   // the ingress copy of the read flags never differs from the read address registers
   read_copy_agrees: assert property (@(posedge clk) disable iff (rst_act_ingress)

@@ -376,6 +376,10 @@ for group in $groups; do
       copy_sources "$work/assertion_column_2_last5" column_2_last5.patch
       bench_runs "$work/assertion_column_2_last5" on
       bench_mutant columns_agree "last5 of column 2 held" "$work/assertion_column_2_last5" 'columns_agree'
+      copy_sources "$work/assertion_freeze_from_occupancy" freeze_from_occupancy.patch
+      bench_runs "$work/assertion_freeze_from_occupancy" on
+      bench_mutant ready_to_thawed_array "freeze request taken from the drain's occupancy, a stage after the ready" \
+        "$work/assertion_freeze_from_occupancy" 'ready_to_thawed_array'
       ;;
     check)
       # the bench copy's check, built without the design's assertions, as the mutation check simulates

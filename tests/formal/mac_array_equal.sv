@@ -3,7 +3,7 @@ module mac_array_equal (
   input logic        rst,
   input logic        scan_en,
   input logic        drain_pending,
-  input logic        drain_occupied,
+  input logic        drain_kept,
   input logic        column_valid,
   input logic        column_first,
   input logic        column_last,
@@ -29,7 +29,7 @@ module mac_array_equal (
   // each array with a freeze control of its own, which its tail flags feed
   for (genvar m = 0; m < 2; m++) begin : unit
     freeze_ctrl u_freeze_ctrl (
-      .clk, .rst, .tail_operand(tail_operand[m]), .tail_product(tail_product[m]), .drain_pending, .drain_occupied,
+      .clk, .rst, .tail_operand(tail_operand[m]), .tail_product(tail_product[m]), .drain_pending, .drain_kept,
       .freeze_rd(freeze_rd[m]), .freeze_act_capture(freeze_act_capture[m]), .freeze_act_broadcast(freeze_act_broadcast[m]),
       .freeze_wgt_capture(freeze_wgt_capture[m]), .freeze_wgt_broadcast(freeze_wgt_broadcast[m]),
       .freeze_column(freeze_column[m])
