@@ -66,30 +66,30 @@ A weight word so reaches every multiplier of its column at the fourth edge after
 Freeze
 ~~~~~~
 
-The array freezes when the drain still holds the previous group's beats as the next handover comes near. The request register is set from the drain's occupancy and the position of the group's last step (in the operand or product registers, or finished and waiting for the drain). The occupancy follows ``res_ready`` as it is registered at the port, because a result beat leaves the output register only at an edge where ``res_ready`` is high. Whether the drain would empty in time depends on future ``res_ready``, so the request is raised whenever it still holds a beat, which costs a few cycles only under back-pressure. The request's replicas, one for each column and for the capture and broadcast stages, drive the clock gates' enables, so the array from the capture stage to the accumulators is frozen at the third edge after the edge that registered ``res_ready``. The step register, the read address registers and the SRAM read enables hold one edge earlier, straight from the request register, and are released one edge earlier. No SRAM read is so in flight across a frozen edge, which matters because ``fakeram_256x64`` drives its output unknown in every cycle without a read.
+The array freezes when the drain still holds the previous group's beats as the next handover comes near. The request register is set from the position of the group's last step (in the operand or product registers, or finished and waiting for the drain) and from the rows that the drain will still hold after the next edge, a copy left out: any row behind the head row, and the head row itself while the registered ``res_ready`` (``in_ready`` of ``res_egress``) is low, because a result beat leaves the output register only at an edge where ``res_ready`` is high. Whether the drain would empty in time depends on future ``res_ready``, so the request is raised whenever a row stays, which costs a few cycles only under back-pressure. The request's replicas, one for each column and for the capture and broadcast stages, drive the clock gates' enables, so the registered ready reaches the request, the replicas and the gates in three register stages, and the array from the capture stage to the accumulators is frozen at the third edge after the edge that registered ``res_ready``. The step register, the read address registers and the SRAM read enables hold one edge earlier, straight from the request register, and are released one edge earlier. No SRAM read is so in flight across a frozen edge, which matters because ``fakeram_256x64`` drives its output unknown in every cycle without a read.
 
 The arbiter issues a group only from a fully loaded tile, so a weight underrun shows as cycles with no valid step. Those bubbles travel down the pipeline, and the column clock gates close as they arrive, so the array holds without a freeze request.
 
 Latency bounds in routed timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both latency bounds hold when every register stage on their paths meets timing, so they are checked hop by hop on the routed layout with extracted parasitics, at SS and at FF in separate sessions. The hops are listed below.
+Both latency bounds hold when every register stage on their paths meets timing and the chains have no more stages than the bounds, so they are checked stage by stage on the routed layout with extracted parasitics, at SS and at FF in separate sessions. The stages are listed below.
 
-====== === ============================================= ================================================================
-Chain  Hop Start                                         End
-====== === ============================================= ================================================================
-freeze 1   result port ready register (``in_ready``)     drain occupancy (``row_full``)
-freeze 2   drain occupancy and ``pending``               freeze request register
-freeze 3   freeze request register                       its replicas
-freeze 4   column replica (``freeze_column``)            enables of that column's three clock gates and its step flags
-freeze 5   capture and broadcast replicas                enables of the capture and broadcast clock gates
-weight 1   read address register                         address and enable pins of both weight SRAMs
-weight 2   weight SRAM output                            capture register beside that SRAM
-weight 3   capture registers and buffer select           column broadcast register
-weight 4   column broadcast register                     weight operand register of every cell in that column
-====== === ============================================= ================================================================
+====== ===== ============================================= ================================================================
+Chain  Stage Start                                         End
+====== ===== ============================================= ================================================================
+freeze 1     result port ready register (``in_ready``),    freeze request register
+             drain rows (``row_full``) and ``pending``
+freeze 2     freeze request register                       its replicas
+freeze 3     column replica (``freeze_column``)            enables of that column's three clock gates and its step flags
+freeze 3     capture and broadcast replicas                enables of the capture and broadcast clock gates
+weight 1     read address register                         address and enable pins of both weight SRAMs
+weight 2     weight SRAM output                            capture register beside that SRAM
+weight 3     capture registers and buffer select           column broadcast register
+weight 4     column broadcast register                     weight operand register of every cell in that column
+====== ===== ============================================= ================================================================
 
-A hop passes when every end is reached from a start register without another register in between, either at its data pin or at the enable of the gate that clocks it, when each path is captured at the next edge, and when its worst setup and hold slacks are not negative. An end that is not found also fails the check. Note that ``res_ready_q`` is not on the freeze chain, because it only feeds the result count.
+A stage passes when every end is reached from a start register without another register in between, either at its data pin or at the enable of the gate that clocks it, when each path is captured at the next edge, and when its worst setup and hold slacks are not negative. An end that is not found also fails the check. The length of each chain is counted apart from the table, through the whole netlist: from ``in_ready`` to the enables of the array's 37 clock gates, and from the weight read address to the 320 weight operand registers, each end counts at the first stage that reaches it, a register behind a clock gate counts at the stage of the gate's enable, and scan inputs are not followed. The freeze chain must take at most 3 stages and the weight chain at most 4. Note that ``res_ready_q`` is not on the freeze chain, because it only feeds the result count.
 
 Clocking and resets
 -------------------

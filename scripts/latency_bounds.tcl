@@ -295,19 +295,108 @@ proc hop {chain number title legs} {
         $chain $number $title $corner $setup_text $hold_text $reached $total]
 }
 
+# registers clocked through a clock gate, past the tree's buffers and inverters
+proc gated_registers {gate} {
+    set found {}
+    set pins [get_pins -of_objects $gate -filter "direction == output"]
+    for {set level 0} {[llength $pins] && $level < 32} {incr level} {
+        set next {}
+        foreach pin $pins {
+            foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+                set cell [$load instance]
+                if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                    lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+                } elseif {[get_property $load is_clock]} {
+                    lappend found $cell
+                }
+            }
+        }
+        set pins $next
+    }
+    return $found
+}
+
+# register stages of a chain, counted through the whole netlist
+# Stage n holds every register that a change of a start register at edge 0 can
+# reach by edge n: a register whose data pin, or whose SRAM input, is in the
+# fan-out of stage n - 1, and every register behind a clock gate whose enable
+# is. Scan inputs are not followed. Each end counts at the first stage that
+# reaches it, and the chain's length is that of its latest end.
+proc chain_stages {chain title starts ends bound} {
+    global failures lines
+    if {$starts eq "" || $ends eq ""} {
+        lappend failures "$chain chain has an empty start or end set"
+        return
+    }
+    set end_names [dict create]
+    foreach pin $ends {
+        dict set end_names [get_full_name $pin] 1
+    }
+    set reached [dict create]
+    set visited [dict create]
+    foreach cell $starts {
+        dict set visited [get_full_name $cell] 1
+    }
+    set frontier $starts
+    set limit [expr {$bound + 3}]
+    for {set stage 1} {$stage <= $limit && [llength $frontier]} {incr stage} {
+        set next {}
+        foreach pin [get_fanout -from [get_pins -of_objects $frontier -filter "direction == output"] -endpoints_only -flat] {
+            set name [get_full_name $pin]
+            if {[dict exists $end_names $name] && ![dict exists $reached $name]} {
+                dict set reached $name $stage
+            }
+            set lib_pin [get_property $pin lib_pin_name]
+            set cell [$pin instance]
+            if {[string match ICG* [get_property $cell ref_name]]} {
+                if {$lib_pin eq "ENA"} {
+                    lappend next {*}[gated_registers $cell]
+                }
+            } elseif {[regexp {^(D|addr_in\[[0-9]+\]|ce_in|we_in|wd_in\[[0-9]+\]|w_mask_in\[[0-9]+\])$} $lib_pin]} {
+                lappend next $cell
+            }
+        }
+        set frontier {}
+        foreach cell $next {
+            set name [get_full_name $cell]
+            if {![dict exists $visited $name]} {
+                dict set visited $name 1
+                lappend frontier $cell
+            }
+        }
+        if {[dict size $reached] == [dict size $end_names]} {
+            break
+        }
+    }
+    set length 0
+    foreach stage [dict values $reached] {
+        set length [expr {max($length, $stage)}]
+    }
+    set unreached [expr {[dict size $end_names] - [dict size $reached]}]
+    if {$unreached} {
+        lappend failures "$chain chain leaves $unreached of [dict size $end_names] ends unreached in $limit stages"
+        set length_text "more than $limit"
+    } else {
+        set length_text $length
+        if {$length > $bound} {
+            lappend failures "$chain chain takes $length register stages, against $bound"
+        }
+    }
+    lappend lines [format "%-6s chain  %-40s %s stages, bound %d, ends %d/%d" \
+        $chain $title $length_text $bound [dict size $reached] [dict size $end_names]]
+}
+
 set lines [list [format "latency_bounds: %s, %s, clk %.0f ps" $corner [file tail $def_file] $period]]
 
 # freeze chain
 # The drain sees the ready that res_egress registers as in_ready. Its register
 # res_ready_q only counts results for the status registers.
 set ready [cells {u_res_egress\.in_ready\$.*}]
-set occupancy [cells {u_drain\.row_full\[[0-9]+\]\$.*} 2]
 set drain_state [cells {u_drain\.(row_full\[[0-9]+\]|pending)\$.*} 3]
 set request [cells {u_freeze_ctrl\.request\$.*}]
 set replicas [cells {u_freeze_ctrl\.freeze_(column\[[0-7]\]|act_capture|act_broadcast|wgt_capture|wgt_broadcast)\$.*} 12]
-hop freeze 1 "ready register to drain occupancy" [list $ready $occupancy]
-hop freeze 2 "drain state to request register" [list $drain_state $request]
-hop freeze 3 "request register to replicas" [list $request $replicas]
+hop freeze 1 "ready and drain state to request register" [list [concat $ready $drain_state] $request]
+hop freeze 2 "request register to replicas" [list $request $replicas]
 
 # column gates, with the step flags that they hold
 set legs {}
@@ -317,14 +406,14 @@ for {set column 0} {$column < 8} {incr column} {
         [cells "u_mac_array\\.column\\\[$column\\\]\\.u_(operand|product|accumulate)_gate\\.u_icg" 3] \
         [cells "u_mac_array\\.column\\\[$column\\\]\\.(valid|first|last)\[45\]\\$.*" 6]]
 }
-hop freeze 4 "replicas to column gate enables" $legs
+hop freeze 3 "replicas to column gate enables" $legs
 
 set legs [list \
     [cells {u_freeze_ctrl\.freeze_wgt_capture\$.*}] [cells {u_wgt_broadcast\.u_capture[01]_gate\.u_icg} 2] \
     [cells {u_freeze_ctrl\.freeze_wgt_broadcast\$.*}] [cells {u_wgt_broadcast\.u_broadcast_gate\.u_icg}] \
     [cells {u_freeze_ctrl\.freeze_act_capture\$.*}] [cells {u_act_gather\.row\[[0-9]+\]\.u_capture_gate\.u_icg} 3] \
     [cells {u_freeze_ctrl\.freeze_act_broadcast\$.*}] [cells {u_act_gather\.row\[[0-9]+\]\.u_broadcast_gate\.u_icg} 3]]
-hop freeze 5 "replicas to capture and broadcast gates" $legs
+hop freeze 3 "replicas to capture and broadcast gates" $legs
 
 # weight chain
 set read_address [cells {u_wgt_broadcast\.(addr0\[[0-7]\]|valid0|buf0)\$.*} 10]
@@ -355,5 +444,13 @@ if {[llength [lsort -unique $operands_per_column]] != 1 || [lindex $operands_per
     lappend failures "weight operand registers per column differ: $operands_per_column"
 }
 hop weight 4 "broadcast to every operand register" $legs
+
+# chain lengths
+set array_gates [cells {u_mac_array\.column\[[0-7]\]\.u_(operand|product|accumulate)_gate\.u_icg|u_wgt_broadcast\.u_(capture[01]|broadcast)_gate\.u_icg|u_act_gather\.row\[[0-9]+\]\.u_(capture|broadcast)_gate\.u_icg} 33]
+chain_stages freeze "ready register to array gate enables" $ready \
+    [get_pins -of_objects $array_gates -filter "lib_pin_name == ENA"] 3
+set operands [cells {u_mac_array\.column\[[0-7]\]\.row\[[0-9]+\]\.u_mac_cell\.weight_operand\[[0-7]\]\$.*} 320]
+chain_stages weight "read address to every operand register" [cells {u_wgt_broadcast\.addr0\[[0-7]\]\$.*} 8] \
+    [get_pins -of_objects $operands -filter "lib_pin_name == D"] 4
 
 finish
