@@ -329,7 +329,7 @@ The latencies below are those of revision 1's pipeline, stated here because the 
 - **First step.** A group whose pairs are counted in cycle ``c`` while a tile of their expert and pass is resident, the step register is free and no freeze is requested takes its first step at edge ``c + 1``: ``L + 7`` from the row's last beat (Results), ``D + 8`` from the routing word's decision, ``W + 3`` from a tile's last beat. Groups follow each other without a gap, so the step register stays full from a group's first step to the last step of the last group that follows it.
 - **Last step.** The last step of a group that takes its first step at edge ``S`` is held from edge ``S + 255 + F``, where ``F`` is the number of frozen cycles in between.
 - **Result beats held beyond the array.** The drain holds the sums of one group, one beat for each of its pairs, and hands them on one at a time. The result port holds two beats: its output register and a skid register behind it. While ``res_ready`` is low, so a group's first two beats go to the port and the rest, ``p - 2`` for a group of ``p`` pairs, stay in the drain. A group of one or two pairs leaves the drain empty.
-- **Freeze.** The freeze is requested in the cycle after one in which a group's last step is in the operand or product registers, or its sums wait for the drain, while the drain still holds a beat of the group before. The last step reaches the operand registers at edge ``S_last + 5``, where ``S_last`` is the edge from which the step register holds it. The array's registers then hold from the second edge after the request: the first frozen cycle is ``S_last + 7`` if the drain holds a beat in cycle ``S_last + 5``. The freeze ends once the drain is empty: if the drain's last beat moves to the result port at edge ``D``, the last frozen cycle is ``D + 1``. The request runs one cycle ahead of the frozen cycles, from ``S_last + 6`` to the cycle before the last frozen cycle. A group that waits with the step register free so cannot start in cycle ``S_last + 6``, which is not frozen and which ``STARVED`` counts while a pair is queued, and takes its first step at the edge after the last frozen cycle at the earliest. With the port's output and skid registers full, and a result beat transferred at edge ``P`` and at every edge after it, the drain's ``k``-th remaining beat moves at edge ``P + k``, so a drain with ``m`` beats left ends the freeze with cycle ``P + m + 1``.
+- **Freeze.** The freeze is requested in the cycle after one in which a group's last step is in the operand or product registers, or its sums wait for the drain, while the drain will still hold a beat of the group before in the cycle that follows. The last step reaches the operand registers at edge ``S_last + 5``, where ``S_last`` is the edge from which the step register holds it. The array's registers then hold from the second edge after the request: the first frozen cycle is ``S_last + 7`` if the drain holds a beat in cycle ``S_last + 6``. The freeze ends once the drain is empty: if the drain's last beat moves to the result port at edge ``D``, the last frozen cycle is ``D``. The request runs one cycle ahead of the frozen cycles, from ``S_last + 6`` to the cycle before the last frozen cycle. A group that waits with the step register free so cannot start in cycle ``S_last + 6``, which is not frozen and which ``STARVED`` counts while a pair is queued, and takes its first step at the edge after the last frozen cycle at the earliest. With the port's output and skid registers full, and a result beat transferred at edge ``P`` and at every edge after it, the drain's ``k``-th remaining beat moves at edge ``P + k``, so a drain with ``m`` beats left ends the freeze with cycle ``P + m``.
 
 Every start-up of the array is counted, even with ``res_ready`` high and the tile in time. A start-up is the first pair queued while no other pair is queued and no group is in flight. ``STARVED`` counts from cycle ``D + 4`` of that pair's routing word to the cycle before its group's first step, which comes at the latest of ``D + 8``, ``L + 7`` and ``W + 3``. A tile cannot be resident before the first pair of its pass is queued, because a tile with no lane head of its expert and pass is released in its first resident cycle, and the release rules see a lane head only from cycle ``D + 6``. A tile whose last beat transfers at ``W <= D + 3`` is so released at edge ``W + 3`` when no other pair of its expert and pass is queued, and the cluster sends it again for the waiting pair. The shortest start-up counts 4 cycles: the row is complete, and the tile's last beat transfers at ``D + 4`` or ``D + 5``. A pair routed while its row loads counts ``L - D + 3`` cycles when its tile is resident by ``L + 6``.
 
