@@ -36,19 +36,19 @@ proc base_net {name driver pin} {
     error "rev3: $name has no driver"
 }
 
-set word_high_zero [base_net _13765_ _43209_ Y]
-set word_top_zero [base_net _13766_ _43210_ Y]
+set word_high_zero [base_net _13893_ _43372_ Y]
+set word_top_zero [base_net _13894_ _43373_ Y]
 set word_bit3_zero [base_net _09917_ {u_csr_axil.write_word[3]$_DFFE_PP_} QN]
 set word_bit2_low [base_net _09916_ {u_csr_axil.write_word[2]$_DFFE_PP_} QN]
 set word_bit1_low [base_net _09915_ {u_csr_axil.write_word[1]$_DFFE_PP_} QN]
 set word_bit0_zero [base_net _09914_ {u_csr_axil.write_word[0]$_DFFE_PP_} QN]
-set address_held [base_net _13749_ _43193_ Y]
+set address_held [base_net _13871_ _43351_ Y]
 set data_held_low [base_net _08178_ {u_csr_axil.w_held$_DFF_P_} QN]
 set strobe_low [base_net _08180_ {u_csr_axil.write_strobe$_DFFE_PP_} QN]
 set data_bit0_low [base_net _08641_ {u_csr_axil.write_data[0]$_DFFE_PP_} QN]
-set counts_run [base_net _13758_ _43202_ Y]
-set read_terms [base_net _37461_ _64426_ Y]
-set read_identity [base_net _37468_ _64433_ Y]
+set counts_run [base_net _20164_ _49511_ Y]
+set read_terms [base_net _37531_ _64651_ Y]
+set read_identity [base_net _37539_ _64659_ Y]
 
 # the counts' run net through its repair buffers and inverters, with each branch's polarity
 set branches [list [list $counts_run 0]]
@@ -217,14 +217,14 @@ foreach move $moves {
 # The read data gate ANDs the word's terms with the read's acceptance, and the ID term already holds
 # the acceptance, so a spare OR joins it to one of the gate's OR inputs. The gate's output net to
 # csr_rdata[0], which reaches M6, stays as it is.
-set read_gate_input [[$block findInst _64427_] findITerm A2]
+set read_gate_input [[$block findInst _64652_] findITerm A2]
 if {[$read_gate_input getNet] ne $read_terms} {
-    error "rev3: _64427_/A2 does not read [$read_terms getName]"
+    error "rev3: _64652_/A2 does not read [$read_terms getName]"
 }
 set read_terms_id [build OR2x2 [list A $read_terms B $read_identity] rev3_read_terms 15]
 $read_gate_input disconnect
 $read_gate_input connect $read_terms_id
-dict set touched [$read_terms getName] "lost _64427_/A2"
+dict set touched [$read_terms getName] "lost _64652_/A2"
 puts "rev3: [llength $used] spares in use: [join $used {, }]"
 
 # incremental routing of the touched nets on M2 to M5, so that the masks from M6 up hold
