@@ -54,8 +54,9 @@ def block(removals, sinks, reasons):
         names = sorted(name for name, found in removals.items() if found == kind)
         lines.append(f"  # {reasons[kind]}")
         lines += [f'  "{name}",' for name in names]
-    lines.append("  # the new registers, sinks that the ECO adds to the clock tree")
+    lines.append("  # the new registers, sinks that the ECO adds to the clock tree, and their leaf buffer")
     lines += [f'  "{name}",' for name in sinks]
+    lines.append('  "rev2_clock_leaf",')
     lines.append("]")
     return "\n".join(lines)
 

@@ -94,16 +94,11 @@ foreach inst [$block getInsts] {
     if {$port ne "clk" || $gated} {
         continue
     }
-    set sinks 0
-    set sum_x 0
-    set sum_y 0
+    set points {}
     set at_port 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            incr sinks
-            incr sum_x $x
-            incr sum_y $y
+            lappend points [[$iterm getInst] getLocation]
             if {[dict exists $port_registers [[$iterm getInst] getName]]} {
                 set at_port 1
             }
@@ -113,42 +108,56 @@ foreach inst [$block getInsts] {
         incr port_leaves
         continue
     }
-    dict set leaves [$net getName] [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] $sinks]
+    dict set leaves [$net getName] $points
 }
 puts "eco clock: [dict size $leaves] ungated leaf nets of clk without a port register, $port_leaves more with one"
 
-# Each register goes on the nearest leaf, at most three to a leaf, so that no leaf's
-# arrival moves far from the tree's own spread for the start registers on it.
-set per_leaf 3
-set added [dict create]
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+# The new registers lie together below the SRAM row, where every ungated leaf that clocks no
+# port register reaches them only over 40 to 60 um of wire, which broke the clock slew limit at
+# sign-off (run R39). They so get a leaf of their own: a buffer of the master of the leaf whose
+# sinks lie nearest, on that leaf's parent net, at the registers' centre, which keeps them at
+# the tree's leaf level. Repair legalizes it with the other new cells.
+set sum_x 0
+set sum_y 0
+foreach inst $flops {
     lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 0
-    dict for {name leaf} $leaves {
-        lassign $leaf leaf_x leaf_y sinks
-        if {[dict exists $added $name] && [dict get $added $name] >= $per_leaf} {
-            continue
-        }
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $name
-            set best_distance $distance
+    incr sum_x $x
+    incr sum_y $y
+}
+set centre_x [expr {$sum_x / [llength $flops]}]
+set centre_y [expr {$sum_y / [llength $flops]}]
+set nearest ""
+set nearest_distance 0
+dict for {name points} $leaves {
+    foreach point $points {
+        lassign $point sink_x sink_y
+        set distance [expr {abs($sink_x - $centre_x) + abs($sink_y - $centre_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $name
+            set nearest_distance $distance
         }
     }
-    [$inst findITerm CLK] connect [$block findNet $best]
-    dict incr added $best
-    puts [format "eco clock: %s on %s, %.1f um from its sinks' centre" [$inst getName] $best [expr {double($best_distance) / $dbu}]]
 }
+set leaf_driver [[[$block findNet $nearest] getFirstOutput] getInst]
+set parent [[$leaf_driver findITerm A] getNet]
+set leaf_buffer [odb::dbInst_create $block [$leaf_driver getMaster] rev2_clock_leaf]
+set leaf_net [odb::dbNet_create $block rev2_clknet_leaf]
+$leaf_net setSigType CLOCK
+[$leaf_buffer findITerm A] connect $parent
+[$leaf_buffer findITerm Y] connect $leaf_net
+$leaf_buffer setLocation [expr {$centre_x - [[$leaf_driver getMaster] getWidth] / 2}] $centre_y
+$leaf_buffer setPlacementStatus PLACED
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+    [$inst findITerm CLK] connect $leaf_net
+}
+puts [format "eco clock: %d registers on rev2_clknet_leaf, a %s on %s beside %s, whose nearest sink is %.1f um from their centre" \
+    [llength $flops] [[$leaf_driver getMaster] getName] [$parent getName] $nearest [expr {double($nearest_distance) / $dbu}]]
 set file [open $results_dir/clock_nets.txt w]
-dict for {name count} $added {
-    puts $file "$name [lindex [dict get $leaves $name] 2] $count"
-    puts "eco clock: $name had [lindex [dict get $leaves $name] 2] sinks, takes $count more"
-}
+puts $file "rev2_clknet_leaf [$parent getName] [llength $flops]"
 close $file
 
-# Scan enable as for the clock: each new register's SE goes on the nearest leaf of
-# the scan_en tree that the flow built, so the port and its root net keep their load.
+# Each new register's SE goes on the nearest leaf of the scan_en tree that the flow built,
+# at most three to a leaf, so the port and its root net keep their load.
 set enable_flops {}
 foreach inst $flops {
     if {[[$inst findITerm SE] getNet] eq "NULL"} {
@@ -191,6 +200,7 @@ if {[dict size $enable_leaves] == 0} {
 }
 puts "eco clock: [dict size $enable_leaves] leaf nets of the scan_en tree"
 
+set per_leaf 3
 set enable_added [dict create]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $enable_flops] {
     lassign [$inst getLocation] x y

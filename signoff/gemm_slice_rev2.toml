@@ -25,139 +25,149 @@ layers = ["M8", "M9"]
 # make rev2-frozen-check fails when it or the final layout's removals differ from that list
 except = [
   # gates of the old read decode, which only the changed registers' old data inputs read
-  "_48983_",
-  "_48984_",
-  "_48985_",
-  "_48987_",
-  "_48988_",
-  "_48989_",
-  "_64259_",
-  "_64260_",
-  "_64261_",
-  "_64262_",
-  "_64263_",
-  "_64264_",
-  "_64265_",
-  "_64267_",
-  "_64268_",
-  "_64269_",
-  "_64270_",
-  "_64271_",
-  "_64272_",
-  "_64273_",
-  "_64274_",
-  "_64275_",
-  "_64276_",
-  "_64277_",
-  "_64278_",
-  "_64279_",
-  "_64280_",
-  "_64281_",
-  "_64282_",
-  "_64283_",
-  "_64284_",
-  "_64285_",
-  "_64286_",
-  "_64287_",
-  "_64288_",
-  "_64289_",
-  "_64290_",
-  "_64291_",
-  "_64292_",
-  "_64293_",
-  "_64294_",
-  "_64295_",
-  "_64296_",
-  "_64297_",
-  "_64298_",
-  "_64299_",
-  "_64300_",
-  "_64301_",
-  "_64302_",
-  "_64303_",
-  "_64304_",
-  "_64305_",
-  "_64306_",
-  "_64307_",
-  "_64308_",
-  "_64309_",
-  "_64310_",
-  "_64311_",
-  "_64312_",
-  "_64313_",
-  "_64314_",
-  "_64315_",
-  "_64316_",
-  "_64317_",
-  "_64318_",
-  "_64319_",
-  "_64320_",
-  "_64321_",
-  "_64322_",
+  "_49126_",
+  "_49127_",
+  "_49128_",
+  "_49131_",
+  "_49132_",
+  "_49133_",
+  "_64093_",
+  "_64094_",
+  "_64095_",
+  "_64096_",
+  "_64097_",
+  "_64098_",
+  "_64099_",
+  "_64100_",
+  "_64101_",
+  "_64102_",
+  "_64103_",
+  "_64104_",
+  "_64105_",
+  "_64106_",
+  "_64107_",
+  "_64108_",
+  "_64109_",
+  "_64110_",
+  "_64111_",
+  "_64112_",
+  "_64113_",
+  "_64114_",
+  "_64115_",
+  "_64116_",
+  "_64117_",
+  "_64118_",
+  "_64119_",
+  "_64120_",
+  "_64121_",
+  "_64122_",
+  "_64123_",
+  "_64124_",
+  "_64125_",
+  "_64126_",
+  "_64127_",
+  "_64128_",
+  "_64129_",
+  "_64130_",
+  "_64131_",
+  "_64132_",
+  "_64133_",
+  "_64134_",
+  "_64135_",
+  "_64136_",
+  "_64137_",
+  "_64138_",
+  "_64139_",
+  "_64140_",
+  "_64141_",
+  "_64142_",
+  "_64143_",
+  "_64144_",
+  "_64145_",
+  "_64146_",
+  "_64147_",
+  "_64148_",
+  "_64149_",
+  "_64150_",
+  "_64151_",
+  "_64152_",
+  "_64153_",
+  "_64154_",
+  "_64155_",
+  "_64156_",
   # hold buffers that the release put on the old read decode's nets
-  "hold6393",
-  "hold6394",
-  "hold6395",
-  "hold6402",
-  "hold6403",
-  "hold6404",
-  "hold6432",
-  "hold6433",
-  "hold6454",
-  "hold6455",
-  "hold6462",
-  "hold6463",
-  "hold6475",
-  "hold6476",
-  "hold6483",
-  "hold6484",
-  "hold6496",
-  "hold6497",
-  "hold6498",
-  "hold6499",
-  "hold6504",
-  "hold6505",
-  "hold6514",
-  "hold6515",
-  "hold6520",
-  "hold6521",
-  "hold6549",
-  "hold6550",
-  "hold6557",
-  "hold6558",
-  "hold6566",
-  "hold6567",
-  "hold6572",
-  "hold6573",
-  "hold6940",
-  "hold6941",
-  "hold6942",
-  "hold6943",
-  "hold6958",
-  "hold6959",
-  "hold6970",
-  "hold6971",
-  "hold6972",
-  "hold6973",
-  "hold7678",
-  "hold7684",
-  "hold7686",
-  "hold7688",
-  "hold7689",
-  "hold7692",
-  "hold7693",
+  "hold6607",
+  "hold6608",
+  "hold6609",
+  "hold6610",
+  "hold6611",
+  "hold6612",
+  "hold6613",
+  "hold6614",
+  "hold6615",
+  "hold6616",
+  "hold6617",
+  "hold6618",
+  "hold6621",
+  "hold6622",
+  "hold6625",
+  "hold6626",
+  "hold6634",
+  "hold6635",
+  "hold6642",
+  "hold6643",
+  "hold6699",
+  "hold6700",
+  "hold7335",
+  "hold7336",
+  "hold7339",
+  "hold7340",
+  "hold7341",
+  "hold7342",
+  "hold7345",
+  "hold7346",
+  "hold7347",
+  "hold7348",
+  "hold7349",
+  "hold7350",
+  "hold7351",
+  "hold7352",
+  "hold7353",
+  "hold7354",
+  "hold7357",
+  "hold7358",
+  "hold7359",
+  "hold7360",
+  "hold7361",
+  "hold7362",
+  "hold7365",
+  "hold7366",
+  "hold7371",
+  "hold7372",
+  "hold7379",
+  "hold7380",
+  "hold7395",
+  "hold7396",
+  "hold7399",
+  "hold7400",
+  "hold7409",
+  "hold7410",
+  "hold7411",
+  "hold7412",
+  "hold7432",
+  "hold7441",
+  "hold7948",
+  "hold7949",
+  "hold7950",
   # buffers and inverters that the release's repairs put on the old read decode's nets
-  "load_slew4127",
-  "load_slew4128",
-  "rebuffer1435",
-  "rebuffer1539",
-  "rebuffer1591",
-  "rebuffer1592",
-  "rebuffer2929",
-  "rebuffer3468",
-  "rebuffer3744",
-  "rebuffer3892",
-  # the new registers, sinks that the ECO adds to the clock tree
+  "rebuffer1627",
+  "rebuffer1628",
+  "rebuffer3231",
+  "rebuffer4690",
+  "rebuffer4691",
+  "rebuffer4748",
+  "rebuffer4953",
+  # the new registers, sinks that the ECO adds to the clock tree, and their leaf buffer
   "u_csr_axil.frozen_count[0]$_DFF_P_",
   "u_csr_axil.frozen_count[10]$_DFF_P_",
   "u_csr_axil.frozen_count[11]$_DFF_P_",
@@ -190,6 +200,7 @@ except = [
   "u_csr_axil.starved_count[7]$_DFF_P_",
   "u_csr_axil.starved_count[8]$_DFF_P_",
   "u_csr_axil.starved_count[9]$_DFF_P_",
+  "rev2_clock_leaf",
 ]
 reason = "revision 2 is a functional ECO: the patch removes the old read decode's cells and adds 32 registers to the clk tree"
 
