@@ -378,7 +378,7 @@ Views
 Ports
 ~~~~~
 
-The ports are release 1.2's in name, width, clock and position. Their behaviour differs in the places that the interface specification's section on the derivative gives: the rows stand in four banks, and a group's rows come from different lanes, two of which can share a bank. A group's first step from idle comes two cycles later than in release 1.2, so a result leaves no sooner than 274 cycles after its row's last beat, and the overdue bound is 525 cycles. The activation port holds a beat only in a freeze. A cluster that times any of these from release 1.2's figures must take the derivative's.
+The ports are release 1.2's in name, width, clock and position. Their behaviour differs in the places that the interface specification's section on the derivative gives: the rows stand in four banks, and a group's rows come from different lanes, two of which can share a bank. A group's first step from idle comes two cycles later than in release 1.2, so a result leaves no sooner than 274 cycles after its row's last beat, and the overdue bound is 525 cycles. The activation port holds a beat only in a freeze and for a few cycles after a row is cut after an even beat. A cluster that times any of these from release 1.2's figures must take the derivative's.
 
 SRAMs
 ~~~~~

@@ -42,6 +42,8 @@ Reset         Minimum low time
 ``ctl_rst_n`` 2 ``ctl_clk`` cycles (4 ``clk`` cycles)
 ============= ===================================================
 
+Between two resets of the core, ``rst_n`` stays high for at least 2 ``clk`` cycles, so that the readies rise between them and the beats that wait for them transfer before the second reset discards the state.
+
 Every register that a reset clears is cleared by a synchronous reset at the first edge in reset, so one edge in reset clears every pipeline stage, handshake and transfer between the clocks. The minimum lengths are set by the synchronizers, which must sample the pin low at least once.
 
 While ``scan_mode`` is high both synchronizers are bypassed and the pins act on the distribution registers directly.
@@ -51,7 +53,7 @@ Reset of the core alone
 
 Every slot becomes empty, every queue and weight buffer is emptied, groups in flight and result beats not yet transferred are lost, and ``rt_ready``, ``act_ready``, ``wgt_ready`` and ``res_valid`` are low. The control registers keep their contents, except the result count. An error event raised in the last two core cycles before the core enters reset may or may not set its flag.
 
-After the core leaves reset, each input stream discards every beat until a beat with its ``restart`` bit set arrives (see Restart). The cluster must set ``restart`` on the first beat of each stream that it sends after it resets the core.
+After the core leaves reset, each input stream discards every beat until a beat with its ``restart`` bit set arrives (see Restart). The cluster must set ``restart`` on the first beat of each stream that it sends after it resets the core, and present that beat no earlier than the cycle after the edge at which the core enters reset. A beat that transfers up to that edge is discarded with the state, and the stream would then discard the beats behind it.
 
 Reset of the control domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -111,9 +113,9 @@ A routing word is handled by the state of its slot:
 
 - The slot is empty: the word waits at the head of the stream, with ``rt_ready`` low, until the slot's row starts. The activation and routing streams are not ordered with respect to each other.
 - The slot has a row started or complete and no routing yet: the word is accepted. One pair is queued for each valid expert, with the word's pass. The slot is then routed.
-- The slot is already routed: the word is dropped and ``RT_ROUTED`` is flagged.
+- The slot is already routed: the word is dropped and flags ``RT_ROUTED`` alone, whatever experts it names.
 - Both experts are valid and equal: one pair is queued and ``RT_DUPLICATE`` is flagged.
-- Neither expert is valid: no pair is queued and ``RT_EMPTY`` is flagged. The slot becomes empty once its row is complete.
+- Neither expert is valid: no pair is queued and ``RT_EMPTY`` is flagged. The slot is empty from edge ``max(L + 3, D + 4)``, where ``L`` is the edge at which its row's last beat, or the first beat that cuts the row, transfers and ``D`` is the edge at which the word is decided (revision 2, Timing of the events that the counts follow). A first beat for the slot that transfers earlier and is not held in the port is dropped with ``ACT_SLOT_BUSY``, and so is a first beat for the slot that cuts its own row.
 
 A pair is therefore queued once for each occupancy of a slot, and at most eight pairs of one expert can wait in one bank, so no queue overflows.
 
@@ -123,7 +125,7 @@ Activation rows
 A row is 32 consecutive beats. Element ``8w + j`` of the row is byte ``j`` of beat ``w``. Beat 0 carries ``act_first`` and the slot in ``act_token``; the other beats carry ``act_first`` low, and their ``act_token`` is not read.
 
 - A first beat for an empty slot starts a row, and the slot is occupied from then on.
-- A first beat for a slot that is not empty drops the whole row (32 beats, up to the next first beat) and flags ``ACT_SLOT_BUSY``.
+- A first beat for a slot that is not empty drops the whole row (32 beats, up to the next first beat) and flags ``ACT_SLOT_BUSY``. A dropped row is never cut, and the first beat that ends it flags no ``ACT_CUT``.
 - A first beat that arrives before the current row's 32nd beat cuts that row. The cut row counts as complete, the contents of its missing elements are undefined, and ``ACT_CUT`` is flagged. The new first beat is then handled as above.
 - A beat without ``act_first`` that follows no started row is dropped. This is how the slice regains framing after a reset.
 
@@ -156,9 +158,9 @@ Scheduling
 
 A pair is eligible when its slot's row is complete and its pass equals the pass of a resident tile of its expert. Each expert's queue is split into eight lanes, one for each bank, and each lane is served in arrival order, so only the pair at the head of a lane can be chosen.
 
-A group is up to ``ROWS`` eligible lane heads of one resident tile, each from a different bank, computed together over the 256 k steps. Groups follow each other without a gap while eligible pairs remain. At each group boundary the slice chooses among the resident tiles:
+A group is up to ``ROWS`` eligible lane heads of one resident tile, each from a different bank, computed together over the 256 k steps. Where more are eligible, the group takes the first ``ROWS`` in bank order, starting from the bank after the one at which the group before stopped (bank 0 after a core reset) and wrapping from bank 7 to bank 0. Groups follow each other without a gap while eligible pairs remain. At each group boundary the slice chooses among the resident tiles:
 
-1. a tile whose expert is overdue (below) and that has an eligible head;
+1. a tile whose expert is overdue (below) and that has an eligible head (of two such tiles, the one with more eligible heads);
 2. otherwise the tile with the most eligible heads, if that is at least ``ROWS``;
 3. otherwise the tile with the most eligible heads, if any, as a partial group.
 
@@ -167,7 +169,9 @@ Ties go to the tile that became resident first. A tile is released, and its buff
 - no lane head of its expert has the tile's pass (this includes an empty queue);
 - it cannot fill a group of ``ROWS``, the other resident tile has at least as many eligible heads and at least one, and its expert is not overdue. Where both tiles qualify in one cycle, only the one that became resident first is released.
 
-An expert's wait count rises by one each time a tile of that expert is released by the second rule with eligible heads left behind, and clears when a group of that expert starts. The expert is overdue while its wait count is at least ``CONFIG.AGE_LIMIT`` (8 after reset). A pair left behind by the second rule is so computed at its expert's next tile whose pass matches, at the latest at the tile that arrives after ``AGE_LIMIT`` releases. That tile is resident 2 cycles after its last beat, is chosen at the next group boundary (at most ``DEPTH`` cycles later, since a tile of an overdue expert goes first), and the group's results leave 265 cycles after it starts, so the pair's result is transferred within 523 core cycles of that tile's last beat. Pairs whose pass differs from every resident tile wait for a tile of their pass, which the cluster sends because those pairs are outstanding.
+A group reads its tile up to cycle ``S_last + 2``, where ``S_last`` is the edge from which the step register holds its last step. No tile is released in the cycle in which a group is chosen (the cycle before its first step, in the derivative the cycle before its commit) or in the 6 cycles after it. From the cycle after those, the release rules count the lane heads behind the pairs that the group took.
+
+An expert's wait count rises by one each time a tile of that expert is released by the second rule with eligible heads left behind, and clears when a group of that expert starts. The expert is overdue while its wait count is at least ``CONFIG.AGE_LIMIT`` (8 after reset). The choice and the release rules in core cycle ``c`` use ``AGE_LIMIT`` as ``CONFIG`` held it before core edge ``c``. A pair left behind by the second rule is so computed at its expert's next tile whose pass matches, at the latest at the tile that arrives after ``AGE_LIMIT`` releases. That tile is resident 2 cycles after its last beat, is chosen at the next group boundary (at most ``DEPTH`` cycles later, since a tile of an overdue expert goes first), and the group's results leave 265 cycles after it starts, so the pair's result is transferred within 523 core cycles of that tile's last beat. Pairs whose pass differs from every resident tile wait for a tile of their pass, which the cluster sends because those pairs are outstanding.
 
 A slot is freed once its row is complete, it is routed, and every pair that it queued has been read for its last k step. The cluster learns that a slot is free when every pair of the slot has returned its result. It may then send a new row for that slot.
 
@@ -194,6 +198,8 @@ Offset      Name           Access Reset       Contents
 
 Other offsets read 0 and answer SLVERR, and writes to them have no effect and answer SLVERR. Writes to read-only registers have no effect and answer OKAY. Unused bits read 0.
 
+``csr_bresp`` changes only with a new write response and keeps it while ``csr_bvalid`` is low, and ``csr_rresp`` and ``csr_rdata`` change only with a new read response and keep it while ``csr_rvalid`` is low. From a control reset until the first response they read OKAY and 0.
+
 === =================== =======================================================
 Bit ``ERR`` flag        Set when
 === =================== =======================================================
@@ -215,11 +221,26 @@ Bits        ``STATUS``     Meaning
 9           ``IDLE``       no slot occupied, no pair queued, no group in flight, no result held
 =========== ============== ===========================================================
 
+``STATUS`` is registered on ``clk``. Each field shows a change from the core edge in the table below, where ``T`` is the edge at which the named beat transfers and the buffer is the one that takes the tile (``BUF0`` or ``BUF1``). The timing of ``QUEUED`` is given under revision 2 (Timing of the events that the counts follow).
+
+=================================================== ========= ======================================
+Change                                              From edge Counted from
+=================================================== ========= ======================================
+buffer loading, ``PASS_BUSY[p]`` set                ``T + 3`` the first beat of a tile of pass ``p``
+buffer resident                                     ``W + 3`` the tile's last beat, at ``W``
+buffer free after a release, ``PASS_BUSY[p]`` clear ``c + 2`` the tile's release in cycle ``c``
+buffer free after a cut, ``PASS_BUSY[p]`` clear     ``T + 3`` a first beat that cuts the tile
+``IDLE`` falls                                      ``T + 3`` a first beat that starts a row
+``IDLE`` rises                                      ``P + 2`` the last result beat, at ``P``
+=================================================== ========= ======================================
+
+A first beat held in its port register moves the edges counted from it by the cycles for which it is held, as a weight first beat is while it waits for a free buffer and for one cycle after it cuts a tile. ``PASS_BUSY[p]`` clears only when no other tile of pass ``p`` is loading or resident. Where no result is outstanding, ``IDLE`` rises at the edge after the last occupied slot becomes empty.
+
 ``csr_irq`` is a register output, high while any flag that ``IRQ_EN`` enables is set.
 
 Where requests meet:
 
-- A write and a read of one register in the same cycle: the read returns the value before the write.
+- A write and a read of one register: a write is accepted at the control edge at which the later of its address and data beats transfers and takes effect at the next control edge, so a read accepted at either edge returns the old value.
 - A write of 1 to an ``ERR`` bit in the cycle in which its event sets it: the bit stays set.
 - The slave takes one write and one read at a time. ``csr_awvalid`` and ``csr_wvalid`` may come in either order. The response follows both.
 - A read returns a register's value from before the control edge that accepts its address. A read of ``ERR`` accepted at the edge that sets a flag so returns the flag clear, and a read accepted at any later edge returns it set.
@@ -305,7 +326,7 @@ Bits        ``STALLS``     Counts
                            and the array is not frozen
 =========== ============== ===========================================================================
 
-Writes to ``STALLS`` have no effect and answer OKAY, as for the other read-only registers. Offsets above ``0x018`` still read 0 and answer SLVERR, and writes to them still have no effect and answer SLVERR. The response decode that separates OKAY from SLVERR moves with the mapped range, so its timing is stated here: ``csr_bresp`` changes only with a new write response and keeps it while ``csr_bvalid`` is low, and ``csr_rresp`` and ``csr_rdata`` change only with a new read response and keep it while ``csr_rvalid`` is low. From a control reset until the first response they read OKAY and 0.
+Writes to ``STALLS`` have no effect and answer OKAY, as for the other read-only registers. Offsets above ``0x018`` still read 0 and answer SLVERR, and writes to them still have no effect and answer SLVERR. The response decode that separates OKAY from SLVERR moves with the mapped range, and the responses keep the timing of the Control registers section.
 
 Counted cycles
 ~~~~~~~~~~~~~~
@@ -331,7 +352,7 @@ The latencies below are those of revision 1's pipeline, stated here because the 
 - **Result beats held beyond the array.** The drain holds the sums of one group, one beat for each of its pairs, and hands them on one at a time. The result port holds two beats: its output register and a skid register behind it. While ``res_ready`` is low, so a group's first two beats go to the port and the rest, ``p - 2`` for a group of ``p`` pairs, stay in the drain. A group of one or two pairs leaves the drain empty.
 - **Freeze.** The freeze is requested in the cycle after one in which a group's last step is in the operand or product registers, or its sums wait for the drain, while the drain still holds a beat of the group before. The last step reaches the operand registers at edge ``S_last + 5``, where ``S_last`` is the edge from which the step register holds it. The array's registers then hold from the second edge after the request: the first frozen cycle is ``S_last + 7`` if the drain holds a beat in cycle ``S_last + 5``. The freeze ends once the drain is empty: if the drain's last beat moves to the result port at edge ``D``, the last frozen cycle is ``D + 1``. The request runs one cycle ahead of the frozen cycles, from ``S_last + 6`` to the cycle before the last frozen cycle. A group that waits with the step register free so cannot start in cycle ``S_last + 6``, which is not frozen and which ``STARVED`` counts while a pair is queued, and takes its first step at the edge after the last frozen cycle at the earliest. With the port's output and skid registers full, and a result beat transferred at edge ``P`` and at every edge after it, the drain's ``k``-th remaining beat moves at edge ``P + k``, so a drain with ``m`` beats left ends the freeze with cycle ``P + m + 1``.
 
-Every start-up of the array is counted, even with ``res_ready`` high and the tile in time. A start-up is the first pair queued while no other pair is queued and no group is in flight. ``STARVED`` counts from cycle ``D + 4`` of that pair's routing word to the cycle before its group's first step, which comes at the latest of ``D + 8``, ``L + 7`` and ``W + 3``. A tile cannot be resident before the first pair of its pass is queued, because a tile with no lane head of its expert and pass is released in its first resident cycle, and the release rules see a lane head only from cycle ``D + 6``. A tile whose last beat transfers at ``W <= D + 3`` is so released at edge ``W + 3`` when no other pair of its expert and pass is queued, and the cluster sends it again for the waiting pair. The shortest start-up counts 4 cycles: the row is complete, and the tile's last beat transfers at ``D + 4`` or ``D + 5``. A pair routed while its row loads counts ``L - D + 3`` cycles when its tile is resident by ``L + 6``.
+Every start-up of the array is counted, even with ``res_ready`` high and the tile in time. A start-up is the first pair queued while no other pair is queued and no group is in flight. ``STARVED`` counts from cycle ``D + 4`` of that pair's routing word to the cycle before its group's first step, which comes at the latest of ``D + 8``, ``L + 7`` and ``W + 3``. At a start-up, where no group is in flight, a tile cannot be resident before the first pair of its pass is queued. No group has then been chosen in the tile's first resident cycle or the 6 before it, so a tile with no lane head of its expert and pass is released in that cycle, and the release rules see a lane head only from cycle ``D + 6``. A tile whose last beat transfers at ``W <= D + 3`` is so released at edge ``W + 3`` when no other pair of its expert and pass is queued, and the cluster sends it again for the waiting pair. The shortest start-up counts 4 cycles: the row is complete, and the tile's last beat transfers at ``D + 4`` or ``D + 5``. A pair routed while its row loads counts ``L - D + 3`` cycles when its tile is resident by ``L + 6``.
 
 Steps of a group of ``p`` pairs leave ``ROWS - p`` array rows unused, which neither field counts. Over any run of cycles, the cycles in which the array advances no step (no group in flight, or frozen) are the sum of ``FROZEN``, ``STARVED`` and the cycles that neither field counts.
 
@@ -374,7 +395,7 @@ A write to ``STALLS`` with ``csr_wstrb[0]`` high and ``csr_wdata[0]`` at 1 clear
 Timing of the clear
 ~~~~~~~~~~~~~~~~~~~
 
-A write is accepted at the control edge at which the later of its address and data beats transfers. Let ``c`` be the core edge that this control edge follows. The clear is decoded on ``ctl_clk`` and holds for the whole control cycle after that edge, so both fields load 0 at the two core edges inside it, ``c + 1`` and ``c + 2``. Since ``ctl_clk`` rises 0 to 60 ps after ``clk``, edge ``c + 1`` lies between the two control edges, and edge ``c + 2`` comes 0 to 60 ps before the next control edge, which is the edge at which ``csr_bvalid`` rises for the write.
+Let ``c`` be the core edge that the control edge accepting the write follows (Control registers). The clear is decoded on ``ctl_clk`` and holds for the whole control cycle after that edge, so both fields load 0 at the two core edges inside it, ``c + 1`` and ``c + 2``. Since ``ctl_clk`` rises 0 to 60 ps after ``clk``, edge ``c + 1`` lies between the two control edges, and edge ``c + 2`` comes 0 to 60 ps before the next control edge, which is the edge at which ``csr_bvalid`` rises for the write.
 
 Cycles ``c`` and ``c + 1``, which would be added at those two edges, are not counted, and neither is any cycle before them. Counting starts again with core cycle ``c + 2``, added at edge ``c + 3``, so at core edge ``m`` (from ``c + 2`` on) a field holds the counted cycles from ``c + 2`` to ``m - 1``. A field at ``0xFFFF`` is cleared in the same way and then counts from ``c + 2`` as after a reset. For a run of cycles that contains a clear, revision 2's sum of ``FROZEN``, ``STARVED`` and the cycles that neither field counts holds from cycle ``c + 2``.
 
@@ -414,7 +435,7 @@ The queues keep release 1.2's eight lanes, one for each value of ``t mod 8``, an
 Activation port
 ~~~~~~~~~~~~~~~
 
-Beats are written to a bank two at a time, and a write waits only while the array reads that bank, at most two cycles in a row outside a freeze. The slice's two-entry buffer of bank writes takes every word in time, so outside a freeze and a core reset ``act_ready`` never falls and no beat is held in the port. In a freeze, a write to a bank whose read is held waits until the freeze ends, and ``act_ready`` falls once the buffer, the held even beat, the port register and its skid register are full, as in release 1.2. The timing of ``ACT_SLOT_BUSY`` and ``ACT_CUT`` is release 1.2's, and a beat held in the port, which can now happen only in a freeze, is decided one cycle after it leaves the port register.
+Beats are written to a bank two at a time, and a write waits only while the array reads that bank, at most two cycles in a row outside a freeze. The slice's two-entry buffer of bank writes takes in time every word that comes two cycles or more after the one before. A first beat that cuts a row after an even beat writes that beat as a word, and the new row's beat 1 completes another in the next cycle, which the buffer cannot always absorb while a bank is read in two cycles in a row. Outside a freeze, a core reset and cycles ``L + 1`` to ``L + 4``, where ``L`` is the edge at which such a first beat transfers, ``act_ready`` so never falls and no beat is held in the port. In a freeze, a write to a bank whose read is held waits until the freeze ends, and ``act_ready`` falls once the buffer, the held even beat, the port register and its skid register are full, as in release 1.2. The timing of ``ACT_SLOT_BUSY`` and ``ACT_CUT`` is release 1.2's, and a beat held in the port, which can now happen only in a freeze or in those 4 cycles, is decided one cycle after it leaves the port register.
 
 A row cut after an even beat keeps that beat's elements. As in release 1.2 every element that arrived is kept, and the missing ones are undefined.
 
