@@ -542,7 +542,7 @@ Bank Lanes     Phase A      Phase B
 Write assembly
 ~~~~~~~~~~~~~~
 
-``act_ingress_wide`` keeps release 1.2's port register, skid buffer, framing, checks and flags. It holds each even beat of a row in a 64-bit register and, with the odd beat that follows, stores the 128-bit word into a write buffer of two entries. A word is therefore stored at most once every two beats, and two stores are at least two cycles apart.
+``act_ingress_wide`` keeps release 1.2's port register, skid buffer, framing, checks and flags. It holds each even beat of a row in a 64-bit register and, with the odd beat that follows, stores the 128-bit word into a write buffer of two entries. A word is therefore stored at most once every two beats, and two stores are at least two cycles apart, except at a first beat that cuts a row after an even beat: the held beat is stored as a word in the cycle of the cut, and the new row's beat 1 can complete another in the next cycle. The buffer can then fill while a bank is read in two cycles in a row, and the port is held for at most 4 cycles (interface specification, Activation port of the derivative).
 
 A first beat that cuts a row while an even beat is held stores that beat as the low half of its word in the cycle of the cut. The high half is then undefined, like every missing element of a cut row, and every element that arrived is kept. A core reset discards the held beat with the rest of the state. A row is complete when its sixteenth word, or the word that closes a cut row, is taken into the write buffer. That is the cycle in which release 1.2 takes the row's last beat, so the row-complete flag and every latency counted from it are release 1.2's.
 

@@ -89,8 +89,8 @@ module act_ingress_wide (
   // bank write buffer
   // Two entries, so that the head moves on from registered state alone and never waits on the
   // bank reads, which are registered at the far side of the block. A bank is read in at most
-  // two cycles in a row and a word is stored at most every second cycle, so outside a freeze
-  // the buffer never fills.
+  // two cycles in a row and a word is stored at most every second cycle, except right after a
+  // row cut after an even beat, so outside a freeze the buffer fills only for a few cycles there.
   logic [1:0]        write_count;
   logic [1:0][1:0]   write_bank;
   logic [1:0][7:0]   write_addr;
