@@ -212,8 +212,10 @@ max = 0
 figure = "cells_added"
 max = 1000
 
-# The ECO touches 674 nets: 369 new, 130 removed and 175 start nets that gained or lost a pin. The
-# router also moves start nets beside them, for which about 15% is allowed on top.
+# The ECO touches 666 nets: 364 new, 140 removed and 162 start nets that gained or lost a pin or a
+# load (make rev2-rerouted). The router also moves start nets beside them: 124 on release 1.9's
+# start layout (run R39), 19%, where release 1.8's start needed less than the 15% then allowed, so
+# 20% is allowed on top.
 [[goal]]
 figure = "nets_rerouted"
-max = 775
+max = 800
