@@ -538,6 +538,26 @@ Findings V37 to V41 and the minor item M20 came from a reading of release 1.7 (r
      - The grade's placed cells are held to at least 42,500. The targets check's SLVT reader and the Makefile's SLVT share fail on a netlist whose modules do not all end with ``endmodule``, and the hold-class reader on a class table without its total line or whose class rows do not add up to it. R04 and R27 stand as released, but for the router's lines, which ``tools/logs`` keeps, and their corrections are notes at the end. The new testbench tasks open with bare labels, and keep a sentence only where a reader would not expect the reason.
      - On R33's build the grade's 43,681 cells meet both bounds. On a copy of R33's base with its netlist cut at line 300,000 and its need at 4 ps cut before the total line, the targets check failed on both and the SLVT share on the netlist (verification notes, Standing targets). ``make docs-check``, and ``make bench`` on the relabelled testbench.
 
+Release 1.8
+-----------
+
+Finding V42 came from a reading of release 1.8's RTL against the freeze bound. Its fix lies in the RTL, the latency check, the design's assertions and the specifications, and every configuration was laid out again from the fixed RTL (run R39).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V42
+     - The freeze request was taken from the drain's occupancy register, which itself follows the registered ready, so the ready reached the array's clock gates through four register stages (ready, occupancy, request, replicas) and the array held at the fourth edge after the registered ready, against the three of the interface specification (Latency bounds). The latency check timed each hop but never counted a chain's hops, so it passed a chain of any length, and the README reported the bound met. Results were right, because the request was raised while any row was held.
+     - medium
+     - The drain gives the rows that it will still hold after the next edge, a copy left out, and the request takes them in place of the occupancy, so the chain is ready, request, replicas. The latency check counts each chain's register stages through the netlist and fails a freeze chain over 3 stages or a weight chain over 4. The design asserts the array frozen, or not held by a freeze, at the third edge after the registered ready.
+     - ``make latency-check`` on release 1.8's layout of release 1.2 (its DEF at the released checksum): ``latency_bounds: FAIL freeze chain takes 4 register stages, against 3``. On every new layout of run R39 the freeze chain takes 3 stages and the weight chain 4. ``ready_to_thawed_array`` fails in 6 of the 12 runs on ``freeze_from_occupancy.patch`` (verification notes, Freeze latency).
+
 1,250 MHz speed grade
 ---------------------
 
@@ -635,7 +655,7 @@ The other cases worked through gave no fault. A row whose closing word is word 0
      - The specification bounds bank 3's centre at or west of x 213.1 um, places the pairs at release 1.2's x positions of banks 0, 1, 6 and 7, holds the read-data load to 11.6 fF a net (W1) and derives the M5 straps over each bank and at each end of every channel row.
      - The derivative's floorplan check (``make wide-layout-check``) holds bank 3's centre at x 213.1 um at most. Sign-off's drop analysis of its layout: 0.79% on ``VDD`` and 0.99% on ``VSS`` at bank 3's pin (run R36), checked by the targets check against 1.16% and 1.43%.
    * - D4
-     - The interface specification gives 8 banks, a group of heads "each from a different bank" and an activation port held a cycle at a time while a bank is read. On the derivative two rows of a group share a bank, and the port is held only in a freeze.
+     - The interface specification gives 8 banks, a group of heads "each from a different bank" and an activation port held a cycle at a time while a bank is read. On the derivative two rows of a group share a bank, and the port is held only in a freeze and for at most 4 cycles after a row cut after an even beat.
      - low
      - A section of its own in the interface specification: 4 banks and 8 lanes, heads from different lanes, the write waits and the two-entry buffer, ``act_ready`` outside and inside a freeze, and every figure that moves.
      - Every run of the testbench on the derivative, and ``make docs-check``.
@@ -672,7 +692,7 @@ The other cases worked through gave no fault. A row whose closing word is word 0
    * - W5
      - The plan sizes the write buffer for the two read cycles and for a freeze. A freeze lasts as long as ``res_ready`` stays low, so no depth covers it: with ``res_ready`` low for 400 cycles and a row streaming into a bank whose read is held, the two entries, the held beat, the port register and the skid register fill within a few cycles, and ``act_ready`` stays low for the rest of the freeze.
      - low
-     - The buffer is sized for the two read cycles only (two entries), and the port is held in a freeze, as in release 1.2. The specification derives the depth, and the interface specification says that ``act_ready`` falls only in a freeze and a reset.
+     - The buffer is sized for the two read cycles only (two entries), and the port is held in a freeze, as in release 1.2. The specification derives the depth, and the interface specification says that ``act_ready`` falls only in a freeze, a reset and the 4 cycles after a row cut after an even beat.
      - The skid cases of ``early_routing``, which stream a row into a frozen slice.
    * - W6
      - The plan's 830 added flip-flops leave out the arbiter's delay line, two stages of 52 bits, and the 60 bits that the halved bank count removes from the read address registers, the gather selects and the ingress's copy of the read flags, so a synthesis count differs from the plan by about 45.

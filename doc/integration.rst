@@ -5,6 +5,13 @@ Integration notes
 
 The block is signed off in release 1.2: the sign-off command passed at the release bars and every own check of the project passed on the same layout, in run R13 from a clean clone. Release 1.1's timing models were found optimistic against sign-off's own timing (run R12), and release 1.2 replaces them.
 
+Release 1.9
+-----------
+
+Release 1.9 lays out every configuration again from RTL whose freeze request follows the registered ``res_ready`` in one register stage, so the array holds at the third edge after that ready is registered, as the interface specification's latency bound states. Each configuration keeps its outline, pins and pin order, M8 and M9 grid and bump sites, so the views drop into the places of release 1.8's, but every view is new and the timing models, the abstract's lower obstructions, the netlist and the parasitics must be taken again. Figures in the sections below name the run that gave them, and those of runs before R39 were taken on release 1.8's layouts or earlier ones. The figures of release 1.9 (run R40) are given in the README and the release notes.
+
+For the cluster the slice's behaviour at the ports changes in one place: a freeze now ends one cycle earlier, with the cycle in which the drain's last beat moves to the result port, and none is raised for a drain whose last beat leaves at the next edge, so revision 2's and revision 3's ``FROZEN`` count one cycle less for each freeze. The interface specification also states rules that the RTL of every release already followed and that a cluster must keep: ``rst_n`` stays high for at least 2 ``clk`` cycles between two resets of the core, and the cluster presents its first beat after a core reset no earlier than the cycle after the edge at which the core enters reset.
+
 Views
 -----
 

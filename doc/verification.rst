@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench (``tb/gemm_slice_tb.sv``) drives ``gemm_slice`` through its ports only. It keeps every row and tile that the slice accepted and computes each expected result exactly, signed INT8 products summed in 32-bit two's complement, and checks every result beat against the outstanding pairs by (token, expert, pass), since the order of results is free. Its producer behaves as the cluster does: it fills free slots, routes each token to up to two experts, sends a tile for every (expert, pass) with outstanding pairs in expert order, and sets ``restart`` on the first beat of each stream after a core reset. A watchdog ends a run that stops making progress. The design's own assertions (the two latency bounds, lane and slot invariants, no read lost across a freeze) run inside every bench run, and the bench holds them off until the first reset has acted.
+The top-level testbench (``tb/gemm_slice_tb.sv``) drives ``gemm_slice`` through its ports only. It keeps every row and tile that the slice accepted and computes each expected result exactly, signed INT8 products summed in 32-bit two's complement, and checks every result beat against the outstanding pairs by (token, expert, pass), since the order of results is free. Its producer behaves as the cluster does: it fills free slots, routes each token to up to two experts, sends a tile for every (expert, pass) with outstanding pairs in expert order, and sets ``restart`` on the first beat of each stream after a core reset. A watchdog ends a run that stops making progress. The design's own assertions (the two latency bounds, the freeze against the registered ready, lane and slot invariants, no read lost across a freeze) run inside every bench run, and the bench holds them off until the first reset has acted.
 
 The reference model (``model/reference.py``) computes the same results from the same inputs, and ``model/schedule.py`` is the cycle model of the scheduling rules that set the row count.
 
@@ -71,6 +71,17 @@ Besides the bit-exact sums, every run holds the slice to these figures of the in
 - The pair that the overdue rule leaves behind must be computed not before the tile that ``AGE_LIMIT`` names is complete, no sooner than 268 cycles and within 523 cycles of that tile's last beat (2 cycles to resident, at least 1 and at most ``DEPTH`` to the group's first step, and 265 from a group's first step to its first result). The derivative's figures are 270 and 525.
 
 The simulator runs without delays, and ``ctl_clk`` rises up to 60 ps after ``clk``. A control edge there sees a core register already updated by the core edge that it follows, where the routed design's hold timing keeps the old value. The bench so accepts every crossing from the core one control edge (2 core cycles) early, or one core cycle early for ``RESULTS``.
+
+Freeze latency
+--------------
+
+The freeze bound ties the array to the ready that ``res_egress`` registers (``in_ready``), and the bench cannot see that register, since sign-off's rules keep the bench at the ports. The bound is so checked by assertions of the design, which run in every bench run beside the latency assertions. After edge ``k`` the drain keeps a row past edge ``k + 1`` when a row stands behind its head row or the registered ready is low with the head row full. With a group's tail in the operand or product registers or its sums waiting as well, ``ready_to_frozen_array`` and ``ready_to_frozen_column`` require every clock gate of the array (capture, broadcast, and each column's operand, product and accumulate gates) closed at edge ``k + 3``. Otherwise ``ready_to_thawed_array`` requires every freeze replica clear at edge ``k + 3``, so that no freeze holds the array there.
+
+A copy of the RTL whose request is taken from the drain's occupancy register, as in releases up to 1.8 (``freeze_from_occupancy.patch``), holds the array at the fourth edge after the registered ready. ``make mutant-tests`` runs it in its ``assertion`` group and requires ``ready_to_thawed_array`` to fail. At release 1.9 it printed::
+
+    mutants: ready_to_thawed_array, freeze request taken from the drain's occupancy, a stage after the ready: fails in 6 of 12 runs, not in workload, underrun, stalls, passes, malformed, csr, first in backpressure: ready_to_thawed_array fails at 3601340 ps
+
+The two frozen-side assertions pass on that copy, because its request, raised while any row is held, is never later than the request from the registered ready. Its late effect shows only at the end of a freeze, where the array stays held for one more edge after the registered ready has let the last row go.
 
 Random start
 ------------
@@ -397,8 +408,8 @@ These cover targets that the sign-off command does not measure. Each exits non-z
      - no control output unknown after both resets, four-state, on the RTL and the final netlist
      - an output register without its reset gating
    * - ``make latency-check``
-     - every hop of the freeze and weight chains meets setup and hold at SS and FF in routed timing
-     - a cut period, a renamed register
+     - every stage of the freeze and weight chains meets setup and hold at SS and FF in routed timing, and the chains take at most 3 and 4 register stages, counted through the netlist
+     - a cut period, a renamed register, release 1.2's layout of release 1.8, whose freeze chain takes 4 stages
    * - ``make cells-check``
      - placed cells within 15% of 50,000
      - a target of 30,000
@@ -606,7 +617,7 @@ Every expected value is computed in the testbench from the edges at which it saw
      - the cycles ``c`` to ``a - 2`` in the first read, and ``S - c`` once the pair's group starts
    * - ``resets``
      - a control reset alone while ``FROZEN`` counts
-     - the cycles ``c`` to ``a - 2`` in the first read, and ``c`` to ``P + m + 1`` after the freeze
+     - the cycles ``c`` to ``a - 2`` in the first read, and ``c`` to ``P + m`` after the freeze
    * - ``workload``
      - both fields read at the edges of the utilization window and of the whole run, with the groups taken from result bursts (first beat less 265)
      - ``FROZEN`` adds 0, and ``STARVED`` adds the idle-array cycles in which some pair is between its ``D + 4`` and its group's first step
@@ -952,7 +963,7 @@ Since the mutation check needs every run to pass, coverage and mutants were firs
 The port held outside a freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface specification's section on the derivative says that outside a freeze and a core reset ``act_ready`` never falls. In the ``workload`` run it falls for one cycle 13 times, the first at core edge 2602 as a row of slot 29 streams into bank 1 while a group reads bank 1 in two cycles in a row. The write buffer then holds two words, and ``act_ingress_wide`` holds its port register whenever the buffer is full, although the beat there is an even beat, which needs no entry. The skid register takes the next beat and ``act_ready`` falls. These values were read in a scratch copy of the testbench after each core edge:
+The interface specification's section on the derivative says that ``act_ready`` never falls outside a freeze, a core reset and the 4 cycles after a row cut after an even beat. In the ``workload`` run it falls for one cycle 13 times, the first at core edge 2602 as a row of slot 29 streams into bank 1 while a group reads bank 1 in two cycles in a row. The write buffer then holds two words, and ``act_ingress_wide`` holds its port register whenever the buffer is full, although the beat there is an even beat, which needs no entry. The skid register takes the next beat and ``act_ready`` falls. These values were read in a scratch copy of the testbench after each core edge:
 
 ======== ========= ============ ================== ========== =====
 Edge     act_ready Write buffer Bank 1 read        Write      Store
