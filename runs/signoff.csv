@@ -54,19 +54,19 @@ gemm_slice_rev3,bench_array_utilization_pct,94.9
 gemm_slice_rev3,bench_cycles,38430
 gemm_slice_rev3,bench_steady_end_ns,26437.1
 gemm_slice_rev3,bench_steady_start_ns,481.8
-gemm_slice_rev3,cell_area_um2,7262.69
+gemm_slice_rev3,cell_area_um2,7324.45
 gemm_slice_rev3,core_area_um2,24748.1
 gemm_slice_rev3,die_area_um2,25474.8
 gemm_slice_rev3,excepted_endpoints,8
 gemm_slice_rev3,exceptions,5
-gemm_slice_rev3,hold_slack_ns,0.003318
+gemm_slice_rev3,hold_slack_ns,0.002555
 gemm_slice_rev3,max_delays_ns,0.889
 gemm_slice_rev3,period_ns,0.889
-gemm_slice_rev3,power_mw,80.8752
-gemm_slice_rev3,setup_slack_ns,0.037958
-gemm_slice_rev3,synth_cells,37810
+gemm_slice_rev3,power_mw,81.2207
+gemm_slice_rev3,setup_slack_ns,0.052137
+gemm_slice_rev3,synth_cells,37780
 gemm_slice_rev3,timed_endpoints,55214
-gemm_slice_rev3,wire_length_um,356262
+gemm_slice_rev3,wire_length_um,356812
 gemm_slice_spares,bench_array_utilization_pct,94.9
 gemm_slice_spares,bench_cycles,38430
 gemm_slice_spares,bench_steady_end_ns,26437.1
