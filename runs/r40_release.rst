@@ -12,7 +12,7 @@ A clean clone of commit f1fd18f ran ``make -k -j5 signoff NUM_THREADS=8 CHECK_TH
 
     bash: line 1:  2465 Killed                  signoff run signoff/gemm_slice_spares.toml --release -j 3 --out build/signoff/gemm_slice_spares
 
-Its own checks then failed on the missing report, as they must (``No rule to make target 'build/signoff/gemm_slice_spares/report.json'``). ``make spares-signoff`` ran again in the same clone from 23:46:25, with nothing rebuilt, and passed, with its own checks after it (the targets check, which reads revision 2's report, among them).
+Its own checks then failed on the missing report, as they must (``No rule to make target 'build/signoff/gemm_slice_spares/report.json'``). ``make spares-signoff`` ran again in the same clone from 23:46:25, with nothing rebuilt, and ended at 00:59:22 with exit 0: its sign-off passed, and so did its own checks after it (the targets check, which reads revision 2's report, among them: ``check_targets: 7 met, 3 missed, pass``).
 
 .. code-block:: text
 
