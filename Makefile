@@ -110,7 +110,7 @@ BACK_INPUTS := flow/settings_back.tcl flow/figures.tcl
 $(eval $(call flow_stage,floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),$(FLOORPLAN_DB)))
 $(eval $(call flow_stage,pdn,flow/pdn.tcl,$(FLOORPLAN_DB),$(PDN_DB)))
 $(eval $(call flow_stage,place,flow/place.tcl,$(PDN_DB),$(PLACE_DB),flow/array_guides.tcl $(SCAN_SWAP) $(SCAN_STITCH)))
-$(eval $(call flow_stage,cts,flow/cts.tcl,$(PLACE_DB),$(CTS_DB),$(BACK_INPUTS)))
+$(eval $(call flow_stage,cts,flow/cts.tcl,$(PLACE_DB),$(CTS_DB),$(BACK_INPUTS) flow/sram_trim.tcl))
 $(eval $(call flow_stage,route,flow/route.tcl,$(CTS_DB),$(ROUTE_DB),$(BACK_INPUTS)))
 $(eval $(call flow_stage,final_db,flow/final.tcl,$(ROUTE_DB),$(FINAL_DB),$(BACK_INPUTS)))
 $(eval $(call flow_stage,eco,flow/eco.tcl,$(FINAL_DB),$(ECO_DB),$(BACK_INPUTS)))
@@ -495,7 +495,7 @@ slack-classes:
 targets-check: $(FINAL_DEF)
 	python3 scripts/check_targets.py $(DESIGN) --build $(BUILD)
 
-own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check clock-check-final views-check \
+own-checks: layout-check scan-shift x-check latency-check cells-check vt-check-final power-sources-check clock-check clock-check-final views-check \
 	spef-check sram-slack power-breakdown docs-check targets-check
 
 # hold buffers of a flow database by the class of pin where their chains end,
@@ -981,7 +981,7 @@ GRADE_ECO_DB := $(GRADE_FLOW)/7_eco.odb
 $(eval $(call grade_stage,floorplan,flow/floorplan.tcl,$(GRADE_NETLIST),$(GRADE_FLOORPLAN_DB)))
 $(eval $(call grade_stage,pdn,flow/pdn.tcl,$(GRADE_FLOORPLAN_DB),$(GRADE_PDN_DB)))
 $(eval $(call grade_stage,place,flow/place.tcl,$(GRADE_PDN_DB),$(GRADE_PLACE_DB),flow/array_guides.tcl $(SCAN_SWAP) $(SCAN_STITCH)))
-$(eval $(call grade_stage,cts,flow/cts.tcl,$(GRADE_PLACE_DB),$(GRADE_CTS_DB),$(BACK_INPUTS)))
+$(eval $(call grade_stage,cts,flow/cts.tcl,$(GRADE_PLACE_DB),$(GRADE_CTS_DB),$(BACK_INPUTS) flow/sram_trim.tcl))
 $(eval $(call grade_stage,route,flow/route.tcl,$(GRADE_CTS_DB),$(GRADE_ROUTE_DB),$(BACK_INPUTS)))
 $(eval $(call grade_stage,final_db,flow/final.tcl,$(GRADE_ROUTE_DB),$(GRADE_FINAL_DB),$(BACK_INPUTS)))
 $(eval $(call grade_stage,eco,flow/eco.tcl,$(GRADE_FINAL_DB),$(GRADE_ECO_DB),$(BACK_INPUTS)))

@@ -125,7 +125,7 @@ The lead costs the same 50 ps at the SRAM inputs' setup checks, where the worst 
 
 A later release should raise the lead to 70 ps. At the band's lower edge (60 ps) that still covers R14's worst pair, and at the plan it covers gated registers up to 27 ps ahead. The SRAM inputs' setup, 188.3 ps at SS in R13, would lose what the lead gains at SS. On release 1.2's layout the flow's timer still needs 71 of the 233 SRAM input hold buffers at its own margin, and with every SRAM 20 ps earlier it would need none, as estimated by ``make hold-correlation`` in run R14 from the slack and delay of each buffer. A layout repaired at the new lead would so lose most of the class's 233 buffers. Release 1.2's layout keeps its taps.
 
-The tree builder leaves the SRAMs off the register tree. Each SRAM then takes the ungated tree net, or the ``clk`` port's own net, whose arrival comes nearest the plan, through a driver at the tap and a buffer at the SRAM's pin, and delay buffers at the tap make up what remains. Clock gates are never taps. The stage prints each SRAM's arrival and stops if the spread passes 20 ps. ``make clock-check`` and ``make clock-check-final`` hold each SRAM's lead to the band, and the spread and the mean lead to the plan, on the tree and on the extracted layout.
+The tree builder leaves the SRAMs off the register tree. Each SRAM then takes the ungated tree net, or the ``clk`` port's own net, whose arrival comes nearest the plan, through a driver at the tap and a buffer at the SRAM's pin, and delay buffers at the tap make up what remains. Clock gates are never taps. The stage prints each SRAM's arrival and stops if the spread passes 20 ps. The repair and legalization later in the stage move the ungated registers' mean (release 1.2 in run R41: from 150.9 to 163.8 ps at FF), so every configuration then measures the mean again and trims each SRAM towards the plan in both directions, as the grade's section gives. ``make clock-check`` and ``make clock-check-final`` hold each SRAM's lead to the band, and the spread and the mean lead to the plan, on the tree and on the extracted layout.
 
 Each reset passes through ``reset_sync`` (three plain flip-flops, bypassed while ``scan_mode`` is high) and then one distribution register per unit. Every other register has a synchronous reset or none, because ASAP7 has no scan flip-flop with an asynchronous reset. Only control state is reset.
 
@@ -234,7 +234,7 @@ Clocking
 
 The SRAM clock plan stands at the grade: each SRAM 50 ps ahead of the ungated ``clk`` registers at FF, each within 40 to 60 ps. The hold check that the lead serves holds no period term, and its OCV count is unchanged (10 to 13 ps). The lead costs the SRAM inputs' setup, whose worst end kept +99.3 ps in R17. A 70 ps lead would leave that end about +79 ps and take the gated launch registers up to 27 ps ahead, but the grade's hold buffers are not near their bound, so the 70 ps lead stays listed for a later release.
 
-The tree stage taps the SRAMs against the ungated registers' mean as it stands once the tree is built. At 800 ps the repair that follows in the same stage moves that mean about 9 ps later, which took one SRAM to 61.1 ps on the tree database in run R18. The grade's tree stage therefore measures the mean again after the repair and puts a delay buffer ahead of the tap of any SRAM that leads by more than 59 ps (run R19).
+The tree stage taps the SRAMs against the ungated registers' mean as it stands once the tree is built. At 800 ps the repair that follows in the same stage moves that mean about 9 ps later, which took one SRAM to 61.1 ps on the tree database in run R18. The tree stage therefore measures the mean again after the repair and trims the taps, in every configuration (below).
 
 The ``ctl_clk`` port delay is counted as before: the lead of the ``ctl_clk`` registers before delay, less 30 ps, over one buffer's step, all measured on the grade's placed tree at FF. The port window of 0 to 60 ps is the cluster's, and does not change with the period.
 

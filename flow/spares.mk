@@ -6,7 +6,7 @@ SPARES_DIR := $(BUILD)/$(SPARES)
 SPARES_CONFIG := signoff/$(DESIGN)_$(SPARES).toml
 SPARES_DESIGN := eco/design_rev2.json
 SPARES_SETTINGS := flow/$(SPARES)
-SPARES_SETTINGS_FILES := $(wildcard $(SPARES_SETTINGS)/*.tcl) $(GRADE_SETTINGS)/clock_built.tcl $(GRADE_SETTINGS)/clock_repaired.tcl flow/spare_islands.tcl
+SPARES_SETTINGS_FILES := $(wildcard $(SPARES_SETTINGS)/*.tcl) $(GRADE_SETTINGS)/clock_built.tcl flow/spare_islands.tcl
 SPARES_SDC := $(FUNC_SDC)
 SPARES_NETLIST := $(REV2_SYNTH_NETLIST)
 SPARES_FLOW := $(SPARES_DIR)/fp
@@ -44,7 +44,7 @@ SPARES_ECO_DB := $(SPARES_FLOW)/7_eco.odb
 $(eval $(call spares_stage,floorplan,flow/floorplan.tcl,$(SPARES_NETLIST),$(SPARES_FLOORPLAN_DB)))
 $(eval $(call spares_stage,pdn,flow/pdn.tcl,$(SPARES_FLOORPLAN_DB),$(SPARES_PDN_DB)))
 $(eval $(call spares_stage,place,flow/place.tcl,$(SPARES_PDN_DB),$(SPARES_PLACE_DB),flow/array_guides.tcl $(SCAN_SWAP) $(SCAN_STITCH)))
-$(eval $(call spares_stage,cts,flow/cts.tcl,$(SPARES_PLACE_DB),$(SPARES_CTS_DB),$(BACK_INPUTS)))
+$(eval $(call spares_stage,cts,flow/cts.tcl,$(SPARES_PLACE_DB),$(SPARES_CTS_DB),$(BACK_INPUTS) flow/sram_trim.tcl))
 $(eval $(call spares_stage,route,flow/route.tcl,$(SPARES_CTS_DB),$(SPARES_ROUTE_DB),$(BACK_INPUTS)))
 $(eval $(call spares_stage,final_db,flow/final.tcl,$(SPARES_ROUTE_DB),$(SPARES_FINAL_DB),$(BACK_INPUTS)))
 $(eval $(call spares_stage,eco,flow/eco.tcl,$(SPARES_FINAL_DB),$(SPARES_ECO_DB),$(BACK_INPUTS)))

@@ -8,7 +8,7 @@ WIDE_CONFIG := signoff/$(DESIGN)_$(WIDE).toml
 WIDE_DESIGN := design_$(WIDE).json
 WIDE_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(WIDE_DESIGN))
 WIDE_SETTINGS := flow/$(WIDE)
-WIDE_SETTINGS_FILES := $(wildcard $(WIDE_SETTINGS)/*.tcl) $(GRADE_SETTINGS)/clock_repaired.tcl
+WIDE_SETTINGS_FILES := $(wildcard $(WIDE_SETTINGS)/*.tcl)
 WIDE_BANKS_SDC := constraints/wide_banks.sdc
 WIDE_SDC := $(WIDE_DIR)/func.sdc
 WIDE_SHIFT_SDC := $(WIDE_DIR)/shift.sdc
@@ -90,7 +90,7 @@ WIDE_ECO_DB := $(WIDE_FLOW)/7_eco.odb
 $(eval $(call wide_stage,floorplan,flow/wide_floorplan.tcl,$(WIDE_NETLIST),$(WIDE_FLOORPLAN_DB),$(WIDE_START_CHECKED)))
 $(eval $(call wide_stage,pdn,flow/wide_pdn.tcl,$(WIDE_FLOORPLAN_DB),$(WIDE_PDN_DB)))
 $(eval $(call wide_stage,place,flow/wide_place.tcl,$(WIDE_PDN_DB),$(WIDE_PLACE_DB),flow/wide_guides.tcl $(SCAN_SWAP) $(SCAN_STITCH)))
-$(eval $(call wide_stage,cts,flow/wide_cts.tcl,$(WIDE_PLACE_DB),$(WIDE_CTS_DB),$(BACK_INPUTS)))
+$(eval $(call wide_stage,cts,flow/wide_cts.tcl,$(WIDE_PLACE_DB),$(WIDE_CTS_DB),$(BACK_INPUTS) flow/sram_trim.tcl))
 $(eval $(call wide_stage,route,flow/route.tcl,$(WIDE_CTS_DB),$(WIDE_ROUTE_DB),$(BACK_INPUTS)))
 $(eval $(call wide_stage,final_db,flow/final.tcl,$(WIDE_ROUTE_DB),$(WIDE_FINAL_DB),$(BACK_INPUTS)))
 $(eval $(call wide_stage,eco,flow/eco.tcl,$(WIDE_FINAL_DB),$(WIDE_ECO_DB),$(BACK_INPUTS)))

@@ -517,6 +517,7 @@ repair_timing -setup_margin $setup_margin -hold_margin [estimated_hold_margin] {
 detailed_placement
 check_placement
 estimate_parasitics -placement
+source [file join [file dirname [file normalize [info script]]] sram_trim.tcl]
 run_hook clock_repaired
 
 # scan_en tree

@@ -1,9 +1,11 @@
-# SRAM clocks trimmed again, in both directions
+# SRAM clocks trimmed after the tree's repair, in both directions
 # The taps aim at the ungated registers' mean as it stands once the tree is built, and the repair
-# moves that mean. Each SRAM is brought back towards the planned lead: a delay
-# buffer goes ahead of its tap driver where it leads by more than half a step, and one of its
-# delay buffers comes out where it leads by less. A step measures 14 to 17 ps, more than the plan's
-# 12, so a move that leaves the SRAM further from the lead is taken back.
+# and legalization that follow move that mean (release 1.2 in run R41: from 150.9 to 163.8 ps at
+# FF, which left three SRAMs leading by 60.1 to 63.0 ps). Each SRAM is brought back towards the
+# planned lead: a delay buffer goes ahead of its tap driver where it leads by more than half a
+# step, and one of its delay buffers comes out where it leads by less. A step measures 14 to 17 ps,
+# more than the plan's 12, so a move that leaves the SRAM further from the lead is taken back.
+# Sourced by the clock tree stage of every configuration, after its repair.
 set half_step [expr {$sram_delay_step / 2.0}]
 set ungated_after [mean_ps [lmap pin [ungated_clock_pins $block] {arrival_ps $pin ff_func}]]
 puts [format "cts: ungated registers at %.1f ps at FF after the repair" $ungated_after]
