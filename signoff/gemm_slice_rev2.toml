@@ -156,9 +156,9 @@ except = [
   "hold7412",
   "hold7432",
   "hold7441",
-  "hold7948",
-  "hold7949",
-  "hold7950",
+  "hold8076",
+  "hold8077",
+  "hold8078",
   # buffers and inverters that the release's repairs put on the old read decode's nets
   "rebuffer1627",
   "rebuffer1628",
