@@ -3,19 +3,19 @@ gemm_slice,bench_array_utilization_pct,94.9
 gemm_slice,bench_cycles,38430
 gemm_slice,bench_steady_end_ns,26437.1
 gemm_slice,bench_steady_start_ns,481.8
-gemm_slice,cell_area_um2,7345.59
+gemm_slice,cell_area_um2,7354.4
 gemm_slice,core_area_um2,24748.1
 gemm_slice,die_area_um2,25474.8
 gemm_slice,excepted_endpoints,8
 gemm_slice,exceptions,5
-gemm_slice,hold_slack_ns,0.008745
+gemm_slice,hold_slack_ns,0.008743
 gemm_slice,max_delays_ns,0.889
 gemm_slice,period_ns,0.889
-gemm_slice,power_mw,81.4872
-gemm_slice,setup_slack_ns,0.107287
+gemm_slice,power_mw,81.4945
+gemm_slice,setup_slack_ns,0.10736
 gemm_slice,synth_cells,37558
 gemm_slice,timed_endpoints,55054
-gemm_slice,wire_length_um,359127
+gemm_slice,wire_length_um,359322
 gemm_slice_1250,bench_array_utilization_pct,94.9
 gemm_slice_1250,bench_cycles,38430
 gemm_slice_1250,bench_steady_end_ns,23790.4
@@ -37,19 +37,19 @@ gemm_slice_rev2,bench_array_utilization_pct,94.9
 gemm_slice_rev2,bench_cycles,38430
 gemm_slice_rev2,bench_steady_end_ns,26437.1
 gemm_slice_rev2,bench_steady_start_ns,481.8
-gemm_slice_rev2,cell_area_um2,7373.19
+gemm_slice_rev2,cell_area_um2,7382.13
 gemm_slice_rev2,core_area_um2,24748.1
 gemm_slice_rev2,die_area_um2,25474.8
 gemm_slice_rev2,excepted_endpoints,8
 gemm_slice_rev2,exceptions,5
-gemm_slice_rev2,hold_slack_ns,0.002399
+gemm_slice_rev2,hold_slack_ns,0.002266
 gemm_slice_rev2,max_delays_ns,0.889
 gemm_slice_rev2,period_ns,0.889
-gemm_slice_rev2,power_mw,81.5602
-gemm_slice_rev2,setup_slack_ns,0.006339
+gemm_slice_rev2,power_mw,81.5671
+gemm_slice_rev2,setup_slack_ns,0.017046
 gemm_slice_rev2,synth_cells,37836
 gemm_slice_rev2,timed_endpoints,55214
-gemm_slice_rev2,wire_length_um,365780
+gemm_slice_rev2,wire_length_um,366031
 gemm_slice_rev3,bench_array_utilization_pct,94.9
 gemm_slice_rev3,bench_cycles,38430
 gemm_slice_rev3,bench_steady_end_ns,26437.1
