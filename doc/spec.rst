@@ -240,7 +240,7 @@ The ``ctl_clk`` port delay is counted as before: the lead of the ``ctl_clk`` reg
 
 Sign-off's skew window for port registers shrinks from 44.5 to 40 ps, 5% of the period. The tree builder's skew bound of 35 ps stays under it.
 
-The SRAM lead was derived for gated registers that launch into the SRAM inputs running at most 27 ps ahead of the ungated mean at FF. Release 1.2 measures 14.2 ps on its tree database and 12.8 ps on its extracted layout. The grade holds the same 27 ps bound, and ``make grade-clock-check`` and ``make grade-clock-check-final`` fail above it. The grade uses no useful skew at first. If a later attempt does, it moves only the leaf nets of the accumulate registers, never one that clocks a register launching into an SRAM or a port register, and the clock checks still hold the 27 ps bound.
+The SRAM lead was derived for gated registers that launch into the SRAM inputs running at most 27 ps ahead of the ungated mean at FF. Release 1.2 measures 18.1 ps on its tree database and 15.4 ps on its extracted layout (run R41). The grade holds the same 27 ps bound, and ``make grade-clock-check`` and ``make grade-clock-check-final`` fail above it. The grade uses no useful skew at first. If a later attempt does, it moves only the leaf nets of the accumulate registers, never one that clocks a register launching into an SRAM or a port register, and the clock checks still hold the 27 ps bound.
 
 Planned fixes
 ~~~~~~~~~~~~~
