@@ -8,11 +8,11 @@ The block is signed off in release 1.2: the sign-off command passed at the relea
 Release 1.9
 -----------
 
-Release 1.9 lays out every configuration again from RTL whose freeze request follows the registered ``res_ready`` in one register stage, so the array holds at the third edge after that ready is registered, as the interface specification's latency bound states. Each configuration keeps its outline, pins and pin order, M8 and M9 grid and bump sites, so the views drop into the places of release 1.8's, but every view is new and the timing models, the abstract's lower obstructions, the netlist and the parasitics must be taken again. Figures in the sections below name the run that gave them, and those of runs before R39 were taken on release 1.8's layouts or earlier ones. The figures of release 1.9 (run R40) are given in the README and the release notes.
+Release 1.9 lays out every configuration again from RTL whose freeze request follows the registered ``res_ready`` in one register stage, so the array holds at the third edge after that ready is registered, as the interface specification's latency bound states. Each configuration keeps its outline, pins and pin order, M8 and M9 grid and bump sites, so the views drop into the places of release 1.8's, but every view is new and the timing models, the abstract's lower obstructions, the netlist and the parasitics must be taken again. Figures in the sections below name the run that gave them, and those of runs before R39 were taken on release 1.8's layouts or earlier ones. The figures of release 1.9 (run R42) are given in the README and the release notes.
 
 For the cluster the slice's behaviour at the ports changes in one place: a freeze now ends one cycle earlier, with the cycle in which the drain's last beat moves to the result port, and none is raised for a drain whose last beat leaves at the next edge, so revision 2's and revision 3's ``FROZEN`` count one cycle less for each freeze. The interface specification also states rules that the RTL of every release already followed and that a cluster must keep: ``rst_n`` stays high for at least 2 ``clk`` cycles between two resets of the core, and the cluster presents its first beat after a core reset no earlier than the cycle after the edge at which the core enters reset.
 
-Release 1.2's own static drop at the bump sites is now 1.42% on ``VDD`` and 1.78% on ``VSS`` (run R40), against 1.16% and 1.43% in the Power section below, so the cluster keeps 1.22% of the 3% on the worse rail, not 1.57%. Revision 2 drops 1.49% and 1.78%, the grade 1.29% and 1.59%, the base and revision 3 1.17% and 1.44%, and the derivative 0.82% and 0.99%.
+Release 1.2's own static drop at the bump sites is now 1.39% on ``VDD`` and 1.77% on ``VSS`` (run R42), against 1.16% and 1.43% in the Power section below, so the cluster keeps 1.23% of the 3% on the worse rail, not 1.57%. Revision 2 drops 1.44% and 1.77%, the grade 1.29% and 1.59%, the base and revision 3 1.17% and 1.44%, and the derivative 0.82% and 0.99%.
 
 Views
 -----

@@ -9,12 +9,13 @@ Release 1.9
 
 Release 1.9 mends the freeze latency in every configuration. Release 1.8's freeze request was taken from the drain's occupancy register, which itself follows the registered ``res_ready``, so the array held at the fourth edge after that ready was registered, against the three of the latency bound, and the latency check, which timed each hop but did not count them, passed it (review finding V42). The request now takes the rows that the drain will still hold after the next edge, so the ready reaches the array's clock gates through the request and its replicas in three stages. Every configuration was laid out again from that RTL, with its outline, pins, pin order, M8 and M9 grid and bump sites, and every view is new.
 
-Figures are from run R40 (``runs/r40_release.rst``): ``make -k -j5 signoff`` at the release bars from a clean clone of commit f1fd18f, with every own check on all six layouts. All six gave ``SIGNOFF PASS``, release 1.2 with 29 checks passed and the others with 30. The base's sign-off run was killed for lack of memory with six side by side, and passed when run again alone in the same clone, with its own checks after it. Every figure equals that of the working run R39, and every final DEF its pinned checksum.
+Figures are from run R42 (``runs/r42_release.rst``): ``make -k -j3 signoff`` at the release bars from a clean clone of commit d87ecef, with every own check on all six layouts. All six gave ``SIGNOFF PASS``, release 1.2 with 29 checks passed and the others with 30, and every final DEF equals its pinned checksum. An earlier release run, R40 at commit f1fd18f, signed off all six, but CI then failed the SRAM clock check on release 1.2's clock tree database, which release 1.2's own checks did not run (run R41); release 1.2 and revision 2 were laid out again for it.
 
 - The freeze: the drain gives the rows that it keeps past the next edge (rows behind its head row, or the head row while the registered ready is low), and the request takes them in place of the occupancy. A freeze now ends one cycle earlier, so revision 2's and revision 3's ``FROZEN`` count one cycle less for each freeze, as the interface specification's revision 2 section and the patched testbench now give. Results are unchanged.
 - The latency check counts each chain's register stages through the netlist and fails a freeze chain over 3 or a weight chain over 4. On release 1.8's layout of release 1.2 it fails with 4 freeze stages; on every layout of release 1.9 it gives 3 and 4.
 - The design asserts the array's gates closed at the third edge after the registered ready when a group's tail is near and the drain keeps a row, and no freeze otherwise. The copy of the RTL with release 1.8's request fails ``ready_to_thawed_array`` in 6 of the 12 runs, and ``make mutant-tests`` requires it.
-- The layouts (run R39): revision 2's removal and except lists come from the new netlists, its new counter registers hang on a leaf buffer of their own, since the nearest free leaves lay 40 to 60 um away and broke sign-off's clock slew limit, and its rerouting goal allows 20% over the 666 nets that the ECO touches. Revision 3's ECO names the new base's nets. The final ECO stage brings an SRAM clock back into the band of the clock checks, which release 1.2's ``u_wgt_buf1`` had left by 0.3 ps.
+- The layouts (run R39): revision 2's removal and except lists come from the new netlists, its new counter registers hang on a leaf buffer of their own, since the nearest free leaves lay 40 to 60 um away and broke sign-off's clock slew limit, and its rerouting goal allows 20% over the 666 nets that the ECO touches. Revision 3's ECO names the new base's nets. The final ECO stage brings an SRAM clock back into the band of the clock checks, should routing take one out; on release 1.9's layouts of release 1.2, the grade, the base and the derivative it keeps the database as it is.
+- The SRAM trim after the tree's repair, which the grade, the base and the derivative had through hooks of their own, is now a step of every configuration's tree stage (run R41). Release 1.2's repair had moved the ungated registers' mean 12.9 ps later after its taps were placed, which left three SRAMs leading by 60.1 to 63.0 ps on the tree database; they now lead by 44.8 to 57.1 ps. ``make own-checks`` runs the tree check on release 1.2 as the other configurations' own checks do. The grade's, the base's, revision 3's and the derivative's final DEFs are unchanged.
 - The interface specification gives eleven rules that a cluster or a testbench had to guess and corrects three statements that some legal input made false (run R38): the releases held back in the 6 cycles after a group choice, the derivative's activation port after a row cut after an even beat (up to 4 cycles), and the spacing of two core resets (at least 2 cycles with ``rst_n`` high), among others. No RTL changed for them.
 
 Closed in this release: V42.
@@ -23,7 +24,7 @@ Open:
 
 - everything that release 1.8 left open, but the grade's ``VSS`` drop, which the new grade meets (1.59%);
 - the base's drop (1.17% and 1.44%) and hold classes, the grade's hold classes and revision 3's spare reach (62.4 um), each row at its new figure;
-- release 1.2's drop rose to 1.42% on ``VDD`` and 1.78% on ``VSS`` on its new layout, within the 3% but above release 1.8's 1.16% and 1.43%, and the cause was not traced; its SLVT share rose from 7.3% to 10.4%;
+- release 1.2's drop rose to 1.39% on ``VDD`` and 1.77% on ``VSS`` on its new layout, within the 3% but above release 1.8's 1.16% and 1.43%, and the cause was not traced; its SLVT share rose from 7.3% to 10.4%;
 - release 1.2's hold surplus was not measured again on its new layout.
 
 Release 1.8

@@ -50,8 +50,10 @@ R37    release 1.8, six configurations          SIGNOFF PASS     +38.5      0   
 R38    interface rules against the RTL          RTL simulation   --         --          --        --       --            --         --           --                 ``r38_interface_rules.rst``
 R39    freeze request, six layouts again        SIGNOFF PASS     +107.3     0           +8.7      0        0             7,346      1,480        --                 ``r39_freeze_layouts.rst``
 R40    release 1.9, six configurations          SIGNOFF PASS     +107.3     0           +8.7      0        0             7,346      1,480        --                 ``r40_release.rst``
+R41    release 1.2's SRAM taps trimmed          SIGNOFF PASS     +107.4     0           +8.7      0        0             7,354      1,581        --                 ``r41_tree_trim.rst``
+R42    release 1.9, six configurations          SIGNOFF PASS     +107.4     0           +8.7      0        0             7,354      1,581        --                 ``r42_release.rst``
 ====== ======================================== ================ ========== =========== ========= ======== ============= ========== ============ ================== ===========================
 
-Hold buffers are the hold repair's cells in the final layout, and skew is the spread of the late clock arrival at SS within each group of ``clk`` sinks (registers behind a clock gate, registers without one, SRAM clock pins), on the final extraction. The flow prints both at every stage from the clock tree on, and R07's were read off its databases. R08 gives the flow's own figures, since it was not signed off. R15's, R16's and R22's figures are revision 2's, and their hold buffers are sign-off's count of that group, since the ECO does not report the flow's skew groups. R39's and R40's are release 1.2's. R34 to R36 are the wide-bank derivative's, and R37's figures are the derivative's too: R34's figures are those of its kept placement before the tree, with ideal clocks, R35's sign-off failed only its record, which had no row for the configuration yet, and R36 signs off the same layout.
+Hold buffers are the hold repair's cells in the final layout, and skew is the spread of the late clock arrival at SS within each group of ``clk`` sinks (registers behind a clock gate, registers without one, SRAM clock pins), on the final extraction. The flow prints both at every stage from the clock tree on, and R07's were read off its databases. R08 gives the flow's own figures, since it was not signed off. R15's, R16's and R22's figures are revision 2's, and their hold buffers are sign-off's count of that group, since the ECO does not report the flow's skew groups. R39's to R42's are release 1.2's. R34 to R36 are the wide-bank derivative's, and R37's figures are the derivative's too: R34's figures are those of its kept placement before the tree, with ideal clocks, R35's sign-off failed only its record, which had no row for the configuration yet, and R36 signs off the same layout.
 
 R03 and R05 give sign-off's slack on extracted parasitics, which reads better than the flow's own figures of R04, since the flow keeps a margin on every path. The DRC column of R03 and R05 is sign-off's count beyond the markers that stock blocks also show.
