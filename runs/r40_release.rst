@@ -66,3 +66,8 @@ Not checked
 
 - CI (``.ci/run``) was not run on commit f1fd18f before the release run, to keep the machine's memory for it. The landing runs it.
 - The base's figures come from its second sign-off run, made alone in the same clone after the first was killed.
+
+Note added at run R42
+---------------------
+
+CI on commit f1fd18f failed ``make clock-check``: release 1.2's clock tree database left ``u_act_bank6``, ``u_act_bank7`` and ``u_wgt_buf1`` leading the ungated registers by 60.8, 60.1 and 63.0 ps at FF, against the band of 40 to 60, which this run's own checks of release 1.2 did not read, since they ran only the check on the extracted layout. Run R41 gives the cause and the fix, and release run R42 replaces this run as release 1.9's.
